@@ -1,0 +1,497 @@
+..
+   ============================================================================
+   interface.rst  Ports, messages and registers of adamite_ca
+   ============================================================================
+
+==============================
+Adamite-CA interface datasheet
+==============================
+
+1. Overview
+===========
+
+``adamite_ca`` is one last-level cache slice of 192 KB (12 ways, 256 sets,
+64-byte lines, MESIF) with its caching agent. It serves the cores through a
+ring stop on the west edge and talks to the three peer sockets and to the
+home agent through one coherent link port on the north edge. All ports are
+synchronous to ``clk`` (1.3 GHz, period 769 ps). Two 288-bit ring buses pass
+through the block with one register stage each.
+
+Every number that a testbench needs is given in this document. Internal
+structure is described in the specification.
+
+2. Ports
+========
+
+The table lists every port. Directions are seen from the block.
+
+=====================  =====  =======  =====================================================
+Port                   Dir    Width    Function
+=====================  =====  =======  =====================================================
+``clk``                in     1        Functional and scan clock
+``rst_n``              in     1        Synchronous reset, active low
+``lnk_rx_valid``       in     1        A flit is on ``lnk_rx_flit``
+``lnk_rx_class``       in     2        Message class of the received flit
+``lnk_rx_flit``        in     256      Received flit
+``lnk_rx_credit``      out    4        One-cycle pulse per freed receive slot, per class
+``lnk_tx_valid``       out    1        A flit is on ``lnk_tx_flit``
+``lnk_tx_class``       out    2        Message class of the sent flit
+``lnk_tx_flit``        out    256      Sent flit
+``lnk_tx_credit``      in     4        One-cycle pulse per credit granted, per class
+``rs_req_valid``       in     1        Request channel valid
+``rs_req_ready``       out    1        Request channel ready
+``rs_req``             in     80       Request (section 4.1)
+``rs_wdata_valid``     in     1        Write-data channel valid
+``rs_wdata_ready``     out    1        Write-data channel ready
+``rs_wdata``           in     256      Write-data beat
+``rs_rdata_valid``     out    1        Read-data channel valid
+``rs_rdata_ready``     in     1        Read-data channel ready
+``rs_rdata``           out    256      Read-data beat
+``rs_rsp_valid``       out    1        Response channel valid
+``rs_rsp_ready``       in     1        Response channel ready
+``rs_rsp``             out    32       Response (section 4.3)
+``ring_e_in``          in     288      Eastbound ring bus, west edge
+``ring_e_out``         out    288      Eastbound ring bus, east edge
+``ring_w_in``          in     288      Westbound ring bus, east edge
+``ring_w_out``         out    288      Westbound ring bus, west edge
+``scan_en``            in     1        Scan shift enable
+``scan_in``            in     32       Scan chain inputs
+``scan_out``           out    32       Scan chain outputs
+=====================  =====  =======  =====================================================
+
+Every input is sampled at the rising edge of ``clk`` and every output changes
+only after it. ``scan_en`` must be low in functional operation. The scan
+outputs are held low in functional operation until the chains are stitched.
+
+3. Reset and initialization
+===========================
+
+3.1 Reset
+---------
+
+``rst_n`` is synchronous and active low, and resets the whole block. It must
+be held low for at least 4 cycles. The block is in reset from the third edge
+at which ``rst_n`` is sampled low until the third edge at which it is sampled
+high again, because ``rst_n`` is registered at the port and distributed
+through two more register stages.
+
+A reset ends every transaction in the block. Lines held in the cache are
+lost, all tracker entries, queues and counters are cleared, and every
+configuration register returns to its reset value. The ring buses are not
+affected: their stations have no reset and keep passing data.
+
+``rst_n`` also resets the slice-facing sides of the ring stop and of the link
+layer, which are outside this block. Each partner must therefore obey the
+rules below.
+
+* A partly transferred line on ``rs_wdata`` or ``rs_rdata`` is dropped by
+  both sides, and so is a partly sent link message.
+* Both link partners start every class at zero credits.
+* The link partner discards every message addressed to the slice that
+  belongs to a transaction started before the reset (a response, a forwarded
+  line or a completion), and grants its first credit on ``lnk_tx_credit``
+  only after that traffic has drained and after the block has returned its
+  first credit on ``lnk_rx_credit``. A response to an old transaction could
+  otherwise reach a new tracker entry with the same transaction identifier.
+* The ring stop discards every request it had not yet transferred and
+  expects no response to a transferred request whose response had not been
+  transferred.
+
+3.2 Initialization
+------------------
+
+When reset ends the block writes every word of the 12 tag memories to state
+I with valid check bits, and every word of the replacement memory, in 256
+cycles. While the block is in reset or initializing, the following hold.
+
+* ``rs_req_ready`` and ``rs_wdata_ready`` are low, and ``rs_rdata_valid``,
+  ``rs_rsp_valid`` and ``lnk_tx_valid`` are low.
+* ``lnk_rx_credit`` is zero, and flits that arrive on the link are dropped.
+* Pulses on ``lnk_tx_credit`` are ignored in reset. Pulses during
+  initialization are counted.
+
+In the first cycle after initialization ends, ``rs_req_ready`` and
+``rs_wdata_ready`` rise, and the block starts to return the full depth of
+every receive buffer as credits (table 6.4), one credit per class per
+cycle. A request presented in that first cycle is accepted and served
+normally. The register ``STATUS.init_done`` reads 1 from then on.
+
+4. Ring-stop port
+=================
+
+4.1 Request channel
+-------------------
+
+All four ring-stop channels are valid/ready. A transfer happens at an edge
+where valid and ready are both sampled high. A valid must stay high, with its
+payload unchanged, until the transfer. The block may lower a ready at any
+time. The request layout is given in the table below.
+
+=======  ===============  ========================================================
+Bits     Field            Meaning
+=======  ===============  ========================================================
+79:76    ``opcode``       Request kind (table below)
+75:68    ``id``           Transaction identifier, returned in the response
+67:62    reserved         Must be 0
+61:46    ``cfg_data``     Write value of ``CFG_WR``, else 0
+45:0     ``address``      Physical address; bits 5:0 are ignored. For a
+                          configuration request, bits 7:0 give the register
+=======  ===============  ========================================================
+
+The request kinds are listed in the next table.
+
+======  ===========  ==================================================================
+Code    Name         Effect
+======  ===========  ==================================================================
+0x0     ``RD``       Read a line for a core. Returns the line and ``RD_DATA``
+0x1     ``RD_OWN``   Read a line with ownership. Returns the line and ``RD_DATA``; the
+                     slice's copy ends in M
+0x2     ``WB``       Write a full line. Its two beats follow on the write-data channel.
+                     Returns ``WB_DONE``; the slice's copy ends in M
+0x8     ``CFG_RD``   Read a configuration register. Returns ``CFG_RD_DATA``
+0x9     ``CFG_WR``   Write a configuration register. Returns ``CFG_WR_DONE``
+others  reserved     Returns ``BAD_REQ`` and has no other effect
+======  ===========  ==================================================================
+
+Identifiers are chosen by the ring stop. The block does not check that the
+identifiers of outstanding requests differ.
+
+4.2 Write-data channel
+----------------------
+
+A ``WB`` request carries its line as two beats on ``rs_wdata``, lower half
+(bytes 0 to 31) first. Beats are taken in the order of the ``WB`` requests.
+The beats may be transferred before, with or after their request. The block
+takes a ``WB`` request into its pipeline only when both beats of its line
+have been transferred.
+
+4.3 Response and read-data channels
+-----------------------------------
+
+Every request gets exactly one response on ``rs_rsp``, laid out as follows.
+
+=======  ==============  =========================================================
+Bits     Field           Meaning
+=======  ==============  =========================================================
+31:28    ``code``        0 ``RD_DATA``, 1 ``WB_DONE``, 2 ``CFG_RD_DATA``,
+                         3 ``CFG_WR_DONE``, 4 ``BAD_REQ``
+27:20    ``id``          The request's identifier
+19:18    ``state``       ``RD_DATA`` only: the slice's state after the read
+                         (0 S, 1 E, 2 M, 3 F)
+17       ``poison``      ``RD_DATA`` only: the line has an uncorrectable error
+16       reserved        0
+15:0     ``cfg_data``    ``CFG_RD_DATA`` only: the register's value, else 0
+=======  ==============  =========================================================
+
+A read (``RD`` or ``RD_OWN``) returns its line as two beats on ``rs_rdata``,
+lower half first. Its response is presented in the same cycle as its first
+beat, and the second beat follows the first beat's transfer on the next
+cycle when ``rs_rdata_ready`` allows. Both channels are first-in first-out:
+read lines appear in the order of their ``RD_DATA`` responses, and a read's
+response is never presented before its first beat.
+
+Responses to different requests may come in any order, including two
+requests to one line. The ring stop matches them by ``id``.
+
+4.4 Results of reads and writes
+-------------------------------
+
+The table below gives the result of each request against the slice's state
+for the line. "Miss" means that the slice sends a request to the home and
+answers when the line and the completion have arrived.
+
+=========  =====================  =======================  =========================
+Request    State before           Link traffic             State after
+=========  =====================  =======================  =========================
+``RD``     M, E, F or S           none                     unchanged
+``RD``     I (miss)               SnpData, RdData          as the data message gives
+``RD_OWN`` M or E                 none                     M
+``RD_OWN`` F, S or I (miss)       SnpInvOwn, RdInvOwn      M
+``WB``     M or E                 none                     M
+``WB``     F, S or I (miss)       SnpInvItoE, InvItoE      M
+=========  =====================  =======================  =========================
+
+A miss fills the line into the way chosen by the replacement policy. A
+victim in M is written back (section 6.6) and a clean victim is dropped
+without a message. The data message of an ``RD`` miss gives the state:
+``DataC_E`` installs E, ``DataC_F`` F, ``DataC_M`` M, ``DataC_S`` S.
+
+5. Configuration registers
+==========================
+
+Registers are 16 bits wide and are reached with ``CFG_RD`` and ``CFG_WR``.
+A write to a read-only register has no effect. The table lists them.
+
+=====  ==================  ======  =========  ==================================================
+Index  Name                Access  Reset      Fields
+=====  ==================  ======  =========  ==================================================
+0x00   ``ID``              RO      0xCA20     15:8 0xCA; 7:0 ``TRACKER_ENTRIES`` (0x20 at 32)
+0x01   ``NODE``            RW      0x0000     1:0 own socket number
+0x02   ``STATUS``          RO      0x0000     0 ``init_done``; 1 tracker empty and no fill queued
+0x03   ``TAG_CE_COUNT``    RW      0x0000     Correctable tag errors, saturating; a write clears
+0x04   ``TAG_UE_COUNT``    RW      0x0000     Uncorrectable tag errors, saturating; a write clears
+0x05   ``DATA_CE_COUNT``   RW      0x0000     Correctable data errors, saturating; a write clears
+0x06   ``DATA_UE_COUNT``   RW      0x0000     Uncorrectable data errors, saturating; a write clears
+0x07   ``INJECT_CTRL``     RW      0x0000     0 tag enable; 1 data enable; 2 double; 6:3 way;
+                                              13:8 bit
+0x08   ``INJECT_SET``      RW      0x0000     7:0 set
+=====  ==================  ======  =========  ==================================================
+
+Other indices read 0 and ignore writes.
+
+Error injection inverts bits on the read path, so it acts like a stuck bit
+for as long as it is enabled. With the tag enable set, every read of the tag
+word of way ``INJECT_CTRL.way`` in set ``INJECT_SET`` has bit
+``INJECT_CTRL.bit`` (0 to 41 of the stored word, section 7.2) inverted, and
+bit ``bit + 1`` as well when ``double`` is set. With the data enable set,
+every read of that way and set has the same bits of the line's lower half
+inverted. Ways 12 to 15 select nothing.
+
+A configuration request takes effect for every lookup that enters the
+pipeline after it, and its response is returned after it has taken effect.
+``NODE`` must be written before the first request that causes link traffic,
+and while the tracker is empty.
+
+6. Link port
+============
+
+6.1 Flits and classes
+---------------------
+
+The link carries one 256-bit flit each way per cycle. ``lnk_*_class`` gives
+the message class of each flit, as the table shows.
+
+=====  =======  ==========================================  ============================
+Class  Name     Sent by the block                           Received by the block
+=====  =======  ==========================================  ============================
+0      SNP      SnpData, SnpInvOwn, SnpInvItoE              the same, from peers
+1      HOM      requests, snoop responses, AckCnflt         never
+2      NDR      never                                       completions
+3      DRS      forwarded data, WbIData                     data for the slice's misses
+=====  =======  ==========================================  ============================
+
+A message of class SNP, HOM or NDR is one header flit. A DRS message is a
+header flit followed by two data flits (lower half first) on the next two
+cycles, in both directions, with no other flit between them.
+
+6.2 Header flit
+---------------
+
+Every header flit has the layout below. Unused bits are 0 when sent and are
+ignored when received.
+
+=======  ==============  ===============================================================
+Bits     Field           Meaning
+=======  ==============  ===============================================================
+3:0      ``opcode``      Message within its class (table 6.3)
+5:4      ``rnid``        Requester's socket
+7:6      ``dnid``        Destination socket of a DRS message
+15:8     ``rtid``        Requester's transaction identifier
+61:16    ``address``     Physical address 45:0 (bits 5:0 are 0)
+62       ``force_ack``   Cmp and a DRS header with completion: send AckCnflt
+63       ``with_cmp``    DRS header from the home: the completion is combined
+67:64    ``targets``     SNP sent by the block: one bit per socket to snoop
+69:68    ``fwd_nid``     Cmp_Fwd messages: socket to forward to
+77:70    ``fwd_tid``     Cmp_Fwd messages: transaction identifier to forward to
+=======  ==============  ===============================================================
+
+The block's own messages carry ``rnid`` equal to ``NODE`` and ``rtid`` equal
+to the number of the tracker entry. A snoop that the block sends has
+``targets`` set for the three sockets other than ``NODE``. A snoop response
+that the block sends names the snooping request: it copies ``rnid``,
+``rtid`` and ``address`` from the snoop. Forwarded data carries the
+requester's ``rnid`` and ``rtid`` and ``dnid`` equal to that ``rnid``.
+
+6.3 Opcodes
+-----------
+
+The opcodes of each class are given below.
+
+=====  =======  ==============================================================
+Class  Opcode   Message
+=====  =======  ==============================================================
+SNP    0        SnpData
+SNP    1        SnpInvOwn
+SNP    2        SnpInvItoE
+HOM    0        RdData
+HOM    1        RdInvOwn
+HOM    2        InvItoE
+HOM    3        WbMtoI
+HOM    4        RspI
+HOM    5        RspS
+HOM    6        RspFwdS
+HOM    7        RspFwdI
+HOM    8        RspCnflt
+HOM    9        RspIWb
+HOM    10       AckCnflt
+NDR    0        Cmp
+NDR    1        Cmp_FwdCode
+NDR    2        Cmp_FwdInvOwn
+NDR    3        Cmp_FwdInvItoE
+DRS    0        DataC_E
+DRS    1        DataC_F
+DRS    2        DataC_M
+DRS    3        DataC_S
+DRS    4        WbIData
+=====  =======  ==============================================================
+
+6.4 Credits
+-----------
+
+Flow control is one credit per flit per class. The block sends a flit of
+class c only while it holds a credit of class c, and starts a DRS message
+only while it holds three DRS credits. A pulse on ``lnk_tx_credit[c]``
+grants one credit. The partner must not grant more than 31 credits of one
+class beyond those used.
+
+The block returns one credit on ``lnk_rx_credit[c]`` for each receive slot
+of class c that it frees. After initialization it returns the full depth of
+each buffer, given in the table.
+
+=====  =====  =================================
+Class  Depth  Note
+=====  =====  =================================
+SNP    4      One snoop a slot
+HOM    0      The block never receives HOM
+NDR    4      One completion a slot
+DRS    6      Two data messages
+=====  =====  =================================
+
+6.5 Requests and completions
+----------------------------
+
+A miss sends one snoop to the three peers and one request to the home, the
+snoop first. The home's answers end the transaction as the table shows.
+
+=============================================  ====================================================
+Arrives                                        Result
+=============================================  ====================================================
+DRS with ``with_cmp`` = 1                      Data and completion together
+DRS with ``with_cmp`` = 0, then Cmp            Forwarded data from a peer, then the completion
+Cmp (``InvItoE``)                              Ownership without data
+=============================================  ====================================================
+
+Data and completion may arrive in either order. When both have arrived the
+request is answered on the ring stop and the line is filled. If a snoop
+matched the entry (section 6.7), or the completion carries ``force_ack``,
+the entry then sends AckCnflt and keeps the line until the home answers
+with one of the messages below.
+
+====================  ===================================================================
+Answer to AckCnflt    Action
+====================  ===================================================================
+Cmp                   None; the entry ends
+Cmp_FwdCode           Answered as a SnpData would be (table 6.7)
+Cmp_FwdInvOwn         Answered as a SnpInvOwn would be
+Cmp_FwdInvItoE        Answered as a SnpInvItoE would be
+====================  ===================================================================
+
+The entry answers in the state that its fill installed, from the line that
+it kept, and sends any data to (``fwd_nid``, ``fwd_tid``). The state change
+then applies to the slice's copy, if a copy is still held.
+
+6.6 Writeback of a modified victim
+----------------------------------
+
+A miss whose victim is in M uses a second tracker entry for the writeback.
+That entry sends WbMtoI, then WbIData (header and two data flits) with the
+victim's line, and ends when the home answers with Cmp. WbMtoI is sent on
+HOM before any snoop response that names the victim's address, and HOM
+flits leave the block in the order in which they were formed. The home must
+wait for WbIData only while the writeback is open (from WbMtoI until its
+Cmp).
+
+6.7 Peer snoops
+---------------
+
+A peer snoop is answered with one HOM response, and with forwarded data when
+the table says so.
+
+==============  ===============  =======================================  ===============
+Snoop           Slice state      Sent                                     State after
+==============  ===============  =======================================  ===============
+SnpData         M                DataC_M to the requester, RspFwdI        I
+SnpData         F                DataC_F to the requester, RspFwdS        S
+SnpData         E or S           RspS                                     S
+SnpInvOwn       M                DataC_M to the requester, RspFwdI        I
+SnpInvOwn       F                DataC_E to the requester, RspFwdI        I
+SnpInvOwn       E or S           RspI                                     I
+SnpInvItoE      any              RspI                                     I
+any             I                RspI                                     I
+==============  ===============  =======================================  ===============
+
+The outcome changes where the snoop meets one of the block's own
+transactions on its address. The rules are these.
+
+* A snoop whose address matches a tracker entry of a miss gets RspCnflt,
+  and the entry will send AckCnflt. The snoop still applies its
+  invalidation or downgrade to the slice's copy of the line, if any.
+* A snoop whose address matches a writeback entry gets RspIWb, until the
+  home's Cmp for that writeback has arrived.
+* A snoop whose address matches a line that has arrived and waits to be
+  filled is held until the fill is written, and is then answered from the
+  filled state by the table above.
+
+6.8 Snoop against a ring miss, cycle by cycle
+---------------------------------------------
+
+Let a ring request that misses be transferred at edge R, and a peer snoop
+to the same line be sampled on the link at edge P, with no other traffic.
+The outcomes are these.
+
+* P ≤ R - 2: the snoop is ahead. It is answered from the slice's state and
+  the miss's entry sees no conflict from it.
+* P = R - 1: the snoop and the request reach the pipeline in the same
+  cycle. The snoop goes first, as in the previous case.
+* P ≥ R: the snoop is behind. It gets RspCnflt, and the entry sends
+  AckCnflt after its completion. The same holds for a snoop to a
+  modified victim of that miss, which gets RspIWb.
+
+7. Data integrity
+=================
+
+7.1 Data
+--------
+
+Each 256-bit half of a line has its own SEC-DED code of 10 check bits. A
+single-bit error is corrected on every read and counted in
+``DATA_CE_COUNT``. A double-bit error is counted in ``DATA_UE_COUNT`` and
+the line is sent with ``poison`` set on the ring stop. Forwarded data and
+writebacks carry the corrected line.
+
+7.2 Tags
+--------
+
+Each tag word holds the 32-bit tag (address bits 45:14), the 3-bit state
+(0 I, 1 S, 2 E, 3 F, 4 M) and 7 SEC-DED check bits over those 35 bits, as
+bits 41:0, then the two halves' 10-bit data check fields. A lookup that
+finds a correctable error in any of the set's 12 tag words rewrites the
+corrected words and replays, using the corrected words without checking
+them again, so a stuck bit cannot make it loop. Every such lookup counts
+once in ``TAG_CE_COUNT``. An uncorrectable tag error invalidates that way,
+is counted in ``TAG_UE_COUNT``, and a modified line held there is lost.
+
+The latency bounds of section 8 apply to lookups without errors.
+
+8. Performance
+==============
+
+Latency is counted from the edge at which the request's transfer is
+sampled to the edge at which the first valid beat, response or flit is
+sampled, so a registered input feeding a registered output directly counts
+2. The bounds and the design's figures are listed below, for uncontended
+operation after initialization.
+
+===============================================  =====  ======
+Path                                             Bound  Design
+===============================================  =====  ======
+Ring ``RD`` hit, request to first data beat      8      7
+Peer snoop to its HOM response flit              7      6
+Peer snoop hitting F or M, to first data flit    9      8
+===============================================  =====  ======
+
+The sustained miss bandwidth is at least 0.94 x ``TRACKER_ENTRIES`` / 128
+lines per cycle. It is measured on ``RD`` misses with clean victims, with no
+peer traffic, filled by the home with the completion combined, and with 128
+cycles from the request flit leaving the link port to the last data flit
+arriving.
