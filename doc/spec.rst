@@ -1,0 +1,860 @@
+..
+   ============================================================================
+   spec.rst  Specification of the adamite_ca cache slice
+   ============================================================================
+
+==========================
+Adamite-CA specification
+==========================
+
+1. Design
+=========
+
+``adamite_ca`` is one 192 KB last-level cache slice of a four-socket server
+processor, with the source-broadcast caching agent that keeps it coherent.
+A socket carries 24 slices. The slice serves the cores through a ring stop on
+the west edge and reaches the three peer sockets and the home agent through
+one coherent link port on the north edge. A core miss allocates a tracker
+entry, and the slice snoops the three peers directly while the home orders
+the request. The block is flat, in ASAP7, and runs at 1.3 GHz.
+
+What is seen at the ports and in the configuration registers is specified in
+the Adamite-CA interface datasheet, which this document does not repeat.
+
+1.1 Cache organization
+----------------------
+
+The cache has the organization below.
+
+==================  ===========================================================
+Item                Value
+==================  ===========================================================
+Capacity            12 ways x 256 sets x 64 B = 196,608 B = 192 KB
+Line                64 B, two 256-bit halves (lower half is bytes 0 to 31)
+States              MESIF
+Physical address    46 bits
+Line offset         ``PA[5:0]``
+Set index           ``PA[13:6]``, because 256 sets need 8 bits
+Tag                 ``PA[45:14]``, 46 - 14 = 32 bits
+==================  ===========================================================
+
+1.2 Tracker size
+----------------
+
+The parameter ``TRACKER_ENTRIES`` (default 32, legal 8 to 40) sets the number
+of misses in flight and so the sustained miss bandwidth (section 6.5). A miss
+whose victim is modified takes a second entry for the writeback. Each entry
+has a 512-bit line buffer, so the parameter also sets the largest group of
+cells. At 32 entries the buffers are 16,384 scan flip-flops, which take
+16,384 x 0.365 um2 = 5,980 um2, about 40% of the cell area estimated in
+section 8.1. The entry count is reported in the low byte of the ``ID``
+register.
+
+The sign-off machine holds about 110,000 synthesized cells in one level. If
+synthesis passes that figure, ``TRACKER_ENTRIES`` is lowered before anything
+else is changed.
+
+2. Clocking, reset and modes
+============================
+
+2.1 Clock
+---------
+
+There is one clock, ``clk``, which enters at the centre of the north edge.
+Its period is 769 ps (1.3 GHz), the rate at which the socket link moves one
+256-bit flit, because 16 lanes x 20.8 GT/s = 332.8 Gb/s = 256 bits x 1.3 GHz.
+There are no other clocks and no crossings.
+
+The table derives the time left for logic and wire in one cycle at the slow
+corner (SS, 0.63 V, 100 C).
+
+====================================================  =============
+Item                                                  Time (ps)
+====================================================  =============
+Period                                                769
+Setup uncertainty                                     23
+Left after uncertainty, 769 - 23                      746
+Left after 5% derate of cells and nets, 746 / 1.05    710
+Scan flip-flop clock-to-output and setup              about 90
+Logic and wire after a flip-flop, 710 - 90            about 620
+Data macro access, 218 with its 10% derate            240
+Logic and wire after a data macro, 710 - 240 - 90     about 380
+====================================================  =============
+
+After a macro the 90 ps of the flip-flop is still subtracted in full, as
+margin on the typical-only macro timing. A logic level costs about 23 ps and a buffered M6 wire
+about 70 ps per 100 um, so 620 ps holds about 27 levels without wire, or
+about 880 um of wire alone. Hold is checked at the fast corner with 8 ps of
+uncertainty.
+
+2.2 Port budgets
+----------------
+
+Every port budget counts from the mean clock arrival at the port registers
+(section 9.1). The table shows what each interface leaves inside the block,
+before derate and before the register's own clock-to-output or setup.
+
+==========================  ============================  ========  ======================
+Interface                   Pins                          Outside   Inside (ps)
+==========================  ============================  ========  ======================
+Link ``lnk_*``              North edge, west half         500 ps    769 - 500 - 23 = 246
+Ring stop ``rs_*``          West edge, upper half         310 ps    769 - 310 - 23 = 436
+Through buses ``ring_*``    West and east edges           350 ps    769 - 350 - 23 = 396
+Other ports                 North centre and south edge   350 ps    769 - 350 - 23 = 396
+==========================  ============================  ========  ======================
+
+Every link and ring-stop port is captured or launched by a register within
+20 um of its pin, which costs about 14 ps of wire. The link's 246 ps is the
+reason why its ports have no logic between pin and register. In shift mode every port has 40%
+of the 10 ns period outside the block.
+
+2.3 Reset
+---------
+
+``rst_n`` is synchronous and active low and is the reset of the block's only
+clock domain. It is registered at the port and passes through two more
+register stages, the last of which is replicated per unit where its fanout
+needs it. The timing of the reset at the ports is given in the Adamite-CA
+interface datasheet, section 3.1.
+
+A reset ends every transaction in the block. The lines held in the cache are
+lost. The tracker, the fill queue, every queue, the credit counters and the
+error counters are cleared, and the configuration registers return to their
+reset values. The ring stations have no reset and
+keep passing data, because the through buses belong to the ring.
+
+Because ``rst_n`` resets the whole clock domain, it also resets the
+slice-facing sides of the ring stop and of the link layer. A partly
+transferred line or message is dropped on both sides, and both link partners
+start every class at zero credits. The link partner discards every message
+of a transaction started before the reset and grants its first credit only
+after that traffic has drained. The rule is needed because a transaction
+identifier is the number of a tracker entry, and a response to an old
+transaction would otherwise reach the new entry with the same number. The
+testbench's link model drops such messages in the same way.
+
+2.4 Initialization
+------------------
+
+When reset ends, the block writes every word of the 12 tag macros to state I
+with valid check bits, one set per cycle in all 12 macros at once, which
+takes 256 cycles. The 128 words of the replacement macro are written to zero
+in the same period. Without this, an unwritten tag word could decode as a
+valid line in any state, including M.
+
+While initialization runs, both ring-stop ready signals are low, no credit is
+returned, no flit is sent and arriving flits are dropped. In the first cycle
+after it ends the ring-stop channels become ready and the block starts to
+return the full depth of each receive buffer (SNP 4, NDR 4, DRS 6), one
+credit per class per cycle. A request presented in that first cycle is
+accepted and served normally.
+
+2.5 Modes
+---------
+
+The two sign-off modes are given in the table. Capture uses the functional
+clock with ``scan_en`` low, so it is timed as ``func``.
+
+=========  ============  ======================================  ==============
+Mode       Period        Uncertainty                             ``scan_en``
+=========  ============  ======================================  ==============
+``func``   769 ps        23 ps setup, 8 ps hold                  0
+``shift``  10 ns         23 ps setup, 8 ps hold                  1
+=========  ============  ======================================  ==============
+
+2.6 Scan and clock gating
+-------------------------
+
+Every flip-flop is a scan flip-flop without asynchronous reset, because the
+ASAP7 scan flip-flops have none. The 32 chains run from ``scan_in[31:0]`` to
+``scan_out[31:0]`` on the south edge and are stitched by location after the
+first global placement. The SRAM wrappers hold the chip enable and write
+enable of every macro low while ``scan_en`` is high, so that shifting never
+reads or writes a macro.
+
+Every clock gate is an ASAP7 integrated clock gate (``ICGx2_ASAP7_75t_R``)
+inside one wrapper, ``ca_clock_gate``, whose test enable is ``scan_en``.
+Every gated flip-flop is therefore clocked during shift. The gated groups are
+listed below.
+
+=========================  ========================  ===================================
+Group                      Gates                     Enabled when
+=========================  ========================  ===================================
+Tracker line buffers       2 x ``TRACKER_ENTRIES``   That half is loaded
+Column head registers      4                         A read reaches stage A4
+Data array output          1                         A read reaches stage A5
+=========================  ========================  ===================================
+
+3. Units and data flow
+======================
+
+3.1 Module tree
+---------------
+
+The top ``adamite_ca`` holds the instances below. Every SRAM and clock gate
+is behind a wrapper, and every module is in a file of its own under
+``rtl/``.
+
+================  ======================  ======================================================
+Instance          Module                  Function
+================  ======================  ======================================================
+``u_reset``       ``ca_reset_pipe``       ``rst_n`` port register and two further stages
+``u_link``        ``ca_link_port``        Link registers at the edge, receive queues per class,
+                                          credits, transmit queues and arbiter
+``u_ring``        ``ca_ring_port``        Request, write-data, read-data and response queues,
+                                          configuration registers (``ca_config``)
+``u_lookup``      ``ca_lookup``           Arbiter, tag macros ``u_tag_0`` to ``u_tag_11``,
+                                          replacement macro ``u_repl``, tag check, way compare,
+                                          MESIF decision, victim choice, tag and replacement
+                                          writes, initialization
+``u_tracker``     ``ca_tracker``          ``TRACKER_ENTRIES`` entries with address match, state,
+                                          line buffers and message sequencing, fill queue
+``u_snoop``       ``ca_snoop_responder``  Snoop response and forwarded-data headers
+``u_data_array``  ``ca_data_array``       Way tiles ``u_way_0`` to ``u_way_11``, each two data
+                                          macros (``u_lower``, ``u_upper``), column OR
+``u_data_out``    ``ca_data_out``         Data-out register, SEC-DED correction per half,
+                                          routing to the ring, the link and writeback buffers
+``u_station``     ``ca_ring_station``     The two through-bus registers
+================  ======================  ======================================================
+
+The leaf modules are ``ca_clock_gate``, ``ca_sram_data``, ``ca_sram_tag``,
+``ca_sram_repl``, the tag and data SEC-DED encoders and decoders, ``ca_fifo``
+and ``ca_data_way``.
+
+3.2 Data flow
+-------------
+
+A ring request waits at the head of the request queue, which is the ring
+input register. The arbiter starts it into the lookup pipeline, which reads
+the 12 tag words and the replacement word of its set, compares the tags and
+decides. A hit reads the way's two data macros. The halves are gated by way
+and ORed up each column of the macro field to the column heads, the four
+heads are ORed into the data-out register, and each half is corrected and
+loaded into the read-data queue. The response is given with the first beat.
+
+A miss allocates a tracker entry. The entry sends one snoop to the three
+peers and then its request to the home. The data arrives on DRS and is
+loaded into the entry's line buffer, and the completion arrives on NDR or
+combined with the data. The line then moves to the fill queue, whose fill
+lookup writes the data macros and the tag word and returns the line to the
+ring through the data-out register. A clean victim is dropped. A modified
+victim's line is read through the data-out path into a second entry, which
+writes it back.
+
+A ``WB`` request enters the pipeline once both beats of its line are in the
+write-data queue. A hit in M or E writes the line into the data macros. A
+miss takes its line into the entry's buffer and asks the home for ownership
+without data.
+
+A peer snoop is captured in the link receive register and goes straight to
+the head of the snoop queue when that queue is empty. The lookup decides the
+response, the snoop responder formats the HOM response, and forwarded data
+leaves on DRS from the data-out register. A configuration request leaves the
+pipeline at A1 for the configuration registers, which answer on the response
+queue.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+The block has 37 SRAM macros, which are listed below. Their views are
+typical-only, so every figure that rests on them is an estimate, and sign-off
+derates them by 10%. Each macro is behind a wrapper and has a behavioural
+model of the project's own.
+
+===========  ======================  =====  ================  ==============  ==========
+Use          Macro                   Count  Words x bits      Size (um)       Area (um2)
+===========  ======================  =====  ================  ==============  ==========
+Data         ``fakeram7_256x256``    24     256 x 256         33.25 x 84.0    67,032
+Tag          ``fakeram_256x64``      12     256 x 64          16.72 x 42.0    8,427
+Replacement  ``fakeregfile_128x64``  1      128 x 64, 2 port  8.36 x 33.6     281
+All                                  37                                       75,740
+===========  ======================  =====  ================  ==============  ==========
+
+The data macros hold exactly the cache, 24 x 256 x 256 bits = 196,608 B.
+Each way has a lower and an upper macro, addressed by the set index. The
+line's check bits are kept in the tag word, so every bit of a data macro is
+data.
+
+4.2 Tag word
+------------
+
+Each tag macro holds one word per set for its way, laid out as the table
+shows. The fields fill 32 + 3 + 7 + 2 x 10 = 62 of the 64 bits.
+
+=======  ========================================================
+Bits     Content
+=======  ========================================================
+31:0     Tag, ``PA[45:14]``
+34:32    State (0 I, 1 S, 2 E, 3 F, 4 M)
+41:35    SEC-DED check bits of bits 34:0
+51:42    SEC-DED check bits of the line's lower half
+61:52    SEC-DED check bits of the line's upper half
+63:62    Unused, written 0
+=======  ========================================================
+
+4.3 Replacement word
+--------------------
+
+Replacement uses SRRIP with a 2-bit re-reference value per way. A set needs
+12 x 2 = 24 bits, so one 64-bit word holds two sets and 128 words hold all
+256. The word address is ``PA[13:7]`` and ``PA[6]`` selects bits 23:0 or
+47:24. A write changes only its own set's bits through the bit mask. Both
+ports of the macro run on ``clk``. The word is read with the tag words and
+written by the lookup that changes it, without a slot of the arbiter.
+
+The values change as the table gives. "First" means the lowest way number,
+and a locked way (section 5.3, rule 6) is never chosen.
+
+=============================  ====================================================
+Event                          Effect
+=============================  ====================================================
+Hit by a ring request          The way's value becomes 0
+Fill installs a line           The way's value becomes 2
+Victim choice                  The first invalid unlocked way, else the first
+                               unlocked way with the largest value
+Victim with value v < 3        Every way of the set ages by 3 - v, saturating at 3
+=============================  ====================================================
+
+The ageing saturates because a locked way can hold a larger value than the
+victim. Snoops leave the replacement state unchanged.
+
+5. Lookup pipeline
+==================
+
+5.1 Ring hit
+------------
+
+The pipeline starts one lookup per cycle from one of its sources. The table
+gives the edges of a ring hit, counted from the edge at which the request is
+transferred into the ring input register (A0).
+
+=====  ====================================================================
+Edge   Ring hit
+=====  ====================================================================
+A0     Request in the ring input register, where the arbiter picks it and
+       drives the tag and replacement read address
+A1     Tag and replacement macros register the set index
+A2     Raw tag compare in 12 ways, tag syndromes and tracker match, with
+       the hit vector, error flags and match vector registered
+A3     Data macros of the hit way register the index and the decision is
+       registered, or a miss allocates its tracker entry
+A4     Read halves gated by way, ORed up the column, registered at the
+       column head
+A5     Four column heads ORed and registered in the data-out area
+A6     Lower half corrected and loaded into ``rs_rdata``
+A7     The testbench samples the first beat
+=====  ====================================================================
+
+The latency is 7 cycles against the bound of 8. The upper half is corrected
+and loaded one cycle later. A correctable tag error takes a lookup off this
+path (section 7.1), and the bounds apply to lookups without errors.
+
+5.2 Peer snoop
+--------------
+
+A peer snoop is captured in the link receive register at S0. With its queue
+empty it is written straight into the pipeline's input register at S1, which
+is its A0. The table gives the rest of its timeline.
+
+=====  =====  ===============================================================
+Edge   Stage  Peer snoop hitting F or M
+=====  =====  ===============================================================
+S0            Snoop flit in the link receive register
+S1     A0     Snoop at the head of the snoop queue, picked by the arbiter
+S2     A1     Tag and replacement macros register the set index
+S3     A2     Compare, syndromes and tracker match registered
+S4     A3     Response kind decided and registered, data macros read
+S5     A4     HOM response flit loaded into ``lnk_tx_flit``
+S6     A5     The testbench samples the response, and the DRS header is
+              loaded
+S7     A6     Corrected lower half loaded as the first data flit
+S8            The testbench samples the first data flit
+=====  =====  ===============================================================
+
+The response takes 6 cycles against the bound of 7, and the first data flit
+8 against 9. Both rely on the transmit queues passing a flit straight to the
+transmit register when the queue is empty and a credit is held.
+
+5.3 Hazard rules
+----------------
+
+The rules below are the only stalls of the pipeline. They replace the tag
+bypass of the first plan.
+
+1. **Same-set interlock.** The arbiter does not start a lookup whose set
+   equals the set of a lookup in A1, A2 or A3, or of a pending tag write. A
+   younger lookup therefore always reads the tag and replacement words after
+   every older lookup to that set has written them.
+2. **Tag write slot.** The tag macros have one port. A lookup that changes a
+   tag word (a snoop that downgrades or invalidates, an ``RD_OWN`` hit in E,
+   a ``WB`` hit, the victim's invalidation at a miss, a fill, an error
+   rewrite) writes it in the cycle after A3. The arbiter starts nothing in
+   that cycle, so no read meets the write.
+3. **Tracker match.** Between A1 and A2 the lookup's line is compared with
+   every valid entry and every fill queue slot. It is also compared with the
+   lookup in the A2 register when that lookup is an error-free ring miss.
+   A snoop whose hit way in the same set equals the victim way of that A2
+   lookup, with the victim in M, is answered RspIWb.
+4. **Ring retry.** A ring request that matches an entry or a fill on its
+   line does not proceed and goes to the ring retry queue. So does a miss
+   without a free entry (two for a modified victim), a miss whose set has all
+   12 ways locked, and a read without reserved space (rule 8).
+5. **Snoop against a fill.** A snoop that matches the fill queue is not
+   answered. It stays at the head of the snoop queue, and the fill queue
+   takes priority over snoops until that fill has written its tag. The snoop
+   is then answered from the filled state. A match in the fill queue never
+   gives RspCnflt, because no entry would acknowledge it.
+6. **Victim lock.** The victim way is chosen at the miss, its tag word is set
+   to I in the miss's write slot, and the way stays locked until the fill
+   writes it. A modified victim's line goes to the writeback entry through
+   the data-out path. An ``RD_OWN`` or ``WB`` upgrade of a line in S or F
+   locks its own way, which the fill rewrites in place.
+7. **Correctable tag error.** The lookup does not act. The corrected words
+   are written in the write slot and the lookup is replayed from its source
+   with the corrected words, which are not checked again.
+8. **Reservations.** A snoop starts only when the HOM transmit queue has a
+   slot and the DRS path has room for a message, counting the lookups in
+   flight. A ring read or a fill for a ring read starts only with two
+   read-data beats and one response free, counting those in flight.
+
+The same-set interlock was chosen over bypassing tag and replacement words
+to younger lookups. It removes every bypass path, and with them the fault of
+a replay that used a saved tag word which another lookup had changed in the
+meantime (design review, case S4). Its cost is that lookups to one set are
+started at most one every four cycles. The latency bounds hold for
+uncontended requests, which never wait on it.
+
+5.4 Arbiter
+-----------
+
+The arbiter starts at most one lookup per cycle, in the priority order
+below, and skips a source whose lookup the interlock or a reservation holds
+back.
+
+=========  =================================  ==================================
+Priority   Source                             Note
+=========  =================================  ==================================
+1          Snoop queue head                   Below the fill queue while a
+                                              snoop waits on a fill (rule 5)
+2          Fill queue, tracker state update
+3          Ring retry queue
+4          Ring request queue head            Only when the retry queue can
+                                              take every ring lookup in flight
+5          Configuration
+=========  =================================  ==================================
+
+No lookup starts in a tag write slot. The ring retry queue has 4 slots, one
+per pipeline stage from A0 to A3, so every ring lookup in flight can fall
+back into it.
+
+6. Tracker
+==========
+
+6.1 Entry
+---------
+
+The tracker has ``TRACKER_ENTRIES`` entries, and each holds the fields
+below. An entry's number is the transaction identifier (``rtid``) of its
+messages.
+
+=========================  ==========================================================
+Field                      Content
+=========================  ==========================================================
+Valid, kind                ``RD`` miss, ``RD_OWN`` miss, ``WB`` miss or writeback
+Address                    ``PA[45:6]``
+Ring identifier            The ring request's ``id``
+Sent                       Snoop sent, home request sent
+Received                   Data halves, completion, ``force_ack``
+Conflict                   A snoop matched the entry, AckCnflt sent
+Fill                       Installed state, set, locked way
+Line buffer                2 x 256 bits, each half behind its own clock gate
+=========================  ==========================================================
+
+The line buffer halves load from one shared 256-bit write bus, whose
+sources are a DRS data flit, a ring write beat and a corrected victim half
+from the data-out path.
+
+6.2 Miss
+--------
+
+A miss allocates its entry at A3. The entry sends a snoop to the three other
+sockets and then its request to the home. Data and completion may arrive in
+either order. With both in, and with no conflict and no ``force_ack``, the
+line is copied into the fill queue and the entry is released in the same
+step.
+
+With a conflict or ``force_ack``, the line is also copied to the fill queue,
+but the entry stays, sends AckCnflt and keeps its buffer until the home
+answers with Cmp or a Cmp_Fwd message. For a Cmp_Fwd message it sends the
+forwarded data from its buffer and the response, then starts a state-update
+lookup that changes the slice's copy, and then ends.
+
+6.3 Fill queue
+--------------
+
+The fill queue holds lines whose entries are released or waiting, each with
+its address, state, way, ring identifier and request kind. The address
+match covers it. A slot is freed when its fill passes A5, where the
+data-out register takes its line for the ring response.
+
+6.4 Writeback entry
+-------------------
+
+A miss whose victim is in M allocates a second entry for the writeback at
+A3. The entry takes the victim's address and receives the victim's halves
+through the data-out path at A6 and A7. It queues WbMtoI on HOM at
+allocation, which is before any snoop response that can name the victim,
+because HOM flits leave in the order in which they were formed. WbIData
+follows once both halves are in the buffer, and the entry ends at the
+home's Cmp. Until then a snoop that matches it is answered RspIWb.
+
+6.5 Miss bandwidth
+------------------
+
+The target is 0.94 x ``TRACKER_ENTRIES`` / 128 lines per cycle. At 32
+entries that is 0.94 x 32 / 128 = 0.235 lines per cycle, one line every 4.26
+cycles. An entry in use for L cycles gives ``TRACKER_ENTRIES`` / L lines per
+cycle, so L must not exceed 128 / 0.94 = 136.2 cycles. The remote round trip
+takes 128 of them, which leaves 8 cycles for the slice's own steps, and
+128 / (128 + 8) = 0.941 meets the target. Nine cycles would give
+128 / 137 = 0.934. The entry is therefore released as soon as data and
+completion are captured with no conflict pending, and the fill proceeds from
+the fill queue.
+
+The target is measured on ``RD`` misses with clean victims. Such a miss
+sends 2 flits and receives 3, well within one flit per cycle each way at
+0.235 misses per cycle. A modified victim adds 4 flits sent (WbMtoI and the
+three flits of WbIData), so a stream of misses that all evict modified lines
+is bound by the link at 1 / 6 = 0.167 lines per cycle. The testbench reports
+that rate separately.
+
+The pipeline also bounds the rate. A clean-victim miss takes its own lookup,
+the write slot of its victim's invalidation, its fill and the fill's write
+slot, four cycles of the arbiter, so misses cannot exceed 0.25 lines per
+cycle. At 32 entries this is 6% above the target. Because
+0.94 x ``TRACKER_ENTRIES`` / 128 exceeds 0.25 above 34 entries, the ratio
+cannot be met with 35 to 40 entries.
+
+7. Error handling
+=================
+
+7.1 Tag
+-------
+
+Each tag word carries a Hsiao SEC-DED code (42,35) over its tag and state.
+All 12 words of a set are checked between A1 and A2. A lookup that finds a
+correctable error in any of them does not act. The corrected words are
+written back in its write slot, and the lookup is replayed from its source
+with the corrected words of its first pass, which are not checked again, so a
+stuck bit cannot make it loop. The same-set interlock keeps every younger
+lookup to that set out until the rewrite and the replay are done. Each such
+lookup counts once in ``TAG_CE_COUNT``.
+
+An uncorrectable tag error invalidates that way and counts in
+``TAG_UE_COUNT``. A modified line held in the way is lost.
+
+7.2 Data
+--------
+
+Each 256-bit half has its own Hsiao SEC-DED code (266,256), whose 10 check
+bits are stored in the tag word. The data-out area has one decoder, which
+corrects the lower half at A6 and the upper half at A7. A single-bit error
+is corrected on every read and counted in ``DATA_CE_COUNT``. A double-bit
+error is counted in ``DATA_UE_COUNT``, and the line is returned to the ring
+with ``poison`` set. Forwarded data and writebacks carry the corrected line.
+
+7.3 Counters and injection
+--------------------------
+
+The four error counters are 16 bits wide, saturate and clear on a write.
+Error injection is controlled by ``INJECT_CTRL`` and ``INJECT_SET``. It
+inverts one or two bits of a tag word or of a lower half on the read path,
+so it acts as a stuck bit for as long as it is enabled. The registers are
+specified in the Adamite-CA interface datasheet, section 5.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of about 1.4 to 1, with its long sides north and
+south, at a starting utilization of 56% (cells, taps and macros over the
+core). The first estimate is a core of 475 um x 340 um, derived below. It is
+resized at RTL freeze from the synthesized cell area.
+
+==================================================  ==============
+Item                                                Value
+==================================================  ==============
+Core, 475 x 340 um (475 / 340 = 1.40)               161,500 um2
+Macros (section 4.1)                                75,740 um2
+Macro share of the core, 75,740 / 161,500           46.9%
+Cells and taps at 56%, 0.56 x 161,500 - 75,740      14,700 um2
+Area per cell at 85,000 cells                       0.17 um2
+==================================================  ==============
+
+At RTL freeze the core area becomes (cell area + 75,740 um2) / 0.56, with a
+width of the square root of 1.4 times that area.
+
+8.2 Macro field
+---------------
+
+The data macros form a field of 4 columns by 3 rows of way tiles in the
+south-east. A way tile is the way's two data macros, mirrored so that their
+pins face one shared channel of about 15 um, which holds the way's write
+drivers and read gating. A tile is 2 x 33.25 + 15 = 81.5 um wide and 84 um
+tall. Column c holds ways 3c to 3c + 2, with way 3c at the south.
+
+The field is 4 x 81.5 = 326 um wide, plus the 10 um station channel between
+the second and third columns and the halos, about 342 um. It is 3 x 84 =
+252 um tall plus halos, about 256 um. This leaves a west band of
+475 - 342 = 133 um and a north band of 340 - 256 = 84 um for the logic.
+
+The north band holds, from west to east, the data-out area with the SEC-DED
+decoder, the tracker with its line buffers under the link pins, and the tag
+row beside the lookup pipeline. The tag row is the 12 tag macros and the
+replacement macro in mirrored pairs, 12 x 16.72 + 8.36 = 209 um of macros,
+which fits the east half of the band with the pairs' channels. Its macros
+are 42 um tall, half the band. The west band holds the ring-stop queues and
+the configuration registers under the ring-stop pins, with the through
+buses' entry and exit below them.
+
+8.3 Pins
+--------
+
+The pins are placed as the table gives. Pins on the north and south edges
+use the vertical layers M5 and M7, and pins on the west and east edges the
+horizontal layers M4 and M6.
+
+==================================  ==================================  =====  ==============
+Group                               Edge                                Pins   Edge used (um)
+==================================  ==================================  =====  ==============
+Link ``lnk_*``                      North, west half                    526    25 on M5
+``clk``, ``rst_n``                  North, centre                       2
+Ring stop ``rs_*``                  West, upper half                    632    30 on M4
+``ring_e_in``, ``ring_w_out``       West, level with the middle row     576    37 on M6
+``ring_w_in``, ``ring_e_out``       East, at the same height            576    37 on M6
+Scan ``scan_*``                     South                               65
+==================================  ==================================  =====  ==============
+
+The widths assume one pin per track, at 48 nm on M4 and M5 and 64 nm on M6,
+so every group fits its edge with room for spacing.
+
+8.4 Through buses
+-----------------
+
+The two 288-bit through buses enter and leave at the same height on the west
+and east edges and run over the middle row of macros on M6, above the
+macros' obstructions, which end at M4. Their 576 wires take
+576 x 0.064 = 37 um of the row's 84 um of M6 tracks, 44%, and the M6 power
+straps share the rest. They meet their station in the 10 um channel between the
+second and third columns, about 300 um from the west edge and 175 um from
+the east edge. The station's 576 scan flip-flops take about 576 x 0.365 =
+210 um2 of the channel's 10 x 84 = 840 um2.
+
+The longer stage, 300 um of buffered M6, costs about 210 ps of the 396 ps
+that the 350 ps budget leaves inside. Repeaters stand in the west band and
+in the tiles' channels, at most 81.5 um apart.
+
+8.5 Bus plan
+------------
+
+Every bus longer than a quarter of the long edge (475 / 4 = 119 um) is
+listed below. Lengths are estimates from the first outline, and the wire
+estimate is for the longest register-to-register stage at 70 ps per 100 um.
+The slack is taken from the routed database at the slow corner.
+
+=========================  ====  ======  ========  ===================  ==========  =========  ==============
+Bus                        Bits  Length  Layers    Repeaters            Stations    Wire (ps)  Worst slack
+=========================  ====  ======  ========  ===================  ==========  =========  ==============
+Ring eastbound             288   475 um  M6        West band, channels  1, channel  210        to be measured
+Ring westbound             288   475 um  M6        West band, channels  1, channel  210        to be measured
+Column read, each column   512   215 um  M5, M7    Tile channels        None        150        to be measured
+Column heads to data-out   512   370 um  M4, M6    North band           None        260        to be measured
+Write data and address     534   560 um  M4 to M7  Band and channels    None        390        to be measured
+Tag read data              768   200 um  M4, M5    North band           None        140        to be measured
+Ring write data            256   250 um  M4, M5    West band            None        175        to be measured
+Ring read data             256   150 um  M4, M5    West band            None        105        to be measured
+Link receive and transmit  256   200 um  M5, M6    North band           None        140        to be measured
+=========================  ====  ======  ========  ===================  ==========  =========  ==============
+
+Three stages need care.
+
+* The column read stage starts at a data macro. Its 150 ps of wire, the way
+  gating and two OR levels (about 70 ps) must fit the 380 ps left after a
+  macro. The OR of each tile sits in its channel and acts as the repeater.
+* The tag read stage also starts at a macro. Its 140 ps of wire and the
+  syndrome and compare trees must fit the same 380 ps, which is why the
+  decision waits for A3.
+* The write data and address stage is the longest. It runs from the north
+  band to the southmost tile of the far column and must fit the 620 ps left
+  after a register.
+
+The four column heads are ORed along the band from east to west, so the band
+carries one 512-bit bus rather than four. The write bus carries the 512 data
+bits, the 8-bit set index, 12 way selects, the write enable and the access
+strobe.
+
+9. Clock and power
+==================
+
+9.1 Clock tree
+--------------
+
+The clock enters at the north centre and feeds the north band, the way
+columns and the station through a balanced trunk. The macros' clock pins are
+on the register tree. A trunk of this size can put up to 350 ps of insertion
+delay at a far port register. Port budgets count from the mean arrival, so
+the insertion common to both sides cancels, and the tree holds every port
+register and both stations within 30 ps of the mean arrival of its
+interface.
+
+9.2 Power grid
+--------------
+
+The grid has rails on M1 and M2, straps on M5 and M6 over the macros' M4
+supply pins, and a mesh on M8 and M9, which carry no signal. The block's
+supply pins are the M9 straps.
+
+9.3 IR drop
+-----------
+
+Static IR drop is limited to 3% of the supply per rail at the slow corner,
+which is 0.03 x 0.63 V = 18.9 mV, measured from the block's supply pins.
+The drop of the levels above adds to it, so the top level budgets its own
+share separately. The macros are counted as below, with every data macro
+active, which bounds any placement of the active way's pair.
+
+===================  =====  ===========  ==========
+Macro                Count  Each (mW)    Total (mW)
+===================  =====  ===========  ==========
+Data                 24     3.0          72.0
+Tag                  12     0.8          9.6
+Replacement          1      0.4          0.4
+All                  37                  82.0
+===================  =====  ===========  ==========
+
+The 82.0 mW draws 82.0 / 0.63 = 130 mA. The cells' power comes from the
+activity of the testbench's sustained workload run.
+
+10. Verification
+================
+
+10.1 Testbench runs
+-------------------
+
+The self-checking testbench is written from this specification and the
+Adamite-CA interface datasheet, with a reference model of the slice and a
+model of the home and the three peers. Each run ends with a pass or fail
+line. The runs are listed below.
+
+==============  ==================================================================
+Run             Covers
+==============  ==================================================================
+``latency``     The three latency bounds, worst over several uncontended cases
+``workload``    Sustained clean-victim ``RD`` misses, miss bandwidth and power
+                activity
+``conflict``    Snoops against a ring miss at each relative cycle, snoop behind
+                a miss with a modified victim, snoops to a victim at every
+                offset, ``force_ack``, upgrade of an S line against
+                SnpInvOwn, snoop held on a fill, 13 ownership misses to one set
+``errors``      Single and double tag and data errors by injection, a stuck
+                correctable tag bit, counters read back
+``reset``       Reset alone, in mid-traffic with a half-sent line and credits
+                held, and an access in the first cycle after initialization
+``stress``      Back-pressure and zero credits on every class for long spells
+``config``      Every register, written in mid-traffic
+``wbvictim``    Misses with modified victims, rate bound by the link
+``random``      Random traffic from the cores and the peers, several seeds
+==============  ==================================================================
+
+10.2 Protocol models
+--------------------
+
+Two Murphi models are checked before the RTL of their units. The message
+model has two requesting slices, one home and one address, with every
+message that a state does not expect counted as an error. The pipeline model
+steps the lookup pipeline cycle by cycle with its tag, tracker and fill
+queue tables and only the stalls of section 5.3. Both check ownership, data,
+order and freedom from deadlock. ``make model`` runs them outside CI, and
+each counterexample found became a test case.
+
+10.3 Latency counting
+---------------------
+
+Latency is counted from the edge at which the testbench samples the
+request's transfer to the edge at which it samples the first valid beat,
+response or flit. A registered input feeding a registered output directly
+counts 2.
+
+10.4 Checks of the project
+--------------------------
+
+The project's own checks cover what the sign-off command does not.
+
+* A scan shift simulation flushes a pattern through every chain.
+* A short four-state simulation shows no unknown on any control output after
+  reset.
+* The share of SLVT cells is held to 35%.
+* The floorplan check holds the placed design to the utilization, keep-outs,
+  pin sides, macro orientation, scan chains and routing layers of section 8.
+* The clock check holds the arrival spread at the registers of each
+  interface to 30 ps around its mean.
+
+Each of these checks must be seen to fail once on a bad input, and a check
+that cannot run counts as failed.
+
+10.5 Figures
+------------
+
+The figures are filled from the runs as the design closes.
+
+==================================  ============  ========  ================
+Figure                              Bound         Design    Measured
+==================================  ============  ========  ================
+Ring hit latency                    8 cycles      7         to be measured
+Snoop response latency              7 cycles      6         to be measured
+Snoop data latency                  9 cycles      8         to be measured
+Miss bandwidth ratio                0.94 or more  0.941     to be measured
+Modified-victim miss rate           reported      0.167     to be measured
+Placed cells                        170,000       85,000    to be measured
+Synthesized cells                   110,000                 to be measured
+SLVT share                          35%                     to be measured
+Setup slack, SS, ``func``           0 ps                    to be measured
+Hold slack, FF                      0 ps                    to be measured
+Port register spread                30 ps                   to be measured
+Static IR drop per rail             3%                      to be measured
+==================================  ============  ========  ================
+
+11. Decisions
+=============
+
+The reviews of the plan and the models forced the decisions below. The
+Adamite-CA design review gives each failing case.
+
+============================================  ==========  ============================
+Decision                                      Forced by   Where
+============================================  ==========  ============================
+Tag write in its own arbiter slot             R1          Section 5.3, rule 2
+``force_ack`` on the completion               R2          Interface datasheet, 6.5
+Writeback entry answers RspIWb                R3          Section 6.4
+Allocation at A3, match against the A2 stage  R4          Section 5.3, rule 3
+Snoop enters the pipeline at S1               R5          Section 5.2
+Tag initialization after reset                R6          Section 2.4
+Partners reset with the block                 R7          Section 2.3
+Entries lowered first above 110,000 cells     R11         Section 1.2
+Port registers within 30 ps of the mean       R12         Section 9.1
+Replay with the corrected words               R8          Section 7.1
+Bandwidth measured on clean victims           R9          Section 6.5
+Early release and fill queue                  R10         Sections 6.2 and 6.3
+Conflicting snoop still downgrades            R13         Interface datasheet, 6.7
+Snoop held on a fill-queue match              S1          Section 5.3, rule 5
+Victim way compare at A2                      S2          Section 5.3, rule 3
+Victim lock until the fill                    S3          Section 5.3, rule 6
+Same-set interlock instead of a bypass        S4          Section 5.3, rule 1
+WbMtoI before any RspIWb                      S5          Section 6.4
+Old transactions drained before credits       S6          Section 2.3
+============================================  ==========  ============================
