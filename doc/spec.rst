@@ -390,14 +390,17 @@ bypass of the first plan.
    every older lookup to that set has written them.
 2. **Tag write slot.** The tag macros have one port. A lookup that changes a
    tag word (a snoop that downgrades or invalidates, an ``RD_OWN`` hit in E,
-   a ``WB`` hit, the victim's invalidation at a miss, a fill, an error
-   rewrite) writes it in the cycle after A3. The arbiter starts nothing in
-   that cycle, so no read meets the write.
+   a ``WB`` hit, the victim's invalidation at a miss, an error rewrite)
+   writes it in the cycle after A3. The arbiter starts nothing in that
+   cycle, so no read meets the write. A fill reads no tags. It writes its
+   tag and replacement words at its own issue, captured at its A1 edge in
+   place of a read, and writes its data at A3.
 3. **Tracker match.** Between A1 and A2 the lookup's line is compared with
-   every valid entry and every fill queue slot. It is also compared with the
-   lookup in the A2 register when that lookup is an error-free ring miss.
-   A snoop whose hit way in the same set equals the victim way of that A2
-   lookup, with the victim in M, is answered RspIWb.
+   every valid entry and every fill queue slot. Because of rule 1, a lookup
+   in A1 never shares its set with the lookup in A2. A snoop one cycle
+   behind a miss to its line, or to the miss's victim, therefore waits at A0
+   until the miss has passed A3, where its entries exist, and then matches
+   them like any other entry.
 4. **Ring retry.** A ring request that matches an entry or a fill on its
    line does not proceed and goes to the ring retry queue. So does a miss
    without a free entry (two for a modified victim), a miss whose set has all
@@ -531,12 +534,13 @@ three flits of WbIData), so a stream of misses that all evict modified lines
 is bound by the link at 1 / 6 = 0.167 lines per cycle. The testbench reports
 that rate separately.
 
-The pipeline also bounds the rate. A clean-victim miss takes its own lookup,
-the write slot of its victim's invalidation, its fill and the fill's write
-slot, four cycles of the arbiter, so misses cannot exceed 0.25 lines per
-cycle. At 32 entries this is 6% above the target. Because
-0.94 x ``TRACKER_ENTRIES`` / 128 exceeds 0.25 above 34 entries, the ratio
-cannot be met with 35 to 40 entries.
+The pipeline also bounds the rate. A clean-victim miss takes three cycles of
+the arbiter, which are its own lookup, the write slot of its victim's
+invalidation and its fill, so misses cannot exceed 1 / 3 = 0.333 lines per
+cycle. The target at the largest legal size is 0.94 x 40 / 128 = 0.294,
+which is within it. A fill that read the tags and then used a write slot
+would cost a fourth cycle and cap the rate at 0.25, below the target for
+more than 34 entries, which is why a fill writes at its own issue (rule 2).
 
 7. Error handling
 =================
@@ -832,29 +836,31 @@ Static IR drop per rail             3%                      to be measured
 11. Decisions
 =============
 
-The reviews of the plan and the models forced the decisions below. The
-Adamite-CA design review gives each failing case.
+The reviews of the plan, the models and the derivations of this document
+forced the decisions below. The Adamite-CA design review gives the failing
+case of each review finding.
 
-============================================  ==========  ============================
-Decision                                      Forced by   Where
-============================================  ==========  ============================
-Tag write in its own arbiter slot             R1          Section 5.3, rule 2
-``force_ack`` on the completion               R2          Interface datasheet, 6.5
-Writeback entry answers RspIWb                R3          Section 6.4
-Allocation at A3, match against the A2 stage  R4          Section 5.3, rule 3
-Snoop enters the pipeline at S1               R5          Section 5.2
-Tag initialization after reset                R6          Section 2.4
-Partners reset with the block                 R7          Section 2.3
-Entries lowered first above 110,000 cells     R11         Section 1.2
-Port registers within 30 ps of the mean       R12         Section 9.1
-Replay with the corrected words               R8          Section 7.1
-Bandwidth measured on clean victims           R9          Section 6.5
-Early release and fill queue                  R10         Sections 6.2 and 6.3
-Conflicting snoop still downgrades            R13         Interface datasheet, 6.7
-Snoop held on a fill-queue match              S1          Section 5.3, rule 5
-Victim way compare at A2                      S2          Section 5.3, rule 3
-Victim lock until the fill                    S3          Section 5.3, rule 6
-Same-set interlock instead of a bypass        S4          Section 5.3, rule 1
-WbMtoI before any RspIWb                      S5          Section 6.4
-Old transactions drained before credits       S6          Section 2.3
-============================================  ==========  ============================
+=============================================  ===============  ==========================
+Decision                                       Forced by        Where
+=============================================  ===============  ==========================
+Tag write in its own arbiter slot              R1               Section 5.3, rule 2
+``force_ack`` on the completion                R2               Interface datasheet, 6.5
+Writeback entry answers RspIWb                 R3               Section 6.4
+Allocation at A3, snoop held by the interlock  R4               Section 5.3, rules 1 and 3
+Snoop enters the pipeline at S1                R5               Section 5.2
+Tag initialization after reset                 R6               Section 2.4
+Partners reset with the block                  R7               Section 2.3
+Replay with the corrected words                R8               Section 7.1
+Bandwidth measured on clean victims            R9               Section 6.5
+Early release and fill queue                   R10              Sections 6.2 and 6.3
+Entries lowered first above 110,000 cells      R11              Section 1.2
+Port registers within 30 ps of the mean        R12              Section 9.1
+Conflicting snoop still downgrades             R13              Interface datasheet, 6.7
+Snoop held on a fill-queue match               S1               Section 5.3, rule 5
+Snoop waits for the miss to pass A3            S2               Section 5.3, rules 1 and 3
+Victim lock until the fill                     S3               Section 5.3, rule 6
+Same-set interlock instead of a bypass         S4               Section 5.3, rule 1
+WbMtoI before any RspIWb                       S5               Section 6.4
+Old transactions drained before credits        S6               Section 2.3
+Fill writes its tag at its own issue           Bandwidth bound  Section 6.5
+=============================================  ===============  ==========================
