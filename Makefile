@@ -1,0 +1,130 @@
+# ============================================================================
+# Makefile  Build and check flow of adamite_ca
+# ============================================================================
+
+include flow/settings.mk
+include tools/tools.mk
+
+SHELL   := /bin/bash
+B       := build/flow
+STAMPS  := $(B)/stamps
+LOGS    := $(B)/logs
+REPORTS := $(B)/reports
+CONFIG  := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff
+
+# RTL sources as design.json lists them.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export RTL_FILES
+
+.PHONY: all synth floorplan pdn scan_swap place picture early check-floorplan \
+        bench model ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# A stage reruns when the content of its inputs or the value of its settings
+# changes, never on a date alone: its stamp file is rewritten only then.
+# $(call stamp_rule,STAGE,FILES,VARIABLES)
+define stamp_rule
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D) $(LOGS) $(REPORTS)
+	@{ sha256sum $(2); printf '%s\n' $(foreach v,$(3),'$(v)=$$($(v))'); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+LIBRARY_VARS = TECH_LEF SC_LEF MACRO_LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES \
+               DONT_USE_CELLS THREADS
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
+$(eval $(call stamp_rule,synth,$(SYNTH_INPUTS),$(LIBRARY_VARS) SYNTH_EFFORT DESIGN))
+
+$(B)/1_synth.v: $(STAMPS)/synth.sha
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json)"; exit 1; }
+	SYNTH_DIR=$(REPORTS) SYNTH_SDC=$(FUNC_SDC) SYNTH_NETLIST=$@ \
+	  $(call run_synthesis,$(LOGS)/1_synth.log) || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -E '^(cells|registers|area) ' $(LOGS)/1_synth.log
+
+synth: $(B)/1_synth.v
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# $(call layout_stage,STAGE,SCRIPT,INPUT,OUTPUT)
+define layout_stage
+$(4): $(STAMPS)/$(1).sha
+	STAGE_IN=$(3) STAGE_DB=$(4) STAGE_DEF=$(basename $(4)).def REPORT_DIR=$(REPORTS) \
+	  SYNTH_NETLIST=$(B)/1_synth.v \
+	  $$(call run_layout,$(LOGS)/$(notdir $(basename $(4))).log,$(2)) \
+	  || { grep -E 'ERROR|Error' $(LOGS)/$(notdir $(basename $(4))).log | head -20; exit 1; }
+endef
+
+FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE TAP_CELL TAP_DISTANCE MACRO_HALO \
+                 TAP_AREA_SHARE FIELD_COLUMNS FIELD_ROWS WAY_CHANNEL \
+                 STATION_CHANNEL COLUMN_GAP ROW_GAP FIELD_EAST_SPACE FIELD_SOUTH_SPACE \
+                 DATA_WAY_PATTERN DATA_HALF_PATTERN DATA_WEST_HALF TAG_WAY_PATTERN TAG_CHANNEL TAG_PAIR_GAP \
+                 TAG_EAST_SPACE PIN_LAYERS_NS PIN_LAYERS_EW RING_PIN_LAYER
+PDN_VARS       = PDN_STRAP_PITCH_M5 PDN_STRAP_PITCH_M6 PDN_MESH_PITCH
+PLACE_VARS     = ROUTING_LAYERS ROUTING_ADJUSTMENT CLOCK_LAYERS PLACE_DENSITY HOLD_MARGIN
+
+FLOORPLAN_SCRIPTS = flow/scripts/floorplan.tcl flow/scripts/geometry.tcl flow/scripts/libraries.tcl
+
+$(eval $(call stamp_rule,floorplan,$(B)/1_synth.v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(LIBRARY_VARS) $(FLOORPLAN_VARS)))
+$(eval $(call layout_stage,floorplan,flow/scripts/floorplan.tcl,,$(B)/2_1_floorplan.odb))
+
+$(eval $(call stamp_rule,pdn,$(B)/2_1_floorplan.odb flow/scripts/pdn.tcl,$(PDN_VARS)))
+$(eval $(call layout_stage,pdn,flow/scripts/pdn.tcl,$(B)/2_1_floorplan.odb,$(B)/2_2_pdn.odb))
+
+$(eval $(call stamp_rule,scan_swap,$(B)/2_2_pdn.odb flow/scripts/scan_swap.tcl,))
+$(eval $(call layout_stage,scan_swap,flow/scripts/scan_swap.tcl,$(B)/2_2_pdn.odb,$(B)/2_3_scan.odb))
+
+$(eval $(call stamp_rule,place,$(B)/2_3_scan.odb $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/libraries.tcl,$(LIBRARY_VARS) $(PLACE_VARS)))
+$(eval $(call layout_stage,place,flow/scripts/place.tcl,$(B)/2_3_scan.odb,$(B)/3_place.odb))
+
+floorplan: $(B)/2_1_floorplan.odb
+pdn:       $(B)/2_2_pdn.odb
+scan_swap: $(B)/2_3_scan.odb
+place:     $(B)/3_place.odb
+
+# Layout picture from the placed DEF; the router's own tool draws none.
+picture: $(B)/3_place.png
+$(B)/3_place.png: $(B)/3_place.odb flow/scripts/picture.tcl
+	STAGE_DEF=$(B)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# ============================================================================
+# Checks
+# ============================================================================
+early: $(B)/3_place.odb
+	signoff run $(CONFIG) --early $(B)/3_place.def --out $(SIGNOFF_OUT)/early
+
+check-floorplan: $(B)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(B)/3_place.def --settings flow/settings.mk \
+	  --lef $(TECH_LEF) $(MACRO_LEF_FILES)
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Protocol models, outside CI.
+MODELS = $(wildcard model/*.m)
+model:
+	@test -n "$(MODELS)" || { echo "model: no model/*.m"; exit 1; }
+	@mkdir -p build/model
+	@for m in $(MODELS); do \
+	  name=$$(basename $$m .m); \
+	  rumur --output build/model/$$name.c $$m && \
+	  cc -std=c11 -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread && \
+	  timeout 300 build/model/$$name || exit 1; \
+	done
+
+# What CI runs after installing its tools.
+ci: bench place early check-floorplan
+
+clean-flow:
+	rm -rf $(B)

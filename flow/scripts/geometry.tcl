@@ -1,0 +1,81 @@
+# ============================================================================
+# geometry.tcl  Queries and pin helpers for the floorplan
+# ============================================================================
+
+foreach lib [[ord::get_db] getLibs] {
+    set site_master [$lib findSite $::env(SITE)]
+    if {$site_master ne "NULL"} break
+}
+set site_dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width  [expr {[$site_master getWidth] / double($site_dbu)}]
+set row_height  [expr {[$site_master getHeight] / double($site_dbu)}]
+
+# Microns of a database length.
+proc um {length} {
+    expr {$length / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# A length rounded up to whole steps.
+proc snap {length step} {
+    expr {ceil($length / $step - 1e-9) * $step}
+}
+
+# Instances of one macro master, sorted by name.
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Port names of the given buses and scalars, each bus from bit 0 up.
+proc port_names {bases} {
+    set names {}
+    foreach base $bases {
+        set bits {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            if {$name eq $base} {
+                lappend bits [list -1 $name]
+            } elseif {[regexp "^[string map {[ \\[ ] \\]} $base]\\\[(\\d+)\\\]$" $name -> bit]} {
+                lappend bits [list $bit $name]
+            }
+        }
+        if {![llength $bits]} {
+            error "port_names: no port $base"
+        }
+        foreach pair [lsort -integer -index 0 $bits] {
+            lappend names [lindex $pair 1]
+        }
+    }
+    return $names
+}
+
+# One pin at a point of an edge; the pin goes to the nearest free track.
+proc place_edge_pin {name edge position layer} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    switch $edge {
+        north { set location [list $position [um [$die yMax]]] }
+        south { set location [list $position [um [$die yMin]]] }
+        east  { set location [list [um [$die xMax]] $position] }
+        west  { set location [list [um [$die xMin]] $position] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
+
+# Pins spread evenly over a stretch of an edge, taking the layers in turn.
+proc spread_pins {names edge from to layers} {
+    set count [llength $names]
+    set step  [expr {($to - $from) / double($count)}]
+    set index 0
+    foreach name $names {
+        set position [expr {$from + ($index + 0.5) * $step}]
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        place_edge_pin $name $edge $position $layer
+        incr index
+    }
+}

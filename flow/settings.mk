@@ -1,0 +1,106 @@
+# ============================================================================
+# settings.mk  Flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+export DESIGN          = adamite_ca
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+export THREADS         = 8
+export SDC_HELPER_DIR  = /opt/signoff
+export FUNC_SDC        = constraints/adamite_ca.func.sdc
+export SHIFT_SDC       = constraints/adamite_ca.shift.sdc
+
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+# Threshold flavours: low Vt carries the registers and the clock tree, super
+# low Vt is taken on late paths, regular Vt holds the instantiated clock gates.
+VT_TAGS = L SL R
+
+lib_group = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+export MACROS          = fakeram7_256x256 fakeram_256x64 fakeregfile_128x64
+export SLOW_LIB_FILES  = $(call lib_group,SS,$(VT_TAGS))
+export FAST_LIB_FILES  = $(call lib_group,FF,$(VT_TAGS))
+export MACRO_LIB_FILES = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export TECH_LEF        = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF          = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEF_FILES = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# Cells kept out of every stage: the platform's smallest drives, flip-flops
+# without a scan twin (DFFHQx4, falling edge, asynchronous set and reset),
+# latches, and scan cells and clock gates, which only the scan step and the
+# RTL place.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* \
+                         DHL* DLL* SDF* ICG*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_EFFORT    = medium
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core from cells, taps and macros at this utilization, in this aspect ratio
+# (width over height), with the die this far outside the core.
+export CORE_UTILIZATION = 56
+export CORE_ASPECT      = 1.4
+export CORE_MARGIN      = 2.16
+export SITE             = asap7sc7p5t
+export TAP_CELL         = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     = 25
+export MACRO_HALO       = 1.08
+export TAP_AREA_SHARE   = 0.0053
+
+# Data field: 4 columns by 3 rows of way tiles in the south-east corner. A
+# tile is the way's two data macros with their pins facing a shared channel.
+export FIELD_COLUMNS    = 4
+export FIELD_ROWS       = 3
+export WAY_CHANNEL      = 15.12
+export STATION_CHANNEL  = 15.12
+export COLUMN_GAP       = 1.08
+export ROW_GAP          = 0
+export FIELD_EAST_SPACE = 16.2
+export FIELD_SOUTH_SPACE = 0
+
+# Instance names: the way and half of each data macro, the half that takes
+# the west (mirrored) place of its tile, and the way of each tag macro.
+export DATA_WAY_PATTERN  = {u_way_(\d+)\.}
+export DATA_HALF_PATTERN = {u_(lower|upper)\.}
+export DATA_WEST_HALF    = lower
+export TAG_WAY_PATTERN   = {u_tag_(\d+)\.}
+
+# Tag row along the north edge, east end, in mirrored pairs.
+export TAG_CHANNEL      = 15.12
+export TAG_PAIR_GAP     = 1.08
+export TAG_EAST_SPACE   = 16.2
+
+# Pins: edge segments as fractions of the edge, layers by interface.
+export PIN_LAYERS_NS    = M5 M7
+export PIN_LAYERS_EW    = M4 M6
+export RING_PIN_LAYER   = M6
+export PIN_LENGTH       = 0.5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export PDN_STRAP_PITCH_M5 = 5.4
+export PDN_STRAP_PITCH_M6 = 5.4
+export PDN_MESH_PITCH     = 21.6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export ROUTING_LAYERS   = M2-M7
+export ROUTING_ADJUSTMENT = 0.3
+export CLOCK_LAYERS     = M4-M7
+export PLACE_DENSITY    = 0.60
+export HOLD_MARGIN      = 0
