@@ -1,0 +1,106 @@
+// ============================================================================
+// ca_head_queue.sv  Queue whose head is a register
+// ============================================================================
+
+// The store's full flag is not needed
+/* verilator lint_off PINCONNECTEMPTY */
+
+module ca_head_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [1:0]                 push,
+  input  logic [WIDTH-1:0]           push_data0,
+  input  logic [WIDTH-1:0]           push_data1,
+  input  logic                       pop,
+  output logic                       head_valid,
+  output logic [WIDTH-1:0]           head,
+  output logic                       full,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+
+  localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(DEPTH);
+
+  logic                             head_free;
+  logic [1:0]                       store_push;
+  logic                             store_pop;
+  logic [WIDTH-1:0]                 store_head;
+  logic                             store_empty;
+  logic [$clog2(DEPTH)-1:0]         store_count;
+  logic [COUNT_WIDTH-1:0]           next_count;
+
+  // Head selection
+  // The head takes the oldest entry: the store, then push port 0, then port 1.
+  // Whatever the head does not take goes into the store.
+  assign head_free = !head_valid || pop;
+
+  always_comb begin
+    store_push = push;
+    store_pop  = 1'b0;
+    if (head_free && !store_empty) begin
+      store_pop = 1'b1;
+    end else if (head_free && push[0]) begin
+      store_push = {push[1], 1'b0};
+    end else if (head_free) begin
+      store_push = 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free && !store_empty) begin
+      head <= store_head;
+    end else if (head_free && push[0]) begin
+      head <= push_data0;
+    end else if (head_free && push[1]) begin
+      head <= push_data1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= !store_empty || push[0] || push[1];
+    end
+  end
+
+  // Entries behind the head
+  ca_fifo_dual_push #(
+    .WIDTH (WIDTH),
+    .DEPTH (DEPTH - 1)
+  ) u_store (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (store_push),
+    .push_data0 (push_data0),
+    .push_data1 (push_data1),
+    .pop        (store_pop),
+    .head       (store_head),
+    .empty      (store_empty),
+    .full       (),
+    .count      (store_count)
+  );
+
+  // Occupancy
+  assign next_count = count + COUNT_WIDTH'(push[0]) + COUNT_WIDTH'(push[1]) - COUNT_WIDTH'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      full  <= 1'b0;
+    end else begin
+      count <= next_count;
+      full  <= next_count == FULL_COUNT;
+    end
+  end
+
+  // Caller errors
+  no_overflow:   assert property (@(posedge clk) disable iff (!rst_n) 32'(count) + 32'(push[0]) + 32'(push[1]) - 32'(pop) <= DEPTH);
+  pop_with_head: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  count_matches: assert property (@(posedge clk) disable iff (!rst_n) 32'(count) == 32'(head_valid) + 32'(store_count));
+
+endmodule
