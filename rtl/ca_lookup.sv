@@ -1,0 +1,836 @@
+// ============================================================================
+// ca_lookup.sv  Lookup pipeline with tag and replacement memories
+// ============================================================================
+
+module ca_lookup
+  import ca_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  output logic         init_done,
+
+  // Ring request head and write line
+  input  logic         request_valid,
+  input  logic [79:0]  request,
+  output logic         request_pop,
+  input  logic         line_valid,
+  input  logic [511:0] line,
+  output logic         line_pop,
+  input  logic         ring_line_pending,
+
+  // Snoop head
+  input  logic         snoop_valid,
+  input  logic [77:0]  snoop_header,
+  output logic         snoop_pop,
+
+  // Fill queue
+  input  logic         fill_valid,
+  input  logic [1:0]   fill_slot,
+  input  line_t        fill_line,
+  input  logic [63:0]  fill_tag_word,
+  input  logic [3:0]   fill_way,
+  input  logic [3:0]   fill_opcode,
+  input  logic [7:0]   fill_ring_id,
+  input  logic [511:0] fill_data [FILL_SLOTS],
+  output logic         fill_issue,
+  output logic         fill_retire,
+
+  // State updates from the tracker
+  input  logic         update_valid,
+  input  logic [5:0]   update_entry,
+  input  line_t        update_line,
+  input  logic [3:0]   update_opcode,
+  output logic         update_done,
+  output logic [5:0]   update_done_entry,
+
+  // Tracker address match at A1
+  output lookup_t      match_lookup,
+  input  logic         match_miss,
+  input  logic         match_writeback,
+  input  logic         match_fill,
+  input  logic [11:0]  locked_ways,
+
+  // Allocation at A3
+  input  logic         free_one,
+  input  logic         free_two,
+  input  logic [5:0]   free_second,
+  output logic         allocate,
+  output logic [3:0]   allocate_opcode,
+  output line_t        allocate_line,
+  output logic [7:0]   allocate_ring_id,
+  output logic [3:0]   allocate_way,
+  output logic         allocate_writeback,
+  output line_t        allocate_victim,
+
+  // Configuration
+  output logic         cfg_valid,
+  output logic         cfg_write,
+  output logic         cfg_bad,
+  output logic [7:0]   cfg_index,
+  output logic [15:0]  cfg_data,
+  output logic [7:0]   cfg_id,
+  input  logic [1:0]   node_id,
+  // Bits 15:14 and 7 of INJECT_CTRL hold no field
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  inject_ctrl,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]   inject_set,
+  output logic         count_tag_ce,
+  output logic         count_tag_ue,
+
+  // Queue space
+  input  logic [3:0]   hom_free,
+  input  logic [2:0]   drs_free,
+  input  logic [2:0]   beat_free,
+  input  logic [2:0]   response_free,
+  input  logic         tracker_drs_want,
+  input  logic [1:0]   tracker_drs_remaining,
+  output logic [4:0]   hom_pending,
+  output logic [4:0]   drs_pending,
+  output logic         drs_busy,
+
+  // Data array
+  output logic         array_access,
+  output logic         array_write,
+  output logic [7:0]   array_address,
+  output logic [11:0]  array_way,
+  output logic [511:0] array_write_data,
+
+  // Stages after the decision
+  output action_t      stage3,
+  output action_t      stage4,
+  output action_t      stage5,
+  output action_t      stage6
+);
+
+  // ==========================================================================
+  // Initialization and arbitration (A0)
+  // ==========================================================================
+  logic       init_active;
+  logic [7:0] init_address;
+
+  ca_tag_init u_tag_init (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .active    (init_active),
+    .address   (init_address),
+    .init_done (init_done)
+  );
+
+  lookup_t stage1;
+  lookup_t stage2;
+  lookup_t issue;
+  logic    ring_replay;
+  logic    snoop_replay;
+  logic    update_replay;
+  logic [5:0] update_replay_entry;
+  logic    fill_priority;
+
+  ca_lookup_arbiter u_arbiter (
+    .init_done             (init_done),
+    .request_valid         (request_valid),
+    .request               (request),
+    .line_valid            (line_valid),
+    .ring_line_pending     (ring_line_pending),
+    .ring_replay           (ring_replay),
+    .snoop_valid           (snoop_valid),
+    .snoop_header          (snoop_header),
+    .snoop_replay          (snoop_replay),
+    .fill_priority         (fill_priority),
+    .fill_valid            (fill_valid),
+    .fill_slot             (fill_slot),
+    .fill_line             (fill_line),
+    .fill_tag_word         (fill_tag_word),
+    .fill_way              (fill_way),
+    .fill_opcode           (fill_opcode),
+    .fill_ring_id          (fill_ring_id),
+    .update_valid          (update_valid),
+    .update_entry          (update_entry),
+    .update_line           (update_line),
+    .update_opcode         (update_opcode),
+    .update_replay         (update_replay && update_replay_entry == update_entry),
+    .stage1                (stage1),
+    .stage2                (stage2),
+    .stage3                (stage3),
+    .stage4                (stage4),
+    .stage5                (stage5),
+    .stage6                (stage6),
+    .hom_free              (hom_free),
+    .drs_free              (drs_free),
+    .beat_free             (beat_free),
+    .response_free         (response_free),
+    .tracker_drs_want      (tracker_drs_want),
+    .tracker_drs_remaining (tracker_drs_remaining),
+    .issue                 (issue),
+    .fill_issue            (fill_issue),
+    .hom_pending           (hom_pending),
+    .drs_pending           (drs_pending),
+    .drs_busy              (drs_busy)
+  );
+
+  // ==========================================================================
+  // Tag and replacement memories
+  // ==========================================================================
+  // One port per tag macro: initialization, then the write slot of the
+  // lookup in A3, then a fill's own write, else the read of the new lookup.
+  logic [63:0]  rewrite_word [WAYS];
+  logic         tag_enable;
+  logic [11:0]  tag_write_way;
+  logic [7:0]   tag_address;
+  logic [63:0]  tag_write_word [WAYS];
+  logic [63:0]  tag_read_word [WAYS];
+
+  always_comb begin
+    tag_enable    = 1'b0;
+    tag_write_way = '0;
+    tag_address   = issue.line[7:0];
+    for (int way = 0; way < WAYS; way++) begin
+      tag_write_word[way] = stage3.rewrite ? rewrite_word[way] : stage3.tag_word;
+    end
+
+    if (init_active) begin
+      tag_enable    = 1'b1;
+      tag_write_way = '1;
+      tag_address   = init_address;
+      for (int way = 0; way < WAYS; way++) begin
+        tag_write_word[way] = '0;
+      end
+    end else if (stage3.valid && stage3.tag_write != '0) begin
+      tag_enable    = 1'b1;
+      tag_write_way = stage3.tag_write;
+      tag_address   = stage3.line[7:0];
+    end else if (issue.valid && issue.source == SOURCE_FILL) begin
+      tag_enable    = 1'b1;
+      tag_write_way = 12'(1) << issue.fill_way;
+      for (int way = 0; way < WAYS; way++) begin
+        tag_write_word[way] = fill_tag_word;
+      end
+    end else if (issue.valid && !issue.configuration) begin
+      tag_enable = 1'b1;
+    end
+  end
+
+  // Named one by one, because the floorplan places them by instance name
+  ca_sram_tag u_tag_0 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[0]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[0]),
+    .read_data    (tag_read_word[0])
+  );
+
+  ca_sram_tag u_tag_1 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[1]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[1]),
+    .read_data    (tag_read_word[1])
+  );
+
+  ca_sram_tag u_tag_2 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[2]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[2]),
+    .read_data    (tag_read_word[2])
+  );
+
+  ca_sram_tag u_tag_3 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[3]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[3]),
+    .read_data    (tag_read_word[3])
+  );
+
+  ca_sram_tag u_tag_4 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[4]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[4]),
+    .read_data    (tag_read_word[4])
+  );
+
+  ca_sram_tag u_tag_5 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[5]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[5]),
+    .read_data    (tag_read_word[5])
+  );
+
+  ca_sram_tag u_tag_6 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[6]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[6]),
+    .read_data    (tag_read_word[6])
+  );
+
+  ca_sram_tag u_tag_7 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[7]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[7]),
+    .read_data    (tag_read_word[7])
+  );
+
+  ca_sram_tag u_tag_8 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[8]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[8]),
+    .read_data    (tag_read_word[8])
+  );
+
+  ca_sram_tag u_tag_9 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[9]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[9]),
+    .read_data    (tag_read_word[9])
+  );
+
+  ca_sram_tag u_tag_10 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[10]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[10]),
+    .read_data    (tag_read_word[10])
+  );
+
+  ca_sram_tag u_tag_11 (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .chip_enable  (tag_enable),
+    .write_enable (tag_write_way[11]),
+    .address      (tag_address),
+    .write_data   (tag_write_word[11]),
+    .read_data    (tag_read_word[11])
+  );
+
+  logic        repl_read;
+  logic        repl_write;
+  logic [6:0]  repl_write_address;
+  logic [63:0] repl_write_data;
+  logic [63:0] repl_write_mask;
+  logic [63:0] repl_read_word;
+
+  assign repl_read = issue.valid && issue.source != SOURCE_FILL && !issue.configuration;
+
+  // Two sets per word: the even set in bits 23:0, the odd set in 55:32
+  always_comb begin
+    repl_write         = stage3.valid && stage3.repl_write;
+    repl_write_address = stage3.line[7:1];
+    repl_write_data    = '0;
+    repl_write_mask    = '0;
+    repl_write_data[32*stage3.line[0] +: 24] = stage3.repl_data;
+    repl_write_mask[32*stage3.line[0] +: 24] = stage3.repl_mask;
+    if (init_active) begin
+      repl_write         = 1'b1;
+      repl_write_address = init_address[7:1];
+      repl_write_data    = '0;
+      repl_write_mask    = '1;
+    end
+  end
+
+  ca_sram_repl u_repl (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .read_enable   (repl_read),
+    .read_address  (issue.line[7:1]),
+    .read_data     (repl_read_word),
+    .write_enable  (repl_write),
+    .write_address (repl_write_address),
+    .write_data    (repl_write_data),
+    .write_mask    (repl_write_mask)
+  );
+
+  // ==========================================================================
+  // A1: configuration, tag check and tracker match
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    stage1 <= issue;
+    if (!rst_n) begin
+      stage1.valid <= 1'b0;
+    end
+  end
+
+  // The request stays at the ring head until it leaves A2
+  assign cfg_valid = stage1.valid && stage1.configuration;
+  assign cfg_write = stage1.opcode == RING_CFG_WR;
+  assign cfg_bad   = stage1.opcode != RING_CFG_WR && stage1.opcode != RING_CFG_RD;
+  assign cfg_index = request[7:0];
+  assign cfg_data  = request[61:46];
+  assign cfg_id    = stage1.ring_id;
+
+  // Tag error injection, bits 41:0 of the word only
+  logic [63:0] inject_bits;
+  logic        inject_tag_set;
+
+  always_comb begin
+    inject_bits = 64'(1) << inject_ctrl[13:8];
+    if (inject_ctrl[2]) begin
+      inject_bits |= 64'(2) << inject_ctrl[13:8];
+    end
+    inject_bits[63:42] = '0;
+  end
+
+  assign inject_tag_set = inject_ctrl[0] && stage1.line[7:0] == inject_set;
+
+  logic [11:0] way_hit;
+  logic [11:0] way_correctable;
+  logic [11:0] way_uncorrectable;
+  logic [63:0] corrected_word [WAYS];
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_check
+    ca_tag_check u_check (
+      .read_word      (tag_read_word[way]),
+      .inject_mask    (inject_tag_set && inject_ctrl[6:3] == 4'(way) ? inject_bits : '0),
+      .lookup_tag     (stage1.line[39:8]),
+      .use_corrected  (stage1.replay),
+      .hit            (way_hit[way]),
+      .correctable    (way_correctable[way]),
+      .uncorrectable  (way_uncorrectable[way]),
+      .corrected_word (corrected_word[way])
+    );
+  end
+
+  assign match_lookup = stage1;
+
+  // ==========================================================================
+  // A2 register
+  // ==========================================================================
+  logic [63:0] word [WAYS];
+  logic [11:0] hit_way;
+  logic [11:0] correctable;
+  logic [11:0] uncorrectable;
+  logic [23:0] rrpv;
+  logic        matched_miss;
+  logic        matched_writeback;
+  logic        matched_fill;
+  logic [11:0] locked;
+
+  always_ff @(posedge clk) begin
+    stage2            <= stage1;
+    word              <= corrected_word;
+    hit_way           <= way_hit;
+    correctable       <= way_correctable;
+    uncorrectable     <= way_uncorrectable;
+    rrpv              <= repl_read_word[32*stage1.line[0] +: 24];
+    matched_miss      <= match_miss;
+    matched_writeback <= match_writeback;
+    matched_fill      <= match_fill;
+    locked            <= locked_ways;
+    if (!rst_n) begin
+      stage2.valid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // A2 to A3: decision
+  // ==========================================================================
+  logic [11:0] invalid;
+  logic [11:0] victim_way;
+  logic        victim_found;
+  logic [23:0] aged_rrpv;
+  logic        hit;
+  logic [2:0]  hit_state;
+  logic [63:0] hit_word;
+  logic [3:0]  hit_index;
+  logic [63:0] victim_word;
+  logic [3:0]  victim_index;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      invalid[way] = word[way][STATE_LSB +: 3] == STATE_I;
+    end
+  end
+
+  ca_victim_select u_victim (
+    .invalid   (invalid),
+    .locked    (locked),
+    .rrpv      (rrpv),
+    .victim    (victim_way),
+    .found     (victim_found),
+    .aged_rrpv (aged_rrpv)
+  );
+
+  // One-hot selections
+  always_comb begin
+    hit_word     = '0;
+    victim_word  = '0;
+    hit_index    = '0;
+    victim_index = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      hit_word    |= hit_way[way] ? word[way] : '0;
+      victim_word |= victim_way[way] ? word[way] : '0;
+      hit_index   |= hit_way[way] ? 4'(way) : '0;
+      victim_index |= victim_way[way] ? 4'(way) : '0;
+    end
+  end
+
+  assign hit       = hit_way != '0;
+  assign hit_state = hit ? hit_word[STATE_LSB +: 3] : STATE_I;
+
+  // Snoop table: response, forwarded data and the state after
+  logic [3:0] snoop_response;
+  logic       snoop_forward;
+  logic [3:0] snoop_data_opcode;
+  logic [2:0] snoop_state;
+
+  always_comb begin
+    snoop_response    = HOM_RSP_I;
+    snoop_forward     = 1'b0;
+    snoop_data_opcode = DRS_DATA_M;
+    snoop_state       = STATE_I;
+    if (stage2.opcode == SNP_DATA) begin
+      case (hit_state)
+        STATE_M: begin
+          snoop_response = HOM_RSP_FWD_I;
+          snoop_forward  = 1'b1;
+        end
+        STATE_F: begin
+          snoop_response    = HOM_RSP_FWD_S;
+          snoop_forward     = 1'b1;
+          snoop_data_opcode = DRS_DATA_F;
+          snoop_state       = STATE_S;
+        end
+        STATE_E, STATE_S: begin
+          snoop_response = HOM_RSP_S;
+          snoop_state    = STATE_S;
+        end
+        default: snoop_response = HOM_RSP_I;
+      endcase
+    end else if (stage2.opcode == SNP_INV_OWN) begin
+      case (hit_state)
+        STATE_M: begin
+          snoop_response = HOM_RSP_FWD_I;
+          snoop_forward  = 1'b1;
+        end
+        STATE_F: begin
+          snoop_response    = HOM_RSP_FWD_I;
+          snoop_forward     = 1'b1;
+          snoop_data_opcode = DRS_DATA_E;
+        end
+        default: snoop_response = HOM_RSP_I;
+      endcase
+    end
+  end
+
+  // Check bits of a written ring line and of a changed tag word
+  logic [19:0] line_check;
+  logic [34:0] new_tag_data;
+  logic [6:0]  new_tag_check;
+
+  ca_secded_data_encode u_encode_lower (
+    .data  (line[255:0]),
+    .check (line_check[9:0])
+  );
+
+  ca_secded_data_encode u_encode_upper (
+    .data  (line[511:256]),
+    .check (line_check[19:10])
+  );
+
+  ca_secded_tag_encode u_encode_tag (
+    .data  (new_tag_data),
+    .check (new_tag_check)
+  );
+
+  logic        source_checks;
+  logic        tag_error;
+  logic        proceed;
+  logic        hold_snoop;
+  logic [2:0]  new_state;
+  logic        state_change;
+  logic        write_line;
+  logic [19:0] new_line_check;
+  action_t     decision;
+
+  assign source_checks = stage2.source != SOURCE_FILL && !stage2.configuration;
+  assign tag_error     = stage2.valid && source_checks && !stage2.replay && (correctable != '0 || uncorrectable != '0);
+
+  always_comb begin
+    decision           = '0;
+    decision.valid     = stage2.valid;
+    decision.source    = stage2.source;
+    decision.line      = stage2.line;
+    decision.ring_id   = stage2.ring_id;
+    decision.rnid      = stage2.rnid;
+    decision.rtid      = stage2.rtid;
+    decision.slot      = stage2.slot;
+    decision.entry     = stage2.entry;
+    proceed            = 1'b0;
+    hold_snoop         = 1'b0;
+    new_state          = hit_state;
+    state_change       = 1'b0;
+    write_line         = 1'b0;
+    new_line_check     = hit_word[LOWER_CHECK_LSB +: 20];
+    allocate           = 1'b0;
+    allocate_opcode    = stage2.opcode;
+    allocate_way       = hit_index;
+    allocate_writeback = 1'b0;
+    array_access       = 1'b0;
+    array_write        = 1'b0;
+    array_way          = hit_way;
+    line_pop           = 1'b0;
+
+    if (!stage2.valid) begin
+      decision.valid = 1'b0;
+    end else if (tag_error) begin
+      // Rewrite the erroring words and replay from the source
+      decision.tag_write = correctable | uncorrectable;
+      decision.rewrite   = 1'b1;
+    end else begin
+      case (stage2.source)
+        SOURCE_RING: begin
+          if (stage2.configuration) begin
+            proceed = 1'b1;
+          end else if (matched_miss || matched_writeback || matched_fill) begin
+            proceed = 1'b0;
+          end else if (hit && (hit_state == STATE_M || hit_state == STATE_E || stage2.opcode == RING_RD)) begin
+            // Hit that needs no link traffic
+            proceed                 = 1'b1;
+            decision.repl_write     = 1'b1;
+            decision.repl_mask[2*hit_index +: 2] = 2'b11;
+            decision.response       = 1'b1;
+            array_access            = 1'b1;
+            if (stage2.opcode == RING_WB) begin
+              write_line              = 1'b1;
+              array_write             = 1'b1;
+              line_pop                = 1'b1;
+              new_state               = STATE_M;
+              state_change            = 1'b1;
+              new_line_check          = line_check;
+              decision.response_code  = RSP_WB_DONE;
+            end else begin
+              decision.data_read      = 1'b1;
+              decision.destination    = TO_RING;
+              decision.data_check     = hit_word[LOWER_CHECK_LSB +: 20];
+              decision.response_code  = RSP_RD_DATA;
+              if (stage2.opcode == RING_RD_OWN) begin
+                new_state    = STATE_M;
+                state_change = hit_state == STATE_E;
+              end
+              decision.response_state = response_state(new_state);
+            end
+          end else if (hit) begin
+            // Upgrade of a shared or forwardable copy, filled in place
+            proceed  = free_one;
+            allocate = free_one;
+          end else if (victim_found && free_one && (free_two || victim_word[STATE_LSB +: 3] != STATE_M)) begin
+            proceed      = 1'b1;
+            allocate     = 1'b1;
+            allocate_way = victim_index;
+            decision.repl_write = 1'b1;
+            decision.repl_data  = aged_rrpv;
+            decision.repl_mask  = '1;
+            if (victim_word[STATE_LSB +: 3] != STATE_I) begin
+              decision.tag_write = victim_way;
+            end
+            if (victim_word[STATE_LSB +: 3] == STATE_M) begin
+              allocate_writeback   = 1'b1;
+              array_access         = 1'b1;
+              array_way            = victim_way;
+              decision.line        = {victim_word[TAG_LSB +: 32], stage2.line[7:0]};
+              decision.entry       = free_second;
+              decision.data_read   = 1'b1;
+              decision.destination = TO_BUFFER;
+              decision.data_check  = victim_word[LOWER_CHECK_LSB +: 20];
+              decision.hom_push    = 1'b1;
+              decision.hom_opcode  = HOM_WB_M_TO_I;
+              decision.rnid        = node_id;
+              decision.rtid        = 8'(free_second);
+            end
+          end
+        end
+
+        SOURCE_SNOOP: begin
+          if (matched_fill) begin
+            hold_snoop = 1'b1;
+          end else begin
+            proceed             = 1'b1;
+            new_state           = snoop_state;
+            state_change        = hit && snoop_state != hit_state;
+            decision.hom_push   = 1'b1;
+            decision.hom_opcode = snoop_response;
+            if (matched_miss) begin
+              decision.hom_opcode = HOM_RSP_CNFLT;
+            end else if (matched_writeback) begin
+              decision.hom_opcode = HOM_RSP_I_WB;
+            end else if (snoop_forward) begin
+              array_access         = 1'b1;
+              decision.data_read   = 1'b1;
+              decision.destination = TO_LINK;
+              decision.data_check  = hit_word[LOWER_CHECK_LSB +: 20];
+              decision.drs_forward = 1'b1;
+              decision.drs_opcode  = snoop_data_opcode;
+            end
+          end
+        end
+
+        SOURCE_UPDATE: begin
+          proceed      = 1'b1;
+          new_state    = snoop_state;
+          state_change = hit && snoop_state != hit_state;
+        end
+
+        default: begin
+          // Fill: the tag word was written at issue
+          proceed                 = 1'b1;
+          write_line              = 1'b1;
+          array_access            = 1'b1;
+          array_write             = 1'b1;
+          array_way               = 12'(1) << stage2.fill_way;
+          decision.repl_write     = 1'b1;
+          decision.repl_data[2*stage2.fill_way +: 2] = 2'd2;
+          decision.repl_mask[2*stage2.fill_way +: 2] = 2'b11;
+          decision.response       = 1'b1;
+          decision.response_state = response_state(stage2.fill_state);
+          if (stage2.opcode == RING_WB) begin
+            decision.response_code = RSP_WB_DONE;
+          end else begin
+            decision.response_code = RSP_RD_DATA;
+            decision.data_read     = 1'b1;
+            decision.from_fill     = 1'b1;
+            decision.destination   = TO_RING;
+            decision.data_check    = stage2.fill_check;
+          end
+        end
+      endcase
+
+      if (state_change) begin
+        decision.tag_write = hit_way;
+      end
+    end
+
+    // Ways 12 to 15 select nothing
+    decision.inject = inject_ctrl[1] && stage2.line[7:0] == inject_set && inject_ctrl[6:3] < 4'd12
+                   && array_way[inject_ctrl[6:3]];
+  end
+
+  // New word of a changed line
+  assign new_tag_data = {new_state, hit_word[TAG_LSB +: 32]};
+
+  always_comb begin
+    decision.tag_word = '0;
+    if (!(decision.source == SOURCE_RING && allocate)) begin
+      decision.tag_word[TAG_LSB +: 32]         = hit_word[TAG_LSB +: 32];
+      decision.tag_word[STATE_LSB +: 3]        = new_state;
+      decision.tag_word[TAG_CHECK_LSB +: 7]    = new_tag_check;
+      decision.tag_word[LOWER_CHECK_LSB +: 20] = new_line_check;
+    end
+  end
+
+  // Data array, presented before A3
+  assign array_address    = stage2.line[7:0];
+  assign array_write_data = write_line && stage2.source == SOURCE_FILL ? fill_data[stage2.slot] : line;
+
+  assign allocate_line      = stage2.line;
+  assign allocate_ring_id   = stage2.ring_id;
+  assign allocate_victim    = {victim_word[TAG_LSB +: 32], stage2.line[7:0]};
+
+  // Source handshakes
+  assign request_pop  = stage2.valid && stage2.source == SOURCE_RING && proceed;
+  assign snoop_pop    = stage2.valid && stage2.source == SOURCE_SNOOP && proceed;
+  assign update_done  = stage2.valid && stage2.source == SOURCE_UPDATE && proceed;
+  assign update_done_entry = stage2.entry;
+  assign count_tag_ce = tag_error && correctable != '0;
+  assign count_tag_ue = tag_error && uncorrectable != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_replay   <= 1'b0;
+      snoop_replay  <= 1'b0;
+      update_replay <= 1'b0;
+      fill_priority <= 1'b0;
+    end else begin
+      if (tag_error && stage2.source == SOURCE_RING) begin
+        ring_replay <= 1'b1;
+      end else if (request_pop) begin
+        ring_replay <= 1'b0;
+      end
+
+      if (tag_error && stage2.source == SOURCE_SNOOP) begin
+        snoop_replay <= 1'b1;
+      end else if (snoop_pop) begin
+        snoop_replay <= 1'b0;
+      end
+
+      if (tag_error && stage2.source == SOURCE_UPDATE) begin
+        update_replay <= 1'b1;
+      end else if (update_done) begin
+        update_replay <= 1'b0;
+      end
+
+      if (hold_snoop) begin
+        fill_priority <= 1'b1;
+      end else if (fill_retire) begin
+        fill_priority <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_error && stage2.source == SOURCE_UPDATE) begin
+      update_replay_entry <= stage2.entry;
+    end
+  end
+
+  // ==========================================================================
+  // A3 to A7
+  // ==========================================================================
+  // Rewrite words load only on a tag error, through their own clock gate
+  logic rewrite_clock;
+
+  ca_clock_gate u_rewrite_gate (
+    .clk         (clk),
+    .enable      (tag_error),
+    .test_enable (scan_en),
+    .gated_clk   (rewrite_clock)
+  );
+
+  always_ff @(posedge rewrite_clock) begin
+    rewrite_word <= word;
+  end
+
+  always_ff @(posedge clk) begin
+    stage3 <= decision;
+    stage4 <= stage3;
+    stage5 <= stage4;
+    stage6 <= stage5;
+    if (!rst_n) begin
+      stage3.valid <= 1'b0;
+      stage4.valid <= 1'b0;
+      stage5.valid <= 1'b0;
+      stage6.valid <= 1'b0;
+    end
+  end
+
+  assign fill_retire = stage5.valid && stage5.source == SOURCE_FILL;
+
+endmodule

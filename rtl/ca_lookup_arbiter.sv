@@ -1,0 +1,241 @@
+// ============================================================================
+// ca_lookup_arbiter.sv  Lookup source selection and queue reservations
+// ============================================================================
+
+module ca_lookup_arbiter
+  import ca_pkg::*;
+(
+  // Heads and stages are read only in the fields that decide an issue
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         init_done,
+
+  // Ring request head
+  input  logic         request_valid,
+  input  logic [79:0]  request,
+  input  logic         line_valid,
+  input  logic         ring_line_pending,
+  input  logic         ring_replay,
+
+  // Snoop head
+  input  logic         snoop_valid,
+  input  logic [77:0]  snoop_header,
+  input  logic         snoop_replay,
+  input  logic         fill_priority,
+
+  // Fill queue slot next to issue
+  input  logic         fill_valid,
+  input  logic [1:0]   fill_slot,
+  input  line_t        fill_line,
+  input  logic [63:0]  fill_tag_word,
+  input  logic [3:0]   fill_way,
+  input  logic [3:0]   fill_opcode,
+  input  logic [7:0]   fill_ring_id,
+
+  // State update from a tracker entry
+  input  logic         update_valid,
+  input  logic [5:0]   update_entry,
+  input  line_t        update_line,
+  input  logic [3:0]   update_opcode,
+  input  logic         update_replay,
+
+  // Lookups in flight
+  input  lookup_t      stage1,
+  input  lookup_t      stage2,
+  input  action_t      stage3,
+  input  action_t      stage4,
+  input  action_t      stage5,
+  input  action_t      stage6,
+
+  // Free space in the queues behind the pipeline
+  input  logic [3:0]   hom_free,
+  input  logic [2:0]   drs_free,
+  input  logic [2:0]   beat_free,
+  input  logic [2:0]   response_free,
+  input  logic         tracker_drs_want,
+  input  logic [1:0]   tracker_drs_remaining,
+
+  /* verilator lint_on UNUSEDSIGNAL */
+  output lookup_t      issue,
+  output logic         fill_issue,
+  output logic [4:0]   hom_pending,
+  output logic [4:0]   drs_pending,
+  output logic         drs_busy
+);
+
+  // ==========================================================================
+  // Reservations counted over the lookups in flight
+  // ==========================================================================
+  logic [4:0] beat_pending;
+  logic [3:0] response_pending;
+
+  always_comb begin
+    beat_pending = 5'(stage1.beat_user) + 5'(stage2.beat_user);
+    beat_pending += 5'(stage3.data_read && stage3.destination == TO_RING);
+    beat_pending += 5'(stage4.data_read && stage4.destination == TO_RING);
+    beat_pending += 5'(stage5.data_read && stage5.destination == TO_RING);
+    beat_pending = 2 * beat_pending;
+    beat_pending += 5'(stage6.data_read && stage6.destination == TO_RING);
+
+    response_pending = 4'(stage1.response_user) + 4'(stage2.response_user);
+    response_pending += 4'(stage3.response) + 4'(stage4.response) + 4'(stage5.response);
+    response_pending += 4'(stage1.valid && stage1.configuration);
+    response_pending += 4'(stage2.valid && stage2.configuration);
+
+    hom_pending = 5'(stage1.hom_user) + 5'(stage2.hom_user) + 5'(stage3.hom_push);
+
+    drs_pending = 5'(stage1.drs_user) + 5'(stage2.drs_user);
+    drs_pending += 5'(stage3.drs_forward) + 5'(stage4.drs_forward);
+    drs_pending = 3 * drs_pending;
+    drs_pending += 5'(2 * stage5.drs_forward) + 5'(stage6.drs_forward);
+  end
+
+  // A forwarding snoop pushes its three flits from A4 to A6; the tracker
+  // starts a message of its own only when none of these can overlap it.
+  assign drs_busy = stage2.drs_user | stage3.drs_forward | stage4.drs_forward
+                  | stage5.drs_forward | stage6.drs_forward;
+
+  logic beats_ok;
+  logic response_ok;
+  logic hom_ok;
+  logic drs_ok;
+  logic data_ok;
+
+  assign beats_ok    = 5'(beat_free) >= beat_pending + 5'd2;
+  assign response_ok = 4'(response_free) >= response_pending + 4'd1;
+  assign hom_ok      = 5'(hom_free) >= hom_pending + 5'd2;
+  assign drs_ok      = !tracker_drs_want && 5'(drs_free) >= drs_pending + 5'd3 + 5'(tracker_drs_remaining);
+  assign data_ok     = !stage1.data_user;
+
+  // ==========================================================================
+  // Same-set interlock and the tag write slot
+  // ==========================================================================
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic set_busy(
+    input logic [7:0] set,
+    input lookup_t    first,
+    input lookup_t    second,
+    input action_t    third
+  );
+    return (first.valid && first.line[7:0] == set)
+         | (second.valid && second.line[7:0] == set)
+         | (third.valid && third.line[7:0] == set);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic write_slot;
+
+  assign write_slot = stage3.valid && stage3.tag_write != '0;
+
+  // ==========================================================================
+  // Candidates
+  // ==========================================================================
+  line_t      snoop_line;
+  logic [3:0] snoop_opcode;
+  logic       snoop_forwards;
+  logic       snoop_ready;
+  logic       fill_reads;
+  logic       fill_ready;
+  logic       update_ready;
+  line_t      ring_line;
+  logic [3:0] ring_opcode;
+  logic       ring_read;
+  logic       ring_write;
+  logic       ring_configuration;
+  logic       ring_ready;
+  logic       snoop_in_flight;
+  logic       update_in_flight;
+  logic       ring_in_flight;
+
+  assign snoop_line     = snoop_header[HDR_LINE_LSB +: 40];
+  assign snoop_opcode   = snoop_header[HDR_OPCODE_LSB +: 4];
+  assign snoop_forwards = snoop_opcode != SNP_INV_ITOE;
+
+  assign snoop_in_flight  = (stage1.valid && stage1.source == SOURCE_SNOOP) | (stage2.valid && stage2.source == SOURCE_SNOOP);
+  assign update_in_flight = (stage1.valid && stage1.source == SOURCE_UPDATE) | (stage2.valid && stage2.source == SOURCE_UPDATE);
+  assign ring_in_flight   = (stage1.valid && stage1.source == SOURCE_RING) | (stage2.valid && stage2.source == SOURCE_RING);
+
+  assign snoop_ready = snoop_valid && !snoop_in_flight && !fill_priority && hom_ok
+                    && (!snoop_forwards || (drs_ok && data_ok))
+                    && !set_busy(snoop_line[7:0], stage1, stage2, stage3);
+
+  assign fill_reads = fill_opcode != RING_WB;
+  assign fill_ready = fill_valid && response_ok && (!fill_reads || (beats_ok && data_ok))
+                   && !set_busy(fill_line[7:0], stage1, stage2, stage3);
+
+  assign update_ready = update_valid && !update_in_flight
+                     && !set_busy(update_line[7:0], stage1, stage2, stage3);
+
+  assign ring_line          = request[45:6];
+  assign ring_opcode        = request[79:76];
+  assign ring_read          = ring_opcode == RING_RD || ring_opcode == RING_RD_OWN;
+  assign ring_write         = ring_opcode == RING_WB;
+  assign ring_configuration = !ring_read && !ring_write;
+
+  always_comb begin
+    if (ring_configuration) begin
+      ring_ready = response_ok;
+    end else begin
+      ring_ready = response_ok && hom_ok && data_ok
+                && (ring_read ? beats_ok : line_valid && !ring_line_pending)
+                && !set_busy(ring_line[7:0], stage1, stage2, stage3);
+    end
+    ring_ready = ring_ready && request_valid && !ring_in_flight;
+  end
+
+  // ==========================================================================
+  // Selection: snoop, fill, state update, ring request
+  // ==========================================================================
+  always_comb begin
+    issue      = '0;
+    fill_issue = 1'b0;
+
+    if (!init_done || write_slot) begin
+      issue.valid = 1'b0;
+    end else if (snoop_ready) begin
+      issue.valid     = 1'b1;
+      issue.source    = SOURCE_SNOOP;
+      issue.opcode    = snoop_opcode;
+      issue.line      = snoop_line;
+      issue.rnid      = snoop_header[HDR_RNID_LSB +: 2];
+      issue.rtid      = snoop_header[HDR_RTID_LSB +: 8];
+      issue.replay    = snoop_replay;
+      issue.data_user = snoop_forwards;
+      issue.drs_user  = snoop_forwards;
+      issue.hom_user  = 1'b1;
+    end else if (fill_ready) begin
+      issue.valid         = 1'b1;
+      issue.source        = SOURCE_FILL;
+      issue.opcode        = fill_opcode;
+      issue.line          = fill_line;
+      issue.ring_id       = fill_ring_id;
+      issue.slot          = fill_slot;
+      issue.fill_way      = fill_way;
+      issue.fill_state    = fill_tag_word[STATE_LSB +: 3];
+      issue.fill_check    = fill_tag_word[LOWER_CHECK_LSB +: 20];
+      issue.data_user     = fill_reads;
+      issue.beat_user     = fill_reads;
+      issue.response_user = 1'b1;
+      fill_issue          = 1'b1;
+    end else if (update_ready) begin
+      issue.valid  = 1'b1;
+      issue.source = SOURCE_UPDATE;
+      issue.opcode = update_opcode;
+      issue.line   = update_line;
+      issue.entry  = update_entry;
+      issue.replay = update_replay;
+    end else if (ring_ready) begin
+      issue.valid         = 1'b1;
+      issue.source        = SOURCE_RING;
+      issue.configuration = ring_configuration;
+      issue.opcode        = ring_opcode;
+      issue.line          = ring_line;
+      issue.ring_id       = request[75:68];
+      issue.replay        = ring_replay;
+      issue.data_user     = !ring_configuration;
+      issue.beat_user     = ring_read;
+      issue.response_user = !ring_configuration;
+      issue.hom_user      = !ring_configuration;
+    end
+  end
+
+endmodule

@@ -1,0 +1,553 @@
+// ============================================================================
+// ca_tracker.sv  Tracker entries, message sequencing and fill queue
+// ============================================================================
+
+module ca_tracker
+  import ca_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [1:0]   node_id,
+
+  // Address match of the lookup in A1
+  input  lookup_t      match_lookup,
+  output logic         match_miss,
+  output logic         match_writeback,
+  output logic         match_fill,
+  output logic [11:0]  locked_ways,
+
+  // Allocation at A3
+  output logic         free_one,
+  output logic         free_two,
+  output logic [5:0]   free_second,
+  input  logic         allocate,
+  input  logic [3:0]   allocate_opcode,
+  input  line_t        allocate_line,
+  input  logic [7:0]   allocate_ring_id,
+  input  logic [3:0]   allocate_way,
+  input  logic         allocate_writeback,
+  input  line_t        allocate_victim,
+
+  // Victim halves from the data-out stage
+  input  logic         buffer_lower,
+  input  logic         buffer_upper,
+  // Entry numbers are six bits wide for every tracker size
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:0]   buffer_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [255:0] buffer_data,
+
+  // Ring write line of a WB that missed
+  input  logic         line_valid,
+  input  logic [511:0] line,
+  output logic         line_pop,
+  output logic         ring_line_pending,
+
+  // Link receive heads
+  input  logic         completion_valid,
+  input  logic [77:0]  completion_header,
+  output logic         completion_pop,
+  input  logic         data_valid,
+  input  logic [255:0] data_flit,
+  input  logic         data_is_header,
+  output logic         data_pop,
+
+  // Link transmit queues
+  output logic         snoop_push,
+  output logic [255:0] snoop_flit,
+  input  logic [2:0]   snoop_free,
+  output logic         hom_push,
+  output logic [255:0] hom_flit,
+  input  logic [3:0]   hom_free,
+  input  logic [4:0]   hom_pending,
+  output logic         drs_push,
+  output logic [255:0] drs_flit,
+  input  logic [2:0]   drs_free,
+  input  logic [4:0]   drs_pending,
+  input  logic         drs_busy,
+  output logic         drs_want,
+  output logic [1:0]   drs_remaining,
+
+  // Fill queue towards the lookup
+  output logic         fill_valid,
+  output logic [1:0]   fill_slot,
+  output line_t        fill_line,
+  output logic [63:0]  fill_tag_word,
+  output logic [3:0]   fill_way,
+  output logic [3:0]   fill_opcode,
+  output logic [7:0]   fill_ring_id,
+  output logic [511:0] fill_data [FILL_SLOTS],
+  input  logic         fill_issue,
+  input  logic         fill_retire,
+
+  // State updates after a forwarded request
+  output logic         update_valid,
+  output logic [5:0]   update_entry,
+  output line_t        update_line,
+  output logic [3:0]   update_opcode,
+  input  logic         update_done,
+  // Entry numbers are six bits wide for every tracker size
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:0]   update_done_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic         tracker_idle
+);
+
+  localparam int N  = TRACKER_ENTRIES;
+  localparam int EB = $clog2(N);
+
+  // Entry numbers are six bits outside the tracker
+  typedef logic [EB-1:0] index_t;
+
+  // ==========================================================================
+  // Entry outputs
+  // ==========================================================================
+  logic [N-1:0] valid;
+  logic [N-1:0] writeback;
+  logic [N-1:0] match;
+  logic [N-1:0] want_snoop;
+  logic [N-1:0] want_request;
+  logic [N-1:0] want_ack;
+  logic [N-1:0] want_response;
+  logic [N-1:0] want_message;
+  logic [N-1:0] want_copy;
+  logic [N-1:0] want_update;
+  logic [N-1:0] needs_line;
+  logic [N-1:0] fill_pending;
+  logic [11:0]  entry_lock [N];
+  logic [3:0]   opcode [N];
+  line_t        entry_line [N];
+  logic [7:0]   ring_id [N];
+  logic [3:0]   way [N];
+  logic [2:0]   installed_state [N];
+  logic [3:0]   response_opcode [N];
+  logic [3:0]   data_opcode [N];
+  logic [3:0]   entry_update_opcode [N];
+  logic [1:0]   forward_nid [N];
+  logic [7:0]   forward_tid [N];
+  logic [255:0] lower [N];
+  logic [255:0] upper [N];
+
+  // Strobes to the entries
+  logic [N-1:0] allocate_entry;
+  logic [N-1:0] allocate_writeback_entry;
+  logic [N-1:0] snoop_sent;
+  logic [N-1:0] request_sent;
+  logic [N-1:0] ack_sent;
+  logic [N-1:0] response_sent;
+  logic [N-1:0] message_sent;
+  logic [N-1:0] copy_done;
+  logic [N-1:0] entry_update_done;
+  logic [N-1:0] data_header;
+  logic [N-1:0] completion;
+  logic [N-1:0] write_lower;
+  logic [N-1:0] write_upper;
+  logic [255:0] lower_bus;
+  logic [255:0] upper_bus;
+
+  // ==========================================================================
+  // Lowest index of a request vector
+  // ==========================================================================
+  function automatic index_t first_of(input logic [N-1:0] request);
+    index_t index;
+    index = '0;
+    for (int entry = N - 1; entry >= 0; entry--) begin
+      if (request[entry]) begin
+        index = EB'(entry);
+      end
+    end
+    return index;
+  endfunction
+
+  // ==========================================================================
+  // Free entries
+  // ==========================================================================
+  logic [N-1:0] free;
+  logic [N-1:0] free_after_first;
+  index_t       free_first;
+  index_t       free_second_index;
+
+  assign free             = ~valid;
+  assign free_first       = first_of(free);
+  assign free_after_first = free & ~(N'(1) << free_first);
+  assign free_second_index = first_of(free_after_first);
+  assign free_second      = 6'(free_second_index);
+  assign free_one         = free != '0;
+  assign free_two         = free_after_first != '0;
+
+  always_comb begin
+    allocate_entry           = '0;
+    allocate_writeback_entry = '0;
+    if (allocate) begin
+      allocate_entry[free_first] = 1'b1;
+    end
+    if (allocate && allocate_writeback) begin
+      allocate_entry[free_second_index]           = 1'b1;
+      allocate_writeback_entry[free_second_index] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Line buffer write buses
+  // ==========================================================================
+  // Victim halves arrive at fixed cycles and go first. The ring line of a
+  // WB miss needs both buses; received data waits in the link queue.
+  index_t       line_entry;
+  logic         ring_load;
+  logic [1:0]   receive_step;
+  index_t       receive_entry;
+  logic         receive_lower;
+  logic         receive_upper;
+
+  assign ring_line_pending = needs_line != '0;
+  assign line_entry        = first_of(needs_line);
+  assign ring_load         = ring_line_pending && line_valid && !buffer_lower && !buffer_upper;
+  assign line_pop          = ring_load;
+
+  assign receive_lower = data_valid && !data_is_header && receive_step == 2'd1 && !buffer_lower && !ring_load;
+  assign receive_upper = data_valid && !data_is_header && receive_step == 2'd2 && !buffer_upper && !ring_load;
+
+  always_comb begin
+    lower_bus   = data_flit;
+    upper_bus   = data_flit;
+    write_lower = '0;
+    write_upper = '0;
+    if (buffer_lower) begin
+      lower_bus                 = buffer_data;
+      write_lower[EB'(buffer_entry)] = 1'b1;
+    end else if (ring_load) begin
+      lower_bus               = line[255:0];
+      write_lower[line_entry] = 1'b1;
+    end else if (receive_lower) begin
+      write_lower[receive_entry] = 1'b1;
+    end
+
+    if (buffer_upper) begin
+      upper_bus                 = buffer_data;
+      write_upper[EB'(buffer_entry)] = 1'b1;
+    end else if (ring_load) begin
+      upper_bus               = line[511:256];
+      write_upper[line_entry] = 1'b1;
+    end else if (receive_upper) begin
+      write_upper[receive_entry] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Link receive: data messages and completions
+  // ==========================================================================
+  logic receive_header;
+
+  assign receive_header = data_valid && data_is_header && receive_step == 2'd0;
+  assign data_pop       = receive_header | receive_lower | receive_upper;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receive_step <= '0;
+    end else if (receive_header) begin
+      receive_step <= 2'd1;
+    end else if (receive_lower) begin
+      receive_step <= 2'd2;
+    end else if (receive_upper) begin
+      receive_step <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (receive_header) begin
+      receive_entry <= data_flit[HDR_RTID_LSB +: EB];
+    end
+  end
+
+  assign completion_pop = completion_valid;
+
+  always_comb begin
+    data_header = '0;
+    completion  = '0;
+    if (receive_header) begin
+      data_header[data_flit[HDR_RTID_LSB +: EB]] = 1'b1;
+    end
+    if (completion_valid) begin
+      completion[completion_header[HDR_RTID_LSB +: EB]] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Snoops and requests to the home
+  // ==========================================================================
+  index_t     snoop_entry;
+  index_t     hom_entry;
+  logic [N-1:0] want_hom;
+
+  assign snoop_entry = first_of(want_snoop);
+  assign snoop_push  = want_snoop != '0 && snoop_free != '0;
+
+  always_comb begin
+    snoop_flit = header(opcode[snoop_entry], node_id, 2'd0, 8'(snoop_entry), entry_line[snoop_entry]);
+    snoop_flit[HDR_TARGETS_LSB +: 4] = ~(4'd1 << node_id);
+  end
+
+  assign want_hom  = want_request | want_ack | want_response;
+  assign hom_entry = first_of(want_hom);
+  assign hom_push  = want_hom != '0 && 5'(hom_free) >= hom_pending + 5'd1;
+
+  // Ring opcodes RD, RD_OWN and WB equal the home request opcodes
+  always_comb begin
+    if (want_request[hom_entry]) begin
+      hom_flit = header(opcode[hom_entry], node_id, 2'd0, 8'(hom_entry), entry_line[hom_entry]);
+    end else if (want_ack[hom_entry]) begin
+      hom_flit = header(HOM_ACK_CNFLT, node_id, 2'd0, 8'(hom_entry), entry_line[hom_entry]);
+    end else begin
+      hom_flit = header(response_opcode[hom_entry], forward_nid[hom_entry], 2'd0, forward_tid[hom_entry], entry_line[hom_entry]);
+    end
+  end
+
+  always_comb begin
+    snoop_sent    = '0;
+    request_sent  = '0;
+    ack_sent      = '0;
+    response_sent = '0;
+    if (snoop_push) begin
+      snoop_sent[snoop_entry] = 1'b1;
+    end
+    if (hom_push) begin
+      if (want_request[hom_entry]) begin
+        request_sent[hom_entry] = 1'b1;
+      end else if (want_ack[hom_entry]) begin
+        ack_sent[hom_entry] = 1'b1;
+      end else begin
+        response_sent[hom_entry] = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Buffer reader: copy into the fill queue, or a data message
+  // ==========================================================================
+  logic       reader_active;
+  logic       reader_message;
+  index_t     reader_entry;
+  logic [1:0] reader_step;
+  index_t     message_entry;
+  index_t     copy_entry;
+  logic       start_message;
+  logic       start_copy;
+  logic       fill_full;
+  logic       fill_empty;
+  index_t     read_entry;
+  logic       read_upper;
+  logic [255:0] read_bus;
+
+  assign message_entry = first_of(want_message);
+  assign copy_entry    = first_of(want_copy);
+  assign drs_want      = !reader_active && want_message != '0;
+  assign start_message = drs_want && !drs_busy && 5'(drs_free) >= drs_pending + 5'd3;
+  assign start_copy    = !reader_active && !start_message && want_copy != '0 && !fill_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reader_active <= 1'b0;
+    end else if (start_message || start_copy) begin
+      reader_active <= 1'b1;
+    end else if (reader_message ? reader_step == 2'd2 : reader_step == 2'd1) begin
+      reader_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_message || start_copy) begin
+      reader_message <= start_message;
+      reader_entry   <= start_message ? message_entry : copy_entry;
+      reader_step    <= 2'd1;
+    end else begin
+      reader_step <= reader_step + 2'd1;
+    end
+  end
+
+  assign drs_remaining = reader_active && reader_message ? 2'd3 - reader_step : 2'd0;
+
+  // Copy: lower half at the start, upper half next. Message: header at the
+  // start, lower half next, upper half last.
+  always_comb begin
+    read_entry = reader_active ? reader_entry : copy_entry;
+    read_upper = reader_active && (reader_message ? reader_step == 2'd2 : reader_step == 2'd1);
+    read_bus   = '0;
+    for (int entry = 0; entry < N; entry++) begin
+      if (read_entry == EB'(entry)) begin
+        read_bus |= read_upper ? upper[entry] : lower[entry];
+      end
+    end
+  end
+
+  always_comb begin
+    drs_push     = 1'b0;
+    drs_flit     = read_bus;
+    message_sent = '0;
+    copy_done    = '0;
+    if (start_message) begin
+      drs_push = 1'b1;
+      if (writeback[message_entry]) begin
+        drs_flit = header(DRS_WB_IDATA, node_id, 2'd0, 8'(message_entry), entry_line[message_entry]);
+      end else begin
+        drs_flit = header(data_opcode[message_entry], forward_nid[message_entry], forward_nid[message_entry],
+                          forward_tid[message_entry], entry_line[message_entry]);
+      end
+    end else if (reader_active && reader_message) begin
+      drs_push = 1'b1;
+      if (reader_step == 2'd2) begin
+        message_sent[reader_entry] = 1'b1;
+      end
+    end else if (reader_active) begin
+      copy_done[reader_entry] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Fill queue
+  // ==========================================================================
+  logic [FILL_SLOTS-1:0] slot_valid;
+  logic [5:0]            slot_owner [FILL_SLOTS];
+  index_t                writer;
+
+  assign writer = reader_active ? reader_entry : copy_entry;
+
+  ca_fill_queue u_fill_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .write_lower   (start_copy),
+    .write_upper   (reader_active && !reader_message),
+    .write_data    (read_bus),
+    .write_line    (entry_line[writer]),
+    .write_state   (installed_state[writer]),
+    .write_way     (way[writer]),
+    .write_opcode  (opcode[writer]),
+    .write_ring_id (ring_id[writer]),
+    .write_owner   (6'(writer)),
+    .full          (fill_full),
+    .empty         (fill_empty),
+    .fill_valid    (fill_valid),
+    .fill_slot     (fill_slot),
+    .fill_line     (fill_line),
+    .fill_tag_word (fill_tag_word),
+    .fill_way      (fill_way),
+    .fill_opcode   (fill_opcode),
+    .fill_ring_id  (fill_ring_id),
+    .fill_data     (fill_data),
+    .fill_issue    (fill_issue),
+    .fill_retire   (fill_retire),
+    .match_lookup  (match_lookup),
+    .match         (match_fill),
+    .locked_way    (fill_lock),
+    .slot_valid    (slot_valid),
+    .slot_owner    (slot_owner)
+  );
+
+  always_comb begin
+    fill_pending = '0;
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      if (slot_valid[slot]) begin
+        fill_pending[EB'(slot_owner[slot])] = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // State updates
+  // ==========================================================================
+  assign update_valid  = want_update != '0;
+  index_t update_index;
+
+  assign update_index  = first_of(want_update);
+  assign update_entry  = 6'(update_index);
+  assign update_line   = entry_line[update_index];
+  assign update_opcode = entry_update_opcode[update_index];
+
+  always_comb begin
+    entry_update_done = '0;
+    if (update_done) begin
+      entry_update_done[EB'(update_done_entry)] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  logic [11:0] fill_lock;
+
+  for (genvar entry = 0; entry < N; entry++) begin : g_entry
+    ca_tracker_entry u_entry (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .allocate           (allocate_entry[entry]),
+      .allocate_writeback (allocate_writeback_entry[entry]),
+      .allocate_opcode    (allocate_opcode),
+      .allocate_line      (allocate_writeback_entry[entry] ? allocate_victim : allocate_line),
+      .allocate_ring_id   (allocate_ring_id),
+      .allocate_way       (allocate_way),
+      .match_lookup       (match_lookup),
+      .match              (match[entry]),
+      .locked_way         (entry_lock[entry]),
+      .snoop_sent         (snoop_sent[entry]),
+      .request_sent       (request_sent[entry]),
+      .ack_sent           (ack_sent[entry]),
+      .response_sent      (response_sent[entry]),
+      .message_sent       (message_sent[entry]),
+      .copy_done          (copy_done[entry]),
+      .update_done        (entry_update_done[entry]),
+      .data_header        (data_header[entry]),
+      .data_flit          (data_flit[77:0]),
+      .completion         (completion[entry]),
+      .completion_header  (completion_header),
+      .write_lower        (write_lower[entry]),
+      .write_upper        (write_upper[entry]),
+      .lower_bus          (lower_bus),
+      .upper_bus          (upper_bus),
+      .fill_pending       (fill_pending[entry]),
+      .valid              (valid[entry]),
+      .writeback          (writeback[entry]),
+      .want_snoop         (want_snoop[entry]),
+      .want_request       (want_request[entry]),
+      .want_ack           (want_ack[entry]),
+      .want_response      (want_response[entry]),
+      .want_message       (want_message[entry]),
+      .want_copy          (want_copy[entry]),
+      .want_update        (want_update[entry]),
+      .needs_line         (needs_line[entry]),
+      .opcode             (opcode[entry]),
+      .line               (entry_line[entry]),
+      .ring_id            (ring_id[entry]),
+      .way                (way[entry]),
+      .installed_state    (installed_state[entry]),
+      .response_opcode    (response_opcode[entry]),
+      .data_opcode        (data_opcode[entry]),
+      .update_opcode      (entry_update_opcode[entry]),
+      .forward_nid        (forward_nid[entry]),
+      .forward_tid        (forward_tid[entry]),
+      .lower              (lower[entry]),
+      .upper              (upper[entry])
+    );
+  end
+
+  // ==========================================================================
+  // Match results and locked ways
+  // ==========================================================================
+  always_comb begin
+    match_miss      = 1'b0;
+    match_writeback = 1'b0;
+    locked_ways     = fill_lock;
+    for (int entry = 0; entry < N; entry++) begin
+      match_miss      |= match[entry] && !writeback[entry];
+      match_writeback |= match[entry] && writeback[entry];
+      locked_ways     |= entry_lock[entry];
+    end
+  end
+
+  assign tracker_idle = valid == '0 && fill_empty;
+
+endmodule

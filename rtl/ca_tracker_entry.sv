@@ -1,0 +1,301 @@
+// ============================================================================
+// ca_tracker_entry.sv  One tracker entry with its line buffer
+// ============================================================================
+
+module ca_tracker_entry
+  import ca_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Allocation at A3
+  input  logic         allocate,
+  input  logic         allocate_writeback,
+  input  logic [3:0]   allocate_opcode,
+  input  line_t        allocate_line,
+  input  logic [7:0]   allocate_ring_id,
+  input  logic [3:0]   allocate_way,
+
+  // Address match of the lookup in A1
+  // Only the valid bit, source and line of the lookup are compared
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  lookup_t      match_lookup,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         match,
+  output logic [11:0]  locked_way,
+
+  // Messages sent and steps done
+  input  logic         snoop_sent,
+  input  logic         request_sent,
+  input  logic         ack_sent,
+  input  logic         response_sent,
+  input  logic         message_sent,
+  input  logic         copy_done,
+  input  logic         update_done,
+
+  // Messages received
+  input  logic         data_header,
+  input  logic [77:0]  data_flit,
+  input  logic         completion,
+  input  logic [77:0]  completion_header,
+
+  // Line buffer writes
+  input  logic         write_lower,
+  input  logic         write_upper,
+  input  logic [255:0] lower_bus,
+  input  logic [255:0] upper_bus,
+  input  logic         fill_pending,
+
+  output logic         valid,
+  output logic         writeback,
+  output logic         want_snoop,
+  output logic         want_request,
+  output logic         want_ack,
+  output logic         want_response,
+  output logic         want_message,
+  output logic         want_copy,
+  output logic         want_update,
+  output logic         needs_line,
+  output logic [3:0]   opcode,
+  output line_t        line,
+  output logic [7:0]   ring_id,
+  output logic [3:0]   way,
+  output logic [2:0]   installed_state,
+  output logic [3:0]   response_opcode,
+  output logic [3:0]   data_opcode,
+  output logic [3:0]   update_opcode,
+  output logic [1:0]   forward_nid,
+  output logic [7:0]   forward_tid,
+  output logic [255:0] lower,
+  output logic [255:0] upper
+);
+
+  // ==========================================================================
+  // Control state
+  // ==========================================================================
+  logic       snoop_done;
+  logic       request_done;
+  logic       lower_in;
+  logic       upper_in;
+  logic       completion_in;
+  logic [2:0] data_state;
+  logic       force_ack;
+  logic       conflict;
+  logic       filled;
+  logic       ack_done;
+  logic       forward_in;
+  logic [3:0] forward_opcode;
+  logic       response_done;
+  logic       message_done;
+  logic       forward_data;
+  logic       snoop_match;
+  logic       release_entry;
+  logic [3:0] data_flit_opcode;
+  logic [3:0] completion_opcode;
+
+  assign match       = valid && match_lookup.valid && match_lookup.line == line;
+  assign snoop_match = match && match_lookup.source == SOURCE_SNOOP && !writeback;
+  assign locked_way  = valid && !writeback && !filled && match_lookup.line[7:0] == line[7:0] ? 12'(1) << way : '0;
+
+  assign data_flit_opcode  = data_flit[HDR_OPCODE_LSB +: 4];
+  assign completion_opcode = completion_header[HDR_OPCODE_LSB +: 4];
+
+  // An entry that finishes its copy in the cycle of a matching snoop stays,
+  // because that snoop is answered RspCnflt and expects an AckCnflt.
+  always_comb begin
+    release_entry = 1'b0;
+    if (update_done) begin
+      release_entry = 1'b1;
+    end else if (copy_done && !conflict && !force_ack && !snoop_match) begin
+      release_entry = 1'b1;
+    end else if (completion && completion_opcode == NDR_CMP && (writeback || ack_done)) begin
+      release_entry = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else if (allocate) begin
+      valid <= 1'b1;
+    end else if (release_entry) begin
+      valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      writeback     <= allocate_writeback;
+      opcode        <= allocate_opcode;
+      line          <= allocate_line;
+      ring_id       <= allocate_ring_id;
+      way           <= allocate_way;
+      snoop_done    <= allocate_writeback;
+      request_done  <= allocate_writeback;
+      lower_in      <= 1'b0;
+      upper_in      <= 1'b0;
+      completion_in <= 1'b0;
+      data_state    <= STATE_M;
+      force_ack     <= 1'b0;
+      conflict      <= 1'b0;
+      filled        <= 1'b0;
+      ack_done      <= 1'b0;
+      forward_in    <= 1'b0;
+      response_done <= 1'b0;
+      message_done  <= 1'b0;
+    end else begin
+      if (snoop_sent) begin
+        snoop_done <= 1'b1;
+      end
+      if (request_sent) begin
+        request_done <= 1'b1;
+      end
+      if (write_lower) begin
+        lower_in <= 1'b1;
+      end
+      if (write_upper) begin
+        upper_in <= 1'b1;
+      end
+      if (snoop_match) begin
+        conflict <= 1'b1;
+      end
+      if (copy_done) begin
+        filled <= 1'b1;
+      end
+      if (ack_sent) begin
+        ack_done <= 1'b1;
+      end
+      if (response_sent) begin
+        response_done <= 1'b1;
+      end
+      if (message_sent) begin
+        message_done <= 1'b1;
+      end
+
+      // Data header, with or without the completion
+      if (data_header) begin
+        case (data_flit_opcode)
+          DRS_DATA_E: data_state <= STATE_E;
+          DRS_DATA_F: data_state <= STATE_F;
+          DRS_DATA_S: data_state <= STATE_S;
+          default:    data_state <= STATE_M;
+        endcase
+        if (data_flit[HDR_WITH_CMP]) begin
+          completion_in <= 1'b1;
+          force_ack     <= force_ack | data_flit[HDR_FORCE_ACK];
+        end
+      end
+
+      // Completion of the request, or the home's answer to AckCnflt
+      if (completion && !writeback) begin
+        if (ack_done) begin
+          if (completion_opcode != NDR_CMP) begin
+            forward_in     <= 1'b1;
+            forward_opcode <= completion_opcode;
+            forward_nid    <= completion_header[HDR_FWD_NID_LSB +: 2];
+            forward_tid    <= completion_header[HDR_FWD_TID_LSB +: 8];
+          end
+        end else begin
+          completion_in <= 1'b1;
+          force_ack     <= force_ack | completion_header[HDR_FORCE_ACK];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Answer to a forwarded request, from the state the fill installed
+  // ==========================================================================
+  assign installed_state = opcode == RING_RD ? data_state : STATE_M;
+
+  always_comb begin
+    response_opcode = HOM_RSP_I;
+    data_opcode     = DRS_DATA_M;
+    forward_data    = 1'b0;
+    if (forward_opcode == NDR_CMP_FWD_CODE) begin
+      case (installed_state)
+        STATE_M: begin
+          response_opcode = HOM_RSP_FWD_I;
+          forward_data    = 1'b1;
+        end
+        STATE_F: begin
+          response_opcode = HOM_RSP_FWD_S;
+          data_opcode     = DRS_DATA_F;
+          forward_data    = 1'b1;
+        end
+        STATE_E, STATE_S: response_opcode = HOM_RSP_S;
+        default: response_opcode = HOM_RSP_I;
+      endcase
+    end else if (forward_opcode == NDR_CMP_FWD_INV_OWN) begin
+      case (installed_state)
+        STATE_M: begin
+          response_opcode = HOM_RSP_FWD_I;
+          forward_data    = 1'b1;
+        end
+        STATE_F: begin
+          response_opcode = HOM_RSP_FWD_I;
+          data_opcode     = DRS_DATA_E;
+          forward_data    = 1'b1;
+        end
+        default: response_opcode = HOM_RSP_I;
+      endcase
+    end
+    if (writeback) begin
+      data_opcode = DRS_WB_IDATA;
+    end
+  end
+
+  // The slice's copy takes the same change as from a snoop of that kind
+  assign update_opcode = forward_opcode - 4'd1;
+
+  // ==========================================================================
+  // Requests to the tracker's shared resources
+  // ==========================================================================
+  assign want_snoop    = valid && !snoop_done;
+  assign want_request  = valid && snoop_done && !request_done;
+  assign want_ack      = valid && filled && (conflict || force_ack) && !ack_done;
+  assign want_response = valid && forward_in && !response_done;
+  assign want_copy     = valid && !writeback && !filled && lower_in && upper_in && completion_in;
+  assign needs_line    = valid && opcode == RING_WB && !writeback && !lower_in;
+
+  always_comb begin
+    want_message = 1'b0;
+    if (writeback) begin
+      want_message = valid && lower_in && upper_in && !message_done;
+    end else begin
+      want_message = valid && forward_in && forward_data && !message_done;
+    end
+  end
+
+  assign want_update = valid && forward_in && response_done && (message_done || !forward_data) && !fill_pending;
+
+  // ==========================================================================
+  // Line buffer, each half behind its own clock gate
+  // ==========================================================================
+  logic lower_clock;
+  logic upper_clock;
+
+  ca_clock_gate u_lower_gate (
+    .clk         (clk),
+    .enable      (write_lower),
+    .test_enable (scan_en),
+    .gated_clk   (lower_clock)
+  );
+
+  ca_clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (write_upper),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clock)
+  );
+
+  always_ff @(posedge lower_clock) begin
+    lower <= lower_bus;
+  end
+
+  always_ff @(posedge upper_clock) begin
+    upper <= upper_bus;
+  end
+
+endmodule
