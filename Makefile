@@ -6,6 +6,7 @@ include flow/settings.mk
 include tools/tools.mk
 
 SHELL   := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 B       := build/flow
 STAMPS  := $(B)/stamps
 LOGS    := $(B)/logs
@@ -104,9 +105,17 @@ $(B)/3_place.png: $(B)/3_place.odb flow/scripts/picture.tcl
 early: $(B)/3_place.odb
 	signoff run $(CONFIG) --early $(B)/3_place.def --out $(SIGNOFF_OUT)/early
 
+# The check must pass on the placed layout and fail each case of its own
+# under tests/cases/check_floorplan on exactly the rule that the case breaks.
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(B)/3_place.def \
+  --start-def $(B)/2_3_scan.def --lef $(SC_LEF) $(MACRO_LEF_FILES)
 check-floorplan: $(B)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(B)/3_place.def --settings flow/settings.mk \
-	  --lef $(TECH_LEF) $(MACRO_LEF_FILES)
+	$(CHECK_FLOORPLAN) --settings flow/settings.mk | tee $(REPORTS)/check_floorplan.txt
+	$(CHECK_FLOORPLAN) --settings flow/settings.mk tests/cases/check_floorplan/signal_on_m8.mk \
+	  > $(REPORTS)/check_floorplan_signal_on_m8.txt; test $$? -eq 1
+	grep -c '^FAIL' $(REPORTS)/check_floorplan_signal_on_m8.txt | grep -qx 1
+	grep -q '^FAIL  routing layers' $(REPORTS)/check_floorplan_signal_on_m8.txt
+	@echo "check-floorplan: the case signal_on_m8 fails on routing layers alone, as it must"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench

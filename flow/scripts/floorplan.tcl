@@ -101,10 +101,10 @@ foreach inst [macros_of fakeram7_256x256] {
     set x [column_x $column]
     set y [expr {$field_y0 + $row * ($data_height + $::env(ROW_GAP))}]
     if {$half eq $::env(DATA_WEST_HALF)} {
-        place_macro -macro_name $name -location [list $x $y] -orientation MY
+        place_inside $name $x $y MY
     } else {
         set x [expr {$x + $data_width + $::env(WAY_CHANNEL)}]
-        place_macro -macro_name $name -location [list $x $y] -orientation R0
+        place_inside $name $x $y R0
     }
 }
 
@@ -133,10 +133,10 @@ foreach inst $tags {
     set pair [expr {$way / 2}]
     set x [expr {$row_x1 - ($pairs - $pair) * $pair_width - ($pairs - 1 - $pair) * $::env(TAG_PAIR_GAP)}]
     if {$way % 2 == 0} {
-        place_macro -macro_name $name -location [list $x $tag_y] -orientation MY
+        place_inside $name $x $tag_y MY
     } else {
         set x [expr {$x + $tag_width + $::env(TAG_CHANNEL)}]
-        place_macro -macro_name $name -location [list $x $tag_y] -orientation R0
+        place_inside $name $x $tag_y R0
     }
 }
 set tag_row_x0 [expr {$row_x1 - $pairs * $pair_width - ($pairs - 1) * $::env(TAG_PAIR_GAP)}]
@@ -145,7 +145,7 @@ set repl_master [odb::dbDatabase_findMaster [ord::get_db] fakeregfile_128x64]
 set repl_x [expr {$tag_row_x0 - $::env(TAG_PAIR_GAP) - [um [$repl_master getWidth]]}]
 set repl_y [expr {$core_y1 - [um [$repl_master getHeight]]}]
 foreach inst [macros_of fakeregfile_128x64] {
-    place_macro -macro_name [$inst getName] -location [list $repl_x $repl_y] -orientation R0
+    place_inside [$inst getName] $repl_x $repl_y R0
 }
 
 foreach inst [$block getInsts] {
@@ -189,10 +189,12 @@ set ring_stop_pins [port_names {rs_req_valid rs_req_ready rs_req
 spread_pins $ring_stop_pins west [expr {$die_height / 2}] $core_y1 $::env(PIN_LAYERS_EW)
 
 # Ring through buses: each bit leaves at the height at which it enters, over
-# the middle row of the field, eastbound and westbound bits interleaved.
+# the middle row of the field and below the middle of the edge, eastbound and
+# westbound bits interleaved.
 set middle_row_y0 [expr {$field_y0 + ($rows / 2) * ($data_height + $::env(ROW_GAP))}]
+set middle_row_y1 [expr {min($middle_row_y0 + $data_height, $die_height / 2)}]
 set ring_bits [llength [port_names ring_e_in]]
-set ring_step [expr {$data_height / (2 * $ring_bits)}]
+set ring_step [expr {($middle_row_y1 - $middle_row_y0) / (2 * $ring_bits)}]
 set layer $::env(RING_PIN_LAYER)
 for {set bit 0} {$bit < $ring_bits} {incr bit} {
     set y_east [expr {$middle_row_y0 + (2 * $bit + 0.5) * $ring_step}]

@@ -79,3 +79,21 @@ proc spread_pins {names edge from to layers} {
         incr index
     }
 }
+
+# A macro at a point, which place_macro moves onto the tracks. Where that
+# move crosses the core edge, the macro goes back inside by the overshoot.
+proc place_inside {name x y orientation} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set inst  [$block findInst $name]
+    set bbox  [$inst getBBox]
+    set dx [expr {min(0, [$core xMax] - [$bbox xMax]) + max(0, [$core xMin] - [$bbox xMin])}]
+    set dy [expr {min(0, [$core yMax] - [$bbox yMax]) + max(0, [$core yMin] - [$bbox yMin])}]
+    if {$dx != 0 || $dy != 0} {
+        set x [expr {$x + [um $dx] + ($dx < 0 ? -0.05 : ($dx > 0 ? 0.05 : 0))}]
+        set y [expr {$y + [um $dy] + ($dy < 0 ? -0.05 : ($dy > 0 ? 0.05 : 0))}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    }
+}
