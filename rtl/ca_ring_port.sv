@@ -1,0 +1,292 @@
+// ============================================================================
+// ca_ring_port.sv  Ring-stop port queues and configuration block
+// ============================================================================
+
+// Queue flags that a user does not need are left open
+/* verilator lint_off PINCONNECTEMPTY */
+
+module ca_ring_port #(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         init_done,
+  input  logic         tracker_idle,
+
+  // Ring stop
+  input  logic         rs_req_valid,
+  output logic         rs_req_ready,
+  input  logic [79:0]  rs_req,
+  input  logic         rs_wdata_valid,
+  output logic         rs_wdata_ready,
+  input  logic [255:0] rs_wdata,
+  output logic         rs_rdata_valid,
+  input  logic         rs_rdata_ready,
+  output logic [255:0] rs_rdata,
+  output logic         rs_rsp_valid,
+  input  logic         rs_rsp_ready,
+  output logic [31:0]  rs_rsp,
+
+  // Request head (A0)
+  output logic         request_valid,
+  output logic [79:0]  request,
+  input  logic         request_pop,
+
+  // Write data
+  output logic         line_valid,
+  output logic [511:0] line,
+  input  logic         line_pop,
+
+  // Read data and responses
+  input  logic         beat_push,
+  input  logic [255:0] beat,
+  output logic [2:0]   beat_free,
+  input  logic         response_push,
+  input  logic [31:0]  response,
+  output logic [2:0]   response_free,
+
+  // Configuration request (A1)
+  input  logic         cfg_valid,
+  input  logic         cfg_write,
+  input  logic         cfg_bad,
+  input  logic [7:0]   cfg_index,
+  input  logic [15:0]  cfg_data,
+  input  logic [7:0]   cfg_id,
+
+  // Configuration state
+  output logic [1:0]   node_id,
+  output logic [15:0]  inject_ctrl,
+  output logic [7:0]   inject_set,
+  input  logic         count_tag_ce,
+  input  logic         count_tag_ue,
+  input  logic         count_data_ce,
+  input  logic         count_data_ue
+);
+
+  localparam int REQUEST_DEPTH    = 4;
+  localparam int WRITE_BEAT_DEPTH = 4;
+  localparam int READ_BEAT_DEPTH  = 4;
+  localparam int RESPONSE_DEPTH   = 4;
+
+  localparam logic [3:0] CODE_RD_DATA = 4'd0;
+
+  // ==========================================================================
+  // Initialization
+  // ==========================================================================
+
+  logic initialized;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      initialized <= 1'b0;
+    end else begin
+      initialized <= init_done;
+    end
+  end
+
+  // ==========================================================================
+  // Request queue
+  // ==========================================================================
+
+  // The head register is the ring input register: a request transferred
+  // into an empty queue is at the head right after its edge.
+  logic request_transfer;
+  logic request_full;
+
+  assign rs_req_ready     = initialized && !request_full;
+  assign request_transfer = rs_req_valid && rs_req_ready;
+
+  ca_head_queue #(
+    .WIDTH (80),
+    .DEPTH (REQUEST_DEPTH)
+  ) u_request (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       ({1'b0, request_transfer}),
+    .push_data0 (rs_req),
+    .push_data1 ('0),
+    .pop        (request_pop),
+    .head_valid (request_valid),
+    .head       (request),
+    .full       (request_full),
+    .count      ()
+  );
+
+  // ==========================================================================
+  // Write-data queue
+  // ==========================================================================
+
+  // Two line slots of two beats. Beats of a line always arrive as a pair,
+  // lower half first, so the oldest line is complete once two beats are in.
+  logic         write_transfer;
+  logic [255:0] write_beats [WRITE_BEAT_DEPTH];
+  logic [1:0]   write_slot;
+  logic         read_line;
+  logic [2:0]   write_count;
+  logic [2:0]   write_count_next;
+  logic         write_full;
+
+  assign rs_wdata_ready = initialized && !write_full;
+  assign write_transfer = rs_wdata_valid && rs_wdata_ready;
+
+  always_ff @(posedge clk) begin
+    if (write_transfer) begin
+      write_beats[write_slot] <= rs_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= 2'd0;
+    end else if (write_transfer) begin
+      write_slot <= write_slot + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_line <= 1'b0;
+    end else if (line_pop) begin
+      read_line <= !read_line;
+    end
+  end
+
+  assign write_count_next = write_count + 3'(write_transfer) - (line_pop ? 3'd2 : 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count <= 3'd0;
+      write_full  <= 1'b0;
+      line_valid  <= 1'b0;
+    end else begin
+      write_count <= write_count_next;
+      write_full  <= write_count_next == 3'(WRITE_BEAT_DEPTH);
+      line_valid  <= write_count_next >= 3'd2;
+    end
+  end
+
+  assign line = {write_beats[{read_line, 1'b1}], write_beats[{read_line, 1'b0}]};
+
+  // ==========================================================================
+  // Read-data queue
+  // ==========================================================================
+
+  // Each beat carries a flag marking the first beat of its line
+  logic       beat_first;
+  logic       rdata_first;
+  logic       rdata_transfer;
+  logic [2:0] read_beat_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_first <= 1'b1;
+    end else if (beat_push) begin
+      beat_first <= !beat_first;
+    end
+  end
+
+  assign rdata_transfer = rs_rdata_valid && rs_rdata_ready;
+
+  ca_head_queue #(
+    .WIDTH (257),
+    .DEPTH (READ_BEAT_DEPTH)
+  ) u_read_data (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       ({1'b0, beat_push}),
+    .push_data0 ({beat_first, beat}),
+    .push_data1 ('0),
+    .pop        (rdata_transfer),
+    .head_valid (rs_rdata_valid),
+    .head       ({rdata_first, rs_rdata}),
+    .full       (),
+    .count      (read_beat_count)
+  );
+
+  assign beat_free = 3'(READ_BEAT_DEPTH) - read_beat_count;
+
+  // ==========================================================================
+  // Response queue
+  // ==========================================================================
+
+  // Port 0 takes the pipeline's responses, port 1 the configuration block's
+  logic        config_push;
+  logic [31:0] config_response;
+  logic        rsp_head_valid;
+  logic        rsp_transfer;
+  logic [2:0]  response_count;
+
+  ca_head_queue #(
+    .WIDTH (32),
+    .DEPTH (RESPONSE_DEPTH)
+  ) u_response (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       ({config_push, response_push}),
+    .push_data0 (response),
+    .push_data1 (config_response),
+    .pop        (rsp_transfer),
+    .head_valid (rsp_head_valid),
+    .head       (rs_rsp),
+    .full       (),
+    .count      (response_count)
+  );
+
+  assign response_free = 3'(RESPONSE_DEPTH) - response_count;
+
+  // A read's response waits until its first beat is presented. The balance
+  // counts first beats sent less read responses sent. It is -1 when the ring
+  // stop took a response while its first beat still waits at the head.
+  logic              rsp_is_read;
+  logic              first_beat_shown;
+  logic signed [3:0] line_balance;
+
+  assign rsp_is_read      = rs_rsp[31:28] == CODE_RD_DATA;
+  assign first_beat_shown = line_balance > 4'sd0 || (line_balance == 4'sd0 && rs_rdata_valid && rdata_first);
+  assign rs_rsp_valid     = rsp_head_valid && (!rsp_is_read || first_beat_shown);
+  assign rsp_transfer     = rs_rsp_valid && rs_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_balance <= 4'sd0;
+    end else begin
+      line_balance <= line_balance + 4'(rdata_transfer && rdata_first) - 4'(rsp_transfer && rsp_is_read);
+    end
+  end
+
+  // ==========================================================================
+  // Configuration registers
+  // ==========================================================================
+
+  ca_config #(
+    .TRACKER_ENTRIES (TRACKER_ENTRIES)
+  ) u_config (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .init_done     (initialized),
+    .tracker_idle  (tracker_idle),
+    .cfg_valid     (cfg_valid),
+    .cfg_write     (cfg_write),
+    .cfg_bad       (cfg_bad),
+    .cfg_index     (cfg_index),
+    .cfg_data      (cfg_data),
+    .cfg_id        (cfg_id),
+    .count_tag_ce  (count_tag_ce),
+    .count_tag_ue  (count_tag_ue),
+    .count_data_ce (count_data_ce),
+    .count_data_ue (count_data_ue),
+    .node_id       (node_id),
+    .inject_ctrl   (inject_ctrl),
+    .inject_set    (inject_set),
+    .response_push (config_push),
+    .response      (config_response)
+  );
+
+  // ==========================================================================
+  // Protocol checks
+  // ==========================================================================
+
+  line_pop_valid: assert property (@(posedge clk) disable iff (!rst_n) line_pop |-> line_valid);
+  balance_range:  assert property (@(posedge clk) disable iff (!rst_n) line_balance >= -4'sd1 && line_balance < 4'sd7);
+
+endmodule
