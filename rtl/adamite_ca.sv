@@ -89,8 +89,9 @@ module adamite_ca
   logic [255:0] data_flit;
   logic         data_is_header;
   logic         data_pop;
-  logic         pipeline_hom_push;
-  logic [255:0] pipeline_hom_flit;
+  logic [1:0]   pipeline_hom_push;
+  logic [255:0] pipeline_hom_flit0;
+  logic [255:0] pipeline_hom_flit1;
   logic         tracker_hom_push;
   logic [255:0] tracker_hom_flit;
   logic [3:0]   hom_free;
@@ -138,6 +139,7 @@ module adamite_ca
   logic [11:0]  locked_ways;
   logic         free_one;
   logic         free_two;
+  logic [5:0]   free_first;
   logic [5:0]   free_second;
   logic         allocate;
   logic [3:0]   allocate_opcode;
@@ -214,9 +216,9 @@ module adamite_ca
     .data_flit         (data_flit),
     .data_is_header    (data_is_header),
     .data_pop          (data_pop),
-    .hom_push          ({tracker_hom_push, pipeline_hom_push}),
-    .hom_flit0         (pipeline_hom_flit),
-    .hom_flit1         (tracker_hom_flit),
+    .hom_push          ({tracker_hom_push | pipeline_hom_push[1], pipeline_hom_push[0]}),
+    .hom_flit0         (pipeline_hom_flit0),
+    .hom_flit1         (pipeline_hom_push[1] ? pipeline_hom_flit1 : tracker_hom_flit),
     .hom_free          (hom_free),
     .snoop_push        (snoop_push),
     .snoop_flit        (snoop_flit),
@@ -316,6 +318,7 @@ module adamite_ca
     .locked_ways           (locked_ways),
     .free_one              (free_one),
     .free_two              (free_two),
+    .free_first            (free_first),
     .free_second           (free_second),
     .allocate              (allocate),
     .allocate_opcode       (allocate_opcode),
@@ -330,7 +333,6 @@ module adamite_ca
     .cfg_index             (cfg_index),
     .cfg_data              (cfg_data),
     .cfg_id                (cfg_id),
-    .node_id               (node_id),
     .inject_ctrl           (inject_ctrl),
     .inject_set            (inject_set),
     .count_tag_ce          (count_tag_ce),
@@ -372,6 +374,7 @@ module adamite_ca
     .locked_ways        (locked_ways),
     .free_one           (free_one),
     .free_two           (free_two),
+    .free_first         (free_first),
     .free_second        (free_second),
     .allocate           (allocate),
     .allocate_opcode    (allocate_opcode),
@@ -402,6 +405,7 @@ module adamite_ca
     .hom_flit           (tracker_hom_flit),
     .hom_free           (hom_free),
     .hom_pending        (hom_pending),
+    .hom_taken          (pipeline_hom_push[1]),
     .drs_push           (tracker_drs_push),
     .drs_flit           (tracker_drs_flit),
     .drs_free           (drs_free),
@@ -465,12 +469,14 @@ module adamite_ca
   ca_snoop_responder u_snoop (
     .stage3           (stage3),
     .stage4           (stage4),
+    .node_id          (node_id),
     .data_push        (link_data_push),
     .data_flit        (link_data_flit),
     .tracker_drs_push (tracker_drs_push),
     .tracker_drs_flit (tracker_drs_flit),
     .hom_push         (pipeline_hom_push),
-    .hom_flit         (pipeline_hom_flit),
+    .hom_flit0        (pipeline_hom_flit0),
+    .hom_flit1        (pipeline_hom_flit1),
     .drs_push         (drs_push),
     .drs_flit         (drs_flit)
   );

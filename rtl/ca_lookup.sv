@@ -54,6 +54,7 @@ module ca_lookup
   // Allocation at A3
   input  logic         free_one,
   input  logic         free_two,
+  input  logic [5:0]   free_first,
   input  logic [5:0]   free_second,
   output logic         allocate,
   output logic [3:0]   allocate_opcode,
@@ -70,7 +71,6 @@ module ca_lookup
   output logic [7:0]   cfg_index,
   output logic [15:0]  cfg_data,
   output logic [7:0]   cfg_id,
-  input  logic [1:0]   node_id,
   // Bits 15:14 and 7 of INJECT_CTRL hold no field
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  inject_ctrl,
@@ -661,10 +661,7 @@ module ca_lookup
               decision.data_read   = 1'b1;
               decision.destination = TO_BUFFER;
               decision.data_check  = victim_word[LOWER_CHECK_LSB +: 20];
-              decision.hom_push    = 1'b1;
-              decision.hom_opcode  = HOM_WB_M_TO_I;
-              decision.rnid        = node_id;
-              decision.rtid        = 8'(free_second);
+              decision.hom_writeback = 1'b1;
             end
           end
         end
@@ -672,6 +669,21 @@ module ca_lookup
         SOURCE_SNOOP: begin
           if (matched_fill) begin
             hold_snoop = 1'b1;
+          end else if (stage2.opcode == SNP_INV_ITOE && hit_state == STATE_M && !matched_miss && !matched_writeback) begin
+            // A modified line is written back rather than dropped: WbMtoI,
+            // then RspIWb, and WbIData from a writeback entry
+            proceed                = free_one;
+            allocate_writeback     = free_one;
+            new_state              = STATE_I;
+            state_change           = free_one;
+            array_access           = free_one;
+            decision.entry         = free_first;
+            decision.data_read     = free_one;
+            decision.destination   = TO_BUFFER;
+            decision.data_check    = hit_word[LOWER_CHECK_LSB +: 20];
+            decision.hom_writeback = free_one;
+            decision.hom_push      = free_one;
+            decision.hom_opcode    = HOM_RSP_I_WB;
           end else begin
             proceed             = 1'b1;
             new_state           = snoop_state;
@@ -679,7 +691,10 @@ module ca_lookup
             decision.hom_push   = 1'b1;
             decision.hom_opcode = snoop_response;
             if (matched_miss) begin
+              // A conflicting snoop invalidates the copy whatever its kind
               decision.hom_opcode = HOM_RSP_CNFLT;
+              new_state           = STATE_I;
+              state_change        = hit;
             end else if (matched_writeback) begin
               decision.hom_opcode = HOM_RSP_I_WB;
             end else if (snoop_forward) begin
@@ -752,7 +767,7 @@ module ca_lookup
 
   assign allocate_line      = stage2.line;
   assign allocate_ring_id   = stage2.ring_id;
-  assign allocate_victim    = {victim_word[TAG_LSB +: 32], stage2.line[7:0]};
+  assign allocate_victim    = stage2.source == SOURCE_SNOOP ? stage2.line : {victim_word[TAG_LSB +: 32], stage2.line[7:0]};
 
   // Source handshakes
   assign request_pop  = stage2.valid && stage2.source == SOURCE_RING && proceed;

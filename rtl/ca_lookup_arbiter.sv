@@ -81,7 +81,11 @@ module ca_lookup_arbiter
     response_pending += 4'(stage1.valid && stage1.configuration);
     response_pending += 4'(stage2.valid && stage2.configuration);
 
-    hom_pending = 5'(stage1.hom_user) + 5'(stage2.hom_user) + 5'(stage3.hom_push);
+    // SnpInvItoE may write back a modified line, which sends two flits
+    hom_pending = 5'(stage1.hom_user) + 5'(stage2.hom_user);
+    hom_pending += 5'(stage1.valid && stage1.source == SOURCE_SNOOP && stage1.opcode == SNP_INV_ITOE);
+    hom_pending += 5'(stage2.valid && stage2.source == SOURCE_SNOOP && stage2.opcode == SNP_INV_ITOE);
+    hom_pending += 5'(stage3.hom_push) + 5'(stage3.hom_writeback);
 
     drs_pending = 5'(stage1.drs_user) + 5'(stage2.drs_user);
     drs_pending += 5'(stage3.drs_forward) + 5'(stage4.drs_forward);
@@ -154,8 +158,8 @@ module ca_lookup_arbiter
   assign update_in_flight = (stage1.valid && stage1.source == SOURCE_UPDATE) | (stage2.valid && stage2.source == SOURCE_UPDATE);
   assign ring_in_flight   = (stage1.valid && stage1.source == SOURCE_RING) | (stage2.valid && stage2.source == SOURCE_RING);
 
-  assign snoop_ready = snoop_valid && !snoop_in_flight && !fill_priority && hom_ok
-                    && (!snoop_forwards || (drs_ok && data_ok))
+  assign snoop_ready = snoop_valid && !snoop_in_flight && !fill_priority && hom_ok && data_ok
+                    && (snoop_forwards ? drs_ok : 5'(hom_free) >= hom_pending + 5'd3)
                     && !set_busy(snoop_line[7:0], stage1, stage2, stage3);
 
   assign fill_reads = fill_opcode != RING_WB;
@@ -199,7 +203,7 @@ module ca_lookup_arbiter
       issue.rnid      = snoop_header[HDR_RNID_LSB +: 2];
       issue.rtid      = snoop_header[HDR_RTID_LSB +: 8];
       issue.replay    = snoop_replay;
-      issue.data_user = snoop_forwards;
+      issue.data_user = 1'b1;
       issue.drs_user  = snoop_forwards;
       issue.hom_user  = 1'b1;
     end else if (fill_ready) begin

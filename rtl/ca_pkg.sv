@@ -59,9 +59,10 @@ package ca_pkg;
   localparam logic [3:0] HOM_RSP_I_WB   = 4'd9;
   localparam logic [3:0] HOM_ACK_CNFLT  = 4'd10;
 
-  localparam logic [3:0] NDR_CMP             = 4'd0;
-  localparam logic [3:0] NDR_CMP_FWD_CODE    = 4'd1;
-  localparam logic [3:0] NDR_CMP_FWD_INV_OWN = 4'd2;
+  localparam logic [3:0] NDR_CMP              = 4'd0;
+  localparam logic [3:0] NDR_CMP_FWD_CODE     = 4'd1;
+  localparam logic [3:0] NDR_CMP_FWD_INV_OWN  = 4'd2;
+  localparam logic [3:0] NDR_CMP_FWD_INV_ITOE = 4'd3;
 
   localparam logic [3:0] DRS_DATA_E   = 4'd0;
   localparam logic [3:0] DRS_DATA_F   = 4'd1;
@@ -149,6 +150,7 @@ package ca_pkg;
     logic         response;
     logic [3:0]   response_code;
     logic [1:0]   response_state;
+    logic         hom_writeback;
     logic         hom_push;
     logic [3:0]   hom_opcode;
     logic         drs_forward;

@@ -22,6 +22,7 @@ module ca_tracker
   // Allocation at A3
   output logic         free_one,
   output logic         free_two,
+  output logic [5:0]   free_first,
   output logic [5:0]   free_second,
   input  logic         allocate,
   input  logic [3:0]   allocate_opcode,
@@ -63,6 +64,7 @@ module ca_tracker
   output logic [255:0] hom_flit,
   input  logic [3:0]   hom_free,
   input  logic [4:0]   hom_pending,
+  input  logic         hom_taken,
   output logic         drs_push,
   output logic [255:0] drs_flit,
   input  logic [2:0]   drs_free,
@@ -120,6 +122,7 @@ module ca_tracker
   logic [N-1:0] fill_pending;
   logic [11:0]  entry_lock [N];
   logic [3:0]   opcode [N];
+  logic [3:0]   request_opcode [N];
   line_t        entry_line [N];
   logic [7:0]   ring_id [N];
   logic [3:0]   way [N];
@@ -168,12 +171,13 @@ module ca_tracker
   // ==========================================================================
   logic [N-1:0] free;
   logic [N-1:0] free_after_first;
-  index_t       free_first;
+  index_t       free_first_index;
   index_t       free_second_index;
 
   assign free             = ~valid;
-  assign free_first       = first_of(free);
-  assign free_after_first = free & ~(N'(1) << free_first);
+  assign free_first_index = first_of(free);
+  assign free_first       = 6'(free_first_index);
+  assign free_after_first = free & ~(N'(1) << free_first_index);
   assign free_second_index = first_of(free_after_first);
   assign free_second      = 6'(free_second_index);
   assign free_one         = free != '0;
@@ -182,12 +186,17 @@ module ca_tracker
   always_comb begin
     allocate_entry           = '0;
     allocate_writeback_entry = '0;
+    // A miss takes the first free entry and its modified victim the second;
+    // a writeback on its own takes the first
     if (allocate) begin
-      allocate_entry[free_first] = 1'b1;
+      allocate_entry[free_first_index] = 1'b1;
     end
     if (allocate && allocate_writeback) begin
       allocate_entry[free_second_index]           = 1'b1;
       allocate_writeback_entry[free_second_index] = 1'b1;
+    end else if (allocate_writeback) begin
+      allocate_entry[free_first_index]           = 1'b1;
+      allocate_writeback_entry[free_first_index] = 1'b1;
     end
   end
 
@@ -293,12 +302,12 @@ module ca_tracker
 
   assign want_hom  = want_request | want_ack | want_response;
   assign hom_entry = first_of(want_hom);
-  assign hom_push  = want_hom != '0 && 5'(hom_free) >= hom_pending + 5'd1;
+  assign hom_push  = want_hom != '0 && !hom_taken && 5'(hom_free) >= hom_pending + 5'd1;
 
   // Ring opcodes RD, RD_OWN and WB equal the home request opcodes
   always_comb begin
     if (want_request[hom_entry]) begin
-      hom_flit = header(opcode[hom_entry], node_id, 2'd0, 8'(hom_entry), entry_line[hom_entry]);
+      hom_flit = header(request_opcode[hom_entry], node_id, 2'd0, 8'(hom_entry), entry_line[hom_entry]);
     end else if (want_ack[hom_entry]) begin
       hom_flit = header(HOM_ACK_CNFLT, node_id, 2'd0, 8'(hom_entry), entry_line[hom_entry]);
     end else begin
@@ -520,6 +529,7 @@ module ca_tracker
       .want_update        (want_update[entry]),
       .needs_line         (needs_line[entry]),
       .opcode             (opcode[entry]),
+      .request_opcode     (request_opcode[entry]),
       .line               (entry_line[entry]),
       .ring_id            (ring_id[entry]),
       .way                (way[entry]),

@@ -58,6 +58,7 @@ module ca_tracker_entry
   output logic         want_update,
   output logic         needs_line,
   output logic [3:0]   opcode,
+  output logic [3:0]   request_opcode,
   output line_t        line,
   output logic [7:0]   ring_id,
   output logic [3:0]   way,
@@ -90,26 +91,39 @@ module ca_tracker_entry
   logic       message_done;
   logic       forward_data;
   logic       snoop_match;
+  logic       answer;
+  logic       converted;
+  logic       update_seen;
+  logic       writeback_done;
   logic       release_entry;
   logic [3:0] data_flit_opcode;
   logic [3:0] completion_opcode;
 
   assign match       = valid && match_lookup.valid && match_lookup.line == line;
   assign snoop_match = match && match_lookup.source == SOURCE_SNOOP && !writeback;
-  assign locked_way  = valid && !writeback && !filled && match_lookup.line[7:0] == line[7:0] ? 12'(1) << way : '0;
+  // The way stays locked until the entry ends, not only until its fill, so
+  // that the line is not evicted while the entry may still forward it.
+  assign locked_way  = valid && !writeback && match_lookup.line[7:0] == line[7:0] ? 12'(1) << way : '0;
 
   assign data_flit_opcode  = data_flit[HDR_OPCODE_LSB +: 4];
   assign completion_opcode = completion_header[HDR_OPCODE_LSB +: 4];
 
-  // An entry that finishes its copy in the cycle of a matching snoop stays,
-  // because that snoop is answered RspCnflt and expects an AckCnflt.
+  assign answer = completion && completion_opcode == NDR_CMP;
+
+  // An entry that finishes its copy, or gets Cmp for its AckCnflt, in the
+  // cycle of a matching snoop stays, because that snoop is answered RspCnflt
+  // and the home then waits for another AckCnflt.
   always_comb begin
     release_entry = 1'b0;
-    if (update_done) begin
+    if (converted) begin
+      release_entry = (update_done || update_seen) && (answer || writeback_done);
+    end else if (writeback) begin
+      release_entry = answer;
+    end else if (update_done) begin
       release_entry = 1'b1;
     end else if (copy_done && !conflict && !force_ack && !snoop_match) begin
       release_entry = 1'b1;
-    end else if (completion && completion_opcode == NDR_CMP && (writeback || ack_done)) begin
+    end else if (answer && ack_done && !forward_in && !conflict && !snoop_match) begin
       release_entry = 1'b1;
     end
   end
@@ -144,6 +158,9 @@ module ca_tracker_entry
       forward_in    <= 1'b0;
       response_done <= 1'b0;
       message_done  <= 1'b0;
+      converted     <= 1'b0;
+      update_seen   <= 1'b0;
+      writeback_done <= 1'b0;
     end else begin
       if (snoop_sent) begin
         snoop_done <= 1'b1;
@@ -157,14 +174,22 @@ module ca_tracker_entry
       if (write_upper) begin
         upper_in <= 1'b1;
       end
-      if (snoop_match) begin
-        conflict <= 1'b1;
-      end
       if (copy_done) begin
         filled <= 1'b1;
       end
       if (ack_sent) begin
-        ack_done <= 1'b1;
+        ack_done  <= 1'b1;
+        conflict  <= 1'b0;
+        force_ack <= 1'b0;
+      end
+      if (snoop_match) begin
+        conflict <= 1'b1;
+      end
+      if (update_done) begin
+        update_seen <= 1'b1;
+      end
+      if (answer && converted) begin
+        writeback_done <= 1'b1;
       end
       if (response_sent) begin
         response_done <= 1'b1;
@@ -187,7 +212,8 @@ module ca_tracker_entry
         end
       end
 
-      // Completion of the request, or the home's answer to AckCnflt
+      // Completion of the request, or the home's answer to AckCnflt. Cmp
+      // after a later conflict asks for another AckCnflt.
       if (completion && !writeback) begin
         if (ack_done) begin
           if (completion_opcode != NDR_CMP) begin
@@ -195,6 +221,16 @@ module ca_tracker_entry
             forward_opcode <= completion_opcode;
             forward_nid    <= completion_header[HDR_FWD_NID_LSB +: 2];
             forward_tid    <= completion_header[HDR_FWD_TID_LSB +: 8];
+          end else if (conflict || snoop_match) begin
+            ack_done <= 1'b0;
+          end
+
+          // Cmp_FwdInvItoE must not drop a modified line: the entry writes it
+          // back, sending WbMtoI before its RspIWb.
+          if (completion_opcode == NDR_CMP_FWD_INV_ITOE && installed_state == STATE_M) begin
+            converted    <= 1'b1;
+            writeback    <= 1'b1;
+            request_done <= 1'b0;
           end
         end else begin
           completion_in <= 1'b1;
@@ -241,10 +277,16 @@ module ca_tracker_entry
         default: response_opcode = HOM_RSP_I;
       endcase
     end
+    if (forward_opcode == NDR_CMP_FWD_INV_ITOE && installed_state == STATE_M) begin
+      response_opcode = HOM_RSP_I_WB;
+    end
     if (writeback) begin
-      data_opcode = DRS_WB_IDATA;
+      data_opcode  = DRS_WB_IDATA;
+      forward_data = 1'b0;
     end
   end
+
+  assign request_opcode = converted ? HOM_WB_M_TO_I : opcode;
 
   // The slice's copy takes the same change as from a snoop of that kind
   assign update_opcode = forward_opcode - 4'd1;
@@ -255,7 +297,9 @@ module ca_tracker_entry
   assign want_snoop    = valid && !snoop_done;
   assign want_request  = valid && snoop_done && !request_done;
   assign want_ack      = valid && filled && (conflict || force_ack) && !ack_done;
-  assign want_response = valid && forward_in && !response_done;
+  // A forwarded request is answered only after the entry's own fill has
+  // been written, so that the state change reaches the slice's copy.
+  assign want_response = valid && forward_in && request_done && !response_done && !fill_pending;
   assign want_copy     = valid && !writeback && !filled && lower_in && upper_in && completion_in;
   assign needs_line    = valid && opcode == RING_WB && !writeback && !lower_in;
 
@@ -264,11 +308,11 @@ module ca_tracker_entry
     if (writeback) begin
       want_message = valid && lower_in && upper_in && !message_done;
     end else begin
-      want_message = valid && forward_in && forward_data && !message_done;
+      want_message = valid && forward_in && forward_data && !message_done && !fill_pending;
     end
   end
 
-  assign want_update = valid && forward_in && response_done && (message_done || !forward_data) && !fill_pending;
+  assign want_update = valid && forward_in && response_done && (message_done || !forward_data) && !fill_pending && !update_seen;
 
   // ==========================================================================
   // Line buffer, each half behind its own clock gate
