@@ -57,7 +57,15 @@ module ca_fifo_dual_push #(
     end
   end
 
-  assign head = storage[read_pointer];
+  // Read mux over the slots that exist, so no pointer value reads past them
+  always_comb begin
+    head = storage[0];
+    for (int slot = 1; slot < DEPTH; slot++) begin
+      if (read_pointer == POINTER_WIDTH'(slot)) begin
+        head = storage[slot];
+      end
+    end
+  end
 
   // Pointers
   always_ff @(posedge clk) begin

@@ -126,14 +126,15 @@ module ca_link_port (
   logic                    completion_receive;
   logic                    data_receive;
   logic [1:0]              rx_data_position;
-  logic                    completion_empty;
-  logic                    data_empty;
 
   assign snoop_receive      = rx_accept && rx_class == CLASS_SNP;
   assign completion_receive = rx_accept && rx_class == CLASS_NDR;
   assign data_receive       = rx_accept && rx_class == CLASS_DRS;
 
-  // Snoops: an empty queue loads its head register straight from rx
+  // Every queue head is a register. An empty snoop queue loads it straight
+  // from the rx register, so a snoop sampled at S0 is at the head at S1.
+
+  // Snoops
   ca_head_queue #(
     .WIDTH (HEADER_WIDTH),
     .DEPTH (RX_SNOOP_DEPTH)
@@ -151,22 +152,21 @@ module ca_link_port (
   );
 
   // Completions
-  ca_fifo #(
+  ca_head_queue #(
     .WIDTH (HEADER_WIDTH),
     .DEPTH (RX_COMPLETION_DEPTH)
   ) u_rx_completion (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (completion_receive),
-    .push_data (rx_flit[HEADER_WIDTH-1:0]),
-    .pop       (completion_pop),
-    .head      (completion_header),
-    .empty     (completion_empty),
-    .full      (),
-    .count     ()
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       ({1'b0, completion_receive}),
+    .push_data0 (rx_flit[HEADER_WIDTH-1:0]),
+    .push_data1 ('0),
+    .pop        (completion_pop),
+    .head_valid (completion_valid),
+    .head       (completion_header),
+    .full       (),
+    .count      ()
   );
-
-  assign completion_valid = !completion_empty;
 
   // Data messages, header first
   always_ff @(posedge clk) begin
@@ -177,22 +177,21 @@ module ca_link_port (
     end
   end
 
-  ca_fifo #(
+  ca_head_queue #(
     .WIDTH (257),
     .DEPTH (RX_DATA_DEPTH)
   ) u_rx_data (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (data_receive),
-    .push_data ({rx_data_position == 2'd0, rx_flit}),
-    .pop       (data_pop),
-    .head      ({data_is_header, data_flit}),
-    .empty     (data_empty),
-    .full      (),
-    .count     ()
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       ({1'b0, data_receive}),
+    .push_data0 ({rx_data_position == 2'd0, rx_flit}),
+    .push_data1 ('0),
+    .pop        (data_pop),
+    .head_valid (data_valid),
+    .head       ({data_is_header, data_flit}),
+    .full       (),
+    .count      ()
   );
-
-  assign data_valid = !data_empty;
 
   // ==========================================================================
   // Receive credits
@@ -313,60 +312,62 @@ module ca_link_port (
   // ==========================================================================
 
   // Every queue falls through: with the queue empty, a pushed flit that wins
-  // arbitration goes to the tx register at the push cycle's edge.
+  // arbitration goes to the tx register at the push cycle's edge. Queue heads
+  // are registers, which keeps the storage read mux off the arbiter's path.
 
   // SNP
   logic                    snoop_store_push;
   logic                    snoop_store_pop;
+  logic                    snoop_head_valid;
   logic [3:0]              snoop_head_mark;
   logic [HEADER_WIDTH-1:0] snoop_head_header;
-  logic                    snoop_store_empty;
-  logic [2:0]              snoop_store_count;
+  logic [2:0]              snoop_count;
   logic                    snoop_candidate;
   logic [3:0]              snoop_candidate_mark;
   logic [HEADER_WIDTH-1:0] snoop_candidate_header;
 
-  assign snoop_store_push = snoop_push && !(snoop_store_empty && send_snoop);
-  assign snoop_store_pop  = send_snoop && !snoop_store_empty;
+  assign snoop_store_push = snoop_push && !(!snoop_head_valid && send_snoop);
+  assign snoop_store_pop  = send_snoop && snoop_head_valid;
 
-  ca_fifo #(
+  ca_head_queue #(
     .WIDTH (4 + HEADER_WIDTH),
     .DEPTH (TX_SNOOP_DEPTH)
   ) u_tx_snoop (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (snoop_store_push),
-    .push_data ({hom_formed, snoop_flit[HEADER_WIDTH-1:0]}),
-    .pop       (snoop_store_pop),
-    .head      ({snoop_head_mark, snoop_head_header}),
-    .empty     (snoop_store_empty),
-    .full      (),
-    .count     (snoop_store_count)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       ({1'b0, snoop_store_push}),
+    .push_data0 ({hom_formed, snoop_flit[HEADER_WIDTH-1:0]}),
+    .push_data1 ('0),
+    .pop        (snoop_store_pop),
+    .head_valid (snoop_head_valid),
+    .head       ({snoop_head_mark, snoop_head_header}),
+    .full       (),
+    .count      (snoop_count)
   );
 
-  assign snoop_candidate        = !snoop_store_empty || snoop_push;
-  assign snoop_candidate_mark   = snoop_store_empty ? hom_formed : snoop_head_mark;
-  assign snoop_candidate_header = snoop_store_empty ? snoop_flit[HEADER_WIDTH-1:0] : snoop_head_header;
-  assign snoop_free             = 3'(TX_SNOOP_DEPTH) - snoop_store_count;
+  assign snoop_candidate        = snoop_head_valid || snoop_push;
+  assign snoop_candidate_mark   = snoop_head_valid ? snoop_head_mark : hom_formed;
+  assign snoop_candidate_header = snoop_head_valid ? snoop_head_header : snoop_flit[HEADER_WIDTH-1:0];
+  assign snoop_free             = 3'(TX_SNOOP_DEPTH) - snoop_count;
 
   // HOM, two push ports, port 0 first
   logic                    hom_fall_through;
   logic [1:0]              hom_store_push;
   logic                    hom_store_pop;
+  logic                    hom_head_valid;
   logic [2:0]              hom_head_mark;
   logic [HEADER_WIDTH-1:0] hom_head_header;
-  logic                    hom_store_empty;
-  logic [3:0]              hom_store_count;
+  logic [3:0]              hom_count;
   logic                    hom_candidate;
   logic [2:0]              hom_candidate_mark;
   logic [HEADER_WIDTH-1:0] hom_candidate_header;
 
-  assign hom_fall_through  = hom_store_empty && send_hom;
+  assign hom_fall_through  = !hom_head_valid && send_hom;
   assign hom_store_push[0] = hom_push[0] && !hom_fall_through;
   assign hom_store_push[1] = hom_push[1] && !(hom_fall_through && !hom_push[0]);
-  assign hom_store_pop     = send_hom && !hom_store_empty;
+  assign hom_store_pop     = send_hom && hom_head_valid;
 
-  ca_fifo_dual_push #(
+  ca_head_queue #(
     .WIDTH (3 + HEADER_WIDTH),
     .DEPTH (TX_HOM_DEPTH)
   ) u_tx_hom (
@@ -376,55 +377,56 @@ module ca_link_port (
     .push_data0 ({drs_messages_formed, hom_flit0[HEADER_WIDTH-1:0]}),
     .push_data1 ({drs_messages_formed, hom_flit1[HEADER_WIDTH-1:0]}),
     .pop        (hom_store_pop),
+    .head_valid (hom_head_valid),
     .head       ({hom_head_mark, hom_head_header}),
-    .empty      (hom_store_empty),
     .full       (),
-    .count      (hom_store_count)
+    .count      (hom_count)
   );
 
   always_comb begin
     hom_candidate_header = hom_head_header;
-    if (hom_store_empty && hom_push[0]) begin
+    if (!hom_head_valid && hom_push[0]) begin
       hom_candidate_header = hom_flit0[HEADER_WIDTH-1:0];
-    end else if (hom_store_empty) begin
+    end else if (!hom_head_valid) begin
       hom_candidate_header = hom_flit1[HEADER_WIDTH-1:0];
     end
   end
 
-  assign hom_candidate      = !hom_store_empty || hom_push != 2'b00;
-  assign hom_candidate_mark = hom_store_empty ? drs_messages_formed : hom_head_mark;
-  assign hom_free           = 4'(TX_HOM_DEPTH) - hom_store_count;
+  assign hom_candidate      = hom_head_valid || hom_push != 2'b00;
+  assign hom_candidate_mark = hom_head_valid ? hom_head_mark : drs_messages_formed;
+  assign hom_free           = 4'(TX_HOM_DEPTH) - hom_count;
 
   // DRS
   logic         drs_store_push;
   logic         drs_store_pop;
+  logic         drs_head_valid;
   logic [255:0] drs_head_flit;
-  logic         drs_store_empty;
-  logic [2:0]   drs_store_count;
+  logic [2:0]   drs_count;
   logic         drs_candidate;
   logic [255:0] drs_candidate_flit;
 
-  assign drs_store_push = drs_push && !(drs_store_empty && send_drs);
-  assign drs_store_pop  = send_drs && !drs_store_empty;
+  assign drs_store_push = drs_push && !(!drs_head_valid && send_drs);
+  assign drs_store_pop  = send_drs && drs_head_valid;
 
-  ca_fifo #(
+  ca_head_queue #(
     .WIDTH (256),
     .DEPTH (TX_DRS_DEPTH)
   ) u_tx_drs (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (drs_store_push),
-    .push_data (drs_flit),
-    .pop       (drs_store_pop),
-    .head      (drs_head_flit),
-    .empty     (drs_store_empty),
-    .full      (),
-    .count     (drs_store_count)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       ({1'b0, drs_store_push}),
+    .push_data0 (drs_flit),
+    .push_data1 ('0),
+    .pop        (drs_store_pop),
+    .head_valid (drs_head_valid),
+    .head       (drs_head_flit),
+    .full       (),
+    .count      (drs_count)
   );
 
-  assign drs_candidate      = !drs_store_empty || drs_push;
-  assign drs_candidate_flit = drs_store_empty ? drs_flit : drs_head_flit;
-  assign drs_free           = 3'(TX_DRS_DEPTH) - drs_store_count;
+  assign drs_candidate      = drs_head_valid || drs_push;
+  assign drs_candidate_flit = drs_head_valid ? drs_head_flit : drs_flit;
+  assign drs_free           = 3'(TX_DRS_DEPTH) - drs_count;
 
   // ==========================================================================
   // Transmit arbiter

@@ -1,5 +1,4 @@
 --assert
-rtl/ca_fifo.sv
 rtl/ca_fifo_dual_push.sv
 rtl/ca_head_queue.sv
 rtl/ca_link_port.sv
