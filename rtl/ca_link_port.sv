@@ -476,16 +476,26 @@ module ca_link_port (
     end
   end
 
+  // The class is reset so that no control output is unknown after reset
   always_ff @(posedge clk) begin
-    if (send_hom) begin
+    if (!rst_n) begin
+      lnk_tx_class <= CLASS_SNP;
+    end else if (send_hom) begin
       lnk_tx_class <= CLASS_HOM;
-      lnk_tx_flit  <= 256'(hom_candidate_header);
     end else if (send_drs) begin
       lnk_tx_class <= CLASS_DRS;
-      lnk_tx_flit  <= drs_candidate_flit;
     end else if (send_snoop) begin
       lnk_tx_class <= CLASS_SNP;
-      lnk_tx_flit  <= 256'(snoop_candidate_header);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_hom) begin
+      lnk_tx_flit <= 256'(hom_candidate_header);
+    end else if (send_drs) begin
+      lnk_tx_flit <= drs_candidate_flit;
+    end else if (send_snoop) begin
+      lnk_tx_flit <= 256'(snoop_candidate_header);
     end
   end
 
