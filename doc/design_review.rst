@@ -98,8 +98,9 @@ section 10.2.
        bad bit again and replays again, so a snoop to that set is never
        answered.
      - high
-     - The replay uses the corrected words of its first pass and does not
-       check them again. The error is counted once.
+     - The replay compares the decoder's corrected words and ignores the
+       error flags, so it cannot be sent back again. The error is counted
+       once.
      - ``errors`` run with a persistent correctable tag error set through
        the injection registers.
    * - R9
@@ -139,8 +140,9 @@ section 10.2.
      - An upgrade of a line held in S gets SnpInvOwn from a peer, answers
        RspCnflt and keeps its S copy, while the home orders the peer first.
      - medium
-     - A snoop answered RspCnflt still applies its invalidation or
-       downgrade to the slice's copy.
+     - A snoop answered RspCnflt invalidates the slice's copy, whatever its
+       kind. The message model showed that a downgrade alone still leaves S
+       beside the snooper's E.
      - Message model. ``conflict`` run with the upgrade case.
 
 The stage rule of the first plan, six logic levels after a macro access,
@@ -187,8 +189,9 @@ Each is listed below with its resolution in this design and its test.
      - Thirteen misses to one set. The thirteenth chooses a way whose fill
        is still pending, and a line that has become modified is overwritten.
      - high
-     - The victim way is locked from the miss until its fill. A miss to a
-       set with all 12 ways locked is retried.
+     - The victim way is locked from the miss until its fill is written and
+       its entry has ended. A miss to a set with all 12 ways locked is
+       retried.
      - Pipeline model. ``conflict`` run with 13 ownership misses to one
        set.
    * - S4
@@ -196,8 +199,9 @@ Each is listed below with its resolution in this design and its test.
        which another lookup to the set has changed in the meantime.
      - high
      - The same-set interlock replaces the tag bypass. No younger lookup to
-       the set starts before the rewrite and the replay, so no saved word
-       goes stale, and the replay uses the corrected words.
+       the set starts before the rewrite, no word is saved across the
+       replay, and the replay reads the rewritten words and compares them
+       as corrected.
      - Pipeline model. ``errors`` run.
    * - S5
      - RspIWb is ambiguous to the home, which cannot tell whether the

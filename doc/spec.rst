@@ -301,9 +301,10 @@ Bits     Content
 Replacement uses SRRIP with a 2-bit re-reference value per way. A set needs
 12 x 2 = 24 bits, so one 64-bit word holds two sets and 128 words hold all
 256. The word address is ``PA[13:7]`` and ``PA[6]`` selects bits 23:0 or
-47:24. A write changes only its own set's bits through the bit mask. Both
+55:32. A write changes only its own set's bits through the bit mask. Both
 ports of the macro run on ``clk``. The word is read with the tag words and
-written by the lookup that changes it, without a slot of the arbiter.
+written from the A3 register of the lookup that changes it, without a slot of
+the arbiter.
 
 The values change as the table gives. "First" means the lowest way number,
 and a locked way (section 5.3, rule 6) is never chosen.
@@ -401,10 +402,11 @@ bypass of the first plan.
    behind a miss to its line, or to the miss's victim, therefore waits at A0
    until the miss has passed A3, where its entries exist, and then matches
    them like any other entry.
-4. **Ring retry.** A ring request that matches an entry or a fill on its
-   line does not proceed and goes to the ring retry queue. So does a miss
-   without a free entry (two for a modified victim), a miss whose set has all
-   12 ways locked, and a read without reserved space (rule 8).
+4. **Retry from the head.** A lookup leaves its source queue only when it
+   proceeds at A2. A ring request that matches an entry or a fill on its
+   line does not proceed, and neither does a miss without a free entry (two
+   for a modified victim) or a miss whose set has all 12 ways locked. Such a
+   request stays at the head of the ring request queue and is started again.
 5. **Snoop against a fill.** A snoop that matches the fill queue is not
    answered. It stays at the head of the snoop queue, and the fill queue
    takes priority over snoops until that fill has written its tag. The snoop
@@ -412,12 +414,18 @@ bypass of the first plan.
    gives RspCnflt, because no entry would acknowledge it.
 6. **Victim lock.** The victim way is chosen at the miss, its tag word is set
    to I in the miss's write slot, and the way stays locked until the fill
-   writes it. A modified victim's line goes to the writeback entry through
-   the data-out path. An ``RD_OWN`` or ``WB`` upgrade of a line in S or F
-   locks its own way, which the fill rewrites in place.
+   has written it and the miss's entry has ended. A modified victim's line
+   goes to the writeback entry through the data-out path. An ``RD_OWN`` or
+   ``WB`` upgrade of a line in S or F locks its own way, which the fill
+   rewrites in place. The lock outlasts the fill because an entry that waits
+   for the home's answer to AckCnflt may still forward the line from its
+   buffer. If the way were free, the line could be evicted and written back
+   meanwhile, and that older writeback could reach memory after the new
+   owner's.
 7. **Correctable tag error.** The lookup does not act. The corrected words
-   are written in the write slot and the lookup is replayed from its source
-   with the corrected words, which are not checked again.
+   are written in the write slot, and the lookup is started again from its
+   source as a replay. A replay compares the decoder's corrected words and
+   ignores the error flags, so a stuck bit cannot make it loop.
 8. **Reservations.** A snoop starts only when the HOM transmit queue has a
    slot and the DRS path has room for a message, counting the lookups in
    flight. A ring read or a fill for a ring read starts only with two
@@ -433,25 +441,27 @@ uncontended requests, which never wait on it.
 5.4 Arbiter
 -----------
 
-The arbiter starts at most one lookup per cycle, in the priority order
-below, and skips a source whose lookup the interlock or a reservation holds
-back.
+The arbiter starts at most one lookup per cycle from the sources below, in
+order of priority, and skips a source that a rule holds back.
 
-=========  =================================  ==================================
-Priority   Source                             Note
-=========  =================================  ==================================
-1          Snoop queue head                   Below the fill queue while a
-                                              snoop waits on a fill (rule 5)
-2          Fill queue, tracker state update
-3          Ring retry queue
-4          Ring request queue head            Only when the retry queue can
-                                              take every ring lookup in flight
-5          Configuration
-=========  =================================  ==================================
+=========  ===================================  ==========================================
+Priority   Source                               Held back while
+=========  ===================================  ==========================================
+1          Snoop queue head                     A fill that it matched has not written its
+                                                tag (rule 5)
+2          Fill queue                           Fewer than two read-data beats or one
+                                                response are free (rule 8)
+3          Tracker state update
+4          Ring request queue head              Its write line is not complete, or there is
+                                                no room for its read data (rule 8)
+=========  ===================================  ==========================================
 
-No lookup starts in a tag write slot. The ring retry queue has 4 slots, one
-per pipeline stage from A0 to A3, so every ring lookup in flight can fall
-back into it.
+A configuration request comes through the ring request queue and leaves the
+pipeline at A1. No lookup starts during initialization or in a tag write
+slot, and none whose set is busy (rule 1). Each source has at most one lookup
+in A1 and A2, because its head is removed only when that lookup proceeds.
+Ring requests, and likewise snoops, therefore start at most one every three
+cycles. Lookups from different sources still start one per cycle.
 
 6. Tracker
 ==========
@@ -491,15 +501,28 @@ step.
 
 With a conflict or ``force_ack``, the line is also copied to the fill queue,
 but the entry stays, sends AckCnflt and keeps its buffer until the home
-answers with Cmp or a Cmp_Fwd message. For a Cmp_Fwd message it sends the
-forwarded data from its buffer and the response, then starts a state-update
-lookup that changes the slice's copy, and then ends.
+answers with Cmp or a Cmp_Fwd message. It acts on a Cmp_Fwd message only
+after its own fill has been written, so that the state change reaches the
+slice's copy. It then sends the forwarded data from its buffer and the
+response, starts a state-update lookup that changes the slice's copy, and
+ends.
+
+A peer snoop that matches the entry of a miss is answered RspCnflt and
+invalidates the slice's copy of the line, whatever the snoop's kind. A
+downgrade alone is not enough. An upgrade of a line in F that keeps S after
+a conflicting SnpData would hold S while the home grants E to the snooper.
+
+A snoop can match the entry after it has sent AckCnflt. The snoop is
+answered RspCnflt, and if the home then answers the AckCnflt with Cmp, the
+entry sends AckCnflt once more and keeps its buffer until the next answer.
+The home could not have known of that snoop, and without the second
+AckCnflt a modified line would be lost.
 
 6.3 Fill queue
 --------------
 
-The fill queue holds lines whose entries are released or waiting, each with
-its address, state, way, ring identifier and request kind. The address
+The fill queue has 3 slots. Each holds a line whose entry is released or
+waiting, with its address, tag word, way, ring identifier and request kind. The address
 match covers it. A slot is freed when its fill passes A5, where the
 data-out register takes its line for the ring response.
 
@@ -513,6 +536,13 @@ allocation, which is before any snoop response that can name the victim,
 because HOM flits leave in the order in which they were formed. WbIData
 follows once both halves are in the buffer, and the entry ends at the
 home's Cmp. Until then a snoop that matches it is answered RspIWb.
+
+A SnpInvItoE that finds the line in M writes it back in the same way rather
+than dropping it. The lookup allocates a writeback entry, pushes WbMtoI and
+RspIWb onto the HOM queue in that order in one cycle, and the entry sends
+WbIData. An entry that answers Cmp_FwdInvItoE from a line it installed in M
+turns itself into a writeback entry. Dropping the line would leave memory
+stale for any request that the home orders before the ``InvItoE``.
 
 6.5 Miss bandwidth
 ------------------
@@ -542,6 +572,57 @@ which is within it. A fill that read the tags and then used a write slot
 would cost a fourth cycle and cap the rate at 0.25, below the target for
 more than 34 entries, which is why a fill writes at its own issue (rule 2).
 
+6.6 The home and the peers
+--------------------------
+
+The slice relies on the home agent and the peer sockets to follow the rules
+below. The message model checks them together with the slice's rules, and
+the testbench's home and peer models implement them. The home works per
+address.
+
+1. The home takes ``RdData``, ``RdInvOwn`` and ``InvItoE`` one at a time,
+   in order of arrival. A request from a socket that has already forwarded
+   the line to another requester waits until that requester's request has
+   been served, because otherwise the forwarder would receive the line from
+   memory and later forward it a second time.
+2. WbMtoI opens a writeback at once, without waiting in that order.
+   WbIData may arrive before its WbMtoI, because DRS is not ordered with
+   HOM. The home accepts it, and closes the writeback with Cmp when both
+   have arrived.
+3. The request from R completes when the home holds, from each of the
+   three other sockets, its response to R's snoop and its answer to every
+   Cmp_Fwd message sent on R's behalf. An answer to Cmp_Fwd adds to the
+   snoop response and never replaces it.
+4. A RspIWb from socket P makes the home wait for P's WbIData while P's
+   writeback is open. WbMtoI always precedes RspIWb on P's HOM channel, so
+   the writeback is open by then.
+5. If any response or answer was RspFwdS or RspFwdI, the home sends Cmp.
+   Otherwise it sends the data from memory with the completion combined.
+   ``RdData`` gets DataC_S if some response was RspS, else DataC_E.
+   ``RdInvOwn`` gets DataC_E, and ``InvItoE`` gets Cmp alone.
+6. ``force_ack`` is set on the completion if any response for R was
+   RspCnflt, or if another request to the address is queued.
+7. A request of R that holds RspCnflt from socket A is not completed while
+   A has no request queued at the home. The home waits for A's next HOM
+   message. On A's request, R completes with ``force_ack``. On A's
+   AckCnflt, the home sends A the Cmp_Fwd message for R.
+8. On R's AckCnflt, if a request Q to the address is queued, the home sends
+   R the Cmp_Fwd message of Q's kind (Cmp_FwdCode for ``RdData``,
+   Cmp_FwdInvOwn for ``RdInvOwn``, Cmp_FwdInvItoE for ``InvItoE``) naming
+   Q, and R's answer counts toward Q. If a socket that answered RspCnflt to
+   R still has a request that has not reached the home, the home waits for
+   it and then does the same. Otherwise it sends Cmp. An AckCnflt
+   that arrives after R's request has completed without ``force_ack`` is
+   accepted in the same way. The next request becomes active only after
+   that answer.
+9. After a reset of the slice, the home and the link partner drop every
+   message of the slice's old transactions, and credits are granted only
+   after that (section 2.3).
+
+The peers behave like the slice at message level. Channel HOM is ordered
+from each sender to the home. SNP, NDR and DRS are not ordered between
+messages, but the three flits of one DRS message travel together.
+
 7. Error handling
 =================
 
@@ -551,11 +632,12 @@ more than 34 entries, which is why a fill writes at its own issue (rule 2).
 Each tag word carries a Hsiao SEC-DED code (42,35) over its tag and state.
 All 12 words of a set are checked between A1 and A2. A lookup that finds a
 correctable error in any of them does not act. The corrected words are
-written back in its write slot, and the lookup is replayed from its source
-with the corrected words of its first pass, which are not checked again, so a
-stuck bit cannot make it loop. The same-set interlock keeps every younger
-lookup to that set out until the rewrite and the replay are done. Each such
-lookup counts once in ``TAG_CE_COUNT``.
+written back in its write slot, and the lookup is replayed from its source.
+The replay reads the set again, compares the decoder's corrected words and
+ignores the error flags, so a stuck bit cannot make it loop. The same-set
+interlock keeps every younger lookup to that set out until the rewrite is
+done, so the words that the replay reads are the rewritten ones. Each
+erroring lookup counts once in ``TAG_CE_COUNT``.
 
 An uncorrectable tag error invalidates that way and counts in
 ``TAG_UE_COUNT``. A modified line held in the way is lost.
@@ -608,23 +690,27 @@ width of the square root of 1.4 times that area.
 
 The data macros form a field of 4 columns by 3 rows of way tiles in the
 south-east. A way tile is the way's two data macros, mirrored so that their
-pins face one shared channel of about 15 um, which holds the way's write
-drivers and read gating. A tile is 2 x 33.25 + 15 = 81.5 um wide and 84 um
-tall. Column c holds ways 3c to 3c + 2, with way 3c at the south.
+pins face one shared channel of 15.12 um, which holds the way's write
+drivers and read gating. A tile is 2 x 33.25 + 15.12 = 81.62 um wide and
+84 um tall. Column c holds ways 3c to 3c + 2, with way 3c at the south.
 
-The field is 4 x 81.5 = 326 um wide, plus the 10 um station channel between
-the second and third columns and the halos, about 342 um. It is 3 x 84 =
-252 um tall plus halos, about 256 um. This leaves a west band of
-475 - 342 = 133 um and a north band of 340 - 256 = 84 um for the logic.
+The field is 4 x 81.62 = 326.48 um of tiles, plus the 15.12 um station
+channel between the second and third columns and two gaps of 1.08 um, which
+makes 343.8 um. It is 3 x 84 = 252 um tall. Both channels are wider than
+14 um because narrower rows beside a macro get no tap cells. The field
+stands 16.2 um clear of the east edge of the core. In the first outline
+this leaves a west band of 475 - 16.2 - 343.8 = 115 um and a north band of
+340 - 252 = 88 um for the logic.
 
 The north band holds, from west to east, the data-out area with the SEC-DED
-decoder, the tracker with its line buffers under the link pins, and the tag
-row beside the lookup pipeline. The tag row is the 12 tag macros and the
-replacement macro in mirrored pairs, 12 x 16.72 + 8.36 = 209 um of macros,
-which fits the east half of the band with the pairs' channels. Its macros
-are 42 um tall, half the band. The west band holds the ring-stop queues and
-the configuration registers under the ring-stop pins, with the through
-buses' entry and exit below them.
+decoder, the tracker with its line buffers under the link pins, and the
+lookup pipeline. The tag row runs along the north edge at the band's east
+end. It holds six mirrored pairs of tag macros, each pair
+2 x 16.72 + 15.12 = 48.56 um wide with its pin channel, and the replacement
+macro, about 306 um in all. Its macros are 42 um tall, so the lookup
+pipeline and the east part of the tracker sit in the 46 um below them. The
+west band holds the ring-stop queues and the configuration registers under
+the ring-stop pins, with the through buses' entry and exit below them.
 
 8.3 Pins
 --------
@@ -654,14 +740,14 @@ The two 288-bit through buses enter and leave at the same height on the west
 and east edges and run over the middle row of macros on M6, above the
 macros' obstructions, which end at M4. Their 576 wires take
 576 x 0.064 = 37 um of the row's 84 um of M6 tracks, 44%, and the M6 power
-straps share the rest. They meet their station in the 10 um channel between the
-second and third columns, about 300 um from the west edge and 175 um from
-the east edge. The station's 576 scan flip-flops take about 576 x 0.365 =
-210 um2 of the channel's 10 x 84 = 840 um2.
+straps share the rest. They meet their station in the station channel,
+about 285 um from the west edge and 190 um from the east edge. The
+station's 576 scan flip-flops take about 576 x 0.365 = 210 um2 of the
+channel's 15.12 x 84 = 1,270 um2 beside the middle row.
 
-The longer stage, 300 um of buffered M6, costs about 210 ps of the 396 ps
+The longer stage, 285 um of buffered M6, costs about 200 ps of the 396 ps
 that the 350 ps budget leaves inside. Repeaters stand in the west band and
-in the tiles' channels, at most 81.5 um apart.
+in the tiles' channels, at most 81.62 um apart.
 
 8.5 Bus plan
 ------------
@@ -674,12 +760,12 @@ The slack is taken from the routed database at the slow corner.
 =========================  ====  ======  ========  ===================  ==========  =========  ==============
 Bus                        Bits  Length  Layers    Repeaters            Stations    Wire (ps)  Worst slack
 =========================  ====  ======  ========  ===================  ==========  =========  ==============
-Ring eastbound             288   475 um  M6        West band, channels  1, channel  210        to be measured
-Ring westbound             288   475 um  M6        West band, channels  1, channel  210        to be measured
+Ring eastbound             288   475 um  M6        West band, channels  1, channel  200        to be measured
+Ring westbound             288   475 um  M6        West band, channels  1, channel  200        to be measured
 Column read, each column   512   215 um  M5, M7    Tile channels        None        150        to be measured
-Column heads to data-out   512   370 um  M4, M6    North band           None        260        to be measured
-Write data and address     534   560 um  M4 to M7  Band and channels    None        390        to be measured
-Tag read data              768   200 um  M4, M5    North band           None        140        to be measured
+Column heads to data-out   512   360 um  M4, M6    North band           None        250        to be measured
+Write data and address     534   530 um  M4 to M7  Band and channels    None        370        to be measured
+Tag read data              768   306 um  M4, M5    North band           None        110        to be measured
 Ring write data            256   250 um  M4, M5    West band            None        175        to be measured
 Ring read data             256   150 um  M4, M5    West band            None        105        to be measured
 Link receive and transmit  256   200 um  M5, M6    North band           None        140        to be measured
@@ -690,9 +776,9 @@ Three stages need care.
 * The column read stage starts at a data macro. Its 150 ps of wire, the way
   gating and two OR levels (about 70 ps) must fit the 380 ps left after a
   macro. The OR of each tile sits in its channel and acts as the repeater.
-* The tag read stage also starts at a macro. Its 140 ps of wire and the
-  syndrome and compare trees must fit the same 380 ps, which is why the
-  decision waits for A3.
+* The tag read stage also starts at a macro. With the compare logic at the
+  middle of the 306 um row, its 110 ps of wire and the syndrome and compare
+  trees must fit the same 380 ps, which is why the decision waits for A3.
 * The write data and address stage is the longest. It runs from the north
   band to the southmost tile of the far column and must fit the 620 ps left
   after a register.
@@ -779,12 +865,26 @@ Run             Covers
 --------------------
 
 Two Murphi models are checked before the RTL of their units. The message
-model has two requesting slices, one home and one address, with every
-message that a state does not expect counted as an error. The pipeline model
-steps the lookup pipeline cycle by cycle with its tag, tracker and fill
-queue tables and only the stalls of section 5.3. Both check ownership, data,
-order and freedom from deadlock. ``make model`` runs them outside CI, and
-each counterexample found became a test case.
+model has two requesting slices, one home and one address, with the cores'
+``RD``, ``RD_OWN`` and ``WB`` requests and clean and modified evictions at
+each slice, and every message that a state does not expect counts as an
+error. The pipeline model steps the lookup pipeline cycle by cycle with its
+tag, tracker and fill queue tables and only the stalls of section 5.3. Both
+check ownership, data, order and freedom from deadlock. ``make model`` runs
+them outside CI. Each counterexample is written up as a test case for the
+testbench, and the findings are listed in section 11. The results are given
+below.
+
+=========  ==============  ============  ========  =====================================
+Model      States          Rules fired   Time      Result
+=========  ==============  ============  ========  =====================================
+Message    200,979         573,713       4 s       Passes with findings F1 to F8
+Pipeline   to be measured                          Not yet run
+=========  ==============  ============  ========  =====================================
+
+The message model checks that the line has a single owner, that every copy
+holds the latest written value, that modified data is never lost and that
+every request completes.
 
 10.3 Latency counting
 ---------------------
@@ -838,7 +938,8 @@ Static IR drop per rail             3%                      to be measured
 
 The reviews of the plan, the models and the derivations of this document
 forced the decisions below. The Adamite-CA design review gives the failing
-case of each review finding.
+case of each review finding (R and S). Findings of the message model are
+marked F, and D marks a choice that its writer had to make.
 
 =============================================  ===============  ==========================
 Decision                                       Forced by        Where
@@ -850,12 +951,12 @@ Allocation at A3, snoop held by the interlock  R4               Section 5.3, rul
 Snoop enters the pipeline at S1                R5               Section 5.2
 Tag initialization after reset                 R6               Section 2.4
 Partners reset with the block                  R7               Section 2.3
-Replay with the corrected words                R8               Section 7.1
+Replay compares corrected words                R8               Section 7.1
 Bandwidth measured on clean victims            R9               Section 6.5
 Early release and fill queue                   R10              Sections 6.2 and 6.3
 Entries lowered first above 110,000 cells      R11              Section 1.2
 Port registers within 30 ps of the mean        R12              Section 9.1
-Conflicting snoop still downgrades             R13              Interface datasheet, 6.7
+Conflicting snoop invalidates the copy         R13, F5          Section 6.2
 Snoop held on a fill-queue match               S1               Section 5.3, rule 5
 Snoop waits for the miss to pass A3            S2               Section 5.3, rules 1 and 3
 Victim lock until the fill                     S3               Section 5.3, rule 6
@@ -863,4 +964,13 @@ Same-set interlock instead of a bypass         S4               Section 5.3, rul
 WbMtoI before any RspIWb                       S5               Section 6.4
 Old transactions drained before credits        S6               Section 2.3
 Fill writes its tag at its own issue           Bandwidth bound  Section 6.5
+Home accepts WbIData before WbMtoI             F1               Section 6.6, rule 2
+SnpInvItoE on M writes the line back           F2               Section 6.4
+Home waits for the conflicting socket          F3               Section 6.6, rules 7 and 8
+Cmp_Fwd answers add to snoop responses         F4               Section 6.6, rule 3
+Forwarder's own request waits                  F6               Section 6.6, rule 1
+Victim lock until the entry ends               F7               Section 5.3, rule 6
+AckCnflt again after a late snoop              F8               Section 6.2
+Cmp_Fwd acted on after the own fill            D1               Section 6.2
+Requests retried from their queue head         Simplest design  Section 5.3, rule 4
 =============================================  ===============  ==========================
