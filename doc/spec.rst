@@ -177,13 +177,15 @@ inside one wrapper, ``ca_clock_gate``, whose test enable is ``scan_en``.
 Every gated flip-flop is therefore clocked during shift. The gated groups are
 listed below.
 
-=========================  ========================  ===================================
-Group                      Gates                     Enabled when
-=========================  ========================  ===================================
-Tracker line buffers       2 x ``TRACKER_ENTRIES``   That half is loaded
-Column head registers      4                         A read reaches stage A4
-Data array output          1                         A read reaches stage A5
-=========================  ========================  ===================================
+=====================  =======================  ===============================
+Group                  Gates                    Enabled when
+=====================  =======================  ===============================
+Tracker line buffers   2 x ``TRACKER_ENTRIES``  That half is loaded
+Fill queue lines       2 x 3                    That half of the slot is loaded
+Tag rewrite words      1                        A lookup finds a tag error
+Column head registers  4                        A read reaches stage A4
+Data array output      1                        A read reaches stage A5
+=====================  =======================  ===============================
 
 3. Units and data flow
 ======================
@@ -217,9 +219,13 @@ Instance          Module                  Function
 ``u_station``     ``ca_ring_station``     The two through-bus registers
 ================  ======================  ======================================================
 
-The leaf modules are ``ca_clock_gate``, ``ca_sram_data``, ``ca_sram_tag``,
-``ca_sram_repl``, the tag and data SEC-DED encoders and decoders, ``ca_fifo``
-and ``ca_data_way``.
+Inside ``ca_lookup`` are the arbiter (``ca_lookup_arbiter``), one
+``ca_tag_check`` per way, ``ca_victim_select`` and the initialization counter
+(``ca_tag_init``). The tracker holds one ``ca_tracker_entry`` per entry and
+``ca_fill_queue``. The ports build their queues from ``ca_fifo``,
+``ca_fifo_dual_push`` and ``ca_head_queue``. The remaining leaf modules are
+``ca_clock_gate``, ``ca_sram_data``, ``ca_sram_tag``, ``ca_sram_repl``,
+``ca_data_way`` and the tag and data SEC-DED encoders and decoders.
 
 3.2 Data flow
 -------------
@@ -394,8 +400,8 @@ bypass of the first plan.
    a ``WB`` hit, the victim's invalidation at a miss, an error rewrite)
    writes it in the cycle after A3. The arbiter starts nothing in that
    cycle, so no read meets the write. A fill reads no tags. It writes its
-   tag and replacement words at its own issue, captured at its A1 edge in
-   place of a read, and writes its data at A3.
+   tag word at its own issue, captured at its A1 edge in place of a read,
+   and writes its data and its replacement value at A3.
 3. **Tracker match.** Between A1 and A2 the lookup's line is compared with
    every valid entry and every fill queue slot. Because of rule 1, a lookup
    in A1 never shares its set with the lookup in A2. A snoop one cycle
@@ -522,9 +528,9 @@ AckCnflt a modified line would be lost.
 --------------
 
 The fill queue has 3 slots. Each holds a line whose entry is released or
-waiting, with its address, tag word, way, ring identifier and request kind. The address
-match covers it. A slot is freed when its fill passes A5, where the
-data-out register takes its line for the ring response.
+waiting, with its address, tag word, way, ring identifier and request kind.
+The address match covers it. A slot is freed when its fill passes A5, where
+the data-out register takes its line for the ring response.
 
 6.4 Writeback entry
 -------------------
