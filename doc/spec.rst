@@ -573,8 +573,9 @@ that rate separately.
 The pipeline also bounds the rate. A clean-victim miss takes three cycles of
 the arbiter, which are its own lookup, the write slot of its victim's
 invalidation and its fill, so misses cannot exceed 1 / 3 = 0.333 lines per
-cycle. The target at the largest legal size is 0.94 x 40 / 128 = 0.294,
-which is within it. A fill that read the tags and then used a write slot
+cycle. Ring requests start at most one every three cycles (section 5.4),
+which gives the same bound. The target at the largest legal size is
+0.94 x 40 / 128 = 0.294, which is within it. A fill that read the tags and then used a write slot
 would cost a fourth cycle and cap the rate at 0.25, below the target for
 more than 34 entries, which is why a fill writes at its own issue (rule 2).
 
