@@ -70,7 +70,8 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE TAP_CELL TAP_DIST
                  TAP_AREA_SHARE FIELD_COLUMNS FIELD_ROWS WAY_CHANNEL \
                  STATION_CHANNEL COLUMN_GAP ROW_GAP FIELD_EAST_SPACE FIELD_SOUTH_SPACE \
                  DATA_WAY_PATTERN DATA_HALF_PATTERN DATA_WEST_HALF TAG_WAY_PATTERN TAG_CHANNEL TAG_PAIR_GAP \
-                 TAG_EAST_SPACE PIN_LAYERS_NS PIN_LAYERS_EW RING_PIN_LAYER
+                 TAG_EAST_SPACE PIN_LAYERS_NS PIN_LAYERS_EW RING_PIN_LAYER \
+                 STATION_PATTERN PORT_REGISTER_REACH
 PDN_VARS       = PDN_STRAP_PITCH_M5 PDN_STRAP_PITCH_M6 PDN_MESH_PITCH
 PLACE_VARS     = ROUTING_LAYERS ROUTING_ADJUSTMENT CLOCK_LAYERS PLACE_DENSITY HOLD_MARGIN
 
@@ -82,10 +83,10 @@ $(eval $(call layout_stage,floorplan,flow/scripts/floorplan.tcl,,$(B)/2_1_floorp
 $(eval $(call stamp_rule,pdn,$(B)/2_1_floorplan.odb flow/scripts/pdn.tcl,$(PDN_VARS)))
 $(eval $(call layout_stage,pdn,flow/scripts/pdn.tcl,$(B)/2_1_floorplan.odb,$(B)/2_2_pdn.odb))
 
-$(eval $(call stamp_rule,scan_swap,$(B)/2_2_pdn.odb flow/scripts/scan_swap.tcl,))
+$(eval $(call stamp_rule,scan_swap,$(B)/2_2_pdn.odb flow/scripts/scan_swap.tcl flow/scripts/checks.tcl,))
 $(eval $(call layout_stage,scan_swap,flow/scripts/scan_swap.tcl,$(B)/2_2_pdn.odb,$(B)/2_3_scan.odb))
 
-$(eval $(call stamp_rule,place,$(B)/2_3_scan.odb $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/libraries.tcl,$(LIBRARY_VARS) $(PLACE_VARS)))
+$(eval $(call stamp_rule,place,$(B)/2_3_scan.odb $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl,$(LIBRARY_VARS) $(PLACE_VARS)))
 $(eval $(call layout_stage,place,flow/scripts/place.tcl,$(B)/2_3_scan.odb,$(B)/3_place.odb))
 
 floorplan: $(B)/2_1_floorplan.odb

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/scripts/libraries.tcl
+source flow/scripts/checks.tcl
 read_db $::env(STAGE_IN)
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -43,6 +44,10 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# Buffers of the repair join the supply nets.
+global_connect
+check_supply_pins place
+
 # ============================================================================
 # Reports
 # ============================================================================
@@ -61,6 +66,14 @@ report_design_area > $reports/3_place_area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports/3_place_electrical.txt
 
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP_PRE}} {
+        incr cells
+    }
+}
+puts "place: $cells cells"
 puts "place: [exec cat $reports/3_place_wns.txt]"
 puts "place: [exec cat $reports/3_place_area.txt]"
 

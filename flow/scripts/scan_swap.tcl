@@ -2,6 +2,7 @@
 # scan_swap.tcl  Scan flip-flops in place of plain ones
 # ============================================================================
 
+source flow/scripts/checks.tcl
 read_db $::env(STAGE_IN)
 
 set block [ord::get_db_block]
@@ -28,7 +29,8 @@ foreach inst [$block getInsts] {
     }
 
     # The scan master has more pins than the plain one, so the instance is
-    # made anew under its own name, in its place, with its connections.
+    # made anew under its own name, in its place, with its connections and in
+# its placement group.
     set name [$inst getName]
     set nets {}
     foreach pin {D CLK QN} {
@@ -36,10 +38,14 @@ foreach inst [$block getInsts] {
     }
     set location [$inst getLocation]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $scan_master $name]
     $inst setLocation {*}$location
     $inst setPlacementStatus $status
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
 
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
@@ -73,19 +79,8 @@ foreach inst [$block getInsts] {
         lappend plain "[$inst getName] ([$master getName])"
     }
 }
-set unpowered 0
-foreach inst [$block getInsts] {
-    foreach pin {VDD VSS} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
-            incr unpowered
-        }
-    }
-}
 puts "scan_swap: $swapped flip-flops swapped: $kinds"
-if {$unpowered} {
-    error "scan_swap: $unpowered supply pins left unconnected"
-}
+check_supply_pins scan_swap
 if {[llength $plain]} {
     error "scan_swap: [llength $plain] registers without a scan twin, such as [lrange $plain 0 4]"
 }

@@ -1,0 +1,18 @@
+# ============================================================================
+# checks.tcl  Stage checks shared by the layout scripts
+# ============================================================================
+
+# Every supply pin of every instance is on its net, or the stage stops.
+proc check_supply_pins {stage} {
+    set unpowered {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $unpowered]} {
+        error "$stage: [llength $unpowered] supply pins unconnected, such as [lrange $unpowered 0 4]"
+    }
+}
