@@ -78,6 +78,11 @@ export DATA_HALF_PATTERN = {u_(lower|upper)\.}
 export DATA_WEST_HALF    = lower
 export TAG_WAY_PATTERN   = {u_tag_(\d+)\.}
 
+# Registers drawn to their places: the station into its channel, and port
+# registers to within this reach of their edge.
+export STATION_PATTERN   = {^u_station\.}
+export PORT_REGISTER_REACH = 20
+
 # Tag row along the north edge, east end, in mirrored pairs.
 export TAG_CHANNEL      = 15.12
 export TAG_PAIR_GAP     = 1.08

@@ -77,6 +77,8 @@ set field_y0 [expr {$core_y0 + $::env(FIELD_SOUTH_SPACE)}]
 puts [format "floorplan: data field %.2f x %.2f um at (%.2f, %.2f)" \
           $field_width $field_height $field_x0 $field_y0]
 
+set station_x0 [expr {$field_x0 + $station_column * $tile_width + ($station_column - 1) * $::env(COLUMN_GAP)}]
+
 proc column_x {column} {
     global field_x0 tile_width station_column
     set x [expr {$field_x0 + $column * $tile_width}]
@@ -216,6 +218,23 @@ set unplaced [lmap bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     error "floorplan: ports without a pin: [lrange $unplaced 0 9]"
 }
+
+# ============================================================================
+# Register regions
+# ============================================================================
+# The through-bus station sits in its channel over the middle row, halfway
+# along both buses, and every port register stays near its own pins.
+set station [lmap inst [$block getInsts] {
+    expr {[regexp [lindex $::env(STATION_PATTERN) 0] [$inst getName]] ? $inst : [continue]}
+}]
+guide_region station [list $station_x0 $middle_row_y0 \
+    [expr {$station_x0 + $::env(STATION_CHANNEL)}] [expr {$middle_row_y0 + $data_height}]] $station
+
+set reach $::env(PORT_REGISTER_REACH)
+guide_region link_registers [list $core_x0 [expr {$core_y1 - $reach}] [expr {$die_width / 2}] $core_y1] \
+    [port_registers $link_pins]
+guide_region ring_stop_registers [list $core_x0 [expr {$die_height / 2}] [expr {$core_x0 + $reach}] $core_y1] \
+    [port_registers $ring_stop_pins]
 
 # ============================================================================
 # Checks and outputs

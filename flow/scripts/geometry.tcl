@@ -97,3 +97,50 @@ proc place_inside {name x y orientation} {
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     }
 }
+
+# Registers that a port reaches directly or through one buffer or inverter.
+proc port_registers {names} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach name $names {
+        set net [[$block findBTerm $name] getNet]
+        set nets [list $net]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] && [llength [lsearch -all -inline \
+                    [lmap m [$master getMTerms] {$m getSigType}] SIGNAL]] == 2} {
+                foreach other [[$iterm getInst] getITerms] {
+                    if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne $net} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+        foreach each $nets {
+            foreach iterm [$each getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                    dict set found [$inst getName] $inst
+                }
+            }
+        }
+    }
+    dict values $found
+}
+
+# A region that draws the given instances into a box, which other cells may
+# share.
+proc guide_region {name box insts} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts [format "floorplan: region %s holds %d registers in (%.1f %.1f) (%.1f %.1f)" \
+              $name [llength $insts] {*}$box]
+}
