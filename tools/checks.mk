@@ -1,0 +1,42 @@
+# ============================================================================
+# checks.mk  Tool commands of the scan, reset and equivalence checks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Simulation: poppy
+# ----------------------------------------------------------------------------
+# run_sim_netlist FILES TOP LOG
+# A netlist starts from X with the kit's cell models, their timing off.
+run_sim_netlist = $(SIM_TOOL) sim -nospecify --threads $(SCAN_THREADS) -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
+# run_sim_four_state FILES TOP LOG
+# Registers start at X. The RTL's own assertions are left out, because they
+# fire on an unknown reset before it has reached their units.
+run_sim_four_state = $(SIM_TOOL) sim --no-assert --threads $(SCAN_THREADS) -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence: gatesyn writes the reference, eqcheck proves the netlist
+# ----------------------------------------------------------------------------
+# run_equiv_reference OUTPUT LOG
+run_equiv_reference = $(SYNTH_TOOL) ref --top $(DESIGN) \
+  $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
+  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
+  --findings $(1).findings -o $(1) $(RTL_FILES) > $(2) 2>&1
+
+# equiv_job REFERENCE NETLIST: job file lines, paths relative to the run folder
+define equiv_job
+input_paths:
+  - ['$(1)', '$(1).boxes']
+  - ['$(2)', '$(1).boxes']
+verilog_design1_top: $(DESIGN)
+verilog_design2_top: $(DESIGN)
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: [clk]
+constants: {$(EQUIV_CONSTANTS)}
+report_json: report.json
+log_file: equiv.log
+budget_wall_s: $(EQUIV_WALL_SECONDS)
+endef
