@@ -1,0 +1,177 @@
+# ============================================================================
+# scan.mk  Scan stitch stage and the project's own netlist checks
+# ============================================================================
+
+include tools/checks.mk
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+SCAN = build/scan
+
+.PHONY: stitch scan-flush scan-flush-cases reset-x reset-x-cases check-slvt \
+        eqcheck eqcheck-synth
+
+# ============================================================================
+# Settings
+# ============================================================================
+export SCAN_CHAINS      = 32
+export SCAN_LANE_WIDTH  = 3
+SCAN_THREADS            = 4
+SLVT_LIMIT              = 35
+EQUIV_REMOVED_PORTS     = scan_out
+EQUIV_CONSTANTS         = scan_en: 0
+EQUIV_WALL_SECONDS      = 1200
+
+# ============================================================================
+# Stitch stage
+# ============================================================================
+STITCH_VARS = SCAN_CHAINS SCAN_LANE_WIDTH
+STITCH_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl
+
+$(eval $(call stamp_rule,stitch,$(B)/3_place.odb $(FUNC_SDC) $(STITCH_SCRIPTS),$(LIBRARY_VARS) $(STITCH_VARS)))
+$(eval $(call layout_stage,stitch,flow/scripts/scan_stitch.tcl,$(B)/3_place.odb,$(B)/3_2_stitch.odb))
+$(B)/3_2_stitch.odb: private THREADS = $(SCAN_THREADS)
+
+STITCH_NETLIST  = $(B)/3_2_stitch.v
+SCAN_CHAIN_FILE = $(REPORTS)/scan_chains.txt
+$(STITCH_NETLIST) $(SCAN_CHAIN_FILE): $(B)/3_2_stitch.odb ;
+
+stitch: $(B)/3_2_stitch.odb
+
+# ============================================================================
+# Cell models for netlist simulation
+# ============================================================================
+# The kit models regular Vt cells alone. The other flavours behave alike and
+# get renamed copies, made at run time outside the repository.
+CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+
+$(SCAN)/cells/models.f: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(CELL_MODELS)" || { echo "cell models: none under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	for flavour in $(VT_TAGS); do \
+	  for model in $(CELL_MODELS); do \
+	    copy=$(@D)/$${flavour}_$$(basename $$model); \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $$copy || exit 1; \
+	    echo $$copy; \
+	  done; \
+	done > $@
+
+# ============================================================================
+# Scan flush
+# ============================================================================
+# $(call flush_files,CHAIN_FILE,NETLIST,DIR): probe include and file list
+flush_files = python3 scripts/scan_chain_probe.py $(1) -o $(3)/scan_chains.svh \
+  && { echo +incdir+$(3); cat $(SCAN)/cells/models.f; ls macros/*.sv; echo $(2); echo tb/tb_scan_flush.sv; } \
+  > $(3)/files.f
+
+FLUSH_INPUTS = $(STITCH_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN)/cells/models.f \
+               tb/tb_scan_flush.sv scripts/scan_chain_probe.py
+
+scan-flush: $(FLUSH_INPUTS)
+	@mkdir -p $(SCAN)/flush
+	$(call flush_files,$(SCAN_CHAIN_FILE),$(STITCH_NETLIST),$(SCAN)/flush)
+	$(call run_sim_netlist,$(SCAN)/flush/files.f,tb_scan_flush,$(SCAN)/flush/sim.log) \
+	  || { tail -25 $(SCAN)/flush/sim.log; exit 1; }
+	grep '^scan-flush:' $(SCAN)/flush/sim.log
+	grep -qx 'scan-flush: PASS' $(SCAN)/flush/sim.log
+
+# Each case edits the chain file (*.chains.awk) or the netlist
+# (*.netlist.awk) and must fail the flush with mismatches.
+SCAN_CASES = $(wildcard tests/cases/scan/*.awk)
+
+scan-flush-cases: $(FLUSH_INPUTS) $(SCAN_CASES)
+	@test -n "$(SCAN_CASES)" || { echo "scan-flush-cases: no cases"; exit 1; }
+	@for case in $(SCAN_CASES); do \
+	  name=$$(basename $$case .awk); \
+	  dir=$(SCAN)/case_$$name; \
+	  mkdir -p $$dir; \
+	  chains=$(SCAN_CHAIN_FILE); \
+	  netlist=$(STITCH_NETLIST); \
+	  case $$case in \
+	    *.chains.awk)  chains=$$dir/scan_chains.txt; awk -f $$case $(SCAN_CHAIN_FILE) > $$chains ;; \
+	    *.netlist.awk) netlist=$$dir/netlist.v; awk -f $$case $(SCAN_CHAIN_FILE) $(STITCH_NETLIST) > $$netlist ;; \
+	    *) false ;; \
+	  esac || { echo "scan-flush-cases: $$name could not be applied"; exit 1; }; \
+	  $(call flush_files,$$chains,$$netlist,$$dir) || exit 1; \
+	  if $(call run_sim_netlist,$$dir/files.f,tb_scan_flush,$$dir/sim.log); then \
+	    echo "scan-flush-cases: $$name passed the flush, but must fail"; exit 1; \
+	  fi; \
+	  grep -q '^scan-flush: mismatch' $$dir/sim.log && grep -q 'scan-flush: FAIL' $$dir/sim.log \
+	    || { echo "scan-flush-cases: $$name did not fail on a mismatch"; tail -5 $$dir/sim.log; exit 1; }; \
+	  echo "scan-flush-cases: $$name fails as it must: $$(grep -m1 '^scan-flush: mismatch' $$dir/sim.log)"; \
+	done
+
+# ============================================================================
+# Reset from an unknown start
+# ============================================================================
+RESET_X_FILES = $(wildcard macros/*.sv) $(wildcard tb/cells/*.sv) tb/tb_reset_x.sv
+
+reset-x: $(RTL_FILES) $(RESET_X_FILES)
+	@mkdir -p $(SCAN)/reset_x
+	printf '%s\n' $(RTL_FILES) $(RESET_X_FILES) > $(SCAN)/reset_x/files.f
+	$(call run_sim_four_state,$(SCAN)/reset_x/files.f,tb_reset_x,$(SCAN)/reset_x/sim.log) \
+	  || { tail -25 $(SCAN)/reset_x/sim.log; exit 1; }
+	grep '^reset-x:' $(SCAN)/reset_x/sim.log
+	grep -qx 'reset-x: PASS' $(SCAN)/reset_x/sim.log
+
+# Each patch is applied to a copy of the RTL and must make the check fail.
+RESET_X_CASES = $(wildcard tests/cases/reset_x/*.patch)
+
+reset-x-cases: $(RTL_FILES) $(RESET_X_FILES) $(RESET_X_CASES)
+	@test -n "$(RESET_X_CASES)" || { echo "reset-x-cases: no cases"; exit 1; }
+	@for case in $(RESET_X_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  dir=$(SCAN)/reset_x_$$name; \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir; \
+	  cp -r rtl $$dir/ && patch -s -p1 -d $$dir < $$case \
+	    || { echo "reset-x-cases: $$name does not apply"; exit 1; }; \
+	  { printf '%s\n' $(RTL_FILES) | sed "s|^|$$dir/|"; printf '%s\n' $(RESET_X_FILES); } > $$dir/files.f; \
+	  if $(call run_sim_four_state,$$dir/files.f,tb_reset_x,$$dir/sim.log); then \
+	    echo "reset-x-cases: $$name passed, but must fail"; exit 1; \
+	  fi; \
+	  grep -q 'reset-x: FAIL, control outputs unknown' $$dir/sim.log \
+	    || { echo "reset-x-cases: $$name did not fail on an unknown output"; tail -5 $$dir/sim.log; exit 1; }; \
+	  echo "reset-x-cases: $$name fails as it must: $$(grep -m1 '^reset-x: .* control' $$dir/sim.log)"; \
+	done
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+SLVT_DEF = $(B)/3_2_stitch.def
+
+check-slvt: $(B)/3_2_stitch.odb
+	python3 scripts/check_slvt.py --limit $(SLVT_LIMIT) $(SLVT_DEF) | tee $(REPORTS)/check_slvt.txt
+	python3 scripts/check_slvt.py --limit $(SLVT_LIMIT) tests/cases/slvt/over_limit.def \
+	  > $(REPORTS)/check_slvt_over_limit.txt; test $$? -eq 1
+	grep -q '^FAIL  SLVT share' $(REPORTS)/check_slvt_over_limit.txt
+	@echo "check-slvt: the case over_limit fails, as it must"
+
+# ============================================================================
+# Equivalence with the RTL
+# ============================================================================
+# The scan enable is held low and the scan outputs are taken off both sides.
+# The checker wants its inputs one folder below the folder it runs in.
+# $(call equivalence,NETLIST,DIR)
+define equivalence
+	@rm -rf $(2)
+	@mkdir -p $(2)/inputs
+	$(call run_equiv_reference,$(2)/inputs/reference.v,$(2)/reference.log) \
+	  || { tail -20 $(2)/reference.log; exit 1; }
+	python3 scripts/strip_ports.py $(1) --top $(DESIGN) $(addprefix --port ,$(EQUIV_REMOVED_PORTS)) \
+	  -o $(2)/inputs/netlist.v
+	printf '%s\n' "$$EQUIV_JOB" > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(call run_equiv,job.yaml) > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	tail -3 $(2)/run.log
+endef
+
+eqcheck eqcheck-synth: export EQUIV_JOB = $(call equiv_job,inputs/reference.v,inputs/netlist.v)
+
+eqcheck-synth: $(B)/1_synth.v scripts/strip_ports.py
+	$(call equivalence,$(B)/1_synth.v,$(SCAN)/equiv_synth)
+
+eqcheck: $(STITCH_NETLIST) scripts/strip_ports.py
+	$(call equivalence,$(STITCH_NETLIST),$(SCAN)/equiv)
