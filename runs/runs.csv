@@ -1,0 +1,4 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,synth_cells,commit,note
+place-1,place,-315.1,-3329873.7,5.4,0.0992,,99656,,103442,d58a9bd,first placement of the full RTL; ca_lookup double driver mended outside the tree; station placed freely
+place-2,place,-343.8,-3876078.9,10.0,0.0997,,,,103442,a8905b9,station and port registers in regions that the scan swap dropped; no effect
+place-3,place,-396.3,-4912472.9,10.1,0.0910,,99839,145960,103442,0181119,station fenced into its channel and port registers drawn to their edges
