@@ -748,11 +748,11 @@ and east edges and run over the middle row of macros on M6, above the
 macros' obstructions, which end at M4. Their 576 wires take
 576 x 0.064 = 37 um of the row's 84 um of M6 tracks, 44%, and the M6 power
 straps share the rest. They meet their station in the station channel,
-about 285 um from the west edge and 190 um from the east edge. The
+about 300 um from the west edge and 180 um from the east edge. The
 station's 576 scan flip-flops take about 576 x 0.365 = 210 um2 of the
 channel's 15.12 x 84 = 1,270 um2 beside the middle row.
 
-The longer stage, 285 um of buffered M6, costs about 200 ps of the 396 ps
+The longer stage, 300 um of buffered M6, costs about 210 ps of the 396 ps
 that the 350 ps budget leaves inside. Repeaters stand in the west band and
 in the tiles' channels, at most 81.62 um apart.
 
@@ -767,8 +767,8 @@ The slack is taken from the routed database at the slow corner.
 =========================  ====  ======  ========  ===================  ==========  =========  ==============
 Bus                        Bits  Length  Layers    Repeaters            Stations    Wire (ps)  Worst slack
 =========================  ====  ======  ========  ===================  ==========  =========  ==============
-Ring eastbound             288   475 um  M6        West band, channels  1, channel  200        to be measured
-Ring westbound             288   475 um  M6        West band, channels  1, channel  200        to be measured
+Ring eastbound             288   475 um  M6        West band, channels  1, channel  210        to be measured
+Ring westbound             288   475 um  M6        West band, channels  1, channel  210        to be measured
 Column read, each column   512   215 um  M5, M7    Tile channels        None        150        to be measured
 Column heads to data-out   512   360 um  M4, M6    North band           None        250        to be measured
 Write data and address     534   530 um  M4 to M7  Band and channels    None        370        to be measured
@@ -789,6 +789,12 @@ Three stages need care.
 * The write data and address stage is the longest. It runs from the north
   band to the southmost tile of the far column and must fit the 620 ps left
   after a register.
+
+At placement, before routing and with one averaged wire for every layer, the
+through buses showed a worst slack of -88 ps at the eastbound output, -29 ps
+into the station and -243 ps at the westbound output, whose 300 um stage
+runs from the station to the west pins. These figures are not yet the
+routed ones on M6.
 
 The four column heads are ORed along the band from east to west, so the band
 carries one 512-bit bus rather than four. The write bus carries the 512 data
@@ -923,22 +929,23 @@ that cannot run counts as failed.
 
 The figures are filled from the runs as the design closes.
 
-==================================  ============  ========  ================
-Figure                              Bound         Design    Measured
-==================================  ============  ========  ================
-Ring hit latency                    8 cycles      7         to be measured
-Snoop response latency              7 cycles      6         to be measured
-Snoop data latency                  9 cycles      8         to be measured
-Miss bandwidth ratio                0.94 or more  0.941     to be measured
-Modified-victim miss rate           reported      0.167     to be measured
-Placed cells                        170,000       85,000    to be measured
-Synthesized cells                   110,000                 to be measured
-SLVT share                          35%                     to be measured
-Setup slack, SS, ``func``           0 ps                    to be measured
-Hold slack, FF                      0 ps                    to be measured
-Port register spread                30 ps                   to be measured
-Static IR drop per rail             3%                      to be measured
-==================================  ============  ========  ================
+=========================  ============  ======  ================================
+Figure                     Bound         Design  Measured
+=========================  ============  ======  ================================
+Ring hit latency           8 cycles      7       to be measured
+Snoop response latency     7 cycles      6       to be measured
+Snoop data latency         9 cycles      8       to be measured
+Miss bandwidth ratio       0.94 or more  0.941   to be measured
+Modified-victim miss rate  reported      0.167   to be measured
+Synthesized cells          110,000               103,442 (synthesis, run place-1)
+Placed cells               170,000       85,000  145,960 (placed, run place-3)
+SLVT share                 35%                   to be measured
+Setup slack, SS, ``func``  0 ps                  -396 ps (placed, run place-3)
+Hold slack, FF             0 ps                  to be measured
+Port register spread       30 ps                 to be measured
+Static IR drop per rail    3%                    to be measured
+Scan chain length                                1,062 to 1,063 flip-flops
+=========================  ============  ======  ================================
 
 11. Decisions
 =============
