@@ -416,16 +416,23 @@ SnpData         E or S           RspS                                     S
 SnpInvOwn       M                DataC_M to the requester, RspFwdI        I
 SnpInvOwn       F                DataC_E to the requester, RspFwdI        I
 SnpInvOwn       E or S           RspI                                     I
-SnpInvItoE      any              RspI                                     I
+SnpInvItoE      M                WbMtoI, RspIWb, then WbIData             I
+SnpInvItoE      E, F or S        RspI                                     I
 any             I                RspI                                     I
 ==============  ===============  =======================================  ===============
+
+A SnpInvItoE that finds the line in M writes it back as a modified
+victim is written back (section 6.6), because the home may order another
+request for the line before the InvItoE. The writeback entry's WbMtoI is
+sent before the RspIWb.
 
 The outcome changes where the snoop meets one of the block's own
 transactions on its address. The rules are these.
 
 * A snoop whose address matches a tracker entry of a miss gets RspCnflt,
-  and the entry will send AckCnflt. The snoop still applies its
-  invalidation or downgrade to the slice's copy of the line, if any.
+  and the entry will send AckCnflt. The snoop invalidates the slice's
+  copy of the line, if any, whatever its kind. A SnpData must not leave
+  the copy in S here, because the home may grant E to the snooper.
 * A snoop whose address matches a writeback entry gets RspIWb, until the
   home's Cmp for that writeback has arrived.
 * A snoop whose address matches a line that has arrived and waits to be
