@@ -110,6 +110,7 @@ module adamite_ca
   logic [511:0] line;
   logic         lookup_line_pop;
   logic         tracker_line_pop;
+  logic [19:0]  line_check;
   logic         beat_push;
   logic [255:0] beat;
   logic [2:0]   beat_free;
@@ -133,6 +134,7 @@ module adamite_ca
 
   // Lookup and tracker
   lookup_t      match_lookup;
+  logic [7:0]   lock_set;
   logic         match_miss;
   logic         match_writeback;
   logic         match_fill;
@@ -148,6 +150,8 @@ module adamite_ca
   logic [3:0]   allocate_way;
   logic         allocate_writeback;
   line_t        allocate_victim;
+  logic [5:0]   allocate_miss_entry;
+  logic [5:0]   allocate_writeback_entry;
   logic         ring_line_pending;
   logic         fill_valid;
   logic [1:0]   fill_slot;
@@ -291,6 +295,7 @@ module adamite_ca
     .line_valid            (line_valid),
     .line                  (line),
     .line_pop              (lookup_line_pop),
+    .line_check            (line_check),
     .ring_line_pending     (ring_line_pending),
     .snoop_valid           (snoop_valid),
     .snoop_header          (snoop_header),
@@ -312,6 +317,7 @@ module adamite_ca
     .update_done           (update_done),
     .update_done_entry     (update_done_entry),
     .match_lookup          (match_lookup),
+    .lock_set              (lock_set),
     .match_miss            (match_miss),
     .match_writeback       (match_writeback),
     .match_fill            (match_fill),
@@ -327,6 +333,8 @@ module adamite_ca
     .allocate_way          (allocate_way),
     .allocate_writeback    (allocate_writeback),
     .allocate_victim       (allocate_victim),
+    .allocate_miss_entry   (allocate_miss_entry),
+    .allocate_writeback_entry (allocate_writeback_entry),
     .cfg_valid             (cfg_valid),
     .cfg_write             (cfg_write),
     .cfg_bad               (cfg_bad),
@@ -368,6 +376,7 @@ module adamite_ca
     .scan_en            (scan_en),
     .node_id            (node_id),
     .match_lookup       (match_lookup),
+    .lock_set           (lock_set),
     .match_miss         (match_miss),
     .match_writeback    (match_writeback),
     .match_fill         (match_fill),
@@ -383,12 +392,15 @@ module adamite_ca
     .allocate_way       (allocate_way),
     .allocate_writeback (allocate_writeback),
     .allocate_victim    (allocate_victim),
+    .allocate_miss_entry      (allocate_miss_entry),
+    .allocate_writeback_entry (allocate_writeback_entry),
     .buffer_lower       (buffer_lower),
     .buffer_upper       (buffer_upper),
     .buffer_entry       (buffer_entry),
     .buffer_data        (buffer_data),
     .line_valid         (line_valid),
     .line               (line),
+    .line_check         (line_check),
     .line_pop           (tracker_line_pop),
     .ring_line_pending  (ring_line_pending),
     .completion_valid   (completion_valid),
@@ -447,6 +459,8 @@ module adamite_ca
   );
 
   ca_data_out u_data_out (
+    .clk           (clk),
+    .stage4        (stage4),
     .stage5        (stage5),
     .stage6        (stage6),
     .read_data     (array_read_data),

@@ -5,8 +5,11 @@
 module ca_data_out
   import ca_pkg::*;
 (
+  input  logic         clk,
+
   // Only the data-out fields of the stages and the bit fields of INJECT_CTRL are used
   /* verilator lint_off UNUSEDSIGNAL */
+  input  action_t      stage4,
   input  action_t      stage5,
   input  action_t      stage6,
   input  logic [511:0] read_data,
@@ -38,21 +41,50 @@ module ca_data_out
   // Half selection: lower half at A5, upper half at A6
   // ==========================================================================
   // Readers enter the pipeline at least two cycles apart, so at most one of
-  // the two stages holds a line.
+  // the two stages holds a line. The owner's fields are chosen a cycle ahead.
   logic         lower_active;
   logic         upper_active;
-  /* verilator lint_off UNUSEDSIGNAL */
-  action_t      owner;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [511:0] source_line;
+  logic         owner_fill;
+  logic [1:0]   owner_slot;
+  destination_t owner_destination;
+  logic [5:0]   owner_entry;
+  logic [9:0]   owner_check;
+  logic         owner_inject;
+  logic [511:0] fill_line;
+  logic [255:0] fill_half;
   logic [255:0] half;
   logic [9:0]   half_check;
   logic [255:0] inject_bits;
 
   assign lower_active = stage5.valid && stage5.data_read;
   assign upper_active = stage6.valid && stage6.data_read;
-  assign owner        = upper_active ? stage6 : stage5;
-  assign source_line  = owner.from_fill ? fill_data[owner.slot] : read_data;
+
+  always_ff @(posedge clk) begin
+    if (stage5.valid && stage5.data_read) begin
+      owner_fill        <= stage5.from_fill;
+      owner_slot        <= stage5.slot;
+      owner_destination <= stage5.destination;
+      owner_entry       <= stage5.entry;
+      owner_check       <= stage5.data_check[19:10];
+      owner_inject      <= 1'b0;
+    end else begin
+      owner_fill        <= stage4.from_fill;
+      owner_slot        <= stage4.slot;
+      owner_destination <= stage4.destination;
+      owner_entry       <= stage4.entry;
+      owner_check       <= stage4.data_check[9:0];
+      owner_inject      <= stage4.inject;
+    end
+  end
+  // A fill's line has no error to correct and bypasses the decoder
+  always_comb begin
+    fill_line = '0;
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      fill_line |= owner_slot == 2'(slot) ? fill_data[slot] : '0;
+    end
+  end
+
+  assign fill_half = upper_active ? fill_line[511:256] : fill_line[255:0];
 
   always_comb begin
     inject_bits = 256'(1) << inject_ctrl[13:8];
@@ -62,15 +94,11 @@ module ca_data_out
   end
 
   always_comb begin
+    half_check = owner_check;
     if (upper_active) begin
-      half       = source_line[511:256];
-      half_check = owner.data_check[19:10];
+      half = read_data[511:256];
     end else begin
-      half       = source_line[255:0];
-      half_check = owner.data_check[9:0];
-      if (owner.inject) begin
-        half = half ^ inject_bits;
-      end
+      half = read_data[255:0] ^ (owner_inject ? inject_bits : '0);
     end
   end
 
@@ -96,11 +124,11 @@ module ca_data_out
   logic       upper_double;
 
   ca_secded_data_encode u_upper_check (
-    .data  (source_line[511:256]),
+    .data  (read_data[511:256]),
     .check (upper_expected)
   );
 
-  assign upper_syndrome = upper_expected ^ owner.data_check[19:10];
+  assign upper_syndrome = upper_expected ^ stage5.data_check[19:10];
   assign upper_double   = ~^upper_syndrome & (upper_syndrome != '0);
 
   // ==========================================================================
@@ -110,14 +138,14 @@ module ca_data_out
 
   assign line_active = lower_active | upper_active;
 
-  assign beat_push = line_active && owner.destination == TO_RING;
-  assign beat      = corrected;
-  assign link_push = line_active && owner.destination == TO_LINK;
+  assign beat_push = line_active && owner_destination == TO_RING;
+  assign beat      = owner_fill ? fill_half : corrected;
+  assign link_push = line_active && owner_destination == TO_LINK;
   assign link_flit = corrected;
 
-  assign buffer_lower = lower_active && owner.destination == TO_BUFFER;
-  assign buffer_upper = upper_active && owner.destination == TO_BUFFER;
-  assign buffer_entry = owner.entry;
+  assign buffer_lower = lower_active && owner_destination == TO_BUFFER;
+  assign buffer_upper = upper_active && owner_destination == TO_BUFFER;
+  assign buffer_entry = owner_entry;
   assign buffer_data  = corrected;
 
   // Every response leaves at A5, with the first beat of a read
@@ -129,12 +157,12 @@ module ca_data_out
     response[27:20] = stage5.ring_id;
     if (stage5.response_code == RSP_RD_DATA) begin
       response[19:18] = stage5.response_state;
-      response[17]    = lower_active && (double_error || upper_double);
+      response[17]    = lower_active && !stage5.from_fill && (double_error || upper_double);
     end
   end
 
   // Fills carry check bits of their own line and are not counted
-  assign count_data_ce = line_active && !owner.from_fill && single_error;
-  assign count_data_ue = line_active && !owner.from_fill && double_error;
+  assign count_data_ce = line_active && !owner_fill && single_error;
+  assign count_data_ue = line_active && !owner_fill && double_error;
 
 endmodule

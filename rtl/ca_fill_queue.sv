@@ -13,6 +13,7 @@ module ca_fill_queue
   input  logic         write_lower,
   input  logic         write_upper,
   input  logic [255:0] write_data,
+  input  logic [9:0]   write_check,
   input  line_t        write_line,
   input  logic [2:0]   write_state,
   input  logic [3:0]   write_way,
@@ -39,6 +40,7 @@ module ca_fill_queue
   /* verilator lint_off UNUSEDSIGNAL */
   input  lookup_t      match_lookup,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]   lock_set,
   output logic         match,
   output logic [11:0]  locked_way,
 
@@ -62,13 +64,7 @@ module ca_fill_queue
   // ==========================================================================
   // Check bits of the new tag word
   // ==========================================================================
-  logic [9:0] half_check;
   logic [6:0] tag_check;
-
-  ca_secded_data_encode u_encode_half (
-    .data  (write_data),
-    .check (half_check)
-  );
 
   ca_secded_tag_encode u_encode_tag (
     .data  ({write_state, write_line[39:8]}),
@@ -115,12 +111,12 @@ module ca_fill_queue
 
     always_ff @(posedge lower_clock) begin
       lower_half  <= write_data;
-      lower_check <= half_check;
+      lower_check <= write_check;
     end
 
     always_ff @(posedge upper_clock) begin
       upper_half       <= write_data;
-      upper_check      <= half_check;
+      upper_check      <= write_check;
       state            <= write_state;
       state_check      <= tag_check;
       slot_line        <= write_line;
@@ -175,16 +171,28 @@ module ca_fill_queue
     end
   end
 
-  assign full  = slot_valid[write_pointer];
+  assign full  = (slot_valid & (FILL_SLOTS'(1) << write_pointer)) != '0;
   assign empty = slot_valid == '0;
 
-  assign fill_valid    = waiting != '0;
-  assign fill_slot     = issue_pointer;
-  assign fill_line     = line[issue_pointer];
-  assign fill_tag_word = tag_word[issue_pointer];
-  assign fill_way      = way[issue_pointer];
-  assign fill_opcode   = opcode[issue_pointer];
-  assign fill_ring_id  = ring_id[issue_pointer];
+  assign fill_valid = waiting != '0;
+  assign fill_slot  = issue_pointer;
+
+  always_comb begin
+    fill_line     = '0;
+    fill_tag_word = '0;
+    fill_way      = '0;
+    fill_opcode   = '0;
+    fill_ring_id  = '0;
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      if (issue_pointer == 2'(slot)) begin
+        fill_line     = line[slot];
+        fill_tag_word = tag_word[slot];
+        fill_way      = way[slot];
+        fill_opcode   = opcode[slot];
+        fill_ring_id  = ring_id[slot];
+      end
+    end
+  end
 
   // ==========================================================================
   // Match and locked ways
@@ -196,7 +204,7 @@ module ca_fill_queue
       if (slot_valid[slot] && match_lookup.valid && line[slot] == match_lookup.line) begin
         match = 1'b1;
       end
-      if (slot_valid[slot] && line[slot][7:0] == match_lookup.line[7:0]) begin
+      if (slot_valid[slot] && line[slot][7:0] == lock_set) begin
         locked_way |= 12'(1) << way[slot];
       end
     end

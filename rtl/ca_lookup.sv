@@ -17,6 +17,7 @@ module ca_lookup
   input  logic         line_valid,
   input  logic [511:0] line,
   output logic         line_pop,
+  output logic [19:0]  line_check,
   input  logic         ring_line_pending,
 
   // Snoop head
@@ -46,6 +47,7 @@ module ca_lookup
 
   // Tracker address match at A1
   output lookup_t      match_lookup,
+  output logic [7:0]   lock_set,
   input  logic         match_miss,
   input  logic         match_writeback,
   input  logic         match_fill,
@@ -63,6 +65,8 @@ module ca_lookup
   output logic [3:0]   allocate_way,
   output logic         allocate_writeback,
   output line_t        allocate_victim,
+  output logic [5:0]   allocate_miss_entry,
+  output logic [5:0]   allocate_writeback_entry,
 
   // Configuration
   output logic         cfg_valid,
@@ -132,7 +136,7 @@ module ca_lookup
     .request_valid         (request_valid),
     .request               (request),
     .line_valid            (line_valid),
-    .ring_line_pending     (ring_line_pending),
+    .ring_line_pending     (line_reserved),
     .ring_replay           (ring_replay),
     .snoop_valid           (snoop_valid),
     .snoop_header          (snoop_header),
@@ -149,7 +153,8 @@ module ca_lookup
     .update_entry          (update_entry),
     .update_line           (update_line),
     .update_opcode         (update_opcode),
-    .update_replay         (update_replay && update_replay_entry == update_entry),
+    .update_replay         (update_replay),
+    .update_replay_match   (update_replay_entry == update_entry),
     .stage1                (stage1),
     .stage2                (stage2),
     .stage3                (stage3),
@@ -372,8 +377,25 @@ module ca_lookup
   // ==========================================================================
   // A1: configuration, tag check and tracker match
   // ==========================================================================
+  // Ways locked in the set of the ring request at the head, the only source
+  // that chooses a victim. Every allocation that can lock a way of that set
+  // is already in the tracker when the request issues.
+  logic [11:0] issue_locked;
+
   always_ff @(posedge clk) begin
-    stage1 <= issue;
+    issue_locked <= locked_ways;
+  end
+
+  assign lock_set = request[13:6];
+
+  // The set compare of the tag injection is made at issue. No lookup issues
+  // in the cycle after a configuration request, so the compare always sees
+  // registers that every older configuration write has reached.
+  logic inject_tag_set;
+
+  always_ff @(posedge clk) begin
+    stage1         <= issue;
+    inject_tag_set <= issue.line[7:0] == inject_set;
     if (!rst_n) begin
       stage1.valid <= 1'b0;
     end
@@ -387,9 +409,12 @@ module ca_lookup
   assign cfg_data  = request[61:46];
   assign cfg_id    = stage1.ring_id;
 
-  // Tag error injection, bits 41:0 of the word only
+  // Tag error injection, bits 41:0 of the word only, decoded a cycle ahead
   logic [63:0] inject_bits;
-  logic        inject_tag_set;
+  logic [63:0] inject_word;
+  logic [11:0] inject_way;
+  logic [11:0] inject_data_way;
+  logic        inject_data_set;
 
   always_comb begin
     inject_bits = 64'(1) << inject_ctrl[13:8];
@@ -399,7 +424,24 @@ module ca_lookup
     inject_bits[63:42] = '0;
   end
 
-  assign inject_tag_set = inject_ctrl[0] && stage1.line[7:0] == inject_set;
+  always_ff @(posedge clk) begin
+    inject_word <= inject_bits;
+    inject_way      <= inject_ctrl[0] ? 12'(16'(1) << inject_ctrl[6:3]) : '0;
+    inject_data_way <= inject_ctrl[1] ? 12'(16'(1) << inject_ctrl[6:3]) : '0;
+    inject_data_set <= inject_tag_set;
+  end
+
+  // A replay compares the words that its first pass corrected and wrote
+  // back, so a stuck bit cannot make it fail again. Only the replaying
+  // source issues until then, so these words are still current.
+  logic [63:0] lookup_word [WAYS];
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      lookup_word[way] = stage1.replay ? rewrite_word[way] : tag_read_word[way];
+    end
+  end
+
 
   logic [11:0] way_hit;
   logic [11:0] way_correctable;
@@ -408,10 +450,9 @@ module ca_lookup
 
   for (genvar way = 0; way < WAYS; way++) begin : g_check
     ca_tag_check u_check (
-      .read_word      (tag_read_word[way]),
-      .inject_mask    (inject_tag_set && inject_ctrl[6:3] == 4'(way) ? inject_bits : '0),
+      .read_word      (lookup_word[way]),
+      .inject_mask    (inject_way[way] && inject_tag_set && !stage1.replay ? inject_word : '0),
       .lookup_tag     (stage1.line[39:8]),
-      .use_corrected  (stage1.replay),
       .hit            (way_hit[way]),
       .correctable    (way_correctable[way]),
       .uncorrectable  (way_uncorrectable[way]),
@@ -421,6 +462,49 @@ module ca_lookup
 
   assign match_lookup = stage1;
 
+  // Check bits of the ring line at the head, which stays there until its WB
+  // leaves A2. The code is linear, so each half is encoded in four quarters
+  // at A1 and the quarters are summed at A2.
+  logic [9:0]  quarter_check [8];
+  logic [9:0]  quarter_sum [8];
+  logic [19:0] line_check_next;
+
+  for (genvar quarter = 0; quarter < 8; quarter++) begin : g_quarter
+    ca_secded_data_encode u_encode (
+      .data  (256'(line[64*quarter +: 64]) << (64 * (quarter % 4))),
+      .check (quarter_check[quarter])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    quarter_sum <= quarter_check;
+  end
+
+  assign line_check_next[9:0]   = quarter_sum[0] ^ quarter_sum[1] ^ quarter_sum[2] ^ quarter_sum[3];
+  assign line_check_next[19:10] = quarter_sum[4] ^ quarter_sum[5] ^ quarter_sum[6] ^ quarter_sum[7];
+
+  // Victim choice on the words as read. A lookup that finds an error does
+  // not act on it, and its replay reads words that are already corrected.
+  logic [11:0] way_invalid;
+  logic [11:0] way_victim;
+  logic        way_victim_found;
+  logic [23:0] way_aged_rrpv;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_invalid[way] = lookup_word[way][STATE_LSB +: 3] == STATE_I;
+    end
+  end
+
+  ca_victim_select u_victim (
+    .invalid   (way_invalid),
+    .locked    (issue_locked),
+    .rrpv      (repl_read_word[32*stage1.line[0] +: 24]),
+    .victim    (way_victim),
+    .found     (way_victim_found),
+    .aged_rrpv (way_aged_rrpv)
+  );
+
   // ==========================================================================
   // A2 register
   // ==========================================================================
@@ -428,11 +512,12 @@ module ca_lookup
   logic [11:0] hit_way;
   logic [11:0] correctable;
   logic [11:0] uncorrectable;
-  logic [23:0] rrpv;
+  logic [11:0] victim_way;
+  logic        victim_found;
+  logic [23:0] aged_rrpv;
   logic        matched_miss;
   logic        matched_writeback;
   logic        matched_fill;
-  logic [11:0] locked;
 
   always_ff @(posedge clk) begin
     stage2            <= stage1;
@@ -440,11 +525,13 @@ module ca_lookup
     hit_way           <= way_hit;
     correctable       <= way_correctable;
     uncorrectable     <= way_uncorrectable;
-    rrpv              <= repl_read_word[32*stage1.line[0] +: 24];
+    line_check        <= line_check_next;
+    victim_way        <= way_victim;
+    victim_found      <= way_victim_found;
+    aged_rrpv         <= way_aged_rrpv;
     matched_miss      <= match_miss;
     matched_writeback <= match_writeback;
     matched_fill      <= match_fill;
-    locked            <= locked_ways;
     if (!rst_n) begin
       stage2.valid <= 1'b0;
     end
@@ -453,31 +540,12 @@ module ca_lookup
   // ==========================================================================
   // A2 to A3: decision
   // ==========================================================================
-  logic [11:0] invalid;
-  logic [11:0] victim_way;
-  logic        victim_found;
-  logic [23:0] aged_rrpv;
   logic        hit;
   logic [2:0]  hit_state;
   logic [63:0] hit_word;
   logic [3:0]  hit_index;
   logic [63:0] victim_word;
   logic [3:0]  victim_index;
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      invalid[way] = word[way][STATE_LSB +: 3] == STATE_I;
-    end
-  end
-
-  ca_victim_select u_victim (
-    .invalid   (invalid),
-    .locked    (locked),
-    .rrpv      (rrpv),
-    .victim    (victim_way),
-    .found     (victim_found),
-    .aged_rrpv (aged_rrpv)
-  );
 
   // One-hot selections
   always_comb begin
@@ -541,26 +609,20 @@ module ca_lookup
     end
   end
 
-  // Check bits of a written ring line and of a changed tag word
-  logic [19:0] line_check;
+  // Check bits of a changed tag word
   logic [34:0] new_tag_data;
   logic [6:0]  new_tag_check;
-
-  ca_secded_data_encode u_encode_lower (
-    .data  (line[255:0]),
-    .check (line_check[9:0])
-  );
-
-  ca_secded_data_encode u_encode_upper (
-    .data  (line[511:256]),
-    .check (line_check[19:10])
-  );
 
   ca_secded_tag_encode u_encode_tag (
     .data  (new_tag_data),
     .check (new_tag_check)
   );
 
+  logic        claim;
+  logic [3:0]  claim_opcode;
+  logic [3:0]  claim_way;
+  logic        claim_writeback;
+  logic        line_reserved;
   logic        source_checks;
   logic        tag_error;
   logic        proceed;
@@ -570,6 +632,9 @@ module ca_lookup
   logic        write_line;
   logic [19:0] new_line_check;
   action_t     decision;
+  action_t     outcome;
+  logic        outcome_inject;
+  logic [511:0] fill_line_data;
 
   assign source_checks = stage2.source != SOURCE_FILL && !stage2.configuration;
   assign tag_error     = stage2.valid && source_checks && !stage2.replay && (correctable != '0 || uncorrectable != '0);
@@ -590,13 +655,10 @@ module ca_lookup
     state_change       = 1'b0;
     write_line         = 1'b0;
     new_line_check     = hit_word[LOWER_CHECK_LSB +: 20];
-    allocate           = 1'b0;
-    allocate_opcode    = stage2.opcode;
-    allocate_way       = hit_index;
-    allocate_writeback = 1'b0;
-    array_access       = 1'b0;
-    array_write        = 1'b0;
-    array_way          = hit_way;
+    claim           = 1'b0;
+    claim_opcode    = stage2.opcode;
+    claim_way       = hit_index;
+    claim_writeback = 1'b0;
     line_pop           = 1'b0;
 
     if (!stage2.valid) begin
@@ -618,10 +680,8 @@ module ca_lookup
             decision.repl_write     = 1'b1;
             decision.repl_mask[2*hit_index +: 2] = 2'b11;
             decision.response       = 1'b1;
-            array_access            = 1'b1;
             if (stage2.opcode == RING_WB) begin
               write_line              = 1'b1;
-              array_write             = 1'b1;
               line_pop                = 1'b1;
               new_state               = STATE_M;
               state_change            = 1'b1;
@@ -641,11 +701,11 @@ module ca_lookup
           end else if (hit) begin
             // Upgrade of a shared or forwardable copy, filled in place
             proceed  = free_one;
-            allocate = free_one;
+            claim = free_one;
           end else if (victim_found && free_one && (free_two || victim_word[STATE_LSB +: 3] != STATE_M)) begin
             proceed      = 1'b1;
-            allocate     = 1'b1;
-            allocate_way = victim_index;
+            claim     = 1'b1;
+            claim_way = victim_index;
             decision.repl_write = 1'b1;
             decision.repl_data  = aged_rrpv;
             decision.repl_mask  = '1;
@@ -653,9 +713,7 @@ module ca_lookup
               decision.tag_write = victim_way;
             end
             if (victim_word[STATE_LSB +: 3] == STATE_M) begin
-              allocate_writeback   = 1'b1;
-              array_access         = 1'b1;
-              array_way            = victim_way;
+              claim_writeback   = 1'b1;
               decision.line        = {victim_word[TAG_LSB +: 32], stage2.line[7:0]};
               decision.entry       = free_second;
               decision.data_read   = 1'b1;
@@ -673,10 +731,9 @@ module ca_lookup
             // A modified line is written back rather than dropped: WbMtoI,
             // then RspIWb, and WbIData from a writeback entry
             proceed                = free_one;
-            allocate_writeback     = free_one;
+            claim_writeback     = free_one;
             new_state              = STATE_I;
             state_change           = free_one;
-            array_access           = free_one;
             decision.entry         = free_first;
             decision.data_read     = free_one;
             decision.destination   = TO_BUFFER;
@@ -698,7 +755,6 @@ module ca_lookup
             end else if (matched_writeback) begin
               decision.hom_opcode = HOM_RSP_I_WB;
             end else if (snoop_forward) begin
-              array_access         = 1'b1;
               decision.data_read   = 1'b1;
               decision.destination = TO_LINK;
               decision.data_check  = hit_word[LOWER_CHECK_LSB +: 20];
@@ -718,9 +774,6 @@ module ca_lookup
           // Fill: the tag word was written at issue
           proceed                 = 1'b1;
           write_line              = 1'b1;
-          array_access            = 1'b1;
-          array_write             = 1'b1;
-          array_way               = 12'(1) << stage2.fill_way;
           decision.repl_write     = 1'b1;
           decision.repl_data[2*stage2.fill_way +: 2] = 2'd2;
           decision.repl_mask[2*stage2.fill_way +: 2] = 2'b11;
@@ -743,31 +796,90 @@ module ca_lookup
       end
     end
 
-    // Ways 12 to 15 select nothing
-    decision.inject = inject_ctrl[1] && stage2.line[7:0] == inject_set && inject_ctrl[6:3] < 4'd12
-                   && array_way[inject_ctrl[6:3]];
+  end
+
+  // Data array controls come from the A2 register alone, so that the
+  // tracker's answers stay off the path to the macros. A read that the
+  // decision then does not use is harmless; a write is exact.
+  logic victim_modified;
+  logic ring_access;
+
+  assign victim_modified = victim_word[STATE_LSB +: 3] == STATE_M;
+  assign ring_access     = stage2.source == SOURCE_RING && !stage2.configuration;
+
+  always_comb begin
+    array_access = 1'b0;
+    array_write  = 1'b0;
+    array_way    = hit ? hit_way : victim_way;
+    if (stage2.valid) begin
+      case (stage2.source)
+        SOURCE_FILL: begin
+          array_access = 1'b1;
+          array_write  = 1'b1;
+          array_way    = 12'(1) << stage2.fill_way;
+        end
+        SOURCE_SNOOP: begin
+          array_access = hit_state == STATE_M || hit_state == STATE_F;
+        end
+        default: begin
+          array_access = ring_access && (hit || victim_modified);
+          array_write  = ring_access && stage2.opcode == RING_WB && write_line;
+        end
+      endcase
+    end
+  end
+
+  // Ways 12 to 15 select nothing
+  always_comb begin
+    outcome_inject = inject_data_set && (array_way & inject_data_way) != '0;
   end
 
   // New word of a changed line
   assign new_tag_data = {new_state, hit_word[TAG_LSB +: 32]};
 
   always_comb begin
-    decision.tag_word = '0;
-    if (!(decision.source == SOURCE_RING && allocate)) begin
-      decision.tag_word[TAG_LSB +: 32]         = hit_word[TAG_LSB +: 32];
-      decision.tag_word[STATE_LSB +: 3]        = new_state;
-      decision.tag_word[TAG_CHECK_LSB +: 7]    = new_tag_check;
-      decision.tag_word[LOWER_CHECK_LSB +: 20] = new_line_check;
+    outcome        = decision;
+    outcome.inject = outcome_inject;
+    if (!(stage2.source == SOURCE_RING && claim)) begin
+      outcome.tag_word[TAG_LSB +: 32]         = hit_word[TAG_LSB +: 32];
+      outcome.tag_word[STATE_LSB +: 3]        = new_state;
+      outcome.tag_word[TAG_CHECK_LSB +: 7]    = new_tag_check;
+      outcome.tag_word[LOWER_CHECK_LSB +: 20] = new_line_check;
     end
   end
 
   // Data array, presented before A3
   assign array_address    = stage2.line[7:0];
-  assign array_write_data = write_line && stage2.source == SOURCE_FILL ? fill_data[stage2.slot] : line;
+  always_comb begin
+    fill_line_data = '0;
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      fill_line_data |= stage2.slot == 2'(slot) ? fill_data[slot] : '0;
+    end
+  end
 
-  assign allocate_line      = stage2.line;
-  assign allocate_ring_id   = stage2.ring_id;
-  assign allocate_victim    = stage2.source == SOURCE_SNOOP ? stage2.line : {victim_word[TAG_LSB +: 32], stage2.line[7:0]};
+  assign array_write_data = stage2.source == SOURCE_FILL ? fill_line_data : line;
+
+  // Allocation is registered at A3 and takes effect at A4. The same-set
+  // interlock keeps every lookup of the line out of A1 until then.
+  always_ff @(posedge clk) begin
+    allocate_opcode          <= claim_opcode;
+    allocate_line            <= stage2.line;
+    allocate_ring_id         <= stage2.ring_id;
+    allocate_way             <= claim_way;
+    allocate_victim          <= stage2.source == SOURCE_SNOOP ? stage2.line : {victim_word[TAG_LSB +: 32], stage2.line[7:0]};
+    allocate_miss_entry      <= free_first;
+    allocate_writeback_entry <= claim ? free_second : free_first;
+    if (!rst_n) begin
+      allocate           <= 1'b0;
+      allocate_writeback <= 1'b0;
+    end else begin
+      allocate           <= claim;
+      allocate_writeback <= claim_writeback;
+    end
+  end
+
+  // A WB that has just allocated holds the ring line for its entry
+  assign line_reserved = ring_line_pending || (allocate && allocate_opcode == RING_WB);
 
   // Source handshakes
   assign request_pop  = stage2.valid && stage2.source == SOURCE_RING && proceed;
@@ -784,22 +896,15 @@ module ca_lookup
       update_replay <= 1'b0;
       fill_priority <= 1'b0;
     end else begin
-      if (tag_error && stage2.source == SOURCE_RING) begin
-        ring_replay <= 1'b1;
-      end else if (request_pop) begin
-        ring_replay <= 1'b0;
+      // A replay is a single pass, whatever its outcome
+      if (stage2.valid && stage2.source == SOURCE_RING) begin
+        ring_replay <= tag_error;
       end
-
-      if (tag_error && stage2.source == SOURCE_SNOOP) begin
-        snoop_replay <= 1'b1;
-      end else if (snoop_pop) begin
-        snoop_replay <= 1'b0;
+      if (stage2.valid && stage2.source == SOURCE_SNOOP) begin
+        snoop_replay <= tag_error;
       end
-
-      if (tag_error && stage2.source == SOURCE_UPDATE) begin
-        update_replay <= 1'b1;
-      end else if (update_done) begin
-        update_replay <= 1'b0;
+      if (stage2.valid && stage2.source == SOURCE_UPDATE) begin
+        update_replay <= tag_error;
       end
 
       if (hold_snoop) begin
@@ -834,7 +939,7 @@ module ca_lookup
   end
 
   always_ff @(posedge clk) begin
-    stage3 <= decision;
+    stage3 <= outcome;
     stage4 <= stage3;
     stage5 <= stage4;
     stage6 <= stage5;

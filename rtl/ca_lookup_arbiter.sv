@@ -37,6 +37,7 @@ module ca_lookup_arbiter
   input  line_t        update_line,
   input  logic [3:0]   update_opcode,
   input  logic         update_replay,
+  input  logic         update_replay_match,
 
   // Lookups in flight
   input  lookup_t      stage1,
@@ -93,10 +94,10 @@ module ca_lookup_arbiter
     drs_pending += 5'(2 * stage5.drs_forward) + 5'(stage6.drs_forward);
   end
 
-  // A forwarding snoop pushes its three flits from A4 to A6; the tracker
-  // starts a message of its own only when none of these can overlap it.
-  assign drs_busy = stage2.drs_user | stage3.drs_forward | stage4.drs_forward
-                  | stage5.drs_forward | stage6.drs_forward;
+  // A forwarding snoop pushes its three flits from A4 to A6. The tracker
+  // pushes a message from the second cycle after it starts, so it starts
+  // only when no lookup in A1 to A4 can forward.
+  assign drs_busy = stage1.drs_user | stage2.drs_user | stage3.drs_forward | stage4.drs_forward;
 
   logic beats_ok;
   logic response_ok;
@@ -158,15 +159,21 @@ module ca_lookup_arbiter
   assign update_in_flight = (stage1.valid && stage1.source == SOURCE_UPDATE) | (stage2.valid && stage2.source == SOURCE_UPDATE);
   assign ring_in_flight   = (stage1.valid && stage1.source == SOURCE_RING) | (stage2.valid && stage2.source == SOURCE_RING);
 
-  assign snoop_ready = snoop_valid && !snoop_in_flight && !fill_priority && hom_ok && data_ok
+  logic replay_pending;
+
+  assign replay_pending = ring_replay | snoop_replay | update_replay;
+
+  // While a replay waits, only its own source issues
+  assign snoop_ready = snoop_valid && !snoop_in_flight && (snoop_replay || !fill_priority && !replay_pending)
+                    && hom_ok && data_ok
                     && (snoop_forwards ? drs_ok : 5'(hom_free) >= hom_pending + 5'd3)
                     && !set_busy(snoop_line[7:0], stage1, stage2, stage3);
 
   assign fill_reads = fill_opcode != RING_WB;
-  assign fill_ready = fill_valid && response_ok && (!fill_reads || (beats_ok && data_ok))
+  assign fill_ready = fill_valid && !replay_pending && response_ok && (!fill_reads || (beats_ok && data_ok))
                    && !set_busy(fill_line[7:0], stage1, stage2, stage3);
 
-  assign update_ready = update_valid && !update_in_flight
+  assign update_ready = update_valid && !update_in_flight && (update_replay || !replay_pending)
                      && !set_busy(update_line[7:0], stage1, stage2, stage3);
 
   assign ring_line          = request[45:6];
@@ -183,7 +190,7 @@ module ca_lookup_arbiter
                 && (ring_read ? beats_ok : line_valid && !ring_line_pending)
                 && !set_busy(ring_line[7:0], stage1, stage2, stage3);
     end
-    ring_ready = ring_ready && request_valid && !ring_in_flight;
+    ring_ready = ring_ready && request_valid && !ring_in_flight && (ring_replay || !replay_pending);
   end
 
   // ==========================================================================
@@ -193,7 +200,7 @@ module ca_lookup_arbiter
     issue      = '0;
     fill_issue = 1'b0;
 
-    if (!init_done || write_slot) begin
+    if (!init_done || write_slot || (stage1.valid && stage1.configuration)) begin
       issue.valid = 1'b0;
     end else if (snoop_ready) begin
       issue.valid     = 1'b1;
@@ -226,7 +233,7 @@ module ca_lookup_arbiter
       issue.opcode = update_opcode;
       issue.line   = update_line;
       issue.entry  = update_entry;
-      issue.replay = update_replay;
+      issue.replay = update_replay && update_replay_match;
     end else if (ring_ready) begin
       issue.valid         = 1'b1;
       issue.source        = SOURCE_RING;

@@ -6,7 +6,6 @@ module ca_tag_check (
   input  logic [63:0] read_word,
   input  logic [63:0] inject_mask,
   input  logic [31:0] lookup_tag,
-  input  logic        use_corrected,
   output logic        hit,
   output logic        correctable,
   output logic        uncorrectable,
@@ -22,8 +21,6 @@ module ca_tag_check (
   logic        check_bit_error;
   logic        single_error;
   logic        double_error;
-  logic        raw_hit;
-  logic        corrected_hit;
 
   assign word = read_word ^ inject_mask;
 
@@ -56,11 +53,8 @@ module ca_tag_check (
     end
   end
 
-  // Raw compare runs beside the check; a replay compares the corrected word
-  assign raw_hit       = word[TAG_LSB +: 32] == lookup_tag && word[STATE_LSB +: 3] != STATE_I;
-  assign corrected_hit = corrected_word[TAG_LSB +: 32] == lookup_tag && corrected_word[STATE_LSB +: 3] != STATE_I;
-
-  assign hit           = use_corrected ? corrected_hit : raw_hit;
+  // The compare runs on the raw word, beside the check
+  assign hit           = word[TAG_LSB +: 32] == lookup_tag && word[STATE_LSB +: 3] != STATE_I;
   assign correctable   = single_error;
   assign uncorrectable = double_error;
 

@@ -14,6 +14,7 @@ module ca_tracker
 
   // Address match of the lookup in A1
   input  lookup_t      match_lookup,
+  input  logic [7:0]   lock_set,
   output logic         match_miss,
   output logic         match_writeback,
   output logic         match_fill,
@@ -31,6 +32,10 @@ module ca_tracker
   input  logic [3:0]   allocate_way,
   input  logic         allocate_writeback,
   input  line_t        allocate_victim,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:0]   allocate_miss_entry,
+  input  logic [5:0]   allocate_writeback_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Victim halves from the data-out stage
   input  logic         buffer_lower,
@@ -44,6 +49,7 @@ module ca_tracker
   // Ring write line of a WB that missed
   input  logic         line_valid,
   input  logic [511:0] line,
+  input  logic [19:0]  line_check,
   output logic         line_pop,
   output logic         ring_line_pending,
 
@@ -134,10 +140,12 @@ module ca_tracker
   logic [7:0]   forward_tid [N];
   logic [255:0] lower [N];
   logic [255:0] upper [N];
+  logic [9:0]   lower_check [N];
+  logic [9:0]   upper_check [N];
 
   // Strobes to the entries
   logic [N-1:0] allocate_entry;
-  logic [N-1:0] allocate_writeback_entry;
+  logic [N-1:0] allocate_writeback_entry_select;
   logic [N-1:0] snoop_sent;
   logic [N-1:0] request_sent;
   logic [N-1:0] ack_sent;
@@ -151,6 +159,8 @@ module ca_tracker
   logic [N-1:0] write_upper;
   logic [255:0] lower_bus;
   logic [255:0] upper_bus;
+  logic [9:0]   lower_bus_check;
+  logic [9:0]   upper_bus_check;
 
   // ==========================================================================
   // Lowest index of a request vector
@@ -169,12 +179,14 @@ module ca_tracker
   // ==========================================================================
   // Free entries
   // ==========================================================================
+  // Entries chosen at A3 become valid at A4 and are not free in between
   logic [N-1:0] free;
+  logic [N-1:0] claimed;
   logic [N-1:0] free_after_first;
   index_t       free_first_index;
   index_t       free_second_index;
 
-  assign free             = ~valid;
+  assign free             = ~valid & ~claimed;
   assign free_first_index = first_of(free);
   assign free_first       = 6'(free_first_index);
   assign free_after_first = free & ~(N'(1) << free_first_index);
@@ -185,26 +197,52 @@ module ca_tracker
 
   always_comb begin
     allocate_entry           = '0;
-    allocate_writeback_entry = '0;
-    // A miss takes the first free entry and its modified victim the second;
-    // a writeback on its own takes the first
+    allocate_writeback_entry_select = '0;
     if (allocate) begin
-      allocate_entry[free_first_index] = 1'b1;
+      allocate_entry[EB'(allocate_miss_entry)] = 1'b1;
     end
-    if (allocate && allocate_writeback) begin
-      allocate_entry[free_second_index]           = 1'b1;
-      allocate_writeback_entry[free_second_index] = 1'b1;
-    end else if (allocate_writeback) begin
-      allocate_entry[free_first_index]           = 1'b1;
-      allocate_writeback_entry[free_first_index] = 1'b1;
+    if (allocate_writeback) begin
+      allocate_entry[EB'(allocate_writeback_entry)]           = 1'b1;
+      allocate_writeback_entry_select[EB'(allocate_writeback_entry)] = 1'b1;
     end
   end
+
+  assign claimed = allocate_entry;
 
   // ==========================================================================
   // Line buffer write buses
   // ==========================================================================
-  // Victim halves arrive at fixed cycles and go first. The ring line of a
-  // WB miss needs both buses; received data waits in the link queue.
+  // Victim halves are registered once after the data-out stage, then go
+  // first. The ring line of a WB miss needs both buses; received data waits
+  // in the link queue.
+  logic         victim_lower;
+  logic         victim_upper;
+  index_t       victim_entry;
+  logic [255:0] victim_data;
+  logic         victim_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_lower <= 1'b0;
+      victim_upper <= 1'b0;
+    end else begin
+      victim_lower <= buffer_lower;
+      victim_upper <= buffer_upper;
+    end
+  end
+
+  ca_clock_gate u_victim_gate (
+    .clk         (clk),
+    .enable      (buffer_lower | buffer_upper),
+    .test_enable (scan_en),
+    .gated_clk   (victim_clock)
+  );
+
+  always_ff @(posedge victim_clock) begin
+    victim_entry <= EB'(buffer_entry);
+    victim_data  <= buffer_data;
+  end
+
   index_t       line_entry;
   logic         ring_load;
   logic [1:0]   receive_step;
@@ -214,20 +252,20 @@ module ca_tracker
 
   assign ring_line_pending = needs_line != '0;
   assign line_entry        = first_of(needs_line);
-  assign ring_load         = ring_line_pending && line_valid && !buffer_lower && !buffer_upper;
+  assign ring_load         = ring_line_pending && line_valid && !victim_lower && !victim_upper;
   assign line_pop          = ring_load;
 
-  assign receive_lower = data_valid && !data_is_header && receive_step == 2'd1 && !buffer_lower && !ring_load;
-  assign receive_upper = data_valid && !data_is_header && receive_step == 2'd2 && !buffer_upper && !ring_load;
+  assign receive_lower = data_valid && !data_is_header && receive_step == 2'd1 && !victim_lower && !ring_load;
+  assign receive_upper = data_valid && !data_is_header && receive_step == 2'd2 && !victim_upper && !ring_load;
 
   always_comb begin
     lower_bus   = data_flit;
     upper_bus   = data_flit;
     write_lower = '0;
     write_upper = '0;
-    if (buffer_lower) begin
-      lower_bus                 = buffer_data;
-      write_lower[EB'(buffer_entry)] = 1'b1;
+    if (victim_lower) begin
+      lower_bus                 = victim_data;
+      write_lower[victim_entry] = 1'b1;
     end else if (ring_load) begin
       lower_bus               = line[255:0];
       write_lower[line_entry] = 1'b1;
@@ -235,9 +273,9 @@ module ca_tracker
       write_lower[receive_entry] = 1'b1;
     end
 
-    if (buffer_upper) begin
-      upper_bus                 = buffer_data;
-      write_upper[EB'(buffer_entry)] = 1'b1;
+    if (victim_upper) begin
+      upper_bus                 = victim_data;
+      write_upper[victim_entry] = 1'b1;
     end else if (ring_load) begin
       upper_bus               = line[511:256];
       write_upper[line_entry] = 1'b1;
@@ -245,6 +283,18 @@ module ca_tracker
       write_upper[receive_entry] = 1'b1;
     end
   end
+
+  // Check bits of a received or ring line, kept with the line for its fill.
+  // The lookup keeps those of the ring line at the head.
+  logic [9:0] flit_check;
+
+  ca_secded_data_encode u_encode_flit (
+    .data  (data_flit),
+    .check (flit_check)
+  );
+
+  assign lower_bus_check = ring_load ? line_check[9:0] : flit_check;
+  assign upper_bus_check = ring_load ? line_check[19:10] : flit_check;
 
   // ==========================================================================
   // Link receive: data messages and completions
@@ -337,22 +387,26 @@ module ca_tracker
   // ==========================================================================
   // Buffer reader: copy into the fill queue, or a data message
   // ==========================================================================
-  logic       reader_active;
-  logic       reader_message;
-  index_t     reader_entry;
-  logic [1:0] reader_step;
-  index_t     message_entry;
-  index_t     copy_entry;
-  logic       start_message;
-  logic       start_copy;
-  logic       fill_full;
-  logic       fill_empty;
-  index_t     read_entry;
-  logic       read_upper;
+  logic         reader_active;
+  logic         reader_message;
+  index_t       reader_entry;
+  logic [N-1:0] reader_select;
+  logic [1:0]   reader_step;
+  index_t       message_entry;
+  index_t       copy_entry;
+  logic [N-1:0] copy_select;
+  logic         start_message;
+  logic         start_copy;
+  logic         fill_full;
+  logic         fill_empty;
+  logic [N-1:0] read_select;
+  logic         read_upper;
   logic [255:0] read_bus;
+  logic [9:0]   read_check;
 
   assign message_entry = first_of(want_message);
   assign copy_entry    = first_of(want_copy);
+  assign copy_select   = want_copy & (~want_copy + N'(1));
   assign drs_want      = !reader_active && want_message != '0;
   assign start_message = drs_want && !drs_busy && 5'(drs_free) >= drs_pending + 5'd3;
   assign start_copy    = !reader_active && !start_message && want_copy != '0 && !fill_full;
@@ -362,7 +416,7 @@ module ca_tracker
       reader_active <= 1'b0;
     end else if (start_message || start_copy) begin
       reader_active <= 1'b1;
-    end else if (reader_message ? reader_step == 2'd2 : reader_step == 2'd1) begin
+    end else if (reader_step == 2'd3 || (!reader_message && reader_step == 2'd1)) begin
       reader_active <= 1'b0;
     end
   end
@@ -371,47 +425,77 @@ module ca_tracker
     if (start_message || start_copy) begin
       reader_message <= start_message;
       reader_entry   <= start_message ? message_entry : copy_entry;
+      reader_select  <= start_message ? N'(1) << message_entry : copy_select;
       reader_step    <= 2'd1;
     end else begin
       reader_step <= reader_step + 2'd1;
     end
   end
 
-  assign drs_remaining = reader_active && reader_message ? 2'd3 - reader_step : 2'd0;
+  // Counted whole until the last flit has left the output register
+  assign drs_remaining = (reader_active && reader_message) || drs_push ? 2'd3 : 2'd0;
 
-  // Copy: lower half at the start, upper half next. Message: header at the
-  // start, lower half next, upper half last.
+  // Copy: lower half at the start, upper half next. Message: the entry is
+  // chosen at the start, then header, lower half and upper half follow. The
+  // entry is selected one-hot.
   always_comb begin
-    read_entry = reader_active ? reader_entry : copy_entry;
-    read_upper = reader_active && (reader_message ? reader_step == 2'd2 : reader_step == 2'd1);
-    read_bus   = '0;
+    read_select = reader_active ? reader_select : copy_select;
+    read_upper  = reader_active && (reader_message ? reader_step == 2'd3 : reader_step == 2'd1);
+    read_bus    = '0;
+    read_check  = '0;
     for (int entry = 0; entry < N; entry++) begin
-      if (read_entry == EB'(entry)) begin
-        read_bus |= read_upper ? upper[entry] : lower[entry];
+      if (read_select[entry]) begin
+        read_bus   |= read_upper ? upper[entry] : lower[entry];
+        read_check |= read_upper ? upper_check[entry] : lower_check[entry];
       end
     end
   end
 
+  // Message flits leave through a register, which keeps the copy's entry
+  // choice out of the link's transmit path
+  logic         message_push;
+  logic [255:0] message_flit;
+  logic         message_clock;
+
+  ca_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (message_push),
+    .test_enable (scan_en),
+    .gated_clk   (message_clock)
+  );
+
+  always_ff @(posedge message_clock) begin
+    drs_flit <= message_flit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drs_push <= 1'b0;
+    end else begin
+      drs_push <= message_push;
+    end
+  end
+
   always_comb begin
-    drs_push     = 1'b0;
-    drs_flit     = read_bus;
+    message_push = 1'b0;
+    message_flit = read_bus;
     message_sent = '0;
     copy_done    = '0;
-    if (start_message) begin
-      drs_push = 1'b1;
-      if (writeback[message_entry]) begin
-        drs_flit = header(DRS_WB_IDATA, node_id, 2'd0, 8'(message_entry), entry_line[message_entry]);
+    if (reader_active && reader_message && reader_step == 2'd1) begin
+      message_push = 1'b1;
+      if (writeback[reader_entry]) begin
+        message_flit = header(DRS_WB_IDATA, node_id, 2'd0, 8'(reader_entry), entry_line[reader_entry]);
       end else begin
-        drs_flit = header(data_opcode[message_entry], forward_nid[message_entry], forward_nid[message_entry],
-                          forward_tid[message_entry], entry_line[message_entry]);
+        message_flit = header(data_opcode[reader_entry], forward_nid[reader_entry], forward_nid[reader_entry],
+                              forward_tid[reader_entry], entry_line[reader_entry]);
       end
     end else if (reader_active && reader_message) begin
-      drs_push = 1'b1;
-      if (reader_step == 2'd2) begin
-        message_sent[reader_entry] = 1'b1;
+      message_push = 1'b1;
+      if (reader_step == 2'd3) begin
+        message_sent = reader_select;
       end
     end else if (reader_active) begin
-      copy_done[reader_entry] = 1'b1;
+      copy_done = reader_select;
     end
   end
 
@@ -419,10 +503,11 @@ module ca_tracker
   // Fill queue
   // ==========================================================================
   logic [FILL_SLOTS-1:0] slot_valid;
+  logic [11:0]           fill_lock;
   logic [5:0]            slot_owner [FILL_SLOTS];
   index_t                writer;
 
-  assign writer = reader_active ? reader_entry : copy_entry;
+  assign writer = reader_entry;
 
   ca_fill_queue u_fill_queue (
     .clk           (clk),
@@ -431,6 +516,7 @@ module ca_tracker
     .write_lower   (start_copy),
     .write_upper   (reader_active && !reader_message),
     .write_data    (read_bus),
+    .write_check   (read_check),
     .write_line    (entry_line[writer]),
     .write_state   (installed_state[writer]),
     .write_way     (way[writer]),
@@ -450,17 +536,20 @@ module ca_tracker
     .fill_issue    (fill_issue),
     .fill_retire   (fill_retire),
     .match_lookup  (match_lookup),
+    .lock_set      (lock_set),
     .match         (match_fill),
     .locked_way    (fill_lock),
     .slot_valid    (slot_valid),
     .slot_owner    (slot_owner)
   );
 
-  always_comb begin
-    fill_pending = '0;
+  // Registered: a forwarded request reaches an entry only after its
+  // AckCnflt, so never in the cycle after its copy
+  always_ff @(posedge clk) begin
+    fill_pending <= '0;
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
       if (slot_valid[slot]) begin
-        fill_pending[EB'(slot_owner[slot])] = 1'b1;
+        fill_pending[EB'(slot_owner[slot])] <= 1'b1;
       end
     end
   end
@@ -468,13 +557,25 @@ module ca_tracker
   // ==========================================================================
   // State updates
   // ==========================================================================
-  assign update_valid  = want_update != '0;
+  // The request is registered, and dropped for a cycle when a state update
+  // leaves A2, so that the entry just served is not chosen twice.
   index_t update_index;
 
-  assign update_index  = first_of(want_update);
-  assign update_entry  = 6'(update_index);
-  assign update_line   = entry_line[update_index];
-  assign update_opcode = entry_update_opcode[update_index];
+  assign update_index = first_of(want_update);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= want_update != '0 && !update_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_entry  <= 6'(update_index);
+    update_line   <= entry_line[update_index];
+    update_opcode <= entry_update_opcode[update_index];
+  end
 
   always_comb begin
     entry_update_done = '0;
@@ -486,20 +587,19 @@ module ca_tracker
   // ==========================================================================
   // Entries
   // ==========================================================================
-  logic [11:0] fill_lock;
-
   for (genvar entry = 0; entry < N; entry++) begin : g_entry
     ca_tracker_entry u_entry (
       .clk                (clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
       .allocate           (allocate_entry[entry]),
-      .allocate_writeback (allocate_writeback_entry[entry]),
+      .allocate_writeback (allocate_writeback_entry_select[entry]),
       .allocate_opcode    (allocate_opcode),
-      .allocate_line      (allocate_writeback_entry[entry] ? allocate_victim : allocate_line),
+      .allocate_line      (allocate_writeback_entry_select[entry] ? allocate_victim : allocate_line),
       .allocate_ring_id   (allocate_ring_id),
       .allocate_way       (allocate_way),
       .match_lookup       (match_lookup),
+      .lock_set           (lock_set),
       .match              (match[entry]),
       .locked_way         (entry_lock[entry]),
       .snoop_sent         (snoop_sent[entry]),
@@ -517,6 +617,8 @@ module ca_tracker
       .write_upper        (write_upper[entry]),
       .lower_bus          (lower_bus),
       .upper_bus          (upper_bus),
+      .lower_bus_check    (lower_bus_check),
+      .upper_bus_check    (upper_bus_check),
       .fill_pending       (fill_pending[entry]),
       .valid              (valid[entry]),
       .writeback          (writeback[entry]),
@@ -540,7 +642,9 @@ module ca_tracker
       .forward_nid        (forward_nid[entry]),
       .forward_tid        (forward_tid[entry]),
       .lower              (lower[entry]),
-      .upper              (upper[entry])
+      .upper              (upper[entry]),
+      .lower_check        (lower_check[entry]),
+      .upper_check        (upper_check[entry])
     );
   end
 

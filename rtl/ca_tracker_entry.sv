@@ -22,6 +22,7 @@ module ca_tracker_entry
   /* verilator lint_off UNUSEDSIGNAL */
   input  lookup_t      match_lookup,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]   lock_set,
   output logic         match,
   output logic [11:0]  locked_way,
 
@@ -45,6 +46,8 @@ module ca_tracker_entry
   input  logic         write_upper,
   input  logic [255:0] lower_bus,
   input  logic [255:0] upper_bus,
+  input  logic [9:0]   lower_bus_check,
+  input  logic [9:0]   upper_bus_check,
   input  logic         fill_pending,
 
   output logic         valid,
@@ -69,7 +72,9 @@ module ca_tracker_entry
   output logic [1:0]   forward_nid,
   output logic [7:0]   forward_tid,
   output logic [255:0] lower,
-  output logic [255:0] upper
+  output logic [255:0] upper,
+  output logic [9:0]   lower_check,
+  output logic [9:0]   upper_check
 );
 
   // ==========================================================================
@@ -95,6 +100,8 @@ module ca_tracker_entry
   logic       converted;
   logic       update_seen;
   logic       writeback_done;
+  logic       closed;
+  logic       snoop_waiting;
   logic       release_entry;
   logic [3:0] data_flit_opcode;
   logic [3:0] completion_opcode;
@@ -103,16 +110,18 @@ module ca_tracker_entry
   assign snoop_match = match && match_lookup.source == SOURCE_SNOOP && !writeback;
   // The way stays locked until the entry ends, not only until its fill, so
   // that the line is not evicted while the entry may still forward it.
-  assign locked_way  = valid && !writeback && match_lookup.line[7:0] == line[7:0] ? 12'(1) << way : '0;
+  assign locked_way  = valid && !writeback && lock_set == line[7:0] ? 12'(1) << way : '0;
 
   assign data_flit_opcode  = data_flit[HDR_OPCODE_LSB +: 4];
   assign completion_opcode = completion_header[HDR_OPCODE_LSB +: 4];
 
   assign answer = completion && completion_opcode == NDR_CMP;
 
-  // An entry that finishes its copy, or gets Cmp for its AckCnflt, in the
-  // cycle of a matching snoop stays, because that snoop is answered RspCnflt
-  // and the home then waits for another AckCnflt.
+  // A miss entry ends after its copy, or after the Cmp that answers its
+  // AckCnflt, but never while a snoop is in A1: a snoop that matches it
+  // there is answered RspCnflt, and the home then waits for an AckCnflt.
+  assign snoop_waiting = match_lookup.valid && match_lookup.source == SOURCE_SNOOP;
+
   always_comb begin
     release_entry = 1'b0;
     if (converted) begin
@@ -121,10 +130,8 @@ module ca_tracker_entry
       release_entry = answer;
     end else if (update_done) begin
       release_entry = 1'b1;
-    end else if (copy_done && !conflict && !force_ack && !snoop_match) begin
-      release_entry = 1'b1;
-    end else if (answer && ack_done && !forward_in && !conflict && !snoop_match) begin
-      release_entry = 1'b1;
+    end else if (!snoop_waiting && !conflict) begin
+      release_entry = ((filled || copy_done) && !force_ack && !ack_done) || closed;
     end
   end
 
@@ -159,6 +166,7 @@ module ca_tracker_entry
       response_done <= 1'b0;
       message_done  <= 1'b0;
       converted     <= 1'b0;
+      closed        <= 1'b0;
       update_seen   <= 1'b0;
       writeback_done <= 1'b0;
     end else begin
@@ -184,6 +192,10 @@ module ca_tracker_entry
       end
       if (snoop_match) begin
         conflict <= 1'b1;
+      end
+      if (closed && conflict) begin
+        closed   <= 1'b0;
+        ack_done <= 1'b0;
       end
       if (update_done) begin
         update_seen <= 1'b1;
@@ -223,6 +235,8 @@ module ca_tracker_entry
             forward_tid    <= completion_header[HDR_FWD_TID_LSB +: 8];
           end else if (conflict || snoop_match) begin
             ack_done <= 1'b0;
+          end else begin
+            closed <= 1'b1;
           end
 
           // Cmp_FwdInvItoE must not drop a modified line: the entry writes it
@@ -334,12 +348,16 @@ module ca_tracker_entry
     .gated_clk   (upper_clock)
   );
 
+  // Check bits travel with a received line into the fill queue; they are
+  // not used for a victim's halves.
   always_ff @(posedge lower_clock) begin
-    lower <= lower_bus;
+    lower       <= lower_bus;
+    lower_check <= lower_bus_check;
   end
 
   always_ff @(posedge upper_clock) begin
-    upper <= upper_bus;
+    upper       <= upper_bus;
+    upper_check <= upper_bus_check;
   end
 
 endmodule
