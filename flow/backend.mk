@@ -1,0 +1,164 @@
+# ============================================================================
+# backend.mk  Clock tree, routing, GDS, hand-off views and sign-off
+# ============================================================================
+
+.PHONY: cts grt route final gds clock-report handoff signoff
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The tree's wires are estimated on M5, where its trunks run. Buffers are low
+# Vt, like the registers. Each macro clock pin gets its own small buffer.
+export CTS_WIRE_LAYER       = M5
+export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MACRO_BUFFER     = BUFx6f_ASAP7_75t_L
+export CTS_MAX_SKEW         = 25
+export CTS_MAX_SLEW         = 50
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_SETUP_MARGIN     = 0
+export CTS_HOLD_MARGIN      = 10
+
+# ============================================================================
+# Global route
+# ============================================================================
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.2
+export GRT_ITERATIONS        = 100
+export GRT_SETUP_MARGIN      = 0
+export GRT_HOLD_MARGIN       = 10
+export ANTENNA_MARGIN        = 10
+
+# ============================================================================
+# Detailed route and final stage
+# ============================================================================
+export DRT_END_ITERATION   = 64
+export FILL_CELLS          = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export PHYSICAL_ONLY_CELLS = FILLER* TAPCELL* DECAP*
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The fakeram macros ship no layout and stay empty cells. The platform's
+# technology file maps pins to datatype 251 and drawn metal to 0.
+export KLAYOUT_TECH         = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_CELL_FILES       = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY      = fake.*
+export GDS_PIN_DATATYPE     = 251
+export GDS_DRAWING_DATATYPE = 0
+
+# ============================================================================
+# Stages
+# ============================================================================
+CTS_INPUT    = $(B)/3_2_stitch.odb
+CTS_SCRIPTS  = flow/scripts/4_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl
+CTS_VARS     = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
+               CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+GRT_VARS     = GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_MARGIN
+ROUTE_VARS   = DRT_END_ITERATION
+FINAL_VARS   = FILL_CELLS PHYSICAL_ONLY_CELLS
+
+$(eval $(call stamp_rule,cts,$(CTS_INPUT) $(FUNC_SDC) $(CTS_SCRIPTS),$(LIBRARY_VARS) $(PLACE_VARS) $(CTS_VARS)))
+$(eval $(call layout_stage,cts,flow/scripts/4_cts.tcl,$(CTS_INPUT),$(B)/4_cts.odb))
+
+$(eval $(call stamp_rule,grt,$(B)/4_cts.odb flow/scripts/5_1_grt.tcl,$(GRT_VARS)))
+$(eval $(call layout_stage,grt,flow/scripts/5_1_grt.tcl,$(B)/4_cts.odb,$(B)/5_1_grt.odb))
+
+$(eval $(call stamp_rule,route,$(B)/5_1_grt.odb flow/scripts/5_2_route.tcl,$(ROUTE_VARS)))
+$(eval $(call layout_stage,route,flow/scripts/5_2_route.tcl,$(B)/5_1_grt.odb,$(B)/5_2_route.odb))
+
+$(eval $(call stamp_rule,final,$(B)/5_2_route.odb flow/scripts/6_final.tcl,$(FINAL_VARS)))
+$(eval $(call layout_stage,final,flow/scripts/6_final.tcl,$(B)/5_2_route.odb,$(B)/6_final.odb))
+
+FINAL_VIEWS = $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc $(B)/6_final.spef
+$(FINAL_VIEWS): $(B)/6_final.odb ;
+
+cts:   $(B)/4_cts.odb
+grt:   $(B)/5_1_grt.odb
+route: $(B)/5_2_route.odb
+final: $(B)/6_final.odb
+
+$(B)/6_final.gds: $(B)/6_final.def flow/scripts/gds_merge.py
+	GDS_DEF=$< GDS_OUT=$@ python3 flow/scripts/gds_merge.py > $(LOGS)/6_final_gds.log 2>&1 \
+	  || { tail -5 $(LOGS)/6_final_gds.log; exit 1; }
+	@cat $(LOGS)/6_final_gds.log
+
+gds: $(B)/6_final.gds
+
+# ============================================================================
+# Clock report
+# ============================================================================
+# The report must pass on the routed layout at both corners, and its case
+# under tests/cases/clock_report must fail on the port window alone.
+CLOCK_REPORT_CASE_FILE = tests/cases/clock_report/port_window_1ps.tcl
+clock_report = CLOCK_REPORT_DB=$(B)/6_final.odb CLOCK_REPORT_SPEF=$(B)/6_final.spef \
+  CLOCK_REPORT_DATA_MACRO=fakeram7_256x256 CLOCK_REPORT_CORNER=$(1) \
+  CLOCK_REPORT_OUT=$(REPORTS)/clock_report_$(1)$(if $(2),_case).txt CLOCK_REPORT_CASE=$(2) \
+  $(call run_layout,$(LOGS)/clock_report_$(1)$(if $(2),_case).log,scripts/clock_report.tcl)
+
+clock-report: $(B)/6_final.odb $(B)/6_final.spef scripts/clock_report.tcl
+	$(call clock_report,ss,)
+	$(call clock_report,ff,)
+	$(call clock_report,ss,$(CLOCK_REPORT_CASE_FILE)); test $$? -eq 1
+	test "$$(grep -c '^FAIL' $(REPORTS)/clock_report_ss_case.txt)" -ge 1
+	! grep '^FAIL' $(REPORTS)/clock_report_ss_case.txt | grep -v '^FAIL  port window'
+	@echo "clock-report: the case port_window_1ps fails on the port window alone, as it must"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Timing views are written one corner a session, from the constraints
+# without their input driving cells, which the integrating level supplies.
+HANDOFF = build/handoff
+HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
+                $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib \
+                $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).sdc
+
+$(HANDOFF)/$(DESIGN).view.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v 'set_driving_cell' $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(B)/6_final.odb $(B)/6_final.spef $(HANDOFF)/$(DESIGN).view.sdc flow/scripts/timing_view.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/$(DESIGN).view.sdc VIEW_DB=$(B)/6_final.odb \
+	  VIEW_SPEF=$(B)/6_final.spef VIEW_OUT=$@ \
+	  $(call run_layout,$(LOGS)/handoff_lib_$*.log,flow/scripts/timing_view.tcl)
+
+$(HANDOFF)/$(DESIGN).lef: $(B)/6_final.odb flow/scripts/abstract_view.tcl
+	@mkdir -p $(@D)
+	VIEW_DB=$< VIEW_OUT=$@ $(call run_layout,$(LOGS)/handoff_lef.log,flow/scripts/abstract_view.tcl)
+
+$(HANDOFF)/$(DESIGN).gds: $(B)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/$(DESIGN).v: $(B)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/$(DESIGN).spef: $(B)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/$(DESIGN).sdc: $(B)/6_final.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The run starts from a fresh clone of the committed tree, with a build of
+# its own, so that nothing left uncommitted can pass for a source. The lock
+# is compared in this tree, since the clone has no locked files beside it.
+CHECKOUT     = build/checkout
+SIGNOFF_JOBS = 4
+
+signoff:
+	signoff lock
+	rm -rf $(CHECKOUT)
+	git clone --quiet --no-local . $(CHECKOUT)
+	$(MAKE) -C $(CHECKOUT) gds
+	mkdir -p $(CHECKOUT)/build/signoff
+	cd $(CHECKOUT) && { signoff run $(CONFIG) -j $(SIGNOFF_JOBS) | tee build/signoff/verdict.txt; \
+	  status=$${PIPESTATUS[0]}; \
+	  $(MAKE) -k scan-flush reset-x check-slvt clock-report check-floorplan || status=1; \
+	  exit $$status; }

@@ -1,0 +1,113 @@
+# ============================================================================
+# 4_cts.tcl  Clock tree, post-tree repair and legalization
+# ============================================================================
+
+source flow/scripts/libraries.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/clock_tree.tcl
+read_db $::env(STAGE_IN)
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(THREADS)
+
+set reports $::env(REPORT_DIR)
+set block   [ord::get_db_block]
+
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# The platform estimates clock wires at about 51 ohm/um, nearly three times
+# what the tree's M5 wires have, so the tree is sized on M5.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+# The tree builder would give the macros a tree of their own that arrives
+# well before the registers. Their pins are taken off the clock and hung on
+# the nearest register leaf once the tree stands.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+    }
+}
+foreach iterm $macro_clock_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# ============================================================================
+# Tree
+# ============================================================================
+# Skew is bounded so that the builder spends none of it on data paths. Gated
+# branches (tracker line buffers, data heads) are balanced with the rest.
+clock_tree_synthesis \
+    -root_buf           $::env(CTS_ROOT_BUFFER) \
+    -buf_list           $::env(CTS_BUFFERS) \
+    -max_skew           $::env(CTS_MAX_SKEW) \
+    -max_slew           $::env(CTS_MAX_SLEW) \
+    -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -no_gate_clones
+
+# ============================================================================
+# SRAM clock pins on the register tree
+# ============================================================================
+# Each macro gets a buffer of its own beside its clock pin, fed from the
+# net that feeds the nearest register leaf buffer. The macro then sees about
+# the arrival of the registers next to it, without a long leaf wire.
+set leaves [clock_leaf_nets $clock_net]
+set index 0
+foreach iterm $macro_clock_pins {
+    set leaf   [nearest_leaf $leaves $iterm]
+    set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    $iterm connect $parent
+    set pin [get_pins [get_full_name_of_iterm $iterm]]
+    insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins $pin \
+        -location [beside_pin $iterm 2.0] \
+        -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
+    incr index
+}
+puts "cts: $index macro clock pins hung on the register tree"
+
+# ============================================================================
+# Post-tree repair at both corners
+# ============================================================================
+# The port budgets count from the mean arrival, which only the built tree
+# gives, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold  -hold_margin  $::env(CTS_HOLD_MARGIN)
+
+detailed_placement
+check_placement
+global_connect
+check_supply_pins cts
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+report_worst_slack -max -digits 1  > $reports/4_cts_wns.txt
+report_tns -max -digits 1         >> $reports/4_cts_wns.txt
+report_worst_slack -min -digits 1 >> $reports/4_cts_wns.txt
+report_clock_skew -digits 1        > $reports/4_cts_skew.txt
+report_clock_skew -hold -digits 1 >> $reports/4_cts_skew.txt
+report_clock_latency -digits 1    >> $reports/4_cts_skew.txt
+report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} \
+    > $reports/4_cts_setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 10 \
+    > $reports/4_cts_hold_paths.txt
+report_design_area > $reports/4_cts_area.txt
+
+puts "cts: [exec cat $reports/4_cts_wns.txt]"
+puts "cts: [exec cat $reports/4_cts_skew.txt]"
+puts "cts: [exec cat $reports/4_cts_area.txt]"
+
+write_db  $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)

@@ -1,0 +1,81 @@
+# ============================================================================
+# 5_1_grt.tcl  Global route, repair on routed estimates, antennas
+# ============================================================================
+
+source flow/scripts/libraries.tcl
+source flow/scripts/checks.tcl
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(THREADS)
+
+set reports $::env(REPORT_DIR)
+
+# ============================================================================
+# Routing resources
+# ============================================================================
+# Signals stay on M2 to M7, because M8 and M9 carry the supply mesh. The
+# lower layers lose the most capacity to pin access and the rails, and M5
+# and M6 to the straps, so each layer gets its own adjustment.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+# No overflow is accepted, so a congested route stops the stage here.
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt \
+    -congestion_iterations $::env(GRT_ITERATIONS) -verbose
+
+# ============================================================================
+# Repair on routed estimates
+# ============================================================================
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1  > $reports/5_1_grt_before_repair.txt
+report_worst_slack -min -digits 1 >> $reports/5_1_grt_before_repair.txt
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+repair_timing -hold  -hold_margin  $::env(GRT_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_after_repair.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# The kit's technology LEF may carry no antenna rules, in which case the
+# check finds nothing and no repair is made.
+set antenna_violations [check_antennas -report_file $reports/5_1_grt_antenna.rpt]
+if {$antenna_violations > 0} {
+    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN) -jumper_only
+    check_antennas -report_file $reports/5_1_grt_antenna_after.rpt
+}
+
+global_connect
+check_supply_pins global_route
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1  > $reports/5_1_grt_wns.txt
+report_tns -max -digits 1         >> $reports/5_1_grt_wns.txt
+report_worst_slack -min -digits 1 >> $reports/5_1_grt_wns.txt
+report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap fanout} \
+    > $reports/5_1_grt_setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 10 \
+    > $reports/5_1_grt_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/5_1_grt_electrical.txt
+report_design_area > $reports/5_1_grt_area.txt
+
+puts "global_route: [exec cat $reports/5_1_grt_wns.txt]"
+puts "global_route: [exec cat $reports/5_1_grt_area.txt]"
+
+write_db  $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
