@@ -5,7 +5,7 @@
 module ca_tracker
   import ca_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
