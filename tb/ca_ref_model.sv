@@ -83,6 +83,7 @@ package ca_ref_pkg;
   // Run state shared by every model
   // ==========================================================================
   longint ca_now;
+  bit     ca_verbose;
   int     ca_errors;
   int     ca_error_limit = 40;
 
@@ -95,6 +96,12 @@ package ca_ref_pkg;
 
   function automatic void ca_note(string text);
     $display("NOTE %0d: %s", ca_now, text);
+  endfunction
+
+  function automatic void ca_trace(string text);
+    if (ca_verbose) begin
+      $display("TRACE %0d: %s", ca_now, text);
+    end
   endfunction
 
   function automatic string state_name(int state);
@@ -450,6 +457,12 @@ package ca_ref_pkg;
       end
     endfunction
 
+    function void clear_pending(logic [39:0] line);
+      ca_line_image record;
+      record = image(line);
+      record.pending.delete();
+    endfunction
+
     function bit has_pending(logic [39:0] line);
       ca_line_image record;
       record = image(line);
@@ -573,6 +586,9 @@ package ca_ref_pkg;
     bit           force_ack;
     bit           conflict;
     bit           ack_sent;
+    bit           ack_open;
+    bit           reack;
+    bit           conflict_after_ack;
     bit           answered;
     bit           ended;
     longint       t_end;
@@ -597,6 +613,9 @@ package ca_ref_pkg;
       force_ack    = 0;
       conflict     = 0;
       ack_sent     = 0;
+      ack_open     = 0;
+      reack        = 0;
+      conflict_after_ack = 0;
       answered     = 0;
       ended        = 0;
       t_end        = 0;
@@ -669,10 +688,16 @@ package ca_ref_pkg;
     ca_entry          tracker    [int];
     ca_entry          history   [$];
     ca_ring_op        ring_ops  [int];
-    ca_snoop_record   snoops    [longint];
+    ca_snoop_record   snoops    [longint][$];
     ca_forward_record forwards  [longint];
     int               pending_conflict [logic [39:0]];
     ca_register       registers [int];
+    longint           snoop_time       [longint];
+    int               last_response    [longint];
+    int               response_latency [longint];
+    int               data_latency     [longint];
+    logic [39:0]      last_writeback_line;
+    int               forward_answers;
     bit               poison_allowed;
     int               poison_seen;
     int               hits;
@@ -692,6 +717,7 @@ package ca_ref_pkg;
       writebacks     = 0;
       conflicts      = 0;
       acks           = 0;
+      forward_answers = 0;
       reset_registers();
     endfunction
 
@@ -791,6 +817,38 @@ package ca_ref_pkg;
         end
       end
       return null;
+    endfunction
+
+    // A miss entry released without a conflict, so recently that a snoop
+    // could still meet it. It is opened again and must send AckCnflt.
+    function ca_entry recently_released(logic [39:0] line, longint t_in);
+      ca_entry entry;
+      entry = null;
+      foreach (history[index]) begin
+        if (!history[index].writeback && history[index].line == line && history[index].ended &&
+            history[index].done && !history[index].ack_sent &&
+            history[index].t_end + RELEASE_SLACK >= t_in) begin
+          entry = history[index];
+        end
+      end
+      if (entry != null) begin
+        if (tracker.exists(entry.rtid) && tracker[entry.rtid] != entry &&
+            !tracker[entry.rtid].ended) begin
+          return null;
+        end
+        entry.ended = 0;
+        tracker[entry.rtid] = entry;
+      end
+      return entry;
+    endfunction
+
+    function bit request_out(logic [39:0] line);
+      ca_entry entry;
+      entry = open_miss(line);
+      if (entry == null) begin
+        return 0;
+      end
+      return entry.request_sent;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1078,8 +1136,9 @@ package ca_ref_pkg;
     endfunction
 
     function void sent_writeback(ca_msg message, int set_mask);
-      ca_entry entry;
-      bit      reason;
+      ca_entry        entry;
+      bit             reason;
+      ca_snoop_record waiting [$];
       check_rtid(message);
       if ((may_of(message.line()) & (1 << ST_M)) == 0) begin
         ca_error($sformatf("WbMtoI for line %h that the slice cannot hold in M (%b)",
@@ -1092,6 +1151,15 @@ package ca_ref_pkg;
           reason = 1;
         end
       end
+      foreach (snoops[key]) begin
+        waiting = snoops[key];
+        foreach (waiting[index]) begin
+          if (waiting[index].snoop.line() == message.line() &&
+              waiting[index].snoop.opcode == SNP_INV_ITOE) begin
+            reason = 1;
+          end
+        end
+      end
       if (!reason) begin
         ca_error($sformatf("WbMtoI for line %h with no ring request to its set", message.line()));
       end
@@ -1102,6 +1170,7 @@ package ca_ref_pkg;
       entry.t_alloc   = ca_now;
       tracker[entry.rtid] = entry;
       history.push_back(entry);
+      last_writeback_line = entry.line;
       ownership_lost(entry.line);
       set_may(entry.line, (1 << ST_I) | fills_since(entry.line, ca_now - RELEASE_SLACK));
       writebacks++;
@@ -1135,10 +1204,13 @@ package ca_ref_pkg;
       end else if (!entry.conflict && !entry.force_ack) begin
         ca_error($sformatf("AckCnflt with no conflict and no force_ack: %s", message.text()));
       end
-      if (entry.ack_sent || entry.line != message.line() || message.rnid != node) begin
+      if ((entry.ack_sent && !entry.reack) || entry.line != message.line() ||
+          message.rnid != node) begin
         ca_error($sformatf("AckCnflt does not match its entry: %s", message.text()));
       end
       entry.ack_sent = 1;
+      entry.reack    = 0;
+      entry.ack_open = 1;
       acks++;
     endfunction
 
@@ -1153,10 +1225,8 @@ package ca_ref_pkg;
       record.t_in         = ca_now;
       record.from_forward = 0;
       key                 = message_key(snoop.rnid, snoop.rtid, snoop.line());
-      if (snoops.exists(key)) begin
-        ca_error($sformatf("bench sent a second snoop with one key: %s", snoop.text()));
-      end
-      snoops[key] = record;
+      snoops[key].push_back(record);
+      snoop_time[key]     = ca_now;
     endfunction
 
     function void completion_in(ca_msg message);
@@ -1182,8 +1252,14 @@ package ca_ref_pkg;
         if (!entry.ack_sent || message.cls != CLS_NDR) begin
           ca_error($sformatf("unexpected %s for finished rtid %0d", message.text(), entry.rtid));
         end
+        entry.ack_open = 0;
         if (message.opcode != NDR_CMP) begin
           forward_in(entry, message);
+        end else if (entry.conflict_after_ack) begin
+          entry.conflict_after_ack = 0;
+          entry.reack              = 1;
+          entry.t_end              = ca_now;
+          return;
         end
         entry.ended = 1;
         entry.t_end = ca_now;
@@ -1237,7 +1313,8 @@ package ca_ref_pkg;
       record.from_forward = 1;
       record.entry        = entry;
       key = message_key(snoop.rnid, snoop.rtid, snoop.line());
-      snoops[key] = record;
+      snoops[key].push_back(record);
+      snoop_time[key] = ca_now;
     endfunction
 
     function bit conflict_possible(logic [39:0] line, longint t_in);
@@ -1307,13 +1384,41 @@ package ca_ref_pkg;
       bit               legal;
       logic [39:0]      line;
       ca_entry          matched;
+      int               chosen;
+      ca_snoop_record   waiting [$];
       key = message_key(message.rnid, message.rtid, message.line());
-      if (!snoops.exists(key)) begin
+      if (!snoops.exists(key) || snoops[key].size() == 0) begin
         ca_error($sformatf("snoop response with no snoop outstanding: %s", message.text()));
         return;
       end
-      record = snoops[key];
-      snoops.delete(key);
+
+      // A Cmp_Fwd answer and a late snoop can name the same request
+      waiting = snoops[key];
+      chosen  = -1;
+      foreach (waiting[index]) begin
+        if (chosen < 0 && waiting[index].from_forward) begin
+          snoop_table(waiting[index].snoop.opcode, waiting[index].entry.fill_state,
+                      response, data_opcode, state_after);
+          if (response == message.opcode) begin
+            chosen = index;
+          end
+        end
+      end
+      foreach (waiting[index]) begin
+        if (chosen < 0 && !waiting[index].from_forward) begin
+          chosen = index;
+        end
+      end
+      if (chosen < 0) begin
+        chosen = 0;
+      end
+      record = waiting[chosen];
+      snoops[key].delete(chosen);
+      if (snoops[key].size() == 0) begin
+        snoops.delete(key);
+      end
+      last_response[key] = message.opcode;
+      response_latency[key] = int'(ca_now - record.t_in);
       kind   = record.snoop.opcode;
       line   = message.line();
       after  = 0;
@@ -1326,6 +1431,7 @@ package ca_ref_pkg;
           ca_error($sformatf("Cmp_Fwd answered %s, fill %s gives %s", hom_name(message.opcode),
                              state_name(record.entry.fill_state), hom_name(response)));
         end
+        forward_answers++;
         if (data_opcode >= 0) begin
           void'(expect_forward(key, message.opcode, data_opcode));
         end
@@ -1350,8 +1456,14 @@ package ca_ref_pkg;
         end
         conflicts++;
         matched = open_miss(line);
+        if (matched == null) begin
+          matched = recently_released(line, record.t_in);
+        end
         if (matched != null) begin
           matched.conflict = 1;
+          if (matched.ack_open) begin
+            matched.conflict_after_ack = 1;
+          end
         end else begin
           pending_conflict[line] = 1;
         end
@@ -1434,12 +1546,15 @@ package ca_ref_pkg;
       if (message.opcode == DRS_DATA_S || message.opcode > DRS_WB_I_DATA) begin
         ca_error($sformatf("slice sent DRS opcode %0d", message.opcode));
       end
-      if (message.opcode == DRS_DATA_M && (may_of(message.line()) & (1 << ST_M)) == 0 &&
-          fills_since(message.line(), ca_now - 64) == 0) begin
+      key = message_key(message.rnid, message.rtid, message.line());
+      if (!forwards.exists(key) && message.opcode == DRS_DATA_M &&
+          (may_of(message.line()) & (1 << ST_M)) == 0) begin
         ca_error($sformatf("DataC_M for line %h that the slice cannot hold in M", message.line()));
       end
       void'(golden.check_data(message.line(), message.data, ca_now, ca_now, "forwarded data"));
-      key = message_key(message.rnid, message.rtid, message.line());
+      if (snoop_time.exists(key)) begin
+        data_latency[key] = int'(message.t_first + 1 - snoop_time[key]);
+      end
       if (forwards.exists(key)) begin
         forward = forwards[key];
       end else begin
@@ -1493,13 +1608,17 @@ package ca_ref_pkg;
     // End of a run: everything answered and ended
     // ------------------------------------------------------------------------
     function void final_check();
+      ca_snoop_record waiting [$];
       match_forwards(1);
       foreach (ring_ops[id]) begin
         ca_error($sformatf("ring request id %0d (opcode %0d, line %h) never answered", id,
                            ring_ops[id].opcode, ring_ops[id].line()));
       end
       foreach (snoops[key]) begin
-        ca_error($sformatf("snoop %s never answered", snoops[key].snoop.text()));
+        waiting = snoops[key];
+        foreach (waiting[index]) begin
+          ca_error($sformatf("snoop %s never answered", waiting[index].snoop.text()));
+        end
       end
       foreach (tracker[rtid]) begin
         if (!tracker[rtid].ended) begin

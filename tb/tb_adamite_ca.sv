@@ -1,0 +1,1243 @@
+// ============================================================================
+// tb_adamite_ca.sv  Self-checking top-level testbench of the slice
+// ============================================================================
+
+module tb_adamite_ca;
+
+  import ca_ref_pkg::*;
+  import ca_system_pkg::*;
+
+  // ==========================================================================
+  // Run selection and clock
+  // ==========================================================================
+  real    period_ns;
+  string  test_name;
+  int     seed;
+  longint watchdog_limit;
+  int     period_ps;
+  int     high_ps;
+  bit     settings_ready;
+
+  logic   clk;
+  logic   rst_n;
+
+  initial begin
+    settings_ready = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.769;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "latency";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    ca_verbose = $test$plusargs("verbose");
+    period_ps      = int'(period_ns * 1000.0);
+    high_ps        = period_ps / 2;
+    settings_ready = 1;
+  end
+
+  initial begin
+    clk = 1'b0;
+    wait (settings_ready);
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Block under test
+  // ==========================================================================
+  logic         lnk_rx_valid;
+  logic [1:0]   lnk_rx_class;
+  logic [255:0] lnk_rx_flit;
+  logic [3:0]   lnk_rx_credit;
+  logic         lnk_tx_valid;
+  logic [1:0]   lnk_tx_class;
+  logic [255:0] lnk_tx_flit;
+  logic [3:0]   lnk_tx_credit;
+  logic         rs_req_valid;
+  logic         rs_req_ready;
+  logic [79:0]  rs_req;
+  logic         rs_wdata_valid;
+  logic         rs_wdata_ready;
+  logic [255:0] rs_wdata;
+  logic         rs_rdata_valid;
+  logic         rs_rdata_ready;
+  logic [255:0] rs_rdata;
+  logic         rs_rsp_valid;
+  logic         rs_rsp_ready;
+  logic [31:0]  rs_rsp;
+  logic [287:0] ring_e_in;
+  logic [287:0] ring_e_out;
+  logic [287:0] ring_w_in;
+  logic [287:0] ring_w_out;
+  logic         scan_en;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  adamite_ca dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .lnk_rx_valid   (lnk_rx_valid),
+    .lnk_rx_class   (lnk_rx_class),
+    .lnk_rx_flit    (lnk_rx_flit),
+    .lnk_rx_credit  (lnk_rx_credit),
+    .lnk_tx_valid   (lnk_tx_valid),
+    .lnk_tx_class   (lnk_tx_class),
+    .lnk_tx_flit    (lnk_tx_flit),
+    .lnk_tx_credit  (lnk_tx_credit),
+    .rs_req_valid   (rs_req_valid),
+    .rs_req_ready   (rs_req_ready),
+    .rs_req         (rs_req),
+    .rs_wdata_valid (rs_wdata_valid),
+    .rs_wdata_ready (rs_wdata_ready),
+    .rs_wdata       (rs_wdata),
+    .rs_rdata_valid (rs_rdata_valid),
+    .rs_rdata_ready (rs_rdata_ready),
+    .rs_rdata       (rs_rdata),
+    .rs_rsp_valid   (rs_rsp_valid),
+    .rs_rsp_ready   (rs_rsp_ready),
+    .rs_rsp         (rs_rsp),
+    .ring_e_in      (ring_e_in),
+    .ring_e_out     (ring_e_out),
+    .ring_w_in      (ring_w_in),
+    .ring_w_out     (ring_w_out),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  ca_system     system;
+  longint       cycle;
+  int           low_run;
+  int           high_run;
+  int           since_low;
+  bit           quiet;
+  bit           after_first_reset;
+  longint       t_reset_end;
+  longint       t_ready_rise;
+  longint       t_first_credit [4];
+  int           init_cycles;
+  int           reset_credit_pulses;
+  logic [287:0] east_history [3];
+  logic [287:0] west_history [3];
+  int           ring_checks;
+  bit           finished;
+
+  // Values for the next edge, staged before the nonblocking drive
+  logic         next_rx_valid;
+  logic [1:0]   next_rx_class;
+  logic [255:0] next_rx_flit;
+  logic [3:0]   next_tx_credit;
+  logic         next_req_valid;
+  logic [79:0]  next_req;
+  logic         next_wdata_valid;
+  logic [255:0] next_wdata;
+  logic         next_rdata_ready;
+  logic         next_rsp_ready;
+  logic [287:0] next_east;
+  logic [287:0] next_west;
+  logic [31:0]  next_scan;
+
+  // ==========================================================================
+  // Port rules seen at every edge
+  // ==========================================================================
+  function automatic void check_ports();
+    bit any_unknown;
+
+    // Ring station: one register stage, no reset
+    if (cycle > 3) begin
+      if (ring_e_out !== east_history[1] || ring_w_out !== west_history[1]) begin
+        ca_error("ring bus output is not the input of the previous edge");
+      end
+      ring_checks++;
+    end
+
+    // Reset and initialization. Outputs are registered, so they show the
+    // reset from the edge after the third low edge.
+    if (rst_n === 1'b0) begin
+      low_run++;
+      high_run = 0;
+      if (since_low < 0) begin
+        since_low = 0;
+      end
+    end else begin
+      high_run++;
+      if (high_run == 3 && since_low >= 0) begin
+        t_reset_end = cycle;
+      end
+    end
+    if (since_low >= 0) begin
+      since_low++;
+    end
+    if (since_low == 5) begin
+      quiet = 1;
+      t_ready_rise = -1;
+      after_first_reset = 1;
+      for (int cls = 0; cls < 4; cls++) begin
+        t_first_credit[cls] = -1;
+      end
+    end
+    if (high_run >= 3 && since_low >= 5) begin
+      since_low = -1;
+      low_run   = 0;
+    end
+
+    if (quiet) begin
+      if (rs_req_ready === 1'b1 && high_run > 3 && since_low < 0) begin
+        quiet        = 0;
+        t_ready_rise = cycle;
+        init_cycles  = int'(cycle - t_reset_end);
+        if (rs_wdata_ready !== 1'b1) begin
+          ca_error("rs_wdata_ready did not rise with rs_req_ready");
+        end
+        if (init_cycles < 256 || init_cycles > 262) begin
+          ca_error($sformatf("initialization took %0d cycles after reset, 256 expected",
+                             init_cycles));
+        end
+      end else if (rs_req_ready !== 1'b0 || rs_wdata_ready !== 1'b0 ||
+                   rs_rdata_valid !== 1'b0 || rs_rsp_valid !== 1'b0 ||
+                   lnk_tx_valid !== 1'b0 || lnk_rx_credit !== 4'b0) begin
+        begin
+          ca_error($sformatf("port active in reset or initialization: ready %b%b valid %b%b%b credit %b",
+                             rs_req_ready, rs_wdata_ready, rs_rdata_valid, rs_rsp_valid,
+                             lnk_tx_valid, lnk_rx_credit));
+        end
+      end
+    end
+    if (!quiet && t_ready_rise >= 0) begin
+      for (int cls = 0; cls < 4; cls++) begin
+        if (lnk_rx_credit[cls] === 1'b1 && t_first_credit[cls] < 0) begin
+          t_first_credit[cls] = cycle;
+          if (cycle != t_ready_rise) begin
+            ca_error($sformatf("first class %0d credit %0d cycles after the ports became ready",
+                               cls, cycle - t_ready_rise));
+          end
+        end
+      end
+    end
+
+    // Four-state: no unknown control output once the block is in reset
+    if (after_first_reset) begin
+      any_unknown = $isunknown({rs_req_ready, rs_wdata_ready, rs_rdata_valid, rs_rsp_valid,
+                                lnk_tx_valid, lnk_rx_credit});
+      if (lnk_tx_valid === 1'b1) begin
+        any_unknown |= $isunknown({lnk_tx_class, lnk_tx_flit});
+      end
+      if (rs_rsp_valid === 1'b1) begin
+        any_unknown |= $isunknown(rs_rsp);
+      end
+      if (rs_rdata_valid === 1'b1) begin
+        any_unknown |= $isunknown(rs_rdata);
+      end
+      if (any_unknown) begin
+        ca_error("unknown value on a control output or a valid payload");
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Every edge: sample, step the system, drive
+  // ==========================================================================
+  always @(posedge clk) begin
+    cycle++;
+    ca_now = cycle;
+    check_ports();
+
+    if (rst_n === 1'b1) begin
+      system.link.sample(lnk_tx_valid === 1'b1, int'(lnk_tx_class), lnk_tx_flit,
+                         lnk_rx_credit & {4{~quiet}});
+      system.ring.sample(rs_req_ready === 1'b1, rs_wdata_ready === 1'b1,
+                         rs_rdata_valid === 1'b1, rs_rdata, rs_rsp_valid === 1'b1, rs_rsp);
+      system.step();
+      system.link.drive(next_rx_valid, next_rx_class, next_rx_flit, next_tx_credit);
+      system.ring.drive(next_req_valid, next_req, next_wdata_valid, next_wdata, next_rdata_ready,
+                        next_rsp_ready);
+      if (!next_rx_valid) begin
+        next_rx_flit = 256'(system.rng.next());
+      end
+    end else begin
+      next_rx_valid    = 1'b0;
+      next_rx_class    = 2'b0;
+      next_rx_flit     = '0;
+      next_tx_credit   = reset_credit_pulses > 0 ? 4'hf : 4'h0;
+      next_req_valid   = 1'b0;
+      next_req         = '0;
+      next_wdata_valid = 1'b0;
+      next_wdata       = '0;
+      next_rdata_ready = 1'b0;
+      next_rsp_ready   = 1'b0;
+      if (reset_credit_pulses > 0) begin
+        reset_credit_pulses--;
+      end
+    end
+
+    // Through buses carry their own traffic, reset or not
+    east_history[1] = east_history[0];
+    west_history[1] = west_history[0];
+    east_history[0] = {system.rng.next(), system.rng.next(), 224'(cycle)};
+    west_history[0] = {system.rng.next(), 256'(~cycle)};
+    next_east       = east_history[0];
+    next_west       = west_history[0];
+    next_scan       = system.rng.next();
+
+    if (cycle > watchdog_limit && !finished) begin
+      ca_error($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_limit));
+      finish_run();
+    end
+  end
+
+  // Inputs change at the falling edge, so that the block samples at the next
+  // rising edge what the bench decided at this one.
+  always @(negedge clk) begin
+    lnk_rx_valid   = next_rx_valid;
+    lnk_rx_class   = next_rx_class;
+    lnk_rx_flit    = next_rx_flit;
+    lnk_tx_credit  = next_tx_credit;
+    rs_req_valid   = next_req_valid;
+    rs_req         = next_req;
+    rs_wdata_valid = next_wdata_valid;
+    rs_wdata       = next_wdata;
+    rs_rdata_ready = next_rdata_ready;
+    rs_rsp_ready   = next_rsp_ready;
+    ring_e_in      = next_east;
+    ring_w_in      = next_west;
+    scan_in        = next_scan;
+  end
+
+  // ==========================================================================
+  // Helpers for the runs, called between edges
+  // ==========================================================================
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit slice_quiet();
+    foreach (system.slice.tracker[rtid]) begin
+      if (!system.slice.tracker[rtid].ended) begin
+        return 0;
+      end
+    end
+    return system.slice.ring_ops.size() == 0 && system.slice.snoops.size() == 0 &&
+           system.slice.forwards.size() == 0;
+  endfunction
+
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while (!(system.idle() && slice_quiet()) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      ca_error($sformatf("system not idle %0d cycles after traffic stopped (ring %0d, home %0d, link %0d, peers %0d)",
+                         limit, system.ring.outstanding, !system.home.idle(),
+                         !system.link.idle(), !system.peers_idle()));
+    end
+    cycles(24);
+  endtask
+
+  task automatic wait_id(int id, int limit);
+    int waited;
+    waited = 0;
+    while (!system.ring.done(id) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      ca_error($sformatf("ring request id %0d not answered in %0d cycles", id, limit));
+    end
+  endtask
+
+  task automatic reset_block(int low_cycles, int credit_pulses);
+    int waited;
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_credit_pulses = credit_pulses;
+    system.slice_reset();
+    system.set_node(0);
+    cycles(low_cycles);
+    rst_n = 1'b1;
+    waited = 0;
+    cycles(4);
+    while (quiet && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (quiet) begin
+      ca_error("ports did not become ready after reset");
+    end
+  endtask
+
+  task automatic cfg_write(int index, int value);
+    int id;
+    id = system.ring.request(RING_CFG_WR, 46'(index), 16'(value), '0);
+    wait_id(id, 2000);
+  endtask
+
+  task automatic cfg_read(int index, output int value);
+    int id;
+    id = system.ring.request(RING_CFG_RD, 46'(index), 16'h0, '0);
+    wait_id(id, 2000);
+    value = system.ring.results[id].cfg_value;
+  endtask
+
+  task automatic set_node(int node);
+    cfg_write(REG_NODE, node);
+    system.set_node(node);
+  endtask
+
+  task automatic start(int node);
+    int value;
+    reset_block(6, 0);
+    set_node(node);
+    cfg_read(REG_ID, value);
+    system.slice.entries = value & 8'hff;
+  endtask
+
+  function automatic logic [45:0] address_of(int set, int tag);
+    return {32'(tag), 8'(set), 6'b0};
+  endfunction
+
+  function automatic logic [39:0] line_of(int set, int tag);
+    return {32'(tag), 8'(set)};
+  endfunction
+
+  task automatic ring_op(int opcode, logic [39:0] line, output int id);
+    id = system.ring.request(opcode, {line, 6'b0}, 16'h0,
+                             opcode == RING_WB ? system.rng.line_value() : 512'(0));
+  endtask
+
+  task automatic ring_and_wait(int opcode, logic [39:0] line);
+    int id;
+    ring_op(opcode, line, id);
+    wait_id(id, 3000);
+  endtask
+
+  function automatic void preload(int socket, logic [39:0] line, int state);
+    ca_peer_line record;
+    record      = system.peers[socket].copy(line);
+    record.data = system.golden.current(line);
+    system.peers[socket].set_state(line, state);
+  endfunction
+
+  function automatic int peer_tid(int socket, logic [39:0] line);
+    if (system.peers[socket].busy.exists(line)) begin
+      return system.peers[socket].busy[line];
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_peer();
+    return system.node == 1 ? 2 : 1;
+  endfunction
+
+  function automatic int second_peer();
+    return system.node == 3 ? 2 : 3;
+  endfunction
+
+  // ==========================================================================
+  // End of a run
+  // ==========================================================================
+  task automatic finish_run();
+    finished = 1;
+    system.slice.final_check();
+    if (ca_errors == 0) begin
+      for (int cls = 0; cls < 4; cls++) begin
+        if (system.link.rx_credits[cls] != RX_DEPTH[cls]) begin
+          ca_error($sformatf("class %0d: block returned %0d credits at the end, depth %0d",
+                             cls, system.link.rx_credits[cls], RX_DEPTH[cls]));
+        end
+      end
+    end
+    $display("NOTE run %s: %0d cycles, %0d ring responses, %0d misses, %0d hits, %0d writebacks, %0d conflicts, %0d AckCnflt, %0d link flits out, %0d in",
+             test_name, cycle, system.ring.responses, system.slice.misses, system.slice.hits,
+             system.slice.writebacks, system.slice.conflicts, system.slice.acks,
+             system.link.tx_flits, system.link.rx_flits);
+    $display("FIGURE cycles %0d", cycle);
+    if (ca_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", ca_errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+  // Every case starts from an idle block, so each figure is uncontended.
+  task automatic run_latency();
+    int          id;
+    int          worst_hit;
+    int          worst_response;
+    int          worst_data;
+    int          latency;
+    int          peer;
+    int          tid;
+    longint      key;
+    logic [39:0] line;
+    int          kinds [4];
+    start(2);
+    peer = first_peer();
+    worst_hit      = 0;
+    worst_response = 0;
+    worst_data     = 0;
+
+    // Lines in E, M, F and S at the slice, in several sets
+    for (int index = 0; index < 4; index++) begin
+      ring_and_wait(RING_RD, line_of(16 + index, 1));
+      ring_and_wait(RING_RD_OWN, line_of(32 + index, 1));
+      preload(peer, line_of(48 + index, 1), ST_F);
+      ring_and_wait(RING_RD, line_of(48 + index, 1));
+      preload(peer, line_of(64 + index, 1), ST_S);
+      ring_and_wait(RING_RD, line_of(64 + index, 1));
+      drain(2000);
+    end
+
+    // Ring hits
+    for (int index = 0; index < 4; index++) begin
+      for (int group = 0; group < 4; group++) begin
+        ring_op(RING_RD, line_of(16 * (group + 1) + index, 1), id);
+        wait_id(id, 500);
+        latency = int'(system.ring.results[id].t_beat - system.ring.results[id].t_req);
+        if (latency > worst_hit) begin
+          worst_hit = latency;
+        end
+        drain(500);
+      end
+    end
+
+    // Snoops answered without data: E and S lines, and I lines
+    peer  = second_peer();
+    kinds = '{SNP_DATA, SNP_INV_OWN, SNP_DATA, SNP_INV_ITOE};
+    for (int index = 0; index < 4; index++) begin
+      line = index < 2 ? line_of(16 + index, 1) : line_of(64 + index, 1);
+      void'(system.peers[peer].issue(line, kinds[index] == SNP_DATA ? HOM_RD_DATA :
+                                           kinds[index] == SNP_INV_OWN ? HOM_RD_INV_OWN :
+                                           HOM_INV_ITOE));
+      tid = peer_tid(peer, line);
+      drain(2000);
+      key = message_key(peer, tid, line);
+      if (!system.slice.response_latency.exists(key)) begin
+        ca_error($sformatf("no snoop response measured for line %h", line));
+      end else if (system.slice.response_latency[key] > worst_response) begin
+        worst_response = system.slice.response_latency[key];
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      line = line_of(80 + index, 7);
+      void'(system.peers[peer].issue(line, HOM_RD_DATA));
+      tid = peer_tid(peer, line);
+      drain(2000);
+      key = message_key(peer, tid, line);
+      if (system.slice.response_latency.exists(key) &&
+          system.slice.response_latency[key] > worst_response) begin
+        worst_response = system.slice.response_latency[key];
+      end
+    end
+
+    // Snoops hitting M and F: response and first data flit
+    for (int index = 0; index < 4; index++) begin
+      line = index < 2 ? line_of(32 + index, 1) : line_of(48 + index, 1);
+      void'(system.peers[peer].issue(line, index % 2 == 0 ? HOM_RD_DATA : HOM_RD_INV_OWN));
+      tid = peer_tid(peer, line);
+      drain(2000);
+      key = message_key(peer, tid, line);
+      if (!system.slice.data_latency.exists(key) || !system.slice.response_latency.exists(key)) begin
+        ca_error($sformatf("no forwarded data measured for line %h", line));
+      end else begin
+        if (system.slice.data_latency[key] > worst_data) begin
+          worst_data = system.slice.data_latency[key];
+        end
+        if (system.slice.response_latency[key] > worst_response) begin
+          worst_response = system.slice.response_latency[key];
+        end
+      end
+    end
+
+    $display("FIGURE hit_latency_cycles %0d", worst_hit);
+    $display("FIGURE snoop_response_cycles %0d", worst_response);
+    $display("FIGURE snoop_data_cycles %0d", worst_data);
+    if (worst_hit > 8 || worst_hit == 0) begin
+      ca_error($sformatf("ring hit latency %0d, bound 8", worst_hit));
+    end
+    if (worst_response > 7 || worst_response == 0) begin
+      ca_error($sformatf("snoop response latency %0d, bound 7", worst_response));
+    end
+    if (worst_data > 9 || worst_data == 0) begin
+      ca_error($sformatf("snoop data latency %0d, bound 9", worst_data));
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs: workload and wbvictim
+  // ==========================================================================
+  // A stream of misses to new lines over 32 sets. Once the sets are full,
+  // every miss has a victim: clean in the workload run (RD, filled E) and
+  // modified in the wbvictim run (RD_OWN, filled M).
+  task automatic miss_stream(int opcode, int total, int window_start, int window_end,
+                             output int lines, output int span, output int entries);
+    int     issued;
+    int     answered;
+    longint t_start;
+    int     value;
+    int     id;
+    start(1);
+    cfg_read(REG_ID, value);
+    entries = value & 8'hff;
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 128;
+    system.peer_delay       = 2;
+    system.home_delay       = 1;
+    issued   = 0;
+    answered = 0;
+    t_start  = 0;
+    span     = 0;
+    lines    = 0;
+    while (answered < total) begin
+      while (issued < total && system.ring.request_queue.size() < 2) begin
+        ring_op(opcode, line_of(8 * (issued % 32), 1 + issued / 32), id);
+        issued++;
+      end
+      cycles(1);
+      answered = system.ring.responses;
+      if (answered >= window_start && t_start == 0) begin
+        t_start = cycle;
+      end
+      if (answered >= window_end && span == 0) begin
+        span  = int'(cycle - t_start);
+        lines = window_end - window_start;
+      end
+    end
+    drain(4000);
+  endtask
+
+  task automatic run_workload();
+    int    lines;
+    int    span;
+    int    entries;
+    real   ratio;
+    miss_stream(RING_RD, 1400, 400, 1300, lines, span, entries);
+    $display("FIGURE miss_lines %0d", lines);
+    $display("FIGURE miss_cycles %0d", span);
+    $display("FIGURE tracker_entries %0d", entries);
+    ratio = span > 0 && entries > 0 ? real'(lines) * 128.0 / (real'(span) * real'(entries)) : 0.0;
+    $display("NOTE miss bandwidth ratio %0.3f (goal 0.94), %0d writebacks", ratio,
+             system.slice.writebacks);
+    if (ratio < 0.94) begin
+      ca_error($sformatf("sustained miss bandwidth ratio %0.3f below 0.94", ratio));
+    end
+    if (system.slice.writebacks != 0) begin
+      ca_error("clean-victim stream wrote lines back");
+    end
+  endtask
+
+  task automatic run_wbvictim();
+    int lines;
+    int span;
+    int entries;
+    miss_stream(RING_RD_OWN, 900, 500, 850, lines, span, entries);
+    $display("FIGURE wb_miss_lines %0d", lines);
+    $display("FIGURE wb_miss_cycles %0d", span);
+    $display("NOTE modified-victim rate %0.4f lines per cycle, link bound 0.1667, %0d writebacks",
+             span > 0 ? real'(lines) / real'(span) : 0.0, system.slice.writebacks);
+    if (system.slice.writebacks < 400) begin
+      ca_error($sformatf("only %0d writebacks in the modified-victim stream",
+                         system.slice.writebacks));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: conflict
+  // ==========================================================================
+  // Places a ring request at edge R = base + 10 and a peer snoop at P = R + d.
+  task automatic ring_with_snoop(int opcode, logic [39:0] ring_line, int peer,
+                                 int peer_opcode, logic [39:0] snoop_line, int offset,
+                                 output int id, output longint key, output int actual);
+    longint base;
+    int     tid;
+    base = cycle;
+    system.snoop_at = base + 10 + offset;
+    void'(system.peers[peer].issue(snoop_line, peer_opcode));
+    tid = peer_tid(peer, snoop_line);
+    key = message_key(peer, tid, snoop_line);
+    cycles(int'(base + 8 - cycle));
+    ring_op(opcode, ring_line, id);
+    cycles(12 + (offset > 0 ? offset : 0));
+    actual = 1000;
+    if (system.slice.snoop_time.exists(key) && system.ring.results[id].t_req > 0) begin
+      actual = int'(system.slice.snoop_time[key] - system.ring.results[id].t_req);
+    end
+  endtask
+
+  task automatic run_conflict();
+    int          id;
+    int          actual;
+    int          peer;
+    int          other;
+    int          outcome;
+    int          victim_position;
+    int          writebacks_before;
+    longint      key;
+    longint      t_fill;
+    logic [39:0] line;
+    logic [39:0] victim;
+    int          tid;
+    start(0);
+    peer  = first_peer();
+    other = second_peer();
+    system.slice_round_trip = 40;
+
+    // Snoop against a ring miss, at each relative edge
+    for (int offset = -4; offset <= 10; offset++) begin
+      line = line_of(100 + offset, 3);
+      ring_with_snoop(RING_RD, line, peer, HOM_RD_INV_OWN, line, offset, id, key, actual);
+      drain(3000);
+      if (actual != offset) begin
+        ca_note($sformatf("conflict offset %0d placed at %0d", offset, actual));
+      end
+      outcome = system.slice.last_response.exists(key) ? system.slice.last_response[key] : -1;
+      if (actual <= -1 && outcome != HOM_RSP_I) begin
+        ca_error($sformatf("snoop at P-R = %0d answered %s, RspI expected", actual,
+                           hom_name(outcome)));
+      end
+      if (actual >= 0 && actual < 1000 && outcome != HOM_RSP_CNFLT) begin
+        ca_error($sformatf("snoop at P-R = %0d answered %s, RspCnflt expected", actual,
+                           hom_name(outcome)));
+      end
+    end
+
+    // Snoop to the modified victim of a miss, at each relative edge. The
+    // first set shows which of the twelve lines the replacement picks.
+    victim_position = -1;
+    for (int offset = -3; offset <= 12; offset++) begin
+      for (int way = 0; way < 12; way++) begin
+        ring_and_wait(RING_RD_OWN, line_of(128 + offset + 3, 10 + way));
+      end
+      drain(3000);
+      if (victim_position < 0) begin
+        writebacks_before = system.slice.writebacks;
+        ring_and_wait(RING_RD_OWN, line_of(128 + offset + 3, 30));
+        drain(3000);
+        if (system.slice.writebacks == writebacks_before) begin
+          ca_error("thirteenth ownership miss to a full set wrote nothing back");
+        end else begin
+          victim_position = int'(system.slice.last_writeback_line[39:8]) - 10;
+        end
+        continue;
+      end
+      victim = line_of(128 + offset + 3, 10 + victim_position);
+      writebacks_before = system.slice.writebacks;
+      ring_with_snoop(RING_RD_OWN, line_of(128 + offset + 3, 30), other, HOM_RD_DATA, victim,
+                      offset, id, key, actual);
+      drain(3000);
+      outcome = system.slice.last_response.exists(key) ? system.slice.last_response[key] : -1;
+      if (actual <= -1 && outcome != HOM_RSP_FWD_I) begin
+        ca_error($sformatf("snoop to the victim at P-R = %0d answered %s, RspFwdI expected",
+                           actual, hom_name(outcome)));
+      end
+      if (actual >= 0 && system.slice.last_writeback_line != victim) begin
+        ca_note($sformatf("victim at offset %0d was %h, not %h: offset not checked", offset,
+                          system.slice.last_writeback_line, victim));
+      end else if (actual >= 0 && actual < 1000 && outcome != HOM_RSP_IWB) begin
+        ca_error($sformatf("snoop to the victim at P-R = %0d answered %s, RspIWb expected",
+                           actual, hom_name(outcome)));
+      end
+    end
+
+    // Force-acknowledge: the peer's snoop is ahead, the slice is ordered first
+    line = line_of(200, 5);
+    system.peer_request_lag = 60;
+    ring_with_snoop(RING_RD_OWN, line, peer, HOM_RD_INV_OWN, line, -4, id, key, actual);
+    drain(4000);
+    system.peer_request_lag = 0;
+    if (system.slice.forward_answers == 0) begin
+      ca_error("force_ack case: the slice never answered a Cmp_Fwd");
+    end
+
+    // Upgrade of an S line meets SnpInvOwn: RspCnflt, and the copy goes
+    line = line_of(201, 5);
+    preload(other, line, ST_S);
+    ring_and_wait(RING_RD, line);
+    drain(2000);
+    system.slice_home_lag = 30;
+    ring_with_snoop(RING_RD_OWN, line, peer, HOM_RD_INV_OWN, line, 2, id, key, actual);
+    drain(4000);
+    system.slice_home_lag = 0;
+    outcome = system.slice.last_response.exists(key) ? system.slice.last_response[key] : -1;
+    if (outcome != HOM_RSP_CNFLT) begin
+      ca_error($sformatf("upgrade of S met SnpInvOwn and answered %s", hom_name(outcome)));
+    end
+    ring_and_wait(RING_RD, line);
+
+    // Snoop against a line that waits for its fill
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 60;
+    for (int offset = 0; offset <= 6; offset++) begin
+      line = line_of(210 + offset, 6);
+      ring_op(RING_RD, line, id);
+      while (!system.slice.request_out(line)) begin
+        cycles(1);
+      end
+      t_fill = cycle + 58;
+      system.snoop_at = t_fill + offset;
+      void'(system.peers[peer].issue(line, offset % 2 == 0 ? HOM_RD_DATA : HOM_RD_INV_OWN));
+      tid = peer_tid(peer, line);
+      key = message_key(peer, tid, line);
+      drain(3000);
+      outcome = system.slice.last_response.exists(key) ? system.slice.last_response[key] : -1;
+      ca_note($sformatf("snoop %0d cycles after the fill data answered %s", offset,
+                        hom_name(outcome)));
+    end
+    system.fixed_round_trip = 0;
+
+    // Thirteen ownership misses to one set
+    writebacks_before = system.slice.writebacks;
+    for (int way = 0; way < 13; way++) begin
+      ring_op(RING_RD_OWN, line_of(240, 40 + way), id);
+    end
+    drain(4000);
+    if (system.slice.writebacks == writebacks_before) begin
+      ca_error("thirteen ownership misses to one set wrote nothing back");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+  task automatic read_set(int set, int tag_base, int opcode);
+    for (int way = 0; way < 12; way++) begin
+      ring_and_wait(opcode, line_of(set, tag_base + way));
+    end
+  endtask
+
+  task automatic expect_register(int index, int expected, string what);
+    int value;
+    cfg_read(index, value);
+    if (value != expected) begin
+      ca_error($sformatf("%s: register %0d reads %0d, expected %0d", what, index, value, expected));
+    end
+  endtask
+
+  task automatic run_errors();
+    int set;
+    int misses_before;
+    int peer;
+    int tid;
+    start(3);
+    set  = 5;
+    peer = first_peer();
+
+    // Twelve clean lines fill the set
+    read_set(set, 100, RING_RD);
+    drain(2000);
+    read_set(set, 100, RING_RD);
+    drain(2000);
+
+    // Single tag error, stuck: every lookup of the set corrects and counts
+    cfg_write(REG_INJECT_SET, set);
+    cfg_write(REG_INJECT_CTRL, 32'h1 | (3 << 3) | (7 << 8));
+    cfg_write(REG_TAG_CE_COUNT, 0);
+    misses_before = system.slice.misses;
+    read_set(set, 100, RING_RD);
+    drain(2000);
+    expect_register(REG_TAG_CE_COUNT, 12, "stuck correctable tag bit, 12 reads");
+    if (system.slice.misses != misses_before) begin
+      ca_error("a correctable tag error turned a hit into a miss");
+    end
+    void'(system.peers[peer].issue(line_of(set, 104), HOM_RD_DATA));
+    drain(2000);
+    expect_register(REG_TAG_CE_COUNT, 13, "stuck correctable tag bit under a snoop");
+    cfg_write(REG_INJECT_CTRL, 0);
+    cfg_write(REG_TAG_CE_COUNT, 0);
+    expect_register(REG_TAG_CE_COUNT, 0, "tag CE count after clear");
+
+    // Double tag error: the way is lost, clean data comes again from memory
+    read_set(set, 100, RING_RD);
+    drain(2000);
+    cfg_write(REG_TAG_UE_COUNT, 0);
+    cfg_write(REG_INJECT_CTRL, 32'h1 | 32'h4 | (9 << 3) | (20 << 8));
+    read_set(set, 100, RING_RD);
+    drain(2000);
+    cfg_write(REG_INJECT_CTRL, 0);
+    begin
+      int value;
+      cfg_read(REG_TAG_UE_COUNT, value);
+      if (value < 12) begin
+        ca_error($sformatf("double tag error counted %0d times over 12 lookups", value));
+      end
+    end
+    cfg_write(REG_TAG_UE_COUNT, 0);
+    expect_register(REG_TAG_UE_COUNT, 0, "tag UE count after clear");
+
+    // Single data error on one way: one read in twelve is corrected
+    read_set(set, 100, RING_RD);
+    read_set(set, 100, RING_RD);
+    drain(2000);
+    cfg_write(REG_DATA_CE_COUNT, 0);
+    cfg_write(REG_INJECT_CTRL, 32'h2 | (6 << 3) | (45 << 8));
+    misses_before = system.slice.misses;
+    read_set(set, 100, RING_RD);
+    drain(2000);
+    if (system.slice.misses == misses_before) begin
+      expect_register(REG_DATA_CE_COUNT, 1, "data CE over twelve reads of the set");
+    end else begin
+      ca_note("set was not resident: data CE count not checked");
+    end
+
+    // Corrected data in ownership hits and in forwarded lines
+    cfg_write(REG_DATA_CE_COUNT, 0);
+    read_set(set, 100, RING_RD_OWN);
+    drain(2000);
+    if (system.slice.misses == misses_before) begin
+      expect_register(REG_DATA_CE_COUNT, 1, "data CE over twelve ownership hits");
+    end
+    cfg_write(REG_DATA_CE_COUNT, 0);
+    for (int way = 0; way < 12; way++) begin
+      void'(system.peers[peer].issue(line_of(set, 100 + way), HOM_RD_DATA));
+      drain(2000);
+    end
+    if (system.slice.misses == misses_before) begin
+      expect_register(REG_DATA_CE_COUNT, 1, "data CE over twelve forwarded lines");
+    end
+    cfg_write(REG_INJECT_CTRL, 0);
+
+    // Double data error: one line in twelve is poisoned
+    for (int way = 0; way < 12; way++) begin
+      system.peers[peer].evict(line_of(set, 100 + way));
+    end
+    drain(2000);
+    read_set(set, 100, RING_RD);
+    read_set(set, 100, RING_RD);
+    drain(2000);
+    cfg_write(REG_DATA_UE_COUNT, 0);
+    cfg_write(REG_INJECT_CTRL, 32'h2 | 32'h4 | (6 << 3) | (45 << 8));
+    system.slice.poison_allowed = 1;
+    system.slice.poison_seen    = 0;
+    misses_before = system.slice.misses;
+    read_set(set, 100, RING_RD);
+    drain(2000);
+    system.slice.poison_allowed = 0;
+    cfg_write(REG_INJECT_CTRL, 0);
+    if (system.slice.misses == misses_before) begin
+      expect_register(REG_DATA_UE_COUNT, 1, "data UE over twelve reads");
+      if (system.slice.poison_seen != 1) begin
+        ca_error($sformatf("%0d poisoned lines over twelve reads, 1 expected",
+                           system.slice.poison_seen));
+      end
+    end else begin
+      ca_note("set was not resident: poison count not checked");
+    end
+    cfg_write(REG_DATA_UE_COUNT, 0);
+    cfg_write(REG_DATA_CE_COUNT, 0);
+    expect_register(REG_DATA_UE_COUNT, 0, "data UE count after clear");
+    expect_register(REG_DATA_CE_COUNT, 0, "data CE count after clear");
+    ca_note("counter saturation at 0xffff is not exercised (65535 errors)");
+  endtask
+
+  // ==========================================================================
+  // Run: reset
+  // ==========================================================================
+  task automatic traffic_settings(int ring_percent, int peer_percent);
+    system.pool.delete();
+    for (int index = 0; index < 40; index++) begin
+      system.pool.push_back(line_of(index % 4 == 0 ? 9 : 9 + index % 5, 200 + index));
+    end
+    system.ring_percent       = ring_percent;
+    system.peer_percent       = peer_percent;
+    system.peer_write_percent = 60;
+    system.peer_evict_percent = 10;
+    system.traffic            = 1;
+  endtask
+
+  task automatic run_reset();
+    int          id;
+    int          value;
+    int          peer;
+    logic [39:0] line;
+
+    // Reset alone, then an access in the first cycle after initialization
+    start(0);
+    expect_register(REG_STATUS, 3, "STATUS when idle");
+    ring_op(RING_RD, line_of(3, 1), id);
+    wait_id(id, 500);
+    @(negedge clk);
+    rst_n = 1'b0;
+    system.slice_reset();
+    system.set_node(0);
+    cycles(5);
+    rst_n = 1'b1;
+    cycles(6);
+    ring_op(RING_RD, line_of(3, 1), id);
+    peer = first_peer();
+    void'(system.peers[peer].issue(line_of(4, 1), HOM_RD_DATA));
+    while (quiet) begin
+      cycles(1);
+    end
+    wait_id(id, 1000);
+    if (system.ring.results[id].t_req != t_ready_rise) begin
+      ca_error($sformatf("request waiting at initialization end taken %0d cycles late",
+                         system.ring.results[id].t_req - t_ready_rise));
+    end
+    drain(2000);
+    expect_register(REG_NODE, 0, "NODE after reset");
+
+    // Credit pulses during reset are ignored
+    reset_block(8, 6);
+    set_node(2);
+    traffic_settings(30, 8);
+    cycles(600);
+    system.traffic = 0;
+    drain(4000);
+
+    // Reset in mid-traffic: misses in flight, credits held, a half-sent line
+    for (int round = 0; round < 3; round++) begin
+      system.slice_round_trip = 90;
+      traffic_settings(40, 10);
+      cycles(300 + 50 * round);
+      line = line_of(30 + round, 9);
+      system.ring.hold_second_beat = 1;
+      ring_op(RING_WB, line, id);
+      cycles(20);
+      reset_block(4 + 2 * round, 0);
+      system.ring.hold_second_beat = 0;
+      system.traffic = 0;
+      set_node(round + 1);
+      ring_and_wait(RING_WB, line);
+      ring_and_wait(RING_RD, line);
+      traffic_settings(30, 8);
+      cycles(400);
+      system.traffic = 0;
+      drain(4000);
+    end
+    cfg_read(REG_STATUS, value);
+    if (value != 3) begin
+      ca_error($sformatf("STATUS %h after the last reset and drain", value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: config
+  // ==========================================================================
+  task automatic run_config();
+    int          value;
+    int          id;
+    int          patterns [4];
+    int          masks [9];
+    logic [39:0] line;
+    start(0);
+    patterns = '{16'hffff, 16'h0000, 16'ha5a5, 16'h5a5a};
+    masks    = '{16'h0000, 16'h0003, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+                 16'h3f7f, 16'h00ff};
+
+    // Reset values
+    cfg_read(REG_ID, value);
+    if (value[15:8] != 8'hca) begin
+      ca_error($sformatf("ID reads %h", value));
+    end
+    $display("NOTE ID %h, %0d tracker entries", value, value & 8'hff);
+    expect_register(REG_NODE, 0, "NODE reset value");
+    expect_register(REG_STATUS, 3, "STATUS when idle");
+    for (int index = REG_TAG_CE_COUNT; index <= REG_INJECT_SET; index++) begin
+      expect_register(index, 0, "reset value");
+    end
+    for (int index = 9; index < 16; index++) begin
+      expect_register(index, 0, "unused index");
+    end
+    expect_register(8'hff, 0, "unused index 0xff");
+
+    // Read-write fields, read-only registers and unused indices
+    foreach (patterns[pattern]) begin
+      for (int index = 0; index < 16; index++) begin
+        if (index == REG_INJECT_CTRL) begin
+          continue;
+        end
+        cfg_write(index, patterns[pattern]);
+      end
+      cfg_write(REG_INJECT_CTRL, patterns[pattern] & 16'hfffc);
+      for (int index = 0; index < 9; index++) begin
+        cfg_read(index, value);
+        if (index == REG_ID) begin
+          if (value[15:8] != 8'hca) begin
+            ca_error($sformatf("ID changed by a write: %h", value));
+          end
+        end else if (index == REG_STATUS) begin
+          if (value != 3) begin
+            ca_error($sformatf("STATUS changed by a write: %h", value));
+          end
+        end else if (index >= REG_TAG_CE_COUNT && index <= REG_DATA_UE_COUNT) begin
+          if (value != 0) begin
+            ca_error($sformatf("counter %0d reads %h after a write", index, value));
+          end
+        end else begin
+          if (value != (patterns[pattern] & masks[index] & (index == REG_INJECT_CTRL ? 16'hfffc : 16'hffff))) begin
+            ca_error($sformatf("register %0d reads %h after writing %h", index, value,
+                               patterns[pattern]));
+          end
+        end
+      end
+      for (int index = 9; index < 16; index++) begin
+        expect_register(index, 0, "unused index after a write");
+      end
+    end
+    cfg_write(REG_NODE, 0);
+    cfg_write(REG_INJECT_CTRL, 0);
+    cfg_write(REG_INJECT_SET, 0);
+
+    // Reserved opcodes get BAD_REQ
+    for (int opcode = 3; opcode < 16; opcode++) begin
+      if (opcode == RING_CFG_RD || opcode == RING_CFG_WR) begin
+        continue;
+      end
+      id = system.ring.request(opcode, address_of(7, 7), 16'h0, '0);
+      wait_id(id, 500);
+    end
+
+    // STATUS shows the tracker busy while a miss waits for the home
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 300;
+    line = line_of(12, 12);
+    ring_op(RING_RD, line, id);
+    cycles(60);
+    expect_register(REG_STATUS, 1, "STATUS with a miss in flight");
+    wait_id(id, 2000);
+    drain(2000);
+    expect_register(REG_STATUS, 3, "STATUS after the miss");
+    system.fixed_round_trip = 0;
+    system.slice_round_trip = 24;
+
+    // Writes in mid-traffic
+    traffic_settings(30, 6);
+    for (int round = 0; round < 20; round++) begin
+      cfg_write(REG_INJECT_SET, round * 11);
+      cfg_write(REG_INJECT_CTRL, (round % 12) << 3 | (round % 40) << 8);
+      cfg_write(REG_TAG_CE_COUNT, round);
+      expect_register(REG_INJECT_SET, (round * 11) & 8'hff, "INJECT_SET in traffic");
+      expect_register(REG_TAG_CE_COUNT, 0, "TAG_CE_COUNT cleared in traffic");
+      cycles(20);
+    end
+    cfg_write(REG_INJECT_CTRL, 0);
+    system.traffic = 0;
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Runs: stress and random
+  // ==========================================================================
+  task automatic run_random(int length, bit pressure);
+    start(seed % 4);
+    system.slice_round_trip = 30;
+    traffic_settings(pressure ? 50 : 35, pressure ? 12 : 8);
+    system.ring_limit = pressure ? 24 : 12;
+    if (pressure) begin
+      system.ring.rsp_ready_percent   = 40;
+      system.ring.rdata_ready_percent = 50;
+      system.ring.req_gap_percent     = 30;
+      system.link.rx_stall_percent    = 30;
+      system.link.tx_zero_percent     = 1;
+      system.link.tx_zero_length      = 300;
+      for (int cls = 0; cls < 4; cls++) begin
+        system.link.tx_target[cls] = 3;
+      end
+    end else begin
+      system.ring.rsp_ready_percent   = 80;
+      system.ring.rdata_ready_percent = 80;
+      system.ring.req_gap_percent     = 10;
+      system.link.rx_stall_percent    = 10;
+    end
+    cycles(length);
+    system.traffic = 0;
+    system.link.tx_zero_percent = 0;
+    for (int cls = 0; cls < 4; cls++) begin
+      system.link.tx_zero[cls]   = 0;
+      system.link.tx_target[cls] = 8;
+    end
+    system.ring.rsp_ready_percent   = 100;
+    system.ring.rdata_ready_percent = 100;
+    drain(8000);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    cycle               = 0;
+    ca_now              = 0;
+    ca_errors           = 0;
+    low_run             = 0;
+    high_run            = 0;
+    since_low           = -1;
+    quiet               = 0;
+    after_first_reset   = 0;
+    t_reset_end         = 0;
+    t_ready_rise        = -1;
+    init_cycles         = 0;
+    reset_credit_pulses = 0;
+    ring_checks         = 0;
+    finished            = 0;
+    rst_n               = 1'b0;
+    scan_en             = 1'b0;
+    scan_in             = '0;
+    lnk_rx_valid        = 1'b0;
+    lnk_rx_class        = 2'b0;
+    lnk_rx_flit         = '0;
+    lnk_tx_credit       = 4'b0;
+    rs_req_valid        = 1'b0;
+    rs_req              = '0;
+    rs_wdata_valid      = 1'b0;
+    rs_wdata            = '0;
+    rs_rdata_ready      = 1'b0;
+    rs_rsp_ready        = 1'b0;
+    ring_e_in           = '0;
+    ring_w_in           = '0;
+    next_rx_valid       = 1'b0;
+    next_rx_class       = 2'b0;
+    next_rx_flit        = '0;
+    next_tx_credit      = 4'b0;
+    next_req_valid      = 1'b0;
+    next_req            = '0;
+    next_wdata_valid    = 1'b0;
+    next_wdata          = '0;
+    next_rdata_ready    = 1'b0;
+    next_rsp_ready      = 1'b0;
+    next_east           = '0;
+    next_west           = '0;
+    next_scan           = '0;
+    for (int index = 0; index < 3; index++) begin
+      east_history[index] = '0;
+      west_history[index] = '0;
+    end
+    for (int cls = 0; cls < 4; cls++) begin
+      t_first_credit[cls] = -1;
+    end
+    wait (settings_ready);
+    system = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    watchdog_limit = 200000;
+    $display("NOTE run %s, seed %0d, period %0d ps", test_name, seed, period_ps);
+
+    case (test_name)
+      "latency":  run_latency();
+      "workload": run_workload();
+      "wbvictim": run_wbvictim();
+      "conflict": run_conflict();
+      "errors":   run_errors();
+      "reset":    run_reset();
+      "config":   run_config();
+      "stress":   run_random(6000, 1);
+      "random":   run_random(5000, 0);
+      default:    ca_error($sformatf("no run named %s", test_name));
+    endcase
+    drain(8000);
+    finish_run();
+  end
+
+endmodule
