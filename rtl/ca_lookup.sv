@@ -124,6 +124,7 @@ module ca_lookup
 
   lookup_t stage1;
   lookup_t stage2;
+  logic    line_reserved;
   lookup_t issue;
   logic    ring_replay;
   logic    snoop_replay;
@@ -622,7 +623,6 @@ module ca_lookup
   logic [3:0]  claim_opcode;
   logic [3:0]  claim_way;
   logic        claim_writeback;
-  logic        line_reserved;
   logic        source_checks;
   logic        tag_error;
   logic        proceed;
