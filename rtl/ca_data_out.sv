@@ -161,8 +161,11 @@ module ca_data_out
     end
   end
 
-  // Fills carry check bits of their own line and are not counted
-  assign count_data_ce = line_active && !owner_fill && single_error;
-  assign count_data_ue = line_active && !owner_fill && double_error;
+  // Fills carry check bits of their own line and are not counted. The
+  // counts are registered, off the path through the decoder.
+  always_ff @(posedge clk) begin
+    count_data_ce <= line_active && !owner_fill && single_error;
+    count_data_ue <= line_active && !owner_fill && double_error;
+  end
 
 endmodule
