@@ -19,7 +19,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES)] {
     read_lef $lef
 }
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(SYNTH_DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
 # Design rules
