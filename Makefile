@@ -44,7 +44,7 @@ LIBRARY_VARS = TECH_LEF SC_LEF MACRO_LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES MAC
 # Synthesis
 # ============================================================================
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT)
-$(eval $(call stamp_rule,synth,$(SYNTH_INPUTS),$(LIBRARY_VARS) SYNTH_EFFORT DESIGN))
+$(eval $(call stamp_rule,synth,$(SYNTH_INPUTS),$(LIBRARY_VARS) SYNTH_DONT_USE_CELLS SYNTH_EFFORT DESIGN))
 
 $(B)/1_synth.v: $(STAMPS)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json)"; exit 1; }

@@ -36,10 +36,11 @@ export MACRO_LEF_FILES = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 
 # Cells kept out of every stage: the platform's smallest drives, flip-flops
 # without a scan twin (DFFHQx4, falling edge, asynchronous set and reset),
-# latches, and scan cells and clock gates, which only the scan step and the
-# RTL place.
+# latches, and clock gates, which only the RTL places. Synthesis also leaves
+# out the scan cells, which the scan step puts in and layout may then resize.
 export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* \
-                         DHL* DLL* SDF* ICG*
+                         DHL* DLL* ICG*
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -231,7 +231,8 @@ guide_region station [list $station_x0 $middle_row_y0 \
     [expr {$station_x0 + $::env(STATION_CHANNEL)}] [expr {$middle_row_y0 + $data_height}]] $station
 
 set reach $::env(PORT_REGISTER_REACH)
-guide_region link_registers [list $core_x0 [expr {$core_y1 - $reach}] [expr {$die_width / 2}] $core_y1] \
+set link_x1 [expr {min($die_width / 2, $repl_x - $halo)}]
+guide_region link_registers [list $core_x0 [expr {$core_y1 - $reach}] $link_x1 $core_y1] \
     [port_registers $link_pins]
 guide_region ring_stop_registers [list $core_x0 [expr {$die_height / 2}] [expr {$core_x0 + $reach}] $core_y1] \
     [port_registers $ring_stop_pins]
