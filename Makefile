@@ -89,6 +89,9 @@ $(eval $(call layout_stage,scan_swap,flow/scripts/scan_swap.tcl,$(B)/2_2_pdn.odb
 $(eval $(call stamp_rule,place,$(B)/2_3_scan.odb $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl,$(LIBRARY_VARS) $(PLACE_VARS)))
 $(eval $(call layout_stage,place,flow/scripts/place.tcl,$(B)/2_3_scan.odb,$(B)/3_place.odb))
 
+# Scan stitching after placement and the netlist checks of scan and reset.
+include flow/scan.mk
+
 floorplan: $(B)/2_1_floorplan.odb
 pdn:       $(B)/2_2_pdn.odb
 scan_swap: $(B)/2_3_scan.odb
