@@ -23,11 +23,14 @@ run_equiv_reference = $(SYNTH_TOOL) ref --top $(DESIGN) \
   $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
   --findings $(1).findings -o $(1) $(RTL_FILES) > $(2) 2>&1
 
-# equiv_job REFERENCE NETLIST: job file lines, paths relative to the run folder
+# equiv_job REFERENCE NETLIST STAGES: job file lines, paths relative to the
+# run folder. The stages of the synthesis run guide the proof; without them
+# it found no answer in 5 minutes.
 define equiv_job
 input_paths:
   - ['$(1)', '$(1).boxes']
   - ['$(2)', '$(1).boxes']
+hints: ['$(3)']
 verilog_design1_top: $(DESIGN)
 verilog_design2_top: $(DESIGN)
 liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)))]
