@@ -10,12 +10,13 @@ space := $(empty) $(empty)
 
 SCAN = build/scan
 
-.PHONY: stitch scan-flush scan-flush-cases reset-x reset-x-cases check-slvt \
+.PHONY: stitch scan-flush scan-flush-cases reset-x reset-x-cases check-slvt eqcheck-cases \
         eqcheck eqcheck-synth
 
 # ============================================================================
 # Settings
 # ============================================================================
+# Chains, and the width in um of a serpentine lane inside a chain's strip
 export SCAN_CHAINS      = 32
 export SCAN_LANE_WIDTH  = 3
 SCAN_THREADS            = 4
@@ -153,25 +154,54 @@ check-slvt: $(B)/3_2_stitch.odb
 # Equivalence with the RTL
 # ============================================================================
 # The scan enable is held low and the scan outputs are taken off both sides.
-# The checker wants its inputs one folder below the folder it runs in.
-# $(call equivalence,NETLIST,DIR)
-define equivalence
-	@rm -rf $(2)
-	@mkdir -p $(2)/inputs
-	$(call run_equiv_reference,$(2)/inputs/reference.v,$(2)/reference.log) \
-	  || { tail -20 $(2)/reference.log; exit 1; }
-	python3 scripts/strip_ports.py $(1) --top $(DESIGN) $(addprefix --port ,$(EQUIV_REMOVED_PORTS)) \
-	  -o $(2)/inputs/netlist.v
-	printf '%s\n' "$$EQUIV_JOB" > $(2)/job.yaml
-	cd $$(realpath $(2)) && $(call run_equiv,job.yaml) > run.log 2>&1 \
-	  || { tail -20 run.log; exit 1; }
-	tail -3 $(2)/run.log
-endef
+# The checker wants its inputs one folder below the folder it runs in, and
+# no linked path, so the synthesis stages are copied there.
+SYNTH_STAGES = $(REPORTS)/stages
 
-eqcheck eqcheck-synth: export EQUIV_JOB = $(call equiv_job,inputs/reference.v,inputs/netlist.v)
+# $(call equiv_setup,NETLIST,DIR): reference, stages, netlist copy and job
+equiv_setup = test -f $(SYNTH_STAGES)/ladder.txt \
+    || { echo "eqcheck: no stages of the synthesis run in $(SYNTH_STAGES)"; exit 1; }; \
+  rm -rf $(2) && mkdir -p $(2)/inputs \
+  && cp -r $(SYNTH_STAGES) $(2)/inputs/stages \
+  && { $(call run_equiv_reference,$(2)/inputs/reference.v,$(2)/reference.log) \
+       || { tail -20 $(2)/reference.log; exit 1; }; } \
+  && python3 scripts/strip_ports.py $(1) --top $(DESIGN) $(addprefix --port ,$(EQUIV_REMOVED_PORTS)) \
+       -o $(2)/inputs/netlist.v \
+  && printf '%s\n' "$$EQUIV_JOB" > $(2)/job.yaml
 
-eqcheck-synth: $(B)/1_synth.v scripts/strip_ports.py
-	$(call equivalence,$(B)/1_synth.v,$(SCAN)/equiv_synth)
+# $(call equiv_run,DIR): the checker's exit status is kept
+equiv_run = (cd $$(realpath $(1)) && $(call run_equiv,job.yaml) > run.log 2>&1)
 
-eqcheck: $(STITCH_NETLIST) scripts/strip_ports.py
-	$(call equivalence,$(STITCH_NETLIST),$(SCAN)/equiv)
+EQUIV_INPUTS = scripts/strip_ports.py $(RTL_FILES)
+
+eqcheck eqcheck-synth eqcheck-cases: export EQUIV_JOB = $(call equiv_job,inputs/reference.v,inputs/netlist.v,inputs/stages)
+
+eqcheck-synth: $(B)/1_synth.v $(EQUIV_INPUTS)
+	$(call equiv_setup,$(B)/1_synth.v,$(SCAN)/equiv_synth)
+	$(call equiv_run,$(SCAN)/equiv_synth) || { tail -5 $(SCAN)/equiv_synth/run.log; exit 1; }
+	grep -m1 'Verdict' $(SCAN)/equiv_synth/run.log
+
+eqcheck: $(STITCH_NETLIST) $(EQUIV_INPUTS)
+	$(call equiv_setup,$(STITCH_NETLIST),$(SCAN)/equiv)
+	$(call equiv_run,$(SCAN)/equiv) || { tail -5 $(SCAN)/equiv/run.log; exit 1; }
+	grep -m1 'Verdict' $(SCAN)/equiv/run.log
+
+# Each case edits the stitched netlist and must be found not equivalent
+# (exit 1), not merely left without an answer.
+EQUIV_CASES = $(wildcard tests/cases/eqcheck/*.awk)
+
+eqcheck-cases: $(STITCH_NETLIST) $(EQUIV_INPUTS) $(EQUIV_CASES)
+	@test -n "$(EQUIV_CASES)" || { echo "eqcheck-cases: no cases"; exit 1; }
+	@for case in $(EQUIV_CASES); do \
+	  name=$$(basename $$case .awk); \
+	  dir=$(SCAN)/equiv_case_$$name; \
+	  $(call equiv_setup,$(STITCH_NETLIST),$$dir) || exit 1; \
+	  awk -f $$case $$dir/inputs/netlist.v > $$dir/inputs/edited.v \
+	    && mv $$dir/inputs/edited.v $$dir/inputs/netlist.v \
+	    || { echo "eqcheck-cases: $$name could not be applied"; exit 1; }; \
+	  $(call equiv_run,$$dir); status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "eqcheck-cases: $$name ended with exit $$status, but must be found not equivalent"; exit 1; \
+	  fi; \
+	  echo "eqcheck-cases: $$name fails as it must: $$(grep -m1 'Found difference' $$dir/run.log | cut -c1-160)"; \
+	done

@@ -20,7 +20,7 @@ proc is_buffer {master_name} {
 }
 
 proc is_inverter {master_name} {
-    return [string match INV* $master_name]
+    return [regexp {^(INV|CKINV)} $master_name]
 }
 
 proc is_scan_flop {master_name} {
@@ -33,7 +33,8 @@ proc is_scan_flop {master_name} {
 # The flops are cut into one strip per chain by x, each with the same count
 # to within one flop. All scan pins sit on the south edge, so a chain runs
 # through its strip in an even number of lanes, up and down, and starts and
-# ends at the strip's south end.
+# ends at the strip's south end. The design has one clock and no
+# synchronizer, so a chain may end on any flop.
 set flops {}
 foreach inst [$block getInsts] {
     if {[is_scan_flop [[$inst getMaster] getName]]} {
