@@ -105,7 +105,7 @@ section 10.2.
        the injection registers.
    * - R9
      - A miss with a modified victim sends 6 flits, so a stream of them runs
-       at most 1/6 line per cycle, below the 0.235 of the target.
+       at most 1/6 line per cycle, below the target of 0.235 at 32 entries.
      - medium
      - The target is measured on clean-victim read misses filled by the
        home, and the link-bound rate of 0.167 for modified victims is
@@ -125,8 +125,10 @@ section 10.2.
        more than the about 110,000 that the sign-off machine holds.
      - medium
      - None to the ceiling, which is twice the estimate. ``TRACKER_ENTRIES``
-       is lowered first if synthesis passes 110,000 cells.
-     - First synthesis cell count, recorded in the table of runs.
+       is lowered first. At 32 entries synthesis gave 103,442 cells and
+       placement 145,960, so the default is now 16 (80,054 cells).
+     - Synthesis cell counts at 16, 24 and 32 entries, recorded in the
+       table of runs.
    * - R12
      - A trunk from the north centre gives up to 350 ps of insertion delay
        at a far station or port register, which the output budgets cannot
@@ -198,10 +200,10 @@ Each is listed below with its resolution in this design and its test.
      - A replay after a tag error uses a tag word saved on its first pass,
        which another lookup to the set has changed in the meantime.
      - high
-     - The same-set interlock replaces the tag bypass. No younger lookup to
-       the set starts before the rewrite, no word is saved across the
-       replay, and the replay reads the rewritten words and compares them
-       as corrected.
+     - The same-set interlock replaces the tag bypass, and the replay reads
+       the set again instead of carrying saved words. The pipeline model
+       showed that saved words still go stale without the re-read, because
+       a fill to the set can start between the rewrite and the replay.
      - Pipeline model. ``errors`` run.
    * - S5
      - RspIWb is ambiguous to the home, which cannot tell whether the

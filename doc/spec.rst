@@ -41,18 +41,27 @@ Tag                 ``PA[45:14]``, 46 - 14 = 32 bits
 1.2 Tracker size
 ----------------
 
-The parameter ``TRACKER_ENTRIES`` (default 32, legal 8 to 40) sets the number
+The parameter ``TRACKER_ENTRIES`` (default 16, legal 8 to 40) sets the number
 of misses in flight and so the sustained miss bandwidth (section 6.5). A miss
 whose victim is modified takes a second entry for the writeback. Each entry
 has a 512-bit line buffer, so the parameter also sets the largest group of
-cells. At 32 entries the buffers are 16,384 scan flip-flops, which take
-16,384 x 0.365 um2 = 5,980 um2, about 40% of the cell area estimated in
-section 8.1. The entry count is reported in the low byte of the ``ID``
-register.
+cells. Each 512-bit buffer is 512 x 0.365 um2 = 187 um2 of scan flip-flops.
+The entry count is reported in the low byte of the ``ID`` register.
 
-The sign-off machine holds about 110,000 synthesized cells in one level. If
-synthesis passes that figure, ``TRACKER_ENTRIES`` is lowered before anything
-else is changed.
+The sign-off machine holds about 110,000 synthesized cells in one level, and
+the plan counts on about 85,000 placed cells. Synthesis gave the counts
+below, about 1,330 to 1,590 cells per entry.
+
+=======  =================  ==============================
+Entries  Synthesized cells  Note
+=======  =================  ==============================
+16       80,054             Default
+24       90,701
+32       103,442            Placed as 145,960 cells
+=======  =================  ==============================
+
+At 32 entries the placed design had 145,960 cells, far above the planned
+85,000, so the default is 16, the size that comes nearest to the plan.
 
 2. Clocking, reset and modes
 ============================
@@ -553,8 +562,9 @@ stale for any request that the home orders before the ``InvItoE``.
 6.5 Miss bandwidth
 ------------------
 
-The target is 0.94 x ``TRACKER_ENTRIES`` / 128 lines per cycle. At 32
-entries that is 0.94 x 32 / 128 = 0.235 lines per cycle, one line every 4.26
+The target is 0.94 x ``TRACKER_ENTRIES`` / 128 lines per cycle. At the
+default of 16 entries that is 0.94 x 16 / 128 = 0.1175 lines per cycle, one
+line every 8.5 cycles, and at 32 entries 0.235, one line every 4.26
 cycles. An entry in use for L cycles gives ``TRACKER_ENTRIES`` / L lines per
 cycle, so L must not exceed 128 / 0.94 = 136.2 cycles. The remote round trip
 takes 128 of them, which leaves 8 cycles for the slice's own steps, and
@@ -564,11 +574,12 @@ completion are captured with no conflict pending, and the fill proceeds from
 the fill queue.
 
 The target is measured on ``RD`` misses with clean victims. Such a miss
-sends 2 flits and receives 3, well within one flit per cycle each way at
+sends 2 flits and receives 3, within one flit per cycle each way even at
 0.235 misses per cycle. A modified victim adds 4 flits sent (WbMtoI and the
 three flits of WbIData), so a stream of misses that all evict modified lines
-is bound by the link at 1 / 6 = 0.167 lines per cycle. The testbench reports
-that rate separately.
+is bound by the link at 1 / 6 = 0.167 lines per cycle. That is above the
+target at 16 entries but below it at 32. The testbench reports that rate
+separately.
 
 The pipeline also bounds the rate. A clean-victim miss takes three cycles of
 the arbiter, which are its own lookup, the write slot of its victim's
@@ -641,10 +652,11 @@ All 12 words of a set are checked between A1 and A2. A lookup that finds a
 correctable error in any of them does not act. The corrected words are
 written back in its write slot, and the lookup is replayed from its source.
 The replay reads the set again, compares the decoder's corrected words and
-ignores the error flags, so a stuck bit cannot make it loop. The same-set
-interlock keeps every younger lookup to that set out until the rewrite is
-done, so the words that the replay reads are the rewritten ones. Each
-erroring lookup counts once in ``TAG_CE_COUNT``.
+ignores the error flags, so a stuck bit cannot make it loop. The replay
+carries no words from its first pass, because a fill, which has priority
+over a ring request, can write the same set between the rewrite and the
+replay. A saved word would then be stale. Each erroring lookup counts once
+in ``TAG_CE_COUNT``.
 
 An uncorrectable tag error invalidates that way and counts in
 ``TAG_UE_COUNT``. A modified line held in the way is lost.
@@ -888,12 +900,12 @@ them outside CI. Each counterexample is written up as a test case for the
 testbench, and the findings are listed in section 11. The results are given
 below.
 
-=========  ==============  ============  ========  =====================================
-Model      States          Rules fired   Time      Result
-=========  ==============  ============  ========  =====================================
-Message    200,979         573,713       4 s       Passes with findings F1 to F8
-Pipeline   to be measured                          Not yet run
-=========  ==============  ============  ========  =====================================
+========  ==============  ===========  ====  ================================
+Model     States          Rules fired  Time  Result
+========  ==============  ===========  ====  ================================
+Message   200,979         573,713      4 s   Passes with findings F1 to F8
+Pipeline  to be measured                     Being written, finding Q1 so far
+========  ==============  ===========  ====  ================================
 
 The message model checks that the line has a single owner, that every copy
 holds the latest written value, that modified data is never lost and that
@@ -953,7 +965,8 @@ Scan chain length                                1,062 to 1,063 flip-flops
 The reviews of the plan, the models and the derivations of this document
 forced the decisions below. The Adamite-CA design review gives the failing
 case of each review finding (R and S). Findings of the message model are
-marked F, and D marks a choice that its writer had to make.
+marked F, D marks a choice that its writer had to make, and Q marks a
+finding of the pipeline model.
 
 =============================================  ===============  ==========================
 Decision                                       Forced by        Where
@@ -968,7 +981,7 @@ Partners reset with the block                  R7               Section 2.3
 Replay compares corrected words                R8               Section 7.1
 Bandwidth measured on clean victims            R9               Section 6.5
 Early release and fill queue                   R10              Sections 6.2 and 6.3
-Entries lowered first above 110,000 cells      R11              Section 1.2
+Default of 16 entries                          R11              Section 1.2
 Port registers within 30 ps of the mean        R12              Section 9.1
 Conflicting snoop invalidates the copy         R13, F5          Section 6.2
 Snoop held on a fill-queue match               S1               Section 5.3, rule 5
@@ -986,5 +999,6 @@ Forwarder's own request waits                  F6               Section 6.6, rul
 Victim lock until the entry ends               F7               Section 5.3, rule 6
 AckCnflt again after a late snoop              F8               Section 6.2
 Cmp_Fwd acted on after the own fill            D1               Section 6.2
+Replay reads the set again                     Q1               Section 7.1
 Requests retried from their queue head         Simplest design  Section 5.3, rule 4
 =============================================  ===============  ==========================
