@@ -91,6 +91,7 @@ $(eval $(call layout_stage,place,flow/scripts/place.tcl,$(B)/2_3_scan.odb,$(B)/3
 
 # Scan stitching after placement and the netlist checks of scan and reset.
 include flow/scan.mk
+include flow/backend.mk
 
 floorplan: $(B)/2_1_floorplan.odb
 pdn:       $(B)/2_2_pdn.odb
