@@ -16,9 +16,11 @@ SCAN = build/scan
 # ============================================================================
 # Settings
 # ============================================================================
-# Chains, and the width in um of a serpentine lane inside a chain's strip
-export SCAN_CHAINS      = 32
-export SCAN_LANE_WIDTH  = 3
+# Chains, the width in um of a serpentine lane inside a chain's strip, and
+# the most pins that one net of the scan enable tree may drive
+export SCAN_CHAINS        = 32
+export SCAN_LANE_WIDTH    = 3
+export SCAN_ENABLE_FANOUT = 64
 SCAN_THREADS            = 4
 SLVT_LIMIT              = 35
 EQUIV_REMOVED_PORTS     = scan_out
@@ -28,7 +30,7 @@ EQUIV_WALL_SECONDS      = 1200
 # ============================================================================
 # Stitch stage
 # ============================================================================
-STITCH_VARS = SCAN_CHAINS SCAN_LANE_WIDTH
+STITCH_VARS = SCAN_CHAINS SCAN_LANE_WIDTH SCAN_ENABLE_FANOUT
 STITCH_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl
 
 $(eval $(call stamp_rule,stitch,$(B)/3_place.odb $(FUNC_SDC) $(STITCH_SCRIPTS),$(LIBRARY_VARS) $(STITCH_VARS)))
@@ -37,9 +39,13 @@ $(B)/3_2_stitch.odb: private THREADS = $(SCAN_THREADS)
 
 STITCH_NETLIST  = $(B)/3_2_stitch.v
 SCAN_CHAIN_FILE = $(REPORTS)/scan_chains.txt
-$(STITCH_NETLIST) $(SCAN_CHAIN_FILE): $(B)/3_2_stitch.odb ;
+$(STITCH_NETLIST) $(B)/3_2_stitch.def $(SCAN_CHAIN_FILE): $(B)/3_2_stitch.odb ;
 
 stitch: $(B)/3_2_stitch.odb
+
+# The last netlist and layout of the flow, which the checks below read
+LAST_NETLIST = $(STITCH_NETLIST)
+LAST_DEF     = $(B)/3_2_stitch.def
 
 # ============================================================================
 # Cell models for netlist simulation
@@ -67,12 +73,12 @@ flush_files = python3 scripts/scan_chain_probe.py $(1) -o $(3)/scan_chains.svh \
   && { echo +incdir+$(3); cat $(SCAN)/cells/models.f; ls macros/*.sv; echo $(2); echo tb/tb_scan_flush.sv; } \
   > $(3)/files.f
 
-FLUSH_INPUTS = $(STITCH_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN)/cells/models.f \
+FLUSH_INPUTS = $(LAST_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN)/cells/models.f \
                tb/tb_scan_flush.sv scripts/scan_chain_probe.py
 
 scan-flush: $(FLUSH_INPUTS)
 	@mkdir -p $(SCAN)/flush
-	$(call flush_files,$(SCAN_CHAIN_FILE),$(STITCH_NETLIST),$(SCAN)/flush)
+	$(call flush_files,$(SCAN_CHAIN_FILE),$(LAST_NETLIST),$(SCAN)/flush)
 	$(call run_sim_netlist,$(SCAN)/flush/files.f,tb_scan_flush,$(SCAN)/flush/sim.log) \
 	  || { tail -25 $(SCAN)/flush/sim.log; exit 1; }
 	grep '^scan-flush:' $(SCAN)/flush/sim.log
@@ -89,10 +95,10 @@ scan-flush-cases: $(FLUSH_INPUTS) $(SCAN_CASES)
 	  dir=$(SCAN)/case_$$name; \
 	  mkdir -p $$dir; \
 	  chains=$(SCAN_CHAIN_FILE); \
-	  netlist=$(STITCH_NETLIST); \
+	  netlist=$(LAST_NETLIST); \
 	  case $$case in \
 	    *.chains.awk)  chains=$$dir/scan_chains.txt; awk -f $$case $(SCAN_CHAIN_FILE) > $$chains ;; \
-	    *.netlist.awk) netlist=$$dir/netlist.v; awk -f $$case $(SCAN_CHAIN_FILE) $(STITCH_NETLIST) > $$netlist ;; \
+	    *.netlist.awk) netlist=$$dir/netlist.v; awk -f $$case $(SCAN_CHAIN_FILE) $(LAST_NETLIST) > $$netlist ;; \
 	    *) false ;; \
 	  esac || { echo "scan-flush-cases: $$name could not be applied"; exit 1; }; \
 	  $(call flush_files,$$chains,$$netlist,$$dir) || exit 1; \
@@ -141,10 +147,8 @@ reset-x-cases: $(RTL_FILES) $(RESET_X_FILES) $(RESET_X_CASES)
 # ============================================================================
 # SLVT share
 # ============================================================================
-SLVT_DEF = $(B)/3_2_stitch.def
-
-check-slvt: $(B)/3_2_stitch.odb
-	python3 scripts/check_slvt.py --limit $(SLVT_LIMIT) $(SLVT_DEF) | tee $(REPORTS)/check_slvt.txt
+check-slvt: $(LAST_DEF) scripts/check_slvt.py
+	python3 scripts/check_slvt.py --limit $(SLVT_LIMIT) $(LAST_DEF) | tee $(REPORTS)/check_slvt.txt
 	python3 scripts/check_slvt.py --limit $(SLVT_LIMIT) tests/cases/slvt/over_limit.def \
 	  > $(REPORTS)/check_slvt_over_limit.txt; test $$? -eq 1
 	grep -q '^FAIL  SLVT share' $(REPORTS)/check_slvt_over_limit.txt
@@ -181,21 +185,21 @@ eqcheck-synth: $(B)/1_synth.v $(EQUIV_INPUTS)
 	$(call equiv_run,$(SCAN)/equiv_synth) || { tail -5 $(SCAN)/equiv_synth/run.log; exit 1; }
 	grep -m1 'Verdict' $(SCAN)/equiv_synth/run.log
 
-eqcheck: $(STITCH_NETLIST) $(EQUIV_INPUTS)
-	$(call equiv_setup,$(STITCH_NETLIST),$(SCAN)/equiv)
+eqcheck: $(LAST_NETLIST) $(EQUIV_INPUTS)
+	$(call equiv_setup,$(LAST_NETLIST),$(SCAN)/equiv)
 	$(call equiv_run,$(SCAN)/equiv) || { tail -5 $(SCAN)/equiv/run.log; exit 1; }
 	grep -m1 'Verdict' $(SCAN)/equiv/run.log
 
-# Each case edits the stitched netlist and must be found not equivalent
+# Each case edits the last netlist and must be found not equivalent
 # (exit 1), not merely left without an answer.
 EQUIV_CASES = $(wildcard tests/cases/eqcheck/*.awk)
 
-eqcheck-cases: $(STITCH_NETLIST) $(EQUIV_INPUTS) $(EQUIV_CASES)
+eqcheck-cases: $(LAST_NETLIST) $(EQUIV_INPUTS) $(EQUIV_CASES)
 	@test -n "$(EQUIV_CASES)" || { echo "eqcheck-cases: no cases"; exit 1; }
 	@for case in $(EQUIV_CASES); do \
 	  name=$$(basename $$case .awk); \
 	  dir=$(SCAN)/equiv_case_$$name; \
-	  $(call equiv_setup,$(STITCH_NETLIST),$$dir) || exit 1; \
+	  $(call equiv_setup,$(LAST_NETLIST),$$dir) || exit 1; \
 	  awk -f $$case $$dir/inputs/netlist.v > $$dir/inputs/edited.v \
 	    && mv $$dir/inputs/edited.v $$dir/inputs/netlist.v \
 	    || { echo "eqcheck-cases: $$name could not be applied"; exit 1; }; \

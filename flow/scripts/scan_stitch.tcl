@@ -189,11 +189,12 @@ puts "scan_stitch: $flop_count flops in $chains chains, $tie_cells_removed tie c
 # ============================================================================
 # Repair and legalization
 # ============================================================================
-# The new scan nets include long runs from the south pins to the strips. The
-# enable tree stays as the placement's repair built it. Hold on the shift
+# The new scan nets include long runs from the south pins to the strips.
+# The scan enable is held by case analysis in the functional constraints, so
+# its tree is built or mended only under -case_ports. Hold on the shift
 # paths is repaired after the clock tree.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 check_placement
 global_connect
@@ -301,19 +302,24 @@ if {[dict size $seen] != $flop_count} {
 # Enable tree
 # ============================================================================
 # The scan enable must reach every scan flop and clock gate with its own
-# polarity, through buffers and inverters alone.
+# polarity, through buffers and inverters alone, and no net of its tree may
+# drive more pins than the limit.
+set fanout_limit $::env(SCAN_ENABLE_FANOUT)
 set frontier [list [list [[$block findBTerm scan_en] getNet] 0 0]]
 set tree_cells 0
 set depth_max 0
+set fanout_max 0
 set enables 0
 set wrong {}
 while {[llength $frontier]} {
     set frontier [lassign $frontier item]
     lassign $item net parity depth
+    set fanout 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
+        incr fanout
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
@@ -329,6 +335,7 @@ while {[llength $frontier]} {
             }
         }
     }
+    set fanout_max [expr {max($fanout_max, $fanout)}]
 }
 set expected_enables 0
 foreach inst [$block getInsts] {
@@ -343,12 +350,15 @@ if {[llength $wrong]} {
 if {$enables != $expected_enables} {
     error "scan_stitch: the scan enable reaches $enables of $expected_enables SE pins"
 }
+if {$fanout_max > $fanout_limit} {
+    error "scan_stitch: a net of the scan enable tree drives $fanout_max pins, more than $fanout_limit"
+}
 
 puts $summary ""
 puts $summary [format "chains %d, flops %d to %d, wire %.0f um in all, %.0f um at most" \
                    $chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
                    $total_wire $longest_wire]
-puts $summary "scan enable: $enables SE pins, $tree_cells buffers and inverters, depth $depth_max"
+puts $summary "scan enable: $enables SE pins, $tree_cells buffers and inverters, depth $depth_max, fanout $fanout_max at most"
 close $summary
 puts "scan_stitch: [exec tail -2 $reports/3_2_stitch_scan.txt]"
 
