@@ -43,3 +43,23 @@ report_json: report.json
 log_file: equiv.log
 budget_wall_s: $(EQUIV_WALL_SECONDS)
 endef
+
+# equiv_setup NETLIST DIR: reference, stages, netlist copy and job file.
+# eqcheck refuses linked paths and inputs in its own folder, so all of them
+# are copied one folder below the run folder.
+equiv_setup = test -f $(SYNTH_STAGES)/ladder.txt \
+    || { echo "eqcheck: no stages of the synthesis run in $(SYNTH_STAGES)"; exit 1; }; \
+  rm -rf $(2) && mkdir -p $(2)/inputs \
+  && cp -r $(SYNTH_STAGES) $(2)/inputs/stages \
+  && { $(call run_equiv_reference,$(2)/inputs/reference.v,$(2)/reference.log) \
+       || { tail -20 $(2)/reference.log; exit 1; }; } \
+  && python3 scripts/strip_ports.py $(1) --top $(DESIGN) $(addprefix --port ,$(EQUIV_REMOVED_PORTS)) \
+       -o $(2)/inputs/netlist.v \
+  && printf '%s\n' "$$EQUIV_JOB" > $(2)/job.yaml
+
+# equiv_run DIR: exit 0 equivalent, 1 not equivalent, 2 no answer
+equiv_run = (cd $$(realpath $(1)) && $(call run_equiv,job.yaml) > run.log 2>&1)
+
+# Lines of the run log: the verdict, and the first point that differs
+equiv_verdict    = grep -m1 'Verdict' $(1)/run.log
+equiv_difference = grep -m1 'Found difference' $(1)/run.log
