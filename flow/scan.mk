@@ -158,23 +158,8 @@ check-slvt: $(LAST_DEF) scripts/check_slvt.py
 # Equivalence with the RTL
 # ============================================================================
 # The scan enable is held low and the scan outputs are taken off both sides.
-# The checker wants its inputs one folder below the folder it runs in, and
-# no linked path, so the synthesis stages are copied there.
+# The proof is guided by the stages of the synthesis run.
 SYNTH_STAGES = $(REPORTS)/stages
-
-# $(call equiv_setup,NETLIST,DIR): reference, stages, netlist copy and job
-equiv_setup = test -f $(SYNTH_STAGES)/ladder.txt \
-    || { echo "eqcheck: no stages of the synthesis run in $(SYNTH_STAGES)"; exit 1; }; \
-  rm -rf $(2) && mkdir -p $(2)/inputs \
-  && cp -r $(SYNTH_STAGES) $(2)/inputs/stages \
-  && { $(call run_equiv_reference,$(2)/inputs/reference.v,$(2)/reference.log) \
-       || { tail -20 $(2)/reference.log; exit 1; }; } \
-  && python3 scripts/strip_ports.py $(1) --top $(DESIGN) $(addprefix --port ,$(EQUIV_REMOVED_PORTS)) \
-       -o $(2)/inputs/netlist.v \
-  && printf '%s\n' "$$EQUIV_JOB" > $(2)/job.yaml
-
-# $(call equiv_run,DIR): the checker's exit status is kept
-equiv_run = (cd $$(realpath $(1)) && $(call run_equiv,job.yaml) > run.log 2>&1)
 
 EQUIV_INPUTS = scripts/strip_ports.py $(RTL_FILES)
 
@@ -183,12 +168,12 @@ eqcheck eqcheck-synth eqcheck-cases: export EQUIV_JOB = $(call equiv_job,inputs/
 eqcheck-synth: $(B)/1_synth.v $(EQUIV_INPUTS)
 	$(call equiv_setup,$(B)/1_synth.v,$(SCAN)/equiv_synth)
 	$(call equiv_run,$(SCAN)/equiv_synth) || { tail -5 $(SCAN)/equiv_synth/run.log; exit 1; }
-	grep -m1 'Verdict' $(SCAN)/equiv_synth/run.log
+	$(call equiv_verdict,$(SCAN)/equiv_synth)
 
 eqcheck: $(LAST_NETLIST) $(EQUIV_INPUTS)
 	$(call equiv_setup,$(LAST_NETLIST),$(SCAN)/equiv)
 	$(call equiv_run,$(SCAN)/equiv) || { tail -5 $(SCAN)/equiv/run.log; exit 1; }
-	grep -m1 'Verdict' $(SCAN)/equiv/run.log
+	$(call equiv_verdict,$(SCAN)/equiv)
 
 # Each case edits the last netlist and must be found not equivalent
 # (exit 1), not merely left without an answer.
@@ -207,5 +192,5 @@ eqcheck-cases: $(LAST_NETLIST) $(EQUIV_INPUTS) $(EQUIV_CASES)
 	  if [ $$status -ne 1 ]; then \
 	    echo "eqcheck-cases: $$name ended with exit $$status, but must be found not equivalent"; exit 1; \
 	  fi; \
-	  echo "eqcheck-cases: $$name fails as it must: $$(grep -m1 'Found difference' $$dir/run.log | cut -c1-160)"; \
+	  echo "eqcheck-cases: $$name fails as it must: $$($(call equiv_difference,$$dir) | cut -c1-160)"; \
 	done

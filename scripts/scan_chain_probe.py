@@ -2,10 +2,6 @@
 # ============================================================================
 # scan_chain_probe.py  Chain probes for the scan flush testbench
 # ============================================================================
-"""Reads the chain file of the stitch stage and writes the include of the
-scan flush testbench: chain lengths, output parities and one probe vector a
-chain that holds, per position, the scan input bit that its flop stores."""
-
 import argparse
 import sys
 
@@ -100,7 +96,7 @@ def write_include(chains, path, instance):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the chain probes of the scan flush testbench.")
     parser.add_argument("chains", help="chain file of the stitch stage")
     parser.add_argument("-o", "--output", required=True, help="include to write")
     parser.add_argument("--instance", default="dut", help="instance of the design in the testbench")
