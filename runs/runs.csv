@@ -2,3 +2,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,synth_cells,commit,n
 place-1,place,-315.1,-3329873.7,5.4,0.0992,,99656,,103442,d58a9bd,first placement of the full RTL; ca_lookup double driver mended outside the tree; station placed freely
 place-2,place,-343.8,-3876078.9,10.0,0.0997,,,,103442,a8905b9,station and port registers in regions that the scan swap dropped; no effect
 place-3,place,-396.3,-4912472.9,10.1,0.0910,,99839,145960,103442,0181119,station fenced into its channel and port registers drawn to their edges
+place-4,place,-152.8,-431039.9,4.5,0.0890,,94140,111673,80727,19e0142,clean checkout; 16 tracker entries; scan cells resizable in placement
+place-4b,place,-238.5,-574191.1,2.2,0.0911,,93951,109420,80727,19e0142,same netlist and floorplan with scan cells barred from resizing
