@@ -33,7 +33,7 @@ export ANTENNA_MARGIN        = 10
 # Detailed route and final stage
 # ============================================================================
 export DRT_END_ITERATION   = 64
-export FILL_CELLS          = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FILL_CELLS          = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export PHYSICAL_ONLY_CELLS = FILLER* TAPCELL* DECAP*
 
 # ============================================================================
