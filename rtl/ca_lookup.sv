@@ -87,6 +87,7 @@ module ca_lookup
   input  logic [3:0]   hom_free,
   input  logic [2:0]   drs_free,
   input  logic [2:0]   beat_free,
+  input  logic [2:0]   snoop_free,
   input  logic [2:0]   response_free,
   input  logic         tracker_drs_want,
   input  logic [1:0]   tracker_drs_remaining,
@@ -125,6 +126,8 @@ module ca_lookup
   lookup_t stage1;
   lookup_t stage2;
   logic    line_reserved;
+  logic    hit_beats_ok;
+  logic    hit_response_ok;
   lookup_t issue;
   logic    ring_replay;
   logic    snoop_replay;
@@ -165,6 +168,8 @@ module ca_lookup
     .hom_free              (hom_free),
     .drs_free              (drs_free),
     .beat_free             (beat_free),
+    .snoop_free            (snoop_free),
+    .allocating            (allocate),
     .response_free         (response_free),
     .tracker_drs_want      (tracker_drs_want),
     .tracker_drs_remaining (tracker_drs_remaining),
@@ -172,7 +177,9 @@ module ca_lookup
     .fill_issue            (fill_issue),
     .hom_pending           (hom_pending),
     .drs_pending           (drs_pending),
-    .drs_busy              (drs_busy)
+    .drs_busy              (drs_busy),
+    .hit_beats_ok          (hit_beats_ok),
+    .hit_response_ok       (hit_response_ok)
   );
 
   // ==========================================================================
@@ -624,6 +631,7 @@ module ca_lookup
   logic [3:0]  claim_way;
   logic        claim_writeback;
   logic        source_checks;
+  logic        data_clash;
   logic        tag_error;
   logic        proceed;
   logic        hold_snoop;
@@ -637,6 +645,10 @@ module ca_lookup
   logic [511:0] fill_line_data;
 
   assign source_checks = stage2.source != SOURCE_FILL && !stage2.configuration;
+
+  // A ring request issues without waiting for the data-out stage; it gives
+  // way at A2 when the lookup just ahead of it reads a line.
+  assign data_clash = stage3.valid && stage3.data_read;
   assign tag_error     = stage2.valid && source_checks && !stage2.replay && (correctable != '0 || uncorrectable != '0);
 
   always_comb begin
@@ -674,6 +686,10 @@ module ca_lookup
             proceed = 1'b1;
           end else if (matched_miss || matched_writeback || matched_fill) begin
             proceed = 1'b0;
+          end else if (hit && (hit_state == STATE_M || hit_state == STATE_E || stage2.opcode == RING_RD)
+                       && !(hit_response_ok && (stage2.opcode == RING_WB || hit_beats_ok && !data_clash))) begin
+            // Hit without room for its answer yet
+            proceed = 1'b0;
           end else if (hit && (hit_state == STATE_M || hit_state == STATE_E || stage2.opcode == RING_RD)) begin
             // Hit that needs no link traffic
             proceed                 = 1'b1;
@@ -702,7 +718,7 @@ module ca_lookup
             // Upgrade of a shared or forwardable copy, filled in place
             proceed  = free_one;
             claim = free_one;
-          end else if (victim_found && free_one && (free_two || victim_word[STATE_LSB +: 3] != STATE_M)) begin
+          end else if (victim_found && free_one && (victim_word[STATE_LSB +: 3] != STATE_M || free_two && !data_clash)) begin
             proceed      = 1'b1;
             claim     = 1'b1;
             claim_way = victim_index;
@@ -800,7 +816,8 @@ module ca_lookup
 
   // Data array controls come from the A2 register alone, so that the
   // tracker's answers stay off the path to the macros. A read that the
-  // decision then does not use is harmless; a write is exact.
+  // decision then does not use is harmless, unless the line read just ahead
+  // still needs the array's output register; a write is exact.
   logic victim_modified;
   logic ring_access;
 
@@ -822,8 +839,8 @@ module ca_lookup
           array_access = hit_state == STATE_M || hit_state == STATE_F;
         end
         default: begin
-          array_access = ring_access && (hit || victim_modified);
           array_write  = ring_access && stage2.opcode == RING_WB && write_line;
+          array_access = array_write || ring_access && (hit || victim_modified) && !data_clash;
         end
       endcase
     end

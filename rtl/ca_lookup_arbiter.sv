@@ -51,6 +51,8 @@ module ca_lookup_arbiter
   input  logic [3:0]   hom_free,
   input  logic [2:0]   drs_free,
   input  logic [2:0]   beat_free,
+  input  logic [2:0]   snoop_free,
+  input  logic         allocating,
   input  logic [2:0]   response_free,
   input  logic         tracker_drs_want,
   input  logic [1:0]   tracker_drs_remaining,
@@ -60,7 +62,9 @@ module ca_lookup_arbiter
   output logic         fill_issue,
   output logic [4:0]   hom_pending,
   output logic [4:0]   drs_pending,
-  output logic         drs_busy
+  output logic         drs_busy,
+  output logic         hit_beats_ok,
+  output logic         hit_response_ok
 );
 
   // ==========================================================================
@@ -98,6 +102,38 @@ module ca_lookup_arbiter
   // pushes a message from the second cycle after it starts, so it starts
   // only when no lookup in A1 to A4 can forward.
   assign drs_busy = stage1.drs_user | stage2.drs_user | stage3.drs_forward | stage4.drs_forward;
+
+  // A ring request reserves no read data or response space at issue, since
+  // it may miss. A hit checks at A2 against the older lookups only; every
+  // younger one has counted the ring lookup's beats and response already.
+  logic [4:0] older_beats;
+  logic [3:0] older_responses;
+
+  always_comb begin
+    older_beats = 5'(stage3.data_read && stage3.destination == TO_RING);
+    older_beats += 5'(stage4.data_read && stage4.destination == TO_RING);
+    older_beats += 5'(stage5.data_read && stage5.destination == TO_RING);
+    older_beats = 2 * older_beats;
+    older_beats += 5'(stage6.data_read && stage6.destination == TO_RING);
+
+    older_responses = 4'(stage3.response) + 4'(stage4.response) + 4'(stage5.response);
+  end
+
+  assign hit_beats_ok    = 5'(beat_free) >= older_beats + 5'd2;
+  assign hit_response_ok = 4'(response_free) >= older_responses + 4'd1;
+
+  // A ring miss sends its snoop at A3, so each ring lookup in flight holds a
+  // slot of the snoop transmit queue
+  logic [2:0] snoop_pending;
+  logic       snoop_ok;
+
+  always_comb begin
+    snoop_pending = 3'(stage1.valid && stage1.source == SOURCE_RING && !stage1.configuration);
+    snoop_pending += 3'(stage2.valid && stage2.source == SOURCE_RING && !stage2.configuration);
+    snoop_pending += 3'(allocating);
+  end
+
+  assign snoop_ok = 4'(snoop_free) >= 4'(snoop_pending) + 4'd1;
 
   logic beats_ok;
   logic response_ok;
@@ -189,8 +225,7 @@ module ca_lookup_arbiter
     if (ring_configuration) begin
       ring_ready = response_ok;
     end else begin
-      ring_ready = response_ok && hom_ok && data_ok
-                && (ring_read ? beats_ok : line_valid && !ring_line_pending)
+      ring_ready = hom_ok && snoop_ok && (ring_read || line_valid && !ring_line_pending)
                 && !set_busy(ring_line[7:0], stage1, stage2, stage3);
     end
     ring_ready = ring_ready && request_valid && !ring_in_flight && (ring_replay || !replay_pending);

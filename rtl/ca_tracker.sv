@@ -32,8 +32,8 @@ module ca_tracker
   input  logic [3:0]   allocate_way,
   input  logic         allocate_writeback,
   input  line_t        allocate_victim,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]   allocate_miss_entry,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]   allocate_writeback_entry,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -65,7 +65,6 @@ module ca_tracker
   // Link transmit queues
   output logic         snoop_push,
   output logic [255:0] snoop_flit,
-  input  logic [2:0]   snoop_free,
   output logic         hom_push,
   output logic [255:0] hom_flit,
   input  logic [3:0]   hom_free,
@@ -115,9 +114,9 @@ module ca_tracker
   // Entry outputs
   // ==========================================================================
   logic [N-1:0] valid;
+  logic [N-1:0] releasing;
   logic [N-1:0] writeback;
   logic [N-1:0] match;
-  logic [N-1:0] want_snoop;
   logic [N-1:0] want_request;
   logic [N-1:0] want_ack;
   logic [N-1:0] want_response;
@@ -146,7 +145,6 @@ module ca_tracker
   // Strobes to the entries
   logic [N-1:0] allocate_entry;
   logic [N-1:0] allocate_writeback_entry_select;
-  logic [N-1:0] snoop_sent;
   logic [N-1:0] request_sent;
   logic [N-1:0] ack_sent;
   logic [N-1:0] response_sent;
@@ -179,14 +177,16 @@ module ca_tracker
   // ==========================================================================
   // Free entries
   // ==========================================================================
-  // Entries chosen at A3 become valid at A4 and are not free in between
+  // Entries chosen at A3 become valid at A4 and are not free in between.
+  // An entry that ends at the next edge is free for a choice made now,
+  // because the choice takes effect an edge later.
   logic [N-1:0] free;
   logic [N-1:0] claimed;
   logic [N-1:0] free_after_first;
   index_t       free_first_index;
   index_t       free_second_index;
 
-  assign free             = ~valid & ~claimed;
+  assign free             = (~valid | releasing) & ~claimed;
   assign free_first_index = first_of(free);
   assign free_first       = 6'(free_first_index);
   assign free_after_first = free & ~(N'(1) << free_first_index);
@@ -338,15 +338,15 @@ module ca_tracker
   // ==========================================================================
   // Snoops and requests to the home
   // ==========================================================================
-  index_t     snoop_entry;
-  index_t     hom_entry;
+  // The snoop of a miss leaves in the cycle its entry is chosen, one cycle
+  // ahead of the request to the home; the lookup reserved its slot.
   logic [N-1:0] want_hom;
+  index_t       hom_entry;
 
-  assign snoop_entry = first_of(want_snoop);
-  assign snoop_push  = want_snoop != '0 && snoop_free != '0;
+  assign snoop_push = allocate;
 
   always_comb begin
-    snoop_flit = header(opcode[snoop_entry], node_id, 2'd0, 8'(snoop_entry), entry_line[snoop_entry]);
+    snoop_flit = header(allocate_opcode, node_id, 2'd0, 8'(allocate_miss_entry), allocate_line);
     snoop_flit[HDR_TARGETS_LSB +: 4] = ~(4'd1 << node_id);
   end
 
@@ -366,13 +366,9 @@ module ca_tracker
   end
 
   always_comb begin
-    snoop_sent    = '0;
     request_sent  = '0;
     ack_sent      = '0;
     response_sent = '0;
-    if (snoop_push) begin
-      snoop_sent[snoop_entry] = 1'b1;
-    end
     if (hom_push) begin
       if (want_request[hom_entry]) begin
         request_sent[hom_entry] = 1'b1;
@@ -602,7 +598,6 @@ module ca_tracker
       .lock_set           (lock_set),
       .match              (match[entry]),
       .locked_way         (entry_lock[entry]),
-      .snoop_sent         (snoop_sent[entry]),
       .request_sent       (request_sent[entry]),
       .ack_sent           (ack_sent[entry]),
       .response_sent      (response_sent[entry]),
@@ -621,8 +616,8 @@ module ca_tracker
       .upper_bus_check    (upper_bus_check),
       .fill_pending       (fill_pending[entry]),
       .valid              (valid[entry]),
+      .releasing          (releasing[entry]),
       .writeback          (writeback[entry]),
-      .want_snoop         (want_snoop[entry]),
       .want_request       (want_request[entry]),
       .want_ack           (want_ack[entry]),
       .want_response      (want_response[entry]),

@@ -27,7 +27,6 @@ module ca_tracker_entry
   output logic [11:0]  locked_way,
 
   // Messages sent and steps done
-  input  logic         snoop_sent,
   input  logic         request_sent,
   input  logic         ack_sent,
   input  logic         response_sent,
@@ -51,8 +50,8 @@ module ca_tracker_entry
   input  logic         fill_pending,
 
   output logic         valid,
+  output logic         releasing,
   output logic         writeback,
-  output logic         want_snoop,
   output logic         want_request,
   output logic         want_ack,
   output logic         want_response,
@@ -80,7 +79,6 @@ module ca_tracker_entry
   // ==========================================================================
   // Control state
   // ==========================================================================
-  logic       snoop_done;
   logic       request_done;
   logic       lower_in;
   logic       upper_in;
@@ -135,6 +133,20 @@ module ca_tracker_entry
     end
   end
 
+  // Early notice of an ending entry. It leaves out the end by a state
+  // update, which depends on the choice that uses this notice.
+  always_comb begin
+    releasing = 1'b0;
+    if (converted) begin
+      releasing = update_seen && (answer || writeback_done);
+    end else if (writeback) begin
+      releasing = answer;
+    end else if (!snoop_waiting && !conflict) begin
+      releasing = ((filled || copy_done) && !force_ack && !ack_done) || closed;
+    end
+    releasing = releasing && valid;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
@@ -152,7 +164,6 @@ module ca_tracker_entry
       line          <= allocate_line;
       ring_id       <= allocate_ring_id;
       way           <= allocate_way;
-      snoop_done    <= allocate_writeback;
       request_done  <= allocate_writeback;
       lower_in      <= 1'b0;
       upper_in      <= 1'b0;
@@ -170,9 +181,6 @@ module ca_tracker_entry
       update_seen   <= 1'b0;
       writeback_done <= 1'b0;
     end else begin
-      if (snoop_sent) begin
-        snoop_done <= 1'b1;
-      end
       if (request_sent) begin
         request_done <= 1'b1;
       end
@@ -308,8 +316,7 @@ module ca_tracker_entry
   // ==========================================================================
   // Requests to the tracker's shared resources
   // ==========================================================================
-  assign want_snoop    = valid && !snoop_done;
-  assign want_request  = valid && snoop_done && !request_done;
+  assign want_request  = valid && !request_done;
   assign want_ack      = valid && filled && (conflict || force_ack) && !ack_done;
   // A forwarded request is answered only after the entry's own fill has
   // been written, so that the state change reaches the slice's copy.
