@@ -398,6 +398,7 @@ package ca_ref_pkg;
       entry       = new();
       entry.value = value;
       entry.stamp = stamp;
+      ca_trace($sformatf("line %h takes value %h.. at %0d", line, value[511:448], stamp));
       position    = record.versions.size();
       while (position > 1 && record.versions[position - 1].stamp > stamp) begin
         position--;
@@ -496,6 +497,12 @@ package ca_ref_pkg;
       end
       ca_error($sformatf("%s: stale or wrong data for line %h: got %h.., latest %h..",
                          what, line, value[511:448], current(line) >> 448));
+      if (ca_verbose) begin
+        foreach (lines[line].versions[index]) begin
+          $display("NOTE   version %0d of line %h: %h.. from %0d", index, line,
+                   lines[line].versions[index].value[511:448], lines[line].versions[index].stamp);
+        end
+      end
       return 0;
     endfunction
 
@@ -576,6 +583,7 @@ package ca_ref_pkg;
     int           snoop_kind;
     int           request;
     longint       t_alloc;
+    longint       t_request;
     bit           request_sent;
     bit           data_in;
     bit           cmp_in;
@@ -589,6 +597,7 @@ package ca_ref_pkg;
     bit           ack_open;
     bit           reack;
     bit           conflict_after_ack;
+    bit           forwarded;
     bit           answered;
     bit           ended;
     longint       t_end;
@@ -603,6 +612,7 @@ package ca_ref_pkg;
       snoop_kind   = 0;
       request      = 0;
       t_alloc      = 0;
+      t_request    = 0;
       request_sent = 0;
       data_in      = 0;
       cmp_in       = 0;
@@ -616,6 +626,7 @@ package ca_ref_pkg;
       ack_open     = 0;
       reack        = 0;
       conflict_after_ack = 0;
+      forwarded    = 0;
       answered     = 0;
       ended        = 0;
       t_end        = 0;
@@ -698,6 +709,9 @@ package ca_ref_pkg;
     int               data_latency     [longint];
     logic [39:0]      last_writeback_line;
     int               forward_answers;
+    int               round_trips;
+    longint           round_trip_sum;
+    longint           lead_sum;
     bit               poison_allowed;
     int               poison_seen;
     int               hits;
@@ -718,6 +732,9 @@ package ca_ref_pkg;
       conflicts      = 0;
       acks           = 0;
       forward_answers = 0;
+      round_trips     = 0;
+      round_trip_sum  = 0;
+      lead_sum        = 0;
       reset_registers();
     endfunction
 
@@ -757,6 +774,14 @@ package ca_ref_pkg;
     endfunction
 
     function void set_may(logic [39:0] line, int states);
+      if ((states & (1 << ST_E)) != 0) begin
+        foreach (ring_ops[id]) begin
+          if (ring_ops[id].line() == line &&
+              (ring_ops[id].opcode == RING_RD_OWN || ring_ops[id].opcode == RING_WB)) begin
+            states |= 1 << ST_M;
+          end
+        end
+      end
       if ((states & (1 << ST_M)) == 0) begin
         states |= 1 << ST_I;
       end
@@ -826,8 +851,7 @@ package ca_ref_pkg;
       entry = null;
       foreach (history[index]) begin
         if (!history[index].writeback && history[index].line == line && history[index].ended &&
-            history[index].done && !history[index].ack_sent &&
-            history[index].t_end + RELEASE_SLACK >= t_in) begin
+            history[index].done && history[index].t_end + RELEASE_SLACK >= t_in) begin
           entry = history[index];
         end
       end
@@ -836,10 +860,32 @@ package ca_ref_pkg;
             !tracker[entry.rtid].ended) begin
           return null;
         end
+
+        // An entry that forwarded by Cmp_Fwd has answered the conflict
+        if (entry.forwarded) begin
+          return entry;
+        end
         entry.ended = 0;
+        entry.reack = entry.ack_sent;
         tracker[entry.rtid] = entry;
       end
       return entry;
+    endfunction
+
+    // A snoop to the line, taken by the block no later than t_latest and
+    // not answered yet
+    function bit snoop_pending(logic [39:0] line, longint t_latest);
+      ca_snoop_record waiting [$];
+      foreach (snoops[key]) begin
+        waiting = snoops[key];
+        foreach (waiting[index]) begin
+          if (waiting[index].snoop.line() == line && waiting[index].t_in <= t_latest &&
+              !waiting[index].from_forward) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
     endfunction
 
     function bit request_out(logic [39:0] line);
@@ -1133,6 +1179,7 @@ package ca_ref_pkg;
                            message.text(), entry.line, hom_name(entry.request)));
       end
       entry.request_sent = 1;
+      entry.t_request    = ca_now;
     endfunction
 
     function void sent_writeback(ca_msg message, int set_mask);
@@ -1193,6 +1240,12 @@ package ca_ref_pkg;
 
     function void sent_ack(ca_msg message);
       ca_entry entry;
+      if (tracker.exists(message.rtid) && tracker[message.rtid].ended &&
+          !tracker[message.rtid].writeback && !tracker[message.rtid].forwarded &&
+          snoop_pending(tracker[message.rtid].line, tracker[message.rtid].t_end + RELEASE_SLACK)) begin
+        tracker[message.rtid].ended    = 0;
+        tracker[message.rtid].conflict = 1;
+      end
       if (!tracker.exists(message.rtid) || tracker[message.rtid].writeback ||
           tracker[message.rtid].ended) begin
         ca_error($sformatf("AckCnflt for no open entry: %s", message.text()));
@@ -1254,6 +1307,7 @@ package ca_ref_pkg;
         end
         entry.ack_open = 0;
         if (message.opcode != NDR_CMP) begin
+          entry.forwarded = 1;
           forward_in(entry, message);
         end else if (entry.conflict_after_ack) begin
           entry.conflict_after_ack = 0;
@@ -1285,6 +1339,11 @@ package ca_ref_pkg;
       if (entry.cmp_in && (entry.data_in || entry.request == HOM_INV_ITOE)) begin
         entry.done   = 1;
         entry.t_done = ca_now;
+        round_trips++;
+        round_trip_sum += ca_now - entry.t_request;
+        if (entry.bound && ring_ops.exists(entry.ring_id)) begin
+          lead_sum += entry.t_request - ring_ops[entry.ring_id].t_req;
+        end
         if (entry.request == HOM_INV_ITOE && entry.bound && ring_ops.exists(entry.ring_id)) begin
           entry.fill_data = ring_ops[entry.ring_id].wdata;
         end
@@ -1427,6 +1486,10 @@ package ca_ref_pkg;
       // Answer to a Cmp_Fwd: exact, from the fill
       if (record.from_forward) begin
         snoop_table(kind, record.entry.fill_state, response, data_opcode, state_after);
+        if (kind == SNP_INV_ITOE && record.entry.fill_state == ST_M &&
+            message.opcode == HOM_RSP_IWB && writeback_possible(line, record.t_in)) begin
+          response = HOM_RSP_IWB;
+        end
         if (message.opcode != response) begin
           ca_error($sformatf("Cmp_Fwd answered %s, fill %s gives %s", hom_name(message.opcode),
                              state_name(record.entry.fill_state), hom_name(response)));
@@ -1460,7 +1523,9 @@ package ca_ref_pkg;
           matched = recently_released(line, record.t_in);
         end
         if (matched != null) begin
-          matched.conflict = 1;
+          if (!matched.forwarded) begin
+            matched.conflict = 1;
+          end
           if (matched.ack_open) begin
             matched.conflict_after_ack = 1;
           end

@@ -141,6 +141,7 @@ package ca_system_pkg;
 
     function void set_state(logic [39:0] line, int state);
       ca_peer_line record;
+      ca_trace($sformatf("socket %0d line %h goes to %s", socket, line, state_name(state)));
       record       = copy(line);
       record.state = state;
       system.golden.set_peer(line, socket, state);
@@ -458,6 +459,7 @@ package ca_system_pkg;
     int     socket;
     int     rtid;
     longint key;
+    bit     decide;
   endclass
 
   class ca_home_line;
@@ -522,6 +524,29 @@ package ca_system_pkg;
       return wb.size() == 0;
     endfunction
 
+    // Open work, for the message of a run that does not drain
+    function void report_open();
+      ca_home_votes record;
+      foreach (lines[line]) begin
+        foreach (lines[line].queue[index]) begin
+          record = votes_of(message_key(lines[line].queue[index].socket,
+                                        lines[line].queue[index].rtid, line));
+          $display("NOTE home line %h: request %s of socket %0d rtid %0d, completed %0d, answers %p, conflicts %p, forwards %p",
+                   line, hom_name(lines[line].queue[index].opcode), lines[line].queue[index].socket,
+                   lines[line].queue[index].rtid, lines[line].queue[index].completed,
+                   record.received, record.cnflt, record.fwd_sent);
+        end
+        foreach (lines[line].owed[index]) begin
+          $display("NOTE home line %h: socket %0d rtid %0d waits for an answer to its AckCnflt",
+                   line, lines[line].owed[index].socket, lines[line].owed[index].rtid);
+        end
+      end
+      foreach (wb[key]) begin
+        $display("NOTE home: writeback of socket %0d rtid %0d line %h open (%0d)", key_nid(key),
+                 key_tid(key), key_line(key), wb[key]);
+      end
+    endfunction
+
     function bit writeback_open(int socket, logic [39:0] line);
       foreach (wb[key]) begin
         if (key_nid(key) == socket && wb_line[key] == line && (wb[key] & 2) == 0) begin
@@ -555,6 +580,7 @@ package ca_system_pkg;
     function void receive(ca_msg item);
       longint       key;
       ca_home_votes record;
+      ca_trace($sformatf("home got from %0d: %s", item.src, item.text()));
       case (item.opcode)
         HOM_RD_DATA, HOM_RD_INV_OWN, HOM_INV_ITOE: begin
           if (item.cls == CLS_HOM) begin
@@ -592,19 +618,22 @@ package ca_system_pkg;
       key    = message_key(item.rnid, item.rtid, item.line());
       record = votes_of(key);
       record.received[item.src]++;
-      case (item.opcode)
-        HOM_RSP_S:     record.any_s = 1;
-        HOM_RSP_FWD_S,
-        HOM_RSP_FWD_I: record.fwd[item.src] = 1;
-        HOM_RSP_CNFLT: begin
-          record.cnflt[item.src] = 1;
-          record.any_cnflt       = 1;
-        end
-        HOM_RSP_IWB:   record.iwb[item.src] = 1;
-        HOM_RSP_I:     ;
-        default:       ca_error($sformatf("home got %s", item.text()));
-      endcase
-      evaluate(item.line());
+      if (item.opcode == HOM_RSP_S) begin
+        record.any_s = 1;
+      end else if (item.opcode == HOM_RSP_FWD_S || item.opcode == HOM_RSP_FWD_I) begin
+        record.fwd[item.src] = 1;
+      end else if (item.opcode == HOM_RSP_CNFLT) begin
+        record.cnflt[item.src] = 1;
+        record.any_cnflt       = 1;
+      end else if (item.opcode == HOM_RSP_IWB) begin
+        record.iwb[item.src] = 1;
+      end else if (item.opcode != HOM_RSP_I) begin
+        ca_error($sformatf("home got %s", item.text()));
+      end
+      ca_trace($sformatf("home votes for %0d/%0d: %p %p", item.rnid, item.rtid, record.received,
+                         record.cnflt));
+      settle(item, key);
+      evaluate(item.line(), 610);
     endfunction
 
     function void close_writeback(longint key, ca_msg item);
@@ -620,7 +649,7 @@ package ca_system_pkg;
         send_to(item.src, reply, ca_now + system.rng.range(1, system.home_delay));
         wb.delete(key);
         wb_line.delete(key);
-        evaluate(item.line());
+        evaluate(item.line(), 626);
       end
     endfunction
 
@@ -642,12 +671,31 @@ package ca_system_pkg;
       key = message_key(request.socket, request.rtid, request.line);
       for (int index = record.owed.size() - 1; index >= 0; index--) begin
         debt = record.owed[index];
-        if (debt.key == key || (debt.key < 0 && int'((-debt.key) - 1) == request.socket)) begin
+        if (!debt.decide &&
+            (debt.key == key || (debt.key < 0 && int'((-debt.key) - 1) == request.socket))) begin
           forward(debt.socket, debt.rtid, request);
           record.owed.delete(index);
         end
       end
-      evaluate(item.line());
+      evaluate(item.line(), 653);
+    endfunction
+
+    // A late AckCnflt waited for its sender's answer to the active request
+    function void settle(ca_msg item, longint key);
+      ca_home_line record;
+      ca_home_owed debt;
+      record = line_of(item.line());
+      for (int index = record.owed.size() - 1; index >= 0; index--) begin
+        debt = record.owed[index];
+        if (debt.decide && debt.key == key && debt.socket == item.src) begin
+          record.owed.delete(index);
+          if (item.opcode == HOM_RSP_CNFLT && record.queue.size() != 0) begin
+            forward(debt.socket, debt.rtid, record.queue[0]);
+          end else begin
+            plain_cmp(debt.socket, debt.rtid, item.line());
+          end
+        end
+      end
     endfunction
 
     function void forward(int socket, int rtid, ca_home_request target);
@@ -663,6 +711,7 @@ package ca_system_pkg;
       item.fwd_tid = target.rtid;
       votes_of(message_key(target.socket, target.rtid, target.line)).fwd_sent[socket]++;
       forwards++;
+      ca_trace($sformatf("home sends %s", item.text()));
       send_to(socket, item, ca_now + system.rng.range(1, system.home_delay));
     endfunction
 
@@ -745,16 +794,27 @@ package ca_system_pkg;
             plain_cmp(item.src, item.rtid, item.line());
           end
         end
-        evaluate(item.line());
+        evaluate(item.line(), 752);
         return;
       end
 
-      // Late AckCnflt: the home had already completed the request
+      // Late AckCnflt: the home had already completed the request. It can
+      // overtake the sender's RspCnflt to the active request, so the home
+      // waits for that response before it answers.
       if (active) begin
         own = votes_of(message_key(head.socket, head.rtid, head.line));
+        if (own.received[item.src] == 0 && head.socket != item.src) begin
+          debt          = new();
+          debt.socket   = item.src;
+          debt.rtid     = item.rtid;
+          debt.key      = message_key(head.socket, head.rtid, head.line);
+          debt.decide   = 1;
+          record.owed.push_back(debt);
+          return;
+        end
         if (own.cnflt[item.src] && own.fwd_sent[item.src] == 0) begin
           forward(item.src, item.rtid, head);
-          evaluate(item.line());
+          evaluate(item.line(), 761);
           return;
         end
       end
@@ -770,10 +830,19 @@ package ca_system_pkg;
       plain_cmp(item.src, item.rtid, item.line());
     endfunction
 
+    function bit forwarded_to(longint key);
+      for (int socket = 0; socket < 4; socket++) begin
+        if (votes[key].fwd[socket]) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Completion of the active request
     // ------------------------------------------------------------------------
-    function void evaluate(logic [39:0] line);
+    function void evaluate(logic [39:0] line, int caller = 0);
       ca_home_line    record;
       ca_home_request head;
       ca_home_votes   record_votes;
@@ -791,15 +860,16 @@ package ca_system_pkg;
         return;
       end
 
-      // A socket that forwarded to another request waits behind it
+      // A request that a peer has already forwarded the line to goes first,
+      // because memory is stale until it completes.
       foreach (votes[other]) begin
-        if (key_line(other) == line && key_nid(other) != head.socket &&
-            votes[other].fwd[head.socket]) begin
+        if (key_line(other) == line &&
+            other != message_key(head.socket, head.rtid, line) && forwarded_to(other)) begin
           for (int index = 1; index < record.queue.size(); index++) begin
             if (message_key(record.queue[index].socket, record.queue[index].rtid, line) == other) begin
               record.queue[0]     = record.queue[index];
               record.queue[index] = head;
-              evaluate(line);
+              evaluate(line, 816);
               return;
             end
           end
@@ -810,6 +880,8 @@ package ca_system_pkg;
       key          = message_key(head.socket, head.rtid, head.line);
       record_votes = votes_of(key);
       any_fwd      = 0;
+      ca_trace($sformatf("home evaluates %0d/%0d from %0d: %p %p", head.socket, head.rtid, caller,
+                         record_votes.received, record_votes.cnflt));
       for (int socket = 0; socket < 4; socket++) begin
         if (socket != head.socket) begin
           if (record_votes.received[socket] < 1 + record_votes.fwd_sent[socket]) begin
@@ -842,6 +914,10 @@ package ca_system_pkg;
       end
       item.force_ack = forced;
       completions++;
+      ca_trace($sformatf("home completes %s for socket %0d rtid %0d: %s (votes %p %p %p queue %0d)",
+                         hom_name(head.opcode), head.socket, head.rtid, item.text(),
+                         record_votes.received, record_votes.cnflt, record_votes.fwd_sent,
+                         record.queue.size()));
       if (head.socket == system.node) begin
         send_to(head.socket, item, system.slice_due(head.t_link, item.cls == CLS_DRS));
       end else begin
@@ -852,7 +928,7 @@ package ca_system_pkg;
       if (!forced) begin
         void'(record.queue.pop_front());
         votes.delete(key);
-        evaluate(line);
+        evaluate(line, 875);
       end
     endfunction
 
@@ -890,6 +966,15 @@ package ca_system_pkg;
         wb.delete(keys[index]);
         wb_line.delete(keys[index]);
       end
+      keys.delete();
+      foreach (votes[key]) begin
+        if (key_nid(key) == slice_node) begin
+          keys.push_back(key);
+        end
+      end
+      foreach (keys[index]) begin
+        votes.delete(keys[index]);
+      end
       foreach (votes[key]) begin
         if (votes[key].cnflt[slice_node]) begin
           votes[key].cnflt[slice_node] = 0;
@@ -916,7 +1001,7 @@ package ca_system_pkg;
 
     function void reevaluate_all();
       foreach (lines[line]) begin
-        evaluate(line);
+        evaluate(line, 939);
       end
     endfunction
   endclass
@@ -1832,9 +1917,6 @@ package ca_system_pkg;
           if (socket != node && peers[socket].state_of(line) != ST_I) begin
             forwarded = 1;
           end
-          if (socket != node && !peers[socket].idle_on(line)) begin
-            forwarded = 1;
-          end
         end
         foreach (events[position]) begin
           if (events[position].message.src == node && events[position].message.cls == CLS_DRS &&
@@ -1849,7 +1931,17 @@ package ca_system_pkg;
         end
       end
 
-      // Old traffic to the block is dropped, messages from it in flight stay
+      // The slice's own transactions in flight to the home are dropped. Its
+      // answers to the peers' requests stay.
+      for (int position = events.size() - 1; position >= 0; position--) begin
+        item = events[position].message;
+        if (item.src == node && item.dst == HOME &&
+            (item.cls == CLS_DRS || item.opcode <= HOM_WB_MTOI || item.opcode == HOM_ACK_CNFLT)) begin
+          events.delete(position);
+        end
+      end
+
+      // Old traffic to the block is dropped
       link.clear();
       ring.clear();
       slice.reset();

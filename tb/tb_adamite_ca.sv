@@ -341,6 +341,7 @@ module tb_adamite_ca;
       ca_error($sformatf("system not idle %0d cycles after traffic stopped (ring %0d, home %0d, link %0d, peers %0d)",
                          limit, system.ring.outstanding, !system.home.idle(),
                          !system.link.idle(), !system.peers_idle()));
+      system.home.report_open();
     end
     cycles(24);
   endtask
@@ -633,6 +634,11 @@ module tb_adamite_ca;
     ratio = span > 0 && entries > 0 ? real'(lines) * 128.0 / (real'(span) * real'(entries)) : 0.0;
     $display("NOTE miss bandwidth ratio %0.3f (goal 0.94), %0d writebacks", ratio,
              system.slice.writebacks);
+    if (system.slice.round_trips > 0) begin
+      $display("NOTE mean cycles from ring request to home request %0.1f, home request to data and completion %0.1f",
+               real'(system.slice.lead_sum) / real'(system.slice.round_trips),
+               real'(system.slice.round_trip_sum) / real'(system.slice.round_trips));
+    end
     if (ratio < 0.94) begin
       ca_error($sformatf("sustained miss bandwidth ratio %0.3f below 0.94", ratio));
     end
@@ -991,9 +997,10 @@ module tb_adamite_ca;
     drain(2000);
     expect_register(REG_NODE, 0, "NODE after reset");
 
-    // Credit pulses during reset are ignored
+    // Credit pulses during reset are ignored. NODE stays 0 in this run,
+    // because a socket number that a peer used cannot become the slice's.
     reset_block(8, 6);
-    set_node(2);
+    set_node(0);
     traffic_settings(30, 8);
     cycles(600);
     system.traffic = 0;
@@ -1011,7 +1018,7 @@ module tb_adamite_ca;
       reset_block(4 + 2 * round, 0);
       system.ring.hold_second_beat = 0;
       system.traffic = 0;
-      set_node(round + 1);
+      set_node(0);
       ring_and_wait(RING_WB, line);
       ring_and_wait(RING_RD, line);
       traffic_settings(30, 8);
