@@ -420,8 +420,9 @@ bypass of the first plan.
 4. **Retry from the head.** A lookup leaves its source queue only when it
    proceeds at A2. A ring request that matches an entry or a fill on its
    line does not proceed, and neither does a miss without a free entry (two
-   for a modified victim) or a miss whose set has all 12 ways locked. Such a
-   request stays at the head of the ring request queue and is started again.
+   for a modified victim), a miss whose set has all 12 ways locked, or a hit
+   without room for its answer (rule 8). Such a request stays at the head of
+   the ring request queue and is started again.
 5. **Snoop against a fill.** A snoop that matches the fill queue is not
    answered. It stays at the head of the snoop queue, and the fill queue
    takes priority over snoops until that fill has written its tag. The snoop
@@ -439,12 +440,18 @@ bypass of the first plan.
    owner's.
 7. **Correctable tag error.** The lookup does not act. The corrected words
    are written in the write slot, and the lookup is started again from its
-   source as a replay. A replay compares the decoder's corrected words and
-   ignores the error flags, so a stuck bit cannot make it loop.
+   source as a replay. Until the replay starts, no other source starts a
+   lookup. A replay compares the decoder's corrected words and ignores the
+   error flags, so a stuck bit cannot make it loop.
 8. **Reservations.** A snoop starts only when the HOM transmit queue has a
    slot and the DRS path has room for a message, counting the lookups in
-   flight. A ring read or a fill for a ring read starts only with two
-   read-data beats and one response free, counting those in flight.
+   flight. A fill for a ring read starts only with two read-data beats and
+   one response free, counting those in flight. A ring request starts when
+   the HOM and SNP transmit queues have room for a miss's messages. If it
+   hits, it takes its read-data beats, its response and the data-out stage
+   at A2, counting only older lookups, and without them it does not proceed
+   (rule 4). Reserving at issue instead let a stream of fills hold ring
+   requests back.
 
 The same-set interlock was chosen over bypassing tag and replacement words
 to younger lookups. It removes every bypass path, and with them the fault of
@@ -459,23 +466,21 @@ uncontended requests, which never wait on it.
 The arbiter starts at most one lookup per cycle from the sources below, in
 order of priority, and skips a source that a rule holds back.
 
-=========  ===================================  ==========================================
-Priority   Source                               Held back while
-=========  ===================================  ==========================================
-1          Snoop queue head                     A fill that it matched has not written its
-                                                tag (rule 5)
-2          Fill queue                           Fewer than two read-data beats or one
-                                                response are free (rule 8)
-3          Tracker state update
-4          Ring request queue head              Its write line is not complete, or there is
-                                                no room for its read data (rule 8)
-=========  ===================================  ==========================================
+========  =======================  ============================================================
+Priority  Source                   Held back while
+========  =======================  ============================================================
+1         Snoop queue head         A fill that it matched has not written its tag (rule 5)
+2         Fill queue               Read-data beats or a response are short (rule 8)
+3         Tracker state update
+4         Ring request queue head  Its write line is incomplete, or a miss's messages lack room
+========  =======================  ============================================================
 
 A configuration request comes through the ring request queue and leaves the
 pipeline at A1. No lookup starts during initialization or in a tag write
-slot, and none whose set is busy (rule 1). Each source has at most one lookup
-in A1 and A2, because its head is removed only when that lookup proceeds.
-Ring requests, and likewise snoops, therefore start at most one every three
+slot, none whose set is busy (rule 1), and none from another source while a
+replay is pending (rule 7). Each source has at most one lookup in A1 and
+A2, because its head is removed only when that lookup proceeds. Ring
+requests, and likewise snoops, therefore start at most one every three
 cycles. Lookups from different sources still start one per cycle.
 
 6. Tracker
@@ -526,6 +531,11 @@ A peer snoop that matches the entry of a miss is answered RspCnflt and
 invalidates the slice's copy of the line, whatever the snoop's kind. A
 downgrade alone is not enough. An upgrade of a line in F that keeps S after
 a conflicting SnpData would hold S while the home grants E to the snooper.
+
+An entry is not released in a cycle in which a snoop match against it is
+registered. The match sets the entry's conflict flag, so the entry sends
+AckCnflt. Otherwise the snoop would be answered RspCnflt by an entry that
+ends without acknowledging it, and the home would wait for ever.
 
 A snoop can match the entry after it has sent AckCnflt. The snoop is
 answered RspCnflt, and if the home then answers the AckCnflt with Cmp, the
@@ -651,12 +661,12 @@ Each tag word carries a Hsiao SEC-DED code (42,35) over its tag and state.
 All 12 words of a set are checked between A1 and A2. A lookup that finds a
 correctable error in any of them does not act. The corrected words are
 written back in its write slot, and the lookup is replayed from its source.
-The replay reads the set again, compares the decoder's corrected words and
+A pending replay holds back every other source, so it is the next lookup to
+start. It reads the set again, compares the decoder's corrected words and
 ignores the error flags, so a stuck bit cannot make it loop. The replay
-carries no words from its first pass, because a fill, which has priority
-over a ring request, can write the same set between the rewrite and the
-replay. A saved word would then be stale. Each erroring lookup counts once
-in ``TAG_CE_COUNT``.
+carries no words from its first pass. The pipeline model showed that saved
+words go stale when a fill to the same set starts between the rewrite and
+the replay. Each erroring lookup counts once in ``TAG_CE_COUNT``.
 
 An uncorrectable tag error invalidates that way and counts in
 ``TAG_UE_COUNT``. A modified line held in the way is lost.
@@ -1000,5 +1010,6 @@ Victim lock until the entry ends               F7               Section 5.3, rul
 AckCnflt again after a late snoop              F8               Section 6.2
 Cmp_Fwd acted on after the own fill            D1               Section 6.2
 Replay reads the set again                     Q1               Section 7.1
+Entry kept while a snoop matches it            Q2               Section 6.2
 Requests retried from their queue head         Simplest design  Section 5.3, rule 4
 =============================================  ===============  ==========================
