@@ -910,12 +910,12 @@ them outside CI. Each counterexample is written up as a test case for the
 testbench, and the findings are listed in section 11. The results are given
 below.
 
-========  ==============  ===========  ====  ================================
+========  ==============  ===========  ====  ========================================
 Model     States          Rules fired  Time  Result
-========  ==============  ===========  ====  ================================
+========  ==============  ===========  ====  ========================================
 Message   200,979         573,713      4 s   Passes with findings F1 to F8
-Pipeline  to be measured                     Being written, finding Q1 so far
-========  ==============  ===========  ====  ================================
+Pipeline  to be measured                     Being written, findings Q1 and Q2 so far
+========  ==============  ===========  ====  ========================================
 
 The message model checks that the line has a single owner, that every copy
 holds the latest written value, that modified data is never lost and that
