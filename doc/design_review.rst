@@ -34,7 +34,8 @@ section 10.2.
        the read is lost.
      - high
      - A tag write takes its own arbiter slot, in which no lookup reads the
-       tags. A fill reads no tags and writes its tag word at its own issue.
+       tags. A fill reads no tags and writes its tag word in its own start
+       cycle.
      - Pipeline model. ``stress`` and ``random`` runs with snoop
        invalidations followed by lookups to other sets.
    * - R2

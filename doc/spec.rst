@@ -409,7 +409,7 @@ bypass of the first plan.
    a ``WB`` hit, the victim's invalidation at a miss, an error rewrite)
    writes it in the cycle after A3. The arbiter starts nothing in that
    cycle, so no read meets the write. A fill reads no tags. It writes its
-   tag word at its own issue, captured at its A1 edge in place of a read,
+   tag word in its own start cycle, captured at its A1 edge in place of a read,
    and writes its data and its replacement value at A3.
 3. **Tracker match.** Between A1 and A2 the lookup's line is compared with
    every valid entry and every fill queue slot. Because of rule 1, a lookup
@@ -450,7 +450,7 @@ bypass of the first plan.
    the HOM and SNP transmit queues have room for a miss's messages. If it
    hits, it takes its read-data beats, its response and the data-out stage
    at A2, counting only older lookups, and without them it does not proceed
-   (rule 4). Reserving at issue instead let a stream of fills hold ring
+   (rule 4). Reserving when the request starts let a stream of fills hold ring
    requests back.
 
 The same-set interlock was chosen over bypassing tag and replacement words
@@ -598,7 +598,7 @@ cycle. Ring requests start at most one every three cycles (section 5.4),
 which gives the same bound. The target at the largest legal size is
 0.94 x 40 / 128 = 0.294, which is within it. A fill that read the tags and then used a write slot
 would cost a fourth cycle and cap the rate at 0.25, below the target for
-more than 34 entries, which is why a fill writes at its own issue (rule 2).
+more than 34 entries, which is why a fill writes in its own start cycle (rule 2).
 
 6.6 The home and the peers
 --------------------------
@@ -1000,7 +1000,7 @@ Victim lock until the fill                     S3               Section 5.3, rul
 Same-set interlock instead of a bypass         S4               Section 5.3, rule 1
 WbMtoI before any RspIWb                       S5               Section 6.4
 Old transactions drained before credits        S6               Section 2.3
-Fill writes its tag at its own issue           Bandwidth bound  Section 6.5
+Fill writes its tag in its own start cycle     Bandwidth bound  Section 6.5
 Home accepts WbIData before WbMtoI             F1               Section 6.6, rule 2
 SnpInvItoE on M writes the line back           F2               Section 6.4
 Home waits for the conflicting socket          F3               Section 6.6, rules 7 and 8
