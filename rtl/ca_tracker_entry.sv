@@ -321,7 +321,9 @@ module ca_tracker_entry
   // A forwarded request is answered only after the entry's own fill has
   // been written, so that the state change reaches the slice's copy.
   assign want_response = valid && forward_in && request_done && !response_done && !fill_pending;
-  assign want_copy     = valid && !writeback && !filled && lower_in && upper_in && completion_in;
+  // The copy reads the upper half a cycle after the lower one, so it may
+  // start while the upper half is being written
+  assign want_copy     = valid && !writeback && !filled && lower_in && (upper_in || write_upper) && completion_in;
   assign needs_line    = valid && opcode == RING_WB && !writeback && !lower_in;
 
   always_comb begin
