@@ -1054,7 +1054,14 @@ package ca_ref_pkg;
           void'(golden.commit_pending(op.line(), id, op.entry.t_done));
         end else begin
           hits++;
-          void'(golden.commit_pending(op.line(), id, op.lost ? op.t_lost : ca_now));
+
+          // A hit before the slice lost the line, unless the slice owned it
+          // again later, when the write can have come after that fill
+          if (op.lost && (fills_since(op.line(), op.t_lost + 1) & ((1 << ST_E) | (1 << ST_M))) == 0) begin
+            void'(golden.commit_pending(op.line(), id, op.t_lost));
+          end else begin
+            void'(golden.commit_pending(op.line(), id, ca_now));
+          end
         end
       end
 

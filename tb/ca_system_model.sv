@@ -1892,7 +1892,18 @@ package ca_system_pkg;
         end
       end
 
-      // Forwards whose data never left the block completely
+      // Forwards whose data never left the block completely: a response in
+      // flight to the home counts as RspI
+      foreach (events[position]) begin
+        item = events[position].message;
+        if (item.src == node && item.cls == CLS_HOM &&
+            (item.opcode == HOM_RSP_FWD_S || item.opcode == HOM_RSP_FWD_I)) begin
+          if (slice.forwards.exists(message_key(item.rnid, item.rtid, item.line())) &&
+              !slice.forwards[message_key(item.rnid, item.rtid, item.line())].data_seen) begin
+            item.opcode = HOM_RSP_I;
+          end
+        end
+      end
       foreach (slice.forwards[key]) begin
         if (!slice.forwards[key].data_seen && slice.forwards[key].response >= 0) begin
           home.answer_for_slice(node, key_nid(key), key_tid(key), key_line(key), 1);
@@ -1937,6 +1948,11 @@ package ca_system_pkg;
         item = events[position].message;
         if (item.src == node && item.dst == HOME &&
             (item.cls == CLS_DRS || item.opcode <= HOM_WB_MTOI || item.opcode == HOM_ACK_CNFLT)) begin
+          events.delete(position);
+        end else if (item.src == node && item.cls == CLS_SNP) begin
+          events.delete(position);
+        end else if (item.dst == HOME && item.cls == CLS_HOM && item.rnid == node &&
+                     item.opcode >= HOM_RSP_I && item.opcode <= HOM_RSP_IWB) begin
           events.delete(position);
         end
       end
