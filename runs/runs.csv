@@ -4,3 +4,5 @@ place-2,place,-343.8,-3876078.9,10.0,0.0997,,,,103442,a8905b9,station and port r
 place-3,place,-396.3,-4912472.9,10.1,0.0910,,99839,145960,103442,0181119,station fenced into its channel and port registers drawn to their edges
 place-4,place,-152.8,-431039.9,4.5,0.0890,,94140,111673,80727,19e0142,clean checkout; 16 tracker entries; scan cells resizable in placement
 place-4b,place,-238.5,-574191.1,2.2,0.0911,,93951,109420,80727,19e0142,same netlist and floorplan with scan cells barred from resizing
+place-4c,place,-167.2,-291500.1,2.6,0.0982,,,105544,80727,19e0142,placement density 0.75 in place of 0.60
+place-4d,place,-381.1,-680998.1,5.0,,,,114073,80727,19e0142,router effort high on placement and repair
