@@ -46,7 +46,31 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "tb_adamite_ca",
+    "files": [
+      "tb/ca_ref_model.sv",
+      "tb/ca_system_model.sv",
+      "tb/tb_adamite_ca.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 20,
+    "plusargs": [
+      "+test=latency",
+      "+test=workload",
+      "+test=wbvictim",
+      "+test=conflict",
+      "+test=errors",
+      "+test=reset",
+      "+test=config",
+      "+test=stress",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [
