@@ -14,11 +14,12 @@ module ca_data_array (
 );
 
   logic [11:0]  way_access;
-  logic [511:0] way_column [12];
-  logic [511:0] column_head_0;
-  logic [511:0] column_head_1;
-  logic [511:0] column_head_2;
-  logic [511:0] column_head_3;
+  logic [255:0] lower_chain [12];
+  logic [255:0] upper_chain [12];
+  logic [255:0] column_head_0;
+  logic [255:0] column_head_1;
+  logic [255:0] column_head_2;
+  logic [255:0] column_head_3;
   logic         head_clk_0;
   logic         head_clk_1;
   logic         head_clk_2;
@@ -29,7 +30,11 @@ module ca_data_array (
 
   assign way_access = way_select & {12{access}};
 
-  // Column 0, ways 0 to 2 from the south
+  // Each column carries one half of six ways, ORed from the south up. The
+  // lower halves of ways 0 to 5 and 6 to 11 form columns 0 and 1, the upper
+  // halves columns 2 and 3, so a way's two macros sit in different columns.
+
+  // Ways 0 to 5: lower halves in column 0, upper halves in column 2
   ca_data_way u_way_0 (
     .clk          (clk),
     .scan_en      (scan_en),
@@ -37,8 +42,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    ('0),
-    .column_out   (way_column[0])
+    .lower_in     ('0),
+    .upper_in     ('0),
+    .lower_out    (lower_chain[0]),
+    .upper_out    (upper_chain[0])
   );
 
   ca_data_way u_way_1 (
@@ -48,8 +55,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    (way_column[0]),
-    .column_out   (way_column[1])
+    .lower_in     (lower_chain[0]),
+    .upper_in     (upper_chain[0]),
+    .lower_out    (lower_chain[1]),
+    .upper_out    (upper_chain[1])
   );
 
   ca_data_way u_way_2 (
@@ -59,11 +68,12 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    (way_column[1]),
-    .column_out   (way_column[2])
+    .lower_in     (lower_chain[1]),
+    .upper_in     (upper_chain[1]),
+    .lower_out    (lower_chain[2]),
+    .upper_out    (upper_chain[2])
   );
 
-  // Column 1, ways 3 to 5 from the south
   ca_data_way u_way_3 (
     .clk          (clk),
     .scan_en      (scan_en),
@@ -71,8 +81,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    ('0),
-    .column_out   (way_column[3])
+    .lower_in     (lower_chain[2]),
+    .upper_in     (upper_chain[2]),
+    .lower_out    (lower_chain[3]),
+    .upper_out    (upper_chain[3])
   );
 
   ca_data_way u_way_4 (
@@ -82,8 +94,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    (way_column[3]),
-    .column_out   (way_column[4])
+    .lower_in     (lower_chain[3]),
+    .upper_in     (upper_chain[3]),
+    .lower_out    (lower_chain[4]),
+    .upper_out    (upper_chain[4])
   );
 
   ca_data_way u_way_5 (
@@ -93,11 +107,13 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    (way_column[4]),
-    .column_out   (way_column[5])
+    .lower_in     (lower_chain[4]),
+    .upper_in     (upper_chain[4]),
+    .lower_out    (lower_chain[5]),
+    .upper_out    (upper_chain[5])
   );
 
-  // Column 2, ways 6 to 8 from the south
+  // Ways 6 to 11: lower halves in column 1, upper halves in column 3
   ca_data_way u_way_6 (
     .clk          (clk),
     .scan_en      (scan_en),
@@ -105,8 +121,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    ('0),
-    .column_out   (way_column[6])
+    .lower_in     ('0),
+    .upper_in     ('0),
+    .lower_out    (lower_chain[6]),
+    .upper_out    (upper_chain[6])
   );
 
   ca_data_way u_way_7 (
@@ -116,8 +134,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    (way_column[6]),
-    .column_out   (way_column[7])
+    .lower_in     (lower_chain[6]),
+    .upper_in     (upper_chain[6]),
+    .lower_out    (lower_chain[7]),
+    .upper_out    (upper_chain[7])
   );
 
   ca_data_way u_way_8 (
@@ -127,11 +147,12 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    (way_column[7]),
-    .column_out   (way_column[8])
+    .lower_in     (lower_chain[7]),
+    .upper_in     (upper_chain[7]),
+    .lower_out    (lower_chain[8]),
+    .upper_out    (upper_chain[8])
   );
 
-  // Column 3, ways 9 to 11 from the south
   ca_data_way u_way_9 (
     .clk          (clk),
     .scan_en      (scan_en),
@@ -139,8 +160,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    ('0),
-    .column_out   (way_column[9])
+    .lower_in     (lower_chain[8]),
+    .upper_in     (upper_chain[8]),
+    .lower_out    (lower_chain[9]),
+    .upper_out    (upper_chain[9])
   );
 
   ca_data_way u_way_10 (
@@ -150,8 +173,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    (way_column[9]),
-    .column_out   (way_column[10])
+    .lower_in     (lower_chain[9]),
+    .upper_in     (upper_chain[9]),
+    .lower_out    (lower_chain[10]),
+    .upper_out    (upper_chain[10])
   );
 
   ca_data_way u_way_11 (
@@ -161,8 +186,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .column_in    (way_column[10]),
-    .column_out   (way_column[11])
+    .lower_in     (lower_chain[10]),
+    .upper_in     (upper_chain[10]),
+    .lower_out    (lower_chain[11]),
+    .upper_out    (upper_chain[11])
   );
 
   // Reads in flight, for the clock gates
@@ -181,7 +208,7 @@ module ca_data_array (
   );
 
   always_ff @(posedge head_clk_0) begin
-    column_head_0 <= way_column[2];
+    column_head_0 <= lower_chain[5];
   end
 
   ca_clock_gate u_head_gate_1 (
@@ -192,7 +219,7 @@ module ca_data_array (
   );
 
   always_ff @(posedge head_clk_1) begin
-    column_head_1 <= way_column[5];
+    column_head_1 <= lower_chain[11];
   end
 
   ca_clock_gate u_head_gate_2 (
@@ -203,7 +230,7 @@ module ca_data_array (
   );
 
   always_ff @(posedge head_clk_2) begin
-    column_head_2 <= way_column[8];
+    column_head_2 <= upper_chain[5];
   end
 
   ca_clock_gate u_head_gate_3 (
@@ -214,10 +241,10 @@ module ca_data_array (
   );
 
   always_ff @(posedge head_clk_3) begin
-    column_head_3 <= way_column[11];
+    column_head_3 <= upper_chain[11];
   end
 
-  // Data-out register at A5
+  // Data-out register at A5, each half from its two columns
   ca_clock_gate u_out_gate (
     .clk         (clk),
     .enable      (read_in_a5),
@@ -226,7 +253,8 @@ module ca_data_array (
   );
 
   always_ff @(posedge out_clk) begin
-    read_data <= column_head_0 | column_head_1 | column_head_2 | column_head_3;
+    read_data[255:0]   <= column_head_0 | column_head_1;
+    read_data[511:256] <= column_head_2 | column_head_3;
   end
 
 endmodule

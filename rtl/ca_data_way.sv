@@ -1,5 +1,5 @@
 // ============================================================================
-// ca_data_way.sv  One data way tile with its read gating
+// ca_data_way.sv  One data way with its read gating per half
 // ============================================================================
 
 module ca_data_way (
@@ -9,13 +9,16 @@ module ca_data_way (
   input  logic         write_enable,
   input  logic [7:0]   address,
   input  logic [511:0] write_data,
-  input  logic [511:0] column_in,
-  output logic [511:0] column_out
+  input  logic [255:0] lower_in,
+  input  logic [255:0] upper_in,
+  output logic [255:0] lower_out,
+  output logic [255:0] upper_out
 );
 
   logic [255:0] lower_data;
   logic [255:0] upper_data;
-  logic         read_select;
+  logic         lower_select;
+  logic         upper_select;
 
   // Macro pair
   ca_sram_data u_lower (
@@ -38,11 +41,14 @@ module ca_data_way (
     .read_data    (upper_data)
   );
 
-  // Read gating
+  // Read gating. The two halves sit in different columns of the field, so
+  // each keeps its own select register beside its own macro.
   always_ff @(posedge clk) begin
-    read_select <= access & ~write_enable;
+    lower_select <= access & ~write_enable;
+    upper_select <= access & ~write_enable;
   end
 
-  assign column_out = column_in | ({upper_data, lower_data} & {512{read_select}});
+  assign lower_out = lower_in | (lower_data & {256{lower_select}});
+  assign upper_out = upper_in | (upper_data & {256{upper_select}});
 
 endmodule
