@@ -1912,6 +1912,21 @@ package ca_system_pkg;
       end
       home.slice_reset(node);
 
+      // The slice's own transactions in flight to the home are dropped. Its
+      // answers to the peers' requests stay.
+      for (int position = events.size() - 1; position >= 0; position--) begin
+        item = events[position].message;
+        if (item.src == node && item.dst == HOME &&
+            (item.cls == CLS_DRS || item.opcode <= HOM_WB_MTOI || item.opcode == HOM_ACK_CNFLT)) begin
+          events.delete(position);
+        end else if (item.src == node && item.cls == CLS_SNP) begin
+          events.delete(position);
+        end else if (item.dst == HOME && item.cls == CLS_HOM && item.rnid == node &&
+                     item.opcode >= HOM_RSP_I && item.opcode <= HOM_RSP_IWB) begin
+          events.delete(position);
+        end
+      end
+
       // Lines that only the slice held modified fall back to memory
       foreach (slice.may[line_key]) begin
         if ((slice.may[line_key] & (1 << ST_M)) != 0 || golden.has_pending(line_key)) begin
@@ -1930,8 +1945,7 @@ package ca_system_pkg;
           end
         end
         foreach (events[position]) begin
-          if (events[position].message.src == node && events[position].message.cls == CLS_DRS &&
-              events[position].message.line() == line) begin
+          if (events[position].message.cls == CLS_DRS && events[position].message.line() == line) begin
             forwarded = 1;
           end
         end
@@ -1939,21 +1953,6 @@ package ca_system_pkg;
           golden.slice_lost(line, home.read(line));
         end else begin
           golden.clear_pending(line);
-        end
-      end
-
-      // The slice's own transactions in flight to the home are dropped. Its
-      // answers to the peers' requests stay.
-      for (int position = events.size() - 1; position >= 0; position--) begin
-        item = events[position].message;
-        if (item.src == node && item.dst == HOME &&
-            (item.cls == CLS_DRS || item.opcode <= HOM_WB_MTOI || item.opcode == HOM_ACK_CNFLT)) begin
-          events.delete(position);
-        end else if (item.src == node && item.cls == CLS_SNP) begin
-          events.delete(position);
-        end else if (item.dst == HOME && item.cls == CLS_HOM && item.rnid == node &&
-                     item.opcode >= HOM_RSP_I && item.opcode <= HOM_RSP_IWB) begin
-          events.delete(position);
         end
       end
 

@@ -969,6 +969,7 @@ module tb_adamite_ca;
     int          id;
     int          value;
     int          peer;
+    int          waited;
     logic [39:0] line;
 
     // Reset alone, then an access in the first cycle after initialization
@@ -1026,6 +1027,24 @@ module tb_adamite_ca;
       system.traffic = 0;
       drain(4000);
     end
+    // Reset while a data message to the block is half sent
+    traffic_settings(40, 12);
+    waited = 0;
+    while (system.link.rx_message == null && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (system.link.rx_message == null) begin
+      ca_error("no data message to the block to cut by a reset");
+    end
+    reset_block(5, 0);
+    system.traffic = 0;
+    set_node(0);
+    traffic_settings(30, 8);
+    cycles(400);
+    system.traffic = 0;
+    drain(4000);
+
     cfg_read(REG_STATUS, value);
     if (value != 3) begin
       ca_error($sformatf("STATUS %h after the last reset and drain", value));
