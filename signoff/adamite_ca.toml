@@ -52,4 +52,5 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 # Power
 # ----------------------------------------------------------------------------
 [power]
-mode = "func"
+mode     = "func"
+workload = "test=workload"
