@@ -872,6 +872,32 @@ package ca_ref_pkg;
       return entry;
     endfunction
 
+    // States that snoops taken by the block, whose answers are still inside
+    // it, can have left behind
+    function int snooped_states(logic [39:0] line, int states);
+      ca_snoop_record waiting [$];
+      int             after;
+      int             response;
+      int             data_opcode;
+      int             state_after;
+      after = 0;
+      foreach (snoops[key]) begin
+        waiting = snoops[key];
+        foreach (waiting[index]) begin
+          if (waiting[index].snoop.line() == line) begin
+            for (int state = ST_I; state <= ST_M; state++) begin
+              if ((states & (1 << state)) != 0) begin
+                snoop_table(waiting[index].snoop.opcode, state, response, data_opcode,
+                            state_after);
+                after |= 1 << state_after;
+              end
+            end
+          end
+        end
+      end
+      return after;
+    endfunction
+
     // A snoop to the line, taken by the block no later than t_latest and
     // not answered yet
     function bit snoop_pending(logic [39:0] line, longint t_latest);
@@ -1022,7 +1048,7 @@ package ca_ref_pkg;
             ca_error($sformatf("id %0d RD_OWN hit on line %h left state %s", id, op.line(),
                                state_name(state)));
           end
-          if ((op.acc_may & (1 << state)) == 0) begin
+          if (((op.acc_may | snooped_states(op.line(), op.acc_may)) & (1 << state)) == 0) begin
             ca_error($sformatf("id %0d RD hit on line %h in %s, slice can hold only %b (MSFEI)",
                                id, op.line(), state_name(state), op.acc_may));
           end
@@ -1192,9 +1218,12 @@ package ca_ref_pkg;
     function void sent_writeback(ca_msg message, int set_mask);
       ca_entry        entry;
       bit             reason;
+      bit             converted;
       ca_snoop_record waiting [$];
+      converted = tracker.exists(message.rtid) && tracker[message.rtid].line == message.line() &&
+                  tracker[message.rtid].forwarded && tracker[message.rtid].fill_state == ST_M;
       check_rtid(message);
-      if ((may_of(message.line()) & (1 << ST_M)) == 0) begin
+      if ((may_of(message.line()) & (1 << ST_M)) == 0 && !converted) begin
         ca_error($sformatf("WbMtoI for line %h that the slice cannot hold in M (%b)",
                            message.line(), may_of(message.line())));
       end
@@ -1214,7 +1243,7 @@ package ca_ref_pkg;
           end
         end
       end
-      if (!reason) begin
+      if (!reason && !converted) begin
         ca_error($sformatf("WbMtoI for line %h with no ring request to its set", message.line()));
       end
       entry           = new();

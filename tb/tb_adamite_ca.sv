@@ -1247,7 +1247,7 @@ module tb_adamite_ca;
     end
     wait (settings_ready);
     system = new(longint'(seed) * 1000 + longint'(test_name.len()));
-    watchdog_limit = 200000;
+    watchdog_limit = 40000;
     $display("NOTE run %s, seed %0d, period %0d ps", test_name, seed, period_ps);
 
     case (test_name)
