@@ -283,8 +283,10 @@ module tb_adamite_ca;
     // Through buses carry their own traffic, reset or not
     east_history[1] = east_history[0];
     west_history[1] = west_history[0];
-    east_history[0] = {system.rng.next(), system.rng.next(), 224'(cycle)};
-    west_history[0] = {system.rng.next(), 256'(~cycle)};
+    for (int word = 0; word < 9; word++) begin
+      east_history[0][word*32 +: 32] = system.rng.next();
+      west_history[0][word*32 +: 32] = system.rng.next();
+    end
     next_east       = east_history[0];
     next_west       = west_history[0];
     next_scan       = system.rng.next();
@@ -806,6 +808,26 @@ module tb_adamite_ca;
     end
     system.fixed_round_trip = 0;
 
+    // Every tracker entry answers each kind of Cmp_Fwd: the slice's misses
+    // are ordered first at the home and a peer's request waits behind each
+    system.peer_request_lag = 40;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int index = 0; index < system.slice.entries; index++) begin
+        ring_op(RING_RD_OWN, line_of(160 + index, 20 + kind), id);
+      end
+      cycles(8);
+      for (int index = 0; index < system.slice.entries; index++) begin
+        void'(system.peers[index % 2 == 0 ? peer : other].issue(line_of(160 + index, 20 + kind),
+              kind == 0 ? HOM_RD_DATA : kind == 1 ? HOM_RD_INV_OWN : HOM_INV_ITOE));
+      end
+      drain(6000);
+    end
+    system.peer_request_lag = 0;
+    if (system.slice.forward_answers < 2 * system.slice.entries) begin
+      ca_error($sformatf("only %0d Cmp_Fwd answers over %0d entries and three kinds",
+                         system.slice.forward_answers, system.slice.entries));
+    end
+
     // Thirteen ownership misses to one set
     writebacks_before = system.slice.writebacks;
     for (int way = 0; way < 13; way++) begin
@@ -839,6 +861,7 @@ module tb_adamite_ca;
     int misses_before;
     int peer;
     int tid;
+    int bits [4];
     start(3);
     set  = 5;
     peer = first_peer();
@@ -866,6 +889,22 @@ module tb_adamite_ca;
     cfg_write(REG_INJECT_CTRL, 0);
     cfg_write(REG_TAG_CE_COUNT, 0);
     expect_register(REG_TAG_CE_COUNT, 0, "tag CE count after clear");
+
+    // Every way, a bit in each field of the stored word: the hit is found
+    // from the corrected word
+    bits = '{2, 33, 39, 17};
+    for (int way = 0; way < 12; way++) begin
+      cfg_write(REG_INJECT_CTRL, 32'h1 | (way << 3) | (bits[way % 4] << 8));
+      misses_before = system.slice.misses;
+      read_set(set, 100, RING_RD);
+      drain(1000);
+      expect_register(REG_TAG_CE_COUNT, 12, $sformatf("stuck tag bit %0d in way %0d", bits[way % 4], way));
+      if (system.slice.misses != misses_before) begin
+        ca_error($sformatf("a correctable tag error in way %0d turned a hit into a miss", way));
+      end
+      cfg_write(REG_TAG_CE_COUNT, 0);
+    end
+    cfg_write(REG_INJECT_CTRL, 0);
 
     // Double tag error: the way is lost, clean data comes again from memory
     read_set(set, 100, RING_RD);
@@ -1263,6 +1302,14 @@ module tb_adamite_ca;
       default:    ca_error($sformatf("no run named %s", test_name));
     endcase
     drain(8000);
+
+    // No error was injected outside the errors run, and none is left after it
+    if (!finished) begin
+      for (int index = REG_TAG_CE_COUNT; index <= REG_DATA_UE_COUNT; index++) begin
+        expect_register(index, 0, "error counter at the end of the run");
+      end
+      expect_register(REG_STATUS, 3, "STATUS at the end of the run");
+    end
     finish_run();
   end
 
