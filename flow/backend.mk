@@ -18,7 +18,17 @@ export CTS_MAX_SLEW         = 50
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_SETUP_MARGIN     = 0
-export CTS_HOLD_MARGIN      = 10
+export CTS_HOLD_MARGIN      = 5
+export HOLD_DELAY_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# The through-bus station gets a branch of its own before the tree is built.
+# Afterwards every leaf of a port register whose registers arrive more than
+# the tolerance from the mean is moved up its branch or delayed.
+export CTS_BRANCHES          = ring_* BUFx16f_ASAP7_75t_L
+export CTS_PORT_PATTERNS     = lnk_* rs_* ring_* scan_in* scan_out*
+export CTS_BALANCE_TOLERANCE = 12
+export CTS_BALANCE_BUFFER    = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_ROUNDS    = 3
 
 # ============================================================================
 # Global route
@@ -26,7 +36,7 @@ export CTS_HOLD_MARGIN      = 10
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.2
 export GRT_ITERATIONS        = 100
 export GRT_SETUP_MARGIN      = 0
-export GRT_HOLD_MARGIN       = 10
+export GRT_HOLD_MARGIN       = 5
 export ANTENNA_MARGIN        = 10
 
 # ============================================================================
@@ -53,8 +63,9 @@ export GDS_DRAWING_DATATYPE = 0
 CTS_INPUT    = $(B)/3_2_stitch.odb
 CTS_SCRIPTS  = flow/scripts/4_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl
 CTS_VARS     = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
-               CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
-GRT_VARS     = GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_MARGIN
+               CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN CTS_HOLD_MARGIN HOLD_DELAY_CELLS \
+               CTS_BRANCHES CTS_PORT_PATTERNS CTS_BALANCE_TOLERANCE CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS
+GRT_VARS     = GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_MARGIN HOLD_DELAY_CELLS
 ROUTE_VARS   = DRT_END_ITERATION
 FINAL_VARS   = FILL_CELLS PHYSICAL_ONLY_CELLS
 
@@ -96,7 +107,7 @@ clock_report = CLOCK_REPORT_DB=$(B)/6_final.odb CLOCK_REPORT_SPEF=$(B)/6_final.s
   CLOCK_REPORT_OUT=$(REPORTS)/clock_report_$(1)$(if $(2),_case).txt CLOCK_REPORT_CASE=$(2) \
   $(call run_layout,$(LOGS)/clock_report_$(1)$(if $(2),_case).log,scripts/clock_report.tcl)
 
-clock-report: $(B)/6_final.odb $(B)/6_final.spef scripts/clock_report.tcl
+clock-report: $(B)/6_final.odb $(B)/6_final.spef scripts/clock_report.tcl flow/scripts/clock_tree.tcl
 	$(call clock_report,ss,)
 	$(call clock_report,ff,)
 	$(call clock_report,ss,$(CLOCK_REPORT_CASE_FILE)); test $$? -eq 1

@@ -32,9 +32,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # The arrival of a register is the midpoint of its early and late clock
 # arrival, as the port budgets count it. Macros and clock gates are no
 # registers here.
-proc is_register {master} {
-    expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
-}
+source flow/scripts/clock_tree.tcl
 
 set arrival [dict create]
 foreach inst [$block getInsts] {
@@ -59,50 +57,6 @@ set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
 # ============================================================================
 # Registers on a port's path are found by walking the netlist from the port
 # through combinational cells, forward from inputs and back from outputs.
-proc cell_outputs {inst} {
-    lmap iterm [$inst getITerms] {
-        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
-    }
-}
-proc cell_inputs {inst} {
-    lmap iterm [$inst getITerms] {
-        expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
-    }
-}
-
-proc port_registers {pattern} {
-    set block [ord::get_db_block]
-    set found [dict create]
-    set seen  [dict create]
-    set queue {}
-    foreach bterm [$block getBTerms] {
-        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-        lappend queue [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]]
-    }
-    while {[llength $queue]} {
-        lassign [lindex $queue end] net direction
-        set queue [lrange $queue 0 end-1]
-        set key "[$net getId]/$direction"
-        if {[dict exists $seen $key]} continue
-        dict set seen $key 1
-        foreach iterm [$net getITerms] {
-            set inst   [$iterm getInst]
-            set master [$inst getMaster]
-            if {$direction eq "forward" && ![$iterm isInputSignal]} continue
-            if {$direction eq "back" && ![$iterm isOutputSignal]} continue
-            if {[is_register $master]} {
-                dict set found [$inst getName] 1
-            } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
-                set next [expr {$direction eq "forward" ? [cell_outputs $inst] : [cell_inputs $inst]}]
-                foreach other $next {
-                    lappend queue [list $other $direction]
-                }
-            }
-        }
-    }
-    dict keys $found
-}
-
 set interfaces {
     link          {lnk_*}
     ring_stop     {rs_*}

@@ -9,6 +9,11 @@ read_db $::env(STAGE_IN)
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Hold repair may take the delay cells, which the small-drive pattern of the
+# barred cells would otherwise exclude. One delay cell replaces two or three
+# buffers on the short scan paths.
+unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
 set_thread_count $::env(THREADS)
 
 set reports $::env(REPORT_DIR)
@@ -37,6 +42,19 @@ foreach iterm $macro_clock_pins {
     $iterm disconnect
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# ============================================================================
+# Station branch
+# ============================================================================
+# The through-bus station sits in a narrow channel inside the data field,
+# where the builder's own branches run up and down the channel and reached
+# its registers 50 to 90 ps after the mean. Its registers get one buffer at
+# their centre first, and the builder then sees that buffer as a sink.
+foreach {pattern cell} $::env(CTS_BRANCHES) {
+    set name clkbuf_branch_[string trim $pattern *_]
+    set count [branch_buffer $clock_net $pattern $cell $name]
+    puts "cts: $count registers of $pattern on their own branch"
+}
 
 # ============================================================================
 # Tree
@@ -71,6 +89,21 @@ foreach iterm $macro_clock_pins {
     incr index
 }
 puts "cts: $index macro clock pins hung on the register tree"
+
+# ============================================================================
+# Port registers to the mean arrival
+# ============================================================================
+# The port budgets count from the mean arrival of all registers, so every
+# register on a port path must arrive near it. Leaf buffers whose port
+# registers miss the mean by more than the tolerance are moved up their
+# branch or delayed by one buffer.
+set port_names {}
+foreach pattern $::env(CTS_PORT_PATTERNS) {
+    lappend port_names {*}[port_registers $pattern]
+}
+lassign [balance_port_leaves [lsort -unique $port_names] \
+             $::env(CTS_BALANCE_TOLERANCE) $::env(CTS_BALANCE_BUFFER) $::env(CTS_BALANCE_ROUNDS)] moved delayed
+puts "cts: [llength [lsort -unique $port_names]] port registers, $moved leaf buffers moved up, $delayed delayed"
 
 # ============================================================================
 # Post-tree repair at both corners

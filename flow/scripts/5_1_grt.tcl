@@ -9,6 +9,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Hold repair may take the delay cells, which the small-drive pattern of the
+# barred cells would otherwise exclude. One delay cell replaces two or three
+# buffers on the short scan paths.
+unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
 set_thread_count $::env(THREADS)
 
 set reports $::env(REPORT_DIR)
