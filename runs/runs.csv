@@ -6,3 +6,6 @@ place-4,place,-152.8,-431039.9,4.5,0.0890,,94140,111673,80727,19e0142,clean chec
 place-4b,place,-238.5,-574191.1,2.2,0.0911,,93951,109420,80727,19e0142,same netlist and floorplan with scan cells barred from resizing
 place-4c,place,-167.2,-291500.1,2.6,0.0982,,,105544,80727,19e0142,placement density 0.75 in place of 0.60
 place-4d,place,-381.1,-680998.1,5.0,,,,114073,80727,19e0142,router effort high on placement and repair
+cts-1a,cts,-264.1,-801670.3,1.0,,,96381,,80727,2d0c67d,first clock tree; station 76 ps and ring stop 60 ps from the mean arrival; builder skew 88.8 ps
+cts-1b,cts,-206.5,-511514.9,0.7,,,95963,,80727,47dc71d,station branch and port leaf balancing; every port register within 15 ps of the mean at SS and FF
+grt-1,grt,,,,0.22,,,,80727,47dc71d,global route of cts-1a overflows: 22% of the die over capacity; peak 281% in the way channels; not routed in detail
