@@ -1215,7 +1215,7 @@ package ca_ref_pkg;
       entry.t_request    = ca_now;
     endfunction
 
-    function void sent_writeback(ca_msg message, int set_mask);
+    function void sent_writeback(ca_msg message);
       ca_entry        entry;
       bit             reason;
       bit             converted;

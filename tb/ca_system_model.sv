@@ -426,10 +426,6 @@ package ca_system_pkg;
       requests.delete(request.rtid);
       busy.delete(request.line);
     endfunction
-
-    // After a reset of the slice: requests wait on nothing from it
-    function void drop_slice_data(int slice_node);
-    endfunction
   endclass
 
   // ==========================================================================
@@ -630,10 +626,8 @@ package ca_system_pkg;
       end else if (item.opcode != HOM_RSP_I) begin
         ca_error($sformatf("home got %s", item.text()));
       end
-      ca_trace($sformatf("home votes for %0d/%0d: %p %p", item.rnid, item.rtid, record.received,
-                         record.cnflt));
       settle(item, key);
-      evaluate(item.line(), 610);
+      evaluate(item.line());
     endfunction
 
     function void close_writeback(longint key, ca_msg item);
@@ -649,7 +643,7 @@ package ca_system_pkg;
         send_to(item.src, reply, ca_now + system.rng.range(1, system.home_delay));
         wb.delete(key);
         wb_line.delete(key);
-        evaluate(item.line(), 626);
+        evaluate(item.line());
       end
     endfunction
 
@@ -677,7 +671,7 @@ package ca_system_pkg;
           record.owed.delete(index);
         end
       end
-      evaluate(item.line(), 653);
+      evaluate(item.line());
     endfunction
 
     // A late AckCnflt waited for its sender's answer to the active request
@@ -794,7 +788,7 @@ package ca_system_pkg;
             plain_cmp(item.src, item.rtid, item.line());
           end
         end
-        evaluate(item.line(), 752);
+        evaluate(item.line());
         return;
       end
 
@@ -814,7 +808,7 @@ package ca_system_pkg;
         end
         if (own.cnflt[item.src] && own.fwd_sent[item.src] == 0) begin
           forward(item.src, item.rtid, head);
-          evaluate(item.line(), 761);
+          evaluate(item.line());
           return;
         end
       end
@@ -842,7 +836,7 @@ package ca_system_pkg;
     // ------------------------------------------------------------------------
     // Completion of the active request
     // ------------------------------------------------------------------------
-    function void evaluate(logic [39:0] line, int caller = 0);
+    function void evaluate(logic [39:0] line);
       ca_home_line    record;
       ca_home_request head;
       ca_home_votes   record_votes;
@@ -869,7 +863,7 @@ package ca_system_pkg;
             if (message_key(record.queue[index].socket, record.queue[index].rtid, line) == other) begin
               record.queue[0]     = record.queue[index];
               record.queue[index] = head;
-              evaluate(line, 816);
+              evaluate(line);
               return;
             end
           end
@@ -880,8 +874,6 @@ package ca_system_pkg;
       key          = message_key(head.socket, head.rtid, head.line);
       record_votes = votes_of(key);
       any_fwd      = 0;
-      ca_trace($sformatf("home evaluates %0d/%0d from %0d: %p %p", head.socket, head.rtid, caller,
-                         record_votes.received, record_votes.cnflt));
       for (int socket = 0; socket < 4; socket++) begin
         if (socket != head.socket) begin
           if (record_votes.received[socket] < 1 + record_votes.fwd_sent[socket]) begin
@@ -914,10 +906,8 @@ package ca_system_pkg;
       end
       item.force_ack = forced;
       completions++;
-      ca_trace($sformatf("home completes %s for socket %0d rtid %0d: %s (votes %p %p %p queue %0d)",
-                         hom_name(head.opcode), head.socket, head.rtid, item.text(),
-                         record_votes.received, record_votes.cnflt, record_votes.fwd_sent,
-                         record.queue.size()));
+      ca_trace($sformatf("home completes %s for socket %0d rtid %0d: %s", hom_name(head.opcode),
+                         head.socket, head.rtid, item.text()));
       if (head.socket == system.node) begin
         send_to(head.socket, item, system.slice_due(head.t_link, item.cls == CLS_DRS));
       end else begin
@@ -928,7 +918,7 @@ package ca_system_pkg;
       if (!forced) begin
         void'(record.queue.pop_front());
         votes.delete(key);
-        evaluate(line, 875);
+        evaluate(line);
       end
     endfunction
 
@@ -1001,7 +991,7 @@ package ca_system_pkg;
 
     function void reevaluate_all();
       foreach (lines[line]) begin
-        evaluate(line, 939);
+        evaluate(line);
       end
     endfunction
   endclass
@@ -1695,7 +1685,7 @@ package ca_system_pkg;
         CLS_HOM: begin
           case (item.opcode)
             HOM_RD_DATA, HOM_RD_INV_OWN, HOM_INV_ITOE: slice.sent_request(item);
-            HOM_WB_MTOI:                              slice.sent_writeback(item, 0);
+            HOM_WB_MTOI:                              slice.sent_writeback(item);
             HOM_ACK_CNFLT:                            slice.sent_ack(item);
             HOM_RSP_I, HOM_RSP_S, HOM_RSP_FWD_S, HOM_RSP_FWD_I, HOM_RSP_CNFLT,
             HOM_RSP_IWB:                              slice.sent_response(item);

@@ -132,7 +132,7 @@ module tb_adamite_ca;
   int           ring_checks;
   bit           finished;
 
-  // Values for the next edge, staged before the nonblocking drive
+  // Values for the next edge, applied at the falling edge
   logic         next_rx_valid;
   logic [1:0]   next_rx_class;
   logic [255:0] next_rx_flit;
@@ -206,11 +206,9 @@ module tb_adamite_ca;
       end else if (rs_req_ready !== 1'b0 || rs_wdata_ready !== 1'b0 ||
                    rs_rdata_valid !== 1'b0 || rs_rsp_valid !== 1'b0 ||
                    lnk_tx_valid !== 1'b0 || lnk_rx_credit !== 4'b0) begin
-        begin
-          ca_error($sformatf("port active in reset or initialization: ready %b%b valid %b%b%b credit %b",
-                             rs_req_ready, rs_wdata_ready, rs_rdata_valid, rs_rsp_valid,
-                             lnk_tx_valid, lnk_rx_credit));
-        end
+        ca_error($sformatf("port active in reset or initialization: ready %b%b valid %b%b%b credit %b",
+                           rs_req_ready, rs_wdata_ready, rs_rdata_valid, rs_rsp_valid,
+                           lnk_tx_valid, lnk_rx_credit));
       end
     end
     if (!quiet && t_ready_rise >= 0) begin
