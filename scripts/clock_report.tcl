@@ -177,6 +177,45 @@ foreach region [lsort [dict keys $region_registers]] {
     say [format "%-16s %7d %9.1f %9.1f %9.1f %9.1f %11.1f" $region $count $low $average $high $skew $off]
 }
 
+# Branches behind clock gates against the free tree: the nets below each
+# gate's output, through buffers and inverters.
+proc output_nets {inst} {
+    lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }
+}
+set gated_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set queue [output_nets $inst]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $gated_nets [$net getId]]} continue
+        dict set gated_nets [$net getId] 1
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+                lappend queue {*}[output_nets $load]
+            }
+        }
+    }
+}
+set branch_registers [dict create gated {} free {}]
+foreach name [dict keys $arrival] {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend branch_registers [expr {[dict exists $gated_nets [$net getId]] ? "gated" : "free"}] $name
+}
+say ""
+say "Clock gate branches"
+say $header
+foreach branch {gated free} {
+    set names [dict get $branch_registers $branch]
+    if {![llength $names]} continue
+    lassign [group_figures $names] count low average high skew off
+    say [format "%-16s %7d %9.1f %9.1f %9.1f %9.1f %11.1f" $branch $count $low $average $high $skew $off]
+}
+
 # Utilization: cells and macros over the core, and cells over the free rows
 # of each region.
 set core [$block getCoreArea]
