@@ -14,8 +14,10 @@ module ca_data_array (
 );
 
   logic [11:0]  way_access;
-  logic [255:0] lower_chain [12];
-  logic [255:0] upper_chain [12];
+  logic [255:0] lower_inside [6];
+  logic [255:0] upper_inside [6];
+  (* keep *) logic [255:0] lower_tile [6];
+  (* keep *) logic [255:0] upper_tile [6];
   logic [255:0] column_head_0;
   logic [255:0] column_head_1;
   logic [255:0] column_head_2;
@@ -33,6 +35,9 @@ module ca_data_array (
   // Each column carries one half of six ways, ORed from the south up. The
   // lower halves of ways 0 to 5 and 6 to 11 form columns 0 and 1, the upper
   // halves columns 2 and 3, so a way's two macros sit in different columns.
+  // Ways 2t and 2t+1 share tile t. The nets between tiles are kept, because
+  // synthesis would otherwise rebalance the OR over macros of different
+  // tiles and run every bit up and down the channel more than once.
 
   // Ways 0 to 5: lower halves in column 0, upper halves in column 2
   ca_data_way u_way_0 (
@@ -44,8 +49,8 @@ module ca_data_array (
     .write_data   (write_data),
     .lower_in     ('0),
     .upper_in     ('0),
-    .lower_out    (lower_chain[0]),
-    .upper_out    (upper_chain[0])
+    .lower_out    (lower_inside[0]),
+    .upper_out    (upper_inside[0])
   );
 
   ca_data_way u_way_1 (
@@ -55,10 +60,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[0]),
-    .upper_in     (upper_chain[0]),
-    .lower_out    (lower_chain[1]),
-    .upper_out    (upper_chain[1])
+    .lower_in     (lower_inside[0]),
+    .upper_in     (upper_inside[0]),
+    .lower_out    (lower_tile[0]),
+    .upper_out    (upper_tile[0])
   );
 
   ca_data_way u_way_2 (
@@ -68,10 +73,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[1]),
-    .upper_in     (upper_chain[1]),
-    .lower_out    (lower_chain[2]),
-    .upper_out    (upper_chain[2])
+    .lower_in     (lower_tile[0]),
+    .upper_in     (upper_tile[0]),
+    .lower_out    (lower_inside[1]),
+    .upper_out    (upper_inside[1])
   );
 
   ca_data_way u_way_3 (
@@ -81,10 +86,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[2]),
-    .upper_in     (upper_chain[2]),
-    .lower_out    (lower_chain[3]),
-    .upper_out    (upper_chain[3])
+    .lower_in     (lower_inside[1]),
+    .upper_in     (upper_inside[1]),
+    .lower_out    (lower_tile[1]),
+    .upper_out    (upper_tile[1])
   );
 
   ca_data_way u_way_4 (
@@ -94,10 +99,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[3]),
-    .upper_in     (upper_chain[3]),
-    .lower_out    (lower_chain[4]),
-    .upper_out    (upper_chain[4])
+    .lower_in     (lower_tile[1]),
+    .upper_in     (upper_tile[1]),
+    .lower_out    (lower_inside[2]),
+    .upper_out    (upper_inside[2])
   );
 
   ca_data_way u_way_5 (
@@ -107,10 +112,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[4]),
-    .upper_in     (upper_chain[4]),
-    .lower_out    (lower_chain[5]),
-    .upper_out    (upper_chain[5])
+    .lower_in     (lower_inside[2]),
+    .upper_in     (upper_inside[2]),
+    .lower_out    (lower_tile[2]),
+    .upper_out    (upper_tile[2])
   );
 
   // Ways 6 to 11: lower halves in column 1, upper halves in column 3
@@ -123,8 +128,8 @@ module ca_data_array (
     .write_data   (write_data),
     .lower_in     ('0),
     .upper_in     ('0),
-    .lower_out    (lower_chain[6]),
-    .upper_out    (upper_chain[6])
+    .lower_out    (lower_inside[3]),
+    .upper_out    (upper_inside[3])
   );
 
   ca_data_way u_way_7 (
@@ -134,10 +139,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[6]),
-    .upper_in     (upper_chain[6]),
-    .lower_out    (lower_chain[7]),
-    .upper_out    (upper_chain[7])
+    .lower_in     (lower_inside[3]),
+    .upper_in     (upper_inside[3]),
+    .lower_out    (lower_tile[3]),
+    .upper_out    (upper_tile[3])
   );
 
   ca_data_way u_way_8 (
@@ -147,10 +152,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[7]),
-    .upper_in     (upper_chain[7]),
-    .lower_out    (lower_chain[8]),
-    .upper_out    (upper_chain[8])
+    .lower_in     (lower_tile[3]),
+    .upper_in     (upper_tile[3]),
+    .lower_out    (lower_inside[4]),
+    .upper_out    (upper_inside[4])
   );
 
   ca_data_way u_way_9 (
@@ -160,10 +165,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[8]),
-    .upper_in     (upper_chain[8]),
-    .lower_out    (lower_chain[9]),
-    .upper_out    (upper_chain[9])
+    .lower_in     (lower_inside[4]),
+    .upper_in     (upper_inside[4]),
+    .lower_out    (lower_tile[4]),
+    .upper_out    (upper_tile[4])
   );
 
   ca_data_way u_way_10 (
@@ -173,10 +178,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[9]),
-    .upper_in     (upper_chain[9]),
-    .lower_out    (lower_chain[10]),
-    .upper_out    (upper_chain[10])
+    .lower_in     (lower_tile[4]),
+    .upper_in     (upper_tile[4]),
+    .lower_out    (lower_inside[5]),
+    .upper_out    (upper_inside[5])
   );
 
   ca_data_way u_way_11 (
@@ -186,10 +191,10 @@ module ca_data_array (
     .write_enable (write_enable),
     .address      (address),
     .write_data   (write_data),
-    .lower_in     (lower_chain[10]),
-    .upper_in     (upper_chain[10]),
-    .lower_out    (lower_chain[11]),
-    .upper_out    (upper_chain[11])
+    .lower_in     (lower_inside[5]),
+    .upper_in     (upper_inside[5]),
+    .lower_out    (lower_tile[5]),
+    .upper_out    (upper_tile[5])
   );
 
   // Reads in flight, for the clock gates
@@ -208,7 +213,7 @@ module ca_data_array (
   );
 
   always_ff @(posedge head_clk_0) begin
-    column_head_0 <= lower_chain[5];
+    column_head_0 <= lower_tile[2];
   end
 
   ca_clock_gate u_head_gate_1 (
@@ -219,7 +224,7 @@ module ca_data_array (
   );
 
   always_ff @(posedge head_clk_1) begin
-    column_head_1 <= lower_chain[11];
+    column_head_1 <= lower_tile[5];
   end
 
   ca_clock_gate u_head_gate_2 (
@@ -230,7 +235,7 @@ module ca_data_array (
   );
 
   always_ff @(posedge head_clk_2) begin
-    column_head_2 <= upper_chain[5];
+    column_head_2 <= upper_tile[2];
   end
 
   ca_clock_gate u_head_gate_3 (
@@ -241,7 +246,7 @@ module ca_data_array (
   );
 
   always_ff @(posedge head_clk_3) begin
-    column_head_3 <= upper_chain[11];
+    column_head_3 <= upper_tile[5];
   end
 
   // Data-out register at A5, each half from its two columns
