@@ -24,8 +24,8 @@ run_equiv_reference = $(SYNTH_TOOL) ref --top $(DESIGN) \
   --findings $(1).findings -o $(1) $(RTL_FILES) > $(2) 2>&1
 
 # equiv_job REFERENCE NETLIST STAGES: job file lines, paths relative to the
-# run folder. The stages of the synthesis run guide the proof; without them
-# it found no answer in 5 minutes.
+# run folder. The stages of the synthesis run guide the proof. Without them
+# the stitched netlist got no answer in 9 minutes, against 35 s with them.
 define equiv_job
 input_paths:
   - ['$(1)', '$(1).boxes']
