@@ -43,7 +43,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages let the equivalence checker follow the mapping; without them it
+# gave no answer on the stitched netlist within nine minutes.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 report_results
 report_results             > $out/synth_results.txt
 report_cell_usage          > $out/synth_cells.txt
