@@ -54,3 +54,12 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Goals of the block's own
+# ----------------------------------------------------------------------------
+# The block's drops add to the top level's, so the block takes 2% of the 3%
+# per rail that the specification allows and leaves 1% to the top's grid.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
