@@ -6,6 +6,7 @@
 # Design and platform
 # ----------------------------------------------------------------------------
 export DESIGN          = adamite_ca
+export FLOW_HOME      ?= /opt/orfs/flow
 export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 export THREADS         = 8
 export SDC_HELPER_DIR  = /opt/signoff
@@ -61,8 +62,9 @@ export TAP_DISTANCE     = 25
 export MACRO_HALO       = 1.08
 export TAP_AREA_SHARE   = 0.0053
 
-# Data field: 4 columns by 3 rows of way tiles in the south-east corner. A
-# tile is the way's two data macros with their pins facing a shared channel.
+# Data field: 4 columns by 3 rows of tiles in the south-east corner. A
+# column carries one 256-bit half of six ways, and a tile is that half of two
+# neighbouring ways with their pins facing a shared channel.
 export FIELD_COLUMNS    = 4
 export FIELD_ROWS       = 3
 export WAY_CHANNEL      = 15.12
@@ -72,8 +74,8 @@ export ROW_GAP          = 0
 export FIELD_EAST_SPACE = 16.2
 export FIELD_SOUTH_SPACE = 0
 
-# Instance names: the way and half of each data macro, the half that takes
-# the west (mirrored) place of its tile, and the way of each tag macro.
+# Instance names: the way and half of each data macro, the half that fills
+# the columns west of the station channel, and the way of each tag macro.
 export DATA_WAY_PATTERN  = {u_way_(\d+)\.}
 export DATA_HALF_PATTERN = {u_(lower|upper)\.}
 export DATA_WEST_HALF    = lower

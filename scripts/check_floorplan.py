@@ -236,38 +236,43 @@ def check(args):
     data_way = plain(settings["DATA_WAY_PATTERN"])
     data_half = plain(settings["DATA_HALF_PATTERN"])
     tag_way = plain(settings["TAG_WAY_PATTERN"])
-    tiles = defaultdict(dict)
+    data = {}
     tags = {}
     for macro in macros:
         way = data_way.search(macro["name"])
         half = data_half.search(macro["name"])
         tag = tag_way.search(macro["name"])
         if way and half:
-            tiles[int(way.group(1))][half.group(1)] = macro
+            data[(half.group(1), int(way.group(1)))] = macro
         elif tag:
             tags[int(tag.group(1))] = macro
+
+    # A column carries one half of six ways from the south up; the west half
+    # fills the two columns west of the station channel. A tile holds ways
+    # 2k (west, pins east) and 2k+1 (east, pins west) of one half.
     west_half = settings["DATA_WEST_HALF"]
     channel = number("WAY_CHANNEL")
-    for way, halves in sorted(tiles.items()):
-        if len(halves) != 2:
-            facing.append(f"way {way} has {len(halves)} data macros")
-            continue
-        west = halves[west_half]
-        east = [m for half, m in halves.items() if half != west_half][0]
-        gap = east["x"] - box(west, sizes)[2]
-        if pin_side(west["orient"]) != "east" or pin_side(east["orient"]) != "west" \
-                or abs(gap - channel) > TOLERANCE or abs(west["y"] - east["y"]) > TOLERANCE:
-            facing.append(f"way {way}: {west['orient']}/{east['orient']}, channel {gap:.2f} um")
-    columns = sorted({round(tiles[w][west_half]["x"], 2) for w in tiles if west_half in tiles[w]})
-    for way, halves in tiles.items():
-        if west_half not in halves:
-            continue
-        column = columns.index(round(halves[west_half]["x"], 2))
-        rows = sorted(round(tiles[w][west_half]["y"], 2) for w in tiles
-                      if west_half in tiles[w] and round(tiles[w][west_half]["x"], 2) == columns[column])
-        row = rows.index(round(halves[west_half]["y"], 2))
-        if way != 3 * column + row:
-            facing.append(f"way {way} sits in column {column}, row {row}")
+    columns = int(number("FIELD_COLUMNS"))
+    column_ways = 2 * int(number("FIELD_ROWS"))
+    xs = sorted({round(m["x"], 2) for (half, way), m in data.items() if way % 2 == 0})
+    ys = sorted({round(m["y"], 2) for m in data.values()})
+    for (half, way), macro in sorted(data.items()):
+        column = (0 if half == west_half else columns // 2) + way // column_ways
+        row = (way % column_ways) // 2
+        if way % 2 == 0:
+            partner = data.get((half, way + 1))
+            if not partner:
+                facing.append(f"{half} half of way {way} has no partner")
+                continue
+            gap = partner["x"] - box(macro, sizes)[2]
+            if pin_side(macro["orient"]) != "east" or pin_side(partner["orient"]) != "west" \
+                    or abs(gap - channel) > TOLERANCE or abs(macro["y"] - partner["y"]) > TOLERANCE:
+                facing.append(f"{half} halves of ways {way}/{way + 1}: "
+                              f"{macro['orient']}/{partner['orient']}, channel {gap:.2f} um")
+            place = (xs.index(round(macro["x"], 2)), ys.index(round(macro["y"], 2)))
+            if place != (column, row):
+                facing.append(f"{half} half of way {way} in column {place[0]}, row {place[1]}, "
+                              f"not {column}, {row}")
     tag_channel = number("TAG_CHANNEL")
     for way in range(0, len(tags), 2):
         west, east = tags.get(way), tags.get(way + 1)
@@ -284,8 +289,8 @@ def check(args):
         blocked = [m["name"] for m in macros if m is not macro and overlaps(front, box(m, sizes))]
         if blocked or front[0] < core[0] - TOLERANCE or front[2] > core[2] + TOLERANCE:
             facing.append(f"{macro['name']} pins face {blocked[:1] or 'the core edge'}")
-    checker.rule("macro orientation", not facing and len(tiles) == 12 and len(tags) == 12,
-                 f"{len(tiles)} way tiles and {len(tags)} tags with pins facing their channels"
+    checker.rule("macro orientation", not facing and len(data) == 24 and len(tags) == 12,
+                 f"{len(data)} data and {len(tags)} tag macros with pins facing their channels"
                  if not facing else f"{len(facing)} faults, such as {facing[:3]}")
 
     # Pins by interface

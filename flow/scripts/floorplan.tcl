@@ -58,15 +58,19 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ============================================================================
 # Data field, south-east
 # ============================================================================
-# Way w sits in column w / 3 from the west and row w % 3 from the south. Each
-# tile holds one half west (mirrored) and the other east, so both pin edges
-# face the way channel between them.
+# Every column carries one half of six ways. The half named as the west
+# half fills the two columns west of the station channel, ways 0 to 5 in the
+# first and 6 to 11 in the second, and the other half fills the two columns
+# east of it in the same order. A tile holds one half of ways 2k and 2k+1,
+# the even way west (mirrored) and the odd way east, so both pin edges face
+# the way channel between them.
 set data_master [odb::dbDatabase_findMaster [ord::get_db] fakeram7_256x256]
 set data_width  [um [$data_master getWidth]]
 set data_height [um [$data_master getHeight]]
 set tile_width  [expr {2 * $data_width + $::env(WAY_CHANNEL)}]
 set columns     $::env(FIELD_COLUMNS)
 set rows        $::env(FIELD_ROWS)
+set column_ways [expr {2 * $rows}]
 set station_column [expr {$columns / 2}]
 
 set field_width [expr {$columns * $tile_width + ($columns - 2) * $::env(COLUMN_GAP) \
@@ -98,11 +102,12 @@ foreach inst [macros_of fakeram7_256x256] {
     if {![regexp $way_pattern $plain -> way] || ![regexp $half_pattern $plain -> half]} {
         error "floorplan: no way or half in data macro $name"
     }
-    set column [expr {$way / $rows}]
-    set row    [expr {$way % $rows}]
+    set half_index [expr {$half eq $::env(DATA_WEST_HALF) ? 0 : 1}]
+    set column [expr {$half_index * $station_column + $way / $column_ways}]
+    set row    [expr {($way % $column_ways) / 2}]
     set x [column_x $column]
     set y [expr {$field_y0 + $row * ($data_height + $::env(ROW_GAP))}]
-    if {$half eq $::env(DATA_WEST_HALF)} {
+    if {$way % 2 == 0} {
         place_inside $name $x $y MY
     } else {
         set x [expr {$x + $data_width + $::env(WAY_CHANNEL)}]
