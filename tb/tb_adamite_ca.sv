@@ -751,9 +751,11 @@ module tb_adamite_ca;
         ca_error($sformatf("snoop to the victim at P-R = %0d answered %s, RspFwdI expected",
                            actual, hom_name(outcome)));
       end
+      // Replacement keeps its state per set, so a set filled in the same
+      // order gives up the same way
       if (actual >= 0 && system.slice.last_writeback_line != victim) begin
-        ca_note($sformatf("victim at offset %0d was %h, not %h: offset not checked", offset,
-                          system.slice.last_writeback_line, victim));
+        ca_error($sformatf("victim at offset %0d was %h, the same history chose %h in the first set",
+                           offset, system.slice.last_writeback_line, victim));
       end else if (actual >= 0 && actual < 1000 && outcome != HOM_RSP_IWB) begin
         ca_error($sformatf("snoop to the victim at P-R = %0d answered %s, RspIWb expected",
                            actual, hom_name(outcome)));
@@ -864,11 +866,16 @@ module tb_adamite_ca;
     set  = 5;
     peer = first_peer();
 
-    // Twelve clean lines fill the set
+    // Twelve clean lines fill the set, one to a way
     read_set(set, 100, RING_RD);
     drain(2000);
+    misses_before = system.slice.misses;
     read_set(set, 100, RING_RD);
     drain(2000);
+    if (system.slice.misses != misses_before) begin
+      ca_error($sformatf("a set holds only %0d of twelve new lines",
+                         12 - (system.slice.misses - misses_before)));
+    end
 
     // Single tag error, stuck: every lookup of the set corrects and counts
     cfg_write(REG_INJECT_SET, set);
@@ -934,7 +941,7 @@ module tb_adamite_ca;
     if (system.slice.misses == misses_before) begin
       expect_register(REG_DATA_CE_COUNT, 1, "data CE over twelve reads of the set");
     end else begin
-      ca_note("set was not resident: data CE count not checked");
+      ca_error("lines of the set missed after two passes: data CE count not checked");
     end
 
     // Corrected data in ownership hits and in forwarded lines
@@ -978,7 +985,7 @@ module tb_adamite_ca;
                            system.slice.poison_seen));
       end
     end else begin
-      ca_note("set was not resident: poison count not checked");
+      ca_error("lines of the set missed after two passes: poison count not checked");
     end
     cfg_write(REG_DATA_UE_COUNT, 0);
     cfg_write(REG_DATA_CE_COUNT, 0);
