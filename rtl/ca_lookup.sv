@@ -194,31 +194,41 @@ module ca_lookup
   logic [63:0]  tag_write_word [WAYS];
   logic [63:0]  tag_read_word [WAYS];
 
+  // The write word is chosen from registers alone: a fill's word whenever
+  // no other write holds the port. The arbiter's choice only enables the
+  // write, which keeps it off the path to the 768 data pins.
+  logic stage3_tag_write;
+
+  assign stage3_tag_write = stage3.valid && stage3.tag_write != '0;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (init_active) begin
+        tag_write_word[way] = '0;
+      end else if (stage3_tag_write) begin
+        tag_write_word[way] = stage3.rewrite ? rewrite_word[way] : stage3.tag_word;
+      end else begin
+        tag_write_word[way] = fill_tag_word;
+      end
+    end
+  end
+
   always_comb begin
     tag_enable    = 1'b0;
     tag_write_way = '0;
     tag_address   = issue.line[7:0];
-    for (int way = 0; way < WAYS; way++) begin
-      tag_write_word[way] = stage3.rewrite ? rewrite_word[way] : stage3.tag_word;
-    end
 
     if (init_active) begin
       tag_enable    = 1'b1;
       tag_write_way = '1;
       tag_address   = init_address;
-      for (int way = 0; way < WAYS; way++) begin
-        tag_write_word[way] = '0;
-      end
-    end else if (stage3.valid && stage3.tag_write != '0) begin
+    end else if (stage3_tag_write) begin
       tag_enable    = 1'b1;
       tag_write_way = stage3.tag_write;
       tag_address   = stage3.line[7:0];
     end else if (issue.valid && issue.source == SOURCE_FILL) begin
       tag_enable    = 1'b1;
       tag_write_way = 12'(1) << issue.fill_way;
-      for (int way = 0; way < WAYS; way++) begin
-        tag_write_word[way] = fill_tag_word;
-      end
     end else if (issue.valid && !issue.configuration) begin
       tag_enable = 1'b1;
     end
