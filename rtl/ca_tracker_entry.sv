@@ -101,6 +101,15 @@ module ca_tracker_entry
   logic       closed;
   logic       snoop_waiting;
   logic       release_entry;
+  logic       answer_done;
+  logic       answered;
+  logic [2:0] answered_state;
+  logic [2:0] served_state;
+  logic [2:0] state_after;
+  logic [1:0] late_nid;
+  logic [7:0] late_tid;
+  logic       late_many;
+  logic       covered;
   logic [3:0] data_flit_opcode;
   logic [3:0] completion_opcode;
 
@@ -120,14 +129,27 @@ module ca_tracker_entry
   // there is answered RspCnflt, and the home then waits for an AckCnflt.
   assign snoop_waiting = match_lookup.valid && match_lookup.source == SOURCE_SNOOP;
 
+  // An answered Cmp_Fwd ends the entry, unless a snoop matched it after its
+  // last AckCnflt. That snoop was answered RspCnflt, so the entry sends
+  // AckCnflt again and stays for the next answer. A late snoop of the very
+  // request that the Cmp_Fwd named needs no second AckCnflt, because the
+  // home already holds this slice's answer for that request.
+  assign covered = !late_many && late_nid == forward_nid && late_tid == forward_tid;
+
+  always_comb begin
+    if (converted) begin
+      answer_done = (update_done || update_seen) && (answer || writeback_done);
+    end else begin
+      answer_done = !writeback && update_done;
+    end
+  end
+
   always_comb begin
     release_entry = 1'b0;
-    if (converted) begin
-      release_entry = (update_done || update_seen) && (answer || writeback_done);
+    if (converted || (!writeback && update_done)) begin
+      release_entry = answer_done && !(conflict && !covered) && !snoop_match;
     end else if (writeback) begin
       release_entry = answer;
-    end else if (update_done) begin
-      release_entry = 1'b1;
     end else if (!snoop_waiting && !conflict) begin
       release_entry = ((filled || copy_done) && !force_ack && !ack_done) || closed;
     end
@@ -138,7 +160,7 @@ module ca_tracker_entry
   always_comb begin
     releasing = 1'b0;
     if (converted) begin
-      releasing = update_seen && (answer || writeback_done);
+      releasing = update_seen && (answer || writeback_done) && !(conflict && !covered);
     end else if (writeback) begin
       releasing = answer;
     end else if (!snoop_waiting && !conflict) begin
@@ -180,6 +202,8 @@ module ca_tracker_entry
       closed        <= 1'b0;
       update_seen   <= 1'b0;
       writeback_done <= 1'b0;
+      answered      <= 1'b0;
+      late_many     <= 1'b0;
     end else begin
       if (request_sent) begin
         request_done <= 1'b1;
@@ -201,6 +225,15 @@ module ca_tracker_entry
       if (snoop_match) begin
         conflict <= 1'b1;
       end
+
+      // Requester of the snoops that matched since the last AckCnflt
+      if (snoop_match) begin
+        late_nid  <= match_lookup.rnid;
+        late_tid  <= match_lookup.rtid;
+        late_many <= conflict && !ack_sent && (late_many || late_nid != match_lookup.rnid || late_tid != match_lookup.rtid);
+      end else if (ack_sent) begin
+        late_many <= 1'b0;
+      end
       if (closed && conflict) begin
         closed   <= 1'b0;
         ack_done <= 1'b0;
@@ -216,6 +249,20 @@ module ca_tracker_entry
       end
       if (message_sent) begin
         message_done <= 1'b1;
+      end
+
+      // Ready for another answer, which is served from the state this one left
+      if (answer_done && (conflict && !covered || snoop_match)) begin
+        answered       <= 1'b1;
+        answered_state <= state_after;
+        ack_done       <= 1'b0;
+        forward_in     <= 1'b0;
+        response_done  <= 1'b0;
+        message_done   <= 1'b0;
+        update_seen    <= 1'b0;
+        writeback_done <= 1'b0;
+        converted      <= 1'b0;
+        writeback      <= 1'b0;
       end
 
       // Data header, with or without the completion
@@ -249,7 +296,7 @@ module ca_tracker_entry
 
           // Cmp_FwdInvItoE must not drop a modified line: the entry writes it
           // back, sending WbMtoI before its RspIWb.
-          if (completion_opcode == NDR_CMP_FWD_INV_ITOE && installed_state == STATE_M) begin
+          if (completion_opcode == NDR_CMP_FWD_INV_ITOE && served_state == STATE_M) begin
             converted    <= 1'b1;
             writeback    <= 1'b1;
             request_done <= 1'b0;
@@ -263,16 +310,26 @@ module ca_tracker_entry
   end
 
   // ==========================================================================
-  // Answer to a forwarded request, from the state the fill installed
+  // Answer to a forwarded request
   // ==========================================================================
+  // The first answer is served from the state the fill installed, a later
+  // one from the state the previous answer left (S or I, never with data).
   assign installed_state = opcode == RING_RD ? data_state : STATE_M;
+  assign served_state    = answered ? answered_state : installed_state;
+
+  always_comb begin
+    state_after = STATE_I;
+    if (forward_opcode == NDR_CMP_FWD_CODE && served_state != STATE_I) begin
+      state_after = served_state == STATE_M ? STATE_I : STATE_S;
+    end
+  end
 
   always_comb begin
     response_opcode = HOM_RSP_I;
     data_opcode     = DRS_DATA_M;
     forward_data    = 1'b0;
     if (forward_opcode == NDR_CMP_FWD_CODE) begin
-      case (installed_state)
+      case (served_state)
         STATE_M: begin
           response_opcode = HOM_RSP_FWD_I;
           forward_data    = 1'b1;
@@ -286,7 +343,7 @@ module ca_tracker_entry
         default: response_opcode = HOM_RSP_I;
       endcase
     end else if (forward_opcode == NDR_CMP_FWD_INV_OWN) begin
-      case (installed_state)
+      case (served_state)
         STATE_M: begin
           response_opcode = HOM_RSP_FWD_I;
           forward_data    = 1'b1;
@@ -299,7 +356,7 @@ module ca_tracker_entry
         default: response_opcode = HOM_RSP_I;
       endcase
     end
-    if (forward_opcode == NDR_CMP_FWD_INV_ITOE && installed_state == STATE_M) begin
+    if (forward_opcode == NDR_CMP_FWD_INV_ITOE && served_state == STATE_M) begin
       response_opcode = HOM_RSP_I_WB;
     end
     if (writeback) begin
