@@ -406,14 +406,24 @@ module ca_lookup
 
   assign lock_set = request[13:6];
 
-  // The set compare of the tag injection is made at issue. No lookup issues
-  // in the cycle after a configuration request, so the compare always sees
-  // registers that every older configuration write has reached.
-  logic inject_tag_set;
+  // The set compare of the tag injection is made at issue, on the line of
+  // each source beside the arbiter, so that the arbiter's choice only
+  // selects a result. No lookup issues in the cycle after a configuration
+  // request, so the compare always sees registers that every older
+  // configuration write has reached.
+  logic [3:0] source_inject_set;
+  logic       inject_tag_set;
+
+  always_comb begin
+    source_inject_set[SOURCE_RING]   = request[13:6] == inject_set;
+    source_inject_set[SOURCE_SNOOP]  = snoop_header[HDR_LINE_LSB +: 8] == inject_set;
+    source_inject_set[SOURCE_FILL]   = fill_line[7:0] == inject_set;
+    source_inject_set[SOURCE_UPDATE] = update_line[7:0] == inject_set;
+  end
 
   always_ff @(posedge clk) begin
     stage1         <= issue;
-    inject_tag_set <= issue.line[7:0] == inject_set;
+    inject_tag_set <= source_inject_set[issue.source];
     if (!rst_n) begin
       stage1.valid <= 1'b0;
     end
