@@ -13,7 +13,8 @@ module ca_victim_select (
 
   logic [11:0] free_invalid;
   logic [11:0] at_level [4];
-  logic [11:0] candidates;
+  logic [11:0] first_invalid;
+  logic [11:0] first_at_level [4];
   logic [1:0]  top_level;
   logic [1:0]  age_step;
 
@@ -27,6 +28,23 @@ module ca_victim_select (
   end
 
   assign free_invalid = invalid & ~locked;
+
+  // First way of each candidate set, all found side by side so that the
+  // choice below is a single priority select
+  function automatic logic [11:0] first_way(input logic [11:0] ways);
+    logic [11:0] first;
+    for (int way = 0; way < 12; way++) begin
+      first[way] = ways[way] && (ways & ((12'(1) << way) - 12'd1)) == '0;
+    end
+    return first;
+  endfunction
+
+  always_comb begin
+    first_invalid = first_way(free_invalid);
+    for (int level = 0; level < 4; level++) begin
+      first_at_level[level] = first_way(at_level[level]);
+    end
+  end
 
   always_comb begin
     if (at_level[3] != '0) begin
@@ -42,8 +60,17 @@ module ca_victim_select (
 
   // Invalid ways first, else the first way with the largest value
   always_comb begin
-    candidates = free_invalid != '0 ? free_invalid : at_level[top_level];
-    victim = candidates & (~candidates + 12'd1);
+    if (free_invalid != '0) begin
+      victim = first_invalid;
+    end else if (at_level[3] != '0) begin
+      victim = first_at_level[3];
+    end else if (at_level[2] != '0) begin
+      victim = first_at_level[2];
+    end else if (at_level[1] != '0) begin
+      victim = first_at_level[1];
+    end else begin
+      victim = first_at_level[0];
+    end
   end
 
   assign found = ~locked != '0;
