@@ -886,15 +886,34 @@ module ca_lookup
   end
 
   // Data array, presented before A3
-  assign array_address    = stage2.line[7:0];
+  assign array_address = stage2.line[7:0];
+
+  // Write data is registered at A2 from the lookup in A1, so that the
+  // register alone drives the long wires to the twelve ways. The ring line
+  // of a WB and a fill's slot both stay in place until the lookup has left
+  // A2.
+  logic write_lookup;
+  logic write_data_clock;
+
+  assign write_lookup = stage1.valid && (stage1.source == SOURCE_FILL || stage1.source == SOURCE_RING && stage1.opcode == RING_WB);
+
   always_comb begin
     fill_line_data = '0;
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      fill_line_data |= stage2.slot == 2'(slot) ? fill_data[slot] : '0;
+      fill_line_data |= stage1.slot == 2'(slot) ? fill_data[slot] : '0;
     end
   end
 
-  assign array_write_data = stage2.source == SOURCE_FILL ? fill_line_data : line;
+  ca_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
+    array_write_data <= stage1.source == SOURCE_FILL ? fill_line_data : line;
+  end
 
   // Allocation is registered at A3 and takes effect at A4. The same-set
   // interlock keeps every lookup of the line out of A1 until then.
