@@ -577,6 +577,12 @@ module tb_adamite_ca;
     if (worst_data > 9 || worst_data == 0) begin
       ca_error($sformatf("snoop data latency %0d, bound 9", worst_data));
     end
+
+    // The datasheet also gives the design's own figures, 7, 6 and 8 cycles
+    if (worst_hit != 7 || worst_response != 6 || worst_data != 8) begin
+      ca_error($sformatf("latencies %0d, %0d and %0d differ from the datasheet's design figures 7, 6 and 8",
+                         worst_hit, worst_response, worst_data));
+    end
   endtask
 
   // ==========================================================================
@@ -848,6 +854,16 @@ module tb_adamite_ca;
     end
   endtask
 
+  task automatic read_set_together(int set, int tag_base);
+    int ids [12];
+    for (int way = 0; way < 12; way++) begin
+      ring_op(RING_RD, line_of(set, tag_base + way), ids[way]);
+    end
+    for (int way = 0; way < 12; way++) begin
+      wait_id(ids[way], 2000);
+    end
+  endtask
+
   task automatic expect_register(int index, int expected, string what);
     int value;
     cfg_read(index, value);
@@ -861,7 +877,7 @@ module tb_adamite_ca;
     int misses_before;
     int peer;
     int tid;
-    int bits [4];
+    int bits [3];
     start(3);
     set  = 5;
     peer = first_peer();
@@ -895,21 +911,30 @@ module tb_adamite_ca;
     cfg_write(REG_TAG_CE_COUNT, 0);
     expect_register(REG_TAG_CE_COUNT, 0, "tag CE count after clear");
 
-    // Every way, a bit in each field of the stored word: the hit is found
-    // from the corrected word
-    bits = '{2, 33, 39, 17};
+    // Every way, a bit in the tag, the state and the check field: the hit is
+    // found from the corrected word, and the rewritten word reads clean once
+    // the injection stops
     for (int way = 0; way < 12; way++) begin
-      cfg_write(REG_INJECT_CTRL, 32'h1 | (way << 3) | (bits[way % 4] << 8));
-      misses_before = system.slice.misses;
-      read_set(set, 100, RING_RD);
-      drain(1000);
-      expect_register(REG_TAG_CE_COUNT, 12, $sformatf("stuck tag bit %0d in way %0d", bits[way % 4], way));
-      if (system.slice.misses != misses_before) begin
-        ca_error($sformatf("a correctable tag error in way %0d turned a hit into a miss", way));
+      bits = '{(way * 5) % 32, 32 + way % 3, 35 + (way + 1) % 7};
+      foreach (bits[field]) begin
+        cfg_write(REG_INJECT_CTRL, 32'h1 | (way << 3) | (bits[field] << 8));
+        misses_before = system.slice.misses;
+        read_set_together(set, 100);
+        expect_register(REG_TAG_CE_COUNT, 12,
+                        $sformatf("stuck tag bit %0d in way %0d", bits[field], way));
+        cfg_write(REG_INJECT_CTRL, 0);
+        cfg_write(REG_TAG_CE_COUNT, 0);
+        read_set_together(set, 100);
+        expect_register(REG_TAG_CE_COUNT, 0,
+                        $sformatf("reads after a stuck tag bit %0d in way %0d", bits[field], way));
+        expect_register(REG_TAG_UE_COUNT, 0,
+                        $sformatf("reads after a stuck tag bit %0d in way %0d", bits[field], way));
+        if (system.slice.misses != misses_before) begin
+          ca_error($sformatf("a correctable tag error in way %0d, bit %0d, lost a line", way,
+                             bits[field]));
+        end
       end
-      cfg_write(REG_TAG_CE_COUNT, 0);
     end
-    cfg_write(REG_INJECT_CTRL, 0);
 
     // Double tag error: the way is lost, clean data comes again from memory
     read_set(set, 100, RING_RD);
@@ -1204,7 +1229,20 @@ module tb_adamite_ca;
   // Runs: stress and random
   // ==========================================================================
   task automatic run_random(int length, bit pressure);
+    int id;
     start(seed % 4);
+
+    // Misses back to back while no snoop or home credit comes: the block
+    // must hold them, not overrun its own transmit queues
+    if (pressure) begin
+      system.link.tx_zero[CLS_SNP] = 400;
+      system.link.tx_zero[CLS_HOM] = 400;
+      for (int index = 0; index < 24; index++) begin
+        ring_op(index % 3 == 0 ? RING_RD_OWN : RING_RD, line_of(64 + index, 60 + seed), id);
+      end
+      drain(4000);
+    end
+
     system.slice_round_trip = 30;
     traffic_settings(pressure ? 50 : 35, pressure ? 12 : 8);
     system.ring_limit = pressure ? 24 : 12;
