@@ -434,16 +434,23 @@ module ca_tracker
   // Copy: lower half at the start, upper half next. Message: the entry is
   // chosen at the start, then header, lower half and upper half follow. The
   // entry is selected one-hot.
+  // The half is folded into one select per entry and half, so that no
+  // single net steers all 8,192 inputs of the read bus.
+  logic [N-1:0] read_lower_select;
+  logic [N-1:0] read_upper_select;
+
   always_comb begin
-    read_select = reader_active ? reader_select : copy_select;
-    read_upper  = reader_active && (reader_message ? reader_step == 2'd3 : reader_step == 2'd1);
-    read_bus    = '0;
-    read_check  = '0;
+    read_select       = reader_active ? reader_select : copy_select;
+    read_upper        = reader_active && (reader_message ? reader_step == 2'd3 : reader_step == 2'd1);
+    read_lower_select = read_select & ~{N{read_upper}};
+    read_upper_select = read_select & {N{read_upper}};
+    read_bus          = '0;
+    read_check        = '0;
     for (int entry = 0; entry < N; entry++) begin
-      if (read_select[entry]) begin
-        read_bus   |= read_upper ? upper[entry] : lower[entry];
-        read_check |= read_upper ? upper_check[entry] : lower_check[entry];
-      end
+      read_bus   |= {256{read_lower_select[entry]}} & lower[entry];
+      read_bus   |= {256{read_upper_select[entry]}} & upper[entry];
+      read_check |= {10{read_lower_select[entry]}} & lower_check[entry];
+      read_check |= {10{read_upper_select[entry]}} & upper_check[entry];
     end
   end
 
