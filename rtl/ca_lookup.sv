@@ -653,6 +653,7 @@ module ca_lookup
   logic        source_checks;
   logic        data_clash;
   logic        tag_error;
+  logic        error_rewrite;
   logic        proceed;
   logic        hold_snoop;
   logic [2:0]  new_state;
@@ -670,6 +671,12 @@ module ca_lookup
   // way at A2 when the lookup just ahead of it reads a line.
   assign data_clash = stage3.valid && stage3.data_read;
   assign tag_error     = stage2.valid && source_checks && !stage2.replay && (correctable != '0 || uncorrectable != '0);
+
+  // One replay at a time, because the saved words belong to one set. A
+  // lookup that finds an error while another source's replay is pending
+  // neither rewrites nor saves its words. It is not counted and starts again
+  // from its source as an ordinary lookup once that replay has gone.
+  assign error_rewrite = tag_error && !(ring_replay || snoop_replay || update_replay);
 
   always_comb begin
     decision           = '0;
@@ -697,8 +704,8 @@ module ca_lookup
       decision.valid = 1'b0;
     end else if (tag_error) begin
       // Rewrite the erroring words and replay from the source
-      decision.tag_write = correctable | uncorrectable;
-      decision.rewrite   = 1'b1;
+      decision.tag_write = error_rewrite ? correctable | uncorrectable : '0;
+      decision.rewrite   = error_rewrite;
     end else begin
       case (stage2.source)
         SOURCE_RING: begin
@@ -942,8 +949,8 @@ module ca_lookup
   assign snoop_pop    = stage2.valid && stage2.source == SOURCE_SNOOP && proceed;
   assign update_done  = stage2.valid && stage2.source == SOURCE_UPDATE && proceed;
   assign update_done_entry = stage2.entry;
-  assign count_tag_ce = tag_error && correctable != '0;
-  assign count_tag_ue = tag_error && uncorrectable != '0;
+  assign count_tag_ce = error_rewrite && correctable != '0;
+  assign count_tag_ue = error_rewrite && uncorrectable != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -954,13 +961,13 @@ module ca_lookup
     end else begin
       // A replay is a single pass, whatever its outcome
       if (stage2.valid && stage2.source == SOURCE_RING) begin
-        ring_replay <= tag_error;
+        ring_replay <= error_rewrite;
       end
       if (stage2.valid && stage2.source == SOURCE_SNOOP) begin
-        snoop_replay <= tag_error;
+        snoop_replay <= error_rewrite;
       end
       if (stage2.valid && stage2.source == SOURCE_UPDATE) begin
-        update_replay <= tag_error;
+        update_replay <= error_rewrite;
       end
 
       if (hold_snoop) begin
@@ -972,7 +979,7 @@ module ca_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (tag_error && stage2.source == SOURCE_UPDATE) begin
+    if (error_rewrite && stage2.source == SOURCE_UPDATE) begin
       update_replay_entry <= stage2.entry;
     end
   end
@@ -985,7 +992,7 @@ module ca_lookup
 
   ca_clock_gate u_rewrite_gate (
     .clk         (clk),
-    .enable      (tag_error),
+    .enable      (error_rewrite),
     .test_enable (scan_en),
     .gated_clk   (rewrite_clock)
   );
