@@ -59,6 +59,14 @@ module ca_data_out
   assign lower_active = stage5.valid && stage5.data_read;
   assign upper_active = stage6.valid && stage6.data_read;
 
+  // A copy of upper_active of its own steers the half multiplexers, which
+  // keeps the stage register's other loads off that path.
+  logic upper_phase;
+
+  always_ff @(posedge clk) begin
+    upper_phase <= stage5.valid && stage5.data_read;
+  end
+
   always_ff @(posedge clk) begin
     if (stage5.valid && stage5.data_read) begin
       owner_fill        <= stage5.from_fill;
@@ -84,7 +92,7 @@ module ca_data_out
     end
   end
 
-  assign fill_half = upper_active ? fill_line[511:256] : fill_line[255:0];
+  assign fill_half = upper_phase ? fill_line[511:256] : fill_line[255:0];
 
   always_comb begin
     inject_bits = 256'(1) << inject_ctrl[13:8];
@@ -95,7 +103,7 @@ module ca_data_out
 
   always_comb begin
     half_check = owner_check;
-    if (upper_active) begin
+    if (upper_phase) begin
       half = read_data[511:256];
     end else begin
       half = read_data[255:0] ^ (owner_inject ? inject_bits : '0);
