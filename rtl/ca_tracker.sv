@@ -104,8 +104,14 @@ module ca_tracker
   output logic         tracker_idle
 );
 
-  localparam int N  = TRACKER_ENTRIES;
-  localparam int EB = $clog2(N);
+  // One entry beyond TRACKER_ENTRIES is kept for the writeback of a
+  // SnpInvItoE that finds a modified line. With every other entry held by
+  // misses that wait on peer requests, that snoop would otherwise wait for
+  // an entry at the head of the snoop queue, and the peers' snoops behind it
+  // would never be answered.
+  localparam int N     = TRACKER_ENTRIES + 1;
+  localparam int EB    = $clog2(N);
+  localparam int SPARE = TRACKER_ENTRIES;
 
   // Entry numbers are six bits outside the tracker
   typedef logic [EB-1:0] index_t;
@@ -182,11 +188,19 @@ module ca_tracker
   // because the choice takes effect an edge later.
   logic [N-1:0] free;
   logic [N-1:0] claimed;
+  logic [N-1:0] available;
+  logic         snoop_choice;
   logic [N-1:0] free_after_first;
   index_t       free_first_index;
   index_t       free_second_index;
 
-  assign free             = (~valid | releasing) & ~claimed;
+  // The spare entry is offered only to a snoop in A2
+  always_ff @(posedge clk) begin
+    snoop_choice <= match_lookup.valid && match_lookup.source == SOURCE_SNOOP;
+  end
+
+  assign available        = (~valid | releasing) & ~claimed;
+  assign free             = snoop_choice ? available : available & ~(N'(1) << SPARE);
   assign free_first_index = first_of(free);
   assign free_first       = 6'(free_first_index);
   assign free_after_first = free & ~(N'(1) << free_first_index);
