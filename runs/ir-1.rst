@@ -9,8 +9,8 @@ Run ir-1: placed grid drop
 1. Run
 ======
 
-The flow's own drop analysis (``make ir``) ran on the placed layout of
-a19eea6 at the slow corner. Cells switch at an activity of 0.1, every macro
+The flow's own drop analysis (``make ir``) ran on a placed layout of the RTL
+at a19eea6, at the slow corner. Cells switch at an activity of 0.1, every macro
 draws the power that the specification counts for it, and the block is fed
 at its M9 supply pins. M8 and M9 take the extraction rules' resistance,
 because the platform gives them none. The total was 133 mW, 82 mW of it in
@@ -33,17 +33,18 @@ clock's rate, which the workload will not do.
 3. Trials
 =========
 
-The table gives the worst drop of each trial. Each was a full run from the
-power grid on.
+The table gives the worst drop of each trial. Each trial was a full run
+from the power grid on, from a clean copy of the committed floorplan, so its
+placement differs from the first run's in more than the trial's setting.
 
-==========================================  =========  =========  ==========
-Trial                                       VDD (%)    VSS (%)    WNS (ps)
-==========================================  =========  =========  ==========
-Grid as built (M5 and M6 straps at 5.4 um)  2.86       3.03       -145.5
-M5 straps at 2.7 um                         2.46       2.21       -161.4
-Clock gates padded by 30 sites              3.86       4.14       -163.3
+==========================================  =========  =========
+Trial                                       VDD (%)    VSS (%)
+==========================================  =========  =========
+Grid as built (M5 and M6 straps at 5.4 um)  2.86       3.03
+M5 straps at 2.7 um                         2.46       2.21
+Clock gates padded by 30 sites              3.86       4.14
 M8 and M9 mesh at 10.8 um                   not built  not built
-==========================================  =========  =========  ==========
+==========================================  =========  =========
 
 Denser M5 straps lower the drop but take 14% of the M5 tracks that the column
 buses use. Padding the clock gates moved the cluster rather than breaking
