@@ -134,6 +134,7 @@ module ca_lookup
   logic    update_replay;
   logic [5:0] update_replay_entry;
   logic    fill_priority;
+  logic    ring_starved;
 
   ca_lookup_arbiter u_arbiter (
     .init_done             (init_done),
@@ -146,6 +147,7 @@ module ca_lookup
     .snoop_header          (snoop_header),
     .snoop_replay          (snoop_replay),
     .fill_priority         (fill_priority),
+    .ring_starved          (ring_starved),
     .fill_valid            (fill_valid),
     .fill_slot             (fill_slot),
     .fill_line             (fill_line),
@@ -983,6 +985,28 @@ module ca_lookup
       update_replay_entry <= stage2.entry;
     end
   end
+
+  // Snoops win every tie with the ring head, so a steady stream of snoops to
+  // its set, or using up the HOM room, could hold it back for ever. After
+  // eight snoops have started ahead of a waiting ring head, snoops are held
+  // until the ring head has started once.
+  logic [3:0] ring_losses;
+  logic       ring_head_waits;
+
+  assign ring_head_waits = request_valid && (request[79:76] != RING_WB || line_valid && !line_reserved)
+                        && !(stage2.valid && stage2.source == SOURCE_RING);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_losses <= '0;
+    end else if (!request_valid || stage1.valid && stage1.source == SOURCE_RING) begin
+      ring_losses <= '0;
+    end else if (ring_head_waits && stage1.valid && stage1.source == SOURCE_SNOOP && !ring_losses[3]) begin
+      ring_losses <= ring_losses + 4'd1;
+    end
+  end
+
+  assign ring_starved = ring_losses[3];
 
   // ==========================================================================
   // A3 to A7

@@ -21,6 +21,7 @@ module ca_lookup_arbiter
   input  logic [77:0]  snoop_header,
   input  logic         snoop_replay,
   input  logic         fill_priority,
+  input  logic         ring_starved,
 
   // Fill queue slot next to issue
   input  logic         fill_valid,
@@ -201,9 +202,10 @@ module ca_lookup_arbiter
 
   // While a replay waits, only its own source issues. A held snoop lets
   // waiting fills go first; once none waits it tries again, because the
-  // fill that held it may have left before the hold was registered.
+  // fill that held it may have left before the hold was registered. A
+  // starved ring head holds snoops back, but never a snoop's replay.
   assign snoop_ready = snoop_valid && !snoop_in_flight
-                    && (snoop_replay || !(fill_priority && fill_valid) && !replay_pending)
+                    && (snoop_replay || !(fill_priority && fill_valid) && !replay_pending && !ring_starved)
                     && hom_ok && data_ok
                     && (snoop_forwards ? drs_ok : 5'(hom_free) >= hom_pending + 5'd3)
                     && !set_busy(snoop_line[7:0], stage1, stage2, stage3);
