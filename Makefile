@@ -19,7 +19,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan_swap place ir picture early check-floorplan \
-        bench model ci clean-flow FORCE
+        bench mutants model ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -135,6 +135,9 @@ check-floorplan: $(B)/3_place.odb
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
 # Protocol models, outside CI.
 MODELS = $(wildcard model/*.m)
 model:
@@ -148,7 +151,7 @@ model:
 	done
 
 # What CI runs after installing its tools.
-ci: bench place early check-floorplan
+ci: bench mutants place early check-floorplan
 
 clean-flow:
 	rm -rf $(B)
