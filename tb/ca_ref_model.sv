@@ -1437,8 +1437,8 @@ package ca_ref_pkg;
 
     function bit conflict_required(logic [39:0] line, longint t_in);
       foreach (tracker[rtid]) begin
-        if (!tracker[rtid].writeback && tracker[rtid].line == line &&
-            tracker[rtid].t_alloc < t_in && !tracker[rtid].done) begin
+        if (!tracker[rtid].writeback && tracker[rtid].line == line && tracker[rtid].t_alloc < t_in &&
+            (!tracker[rtid].done || tracker[rtid].t_done > t_in + 2)) begin
           return 1;
         end
       end
@@ -1512,8 +1512,10 @@ package ca_ref_pkg;
       if (snoops[key].size() == 0) begin
         snoops.delete(key);
       end
-      last_response[key] = message.opcode;
-      response_latency[key] = int'(ca_now - record.t_in);
+      if (!record.from_forward) begin
+        last_response[key]    = message.opcode;
+        response_latency[key] = int'(ca_now - record.t_in);
+      end
       kind   = record.snoop.opcode;
       line   = message.line();
       after  = 0;

@@ -793,25 +793,43 @@ module tb_adamite_ca;
     end
     ring_and_wait(RING_RD, line);
 
-    // Snoop against a line that waits for its fill
+    // Snoop against a line whose data and completion have arrived. The
+    // peer's request reaches the home late, so the slice's completion has no
+    // force_ack and its entry ends once it has taken both. A snoop at the
+    // arrival can still meet the entry; a later one is held for the fill and
+    // answered from the filled state (E).
     system.fixed_round_trip = 1;
     system.slice_round_trip = 60;
-    for (int offset = 0; offset <= 6; offset++) begin
-      line = line_of(210 + offset, 6);
+    system.peer_request_lag = 200;
+    for (int offset = -4; offset <= 8; offset++) begin
+      line = line_of(220 + offset, 6);
       ring_op(RING_RD, line, id);
       while (!system.slice.request_out(line)) begin
         cycles(1);
       end
-      t_fill = cycle + 58;
+      t_fill = cycle + 60;
+
+      // The peer asks only after it has answered the slice's own snoop, so
+      // that its answer is not RspCnflt
+      cycles(12);
       system.snoop_at = t_fill + offset;
-      void'(system.peers[peer].issue(line, offset % 2 == 0 ? HOM_RD_DATA : HOM_RD_INV_OWN));
+      void'(system.peers[peer].issue(line, (offset + 4) % 2 == 0 ? HOM_RD_DATA : HOM_RD_INV_OWN));
       tid = peer_tid(peer, line);
       key = message_key(peer, tid, line);
       drain(3000);
       outcome = system.slice.last_response.exists(key) ? system.slice.last_response[key] : -1;
-      ca_note($sformatf("snoop %0d cycles after the fill data answered %s", offset,
+      ca_note($sformatf("snoop %0d cycles after the data and completion answered %s", offset,
                         hom_name(outcome)));
+      if (offset >= 2 && outcome != ((offset + 4) % 2 == 0 ? HOM_RSP_S : HOM_RSP_I)) begin
+        ca_error($sformatf("snoop %0d cycles after the fill data answered %s, not from the filled E",
+                           offset, hom_name(outcome)));
+      end
+      if (offset <= -3 && outcome != HOM_RSP_CNFLT) begin
+        ca_error($sformatf("snoop %0d cycles before the fill data answered %s, not RspCnflt",
+                           -offset, hom_name(outcome)));
+      end
     end
+    system.peer_request_lag = 0;
     system.fixed_round_trip = 0;
 
     // Every tracker entry answers each kind of Cmp_Fwd: the slice's misses
