@@ -409,8 +409,6 @@ module ca_tracker
   logic         start_copy;
   logic         fill_full;
   logic         fill_empty;
-  logic [N-1:0] read_select;
-  logic         read_upper;
   logic [255:0] read_bus;
   logic [9:0]   read_check;
 
@@ -421,24 +419,41 @@ module ca_tracker
   assign start_message = drs_want && !drs_busy && 5'(drs_free) >= drs_pending + 5'd3;
   assign start_copy    = !reader_active && !start_message && want_copy != '0 && !fill_full;
 
+  // Reader state of the next cycle
+  logic         next_active;
+  logic         next_message;
+  logic [1:0]   next_step;
+  logic [N-1:0] next_select;
+  logic         next_upper;
+
+  always_comb begin
+    next_active  = reader_active && !(reader_step == 2'd3 || (!reader_message && reader_step == 2'd1));
+    next_message = reader_message;
+    next_step    = reader_step + 2'd1;
+    next_select  = reader_select;
+    if (start_message || start_copy) begin
+      next_active  = 1'b1;
+      next_message = start_message;
+      next_step    = 2'd1;
+      next_select  = start_message ? N'(1) << message_entry : copy_select;
+    end
+    next_upper = next_active && (next_message ? next_step == 2'd3 : next_step == 2'd1);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reader_active <= 1'b0;
-    end else if (start_message || start_copy) begin
-      reader_active <= 1'b1;
-    end else if (reader_step == 2'd3 || (!reader_message && reader_step == 2'd1)) begin
-      reader_active <= 1'b0;
+    end else begin
+      reader_active <= next_active;
     end
   end
 
   always_ff @(posedge clk) begin
+    reader_message <= next_message;
+    reader_select  <= next_select;
+    reader_step    <= next_step;
     if (start_message || start_copy) begin
-      reader_message <= start_message;
-      reader_entry   <= start_message ? message_entry : copy_entry;
-      reader_select  <= start_message ? N'(1) << message_entry : copy_select;
-      reader_step    <= 2'd1;
-    end else begin
-      reader_step <= reader_step + 2'd1;
+      reader_entry <= start_message ? message_entry : copy_entry;
     end
   end
 
@@ -447,17 +462,30 @@ module ca_tracker
 
   // Copy: lower half at the start, upper half next. Message: the entry is
   // chosen at the start, then header, lower half and upper half follow. The
-  // entry is selected one-hot.
-  // The half is folded into one select per entry and half, so that no
-  // single net steers all 8,192 inputs of the read bus.
+  // entry is selected one-hot, with one select per entry and half that is
+  // registered with the reader's state, and so is the end of a copy. Only
+  // the first half of a copy is selected by the copy choice itself.
+  logic [N-1:0] lower_pick;
+  logic [N-1:0] upper_pick;
+  logic [N-1:0] copy_pick;
   logic [N-1:0] read_lower_select;
   logic [N-1:0] read_upper_select;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lower_pick <= '0;
+      upper_pick <= '0;
+      copy_pick  <= '0;
+    end else begin
+      lower_pick <= next_active && !next_upper ? next_select : '0;
+      upper_pick <= next_upper ? next_select : '0;
+      copy_pick  <= next_active && !next_message ? next_select : '0;
+    end
+  end
+
   always_comb begin
-    read_select       = reader_active ? reader_select : copy_select;
-    read_upper        = reader_active && (reader_message ? reader_step == 2'd3 : reader_step == 2'd1);
-    read_lower_select = read_select & ~{N{read_upper}};
-    read_upper_select = read_select & {N{read_upper}};
+    read_lower_select = lower_pick | (reader_active ? '0 : copy_select);
+    read_upper_select = upper_pick;
     read_bus          = '0;
     read_check        = '0;
     for (int entry = 0; entry < N; entry++) begin
@@ -512,7 +540,7 @@ module ca_tracker
         message_sent = reader_select;
       end
     end else if (reader_active) begin
-      copy_done = reader_select;
+      copy_done = copy_pick;
     end
   end
 
