@@ -9,3 +9,4 @@ place-4d,place,-381.1,-680998.1,5.0,,,,114073,80727,19e0142,router effort high o
 cts-1a,cts,-264.1,-801670.3,1.0,,,96381,,80727,2d0c67d,first clock tree; station 76 ps and ring stop 60 ps from the mean arrival; builder skew 88.8 ps
 cts-1b,cts,-206.5,-511514.9,0.7,,,95963,,80727,47dc71d,station branch and port leaf balancing; every port register within 15 ps of the mean at SS and FF
 grt-1,grt,,,,0.22,,,,80727,47dc71d,global route of cts-1a overflows: 22% of the die over capacity; peak 281% in the way channels; not routed in detail
+place-7,place,-131.3,-276318.1,5.0,0.0974,,94153,108759,85533,4703e8b,clean checkout; data field by half lines; data-out correction still the worst stage
