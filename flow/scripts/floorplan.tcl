@@ -228,12 +228,27 @@ if {[llength $unplaced]} {
 # Register regions
 # ============================================================================
 # The through-bus station sits in its channel over the middle row, halfway
-# along both buses, and every port register stays near its own pins.
+# along both buses, each column head above its own channel, and every port
+# register stays near its own pins.
 set station [lmap inst [$block getInsts] {
     expr {[regexp [lindex $::env(STATION_PATTERN) 0] [$inst getName]] ? $inst : [continue]}
 }]
 guide_region station [list $station_x0 $middle_row_y0 \
     [expr {$station_x0 + $::env(STATION_CHANNEL)}] [expr {$middle_row_y0 + $data_height}]] $station
+
+# Each column head sits just north of its column's way channel, where the
+# column's read chain ends. Left free, the placer drew the heads into the
+# inner channels, and their outputs ran back down through the field.
+set head_pattern [lindex $::env(HEAD_PATTERN) 0]
+set field_y1 [expr {$field_y0 + $field_height}]
+for {set column 0} {$column < $columns} {incr column} {
+    set heads [lmap inst [$block getInsts] {
+        expr {[regexp $head_pattern [$inst getName] -> index] && $index == $column ? $inst : [continue]}
+    }]
+    set head_x0 [expr {[column_x $column] + $data_width}]
+    guide_region column_head_$column [list $head_x0 $field_y1 \
+        [expr {$head_x0 + $::env(WAY_CHANNEL)}] [expr {$field_y1 + $::env(HEAD_DEPTH)}]] $heads
+}
 
 set reach $::env(PORT_REGISTER_REACH)
 set link_x1 [expr {min($die_width / 2, $repl_x - $halo)}]
