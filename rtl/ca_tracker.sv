@@ -169,13 +169,23 @@ module ca_tracker
   // ==========================================================================
   // Lowest index of a request vector
   // ==========================================================================
+  // Each bit looks at all lower bits at once, so that the choice is a
+  // balanced tree rather than a chain through every entry.
+  function automatic logic [N-1:0] first_one(input logic [N-1:0] request);
+    logic [N-1:0] first;
+    for (int entry = 0; entry < N; entry++) begin
+      first[entry] = request[entry] && (request & ((N'(1) << entry) - N'(1))) == '0;
+    end
+    return first;
+  endfunction
+
   function automatic index_t first_of(input logic [N-1:0] request);
-    index_t index;
+    logic [N-1:0] first;
+    index_t       index;
+    first = first_one(request);
     index = '0;
-    for (int entry = N - 1; entry >= 0; entry--) begin
-      if (request[entry]) begin
-        index = EB'(entry);
-      end
+    for (int entry = 0; entry < N; entry++) begin
+      index |= first[entry] ? EB'(entry) : '0;
     end
     return index;
   endfunction
@@ -414,7 +424,7 @@ module ca_tracker
 
   assign message_entry = first_of(want_message);
   assign copy_entry    = first_of(want_copy);
-  assign copy_select   = want_copy & (~want_copy + N'(1));
+  assign copy_select   = first_one(want_copy);
   assign drs_want      = !reader_active && want_message != '0;
   assign start_message = drs_want && !drs_busy && 5'(drs_free) >= drs_pending + 5'd3;
   assign start_copy    = !reader_active && !start_message && want_copy != '0 && !fill_full;
