@@ -136,13 +136,49 @@ module ca_lookup
   logic    fill_priority;
   logic    ring_starved;
 
+  // Retry places for ring requests that wait on the tracker
+  localparam int PLACES = 2;
+
+  logic [PLACES-1:0] place_valid;
+  logic [3:0]        place_opcode [PLACES];
+  logic [7:0]        place_id [PLACES];
+  line_t             place_line [PLACES];
+  logic [3:0]        place_wait [PLACES];
+  logic              place_order;
+  logic              retry_due;
+  logic              retry_due_place;
+  logic              replay_from_retry;
+  logic              replay_place;
+  logic              head_replay;
+  logic              retry_replay;
+  logic              retry_select;
+  logic              retry_place;
+  logic              retry_issue;
+  logic              stage1_retry;
+  logic              stage1_place;
+  logic              stage2_retry;
+  logic              stage2_place;
+  logic [7:0]        ring_set;
+
+  assign head_replay  = ring_replay && !replay_from_retry;
+  assign retry_replay = ring_replay && replay_from_retry;
+  assign retry_select = retry_replay || !head_replay && retry_due;
+  assign retry_place  = retry_replay ? replay_place : retry_due_place;
+  assign ring_set     = retry_select ? place_line[retry_place][7:0] : request[13:6];
+
   ca_lookup_arbiter u_arbiter (
     .init_done             (init_done),
     .request_valid         (request_valid),
     .request               (request),
     .line_valid            (line_valid),
     .ring_line_pending     (line_reserved),
-    .ring_replay           (ring_replay),
+    .ring_replay           (head_replay),
+    .ring_retry_waits      (place_valid != '0),
+    .retry_valid           (retry_select),
+    .retry_line            (place_line[retry_place]),
+    .retry_opcode          (place_opcode[retry_place]),
+    .retry_id              (place_id[retry_place]),
+    .retry_replay          (retry_replay),
     .snoop_valid           (snoop_valid),
     .snoop_header          (snoop_header),
     .snoop_replay          (snoop_replay),
@@ -177,6 +213,7 @@ module ca_lookup
     .tracker_drs_remaining (tracker_drs_remaining),
     .issue                 (issue),
     .fill_issue            (fill_issue),
+    .retry_issue           (retry_issue),
     .hom_pending           (hom_pending),
     .drs_pending           (drs_pending),
     .drs_busy              (drs_busy),
@@ -397,16 +434,17 @@ module ca_lookup
   // ==========================================================================
   // A1: configuration, tag check and tracker match
   // ==========================================================================
-  // Ways locked in the set of the ring request at the head, the only source
-  // that chooses a victim. Every allocation that can lock a way of that set
-  // is already in the tracker when the request issues.
+  // Ways locked in the set of the ring request on offer (the head or a
+  // retry place), the only source that chooses a victim. Every allocation
+  // that can lock a way of that set is already in the tracker when the
+  // request issues.
   logic [11:0] issue_locked;
 
   always_ff @(posedge clk) begin
     issue_locked <= locked_ways;
   end
 
-  assign lock_set = request[13:6];
+  assign lock_set = ring_set;
 
   // The set compare of the tag injection is made at issue, on the line of
   // each source beside the arbiter, so that the arbiter's choice only
@@ -417,7 +455,7 @@ module ca_lookup
   logic       inject_tag_set;
 
   always_comb begin
-    source_inject_set[SOURCE_RING]   = request[13:6] == inject_set;
+    source_inject_set[SOURCE_RING]   = ring_set == inject_set;
     source_inject_set[SOURCE_SNOOP]  = snoop_header[HDR_LINE_LSB +: 8] == inject_set;
     source_inject_set[SOURCE_FILL]   = fill_line[7:0] == inject_set;
     source_inject_set[SOURCE_UPDATE] = update_line[7:0] == inject_set;
@@ -425,6 +463,8 @@ module ca_lookup
 
   always_ff @(posedge clk) begin
     stage1         <= issue;
+    stage1_retry   <= retry_issue;
+    stage1_place   <= retry_place;
     inject_tag_set <= source_inject_set[issue.source];
     if (!rst_n) begin
       stage1.valid <= 1'b0;
@@ -492,6 +532,22 @@ module ca_lookup
 
   assign match_lookup = stage1;
 
+  // A ring request never overtakes a parked request to its line: the head
+  // compares with every place, a retry with the older place only.
+  logic [PLACES-1:0] place_same_line;
+  logic              parked_ahead;
+
+  always_comb begin
+    for (int place = 0; place < PLACES; place++) begin
+      place_same_line[place] = place_valid[place] && place_line[place] == stage1.line;
+    end
+    if (stage1_retry) begin
+      parked_ahead = place_same_line[!stage1_place] && place_order == !stage1_place;
+    end else begin
+      parked_ahead = place_same_line != '0;
+    end
+  end
+
   // Check bits of the ring line at the head, which stays there until its WB
   // leaves A2. The code is linear, so each half is encoded in four quarters
   // at A1 and the quarters are summed at A2.
@@ -548,6 +604,7 @@ module ca_lookup
   logic        matched_miss;
   logic        matched_writeback;
   logic        matched_fill;
+  logic        matched_parked;
 
   always_ff @(posedge clk) begin
     stage2            <= stage1;
@@ -562,6 +619,9 @@ module ca_lookup
     matched_miss      <= match_miss;
     matched_writeback <= match_writeback;
     matched_fill      <= match_fill;
+    matched_parked    <= parked_ahead;
+    stage2_retry      <= stage1_retry;
+    stage2_place      <= stage1_place;
     if (!rst_n) begin
       stage2.valid <= 1'b0;
     end
@@ -657,6 +717,7 @@ module ca_lookup
   logic        tag_error;
   logic        error_rewrite;
   logic        proceed;
+  logic        park_reason;
   logic        hold_snoop;
   logic [2:0]  new_state;
   logic        state_change;
@@ -691,6 +752,7 @@ module ca_lookup
     decision.slot      = stage2.slot;
     decision.entry     = stage2.entry;
     proceed            = 1'b0;
+    park_reason        = 1'b0;
     hold_snoop         = 1'b0;
     new_state          = hit_state;
     state_change       = 1'b0;
@@ -713,8 +775,9 @@ module ca_lookup
         SOURCE_RING: begin
           if (stage2.configuration) begin
             proceed = 1'b1;
-          end else if (matched_miss || matched_writeback || matched_fill) begin
-            proceed = 1'b0;
+          end else if (matched_miss || matched_writeback || matched_fill || matched_parked) begin
+            proceed     = 1'b0;
+            park_reason = 1'b1;
           end else if (hit && (hit_state == STATE_M || hit_state == STATE_E || stage2.opcode == RING_RD)
                        && !(hit_response_ok && (stage2.opcode == RING_WB || hit_beats_ok && !data_clash))) begin
             // Hit without room for its answer yet
@@ -766,6 +829,8 @@ module ca_lookup
               decision.data_check  = victim_word[LOWER_CHECK_LSB +: 20];
               decision.hom_writeback = 1'b1;
             end
+          end else begin
+            park_reason = !victim_found;
           end
         end
 
@@ -947,7 +1012,7 @@ module ca_lookup
   assign line_reserved = ring_line_pending || (allocate && allocate_opcode == RING_WB);
 
   // Source handshakes
-  assign request_pop  = stage2.valid && stage2.source == SOURCE_RING && proceed;
+  assign request_pop  = stage2.valid && stage2.source == SOURCE_RING && !stage2_retry && (proceed || park);
   assign snoop_pop    = stage2.valid && stage2.source == SOURCE_SNOOP && proceed;
   assign update_done  = stage2.valid && stage2.source == SOURCE_UPDATE && proceed;
   assign update_done_entry = stage2.entry;
@@ -957,13 +1022,16 @@ module ca_lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_replay   <= 1'b0;
+      replay_from_retry <= 1'b0;
       snoop_replay  <= 1'b0;
       update_replay <= 1'b0;
       fill_priority <= 1'b0;
     end else begin
       // A replay is a single pass, whatever its outcome
       if (stage2.valid && stage2.source == SOURCE_RING) begin
-        ring_replay <= error_rewrite;
+        ring_replay       <= error_rewrite;
+        replay_from_retry <= stage2_retry;
+        replay_place      <= stage2_place;
       end
       if (stage2.valid && stage2.source == SOURCE_SNOOP) begin
         snoop_replay <= error_rewrite;
@@ -983,6 +1051,67 @@ module ca_lookup
   always_ff @(posedge clk) begin
     if (error_rewrite && stage2.source == SOURCE_UPDATE) begin
       update_replay_entry <= stage2.entry;
+    end
+  end
+
+  // ==========================================================================
+  // Retry places
+  // ==========================================================================
+  // A ring read whose line has an entry, a fill or an older parked request,
+  // or whose set has every way locked, leaves the head for one of two
+  // places, so that the requests behind it go on. A place is offered again
+  // 15 cycles after each attempt, and at once for its replay. A miss that
+  // only waits for a free entry stays at the head, because with the tracker
+  // full an entry ends every few cycles; parking those misses slowed a
+  // stream of modified-victim misses by 3%.
+  logic                park;
+  logic                park_place;
+  logic [PLACES-1:0]   place_due;
+
+  assign park = stage2.valid && stage2.source == SOURCE_RING && !stage2_retry && !stage2.configuration
+             && stage2.opcode != RING_WB && !tag_error && park_reason && place_valid != '1;
+  assign park_place = place_valid[0];
+
+  always_comb begin
+    for (int place = 0; place < PLACES; place++) begin
+      place_due[place] = place_valid[place] && place_wait[place] == '0
+                      && !(stage1.valid && stage1_retry && stage1_place == 1'(place))
+                      && !(stage2.valid && stage2_retry && stage2_place == 1'(place));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_valid     <= '0;
+      place_order     <= 1'b0;
+      retry_due       <= 1'b0;
+      retry_due_place <= 1'b0;
+    end else begin
+      retry_due       <= place_due != '0;
+      retry_due_place <= place_due == '1 ? place_order : place_due[1];
+
+      for (int place = 0; place < PLACES; place++) begin
+        if (place_wait[place] != '0) begin
+          place_wait[place] <= place_wait[place] - 4'd1;
+        end
+      end
+
+      if (park) begin
+        place_valid[park_place]  <= 1'b1;
+        place_opcode[park_place] <= stage2.opcode;
+        place_id[park_place]     <= stage2.ring_id;
+        place_line[park_place]   <= stage2.line;
+        place_wait[park_place]   <= '1;
+        place_order              <= !park_place;
+      end
+
+      if (stage2.valid && stage2.source == SOURCE_RING && stage2_retry) begin
+        if (proceed) begin
+          place_valid[stage2_place] <= 1'b0;
+        end else begin
+          place_wait[stage2_place] <= '1;
+        end
+      end
     end
   end
 

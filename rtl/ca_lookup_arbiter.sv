@@ -15,6 +15,14 @@ module ca_lookup_arbiter
   input  logic         line_valid,
   input  logic         ring_line_pending,
   input  logic         ring_replay,
+  input  logic         ring_retry_waits,
+
+  // Ring request waiting in a retry place
+  input  logic         retry_valid,
+  input  line_t        retry_line,
+  input  logic [3:0]   retry_opcode,
+  input  logic [7:0]   retry_id,
+  input  logic         retry_replay,
 
   // Snoop head
   input  logic         snoop_valid,
@@ -61,6 +69,7 @@ module ca_lookup_arbiter
   /* verilator lint_on UNUSEDSIGNAL */
   output lookup_t      issue,
   output logic         fill_issue,
+  output logic         retry_issue,
   output logic [4:0]   hom_pending,
   output logic [4:0]   drs_pending,
   output logic         drs_busy,
@@ -184,6 +193,7 @@ module ca_lookup_arbiter
   logic       ring_write;
   logic       ring_configuration;
   logic       ring_ready;
+  logic       retry_ready;
   logic       snoop_in_flight;
   logic       update_in_flight;
   logic       ring_in_flight;
@@ -198,7 +208,7 @@ module ca_lookup_arbiter
 
   logic replay_pending;
 
-  assign replay_pending = ring_replay | snoop_replay | update_replay;
+  assign replay_pending = ring_replay | retry_replay | snoop_replay | update_replay;
 
   // While a replay waits, only its own source issues. A held snoop lets
   // waiting fills go first; once none waits it tries again, because the
@@ -225,20 +235,27 @@ module ca_lookup_arbiter
 
   always_comb begin
     if (ring_configuration) begin
-      ring_ready = response_ok;
+      ring_ready = response_ok && !ring_retry_waits;
     end else begin
       ring_ready = hom_ok && snoop_ok && (ring_read || line_valid && !ring_line_pending)
                 && !set_busy(ring_line[7:0], stage1, stage2, stage3);
     end
-    ring_ready = ring_ready && request_valid && !ring_in_flight && (ring_replay || !replay_pending);
+    ring_ready = ring_ready && request_valid && !ring_in_flight && !retry_valid && (ring_replay || !replay_pending);
   end
 
+  // A retry place is offered in place of the ring head, so both share one
+  // lookup in A1 and A2. A configuration request waits until no ring
+  // request is parked, to take effect for every lookup after it.
+  assign retry_ready = retry_valid && !ring_in_flight && hom_ok && snoop_ok && (retry_replay || !replay_pending)
+                    && !set_busy(retry_line[7:0], stage1, stage2, stage3);
+
   // ==========================================================================
-  // Selection: snoop, fill, state update, ring request
+  // Selection: snoop, fill, state update, retry place, ring request
   // ==========================================================================
   always_comb begin
-    issue      = '0;
-    fill_issue = 1'b0;
+    issue       = '0;
+    fill_issue  = 1'b0;
+    retry_issue = 1'b0;
 
     if (!init_done || write_slot || (stage1.valid && stage1.configuration)) begin
       issue.valid = 1'b0;
@@ -274,6 +291,18 @@ module ca_lookup_arbiter
       issue.line   = update_line;
       issue.entry  = update_entry;
       issue.replay = update_replay && update_replay_match;
+    end else if (retry_ready) begin
+      issue.valid         = 1'b1;
+      issue.source        = SOURCE_RING;
+      issue.opcode        = retry_opcode;
+      issue.line          = retry_line;
+      issue.ring_id       = retry_id;
+      issue.replay        = retry_replay;
+      issue.data_user     = 1'b1;
+      issue.beat_user     = 1'b1;
+      issue.response_user = 1'b1;
+      issue.hom_user      = 1'b1;
+      retry_issue         = 1'b1;
     end else if (ring_ready) begin
       issue.valid         = 1'b1;
       issue.source        = SOURCE_RING;
