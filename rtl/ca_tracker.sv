@@ -366,6 +366,14 @@ module ca_tracker
   // ahead of the request to the home; the lookup reserved its slot.
   logic [N-1:0] want_hom;
   index_t       hom_entry;
+  logic [N-1:0] hom_pick;
+  logic         hom_request;
+  logic         hom_ack;
+  line_t        hom_line;
+  logic [3:0]   hom_request_opcode;
+  logic [3:0]   hom_response_opcode;
+  logic [1:0]   hom_forward_nid;
+  logic [7:0]   hom_forward_tid;
 
   assign snoop_push = allocate;
 
@@ -376,16 +384,36 @@ module ca_tracker
 
   assign want_hom  = want_request | want_ack | want_response;
   assign hom_entry = first_of(want_hom);
+  assign hom_pick  = first_one(want_hom);
   assign hom_push  = want_hom != '0 && !hom_taken && 5'(hom_free) >= hom_pending + 5'd1;
+
+  // The sender's fields are selected one-hot, which keeps an index decoder
+  // off the path into the link's transmit register.
+  always_comb begin
+    hom_request         = (hom_pick & want_request) != '0;
+    hom_ack             = (hom_pick & want_ack) != '0;
+    hom_line            = '0;
+    hom_request_opcode  = '0;
+    hom_response_opcode = '0;
+    hom_forward_nid     = '0;
+    hom_forward_tid     = '0;
+    for (int entry = 0; entry < N; entry++) begin
+      hom_line            |= hom_pick[entry] ? entry_line[entry] : '0;
+      hom_request_opcode  |= hom_pick[entry] ? request_opcode[entry] : '0;
+      hom_response_opcode |= hom_pick[entry] ? response_opcode[entry] : '0;
+      hom_forward_nid     |= hom_pick[entry] ? forward_nid[entry] : '0;
+      hom_forward_tid     |= hom_pick[entry] ? forward_tid[entry] : '0;
+    end
+  end
 
   // Ring opcodes RD, RD_OWN and WB equal the home request opcodes
   always_comb begin
-    if (want_request[hom_entry]) begin
-      hom_flit = header(request_opcode[hom_entry], node_id, 2'd0, 8'(hom_entry), entry_line[hom_entry]);
-    end else if (want_ack[hom_entry]) begin
-      hom_flit = header(HOM_ACK_CNFLT, node_id, 2'd0, 8'(hom_entry), entry_line[hom_entry]);
+    if (hom_request) begin
+      hom_flit = header(hom_request_opcode, node_id, 2'd0, 8'(hom_entry), hom_line);
+    end else if (hom_ack) begin
+      hom_flit = header(HOM_ACK_CNFLT, node_id, 2'd0, 8'(hom_entry), hom_line);
     end else begin
-      hom_flit = header(response_opcode[hom_entry], forward_nid[hom_entry], 2'd0, forward_tid[hom_entry], entry_line[hom_entry]);
+      hom_flit = header(hom_response_opcode, hom_forward_nid, 2'd0, hom_forward_tid, hom_line);
     end
   end
 
@@ -394,12 +422,12 @@ module ca_tracker
     ack_sent      = '0;
     response_sent = '0;
     if (hom_push) begin
-      if (want_request[hom_entry]) begin
-        request_sent[hom_entry] = 1'b1;
-      end else if (want_ack[hom_entry]) begin
-        ack_sent[hom_entry] = 1'b1;
+      if (hom_request) begin
+        request_sent = hom_pick;
+      end else if (hom_ack) begin
+        ack_sent = hom_pick;
       end else begin
-        response_sent[hom_entry] = 1'b1;
+        response_sent = hom_pick;
       end
     end
   end
@@ -562,7 +590,28 @@ module ca_tracker
   logic [5:0]            slot_owner [FILL_SLOTS];
   index_t                writer;
 
+  line_t      writer_line;
+  logic [2:0] writer_state;
+  logic [3:0] writer_way;
+  logic [3:0] writer_opcode;
+  logic [7:0] writer_ring_id;
+
   assign writer = reader_entry;
+
+  always_comb begin
+    writer_line    = '0;
+    writer_state   = '0;
+    writer_way     = '0;
+    writer_opcode  = '0;
+    writer_ring_id = '0;
+    for (int entry = 0; entry < N; entry++) begin
+      writer_line    |= reader_select[entry] ? entry_line[entry] : '0;
+      writer_state   |= reader_select[entry] ? installed_state[entry] : '0;
+      writer_way     |= reader_select[entry] ? way[entry] : '0;
+      writer_opcode  |= reader_select[entry] ? opcode[entry] : '0;
+      writer_ring_id |= reader_select[entry] ? ring_id[entry] : '0;
+    end
+  end
 
   ca_fill_queue u_fill_queue (
     .clk           (clk),
@@ -572,11 +621,11 @@ module ca_tracker
     .write_upper   (reader_active && !reader_message),
     .write_data    (read_bus),
     .write_check   (read_check),
-    .write_line    (entry_line[writer]),
-    .write_state   (installed_state[writer]),
-    .write_way     (way[writer]),
-    .write_opcode  (opcode[writer]),
-    .write_ring_id (ring_id[writer]),
+    .write_line    (writer_line),
+    .write_state   (writer_state),
+    .write_way     (writer_way),
+    .write_opcode  (writer_opcode),
+    .write_ring_id (writer_ring_id),
     .write_owner   (6'(writer)),
     .full          (fill_full),
     .empty         (fill_empty),
@@ -614,9 +663,22 @@ module ca_tracker
   // ==========================================================================
   // The request is registered, and dropped for a cycle when a state update
   // leaves A2, so that the entry just served is not chosen twice.
-  index_t update_index;
+  index_t       update_index;
+  logic [N-1:0] update_pick;
+  line_t        update_pick_line;
+  logic [3:0]   update_pick_opcode;
 
   assign update_index = first_of(want_update);
+  assign update_pick  = first_one(want_update);
+
+  always_comb begin
+    update_pick_line   = '0;
+    update_pick_opcode = '0;
+    for (int entry = 0; entry < N; entry++) begin
+      update_pick_line   |= update_pick[entry] ? entry_line[entry] : '0;
+      update_pick_opcode |= update_pick[entry] ? entry_update_opcode[entry] : '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -628,8 +690,8 @@ module ca_tracker
 
   always_ff @(posedge clk) begin
     update_entry  <= 6'(update_index);
-    update_line   <= entry_line[update_index];
-    update_opcode <= entry_update_opcode[update_index];
+    update_line   <= update_pick_line;
+    update_opcode <= update_pick_opcode;
   end
 
   always_comb begin
