@@ -82,11 +82,12 @@ export DATA_WEST_HALF    = lower
 export TAG_WAY_PATTERN   = {u_tag_(\d+)\.}
 
 # Registers drawn to their places: the station into its channel, the column
-# heads into a strip this deep above their channels, and port registers to
-# within this reach of their edge.
+# heads and the write and read data of each half into a strip this deep above
+# their columns, and port registers to within this reach of their edge.
 export STATION_PATTERN   = {^u_station\.}
 export HEAD_PATTERN      = {^u_data_array\.(?:column_head_|u_head_gate_)(\d+)}
 export HEAD_DEPTH        = 10.8
+export HALF_DATA_PATTERN = {^u_(?:lookup\.array_write|data_array\.read)_data\[(\d+)\]}
 export PORT_REGISTER_REACH = 20
 
 # Tag row along the north edge, east end, in mirrored pairs.

@@ -228,8 +228,8 @@ if {[llength $unplaced]} {
 # Register regions
 # ============================================================================
 # The through-bus station sits in its channel over the middle row, halfway
-# along both buses, each column head above its own channel, and every port
-# register stays near its own pins.
+# along both buses, the column heads and each half's data registers above
+# their columns, and every port register stays near its own pins.
 set station [lmap inst [$block getInsts] {
     expr {[regexp [lindex $::env(STATION_PATTERN) 0] [$inst getName]] ? $inst : [continue]}
 }]
@@ -248,6 +248,22 @@ for {set column 0} {$column < $columns} {incr column} {
     set head_x0 [expr {[column_x $column] + $data_width}]
     guide_region column_head_$column [list $head_x0 $field_y1 \
         [expr {$head_x0 + $::env(WAY_CHANNEL)}] [expr {$field_y1 + $::env(HEAD_DEPTH)}]] $heads
+}
+
+# The write-data and read-data registers of each half sit between the head
+# strips of its two columns. Write data then comes down the channels from
+# the north, where it had crossed the macros from the west band on M6, the
+# only free horizontal layer over the field.
+set half_data_pattern [lindex $::env(HALF_DATA_PATTERN) 0]
+foreach {half first_bit} {lower 0 upper 256} {
+    set registers [lmap inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        expr {[regexp $half_data_pattern $name -> bit] && $bit >= $first_bit && $bit < $first_bit + 256 ? $inst : [continue]}
+    }]
+    set column [expr {$half eq $::env(DATA_WEST_HALF) ? 0 : $station_column}]
+    set data_x0 [expr {[column_x $column] + $data_width + $::env(WAY_CHANNEL)}]
+    set data_x1 [expr {[column_x [expr {$column + 1}]] + $data_width}]
+    guide_region ${half}_data [list $data_x0 $field_y1 $data_x1 [expr {$field_y1 + $::env(HEAD_DEPTH)}]] $registers
 }
 
 set reach $::env(PORT_REGISTER_REACH)
