@@ -139,16 +139,7 @@ mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 # Protocol models, outside CI.
-MODELS = $(wildcard model/*.m)
-model:
-	@test -n "$(MODELS)" || { echo "model: no model/*.m"; exit 1; }
-	@mkdir -p build/model
-	@for m in $(MODELS); do \
-	  name=$$(basename $$m .m); \
-	  rumur --output build/model/$$name.c $$m && \
-	  cc -std=c11 -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread && \
-	  timeout 300 build/model/$$name || exit 1; \
-	done
+include model/model.mk
 
 # What CI runs after installing its tools.
 ci: bench mutants place early check-floorplan
