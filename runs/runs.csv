@@ -10,3 +10,12 @@ cts-1a,cts,-264.1,-801670.3,1.0,,,96381,,80727,2d0c67d,first clock tree; station
 cts-1b,cts,-206.5,-511514.9,0.7,,,95963,,80727,47dc71d,station branch and port leaf balancing; every port register within 15 ps of the mean at SS and FF
 grt-1,grt,,,,0.22,,,,80727,47dc71d,global route of cts-1a overflows: 22% of the die over capacity; peak 281% in the way channels; not routed in detail
 place-7,place,-131.3,-276318.1,5.0,0.0974,,94153,108759,85533,4703e8b,clean checkout; data field by half lines; data-out correction still the worst stage
+field-1-0,grt,-161.9,-332785.4,8.7,0.242,,,,,,old way-tile field judged with the field runs' global route (no clock tree); 334794 tracks of overflow; peak 208%
+field-1a,grt,-153.5,-361234.1,9.8,0.033,,,,80964,3b5a8fb,data field by half lines; 54891 tracks of overflow; peak 151%
+field-1b,grt,-145.5,-320224.5,3.3,0.010,,,,80196,e24aca0,nets between tiles kept so each tile ORs its own macros; 17953 tracks; peak 141%
+field-1c,grt,-114.2,-232539.9,4.1,0.001,,,,80196,e9092e4,column heads in strips above their channels; 4484 tracks; peak 120%
+field-1d,grt,-121.5,-273652.5,1.5,0.002,,,,80196,e9092e4,field-1c with 19.44 um way channels (not kept); 5481 tracks; peak 123%
+field-1e,grt,-156.1,-503923.3,2.8,0.028,,,,80196,e9092e4,ring write storage and fill queue drawn above columns 0 and 1 (not kept); 67330 tracks
+field-1f,grt,-126.2,-236263.5,4.6,0.004,,,,85533,e9092e4,field-1c on the netlist of place-7; 18154 tracks; peak 123%
+field-1g,grt,-103.5,-243330.5,8.1,0.010,,,,85533,e9092e4,field-1f without the placement's clock-gate padding; 31265 tracks; peak 124%
+field-1h,grt,-105.3,-226917.0,2.6,0.002,,,,85533,5798a5d,write-data and data-out registers of each half above its columns; 18311 tracks; peak 112%; north band above columns 0 and 1 holds most
