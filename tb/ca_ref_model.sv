@@ -489,6 +489,7 @@ package ca_ref_pkg;
 
     function bit check_data(logic [39:0] line, logic [511:0] value,
                             longint t_from, longint t_to, string what);
+      ca_version history [$];
       if (held_between(line, value, t_from, t_to)) begin
         return 1;
       end
@@ -498,9 +499,10 @@ package ca_ref_pkg;
       ca_error($sformatf("%s: stale or wrong data for line %h: got %h.., latest %h..",
                          what, line, value[511:448], current(line) >> 448));
       if (ca_verbose) begin
-        foreach (lines[line].versions[index]) begin
+        history = lines[line].versions;
+        foreach (history[index]) begin
           $display("NOTE   version %0d of line %h: %h.. from %0d", index, line,
-                   lines[line].versions[index].value[511:448], lines[line].versions[index].stamp);
+                   history[index].value[511:448], history[index].stamp);
         end
       end
       return 0;
@@ -914,6 +916,15 @@ package ca_ref_pkg;
       return 0;
     endfunction
 
+    function bit ack_out(logic [39:0] line);
+      ca_entry entry;
+      entry = open_miss(line);
+      if (entry == null) begin
+        return 0;
+      end
+      return entry.ack_sent;
+    endfunction
+
     function bit request_out(logic [39:0] line);
       ca_entry entry;
       entry = open_miss(line);
@@ -1281,6 +1292,7 @@ package ca_ref_pkg;
           snoop_pending(tracker[message.rtid].line, tracker[message.rtid].t_end + RELEASE_SLACK)) begin
         tracker[message.rtid].ended    = 0;
         tracker[message.rtid].conflict = 1;
+        tracker[message.rtid].reack    = tracker[message.rtid].ack_sent;
       end
       if (!tracker.exists(message.rtid) || tracker[message.rtid].writeback ||
           tracker[message.rtid].ended) begin

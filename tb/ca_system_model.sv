@@ -472,11 +472,14 @@ package ca_system_pkg;
     logic [39:0]  wb_line [longint];
     int           completions;
     int           forwards;
+    int           repeats;
+    bit           acked   [longint];
 
     function new(ca_system owner);
       system      = owner;
       completions = 0;
       forwards    = 0;
+      repeats     = 0;
     endfunction
 
     function logic [511:0] read(logic [39:0] line);
@@ -523,18 +526,20 @@ package ca_system_pkg;
     // Open work, for the message of a run that does not drain
     function void report_open();
       ca_home_votes record;
+      ca_home_request queue [$];
+      ca_home_owed    owed  [$];
       foreach (lines[line]) begin
-        foreach (lines[line].queue[index]) begin
-          record = votes_of(message_key(lines[line].queue[index].socket,
-                                        lines[line].queue[index].rtid, line));
+        queue = lines[line].queue;
+        owed  = lines[line].owed;
+        foreach (queue[index]) begin
+          record = votes_of(message_key(queue[index].socket, queue[index].rtid, line));
           $display("NOTE home line %h: request %s of socket %0d rtid %0d, completed %0d, answers %p, conflicts %p, forwards %p",
-                   line, hom_name(lines[line].queue[index].opcode), lines[line].queue[index].socket,
-                   lines[line].queue[index].rtid, lines[line].queue[index].completed,
-                   record.received, record.cnflt, record.fwd_sent);
+                   line, hom_name(queue[index].opcode), queue[index].socket, queue[index].rtid,
+                   queue[index].completed, record.received, record.cnflt, record.fwd_sent);
         end
-        foreach (lines[line].owed[index]) begin
+        foreach (owed[index]) begin
           $display("NOTE home line %h: socket %0d rtid %0d waits for an answer to its AckCnflt",
-                   line, lines[line].owed[index].socket, lines[line].owed[index].rtid);
+                   line, owed[index].socket, owed[index].rtid);
         end
       end
       foreach (wb[key]) begin
@@ -662,6 +667,11 @@ package ca_system_pkg;
       request.force_ack = 0;
       record            = line_of(item.line());
       record.queue.push_back(request);
+      foreach (acked[old_key]) begin
+        if (key_nid(old_key) == request.socket && key_line(old_key) == request.line) begin
+          acked.delete(old_key);
+        end
+      end
       key = message_key(request.socket, request.rtid, request.line);
       for (int index = record.owed.size() - 1; index >= 0; index--) begin
         debt = record.owed[index];
@@ -685,6 +695,22 @@ package ca_system_pkg;
           record.owed.delete(index);
           if (item.opcode == HOM_RSP_CNFLT && record.queue.size() != 0) begin
             forward(debt.socket, debt.rtid, record.queue[0]);
+          end else begin
+            plain_cmp(debt.socket, debt.rtid, item.line());
+          end
+        end else if (debt.decide && debt.key == 0 && debt.socket == item.src) begin
+          record.owed.delete(index);
+          if (item.opcode == HOM_RSP_CNFLT) begin
+            debt.decide = 0;
+            debt.key    = key;
+            record.owed.push_back(debt);
+            foreach (record.queue[position]) begin
+              if (message_key(record.queue[position].socket, record.queue[position].rtid,
+                              item.line()) == key) begin
+                forward(debt.socket, debt.rtid, record.queue[position]);
+                void'(record.owed.pop_back());
+              end
+            end
           end else begin
             plain_cmp(debt.socket, debt.rtid, item.line());
           end
@@ -718,7 +744,8 @@ package ca_system_pkg;
       item.dnid    = socket;
       item.rtid    = rtid;
       item.address = {line, 6'b0};
-      send_to(socket, item, ca_now + system.rng.range(1, system.home_delay));
+      send_to(socket, item, ca_now + system.rng.range(1, system.home_delay) +
+                            (socket == system.node ? system.ack_answer_lag : 0));
     endfunction
 
     function bit has_request(ca_home_line record, int socket);
@@ -756,6 +783,9 @@ package ca_system_pkg;
       int             waiting;
       bit             is_head;
       bit             active;
+      bit             again;
+      again   = acked.exists(message_key(item.src, item.rtid, item.line()));
+      acked[message_key(item.src, item.rtid, item.line())] = 1;
       record  = line_of(item.line());
       head    = record.queue.size() != 0 ? record.queue[0] : null;
       is_head = 0;
@@ -819,6 +849,20 @@ package ca_system_pkg;
         debt.rtid   = item.rtid;
         debt.key    = key;
         record.owed.push_back(debt);
+        return;
+      end
+
+      // A second AckCnflt of one entry comes from a snoop that met it after
+      // its first. The RspCnflt of that snoop can still be behind it on HOM,
+      // so the home waits for the sender's next answer on the line.
+      if (again) begin
+        debt        = new();
+        debt.socket = item.src;
+        debt.rtid   = item.rtid;
+        debt.key    = 0;
+        debt.decide = 1;
+        record.owed.push_back(debt);
+        repeats++;
         return;
       end
       plain_cmp(item.src, item.rtid, item.line());
@@ -965,6 +1009,7 @@ package ca_system_pkg;
       foreach (keys[index]) begin
         votes.delete(keys[index]);
       end
+      acked.delete();
       foreach (votes[key]) begin
         if (votes[key].cnflt[slice_node]) begin
           votes[key].cnflt[slice_node] = 0;
@@ -1075,6 +1120,18 @@ package ca_system_pkg;
       record.not_before = not_before;
       cls               = item.cls;
       rx_queue[cls].push_back(record);
+    endfunction
+
+    // Edge at which a plain Cmp to the slice for the line is due, or 0
+    function longint pending_cmp(logic [39:0] line);
+      ca_pending waiting [$];
+      waiting = rx_queue[CLS_NDR];
+      foreach (waiting[index]) begin
+        if (waiting[index].message.opcode == NDR_CMP && waiting[index].message.line() == line) begin
+          return waiting[index].not_before;
+        end
+      end
+      return 0;
     endfunction
 
     function bit idle();
@@ -1570,6 +1627,7 @@ package ca_system_pkg;
     int          peer_delay;
     int          peer_request_lag;
     int          slice_home_lag;
+    int          ack_answer_lag;
     longint      snoop_at;
     int          home_delay;
     int          slice_round_trip;
@@ -1598,6 +1656,7 @@ package ca_system_pkg;
       peer_delay         = 6;
       peer_request_lag   = 0;
       slice_home_lag     = 0;
+      ack_answer_lag     = 0;
       snoop_at           = 0;
       home_delay         = 6;
       slice_round_trip   = 24;
@@ -1846,6 +1905,7 @@ package ca_system_pkg;
     function void slice_reset();
       ca_snoop_record record;
       ca_snoop_record waiting [$];
+      ca_pending      queued  [$];
       ca_msg          item;
       logic [39:0]    line;
       logic [39:0]    touched [$];
@@ -1862,8 +1922,9 @@ package ca_system_pkg;
         end
       end
       for (int cls = 0; cls < 4; cls++) begin
-        foreach (link.rx_queue[cls][index]) begin
-          item = link.rx_queue[cls][index].message;
+        queued = link.rx_queue[cls];
+        foreach (queued[index]) begin
+          item = queued[index].message;
           if (cls == CLS_SNP) begin
             home.answer_for_slice(node, item.rnid, item.rtid, item.line(), 0);
           end else if (cls == CLS_NDR && item.opcode != NDR_CMP) begin

@@ -692,6 +692,10 @@ module tb_adamite_ca;
   endtask
 
   task automatic run_conflict();
+    int          victims [4][3];
+    bit          triggered [64];
+    int          acks_before;
+    longint      t_cmp;
     int          id;
     int          actual;
     int          peer;
@@ -850,6 +854,67 @@ module tb_adamite_ca;
     if (system.slice.forward_answers < 2 * system.slice.entries) begin
       ca_error($sformatf("only %0d Cmp_Fwd answers over %0d entries and three kinds",
                          system.slice.forward_answers, system.slice.entries));
+    end
+
+    // A snoop after the slice's AckCnflt that meets the entry before it has
+    // taken the home's plain Cmp gets RspCnflt, so the entry must send
+    // AckCnflt again. For every entry: a peer's snoop meets the slice's miss
+    // one edge or more behind it while the peer's request reaches the home
+    // first, the home answers the slice's AckCnflt late, and a second peer's
+    // snoop arrives from five edges before to two after that Cmp.
+    system.ack_answer_lag = 40;
+    acks_before = system.slice.acks;
+    for (int index = 0; index < system.slice.entries; index++) begin
+      ring_op(RING_RD_OWN, line_of(180 + index, 30), id);
+      cycles(1);
+      void'(system.peers[index % 2 == 0 ? peer : other].issue(line_of(180 + index, 30),
+                                                             HOM_RD_DATA));
+      triggered[index] = 0;
+    end
+    system.peer_request_lag = 100;
+    for (int waited = 0; waited < 2000; waited++) begin
+      cycles(1);
+      for (int index = 0; index < system.slice.entries; index++) begin
+        t_cmp = system.link.pending_cmp(line_of(180 + index, 30));
+        if (!triggered[index] && t_cmp > 0 && system.snoop_at == 0) begin
+          triggered[index] = 1;
+          system.snoop_at  = t_cmp + index % 8 - 5;
+          void'(system.peers[index % 2 == 0 ? other : peer].issue(line_of(180 + index, 30),
+                                                                 HOM_RD_DATA));
+        end
+      end
+    end
+    drain(4000);
+    system.peer_request_lag = 0;
+    system.ack_answer_lag   = 0;
+    ca_note($sformatf("%0d AckCnflt over %0d entries with a snoop after the first",
+                      system.slice.acks - acks_before, system.slice.entries));
+
+    // Replacement keeps its state per set: four sets, even and odd, given
+    // the same history of misses and hits give up the same lines
+    for (int set = 0; set < 4; set++) begin
+      for (int tag = 1; tag <= 12; tag++) begin
+        ring_and_wait(RING_RD_OWN, line_of(100 + set, tag));
+      end
+      drain(2000);
+      for (int round = 0; round < 3; round++) begin
+        writebacks_before = system.slice.writebacks;
+        ring_and_wait(RING_RD_OWN, line_of(100 + set, 13 + round));
+        drain(2000);
+        if (system.slice.writebacks == writebacks_before) begin
+          ca_error($sformatf("miss to the full set %0d wrote nothing back", 100 + set));
+        end
+        victims[set][round] = int'(system.slice.last_writeback_line[39:8]);
+        for (int tag = 2 + 4 * round; tag < 6 + 4 * round; tag++) begin
+          ring_and_wait(RING_RD_OWN, line_of(100 + set, tag));
+        end
+        drain(2000);
+      end
+      ca_note($sformatf("set %0d gave up tags %p", 100 + set, victims[set]));
+      if (set > 0 && victims[set] != victims[0]) begin
+        ca_error($sformatf("set %0d gave up tags %p, set 100 with the same history gave up %p",
+                           100 + set, victims[set], victims[0]));
+      end
     end
 
     // Thirteen ownership misses to one set
