@@ -211,11 +211,12 @@ module ca_lookup_arbiter
   assign replay_pending = ring_replay | retry_replay | snoop_replay | update_replay;
 
   // While a replay waits, only its own source issues. A held snoop lets
-  // waiting fills go first; once none waits it tries again, because the
-  // fill that held it may have left before the hold was registered. A
+  // waiting fills and state updates go first; once none waits it tries
+  // again, because the one that held it may have left before the hold was
+  // registered. A
   // starved ring head holds snoops back, but never a snoop's replay.
   assign snoop_ready = snoop_valid && !snoop_in_flight
-                    && (snoop_replay || !(fill_priority && fill_valid) && !replay_pending && !ring_starved)
+                    && (snoop_replay || !(fill_priority && (fill_valid || update_valid)) && !replay_pending && !ring_starved)
                     && hom_ok && data_ok
                     && (snoop_forwards ? drs_ok : 5'(hom_free) >= hom_pending + 5'd3)
                     && !set_busy(snoop_line[7:0], stage1, stage2, stage3);

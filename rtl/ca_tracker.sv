@@ -122,6 +122,7 @@ module ca_tracker
   logic [N-1:0] valid;
   logic [N-1:0] releasing;
   logic [N-1:0] writeback;
+  logic [N-1:0] forwarding;
   logic [N-1:0] match;
   logic [N-1:0] want_request;
   logic [N-1:0] want_ack;
@@ -586,6 +587,7 @@ module ca_tracker
   // Fill queue
   // ==========================================================================
   logic [FILL_SLOTS-1:0] slot_valid;
+  logic                  slot_match;
   logic [11:0]           fill_lock;
   logic [5:0]            slot_owner [FILL_SLOTS];
   index_t                writer;
@@ -641,7 +643,7 @@ module ca_tracker
     .fill_retire   (fill_retire),
     .match_lookup  (match_lookup),
     .lock_set      (lock_set),
-    .match         (match_fill),
+    .match         (slot_match),
     .locked_way    (fill_lock),
     .slot_valid    (slot_valid),
     .slot_owner    (slot_owner)
@@ -717,6 +719,7 @@ module ca_tracker
       .allocate_way       (allocate_way),
       .match_lookup       (match_lookup),
       .lock_set           (lock_set),
+      .snoop_held         (match_fill),
       .match              (match[entry]),
       .locked_way         (entry_lock[entry]),
       .request_sent       (request_sent[entry]),
@@ -739,6 +742,7 @@ module ca_tracker
       .valid              (valid[entry]),
       .releasing          (releasing[entry]),
       .writeback          (writeback[entry]),
+      .forwarding         (forwarding[entry]),
       .want_request       (want_request[entry]),
       .want_ack           (want_ack[entry]),
       .want_response      (want_response[entry]),
@@ -767,13 +771,16 @@ module ca_tracker
   // ==========================================================================
   // Match results and locked ways
   // ==========================================================================
+  // An entry that is answering a Cmp_Fwd message counts as a fill match
   always_comb begin
     match_miss      = 1'b0;
     match_writeback = 1'b0;
+    match_fill      = slot_match;
     locked_ways     = fill_lock;
     for (int entry = 0; entry < N; entry++) begin
-      match_miss      |= match[entry] && !writeback[entry];
+      match_miss      |= match[entry] && !writeback[entry] && !forwarding[entry];
       match_writeback |= match[entry] && writeback[entry];
+      match_fill      |= match[entry] && forwarding[entry];
       locked_ways     |= entry_lock[entry];
     end
   end

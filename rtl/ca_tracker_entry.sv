@@ -23,6 +23,7 @@ module ca_tracker_entry
   input  lookup_t      match_lookup,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]   lock_set,
+  input  logic         snoop_held,
   output logic         match,
   output logic [11:0]  locked_way,
 
@@ -52,6 +53,7 @@ module ca_tracker_entry
   output logic         valid,
   output logic         releasing,
   output logic         writeback,
+  output logic         forwarding,
   output logic         want_request,
   output logic         want_ack,
   output logic         want_response,
@@ -114,7 +116,9 @@ module ca_tracker_entry
   logic [3:0] completion_opcode;
 
   assign match       = valid && match_lookup.valid && match_lookup.line == line;
-  assign snoop_match = match && match_lookup.source == SOURCE_SNOOP && !writeback;
+  // A snoop that is held on a fill or on a Cmp_Fwd answer gets no
+  // RspCnflt on this pass, so it sets no conflict
+  assign snoop_match = match && match_lookup.source == SOURCE_SNOOP && !writeback && !forward_in && !snoop_held;
   // The way stays locked until the entry ends, not only until its fill, so
   // that the line is not evicted while the entry may still forward it.
   assign locked_way  = valid && !writeback && lock_set == line[7:0] ? 12'(1) << way : '0;
@@ -391,6 +395,11 @@ module ca_tracker_entry
       want_message = valid && forward_in && forward_data && !message_done && !fill_pending;
     end
   end
+
+  // Between a Cmp_Fwd answer and the state update that ends it, a snoop to
+  // the line is held like one that meets a fill, so that it is answered
+  // from the updated copy and needs no further AckCnflt
+  assign forwarding  = valid && forward_in && !writeback;
 
   assign want_update = valid && forward_in && response_done && (message_done || !forward_data) && !fill_pending && !update_seen;
 
