@@ -89,6 +89,7 @@ export HEAD_PATTERN      = {^u_data_array\.(?:column_head_|u_head_gate_)(\d+)}
 export HEAD_DEPTH        = 10.8
 export HALF_DATA_PATTERN = {^u_(?:lookup\.array_write|data_array\.read)_data\[(\d+)\]}
 export PORT_REGISTER_REACH = 20
+export PORT_REGION_STEP  = 12
 
 # Tag row along the north edge, east end, in mirrored pairs.
 export TAG_CHANNEL      = 15.12

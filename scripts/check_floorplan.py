@@ -52,7 +52,7 @@ def read_lef_sizes(paths):
 def read_def(path):
     """Die, components, pins and special-net layers of a DEF."""
     layout = {"units": 1000.0, "die": None, "components": [], "pins": {},
-              "signal_layers": set(), "special_layers": defaultdict(set)}
+              "signal_layers": set(), "special_layers": defaultdict(set), "nets": {}}
     text = open(path).read()
 
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -95,6 +95,12 @@ def read_def(path):
     section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
     if section:
         layout["signal_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", section.group(1)))
+        layout["nets"] = {}
+        for entry in re.split(r"\n\s*- ", section.group(1)):
+            words = entry.split(None, 1)
+            if len(words) == 2:
+                connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", words[1].split("+")[0])
+                layout["nets"][words[0]] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
     section = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
     for entry in (re.split(r"\n\s*- ", section.group(1)) if section else []):
         name = entry.split()[0] if entry.split() else ""
@@ -130,6 +136,39 @@ def channel_in_front(rect, side, width):
     if side == "west":
         return (rect[0] - width, rect[1], rect[0], rect[3])
     return (rect[2], rect[1], rect[2] + width, rect[3])
+
+
+class Connectivity:
+    """Nets of each port and instance, and each instance's master."""
+
+    def __init__(self, layout):
+        self.layout = layout
+        self.masters = {c["name"]: c["master"] for c in layout["components"]}
+        self.nets_of = defaultdict(list)
+        self.port_net = {}
+        for net, connections in layout["nets"].items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    self.port_net[pin] = net
+                else:
+                    self.nets_of[inst].append(net)
+
+    def registers(self, port, levels=2):
+        """Registers that a port reaches through up to two buffers or inverters."""
+        frontier = [self.port_net[port]] if port in self.port_net else []
+        seen, found = set(frontier), set()
+        for _ in range(levels + 1):
+            following = []
+            for net in frontier:
+                for inst, pin in self.layout["nets"][net]:
+                    master = self.masters.get(inst, "")
+                    if re.match(r"(SDF|DFF)", master):
+                        found.add(inst)
+                    elif re.match(r"(BUF|INV)", master):
+                        following += [n for n in self.nets_of[inst] if n not in seen]
+            seen.update(following)
+            frontier = following
+        return found
 
 
 def layer_number(layer):
@@ -334,6 +373,27 @@ def check(args):
     checker.rule("ring heights", not uneven,
                  f"{len(uneven)} through-bus bits leave at another height, such as {uneven[:3]}"
                  if uneven else "every through-bus bit leaves at the height at which it enters")
+
+    # Port registers of the link and the ring stop stand near their pins.
+    reach = number("PORT_REGISTER_REACH") + margin + 2.0
+    centres = {c["name"]: c for c in cells}
+    connectivity = Connectivity(layout)
+    far = []
+    counted = 0
+    for name, pin in signal_pins.items():
+        if not re.match(r"(lnk_|rs_)", name) or pin["x"] is None:
+            continue
+        for register in connectivity.registers(name):
+            cell = centres[register]
+            x0, y0, x1, y1 = box(cell, sizes)
+            distance = ((pin["x"] - (x0 + x1) / 2) ** 2 + (pin["y"] - (y0 + y1) / 2) ** 2) ** 0.5
+            counted += 1
+            if distance > reach:
+                far.append(f"{name} {register} {distance:.1f} um")
+    checker.rule("port registers", counted and not far,
+                 f"{len(far)} of {counted} link and ring-stop port registers beyond {reach:.1f} um "
+                 f"of their pins, such as {far[:3]}" if far or not counted
+                 else f"{counted} link and ring-stop port registers within {reach:.1f} um of their pins")
 
     # Routing layers
     top_signal = max(layer_number(settings[key].split("-")[-1]) for key in ("ROUTING_LAYERS", "CLOCK_LAYERS"))

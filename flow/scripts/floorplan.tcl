@@ -179,21 +179,25 @@ set die_width  [expr {$core_x1 + $margin}]
 set die_height [expr {$core_y1 + $margin}]
 set west_band  [expr {$field_x0 - $core_x0}]
 
-# Coherent link, west half of the north edge
+# Coherent link, west half of the north edge, short of the tag row so that
+# the link registers can stand under their pins
+set link_x1 [expr {min($die_width / 2, $repl_x) - $halo}]
 set link_pins [port_names {lnk_rx_valid lnk_rx_class lnk_rx_flit lnk_rx_credit
                            lnk_tx_valid lnk_tx_class lnk_tx_flit lnk_tx_credit}]
-spread_pins $link_pins north $core_x0 [expr {$die_width / 2 - 4}] $::env(PIN_LAYERS_NS)
+spread_pins $link_pins north $core_x0 $link_x1 $::env(PIN_LAYERS_NS)
 
 # Clock and reset, north centre
 spread_pins {clk rst_n} north [expr {$die_width / 2 - 1}] [expr {$die_width / 2 + 1}] \
     $::env(PIN_LAYERS_NS)
 
-# Ring stop, upper half of the west edge
+# Ring stop, upper half of the west edge, below the corner that the link
+# registers take
 set ring_stop_pins [port_names {rs_req_valid rs_req_ready rs_req
                                 rs_wdata_valid rs_wdata_ready rs_wdata
                                 rs_rdata_valid rs_rdata_ready rs_rdata
                                 rs_rsp_valid rs_rsp_ready rs_rsp}]
-spread_pins $ring_stop_pins west [expr {$die_height / 2}] $core_y1 $::env(PIN_LAYERS_EW)
+spread_pins $ring_stop_pins west [expr {$die_height / 2}] [expr {$core_y1 - $::env(PORT_REGISTER_REACH)}] \
+    $::env(PIN_LAYERS_EW)
 
 # Ring through buses: each bit leaves at the height at which it enters, over
 # the middle row of the field and below the middle of the edge, eastbound and
@@ -267,11 +271,8 @@ foreach {half first_bit} {lower 0 upper 256} {
 }
 
 set reach $::env(PORT_REGISTER_REACH)
-set link_x1 [expr {min($die_width / 2, $repl_x - $halo)}]
-guide_region link_registers [list $core_x0 [expr {$core_y1 - $reach}] $link_x1 $core_y1] \
-    [port_registers $link_pins]
-guide_region ring_stop_registers [list $core_x0 [expr {$die_height / 2}] [expr {$core_x0 + $reach}] $core_y1] \
-    [port_registers $ring_stop_pins]
+guide_port_registers link_registers $link_pins north $reach $::env(PORT_REGION_STEP)
+guide_port_registers ring_stop_registers $ring_stop_pins west $reach $::env(PORT_REGION_STEP)
 
 # ============================================================================
 # Checks and outputs

@@ -144,3 +144,43 @@ proc guide_region {name box insts} {
     puts [format "floorplan: region %s holds %d registers in (%.1f %.1f) (%.1f %.1f)" \
               $name [llength $insts] {*}$box]
 }
+
+# Port registers drawn into boxes along their edge: the pins are taken in
+# stretches of the given length, and the registers of each stretch go into a
+# box that deep and as wide as the stretch, so each stays near its own pin.
+# The boxes abut and never overlap, which detailed placement would refuse.
+proc guide_port_registers {name pins edge depth stretch} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] x0 y0 x1 y1
+    set placed {}
+    foreach pin $pins {
+        set bbox [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+        set along [expr {$edge in {north south} ? [um [$bbox xMin]] : [um [$bbox yMin]]}]
+        lappend placed [list $along $pin]
+    }
+    set placed [lsort -real -index 0 $placed]
+    set index 0
+    while {[llength $placed]} {
+        set start [lindex $placed 0 0]
+        set chunk {}
+        while {[llength $placed] && [lindex $placed 0 0] < $start + $stretch} {
+            lappend chunk [lindex $placed 0]
+            set placed [lrange $placed 1 end]
+        }
+        set low  [expr {max($start, $edge in {north south} ? $x0 : $y0)}]
+        set high [expr {[llength $placed] ? [lindex $placed 0 0] : [lindex $chunk end 0] + 1.0}]
+        set high [expr {min($high, $edge in {north south} ? $x1 : $y1)}]
+        switch $edge {
+            north { set box [list $low [expr {$y1 - $depth}] $high $y1] }
+            south { set box [list $low $y0 $high [expr {$y0 + $depth}]] }
+            west  { set box [list $x0 $low [expr {$x0 + $depth}] $high] }
+            east  { set box [list [expr {$x1 - $depth}] $low $x1 $high] }
+        }
+        set registers [port_registers [lmap entry $chunk {lindex $entry 1}]]
+        if {[llength $registers]} {
+            guide_region ${name}_$index $box $registers
+        }
+        incr index
+    }
+}
