@@ -19,3 +19,5 @@ field-1e,grt,-156.1,-503923.3,2.8,0.028,,,,80196,e9092e4,ring write storage and 
 field-1f,grt,-126.2,-236263.5,4.6,0.004,,,,85533,e9092e4,field-1c on the netlist of place-7; 18154 tracks; peak 123%
 field-1g,grt,-103.5,-243330.5,8.1,0.010,,,,85533,e9092e4,field-1f without the placement's clock-gate padding; 31265 tracks; peak 124%
 field-1h,grt,-105.3,-226917.0,2.6,0.002,,,,85533,5798a5d,write-data and data-out registers of each half above its columns; 18311 tracks; peak 112%; north band above columns 0 and 1 holds most
+place-8a,place,-144.6,-320725.5,3.2,0.0955,,94987,114735,85473,20301bc,one region per interface for the port registers: 221 of 505 beyond 24 um of their pins
+place-8b,place,-91.6,-92255.5,3.7,0.0946,,94323,109197,85473,20301bc,same netlist; port registers boxed by 12 um stretches of their pins; link pins short of the tag row
