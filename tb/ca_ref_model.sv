@@ -1447,10 +1447,13 @@ package ca_ref_pkg;
       return 0;
     endfunction
 
+    // A snoop can wait in the block's queue, so only an entry that is still
+    // waiting for its data or completion when the answer leaves must have
+    // met it
     function bit conflict_required(logic [39:0] line, longint t_in);
       foreach (tracker[rtid]) begin
-        if (!tracker[rtid].writeback && tracker[rtid].line == line && tracker[rtid].t_alloc < t_in &&
-            (!tracker[rtid].done || tracker[rtid].t_done > t_in + 2)) begin
+        if (!tracker[rtid].writeback && tracker[rtid].line == line &&
+            tracker[rtid].t_alloc < t_in && !tracker[rtid].done) begin
           return 1;
         end
       end

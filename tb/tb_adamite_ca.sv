@@ -861,33 +861,35 @@ module tb_adamite_ca;
     // AckCnflt again. For every entry: a peer's snoop meets the slice's miss
     // one edge or more behind it while the peer's request reaches the home
     // first, the home answers the slice's AckCnflt late, and a second peer's
-    // snoop arrives from five edges before to two after that Cmp.
+    // snoop arrives from four edges before to five after that Cmp.
     system.ack_answer_lag = 40;
     acks_before = system.slice.acks;
-    for (int index = 0; index < system.slice.entries; index++) begin
-      ring_op(RING_RD_OWN, line_of(180 + index, 30), id);
-      cycles(1);
-      void'(system.peers[index % 2 == 0 ? peer : other].issue(line_of(180 + index, 30),
-                                                             HOM_RD_DATA));
-      triggered[index] = 0;
-    end
-    system.peer_request_lag = 100;
-    for (int waited = 0; waited < 2000; waited++) begin
-      cycles(1);
+    for (int round = 0; round < 3; round++) begin
       for (int index = 0; index < system.slice.entries; index++) begin
-        t_cmp = system.link.pending_cmp(line_of(180 + index, 30));
-        if (!triggered[index] && t_cmp > 0 && system.snoop_at == 0) begin
-          triggered[index] = 1;
-          system.snoop_at  = t_cmp + index % 8 - 5;
-          void'(system.peers[index % 2 == 0 ? other : peer].issue(line_of(180 + index, 30),
-                                                                 HOM_RD_DATA));
+        ring_op(RING_RD_OWN, line_of(180 + index, 30 + round), id);
+        cycles(1);
+        void'(system.peers[index % 2 == 0 ? peer : other].issue(line_of(180 + index, 30 + round),
+                                                               HOM_RD_DATA));
+        triggered[index] = 0;
+      end
+      system.peer_request_lag = 100;
+      for (int waited = 0; waited < 2000; waited++) begin
+        cycles(1);
+        for (int index = 0; index < system.slice.entries; index++) begin
+          t_cmp = system.link.pending_cmp(line_of(180 + index, 30 + round));
+          if (!triggered[index] && t_cmp > 0 && system.snoop_at == 0) begin
+            triggered[index] = 1;
+            system.snoop_at  = t_cmp + (index + 4 * round) % 10 - 4;
+            void'(system.peers[index % 2 == 0 ? other : peer].issue(line_of(180 + index, 30 + round),
+                                                                   HOM_RD_DATA));
+          end
         end
       end
+      drain(4000);
+      system.peer_request_lag = 0;
     end
-    drain(4000);
-    system.peer_request_lag = 0;
-    system.ack_answer_lag   = 0;
-    ca_note($sformatf("%0d AckCnflt over %0d entries with a snoop after the first",
+    system.ack_answer_lag = 0;
+    ca_note($sformatf("%0d AckCnflt over three rounds of %0d entries with a snoop about the Cmp",
                       system.slice.acks - acks_before, system.slice.entries));
 
     // Replacement keeps its state per set: four sets, even and odd, given
@@ -1018,6 +1020,22 @@ module tb_adamite_ca;
         end
       end
     end
+
+    // Every bit of the stored word of one way, so that each bit's correction
+    // is seen once
+    for (int bit_index = 0; bit_index < 42; bit_index++) begin
+      cfg_write(REG_INJECT_CTRL, 32'h1 | (9 << 3) | (bit_index << 8));
+      misses_before = system.slice.misses;
+      read_set_together(set, 100);
+      cfg_write(REG_INJECT_CTRL, 0);
+      read_set_together(set, 100);
+      if (system.slice.misses != misses_before) begin
+        ca_error($sformatf("a stuck bit %0d of way 9's tag word lost a line", bit_index));
+      end
+    end
+    expect_register(REG_TAG_CE_COUNT, 42 * 12, "42 stuck bits in way 9, twelve reads each");
+    expect_register(REG_TAG_UE_COUNT, 0, "42 stuck bits in way 9");
+    cfg_write(REG_TAG_CE_COUNT, 0);
 
     // Double tag error: the way is lost, clean data comes again from memory
     read_set(set, 100, RING_RD);
@@ -1318,11 +1336,13 @@ module tb_adamite_ca;
     // Misses back to back while no snoop or home credit comes: the block
     // must hold them, not overrun its own transmit queues
     if (pressure) begin
-      system.link.tx_zero[CLS_SNP] = 400;
-      system.link.tx_zero[CLS_HOM] = 400;
-      for (int index = 0; index < 24; index++) begin
+      system.link.tx_target[CLS_SNP] = 0;
+      system.link.tx_zero[CLS_HOM]   = 400;
+      for (int index = 0; index < 32; index++) begin
         ring_op(index % 3 == 0 ? RING_RD_OWN : RING_RD, line_of(64 + index, 60 + seed), id);
       end
+      cycles(300);
+      system.link.tx_target[CLS_SNP] = 8;
       drain(4000);
     end
 
