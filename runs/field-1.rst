@@ -124,10 +124,48 @@ along the pin edges of column 0's channel. The router's last lines were:
    Tightest area (171.0, 241.7) (173.3, 244.0) um: 112% of what detailed
    routing can fill; 0.2% of the die is above 100%.
 
-5. What remains
+5. Flow run with a clock tree
+=============================
+
+The flow was then run from a clean export of the repository, through scan
+stitching, the clock tree and the route stage's global route with its own
+settings (100 congestion iterations, repair on the routed estimates). The
+stage completed, and the router reported that every gcell edge over its
+adjusted capacity still has free tracks:
+
+.. code-block:: text
+
+   33246 gcell edges exceed the adjusted capacity by 37972 tracks; all
+   have free tracks.
+   Tightest area (171.0, 241.7) (173.3, 244.0) um: 121% of what detailed
+   routing can fill; 0.9% of the die is above 100%.
+   21207 gcell edges exceed the adjusted capacity by 24783 tracks; all
+   have free tracks.                                 (after repair)
+
+The table compares this run with run H.
+
+==============================  ==============  ================
+Figure                          Run H (placed)  Flow run (route)
+==============================  ==============  ================
+Synthesized cells               85,533          85,473
+Placed setup WNS (ps)           -105.3          -144.6
+Overflow before repair          18,311          37,972
+Overflow after repair                           24,783
+Die over capacity               0.2%            0.9%
+Setup WNS after repair (ps)                     -338.9
+Hold WNS (ps)                   2.6             -4.5
+==============================  ==============  ================
+
+The crowding with the clock tree lies along both pin edges of column 0's
+channel down to y = 110 um, in the north band above columns 0 and 1, and
+beside the west tag pair. The setup slack after the clock tree belongs to
+the clock and timing stages and is given here only as measured.
+
+6. What remains
 ===============
 
-Global route still overflows, so detailed routing was not started. On the
+Global route still overflows its adjusted capacity, so detailed routing was
+not started. On the
 netlist of place-7, about 14,000 of the 18,311 tracks of run H lie in the
 north band above columns 0 and 1 (x 170 to 260 um, y 254 to 300 um), the
 47 um between the top of the field and the tag row. That strip holds the
@@ -138,11 +176,12 @@ The rest lies along the pin edges of column 0's channel. With the M6
 adjustment lowered from 0.3 to 0.2, run C leaves 435 tracks of overflow and
 run H 4,623.
 
-6. Not checked
+7. Not checked
 ==============
 
-No clock tree was built on these placements, so the clock net was routed as
-one unbuffered net, and no run went past global route. Timing is the placed
+No clock tree was built on the placements of section 4, so the clock net was
+routed there as one unbuffered net. No run went past global route, and
+detailed routing was not tried. Timing is the placed
 estimate at SS. The runs were not repeated with other seeds, and runs C and
 F differ by the netlist and by the placement stage's clock-gate padding, so
 the overflow between them is not compared. Run H was repeated from the

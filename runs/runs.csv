@@ -21,3 +21,4 @@ field-1g,grt,-103.5,-243330.5,8.1,0.010,,,,85533,e9092e4,field-1f without the pl
 field-1h,grt,-105.3,-226917.0,2.6,0.002,,,,85533,5798a5d,write-data and data-out registers of each half above its columns; 18311 tracks; peak 112%; north band above columns 0 and 1 holds most
 place-8a,place,-144.6,-320725.5,3.2,0.0955,,94987,114735,85473,20301bc,one region per interface for the port registers: 221 of 505 beyond 24 um of their pins
 place-8b,place,-91.6,-92255.5,3.7,0.0946,,94323,109197,85473,20301bc,same netlist; port registers boxed by 12 um stretches of their pins; link pins short of the tag row
+field-1k,grt,-338.9,-938629.5,-4.5,0.009,,98108,,85473,7bd0ad2,clean export through scan stitch and clock tree into the route stage; 37972 tracks over the adjusted capacity (24783 after repair) and all with free tracks; the stage completes
