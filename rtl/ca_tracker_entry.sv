@@ -114,6 +114,7 @@ module ca_tracker_entry
   logic       covered;
   logic [3:0] data_flit_opcode;
   logic [3:0] completion_opcode;
+  logic       snoop_answering;
 
   assign match       = valid && match_lookup.valid && match_lookup.line == line;
   // A snoop that is held on a fill or on a Cmp_Fwd answer gets no
@@ -171,6 +172,13 @@ module ca_tracker_entry
       releasing = ((filled || copy_done) && !force_ack && !ack_done) || closed;
     end
     releasing = releasing && valid;
+  end
+
+  // A snoop that matched in A1 gets its RspCnflt on HOM port 0 at A3. The
+  // AckCnflt waits out A2, so it leaves after that response (or beside it on
+  // port 1), and the home settles the RspCnflt with this AckCnflt.
+  always_ff @(posedge clk) begin
+    snoop_answering <= snoop_match;
   end
 
   always_ff @(posedge clk) begin
@@ -378,7 +386,7 @@ module ca_tracker_entry
   // Requests to the tracker's shared resources
   // ==========================================================================
   assign want_request  = valid && !request_done;
-  assign want_ack      = valid && filled && (conflict || force_ack) && !ack_done;
+  assign want_ack      = valid && filled && (conflict || force_ack) && !ack_done && !snoop_answering;
   // A forwarded request is answered only after the entry's own fill has
   // been written, so that the state change reaches the slice's copy.
   assign want_response = valid && forward_in && request_done && !response_done && !fill_pending;
