@@ -77,7 +77,7 @@ module ca_fifo #(
   end
 
   // Caller errors. A push into a full FIFO is legal only in the cycle of a pop.
-  push_when_full: assert property (@(posedge clk) disable iff (!rst_n) push && full |-> pop);
-  pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty);
+  push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && full |-> pop);
+  pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
 
 endmodule

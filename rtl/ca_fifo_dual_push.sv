@@ -102,7 +102,7 @@ module ca_fifo_dual_push #(
   end
 
   // Caller errors
-  no_overflow:  assert property (@(posedge clk) disable iff (!rst_n) 32'(count) + 32'(push[0]) + 32'(push[1]) - 32'(pop) <= DEPTH);
-  pop_nonempty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty);
+  no_overflow:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 32'(count) + 32'(push[0]) + 32'(push[1]) - 32'(pop) <= DEPTH);
+  pop_nonempty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
 
 endmodule

@@ -99,8 +99,8 @@ module ca_head_queue #(
   end
 
   // Caller errors
-  no_overflow:   assert property (@(posedge clk) disable iff (!rst_n) 32'(count) + 32'(push[0]) + 32'(push[1]) - 32'(pop) <= DEPTH);
-  pop_with_head: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  count_matches: assert property (@(posedge clk) disable iff (!rst_n) 32'(count) == 32'(head_valid) + 32'(store_count));
+  no_overflow:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 32'(count) + 32'(push[0]) + 32'(push[1]) - 32'(pop) <= DEPTH);
+  pop_with_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  count_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 32'(count) == 32'(head_valid) + 32'(store_count));
 
 endmodule

@@ -503,11 +503,11 @@ module ca_link_port (
   // Protocol checks
   // ==========================================================================
 
-  no_hom_received:      assert property (@(posedge clk) disable iff (!rst_n) rx_accept |-> rx_class != CLASS_HOM);
+  no_hom_received:      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rx_accept |-> rx_class != CLASS_HOM);
   // The partner drops a partly sent message as soon as rst_n falls, up to
   // three cycles before the reset reaches this port, so a gap is allowed.
-  rx_data_contiguous:   assert property (@(posedge clk) disable iff (!rst_n) rx_data_position != 2'd0 && rx_accept |-> data_receive);
-  tx_data_contiguous:   assert property (@(posedge clk) disable iff (!rst_n) drs_push_position != 2'd0 |-> drs_push);
-  tx_message_available: assert property (@(posedge clk) disable iff (!rst_n) drs_in_progress |-> drs_candidate);
+  rx_data_contiguous:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rx_data_position != 2'd0 && rx_accept |-> data_receive);
+  tx_data_contiguous:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drs_push_position != 2'd0 |-> drs_push);
+  tx_message_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drs_in_progress |-> drs_candidate);
 
 endmodule

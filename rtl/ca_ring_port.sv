@@ -286,7 +286,7 @@ module ca_ring_port #(
   // Protocol checks
   // ==========================================================================
 
-  line_pop_valid: assert property (@(posedge clk) disable iff (!rst_n) line_pop |-> line_valid);
-  balance_range:  assert property (@(posedge clk) disable iff (!rst_n) line_balance >= -4'sd1 && line_balance < 4'sd7);
+  line_pop_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) line_pop |-> line_valid);
+  balance_range:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) line_balance >= -4'sd1 && line_balance < 4'sd7);
 
 endmodule
