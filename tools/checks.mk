@@ -10,9 +10,8 @@
 run_sim_netlist = $(SIM_TOOL) sim -nospecify --threads $(SCAN_THREADS) -f $(1) --top $(2) --seed 1 > $(3) 2>&1
 
 # run_sim_four_state FILES TOP LOG
-# Registers start at X. The RTL's own assertions are left out, because they
-# fire on an unknown reset before it has reached their units.
-run_sim_four_state = $(SIM_TOOL) sim --no-assert --threads $(SCAN_THREADS) -f $(1) --top $(2) --seed 1 > $(3) 2>&1
+# Registers start at X, with the RTL's own assertions on
+run_sim_four_state = $(SIM_TOOL) sim --threads $(SCAN_THREADS) -f $(1) --top $(2) --seed 1 > $(3) 2>&1
 
 # ----------------------------------------------------------------------------
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist
