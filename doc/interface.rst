@@ -70,10 +70,12 @@ outputs are held low in functional operation until the chains are stitched.
 ---------
 
 ``rst_n`` is synchronous and active low, and resets the whole block. It must
-be held low for at least 4 cycles. The block is in reset from the third edge
-at which ``rst_n`` is sampled low until the third edge at which it is sampled
-high again, because ``rst_n`` is registered at the port and distributed
-through two more register stages.
+be held low for at least 4 cycles. It is registered at the port and
+distributed through two more register stages, so the block's registers take
+their reset values at the fourth edge at which ``rst_n`` is sampled low, and
+at every edge until the third edge at which it is sampled high again. The
+ready signals, valid signals and credit pulses of the ports are low after
+that fourth edge. Everything that the block took in before it is dropped.
 
 A reset ends every transaction in the block. Lines held in the cache are
 lost, all tracker entries, queues and counters are cleared, and every
@@ -96,6 +98,12 @@ rules below.
 * The ring stop discards every request it had not yet transferred and
   expects no response to a transferred request whose response had not been
   transferred.
+* The home agent closes every transaction of the slice and drops every
+  message that it still owes the slice. It takes each message that the slice
+  still owed as given: an AckCnflt as acknowledged with nothing to forward,
+  an answer to a Cmp_Fwd message and a RspCnflt as RspI, and an open
+  writeback as closed with memory's data, the modified line being lost.
+  Requests of other sockets that waited for the slice then go on.
 
 3.2 Initialization
 ------------------
@@ -106,15 +114,32 @@ cycles. While the block is in reset or initializing, the following hold.
 
 * ``rs_req_ready`` and ``rs_wdata_ready`` are low, and ``rs_rdata_valid``,
   ``rs_rsp_valid`` and ``lnk_tx_valid`` are low.
-* ``lnk_rx_credit`` is zero, and flits that arrive on the link are dropped.
+* ``lnk_rx_credit`` is zero.
 * Pulses on ``lnk_tx_credit`` are ignored in reset. Pulses during
   initialization are counted.
 
-In the first cycle after initialization ends, ``rs_req_ready`` and
-``rs_wdata_ready`` rise, and the block starts to return the full depth of
-every receive buffer as credits (table 6.4), one credit per class per
-cycle. A request presented in that first cycle is accepted and served
-normally. The register ``STATUS.init_done`` reads 1 from then on.
+Initialization ends, and the ports become ready, one cycle after the last
+tag word is written, because each port registers the end of initialization
+again. Counting the first edge at which ``rst_n`` is sampled high as edge 1,
+the edges are those of the table.
+
+=====  ==============================================================
+Edge   Event at the ports
+=====  ==============================================================
+1      ``rst_n`` first sampled high
+4      First edge out of reset. Credit pulses are counted from here on
+261    First edge at which a transfer on ``rs_req`` or ``rs_wdata``
+       can be sampled, and at which ``lnk_rx_credit`` is sampled high
+266    Last of the initial credit pulses (six for DRS)
+=====  ==============================================================
+
+From edge 261 the block returns the full depth of every receive buffer as
+credits (table 6.4), one credit per class per cycle, so SNP and NDR pulse
+on four edges and DRS on six. A request presented before edge 261 is
+transferred at edge 261 and served normally. ``STATUS.init_done`` reads 1
+from then on. The link partner must send no flit before it holds a credit
+for it. A flit that arrives while the block is in reset or initializing is
+dropped.
 
 4. Ring-stop port
 =================
@@ -154,7 +179,9 @@ others  reserved     Returns ``BAD_REQ`` and has no other effect
 ======  ===========  ==================================================================
 
 Identifiers are chosen by the ring stop. The block does not check that the
-identifiers of outstanding requests differ.
+identifiers of outstanding requests differ. A request with a reserved code
+passes through the pipeline as a configuration request does, and its
+``BAD_REQ`` response carries its ``id``.
 
 4.2 Write-data channel
 ----------------------
@@ -186,12 +213,15 @@ Bits     Field           Meaning
 A read (``RD`` or ``RD_OWN``) returns its line as two beats on ``rs_rdata``,
 lower half first. Its response is presented in the same cycle as its first
 beat, and the second beat follows the first beat's transfer on the next
-cycle when ``rs_rdata_ready`` allows. Both channels are first-in first-out:
-read lines appear in the order of their ``RD_DATA`` responses, and a read's
-response is never presented before its first beat.
+cycle when ``rs_rdata_ready`` allows. Both channels are first-in first-out.
+Read lines appear in the order of their ``RD_DATA`` responses, and a read's
+response is never presented before its first beat. The response may be
+transferred before the beat, while ``rs_rdata_ready`` is low.
 
-Responses to different requests may come in any order, including two
-requests to one line. The ring stop matches them by ``id``.
+Responses to different requests may come in any order. The ring stop
+matches them by ``id``. The response of a configuration request and a
+pipeline response that are formed in the same cycle are queued with the
+pipeline's first.
 
 4.4 Results of reads and writes
 -------------------------------
@@ -200,21 +230,45 @@ The table below gives the result of each request against the slice's state
 for the line. "Miss" means that the slice sends a request to the home and
 answers when the line and the completion have arrived.
 
-=========  =====================  =======================  =========================
-Request    State before           Link traffic             State after
-=========  =====================  =======================  =========================
-``RD``     M, E, F or S           none                     unchanged
-``RD``     I (miss)               SnpData, RdData          as the data message gives
-``RD_OWN`` M or E                 none                     M
-``RD_OWN`` F, S or I (miss)       SnpInvOwn, RdInvOwn      M
-``WB``     M or E                 none                     M
-``WB``     F, S or I (miss)       SnpInvItoE, InvItoE      M
-=========  =====================  =======================  =========================
+==========  =====================  =======================  =========================
+Request     State before           Link traffic             State after
+==========  =====================  =======================  =========================
+``RD``      M, E, F or S           none                     unchanged
+``RD``      I (miss)               SnpData, RdData          as the data message gives
+``RD_OWN``  M or E                 none                     M
+``RD_OWN``  F, S or I (miss)       SnpInvOwn, RdInvOwn      M
+``WB``      M or E                 none                     M
+``WB``      F, S or I (miss)       SnpInvItoE, InvItoE      M
+==========  =====================  =======================  =========================
 
 A miss fills the line into the way chosen by the replacement policy. A
 victim in M is written back (section 6.6) and a clean victim is dropped
-without a message. The data message of an ``RD`` miss gives the state:
-``DataC_E`` installs E, ``DataC_F`` F, ``DataC_M`` M, ``DataC_S`` S.
+without a message. The data message of an ``RD`` miss gives the state.
+``DataC_E`` installs E, ``DataC_F`` F, ``DataC_M`` M and ``DataC_S`` S.
+
+4.5 Order and waiting
+---------------------
+
+Requests to one line take effect in the order of their transfer, so a read
+returns the line as every older write to the line left it. Requests to
+different lines may overtake one another in the cases below.
+
+* An ``RD`` or ``RD_OWN`` whose line has a miss in flight, a line waiting
+  to be filled or an older waiting request, or whose set has all 12 ways
+  locked by misses in flight, moves from the head of the request queue into
+  one of two retry places. The requests behind it go on. A place retries
+  its request 15 cycles after each attempt, and requests to one line leave
+  the places in their order.
+* With both places in use, a further such request waits at the head of the
+  queue, and so does a ``WB`` to a line that has a request in a place.
+* A miss that waits only for a free tracker entry (two for a modified
+  victim) waits at the head of the queue, and every request behind it
+  waits with it.
+* A configuration request waits at the head until both places are empty.
+
+The request queue holds four requests, so ``rs_req_ready`` is low while
+four wait. A request at the head waits behind at most eight snoops that
+start before it, after which snoops are held until it has started once.
 
 5. Configuration registers
 ==========================
@@ -237,7 +291,8 @@ Index  Name                Access  Reset      Fields
 0x08   ``INJECT_SET``      RW      0x0000     7:0 set
 =====  ==================  ======  =========  ==================================================
 
-Other indices read 0 and ignore writes.
+Other indices read 0 and ignore writes. A write to a counter clears it, and
+an error in the same cycle is counted after the clear.
 
 Error injection inverts bits on the read path, so it acts like a stuck bit
 for as long as it is enabled. With the tag enable set, every read of the tag
@@ -272,13 +327,14 @@ Class  Name     Sent by the block                           Received by the bloc
 
 A message of class SNP, HOM or NDR is one header flit. A DRS message is a
 header flit followed by two data flits (lower half first) on the next two
-cycles, in both directions, with no other flit between them.
+cycles, in both directions, with no other flit between them. The order in
+which the block sends flits is given in section 6.9.
 
 6.2 Header flit
 ---------------
 
-Every header flit has the layout below. Unused bits are 0 when sent and are
-ignored when received.
+Every header flit has the layout below. Bits 255:78 and every unused field
+are 0 when sent and are ignored when received.
 
 =======  ==============  ===============================================================
 Bits     Field           Meaning
@@ -296,7 +352,10 @@ Bits     Field           Meaning
 =======  ==============  ===============================================================
 
 The block's own messages carry ``rnid`` equal to ``NODE`` and ``rtid`` equal
-to the number of the tracker entry. A snoop that the block sends has
+to the number of the tracker entry. Misses and the writebacks of their
+victims use entries 0 to ``TRACKER_ENTRIES`` - 1. The writeback of a
+SnpInvItoE that finds a modified line may also use entry
+``TRACKER_ENTRIES``, which is kept for it alone. A snoop that the block sends has
 ``targets`` set for the three sockets other than ``NODE``. A snoop response
 that the block sends names the snooping request: it copies ``rnid``,
 ``rtid`` and ``address`` from the snoop. Forwarded data carries the
@@ -380,22 +439,41 @@ with one of the messages below.
 ====================  ===================================================================
 Answer to AckCnflt    Action
 ====================  ===================================================================
-Cmp                   None; the entry ends
+Cmp                   None. The entry ends, unless a snoop matched it after its
+                      last AckCnflt
 Cmp_FwdCode           Answered as a SnpData would be (table 6.7)
 Cmp_FwdInvOwn         Answered as a SnpInvOwn would be
 Cmp_FwdInvItoE        Answered as a SnpInvItoE would be
 ====================  ===================================================================
 
-The entry answers in the state that its fill installed, from the line that
-it kept, and sends any data to (``fwd_nid``, ``fwd_tid``). The state change
-then applies to the slice's copy, if a copy is still held.
+The first answer to a Cmp_Fwd message is given in the state that the fill
+installed, from the line that the entry kept, and any data goes to
+(``fwd_nid``, ``fwd_tid``). The state change then applies to the slice's
+copy, if a copy is still held. An entry that installed M and gets
+Cmp_FwdInvItoE writes the line back as in section 6.6.
+
+A snoop can match the entry after its last AckCnflt, and it is then
+answered RspCnflt. After the home's answer the entry sends AckCnflt again
+and waits for the next answer, unless every such snoop came from the
+request that a Cmp_Fwd answer named. After Cmp_FwdInvItoE the new AckCnflt
+follows the home's Cmp for the writeback. Every later Cmp_Fwd message is
+answered from the state that the first answer left, which is RspS or RspI
+with no data.
+
+An AckCnflt can leave the block ahead of the RspCnflt of the snoop that
+caused it. For example, when the snoop is sampled in the cycle before the
+home's Cmp to an entry that waits after its AckCnflt, the entry's next
+AckCnflt is formed one cycle before the RspCnflt and leaves first on HOM.
+The home must allow for this order (Adamite-CA specification, section
+6.6).
 
 6.6 Writeback of a modified victim
 ----------------------------------
 
 A miss whose victim is in M uses a second tracker entry for the writeback.
 That entry sends WbMtoI, then WbIData (header and two data flits) with the
-victim's line, and ends when the home answers with Cmp. WbMtoI is sent on
+victim's line, and ends when the home answers with Cmp. The miss waits at
+the head of the ring request queue until two entries are free. WbMtoI is sent on
 HOM before any snoop response that names the victim's address, and HOM
 flits leave the block in the order in which they were formed. The home must
 wait for WbIData only while the writeback is open (from WbMtoI until its
@@ -427,17 +505,30 @@ request for the line before the InvItoE. The writeback entry's WbMtoI is
 sent before the RspIWb.
 
 The outcome changes where the snoop meets one of the block's own
-transactions on its address. The rules are these.
+transactions on its address. The table gives each case, with the entry's
+state that the snoop finds.
 
-* A snoop whose address matches a tracker entry of a miss gets RspCnflt,
-  and the entry will send AckCnflt. The snoop invalidates the slice's
-  copy of the line, if any, whatever its kind. A SnpData must not leave
-  the copy in S here, because the home may grant E to the snooper.
-* A snoop whose address matches a writeback entry gets RspIWb, until the
-  home's Cmp for that writeback has arrived.
-* A snoop whose address matches a line that has arrived and waits to be
-  filled is held until the fill is written, and is then answered from the
-  filled state by the table above.
+=================================================  ========================================
+Snoop meets                                        Outcome
+=================================================  ========================================
+A miss entry that has not yet captured both        RspCnflt, and the entry sends AckCnflt
+data and completion                                after its fill
+A miss entry that waits for the answer to its      RspCnflt, and the entry sends AckCnflt
+AckCnflt                                           again after that answer (section 6.5)
+A miss entry that has answered a Cmp_Fwd message   Held until the state change has reached
+whose state change has not yet reached the copy    the copy, then answered from the copy
+A line that waits to be filled, while its miss     Held until the fill is written, then
+entry still exists                                 RspCnflt
+A line that waits to be filled, whose entry has    Held until the fill is written, then
+been released                                      answered from the filled state
+A writeback entry whose Cmp has not arrived        RspIWb
+=================================================  ========================================
+
+Every RspCnflt invalidates the slice's copy of the line, if any, whatever
+the snoop's kind. A SnpData must not leave the copy in S here, because the
+home may grant E to the snooper. A held snoop causes no AckCnflt while it
+is held. A SnpInvItoE that finds M needs a tracker entry, and it always
+gets one, because entry ``TRACKER_ENTRIES`` is kept for it.
 
 6.8 Snoop against a ring miss, cycle by cycle
 ---------------------------------------------
@@ -450,9 +541,50 @@ The outcomes are these.
   the miss's entry sees no conflict from it.
 * P = R - 1: the snoop and the request reach the pipeline in the same
   cycle. The snoop goes first, as in the previous case.
-* P ≥ R: the snoop is behind. It gets RspCnflt, and the entry sends
-  AckCnflt after its completion. The same holds for a snoop to a
-  modified victim of that miss, which gets RspIWb.
+* P ≥ R, up to the release of the miss's entry: the snoop is behind. It
+  gets RspCnflt, and the entry sends AckCnflt after its completion. The
+  same holds for a snoop to a modified victim of that miss, which gets
+  RspIWb.
+* After the release, the snoop meets the line waiting to be filled, or the
+  filled line, as section 6.7 gives.
+
+A snoop that reaches the pipeline while a ring lookup to its set is in
+flight waits up to three cycles, until that lookup has taken its decision.
+This case is contended, and the bounds of section 8 do not apply to it. The table gives its latencies,
+counted as in section 8, for a ring miss or hit at R and a snoop to a line
+of the same set at P. A snoop to another set is not delayed.
+
+=========  ======================  ==================================
+P          Response flit (cycles)  First forwarded data flit (cycles)
+=========  ======================  ==================================
+R          9                       11
+R + 1      8                       10
+R + 2      7                       9
+R + 3      6                       8
+=========  ======================  ==================================
+
+6.9 Order of sent flits
+-----------------------
+
+Each class sends its flits in the order in which the block formed them. When
+several classes are ready, the transmit register takes them in the order
+below, and a class without the credit it needs is passed over.
+
+========  ============================================  =================
+Priority  Flit                                          Credits needed
+========  ============================================  =================
+1         Next flit of a DRS message already started    none more
+2         HOM                                           1
+3         First flit of a DRS message                   3 DRS
+4         SNP                                           1
+========  ============================================  =================
+
+Two rules between classes come first. A HOM flit never leaves before a SNP
+flit formed in the same or an earlier cycle, so a miss's snoop always leaves
+before its request. A DRS message never starts before a HOM flit formed in
+the same or an earlier cycle than its header, so WbMtoI and RspIWb leave
+before their WbIData, and the response to a peer snoop leaves before the
+data that it forwards.
 
 7. Data integrity
 =================
@@ -472,10 +604,13 @@ writebacks carry the corrected line.
 Each tag word holds the 32-bit tag (address bits 45:14), the 3-bit state
 (0 I, 1 S, 2 E, 3 F, 4 M) and 7 SEC-DED check bits over those 35 bits, as
 bits 41:0, then the two halves' 10-bit data check fields. A lookup that
-finds a correctable error in any of the set's 12 tag words rewrites the
-corrected words and replays, using the corrected words without checking
-them again, so a stuck bit cannot make it loop. Every such lookup counts
-once in ``TAG_CE_COUNT``. An uncorrectable tag error invalidates that way,
+finds a correctable error in any of the set's 12 tag words does not act. It
+writes the corrected words back and is replayed. The replay reads the set
+again and compares the corrected words without checking them again, so a
+stuck bit cannot make it loop. Every such lookup counts once in
+``TAG_CE_COUNT``. One replay is pending at a time. A lookup that finds an
+error while another is pending neither writes nor counts, and is started
+again later as an ordinary lookup. An uncorrectable tag error invalidates that way,
 is counted in ``TAG_UE_COUNT``, and a modified line held there is lost.
 
 The latency bounds of section 8 apply to lookups without errors.
@@ -496,6 +631,10 @@ Ring ``RD`` hit, request to first data beat      8      7
 Peer snoop to its HOM response flit              7      6
 Peer snoop hitting F or M, to first data flit    9      8
 ===============================================  =====  ======
+
+A snoop behind a ring lookup to its set is contended (section 6.8). Ring
+requests start at most one every three cycles, so a stream of ring hits
+returns one line every three cycles.
 
 The sustained miss bandwidth is at least 0.94 x ``TRACKER_ENTRIES`` / 128
 lines per cycle. It is measured on ``RD`` misses with clean victims, with no
