@@ -460,12 +460,11 @@ follows the home's Cmp for the writeback. Every later Cmp_Fwd message is
 answered from the state that the first answer left, which is RspS or RspI
 with no data.
 
-An AckCnflt can leave the block ahead of the RspCnflt of the snoop that
-caused it. For example, when the snoop is sampled in the cycle before the
-home's Cmp to an entry that waits after its AckCnflt, the entry's next
-AckCnflt is formed one cycle before the RspCnflt and leaves first on HOM.
-The home must allow for this order (Adamite-CA specification, section
-6.6).
+The RspCnflt of a snoop leaves on HOM before any AckCnflt that the snoop
+makes the entry send. Where both are formed in one cycle, the RspCnflt takes
+the first place. The home can therefore settle a RspCnflt with the next
+AckCnflt that the same socket sends after it (Adamite-CA specification,
+section 6.6).
 
 6.6 Writeback of a modified victim
 ----------------------------------
