@@ -39,6 +39,12 @@ export GRT_SETUP_MARGIN      = 0
 export GRT_HOLD_MARGIN       = 5
 export ANTENNA_MARGIN        = 10
 
+# Macros whose pins take an M5 blockage along their pin edge, reaching this
+# far outside and inside it (um).
+export PIN_GUARD_MACROS      = fakeregfile_128x64
+export PIN_GUARD_LAYER       = M5
+export PIN_GUARD_REACH       = 0.06 0.10
+
 # ============================================================================
 # Detailed route and final stage
 # ============================================================================
@@ -65,7 +71,8 @@ CTS_SCRIPTS  = flow/scripts/4_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/l
 CTS_VARS     = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
                CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN CTS_HOLD_MARGIN HOLD_DELAY_CELLS \
                CTS_BRANCHES CTS_PORT_PATTERNS CTS_BALANCE_TOLERANCE CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS
-GRT_VARS     = GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_MARGIN HOLD_DELAY_CELLS
+GRT_VARS     = GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_MARGIN HOLD_DELAY_CELLS \
+               PIN_GUARD_MACROS PIN_GUARD_LAYER PIN_GUARD_REACH
 ROUTE_VARS   = DRT_END_ITERATION
 FINAL_VARS   = FILL_CELLS PHYSICAL_ONLY_CELLS
 

@@ -30,6 +30,44 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 
 # ============================================================================
+# Pin access of the register file
+# ============================================================================
+# The register file's M4 obstruction stops 0.1 um inside its pin edge, but
+# its supply stripes start 0.048 um in. A via dropped from M5 onto one of
+# its pins then carries its M4 enclosure onto a stripe, so an M5 blockage
+# along that edge makes every pin leave on M4 first.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set guard_layer [[ord::get_db_tech] findLayer $::env(PIN_GUARD_LAYER)]
+lassign $::env(PIN_GUARD_REACH) outside inside
+set outside [expr {round($outside * $dbu)}]
+set inside  [expr {round($inside * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(PIN_GUARD_MACROS)} continue
+    set body [$inst getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] - [$body xMin] < [$body xMax] - [$pin xMax]} {
+            incr west
+        } else {
+            incr east
+        }
+    }
+    if {$west >= $east} {
+        set x0 [expr {[$body xMin] - $outside}]
+        set x1 [expr {[$body xMin] + $inside}]
+    } else {
+        set x0 [expr {[$body xMax] - $inside}]
+        set x1 [expr {[$body xMax] + $outside}]
+    }
+    odb::dbObstruction_create $block $guard_layer $x0 [$body yMin] $x1 [$body yMax]
+    puts "global_route: $::env(PIN_GUARD_LAYER) guard along the pin edge of [$inst getName]"
+}
+
+# ============================================================================
 # Global route
 # ============================================================================
 # No overflow is accepted, so a congested route stops the stage here.
