@@ -70,7 +70,9 @@ export FIELD_ROWS       = 3
 export WAY_CHANNEL      = 15.12
 export STATION_CHANNEL  = 15.12
 export COLUMN_GAP       = 1.08
-export ROW_GAP          = 0
+# Stacked macros stand two rows apart: abutted, the lowest data pin of the
+# upper macro breaks M4 spacing to the lower one's supply stripe.
+export ROW_GAP          = 0.54
 export FIELD_EAST_SPACE = 16.2
 export FIELD_SOUTH_SPACE = 0
 
