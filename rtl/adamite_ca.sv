@@ -5,7 +5,7 @@
 module adamite_ca
   import ca_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 8
+  parameter int TRACKER_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -184,6 +184,7 @@ module adamite_ca
   logic [11:0]  array_way;
   logic [511:0] array_write_data;
   logic [511:0] array_read_data;
+  logic [511:0] array_column_sum;
   action_t      stage3;
   action_t      stage4;
   action_t      stage5;
@@ -455,7 +456,8 @@ module adamite_ca
     .address      (array_address),
     .way_select   (array_way),
     .write_data   (array_write_data),
-    .read_data    (array_read_data)
+    .read_data    (array_read_data),
+    .column_sum   (array_column_sum)
   );
 
   ca_data_out u_data_out (
@@ -464,6 +466,7 @@ module adamite_ca
     .stage5        (stage5),
     .stage6        (stage6),
     .read_data     (array_read_data),
+    .column_sum    (array_column_sum),
     .fill_data     (fill_data),
     .inject_ctrl   (inject_ctrl),
     .beat_push     (beat_push),

@@ -10,7 +10,8 @@ module ca_data_array (
   input  logic [7:0]   address,
   input  logic [11:0]  way_select,
   input  logic [511:0] write_data,
-  output logic [511:0] read_data
+  output logic [511:0] read_data,
+  output logic [511:0] column_sum
 );
 
   logic [11:0]  way_access;
@@ -257,9 +258,10 @@ module ca_data_array (
     .gated_clk   (out_clk)
   );
 
+  assign column_sum = {column_head_2 | column_head_3, column_head_0 | column_head_1};
+
   always_ff @(posedge out_clk) begin
-    read_data[255:0]   <= column_head_0 | column_head_1;
-    read_data[511:256] <= column_head_2 | column_head_3;
+    read_data <= column_sum;
   end
 
 endmodule

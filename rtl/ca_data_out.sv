@@ -4,6 +4,7 @@
 
 module ca_data_out
   import ca_pkg::*;
+  import ca_secded_pkg::*;
 (
   input  logic         clk,
 
@@ -13,6 +14,7 @@ module ca_data_out
   input  action_t      stage5,
   input  action_t      stage6,
   input  logic [511:0] read_data,
+  input  logic [511:0] column_sum,
   input  logic [511:0] fill_data [FILL_SLOTS],
   input  logic [15:0]  inject_ctrl,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -38,6 +40,54 @@ module ca_data_out
 );
 
   // ==========================================================================
+  // Syndromes at A5
+  // ==========================================================================
+  // The code is linear, so the syndrome of each half is taken from the sum
+  // of the column heads and registered with the line. The correction after
+  // A5 then only decodes a registered syndrome. An injected error on the
+  // lower half adds the check bits of its flipped bits.
+  logic [255:0] inject_bits;
+  logic [9:0]   inject_expected;
+  logic [9:0]   inject_check;
+  logic [9:0]   lower_expected;
+  logic [9:0]   upper_expected;
+  logic [9:0]   lower_syndrome;
+  logic [9:0]   upper_syndrome;
+
+  always_comb begin
+    inject_bits = 256'(1) << inject_ctrl[13:8];
+    if (inject_ctrl[2]) begin
+      inject_bits |= 256'(2) << inject_ctrl[13:8];
+    end
+  end
+
+  ca_secded_data_encode u_inject_check (
+    .data  (inject_bits),
+    .check (inject_expected)
+  );
+
+  always_ff @(posedge clk) begin
+    inject_check <= inject_expected;
+  end
+
+  ca_secded_data_encode u_lower_check (
+    .data  (column_sum[255:0]),
+    .check (lower_expected)
+  );
+
+  ca_secded_data_encode u_upper_check (
+    .data  (column_sum[511:256]),
+    .check (upper_expected)
+  );
+
+  always_ff @(posedge clk) begin
+    if (stage4.valid && stage4.data_read) begin
+      lower_syndrome <= lower_expected ^ stage4.data_check[9:0] ^ (stage4.inject ? inject_check : '0);
+      upper_syndrome <= upper_expected ^ stage4.data_check[19:10];
+    end
+  end
+
+  // ==========================================================================
   // Half selection: lower half at A5, upper half at A6
   // ==========================================================================
   // Readers enter the pipeline at least two cycles apart, so at most one of
@@ -48,13 +98,11 @@ module ca_data_out
   logic [1:0]   owner_slot;
   destination_t owner_destination;
   logic [5:0]   owner_entry;
-  logic [9:0]   owner_check;
   logic         owner_inject;
   logic [511:0] fill_line;
   logic [255:0] fill_half;
   logic [255:0] half;
-  logic [9:0]   half_check;
-  logic [255:0] inject_bits;
+  logic [9:0]   half_syndrome;
 
   assign lower_active = stage5.valid && stage5.data_read;
   assign upper_active = stage6.valid && stage6.data_read;
@@ -73,17 +121,16 @@ module ca_data_out
       owner_slot        <= stage5.slot;
       owner_destination <= stage5.destination;
       owner_entry       <= stage5.entry;
-      owner_check       <= stage5.data_check[19:10];
       owner_inject      <= 1'b0;
     end else begin
       owner_fill        <= stage4.from_fill;
       owner_slot        <= stage4.slot;
       owner_destination <= stage4.destination;
       owner_entry       <= stage4.entry;
-      owner_check       <= stage4.data_check[9:0];
       owner_inject      <= stage4.inject;
     end
   end
+
   // A fill's line has no error to correct and bypasses the decoder
   always_comb begin
     fill_line = '0;
@@ -95,49 +142,40 @@ module ca_data_out
   assign fill_half = upper_phase ? fill_line[511:256] : fill_line[255:0];
 
   always_comb begin
-    inject_bits = 256'(1) << inject_ctrl[13:8];
-    if (inject_ctrl[2]) begin
-      inject_bits |= 256'(2) << inject_ctrl[13:8];
-    end
-  end
-
-  always_comb begin
-    half_check = owner_check;
     if (upper_phase) begin
-      half = read_data[511:256];
+      half          = read_data[511:256];
+      half_syndrome = upper_syndrome;
     end else begin
-      half = read_data[255:0] ^ (owner_inject ? inject_bits : '0);
+      half          = read_data[255:0] ^ (owner_inject ? inject_bits : '0);
+      half_syndrome = lower_syndrome;
     end
   end
 
   // ==========================================================================
   // Correction
   // ==========================================================================
+  // Odd syndrome weight is a single error, even and nonzero a double
+  localparam logic [MAX_DATA_WIDTH*MAX_CHECK_WIDTH-1:0] MATRIX = hsiao_matrix(256, 10);
+
   logic [255:0] corrected;
   logic         single_error;
   logic         double_error;
+  logic         lower_double;
+  logic         upper_double;
 
-  ca_secded_data_decode u_decode (
-    .data         (half),
-    .check        (half_check),
-    .corrected    (corrected),
-    .single_error (single_error),
-    .double_error (double_error)
-  );
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      corrected[i] = half[i] ^ (half_syndrome == MATRIX[MAX_CHECK_WIDTH*i +: 10]);
+    end
+  end
 
-  // The upper half's double error must be known with the first beat, which
+  assign single_error = ^half_syndrome;
+  assign double_error = ~^half_syndrome & (half_syndrome != '0);
+
+  // Both halves' double errors must be known with the first beat, which
   // carries the response and its poison bit.
-  logic [9:0] upper_expected;
-  logic [9:0] upper_syndrome;
-  logic       upper_double;
-
-  ca_secded_data_encode u_upper_check (
-    .data  (read_data[511:256]),
-    .check (upper_expected)
-  );
-
-  assign upper_syndrome = upper_expected ^ stage5.data_check[19:10];
-  assign upper_double   = ~^upper_syndrome & (upper_syndrome != '0);
+  assign lower_double = ~^lower_syndrome & (lower_syndrome != '0);
+  assign upper_double = ~^upper_syndrome & (upper_syndrome != '0);
 
   // ==========================================================================
   // Routing
@@ -165,7 +203,7 @@ module ca_data_out
     response[27:20] = stage5.ring_id;
     if (stage5.response_code == RSP_RD_DATA) begin
       response[19:18] = stage5.response_state;
-      response[17]    = lower_active && !stage5.from_fill && (double_error || upper_double);
+      response[17]    = lower_active && !stage5.from_fill && (lower_double || upper_double);
     end
   end
 
