@@ -43,25 +43,30 @@ Tag                 ``PA[45:14]``, 46 - 14 = 32 bits
 
 The parameter ``TRACKER_ENTRIES`` (default 16, legal 8 to 40) sets the number
 of misses in flight and so the sustained miss bandwidth (section 6.5). A miss
-whose victim is modified takes a second entry for the writeback. Each entry
+whose victim is modified takes a second entry for the writeback. One further
+entry is built, which only the writeback of a snoop can take (section 6.4).
+Each entry
 has a 512-bit line buffer, so the parameter also sets the largest group of
 cells. Each 512-bit buffer is 512 x 0.365 um2 = 187 um2 of scan flip-flops.
 The entry count is reported in the low byte of the ``ID`` register.
 
 The sign-off machine holds about 110,000 synthesized cells in one level, and
-the plan counts on about 85,000 placed cells. Synthesis gave the counts
-below, about 1,330 to 1,590 cells per entry.
+the plan counts on about 85,000 placed cells. The first syntheses gave the
+counts below, about 1,330 to 1,590 cells per entry.
 
-=======  =================  ==============================
+=======  =================  ==========================================
 Entries  Synthesized cells  Note
-=======  =================  ==============================
+=======  =================  ==========================================
 16       80,054             Default
 24       90,701
-32       103,442            Placed as 145,960 cells
-=======  =================  ==============================
+32       103,442            Placed as 145,960 cells (run place-3)
+=======  =================  ==========================================
 
 At 32 entries the placed design had 145,960 cells, far above the planned
-85,000, so the default is 16, the size that comes nearest to the plan.
+85,000, so the default is 16, the size that comes nearest to the plan. The
+extra entry, the retry places and the fixes of the second review brought
+the 16-entry design to 85,473 synthesized cells and 109,197 placed cells
+(run place-8b).
 
 2. Clocking, reset and modes
 ============================
@@ -140,7 +145,10 @@ of a transaction started before the reset and grants its first credit only
 after that traffic has drained. The rule is needed because a transaction
 identifier is the number of a tracker entry, and a response to an old
 transaction would otherwise reach the new entry with the same number. The
-testbench's link model drops such messages in the same way.
+home closes every transaction of the slice and drops what it owes the slice,
+as the Adamite-CA interface datasheet, section 3.1, gives, because other
+sockets' requests would otherwise wait for messages that the reset slice
+will never send. The testbench's link and home models do the same.
 
 2.4 Initialization
 ------------------
@@ -152,11 +160,11 @@ in the same period. Without this, an unwritten tag word could decode as a
 valid line in any state, including M.
 
 While initialization runs, both ring-stop ready signals are low, no credit is
-returned, no flit is sent and arriving flits are dropped. In the first cycle
-after it ends the ring-stop channels become ready and the block starts to
-return the full depth of each receive buffer (SNP 4, NDR 4, DRS 6), one
-credit per class per cycle. A request presented in that first cycle is
-accepted and served normally.
+returned, no flit is sent and arriving flits are dropped. The ring and link
+ports register the end of initialization once more, because the signal
+crosses the block, so their ready signals and first credits come one cycle
+after the last tag word is written. The edges are given in the Adamite-CA
+interface datasheet, section 3.2.
 
 2.5 Modes
 ---------
@@ -189,7 +197,7 @@ listed below.
 =====================  =======================  ===============================
 Group                  Gates                    Enabled when
 =====================  =======================  ===============================
-Tracker line buffers   2 x ``TRACKER_ENTRIES``  That half is loaded
+Tracker line buffers   2 x (entries + 1)        That half is loaded
 Fill queue lines       2 x 3                    That half of the slot is loaded
 Tag rewrite words      1                        A lookup finds a tag error
 Column head registers  4                        A read reaches stage A4
@@ -217,12 +225,14 @@ Instance          Module                  Function
 ``u_lookup``      ``ca_lookup``           Arbiter, tag macros ``u_tag_0`` to ``u_tag_11``,
                                           replacement macro ``u_repl``, tag check, way compare,
                                           MESIF decision, victim choice, tag and replacement
-                                          writes, initialization
-``u_tracker``     ``ca_tracker``          ``TRACKER_ENTRIES`` entries with address match, state,
-                                          line buffers and message sequencing, fill queue
+                                          writes, two retry places, initialization
+``u_tracker``     ``ca_tracker``          ``TRACKER_ENTRIES`` + 1 entries with address match,
+                                          state, line buffers and message sequencing, fill
+                                          queue
 ``u_snoop``       ``ca_snoop_responder``  Snoop response and forwarded-data headers
-``u_data_array``  ``ca_data_array``       Way tiles ``u_way_0`` to ``u_way_11``, each two data
+``u_data_array``  ``ca_data_array``       Ways ``u_way_0`` to ``u_way_11``, each two data
                                           macros (``u_lower``, ``u_upper``), column OR
+                                          chains and heads per half line
 ``u_data_out``    ``ca_data_out``         Data-out register, SEC-DED correction per half,
                                           routing to the ring, the link and writeback buffers
 ``u_station``     ``ca_ring_station``     The two through-bus registers
@@ -242,10 +252,10 @@ Inside ``ca_lookup`` are the arbiter (``ca_lookup_arbiter``), one
 A ring request waits at the head of the request queue, which is the ring
 input register. The arbiter starts it into the lookup pipeline, which reads
 the 12 tag words and the replacement word of its set, compares the tags and
-decides. A hit reads the way's two data macros. The halves are gated by way
-and ORed up each column of the macro field to the column heads, the four
-heads are ORed into the data-out register, and each half is corrected and
-loaded into the read-data queue. The response is given with the first beat.
+decides. A hit reads the way's two data macros. Each half is gated by way
+and ORed up its column of the macro field to the column head, each half of
+the data-out register ORs the heads of its two columns, and each half is
+corrected and loaded into the read-data queue. The response is given with the first beat.
 
 A miss allocates a tracker entry. The entry sends one snoop to the three
 peers and then its request to the home. The data arrives on DRS and is
@@ -357,9 +367,10 @@ A2     Raw tag compare in 12 ways, tag syndromes and tracker match, with
        the hit vector, error flags and match vector registered
 A3     Data macros of the hit way register the index and the decision is
        registered, or a miss allocates its tracker entry
-A4     Read halves gated by way, ORed up the column, registered at the
-       column head
-A5     Four column heads ORed and registered in the data-out area
+A4     Read halves gated by way, ORed up their columns, registered at
+       the column heads
+A5     Each half ORs its two column heads, registered in the data-out
+       area
 A6     Lower half corrected and loaded into ``rs_rdata``
 A7     The testbench samples the first beat
 =====  ====================================================================
@@ -417,17 +428,29 @@ bypass of the first plan.
    behind a miss to its line, or to the miss's victim, therefore waits at A0
    until the miss has passed A3, where its entries exist, and then matches
    them like any other entry.
-4. **Retry from the head.** A lookup leaves its source queue only when it
-   proceeds at A2. A ring request that matches an entry or a fill on its
-   line does not proceed, and neither does a miss without a free entry (two
-   for a modified victim), a miss whose set has all 12 ways locked, or a hit
-   without room for its answer (rule 8). Such a request stays at the head of
-   the ring request queue and is started again.
-5. **Snoop against a fill.** A snoop that matches the fill queue is not
-   answered. It stays at the head of the snoop queue, and the fill queue
-   takes priority over snoops until that fill has written its tag. The snoop
-   is then answered from the filled state. A match in the fill queue never
-   gives RspCnflt, because no entry would acknowledge it.
+4. **Retry places.** A lookup leaves its source queue only when it proceeds
+   at A2, with one exception. An ``RD`` or ``RD_OWN`` from the ring head
+   that fails because its line matches an entry, a fill or an older parked
+   request, or because all 12 ways of its set are locked, moves into one of
+   two retry places if one is free. The places form a source of their own
+   just above the ring head and share its one lookup in A1 and A2. A place
+   is offered 15 cycles after each attempt, and at once for its replay. The
+   head compares its line with every place and a place with the older one,
+   and a match fails, so requests to one line keep their order. A miss
+   without a free entry (two for a modified victim), a hit without room for
+   its answer (rule 8), a ``WB`` and a configuration request stay at the
+   head and are started again. A ``WB`` stops behind a parked request to its
+   line, so that its beats stay in order, and a configuration request waits
+   until both places are empty.
+5. **Held snoops.** A snoop that matches the fill queue is not answered. It
+   stays at the head of the snoop queue, and the fill queue takes priority
+   over snoops until that fill has written its tag. The snoop is then looked
+   up again. It gets RspCnflt if the miss's entry still exists, because the
+   entry waits for the answer to its AckCnflt, and is otherwise answered from
+   the filled state. A snoop that matches an entry after the entry has
+   answered a Cmp_Fwd message and before its state update has written the
+   tag is held in the same way, and the state update goes first. A held
+   snoop sets no conflict in the entry, so it causes no AckCnflt.
 6. **Victim lock.** The victim way is chosen at the miss, its tag word is set
    to I in the miss's write slot, and the way stays locked until the fill
    has written it and the miss's entry has ended. A modified victim's line
@@ -440,18 +463,30 @@ bypass of the first plan.
    owner's.
 7. **Correctable tag error.** The lookup does not act. The corrected words
    are written in the write slot, and the lookup is started again from its
-   source as a replay. Until the replay starts, no other source starts a
-   lookup. A replay compares the decoder's corrected words and ignores the
-   error flags, so a stuck bit cannot make it loop.
-8. **Reservations.** A snoop starts only when the HOM transmit queue has a
-   slot and the DRS path has room for a message, counting the lookups in
-   flight. A fill for a ring read starts only with two read-data beats and
-   one response free, counting those in flight. A ring request starts when
-   the HOM and SNP transmit queues have room for a miss's messages. If it
-   hits, it takes its read-data beats, its response and the data-out stage
-   at A2, counting only older lookups, and without them it does not proceed
-   (rule 4). Reserving when the request starts let a stream of fills hold ring
-   requests back.
+   source as a replay. One replay is pending at a time. A lookup that finds
+   an error while a replay is pending neither writes, saves nor counts, and
+   is started again later as an ordinary lookup, because the corrected words
+   are kept in one register. Until the replay starts, no other source starts
+   a lookup. The replay itself is not held by rule 5, so a snoop that found
+   an error and matched the fill queue replays first and the fill follows. A
+   replay compares the decoder's corrected words and ignores the error
+   flags, so a stuck bit cannot make it loop.
+8. **Reservations.** A snoop starts only when the HOM transmit queue has
+   two slots beyond those that lookups in flight will fill, and three for a
+   SnpInvItoE, which can push WbMtoI and RspIWb in one cycle. A snoop that
+   can forward also needs room for a DRS message. A fill for a ring read
+   starts only with two read-data beats and one response free, counting
+   those in flight, and it counts a ring read in A1 or A2 as holding two
+   beats and one response. A ring request starts when the HOM and SNP
+   transmit queues have room for a miss's messages. If it hits, it takes its
+   read-data beats, its response and the data-out stage at A2, counting the
+   older lookups, and without them it does not proceed (rule 4). Reserving
+   when the request starts let a stream of fills hold ring requests back.
+9. **Data readers.** The data-out area has one decoder, which corrects the
+   lower half at A6 and the upper half at A7, so two lookups that read data
+   must start at least two cycles apart. A snoop or a fill does not start
+   while a data reader is in A1, and a ring lookup does not proceed at A2
+   while the lookup in A3 reads data.
 
 The same-set interlock was chosen over bypassing tag and replacement words
 to younger lookups. It removes every bypass path, and with them the fault of
@@ -469,19 +504,37 @@ order of priority, and skips a source that a rule holds back.
 ========  =======================  ============================================================
 Priority  Source                   Held back while
 ========  =======================  ============================================================
-1         Snoop queue head         A fill that it matched has not written its tag (rule 5)
+1         Snoop queue head         A fill or state update that it waits for has not written its
+                                   tag (rule 5), or the ring head is starved (below)
 2         Fill queue               Read-data beats or a response are short (rule 8)
 3         Tracker state update
-4         Ring request queue head  Its write line is incomplete, or a miss's messages lack room
+4         Retry place              Not yet due (rule 4)
+5         Ring request queue head  A retry place is due, its write line is incomplete, or a
+                                   miss's messages lack room
 ========  =======================  ============================================================
 
 A configuration request comes through the ring request queue and leaves the
-pipeline at A1. No lookup starts during initialization or in a tag write
-slot, none whose set is busy (rule 1), and none from another source while a
-replay is pending (rule 7). Each source has at most one lookup in A1 and
-A2, because its head is removed only when that lookup proceeds. Ring
-requests, and likewise snoops, therefore start at most one every three
-cycles. Lookups from different sources still start one per cycle.
+pipeline at A1, and nothing starts while it is in A1. No lookup starts
+during initialization or in a tag write slot, none whose set is busy (rule
+1), and none from another source while a replay is pending (rule 7).
+
+Snoops win every tie, so a stream of snoops to the ring head's set, or one
+that takes every freed HOM slot, could hold the ring head back for as long
+as it lasted. After eight snoops have started while the ring head waits,
+snoops are held until the ring head has started once. A snoop's replay is
+never held, to avoid a deadlock with rule 7.
+
+Each source has at most one lookup in A1 and A2, because its head is
+removed only when that lookup proceeds. Ring requests, and likewise snoops,
+therefore start at most one every three cycles, and lookups from different
+sources still start one per cycle. This is a limitation against the
+requirement of one lookup per cycle, which holds across sources only. A
+stream of 32 ring hits to 16 sets took 3.00 cycles per hit, against the two
+cycles per line that the read-data channel can carry. A trial that started
+the next ring read while the one ahead was in A2 reached 2.00 cycles per hit,
+but only with read-data and response queues of six in the ring port, and two
+testbench runs then failed on a snoop answered after its entry's release.
+The cause was not found, so the trial was not kept.
 
 6. Tracker
 ==========
@@ -489,7 +542,7 @@ cycles. Lookups from different sources still start one per cycle.
 6.1 Entry
 ---------
 
-The tracker has ``TRACKER_ENTRIES`` entries, and each holds the fields
+The tracker has ``TRACKER_ENTRIES`` + 1 entries, and each holds the fields
 below. An entry's number is the transaction identifier (``rtid``) of its
 messages.
 
@@ -501,7 +554,8 @@ Address                    ``PA[45:6]``
 Ring identifier            The ring request's ``id``
 Sent                       Snoop sent, home request sent
 Received                   Data halves, completion, ``force_ack``
-Conflict                   A snoop matched the entry, AckCnflt sent
+Conflict                   A snoop matched the entry, AckCnflt sent, the socket and
+                           ``rtid`` of a snoop that matched after the last AckCnflt
 Fill                       Installed state, set, locked way
 Line buffer                2 x 256 bits, each half behind its own clock gate
 =========================  ==========================================================
@@ -525,7 +579,8 @@ answers with Cmp or a Cmp_Fwd message. It acts on a Cmp_Fwd message only
 after its own fill has been written, so that the state change reaches the
 slice's copy. It then sends the forwarded data from its buffer and the
 response, starts a state-update lookup that changes the slice's copy, and
-ends.
+ends. A snoop that matches the entry between that answer and the state
+update is held (section 5.3, rule 5) and answered from the updated copy.
 
 A peer snoop that matches the entry of a miss is answered RspCnflt and
 invalidates the slice's copy of the line, whatever the snoop's kind. A
@@ -538,10 +593,28 @@ AckCnflt. Otherwise the snoop would be answered RspCnflt by an entry that
 ends without acknowledging it, and the home would wait for ever.
 
 A snoop can match the entry after it has sent AckCnflt. The snoop is
-answered RspCnflt, and if the home then answers the AckCnflt with Cmp, the
-entry sends AckCnflt once more and keeps its buffer until the next answer.
-The home could not have known of that snoop, and without the second
-AckCnflt a modified line would be lost.
+answered RspCnflt, and whatever the home then answers, Cmp or a Cmp_Fwd
+message, the entry sends AckCnflt once more and keeps its buffer until the
+next answer. The home could not have known of that snoop. After Cmp the
+modified line would otherwise be lost, and after a Cmp_Fwd message the
+snooper's request would wait at the home for ever. The entry sends no
+further AckCnflt when every such snoop came from the request that the
+Cmp_Fwd message named, because the home already holds the entry's answer for
+it. After a Cmp_Fwd answer the entry answers every later Cmp_Fwd message
+from the state that the first answer left, with RspS or RspI and no data,
+because its buffer no longer holds the only valid copy. An entry that
+converted itself into a writeback on Cmp_FwdInvItoE sends its next
+AckCnflt after the home's Cmp for that writeback.
+
+The same rule covers an entry that would end in the cycle in which a snoop
+match against it registers. The Cmp or Cmp_Fwd message is acted on, and the
+match then asks for another AckCnflt.
+
+The entry holds its AckCnflt for the cycle in which a matching snoop is in
+A2, so that the snoop's RspCnflt is pushed onto the HOM queue first, or in
+the same cycle on the first push port. The home settles a RspCnflt with the
+next AckCnflt from the same socket (section 6.6, rule 7), which is only
+correct in this order.
 
 6.3 Fill queue
 --------------
@@ -565,7 +638,13 @@ home's Cmp. Until then a snoop that matches it is answered RspIWb.
 A SnpInvItoE that finds the line in M writes it back in the same way rather
 than dropping it. The lookup allocates a writeback entry, pushes WbMtoI and
 RspIWb onto the HOM queue in that order in one cycle, and the entry sends
-WbIData. An entry that answers Cmp_FwdInvItoE from a line it installed in M
+WbIData. Entry number ``TRACKER_ENTRIES`` is kept for such a writeback and
+offered only to a snoop in A2. Without it, a SnpInvItoE that finds M with
+every entry held by misses would wait at the head of the snoop queue, and
+the misses could not end without the peers' snoops queued behind it. Misses
+still have all ``TRACKER_ENTRIES`` entries, so the miss bandwidth is
+unchanged. A snoop writeback ends only at the home's Cmp, so the extra entry
+is always freed. An entry that answers Cmp_FwdInvItoE from a line it installed in M
 turns itself into a writeback entry. Dropping the line would leave memory
 stale for any request that the home orders before the ``InvItoE``.
 
@@ -591,14 +670,23 @@ is bound by the link at 1 / 6 = 0.167 lines per cycle. That is above the
 target at 16 entries but below it at 32. The testbench reports that rate
 separately.
 
-The pipeline also bounds the rate. A clean-victim miss takes three cycles of
-the arbiter, which are its own lookup, the write slot of its victim's
-invalidation and its fill, so misses cannot exceed 1 / 3 = 0.333 lines per
-cycle. Ring requests start at most one every three cycles (section 5.4),
-which gives the same bound. The target at the largest legal size is
-0.94 x 40 / 128 = 0.294, which is within it. A fill that read the tags and then used a write slot
-would cost a fourth cycle and cap the rate at 0.25, below the target for
-more than 34 entries, which is why a fill writes in its own start cycle (rule 2).
+The pipeline also bounds the rate. Ring requests start at most one every
+three cycles (section 5.4). A clean-victim miss writes its victim's
+invalidation in the cycle after its A3, which is the cycle in which the
+next ring request could start, and nothing starts in a write slot. The next
+ring request therefore starts one cycle later, and misses from the ring
+cannot exceed one every four cycles, 0.25 lines per cycle. The fill takes
+other cycles, because it writes its tag in its own start cycle (rule 2).
+
+The target reaches 0.25 at 0.25 x 128 / 0.94 = 34.0 entries. Sizes of 35 to
+40, which the requirement accepts, cannot meet it (0.257 at 35 and 0.294 at
+40). At 32 entries the target of 0.235 lies 6% below the bound, and at the
+default of 16 it is less than half of it. Moving the miss's tag write one
+cycle later, between two ring starts, would raise the bound to 1/3 at the
+cost of one more cycle of the same-set interlock. That is not built, so
+``TRACKER_ENTRIES`` above 34 is not supported. The bound is derived and has
+not been measured, because the workload run at 16 entries is bound by its
+entries.
 
 6.6 The home and the peers
 --------------------------
@@ -630,10 +718,19 @@ address.
    ``RdInvOwn`` gets DataC_E, and ``InvItoE`` gets Cmp alone.
 6. ``force_ack`` is set on the completion if any response for R was
    RspCnflt, or if another request to the address is queued.
-7. A request of R that holds RspCnflt from socket A is not completed while
-   A has no request queued at the home. The home waits for A's next HOM
-   message. On A's request, R completes with ``force_ack``. On A's
-   AckCnflt, the home sends A the Cmp_Fwd message for R.
+7. A RspCnflt that socket A sent for request R is settled by the next
+   AckCnflt that A sends after it on HOM, whichever request the home names
+   in its answer to that AckCnflt. A's HOM channel is ordered, so the home
+   sees which AckCnflt comes next, and the slice sends a RspCnflt before
+   the AckCnflt that its snoop causes (section 6.2). R then needs no further
+   message from A and completes from the answers it holds once it is
+   active. While R holds an unsettled RspCnflt from A and A has no request
+   queued, R is not completed, and the home waits for A's next HOM message.
+   On A's request, R completes with ``force_ack``. On A's AckCnflt, the
+   RspCnflt is settled and the home sends A the Cmp_Fwd message for R if R
+   is active. The home never waits on a socket to which it has already sent
+   a Cmp_Fwd message for R, because that socket's answer stands for its
+   RspCnflt.
 8. On R's AckCnflt, if a request Q to the address is queued, the home sends
    R the Cmp_Fwd message of Q's kind (Cmp_FwdCode for ``RdData``,
    Cmp_FwdInvOwn for ``RdInvOwn``, Cmp_FwdInvItoE for ``InvItoE``) naming
@@ -645,7 +742,10 @@ address.
    that answer.
 9. After a reset of the slice, the home and the link partner drop every
    message of the slice's old transactions, and credits are granted only
-   after that (section 2.3).
+   after that (section 2.3). The home closes every transaction of the slice
+   and takes what the slice owed as given, as the Adamite-CA interface
+   datasheet, section 3.1, lists. A modified line in an open writeback of
+   the slice is lost.
 
 The peers behave like the slice at message level. Channel HOM is ordered
 from each sender to the home. SNP, NDR and DRS are not ordered between
@@ -661,12 +761,15 @@ Each tag word carries a Hsiao SEC-DED code (42,35) over its tag and state.
 All 12 words of a set are checked between A1 and A2. A lookup that finds a
 correctable error in any of them does not act. The corrected words are
 written back in its write slot, and the lookup is replayed from its source.
-A pending replay holds back every other source, so it is the next lookup to
-start. It reads the set again, compares the decoder's corrected words and
-ignores the error flags, so a stuck bit cannot make it loop. The replay
-carries no words from its first pass. The pipeline model showed that saved
-words go stale when a fill to the same set starts between the rewrite and
-the replay. Each erroring lookup counts once in ``TAG_CE_COUNT``.
+One replay is pending at a time, and it holds back every other source
+(section 5.3, rule 7). The replay reads the set again, compares the
+decoder's corrected words and ignores the error flags, so a stuck bit cannot
+make it loop. It carries no words from its first pass. The pipeline model
+found that saved words go stale if a fill to the same set starts between
+the rewrite and the replay (section 11, Q1). Fills are held back while a replay
+is pending, and the re-read keeps the replay correct even without that
+hold. Each erroring lookup counts once in ``TAG_CE_COUNT``, when it
+rewrites the words.
 
 An uncorrectable tag error invalidates that way and counts in
 ``TAG_UE_COUNT``. A modified line held in the way is lost.
@@ -676,7 +779,8 @@ An uncorrectable tag error invalidates that way and counts in
 
 Each 256-bit half has its own Hsiao SEC-DED code (266,256), whose 10 check
 bits are stored in the tag word. The data-out area has one decoder, which
-corrects the lower half at A6 and the upper half at A7. A single-bit error
+corrects the lower half at A6 and the upper half at A7, so data readers
+start at least two cycles apart (section 5.3, rule 9). A single-bit error
 is corrected on every read and counted in ``DATA_CE_COUNT``. A double-bit
 error is counted in ``DATA_UE_COUNT``, and the line is returned to the ring
 with ``poison`` set. Forwarded data and writebacks carry the corrected line.
@@ -698,38 +802,90 @@ specified in the Adamite-CA interface datasheet, section 5.
 
 The outline is a rectangle of about 1.4 to 1, with its long sides north and
 south, at a starting utilization of 56% (cells, taps and macros over the
-core). The first estimate is a core of 475 um x 340 um, derived below. It is
-resized at RTL freeze from the synthesized cell area.
+core). The floorplan derives the core from the synthesized netlist at every
+run, with the scan flip-flops counted at their own size, so the outline
+follows the design. The table gives the derivation for the 16-entry
+synthesis of 85,395 cells and 26,267 registers.
 
-==================================================  ==============
-Item                                                Value
-==================================================  ==============
-Core, 475 x 340 um (475 / 340 = 1.40)               161,500 um2
-Macros (section 4.1)                                75,740 um2
-Macro share of the core, 75,740 / 161,500           46.9%
-Cells and taps at 56%, 0.56 x 161,500 - 75,740      14,700 um2
-Area per cell at 85,000 cells                       0.17 um2
-==================================================  ==============
+========================================================  ================
+Item                                                      Value
+========================================================  ================
+Cell area of the synthesized netlist, scan flip-flops     16,049 um2
+Macros (section 4.1)                                      75,740 um2
+Tap cells, 0.53% of the core                              about 870 um2
+Core, (16,049 + 0.9947 x 75,740) / (0.56 - 0.0053)        164,750 um2
+Core on the row and site grid, 480.28 x 343.17 um         164,816 um2
+Macro share of the core, 75,740 / 164,816                 46.0%
+Area per synthesized cell, 16,049 / 85,395                0.19 um2
+========================================================  ================
 
-At RTL freeze the core area becomes (cell area + 75,740 um2) / 0.56, with a
-width of the square root of 1.4 times that area.
+The first estimate of the plan, a core of 475 x 340 um, left 14,700 um2 for
+cells and taps at 56%. That could not hold the 32-entry design, whose
+34,000 scan flip-flops alone take 12,400 um2 (design review, V15). After
+placement and repair the 16-entry design covers 94,323 um2, 57% of the core
+(run place-8b).
 
 8.2 Macro field
 ---------------
 
-The data macros form a field of 4 columns by 3 rows of way tiles in the
-south-east. A way tile is the way's two data macros, mirrored so that their
-pins face one shared channel of 15.12 um, which holds the way's write
-drivers and read gating. A tile is 2 x 33.25 + 15.12 = 81.62 um wide and
-84 um tall. Column c holds ways 3c to 3c + 2, with way 3c at the south.
+The data macros form a field of 4 columns by 3 rows of tiles in the
+south-east, organized by half lines. A column carries one 256-bit half of
+six ways, as the table gives, and a tile holds that half of two
+neighbouring ways, way 2k on the west side, mirrored, and way 2k + 1 on the
+east, with their pins facing one shared channel of 15.12 um. Each column
+has three tiles, with ways 0 and 1 (or 6 and 7) at the south.
 
-The field is 4 x 81.62 = 326.48 um of tiles, plus the 15.12 um station
-channel between the second and third columns and two gaps of 1.08 um, which
-makes 343.8 um. It is 3 x 84 = 252 um tall. Both channels are wider than
-14 um because narrower rows beside a macro get no tap cells. The field
-stands 16.2 um clear of the east edge of the core. In the first outline
-this leaves a west band of 475 - 16.2 - 343.8 = 115 um and a north band of
-340 - 252 = 88 um for the logic.
+======  ========================  ====================================
+Column  Content                   Position
+======  ========================  ====================================
+0       Lower halves, ways 0-5    West end of the field
+1       Lower halves, ways 6-11   West of the station channel
+2       Upper halves, ways 0-5    East of the station channel
+3       Upper halves, ways 6-11   East end of the field
+======  ========================  ====================================
+
+Each way keeps a read select register per half. Every tile ORs its two
+macros' gated halves into the bit coming from the tile below with one cell
+per bit in its channel, and the nets between tiles are kept through
+synthesis, so that a bit runs straight north up its column. The column's
+head registers and their clock gate sit in a strip 10.8 um deep just north
+of its channel. Each half of the data-out register and of the write-data
+register sits between the head strips of its two columns, so write data
+comes down the channels from the north.
+
+A tile is 2 x 33.25 + 15.12 = 81.62 um wide and 84 um tall. The field is
+4 x 81.62 = 326.48 um of tiles, plus the 15.12 um station channel between
+the second and third columns and two gaps of 1.08 um, which makes 343.76 um.
+It is 3 x 84 = 252 um tall. Both channel widths are above 14 um because
+narrower rows beside a macro get no tap cells. The field stands 16.2 um
+clear of the east edge of the core, which leaves a west band of
+480.28 - 16.2 - 343.76 = 120.3 um and a north band of
+343.17 - 252 = 91.2 um for the logic.
+
+The field was first built of way tiles, each holding one way's two macros,
+so that every column carried the whole line. Global routing then overflowed
+in the way channels over their whole height (design review, G1). The
+tracks of one channel are given below. M5 loses about 22 tracks to the
+straps that cross a channel, and the route stage's adjustments are applied
+last.
+
+================  ==========  ===========================  =============
+Layer             Pitch (um)  Tracks across 15.12 um       Share kept
+================  ==========  ===========================  =============
+M3                0.036       420                          0.6
+M5                0.048       293                          0.7
+M7                0.064       236                          0.8
+All layers                    949
+After adjustment              646
+================  ==========  ===========================  =============
+
+A way tile's channel carried about 1,050 vertical nets (the 512-bit read
+chain, 512 bits of write data and the address), 163% of the 646 tracks. A
+half-line channel carries about 530 (256 read bits, 256 write bits, the 8
+address bits, the write enable, the way enables and the read selects),
+which is 82%. Detours and pin access can also use M5 and M7 over the macros,
+which block only M1 to M4. A channel of 19.44 um was tried and gained
+nothing (run field-1, D), while it took 17 um from the west band.
 
 The north band holds, from west to east, the data-out area with the SEC-DED
 decoder, the tracker with its line buffers under the link pins, and the
@@ -737,9 +893,16 @@ lookup pipeline. The tag row runs along the north edge at the band's east
 end. It holds six mirrored pairs of tag macros, each pair
 2 x 16.72 + 15.12 = 48.56 um wide with its pin channel, and the replacement
 macro, about 306 um in all. Its macros are 42 um tall, so the lookup
-pipeline and the east part of the tracker sit in the 46 um below them. The
+pipeline and the east part of the tracker sit in the 49 um below them. The
 west band holds the ring-stop queues and the configuration registers under
 the ring-stop pins, with the through buses' entry and exit below them.
+
+The north band above columns 0 and 1, the 47 um between the field and the
+tag row, is the most crowded part of the block. It holds the data-out
+correction, the lookup registers and the write-data multiplexer beside the
+field's heads and data registers. On the netlist of run place-7, global
+route left 18,311 tracks of overflow, about 14,000 of them in that strip
+and the rest along the pin edges of column 0's channel (run field-1, H).
 
 8.3 Pins
 --------
@@ -760,7 +923,12 @@ Scan ``scan_*``                     South                               65
 ==================================  ==================================  =====  ==============
 
 The widths assume one pin per track, at 48 nm on M4 and M5 and 64 nm on M6,
-so every group fits its edge with room for spacing.
+so every group fits its edge with room for spacing. The link pins end short
+of the tag row, because no register can stand under it, and the ring-stop
+pins end 20 um below the top of the west edge, which leaves the north-west
+corner to the link. Each interface's registers are placed in boxes 20 um
+deep under 12 um stretches of its pins, and the floorplan check holds every
+port register within 24.2 um of its pin (run place-8b).
 
 8.4 Through buses
 -----------------
@@ -770,58 +938,60 @@ and east edges and run over the middle row of macros on M6, above the
 macros' obstructions, which end at M4. Their 576 wires take
 576 x 0.064 = 37 um of the row's 84 um of M6 tracks, 44%, and the M6 power
 straps share the rest. They meet their station in the station channel,
-about 300 um from the west edge and 180 um from the east edge. The
+about 290 um from the west edge and 180 um from the east edge. The
 station's 576 scan flip-flops take about 576 x 0.365 = 210 um2 of the
 channel's 15.12 x 84 = 1,270 um2 beside the middle row.
 
-The longer stage, 300 um of buffered M6, costs about 210 ps of the 396 ps
+The longer stage, 290 um of buffered M6, costs about 200 ps of the 396 ps
 that the 350 ps budget leaves inside. Repeaters stand in the west band and
 in the tiles' channels, at most 81.62 um apart.
 
 8.5 Bus plan
 ------------
 
-Every bus longer than a quarter of the long edge (475 / 4 = 119 um) is
-listed below. Lengths are estimates from the first outline, and the wire
-estimate is for the longest register-to-register stage at 70 ps per 100 um.
-The slack is taken from the routed database at the slow corner.
+Every bus longer than a quarter of the long edge (480.28 / 4 = 120 um) is
+listed below. Lengths are estimates from the outline of section 8.1, and
+the wire estimate is for the longest register-to-register stage at 70 ps
+per 100 um. The last column gives the worst placed slack at the slow corner
+of run place-8b, where its report names the bus. No database has been
+routed in detail yet, so the routed slack of every bus is still to be
+measured.
 
-=========================  ====  ======  ========  ===================  ==========  =========  ==============
-Bus                        Bits  Length  Layers    Repeaters            Stations    Wire (ps)  Worst slack
-=========================  ====  ======  ========  ===================  ==========  =========  ==============
-Ring eastbound             288   475 um  M6        West band, channels  1, channel  210        to be measured
-Ring westbound             288   475 um  M6        West band, channels  1, channel  210        to be measured
-Column read, each column   512   215 um  M5, M7    Tile channels        None        150        to be measured
-Column heads to data-out   512   360 um  M4, M6    North band           None        250        to be measured
-Write data and address     534   530 um  M4 to M7  Band and channels    None        370        to be measured
-Tag read data              768   306 um  M4, M5    North band           None        110        to be measured
-Ring write data            256   250 um  M4, M5    West band            None        175        to be measured
-Ring read data             256   150 um  M4, M5    West band            None        105        to be measured
-Link receive and transmit  256   200 um  M5, M6    North band           None        140        to be measured
-=========================  ====  ======  ========  ===================  ==========  =========  ==============
+============================  =========  ======  ========  ===================  ==========  =========  =============
+Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Placed slack
+============================  =========  ======  ========  ===================  ==========  =========  =============
+Ring eastbound                288        480 um  M6        West band, channels  1, channel  200        -32 ps
+Ring westbound                288        480 um  M6        West band, channels  1, channel  200        -32 ps
+Column read, each column      256        252 um  M5, M7    Tile channels        None        175        not named
+Write data, each half         256 + 22   300 um  M5, M7    Channels             None        210        not named
+Tag read data                 768        306 um  M4, M5    North band           None        110        -62 ps
+Ring write data               256        250 um  M4, M5    West band            None        175        not named
+Ring read data                256        150 um  M4, M5    West band            None        105        not named
+Link receive and transmit     256        200 um  M5, M6    North band           None        140        not named
+============================  =========  ======  ========  ===================  ==========  =========  =============
 
 Three stages need care.
 
-* The column read stage starts at a data macro. Its 150 ps of wire, the way
-  gating and two OR levels (about 70 ps) must fit the 380 ps left after a
-  macro. The OR of each tile sits in its channel and acts as the repeater.
+* The column read stage starts at a data macro. Its 175 ps of wire, the way
+  gating and one OR cell per tile (about 70 ps) must fit the 380 ps left
+  after a macro. The OR of each tile sits in its channel and acts as the
+  repeater.
 * The tag read stage also starts at a macro. With the compare logic at the
   middle of the 306 um row, its 110 ps of wire and the syndrome and compare
   trees must fit the same 380 ps, which is why the decision waits for A3.
-* The write data and address stage is the longest. It runs from the north
-  band to the southmost tile of the far column and must fit the 620 ps left
+  Its placed slack is that of the path from a tag macro through the check
+  to the corrected word.
+* The write data and address stage runs from the write-data register above
+  a column pair down to the southmost tile and must fit the 620 ps left
   after a register.
 
-At placement, before routing and with one averaged wire for every layer, the
-through buses showed a worst slack of -88 ps at the eastbound output, -29 ps
-into the station and -243 ps at the westbound output, whose 300 um stage
-runs from the station to the west pins. These figures are not yet the
-routed ones on M6.
-
-The four column heads are ORed along the band from east to west, so the band
-carries one 512-bit bus rather than four. The write bus carries the 512 data
-bits, the 8-bit set index, 12 way selects, the write enable and the access
-strobe.
+The column heads no longer form a long bus. Each half of the data-out
+register ORs the heads of its own two columns and sits between them, so the
+512-bit bus along the north band of the way-tile field is gone. A half's
+write bus carries its 256 data bits, the 8-bit set index, 12 way selects,
+the write enable and the access strobe. At placement the through buses'
+ports missed by 32 ps after the port registers were boxed under their pins,
+against -88 ps and -243 ps in the first placements.
 
 9. Clock and power
 ==================
@@ -835,7 +1005,10 @@ on the register tree. A trunk of this size can put up to 350 ps of insertion
 delay at a far port register. Port budgets count from the mean arrival, so
 the insertion common to both sides cancels, and the tree holds every port
 register and both stations within 30 ps of the mean arrival of its
-interface.
+interface. The station has a branch of its own and the port leaves are
+balanced, which brought every port register within 15 ps of its mean at the
+slow and fast corners, with a builder skew of 36.8 ps (run cts-1b, on the
+way-tile field).
 
 9.2 Power grid
 --------------
@@ -848,10 +1021,12 @@ supply pins are the M9 straps.
 -----------
 
 Static IR drop is limited to 3% of the supply per rail at the slow corner,
-which is 0.03 x 0.63 V = 18.9 mV, measured from the block's supply pins.
-The drop of the levels above adds to it, so the top level budgets its own
-share separately. The macros are counted as below, with every data macro
-active, which bounds any placement of the active way's pair.
+which is 0.03 x 0.63 V = 18.9 mV at the cells. The drops of the block and of
+the top level add, so the 3% is shared out. The block takes 2%, which is
+0.02 x 0.63 V = 12.6 mV measured from its own supply pins, and 1%, or
+6.3 mV, is left for the top level's grid down to those pins. The macros are
+counted as below, with every data macro active, which bounds any placement
+of the active way's pair.
 
 ===================  =====  ===========  ==========
 Macro                Count  Each (mW)    Total (mW)
@@ -863,7 +1038,11 @@ All                  37                  82.0
 ===================  =====  ===========  ==========
 
 The 82.0 mW draws 82.0 / 0.63 = 130 mA. The cells' power comes from the
-activity of the testbench's sustained workload run.
+activity of the testbench's sustained workload run. On the placed grid,
+with every cell at an activity of 0.1 and the macros as above, the worst
+drop was 2.86% on VDD and 3.03% on VSS, at a cluster of the tracker's clock
+gates (run ir-1). The average was 0.2%. This misses the block's 2% and is
+listed as open. The drop with the workload's activity has not been run.
 
 10. Verification
 ================
@@ -885,7 +1064,9 @@ Run             Covers
 ``conflict``    Snoops against a ring miss at each relative cycle, snoop behind
                 a miss with a modified victim, snoops to a victim at every
                 offset, ``force_ack``, upgrade of an S line against
-                SnpInvOwn, snoop held on a fill, 13 ownership misses to one set
+                SnpInvOwn, snoops from four cycles before to eight after a
+                fill's data, snoops about the home's Cmp to an AckCnflt
+                (second AckCnflt), 13 ownership misses to one set
 ``errors``      Single and double tag and data errors by injection, a stuck
                 correctable tag bit, counters read back
 ``reset``       Reset alone, in mid-traffic with a half-sent line and credits
@@ -906,20 +1087,47 @@ each slice, and every message that a state does not expect counts as an
 error. The pipeline model steps the lookup pipeline cycle by cycle with its
 tag, tracker and fill queue tables and only the stalls of section 5.3. Both
 check ownership, data, order and freedom from deadlock. ``make model`` runs
-them outside CI. Each counterexample is written up as a test case for the
-testbench, and the findings are listed in section 11. The results are given
+them outside CI, with 4 threads and a limit of 300 seconds each. Each
+counterexample is written up as a test case for the testbench, and the
+findings are listed in section 11. The results of the last runs are given
 below.
 
-========  ==============  ===========  ====  ========================================
-Model     States          Rules fired  Time  Result
-========  ==============  ===========  ====  ========================================
-Message   200,979         573,713      4 s   Passes with findings F1 to F8
-Pipeline  to be measured                     Being written, findings Q1 and Q2 so far
-========  ==============  ===========  ====  ========================================
+========  =========================================  ==========  ===========  ====  ==========================
+Model     Size                                       States      Rules fired  Time  Result
+========  =========================================  ==========  ===========  ====  ==========================
+Message   2 slices, 1 home, 1 line, 3 data values    200,979     573,713      4 s   Passes, findings F1 to F8
+Pipeline  2 sets of 1 way, 3 lines, 2 entries,       1,028,142   3,993,380    37 s  Passes, findings Q1 to Q3
+          1 fill slot, 2 ring requests and 2 snoops
+========  =========================================  ==========  ===========  ====  ==========================
 
 The message model checks that the line has a single owner, that every copy
 holds the latest written value, that modified data is never lost and that
-every request completes.
+every request completes. The pipeline model checks that no tag write is
+lost, that a snoop behind a miss or a modified victim finds its entry, that
+a snoop on a line waiting for its fill is held, that every RspCnflt is
+acknowledged, that no way is allocated twice and that a replay cannot loop.
+It checks progress by its deadlock search and by a bound of 64 cycles in
+which the pipeline must empty once the link has delivered every message,
+because Rumur's liveness pass did not finish on its state space. With 2
+ways per set and 4 lines it explored 6.0 million states without an error
+before a limit of 600 seconds stopped it, so that size is not run by
+``make model``.
+
+The models leave out the following, and the testbench's runs cover these
+parts instead.
+
+* Both models leave out a reset of one slice, credits, flit timing and
+  configuration requests.
+* The message model has one line and two requesting sockets. Waits that one
+  line's traffic causes for another through shared queues, credits or
+  entries are left out, and so are cases that need three requesters, such
+  as design review case V1.
+* The pipeline model leaves out ``WB`` requests, snoop kinds other than
+  SnpInvOwn, ``force_ack`` without a conflict, the reservations of rule 8
+  and the data readers of rule 9, uncorrectable errors, the retry places
+  and the bound on snoops ahead of the ring head. It frees a fill queue
+  slot two cycles before the design does, so its snoops are held for less
+  time, and it allows two pending replays where the design keeps one.
 
 10.3 Latency counting
 ---------------------
@@ -949,34 +1157,47 @@ that cannot run counts as failed.
 10.5 Figures
 ------------
 
-The figures are filled from the runs as the design closes.
+The figures are filled from the runs as the design closes. Each measured
+figure names the run that gave it. The testbench's runs were made at
+b7f9e88 with 16 tracker entries, and layout runs are described in
+``runs/``. The modified-victim rate at 16 entries is bound by the entries,
+because each such miss holds two, and not by the link. Timing before detailed
+routing rests on placement or global-route estimates and on the
+typical-only macro views, so those figures are estimates.
 
-=========================  ============  ======  ================================
-Figure                     Bound         Design  Measured
-=========================  ============  ======  ================================
-Ring hit latency           8 cycles      7       to be measured
-Snoop response latency     7 cycles      6       to be measured
-Snoop data latency         9 cycles      8       to be measured
-Miss bandwidth ratio       0.94 or more  0.941   to be measured
-Modified-victim miss rate  reported      0.167   to be measured
-Synthesized cells          110,000               103,442 (synthesis, run place-1)
-Placed cells               170,000       85,000  145,960 (placed, run place-3)
-SLVT share                 35%                   to be measured
-Setup slack, SS, ``func``  0 ps                  -396 ps (placed, run place-3)
-Hold slack, FF             0 ps                  to be measured
-Port register spread       30 ps                 to be measured
-Static IR drop per rail    3%                    to be measured
-Scan chain length                                1,062 to 1,063 flip-flops
-=========================  ============  ======  ================================
+==========================  ============  ======  ==================================================
+Figure                      Bound         Design  Measured
+==========================  ============  ======  ==================================================
+Ring hit latency            8 cycles      7       7 (``latency``)
+Snoop response latency      7 cycles      6       6 (``latency``)
+Snoop data latency          9 cycles      8       8 (``latency``)
+Miss bandwidth ratio        0.94 or more  0.941   0.943, 900 lines in 7,634 cycles (``workload``)
+Modified-victim miss rate   reported      0.167   0.098, 350 lines in 3,565 cycles (``wbvictim``)
+Synthesized cells           110,000               85,473 (run place-8b)
+Placed cells                170,000       85,000  109,197 (run place-8b)
+SLVT share                  35%                   26.0% (stitched placement, 110,027 cells)
+Setup slack, SS, ``func``   0 ps                  -91.6 ps placed (run place-8b),
+                                                  -206.5 ps after the clock tree (run cts-1b)
+Hold slack, FF              0 ps                  +3.7 ps placed (run place-8b),
+                                                  +0.7 ps after the clock tree (run cts-1b)
+Port register spread        30 ps                 15 ps at SS and FF (run cts-1b)
+Global route overflow       0                     18,311 tracks (run field-1, H)
+Static IR drop per rail     2% in block           2.86% VDD, 3.03% VSS (run ir-1)
+Scan chain length                                 803 to 804 flip-flops in 32 chains
+==========================  ============  ======  ==================================================
+
+The runs cts-1b and ir-1 were made on the way-tile field, before the
+half-line field of section 8.2. Detailed routing, extraction and the
+sign-off timing have not been run on the half-line field.
 
 11. Decisions
 =============
 
-The reviews of the plan, the models and the derivations of this document
-forced the decisions below. The Adamite-CA design review gives the failing
-case of each review finding (R and S). Findings of the message model are
-marked F, D marks a choice that its writer had to make, and Q marks a
-finding of the pipeline model.
+The reviews of the plan and of the later changes, the models and the
+derivations of this document forced the decisions below. The Adamite-CA
+design review gives the failing case of each review finding (R, S, V and
+G). Findings of the message model are marked F and those of the pipeline
+model Q, and D marks a choice that the message model's writer had to make.
 
 =============================================  ===============  ==========================
 Decision                                       Forced by        Where
@@ -1007,9 +1228,27 @@ Home waits for the conflicting socket          F3               Section 6.6, rul
 Cmp_Fwd answers add to snoop responses         F4               Section 6.6, rule 3
 Forwarder's own request waits                  F6               Section 6.6, rule 1
 Victim lock until the entry ends               F7               Section 5.3, rule 6
-AckCnflt again after a late snoop              F8               Section 6.2
+AckCnflt again after a late snoop              F8, V1           Section 6.2
 Cmp_Fwd acted on after the own fill            D1               Section 6.2
 Replay reads the set again                     Q1               Section 7.1
-Entry kept while a snoop matches it            Q2               Section 6.2
-Requests retried from their queue head         Simplest design  Section 5.3, rule 4
+Entry kept while a snoop matches it            Q2, V6           Section 6.2
+Snoop held until a Cmp_Fwd update              Q3               Section 5.3, rule 5
+Later Cmp_Fwd answered from the state left     V1               Section 6.2
+Home settles RspCnflt with the next AckCnflt   V1, V5           Section 6.6, rule 7
+RspCnflt sent before the AckCnflt it causes    Testbench        Section 6.2
+Extra entry for a snoop writeback              V2               Section 6.4
+Data readers two cycles apart                  V3               Section 5.3, rule 9
+Fill counts ring reads in A1 and A2            V4               Section 5.3, rule 8
+Held snoop gets RspCnflt while entry lives     V5               Section 5.3, rule 5
+Miss bound of 0.25, at most 34 entries         V7               Section 6.5
+Two retry places for ring reads                V8               Section 5.3, rule 4
+Ring hits one every three cycles (open)        V9               Section 5.4
+Snoops held after eight ahead of the ring      V10              Section 5.4
+Same-set snoop latency counted as contended    V11              Interface datasheet, 6.8
+Home closes a reset slice's transactions       V12              Section 6.6, rule 9
+One replay pending at a time                   V13              Section 5.3, rule 7
+A replay is not held by a fill                 V14              Section 5.3, rule 7
+Core sized from the synthesized netlist        V15              Section 8.1
+Block share of 2% of the IR drop               V16              Section 9.3
+Data field organized by half lines             G1               Section 8.2
 =============================================  ===============  ==========================
