@@ -279,7 +279,7 @@ A write to a read-only register has no effect. The table lists them.
 =====  ==================  ======  =========  ==================================================
 Index  Name                Access  Reset      Fields
 =====  ==================  ======  =========  ==================================================
-0x00   ``ID``              RO      0xCA10     15:8 0xCA; 7:0 ``TRACKER_ENTRIES`` (0x10 at 16)
+0x00   ``ID``              RO      0xCA08     15:8 0xCA; 7:0 ``TRACKER_ENTRIES`` (0x08 at 8)
 0x01   ``NODE``            RW      0x0000     1:0 own socket number
 0x02   ``STATUS``          RO      0x0000     0 ``init_done``; 1 tracker empty and no fill queued
 0x03   ``TAG_CE_COUNT``    RW      0x0000     Correctable tag errors, saturating; a write clears
