@@ -5,7 +5,7 @@
 module adamite_ca
   import ca_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
