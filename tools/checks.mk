@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Tool commands of the scan, reset and equivalence checks
+# checks.mk  Tool commands of the netlist and layout checks
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -62,3 +62,14 @@ equiv_run = (cd $$(realpath $(1)) && $(call run_equiv,job.yaml) > run.log 2>&1)
 # Lines of the run log: the verdict, and the first point that differs
 equiv_verdict    = grep -m1 'Verdict' $(1)/run.log
 equiv_difference = grep -m1 'Found difference' $(1)/run.log
+
+# ----------------------------------------------------------------------------
+# Wiring: laypnr's check_wiring on the routed database
+# ----------------------------------------------------------------------------
+# run_wiring_check DB REPORT LOG
+# Opens, dead ends, rings and joints by metal alone. The report gets one
+# line, "wiring: N faults", and the log lists each fault. A report left
+# from an earlier run is removed first, so a crash leaves none.
+run_wiring_check = rm -f $(2) && printf '%s\n' 'read_db $(1)' 'set faults [check_wiring -verbose]' \
+    'set report [open $(2) w]' 'puts $$report "wiring: $$faults faults"' 'close $$report' > $(2).tcl \
+  && $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(SCAN_THREADS) -log $(3) $(2).tcl > /dev/null
