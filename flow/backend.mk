@@ -13,6 +13,8 @@ export CTS_WIRE_LAYER       = M5
 export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS          = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_MACRO_BUFFER     = BUFx6f_ASAP7_75t_L
+export CTS_GATE_BUFFER      = BUFx6f_ASAP7_75t_L
+export CTS_GATE_FEED_DISTANCE = 30
 export CTS_MAX_SKEW         = 25
 export CTS_MAX_SLEW         = 50
 export CTS_CLUSTER_SIZE     = 24
@@ -68,7 +70,8 @@ export GDS_DRAWING_DATATYPE = 0
 # ============================================================================
 CTS_INPUT    = $(B)/3_2_stitch.odb
 CTS_SCRIPTS  = flow/scripts/4_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl
-CTS_VARS     = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
+CTS_VARS     = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_BUFFER CTS_GATE_FEED_DISTANCE \
+               CTS_MAX_SKEW CTS_MAX_SLEW \
                CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN CTS_HOLD_MARGIN HOLD_DELAY_CELLS \
                CTS_BRANCHES CTS_PORT_PATTERNS CTS_BALANCE_TOLERANCE CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS
 GRT_VARS     = GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_MARGIN HOLD_DELAY_CELLS \
@@ -121,6 +124,30 @@ clock-report: $(B)/6_final.odb $(B)/6_final.spef scripts/clock_report.tcl flow/s
 	test "$$(grep -c '^FAIL' $(REPORTS)/clock_report_ss_case.txt)" -ge 1
 	! grep '^FAIL' $(REPORTS)/clock_report_ss_case.txt | grep -v '^FAIL  port window'
 	@echo "clock-report: the case port_window_1ps fails on the port window alone, as it must"
+
+# ============================================================================
+# Bus report
+# ============================================================================
+# Layers, repeaters, stations and stage slack of every bus longer than a
+# quarter of the long edge. It must pass on the routed layout, and its case
+# under tests/cases/bus_report must fail on the bus nets alone. Give
+# BUS_REPORT_SPEF= to time a placed database on estimated parasitics.
+.PHONY: bus-report
+BUS_REPORT_DB        ?= $(B)/6_final.odb
+BUS_REPORT_SPEF      ?= $(B)/6_final.spef
+BUS_REPORT_CASE_FILE  = tests/cases/bus_report/no_such_bus.tcl
+bus_report = BUS_REPORT_DB=$(BUS_REPORT_DB) BUS_REPORT_SPEF=$(BUS_REPORT_SPEF) \
+  BUS_REPORT_COMMIT="$$(git describe --always --dirty)" \
+  BUS_REPORT_OUT=$(REPORTS)/bus_report$(if $(1),_case).txt BUS_REPORT_CASE=$(1) \
+  $(call run_layout,$(LOGS)/bus_report$(if $(1),_case).log,scripts/bus_report.tcl)
+
+bus-report: $(BUS_REPORT_DB) $(BUS_REPORT_SPEF) scripts/bus_report.tcl
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(call bus_report,)
+	$(call bus_report,$(BUS_REPORT_CASE_FILE)); test $$? -eq 1
+	test "$$(grep -c '^FAIL' $(REPORTS)/bus_report_case.txt)" -ge 1
+	! grep '^FAIL' $(REPORTS)/bus_report_case.txt | grep -v '^FAIL  bus nets'
+	@echo "bus-report: the case no_such_bus fails on the bus nets alone, as it must"
 
 # ============================================================================
 # Hand-off views

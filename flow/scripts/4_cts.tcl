@@ -71,6 +71,30 @@ clock_tree_synthesis \
     -no_gate_clones
 
 # ============================================================================
+# Clock gate feeds
+# ============================================================================
+# The router takes a clock net that reaches a clock gate or register onto
+# the lower signal layers, where a long feed to a gate costs about 100 ps
+# more than the tree was built for. A buffer beside each far gate leaves the
+# long stretch as a trunk net, which is routed on the clock layers.
+set feeds 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $::env(CTS_GATE_FEED_DISTANCE) * $dbu} continue
+    insert_buffer -buffer_cell $::env(CTS_GATE_BUFFER) -load_pins [get_pins "[$inst getName]/CLK"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_gate_$feeds -net_name clknet_gate_$feeds
+    incr feeds
+}
+puts "cts: $feeds clock gates fed through a buffer of their own"
+
+# ============================================================================
 # SRAM clock pins on the register tree
 # ============================================================================
 # Each macro gets a buffer of its own beside its clock pin, fed from the
