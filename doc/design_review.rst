@@ -15,9 +15,10 @@ review worked concrete cases through the plan in ordinary operation, at
 limits, errors and mode changes, and against its budgets. Every finding is
 listed below with its failing case, its severity, the fix now in the
 Adamite-CA specification (or the reason for none) and the test or run that
-covers it. Runs named in the last column are runs of the testbench, and the
-two models are the message and pipeline models of the specification,
-section 10.2.
+covers it. Runs named in the last column in code type are runs of the
+testbench. The two models are the message and pipeline models of the
+specification, section 10.2, and a case file is a directed case description
+in ``tests/cases``, which is not itself a testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +37,8 @@ section 10.2.
      - A tag write takes its own arbiter slot, in which no lookup reads the
        tags. A fill reads no tags and writes its tag word in its own start
        cycle.
-     - Pipeline model. ``stress`` and ``random`` runs with snoop
-       invalidations followed by lookups to other sets.
+     - Pipeline model (no lost tag write). ``random`` and ``stress`` runs,
+       whose peer snoops invalidate lines between ring lookups.
    * - R2
      - A peer's snoop reaches the slice before the slice allocates its own
        entry for the line, so it gets RspI. The home orders the slice's
@@ -46,7 +47,7 @@ section 10.2.
      - high
      - Cmp and the combined data header carry a force-acknowledge flag. An
        entry sends AckCnflt when a snoop matched it or when the flag is set.
-     - Message model with this order of events. ``conflict`` run.
+     - Message model. ``conflict`` run, force-acknowledge case.
    * - R3
      - Victim B, in M, is set to I at a miss. A peer's SnpData for B one
        cycle later misses both the tags and the tracker and is answered RspI
@@ -54,8 +55,8 @@ section 10.2.
      - high
      - The writeback takes its own tracker entry, which holds B's address
        and line until the home's Cmp. A snoop that matches it gets RspIWb.
-     - Message model. ``conflict`` run with a snoop to a victim at every
-       cycle offset.
+     - Message model. ``conflict`` run with a snoop to the victim at each
+       offset from -3 to 12 cycles.
    * - R4
      - Allocating at A2 does not fit the cycle. Tag access 240 ps, then
        compare, 12-way OR, allocation and enable fan-out (about 11 levels)
@@ -65,15 +66,17 @@ section 10.2.
        allocated at A3. The same-set interlock holds a snoop to the miss's
        set at A0 until the miss has passed A3, so the snoop finds the new
        entry.
-     - Pipeline model. ``conflict`` run with a snoop one cycle behind a miss
-       (RspCnflt expected). Placed timing of the stage.
+     - Pipeline model (snoop behind a miss). ``conflict`` run with a snoop
+       at each offset from -4 to 10 cycles of a ring miss. The allocation
+       path is not among the placed paths beyond -38 ps (run place-8b).
+       Routed timing has not been run.
    * - R5
      - With the snoop reaching A0 only at S2, the corrected first half
        exists at S8 and is seen at S9, on the bound of 9 with no margin.
      - medium
      - A snoop arriving at an empty snoop queue is written straight into the
        pipeline's input register (S1 is A0). Response at 6, data at 8.
-     - ``latency`` run (snoop data figure).
+     - ``latency`` run (snoop data figure, checked to be exactly 8).
    * - R6
      - After reset the tag and replacement macros hold random words. About a
        third of the tag words look correctable, and a random state, possibly
@@ -82,8 +85,9 @@ section 10.2.
      - Every tag and replacement word is written in 256 cycles after each
        reset. The ring stop is not ready and no credit is returned until
        that ends.
-     - ``reset`` run, including an access in the first cycle after
-       initialization. Four-state reset check.
+     - ``reset`` run, including a request waiting at the end of
+       initialization, which must be taken at the first ready edge.
+       Four-state reset check.
    * - R7
      - A write's second beat is still valid when the slice is reset and is
        taken as the first beat of the next write. Credits held at reset are
@@ -92,18 +96,19 @@ section 10.2.
      - ``rst_n`` also resets the partners' slice-facing sides. Partial lines
        and messages are dropped, and both link sides restart from zero
        credits and grant full depth again.
-     - ``reset`` run in mid-traffic with a half-sent line and credits held.
-       Interface datasheet, section 3.1.
+     - ``reset`` run in mid-traffic with a held second beat, credits held
+       and a data message to the block cut by the reset. Interface
+       datasheet, section 3.1.
    * - R8
      - A stuck bit in the tag word of way 4, set 9. Every replay reads the
        bad bit again and replays again, so a snoop to that set is never
        answered.
      - high
-     - The replay compares the decoder's corrected words and ignores the
-       error flags, so it cannot be sent back again. The error is counted
-       once.
-     - ``errors`` run with a persistent correctable tag error set through
-       the injection registers.
+     - The replay compares the corrected words of its first pass and
+       ignores the error flags, so it cannot be sent back again. The error
+       is counted once.
+     - ``errors`` run with stuck correctable tag bits set through the
+       injection registers, under ring reads and a snoop.
    * - R9
      - A miss with a modified victim sends 6 flits, so a stream of them runs
        at most 1/6 line per cycle, below the target of 0.235 at 32 entries.
@@ -127,9 +132,11 @@ section 10.2.
      - medium
      - None to the ceiling, which is twice the estimate. ``TRACKER_ENTRIES``
        is lowered first. At 32 entries synthesis gave 103,442 cells and
-       placement 145,960, so the default is now 16 (80,054 cells).
-     - Synthesis cell counts at 16, 24 and 32 entries, recorded in the
-       table of runs.
+       placement 145,960 (run place-3). At 16 entries placement still gave
+       109,197 cells (run place-8b), so the default is 8, which synthesizes
+       to 72,276 cells (synthesis at 18d2683).
+     - Synthesis cell counts at 8, 16, 24 and 32 entries in the
+       specification, section 1.2.
    * - R12
      - A trunk from the north centre gives up to 350 ps of insertion delay
        at a far station or port register, which the output budgets cannot
@@ -138,14 +145,16 @@ section 10.2.
      - Port budgets count from the mean arrival, so common insertion
        cancels. The tree holds every port register and both stations within
        30 ps of the mean.
-     - Clock tree run, arrival spread per interface. Sign-off clock check.
+     - Clock tree run cts-1b (15 ps at SS and FF, way-tile field). The
+       clock report on the routed layout and the sign-off clock checks have
+       not been run.
    * - R13
      - An upgrade of a line held in S gets SnpInvOwn from a peer, answers
        RspCnflt and keeps its S copy, while the home orders the peer first.
      - medium
      - A snoop answered RspCnflt invalidates the slice's copy, whatever its
        kind. The message model showed that a downgrade alone still leaves S
-       beside the snooper's E.
+       beside the snooper's E (F5).
      - Message model. ``conflict`` run with the upgrade case.
 
 The stage rule of the first plan, six logic levels after a macro access,
@@ -157,7 +166,7 @@ section 2.1. No fault was found in the two sign-off modes.
 
 The rules that build the plan's pipeline and tracker (the specification,
 sections 5 and 6) were reviewed in the same way, and six cases were found.
-Each is listed below with its resolution in this design and its test.
+Each resolution below was checked against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -173,51 +182,499 @@ Each is listed below with its resolution in this design and its test.
        RspCnflt. Its entry is already released and sends no AckCnflt, and
        the fill then installs the line that the snoop should have changed.
      - high
-     - The snoop is held at the head of the snoop queue, and the fill takes
-       priority until it has written its tag. The snoop is then answered
-       from the filled state. A fill-queue match never gives RspCnflt.
-     - Pipeline model. ``conflict`` run with a snoop held on a fill.
+     - Fixed. The snoop is held at the head of the snoop queue, and the
+       fill queue takes priority until that fill has written its tag. The
+       snoop is then looked up again and answered from the updated tags. A
+       fill-queue match never gives RspCnflt.
+     - Pipeline model (fill-queue hold). ``conflict`` run with snoops from
+       4 cycles before to 8 after a fill's data and completion.
    * - S2
      - A snoop one cycle behind a miss whose victim is in M does not see the
        victim's writeback entry, which exists only from the miss's A3.
      - high
-     - The victim is in the miss's set, so the same-set interlock holds the
-       snoop at A0 until the miss has passed A3. The snoop then matches the
-       writeback entry and is answered RspIWb. The compare of the victim way
-       with the lookup in the A2 register, first proposed for this case, is
-       not needed and is not built.
-     - Pipeline model. ``conflict`` run with a snoop behind a miss with a
-       modified victim.
+     - Already handled. The victim is in the miss's set, so the same-set
+       interlock holds the snoop at A0 until the miss has passed A3. The
+       snoop then matches the writeback entry and is answered RspIWb. The
+       compare with the lookup in the A2 register, first proposed for this
+       case, is not built, and the pipeline model shows that it is not
+       needed.
+     - Pipeline model (writeback protection). ``conflict`` run with a
+       snoop to the modified victim at each offset.
    * - S3
      - Thirteen misses to one set. The thirteenth chooses a way whose fill
        is still pending, and a line that has become modified is overwritten.
      - high
-     - The victim way is locked from the miss until its fill is written and
-       its entry has ended. A miss to a set with all 12 ways locked is
-       retried.
-     - Pipeline model. ``conflict`` run with 13 ownership misses to one
-       set.
+     - Fixed. The victim way is locked from the miss until its fill is
+       written and its entry has ended. A ring read to a set with all 12
+       ways locked moves to a retry place and is tried again.
+     - Pipeline model (no double allocation). ``conflict`` run with 13
+       ownership misses to one set.
    * - S4
      - A replay after a tag error uses a tag word saved on its first pass,
        which another lookup to the set has changed in the meantime.
      - high
-     - The same-set interlock replaces the tag bypass, and the replay reads
-       the set again instead of carrying saved words. The pipeline model
-       showed that saved words still go stale without the re-read, because
-       a fill to the set can start between the rewrite and the replay.
-     - Pipeline model. ``errors`` run.
+     - Fixed, by holding the set still rather than by reading it again.
+       The same-set interlock replaces the tag bypass, and one replay is
+       pending at a time. Until it starts, no fill, snoop or ring lookup
+       starts, so the corrected words that it saved and compares are still
+       those of the macros. A state update of another tracker entry may
+       start meanwhile, and it writes only its own line's way. The pipeline
+       model reads the set again at the replay, so it checks the hold and
+       the re-read together.
+     - Pipeline model (replay). ``errors`` run, in which twelve reads of
+       one set are outstanding together with a stuck tag bit.
    * - S5
      - RspIWb is ambiguous to the home, which cannot tell whether the
        writeback that it announces is still to come or already done.
      - high
-     - WbMtoI precedes any RspIWb for its line on the ordered HOM channel.
-       The home waits for data only while that writeback is open.
-     - Message model. ``conflict`` run with snoops to a victim.
+     - Fixed. WbMtoI is queued on HOM at the writeback entry's allocation,
+       and a SnpInvItoE pushes WbMtoI and RspIWb in that order in one
+       cycle, so WbMtoI precedes every RspIWb for its line. The home waits
+       for data only while that writeback is open.
+     - Message model. ``conflict`` run with snoops to a victim, whose home
+       model waits only on an open writeback.
    * - S6
      - After a reset, a response to a request from before the reset reaches
        the new tracker entry that has the same number.
      - high
-     - The link partner drains the old transactions before it grants
-       credits (interface datasheet, section 3.1). The testbench's link
-       model drops them in the same way.
+     - Fixed by an interface rule. The link partner drains the old
+       transactions before it grants credits (interface datasheet, section
+       3.1), and the testbench's link model drops them. The block does not
+       detect a partner that breaks the rule.
      - ``reset`` run with misses in flight.
+
+3. Review of the later changes
+==============================
+
+The changes that followed the second review (retry places, held snoops, the
+extra entry, the second AckCnflt and the half-line field among them) were
+reviewed against the RTL as built. Sixteen cases were found. Four of them
+were already handled by the design, and three are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Resolution
+     - Covered by
+   * - V1
+     - Three requesters on one line. After its first AckCnflt the entry
+       meets a snoop of a third requester and answers RspCnflt. The home
+       answers the AckCnflt with a Cmp_Fwd message for the second
+       requester, the entry forwards and ends, and the third requester's
+       request waits at the home for ever.
+     - high
+     - Fixed. After any answer the entry sends AckCnflt again when a snoop
+       of another request matched it after its last AckCnflt, and answers
+       every later Cmp_Fwd message from the state that the first answer
+       left, with no data.
+     - Case file ``review/V1.txt``, not yet a testbench run. The message
+       model has two requesters and cannot reach it.
+   * - V2
+     - Every entry holds a miss when a SnpInvItoE finds a line in M. The
+       snoop finds no entry for the writeback and waits at the head of the
+       snoop queue, and the misses cannot end without the peers' snoops
+       queued behind it.
+     - high
+     - Fixed. Entry ``TRACKER_ENTRIES`` is kept for the writeback of such a
+       snoop.
+     - Case file ``review/V2.txt``, not yet a testbench run.
+   * - V3
+     - A ring hit and a forwarding snoop read the data array one cycle
+       apart, and the single decoder is needed by both.
+     - low
+     - Already handled. Data readers start at least two cycles apart
+       (specification, section 5.3, rule 9).
+     - Case file ``review/V3.txt``, not yet a testbench run. ``latency``
+       and ``random`` runs check every line read.
+   * - V4
+     - A fill for a ring read and a ring hit start close together when the
+       read-data queue has room for one line, and one line could be
+       overwritten.
+     - medium
+     - Already handled. A starting fill counts a ring read in A1 or A2 as
+       holding two beats and one response.
+     - Case file ``review/V4.txt``, not yet a testbench run. ``stress``
+       run with read-data back-pressure.
+   * - V5
+     - A snoop meets a line in the fill queue while its entry waits for the
+       answer to AckCnflt, and must get RspCnflt, never the filled line.
+     - high
+     - Already handled in the slice, where the held snoop gets RspCnflt
+       while the entry lives. The home settles each RspCnflt with the next
+       AckCnflt from the same socket (specification, section 6.6, rule 7).
+     - Case file ``review/V5.txt``, not yet a testbench run. Pipeline model
+       (fill-queue hold).
+   * - V6
+     - An entry answered with Cmp_FwdCode meets a snoop within 6 cycles of
+       that answer, answers RspCnflt and ends without another AckCnflt.
+     - high
+     - Fixed with V1. A snoop match in the cycle in which the entry would
+       end keeps the entry, which then sends AckCnflt.
+     - ``conflict`` run for the Cmp answer, with a second peer's snoop from
+       4 cycles before to 5 after it at every entry. Case file
+       ``review/V6.txt`` for the Cmp_FwdCode answer, not yet a testbench
+       run. Pipeline model (Q2).
+   * - V7
+     - Misses from the ring start at most one every four cycles, because
+       the victim's invalidation takes the write slot in which the next
+       ring request could start. The target of 0.94 x ``TRACKER_ENTRIES``
+       / 128 exceeds 0.25 lines per cycle above 34 entries.
+     - medium
+     - Open. Moving the miss's tag write would raise the bound to 1/3 and
+       is not built. ``TRACKER_ENTRIES`` above 34 is not supported, and the
+       default of 8 is far below the bound.
+     - Derivation in the specification, section 6.5. Not measured, because
+       the ``workload`` run is bound by its entries.
+   * - V8
+     - A ring read to a line with a miss in flight waits at the head of the
+       ring queue for the whole miss, and every hit behind it waits too.
+     - medium
+     - Fixed. Such a read, or one whose set has all ways locked, moves into
+       one of two retry places, and requests to one line keep their order.
+     - Case file ``review/V8.txt``, not yet a testbench run. ``random``
+       runs, whose ring requests share a pool of 40 lines.
+   * - V9
+     - A stream of ring hits to different sets gets one hit every 3 cycles
+       (93 cycles for 32 hits), where the read-data channel carries one
+       line every 2 cycles (66 cycles).
+     - medium
+     - Open. A source has at most one lookup in A1 and A2. A trial that
+       started the next ring read at A2 reached 2 cycles per hit only with
+       read-data and response queues of six, and two testbench runs then
+       failed, so it was not kept.
+     - Case file ``review/V9.txt``, a listed miss. It is not a testbench
+       run.
+   * - V10
+     - A ring read to a set that peer snoops stream into, one every 4
+       cycles, is answered only after the last of 100 snoops, 369 cycles
+       after its transfer.
+     - medium
+     - Fixed. After eight snoops have started ahead of a waiting ring head,
+       snoops are held until it starts once (41 cycles in the case).
+     - Case file ``review/V10.txt``, not yet a testbench run.
+   * - V11
+     - A snoop that reaches the pipeline behind a ring lookup to its set
+       waits up to three cycles, so its response takes 9 cycles and its
+       data 11, beyond the bounds of 7 and 9.
+     - medium
+     - Open. The case is counted as contended and its latencies are given
+       in the interface datasheet, section 6.8. The bounds are met only on
+       that reading.
+     - The ``latency`` run measures uncontended cases only. The contended
+       latencies are not checked by any run.
+   * - V12
+     - After a reset of the slice, other sockets' requests wait for
+       messages that the slice owed before the reset and will never send.
+     - high
+     - Fixed by an interface rule. The home closes the slice's transactions
+       and takes what it owed as given (interface datasheet, section 3.1).
+     - ``reset`` run, whose home model does so. Both models leave out a
+       reset.
+   * - V13
+     - Two lookups of different sources find tag errors in different sets
+       while both are in flight. The second overwrites the words saved by
+       the first, whose replay then compares another set's words.
+     - high
+     - Fixed. One replay is pending at a time. A lookup that finds an error
+       while a replay is pending neither writes, saves nor counts, and
+       starts again later.
+     - Case file ``review/V13.txt``, which needs errors in two sets at once.
+       The injection registers cover one set, so no testbench run reaches
+       it.
+   * - V14
+     - A snoop finds a tag error in a set while its line waits in the fill
+       queue, and the replay and the fill hold could wait on each other.
+     - medium
+     - Already handled. A replay is not held by the fill hold, and the fill
+       starts once the replay has gone.
+     - Case file ``review/V14.txt``, not yet a testbench run.
+   * - V15
+     - The plan's core of 475 x 340 um leaves 14,700 um2 for cells and taps
+       at 56%, while the 34,000 scan flip-flops of the 32-entry design alone
+       take 12,400 um2.
+     - high
+     - Fixed. The floorplan derives the core from the synthesized netlist
+       at every run, with flip-flops counted at the size of their scan
+       cells. At 8 entries it gives 473.04 x 338.04 um at 56.05%
+       (floorplan at 18d2683).
+     - Floorplan of every layout run. Floorplan check (utilization).
+   * - V16
+     - The drops of the block and of the top level add, so a block that
+       uses the whole 3% per rail leaves nothing for the chip's grid.
+     - medium
+     - The block takes 2%, measured from its M9 supply pins, and leaves 1%
+       to the top level. The block misses its share today (G6).
+     - Sign-off goal on the block's drop, ``make ir`` (run ir-1).
+
+4. Model findings
+=================
+
+Every counterexample of the two models was a fault of the rules then
+written, and each rule was corrected in the model and in the specification.
+Both models pass as corrected (``make model``, specification, section
+10.2). The message model's findings are F1 to F8 and the pipeline model's
+Q1 to Q3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - F1
+     - WbIData overtakes its WbMtoI, because DRS is not ordered with HOM,
+       and the home takes it as unexpected.
+     - high
+     - The home accepts WbIData first and closes the writeback with Cmp
+       when both have arrived.
+     - Message model. Case file ``writeback_data_before_wbmtoi.txt``.
+   * - F2
+     - A SnpInvItoE drops a modified line. The slice's next read is ordered
+       before the InvItoE and is filled from stale memory.
+     - high
+     - The slice writes the line back (WbMtoI, RspIWb, then WbIData).
+     - Message model. Case file ``snpinvitoe_modified_line.txt``.
+       ``random`` runs, whose peers send InvItoE.
+   * - F3
+     - An entry meets a conflicting snoop after the home has completed it
+       without ``force_ack``, and its AckCnflt is not expected by the home.
+     - high
+     - The home accepts a late AckCnflt and answers it, and does not
+       complete a request holding RspCnflt from a socket without a queued
+       request.
+     - Message model. Case file ``late_ackcnflt.txt``.
+   * - F4
+     - A late snoop response replaces a Cmp_Fwd answer, and the home sends
+       memory data to a requester that was already forwarded the line.
+     - high
+     - An answer to Cmp_Fwd adds to the snoop response and never replaces
+       it.
+     - Message model. Case file ``late_snoop_after_forward.txt``.
+   * - F5
+     - A conflicting SnpData leaves an upgrading slice in S while the home
+       grants E to the snooper.
+     - high
+     - A conflicting snoop invalidates the slice's copy.
+     - Message model. ``conflict`` run, upgrade case. Case file
+       ``conflict_snoop_invalidates.txt``.
+   * - F6
+     - A slice forwards the line and then reaches the home first with its
+       own request, so it later forwards the line a second time.
+     - high
+     - The requester that was forwarded to is served first.
+     - Message model. Case file ``forward_before_own_request.txt``.
+   * - F7
+     - A line is evicted while its entry waits after AckCnflt, and its old
+       writeback reaches memory after the new owner's.
+     - high
+     - The way stays locked until the entry ends.
+     - Message model. Case file ``victim_lock_until_entry_ends.txt``.
+   * - F8
+     - A snoop after AckCnflt gets RspCnflt, the home answers Cmp, and the
+       modified line is lost.
+     - high
+     - The entry sends AckCnflt again.
+     - Message model. ``conflict`` run with a second snoop about the home's
+       Cmp. Case file ``snoop_after_ackcnflt.txt``.
+   * - Q1
+     - A replay uses the words saved by its first pass after a fill to the
+       set has changed it.
+     - high
+     - No other source starts while a replay is pending, fills included.
+       The model also reads the set again at the replay (S4).
+     - Pipeline model. Case file ``replay_after_fill_same_set.txt``.
+   * - Q2
+     - A snoop matches an entry in the cycle of its release and gets
+       RspCnflt that no AckCnflt follows.
+     - high
+     - A match in that cycle keeps the entry, which then sends AckCnflt.
+     - Pipeline model. ``conflict`` run about the fill's data. Case file
+       ``snoop_match_at_release.txt``.
+   * - Q3
+     - A snoop starts between an entry's Cmp_Fwd answer and its state
+       update, gets RspCnflt, and the entry ends without acknowledging it.
+     - high
+     - Such a snoop is held until the state update has written the tag, and
+       a held snoop sets no conflict.
+     - Pipeline model. Case file ``snoop_after_cmp_fwd_answer.txt``.
+
+5. Faults found in simulation
+=============================
+
+The faults below showed in simulation, in the testbench's runs and in the
+four-state reset check. B4 was a fault of the testbench itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - B1
+     - The clean-victim miss stream reached 0.853 of the target rate at 16
+       entries, because fills took the read space and data-out stage that
+       ring requests waited for at issue.
+     - medium
+     - A ring request reserves its answer at A2 when it hits, against the
+       older lookups only. The ratio rose to 0.939.
+     - ``workload`` run.
+   * - B2
+     - At 0.939 the stream was still below 0.94, because an entry waited a
+       cycle for its upper half before its copy into the fill queue.
+     - medium
+     - The copy starts while the upper half is being written, which ends
+       each entry a cycle sooner. The ratio rose to 0.943.
+     - ``workload`` run.
+   * - B3
+     - A snoop held on a fill whose lookup had already left before the hold
+       was registered waited for unrelated traffic.
+     - medium
+     - A held snoop tries again as soon as no fill or state update waits to
+       start.
+     - ``conflict`` run about the fill's data.
+   * - B4
+     - The ``stress`` run failed at cycle 5091 with RspI where the testbench
+       expected RspCnflt. The snoop had waited in the block's snoop queue
+       until the entry had ended, which the datasheet allows.
+     - low
+     - Testbench corrected. RspCnflt is required only of an entry still
+       waiting when the answer leaves. The design is unchanged.
+     - ``stress`` run.
+   * - B5
+     - An entry's AckCnflt took the HOM port one cycle ahead of the RspCnflt
+       of the snoop that caused it, so the home could not settle that
+       RspCnflt. The ``conflict`` runs showed it 22 times over seeds 1 to 5.
+     - high
+     - The entry holds its AckCnflt for the A2 cycle of a matching snoop,
+       so the RspCnflt leaves first or on the first push port of the same
+       cycle.
+     - ``conflict`` run. Case file ``review/B5.txt``.
+   * - B6
+     - A four-state simulation from reset showed ``lnk_tx_class`` unknown
+       until the first flit.
+     - medium
+     - The class register is reset to SNP with ``lnk_tx_valid`` low.
+     - Four-state reset check, with the case ``reset_x/tx_class_unreset``,
+       which must fail it.
+   * - B7
+     - The RTL's own assertions fired in the first two edges of a
+       four-state run from an unknown start.
+     - low
+     - The assertions are held off while the reset is unknown as well as
+       asserted.
+     - Four-state reset check, run with the assertions on.
+
+6. Faults found in synthesis and layout
+=======================================
+
+The faults below were found in synthesis, placement, the clock tree,
+routing and the power analysis. The run records in ``runs/`` give their
+reports. G6 and G10 are open, and G1 is open in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - G1
+     - With way tiles, each 15.12 um way channel carried the whole line,
+       about 1,050 vertical nets against 646 adjusted tracks. Global route
+       overflowed by 334,794 tracks, 24% of the die over capacity, so
+       detailed routing could not start.
+     - high
+     - The data field is organized by half lines, so a channel carries
+       about 530 nets. The nets between tiles are kept through synthesis,
+       and the column heads and each half's data registers are drawn into
+       strips above their columns. Overflow fell to 4,484 tracks on the
+       first netlist. Partly open: the flow run through the route stage
+       leaves 24,783 tracks over the adjusted capacity after repair, all
+       with free tracks, along column 0's channel, in the north band above
+       columns 0 and 1 and beside the west tag pair.
+     - Runs grt-1, field-1 (0 to H) and field-1k. Detailed routing of the
+       half-line field is not yet recorded.
+   * - G2
+     - The placer drew the 576 station registers into the west band, 300 um
+       from the east pins, and ``ring_e_out`` missed by 206 ps.
+     - high
+     - The station is fenced into its channel over the middle row, and the
+       port registers are boxed under their pins. Both through-bus outputs
+       now miss by 32 ps.
+     - Runs place-1, place-3 and place-8b.
+   * - G3
+     - Every ``SDF*`` cell was barred in all stages, so placement repair
+       could not size or re-threshold any register after the scan swap.
+     - high
+     - Scan cells are barred in synthesis alone. Placed WNS went from
+       -238.5 to -152.8 ps on one netlist.
+     - Run place-4.
+   * - G4
+     - Inside one region per interface, 221 of 505 port registers stood
+       beyond 24 um of their pins, and the link pins ran on over the tag
+       row, under which no register can stand.
+     - medium
+     - Each 12 um stretch of pins has its own register box, the link pins
+       end short of the tag row, and the floorplan check holds every port
+       register within 24.2 um.
+     - Run place-8 (0 of 808 beyond 24 um). Floorplan check.
+   * - G5
+     - The first clock tree put the station 76 ps and the ring-stop
+       registers 60 ps from the mean arrival, beyond the 30 ps window.
+     - high
+     - The station has a branch of its own, and leaves of port registers
+       that miss the mean are moved or delayed. Every port register is
+       within 15 ps at SS and FF.
+     - Run cts-1 on the way-tile field. The clock report on the routed
+       half-line field has not been run.
+   * - G6
+     - On the placed grid the static drop reached 2.86% on VDD and 3.03% on
+       VSS, at a cluster of tracker clock gates, above the block's 2%.
+     - high
+     - Open. Denser M5 straps gave 2.46% and 2.21% but took 14% of the M5
+       tracks of the column buses, and were not kept.
+     - Run ir-1 under vectorless activity. The workload's activity has not
+       been run.
+   * - G7
+     - Detailed routing left 292 markers, with via enclosures to the
+       register file's pins landing on its supply stripes, and M4 spacing
+       markers at the lowest pins of stacked data macros.
+     - medium
+     - M5 is blocked along the register file's pin edge before global
+       route, so its pins are reached on M4, which left 32 markers. Stacked
+       data macros stand two rows apart, which cleared the M4 markers.
+     - Route stage of the layout runs at 5361687 and d5362ee. No run
+       record holds them yet.
+   * - G8
+     - Rows were filled with the filler cells of one threshold flavour,
+       while the placer needs one for each implant.
+     - low
+     - Every row is filled with the fillers of each flavour.
+     - Final stage of every layout run that reaches it.
+   * - G9
+     - Synthesis stopped on a net of ``ca_lookup`` with two drivers
+       (``decision``, written by two ``always_comb`` blocks).
+     - high
+     - The RTL was corrected. Run place-1 was made from a mended copy.
+     - Every synthesis since.
+   * - G10
+     - Placed setup slack at SS in ``func`` misses the target of -38 ps.
+       The worst paths are logic depth in the RTL (the half-line
+       correction into the queue heads, the tag address, tracker messages).
+     - high
+     - Open. Registered selects, one-hot choices, balanced trees and the
+       syndrome registered at A5 took the placed WNS from -315.1 ps (run
+       place-1, 32 entries) to -91.6 ps (run place-8b, 16 entries).
+     - Placement of every layout run. Routed timing has not been run.
