@@ -41,32 +41,37 @@ Tag                 ``PA[45:14]``, 46 - 14 = 32 bits
 1.2 Tracker size
 ----------------
 
-The parameter ``TRACKER_ENTRIES`` (default 16, legal 8 to 40) sets the number
-of misses in flight and so the sustained miss bandwidth (section 6.5). A miss
-whose victim is modified takes a second entry for the writeback. One further
-entry is built, which only the writeback of a snoop can take (section 6.4).
-Each entry
-has a 512-bit line buffer, so the parameter also sets the largest group of
-cells. Each 512-bit buffer is 512 x 0.365 um2 = 187 um2 of scan flip-flops.
-The entry count is reported in the low byte of the ``ID`` register.
+The parameter ``TRACKER_ENTRIES`` (default 8, legal 8 to 40) sets the number
+of misses in flight and so the sustained miss bandwidth. Above 34 entries
+the pipeline cannot carry the target rate (section 6.5). A miss whose victim
+is modified takes a second entry for the writeback. One further entry is
+built, which only the writeback of a snoop can take (section 6.4). Each
+entry has a 512-bit line buffer, so the parameter also sets the largest
+group of cells. Each 512-bit buffer is 512 x 0.365 um2 = 187 um2 of scan
+flip-flops. The entry count is reported in the low byte of the ``ID``
+register, which reads 0xCA08 at the default.
 
-The sign-off machine holds about 110,000 synthesized cells in one level, and
-the plan counts on about 85,000 placed cells. The first syntheses gave the
-counts below, about 1,330 to 1,590 cells per entry.
+The sign-off machine holds about 110,000 synthesized cells in one level,
+and the plan counts on about 85,000 placed cells. Synthesis gave the counts
+below. Each entry costs about 1,300 to 1,650 cells, and at 16 entries
+placement added 28% to the synthesized count.
 
-=======  =================  ==========================================
-Entries  Synthesized cells  Note
-=======  =================  ==========================================
-16       80,054             Default
-24       90,701
-32       103,442            Placed as 145,960 cells (run place-3)
-=======  =================  ==========================================
+=======  =================  ==========================  ===============
+Entries  Synthesized cells  Synthesis                   Placed cells
+=======  =================  ==========================  ===============
+8        72,276             At 18d2683, the default
+8        71,068             At 664189f
+16       84,251             At 664189f
+16       85,473             At 20301bc                  109,197 (place-8b)
+16       80,054             First syntheses
+24       90,701             First syntheses
+32       103,442            First syntheses             145,960 (place-3)
+=======  =================  ==========================  ===============
 
-At 32 entries the placed design had 145,960 cells, far above the planned
-85,000, so the default is 16, the size that comes nearest to the plan. The
-extra entry, the retry places and the fixes of the second review brought
-the 16-entry design to 85,473 synthesized cells and 109,197 placed cells
-(run place-8b).
+At 32 entries the placed design had 145,960 cells, and at 16 entries it
+still had 109,197, both far above the planned 85,000. At 8 entries about
+28% more than 72,276 is about 92,500 placed cells, the size nearest the
+plan, so the default is 8.
 
 2. Clocking, reset and modes
 ============================
@@ -96,10 +101,10 @@ Logic and wire after a data macro, 710 - 240 - 90     about 380
 ====================================================  =============
 
 After a macro the 90 ps of the flip-flop is still subtracted in full, as
-margin on the typical-only macro timing. A logic level costs about 23 ps and a buffered M6 wire
-about 70 ps per 100 um, so 620 ps holds about 27 levels without wire, or
-about 880 um of wire alone. Hold is checked at the fast corner with 8 ps of
-uncertainty.
+margin on the typical-only macro timing. A logic level costs about 23 ps and
+a buffered M6 wire about 70 ps per 100 um, so 620 ps holds about 27 levels
+without wire, or about 880 um of wire alone. Hold is checked at the fast
+corner with 8 ps of uncertainty.
 
 2.2 Port budgets
 ----------------
@@ -119,8 +124,8 @@ Other ports                 North centre and south edge   350 ps    769 - 350 - 
 
 Every link and ring-stop port is captured or launched by a register within
 20 um of its pin, which costs about 14 ps of wire. The link's 246 ps is the
-reason why its ports have no logic between pin and register. In shift mode every port has 40%
-of the 10 ns period outside the block.
+reason why its ports have no logic between pin and register. In shift mode
+every port has 40% of the 10 ns period outside the block.
 
 2.3 Reset
 ---------
@@ -198,11 +203,16 @@ listed below.
 Group                  Gates                    Enabled when
 =====================  =======================  ===============================
 Tracker line buffers   2 x (entries + 1)        That half is loaded
+Victim half register   1                        A victim half enters the tracker
+Tracker DRS flit       1                        A tracker message flit is pushed
 Fill queue lines       2 x 3                    That half of the slot is loaded
+Array write data       1                        A fill or ``WB`` lookup is in A1
 Tag rewrite words      1                        A lookup finds a tag error
 Column head registers  4                        A read reaches stage A4
 Data array output      1                        A read reaches stage A5
 =====================  =======================  ===============================
+
+At the default of 8 entries that is 33 gates, as synthesis counts them.
 
 3. Units and data flow
 ======================
@@ -255,7 +265,8 @@ the 12 tag words and the replacement word of its set, compares the tags and
 decides. A hit reads the way's two data macros. Each half is gated by way
 and ORed up its column of the macro field to the column head, each half of
 the data-out register ORs the heads of its two columns, and each half is
-corrected and loaded into the read-data queue. The response is given with the first beat.
+corrected and loaded into the read-data queue. The response is given with
+the first beat.
 
 A miss allocates a tracker entry. The entry sends one snoop to the three
 peers and then its request to the home. The data arrives on DRS and is
@@ -462,15 +473,21 @@ bypass of the first plan.
    meanwhile, and that older writeback could reach memory after the new
    owner's.
 7. **Correctable tag error.** The lookup does not act. The corrected words
-   are written in the write slot, and the lookup is started again from its
-   source as a replay. One replay is pending at a time. A lookup that finds
-   an error while a replay is pending neither writes, saves nor counts, and
-   is started again later as an ordinary lookup, because the corrected words
-   are kept in one register. Until the replay starts, no other source starts
-   a lookup. The replay itself is not held by rule 5, so a snoop that found
-   an error and matched the fill queue replays first and the fill follows. A
-   replay compares the decoder's corrected words and ignores the error
-   flags, so a stuck bit cannot make it loop.
+   of all 12 ways are saved in one register and written in the write slot,
+   and the lookup is started again from its source as a replay. One replay
+   is pending at a time. A lookup that finds an error while a replay is
+   pending neither writes, saves nor counts, and is started again later as
+   an ordinary lookup. Until the replay starts, no other source starts a
+   lookup. The one exception is the replay of a state update, beside which
+   the state updates of other entries still start. The replay itself is not
+   held by rule 5, so a snoop that found an error and matched the fill
+   queue replays first and the fill follows. The replay compares the saved
+   words in place of those it reads, and ignores the error flags, so a
+   stuck bit cannot make it loop. The saved words are still those of the
+   macros, because every other lookup of the set either left A3 before the
+   first pass started (rule 1) or starts after the replay. A state update
+   of another entry writes only its own line's way, which the replaying
+   update does not act on.
 8. **Reservations.** A snoop starts only when the HOM transmit queue has
    two slots beyond those that lookups in flight will fill, and three for a
    SnpInvItoE, which can push WbMtoI and RspIWb in one cycle. A snoop that
@@ -489,9 +506,9 @@ bypass of the first plan.
    while the lookup in A3 reads data.
 
 The same-set interlock was chosen over bypassing tag and replacement words
-to younger lookups. It removes every bypass path, and with them the fault of
-a replay that used a saved tag word which another lookup had changed in the
-meantime (design review, case S4). Its cost is that lookups to one set are
+to younger lookups. It removes every bypass path, and together with the hold
+of rule 7 it keeps a replay's saved words from going stale (design review,
+case S4). Its cost is that lookups to one set are
 started at most one every four cycles. The latency bounds hold for
 uncontended requests, which never wait on it.
 
@@ -644,16 +661,17 @@ every entry held by misses would wait at the head of the snoop queue, and
 the misses could not end without the peers' snoops queued behind it. Misses
 still have all ``TRACKER_ENTRIES`` entries, so the miss bandwidth is
 unchanged. A snoop writeback ends only at the home's Cmp, so the extra entry
-is always freed. An entry that answers Cmp_FwdInvItoE from a line it installed in M
-turns itself into a writeback entry. Dropping the line would leave memory
-stale for any request that the home orders before the ``InvItoE``.
+is always freed. An entry that answers Cmp_FwdInvItoE from a line it
+installed in M turns itself into a writeback entry. Dropping the line would
+leave memory stale for any request that the home orders before the
+``InvItoE``.
 
 6.5 Miss bandwidth
 ------------------
 
 The target is 0.94 x ``TRACKER_ENTRIES`` / 128 lines per cycle. At the
-default of 16 entries that is 0.94 x 16 / 128 = 0.1175 lines per cycle, one
-line every 8.5 cycles, and at 32 entries 0.235, one line every 4.26
+default of 8 entries that is 0.94 x 8 / 128 = 0.0588 lines per cycle, one
+line every 17.0 cycles, and at 32 entries 0.235, one line every 4.26
 cycles. An entry in use for L cycles gives ``TRACKER_ENTRIES`` / L lines per
 cycle, so L must not exceed 128 / 0.94 = 136.2 cycles. The remote round trip
 takes 128 of them, which leaves 8 cycles for the slice's own steps, and
@@ -667,8 +685,8 @@ sends 2 flits and receives 3, within one flit per cycle each way even at
 0.235 misses per cycle. A modified victim adds 4 flits sent (WbMtoI and the
 three flits of WbIData), so a stream of misses that all evict modified lines
 is bound by the link at 1 / 6 = 0.167 lines per cycle. That is above the
-target at 16 entries but below it at 32. The testbench reports that rate
-separately.
+target at 8 and 16 entries but below it at 32. The testbench reports that
+rate separately.
 
 The pipeline also bounds the rate. Ring requests start at most one every
 three cycles (section 5.4). A clean-victim miss writes its victim's
@@ -681,11 +699,11 @@ other cycles, because it writes its tag in its own start cycle (rule 2).
 The target reaches 0.25 at 0.25 x 128 / 0.94 = 34.0 entries. Sizes of 35 to
 40, which the requirement accepts, cannot meet it (0.257 at 35 and 0.294 at
 40). At 32 entries the target of 0.235 lies 6% below the bound, and at the
-default of 16 it is less than half of it. Moving the miss's tag write one
+default of 8 it is less than a quarter of it. Moving the miss's tag write one
 cycle later, between two ring starts, would raise the bound to 1/3 at the
 cost of one more cycle of the same-set interlock. That is not built, so
 ``TRACKER_ENTRIES`` above 34 is not supported. The bound is derived and has
-not been measured, because the workload run at 16 entries is bound by its
+not been measured, because the workload run at 8 entries is bound by its
 entries.
 
 6.6 The home and the peers
@@ -762,14 +780,14 @@ All 12 words of a set are checked between A1 and A2. A lookup that finds a
 correctable error in any of them does not act. The corrected words are
 written back in its write slot, and the lookup is replayed from its source.
 One replay is pending at a time, and it holds back every other source
-(section 5.3, rule 7). The replay reads the set again, compares the
-decoder's corrected words and ignores the error flags, so a stuck bit cannot
-make it loop. It carries no words from its first pass. The pipeline model
-found that saved words go stale if a fill to the same set starts between
-the rewrite and the replay (section 11, Q1). Fills are held back while a replay
-is pending, and the re-read keeps the replay correct even without that
-hold. Each erroring lookup counts once in ``TAG_CE_COUNT``, when it
-rewrites the words.
+(section 5.3, rule 7). The replay compares the corrected words saved by
+its first pass and ignores the error flags, so a stuck bit cannot make it
+loop. The pipeline model found that saved words go stale if a fill to the
+same set starts between the rewrite and the replay (section 11, Q1). Fills,
+snoops and ring lookups are therefore held back while a replay is pending.
+The model's replay also reads the set again, which the RTL does not do, so
+the RTL relies on that hold alone. Each erroring lookup counts once in
+``TAG_CE_COUNT``, when it rewrites the words.
 
 An uncorrectable tag error invalidates that way and counts in
 ``TAG_UE_COUNT``. A modified line held in the way is lost.
@@ -804,26 +822,29 @@ The outline is a rectangle of about 1.4 to 1, with its long sides north and
 south, at a starting utilization of 56% (cells, taps and macros over the
 core). The floorplan derives the core from the synthesized netlist at every
 run, with the scan flip-flops counted at their own size, so the outline
-follows the design. The table gives the derivation for the 16-entry
-synthesis of 85,395 cells and 26,267 registers.
+follows the design. The table gives the derivation for the 8-entry
+synthesis of 72,276 cells and 21,134 registers (synthesis and floorplan at
+18d2683). Taps are counted as 0.53% of the row area beside the macros.
 
 ========================================================  ================
 Item                                                      Value
 ========================================================  ================
-Cell area of the synthesized netlist, scan flip-flops     16,049 um2
+Cell area of the synthesized netlist, scan flip-flops     13,305 um2
 Macros (section 4.1)                                      75,740 um2
-Tap cells, 0.53% of the core                              about 870 um2
-Core, (16,049 + 0.9947 x 75,740) / (0.56 - 0.0053)        164,750 um2
-Core on the row and site grid, 480.28 x 343.17 um         164,816 um2
-Macro share of the core, 75,740 / 164,816                 46.0%
-Area per synthesized cell, 16,049 / 85,395                0.19 um2
+Core, (13,305 + 0.9947 x 75,740) / (0.56 - 0.0053)        159,805 um2
+Core on the row and site grid, 473.04 x 338.04 um         159,906 um2
+Tap cells as inserted                                     575 um2
+Utilization, (13,305 + 575 + 75,740) / 159,906            56.05%
+Macro share of the core, 75,740 / 159,906                 47.4%
+Area per synthesized cell, 13,305 / 72,276                0.18 um2
 ========================================================  ================
 
 The first estimate of the plan, a core of 475 x 340 um, left 14,700 um2 for
 cells and taps at 56%. That could not hold the 32-entry design, whose
 34,000 scan flip-flops alone take 12,400 um2 (design review, V15). After
 placement and repair the 16-entry design covers 94,323 um2, 57% of the core
-(run place-8b).
+(run place-8b). The placed figures of the 8-entry design are not yet
+recorded.
 
 8.2 Macro field
 ---------------
@@ -856,11 +877,12 @@ comes down the channels from the north.
 A tile is 2 x 33.25 + 15.12 = 81.62 um wide and 84 um tall. The field is
 4 x 81.62 = 326.48 um of tiles, plus the 15.12 um station channel between
 the second and third columns and two gaps of 1.08 um, which makes 343.76 um.
-It is 3 x 84 = 252 um tall. Both channel widths are above 14 um because
-narrower rows beside a macro get no tap cells. The field stands 16.2 um
-clear of the east edge of the core, which leaves a west band of
-480.28 - 16.2 - 343.76 = 120.3 um and a north band of
-343.17 - 252 = 91.2 um for the logic.
+It is 3 x 84 + 2 x 0.54 = 253.08 um tall, because stacked macros stand two
+rows apart to keep M4 spacing at their lowest pins. Both channel widths are
+above 14 um because narrower rows beside a macro get no tap cells. The
+field stands 16.2 um clear of the east edge of the core, which leaves a
+west band of 473.04 - 16.2 - 343.76 = 113.1 um and a north band of
+338.04 - 253.08 = 85.0 um for the logic at 8 entries.
 
 The field was first built of way tiles, each holding one way's two macros,
 so that every column carried the whole line. Global routing then overflowed
@@ -893,16 +915,17 @@ lookup pipeline. The tag row runs along the north edge at the band's east
 end. It holds six mirrored pairs of tag macros, each pair
 2 x 16.72 + 15.12 = 48.56 um wide with its pin channel, and the replacement
 macro, about 306 um in all. Its macros are 42 um tall, so the lookup
-pipeline and the east part of the tracker sit in the 49 um below them. The
+pipeline and the east part of the tracker sit in the 43 um below them. The
 west band holds the ring-stop queues and the configuration registers under
 the ring-stop pins, with the through buses' entry and exit below them.
 
-The north band above columns 0 and 1, the 47 um between the field and the
+The north band above columns 0 and 1, the 43 um between the field and the
 tag row, is the most crowded part of the block. It holds the data-out
 correction, the lookup registers and the write-data multiplexer beside the
-field's heads and data registers. On the netlist of run place-7, global
-route left 18,311 tracks of overflow, about 14,000 of them in that strip
-and the rest along the pin edges of column 0's channel (run field-1, H).
+field's heads and data registers. On the 16-entry netlist of run place-7,
+where the strip was 47 um deep, global route left 18,311 tracks of
+overflow, about 14,000 of them in that strip and the rest along the pin
+edges of column 0's channel (run field-1, H).
 
 8.3 Pins
 --------
@@ -938,7 +961,7 @@ and east edges and run over the middle row of macros on M6, above the
 macros' obstructions, which end at M4. Their 576 wires take
 576 x 0.064 = 37 um of the row's 84 um of M6 tracks, 44%, and the M6 power
 straps share the rest. They meet their station in the station channel,
-about 290 um from the west edge and 180 um from the east edge. The
+about 290 um from the west edge and 190 um from the east edge. The
 station's 576 scan flip-flops take about 576 x 0.365 = 210 um2 of the
 channel's 15.12 x 84 = 1,270 um2 beside the middle row.
 
@@ -949,11 +972,11 @@ in the tiles' channels, at most 81.62 um apart.
 8.5 Bus plan
 ------------
 
-Every bus longer than a quarter of the long edge (480.28 / 4 = 120 um) is
-listed below. Lengths are estimates from the outline of section 8.1, and
-the wire estimate is for the longest register-to-register stage at 70 ps
-per 100 um. The last column gives the worst placed slack at the slow corner
-of run place-8b, where its report names the bus. No database has been
+Every bus longer than a quarter of the long edge (473.04 / 4 = 118 um at 8
+entries) is listed below. Lengths are estimates from the outline of section
+8.1, and the wire estimate is for the longest register-to-register stage at
+70 ps per 100 um. The last column gives the worst placed slack at the slow
+corner of run place-8b, where its report names the bus. No database has been
 routed in detail yet, so the routed slack of every bus is still to be
 measured.
 
@@ -1058,23 +1081,31 @@ line. The runs are listed below.
 ==============  ==================================================================
 Run             Covers
 ==============  ==================================================================
-``latency``     The three latency bounds, worst over several uncontended cases
+``latency``     The three latency bounds, worst over uncontended ring hits to
+                lines in E, M, F and S and snoops to lines in every state, with
+                the design's figures checked exactly
 ``workload``    Sustained clean-victim ``RD`` misses, miss bandwidth and power
                 activity
-``conflict``    Snoops against a ring miss at each relative cycle, snoop behind
-                a miss with a modified victim, snoops to a victim at every
-                offset, ``force_ack``, upgrade of an S line against
-                SnpInvOwn, snoops from four cycles before to eight after a
-                fill's data, snoops about the home's Cmp to an AckCnflt
-                (second AckCnflt), 13 ownership misses to one set
-``errors``      Single and double tag and data errors by injection, a stuck
-                correctable tag bit, counters read back
-``reset``       Reset alone, in mid-traffic with a half-sent line and credits
-                held, and an access in the first cycle after initialization
-``stress``      Back-pressure and zero credits on every class for long spells
-``config``      Every register, written in mid-traffic
-``wbvictim``    Misses with modified victims, rate bound by the link
-``random``      Random traffic from the cores and the peers, several seeds
+``conflict``    Snoops against a ring miss at each relative cycle, snoops to a
+                modified victim at each offset, ``force_ack``, upgrade of an S
+                line against SnpInvOwn, snoops from four cycles before to eight
+                after a fill's data, every entry answering each kind of
+                Cmp_Fwd, a second peer's snoop about the home's Cmp to an
+                AckCnflt at every entry, replacement history compared across
+                four sets, 13 ownership misses to one set
+``errors``      Single and double tag and data errors by injection, stuck tag
+                bits in the tag, state and check field of every way and in
+                every bit of one way's word, counters read back
+``reset``       Reset alone with a request waiting for initialization to end,
+                credit pulses during reset, resets in mid-traffic with a
+                half-sent line and credits held, and a reset that cuts a data
+                message to the block
+``stress``      Misses held with no snoop credit, then back-pressure and zero
+                credits on every class for long spells
+``config``      Every register, reserved request codes, ``STATUS`` with a miss
+                in flight, and writes in mid-traffic
+``wbvictim``    Misses with modified victims, rate reported
+``random``      Random traffic from the cores and the peers, seeds 1 to 3
 ==============  ==================================================================
 
 10.2 Protocol models
@@ -1089,14 +1120,14 @@ tag, tracker and fill queue tables and only the stalls of section 5.3. Both
 check ownership, data, order and freedom from deadlock. ``make model`` runs
 them outside CI, with 4 threads and a limit of 300 seconds each. Each
 counterexample is written up as a test case for the testbench, and the
-findings are listed in section 11. The results of the last runs are given
-below.
+findings are listed in section 11. The results of ``make model`` at
+059b8bf, with 4 threads, are given below.
 
 ========  =========================================  ==========  ===========  ====  ==========================
 Model     Size                                       States      Rules fired  Time  Result
 ========  =========================================  ==========  ===========  ====  ==========================
-Message   2 slices, 1 home, 1 line, 3 data values    200,979     573,713      4 s   Passes, findings F1 to F8
-Pipeline  2 sets of 1 way, 3 lines, 2 entries,       1,028,142   3,993,380    37 s  Passes, findings Q1 to Q3
+Message   2 slices, 1 home, 1 line, 3 data values    200,979     573,713      5 s   Passes, findings F1 to F8
+Pipeline  2 sets of 1 way, 3 lines, 2 entries,       1,028,142   3,993,380    51 s  Passes, findings Q1 to Q3
           1 fill slot, 2 ring requests and 2 snoops
 ========  =========================================  ==========  ===========  ====  ==========================
 
@@ -1113,8 +1144,9 @@ ways per set and 4 lines it explored 6.0 million states without an error
 before a limit of 600 seconds stopped it, so that size is not run by
 ``make model``.
 
-The models leave out the following, and the testbench's runs cover these
-parts instead.
+The models leave out the following. The testbench's runs cover the reset,
+credits, flit timing and configuration requests, and its ``conflict`` and
+``random`` runs put three requesters on one line.
 
 * Both models leave out a reset of one slice, credits, flit timing and
   configuration requests.
@@ -1127,7 +1159,9 @@ parts instead.
   and the data readers of rule 9, uncorrectable errors, the retry places
   and the bound on snoops ahead of the ring head. It frees a fill queue
   slot two cycles before the design does, so its snoops are held for less
-  time, and it allows two pending replays where the design keeps one.
+  time, and it allows two pending replays where the design keeps one. Its
+  replay reads the set again, where the design compares the words saved by
+  the first pass (section 7.1).
 
 10.3 Latency counting
 ---------------------
@@ -1157,13 +1191,15 @@ that cannot run counts as failed.
 10.5 Figures
 ------------
 
-The figures are filled from the runs as the design closes. Each measured
-figure names the run that gave it. The testbench's runs were made at
-b7f9e88 with 16 tracker entries, and layout runs are described in
-``runs/``. The modified-victim rate at 16 entries is bound by the entries,
-because each such miss holds two, and not by the link. Timing before detailed
-routing rests on placement or global-route estimates and on the
-typical-only macro views, so those figures are estimates.
+The figures are filled from the runs as the design closes, and each
+measured figure names the run that gave it. The testbench's runs were made
+at 059b8bf, whose RTL is that of 18d2683, with the default of 8 tracker
+entries, and all 11 runs passed. Layout runs are described in ``runs/``.
+The layout figures below come from the 16-entry design, and those of the
+8-entry design are not yet recorded. The modified-victim rate is bound by
+the entries, because each such miss holds two, and not by the link. Timing
+before detailed routing rests on placement or global-route estimates and on
+the typical-only macro views, so those figures are estimates.
 
 ==========================  ============  ======  ==================================================
 Figure                      Bound         Design  Measured
@@ -1171,33 +1207,38 @@ Figure                      Bound         Design  Measured
 Ring hit latency            8 cycles      7       7 (``latency``)
 Snoop response latency      7 cycles      6       6 (``latency``)
 Snoop data latency          9 cycles      8       8 (``latency``)
-Miss bandwidth ratio        0.94 or more  0.941   0.943, 900 lines in 7,634 cycles (``workload``)
-Modified-victim miss rate   reported      0.167   0.098, 350 lines in 3,565 cycles (``wbvictim``)
-Synthesized cells           110,000               85,473 (run place-8b)
-Placed cells                170,000       85,000  109,197 (run place-8b)
-SLVT share                  35%                   26.0% (stitched placement, 110,027 cells)
+Miss bandwidth ratio        0.94 or more  0.941   0.945, 900 lines in 15,234 cycles at 8 entries
+                                                  (``workload``)
+Modified-victim miss rate   reported      0.167   0.052, 350 lines in 6,773 cycles (``wbvictim``)
+Synthesized cells           110,000               72,276 (synthesis at 18d2683)
+Placed cells                170,000       85,000  109,197 at 16 entries (run place-8b)
+SLVT share                  35%                   26.0% at 16 entries (stitched placement,
+                                                  110,027 cells)
 Setup slack, SS, ``func``   0 ps                  -91.6 ps placed (run place-8b),
                                                   -206.5 ps after the clock tree (run cts-1b)
 Hold slack, FF              0 ps                  +3.7 ps placed (run place-8b),
                                                   +0.7 ps after the clock tree (run cts-1b)
 Port register spread        30 ps                 15 ps at SS and FF (run cts-1b)
-Global route overflow       0                     18,311 tracks (run field-1, H)
+Global route overflow       0                     24,783 tracks after repair, all with free
+                                                  tracks (run field-1k)
 Static IR drop per rail     2% in block           2.86% VDD, 3.03% VSS (run ir-1)
-Scan chain length                                 803 to 804 flip-flops in 32 chains
+Scan chain length                                 803 to 804 flip-flops in 32 chains at 16
+                                                  entries
 ==========================  ============  ======  ==================================================
 
 The runs cts-1b and ir-1 were made on the way-tile field, before the
 half-line field of section 8.2. Detailed routing, extraction and the
-sign-off timing have not been run on the half-line field.
+sign-off timing have not been recorded on the half-line field.
 
 11. Decisions
 =============
 
 The reviews of the plan and of the later changes, the models and the
 derivations of this document forced the decisions below. The Adamite-CA
-design review gives the failing case of each review finding (R, S, V and
-G). Findings of the message model are marked F and those of the pipeline
-model Q, and D marks a choice that the message model's writer had to make.
+design review gives the failing case of each finding: the reviews (R, S and
+V), the message model (F), the pipeline model (Q), simulation (B) and
+synthesis and layout (G). D marks a choice that the message model's writer
+had to make.
 
 =============================================  ===============  ==========================
 Decision                                       Forced by        Where
@@ -1212,7 +1253,7 @@ Partners reset with the block                  R7               Section 2.3
 Replay compares corrected words                R8               Section 7.1
 Bandwidth measured on clean victims            R9               Section 6.5
 Early release and fill queue                   R10              Sections 6.2 and 6.3
-Default of 16 entries                          R11              Section 1.2
+Default of 8 entries                           R11              Section 1.2
 Port registers within 30 ps of the mean        R12              Section 9.1
 Conflicting snoop invalidates the copy         R13, F5          Section 6.2
 Snoop held on a fill-queue match               S1               Section 5.3, rule 5
@@ -1230,12 +1271,12 @@ Forwarder's own request waits                  F6               Section 6.6, rul
 Victim lock until the entry ends               F7               Section 5.3, rule 6
 AckCnflt again after a late snoop              F8, V1           Section 6.2
 Cmp_Fwd acted on after the own fill            D1               Section 6.2
-Replay reads the set again                     Q1               Section 7.1
+No other source starts before a replay         Q1, S4           Section 5.3, rule 7
 Entry kept while a snoop matches it            Q2, V6           Section 6.2
 Snoop held until a Cmp_Fwd update              Q3               Section 5.3, rule 5
 Later Cmp_Fwd answered from the state left     V1               Section 6.2
 Home settles RspCnflt with the next AckCnflt   V1, V5           Section 6.6, rule 7
-RspCnflt sent before the AckCnflt it causes    Testbench        Section 6.2
+RspCnflt sent before the AckCnflt it causes    B5               Section 6.2
 Extra entry for a snoop writeback              V2               Section 6.4
 Data readers two cycles apart                  V3               Section 5.3, rule 9
 Fill counts ring reads in A1 and A2            V4               Section 5.3, rule 8
