@@ -217,10 +217,10 @@ Each resolution below was checked against the RTL.
        The same-set interlock replaces the tag bypass, and one replay is
        pending at a time. Until it starts, no fill, snoop or ring lookup
        starts, so the corrected words that it saved and compares are still
-       those of the macros. A state update of another tracker entry may
-       start meanwhile, and it writes only its own line's way. The pipeline
-       model reads the set again at the replay, so it checks the hold and
-       the re-read together.
+       those of the macros. While a state update's replay is pending, the
+       state updates of other entries may still start, and each writes
+       only its own line's way. The pipeline model also reads the set again
+       at the replay, so it checks the hold and the re-read together.
      - Pipeline model (replay). ``errors`` run, in which twelve reads of
        one set are outstanding together with a stuck tag bit.
    * - S5
