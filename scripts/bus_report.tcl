@@ -474,8 +474,10 @@ if {$::env(BUS_REPORT_SPEF) ne ""} {
 # ============================================================================
 # Stage timing
 # ============================================================================
-# Worst setup path at the slow corner from a stage's start points to the
-# sinks that end it, and the count of those sinks that fail.
+# Worst setup paths at the slow corner through the pins that end a stage:
+# from anywhere, which is the stage slack that the plan holds, and from the
+# bus's own start points alone. A side input, such as a multiplexer select,
+# can make the first worse.
 proc sta_objects {terms} {
     set objects {}
     set ports {}
@@ -508,10 +510,8 @@ proc sink_objects {terms} {
     return $objects
 }
 
-proc stage_slack {starts sinks} {
-    set from    [sta_objects $starts]
-    set through [sink_objects $sinks]
-    set paths [find_timing_paths -from $from -through $through -path_delay max -corner ss \
+proc worst_path {arguments} {
+    set paths [find_timing_paths {*}$arguments -path_delay max -corner ss \
                    -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} {
         error "no timed path"
@@ -522,11 +522,17 @@ proc stage_slack {starts sinks} {
             set worst $path
         }
     }
-    set failing [find_timing_paths -from $from -through $through -path_delay max -corner ss \
-                     -group_path_count [llength $through] -endpoint_path_count 1 -slack_max 0]
     list [expr {[get_property $worst slack]}] \
         [get_full_name [get_property $worst startpoint]] \
-        [get_full_name [get_property $worst endpoint]] \
+        [get_full_name [get_property $worst endpoint]]
+}
+
+proc stage_slack {starts sinks} {
+    set from    [sta_objects $starts]
+    set through [sink_objects $sinks]
+    set failing [find_timing_paths -through $through -path_delay max -corner ss \
+                     -group_path_count [llength $through] -endpoint_path_count 1 -slack_max 0]
+    list [worst_path [list -through $through]] [worst_path [list -from $from -through $through]] \
         [llength $failing]
 }
 
@@ -710,9 +716,10 @@ dict for {name result} $results {
     }
 
     say ""
-    say [format "%-5s %-30s %-30s %5s %7s %7s %5s %6s %8s %7s" \
-             stage from to nets run_um buffers other regs slack_ps failing]
+    say [format "%-5s %-30s %-30s %5s %7s %7s %5s %5s %8s %7s %7s" \
+             stage from to nets run_um buffers other regs slack_ps bus_ps failing]
     set worst {}
+    set worst_bus {}
     set paths {}
     set index 0
     foreach stage $stages {
@@ -726,21 +733,31 @@ dict for {name result} $results {
         if {[catch {stage_slack $starts $sinks} timing]} {
             lappend failures "FAIL  section: $name stage $index slack, $timing"
             set slack_text n/a
+            set bus_text n/a
             set failing_text n/a
         } else {
-            lassign $timing slack from_pin to_pin failing
+            lassign $timing any own failing
+            lassign $any slack from_pin to_pin
+            lassign $own bus_slack bus_from bus_to
             set slack_text [format %.1f $slack]
+            set bus_text [format %.1f $bus_slack]
             set failing_text $failing
             lappend paths [format "Stage %d worst path %.1f ps from %s to %s" $index $slack $from_pin $to_pin]
+            if {$bus_from ne $from_pin || $bus_to ne $to_pin} {
+                lappend paths [format "Stage %d worst bus path %.1f ps from %s to %s" $index $bus_slack $bus_from $bus_to]
+            }
             if {![llength $worst] || $slack < $worst} {
                 set worst $slack
             }
+            if {![llength $worst_bus] || $bus_slack < $worst_bus} {
+                set worst_bus $bus_slack
+            }
         }
-        say [format "%-5d %-30s %-30s %5d %7.1f %7d %5d %6d %8s %7s" $index \
+        say [format "%-5d %-30s %-30s %5d %7.1f %7d %5d %5d %8s %7s %7s" $index \
                  [group_label $starts] [group_label $sinks] \
                  [llength [dict get $stage nets]] [dict get $stage run] \
                  $stage_repeaters [expr {[llength [dict get $stage cells]] - $stage_repeaters}] \
-                 [llength [dict get $stage stations]] $slack_text $failing_text]
+                 [llength [dict get $stage stations]] $slack_text $bus_text $failing_text]
     }
     foreach line $paths {
         say $line
@@ -757,10 +774,12 @@ dict for {name result} $results {
             lappend failures [format "FAIL  stage slack: %s worst %.1f ps, below %.1f ps" $name $worst $slack_floor]
         }
         set slack_text [format %.1f $worst]
+        set bus_text [format %.1f $worst_bus]
     } else {
         set slack_text n/a
+        set bus_text n/a
     }
-    lappend summary [list $name $net_count $bus_length $repeaters $station_count $slack_text $kept]
+    lappend summary [list $name $net_count $bus_length $repeaters $station_count $slack_text $bus_text $kept]
 }
 
 # ============================================================================
@@ -770,11 +789,11 @@ say ""
 say [string repeat = 78]
 say "Summary"
 say [string repeat = 78]
-say [format "%-16s %6s %10s %9s %8s %9s %s" bus nets length_um repeaters stations slack_ps plan]
+say [format "%-16s %6s %10s %9s %8s %9s %9s %s" bus nets length_um repeaters stations slack_ps bus_ps plan]
 foreach row $summary {
-    lassign $row name net_count bus_length repeaters station_count slack_text kept
-    say [format "%-16s %6d %10.1f %9d %8d %9s %s" $name $net_count $bus_length $repeaters \
-             $station_count $slack_text [expr {$kept ? "kept" : "short"}]]
+    lassign $row name net_count bus_length repeaters station_count slack_text bus_text kept
+    say [format "%-16s %6d %10.1f %9d %8d %9s %9s %s" $name $net_count $bus_length $repeaters \
+             $station_count $slack_text $bus_text [expr {$kept ? "kept" : "short"}]]
 }
 
 say ""
