@@ -67,9 +67,8 @@ in ``tests/cases``, which is not itself a testbench run.
        set at A0 until the miss has passed A3, so the snoop finds the new
        entry.
      - Pipeline model (snoop behind a miss). ``conflict`` run with a snoop
-       at each offset from -4 to 10 cycles of a ring miss. The allocation
-       path is not among the placed paths beyond -38 ps (run place-8b).
-       Routed timing has not been run.
+       at each offset from -4 to 10 cycles of a ring miss. Placed timing
+       of the stage in every layout run. Routed timing is not yet recorded.
    * - R5
      - With the snoop reaching A0 only at S2, the corrected first half
        exists at S8 and is seen at S9, on the bound of 9 with no margin.
@@ -304,16 +303,19 @@ were already handled by the design, and three are open.
        answer to AckCnflt, and must get RspCnflt, never the filled line.
      - high
      - Already handled in the slice, where the held snoop gets RspCnflt
-       while the entry lives. The home settles each RspCnflt with the next
-       AckCnflt from the same socket (specification, section 6.6, rule 7).
+       while the entry lives. The second AckCnflt that may follow is the fix
+       of V1. The home settles each RspCnflt with the next AckCnflt from the
+       same socket (specification, section 6.6, rule 7).
      - Case file ``review/V5.txt``, not yet a testbench run. Pipeline model
        (fill-queue hold).
    * - V6
      - An entry answered with Cmp_FwdCode meets a snoop within 6 cycles of
        that answer, answers RspCnflt and ends without another AckCnflt.
      - high
-     - Fixed with V1. A snoop match in the cycle in which the entry would
-       end keeps the entry, which then sends AckCnflt.
+     - Fixed. An entry that a snoop matched after its last AckCnflt sends
+       AckCnflt again after any answer (V1), a match in the cycle in which
+       the entry would end keeps it (Q2), and a snoop between a Cmp_Fwd
+       answer and the state update is held (Q3).
      - ``conflict`` run for the Cmp answer, with a second peer's snoop from
        4 cycles before to 5 after it at every entry. Case file
        ``review/V6.txt`` for the Cmp_FwdCode answer, not yet a testbench
@@ -487,8 +489,9 @@ Q1 to Q3.
      - A replay uses the words saved by its first pass after a fill to the
        set has changed it.
      - high
-     - No other source starts while a replay is pending, fills included.
-       The model also reads the set again at the replay (S4).
+     - The model's replay reads the set again. The RTL keeps the saved
+       words and holds fills, snoops and ring lookups back until the replay
+       starts (S4).
      - Pipeline model. Case file ``replay_after_fill_same_set.txt``.
    * - Q2
      - A snoop matches an entry in the cycle of its release and gets
