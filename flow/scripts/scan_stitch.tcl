@@ -32,8 +32,8 @@ proc is_scan_flop {master_name} {
 # ============================================================================
 # The flops are cut into one strip per chain by x, each with the same count
 # to within one flop. All scan pins sit on the south edge, so a chain runs
-# through its strip in an even number of lanes, up and down, and starts and
-# ends at the strip's south end. The design has one clock and no
+# through its strip in an even number of lanes, up and down, and enters and
+# leaves it at the strip's south end. The design has one clock and no
 # synchronizer, so a chain may end on any flop.
 set flops {}
 foreach inst [$block getInsts] {
@@ -42,17 +42,69 @@ foreach inst [$block getInsts] {
         lappend flops [list $inst $x $y]
     }
 }
-set flops [lsort -integer -index 1 $flops]
 set flop_count [llength $flops]
 if {$flop_count < $chains} {
     error "scan_stitch: $flop_count scan flops for $chains chains"
 }
 
+# ============================================================================
+# Chain ends
+# ============================================================================
+# The functional mode times a chain's first flop from its scan input and
+# its last flop, whose functional output drives the scan output, against
+# the port budgets. Each chain therefore starts and ends on the free flops
+# nearest its two pins, and the long hops to the strip lie between flops,
+# with a whole cycle.
+proc pin_centre {bterm} {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "scan_stitch: port [$bterm getName] has no pin shape"
+}
+
+proc take_nearest_flop {port_name} {
+    upvar flops flops
+    set bterm [[ord::get_db_block] findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch: no port $port_name"
+    }
+    lassign [pin_centre $bterm] pin_x pin_y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop $flops {
+        set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    set inst [lindex $flops $best 0]
+    set flops [lreplace $flops $best $best]
+    return [list $inst $best_distance]
+}
+
+set starts {}
+set ends {}
+set farthest 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [take_nearest_flop "scan_in\[$chain\]"] inst distance
+    lappend starts $inst
+    set farthest [expr {max($farthest, $distance)}]
+    lassign [take_nearest_flop "scan_out\[$chain\]"] inst distance
+    lappend ends $inst
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "scan_stitch: chain ends within %.1f um of their pins" [expr {double($farthest) / $dbu}]]
+set flops [lsort -integer -index 1 $flops]
+
 set lane_target [expr {$::env(SCAN_LANE_WIDTH) * $dbu}]
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $flop_count / $chains}]
-    set last  [expr {($chain + 1) * $flop_count / $chains - 1}]
+    set first [expr {$chain * ($flop_count - 2 * $chains) / $chains}]
+    set last  [expr {($chain + 1) * ($flop_count - 2 * $chains) / $chains - 1}]
     set strip [lrange $flops $first $last]
 
     set x0    [lindex $strip 0 1]
@@ -66,13 +118,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lset lane_members $lane [concat [lindex $lane_members $lane] [list $flop]]
     }
 
-    set order {}
+    set order [list [lindex $starts $chain]]
     for {set lane 0} {$lane < $lanes} {incr lane} {
         set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
         foreach flop [lsort -integer $direction -index 2 [lindex $lane_members $lane]] {
             lappend order [lindex $flop 0]
         }
     }
+    lappend order [lindex $ends $chain]
     lappend orders $order
 }
 
