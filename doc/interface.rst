@@ -604,9 +604,10 @@ Each tag word holds the 32-bit tag (address bits 45:14), the 3-bit state
 (0 I, 1 S, 2 E, 3 F, 4 M) and 7 SEC-DED check bits over those 35 bits, as
 bits 41:0, then the two halves' 10-bit data check fields. A lookup that
 finds a correctable error in any of the set's 12 tag words does not act. It
-writes the corrected words back and is replayed. The replay reads the set
-again and compares the corrected words without checking them again, so a
-stuck bit cannot make it loop. Every such lookup counts once in
+writes the corrected words back and is replayed. The replay compares the
+corrected words of its first pass without checking them again, so a stuck
+bit cannot make it loop. Those words stay current, because no fill, snoop
+or ring lookup starts while the replay is pending. Every such lookup counts once in
 ``TAG_CE_COUNT``. One replay is pending at a time. A lookup that finds an
 error while another is pending neither writes nor counts, and is started
 again later as an ordinary lookup. An uncorrectable tag error invalidates that way,
