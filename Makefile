@@ -19,7 +19,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan_swap place ir picture early check-floorplan \
-        bench mutants model ci clean-flow FORCE
+        check-route check-route-cases bench mutants coverage model ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -133,17 +133,106 @@ check-floorplan: $(B)/3_place.odb
 	grep -q '^FAIL  routing layers' $(REPORTS)/check_floorplan_signal_on_m8.txt
 	@echo "check-floorplan: the case signal_on_m8 fails on routing layers alone, as it must"
 
+# ----------------------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------------------
+# Router markers, nets without wire, opens of the wiring, antennas and the
+# worst slack of each mode fail unless signoff/pending lists them.
+ROUTE_WIRING = $(REPORTS)/5_2_route_wiring.txt
+$(ROUTE_WIRING): $(B)/5_2_route.odb
+	$(call run_wiring_check,$<,$@,$(LOGS)/5_2_route_wiring.log)
+	@cat $@
+
+CHECK_ROUTE = python3 scripts/check_route.py --design $(DESIGN)
+check-route: $(B)/6_final.odb $(ROUTE_WIRING) check-route-cases
+	$(CHECK_ROUTE) --drc $(REPORTS)/5_2_route_drc.rpt --route-log $(LOGS)/5_2_route.log \
+	  --wiring $(ROUTE_WIRING) --def $(B)/5_2_route.def \
+	  --slack func=$(REPORTS)/6_final_wns.txt --slack shift=$(REPORTS)/6_final_wns_shift.txt \
+	  --pending signoff/pending | tee $(REPORTS)/check_route.txt
+
+# Each case replaces files of the clean set in base/ (and removes those
+# that its expect file names) and must fail on exactly the rule that it
+# expects, or be passed as open where a row of its pending file lists it.
+ROUTE_CASES = $(filter-out base,$(notdir $(wildcard tests/cases/check_route/*)))
+ROUTE_CASE_DIR = $(REPORTS)/check_route_cases
+
+check-route-cases: scripts/check_route.py
+	@rm -rf $(ROUTE_CASE_DIR) && mkdir -p $(ROUTE_CASE_DIR)
+	@test -n "$(ROUTE_CASES)" || { echo "check-route-cases: no cases"; exit 1; }
+	@for name in base $(ROUTE_CASES); do \
+	  dir=$(ROUTE_CASE_DIR)/$$name; \
+	  cp -r tests/cases/check_route/base $$dir || exit 1; \
+	  expect="pass"; \
+	  if [ $$name != base ]; then \
+	    cp tests/cases/check_route/$$name/* $$dir/ || exit 1; \
+	    expect=$$(head -1 $$dir/expect); \
+	    for file in $$(sed -n 's/^remove //p' $$dir/expect); do rm $$dir/$$file || exit 1; done; \
+	  fi; \
+	  (cd $$dir && python3 $(CURDIR)/scripts/check_route.py --design $(DESIGN) --drc drc.rpt \
+	    --route-log route.log --wiring wiring.txt --def route.def \
+	    --slack func=func.txt --slack shift=shift.txt --pending pending) > $$dir/report.txt; \
+	  status=$$?; \
+	  fails=$$(grep '^FAIL' $$dir/report.txt); \
+	  case "$$expect" in \
+	    pass)   test $$status -eq 0 -a -z "$$fails" ;; \
+	    fail\ *) test $$status -eq 1 -a "$$(grep -c '^FAIL' $$dir/report.txt)" -eq 1 \
+	              && grep -q "^FAIL  $${expect#fail }  *" $$dir/report.txt ;; \
+	    open\ *) test $$status -eq 0 -a -z "$$fails" \
+	              && grep -q "^OPEN  $${expect#open }  *" $$dir/report.txt ;; \
+	    *)      false ;; \
+	  esac || { echo "check-route-cases: $$name did not end as '$$expect' (exit $$status)"; \
+	            cat $$dir/report.txt; exit 1; }; \
+	  echo "check-route-cases: $$name ends as '$$expect': $$(grep -m1 -E '^(FAIL|OPEN)' $$dir/report.txt \
+	    || tail -1 $$dir/report.txt)"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off groups
+# ----------------------------------------------------------------------------
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
 # Protocol models, outside CI.
 include model/model.mk
 
-# What CI runs after installing its tools.
-ci: bench mutants place early check-floorplan
+# ============================================================================
+# CI
+# ============================================================================
+# Every step runs in order, as a make call of its own. A step whose
+# NAME:NEEDED step did not pass is counted as failed without being started,
+# so a stage that failed is not rebuilt by each check behind it.
+CI_STEPS = bench: mutants: coverage: \
+           place: early:place check-floorplan:place \
+           stitch:place scan-flush:stitch scan-flush-cases:stitch reset-x: \
+           check-slvt:stitch eqcheck:stitch \
+           cts:stitch grt:cts route:grt final:route check-route:final eqcheck-final:final
+
+ci:
+	@passed=0; failed=0; done=" "; \
+	for entry in $(CI_STEPS); do \
+	  step=$${entry%%:*}; needed=$${entry#*:}; \
+	  if [ -n "$$needed" ] && [[ "$$done" != *" $$needed "* ]]; then \
+	    echo "=== $$step: FAILED, not run because $$needed did not pass"; \
+	    failed=$$((failed + 1)); continue; \
+	  fi; \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "=== $$step: passed in $$(( $$(date +%s) - start )) s"; \
+	    passed=$$((passed + 1)); done="$$done$$step "; \
+	  else \
+	    echo "=== $$step: FAILED after $$(( $$(date +%s) - start )) s"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(B)

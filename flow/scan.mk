@@ -11,7 +11,7 @@ space := $(empty) $(empty)
 SCAN = build/scan
 
 .PHONY: stitch scan-flush scan-flush-cases reset-x reset-x-cases check-slvt eqcheck-cases \
-        eqcheck eqcheck-synth
+        eqcheck eqcheck-synth eqcheck-final
 
 # ============================================================================
 # Settings
@@ -163,7 +163,7 @@ SYNTH_STAGES = $(REPORTS)/stages
 
 EQUIV_INPUTS = scripts/strip_ports.py $(RTL_FILES)
 
-eqcheck eqcheck-synth eqcheck-cases: export EQUIV_JOB = $(call equiv_job,inputs/reference.v,inputs/netlist.v,inputs/stages)
+eqcheck eqcheck-synth eqcheck-final eqcheck-cases: export EQUIV_JOB = $(call equiv_job,inputs/reference.v,inputs/netlist.v,inputs/stages)
 
 eqcheck-synth: $(B)/1_synth.v $(EQUIV_INPUTS)
 	$(call equiv_setup,$(B)/1_synth.v,$(SCAN)/equiv_synth)
@@ -174,6 +174,14 @@ eqcheck: $(LAST_NETLIST) $(EQUIV_INPUTS)
 	$(call equiv_setup,$(LAST_NETLIST),$(SCAN)/equiv)
 	$(call equiv_run,$(SCAN)/equiv) || { tail -5 $(SCAN)/equiv/run.log; exit 1; }
 	$(call equiv_verdict,$(SCAN)/equiv)
+
+# The routed netlist, without fill and taps, as the final stage writes it
+FINAL_NETLIST = $(B)/6_final.v
+
+eqcheck-final: $(FINAL_NETLIST) $(EQUIV_INPUTS)
+	$(call equiv_setup,$(FINAL_NETLIST),$(SCAN)/equiv_final)
+	$(call equiv_run,$(SCAN)/equiv_final) || { tail -5 $(SCAN)/equiv_final/run.log; exit 1; }
+	$(call equiv_verdict,$(SCAN)/equiv_final)
 
 # Each case edits the last netlist and must be found not equivalent
 # (exit 1), not merely left without an answer.
