@@ -116,6 +116,48 @@ set buses {
         stations {^u_ring\.u_read_data\.}
         to       {ports {^rs_rdata\[}}
     }
+    read_flit {
+        title    "Read data to the link data queue"
+        from     {cells {^u_data_array\.read_data\[}}
+        stations {}
+        to       {cells {^u_link\.u_tx_drs\.}}
+    }
+    link_line {
+        title    "Link data into the line buffers"
+        from     {cells {^u_link\.u_rx_data\.(u_store\.storage|head)\[}}
+        stations {}
+        to       {cells {^u_tracker\.g_entry\[\d+\]\.u_entry\.(lower|upper)\[}}
+    }
+    ring_line {
+        title    "Ring write line into the line buffers"
+        from     {cells {^u_ring\.write_beats\[}}
+        stations {}
+        to       {cells {^u_tracker\.g_entry\[\d+\]\.u_entry\.(lower|upper)\[}}
+    }
+    line_fill {
+        title    "Line buffers to the fill queue"
+        from     {cells {^u_tracker\.g_entry\[\d+\]\.u_entry\.(lower|upper)\[}}
+        stations {}
+        to       {cells {^u_tracker\.u_fill_queue\.}}
+    }
+    fill_write {
+        title    "Fill queue to the write-data register"
+        from     {cells {^u_tracker\.u_fill_queue\.}}
+        stations {}
+        to       {cells {^u_lookup\.array_write_data\[}}
+    }
+    line_flit {
+        title    "Line buffers to the tracker's data flit"
+        from     {cells {^u_tracker\.g_entry\[\d+\]\.u_entry\.(lower|upper)\[}}
+        stations {}
+        to       {cells {^u_tracker\.drs_flit\[}}
+    }
+    tracker_flit {
+        title    "Tracker data flit to the link data queue"
+        from     {cells {^u_tracker\.drs_flit\[}}
+        stations {}
+        to       {cells {^u_link\.u_tx_drs\.}}
+    }
 }
 
 # Limits
