@@ -825,6 +825,86 @@ dict for {name result} $results {
 }
 
 # ============================================================================
+# Long nets outside the named buses
+# ============================================================================
+# Every other net longer than the limit, grouped by the register, macro or
+# port that drives it through repeaters. The list names no bus and fails
+# nothing. It shows what the named buses leave out.
+set bus_nets [dict create]
+dict for {name result} $results {
+    foreach stage [dict get $result stages] {
+        foreach net [dict get $stage nets] {
+            dict set bus_nets [$net getId] 1
+        }
+    }
+}
+
+proc source_label {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [group_label [list $bterm]]
+            }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return "no driver"
+        }
+        set inst [$driver getInst]
+        if {![is_repeater [$inst getMaster]]} {
+            return [group_label [list $driver]]
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq "" || $input eq "NULL"} {
+            return "no driver"
+        }
+        set net $input
+    }
+    return "repeater chain"
+}
+
+set others [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $bus_nets [$net getId]]} continue
+    if {[catch {net_figures $net} each] || [dict get $each span] <= $length_limit} continue
+    set clock_only 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            set clock_only 0
+        }
+    }
+    if {$clock_only} continue
+    set label [source_label $net]
+    set span [dict get $each span]
+    if {[dict exists $others $label]} {
+        lassign [dict get $others $label] count longest
+        dict set others $label [list [incr count] [expr {max($longest, $span)}]]
+    } else {
+        dict set others $label [list 1 $span]
+    }
+}
+
+say ""
+say [string repeat = 78]
+say "Long nets outside the named buses"
+say [string repeat = 78]
+say [format "%-48s %6s %12s" source nets longest_um]
+foreach {label figures} [lsort -stride 2 -index {1 0} -integer -decreasing $others] {
+    lassign $figures count longest
+    say [format "%-48s %6d %12.1f" $label $count $longest]
+}
+
+# ============================================================================
 # Summary and verdict
 # ============================================================================
 say ""
