@@ -63,8 +63,11 @@ changed. The views are made as follows.
   layouts. The netlist, parasitics and constraints are copies of the final
   stage's own outputs.
 * The LEF view is written by the router's tool from the routed database.
-  Every layer that the block occupies is blocked over the whole outline,
-  and only the pins stay open.
+  Every layer that the block occupies is blocked over the whole outline.
+  In the view of the routed run at 9a2b214 that is M1 to M9 and the
+  threshold implant layers, so no top-level wire can cross the block on
+  any layer, and its pins are reached from its edges and, for the
+  supplies, from above on M9.
 * Each Liberty view is written in a session of its own, with only that
   corner's cell libraries loaded, from the routed database, its parasitics
   and the functional constraints. The constraints lose their input driving
@@ -152,18 +155,19 @@ of the routed run are given in section 8.
 ========
 
 The block's supply pins, ``VDD`` and ``VSS``, are the straps of its M9 mesh.
-As the grid is built today they are 1.6 um wide, in pairs 1.0 um apart at
-a pitch of 21.6 um, across the whole height of the block, and the LEF view
-gives them exactly. The mesh continues on M8, and the block's grid goes down
-through straps on M6 and M5 to rails on M2 and M1. M8 and M9 carry no
-signal of the block. The top level's grid must connect to every M9 strap.
+As the grid is built today they are 1.6 um wide, in pairs 1.0 um apart at a
+pitch of 21.6 um, across the whole height of the core. The LEF view of the
+routed run at 9a2b214 has 23 straps of each. The mesh continues on M8, and
+the block's grid goes down through straps on M6 and M5 to rails on M2 and
+M1. M8 and M9 carry no signal of the block. The top level's grid must
+connect to every M9 strap.
 
 The static IR drop allowed per rail at SS is 3%, and the drops of the block
 and of the top level add. The block takes 2% of the supply (12.6 mV at
 0.63 V), measured from its own M9 pins, and leaves 1% (6.3 mV) for the top
-level's grid down to those pins. The macros alone draw 82.0 mW, 130 mA,
-when every data macro is counted as active. With every cell at an activity
-of 0.1 the 16-entry block drew 133 mW (run ir-1), 211 mA. The current of the routed
+level's grid down to those pins. The macros alone draw 82.0 mW, 130 mA, when
+every data macro is counted as active. With every cell at an activity of 0.1
+the 16-entry block drew 133 mW (run ir-1), 211 mA. The current of the routed
 block with the workload's activity is still to be measured, and the block's
 own drop of 2.86% on VDD and 3.03% on VSS (run ir-1) is above its 2% and
 listed as open.
@@ -243,7 +247,6 @@ Port register spread about the mean, per interface  To be filled from the routed
 Setup slack at SS and hold slack at FF, ``func``    To be filled from the routed run
 Setup and hold slack, ``shift``                     To be filled from the routed run
 Router DRC markers                                  To be filled from the routed run
-Layers obstructed in the LEF view                   To be filled from the routed run
 Block current and static IR drop per rail           To be filled from the routed run
 Scan chain lengths                                  To be filled from the routed run
 ==================================================  ====================================

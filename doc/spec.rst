@@ -972,13 +972,13 @@ in the tiles' channels, at most 81.62 um apart.
 8.5 Bus plan
 ------------
 
-Every bus longer than a quarter of the long edge (473.04 / 4 = 118 um at 8
-entries) is listed below. Lengths are estimates from the outline of section
-8.1, and the wire estimate is for the longest register-to-register stage at
-70 ps per 100 um. The last column gives the worst placed slack at the slow
-corner of run place-8b, where its report names the bus. No database has been
-routed in detail yet, so the routed slack of every bus is still to be
-measured.
+Every bus longer than a quarter of the die's long edge, 477.36 / 4 =
+119.3 um at 8 entries, is listed below. Lengths are estimates from the
+outline of section 8.1, and the wire estimate is for the longest
+register-to-register stage at 70 ps per 100 um. The last column gives the
+worst placed slack at the slow corner of run place-8b, where its report
+names the bus. The routed stage slack of every bus is given in the
+Adamite-CA bus plan.
 
 ============================  =========  ======  ========  ===================  ==========  =========  =============
 Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Placed slack
