@@ -92,6 +92,36 @@ set buses {
         stations {}
         to       {cells {^u_lookup\.word\[}}
     }
+    tag_compare {
+        title    "Lookup tag to the way compares"
+        from     {cells {^u_lookup\.stage1\[}}
+        stations {}
+        to       {cells {^u_lookup\.(hit_way|word|correctable|uncorrectable)\[}}
+    }
+    tag_inject {
+        title    "Tag error injection"
+        from     {cells {^u_lookup\.inject_word\[}}
+        stations {}
+        to       {cells {^u_lookup\.(word|correctable|uncorrectable)\[}}
+    }
+    tag_write {
+        title    "Tag write word"
+        from     {drivers}
+        stations {}
+        to       {cells {^u_lookup\.u_tag_\d+\.u_macro$} {^wd_in}}
+    }
+    tag_address {
+        title    "Tag set index"
+        from     {drivers}
+        stations {}
+        to       {cells {^u_lookup\.u_tag_\d+\.u_macro$} {^addr_in}}
+    }
+    line_check {
+        title    "Ring line check bits"
+        from     {cells {^u_lookup\.line_check\[}}
+        stations {}
+        to       {cells {^u_(lookup|tracker)\.}}
+    }
     link_rx {
         title    "Link receive flit"
         from     {ports {^lnk_rx_flit\[}}
@@ -103,6 +133,12 @@ set buses {
         from     {cells {^u_link\.u_tx_(hom|drs|snoop)\.(u_store\.storage|head)\[}}
         stations {^u_link\.lnk_tx_flit\[}
         to       {ports {^lnk_tx_flit\[}}
+    }
+    ring_request {
+        title    "Ring-stop request"
+        from     {ports {^rs_req\[}}
+        stations {^u_ring\.u_request\.}
+        to       {cells {^u_lookup\.}}
     }
     ring_write {
         title    "Ring-stop write data"
@@ -825,11 +861,13 @@ dict for {name result} $results {
 }
 
 # ============================================================================
-# Long nets outside the named buses
+# Long wires outside the named buses
 # ============================================================================
-# Every other net longer than the limit, grouped by the register, macro or
-# port that drives it through repeaters. The list names no bus and fails
-# nothing. It shows what the named buses leave out.
+# A wire runs from a cell output or input port through any repeaters to
+# the next cells. Every run longer than the limit that no named bus holds
+# is listed by the register, macro or port that drives it, and runs from
+# logic cells are counted together. A long bus missing from the list above
+# shows here, and the list fails nothing.
 set bus_nets [dict create]
 dict for {name result} $results {
     foreach stage [dict get $result stages] {
@@ -839,66 +877,90 @@ dict for {name result} $results {
     }
 }
 
-proc source_label {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [group_label [list $bterm]]
-            }
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
         }
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            return "no driver"
-        }
-        set inst [$driver getInst]
-        if {![is_repeater [$inst getMaster]]} {
-            return [group_label [list $driver]]
-        }
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input [$iterm getNet]
-            }
-        }
-        if {$input eq "" || $input eq "NULL"} {
-            return "no driver"
-        }
-        set net $input
     }
-    return "repeater chain"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Sinks at the end of a run. Clock and scan pins are left out, so that
+# the clock tree and the scan chains do not count.
+proc run_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend sinks $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_repeater [$inst getMaster]]} {
+                set master [$inst getMaster]
+                if {[[$iterm getMTerm] getSigType] ne "CLOCK" && (![is_stop $master] || [is_data_input $iterm])} {
+                    lappend sinks $iterm
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $sinks
 }
 
 set others [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [dict exists $bus_nets [$net getId]]} continue
-    if {[catch {net_figures $net} each] || [dict get $each span] <= $length_limit} continue
-    set clock_only 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-            set clock_only 0
+    set driver [driver_of $net]
+    if {$driver eq "" || (![string match *dbBTerm* $driver] && [is_repeater [[$driver getInst] getMaster]])} continue
+    if {[catch {
+        set origin [location $driver]
+        set longest 0.0
+        foreach sink [run_sinks $net] {
+            set longest [expr {max($longest, [distance $origin [location $sink]])}]
         }
+    } message]} {
+        lappend failures "FAIL  section: long wires, $message"
+        break
     }
-    if {$clock_only} continue
-    set label [source_label $net]
-    set span [dict get $each span]
-    if {[dict exists $others $label]} {
-        lassign [dict get $others $label] count longest
-        dict set others $label [list [incr count] [expr {max($longest, $span)}]]
+    if {$longest <= $length_limit} continue
+    if {[string match *dbBTerm* $driver] || [is_stop [[$driver getInst] getMaster]]} {
+        set label [group_label [list $driver]]
     } else {
-        dict set others $label [list 1 $span]
+        set label "combinational cells"
+    }
+    if {[dict exists $others $label]} {
+        lassign [dict get $others $label] count most
+        dict set others $label [list [incr count] [expr {max($most, $longest)}]]
+    } else {
+        dict set others $label [list 1 $longest]
     }
 }
 
 say ""
 say [string repeat = 78]
-say "Long nets outside the named buses"
+say "Long wires outside the named buses"
 say [string repeat = 78]
-say [format "%-48s %6s %12s" source nets longest_um]
+say [format "%-48s %6s %12s" source runs longest_um]
 foreach {label figures} [lsort -stride 2 -index {1 0} -integer -decreasing $others] {
     lassign $figures count longest
     say [format "%-48s %6d %12.1f" $label $count $longest]
