@@ -49,6 +49,29 @@ stage  = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement, so the synthesized netlist has no scan path"
 
 # ----------------------------------------------------------------------------
+# Ports that the function leaves unused
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["rs_req[62]", "rs_req[63]", "rs_req[64]", "rs_req[65]", "rs_req[66]", "rs_req[67]"]
+reason = "bits 67:62 of a ring request are reserved and must be 0 (interface datasheet, section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rs_req[60]", "rs_req[61]"]
+reason = "bits 15:14 of the configuration write value; no writable register holds them, and a write to a counter clears it whatever the value (interface datasheet, section 5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lnk_tx_credit[2]"]
+reason = "the block sends no NDR message, so it never spends an NDR transmit credit (interface datasheet, section 6)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["lnk_rx_credit[1]"]
+reason = "the block receives no HOM message, so it has no HOM receive slot to free and never returns a HOM credit (interface datasheet, section 6)"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
