@@ -48,9 +48,13 @@ export PIN_GUARD_LAYER       = M5
 export PIN_GUARD_REACH       = 0.06 0.10
 
 # ============================================================================
-# Detailed route and final stage
+# Detailed route, timing ECO and final stage
 # ============================================================================
+# The ECO's margins cover the sign-off extraction's corners (maximum RC for
+# setup, minimum for hold), which the flow's one set of rules does not give.
 export DRT_END_ITERATION   = 64
+export ECO_SETUP_MARGIN    = 10
+export ECO_HOLD_MARGIN     = 5
 export FILL_CELLS          = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export PHYSICAL_ONLY_CELLS = FILLER* TAPCELL* DECAP*
 
@@ -77,6 +81,7 @@ CTS_VARS     = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_G
 GRT_VARS     = GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_MARGIN HOLD_DELAY_CELLS \
                PIN_GUARD_MACROS PIN_GUARD_LAYER PIN_GUARD_REACH
 ROUTE_VARS   = DRT_END_ITERATION
+ECO_VARS     = ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION HOLD_DELAY_CELLS
 FINAL_VARS   = FILL_CELLS PHYSICAL_ONLY_CELLS
 
 $(eval $(call stamp_rule,cts,$(CTS_INPUT) $(FUNC_SDC) $(CTS_SCRIPTS),$(LIBRARY_VARS) $(PLACE_VARS) $(CTS_VARS)))
@@ -88,8 +93,11 @@ $(eval $(call layout_stage,grt,flow/scripts/5_1_grt.tcl,$(B)/4_cts.odb,$(B)/5_1_
 $(eval $(call stamp_rule,route,$(B)/5_1_grt.odb flow/scripts/5_2_route.tcl,$(ROUTE_VARS)))
 $(eval $(call layout_stage,route,flow/scripts/5_2_route.tcl,$(B)/5_1_grt.odb,$(B)/5_2_route.odb))
 
-$(eval $(call stamp_rule,final,$(B)/5_2_route.odb flow/scripts/6_final.tcl,$(FINAL_VARS)))
-$(eval $(call layout_stage,final,flow/scripts/6_final.tcl,$(B)/5_2_route.odb,$(B)/6_final.odb))
+$(eval $(call stamp_rule,eco,$(B)/5_2_route.odb $(FUNC_SDC) flow/scripts/5_3_eco.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl,$(LIBRARY_VARS) ROUTING_LAYERS CLOCK_LAYERS $(ECO_VARS)))
+$(eval $(call layout_stage,eco,flow/scripts/5_3_eco.tcl,$(B)/5_2_route.odb,$(B)/5_3_eco.odb))
+
+$(eval $(call stamp_rule,final,$(B)/5_3_eco.odb $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/6_final.tcl,$(FINAL_VARS)))
+$(eval $(call layout_stage,final,flow/scripts/6_final.tcl,$(B)/5_3_eco.odb,$(B)/6_final.odb))
 
 FINAL_VIEWS = $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc $(B)/6_final.spef
 $(FINAL_VIEWS): $(B)/6_final.odb ;
@@ -97,6 +105,7 @@ $(FINAL_VIEWS): $(B)/6_final.odb ;
 cts:   $(B)/4_cts.odb
 grt:   $(B)/5_1_grt.odb
 route: $(B)/5_2_route.odb
+eco:   $(B)/5_3_eco.odb
 final: $(B)/6_final.odb
 
 $(B)/6_final.gds: $(B)/6_final.def flow/scripts/gds_merge.py

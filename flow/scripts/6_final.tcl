@@ -66,5 +66,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports/6_final_electrical.txt
 report_design_area > $reports/6_final_area.txt
 
+# ============================================================================
+# Shift mode
+# ============================================================================
+# The shift constraints go into a mode of their own, which starts empty.
+read_sdc -mode shift $::env(SHIFT_SDC)
+report_worst_slack -max -digits 1  > $reports/6_final_wns_shift.txt
+report_tns -max -digits 1         >> $reports/6_final_wns_shift.txt
+report_worst_slack -min -digits 1 >> $reports/6_final_wns_shift.txt
+report_tns -min -digits 1         >> $reports/6_final_wns_shift.txt
+report_checks -path_delay min -corner ff -group_path_count 10 \
+    > $reports/6_final_hold_paths_shift.txt
+
 puts "final: [exec cat $reports/6_final_wns.txt]"
+puts "final: shift [exec cat $reports/6_final_wns_shift.txt]"
 puts "final: [exec cat $reports/6_final_area.txt]"

@@ -1,0 +1,146 @@
+# ============================================================================
+# 5_3_eco.tcl  Timing ECO on the routed database
+# ============================================================================
+
+source flow/scripts/libraries.tcl
+source flow/scripts/checks.tcl
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
+set_thread_count $::env(THREADS)
+
+set reports $::env(REPORT_DIR)
+set block   [ord::get_db_block]
+
+lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ============================================================================
+# Timing on the routed wires
+# ============================================================================
+# Timing takes extracted wires only through a SPEF file.
+proc load_extraction {file_name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $file_name
+    foreach corner {ss ff} {
+        read_spef -corner $corner $file_name
+    }
+}
+
+set stem [file rootname $::env(STAGE_DB)]
+load_extraction $stem.before.spef
+report_worst_slack -max -digits 1  > $reports/5_3_eco_before.txt
+report_tns -max -digits 1         >> $reports/5_3_eco_before.txt
+report_worst_slack -min -digits 1 >> $reports/5_3_eco_before.txt
+
+# ============================================================================
+# Snapshot of cells and connections
+# ============================================================================
+# After the repair, only nets with a new, moved or resized cell on them lose
+# their wires and are routed again.
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [net_pins $net]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+# The margins leave room for the sign-off extraction's corners, which put
+# maximum RC on setup and minimum RC on hold.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# ============================================================================
+# Wires of changed nets
+# ============================================================================
+set changed_cells 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: $changed_cells cells new, moved or resized, $rerouted nets routed again"
+
+global_route -end_incremental
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -droute_end_iter      $::env(DRT_END_ITERATION) \
+    -output_drc           $reports/5_3_eco_drc.rpt \
+    -verbose 1
+
+global_connect
+check_supply_pins eco
+
+# ============================================================================
+# Checks and reports
+# ============================================================================
+set antenna_violations [check_antennas -report_file $reports/5_3_eco_antenna.rpt]
+puts "eco: $antenna_violations antenna violations"
+set drc_markers 0
+if {[file exists $reports/5_3_eco_drc.rpt]} {
+    set drc_file [open $reports/5_3_eco_drc.rpt]
+    set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
+    close $drc_file
+}
+puts "eco: $drc_markers router DRC markers"
+
+load_extraction $stem.spef
+report_worst_slack -max -digits 1  > $reports/5_3_eco_wns.txt
+report_tns -max -digits 1         >> $reports/5_3_eco_wns.txt
+report_worst_slack -min -digits 1 >> $reports/5_3_eco_wns.txt
+puts "eco: before [exec cat $reports/5_3_eco_before.txt]"
+puts "eco: after  [exec cat $reports/5_3_eco_wns.txt]"
+
+write_db  $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
