@@ -582,7 +582,8 @@ four-state reset check. B4 was a fault of the testbench itself.
 
 The faults below were found in synthesis, placement, the clock tree,
 routing and the power analysis. The run records in ``runs/`` give their
-reports. G6 and G10 are open, and G1 is open in part.
+reports, and those of the routed runs are still to be recorded. G6 and G10
+are open.
 
 .. list-table::
    :header-rows: 1
@@ -603,12 +604,11 @@ reports. G6 and G10 are open, and G1 is open in part.
        about 530 nets. The nets between tiles are kept through synthesis,
        and the column heads and each half's data registers are drawn into
        strips above their columns. Overflow fell to 4,484 tracks on the
-       first netlist. Partly open: the flow run through the route stage
-       leaves 24,783 tracks over the adjusted capacity after repair, all
-       with free tracks, along column 0's channel, in the north band above
-       columns 0 and 1 and beside the west tag pair.
-     - Runs grt-1, field-1 (0 to H) and field-1k. Detailed routing of the
-       half-line field is not yet recorded.
+       first netlist. Global route of the 16-entry flow run still left
+       24,783 tracks over the adjusted capacity after repair, all with free
+       tracks, and at 8 entries detailed routing completed with no marker.
+     - Runs grt-1, field-1 (0 to H) and field-1k. Routed runs at 059b8bf
+       and 9a2b214.
    * - G2
      - The placer drew the 576 station registers into the west band, 300 um
        from the east pins, and ``ring_e_out`` missed by 206 ps.
@@ -658,8 +658,8 @@ reports. G6 and G10 are open, and G1 is open in part.
      - M5 is blocked along the register file's pin edge before global
        route, so its pins are reached on M4, which left 32 markers. Stacked
        data macros stand two rows apart, which cleared the M4 markers.
-     - Route stage of the layout runs at 5361687 and d5362ee. No run
-       record holds them yet.
+     - Route stage of the layout runs at 5361687 and d5362ee. The routed
+       runs at 059b8bf and 9a2b214 ended with no marker.
    * - G8
      - Rows were filled with the filler cells of one threshold flavour,
        while the placer needs one for each implant.
@@ -679,5 +679,24 @@ reports. G6 and G10 are open, and G1 is open in part.
      - high
      - Open. Registered selects, one-hot choices, balanced trees and the
        syndrome registered at A5 took the placed WNS from -315.1 ps (run
-       place-1, 32 entries) to -91.6 ps (run place-8b, 16 entries).
-     - Placement of every layout run. Routed timing has not been run.
+       place-1, 32 entries) to -91.6 ps (run place-8b, 16 entries). At 8
+       entries the routed WNS was -67.1 ps at 059b8bf, -47.5 ps at 9a2b214
+       (G11) and -40.8 ps after the timing ECO stage on that run.
+     - Timing of every layout run, routed from 059b8bf on.
+   * - G11
+     - In the first routed run, chains started and ended on flip-flops far
+       from their scan pins, so port paths through ``scan_in`` and
+       ``scan_out`` limited the functional mode (-54.6 ps from
+       ``scan_in[31]``).
+     - medium
+     - Each chain starts and ends on the free flip-flop nearest its scan
+       pins. The routed WNS went from -67.1 to -47.5 ps and the TNS from
+       -16.6 to -10.4 ns.
+     - Routed runs at 059b8bf and 9a2b214. Scan flush of every chain.
+   * - G12
+     - Clock gates more than 30 um from their tree driver were reached by
+       long leaf nets, 8 gates in the first routed run.
+     - low
+     - Each such gate is fed through a buffer beside it, so the long
+       stretch is a trunk net on the clock layers.
+     - Clock tree stage of every layout run.

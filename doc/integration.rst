@@ -55,8 +55,8 @@ merges the chip. The final netlist instantiates them under the same names.
 2.2 Building the views
 ----------------------
 
-``make handoff`` runs the whole flow as far as the final stage and then
-writes each view. Each stage reruns only when its inputs or settings have
+``make handoff`` runs the whole flow through detailed routing, the timing
+ECO stage and the final stage, and then writes each view. Each stage reruns only when its inputs or settings have
 changed. The views are made as follows.
 
 * The GDS is merged by KLayout from the final DEF and the kit's cell

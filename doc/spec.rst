@@ -1195,8 +1195,8 @@ The figures are filled from the runs as the design closes, and each
 measured figure names the run that gave it. The testbench's runs were made
 at 059b8bf, whose RTL is that of 18d2683, with the default of 8 tracker
 entries, and all 11 runs passed. Layout runs are described in ``runs/``.
-The layout figures below come from the 16-entry design, and those of the
-8-entry design are not yet recorded. The modified-victim rate is bound by
+The layout figures below come from the 16-entry design unless they name 8
+entries. The modified-victim rate is bound by
 the entries, because each such miss holds two, and not by the link. Timing
 before detailed routing rests on placement or global-route estimates and on
 the typical-only macro views, so those figures are estimates.
@@ -1215,20 +1215,24 @@ Placed cells                170,000       85,000  109,197 at 16 entries (run pla
 SLVT share                  35%                   26.0% at 16 entries (stitched placement,
                                                   110,027 cells)
 Setup slack, SS, ``func``   0 ps                  -91.6 ps placed (run place-8b),
-                                                  -206.5 ps after the clock tree (run cts-1b)
+                                                  -206.5 ps after the clock tree (run cts-1b),
+                                                  -40.8 ps routed at 8 entries after the
+                                                  timing ECO (routed run at 9a2b214)
 Hold slack, FF              0 ps                  +3.7 ps placed (run place-8b),
                                                   +0.7 ps after the clock tree (run cts-1b)
 Port register spread        30 ps                 15 ps at SS and FF (run cts-1b)
 Global route overflow       0                     24,783 tracks after repair, all with free
                                                   tracks (run field-1k)
+Router DRC markers          0                     0 at 8 entries (routed runs at 059b8bf and
+                                                  9a2b214)
 Static IR drop per rail     2% in block           2.86% VDD, 3.03% VSS (run ir-1)
 Scan chain length                                 803 to 804 flip-flops in 32 chains at 16
                                                   entries
 ==========================  ============  ======  ==================================================
 
 The runs cts-1b and ir-1 were made on the way-tile field, before the
-half-line field of section 8.2. Detailed routing, extraction and the
-sign-off timing have not been recorded on the half-line field.
+half-line field of section 8.2. The routed runs at 8 entries are not yet
+described in ``runs/``, and sign-off timing has not been run.
 
 11. Decisions
 =============
