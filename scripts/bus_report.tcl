@@ -541,7 +541,7 @@ proc net_figures {net} {
 # Parasitics
 # ============================================================================
 # Only the slow corner is timed, so only it takes the SPEF.
-if {$::env(BUS_REPORT_SPEF) ne ""} {
+if {[info exists ::env(BUS_REPORT_SPEF)] && $::env(BUS_REPORT_SPEF) ne ""} {
     read_spef -corner ss $::env(BUS_REPORT_SPEF)
     set parasitics "extracted, $::env(BUS_REPORT_SPEF)"
 } else {
@@ -723,6 +723,7 @@ dict for {name result} $results {
     dict set results $name figures $stage_figures
 }
 set routed [expr {$routed_nets > 0}]
+set estimates [expr {$routed ? "" : ", estimates (not routed)"}]
 if {$routed} {
     dict for {name nets} $unrouted {
         lappend failures "FAIL  section: $name layers, [llength $nets] nets without wire, such as [lrange $nets 0 2]"
@@ -730,7 +731,7 @@ if {$routed} {
 }
 
 say "Bus report of $::env(BUS_REPORT_DB)"
-say "Checkout $::env(BUS_REPORT_COMMIT)"
+say "Checkout [expr {[info exists ::env(BUS_REPORT_COMMIT)] ? $::env(BUS_REPORT_COMMIT) : "not given"}]"
 say [format "Long edge %.2f um, buses kept above %.2f um" $long_edge $length_limit]
 say "Wires: [expr {$routed ? "routed" : "not routed, wire lengths are estimates from pin boxes"}]"
 say "Clock: [expr {$::clock_tree_built ? "propagated" : "ideal"}], parasitics $parasitics, setup at the slow corner"
@@ -776,7 +777,7 @@ dict for {name result} $results {
 
     say ""
     say [string repeat = 78]
-    say "$name  [dict get $result title]"
+    say "$name  [dict get $result title]$estimates"
     say [string repeat = 78]
     say [format "Nets %d, length %.1f um (%s), longest net span %.1f um" $net_count $bus_length \
              [expr {$kept ? "kept" : "short, not in the plan"}] $span]
@@ -971,7 +972,7 @@ foreach {label figures} [lsort -stride 2 -index {1 0} -integer -decreasing $othe
 # ============================================================================
 say ""
 say [string repeat = 78]
-say "Summary"
+say "Summary$estimates"
 say [string repeat = 78]
 say [format "%-16s %6s %10s %9s %8s %9s %9s %s" bus nets length_um repeaters stations slack_ps bus_ps plan]
 foreach row $summary {
