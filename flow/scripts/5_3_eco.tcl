@@ -65,12 +65,62 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_pins $net]
 }
 
+global_route -start_incremental
+
+# ============================================================================
+# Surplus hold buffers
+# ============================================================================
+# Hold repair before routing worked on estimated wires and clock arrivals,
+# and on some paths, mostly from input ports, the routed design has more
+# hold slack than its hold buffers give. Where such a path misses setup, the
+# buffers are taken out, walking back from its end along nets of one load,
+# as long as the hold slack at the end covers their delay at the fast corner.
+proc driver_iterm {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        return NULL
+    }
+    return [$net getFirstOutput]
+}
+
+proc pin_of {inst name} {
+    return [get_pins "[$inst getName]/$name"]
+}
+
+set surplus {}
+set seen [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set end_name [get_full_name [get_property $path_end endpoint]]
+    set end_inst [$block findInst [file dirname $end_name]]
+    if {$end_inst eq "NULL"} continue
+    set spare [expr {[get_property [get_pins $end_name] slack_min] - $::env(ECO_HOLD_MARGIN)}]
+    set driver [driver_iterm [$end_inst findITerm [file tail $end_name]]]
+    while {$driver ne "NULL" && $spare > 0} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|HB)} $master]} break
+        if {[string match hold* [$inst getName]] && ![dict exists $seen [$inst getName]]} {
+            set delay [expr {[get_property [pin_of $inst Y] arrival_min] - [get_property [pin_of $inst A] arrival_min]}]
+            if {$delay > $spare} break
+            set spare [expr {$spare - $delay}]
+            dict set seen [$inst getName] 1
+            lappend surplus $inst
+        }
+        set driver [driver_iterm [$inst findITerm A]]
+    }
+}
+# remove_buffers with no argument would take out every buffer.
+if {[llength $surplus]} {
+    remove_buffers {*}[lmap inst $surplus {$inst getName}]
+}
+puts "eco: [llength $surplus] surplus hold buffers removed"
+
 # ============================================================================
 # Repair
 # ============================================================================
 # The margins leave room for the sign-off extraction's corners, which put
 # maximum RC on setup and minimum RC on hold.
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
 detailed_placement
