@@ -62,6 +62,12 @@ set buses {
         stations {}
         to       {cells {^u_data_array\.column_head_3\[}}
     }
+    column_sum {
+        title    "Column heads to the data-out register and syndromes"
+        from     {cells {^u_data_array\.column_head_\d\[}}
+        stations {}
+        to       {cells {^(u_data_array\.read_data|u_data_out\.(lower|upper)_syndrome)\[}}
+    }
     write_lower {
         title    "Write data, lower half"
         from     {cells {^u_lookup\.array_write_data\[}}
@@ -115,6 +121,30 @@ set buses {
         from     {drivers}
         stations {}
         to       {cells {^u_lookup\.u_tag_\d+\.u_macro$} {^addr_in}}
+    }
+    read_victim {
+        title    "Read data to the victim register"
+        from     {cells {^u_data_array\.read_data\[}}
+        stations {}
+        to       {cells {^u_tracker\.victim_data\[}}
+    }
+    allocate_line {
+        title    "Allocated line address to the tracker entries"
+        from     {drivers}
+        stations {}
+        to       {cells {^u_tracker\.g_entry\[\d+\]\.u_entry\.line\[}}
+    }
+    link_messages {
+        title    "Home and snoop messages to the link queues"
+        from     {drivers}
+        stations {}
+        to       {cells {^u_link\.u_tx_(hom|snoop)\.u_store\.storage\[}}
+    }
+    ring_response {
+        title    "Responses to the ring-stop response queue"
+        from     {drivers}
+        stations {}
+        to       {cells {^u_ring\.u_response\.(u_store\.storage|head)\[}}
     }
     line_check {
         title    "Ring line check bits"
@@ -965,6 +995,106 @@ say [format "%-48s %6s %12s" source runs longest_um]
 foreach {label figures} [lsort -stride 2 -index {1 0} -integer -decreasing $others] {
     lassign $figures count longest
     say [format "%-48s %6d %12.1f" $label $count $longest]
+}
+
+# ============================================================================
+# Long stages outside the named buses
+# ============================================================================
+# Every register or macro data pin that no named bus ends at is walked back
+# through its logic to the registers, macros and ports that start its stage.
+# Pins whose farthest start lies beyond the limit are listed by their group,
+# which shows a long bus that crosses logic on its way. Cones larger than
+# the walk limit are counted, not measured.
+set bus_ends [dict create]
+dict for {name result} $results {
+    foreach stage [dict get $result stages] {
+        foreach term [concat [dict get $stage ends] [dict get $stage stations]] {
+            if {![string match *dbBTerm* $term]} {
+                dict set bus_ends [$term getId] 1
+            }
+        }
+    }
+}
+
+set cone_limit 400
+proc farthest_start {iterm} {
+    global cone_limit
+    set here [location $iterm]
+    set queue [list [$iterm getNet]]
+    set seen [dict create]
+    set farthest 0.0
+    set label ""
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        if {[dict size $seen] > $cone_limit} {
+            return {}
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        if {[string match *dbBTerm* $driver] || [is_stop [[$driver getInst] getMaster]]} {
+            set run [distance [location $driver] $here]
+            if {$run > $farthest} {
+                set farthest $run
+                set label [group_label [list $driver]]
+            }
+            continue
+        }
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend queue [$input getNet]
+            }
+        }
+    }
+    list $farthest $label
+}
+
+set long_stages [dict create]
+set wide_cones [dict create]
+foreach inst [$block getInsts] {
+    if {![is_stop [$inst getMaster]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![is_data_input $iterm]} continue
+        if {[dict exists $bus_ends [$iterm getId]]} continue
+        if {[catch {farthest_start $iterm} reach]} {
+            lappend failures "FAIL  section: long stages, $reach"
+            break
+        }
+        if {![llength $reach]} {
+            dict incr wide_cones [group_label [list $iterm]]
+            continue
+        }
+        lassign $reach farthest source
+        if {$farthest <= $length_limit} continue
+        set group [group_label [list $iterm]]
+        if {[dict exists $long_stages $group]} {
+            lassign [dict get $long_stages $group] count most from
+            if {$farthest > $most} {
+                set most $farthest
+                set from $source
+            }
+            dict set long_stages $group [list [incr count] $most $from]
+        } else {
+            dict set long_stages $group [list 1 $farthest $source]
+        }
+    }
+}
+
+say ""
+say [string repeat = 78]
+say "Long stages outside the named buses"
+say [string repeat = 78]
+say [format "%-40s %6s %9s  %s" end pins longest_um "farthest start"]
+foreach {group figures} [lsort -stride 2 -index {1 0} -integer -decreasing $long_stages] {
+    lassign $figures count longest source
+    say [format "%-40s %6d %9.1f  %s" $group $count $longest $source]
+}
+say ""
+say "Pins with cones over $cone_limit nets, not measured"
+foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $wide_cones] {
+    say [format "%-40s %6d" $group $count]
 }
 
 # ============================================================================
