@@ -55,6 +55,9 @@ export PIN_GUARD_REACH       = 0.06 0.10
 export DRT_END_ITERATION   = 64
 export ECO_SETUP_MARGIN    = 10
 export ECO_HOLD_MARGIN     = 5
+export ECO_SLEW_LIMIT      = 60
+export ECO_BUFFER_SIZES    = BUFx4 BUFx6f BUFx8 BUFx12f
+export ECO_INVERTER_SIZES  = INVx3 INVx4 INVx6 INVx8
 export FILL_CELLS          = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export PHYSICAL_ONLY_CELLS = FILLER* TAPCELL* DECAP*
 
@@ -81,7 +84,7 @@ CTS_VARS     = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_G
 GRT_VARS     = GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_MARGIN HOLD_DELAY_CELLS \
                PIN_GUARD_MACROS PIN_GUARD_LAYER PIN_GUARD_REACH
 ROUTE_VARS   = DRT_END_ITERATION
-ECO_VARS     = ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION HOLD_DELAY_CELLS
+ECO_VARS     = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_LIMIT ECO_BUFFER_SIZES ECO_INVERTER_SIZES GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION HOLD_DELAY_CELLS
 FINAL_VARS   = FILL_CELLS PHYSICAL_ONLY_CELLS
 
 $(eval $(call stamp_rule,cts,$(CTS_INPUT) $(FUNC_SDC) $(CTS_SCRIPTS),$(LIBRARY_VARS) $(PLACE_VARS) $(CTS_VARS)))
@@ -216,3 +219,18 @@ signoff:
 	  status=$${PIPESTATUS[0]}; \
 	  $(MAKE) -k scan-flush reset-x check-slvt clock-report check-floorplan || status=1; \
 	  exit $$status; }
+
+# ============================================================================
+# Layout picture of the routed design
+# ============================================================================
+# doc/layout.png is this picture, committed beside its generator.
+FINAL_PICTURE_RESOLUTION = 0.8
+$(B)/6_final.png: $(B)/6_final.def flow/scripts/picture.tcl
+	STAGE_DEF=$(B)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
+	  > $(LOGS)/picture_final.log 2>&1
+
+doc/layout.png: $(B)/6_final.png
+	cp $< $@
+
+final-picture: doc/layout.png

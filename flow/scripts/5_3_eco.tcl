@@ -117,6 +117,53 @@ if {[llength $surplus]} {
 puts "eco: [llength $surplus] surplus hold buffers removed"
 
 # ============================================================================
+# Slow repeaters
+# ============================================================================
+# On the long buses the repair before routing left chains of small buffers
+# and inverters whose output slew on the routed wires is far above the
+# tree's. On each failing path such a repeater takes the next larger size of
+# its own function and threshold voltage, in up to two rounds.
+proc larger_repeater {master_name} {
+    if {![regexp {^(BUF|INV)x(\d+)f?_(ASAP7_75t_\w+)$} $master_name -> kind drive suffix]} {
+        return ""
+    }
+    set sizes [expr {$kind eq "BUF" ? $::env(ECO_BUFFER_SIZES) : $::env(ECO_INVERTER_SIZES)}]
+    foreach size $sizes {
+        regexp {x(\d+)} $size -> size_drive
+        if {$size_drive > $drive} {
+            return ${size}_$suffix
+        }
+    }
+    return ""
+}
+
+set resized 0
+for {set round 0} {$round < 2} {incr round} {
+    set chosen [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $::env(ECO_SLEW_LIMIT)} {
+                continue
+            }
+            set inst [$block findInst [file dirname [get_full_name $pin]]]
+            if {$inst eq "NULL" || [string match hold* [$inst getName]]} continue
+            set larger [larger_repeater [[$inst getMaster] getName]]
+            if {$larger ne ""} {
+                dict set chosen [$inst getName] [list $inst $larger]
+            }
+        }
+    }
+    dict for {name choice} $chosen {
+        lassign $choice inst larger
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        incr resized
+    }
+}
+puts "eco: $resized slow repeaters made larger"
+
+# ============================================================================
 # Repair
 # ============================================================================
 # The margins leave room for the sign-off extraction's corners, which put
