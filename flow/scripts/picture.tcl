@@ -9,7 +9,11 @@ foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEF_FILES)] {
 read_def $::env(STAGE_DEF)
 
 # Cells and macros without the supply wiring, which would hide them.
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/names false} \
     $::env(PICTURE)
