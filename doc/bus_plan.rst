@@ -21,8 +21,8 @@ placement is specified in the Adamite-CA specification, sections 8.2 to 8.5.
 Every figure comes from the bus report on one routed database, the run that
 the table names. ``make bus-report`` built that database in a clean checkout
 of the commit, and the bus report of the commit that the table gives was run
-on it. The flow repeats exactly: at commit 9a2b214 two runs, one of them
-from a clean checkout, gave the same report in every figure.
+on it. Two runs of the flow at commit 9a2b214, one of them from a clean
+checkout, gave the same report in every figure, so a run repeats exactly.
 
 ==========================  ====================================================
 Item                        Value
