@@ -137,16 +137,18 @@ check-floorplan: $(B)/3_place.odb
 # Routed layout
 # ----------------------------------------------------------------------------
 # Router markers, nets without wire, opens of the wiring, antennas and the
-# worst slack of each mode fail unless signoff/pending lists them.
-ROUTE_WIRING = $(REPORTS)/5_2_route_wiring.txt
-$(ROUTE_WIRING): $(B)/5_2_route.odb
-	$(call run_wiring_check,$<,$@,$(LOGS)/5_2_route_wiring.log)
+# worst slack of each mode fail unless signoff/pending lists them. The
+# timing ECO routes last, so its database, report and log are judged.
+ROUTED        = $(B)/5_3_eco
+ROUTED_WIRING = $(REPORTS)/5_3_eco_wiring.txt
+$(ROUTED_WIRING): $(ROUTED).odb
+	$(call run_wiring_check,$<,$@,$(LOGS)/5_3_eco_wiring.log)
 	@cat $@
 
 CHECK_ROUTE = python3 scripts/check_route.py --design $(DESIGN)
-check-route: $(B)/6_final.odb $(ROUTE_WIRING) check-route-cases
-	$(CHECK_ROUTE) --drc $(REPORTS)/5_2_route_drc.rpt --route-log $(LOGS)/5_2_route.log \
-	  --wiring $(ROUTE_WIRING) --def $(B)/5_2_route.def \
+check-route: $(B)/6_final.odb $(ROUTED_WIRING) check-route-cases
+	$(CHECK_ROUTE) --drc $(REPORTS)/5_3_eco_drc.rpt --stage-log $(LOGS)/5_3_eco.log \
+	  --wiring $(ROUTED_WIRING) --def $(ROUTED).def \
 	  --slack func=$(REPORTS)/6_final_wns.txt --slack shift=$(REPORTS)/6_final_wns_shift.txt \
 	  --pending signoff/pending | tee $(REPORTS)/check_route.txt
 
@@ -169,7 +171,7 @@ check-route-cases: scripts/check_route.py
 	    for file in $$(sed -n 's/^remove //p' $$dir/expect); do rm $$dir/$$file || exit 1; done; \
 	  fi; \
 	  (cd $$dir && python3 $(CURDIR)/scripts/check_route.py --design $(DESIGN) --drc drc.rpt \
-	    --route-log route.log --wiring wiring.txt --def route.def \
+	    --stage-log route.log --wiring wiring.txt --def route.def \
 	    --slack func=func.txt --slack shift=shift.txt --pending pending) > $$dir/report.txt; \
 	  status=$$?; \
 	  fails=$$(grep '^FAIL' $$dir/report.txt); \
@@ -211,24 +213,50 @@ CI_STEPS = bench: mutants: coverage: \
            place: early:place check-floorplan:place \
            stitch:place scan-flush:stitch scan-flush-cases:stitch reset-x: \
            check-slvt:stitch eqcheck:stitch \
-           cts:stitch grt:cts route:grt final:route check-route:final eqcheck-final:final
+           cts:stitch grt:cts route:grt eco:route final:eco check-route:final eqcheck-final:final
+
+# The early sign-off of the placed layout takes about ten minutes, so it
+# runs beside the later stages and is counted at the end. Its make call
+# must neither rebuild nor restamp the placed layout, which the stages'
+# own make calls are reading at the same time.
+CI_BESIDE       = early
+CI_BESIDE_FLAGS = -o $(B)/3_place.odb
 
 ci:
-	@passed=0; failed=0; done=" "; \
+	@passed=0; failed=0; done=" "; beside=""; \
 	for entry in $(CI_STEPS); do \
 	  step=$${entry%%:*}; needed=$${entry#*:}; \
 	  if [ -n "$$needed" ] && [[ "$$done" != *" $$needed "* ]]; then \
 	    echo "=== $$step: FAILED, not run because $$needed did not pass"; \
 	    failed=$$((failed + 1)); continue; \
 	  fi; \
-	  echo "=== $$step"; \
 	  start=$$(date +%s); \
+	  if [[ " $(CI_BESIDE) " == *" $$step "* ]]; then \
+	    mkdir -p $(LOGS); \
+	    $(MAKE) --no-print-directory $(CI_BESIDE_FLAGS) $$step > $(LOGS)/ci_$$step.log 2>&1 & \
+	    beside="$$beside $$!:$$step:$$start"; \
+	    echo "=== $$step: started beside the next steps, log in $(LOGS)/ci_$$step.log"; \
+	    continue; \
+	  fi; \
+	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    echo "=== $$step: passed in $$(( $$(date +%s) - start )) s"; \
 	    passed=$$((passed + 1)); done="$$done$$step "; \
 	  else \
 	    echo "=== $$step: FAILED after $$(( $$(date +%s) - start )) s"; \
 	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	for job in $$beside; do \
+	  pid=$${job%%:*}; step=$${job#*:}; start=$${step#*:}; step=$${step%%:*}; \
+	  wait $$pid; status=$$?; \
+	  echo "=== $$step (beside)"; \
+	  cat $(LOGS)/ci_$$step.log; \
+	  took=$$(( $$(stat -c %Y $(LOGS)/ci_$$step.log) - start )); \
+	  if [ $$status -eq 0 ]; then \
+	    echo "=== $$step: passed in $$took s"; passed=$$((passed + 1)); \
+	  else \
+	    echo "=== $$step: FAILED after $$took s"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

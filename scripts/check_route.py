@@ -8,8 +8,8 @@ import fnmatch
 import re
 import sys
 
-# Lines of the route stage's log and of the wiring check
-ANTENNA_LINE = re.compile(r"^route: (\d+) antenna violations\s*$")
+# Lines of the routing stage's log and of the wiring check
+ANTENNA_LINE = re.compile(r"^[a-z_]+: (\d+) antenna violations\s*$")
 WIRING_LINE = re.compile(r"^wiring: (\d+) faults\s*$")
 
 # Lines of the router's DRC report, three for each marker
@@ -239,7 +239,7 @@ def check(args):
 
     # Opens and dead ends of the wiring, and antennas
     for rule, path, pattern, what in (("open", args.wiring, WIRING_LINE, "wiring faults"),
-                                      ("antenna", args.route_log, ANTENNA_LINE, "antenna violations")):
+                                      ("antenna", args.stage_log, ANTENNA_LINE, "antenna violations")):
         try:
             count = read_log_count(read_lines(path, f"count of {what}"), pattern, path, what)
             report.judge(rule, rule, rule, count, f"{count} {what}")
@@ -273,7 +273,7 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser(description="Judge the routed layout's markers, wiring and slack.")
     parser.add_argument("--drc", required=True, help="router DRC report")
-    parser.add_argument("--route-log", required=True, help="log of the route stage")
+    parser.add_argument("--stage-log", required=True, help="log of the last routing stage")
     parser.add_argument("--wiring", required=True, help="count of opens and dead ends in the wiring")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--slack", action="append", required=True, metavar="MODE=FILE",
