@@ -138,13 +138,25 @@ set buses {
         title    "Home and snoop messages to the link queues"
         from     {drivers}
         stations {}
-        to       {cells {^u_link\.u_tx_(hom|snoop)\.u_store\.storage\[}}
+        to       {cells {^u_link\.u_tx_(hom|snoop)\.(u_store\.storage|head)\[}}
     }
     ring_response {
         title    "Responses to the ring-stop response queue"
         from     {drivers}
         stations {}
         to       {cells {^u_ring\.u_response\.(u_store\.storage|head)\[}}
+    }
+    hit_word {
+        title    "Tag words to the lookup's stage 3"
+        from     {cells {^u_lookup\.word\[}}
+        stations {}
+        to       {cells {^u_lookup\.(stage3|allocate_victim)\[}}
+    }
+    victim_choice {
+        title    "Tag and replacement state to the victim choice"
+        from     {cells {^u_lookup\.(u_tag_\d+|u_repl)\.u_macro$}}
+        stations {}
+        to       {cells {^u_lookup\.(aged_rrpv|victim_way)\[}}
     }
     line_check {
         title    "Ring line check bits"
@@ -202,7 +214,7 @@ set buses {
     }
     line_fill {
         title    "Line buffers to the fill queue"
-        from     {cells {^u_tracker\.g_entry\[\d+\]\.u_entry\.(lower|upper)\[}}
+        from     {cells {^u_tracker\.g_entry\[\d+\]\.u_entry\.(lower|upper)(_check)?\[}}
         stations {}
         to       {cells {^u_tracker\.u_fill_queue\.}}
     }
@@ -1016,7 +1028,7 @@ dict for {name result} $results {
     }
 }
 
-set cone_limit 400
+set cone_limit 3000
 proc farthest_start {iterm} {
     global cone_limit
     set here [location $iterm]
