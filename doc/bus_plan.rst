@@ -13,7 +13,7 @@ Adamite-CA bus plan
 The data macros fill the south-east of ``adamite_ca``, the tag row lies
 along the north edge, the ring stop and both ends of the westbound and
 eastbound through buses sit on the west and east edges, and the link sits on
-the north edge. Thirty-three buses therefore run farther than a quarter of
+the north edge. Thirty-five buses therefore run farther than a quarter of
 the long edge, 477.36 / 4 = 119.3 um. This document gives for each of them
 its layers, repeaters, stations and worst routed stage slack. Their
 placement is specified in the Adamite-CA specification, sections 8.2 to 8.5.
@@ -31,7 +31,7 @@ Commit                      d8590c7
 Database                    ``6_final.odb`` of the flow (routed, timing ECO,
                             filled), with ``6_final.spef`` extracted from its
                             wires
-Bus report                  Commit 23bbd57
+Bus report                  Commit e2333d7
 Corner                      SS, 0.63 V, 100 C, setup only
 Clock                       Propagated, 769 ps, setup uncertainty 23 ps
 Derates                     Cells and wires 1.05 late, SRAM cells 1.10 late
@@ -76,7 +76,7 @@ no named bus holds.
 2. Summary
 ==========
 
-The table lists the 33 buses of run d8590c7, with the stage slack and the
+The table lists the 35 buses of run d8590c7, with the stage slack and the
 slack of the bus's own paths.
 
 ================================  ======  ======  ==============  =========  ========  ==========  ==========
@@ -99,16 +99,18 @@ Compare tag                       32      213.4   M3 34%, M4 22%  1,616      Non
 Tag error injection               64      340.7   M3 28%, M6 25%  1,318      None      -40.8 (e)   9.4
 Tag write word                    64      386.1   M6 33%, M5 20%  3,222      None      -21.8 (e)   -21.8 (e)
 Tag set index                     8       455.3   M3 25%, M6 23%  582        None      5.6 (e)     5.6 (e)
+Hit words to stage 3              64      266.3   M4 27%, M2 22%  340        None      -10.6       9.8
+Victim choice                     36      285.4   M6 52%, M7 12%  124        None      -0.5 (e)    -0.5 (e)
 Link receive flit                 256     234.5   M5 38%, M3 29%  1,622      256       -33.6       -33.6
 Link transmit flit                256     225.0   M3 29%, M6 21%  840        256       -30.9       13.6
-Home and snoop messages           81, 82  213.3   M3 35%, M2 25%  1,225      None      11.9        11.9
+Home and snoop messages           81, 82  213.3   M3 33%, M2 25%  1,367      None      11.9        11.9
 Ring-stop write data              256     523.5   M6 31%, M4 25%  4,423      1,024     0.0         52.4
 Ring-stop read data               256     444.9   M6 38%, M4 22%  1,997      1,024     -21.1       -21.1
 Ring-stop request                 80      625.1   M6 35%, M4 21%  609        288       -35.3       27.9
 Ring-stop responses               32      309.0   M3 21%, M4 20%  380        None      5.0         5.0
 Link data to line buffers         256     165.0   M5 43%, M3 27%  356        None      110.3       251.4
 Ring line to line buffers         512     129.6   M3 29%, M5 28%  1,055      None      110.3       260.6
-Line buffers to fill queue        512     143.4   M3 31%, M2 22%  282        None      32.4        322.7
+Line buffers to fill queue        512     267.2   M3 30%, M2 22%  319        None      0.4         249.1
 Line buffers to data flit         256     272.4   M3 26%, M2 18%  312        None      -28.9       234.5
 Fill queue to write data          512     411.1   M6 34%, M4 21%  1,672      None      0.0         113.1
 Read data to link data queue      256     365.3   M6 35%, M4 23%  1,077      None      -12.8       -12.8
@@ -118,12 +120,12 @@ Allocated line address            40      156.6   M3 42%, M2 35%  623        Non
 Line check bits                   20      269.1   M6 33%, M5 19%  87         None      9.2         90.0
 ================================  ======  ======  ==============  =========  ========  ==========  ==========
 
-Thirteen buses have a negative stage slack. Several of them share their
-worst end point (the tag words and the link's data queue), and on five of
-them the bus's own paths meet timing. On every failing path that section 10
-lists, the launching register's clock arrives later than the capturing
-register's, or the port register's clock earlier than the mean that the port
-budget counts from, by more than the miss.
+Fifteen buses have a negative stage slack. Several of them share their worst
+end point (the tag words and the link's data queue), and on six of them the
+bus's own paths meet timing. On every failing path that section 10 lists,
+the launching register's clock arrives later than the capturing register's,
+or the port register's clock earlier than the mean that the port budget
+counts from, by more than the miss.
 
 3. Ring through buses
 =====================
@@ -368,6 +370,35 @@ The write word misses on a path from the fill queue's issue pointer
 (``u_tracker.u_fill_queue.issue_pointer``) to the write data pins of tag
 macro 1, whose clock arrives 42.9 ps after the pointer's.
 
+5.4 Hit words and victim choice
+-------------------------------
+
+The corrected tag words go on to the lookup's stage 3 register, through the
+hit way's selection, and to the victim's line
+(``u_lookup.allocate_victim``). The victim way (``u_lookup.victim_way``) and
+the aged replacement state (``u_lookup.aged_rrpv``) are chosen from the
+state read out of the tag macros and the replacement macro. The table gives
+both buses in run d8590c7.
+
+==========================  ==========================  ==========================
+Item                        Hit words                   Victim choice
+==========================  ==========================  ==========================
+Bits                        64                          36
+Length (um)                 266.3                       285.4
+Layers                      M4 27%, M2 22%, M6 21%,     M6 52%, M7 12%, M5 11%,
+                            M3 17%, M5 9%, M7 3%        M3 10%, M4 9%, M2 7%
+Wire (um)                   39,183                      9,079
+Repeaters                   340, 940 other cells        124, 256 other cells
+Longest net (um)            108.4                       108.3
+Stage slack (ps)            -10.6, 1 end point          -0.5 (e), 1 end point
+Bus path slack (ps)         9.8                         -0.5 (e)
+==========================  ==========================  ==========================
+
+The hit words miss on a path from ``u_tracker.reader_active``, whose clock
+arrives 51.4 ps after the stage 3 register's, while the words themselves
+arrive with 9.8 ps to spare. The victim choice misses from the replacement
+macro, whose clock arrives 70.9 ps after the victim way register's.
+
 6. Link buses
 =============
 
@@ -431,7 +462,7 @@ after the port register's. The flit itself arrives from the queue heads with
 6.3 Home and snoop messages
 ---------------------------
 
-Home and snoop messages, formed from 52 groups of source registers, are
+Home and snoop messages, formed from 54 groups of source registers, are
 written into the link's transmit queues (``u_link.u_tx_hom`` with 81-bit
 entries and ``u_link.u_tx_snoop`` with 82-bit entries). The table gives the
 bus in run d8590c7.
@@ -441,9 +472,9 @@ Item                        Value
 ==========================  ====================================================
 Bits                        81 (home), 82 (snoop)
 Length                      213.3 um
-Layers                      M3 35%, M2 25%, M4 16%, M6 11%, M5 8%, M7 5% of
-                            37,577 um
-Repeaters                   1,225, and 2,011 other cells
+Layers                      M3 33%, M2 25%, M4 18%, M6 12%, M5 8%, M7 4% of
+                            46,557 um
+Repeaters                   1,367, and 2,647 other cells
 Longest net                 95.7 um
 Stage slack                 11.9 ps
 ==========================  ====================================================
@@ -585,22 +616,23 @@ Bus path slack (ps)         251.4                       260.6
 8.2 Out of the line buffers
 ---------------------------
 
-A line leaves the buffers for a fill queue slot, or half a line at a time
-for the tracker's data flit register (``u_tracker.drs_flit``). Both pass the
-nine entries' multiplexer. The table gives both buses in run d8590c7.
+A line leaves the buffers with its check bits for a fill queue slot, or half
+a line at a time for the tracker's data flit register
+(``u_tracker.drs_flit``). Both pass the nine entries' multiplexer. The table
+gives both buses in run d8590c7.
 
 ==========================  ==========================  ==========================
 Item                        To the fill queue           To the data flit
 ==========================  ==========================  ==========================
 Bits                        512                         256
-Length (um)                 143.4                       272.4
-Layers                      M3 31%, M2 22%, M5 19%,     M3 26%, M2 18%, M7 18%,
-                            M7 12%, M4 10%, M6 5%       M5 16%, M6 12%, M4 10%
-Wire (um)                   31,706                      39,660
-Repeaters                   282, 2,061 other cells      312, 2,318 other cells
+Length (um)                 267.2                       272.4
+Layers                      M3 30%, M2 22%, M5 19%,     M3 26%, M2 18%, M7 18%,
+                            M7 12%, M4 10%, M6 8%       M5 16%, M6 12%, M4 10%
+Wire (um)                   34,619                      39,660
+Repeaters                   319, 2,141 other cells      312, 2,318 other cells
 Longest net (um)            112.7                       117.5
-Stage slack (ps)            32.4                        -28.9, 8 end points
-Bus path slack (ps)         322.7                       234.5
+Stage slack (ps)            0.4                         -28.9, 8 end points
+Bus path slack (ps)         249.1                       234.5
 ==========================  ==========================  ==========================
 
 The data flit misses on the entry select, on a path of 26 cells from an
@@ -707,45 +739,44 @@ quarter edge that remain are single selects, resets, the scan enable and
 logic outputs, as the table gives, and none of them is part of a wide data
 path.
 
-================================================  =====  ============
-Source                                            Wires  Longest (um)
-================================================  =====  ============
-Logic cells                                       80     254.7
-Snoop queue head (``u_link.u_rx_snoop.head``)     9      196.8
-Tracker reader picks and selects                  16     196.0
-Data way read selects, 15 of 24                   15     208.0
-Unit resets (``u_reset.unit_rst_n``)              2      204.1
-Scan enable (``scan_en``)                         1      613.8
-Other single registers                            8      242.4
-================================================  =====  ============
+====================================  =====  ============
+Source                                Wires  Longest (um)
+====================================  =====  ============
+Logic cells                           46     250.8
+Tracker reader picks and selects      16     196.0
+Data way read selects, 15 of 24       15     208.0
+``u_link.u_rx_snoop.head``            9      196.8
+Unit resets (``u_reset.unit_rst_n``)  2      204.1
+Scan enable (``scan_en``)             1      613.8
+Other single registers                6      242.4
+====================================  =====  ============
 
 The stages longer than the quarter edge that remain end at control registers
 (queue pointers and counters, error counters, the way selects of the data
 macros, replay and ordering flags) or at fields of 64 bits or fewer, such as
-the line addresses of the fill slots and the parking places, the victim's
-line and the tag injection word. The largest groups are given below. The
-report counts 857 further pins, whose logic cones exceed
-400 nets, without measuring them. Most of them are in the lookup's stage 1
-and stage 3 registers, the link's transmit queue heads, and the tracker's
-entries and fill slots.
+the line addresses of the fill slots and the parking places and the tag
+injection word. The largest groups are given below. Every pin was measured,
+because no logic cone exceeds the report's limit of 3,000 nets.
 
-==============================================  ====  ============  =====================================
-End                                             Pins  Longest (um)  Farthest start
-==============================================  ====  ============  =====================================
-Fill slots' line address (``slot_line``)        81    162.3         ``u_tracker.reader_select``
-Parking places' line (``u_lookup.place_line``)  80    229.7         ``u_lookup.correctable``
-Error counters (``u_ring.u_config``)            64    303.4         ``u_lookup.uncorrectable``
-Tag injection word (``u_lookup.inject_word``)   42    217.7         ``u_ring.u_config.inject_bit``
-Tracker entries' way                            36    162.4         ``u_lookup.allocate``
-Victim line (``u_lookup.allocate_victim``)      32    213.1         ``u_lookup.word``
-Home queue head (``u_link.u_tx_hom.head``)      21    147.2         ``u_tracker.fill_pending``
-Parking places' entry (``u_lookup.place_id``)   16    314.7         ``u_lookup.uncorrectable``
-Fill slots' check state                         15    155.2         ``u_tracker.reader_select``
-Lookup stage 3 (``u_lookup.stage3``)            14    266.3         ``u_lookup.word``
-Tag injection way (``u_lookup.inject_way``)     12    224.1         ``u_ring.u_config.inject_tag_enable``
-Fill slots' way                                 12    154.6         ``u_tracker.reader_select``
-77 other groups, under 12 pins each             142   548.6
-==============================================  ====  ============  =====================================
+=============================================  ====  ============  ===========================================
+End                                            Pins  Longest (um)  Farthest start
+=============================================  ====  ============  ===========================================
+``u_tracker.u_fill_queue.g_slot.slot_line``    81    162.3         ``u_tracker.reader_select``
+``u_lookup.place_line``                        80    229.7         ``u_lookup.correctable``
+``u_tracker.g_entry.u_entry.late_tid``         72    186.5         ``u_tracker.u_fill_queue.g_slot.slot_line``
+``u_ring.u_config.error_count``                64    303.4         ``u_lookup.uncorrectable``
+``u_lookup.stage1``                            48    260.9         ``u_lookup.stage3``
+``u_lookup.inject_word``                       42    217.7         ``u_ring.u_config.inject_bit``
+``u_tracker.g_entry.u_entry.way``              36    162.4         ``u_lookup.allocate``
+``u_tracker.g_entry.u_entry.answered_state``   27    288.6         ``u_lookup.uncorrectable``
+``u_tracker.update_line``                      26    157.3         ``u_tracker.fill_pending``
+``u_tracker.u_fill_queue.g_slot.state_check``  21    155.2         ``u_tracker.reader_select``
+``u_tracker.g_entry.u_entry.late_nid``         18    186.5         ``u_tracker.u_fill_queue.g_slot.slot_line``
+``u_lookup.place_id``                          16    314.7         ``u_lookup.uncorrectable``
+``u_lookup.inject_way``                        12    224.1         ``u_ring.u_config.inject_tag_enable``
+``u_tracker.u_fill_queue.g_slot.slot_way``     12    154.6         ``u_tracker.reader_select``
+132 other groups, under 12 pins each           338   774.5
+=============================================  ====  ============  ===========================================
 
 10. Open items
 ==============
@@ -770,11 +801,12 @@ Tag write word                      -21.8 ps (e) from the fill queue's issue
                                     pointer
 Ring-stop read, queue stage         -21.1 ps on the data path
 Link data queue                     -12.8 ps on the read data's own path
+Hit words to stage 3                -10.6 ps from ``u_tracker.reader_active``
 Ring-stop request, port stage       -3.8 ps from ``u_tracker.reader_active``
+Victim choice                       -0.5 ps (e) from the replacement macro
 Hold and the fast corner            Not reported by the bus report
 Queue stages inside a station       Storage to head of the ring-stop read queue
                                     is not reported as a stage
-Logic cones over 400 nets           857 pins not measured for section 9
 Repeater spacing                    Longest ring net about 135 um against the
                                     81.62 um planned
 ==================================  ==============================================
