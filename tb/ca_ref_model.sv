@@ -1127,13 +1127,16 @@ package ca_ref_pkg;
     // ------------------------------------------------------------------------
     // Messages sent by the block
     // ------------------------------------------------------------------------
-    function void check_rtid(ca_msg message);
+    // Entry number entries is kept for the writeback of a SnpInvItoE that
+    // finds the line in M, so only such a WbMtoI may carry it.
+    function void check_rtid(ca_msg message, bit snoop_writeback = 0);
       if (message.rnid != node) begin
         ca_error($sformatf("slice message with rnid %0d, NODE is %0d: %s", message.rnid, node,
                            message.text()));
       end
-      if (message.rtid >= entries) begin
-        ca_error($sformatf("slice message with rtid %0d beyond %0d entries", message.rtid, entries));
+      if (message.rtid > entries || (message.rtid == entries && !snoop_writeback)) begin
+        ca_error($sformatf("slice message with rtid %0d beyond %0d entries: %s", message.rtid,
+                           entries, message.text()));
       end
       if (tracker.exists(message.rtid) && !tracker[message.rtid].ended) begin
         ca_error($sformatf("rtid %0d reused while its entry is open: %s", message.rtid,
@@ -1230,28 +1233,30 @@ package ca_ref_pkg;
       ca_entry        entry;
       bit             reason;
       bit             converted;
+      bit             snooped;
       ca_snoop_record waiting [$];
       converted = tracker.exists(message.rtid) && tracker[message.rtid].line == message.line() &&
                   tracker[message.rtid].forwarded && tracker[message.rtid].fill_state == ST_M;
-      check_rtid(message);
-      if ((may_of(message.line()) & (1 << ST_M)) == 0 && !converted) begin
-        ca_error($sformatf("WbMtoI for line %h that the slice cannot hold in M (%b)",
-                           message.line(), may_of(message.line())));
-      end
-      reason = 0;
-      foreach (ring_ops[id]) begin
-        if (ring_ops[id].line()[7:0] == message.line()[7:0] &&
-            ring_ops[id].opcode <= RING_WB) begin
-          reason = 1;
-        end
-      end
+      snooped = 0;
       foreach (snoops[key]) begin
         waiting = snoops[key];
         foreach (waiting[index]) begin
           if (waiting[index].snoop.line() == message.line() &&
               waiting[index].snoop.opcode == SNP_INV_ITOE) begin
-            reason = 1;
+            snooped = 1;
           end
+        end
+      end
+      check_rtid(message, snooped);
+      if ((may_of(message.line()) & (1 << ST_M)) == 0 && !converted) begin
+        ca_error($sformatf("WbMtoI for line %h that the slice cannot hold in M (%b)",
+                           message.line(), may_of(message.line())));
+      end
+      reason = snooped;
+      foreach (ring_ops[id]) begin
+        if (ring_ops[id].line()[7:0] == message.line()[7:0] &&
+            ring_ops[id].opcode <= RING_WB) begin
+          reason = 1;
         end
       end
       if (!reason && !converted) begin

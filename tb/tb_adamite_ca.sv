@@ -963,7 +963,9 @@ module tb_adamite_ca;
     int peer;
     int tid;
     int bits [3];
+    int data_bits [3];
     start(3);
+    data_bits = '{2, 55, 63};
     set  = 5;
     peer = first_peer();
 
@@ -1068,6 +1070,21 @@ module tb_adamite_ca;
       expect_register(REG_DATA_CE_COUNT, 1, "data CE over twelve reads of the set");
     end else begin
       ca_error("lines of the set missed after two passes: data CE count not checked");
+    end
+
+    // Single errors at bits whose check columns hold each check bit of the
+    // lower half at 1 in one and at 0 in another
+    foreach (data_bits[index]) begin
+      cfg_write(REG_DATA_CE_COUNT, 0);
+      cfg_write(REG_INJECT_CTRL, 32'h2 | (6 << 3) | (data_bits[index] << 8));
+      read_set(set, 100, RING_RD);
+      drain(2000);
+      if (system.slice.misses == misses_before) begin
+        expect_register(REG_DATA_CE_COUNT, 1,
+                        $sformatf("data CE at bit %0d over twelve reads", data_bits[index]));
+        expect_register(REG_DATA_UE_COUNT, 0,
+                        $sformatf("data CE at bit %0d over twelve reads", data_bits[index]));
+      end
     end
 
     // Corrected data in ownership hits and in forwarded lines
