@@ -409,8 +409,8 @@ module ca_lookup
     repl_write_address = stage3.line[7:1];
     repl_write_data    = '0;
     repl_write_mask    = '0;
-    repl_write_data[32*stage3.line[0] +: 24] = stage3.repl_data;
-    repl_write_mask[32*stage3.line[0] +: 24] = stage3.repl_mask;
+    repl_write_data    = stage3.line[0] ? {8'b0, stage3.repl_data, 32'b0} : 64'(stage3.repl_data);
+    repl_write_mask    = stage3.line[0] ? {8'b0, stage3.repl_mask, 32'b0} : 64'(stage3.repl_mask);
     if (init_active) begin
       repl_write         = 1'b1;
       repl_write_address = init_address[7:1];
@@ -786,7 +786,7 @@ module ca_lookup
             // Hit that needs no link traffic
             proceed                 = 1'b1;
             decision.repl_write     = 1'b1;
-            decision.repl_mask[2*hit_index +: 2] = 2'b11;
+            decision.repl_mask      = 24'(2'b11) << (2 * hit_index);
             decision.response       = 1'b1;
             if (stage2.opcode == RING_WB) begin
               write_line              = 1'b1;
@@ -885,8 +885,8 @@ module ca_lookup
           proceed                 = 1'b1;
           write_line              = 1'b1;
           decision.repl_write     = 1'b1;
-          decision.repl_data[2*stage2.fill_way +: 2] = 2'd2;
-          decision.repl_mask[2*stage2.fill_way +: 2] = 2'b11;
+          decision.repl_data      = 24'(2'd2) << (2 * stage2.fill_way);
+          decision.repl_mask      = 24'(2'b11) << (2 * stage2.fill_way);
           decision.response       = 1'b1;
           decision.response_state = response_state(stage2.fill_state);
           if (stage2.opcode == RING_WB) begin
