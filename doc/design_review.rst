@@ -280,7 +280,9 @@ were already handled by the design, and three are open.
      - high
      - Fixed. Entry ``TRACKER_ENTRIES`` is kept for the writeback of such a
        snoop.
-     - Case file ``review/V2.txt``, not yet a testbench run.
+     - Case file ``review/V2.txt``, not yet a testbench run. The ``reset``
+       run of the mutant check's unchanged design and the ``stress`` run
+       with changed tracker timing have reached the extra entry (B8).
    * - V3
      - A ring hit and a forwarding snoop read the data array one cycle
        apart, and the single decoder is needed by both.
@@ -511,8 +513,9 @@ Q1 to Q3.
 5. Faults found in simulation
 =============================
 
-The faults below showed in simulation, in the testbench's runs and in the
-four-state reset check. B4 was a fault of the testbench itself.
+The faults below showed in simulation, in the testbench's runs, in the
+mutant check and in the four-state reset check. B4 and B8 were faults of
+the testbench itself, and B9 a fault of the mutant check's tools.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +579,27 @@ four-state reset check. B4 was a fault of the testbench itself.
      - The assertions are held off while the reset is unknown as well as
        asserted.
      - Four-state reset check, run with the assertions on.
+   * - B8
+     - The testbench's reference model rejected a slice message with
+       ``rtid`` equal to ``TRACKER_ENTRIES``, which the snoop writeback's
+       WbMtoI may carry (V2). The ``reset`` run of the mutant check's
+       unchanged design and the ``stress`` run with changed tracker timing
+       failed on it.
+     - low
+     - Testbench corrected. The entry number ``TRACKER_ENTRIES`` is
+       accepted in the snoop writeback's WbMtoI. The design is unchanged.
+     - ``reset`` and ``stress`` runs.
+   * - B9
+     - The mutant check simulates the RTL as it re-emits it, where a
+       variable part-select on the left of an assignment gets a negative
+       offset, which its simulator takes as 0. Odd sets then never wrote
+       their replacement bits, so two mutants of the replacement write
+       data could never be caught.
+     - medium
+     - The RTL writes the replacement data and masks with shifts, the same
+       function. Unit tests and the testbench give the same results.
+     - Mutant check. ``conflict`` run, whose replacement history is
+       compared across four sets.
 
 6. Faults found in synthesis and layout
 =======================================
