@@ -4,6 +4,7 @@
 
 module ca_lookup
   import ca_pkg::*;
+  import ca_secded_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -167,6 +168,7 @@ module ca_lookup
   assign ring_set     = retry_select ? place_line[retry_place][7:0] : request[13:6];
 
   ca_lookup_arbiter u_arbiter (
+    .clk                   (clk),
     .init_done             (init_done),
     .request_valid         (request_valid),
     .request               (request),
@@ -516,17 +518,19 @@ module ca_lookup
   logic [11:0] way_hit;
   logic [11:0] way_correctable;
   logic [11:0] way_uncorrectable;
-  logic [63:0] corrected_word [WAYS];
+  logic [63:0] checked_word [WAYS];
+  logic [6:0]  way_syndrome [WAYS];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_check
     ca_tag_check u_check (
-      .read_word      (lookup_word[way]),
-      .inject_mask    (inject_way[way] && inject_tag_set && !stage1.replay ? inject_word : '0),
-      .lookup_tag     (stage1.line[39:8]),
-      .hit            (way_hit[way]),
-      .correctable    (way_correctable[way]),
-      .uncorrectable  (way_uncorrectable[way]),
-      .corrected_word (corrected_word[way])
+      .read_word     (lookup_word[way]),
+      .inject_mask   (inject_way[way] && inject_tag_set && !stage1.replay ? inject_word : '0),
+      .lookup_tag    (stage1.line[39:8]),
+      .hit           (way_hit[way]),
+      .correctable   (way_correctable[way]),
+      .uncorrectable (way_uncorrectable[way]),
+      .checked_word  (checked_word[way]),
+      .syndrome      (way_syndrome[way])
     );
   end
 
@@ -569,6 +573,19 @@ module ca_lookup
   assign line_check_next[9:0]   = quarter_sum[0] ^ quarter_sum[1] ^ quarter_sum[2] ^ quarter_sum[3];
   assign line_check_next[19:10] = quarter_sum[4] ^ quarter_sum[5] ^ quarter_sum[6] ^ quarter_sum[7];
 
+  // State flags of each word as checked, for the data array controls
+  logic [11:0] way_owned;
+  logic [11:0] way_forwards;
+  logic [11:0] way_modified;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_owned[way]    = checked_word[way][STATE_LSB +: 3] == STATE_M || checked_word[way][STATE_LSB +: 3] == STATE_E;
+      way_forwards[way] = checked_word[way][STATE_LSB +: 3] == STATE_M || checked_word[way][STATE_LSB +: 3] == STATE_F;
+      way_modified[way] = checked_word[way][STATE_LSB +: 3] == STATE_M;
+    end
+  end
+
   // Victim choice on the words as read. A lookup that finds an error does
   // not act on it, and its replay reads words that are already corrected.
   logic [11:0] way_invalid;
@@ -595,9 +612,13 @@ module ca_lookup
   // A2 register
   // ==========================================================================
   logic [63:0] word [WAYS];
+  logic [6:0]  syndrome [WAYS];
   logic [11:0] hit_way;
   logic [11:0] correctable;
   logic [11:0] uncorrectable;
+  logic [11:0] owned_way;
+  logic [11:0] forward_way;
+  logic [11:0] modified_way;
   logic [11:0] victim_way;
   logic        victim_found;
   logic [23:0] aged_rrpv;
@@ -608,10 +629,14 @@ module ca_lookup
 
   always_ff @(posedge clk) begin
     stage2            <= stage1;
-    word              <= corrected_word;
+    word              <= checked_word;
+    syndrome          <= way_syndrome;
     hit_way           <= way_hit;
     correctable       <= way_correctable;
     uncorrectable     <= way_uncorrectable;
+    owned_way         <= way_owned;
+    forward_way       <= way_forwards;
+    modified_way      <= way_modified;
     line_check        <= line_check_next;
     victim_way        <= way_victim;
     victim_found      <= way_victim_found;
@@ -699,13 +724,16 @@ module ca_lookup
     end
   end
 
-  // Check bits of a changed tag word
-  logic [34:0] new_tag_data;
+  // Check bits of a changed tag word. The code is linear and a word that
+  // changes state has no error, so its check bits only take the check of
+  // the state bits that change, which keeps the tag bits off this path.
+  logic [34:0] state_delta;
+  logic [6:0]  state_delta_check;
   logic [6:0]  new_tag_check;
 
   ca_secded_tag_encode u_encode_tag (
-    .data  (new_tag_data),
-    .check (new_tag_check)
+    .data  (state_delta),
+    .check (state_delta_check)
   );
 
   logic        claim;
@@ -911,12 +939,22 @@ module ca_lookup
   // Data array controls come from the A2 register alone, so that the
   // tracker's answers stay off the path to the macros. A read that the
   // decision then does not use is harmless, unless the line read just ahead
-  // still needs the array's output register; a write is exact.
+  // still needs the array's output register; a write is exact. The state
+  // of the hit and the victim comes from flags of each way registered at A2
+  // rather than from the selected word, and a WB's write repeats the
+  // conditions under which the decision writes its line.
+  logic hit_owned;
+  logic hit_forwards;
   logic victim_modified;
   logic ring_access;
+  logic ring_write_hit;
 
-  assign victim_modified = victim_word[STATE_LSB +: 3] == STATE_M;
+  assign hit_owned       = (hit_way & owned_way) != '0;
+  assign hit_forwards    = (hit_way & forward_way) != '0;
+  assign victim_modified = (victim_way & modified_way) != '0;
   assign ring_access     = stage2.source == SOURCE_RING && !stage2.configuration;
+  assign ring_write_hit  = ring_access && stage2.opcode == RING_WB && !tag_error && hit_owned && hit_response_ok
+                        && !(matched_miss || matched_writeback || matched_fill || matched_parked);
 
   always_comb begin
     array_access = 1'b0;
@@ -930,10 +968,10 @@ module ca_lookup
           array_way    = 12'(1) << stage2.fill_way;
         end
         SOURCE_SNOOP: begin
-          array_access = hit_state == STATE_M || hit_state == STATE_F;
+          array_access = hit_forwards;
         end
         default: begin
-          array_write  = ring_access && stage2.opcode == RING_WB && write_line;
+          array_write  = ring_write_hit;
           array_access = array_write || ring_access && (hit || victim_modified) && !data_clash;
         end
       endcase
@@ -946,7 +984,8 @@ module ca_lookup
   end
 
   // New word of a changed line
-  assign new_tag_data = {new_state, hit_word[TAG_LSB +: 32]};
+  assign state_delta   = {new_state ^ hit_word[STATE_LSB +: 3], 32'd0};
+  assign new_tag_check = hit_word[TAG_CHECK_LSB +: 7] ^ state_delta_check;
 
   always_comb begin
     outcome        = decision;
@@ -1140,6 +1179,30 @@ module ca_lookup
   // ==========================================================================
   // A3 to A7
   // ==========================================================================
+  // A2 holds the words as read, which every lookup without a tag error
+  // uses as they are. Only the rewrite takes corrected words: a data bit
+  // whose column equals the syndrome is flipped, a syndrome of weight one
+  // is a check bit error and fixes the stored check, and a double error
+  // clears the word to state I.
+  localparam logic [MAX_DATA_WIDTH*MAX_CHECK_WIDTH-1:0] TAG_MATRIX = hsiao_matrix(35, 7);
+
+  logic [63:0] corrected_word [WAYS];
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      corrected_word[way] = word[way];
+      for (int i = 0; i < 35; i++) begin
+        corrected_word[way][i] = word[way][i] ^ (syndrome[way] == TAG_MATRIX[MAX_CHECK_WIDTH*i +: 7]);
+      end
+      if (syndrome[way] != '0 && (syndrome[way] & (syndrome[way] - 7'd1)) == '0) begin
+        corrected_word[way][TAG_CHECK_LSB +: 7] = word[way][TAG_CHECK_LSB +: 7] ^ syndrome[way];
+      end
+      if (~^syndrome[way] && syndrome[way] != '0) begin
+        corrected_word[way] = '0;
+      end
+    end
+  end
+
   // Rewrite words load only on a tag error, through their own clock gate
   logic rewrite_clock;
 
@@ -1151,7 +1214,7 @@ module ca_lookup
   );
 
   always_ff @(posedge rewrite_clock) begin
-    rewrite_word <= word;
+    rewrite_word <= corrected_word;
   end
 
   always_ff @(posedge clk) begin
@@ -1168,5 +1231,16 @@ module ca_lookup
   end
 
   assign fill_retire = stage5.valid && stage5.source == SOURCE_FILL;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  array_write_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    stage2.valid && ring_access && stage2.opcode == RING_WB |-> ring_write_hit == write_line);
+  hit_flags_match:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    stage2.valid && hit && !tag_error |-> hit_owned == (hit_state == STATE_M || hit_state == STATE_E)
+                                       && hit_forwards == (hit_state == STATE_M || hit_state == STATE_F));
+  victim_flag_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    stage2.valid && !tag_error |-> victim_modified == (victim_word[STATE_LSB +: 3] == STATE_M));
 
 endmodule

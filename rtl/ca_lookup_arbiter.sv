@@ -5,6 +5,8 @@
 module ca_lookup_arbiter
   import ca_pkg::*;
 (
+  input  logic         clk,
+
   // Heads and stages are read only in the fields that decide an issue
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         init_done,
@@ -80,33 +82,57 @@ module ca_lookup_arbiter
   // ==========================================================================
   // Reservations counted over the lookups in flight
   // ==========================================================================
+  // Every stage but A1 is counted a cycle ahead, from the stages before it,
+  // so that the sums are registers when the issue needs them. A lookup in
+  // A3 is counted by what it reserved at issue, which is never less than
+  // what its decision uses, so it may hold a slot one cycle longer.
   logic [4:0] beat_pending;
   logic [3:0] response_pending;
+  logic [4:0] later_beats;
+  logic [3:0] later_responses;
+  logic [4:0] later_hom;
+  logic [4:0] later_drs;
+  logic [1:0] stage1_responses;
+  logic [1:0] stage2_responses;
+  logic [1:0] stage1_hom;
+  logic [1:0] stage2_hom;
+
+  // SnpInvItoE may write back a modified line, which sends two flits
+  assign stage1_responses = 2'(stage1.response_user) + 2'(stage1.valid && stage1.configuration);
+  assign stage2_responses = 2'(stage2.response_user) + 2'(stage2.valid && stage2.configuration);
+  assign stage1_hom       = 2'(stage1.hom_user) + 2'(stage1.valid && stage1.source == SOURCE_SNOOP && stage1.opcode == SNP_INV_ITOE);
+  assign stage2_hom       = 2'(stage2.hom_user) + 2'(stage2.valid && stage2.source == SOURCE_SNOOP && stage2.opcode == SNP_INV_ITOE);
+
+  logic [4:0] later_beats_next;
+  logic [3:0] later_responses_next;
+  logic [4:0] later_drs_next;
 
   always_comb begin
-    beat_pending = 5'(stage1.beat_user) + 5'(stage2.beat_user);
-    beat_pending += 5'(stage3.data_read && stage3.destination == TO_RING);
-    beat_pending += 5'(stage4.data_read && stage4.destination == TO_RING);
-    beat_pending += 5'(stage5.data_read && stage5.destination == TO_RING);
-    beat_pending = 2 * beat_pending;
-    beat_pending += 5'(stage6.data_read && stage6.destination == TO_RING);
+    later_beats_next = 5'(stage1.beat_user) + 5'(stage2.beat_user);
+    later_beats_next += 5'(stage3.data_read && stage3.destination == TO_RING);
+    later_beats_next += 5'(stage4.data_read && stage4.destination == TO_RING);
+    later_beats_next = 2 * later_beats_next;
+    later_beats_next += 5'(stage5.data_read && stage5.destination == TO_RING);
 
-    response_pending = 4'(stage1.response_user) + 4'(stage2.response_user);
-    response_pending += 4'(stage3.response) + 4'(stage4.response) + 4'(stage5.response);
-    response_pending += 4'(stage1.valid && stage1.configuration);
-    response_pending += 4'(stage2.valid && stage2.configuration);
+    later_responses_next = 4'(stage1_responses) + 4'(stage2_responses);
+    later_responses_next += 4'(stage3.response) + 4'(stage4.response);
 
-    // SnpInvItoE may write back a modified line, which sends two flits
-    hom_pending = 5'(stage1.hom_user) + 5'(stage2.hom_user);
-    hom_pending += 5'(stage1.valid && stage1.source == SOURCE_SNOOP && stage1.opcode == SNP_INV_ITOE);
-    hom_pending += 5'(stage2.valid && stage2.source == SOURCE_SNOOP && stage2.opcode == SNP_INV_ITOE);
-    hom_pending += 5'(stage3.hom_push) + 5'(stage3.hom_writeback);
-
-    drs_pending = 5'(stage1.drs_user) + 5'(stage2.drs_user);
-    drs_pending += 5'(stage3.drs_forward) + 5'(stage4.drs_forward);
-    drs_pending = 3 * drs_pending;
-    drs_pending += 5'(2 * stage5.drs_forward) + 5'(stage6.drs_forward);
+    later_drs_next = 5'(stage1.drs_user) + 5'(stage2.drs_user) + 5'(stage3.drs_forward);
+    later_drs_next = 3 * later_drs_next;
+    later_drs_next += 5'(2 * stage4.drs_forward) + 5'(stage5.drs_forward);
   end
+
+  always_ff @(posedge clk) begin
+    later_beats     <= later_beats_next;
+    later_responses <= later_responses_next;
+    later_hom       <= 5'(stage1_hom) + 5'(stage2_hom);
+    later_drs       <= later_drs_next;
+  end
+
+  assign beat_pending     = 5'(2 * stage1.beat_user) + later_beats;
+  assign response_pending = 4'(stage1_responses) + later_responses;
+  assign hom_pending      = 5'(stage1_hom) + later_hom;
+  assign drs_pending      = 5'(3 * stage1.drs_user) + later_drs;
 
   // A forwarding snoop pushes its three flits from A4 to A6. The tracker
   // pushes a message from the second cycle after it starts, so it starts

@@ -9,53 +9,33 @@ module ca_tag_check (
   output logic        hit,
   output logic        correctable,
   output logic        uncorrectable,
-  output logic [63:0] corrected_word
+  output logic [63:0] checked_word,
+  output logic [6:0]  syndrome
 );
 
   import ca_pkg::*;
 
-  logic [63:0] word;
-  logic [34:0] corrected;
-  logic [6:0]  expected;
-  logic [6:0]  syndrome;
-  logic        check_bit_error;
-  logic        single_error;
-  logic        double_error;
+  logic [6:0] expected;
 
-  assign word = read_word ^ inject_mask;
+  assign checked_word = read_word ^ inject_mask;
 
-  ca_secded_tag_decode u_decode (
-    .data         (word[34:0]),
-    .check        (word[TAG_CHECK_LSB +: 7]),
-    .corrected    (corrected),
-    .single_error (single_error),
-    .double_error (double_error)
-  );
-
-  // A single error in a check bit leaves a syndrome of weight one, so the
-  // stored check is fixed by the syndrome itself.
   ca_secded_tag_encode u_encode (
-    .data  (word[34:0]),
+    .data  (checked_word[34:0]),
     .check (expected)
   );
 
-  assign syndrome        = expected ^ word[TAG_CHECK_LSB +: 7];
-  assign check_bit_error = syndrome != '0 && (syndrome & (syndrome - 7'd1)) == '0;
+  // Odd syndrome weight is a single error, even and nonzero a double. Every
+  // data column has odd weight, so the syndrome's parity is the parity of
+  // the word's 42 code bits, which is taken from the word directly to keep
+  // it shallow. The word is corrected after A2, where only a rewrite needs it.
+  logic parity;
 
-  always_comb begin
-    corrected_word = word;
-    corrected_word[34:0] = corrected;
-    if (check_bit_error) begin
-      corrected_word[TAG_CHECK_LSB +: 7] = expected;
-    end
-    if (double_error) begin
-      corrected_word = '0;
-    end
-  end
+  assign syndrome      = expected ^ checked_word[TAG_CHECK_LSB +: 7];
+  assign parity        = ^checked_word[TAG_CHECK_LSB + 6:0];
+  assign correctable   = parity;
+  assign uncorrectable = !parity && syndrome != '0;
 
   // The compare runs on the raw word, beside the check
-  assign hit           = word[TAG_LSB +: 32] == lookup_tag && word[STATE_LSB +: 3] != STATE_I;
-  assign correctable   = single_error;
-  assign uncorrectable = double_error;
+  assign hit = checked_word[TAG_LSB +: 32] == lookup_tag && checked_word[STATE_LSB +: 3] != STATE_I;
 
 endmodule

@@ -522,17 +522,25 @@ module ca_tracker
     end
   end
 
+  // A message reads through the registered picks alone, so the copy
+  // choice of the same cycle stays off the path into its flit register.
+  logic [255:0] pick_bus;
+  logic [255:0] copy_bus;
+
   always_comb begin
     read_lower_select = lower_pick | (reader_active ? '0 : copy_select);
     read_upper_select = upper_pick;
-    read_bus          = '0;
+    pick_bus          = '0;
+    copy_bus          = '0;
     read_check        = '0;
     for (int entry = 0; entry < N; entry++) begin
-      read_bus   |= {256{read_lower_select[entry]}} & lower[entry];
-      read_bus   |= {256{read_upper_select[entry]}} & upper[entry];
+      pick_bus   |= {256{lower_pick[entry]}} & lower[entry];
+      pick_bus   |= {256{upper_pick[entry]}} & upper[entry];
+      copy_bus   |= {256{!reader_active && copy_select[entry]}} & lower[entry];
       read_check |= {10{read_lower_select[entry]}} & lower_check[entry];
       read_check |= {10{read_upper_select[entry]}} & upper_check[entry];
     end
+    read_bus = pick_bus | copy_bus;
   end
 
   // Message flits leave through a register, which keeps the copy's entry
@@ -562,7 +570,7 @@ module ca_tracker
 
   always_comb begin
     message_push = 1'b0;
-    message_flit = read_bus;
+    message_flit = pick_bus;
     message_sent = '0;
     copy_done    = '0;
     if (reader_active && reader_message && reader_step == 2'd1) begin
