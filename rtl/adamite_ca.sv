@@ -424,6 +424,7 @@ module adamite_ca
     .drs_free           (drs_free),
     .drs_pending        (drs_pending),
     .drs_busy           (drs_busy),
+    .snoop_valid        (snoop_valid),
     .drs_want           (drs_want),
     .drs_remaining      (drs_remaining),
     .fill_valid         (fill_valid),

@@ -177,22 +177,70 @@ module ca_fill_queue
   assign fill_valid = waiting != '0;
   assign fill_slot  = issue_pointer;
 
+  // ==========================================================================
+  // Slot next to issue
+  // ==========================================================================
+  // The fields of the slot next to issue are registered, so that the issue
+  // and the tag macros' write data take them from flip-flops rather than
+  // through the pointer's multiplexer. The copy takes an upper-half write
+  // to that slot in the same edge; the lower half is always written in an
+  // earlier cycle.
+  logic [1:0]  next_issue_pointer;
+  line_t       head_line;
+  logic [63:0] head_tag_word;
+  logic [3:0]  head_way;
+  logic [3:0]  head_opcode;
+  logic [7:0]  head_ring_id;
+  line_t       head_line_next;
+  logic [63:0] head_tag_word_next;
+  logic [3:0]  head_way_next;
+  logic [3:0]  head_opcode_next;
+  logic [7:0]  head_ring_id_next;
+
   always_comb begin
-    fill_line     = '0;
-    fill_tag_word = '0;
-    fill_way      = '0;
-    fill_opcode   = '0;
-    fill_ring_id  = '0;
+    next_issue_pointer = issue_pointer;
+    if (fill_issue) begin
+      next_issue_pointer = issue_pointer == LAST_SLOT ? '0 : issue_pointer + 2'd1;
+    end
+
+    head_line_next     = '0;
+    head_tag_word_next = '0;
+    head_way_next      = '0;
+    head_opcode_next   = '0;
+    head_ring_id_next  = '0;
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      if (issue_pointer == 2'(slot)) begin
-        fill_line     = line[slot];
-        fill_tag_word = tag_word[slot];
-        fill_way      = way[slot];
-        fill_opcode   = opcode[slot];
-        fill_ring_id  = ring_id[slot];
+      if (next_issue_pointer == 2'(slot)) begin
+        head_line_next     = line[slot];
+        head_tag_word_next = tag_word[slot];
+        head_way_next      = way[slot];
+        head_opcode_next   = opcode[slot];
+        head_ring_id_next  = ring_id[slot];
       end
     end
+
+    if (write_pointer == next_issue_pointer && write_upper) begin
+      head_line_next     = write_line;
+      head_tag_word_next = {2'b00, write_check, head_tag_word_next[LOWER_CHECK_LSB +: 10], tag_check,
+                            write_state, write_line[39:8]};
+      head_way_next      = write_way;
+      head_opcode_next   = write_opcode;
+      head_ring_id_next  = write_ring_id;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    head_line     <= head_line_next;
+    head_tag_word <= head_tag_word_next;
+    head_way      <= head_way_next;
+    head_opcode   <= head_opcode_next;
+    head_ring_id  <= head_ring_id_next;
+  end
+
+  assign fill_line     = head_line;
+  assign fill_tag_word = head_tag_word;
+  assign fill_way      = head_way;
+  assign fill_opcode   = head_opcode;
+  assign fill_ring_id  = head_ring_id;
 
   // ==========================================================================
   // Match and locked ways
@@ -209,5 +257,13 @@ module ca_fill_queue
       end
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  head_matches_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fill_valid |-> head_line == line[issue_pointer] && head_tag_word == tag_word[issue_pointer]
+                && head_way == way[issue_pointer] && head_opcode == opcode[issue_pointer]
+                && head_ring_id == ring_id[issue_pointer]);
 
 endmodule

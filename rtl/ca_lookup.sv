@@ -517,7 +517,7 @@ module ca_lookup
 
   logic [11:0] way_hit;
   logic [11:0] way_correctable;
-  logic [11:0] way_uncorrectable;
+  logic [11:0] way_erroneous;
   logic [63:0] checked_word [WAYS];
   logic [6:0]  way_syndrome [WAYS];
 
@@ -528,7 +528,7 @@ module ca_lookup
       .lookup_tag    (stage1.line[39:8]),
       .hit           (way_hit[way]),
       .correctable   (way_correctable[way]),
-      .uncorrectable (way_uncorrectable[way]),
+      .erroneous     (way_erroneous[way]),
       .checked_word  (checked_word[way]),
       .syndrome      (way_syndrome[way])
     );
@@ -615,6 +615,7 @@ module ca_lookup
   logic [6:0]  syndrome [WAYS];
   logic [11:0] hit_way;
   logic [11:0] correctable;
+  logic [11:0] erroneous;
   logic [11:0] uncorrectable;
   logic [11:0] owned_way;
   logic [11:0] forward_way;
@@ -633,7 +634,7 @@ module ca_lookup
     syndrome          <= way_syndrome;
     hit_way           <= way_hit;
     correctable       <= way_correctable;
-    uncorrectable     <= way_uncorrectable;
+    erroneous         <= way_erroneous;
     owned_way         <= way_owned;
     forward_way       <= way_forwards;
     modified_way      <= way_modified;
@@ -651,6 +652,9 @@ module ca_lookup
       stage2.valid <= 1'b0;
     end
   end
+
+  // An error of even weight is uncorrectable
+  assign uncorrectable = erroneous & ~correctable;
 
   // ==========================================================================
   // A2 to A3: decision
@@ -761,7 +765,7 @@ module ca_lookup
   // A ring request issues without waiting for the data-out stage; it gives
   // way at A2 when the lookup just ahead of it reads a line.
   assign data_clash = stage3.valid && stage3.data_read;
-  assign tag_error     = stage2.valid && source_checks && !stage2.replay && (correctable != '0 || uncorrectable != '0);
+  assign tag_error     = stage2.valid && source_checks && !stage2.replay && erroneous != '0;
 
   // One replay at a time, because the saved words belong to one set. A
   // lookup that finds an error while another source's replay is pending
@@ -796,7 +800,7 @@ module ca_lookup
       decision.valid = 1'b0;
     end else if (tag_error) begin
       // Rewrite the erroring words and replay from the source
-      decision.tag_write = error_rewrite ? correctable | uncorrectable : '0;
+      decision.tag_write = error_rewrite ? erroneous : '0;
       decision.rewrite   = error_rewrite;
     end else begin
       case (stage2.source)

@@ -136,7 +136,9 @@ module ca_lookup_arbiter
 
   // A forwarding snoop pushes its three flits from A4 to A6. The tracker
   // pushes a message from the second cycle after it starts, so it starts
-  // only when no lookup in A1 to A4 can forward.
+  // only when no lookup in A1 to A4 can forward. While a snoop waits, it
+  // also starts only after its want has been registered here for a cycle,
+  // which holds back new forwarding snoops.
   assign drs_busy = stage1.drs_user | stage2.drs_user | stage3.drs_forward | stage4.drs_forward;
 
   // A ring request reserves no read data or response space at issue, since

@@ -8,7 +8,7 @@ module ca_tag_check (
   input  logic [31:0] lookup_tag,
   output logic        hit,
   output logic        correctable,
-  output logic        uncorrectable,
+  output logic        erroneous,
   output logic [63:0] checked_word,
   output logic [6:0]  syndrome
 );
@@ -24,16 +24,14 @@ module ca_tag_check (
     .check (expected)
   );
 
-  // Odd syndrome weight is a single error, even and nonzero a double. Every
-  // data column has odd weight, so the syndrome's parity is the parity of
-  // the word's 42 code bits, which is taken from the word directly to keep
-  // it shallow. The word is corrected after A2, where only a rewrite needs it.
-  logic parity;
-
-  assign syndrome      = expected ^ checked_word[TAG_CHECK_LSB +: 7];
-  assign parity        = ^checked_word[TAG_CHECK_LSB + 6:0];
-  assign correctable   = parity;
-  assign uncorrectable = !parity && syndrome != '0;
+  // A nonzero syndrome is an error, and an odd syndrome weight a single
+  // error. Every data column has odd weight, so the syndrome's parity is
+  // the parity of the word's 42 code bits, which is taken from the word
+  // directly to keep it shallow. The word is corrected after A2, where only
+  // a rewrite needs it.
+  assign syndrome    = expected ^ checked_word[TAG_CHECK_LSB +: 7];
+  assign erroneous   = syndrome != '0;
+  assign correctable = ^checked_word[TAG_CHECK_LSB + 6:0];
 
   // The compare runs on the raw word, beside the check
   assign hit = checked_word[TAG_LSB +: 32] == lookup_tag && checked_word[STATE_LSB +: 3] != STATE_I;

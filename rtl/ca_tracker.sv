@@ -75,6 +75,7 @@ module ca_tracker
   input  logic [2:0]   drs_free,
   input  logic [4:0]   drs_pending,
   input  logic         drs_busy,
+  input  logic         snoop_valid,
   output logic         drs_want,
   output logic [1:0]   drs_remaining,
 
@@ -383,27 +384,46 @@ module ca_tracker
     snoop_flit[HDR_TARGETS_LSB +: 4] = ~(4'd1 << node_id);
   end
 
-  assign want_hom  = want_request | want_ack | want_response;
-  assign hom_entry = first_of(want_hom);
-  assign hom_pick  = first_one(want_hom);
-  assign hom_push  = want_hom != '0 && !hom_taken && 5'(hom_free) >= hom_pending + 5'd1;
+  // The sender is chosen a cycle ahead, so that its fields come from a
+  // register on the way into the link's transmit register. The choice is
+  // made among the entries that want the HOM port and are not served in
+  // this cycle, and the miss entry being chosen, whose request is due in
+  // the next cycle. Any other new want waits one cycle more, and a chosen
+  // entry that no longer wants sends nothing in its cycle.
+  logic [N-1:0] hom_next;
+  logic [N-1:0] hom_choice;
+
+  assign want_hom = want_request | want_ack | want_response;
+  assign hom_next = (want_hom & ~(hom_push ? hom_pick : '0)) | (allocate_entry & ~allocate_writeback_entry_select);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hom_choice <= '0;
+    end else begin
+      hom_choice <= first_one(hom_next);
+    end
+  end
+
+  assign hom_entry = first_of(hom_choice);
+  assign hom_pick  = hom_choice & want_hom;
+  assign hom_push  = hom_pick != '0 && !hom_taken && 5'(hom_free) >= hom_pending + 5'd1;
 
   // The sender's fields are selected one-hot, which keeps an index decoder
   // off the path into the link's transmit register.
   always_comb begin
-    hom_request         = (hom_pick & want_request) != '0;
-    hom_ack             = (hom_pick & want_ack) != '0;
+    hom_request         = (hom_choice & want_request) != '0;
+    hom_ack             = (hom_choice & want_ack) != '0;
     hom_line            = '0;
     hom_request_opcode  = '0;
     hom_response_opcode = '0;
     hom_forward_nid     = '0;
     hom_forward_tid     = '0;
     for (int entry = 0; entry < N; entry++) begin
-      hom_line            |= hom_pick[entry] ? entry_line[entry] : '0;
-      hom_request_opcode  |= hom_pick[entry] ? request_opcode[entry] : '0;
-      hom_response_opcode |= hom_pick[entry] ? response_opcode[entry] : '0;
-      hom_forward_nid     |= hom_pick[entry] ? forward_nid[entry] : '0;
-      hom_forward_tid     |= hom_pick[entry] ? forward_tid[entry] : '0;
+      hom_line            |= hom_choice[entry] ? entry_line[entry] : '0;
+      hom_request_opcode  |= hom_choice[entry] ? request_opcode[entry] : '0;
+      hom_response_opcode |= hom_choice[entry] ? response_opcode[entry] : '0;
+      hom_forward_nid     |= hom_choice[entry] ? forward_nid[entry] : '0;
+      hom_forward_tid     |= hom_choice[entry] ? forward_tid[entry] : '0;
     end
   end
 
@@ -454,9 +474,27 @@ module ca_tracker
   assign message_entry = first_of(want_message);
   assign copy_entry    = first_of(want_copy);
   assign copy_select   = first_one(want_copy);
-  assign drs_want      = !reader_active && want_message != '0;
-  assign start_message = drs_want && !drs_busy && 5'(drs_free) >= drs_pending + 5'd3;
-  assign start_copy    = !reader_active && !start_message && want_copy != '0 && !fill_full;
+  // The lookup arbiter sees a waiting message a cycle late, through a
+  // register, and holds back forwarding snoops from then on. While a snoop
+  // waits at the head of its queue, a message therefore starts only once
+  // it has waited a cycle, so that no snoop issued in the same cycle can
+  // forward into its flits, and no copy starts in that cycle either.
+  logic message_waits;
+  logic message_held;
+
+  assign message_waits = !reader_active && want_message != '0;
+  assign message_held  = message_waits && !drs_want && snoop_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drs_want <= 1'b0;
+    end else begin
+      drs_want <= message_waits;
+    end
+  end
+
+  assign start_message = message_waits && !message_held && !drs_busy && 5'(drs_free) >= drs_pending + 5'd3;
+  assign start_copy    = !reader_active && !start_message && !message_held && want_copy != '0 && !fill_full;
 
   // Reader state of the next cycle
   logic         next_active;
