@@ -583,6 +583,34 @@ module tb_adamite_ca;
       ca_error($sformatf("latencies %0d, %0d and %0d differ from the datasheet's design figures 7, 6 and 8",
                          worst_hit, worst_response, worst_data));
     end
+
+    // A read that meets its line's entry moves to a retry place, so a hit
+    // behind it is not held until that entry ends
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 300;
+    ring_op(RING_RD, line_of(96, 2), id);
+    cycles(2);
+    ring_op(RING_RD, line_of(96, 2), id);
+    ring_op(RING_RD, line_of(16, 1), id);
+    wait_id(id, 1000);
+    latency = int'(system.ring.results[id].t_beat - system.ring.results[id].t_req);
+    ca_note($sformatf("hit behind a read parked on its entry: %0d cycles", latency));
+    if (latency > 40) begin
+      ca_error($sformatf("hit behind a read parked on its entry took %0d cycles", latency));
+    end
+    drain(2000);
+    system.fixed_round_trip = 0;
+    system.slice_round_trip = 24;
+
+    // Fills of WB misses, which read no data, start among a stream of hits
+    for (int round = 0; round < 16; round++) begin
+      ring_op(RING_WB, line_of(112 + round, 5), id);
+      for (int hit = 0; hit < 12; hit++) begin
+        ring_op(RING_RD, line_of(16 * (hit % 4 + 1) + (hit + round) % 4, 1), id);
+      end
+      cycles(system.rng.range(0, 3));
+    end
+    drain(4000);
   endtask
 
   // ==========================================================================
