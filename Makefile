@@ -209,11 +209,13 @@ include model/model.mk
 # Every step runs in order, as a make call of its own. A step whose
 # NAME:NEEDED step did not pass is counted as failed without being started,
 # so a stage that failed is not rebuilt by each check behind it.
-CI_STEPS = bench: mutants: coverage: \
+# The scan flush comes after the final stage, so that it can read the
+# final netlist with the chain order of the clock tree stage.
+CI_STEPS = bench: mutants: coverage: reset-x: \
            place: early:place check-floorplan:place \
-           stitch:place scan-flush:stitch scan-flush-cases:stitch reset-x: \
-           check-slvt:stitch eqcheck:stitch \
-           cts:stitch grt:cts route:grt eco:route final:eco check-route:final eqcheck-final:final
+           stitch:place check-slvt:stitch eqcheck:stitch \
+           cts:stitch grt:cts route:grt eco:route final:eco \
+           scan-flush:final scan-flush-cases:final check-route:final eqcheck-final:final
 
 # The early sign-off of the placed layout takes about ten minutes, so it
 # runs beside the later stages and is counted at the end. Its make call
