@@ -20,7 +20,7 @@ export CTS_MAX_SLEW         = 50
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_SETUP_MARGIN     = 0
-export CTS_HOLD_MARGIN      = 5
+export CTS_HOLD_MARGIN      = -1
 export HOLD_DELAY_CELLS     = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # The through-bus station gets a branch of its own before the tree is built.
@@ -38,7 +38,7 @@ export CTS_BALANCE_ROUNDS    = 3
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.2
 export GRT_ITERATIONS        = 100
 export GRT_SETUP_MARGIN      = 0
-export GRT_HOLD_MARGIN       = 5
+export GRT_HOLD_MARGIN       = -1
 export ANTENNA_MARGIN        = 10
 
 # Macros whose pins take an M5 blockage along their pin edge, reaching this
@@ -54,7 +54,7 @@ export PIN_GUARD_REACH       = 0.06 0.10
 # setup, minimum for hold), which the flow's one set of rules does not give.
 export DRT_END_ITERATION   = 64
 export ECO_SETUP_MARGIN    = 10
-export ECO_HOLD_MARGIN     = 5
+export ECO_HOLD_MARGIN     = 1
 export ECO_SLEW_LIMIT      = 60
 export ECO_BUFFER_SIZES    = BUFx4 BUFx6f BUFx8 BUFx12f
 export ECO_INVERTER_SIZES  = INVx3 INVx4 INVx6 INVx8
@@ -76,8 +76,9 @@ export GDS_DRAWING_DATATYPE = 0
 # Stages
 # ============================================================================
 CTS_INPUT    = $(B)/3_2_stitch.odb
-CTS_SCRIPTS  = flow/scripts/4_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl
-CTS_VARS     = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_BUFFER CTS_GATE_FEED_DISTANCE \
+CTS_SCRIPTS  = flow/scripts/4_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/scan_order.tcl flow/scripts/scan_procs.tcl \
+               flow/scripts/libraries.tcl flow/scripts/checks.tcl
+CTS_VARS     = SCAN_CHAINS CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_GATE_BUFFER CTS_GATE_FEED_DISTANCE \
                CTS_MAX_SKEW CTS_MAX_SLEW \
                CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN CTS_HOLD_MARGIN HOLD_DELAY_CELLS \
                CTS_BRANCHES CTS_PORT_PATTERNS CTS_BALANCE_TOLERANCE CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS
@@ -89,6 +90,8 @@ FINAL_VARS   = FILL_CELLS PHYSICAL_ONLY_CELLS
 
 $(eval $(call stamp_rule,cts,$(CTS_INPUT) $(FUNC_SDC) $(CTS_SCRIPTS),$(LIBRARY_VARS) $(PLACE_VARS) $(CTS_VARS)))
 $(eval $(call layout_stage,cts,flow/scripts/4_cts.tcl,$(CTS_INPUT),$(B)/4_cts.odb))
+
+$(SCAN_ORDER_FILE): $(B)/4_cts.odb ;
 
 $(eval $(call stamp_rule,grt,$(B)/4_cts.odb flow/scripts/5_1_grt.tcl,$(GRT_VARS)))
 $(eval $(call layout_stage,grt,flow/scripts/5_1_grt.tcl,$(B)/4_cts.odb,$(B)/5_1_grt.odb))

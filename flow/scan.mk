@@ -31,7 +31,7 @@ EQUIV_WALL_SECONDS      = 1200
 # Stitch stage
 # ============================================================================
 STITCH_VARS = SCAN_CHAINS SCAN_LANE_WIDTH SCAN_ENABLE_FANOUT
-STITCH_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl
+STITCH_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/scan_procs.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl
 
 $(eval $(call stamp_rule,stitch,$(B)/3_place.odb $(FUNC_SDC) $(STITCH_SCRIPTS),$(LIBRARY_VARS) $(STITCH_VARS)))
 $(eval $(call layout_stage,stitch,flow/scripts/scan_stitch.tcl,$(B)/3_place.odb,$(B)/3_2_stitch.odb))
@@ -46,6 +46,12 @@ stitch: $(B)/3_2_stitch.odb
 # The last netlist and layout of the flow, which the checks below read
 LAST_NETLIST = $(STITCH_NETLIST)
 LAST_DEF     = $(B)/3_2_stitch.def
+
+# The clock tree stage orders each chain again, leaf by leaf, and writes its
+# own chain file. The flush reads the final netlist with that file.
+export SCAN_ORDER_FILE = $(REPORTS)/4_cts_scan_chains.txt
+FLUSH_NETLIST    = $(B)/6_final.v
+FLUSH_CHAIN_FILE = $(SCAN_ORDER_FILE)
 
 # ============================================================================
 # Cell models for netlist simulation
@@ -73,12 +79,12 @@ flush_files = python3 scripts/scan_chain_probe.py $(1) -o $(3)/scan_chains.svh \
   && { echo +incdir+$(3); cat $(SCAN)/cells/models.f; ls macros/*.sv; echo $(2); echo tb/tb_scan_flush.sv; } \
   > $(3)/files.f
 
-FLUSH_INPUTS = $(LAST_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN)/cells/models.f \
+FLUSH_INPUTS = $(FLUSH_NETLIST) $(FLUSH_CHAIN_FILE) $(SCAN)/cells/models.f \
                tb/tb_scan_flush.sv scripts/scan_chain_probe.py
 
 scan-flush: $(FLUSH_INPUTS)
 	@mkdir -p $(SCAN)/flush
-	$(call flush_files,$(SCAN_CHAIN_FILE),$(LAST_NETLIST),$(SCAN)/flush)
+	$(call flush_files,$(FLUSH_CHAIN_FILE),$(FLUSH_NETLIST),$(SCAN)/flush)
 	$(call run_sim_netlist,$(SCAN)/flush/files.f,tb_scan_flush,$(SCAN)/flush/sim.log) \
 	  || { tail -25 $(SCAN)/flush/sim.log; exit 1; }
 	grep '^scan-flush:' $(SCAN)/flush/sim.log
@@ -94,11 +100,11 @@ scan-flush-cases: $(FLUSH_INPUTS) $(SCAN_CASES)
 	  name=$$(basename $$case .awk); \
 	  dir=$(SCAN)/case_$$name; \
 	  mkdir -p $$dir; \
-	  chains=$(SCAN_CHAIN_FILE); \
-	  netlist=$(LAST_NETLIST); \
+	  chains=$(FLUSH_CHAIN_FILE); \
+	  netlist=$(FLUSH_NETLIST); \
 	  case $$case in \
-	    *.chains.awk)  chains=$$dir/scan_chains.txt; awk -f $$case $(SCAN_CHAIN_FILE) > $$chains ;; \
-	    *.netlist.awk) netlist=$$dir/netlist.v; awk -f $$case $(SCAN_CHAIN_FILE) $(LAST_NETLIST) > $$netlist ;; \
+	    *.chains.awk)  chains=$$dir/scan_chains.txt; awk -f $$case $(FLUSH_CHAIN_FILE) > $$chains ;; \
+	    *.netlist.awk) netlist=$$dir/netlist.v; awk -f $$case $(FLUSH_CHAIN_FILE) $(FLUSH_NETLIST) > $$netlist ;; \
 	    *) false ;; \
 	  esac || { echo "scan-flush-cases: $$name could not be applied"; exit 1; }; \
 	  $(call flush_files,$$chains,$$netlist,$$dir) || exit 1; \

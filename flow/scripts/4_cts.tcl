@@ -130,6 +130,11 @@ lassign [balance_port_leaves [lsort -unique $port_names] \
 puts "cts: [llength [lsort -unique $port_names]] port registers, $moved leaf buffers moved up, $delayed delayed"
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+source flow/scripts/scan_order.tcl
+
+# ============================================================================
 # Post-tree repair at both corners
 # ============================================================================
 # The port budgets count from the mean arrival, which only the built tree
