@@ -130,11 +130,21 @@ proc port_registers {names} {
 
 # A region that draws the given instances into a box, which other cells may
 # share.
+# A region's edges are drawn on the site and row grid, or legalization may
+# leave a cell standing over its edge.
 proc guide_region {name box insts} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
+    set core   [$block getCoreArea]
+    set site   [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
     lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    foreach {variable origin pitch} [list x0 [$core xMin] $site_width x1 [$core xMin] $site_width \
+                                         y0 [$core yMin] $row_height y1 [$core yMin] $row_height] {
+        set $variable [expr {$origin + round(double([set $variable] - $origin) / $pitch) * $pitch}]
+    }
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region $name]
