@@ -22,3 +22,7 @@ field-1h,grt,-105.3,-226917.0,2.6,0.002,,,,85533,5798a5d,write-data and data-out
 place-8a,place,-144.6,-320725.5,3.2,0.0955,,94987,114735,85473,20301bc,one region per interface for the port registers: 221 of 505 beyond 24 um of their pins
 place-8b,place,-91.6,-92255.5,3.7,0.0946,,94323,109197,85473,20301bc,same netlist; port registers boxed by 12 um stretches of their pins; link pins short of the tag row
 field-1k,grt,-338.9,-938629.5,-4.5,0.009,,98108,,85473,7bd0ad2,clean export through scan stitch and clock tree into the route stage; 37972 tracks over the adjusted capacity (24783 after repair) and all with free tracks; the stage completes
+route-1,final,-67.1,-16629.3,2.4,0,0,93126,,72276,059b8bf,first routed run at 8 tracker entries; clean export from synthesis; grid route 4570 tracks over the adjusted capacity with free tracks; detailed route 0 markers
+route-2,final,-47.5,-10375.2,1.3,0,0,93029,110080,72276,9a2b214,chains start and end on the flops nearest their scan pins; 13455 hold buffers
+eco-2,eco,-40.8,-8908.1,5.1,,0,,,72276,2536192,timing ECO on the routed database of route-2: surplus hold buffers out and slow repeaters larger; 0 markers
+route-3,eco,-15.4,-498.5,3.4,0,0,92663,105146,72276,80daf17,chains reordered by clock leaf after the tree and hold margins of 0 before routing; routed -31.7 before the ECO; 7349 hold buffers
