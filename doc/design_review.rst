@@ -606,8 +606,7 @@ the testbench itself, and B9 a fault of the mutant check's tools.
 
 The faults below were found in synthesis, placement, the clock tree,
 routing and the power analysis. The run records in ``runs/`` give their
-reports, and those of the routed runs are still to be recorded. G6 and G10
-are open.
+reports. G6, G10 and G16 are open.
 
 .. list-table::
    :header-rows: 1
@@ -631,8 +630,8 @@ are open.
        first netlist. Global route of the 16-entry flow run still left
        24,783 tracks over the adjusted capacity after repair, all with free
        tracks, and at 8 entries detailed routing completed with no marker.
-     - Runs grt-1, field-1 (0 to H) and field-1k. Routed runs at 059b8bf
-       and 9a2b214.
+     - Runs grt-1, field-1 (0 to H) and field-1k. Runs route-1 to
+       route-3.
    * - G2
      - The placer drew the 576 station registers into the west band, 300 um
        from the east pins, and ``ring_e_out`` missed by 206 ps.
@@ -682,8 +681,8 @@ are open.
      - M5 is blocked along the register file's pin edge before global
        route, so its pins are reached on M4, which left 32 markers. Stacked
        data macros stand two rows apart, which cleared the M4 markers.
-     - Route stage of the layout runs at 5361687 and d5362ee. The routed
-       runs at 059b8bf and 9a2b214 ended with no marker.
+     - Route stage of the layout runs at 5361687 and d5362ee. Runs route-1
+       to route-3 ended with no marker.
    * - G8
      - Rows were filled with the filler cells of one threshold flavour,
        while the placer needs one for each implant.
@@ -704,23 +703,56 @@ are open.
      - Open. Registered selects, one-hot choices, balanced trees and the
        syndrome registered at A5 took the placed WNS from -315.1 ps (run
        place-1, 32 entries) to -91.6 ps (run place-8b, 16 entries). At 8
-       entries the routed WNS was -67.1 ps at 059b8bf, -47.5 ps at 9a2b214
-       (G11) and -40.8 ps after the timing ECO stage on that run.
-     - Timing of every layout run, routed from 059b8bf on.
+       entries the routed WNS went from -67.1 ps (run route-1) to -15.4 ps
+       after the timing ECO (run route-3), through G11, G13 and G14.
+     - Timing of every layout run, routed from run route-1 on.
    * - G11
-     - In the first routed run, chains started and ended on flip-flops far
-       from their scan pins, so port paths through ``scan_in`` and
-       ``scan_out`` limited the functional mode (-54.6 ps from
-       ``scan_in[31]``).
+     - Chains were cut into strips across the die, so the eastern ones
+       started and ended over 300 um from their scan pins on the south-west
+       edge. The functional mode times a chain's ends against the port
+       budgets, and ``scan_out[31]`` missed by 186 ps after the tree.
      - medium
      - Each chain starts and ends on the free flip-flop nearest its scan
        pins. The routed WNS went from -67.1 to -47.5 ps and the TNS from
        -16.6 to -10.4 ns.
-     - Routed runs at 059b8bf and 9a2b214. Scan flush of every chain.
+     - Runs route-1 and route-2. Scan flush of every chain.
    * - G12
      - Clock gates more than 30 um from their tree driver were reached by
        long leaf nets, 8 gates in the first routed run.
      - low
      - Each such gate is fed through a buffer beside it, so the long
        stretch is a trunk net on the clock layers.
-     - Clock tree stage of every layout run.
+     - Clock tree stage of every layout run from run route-1 on.
+   * - G13
+     - Run route-2 ended with 13,455 hold buffers, 12% of its cells. The
+       chains were ordered by location before the clock tree, so 11,217
+       hops crossed from one clock leaf to another, and repair padded every
+       end that met hold narrowly.
+     - medium
+     - The clock tree stage orders each chain leaf by leaf, keeping its
+       ends, and the hold margins before routing stop the padding. Leaf
+       changes fell to 3,224 and hold buffers to 7,349.
+     - Run route-3. The scan flush of route-3's final netlist was not run.
+   * - G14
+     - After routing, link receive paths kept hold buffers that repair had
+       put in on estimated wires (-33.6 ps), and ``ring_w_out`` ran through
+       chains of small repeaters with slews of 100 to 115 ps (-22.8 ps).
+     - medium
+     - A timing ECO stage on the routed database removes hold buffers that
+       the hold slack at the path's end does not need, sizes up slow
+       repeaters on failing paths, repairs and routes the changed nets
+       again.
+     - Runs eco-2 and route-3.
+   * - G15
+     - In the first full sign-off run, legalization left one ring-stop
+       register standing over the edge of its placement region.
+     - low
+     - The placement regions are drawn on the site and row grid.
+     - The sign-off command's placement checks. No record of that sign-off
+       run is kept yet.
+   * - G16
+     - The clock report of run route-2 put the station registers 30.9 ps
+       from the mean arrival, over the 30 ps window.
+     - medium
+     - Open. The report has not been run again since.
+     - ``make clock-report`` on the routed layout.

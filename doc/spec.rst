@@ -56,22 +56,23 @@ and the plan counts on about 85,000 placed cells. Synthesis gave the counts
 below. Each entry costs about 1,300 to 1,650 cells, and at 16 entries
 placement added 28% to the synthesized count.
 
-=======  =================  ==========================  ===============
-Entries  Synthesized cells  Synthesis                   Placed cells
-=======  =================  ==========================  ===============
-8        72,276             At 18d2683, the default
+=======  =================  ==========================  ======================
+Entries  Synthesized cells  Synthesis                   Layout cells
+=======  =================  ==========================  ======================
+8        75,703             At 967a7d6
+8        72,276             At 18d2683 and in route-3   105,146 routed (route-3)
 8        71,068             At 664189f
 16       84,251             At 664189f
-16       85,473             At 20301bc                  109,197 (place-8b)
+16       85,473             At 20301bc                  109,197 placed (place-8b)
 16       80,054             First syntheses
 24       90,701             First syntheses
-32       103,442            First syntheses             145,960 (place-3)
-=======  =================  ==========================  ===============
+32       103,442            First syntheses             145,960 placed (place-3)
+=======  =================  ==========================  ======================
 
 At 32 entries the placed design had 145,960 cells, and at 16 entries it
-still had 109,197, both far above the planned 85,000. At 8 entries about
-28% more than 72,276 is about 92,500 placed cells, the size nearest the
-plan, so the default is 8.
+still had 109,197, both far above the planned 85,000, so the default is 8.
+The routed design at 8 entries has 105,146 cells, 7,349 of them hold
+buffers (run route-3), within the ceiling of 170,000 but above the plan.
 
 2. Clocking, reset and modes
 ============================
@@ -499,6 +500,10 @@ bypass of the first plan.
    read-data beats, its response and the data-out stage at A2, counting the
    older lookups, and without them it does not proceed (rule 4). Reserving
    when the request starts let a stream of fills hold ring requests back.
+   A tracker message that waits for the DRS queue holds back forwarding
+   snoops from the next cycle on, and while a snoop waits at the head of
+   its queue the message starts only after that cycle, so that no snoop
+   started beside it can forward into its flits.
 9. **Data readers.** The data-out area has one decoder, which corrects the
    lower half at A6 and the upper half at A7, so two lookups that read data
    must start at least two cycles apart. A snoop or a fill does not start
@@ -776,8 +781,11 @@ messages, but the three flits of one DRS message travel together.
 -------
 
 Each tag word carries a Hsiao SEC-DED code (42,35) over its tag and state.
-All 12 words of a set are checked between A1 and A2. A lookup that finds a
-correctable error in any of them does not act. The corrected words are
+The syndromes of all 12 words of a set are formed between A1 and A2, and
+A2 holds the words as read, which every lookup without an error uses. The
+words are corrected from the syndromes between A2 and A3, where only the
+rewrite uses them. A lookup that finds a correctable error in any of them
+does not act. The corrected words are
 written back in its write slot, and the lookup is replayed from its source.
 One replay is pending at a time, and it holds back every other source
 (section 5.3, rule 7). The replay compares the corrected words saved by
@@ -1031,7 +1039,9 @@ register and both stations within 30 ps of the mean arrival of its
 interface. The station has a branch of its own and the port leaves are
 balanced, which brought every port register within 15 ps of its mean at the
 slow and fast corners, with a builder skew of 36.8 ps (run cts-1b, on the
-way-tile field).
+way-tile field). On the routed half-line field the clock report of run
+route-2 put the station registers 30.9 ps from the mean, over the window,
+and this is open.
 
 9.2 Power grid
 --------------
@@ -1195,8 +1205,7 @@ The figures are filled from the runs as the design closes, and each
 measured figure names the run that gave it. The testbench's runs were made
 at 059b8bf, whose RTL is that of 18d2683, with the default of 8 tracker
 entries, and all 11 runs passed. Layout runs are described in ``runs/``.
-The layout figures below come from the 16-entry design unless they name 8
-entries. The modified-victim rate is bound by
+Each layout figure below names the entry count of its design. The modified-victim rate is bound by
 the entries, because each such miss holds two, and not by the link. Timing
 before detailed routing rests on placement or global-route estimates and on
 the typical-only macro views, so those figures are estimates.
@@ -1210,29 +1219,31 @@ Snoop data latency          9 cycles      8       8 (``latency``)
 Miss bandwidth ratio        0.94 or more  0.941   0.945, 900 lines in 15,234 cycles at 8 entries
                                                   (``workload``)
 Modified-victim miss rate   reported      0.167   0.052, 350 lines in 6,773 cycles (``wbvictim``)
-Synthesized cells           110,000               72,276 (synthesis at 18d2683)
-Placed cells                170,000       85,000  109,197 at 16 entries (run place-8b)
+Synthesized cells           110,000               72,276 (run route-3), 75,703 at 967a7d6
+Cells in layout             170,000       85,000  105,146 routed at 8 entries (run route-3),
+                                                  109,197 placed at 16 entries (run place-8b)
 SLVT share                  35%                   26.0% at 16 entries (stitched placement,
                                                   110,027 cells)
-Setup slack, SS, ``func``   0 ps                  -91.6 ps placed (run place-8b),
-                                                  -206.5 ps after the clock tree (run cts-1b),
-                                                  -40.8 ps routed at 8 entries after the
-                                                  timing ECO (routed run at 9a2b214)
-Hold slack, FF              0 ps                  +3.7 ps placed (run place-8b),
-                                                  +0.7 ps after the clock tree (run cts-1b)
-Port register spread        30 ps                 15 ps at SS and FF (run cts-1b)
-Global route overflow       0                     24,783 tracks after repair, all with free
-                                                  tracks (run field-1k)
-Router DRC markers          0                     0 at 8 entries (routed runs at 059b8bf and
-                                                  9a2b214)
-Static IR drop per rail     2% in block           2.86% VDD, 3.03% VSS (run ir-1)
+Setup slack, SS, ``func``   0 ps                  -15.4 ps routed at 8 entries after the timing
+                                                  ECO, -31.7 ps before it (run route-3)
+Hold slack, FF              0 ps                  +3.4 ps routed at 8 entries (run route-3)
+Port register spread        30 ps                 30.9 ps at the station registers (clock
+                                                  report of run route-2), 15 ps at 16 entries
+                                                  (run cts-1b)
+Global route overflow       0                     None against the real capacity, about 4,500
+                                                  to 4,900 crossings over the adjusted
+                                                  capacity, all with free tracks (runs route-1
+                                                  to route-3)
+Router DRC markers          0                     0 at 8 entries (runs route-1 to route-3)
+Static IR drop per rail     2% in block           2.86% VDD, 3.03% VSS at 16 entries (run ir-1)
 Scan chain length                                 803 to 804 flip-flops in 32 chains at 16
                                                   entries
 ==========================  ============  ======  ==================================================
 
 The runs cts-1b and ir-1 were made on the way-tile field, before the
-half-line field of section 8.2. The routed runs at 8 entries are not yet
-described in ``runs/``, and sign-off timing has not been run.
+half-line field of section 8.2. The sign-off command's timing of the
+routed design is not yet recorded, and the flow's own extraction gives the
+routed figures above.
 
 11. Decisions
 =============
