@@ -149,7 +149,7 @@ balance the block against its partners.
 and the fast corner from the routed database and its parasitics, with the
 arrival of the port registers of each interface. Every port register is
 held within 30 ps of the mean, and the report fails otherwise. The figures
-of the routed run are given in section 8.
+of the routed run are given in section 9.
 
 5. Power
 ========
