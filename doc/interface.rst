@@ -565,6 +565,19 @@ R + 3      6                       8
 6.9 Order of sent flits
 -----------------------
 
+Flits wait for their credits in one transmit queue for each class that the
+block sends. A lookup that would add a flit to a full queue does not start,
+so a class held without credits stops, in turn, the lookups that send on it.
+The table gives the depths.
+
+=====  ===========  ==============================
+Class  Depth        Note
+=====  ===========  ==============================
+SNP    4 flits      One source snoop a flit
+HOM    8 flits      Requests, responses, AckCnflt
+DRS    6 flits      Two data messages
+=====  ===========  ==============================
+
 Each class sends its flits in the order in which the block formed them. When
 several classes are ready, the transmit register takes them in the order
 below, and a class without the credit it needs is passed over.
