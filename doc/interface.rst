@@ -566,8 +566,9 @@ R + 3      6                       8
 -----------------------
 
 Flits wait for their credits in one transmit queue for each class that the
-block sends. A lookup that would add a flit to a full queue does not start,
-so a class held without credits stops, in turn, the lookups that send on it.
+block sends. A lookup starts only when the queues that it may send on have
+room for its flits, counting those of the lookups in flight, so a class held
+without credits stops, in turn, the lookups that send on it.
 The table gives the depths.
 
 =====  ===========  ==============================
