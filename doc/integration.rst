@@ -56,8 +56,9 @@ merges the chip. The final netlist instantiates them under the same names.
 ----------------------
 
 ``make handoff`` runs the whole flow through detailed routing, the timing
-ECO stage and the final stage, and then writes each view. Each stage reruns only when its inputs or settings have
-changed. The views are made as follows.
+ECO stage and the final stage, and then writes each view. Each stage reruns
+only when its inputs or settings have changed. The views are made as
+follows.
 
 * The GDS is merged by KLayout from the final DEF and the kit's cell
   layouts. The netlist, parasitics and constraints are copies of the final

@@ -1201,14 +1201,15 @@ that cannot run counts as failed.
 10.5 Figures
 ------------
 
-The figures are filled from the runs as the design closes, and each
-measured figure names the run that gave it. The testbench's runs were made
-at 059b8bf, whose RTL is that of 18d2683, with the default of 8 tracker
+The figures are filled from the runs as the design closes, and each measured
+figure names the run that gave it. The testbench's runs were made at
+059b8bf, whose RTL is that of 18d2683, with the default of 8 tracker
 entries, and all 11 runs passed. Layout runs are described in ``runs/``.
-Each layout figure below names the entry count of its design. The modified-victim rate is bound by
-the entries, because each such miss holds two, and not by the link. Timing
-before detailed routing rests on placement or global-route estimates and on
-the typical-only macro views, so those figures are estimates.
+Each layout figure below names the entry count of its design. The
+modified-victim rate is bound by the entries, because each such miss holds
+two, and not by the link. Timing before detailed routing rests on placement
+or global-route estimates and on the typical-only macro views, so those
+figures are estimates.
 
 ==========================  ============  ======  ==================================================
 Figure                      Bound         Design  Measured
