@@ -1207,9 +1207,9 @@ figure names the run that gave it. The testbench's runs were made at
 entries, and all 11 runs passed. Layout runs are described in ``runs/``.
 Each layout figure below names the entry count of its design. The
 modified-victim rate is bound by the entries, because each such miss holds
-two, and not by the link. Timing before detailed routing rests on placement
-or global-route estimates and on the typical-only macro views, so those
-figures are estimates.
+two, and not by the link. Every timing figure rests on the typical-only
+macro views and is an estimate, and those before detailed routing also
+rest on wire estimates of placement or global route.
 
 ==========================  ============  ======  ==================================================
 Figure                      Bound         Design  Measured
