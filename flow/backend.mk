@@ -220,7 +220,7 @@ signoff:
 	mkdir -p $(CHECKOUT)/build/signoff
 	cd $(CHECKOUT) && { signoff run $(CONFIG) -j $(SIGNOFF_JOBS) | tee build/signoff/verdict.txt; \
 	  status=$${PIPESTATUS[0]}; \
-	  $(MAKE) -k scan-flush reset-x check-slvt clock-report check-floorplan || status=1; \
+	  $(MAKE) -k scan-flush scan-flush-cases reset-x check-slvt clock-report check-floorplan check-route bus-report eqcheck-final || status=1; \
 	  exit $$status; }
 
 # ============================================================================
