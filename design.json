@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=wbvictim",
       "+test=conflict",
+      "+test=replacement",
       "+test=errors",
       "+test=reset",
       "+test=config",

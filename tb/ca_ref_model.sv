@@ -576,6 +576,80 @@ package ca_ref_pkg;
   endclass
 
   // ==========================================================================
+  // Replacement state of one set
+  // ==========================================================================
+  // SRRIP with a 2-bit value per way. It predicts victims exactly only where
+  // the bench knows the order of the set's lookups, that is, where requests
+  // to the set are issued one at a time or while the earlier misses wait for
+  // the home.
+  class ca_replacement;
+    int          value  [12];
+    int          state  [12];
+    bit          locked [12];
+    logic [31:0] tag    [12];
+
+    function new();
+      for (int way = 0; way < 12; way++) begin
+        value[way]  = 0;
+        state[way]  = ST_I;
+        locked[way] = 0;
+        tag[way]    = '0;
+      end
+    endfunction
+
+    function int find(logic [31:0] wanted);
+      for (int way = 0; way < 12; way++) begin
+        if (state[way] != ST_I && tag[way] == wanted) begin
+          return way;
+        end
+      end
+      return -1;
+    endfunction
+
+    // First invalid unlocked way, else the first unlocked way of the largest
+    // value, whose choice ages every way by 3 - value
+    function int choose();
+      int top;
+      int victim;
+      for (int way = 0; way < 12; way++) begin
+        if (state[way] == ST_I && !locked[way]) begin
+          return way;
+        end
+      end
+      top    = -1;
+      victim = -1;
+      for (int way = 0; way < 12; way++) begin
+        if (!locked[way] && value[way] > top) begin
+          top    = value[way];
+          victim = way;
+        end
+      end
+      if (victim >= 0) begin
+        for (int way = 0; way < 12; way++) begin
+          value[way] = value[way] + 3 - top > 3 ? 3 : value[way] + 3 - top;
+        end
+      end
+      return victim;
+    endfunction
+
+    function void install(int way, logic [31:0] new_tag, int new_state);
+      state[way]  = new_state;
+      locked[way] = 0;
+      tag[way]    = new_tag;
+      value[way]  = 2;
+    endfunction
+
+    function string text();
+      string values;
+      values = "";
+      for (int way = 11; way >= 0; way--) begin
+        values = {values, state[way] == ST_I ? "-" : $sformatf("%0d", value[way])};
+      end
+      return values;
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Slice transactions as seen at the ports
   // ==========================================================================
   class ca_entry;
@@ -710,6 +784,7 @@ package ca_ref_pkg;
     int               response_latency [longint];
     int               data_latency     [longint];
     logic [39:0]      last_writeback_line;
+    logic [39:0]      writeback_lines  [$];
     int               forward_answers;
     int               round_trips;
     longint           round_trip_sum;
@@ -1270,6 +1345,7 @@ package ca_ref_pkg;
       tracker[entry.rtid] = entry;
       history.push_back(entry);
       last_writeback_line = entry.line;
+      writeback_lines.push_back(entry.line);
       ownership_lost(entry.line);
       set_may(entry.line, (1 << ST_I) | fills_since(entry.line, ca_now - RELEASE_SLACK));
       writebacks++;

@@ -959,6 +959,222 @@ module tb_adamite_ca;
   endtask
 
   // ==========================================================================
+  // Run: replacement
+  // ==========================================================================
+  // Requests to a set go one at a time, so the bench's SRRIP model sees the
+  // set's lookups in order and predicts each victim exactly. A modified
+  // victim shows in its WbMtoI, a clean one in the later hits and misses.
+  task automatic replace_check(ca_replacement model, int set, int misses_before,
+                               int writebacks_before, bit expect_miss, int victim,
+                               string what);
+    int          wrote;
+    logic [39:0] expected;
+    wrote = system.slice.writebacks - writebacks_before;
+    if (system.slice.misses - misses_before != int'(expect_miss)) begin
+      ca_error($sformatf("set %0d, %s: %0d misses, %0d expected (values %s)", set, what,
+                         system.slice.misses - misses_before, expect_miss, model.text()));
+    end
+    if (victim >= 0 && model.state[victim] == ST_M) begin
+      expected = {model.tag[victim], 8'(set)};
+      if (wrote != 1 || system.slice.last_writeback_line != expected) begin
+        ca_error($sformatf("set %0d, %s: victim way %0d (line %h) expected, %0d writebacks, last %h (values %s)",
+                           set, what, victim, expected, wrote, system.slice.last_writeback_line,
+                           model.text()));
+      end
+    end else if (wrote != 0) begin
+      ca_error($sformatf("set %0d, %s: wrote back %h, victim way %0d is clean (values %s)", set,
+                         what, system.slice.last_writeback_line, victim, model.text()));
+    end
+  endtask
+
+  task automatic replace_request(ca_replacement model, int set, int opcode, logic [31:0] tag);
+    int    id;
+    int    way;
+    int    victim;
+    int    misses_before;
+    int    writebacks_before;
+    int    filled;
+    bit    expect_miss;
+    string what;
+    way    = model.find(tag);
+    victim = -1;
+    what   = $sformatf("opcode %0d tag %h", opcode, tag);
+    if (way >= 0 && (opcode == RING_RD || model.state[way] == ST_M || model.state[way] == ST_E)) begin
+      expect_miss = 0;
+    end else begin
+      expect_miss = 1;
+      if (way < 0) begin
+        victim = model.choose();
+      end
+    end
+    ca_trace($sformatf("replacement set %0d %s: way %0d victim %0d values %s", set, what, way,
+                       victim, model.text()));
+    misses_before     = system.slice.misses;
+    writebacks_before = system.slice.writebacks;
+    ring_op(opcode, line_of(set, tag), id);
+    wait_id(id, 3000);
+    cycles(4);
+    replace_check(model, set, misses_before, writebacks_before, expect_miss, victim, what);
+
+    // Hits take the value 0, fills 2, upgrades filled in place included
+    filled = opcode == RING_RD ? state_of_ring_code(system.ring.results[id].state) : ST_M;
+    if (!expect_miss) begin
+      model.value[way] = 0;
+      if (opcode != RING_RD) begin
+        model.state[way] = ST_M;
+      end
+    end else if (way >= 0) begin
+      model.install(way, tag, filled);
+    end else if (victim >= 0) begin
+      model.install(victim, tag, filled);
+    end
+  endtask
+
+  // A peer's request changes the slice's state of the line, not its value
+  task automatic replace_snoop(ca_replacement model, int set, int way, int peer, int opcode);
+    int response;
+    int data_opcode;
+    int state_after;
+    snoop_table(snoop_of_request(opcode), model.state[way], response, data_opcode, state_after);
+    void'(system.peers[peer].issue(line_of(set, model.tag[way]), opcode));
+    drain(2000);
+    model.state[way] = state_after;
+  endtask
+
+  // Misses that wait for the home while the next ones choose: each locks
+  // its victim, so the next takes another way
+  task automatic replace_together(ca_replacement model, int set, int count, int first_tag);
+    int ids     [4];
+    int victims [4];
+    int writebacks_before;
+    int wrote;
+    int index;
+    writebacks_before = system.slice.writebacks;
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 100;
+    for (int miss = 0; miss < count; miss++) begin
+      victims[miss] = model.choose();
+      model.locked[victims[miss]] = 1;
+      ring_op(RING_RD_OWN, line_of(set, first_tag + miss), ids[miss]);
+    end
+    for (int miss = 0; miss < count; miss++) begin
+      wait_id(ids[miss], 3000);
+    end
+    cycles(4);
+    system.fixed_round_trip = 0;
+    system.slice_round_trip = 24;
+
+    // Modified victims are written back in the order of their misses
+    index = system.slice.writeback_lines.size() - (system.slice.writebacks - writebacks_before);
+    wrote = 0;
+    for (int miss = 0; miss < count; miss++) begin
+      if (victims[miss] >= 0 && model.state[victims[miss]] == ST_M) begin
+        if (index + wrote >= system.slice.writeback_lines.size() ||
+            system.slice.writeback_lines[index + wrote] != line_of(set, model.tag[victims[miss]])) begin
+          ca_error($sformatf("set %0d, miss %0d of %0d together: victim way %0d (tag %h) was not the next written back (values %s)",
+                             set, miss, count, victims[miss], model.tag[victims[miss]],
+                             model.text()));
+        end
+        wrote++;
+      end
+    end
+    if (wrote != system.slice.writebacks - writebacks_before) begin
+      ca_error($sformatf("set %0d: %0d misses together wrote back %0d lines, %0d expected", set,
+                         count, system.slice.writebacks - writebacks_before, wrote));
+    end
+    for (int miss = 0; miss < count; miss++) begin
+      model.install(victims[miss], first_tag + miss, ST_M);
+    end
+  endtask
+
+  // A WB upgrade of an F line that waits for a free entry leaves the way's
+  // data alone, so a peer's snoop meanwhile forwards the line as it was
+  task automatic upgrade_waits(int set);
+    int id;
+    int owner;
+    int reader;
+    owner  = first_peer();
+    reader = second_peer();
+    for (int way = 0; way < 12; way++) begin
+      preload(owner, line_of(set, 3000 + way), ST_F);
+      ring_and_wait(RING_RD, line_of(set, 3000 + way));
+    end
+    drain(2000);
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 120;
+    for (int way = 0; way < 12; way++) begin
+      for (int miss = 0; miss < system.slice.entries; miss++) begin
+        ring_op(RING_RD, line_of(set + 1 + miss, 4000 + way), id);
+      end
+      ring_op(RING_WB, line_of(set, 3000 + way), id);
+      cycles(45);
+      void'(system.peers[reader].issue(line_of(set, 3000 + way), HOM_RD_DATA));
+      wait_id(id, 3000);
+      drain(2000);
+    end
+    system.fixed_round_trip = 0;
+    system.slice_round_trip = 24;
+  endtask
+
+  task automatic run_replacement();
+    int            sets [6];
+    int            peer;
+    int            next_tag;
+    int            choice;
+    int            way;
+    int            opcode;
+    int            present [$];
+    ca_replacement model;
+    start(1);
+    peer = first_peer();
+    sets = '{21, 22, 171, 240, 95, 6};
+    foreach (sets[index]) begin
+      model    = new();
+      next_tag = 1000 * (index + 1);
+
+      // Twelve misses take the ways in order
+      for (int way = 0; way < 12; way++) begin
+        replace_request(model, sets[index], way % 3 == 0 ? RING_RD : RING_RD_OWN, next_tag);
+        next_tag++;
+      end
+
+      // Hits, misses and peers' requests, one at a time
+      for (int step = 0; step < 50; step++) begin
+        present.delete();
+        for (int way = 0; way < 12; way++) begin
+          if (model.state[way] != ST_I) begin
+            present.push_back(way);
+          end
+        end
+        choice = system.rng.range(0, 99);
+        if (choice < 35 && present.size() > 0) begin
+          way    = present[system.rng.range(0, present.size() - 1)];
+          choice = system.rng.range(0, 9);
+          opcode = choice < 5 ? RING_RD : choice < 8 ? RING_RD_OWN : RING_WB;
+          replace_request(model, sets[index], opcode, model.tag[way]);
+        end else if (choice < 88 || present.size() == 0) begin
+          choice = system.rng.range(0, 9);
+          opcode = choice < 4 ? RING_RD : choice < 8 ? RING_RD_OWN : RING_WB;
+          replace_request(model, sets[index], opcode, next_tag);
+          next_tag++;
+        end else begin
+          way = present[system.rng.range(0, present.size() - 1)];
+          replace_snoop(model, sets[index], way, peer,
+                        system.rng.chance(50) ? HOM_RD_DATA : HOM_RD_INV_OWN);
+        end
+      end
+
+      // Three misses in flight together
+      replace_together(model, sets[index], 3, next_tag);
+      next_tag += 3;
+      drain(2000);
+      ca_note($sformatf("set %0d: replacement values %s after %0d tags", sets[index],
+                        model.text(), next_tag - 1000 * (index + 1)));
+    end
+    upgrade_waits(120);
+  endtask
+
+  // ==========================================================================
   // Run: errors
   // ==========================================================================
   task automatic read_set(int set, int tag_base, int opcode);
@@ -1007,6 +1223,22 @@ module tb_adamite_ca;
       ca_error($sformatf("a set holds only %0d of twelve new lines",
                          12 - (system.slice.misses - misses_before)));
     end
+
+    // Tags of mostly ones in every way, ~way in one set and 0xfffffff0 + way
+    // in the next, so that each tag bit of each way is 1 in a line that hits
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int round = 0; round < 2; round++) begin
+        misses_before = system.slice.misses;
+        for (int way = 0; way < 12; way++) begin
+          ring_and_wait(RING_RD, line_of(set + 1 + pass, pass == 0 ? ~way : 32'hfffffff0 + way));
+        end
+        if (round == 1 && system.slice.misses != misses_before) begin
+          ca_error($sformatf("set %0d of high tags missed %0d lines on the second pass", set + 1 + pass,
+                             system.slice.misses - misses_before));
+        end
+      end
+    end
+    drain(2000);
 
     // Single tag error, stuck: every lookup of the set corrects and counts
     cfg_write(REG_INJECT_SET, set);
@@ -1481,16 +1713,17 @@ module tb_adamite_ca;
     $display("NOTE run %s, seed %0d, period %0d ps", test_name, seed, period_ps);
 
     case (test_name)
-      "latency":  run_latency();
-      "workload": run_workload();
-      "wbvictim": run_wbvictim();
-      "conflict": run_conflict();
-      "errors":   run_errors();
-      "reset":    run_reset();
-      "config":   run_config();
-      "stress":   run_random(6000, 1);
-      "random":   run_random(5000, 0);
-      default:    ca_error($sformatf("no run named %s", test_name));
+      "latency":     run_latency();
+      "workload":    run_workload();
+      "wbvictim":    run_wbvictim();
+      "conflict":    run_conflict();
+      "replacement": run_replacement();
+      "errors":      run_errors();
+      "reset":       run_reset();
+      "config":      run_config();
+      "stress":      run_random(6000, 1);
+      "random":      run_random(5000, 0);
+      default:       ca_error($sformatf("no run named %s", test_name));
     endcase
     drain(8000);
 
