@@ -207,7 +207,8 @@ Each resolution below was checked against the RTL.
        written and its entry has ended. A ring read to a set with all 12
        ways locked moves to a retry place and is tried again.
      - Pipeline model (no double allocation). ``conflict`` run with 13
-       ownership misses to one set.
+       ownership misses to one set. ``replacement`` run, in which three
+       misses in flight in one set must each take the next unlocked way.
    * - S4
      - A replay after a tag error uses a tag word saved on its first pass,
        which another lookup to the set has changed in the meantime.
@@ -339,8 +340,9 @@ were already handled by the design, and three are open.
      - medium
      - Fixed. Such a read, or one whose set has all ways locked, moves into
        one of two retry places, and requests to one line keep their order.
-     - Case file ``review/V8.txt``, not yet a testbench run. ``random``
-       runs, whose ring requests share a pool of 40 lines.
+     - ``latency`` run, in which a hit behind a read parked on its line's
+       miss must answer within 40 cycles (11 measured). Case file
+       ``review/V8.txt``.
    * - V9
      - A stream of ring hits to different sets gets one hit every 3 cycles
        (93 cycles for 32 hits), where the read-data channel carries one
@@ -598,8 +600,8 @@ the testbench itself, and B9 a fault of the mutant check's tools.
      - medium
      - The RTL writes the replacement data and masks with shifts, the same
        function. Unit tests and the testbench give the same results.
-     - Mutant check. ``conflict`` run, whose replacement history is
-       compared across four sets.
+     - Mutant check. ``replacement`` run, which predicts every victim from
+       the replacement rules.
 
 6. Faults found in synthesis and layout
 =======================================

@@ -1088,35 +1088,40 @@ Adamite-CA interface datasheet, with a reference model of the slice and a
 model of the home and the three peers. Each run ends with a pass or fail
 line. The runs are listed below.
 
-==============  ==================================================================
-Run             Covers
-==============  ==================================================================
-``latency``     The three latency bounds, worst over uncontended ring hits to
-                lines in E, M, F and S and snoops to lines in every state, with
-                the design's figures checked exactly
-``workload``    Sustained clean-victim ``RD`` misses, miss bandwidth and power
-                activity
-``conflict``    Snoops against a ring miss at each relative cycle, snoops to a
-                modified victim at each offset, ``force_ack``, upgrade of an S
-                line against SnpInvOwn, snoops from four cycles before to eight
-                after a fill's data, every entry answering each kind of
-                Cmp_Fwd, a second peer's snoop about the home's Cmp to an
-                AckCnflt at every entry, replacement history compared across
-                four sets, 13 ownership misses to one set
-``errors``      Single and double tag and data errors by injection, stuck tag
-                bits in the tag, state and check field of every way and in
-                every bit of one way's word, counters read back
-``reset``       Reset alone with a request waiting for initialization to end,
-                credit pulses during reset, resets in mid-traffic with a
-                half-sent line and credits held, and a reset that cuts a data
-                message to the block
-``stress``      Misses held with no snoop credit, then back-pressure and zero
-                credits on every class for long spells
-``config``      Every register, reserved request codes, ``STATUS`` with a miss
-                in flight, and writes in mid-traffic
-``wbvictim``    Misses with modified victims, rate reported
-``random``      Random traffic from the cores and the peers, seeds 1 to 3
-==============  ==================================================================
+===============  ==================================================================
+Run              Covers
+===============  ==================================================================
+``latency``      The three latency bounds, worst over uncontended ring hits to
+                 lines in E, M, F and S and snoops to lines in every state, with
+                 the design's figures checked exactly, and a hit behind a read
+                 parked on its line's miss, which must answer within 40 cycles
+``workload``     Sustained clean-victim ``RD`` misses, miss bandwidth and power
+                 activity
+``conflict``     Snoops against a ring miss at each relative cycle, snoops to a
+                 modified victim at each offset, ``force_ack``, upgrade of an S
+                 line against SnpInvOwn, snoops from four cycles before to eight
+                 after a fill's data, every entry answering each kind of
+                 Cmp_Fwd, a second peer's snoop about the home's Cmp to an
+                 AckCnflt at every entry, replacement history compared across
+                 four sets, 13 ownership misses to one set
+``errors``       Single and double tag and data errors by injection, stuck tag
+                 bits in the tag, state and check field of every way and in
+                 every bit of one way's word, tags of mostly ones, counters
+                 read back
+``replacement``  Every victim predicted from the replacement rules in six sets,
+                 three misses in flight in one set, and a ``WB`` upgrade of an F
+                 line waiting for an entry while a peer's snoop reads the line
+``reset``        Reset alone with a request waiting for initialization to end,
+                 credit pulses during reset, resets in mid-traffic with a
+                 half-sent line and credits held, and a reset that cuts a data
+                 message to the block
+``stress``       Misses held with no snoop credit, then back-pressure and zero
+                 credits on every class for long spells
+``config``       Every register, reserved request codes, ``STATUS`` with a miss
+                 in flight, and writes in mid-traffic
+``wbvictim``     Misses with modified victims, rate reported
+``random``       Random traffic from the cores and the peers, seeds 1 to 3
+===============  ==================================================================
 
 10.2 Protocol models
 --------------------
@@ -1201,11 +1206,11 @@ that cannot run counts as failed.
 10.5 Figures
 ------------
 
-The figures are filled from the runs as the design closes, and each measured
-figure names the run that gave it. The testbench's runs were made at
-059b8bf, whose RTL is that of 18d2683, with the default of 8 tracker
-entries, and all 11 runs passed. Layout runs are described in ``runs/``.
-Each layout figure below names the entry count of its design. The
+The figures are filled from the runs as the design closes, and each
+measured figure names the run that gave it. The testbench's runs were made
+at c8832e9 with the default of 8 tracker entries, and all 12 runs passed.
+Layout runs are described in ``runs/``. Each layout figure below names the
+entry count of its design. The
 modified-victim rate is bound by the entries, because each such miss holds
 two, and not by the link. Every timing figure rests on the typical-only
 macro views and is an estimate, and those before detailed routing also
