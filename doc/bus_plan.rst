@@ -120,12 +120,12 @@ Allocated line address            40      156.6   M3 42%, M2 35%  623        Non
 Line check bits                   20      269.1   M6 33%, M5 19%  87         None      9.2         90.0
 ================================  ======  ======  ==============  =========  ========  ==========  ==========
 
-Fifteen buses have a negative stage slack. Several of them share their worst
-end point (the tag words and the link's data queue), and on six of them the
-bus's own paths meet timing. On every failing path that section 10 lists,
-the launching register's clock arrives later than the capturing register's,
-or the port register's clock earlier than the mean that the port budget
-counts from, by more than the miss.
+Fifteen buses have a negative stage slack, and on six of them the bus's own
+paths meet timing. Their failing paths are described in their own sections,
+and section 10 lists them. On every failing path that section 10 lists, the
+launching clock arrives later than the capturing one, or the port register's
+clock earlier than the mean that the port budget counts from, by more than
+the miss.
 
 3. Ring through buses
 =====================
@@ -139,10 +139,10 @@ side, a stage has 769 - 350 - 23 = 396 ps inside it.
 
 The 576 station registers fill the channel beside the middle row, 83 um
 tall, and a bit's register need not be level with its pins. In run d8590c7
-the eastbound registers stand a median 16.7 um and at most
-81.0 um above or below their pins (westbound 15.6 and 76.2 um), and a bit
-climbs that height on the way in and again on the way out. Both buses
-therefore measure about 630 um against the 477 um die.
+the eastbound registers stand a median 16.7 um and at most 81.0 um above or
+below their pins (westbound 15.6 and 76.2 um), and a bit climbs that height
+on the way in and again on the way out. Both buses therefore measure about
+630 um against the 477 um die.
 
 3.1 Ring eastbound
 ------------------
@@ -168,10 +168,7 @@ Stage slack                 West 3.6 ps, east 13.9 ps
 ------------------
 
 The table gives the westbound bus, ``ring_w_in`` to ``ring_w_out``, in run
-d8590c7. Its long stage is the west one, from the station to the west edge,
-which misses at 3 of its 288 end points. On the worst of them
-(``ring_w_out[18]``) the station's clock arrives 26.6 ps after the mean
-arrival that the port budget counts from, which is more than the miss.
+d8590c7. Its long stage is the west one, from the station to the west edge.
 
 ==========================  ====================================================
 Item                        Value
@@ -187,8 +184,13 @@ Longest net                 134.9 um
 Stage slack                 East 35.5 ps, west -22.8 ps at 3 end points
 ==========================  ====================================================
 
+The worst path of the westbound bus's west stage runs from
+``u_station.ring_w_out[18]`` to ``ring_w_out[18]`` through 6 cells, and the
+launching register's clock arrives 26.6 ps after the mean arrival that the
+output budget counts from.
+
 The specification plans repeaters at most 81.62 um apart. The longest net of
-both buses spans about 135 um, so some repeaters stand farther apart than
+both buses spans about 137 um, so some repeaters stand farther apart than
 planned.
 
 4. Data array buses
@@ -243,9 +245,10 @@ Longest net                 105.7 um
 Stage slack                 -29.7 ps at 13 end points
 ==========================  ====================================================
 
-The worst path runs from ``u_data_array.column_head_2[75]`` through 12 cells
-of the syndrome tree to ``u_data_out.upper_syndrome[4]``. The head's clock
-arrives 53.5 ps after the syndrome register's.
+The worst path of the column heads runs from
+``u_data_array.column_head_2[75]`` to ``u_data_out.upper_syndrome[4]``
+through 12 cells, and the launching clock arrives 53.5 ps after the
+capturing one.
 
 4.3 Write data
 --------------
@@ -266,9 +269,8 @@ Longest net (um)            275.0                       295.0
 Stage slack (ps)            54.6 (e)                    62.2 (e)
 ==========================  ==========================  ==========================
 
-The longest net of each half reaches a sink 275 um (lower) and 295 um
-(upper) from its driver, so that bit has no repeater over the height of the
-field.
+The longest net of each half reaches a sink 275.0 um (lower) and 295.0 um
+(upper) from its driver, against the 252 um height of the field.
 
 4.4 Set index, write enables and access strobes
 -----------------------------------------------
@@ -316,10 +318,9 @@ Longest net                 128.6 um
 Stage slack                 -40.8 ps (e) at 520 end points
 ==========================  ====================================================
 
-The worst path runs from tag macro 0 to ``u_lookup.word[0][44]``. The
-macro's clock arrives at 421.6 ps and the register's at 342.7 ps, so the
-stage loses 79 ps to the clock before it starts. The macro's read then takes
-239.8 ps, and the check logic (16 cells with their wires) 455.8 ps.
+The worst path of the tag read data runs from ``u_lookup.u_tag_0.u_macro``
+to ``u_lookup.word[0][44]`` through 16 cells, and the launching clock
+arrives 78.9 ps after the capturing one. The macro's read takes 239.8 ps.
 
 5.2 Compare tag and error injection
 -----------------------------------
@@ -327,8 +328,8 @@ stage loses 79 ps to the clock before it starts. The macro's read then takes
 The request's tag in the lookup's stage 1 register (``u_lookup.stage1``) and
 the tag error injection word (``u_lookup.inject_word``) are both spread
 along the tag row to the check and compare logic of all twelve ways. They
-end at the corrected words and the check results, and share the worst end
-point of the tag read data. The table gives both buses in run d8590c7.
+end at the corrected words and the check results. The table gives both buses
+in run d8590c7.
 
 ==========================  ==========================  ==========================
 Item                        Compare tag                 Error injection
@@ -343,8 +344,12 @@ Stage slack (ps)            -40.8 (e), 521 end points   -40.8 (e), 521 end point
 Bus path slack (ps)         -5.7                        9.4
 ==========================  ==========================  ==========================
 
-The compare tag's own path misses too, with -5.7 ps at
-``u_lookup.word[3][41]``.
+The worst path of the compare tag is the one of the tag read data above. The
+compare tag's own worst path, at -5.7 ps, runs from ``u_lookup.stage1[5]``
+to ``u_lookup.word[3][41]`` through 21 cells, and the launching clock
+arrives 47.6 ps after the capturing one. The worst path of the error
+injection is the one of the tag read data above. It enters beside the bus,
+whose own paths arrive with 9.4 ps to spare.
 
 5.3 Tag write word and set index
 --------------------------------
@@ -366,9 +371,10 @@ Longest net (um)            124.6                       105.3
 Stage slack (ps)            -21.8 (e), 11 end points    5.6 (e)
 ==========================  ==========================  ==========================
 
-The write word misses on a path from the fill queue's issue pointer
-(``u_tracker.u_fill_queue.issue_pointer``) to the write data pins of tag
-macro 1, whose clock arrives 42.9 ps after the pointer's.
+The worst path of the tag write word runs from
+``u_tracker.u_fill_queue.issue_pointer[1]`` to ``u_lookup.u_tag_1.u_macro``
+through 16 cells, 5 of them hold buffers or delay cells that add 203.5 ps,
+and the launching clock arrives 42.9 ps after the capturing one.
 
 5.4 Hit words and victim choice
 -------------------------------
@@ -394,10 +400,13 @@ Stage slack (ps)            -10.6, 1 end point          -0.5 (e), 1 end point
 Bus path slack (ps)         9.8                         -0.5 (e)
 ==========================  ==========================  ==========================
 
-The hit words miss on a path from ``u_tracker.reader_active``, whose clock
-arrives 51.4 ps after the stage 3 register's, while the words themselves
-arrive with 9.8 ps to spare. The victim choice misses from the replacement
-macro, whose clock arrives 70.9 ps after the victim way register's.
+The worst path of the hit words runs from ``u_tracker.reader_active`` to
+``u_lookup.stage3[172]`` through 23 cells, and the launching clock arrives
+51.4 ps after the capturing one. It enters beside the bus, whose own paths
+arrive with 9.8 ps to spare. The worst path of the victim choice runs from
+``u_lookup.u_repl.u_macro`` to ``u_lookup.victim_way[3]`` through 13 cells,
+and the launching clock arrives 70.9 ps after the capturing one. The macro's
+read takes 239.8 ps.
 
 6. Link buses
 =============
@@ -425,10 +434,10 @@ Stage slack                 Port -33.6 ps at 80 end points, queue 7.9 ps
                             (bus path 165.4 ps)
 ==========================  ====================================================
 
-The port stage has 31.7 um of wire, which costs little. On its worst path
-(``lnk_rx_flit[22]``) three hold buffers and a delay cell add 175.8 ps, and
-the port register's clock arrives 62.9 ps before the mean arrival that the
-500 ps input budget counts from.
+The worst path of the receive flit's port stage runs from
+``lnk_rx_flit[22]`` to ``u_link.rx_flit[22]`` through 5 cells, 4 of them
+hold buffers or delay cells that add 175.8 ps, and the port register's clock
+arrives 62.9 ps before the mean arrival that the input budget counts from.
 
 6.2 Link transmit flit
 ----------------------
@@ -453,11 +462,10 @@ Stage slack                 Queue -30.9 ps at 41 end points (bus path 50.8 ps),
                             port 13.6 ps
 ==========================  ====================================================
 
-The queue stage misses on a path of 21 cells from a tracker entry's valid
-bit (``u_tracker.g_entry[3].u_entry.valid``) through the choice of the next
-message into the flit multiplexer, and the entry's clock arrives 78.0 ps
-after the port register's. The flit itself arrives from the queue heads with
-50.8 ps to spare.
+The worst path of the transmit flit's queue stage runs from
+``u_tracker.g_entry[3].u_entry.valid`` to ``u_link.lnk_tx_flit[3]`` through
+21 cells, and the launching clock arrives 78.0 ps after the capturing one.
+It enters beside the bus, whose own paths arrive with 50.8 ps to spare.
 
 6.3 Home and snoop messages
 ---------------------------
@@ -505,10 +513,6 @@ Stage slack                 Port 5.9 ps (bus path 56.5 ps), array 0.0 ps
                             (bus path 52.4 ps)
 ==========================  ====================================================
 
-The array stage's worst path comes from the beat select
-(``u_ring.read_line``) and meets timing with no margin. The data has 52.4 ps
-to spare.
-
 7.2 Ring-stop read data
 -----------------------
 
@@ -531,9 +535,9 @@ Longest net                 129.4 um
 Stage slack                 Queue -21.1 ps at 15 end points, port 132.0 ps
 ==========================  ====================================================
 
-The queue stage carries the correction over 425 um of wire and misses on the
-data path itself. The data-out register's clock arrives 91.9 ps after the
-queue's.
+The worst path of the read data's queue stage runs from
+``u_data_array.read_data[446]`` to ``u_ring.u_read_data.head[190]`` through
+12 cells, and the launching clock arrives 91.9 ps after the capturing one.
 
 7.3 Ring-stop request
 ---------------------
@@ -557,11 +561,15 @@ Stage slack                 Port -3.8 ps at 7 end points (bus path 27.9 ps),
                             lookup -35.3 ps at 9 end points (bus path 50.7 ps)
 ==========================  ====================================================
 
-Both stages miss on side inputs. The port stage misses on a path from
-``u_tracker.reader_active`` into the queue, and the lookup stage on a path
-of 19 cells from the fill queue's issue pointer
-(``u_tracker.u_fill_queue.issue_pointer``) into the lookup's stage 1
-register, whose clock arrives 65.6 ps before the pointer's.
+The worst path of the request's port stage runs from
+``u_tracker.reader_active`` to ``u_ring.u_request.head[43]`` through 22
+cells, and the launching clock arrives 45.1 ps after the capturing one. It
+enters beside the bus, whose own paths arrive with 27.9 ps to spare. The
+worst path of the request's lookup stage runs from
+``u_tracker.u_fill_queue.issue_pointer[0]`` to ``u_lookup.stage1[82]``
+through 19 cells, and the launching clock arrives 65.6 ps after the
+capturing one. It enters beside the bus, whose own paths arrive with 50.7 ps
+to spare.
 
 7.4 Ring-stop responses
 -----------------------
@@ -635,10 +643,11 @@ Stage slack (ps)            0.4                         -28.9, 8 end points
 Bus path slack (ps)         249.1                       234.5
 ==========================  ==========================  ==========================
 
-The data flit misses on the entry select, on a path of 26 cells from an
-entry's writeback bit (``u_tracker.g_entry[6].u_entry.writeback``), whose
-clock arrives 38.3 ps after the flit register's. The data arrives with
-234.5 ps to spare.
+The worst path of the line to the data flit runs from
+``u_tracker.g_entry[6].u_entry.writeback`` to ``u_tracker.drs_flit[52]``
+through 26 cells, 2 of them hold buffers or delay cells that add 69.1 ps,
+and the launching clock arrives 38.3 ps after the capturing one. It enters
+beside the bus, whose own paths arrive with 234.5 ps to spare.
 
 8.3 Fill data
 -------------
@@ -657,9 +666,6 @@ Repeaters                   1,672, and 1,057 other cells
 Longest net                 138.2 um
 Stage slack                 0.0 ps (bus path 113.1 ps)
 ==========================  ====================================================
-
-Its worst end point is that of the ring-stop write data, reached from the
-beat select (section 7.1).
 
 8.4 Data flits to the link
 --------------------------
@@ -682,9 +688,12 @@ Stage slack (ps)            -12.8, 2 end points         -12.8, 2 end points
 Bus path slack (ps)         -12.8                       109.9
 ==========================  ==========================  ==========================
 
-Both share their worst end point, which the read data misses on its own path
-over 365 um. The data-out register's clock arrives 78.5 ps after the
-queue's.
+The worst path of the read data flit runs from
+``u_data_array.read_data[477]`` to ``u_link.u_tx_drs.head[221]`` through 12
+cells, one of them a hold buffer or delay cell that adds 32.7 ps, and the
+launching clock arrives 78.5 ps after the capturing one. The worst path of
+the tracker data flit is the one of the read data flit above. It enters
+beside the bus, whose own paths arrive with 109.9 ps to spare.
 
 8.5 Victim data
 ---------------
@@ -781,34 +790,41 @@ End                                            Pins  Longest (um)  Farthest star
 10. Open items
 ==============
 
-The table lists what misses in run d8590c7 and what the report does not
-check.
+The table lists what misses in run d8590c7, with the start of the worst path
+where it enters beside the bus, and what the report does not check.
 
 ==================================  ==============================================
 Item                                State
 ==================================  ==============================================
-Tag words (read, compare, inject)   -40.8 ps (e) from tag macro 0, the compare
-                                    tag's own path -5.7 ps
-Ring-stop request, lookup stage     -35.3 ps from the fill queue's issue pointer
-Link receive, port stage            -33.6 ps, 80 end points
-Link transmit, queue stage          -30.9 ps from a tracker entry's valid bit,
-                                    41 end points
-Column heads to data-out            -29.7 ps into the syndromes, 13 end points
-Line buffers to data flit           -28.9 ps from an entry's writeback bit,
-                                    8 end points
-Ring westbound, west stage          -22.8 ps, 3 end points
-Tag write word                      -21.8 ps (e) from the fill queue's issue
-                                    pointer
-Ring-stop read, queue stage         -21.1 ps on the data path
-Link data queue                     -12.8 ps on the read data's own path
-Hit words to stage 3                -10.6 ps from ``u_tracker.reader_active``
-Ring-stop request, port stage       -3.8 ps from ``u_tracker.reader_active``
-Victim choice                       -0.5 ps (e) from the replacement macro
+Compare tag                         -40.8 ps (e) at 521 end points, from
+                                    ``u_lookup.u_tag_0.u_macro``
+Tag error injection                 -40.8 ps (e) at 521 end points, from
+                                    ``u_lookup.u_tag_0.u_macro``
+Tag read data                       -40.8 ps (e) at 520 end points
+Ring-stop request, lookup stage     -35.3 ps at 9 end points, from
+                                    ``u_tracker.u_fill_queue.issue_pointer``
+Link receive flit, port stage       -33.6 ps at 80 end points
+Link transmit flit, queue stage     -30.9 ps at 41 end points, from
+                                    ``u_tracker.g_entry.u_entry.valid``
+Column heads to data-out            -29.7 ps at 13 end points
+Line buffers to data flit           -28.9 ps at 8 end points, from
+                                    ``u_tracker.g_entry.u_entry.writeback``
+Ring westbound, west stage          -22.8 ps at 3 end points
+Tag write word                      -21.8 ps (e) at 11 end points
+Ring-stop read data, queue stage    -21.1 ps at 15 end points
+Data flit to link data queue        -12.8 ps at 2 end points, from
+                                    ``u_data_array.read_data``
+Read data to link data queue        -12.8 ps at 2 end points
+Hit words to stage 3                -10.6 ps at 1 end point, from
+                                    ``u_tracker.reader_active``
+Ring-stop request, port stage       -3.8 ps at 7 end points, from
+                                    ``u_tracker.reader_active``
+Victim choice                       -0.5 ps (e) at 1 end point
 Hold and the fast corner            Not reported by the bus report
-Queue stages inside a station       Storage to head of the ring-stop read queue
-                                    is not reported as a stage
-Repeater spacing                    Longest ring net about 135 um against the
-                                    81.62 um planned
+Queue stages inside a station       Storage to head of the ring-stop read queue is
+                                    not reported as a stage
+Repeater spacing                    Longest ring net 137 um against the 81.62 um
+                                    planned
 ==================================  ==============================================
 
 ``make bus-report`` therefore fails on this run, on the stage slack rule.
