@@ -16,6 +16,9 @@ run_synthesis = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1
 LAYOUT_TOOL   = laypnr
 run_layout    = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(1) $(2) > /dev/null
 
+# Procedures that hold laypnr's own commands, which the layout scripts call
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
