@@ -31,7 +31,7 @@ EQUIV_WALL_SECONDS      = 1200
 # Stitch stage
 # ============================================================================
 STITCH_VARS = SCAN_CHAINS SCAN_LANE_WIDTH SCAN_ENABLE_FANOUT
-STITCH_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/scan_procs.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl
+STITCH_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/scan_procs.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl $(LAYOUT_HOOKS)
 
 $(eval $(call stamp_rule,stitch,$(B)/3_place.odb $(FUNC_SDC) $(STITCH_SCRIPTS),$(LIBRARY_VARS) $(STITCH_VARS)))
 $(eval $(call layout_stage,stitch,flow/scripts/scan_stitch.tcl,$(B)/3_place.odb,$(B)/3_2_stitch.odb))

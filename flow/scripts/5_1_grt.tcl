@@ -4,6 +4,7 @@
 
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -82,7 +83,9 @@ report_worst_slack -max -digits 1  > $reports/5_1_grt_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/5_1_grt_before_repair.txt
 
 global_route -start_incremental
-repair_design
+# The scan enable tree, constant under the functional constraints, is
+# repaired for slew on the routed estimates too.
+repair_case_port_nets
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(GRT_HOLD_MARGIN)
 detailed_placement

@@ -4,6 +4,7 @@
 
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -168,7 +169,8 @@ puts "eco: $resized slow repeaters made larger"
 # ============================================================================
 # The margins leave room for the sign-off extraction's corners, which put
 # maximum RC on setup and minimum RC on hold.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+repair_setup_in_place $::env(ECO_SETUP_MARGIN)
+repair_case_port_nets
 repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -16,6 +16,7 @@ set reports $::env(REPORT_DIR)
 set chains  $::env(SCAN_CHAINS)
 
 source flow/scripts/scan_procs.tcl
+source $::env(LAYOUT_HOOKS)
 
 # ============================================================================
 # Strips
@@ -180,10 +181,10 @@ puts "scan_stitch: $flop_count flops in $chains chains, $tie_cells_removed tie c
 # ============================================================================
 # The new scan nets include long runs from the south pins to the strips.
 # The scan enable is held by case analysis in the functional constraints, so
-# its tree is built or mended only under -case_ports. Hold on the shift
+# its tree is built or mended by the repair of such nets. Hold on the shift
 # paths is repaired after the clock tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_case_port_nets
 detailed_placement
 check_placement
 global_connect
