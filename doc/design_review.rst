@@ -758,3 +758,11 @@ reports. G6, G10 and G16 are open.
      - medium
      - Open. The report has not been run again since.
      - ``make clock-report`` on the routed layout.
+   * - G17
+     - In the first full sign-off run, the scan enable tree missed the
+       320 ps slew limit on 92 of its pins and buffers, by up to 120 ps.
+     - medium
+     - The scan enable tree is also repaired for slew at global route and
+       in the timing ECO.
+     - The sign-off command's electrical checks. No record of that sign-off
+       run is kept yet.
