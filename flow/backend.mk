@@ -93,7 +93,7 @@ $(eval $(call layout_stage,cts,flow/scripts/4_cts.tcl,$(CTS_INPUT),$(B)/4_cts.od
 
 $(SCAN_ORDER_FILE): $(B)/4_cts.odb ;
 
-$(eval $(call stamp_rule,grt,$(B)/4_cts.odb flow/scripts/5_1_grt.tcl $(LAYOUT_HOOKS),$(GRT_VARS)))
+$(eval $(call stamp_rule,grt,$(B)/4_cts.odb $(FUNC_SDC) flow/scripts/5_1_grt.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl $(LAYOUT_HOOKS),$(GRT_VARS)))
 $(eval $(call layout_stage,grt,flow/scripts/5_1_grt.tcl,$(B)/4_cts.odb,$(B)/5_1_grt.odb))
 
 $(eval $(call stamp_rule,route,$(B)/5_1_grt.odb flow/scripts/5_2_route.tcl,$(ROUTE_VARS)))

@@ -83,9 +83,7 @@ report_worst_slack -max -digits 1  > $reports/5_1_grt_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/5_1_grt_before_repair.txt
 
 global_route -start_incremental
-# The scan enable tree, constant under the functional constraints, is
-# repaired for slew on the routed estimates too.
-repair_case_port_nets
+repair_with_scan_enable_free
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(GRT_HOLD_MARGIN)
 detailed_placement

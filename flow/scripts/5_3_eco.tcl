@@ -170,7 +170,7 @@ puts "eco: $resized slow repeaters made larger"
 # The margins leave room for the sign-off extraction's corners, which put
 # maximum RC on setup and minimum RC on hold.
 repair_setup_in_place $::env(ECO_SETUP_MARGIN)
-repair_case_port_nets
+repair_with_scan_enable_free
 repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement

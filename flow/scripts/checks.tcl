@@ -16,3 +16,12 @@ proc check_supply_pins {stage} {
         error "$stage: [llength $unpowered] supply pins unconnected, such as [lrange $unpowered 0 4]"
     }
 }
+
+# Sign-off checks slew on the nets that case analysis holds constant, which
+# repair otherwise passes over, so the scan enable tree is repaired with its
+# case lifted for the time of the repair.
+proc repair_with_scan_enable_free {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
