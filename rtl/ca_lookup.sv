@@ -161,10 +161,15 @@ module ca_lookup
   logic              stage2_place;
   logic [7:0]        ring_set;
 
+  // The retry choice is registered from the next state of its inputs,
+  // which keeps it off the path from the issue to the tag macros
+  logic retry_select_held;
+  logic retry_place_held;
+
   assign head_replay  = ring_replay && !replay_from_retry;
   assign retry_replay = ring_replay && replay_from_retry;
-  assign retry_select = retry_replay || !head_replay && retry_due;
-  assign retry_place  = retry_replay ? replay_place : retry_due_place;
+  assign retry_select = retry_select_held;
+  assign retry_place  = retry_place_held;
   assign ring_set     = retry_select ? place_line[retry_place][7:0] : request[13:6];
 
   ca_lookup_arbiter u_arbiter (
@@ -1123,6 +1128,37 @@ module ca_lookup
     end
   end
 
+  logic ring_replay_next;
+  logic replay_from_retry_next;
+  logic replay_place_next;
+  logic retry_due_next;
+  logic retry_due_place_next;
+  logic retry_replay_next;
+
+  always_comb begin
+    ring_replay_next       = ring_replay;
+    replay_from_retry_next = replay_from_retry;
+    replay_place_next      = replay_place;
+    if (stage2.valid && stage2.source == SOURCE_RING) begin
+      ring_replay_next       = error_rewrite;
+      replay_from_retry_next = stage2_retry;
+      replay_place_next      = stage2_place;
+    end
+    retry_due_next       = place_due != '0;
+    retry_due_place_next = place_due == '1 ? place_order : place_due[1];
+    retry_replay_next    = ring_replay_next && replay_from_retry_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_select_held <= 1'b0;
+      retry_place_held  <= 1'b0;
+    end else begin
+      retry_select_held <= retry_replay_next || !(ring_replay_next && !replay_from_retry_next) && retry_due_next;
+      retry_place_held  <= retry_replay_next ? replay_place_next : retry_due_place_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       place_valid     <= '0;
@@ -1244,6 +1280,9 @@ module ca_lookup
   hit_flags_match:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stage2.valid && hit && !tag_error |-> hit_owned == (hit_state == STATE_M || hit_state == STATE_E)
                                        && hit_forwards == (hit_state == STATE_M || hit_state == STATE_F));
+  retry_choice_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    retry_select == (retry_replay || !head_replay && retry_due)
+    && (!retry_select || retry_place == (retry_replay ? replay_place : retry_due_place)));
   victim_flag_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stage2.valid && !tag_error |-> victim_modified == (victim_word[STATE_LSB +: 3] == STATE_M));
 
