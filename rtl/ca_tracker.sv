@@ -646,18 +646,25 @@ module ca_tracker
 
   assign writer = reader_entry;
 
-  always_comb begin
-    writer_line    = '0;
-    writer_state   = '0;
-    writer_way     = '0;
-    writer_opcode  = '0;
-    writer_ring_id = '0;
-    for (int entry = 0; entry < N; entry++) begin
-      writer_line    |= reader_select[entry] ? entry_line[entry] : '0;
-      writer_state   |= reader_select[entry] ? installed_state[entry] : '0;
-      writer_way     |= reader_select[entry] ? way[entry] : '0;
-      writer_opcode  |= reader_select[entry] ? opcode[entry] : '0;
-      writer_ring_id |= reader_select[entry] ? ring_id[entry] : '0;
+  // The copied entry's fields are registered as the copy starts, so that
+  // the fill queue's new tag check and slot fields come from flip-flops
+  // when the upper half is written in the next cycle.
+  always_ff @(posedge clk) begin
+    if (start_copy) begin
+      writer_line    <= '0;
+      writer_state   <= '0;
+      writer_way     <= '0;
+      writer_opcode  <= '0;
+      writer_ring_id <= '0;
+      for (int entry = 0; entry < N; entry++) begin
+        if (copy_select[entry]) begin
+          writer_line    <= entry_line[entry];
+          writer_state   <= installed_state[entry];
+          writer_way     <= way[entry];
+          writer_opcode  <= opcode[entry];
+          writer_ring_id <= ring_id[entry];
+        end
+      end
     end
   end
 
@@ -832,5 +839,15 @@ module ca_tracker
   end
 
   assign tracker_idle = valid == '0 && fill_empty;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  writer_fields_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    reader_active && !reader_message |-> writer_line == entry_line[reader_entry]
+                                         && writer_state == installed_state[reader_entry]
+                                         && writer_way == way[reader_entry]
+                                         && writer_opcode == opcode[reader_entry]
+                                         && writer_ring_id == ring_id[reader_entry]);
 
 endmodule
