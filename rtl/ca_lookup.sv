@@ -488,7 +488,10 @@ module ca_lookup
 
   // Tag error injection, bits 41:0 of the word only, decoded a cycle ahead
   logic [63:0] inject_bits;
+  logic [6:0]  inject_bits_check;
   logic [63:0] inject_word;
+  logic [6:0]  inject_syndrome;
+  logic        inject_parity;
   logic [11:0] inject_way;
   logic [11:0] inject_data_way;
   logic        inject_data_set;
@@ -501,8 +504,15 @@ module ca_lookup
     inject_bits[63:42] = '0;
   end
 
+  ca_secded_tag_encode u_encode_inject (
+    .data  (inject_bits[34:0]),
+    .check (inject_bits_check)
+  );
+
   always_ff @(posedge clk) begin
-    inject_word <= inject_bits;
+    inject_word     <= inject_bits;
+    inject_syndrome <= inject_bits_check ^ inject_bits[TAG_CHECK_LSB +: 7];
+    inject_parity   <= ^inject_bits[TAG_CHECK_LSB + 6:0];
     inject_way      <= inject_ctrl[0] ? 12'(16'(1) << inject_ctrl[6:3]) : '0;
     inject_data_way <= inject_ctrl[1] ? 12'(16'(1) << inject_ctrl[6:3]) : '0;
     inject_data_set <= inject_tag_set;
@@ -525,17 +535,23 @@ module ca_lookup
   logic [11:0] way_erroneous;
   logic [63:0] checked_word [WAYS];
   logic [6:0]  way_syndrome [WAYS];
+  logic [11:0] way_inject;
+
+  assign way_inject = inject_tag_set && !stage1.replay ? inject_way : '0;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_check
     ca_tag_check u_check (
-      .read_word     (lookup_word[way]),
-      .inject_mask   (inject_way[way] && inject_tag_set && !stage1.replay ? inject_word : '0),
-      .lookup_tag    (stage1.line[39:8]),
-      .hit           (way_hit[way]),
-      .correctable   (way_correctable[way]),
-      .erroneous     (way_erroneous[way]),
-      .checked_word  (checked_word[way]),
-      .syndrome      (way_syndrome[way])
+      .read_word       (lookup_word[way]),
+      .macro_word      (tag_read_word[way][TAG_CHECK_LSB + 6:0]),
+      .inject_mask     (way_inject[way] ? inject_word : '0),
+      .inject_syndrome (way_inject[way] ? inject_syndrome : '0),
+      .inject_parity   (way_inject[way] && inject_parity),
+      .lookup_tag      (stage1.line[39:8]),
+      .hit             (way_hit[way]),
+      .correctable     (way_correctable[way]),
+      .erroneous       (way_erroneous[way]),
+      .checked_word    (checked_word[way]),
+      .syndrome        (way_syndrome[way])
     );
   end
 

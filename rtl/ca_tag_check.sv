@@ -4,7 +4,10 @@
 
 module ca_tag_check (
   input  logic [63:0] read_word,
+  input  logic [41:0] macro_word,
   input  logic [63:0] inject_mask,
+  input  logic [6:0]  inject_syndrome,
+  input  logic        inject_parity,
   input  logic [31:0] lookup_tag,
   output logic        hit,
   output logic        correctable,
@@ -19,8 +22,11 @@ module ca_tag_check (
 
   assign checked_word = read_word ^ inject_mask;
 
+  // The flags are taken from the macro's word, since a replay ignores them.
+  // The code is linear, so an injected error enters as the syndrome and
+  // parity of its mask, and the check tree starts at the macro pins.
   ca_secded_tag_encode u_encode (
-    .data  (checked_word[34:0]),
+    .data  (macro_word[34:0]),
     .check (expected)
   );
 
@@ -29,9 +35,9 @@ module ca_tag_check (
   // the parity of the word's 42 code bits, which is taken from the word
   // directly to keep it shallow. The word is corrected after A2, where only
   // a rewrite needs it.
-  assign syndrome    = expected ^ checked_word[TAG_CHECK_LSB +: 7];
+  assign syndrome    = expected ^ macro_word[TAG_CHECK_LSB +: 7] ^ inject_syndrome;
   assign erroneous   = syndrome != '0;
-  assign correctable = ^checked_word[TAG_CHECK_LSB + 6:0];
+  assign correctable = ^macro_word[TAG_CHECK_LSB + 6:0] ^ inject_parity;
 
   // The compare runs on the raw word, beside the check
   assign hit = checked_word[TAG_LSB +: 32] == lookup_tag && checked_word[STATE_LSB +: 3] != STATE_I;
