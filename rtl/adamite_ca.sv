@@ -124,6 +124,7 @@ module adamite_ca
   logic [15:0]  cfg_data;
   logic [7:0]   cfg_id;
   logic [1:0]   node_id;
+  logic [1:0]   message_node_id;
   logic [15:0]  inject_ctrl;
   logic [7:0]   inject_set;
   logic         count_tag_ce;
@@ -368,6 +369,18 @@ module adamite_ca
   );
 
   // ==========================================================================
+  // Node number for the message headers
+  // ==========================================================================
+  // The node number is registered again for the tracker and the snoop
+  // responder, whose headers reach the link's transmit register, so that the
+  // configuration register in the ring port stays off that path. NODE is
+  // written only while the tracker is empty and before any link traffic,
+  // so the extra cycle is never seen.
+  always_ff @(posedge clk) begin
+    message_node_id <= node_id;
+  end
+
+  // ==========================================================================
   // Tracker and fill queue
   // ==========================================================================
   ca_tracker #(
@@ -376,7 +389,7 @@ module adamite_ca
     .clk                (clk),
     .rst_n              (tracker_rst_n),
     .scan_en            (scan_en),
-    .node_id            (node_id),
+    .node_id            (message_node_id),
     .match_lookup       (match_lookup),
     .lock_set           (lock_set),
     .match_miss         (match_miss),
@@ -487,7 +500,7 @@ module adamite_ca
   ca_snoop_responder u_snoop (
     .stage3           (stage3),
     .stage4           (stage4),
-    .node_id          (node_id),
+    .node_id          (message_node_id),
     .data_push        (link_data_push),
     .data_flit        (link_data_flit),
     .tracker_drs_push (tracker_drs_push),
