@@ -51,6 +51,117 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # ============================================================================
+# Straps at row ends and over the logic
+# ============================================================================
+# Rows beside a macro run up to 4 um past the last core strap, and before the
+# clock tree a clock gate draws the current of all its registers, up to
+# 0.3 mA, at one point of its rail. Every row end beside a macro gets a pair
+# of M5 straps, and rows that are no channel between two macros get a pair
+# halfway between the core straps. The channels keep the core pitch, because
+# the column buses need their M5 tracks.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set m5    [[ord::get_db_tech] findLayer M5]
+set core  [$block getCoreArea]
+
+set strap_width [expr {round(0.12 * $dbu)}]
+set pair_width  [expr {round((2 * 0.12 + 0.072) * $dbu)}]
+set half_pitch  [expr {round($::env(PDN_STRAP_PITCH_M5) * $dbu / 2)}]
+set row_inset   [expr {round(0.06 * $dbu)}]
+set clearance   [expr {round(0.072 * $dbu)}]
+
+# Each strap set as {x y0 y1}, x at the left edge of its ground strap
+set straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m5} {
+            lappend straps [list [$box xMin] [$box yMin] [$box yMax]]
+        }
+    }
+}
+
+proc clear_of_straps {x y0 y1} {
+    global straps clearance pair_width
+    foreach strap $straps {
+        lassign $strap strap_x strap_y0 strap_y1
+        if {abs($strap_x - $x) < $clearance + $pair_width && $y0 < $strap_y1 && $y1 > $strap_y0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Abutting rows are joined into one run, and each run gets one pair.
+proc add_strap_pair {x spans} {
+    global block dbu m5 straps strap_width pair_width
+    set runs {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span y0 y1
+        if {[llength $runs] && $y0 <= [lindex $runs end 1]} {
+            lset runs end 1 [expr {max($y1, [lindex $runs end 1])}]
+        } else {
+            lappend runs [list $y0 $y1]
+        }
+    }
+    foreach run $runs {
+        lassign $run y0 y1
+        if {![clear_of_straps $x $y0 $y1]} {
+            puts [format "pdn: no strap pair at x %.3f um, y %.2f to %.2f um" \
+                      [expr {double($x) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+            continue
+        }
+        set ground [odb::dbSWire_create [$block findNet VSS] ROUTED]
+        odb::dbSBox_create $ground $m5 $x $y0 [expr {$x + $strap_width}] $y1 STRIPE
+        set power [odb::dbSWire_create [$block findNet VDD] ROUTED]
+        odb::dbSBox_create $power $m5 [expr {$x + $pair_width - $strap_width}] $y0 \
+            [expr {$x + $pair_width}] $y1 STRIPE
+        lappend straps [list $x $y0 $y1]
+    }
+}
+
+set core_straps $straps
+set row_ends   [dict create]
+set logic_rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set span [list [$box yMin] [$box yMax]]
+    if {$x0 != [$core xMin]} {
+        dict lappend row_ends [expr {$x0 + $row_inset}] $span
+    }
+    if {$x1 != [$core xMax]} {
+        dict lappend row_ends [expr {$x1 - $row_inset - $pair_width}] $span
+    }
+    if {$x0 != [$core xMin] && $x1 != [$core xMax]} {
+        continue
+    }
+    foreach strap $core_straps {
+        set x [expr {[lindex $strap 0] + $half_pitch}]
+        if {$x >= $x0 + $row_inset && $x + $pair_width <= $x1 - $row_inset} {
+            dict lappend logic_rows $x $span
+        }
+    }
+}
+
+dict for {x spans} $logic_rows {
+    add_strap_pair $x $spans
+}
+dict for {x spans} $row_ends {
+    add_strap_pair $x $spans
+}
+puts "pdn: [expr {[llength $straps] - [llength $core_straps]}] strap pairs added on M5"
+
+# The added straps join the rails and the M6 straps through a second pass
+# over the wires that are now in place.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name added -existing
+add_pdn_connect -grid added -layers {M2 M5}
+add_pdn_connect -grid added -layers {M5 M6}
+pdngen
+
+# ============================================================================
 # Checks and outputs
 # ============================================================================
 foreach net {VDD VSS} {
