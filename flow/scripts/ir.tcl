@@ -40,16 +40,25 @@ foreach net {VDD VSS} {
     analyze_power_grid -net $net -corner ss -source_type STRAPS \
         -voltage_file $reports/3_ir_$net.csv
     set drop 0.0
+    unset -nocomplain where
     set file [open $reports/3_ir_$net.csv]
     gets $file
     while {[gets $file line] >= 0} {
-        set volts [lindex [split $line ,] end]
-        set drop [expr {max($drop, abs(($net eq "VDD" ? $supply : 0.0) - $volts))}]
+        set fields [split $line ,]
+        set pin_drop [expr {abs(($net eq "VDD" ? $supply : 0.0) - [lindex $fields end])}]
+        if {$pin_drop > $drop} {
+            set drop  $pin_drop
+            set where $fields
+        }
     }
     close $file
+    if {![info exists where]} {
+        error "ir: $reports/3_ir_$net.csv holds no pin voltages"
+    }
     set percent [expr {100.0 * $drop / $supply}]
     set worst [expr {max($worst, $percent)}]
     puts [format "ir: %s worst drop %.2f mV, %.2f%% of %.2f V" $net [expr {1000 * $drop}] $percent $supply]
+    puts [format "ir: %s worst at %s (%.2f, %.2f) um" $net [lindex $where 0] [lindex $where 3] [lindex $where 4]]
 }
 
 if {$worst > $limit} {
