@@ -69,6 +69,7 @@ set pair_width  [expr {round((2 * 0.12 + 0.072) * $dbu)}]
 set half_pitch  [expr {round($::env(PDN_STRAP_PITCH_M5) * $dbu / 2)}]
 set row_inset   [expr {round(0.06 * $dbu)}]
 set clearance   [expr {round(0.072 * $dbu)}]
+set end_gap     [expr {round(0.135 * $dbu)}]
 
 # Each strap set as {x y0 y1}, x at the left edge of its ground strap
 set straps {}
@@ -91,9 +92,11 @@ proc clear_of_straps {x y0 y1} {
     return 1
 }
 
-# Abutting rows are joined into one run, and each run gets one pair.
+# Abutting rows are joined into one run, and each run gets one pair. A pair
+# stops half a row short of each end of its run, so that pairs of two runs
+# that meet, such as a channel's and the north band's, never touch.
 proc add_strap_pair {x spans} {
-    global block dbu m5 straps strap_width pair_width
+    global block dbu m5 straps strap_width pair_width end_gap
     set runs {}
     foreach span [lsort -integer -index 0 $spans] {
         lassign $span y0 y1
@@ -105,6 +108,8 @@ proc add_strap_pair {x spans} {
     }
     foreach run $runs {
         lassign $run y0 y1
+        set y0 [expr {$y0 + $end_gap}]
+        set y1 [expr {$y1 - $end_gap}]
         if {![clear_of_straps $x $y0 $y1]} {
             puts [format "pdn: no strap pair at x %.3f um, y %.2f to %.2f um" \
                       [expr {double($x) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
