@@ -51,14 +51,14 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # ============================================================================
-# Straps at row ends and over the logic
+# Straps at row ends and beside the field
 # ============================================================================
-# Rows beside a macro run up to 4 um past the last core strap, and before the
-# clock tree a clock gate draws the current of all its registers, up to
-# 0.3 mA, at one point of its rail. Every row end beside a macro gets a pair
-# of M5 straps, and rows that are no channel between two macros get a pair
-# halfway between the core straps. The channels keep the core pitch, because
-# the column buses need their M5 tracks.
+# Rows beside a macro run their 18 nm rails up to 4 um past the last core
+# strap. Every row end beside a macro gets a pair of M5 straps. Rows from the
+# core edge to a macro, which hold the tracker and its clock gates, also get
+# a pair halfway between the core straps. The channels keep the core pitch
+# for the column buses, and so does the north band, where the via stacks of
+# halfway pairs would take routing tracks from the most crowded band.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set m5    [[ord::get_db_tech] findLayer M5]
@@ -125,8 +125,8 @@ proc add_strap_pair {x spans} {
 }
 
 set core_straps $straps
-set row_ends   [dict create]
-set logic_rows [dict create]
+set row_ends  [dict create]
+set band_rows [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
     set x0 [$box xMin]
@@ -138,18 +138,18 @@ foreach row [$block getRows] {
     if {$x1 != [$core xMax]} {
         dict lappend row_ends [expr {$x1 - $row_inset - $pair_width}] $span
     }
-    if {$x0 != [$core xMin] && $x1 != [$core xMax]} {
+    if {($x0 != [$core xMin]) == ($x1 != [$core xMax])} {
         continue
     }
     foreach strap $core_straps {
         set x [expr {[lindex $strap 0] + $half_pitch}]
         if {$x >= $x0 + $row_inset && $x + $pair_width <= $x1 - $row_inset} {
-            dict lappend logic_rows $x $span
+            dict lappend band_rows $x $span
         }
     }
 }
 
-dict for {x spans} $logic_rows {
+dict for {x spans} $band_rows {
     add_strap_pair $x $spans
 }
 dict for {x spans} $row_ends {
