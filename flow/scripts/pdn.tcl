@@ -51,14 +51,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # ============================================================================
-# Straps at row ends and beside the field
+# Straps at row ends
 # ============================================================================
-# Rows beside a macro run their 18 nm rails up to 4 um past the last core
-# strap. Every row end beside a macro gets a pair of M5 straps. Rows from the
-# core edge to a macro, which hold the tracker and its clock gates, also get
-# a pair halfway between the core straps. The channels keep the core pitch
-# for the column buses, and so does the north band, where the via stacks of
-# halfway pairs would take routing tracks from the most crowded band.
+# Rows stop a halo short of each macro wherever the core straps fall, so
+# their 18 nm rails can run up to 4 um past the last strap. Every row end
+# beside a macro gets a pair of M5 straps of its own.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set m5    [[ord::get_db_tech] findLayer M5]
@@ -66,7 +63,6 @@ set core  [$block getCoreArea]
 
 set strap_width [expr {round(0.12 * $dbu)}]
 set pair_width  [expr {round((2 * 0.12 + 0.072) * $dbu)}]
-set half_pitch  [expr {round($::env(PDN_STRAP_PITCH_M5) * $dbu / 2)}]
 set row_inset   [expr {round(0.06 * $dbu)}]
 set clearance   [expr {round(0.072 * $dbu)}]
 set end_gap     [expr {round(0.135 * $dbu)}]
@@ -93,8 +89,8 @@ proc clear_of_straps {x y0 y1} {
 }
 
 # Abutting rows are joined into one run, and each run gets one pair. A pair
-# stops half a row short of each end of its run, so that pairs of two runs
-# that meet, such as a channel's and the north band's, never touch.
+# stops half a row short of each end of its run, so that the pairs of two
+# runs that meet never touch.
 proc add_strap_pair {x spans} {
     global block dbu m5 straps strap_width pair_width end_gap
     set runs {}
@@ -125,8 +121,7 @@ proc add_strap_pair {x spans} {
 }
 
 set core_straps $straps
-set row_ends  [dict create]
-set band_rows [dict create]
+set row_ends [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
     set x0 [$box xMin]
@@ -138,20 +133,8 @@ foreach row [$block getRows] {
     if {$x1 != [$core xMax]} {
         dict lappend row_ends [expr {$x1 - $row_inset - $pair_width}] $span
     }
-    if {($x0 != [$core xMin]) == ($x1 != [$core xMax])} {
-        continue
-    }
-    foreach strap $core_straps {
-        set x [expr {[lindex $strap 0] + $half_pitch}]
-        if {$x >= $x0 + $row_inset && $x + $pair_width <= $x1 - $row_inset} {
-            dict lappend band_rows $x $span
-        }
-    }
 }
 
-dict for {x spans} $band_rows {
-    add_strap_pair $x $spans
-}
 dict for {x spans} $row_ends {
     add_strap_pair $x $spans
 }
