@@ -90,14 +90,16 @@ $(eval $(call layout_stage,scan_swap,flow/scripts/scan_swap.tcl,$(B)/2_2_pdn.odb
 $(eval $(call stamp_rule,place,$(B)/2_3_scan.odb $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl,$(LIBRARY_VARS) $(PLACE_VARS)))
 $(eval $(call layout_stage,place,flow/scripts/place.tcl,$(B)/2_3_scan.odb,$(B)/3_place.odb))
 
-# Static IR drop of the placed grid, against the block's own share.
+# Static IR drop once the clock tree is built, against the block's own share.
+# Before the tree a clock gate drives all its registers and draws their whole
+# clock current at one point of its rail, which no built layout does.
 IR_VARS = IR_ACTIVITY IR_MACRO_MW IR_SUPPLY_V IR_LIMIT_PCT
-$(eval $(call stamp_rule,ir,$(B)/3_place.odb $(FUNC_SDC) flow/scripts/ir.tcl flow/scripts/libraries.tcl,$(LIBRARY_VARS) $(IR_VARS)))
-$(REPORTS)/3_ir.txt: $(STAMPS)/ir.sha
-	STAGE_IN=$(B)/3_place.odb REPORT_DIR=$(REPORTS) \
-	  $(call run_layout,$(LOGS)/3_ir.log,flow/scripts/ir.tcl) \
-	  || { grep -E '^ir:|ERROR|Error' $(LOGS)/3_ir.log | head -20; exit 1; }
-	grep '^ir:' $(LOGS)/3_ir.log | tee $@
+$(eval $(call stamp_rule,ir,$(B)/4_cts.odb $(FUNC_SDC) flow/scripts/ir.tcl flow/scripts/libraries.tcl,$(LIBRARY_VARS) $(IR_VARS)))
+$(REPORTS)/4_ir.txt: $(STAMPS)/ir.sha
+	STAGE_IN=$(B)/4_cts.odb REPORT_DIR=$(REPORTS) \
+	  $(call run_layout,$(LOGS)/4_ir.log,flow/scripts/ir.tcl) \
+	  || { grep -E '^ir:|ERROR|Error' $(LOGS)/4_ir.log | head -20; exit 1; }
+	grep '^ir:' $(LOGS)/4_ir.log | tee $@
 
 # Scan stitching after placement and the netlist checks of scan and reset.
 include flow/scan.mk
@@ -107,7 +109,7 @@ floorplan: $(B)/2_1_floorplan.odb
 pdn:       $(B)/2_2_pdn.odb
 scan_swap: $(B)/2_3_scan.odb
 place:     $(B)/3_place.odb
-ir:        $(REPORTS)/3_ir.txt
+ir:        $(REPORTS)/4_ir.txt
 
 # Layout picture from the placed DEF; the router's own tool draws none.
 picture: $(B)/3_place.png

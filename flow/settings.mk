@@ -111,7 +111,7 @@ export PDN_STRAP_PITCH_M5 = 5.4
 export PDN_STRAP_PITCH_M6 = 5.4
 export PDN_MESH_PITCH     = 21.6
 
-# Static drop of the placed grid at the slow corner, fed at the M9 pins: cell
+# Static drop under the clock tree at the slow corner, fed at the M9 pins: cell
 # activity, the power of each macro as the specification counts it, and the
 # block's own share of the 3% per rail.
 export IR_ACTIVITY      = 0.1

@@ -1,5 +1,5 @@
 # ============================================================================
-# ir.tcl  Static IR drop of the placed power grid
+# ir.tcl  Static IR drop of the grid under the clock tree
 # ============================================================================
 
 source flow/scripts/libraries.tcl
@@ -38,10 +38,10 @@ set worst  0.0
 foreach net {VDD VSS} {
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}] -corner ss
     analyze_power_grid -net $net -corner ss -source_type STRAPS \
-        -voltage_file $reports/3_ir_$net.csv
+        -voltage_file $reports/4_ir_$net.csv
     set drop 0.0
     unset -nocomplain where
-    set file [open $reports/3_ir_$net.csv]
+    set file [open $reports/4_ir_$net.csv]
     gets $file
     while {[gets $file line] >= 0} {
         set fields [split $line ,]
@@ -53,7 +53,7 @@ foreach net {VDD VSS} {
     }
     close $file
     if {![info exists where]} {
-        error "ir: $reports/3_ir_$net.csv holds no pin voltages"
+        error "ir: $reports/4_ir_$net.csv holds no pin voltages"
     }
     set percent [expr {100.0 * $drop / $supply}]
     set worst [expr {max($worst, $percent)}]
