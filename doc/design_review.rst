@@ -413,8 +413,9 @@ were already handled by the design, and three are open.
        uses the whole 3% per rail leaves nothing for the chip's grid.
      - medium
      - The block takes 2%, measured from its M9 supply pins, and leaves 1%
-       to the top level. The block misses its share today (G6).
-     - Sign-off goal on the block's drop, ``make ir`` (run ir-1).
+       to the top level. The flow's analysis gives 1.10% and 1.12% (G6).
+     - Sign-off goal on the block's drop, ``make ir`` (runs ir-1 and
+       ir-2).
 
 4. Model findings
 =================
@@ -608,7 +609,7 @@ the testbench itself, and B9 a fault of the mutant check's tools.
 
 The faults below were found in synthesis, placement, the clock tree,
 routing and the power analysis. The run records in ``runs/`` give their
-reports. G6, G10 and G16 are open.
+reports. G10 and G16 are open.
 
 .. list-table::
    :header-rows: 1
@@ -669,12 +670,18 @@ reports. G6, G10 and G16 are open.
        half-line field has not been run.
    * - G6
      - On the placed grid the static drop reached 2.86% on VDD and 3.03% on
-       VSS, at a cluster of tracker clock gates, above the block's 2%.
+       VSS at 16 entries (run ir-1), and 4.27% and 6.39% at 8 entries, above
+       the block's 2%. Rails ran up to 4 um bare past their last M5 strap
+       where rows stop beside a macro, and before the clock tree a clock
+       gate drew the clock current of all its registers at one point of
+       such a rail.
      - high
-     - Open. Denser M5 straps gave 2.46% and 2.21% but took 14% of the M5
-       tracks of the column buses, and were not kept.
-     - Run ir-1 under vectorless activity. The workload's activity has not
-       been run.
+     - Every row end beside a macro gets a pair of M5 straps, and the drop
+       is judged on the clock-tree database. The drop fell to 1.10% on VDD
+       and 1.12% on VSS. Denser straps over the logic met 2% too, but cost
+       up to 2,459 tracks of global route overflow.
+     - Runs ir-1 and ir-2, activity 0.1. The sign-off command's check with
+       the workload's activity is not yet recorded.
    * - G7
      - Detailed routing left 292 markers, with via enclosures to the
        register file's pins landing on its supply stripes, and M4 spacing

@@ -166,12 +166,12 @@ connect to every M9 strap.
 The static IR drop allowed per rail at SS is 3%, and the drops of the block
 and of the top level add. The block takes 2% of the supply (12.6 mV at
 0.63 V), measured from its own M9 pins, and leaves 1% (6.3 mV) for the top
-level's grid down to those pins. The macros alone draw 82.0 mW, 130 mA, when
-every data macro is counted as active. With every cell at an activity of 0.1
-the 16-entry block drew 133 mW (run ir-1), 211 mA. The current of the routed
-block with the workload's activity is still to be measured, and the block's
-own drop of 2.86% on VDD and 3.03% on VSS (run ir-1) is above its 2% and
-listed as open.
+level's grid down to those pins. The macros alone draw 82.0 mW, 130 mA,
+when every data macro is counted as active. With every cell at an activity
+of 0.1 the 8-entry block drew 124 mW on its placed layout, about 197 mA,
+and its own worst drop on the clock-tree database was 1.10% on VDD and
+1.12% on VSS (run ir-2). The current and the drop of the routed block with
+the workload's activity are still to be measured.
 
 6. Reset and initialization
 ===========================

@@ -1048,7 +1048,15 @@ and this is open.
 
 The grid has rails on M1 and M2, straps on M5 and M6 over the macros' M4
 supply pins, and a mesh on M8 and M9, which carry no signal. The block's
-supply pins are the M9 straps.
+supply pins are the M9 straps. The core straps stand 5.4 um apart on M5 and
+M6 and the mesh 21.6 um apart on M8 and M9.
+
+Rows stop a halo short of each macro wherever the core straps fall, so an
+18 nm rail could run up to 4 um past its last strap. Every row end beside a
+macro therefore gets a pair of M5 straps of its own, 26 pairs at 8 entries,
+each stopped half a row short of the ends of its run of rows so that the
+pairs of two runs never touch. A way channel then carries four or five
+pairs, which take about 15 of its 315 M5 tracks (run ir-2).
 
 9.3 IR drop
 -----------
@@ -1070,12 +1078,16 @@ Replacement          1      0.4          0.4
 All                  37                  82.0
 ===================  =====  ===========  ==========
 
-The 82.0 mW draws 82.0 / 0.63 = 130 mA. The cells' power comes from the
-activity of the testbench's sustained workload run. On the placed grid,
-with every cell at an activity of 0.1 and the macros as above, the worst
-drop was 2.86% on VDD and 3.03% on VSS, at a cluster of the tracker's clock
-gates (run ir-1). The average was 0.2%. This misses the block's 2% and is
-listed as open. The drop with the workload's activity has not been run.
+The 82.0 mW draws 82.0 / 0.63 = 130 mA. For sign-off the cells' power
+comes from the activity of the testbench's sustained workload run. The
+flow's own analysis gives every cell an activity of 0.1 and reads the
+clock-tree database, because before the tree a clock gate draws the clock
+current of all its registers at one point, which no built layout does. On
+the 8-entry design with the row-end strap pairs the worst drop was 1.10% on
+VDD and 1.12% on VSS, at clock buffers in the west band, within the block's
+2% (run ir-2). Without the pairs the 16-entry placed grid had given 2.86%
+and 3.03% (run ir-1). The drop with the workload's activity, which the
+sign-off command takes on the routed layout, is not yet recorded.
 
 10. Verification
 ================
@@ -1241,13 +1253,14 @@ Global route overflow       0                     None against the real capacity
                                                   capacity, all with free tracks (runs route-1
                                                   to route-3)
 Router DRC markers          0                     0 at 8 entries (runs route-1 to route-3)
-Static IR drop per rail     2% in block           2.86% VDD, 3.03% VSS at 16 entries (run ir-1)
+Static IR drop per rail     2% in block           1.10% VDD, 1.12% VSS at 8 entries, clock-tree
+                                                  database, activity 0.1 (run ir-2)
 Scan chain length                                 803 to 804 flip-flops in 32 chains at 16
                                                   entries
 ==========================  ============  ======  ==================================================
 
-The runs cts-1b and ir-1 were made on the way-tile field, before the
-half-line field of section 8.2. The sign-off command's timing of the
+The run cts-1b was made on the way-tile field, before the half-line field
+of section 8.2. The sign-off command's timing of the
 routed design is not yet recorded, and the flow's own extraction gives the
 routed figures above.
 
