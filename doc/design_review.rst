@@ -768,8 +768,12 @@ reports. G10 and G16 are open.
    * - G17
      - In the first full sign-off run, the scan enable tree missed the
        320 ps slew limit on 92 of its pins and buffers, by up to 120 ps.
+       Sign-off checks slew on nets held constant too, and the repair
+       passed over the tree, which case analysis holds constant.
      - medium
-     - The scan enable tree is also repaired for slew at global route and
-       in the timing ECO.
+     - Slew is repaired at global route and in the timing ECO with the scan
+       enable's case analysis lifted. On the routed database of a later run
+       the tree's 73 slew misses, up to 439 ps, fell to none with 3 nets
+       buffered.
      - The sign-off command's electrical checks. No record of that sign-off
        run is kept yet.
