@@ -772,8 +772,8 @@ reports. G10 and G16 are open.
        passed over the tree, which case analysis holds constant.
      - medium
      - Slew is repaired at global route and in the timing ECO with the scan
-       enable's case analysis lifted. On the routed database of a later run
-       the tree's 73 slew misses, up to 439 ps, fell to none with 3 nets
-       buffered.
+       enable's case analysis lifted. On the routed database of run D, at
+       de1c5d1 with the scan order and region fixes, the tree's 73 slew
+       misses, up to 439 ps, fell to none with 3 nets buffered.
      - The sign-off command's electrical checks. No record of that sign-off
        run is kept yet.
