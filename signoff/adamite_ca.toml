@@ -86,3 +86,9 @@ workload = "test=workload"
 [[goal]]
 figure = "ir_drop_pct"
 max    = 2.0
+
+# The outline frozen with the RTL: a core of 473.85 x 338.58 um from the
+# synthesized cells at 56% and 1.4:1, inside a die of 478.17 x 342.90 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 163965
