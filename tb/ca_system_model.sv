@@ -135,6 +135,21 @@ package ca_system_pkg;
       return !busy.exists(line);
     endfunction
 
+    function void report_open();
+      foreach (requests[tid]) begin
+        ca_note($sformatf("socket %0d rtid %0d line %h: %s, data %0d, completion %0d, done %0d, AckCnflt %0d, writeback %0d, issued at %0d",
+                          socket, tid, requests[tid].line, hom_name(requests[tid].opcode),
+                          requests[tid].data_in, requests[tid].cmp_in, requests[tid].done,
+                          requests[tid].ack_sent, requests[tid].writeback, requests[tid].t_issue));
+      end
+    endfunction
+
+    // Data that arrived for a request still waiting for its completion
+    function bit holds_data(logic [39:0] line);
+      return busy.exists(line) && requests.exists(busy[line]) && requests[busy[line]].data_in &&
+             !requests[busy[line]].writeback;
+    endfunction
+
     function bit idle();
       return requests.size() == 0;
     endfunction
@@ -615,7 +630,12 @@ package ca_system_pkg;
         return;
       end
 
-      // Snoop responses and answers to Cmp_Fwd
+      // Snoop responses and answers to Cmp_Fwd. Those for the slice's own
+      // transactions that a reset ended are dropped.
+      if (item.rnid == system.node && system.slice_down) begin
+        ca_trace($sformatf("home drops %s for a transaction that the reset ended", item.text()));
+        return;
+      end
       key    = message_key(item.rnid, item.rtid, item.line());
       record = votes_of(key);
       record.received[item.src]++;
@@ -1640,6 +1660,8 @@ package ca_system_pkg;
     int          ring_mix [5];
     logic [39:0] pool [$];
     bit          traffic;
+    bit          slice_down;
+    logic [39:0] discarded [$];
 
     function new(longint unsigned seed);
       rng    = new(seed);
@@ -1668,6 +1690,7 @@ package ca_system_pkg;
       ring_limit         = 8;
       ring_mix           = '{40, 20, 20, 10, 10};
       traffic            = 0;
+      slice_down         = 0;
       for (int index = 0; index < 5; index++) begin
         last_hom_due[index] = 0;
       end
@@ -1689,6 +1712,15 @@ package ca_system_pkg;
       ca_event record;
       int      position;
       if (item.dst == node) begin
+        // Data and completions formed while the slice is in reset or
+        // initializing belong to transactions that the reset ended
+        if (slice_down && item.cls != CLS_SNP) begin
+          ca_trace($sformatf("link partner discards %s for the reset slice", item.text()));
+          if (item.cls == CLS_DRS) begin
+            discarded.push_back(item.line());
+          end
+          return;
+        end
         if (item.cls == CLS_SNP && snoop_at > 0) begin
           due      = snoop_at;
           snoop_at = 0;
@@ -1790,6 +1822,15 @@ package ca_system_pkg;
     // ------------------------------------------------------------------------
     function void step();
       ca_event record;
+
+      // A line forwarded to the reset slice is lost unless a copy remains,
+      // judged a cycle later, once the sender has dropped its own
+      foreach (discarded[index]) begin
+        if (!held_elsewhere(discarded[index])) begin
+          golden.slice_lost(discarded[index], home.read(discarded[index]));
+        end
+      end
+      discarded.delete();
       while (events.size() != 0 && events[0].due <= ca_now) begin
         record = events.pop_front();
         if (record.message.dst == HOME) begin
@@ -1902,6 +1943,42 @@ package ca_system_pkg;
     // ------------------------------------------------------------------------
     // Reset of the slice, as its partners see it
     // ------------------------------------------------------------------------
+    // A copy of the line at a peer, or data for it on the way
+    function bit held_elsewhere(logic [39:0] line);
+      for (int socket = 0; socket < 4; socket++) begin
+        if (socket != node && (peers[socket].state_of(line) != ST_I || peers[socket].holds_data(line))) begin
+          return 1;
+        end
+      end
+      foreach (events[position]) begin
+        if (events[position].message.cls == CLS_DRS && events[position].message.line() == line) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // The requester of a forward holds its completion, or has it on the way,
+    // and waits for data that only the slice was to send
+    function bit completion_given(longint key);
+      int nid;
+      int tid;
+      nid = key_nid(key);
+      tid = key_tid(key);
+      if (peers[nid].requests.exists(tid) && peers[nid].requests[tid].line == key_line(key) &&
+          peers[nid].requests[tid].cmp_in && !peers[nid].requests[tid].data_in) begin
+        return 1;
+      end
+      foreach (events[position]) begin
+        if (events[position].message.src == HOME && events[position].message.dst == nid &&
+            events[position].message.cls == CLS_NDR && events[position].message.rtid == tid &&
+            events[position].message.line() == key_line(key)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     function void slice_reset();
       ca_snoop_record record;
       ca_snoop_record waiting [$];
@@ -1909,7 +1986,9 @@ package ca_system_pkg;
       ca_msg          item;
       logic [39:0]    line;
       logic [39:0]    touched [$];
+      longint         owed    [$];
       bit             forwarded;
+      slice_down = 1;
 
       // Snoops that the block had taken or was about to take: answered RspI
       foreach (slice.snoops[key]) begin
@@ -1957,6 +2036,9 @@ package ca_system_pkg;
       end
       foreach (slice.forwards[key]) begin
         if (!slice.forwards[key].data_seen && slice.forwards[key].response >= 0) begin
+          if (completion_given(key)) begin
+            owed.push_back(key);
+          end
           home.answer_for_slice(node, key_nid(key), key_tid(key), key_line(key), 1);
           touched.push_back(key_line(key));
         end
@@ -1989,22 +2071,29 @@ package ca_system_pkg;
       end
       foreach (touched[index]) begin
         line      = touched[index];
-        forwarded = 0;
-        for (int socket = 0; socket < 4; socket++) begin
-          if (socket != node && peers[socket].state_of(line) != ST_I) begin
-            forwarded = 1;
-          end
-        end
-        foreach (events[position]) begin
-          if (events[position].message.cls == CLS_DRS && events[position].message.line() == line) begin
-            forwarded = 1;
-          end
-        end
+        forwarded = held_elsewhere(line);
         if (!forwarded) begin
           golden.slice_lost(line, home.read(line));
         end else begin
           golden.clear_pending(line);
         end
+      end
+
+      // A forward whose requester already has its completion: the home takes
+      // the owed data as RspI and sends memory's line, the modified one lost
+      foreach (owed[index]) begin
+        item          = new();
+        item.cls      = CLS_DRS;
+        item.opcode   = peers[key_nid(owed[index])].requests[key_tid(owed[index])].opcode == HOM_RD_DATA ?
+                        DRS_DATA_S : DRS_DATA_E;
+        item.rnid     = key_nid(owed[index]);
+        item.dnid     = key_nid(owed[index]);
+        item.rtid     = key_tid(owed[index]);
+        item.address  = {key_line(owed[index]), 6'b0};
+        item.with_cmp = 0;
+        item.data     = home.read(key_line(owed[index]));
+        ca_trace($sformatf("home sends the data that the reset slice owed: %s", item.text()));
+        home.send_to(key_nid(owed[index]), item, ca_now + 1);
       end
 
       // Old traffic to the block is dropped

@@ -194,6 +194,7 @@ module tb_adamite_ca;
     if (quiet) begin
       if (rs_req_ready === 1'b1 && high_run > 3 && since_low < 0) begin
         quiet        = 0;
+        system.slice_down = 0;
         t_ready_rise = cycle;
         init_cycles  = int'(cycle - t_reset_end);
         if (rs_wdata_ready !== 1'b1) begin
@@ -342,6 +343,9 @@ module tb_adamite_ca;
                          limit, system.ring.outstanding, !system.home.idle(),
                          !system.link.idle(), !system.peers_idle()));
       system.home.report_open();
+      for (int socket = 0; socket < 4; socket++) begin
+        system.peers[socket].report_open();
+      end
     end
     cycles(24);
   endtask
@@ -1299,6 +1303,47 @@ module tb_adamite_ca;
     expect_register(REG_TAG_UE_COUNT, 0, "42 stuck bits in way 9");
     cfg_write(REG_TAG_CE_COUNT, 0);
 
+    // Every bit of every other way's word, one read of that way's line each
+    misses_before = system.slice.misses;
+    for (int way = 0; way < 12; way++) begin
+      if (way == 9) begin
+        continue;
+      end
+      for (int bit_index = 0; bit_index < 42; bit_index++) begin
+        cfg_write(REG_INJECT_CTRL, 32'h1 | (way << 3) | (bit_index << 8));
+        ring_and_wait(RING_RD, line_of(set, 100 + way));
+      end
+    end
+    cfg_write(REG_INJECT_CTRL, 0);
+    if (system.slice.misses != misses_before) begin
+      ca_error($sformatf("stuck tag bits in eleven ways lost %0d lines",
+                         system.slice.misses - misses_before));
+    end
+    expect_register(REG_TAG_CE_COUNT, 42 * 11, "42 stuck bits in each of eleven ways");
+    expect_register(REG_TAG_UE_COUNT, 0, "42 stuck bits in each of eleven ways");
+    cfg_write(REG_TAG_CE_COUNT, 0);
+
+    // A double error in each way loses that line once, and the line comes
+    // back from memory into the same way
+    misses_before = system.slice.misses;
+    for (int way = 0; way < 12; way++) begin
+      cfg_write(REG_INJECT_CTRL, 32'h1 | 32'h4 | (way << 3) | ((way * 7) % 41 << 8));
+      ring_and_wait(RING_RD, line_of(set, 100 + way));
+      cfg_write(REG_INJECT_CTRL, 0);
+    end
+    if (system.slice.misses - misses_before != 12) begin
+      ca_error($sformatf("a double tag error in each way gave %0d misses, 12 expected",
+                         system.slice.misses - misses_before));
+    end
+    expect_register(REG_TAG_UE_COUNT, 12, "a double tag error in each way, one read each");
+    misses_before = system.slice.misses;
+    read_set(set, 100, RING_RD);
+    if (system.slice.misses != misses_before) begin
+      ca_error($sformatf("%0d lines missed again after the double tag errors",
+                         system.slice.misses - misses_before));
+    end
+    cfg_write(REG_TAG_UE_COUNT, 0);
+
     // Double tag error: the way is lost, clean data comes again from memory
     read_set(set, 100, RING_RD);
     drain(2000);
@@ -1609,6 +1654,33 @@ module tb_adamite_ca;
   task automatic run_random(int length, bit pressure);
     int id;
     start(seed % 4);
+
+    // With no SNP credit, three misses fill three of the four SNP queue
+    // slots, and a hit, which could send one snoop, must still start
+    if (pressure) begin
+      ring_and_wait(RING_RD, line_of(199, 70));
+      drain(2000);
+      system.link.tx_target[CLS_SNP] = 0;
+      while (system.link.tx_avail[CLS_SNP] + system.link.tx_grant_pending[CLS_SNP] > 0) begin
+        ring_op(RING_RD, line_of(200 + system.link.tx_avail[CLS_SNP], 71 + seed), id);
+        cycles(30);
+      end
+      for (int index = 0; index < 3; index++) begin
+        ring_op(RING_RD, line_of(210 + index, 72 + seed), id);
+      end
+      cycles(60);
+      ring_op(RING_RD, line_of(199, 70), id);
+      wait_id(id, 300);
+      ca_note($sformatf("hit with three snoops queued and no SNP credit: %0d cycles",
+                        system.ring.results[id].t_beat - system.ring.results[id].t_req));
+      if (system.ring.results[id].done &&
+          system.ring.results[id].t_beat - system.ring.results[id].t_req > 12) begin
+        ca_error($sformatf("hit with three snoops queued took %0d cycles",
+                           system.ring.results[id].t_beat - system.ring.results[id].t_req));
+      end
+      system.link.tx_target[CLS_SNP] = 8;
+      drain(4000);
+    end
 
     // Misses back to back while no snoop or home credit comes: the block
     // must hold them, not overrun its own transmit queues
