@@ -13,11 +13,11 @@ Adamite-CA integration notes
 ``adamite_ca`` is a flat hard block in ASAP7 with one clock, ``clk``, at
 769 ps. A socket places 24 of them, and each one joins the socket's ring
 through its ring stop and its two through buses, and the coherent link
-through its link port. At the default of 8 tracker entries its core is
-473.04 x 338.04 um and its die 477.36 x 342.36 um (floorplan at 18d2683).
-The outline follows the synthesized netlist, so it changes with
-``TRACKER_ENTRIES`` and with the RTL, and the LEF view of the routed run is
-the one to place.
+through its link port. With the RTL as frozen, at the default of 8 tracker
+entries, its core is 473.85 x 338.58 um and its die 478.17 x 342.90 um,
+163,965 um2 (synthesis of run route-E at c24faaa). The outline follows the
+synthesized netlist, so it would change with ``TRACKER_ENTRIES`` or the
+RTL, and the die area is held to that figure by a sign-off goal.
 
 What is seen at the ports is specified in the Adamite-CA interface
 datasheet, and the plan of the block in the Adamite-CA specification. The
@@ -242,7 +242,6 @@ are to be filled from that run.
 Figure                                              Value
 ==================================================  ====================================
 Run and commit of the hand-off views                To be filled from the routed run
-Core and die outline                                To be filled from the routed run
 Insertion delay (mean arrival), SS and FF           To be filled from the routed run
 Port register spread about the mean, per interface  To be filled from the routed run
 Setup slack at SS and hold slack at FF, ``func``    To be filled from the routed run

@@ -59,6 +59,7 @@ placement added 28% to the synthesized count.
 =======  =================  ==========================  ======================
 Entries  Synthesized cells  Synthesis                   Layout cells
 =======  =================  ==========================  ======================
+8        73,393             Run route-E at c24faaa
 8        75,703             At 967a7d6
 8        72,276             At 18d2683 and in route-3   105,146 routed (route-3)
 8        71,068             At 664189f
@@ -71,6 +72,8 @@ Entries  Synthesized cells  Synthesis                   Layout cells
 
 At 32 entries the placed design had 145,960 cells, and at 16 entries it
 still had 109,197, both far above the planned 85,000, so the default is 8.
+The RTL as frozen synthesizes to 73,393 cells, 21,471 of them registers
+(synthesis of run route-E at c24faaa).
 The routed design at 8 entries has 105,146 cells, 7,349 of them hold
 buffers (run route-3), within the ceiling of 170,000 but above the plan.
 
@@ -190,10 +193,15 @@ Mode       Period        Uncertainty                             ``scan_en``
 
 Every flip-flop is a scan flip-flop without asynchronous reset, because the
 ASAP7 scan flip-flops have none. The 32 chains run from ``scan_in[31:0]`` to
-``scan_out[31:0]`` on the south edge and are stitched by location after the
-first global placement. The SRAM wrappers hold the chip enable and write
-enable of every macro low while ``scan_en`` is high, so that shifting never
-reads or writes a macro.
+``scan_out[31:0]`` on the south edge and are stitched by location after
+placement. Each chain starts and ends on the free flip-flop nearest its scan
+pins, because the functional mode times a chain's first and last flip-flop
+against the port budgets (run route-2). Once the clock tree stands, each
+chain is reordered leaf by leaf, keeping its flip-flops and its two ends, so
+that few hops cross from one clock leaf to another and need hold buffers
+(run route-3). The SRAM wrappers hold the chip enable and write enable of
+every macro low while ``scan_en`` is high, so that shifting never reads or
+writes a macro.
 
 Every clock gate is an ASAP7 integrated clock gate (``ICGx2_ASAP7_75t_R``)
 inside one wrapper, ``ca_clock_gate``, whose test enable is ``scan_en``.
@@ -830,29 +838,34 @@ The outline is a rectangle of about 1.4 to 1, with its long sides north and
 south, at a starting utilization of 56% (cells, taps and macros over the
 core). The floorplan derives the core from the synthesized netlist at every
 run, with the scan flip-flops counted at their own size, so the outline
-follows the design. The table gives the derivation for the 8-entry
-synthesis of 72,276 cells and 21,134 registers (synthesis and floorplan at
-18d2683). Taps are counted as 0.53% of the row area beside the macros.
+follows the design. The table gives the derivation for the RTL as frozen,
+73,393 cells and 21,471 registers (synthesis of run route-E at c24faaa).
+Taps are counted as 0.53% of the row area beside the macros.
 
 ========================================================  ================
 Item                                                      Value
 ========================================================  ================
-Cell area of the synthesized netlist, scan flip-flops     13,305 um2
+Cell area of the synthesized netlist                      10,888 um2
+The same with the scan flip-flops                         13,618 um2
 Macros (section 4.1)                                      75,740 um2
-Core, (13,305 + 0.9947 x 75,740) / (0.56 - 0.0053)        159,805 um2
-Core on the row and site grid, 473.04 x 338.04 um         159,906 um2
-Tap cells as inserted                                     575 um2
-Utilization, (13,305 + 575 + 75,740) / 159,906            56.05%
-Macro share of the core, 75,740 / 159,906                 47.4%
-Area per synthesized cell, 13,305 / 72,276                0.18 um2
+Core, (13,618 + 0.9947 x 75,740) / (0.56 - 0.0053)        160,369 um2
+Core on the row and site grid, 473.85 x 338.58 um         160,436 um2
+Die with its 2.16 um margin, 478.17 x 342.90 um           163,965 um2
+Tap cells as inserted                                     578 um2
+Utilization, (13,618 + 578 + 75,740) / 160,436            56.06%
+Macro share of the core, 75,740 / 160,436                 47.2%
+Area per synthesized cell, 13,618 / 73,393                0.19 um2
 ========================================================  ================
+
+The die area of 163,965 um2 is frozen with the RTL and held as a sign-off
+goal.
 
 The first estimate of the plan, a core of 475 x 340 um, left 14,700 um2 for
 cells and taps at 56%. That could not hold the 32-entry design, whose
 34,000 scan flip-flops alone take 12,400 um2 (design review, V15). After
-placement and repair the 16-entry design covers 94,323 um2, 57% of the core
-(run place-8b). The placed figures of the 8-entry design are not yet
-recorded.
+placement and repair the 16-entry design covered 94,323 um2, 57% of its
+core (run place-8b), and after routing the 8-entry design covers
+92,663 um2, 58% of its core (run route-3).
 
 8.2 Macro field
 ---------------
@@ -889,8 +902,8 @@ It is 3 x 84 + 2 x 0.54 = 253.08 um tall, because stacked macros stand two
 rows apart to keep M4 spacing at their lowest pins. Both channel widths are
 above 14 um because narrower rows beside a macro get no tap cells. The
 field stands 16.2 um clear of the east edge of the core, which leaves a
-west band of 473.04 - 16.2 - 343.76 = 113.1 um and a north band of
-338.04 - 253.08 = 85.0 um for the logic at 8 entries.
+west band of 473.85 - 16.2 - 343.76 = 113.9 um and a north band of
+338.58 - 253.08 = 85.5 um for the logic.
 
 The field was first built of way tiles, each holding one way's two macros,
 so that every column carried the whole line. Global routing then overflowed
@@ -923,11 +936,11 @@ lookup pipeline. The tag row runs along the north edge at the band's east
 end. It holds six mirrored pairs of tag macros, each pair
 2 x 16.72 + 15.12 = 48.56 um wide with its pin channel, and the replacement
 macro, about 306 um in all. Its macros are 42 um tall, so the lookup
-pipeline and the east part of the tracker sit in the 43 um below them. The
+pipeline and the east part of the tracker sit in the 43.5 um below them. The
 west band holds the ring-stop queues and the configuration registers under
 the ring-stop pins, with the through buses' entry and exit below them.
 
-The north band above columns 0 and 1, the 43 um between the field and the
+The north band above columns 0 and 1, the 43.5 um between the field and the
 tag row, is the most crowded part of the block. It holds the data-out
 correction, the lookup registers and the write-data multiplexer beside the
 field's heads and data registers. On the 16-entry netlist of run place-7,
@@ -980,8 +993,8 @@ in the tiles' channels, at most 81.62 um apart.
 8.5 Bus plan
 ------------
 
-Every bus longer than a quarter of the die's long edge, 477.36 / 4 =
-119.3 um at 8 entries, is listed below. Lengths are estimates from the
+Every bus longer than a quarter of the die's long edge, 478.17 / 4 =
+119.5 um, is listed below. Lengths are estimates from the
 outline of section 8.1, and the wire estimate is for the longest
 register-to-register stage at 70 ps per 100 um. The last column gives the
 worst placed slack at the slow corner of run place-8b, where its report
@@ -1053,10 +1066,11 @@ M6 and the mesh 21.6 um apart on M8 and M9.
 
 Rows stop a halo short of each macro wherever the core straps fall, so an
 18 nm rail could run up to 4 um past its last strap. Every row end beside a
-macro therefore gets a pair of M5 straps of its own, 26 pairs at 8 entries,
-each stopped half a row short of the ends of its run of rows so that the
-pairs of two runs never touch. A way channel then carries four or five
-pairs, which take about 15 of its 315 M5 tracks (run ir-2).
+macro therefore gets a pair of M5 straps of its own, 26 pairs in run ir-2
+and 20 in run route-E, each stopped half a row short of the ends of its run
+of rows so that the pairs of two runs never touch. A way channel then
+carries four or five pairs, which take about 15 of its 315 M5 tracks (run
+ir-2).
 
 9.3 IR drop
 -----------
@@ -1088,6 +1102,28 @@ VDD and 1.12% on VSS, at clock buffers in the west band, within the block's
 2% (run ir-2). Without the pairs the 16-entry placed grid had given 2.86%
 and 3.03% (run ir-1). The drop with the workload's activity, which the
 sign-off command takes on the routed layout, is not yet recorded.
+
+9.4 Routing and timing ECO
+--------------------------
+
+Signals are routed on M2 to M7 and the clock on M4 to M7. Global route
+keeps part of each layer free for detailed routing (adjustments of 0.5 on
+M2, 0.4 on M3, 0.3 on M4 to M6 and 0.2 on M7). Hold repair before routing
+works with a margin of -1 ps, so that it pads no end that meets hold
+narrowly. A clock gate more than 30 um from its tree driver
+is fed through a buffer beside it, so that the long stretch is a trunk net
+on the clock layers.
+
+After detailed routing a timing ECO stage works on the routed database with
+extracted wires. It takes out hold buffers on setup-failing paths where the
+hold slack at the path's end covers their delay at the fast corner, gives
+each repeater on a failing path whose routed output slew passes 60 ps the
+next size of its own function and threshold voltage, and repairs setup,
+hold and slew. The margins of 10 ps for setup and 1 ps for hold leave room
+for the sign-off extraction's corners, and slew is repaired with the scan
+enable's case analysis lifted, because sign-off checks slew on nets held
+constant too. Only the nets whose cells changed are routed again. In run
+route-3 the stage took the routed setup slack from -31.7 to -15.4 ps.
 
 10. Verification
 ================
