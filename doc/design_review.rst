@@ -132,8 +132,8 @@ in ``tests/cases``, which is not itself a testbench run.
      - None to the ceiling, which is twice the estimate. ``TRACKER_ENTRIES``
        is lowered first. At 32 entries synthesis gave 103,442 cells and
        placement 145,960 (run place-3). At 16 entries placement still gave
-       109,197 cells (run place-8b), so the default is 8, which synthesizes
-       to 72,276 cells (synthesis at 18d2683).
+       109,197 cells (run place-8b), so the default is 8. The RTL as frozen
+       synthesizes to 73,393 cells (synthesis of run route-E at c24faaa).
      - Synthesis cell counts at 8, 16, 24 and 32 entries in the
        specification, section 1.2.
    * - R12
@@ -405,8 +405,8 @@ were already handled by the design, and three are open.
      - high
      - Fixed. The floorplan derives the core from the synthesized netlist
        at every run, with flip-flops counted at the size of their scan
-       cells. At 8 entries it gives 473.04 x 338.04 um at 56.05%
-       (floorplan at 18d2683).
+       cells. The RTL as frozen gives a core of 473.85 x 338.58 um at
+       56.06% (synthesis of run route-E at c24faaa).
      - Floorplan of every layout run. Floorplan check (utilization).
    * - V16
      - The drops of the block and of the top level add, so a block that
