@@ -113,7 +113,9 @@ Drop, make ir (VDD / VSS, %)        not run      1.10 / 1.12
    ir: VSS worst drop 7.06 mV, 1.12% of 0.63 V
    ir: VSS worst at clkbuf_leaf_17__028117_ (85.21, 160.38) um
 
-Placement stays legal in every run (check_placement in the place stage).
+On the netlist of 18d2683 with these changes, make ir gave 1.14% VDD and
+1.19% VSS. Placement stays legal in every run (check_placement in the place
+stage).
 
 5. Trials
 =========
@@ -156,9 +158,10 @@ did not finish.
 ==============
 
 Sign-off's own drop check needs a routed layout. Run on the clock-tree DEF
-it stopped with "extraction found no routed net". Its run on the routed
-DEFs, which takes the workload's activity and the kit's resistances, had
-not finished when this record was written. The flow's analysis still uses
+it stopped with "extraction found no routed net". Its runs on the routed
+DEFs, which take the workload's activity and the kit's resistances, were
+stopped before they finished, so the sign-off figure of the drop is still
+to come from the full sign-off run. The flow's analysis still uses
 a cell activity of 0.1 and the extraction rules' M8 and M9 resistance. The
 kit's DRC deck was not run on the added straps, and current density was
 not judged.
