@@ -1152,18 +1152,19 @@ Run              Covers
                  Cmp_Fwd, a second peer's snoop about the home's Cmp to an
                  AckCnflt at every entry, replacement history compared across
                  four sets, 13 ownership misses to one set
-``errors``       Single and double tag and data errors by injection, stuck tag
-                 bits in the tag, state and check field of every way and in
-                 every bit of one way's word, tags of mostly ones, counters
-                 read back
+``errors``       Single and double tag and data errors by injection, every bit
+                 of every way's tag word stuck in turn, a double error in each
+                 way, tags of mostly ones, counters read back
 ``replacement``  Every victim predicted from the replacement rules in six sets,
                  three misses in flight in one set, and a ``WB`` upgrade of an F
                  line waiting for an entry while a peer's snoop reads the line
 ``reset``        Reset alone with a request waiting for initialization to end,
                  credit pulses during reset, resets in mid-traffic with a
                  half-sent line and credits held, and a reset that cuts a data
-                 message to the block
-``stress``       Misses held with no snoop credit, then back-pressure and zero
+                 message to the block, with the link partner and the home
+                 following the rules of section 6.6, rule 9
+``stress``       Misses held with no snoop credit, a hit with three snoops
+                 queued and no snoop credit, then back-pressure and zero
                  credits on every class for long spells
 ``config``       Every register, reserved request codes, ``STATUS`` with a miss
                  in flight, and writes in mid-traffic
@@ -1256,7 +1257,8 @@ that cannot run counts as failed.
 
 The figures are filled from the runs as the design closes, and each
 measured figure names the run that gave it. The testbench's runs were made
-at c8832e9 with the default of 8 tracker entries, and all 12 runs passed.
+at 979a848, on the RTL as frozen at c24faaa, with the default of 8 tracker
+entries, and all 12 runs passed.
 Layout runs are described in ``runs/``. Each layout figure below names the
 entry count of its design. The
 modified-victim rate is bound by the entries, because each such miss holds
