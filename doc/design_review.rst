@@ -241,7 +241,10 @@ Each resolution below was checked against the RTL.
        transactions before it grants credits (interface datasheet, section
        3.1), and the testbench's link model drops them. The block does not
        detect a partner that breaks the rule.
-     - ``reset`` run with misses in flight.
+     - ``reset`` run with misses in flight, whose link partner discards
+       data and completions formed while the slice is in reset or
+       initializing. Before that, seed 30 of the run showed this case
+       (B10).
 
 3. Review of the later changes
 ==============================
@@ -518,7 +521,8 @@ Q1 to Q3.
 
 The faults below showed in simulation, in the testbench's runs, in the
 mutant check and in the four-state reset check. B4 and B8 were faults of
-the testbench itself, and B9 a fault of the mutant check's tools.
+the testbench itself, B9 a fault of the mutant check's tools, and B10 a
+set of faults of the testbench's partner models.
 
 .. list-table::
    :header-rows: 1
@@ -603,6 +607,21 @@ the testbench itself, and B9 a fault of the mutant check's tools.
        function. Unit tests and the testbench give the same results.
      - Mutant check. ``replacement`` run, which predicts every victim from
        the replacement rules.
+   * - B10
+     - The ``reset`` run failed for seeds 8, 9, 10, 19 and 30 of 1 to 40,
+       each on the testbench's models of the partners at a reset of the
+       slice. The golden line fell back to memory while a peer held the
+       slice's forwarded data for an open request, the home completed a
+       requester whose forwarded data the reset had cut with a Cmp alone,
+       and a peer's answer to a Cmp_Fwd message of the reset's cycle
+       reached the new entry with the same ``rtid``.
+     - medium
+     - Testbench corrected as the interface datasheet, section 3.1, gives.
+       The home sends memory's line for data that the slice owed, and the
+       link partner discards data and completions formed while the slice
+       is in reset or initializing. The design is unchanged.
+     - ``reset`` run. Seeds 1 to 60 passed in a sweep at 168bc2a, outside
+       the testbench's runs.
 
 6. Faults found in synthesis and layout
 =======================================
