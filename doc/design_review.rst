@@ -133,7 +133,7 @@ in ``tests/cases``, which is not itself a testbench run.
        is lowered first. At 32 entries synthesis gave 103,442 cells and
        placement 145,960 (run place-3). At 16 entries placement still gave
        109,197 cells (run place-8b), so the default is 8. The RTL as frozen
-       synthesizes to 73,393 cells (synthesis of run route-E at c24faaa).
+       synthesizes to 73,393 cells (synthesis of run route-5 at c24faaa).
      - Synthesis cell counts at 8, 16, 24 and 32 entries in the
        specification, section 1.2.
    * - R12
@@ -409,7 +409,7 @@ were already handled by the design, and three are open.
      - Fixed. The floorplan derives the core from the synthesized netlist
        at every run, with flip-flops counted at the size of their scan
        cells. The RTL as frozen gives a core of 473.85 x 338.58 um at
-       56.06% (synthesis of run route-E at c24faaa).
+       56.06% (synthesis of run route-5 at c24faaa).
      - Floorplan of every layout run. Floorplan check (utilization).
    * - V16
      - The drops of the block and of the top level add, so a block that
@@ -628,7 +628,7 @@ set of faults of the testbench's partner models.
 
 The faults below were found in synthesis, placement, the clock tree,
 routing and the power analysis. The run records in ``runs/`` give their
-reports. G10 and G16 are open.
+reports. G10, G16 and G18 are open.
 
 .. list-table::
    :header-rows: 1
@@ -731,8 +731,10 @@ reports. G10 and G16 are open.
      - Open. Registered selects, one-hot choices, balanced trees and the
        syndrome registered at A5 took the placed WNS from -315.1 ps (run
        place-1, 32 entries) to -91.6 ps (run place-8b, 16 entries). At 8
-       entries the routed WNS went from -67.1 ps (run route-1) to -15.4 ps
-       after the timing ECO (run route-3), through G11, G13 and G14.
+       entries the routed WNS went from -67.1 ps (run route-1) to -5.6 ps
+       after the timing ECO (run route-5), through G11, G13, G14 and the
+       RTL changes from 967a7d6 to 0492adc. The worst paths left are the
+       lookup's retry place and the tracker's path to the ring request.
      - Timing of every layout run, routed from run route-1 on.
    * - G11
      - Chains were cut into strips across the die, so the eastern ones
@@ -796,3 +798,11 @@ reports. G10 and G16 are open.
        misses, up to 439 ps, fell to none with 3 nets buffered.
      - The sign-off command's electrical checks. No record of that sign-off
        run is kept yet.
+   * - G18
+     - In the shift mode the flow's own timing gives -24.5 ps of hold at
+       the link inputs (run route-5), where the gated registers drop out of
+       the shift mode's mean clock arrival.
+     - medium
+     - Open.
+     - Shift-mode hold of the final stage. The sign-off command's timing
+       of this run is not yet recorded.

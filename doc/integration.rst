@@ -15,7 +15,7 @@ Adamite-CA integration notes
 through its ring stop and its two through buses, and the coherent link
 through its link port. With the RTL as frozen, at the default of 8 tracker
 entries, its core is 473.85 x 338.58 um and its die 478.17 x 342.90 um,
-163,965 um2 (synthesis of run route-E at c24faaa). The outline follows the
+163,965 um2 (synthesis of run route-5 at c24faaa). The outline follows the
 synthesized netlist, so it would change with ``TRACKER_ENTRIES`` or the
 RTL, and the die area is held to that figure by a sign-off goal.
 

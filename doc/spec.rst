@@ -59,7 +59,7 @@ placement added 28% to the synthesized count.
 =======  =================  ==========================  ======================
 Entries  Synthesized cells  Synthesis                   Layout cells
 =======  =================  ==========================  ======================
-8        73,393             Run route-E at c24faaa
+8        73,393             Run route-5 at c24faaa      108,117 routed (route-5)
 8        75,703             At 967a7d6
 8        72,276             At 18d2683 and in route-3   105,146 routed (route-3)
 8        71,068             At 664189f
@@ -73,9 +73,9 @@ Entries  Synthesized cells  Synthesis                   Layout cells
 At 32 entries the placed design had 145,960 cells, and at 16 entries it
 still had 109,197, both far above the planned 85,000, so the default is 8.
 The RTL as frozen synthesizes to 73,393 cells, 21,471 of them registers
-(synthesis of run route-E at c24faaa).
-The routed design at 8 entries has 105,146 cells, 7,349 of them hold
-buffers (run route-3), within the ceiling of 170,000 but above the plan.
+(synthesis of run route-5 at c24faaa).
+The routed design as frozen has 108,117 cells, 4,862 of them hold buffers
+(run route-5), within the ceiling of 170,000 but above the plan.
 
 2. Clocking, reset and modes
 ============================
@@ -839,7 +839,7 @@ south, at a starting utilization of 56% (cells, taps and macros over the
 core). The floorplan derives the core from the synthesized netlist at every
 run, with the scan flip-flops counted at their own size, so the outline
 follows the design. The table gives the derivation for the RTL as frozen,
-73,393 cells and 21,471 registers (synthesis of run route-E at c24faaa).
+73,393 cells and 21,471 registers (synthesis of run route-5 at c24faaa).
 Taps are counted as 0.53% of the row area beside the macros.
 
 ========================================================  ================
@@ -864,8 +864,8 @@ The first estimate of the plan, a core of 475 x 340 um, left 14,700 um2 for
 cells and taps at 56%. That could not hold the 32-entry design, whose
 34,000 scan flip-flops alone take 12,400 um2 (design review, V15). After
 placement and repair the 16-entry design covered 94,323 um2, 57% of its
-core (run place-8b), and after routing the 8-entry design covers
-92,663 um2, 58% of its core (run route-3).
+core (run place-8b), and after routing the design as frozen covers
+93,382 um2, 58% of its core (run route-5).
 
 8.2 Macro field
 ---------------
@@ -1067,7 +1067,7 @@ M6 and the mesh 21.6 um apart on M8 and M9.
 Rows stop a halo short of each macro wherever the core straps fall, so an
 18 nm rail could run up to 4 um past its last strap. Every row end beside a
 macro therefore gets a pair of M5 straps of its own, 26 pairs in run ir-2
-and 20 in run route-E, each stopped half a row short of the ends of its run
+and 20 in run route-5, each stopped half a row short of the ends of its run
 of rows so that the pairs of two runs never touch. A way channel then
 carries four or five pairs, which take about 15 of its 315 M5 tracks (run
 ir-2).
@@ -1123,7 +1123,7 @@ hold and slew. The margins of 10 ps for setup and 1 ps for hold leave room
 for the sign-off extraction's corners, and slew is repaired with the scan
 enable's case analysis lifted, because sign-off checks slew on nets held
 constant too. Only the nets whose cells changed are routed again. In run
-route-3 the stage took the routed setup slack from -31.7 to -15.4 ps.
+route-5 the stage took the routed setup slack from -54.0 to -5.6 ps.
 
 10. Verification
 ================
@@ -1275,14 +1275,16 @@ Snoop data latency          9 cycles      8       8 (``latency``)
 Miss bandwidth ratio        0.94 or more  0.941   0.945, 900 lines in 15,234 cycles at 8 entries
                                                   (``workload``)
 Modified-victim miss rate   reported      0.167   0.052, 350 lines in 6,773 cycles (``wbvictim``)
-Synthesized cells           110,000               72,276 (run route-3), 75,703 at 967a7d6
-Cells in layout             170,000       85,000  105,146 routed at 8 entries (run route-3),
+Synthesized cells           110,000               73,393 as frozen (run route-5)
+Cells in layout             170,000       85,000  108,117 routed at 8 entries (run route-5),
                                                   109,197 placed at 16 entries (run place-8b)
 SLVT share                  35%                   26.0% at 16 entries (stitched placement,
                                                   110,027 cells)
-Setup slack, SS, ``func``   0 ps                  -15.4 ps routed at 8 entries after the timing
-                                                  ECO, -31.7 ps before it (run route-3)
-Hold slack, FF              0 ps                  +3.4 ps routed at 8 entries (run route-3)
+Setup slack, SS, ``func``   0 ps                  -5.6 ps routed at 8 entries after the timing
+                                                  ECO, -54.0 ps before it (run route-5)
+Hold slack, FF, ``func``    0 ps                  +4.3 ps routed at 8 entries (run route-5)
+Hold slack, ``shift``       0 ps                  -24.5 ps at the link inputs in the flow's
+                                                  own timing (run route-5)
 Port register spread        30 ps                 30.9 ps at the station registers (clock
                                                   report of run route-2), 15 ps at 16 entries
                                                   (run cts-1b)
@@ -1290,7 +1292,7 @@ Global route overflow       0                     None against the real capacity
                                                   to 4,900 crossings over the adjusted
                                                   capacity, all with free tracks (runs route-1
                                                   to route-3)
-Router DRC markers          0                     0 at 8 entries (runs route-1 to route-3)
+Router DRC markers          0                     0 at 8 entries (runs route-1 to route-5)
 Static IR drop per rail     2% in block           1.10% VDD, 1.12% VSS at 8 entries, clock-tree
                                                   database, activity 0.1 (run ir-2)
 Scan chain length                                 803 to 804 flip-flops in 32 chains at 16
