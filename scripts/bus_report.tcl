@@ -96,19 +96,19 @@ set buses {
         title    "Tag read data"
         from     {cells {^u_lookup\.u_tag_\d+\.u_macro$}}
         stations {}
-        to       {cells {^u_lookup\.word\[}}
+        to       {cells {^u_lookup\.(word|syndrome|hit_way|correctable|erroneous)\[}}
     }
     tag_compare {
         title    "Lookup tag to the way compares"
         from     {cells {^u_lookup\.stage1\[}}
         stations {}
-        to       {cells {^u_lookup\.(hit_way|word|correctable|uncorrectable)\[}}
+        to       {cells {^u_lookup\.(word|syndrome|hit_way|correctable|erroneous)\[}}
     }
     tag_inject {
         title    "Tag error injection"
         from     {cells {^u_lookup\.inject_word\[}}
         stations {}
-        to       {cells {^u_lookup\.(word|correctable|uncorrectable)\[}}
+        to       {cells {^u_lookup\.(word|syndrome|hit_way|correctable|erroneous)\[}}
     }
     tag_write {
         title    "Tag write word"
