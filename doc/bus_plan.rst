@@ -39,8 +39,8 @@ Derates                     Cells and wires 1.05 late, SRAM cells 1.10 late
 
 The SRAM timing views are typical only. Every slack of a path that starts or
 ends at a macro (the column reads, the array's write data, set index and
-enables, the tag words, and the tag's write word and set index) is therefore
-an estimate, marked (e) in the tables.
+enables, the tag words, the tag's write word and set index, and the victim
+choice) is therefore an estimate, marked (e) in the tables.
 
 1.1 Measurement
 ---------------
@@ -364,12 +364,11 @@ arrives 61.9 ps after the capturing one.
 5.4 Hit words and victim choice
 -------------------------------
 
-The corrected tag words go on to the lookup's stage 3 register, through the
-hit way's selection, and to the victim's line
-(``u_lookup.allocate_victim``). The victim way (``u_lookup.victim_way``) and
-the aged replacement state (``u_lookup.aged_rrpv``) are chosen from the
-state read out of the tag macros and the replacement macro. The table gives
-both buses in run route-5.
+The tag words go on to the lookup's stage 3 register, through the hit way's
+selection, and to the victim's line (``u_lookup.allocate_victim``). The
+victim way (``u_lookup.victim_way``) and the aged replacement state
+(``u_lookup.aged_rrpv``) are chosen from the state read out of the tag
+macros and the replacement macro. The table gives both buses in run route-5.
 
 ==========================  ==========================  ==========================
 Item                        Hit words                   Victim choice
