@@ -99,7 +99,7 @@ $(eval $(call layout_stage,grt,flow/scripts/5_1_grt.tcl,$(B)/4_cts.odb,$(B)/5_1_
 $(eval $(call stamp_rule,route,$(B)/5_1_grt.odb flow/scripts/5_2_route.tcl,$(ROUTE_VARS)))
 $(eval $(call layout_stage,route,flow/scripts/5_2_route.tcl,$(B)/5_1_grt.odb,$(B)/5_2_route.odb))
 
-$(eval $(call stamp_rule,eco,$(B)/5_2_route.odb $(FUNC_SDC) flow/scripts/5_3_eco.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl $(LAYOUT_HOOKS),$(LIBRARY_VARS) ROUTING_LAYERS CLOCK_LAYERS $(ECO_VARS)))
+$(eval $(call stamp_rule,eco,$(B)/5_2_route.odb $(FUNC_SDC) flow/scripts/5_3_eco.tcl flow/scripts/clock_tree.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl $(LAYOUT_HOOKS),$(LIBRARY_VARS) ROUTING_LAYERS CLOCK_LAYERS CTS_PORT_PATTERNS CTS_BALANCE_TOLERANCE CTS_BALANCE_BUFFER $(ECO_VARS)))
 $(eval $(call layout_stage,eco,flow/scripts/5_3_eco.tcl,$(B)/5_2_route.odb,$(B)/5_3_eco.odb))
 
 $(eval $(call stamp_rule,final,$(B)/5_3_eco.odb $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/6_final.tcl,$(FINAL_VARS)))

@@ -69,6 +69,39 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # ============================================================================
+# Port registers to the mean arrival
+# ============================================================================
+# The tree was balanced on estimated wires. On the routed ones the station
+# registers of the through buses came 26 to 37 ps before the mean (run
+# route-5), so a leaf whose port registers arrive earlier than the tolerance
+# gets a delay buffer ahead of it.
+source flow/scripts/clock_tree.tcl
+set port_names {}
+foreach pattern $::env(CTS_PORT_PATTERNS) {
+    lappend port_names {*}[port_registers $pattern]
+}
+set registers [lmap inst [$block getInsts] {
+    expr {[is_register [$inst getMaster]] ? $inst : [continue]}
+}]
+set mean [mean_of [lmap inst $registers {late_arrival $inst}]]
+set port_leaves [dict create]
+foreach name [lsort -unique $port_names] {
+    set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend port_leaves [[$driver getInst] getName] [$block findInst $name]
+    }
+}
+set delayed 0
+dict for {leaf_name members} $port_leaves {
+    if {[leaf_arrival $members] - $mean < -$::env(CTS_BALANCE_TOLERANCE)} {
+        insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [get_pins "$leaf_name/A"] \
+            -buffer_name clkbuf_eco_balance_$delayed -net_name clknet_eco_balance_$delayed
+        incr delayed
+    }
+}
+puts [format "eco: mean register arrival %.1f ps, %d early port register leaves delayed" $mean $delayed]
+
+# ============================================================================
 # Surplus hold buffers
 # ============================================================================
 # Hold repair before routing worked on estimated wires and clock arrivals,
