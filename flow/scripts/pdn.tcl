@@ -36,8 +36,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays above M6 break the spacing rules of V6 and V8, so
-# the cuts are spread.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+# the cuts are spread. At a pitch of 78 nm the 44 nm V6 cuts stood 34 nm
+# apart, against the deck's 45 nm.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================
