@@ -628,7 +628,7 @@ set of faults of the testbench's partner models.
 
 The faults below were found in synthesis, placement, the clock tree,
 routing and the power analysis. The run records in ``runs/`` give their
-reports. G10, G16 and G18 are open.
+reports. G10 and G18 are open.
 
 .. list-table::
    :header-rows: 1
@@ -782,10 +782,16 @@ reports. G10, G16 and G18 are open.
        run is kept yet.
    * - G16
      - The clock report of run route-2 put the station registers 30.9 ps
-       from the mean arrival, over the 30 ps window.
+       from the mean arrival, over the 30 ps window, and on the routed
+       database of run route-5 they stood 37.4 ps from it. The tree was
+       balanced on estimated wires.
      - medium
-     - Open. The report has not been run again since.
-     - ``make clock-report`` on the routed layout.
+     - The timing ECO brings each early port register leaf back to the
+       mean arrival on the extracted wires with a delay buffer. On route-5's
+       routed database 64 leaves took one, and the station registers came
+       to 21.9 ps from the mean.
+     - ``make clock-report`` on the routed layout, which CI now runs with
+       its failing case. The final run's report is still to be recorded.
    * - G17
      - In the first full sign-off run, the scan enable tree missed the
        320 ps slew limit on 92 of its pins and buffers, by up to 120 ps.
@@ -806,3 +812,13 @@ reports. G10, G16 and G18 are open.
      - Open.
      - Shift-mode hold of the final stage. The sign-off command's timing
        of this run is not yet recorded.
+   * - G19
+     - In the first full sign-off run, the kit's DRC deck found 2,000
+       markers of its V6 spacing rule in the grid's via stacks from M6 to
+       M9, whose 44 nm cuts stood 34 nm apart at a 78 nm pitch against the
+       45 nm required.
+     - medium
+     - The via stacks from M6 to M9 are spread to a 114 nm pitch, as those
+       from M8 to M9 already were.
+     - The sign-off command's DRC. No record of that sign-off run is kept
+       yet.

@@ -1052,9 +1052,12 @@ register and both stations within 30 ps of the mean arrival of its
 interface. The station has a branch of its own and the port leaves are
 balanced, which brought every port register within 15 ps of its mean at the
 slow and fast corners, with a builder skew of 36.8 ps (run cts-1b, on the
-way-tile field). On the routed half-line field the clock report of run
-route-2 put the station registers 30.9 ps from the mean, over the window,
-and this is open.
+way-tile field). On the routed half-line field the station registers stood
+30.9 ps from the mean in the clock report of run route-2, and 37.4 ps on
+the routed database of run route-5, because the tree was balanced on
+estimated wires. The timing ECO therefore brings each early port register
+leaf back to the mean on the extracted wires with a delay buffer, which put
+the station registers 21.9 ps from the mean on route-5's database.
 
 9.2 Power grid
 --------------
@@ -1062,7 +1065,9 @@ and this is open.
 The grid has rails on M1 and M2, straps on M5 and M6 over the macros' M4
 supply pins, and a mesh on M8 and M9, which carry no signal. The block's
 supply pins are the M9 straps. The core straps stand 5.4 um apart on M5 and
-M6 and the mesh 21.6 um apart on M8 and M9.
+M6 and the mesh 21.6 um apart on M8 and M9. The via stacks from M6 to M9
+have their cuts at a 114 nm pitch, because at 78 nm the 44 nm V6 cuts broke
+the kit's spacing rule.
 
 Rows stop a halo short of each macro wherever the core straps fall, so an
 18 nm rail could run up to 4 um past its last strap. Every row end beside a
@@ -1118,12 +1123,14 @@ After detailed routing a timing ECO stage works on the routed database with
 extracted wires. It takes out hold buffers on setup-failing paths where the
 hold slack at the path's end covers their delay at the fast corner, gives
 each repeater on a failing path whose routed output slew passes 60 ps the
-next size of its own function and threshold voltage, and repairs setup,
-hold and slew. The margins of 10 ps for setup and 1 ps for hold leave room
-for the sign-off extraction's corners, and slew is repaired with the scan
-enable's case analysis lifted, because sign-off checks slew on nets held
-constant too. Only the nets whose cells changed are routed again. In run
-route-5 the stage took the routed setup slack from -54.0 to -5.6 ps.
+next size of its own function and threshold voltage, and repairs setup, hold
+and slew. It also brings each early port register leaf of the clock tree
+back to the mean arrival with a delay buffer (section 9.1). The margins of
+10 ps for setup and 1 ps for hold leave room for the sign-off extraction's
+corners, and slew is repaired with the scan enable's case analysis lifted,
+because sign-off checks slew on nets held constant too. Only the nets whose
+cells changed are routed again. In run route-5 the stage took the routed
+setup slack from -54.0 to -5.6 ps.
 
 10. Verification
 ================
@@ -1285,9 +1292,9 @@ Setup slack, SS, ``func``   0 ps                  -5.6 ps routed at 8 entries af
 Hold slack, FF, ``func``    0 ps                  +4.3 ps routed at 8 entries (run route-5)
 Hold slack, ``shift``       0 ps                  -24.5 ps at the link inputs in the flow's
                                                   own timing (run route-5)
-Port register spread        30 ps                 30.9 ps at the station registers (clock
-                                                  report of run route-2), 15 ps at 16 entries
-                                                  (run cts-1b)
+Port register spread        30 ps                 21.9 ps at the station registers after the
+                                                  ECO's leaf balancing on route-5's database,
+                                                  37.4 ps before it
 Global route overflow       0                     None against the real capacity, about 4,500
                                                   to 4,900 crossings over the adjusted
                                                   capacity, all with free tracks (runs route-1
