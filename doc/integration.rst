@@ -219,18 +219,21 @@ breaks it, and the testbench's link and home models follow it.
 =======
 
 The block has 32 scan chains from ``scan_in[31:0]`` to ``scan_out[31:0]``,
-stitched by location after placement. Every flip-flop of the block is on a
-chain, the station's included. The clock gates take ``scan_en`` as their
-test enable, so every gated flip-flop shifts, and the SRAM wrappers hold
-every macro's enables low while ``scan_en`` is high. Shift runs at 10 ns
+stitched by location after placement and reordered leaf by leaf once the
+clock tree stands. Every flip-flop of the block is on a chain, the
+station's included. The clock gates take ``scan_en`` as their test enable,
+so every gated flip-flop shifts, and the SRAM wrappers hold every macro's
+enables low while ``scan_en`` is high. Shift runs at 10 ns
 with 40% of the period outside the block at each scan port. In functional
 operation the scan outputs follow the last flip-flop of their chains and
 carry no meaning.
 
-The stitch stage writes the order of every chain, with the inversions
-between flip-flops and at the output, to ``scan_chains.txt`` among the
-flow's reports. That file is not yet one of the hand-off views, and the top
-level's test tools must take it from the same run as the netlist.
+The stitch stage writes every chain, with the inversions between
+flip-flops and at the output, to ``scan_chains.txt`` among the flow's
+reports, and the clock tree stage writes the final order, leaf by leaf, to
+``4_cts_scan_chains.txt`` beside it. Neither file is yet one of the
+hand-off views, and the top level's test tools must take the final order
+from the same run as the netlist.
 
 9. Figures to come
 ==================
