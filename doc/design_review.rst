@@ -653,7 +653,7 @@ reports. G10 and G18 are open.
        24,783 tracks over the adjusted capacity after repair, all with free
        tracks, and at 8 entries detailed routing completed with no marker.
      - Runs grt-1, field-1 (0 to H) and field-1k. Runs route-1 to
-       route-3.
+       route-5.
    * - G2
      - The placer drew the 576 station registers into the west band, 300 um
        from the east pins, and ``ring_e_out`` missed by 206 ps.
@@ -685,8 +685,8 @@ reports. G10 and G18 are open.
      - The station has a branch of its own, and leaves of port registers
        that miss the mean are moved or delayed. Every port register is
        within 15 ps at SS and FF.
-     - Run cts-1 on the way-tile field. The clock report on the routed
-       half-line field has not been run.
+     - Run cts-1 on the way-tile field. For the routed half-line field see
+       G16.
    * - G6
      - On the placed grid the static drop reached 2.86% on VDD and 3.03% on
        VSS at 16 entries (run ir-1), and 4.27% and 6.39% at 8 entries, above
@@ -710,7 +710,7 @@ reports. G10 and G18 are open.
        route, so its pins are reached on M4, which left 32 markers. Stacked
        data macros stand two rows apart, which cleared the M4 markers.
      - Route stage of the layout runs at 5361687 and d5362ee. Runs route-1
-       to route-3 ended with no marker.
+       to route-5 ended with no marker.
    * - G8
      - Rows were filled with the filler cells of one threshold flavour,
        while the placer needs one for each implant.
@@ -724,9 +724,10 @@ reports. G10 and G18 are open.
      - The RTL was corrected. Run place-1 was made from a mended copy.
      - Every synthesis since.
    * - G10
-     - Placed setup slack at SS in ``func`` misses the target of -38 ps.
-       The worst paths are logic depth in the RTL (the half-line
-       correction into the queue heads, the tag address, tracker messages).
+     - Setup slack at SS in ``func`` misses its targets, -38 ps placed and
+       0 ps at sign-off. The worst paths are logic depth in the RTL (the
+       half-line correction into the queue heads, the tag address, tracker
+       messages).
      - high
      - Open. Registered selects, one-hot choices, balanced trees and the
        syndrome registered at A5 took the placed WNS from -315.1 ps (run
