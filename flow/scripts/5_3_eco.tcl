@@ -41,10 +41,8 @@ report_tns -max -digits 1         >> $reports/5_3_eco_before.txt
 report_worst_slack -min -digits 1 >> $reports/5_3_eco_before.txt
 
 # ============================================================================
-# Snapshot of cells and connections
+# Procedures and the port registers
 # ============================================================================
-# After the repair, only nets with a new, moved or resized cell on them lose
-# their wires and are routed again.
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -57,58 +55,6 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] [net_pins $net]
-}
-
-global_route -start_incremental
-
-# ============================================================================
-# Port registers to the mean arrival
-# ============================================================================
-# The tree was balanced on estimated wires. On the routed ones the station
-# registers of the through buses came 26 to 37 ps before the mean (run
-# route-5), so a leaf whose port registers arrive earlier than the tolerance
-# gets a delay buffer ahead of it.
-source flow/scripts/clock_tree.tcl
-set port_names {}
-foreach pattern $::env(CTS_PORT_PATTERNS) {
-    lappend port_names {*}[port_registers $pattern]
-}
-set registers [lmap inst [$block getInsts] {
-    expr {[is_register [$inst getMaster]] ? $inst : [continue]}
-}]
-set mean [mean_of [lmap inst $registers {late_arrival $inst}]]
-set port_leaves [dict create]
-foreach name [lsort -unique $port_names] {
-    set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        dict lappend port_leaves [[$driver getInst] getName] [$block findInst $name]
-    }
-}
-set delayed 0
-dict for {leaf_name members} $port_leaves {
-    if {[leaf_arrival $members] - $mean < -$::env(CTS_BALANCE_TOLERANCE)} {
-        insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [get_pins "$leaf_name/A"] \
-            -buffer_name clkbuf_eco_balance_$delayed -net_name clknet_eco_balance_$delayed
-        incr delayed
-    }
-}
-puts [format "eco: mean register arrival %.1f ps, %d early port register leaves delayed" $mean $delayed]
-
-# ============================================================================
-# Surplus hold buffers
-# ============================================================================
-# Hold repair before routing worked on estimated wires and clock arrivals,
-# and on some paths, mostly from input ports, the routed design has more
-# hold slack than its hold buffers give. Where such a path misses setup, the
-# buffers are taken out, walking back from its end along nets of one load,
-# as long as the hold slack at the end covers their delay at the fast corner.
 proc driver_iterm {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
@@ -121,42 +67,6 @@ proc pin_of {inst name} {
     return [get_pins "[$inst getName]/$name"]
 }
 
-set surplus {}
-set seen [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
-                      -endpoint_path_count 1 -slack_max 0] {
-    set end_name [get_full_name [get_property $path_end endpoint]]
-    set end_inst [$block findInst [file dirname $end_name]]
-    if {$end_inst eq "NULL"} continue
-    set spare [expr {[get_property [get_pins $end_name] slack_min] - $::env(ECO_HOLD_MARGIN)}]
-    set driver [driver_iterm [$end_inst findITerm [file tail $end_name]]]
-    while {$driver ne "NULL" && $spare > 0} {
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|HB)} $master]} break
-        if {[string match hold* [$inst getName]] && ![dict exists $seen [$inst getName]]} {
-            set delay [expr {[get_property [pin_of $inst Y] arrival_min] - [get_property [pin_of $inst A] arrival_min]}]
-            if {$delay > $spare} break
-            set spare [expr {$spare - $delay}]
-            dict set seen [$inst getName] 1
-            lappend surplus $inst
-        }
-        set driver [driver_iterm [$inst findITerm A]]
-    }
-}
-# remove_buffers with no argument would take out every buffer.
-if {[llength $surplus]} {
-    remove_buffers {*}[lmap inst $surplus {$inst getName}]
-}
-puts "eco: [llength $surplus] surplus hold buffers removed"
-
-# ============================================================================
-# Slow repeaters
-# ============================================================================
-# On the long buses the repair before routing left chains of small buffers
-# and inverters whose output slew on the routed wires is far above the
-# tree's. On each failing path such a repeater takes the next larger size of
-# its own function and threshold voltage, in up to two rounds.
 proc larger_repeater {master_name} {
     if {![regexp {^(BUF|INV)x(\d+)f?_(ASAP7_75t_\w+)$} $master_name -> kind drive suffix]} {
         return ""
@@ -171,88 +81,183 @@ proc larger_repeater {master_name} {
     return ""
 }
 
-set resized 0
-for {set round 0} {$round < 2} {incr round} {
-    set chosen [dict create]
+source flow/scripts/clock_tree.tcl
+set port_names {}
+foreach pattern $::env(CTS_PORT_PATTERNS) {
+    lappend port_names {*}[port_registers $pattern]
+}
+
+# ============================================================================
+# Rounds
+# ============================================================================
+# Each round reads the extraction of the one before: the first mends most
+# of the design, and the next what the first round's new wires changed.
+for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
+    puts "eco: round $pass"
+
+    # Snapshot of cells and connections
+    # After the repair, only nets with a new, moved or resized cell on them lose
+    # their wires and are routed again.
+
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_state $inst]
+    }
+    set nets_before [dict create]
+    foreach net [$block getNets] {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+
+    global_route -start_incremental
+
+    # Port registers to the mean arrival
+    # The tree was balanced on estimated wires. On the routed ones the station
+    # registers of the through buses came 26 to 37 ps before the mean (run
+    # route-5), so a leaf whose port registers arrive earlier than the tolerance
+    # gets a delay buffer ahead of it.
+    set registers [lmap inst [$block getInsts] {
+        expr {[is_register [$inst getMaster]] ? $inst : [continue]}
+    }]
+    set mean [mean_of [lmap inst $registers {late_arrival $inst}]]
+    set port_leaves [dict create]
+    foreach name [lsort -unique $port_names] {
+        set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            dict lappend port_leaves [[$driver getInst] getName] [$block findInst $name]
+        }
+    }
+    set delayed 0
+    dict for {leaf_name members} $port_leaves {
+        if {[leaf_arrival $members] - $mean < -$::env(CTS_BALANCE_TOLERANCE)} {
+            insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [get_pins "$leaf_name/A"] \
+                -buffer_name clkbuf_eco_balance_${pass}_$delayed -net_name clknet_eco_balance_${pass}_$delayed
+            incr delayed
+        }
+    }
+    puts [format "eco: mean register arrival %.1f ps, %d early port register leaves delayed" $mean $delayed]
+
+    # Surplus hold buffers
+    # Hold repair before routing worked on estimated wires and clock arrivals,
+    # and on some paths, mostly from input ports, the routed design has more
+    # hold slack than its hold buffers give. Where such a path misses setup, the
+    # buffers are taken out, walking back from its end along nets of one load,
+    # as long as the hold slack at the end covers their delay at the fast corner.
+
+    set surplus {}
+    set seen [dict create]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
                           -endpoint_path_count 1 -slack_max 0] {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $::env(ECO_SLEW_LIMIT)} {
-                continue
+        set end_name [get_full_name [get_property $path_end endpoint]]
+        set end_inst [$block findInst [file dirname $end_name]]
+        if {$end_inst eq "NULL"} continue
+        set spare [expr {[get_property [get_pins $end_name] slack_min] - $::env(ECO_HOLD_MARGIN)}]
+        set driver [driver_iterm [$end_inst findITerm [file tail $end_name]]]
+        while {$driver ne "NULL" && $spare > 0} {
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|HB)} $master]} break
+            if {[string match hold* [$inst getName]] && ![dict exists $seen [$inst getName]]} {
+                set delay [expr {[get_property [pin_of $inst Y] arrival_min] - [get_property [pin_of $inst A] arrival_min]}]
+                if {$delay > $spare} break
+                set spare [expr {$spare - $delay}]
+                dict set seen [$inst getName] 1
+                lappend surplus $inst
             }
-            set inst [$block findInst [file dirname [get_full_name $pin]]]
-            if {$inst eq "NULL" || [string match hold* [$inst getName]]} continue
-            set larger [larger_repeater [[$inst getMaster] getName]]
-            if {$larger ne ""} {
-                dict set chosen [$inst getName] [list $inst $larger]
+            set driver [driver_iterm [$inst findITerm A]]
+        }
+    }
+    # remove_buffers with no argument would take out every buffer.
+    if {[llength $surplus]} {
+        remove_buffers {*}[lmap inst $surplus {$inst getName}]
+    }
+    puts "eco: [llength $surplus] surplus hold buffers removed"
+
+    # Slow repeaters
+    # On the long buses the repair before routing left chains of small buffers
+    # and inverters whose output slew on the routed wires is far above the
+    # tree's. On each failing path such a repeater takes the next larger size of
+    # its own function and threshold voltage, in up to two rounds.
+
+    set resized 0
+    for {set step 0} {$step < 2} {incr step} {
+        set chosen [dict create]
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
+                              -endpoint_path_count 1 -slack_max 0] {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $::env(ECO_SLEW_LIMIT)} {
+                    continue
+                }
+                set inst [$block findInst [file dirname [get_full_name $pin]]]
+                if {$inst eq "NULL" || [string match hold* [$inst getName]]} continue
+                set larger [larger_repeater [[$inst getMaster] getName]]
+                if {$larger ne ""} {
+                    dict set chosen [$inst getName] [list $inst $larger]
+                }
+            }
+        }
+        dict for {name choice} $chosen {
+            lassign $choice inst larger
+            $inst swapMaster [[ord::get_db] findMaster $larger]
+            incr resized
+        }
+    }
+    puts "eco: $resized slow repeaters made larger"
+
+    # Repair
+    # The margins leave room for the sign-off extraction's corners, which put
+    # maximum RC on setup and minimum RC on hold.
+    repair_setup_in_place $::env(ECO_SETUP_MARGIN)
+    repair_with_scan_enable_free
+    repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
+    detailed_placement
+    check_placement
+
+    # Wires of changed nets
+    set changed_cells 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+            continue
+        }
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
             }
         }
     }
-    dict for {name choice} $chosen {
-        lassign $choice inst larger
-        $inst swapMaster [[ord::get_db] findMaster $larger]
-        incr resized
-    }
-}
-puts "eco: $resized slow repeaters made larger"
-
-# ============================================================================
-# Repair
-# ============================================================================
-# The margins leave room for the sign-off extraction's corners, which put
-# maximum RC on setup and minimum RC on hold.
-repair_setup_in_place $::env(ECO_SETUP_MARGIN)
-repair_with_scan_enable_free
-repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
-detailed_placement
-check_placement
-
-# ============================================================================
-# Wires of changed nets
-# ============================================================================
-set changed_cells 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-        continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+            dict set touched $name $net
         }
     }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-        dict set touched $name $net
+    set rerouted 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
-}
-set rerouted 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: $changed_cells cells new, moved or resized, $rerouted nets routed again"
+    puts "eco: $changed_cells cells new, moved or resized, $rerouted nets routed again"
 
-global_route -end_incremental
-detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -droute_end_iter      $::env(DRT_END_ITERATION) \
-    -output_drc           $reports/5_3_eco_drc.rpt \
-    -verbose 1
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer \
+        -droute_end_iter      $::env(DRT_END_ITERATION) \
+        -output_drc           $reports/5_3_eco_drc.rpt \
+        -verbose 1
 
-global_connect
-check_supply_pins eco
+    global_connect
+    check_supply_pins eco
+    load_extraction $stem.spef
+}
 
 # ============================================================================
 # Checks and reports
@@ -267,7 +272,6 @@ if {[file exists $reports/5_3_eco_drc.rpt]} {
 }
 puts "eco: $drc_markers router DRC markers"
 
-load_extraction $stem.spef
 report_worst_slack -max -digits 1  > $reports/5_3_eco_wns.txt
 report_tns -max -digits 1         >> $reports/5_3_eco_wns.txt
 report_worst_slack -min -digits 1 >> $reports/5_3_eco_wns.txt
