@@ -53,7 +53,7 @@ export PIN_GUARD_REACH       = 0.06 0.10
 # The ECO's margins cover the sign-off extraction's corners (maximum RC for
 # setup, minimum for hold), which the flow's one set of rules does not give.
 export DRT_END_ITERATION   = 64
-export ECO_ROUNDS          = 2
+export ECO_ROUNDS          = 3
 export ECO_SETUP_MARGIN    = 10
 export ECO_HOLD_MARGIN     = 1
 export ECO_SLEW_LIMIT      = 60
