@@ -26,3 +26,8 @@ route-1,final,-67.1,-16629.3,2.4,0,0,93126,,72276,059b8bf,first routed run at 8 
 route-2,final,-47.5,-10375.2,1.3,0,0,93029,110080,72276,9a2b214,chains start and end on the flops nearest their scan pins; 13455 hold buffers
 eco-2,eco,-40.8,-8908.1,5.1,,0,,,72276,2536192,timing ECO on the routed database of route-2: surplus hold buffers out and slow repeaters larger; 0 markers
 route-3,eco,-15.4,-498.5,3.4,0,0,92663,105146,72276,80daf17,chains reordered by clock leaf after the tree and hold margins of 0 before routing; routed -31.7 before the ECO; 7349 hold buffers
+route-4,final,-18.1,-435.7,2.8,0,0,92826,103839,72859,ee59e19,timing RTL of 967a7d6 and de1c5d1 (placed +21.2 ps); regions on the site grid; hold margins -1 ps before routing; 8483 hold buffers; shift-mode hold -15.6 ps at link inputs in the flow's own timing
+route-5,final,-5.6,-104.6,4.3,0,0,93382,108117,73393,c24faaa,RTL as frozen (placed -83.9 ps on one through-bus bit and -21.4 ps elsewhere); row-end strap pairs of the grid; slew repair of the scan enable tree; routed -54.0 ps before the ECO; 4862 hold buffers; shift-mode hold -24.5 ps at the link inputs in the flow's own timing
+route-6,final,-30.8,-2336.2,-3.6,0,0,,,73393,57b789a,M6-to-M9 via stacks at a 114 nm pitch for the deck's V6 spacing; placement drew worse (-103.1 ps placed; -188.7 ps routed before the ECO); ECO balances early port register leaves (108 delayed)
+route-6b,final,2.8,0.0,-6.6,0,0,,,73393,8ba0b3f,route-6 with two ECO rounds; hold -6.6 ps at FF on link inputs after the second round's leaf delays; shift hold -9.4 ps
+route-6c,final,1.0,0.0,-3.0,0,0,92895,107708,73393,5566003,route-6 with three ECO rounds (final run); 7749 hold buffers; shift hold -5.7 ps at the link inputs in the flow's timing; 0 router markers
