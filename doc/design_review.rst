@@ -628,7 +628,7 @@ set of faults of the testbench's partner models.
 
 The faults below were found in synthesis, placement, the clock tree,
 routing and the power analysis. The run records in ``runs/`` give their
-reports. G10 and G18 are open.
+reports. G18 is open, and G10 waits for the sign-off command's timing.
 
 .. list-table::
    :header-rows: 1
@@ -724,18 +724,19 @@ reports. G10 and G18 are open.
      - The RTL was corrected. Run place-1 was made from a mended copy.
      - Every synthesis since.
    * - G10
-     - Setup slack at SS in ``func`` misses its targets, -38 ps placed and
-       0 ps at sign-off. The worst paths are logic depth in the RTL (the
+     - Setup slack at SS in ``func`` missed its targets, -38 ps placed and
+       0 ps at sign-off. The worst paths were logic depth in the RTL (the
        half-line correction into the queue heads, the tag address, tracker
        messages).
      - high
-     - Open. Registered selects, one-hot choices, balanced trees and the
+     - Registered selects, one-hot choices, balanced trees and the
        syndrome registered at A5 took the placed WNS from -315.1 ps (run
        place-1, 32 entries) to -91.6 ps (run place-8b, 16 entries). At 8
        entries the routed WNS went from -67.1 ps (run route-1) to -5.6 ps
        after the timing ECO (run route-5), through G11, G13, G14 and the
-       RTL changes from 967a7d6 to 0492adc. The worst paths left are the
-       lookup's retry place and the tracker's path to the ring request.
+       RTL changes from 967a7d6 to 0492adc, and to +1.0 ps with three ECO
+       rounds in the final run (run route-6c). Setup is met in the flow's
+       own timing. The sign-off command's timing is not yet recorded.
      - Timing of every layout run, routed from run route-1 on.
    * - G11
      - Chains were cut into strips across the die, so the eastern ones
@@ -792,7 +793,8 @@ reports. G10 and G18 are open.
        routed database 64 leaves took one, and the station registers came
        to 21.9 ps from the mean.
      - ``make clock-report`` on the routed layout, which CI now runs with
-       its failing case. The final run's report is still to be recorded.
+       its failing case. In run route-6c every port register is within
+       21.4 ps of the mean at SS and FF.
    * - G17
      - In the first full sign-off run, the scan enable tree missed the
        320 ps slew limit on 92 of its pins and buffers, by up to 120 ps.
@@ -806,13 +808,16 @@ reports. G10 and G18 are open.
      - The sign-off command's electrical checks. No record of that sign-off
        run is kept yet.
    * - G18
-     - In the shift mode the flow's own timing gives -24.5 ps of hold at
-       the link inputs (run route-5), where the gated registers drop out of
-       the shift mode's mean clock arrival.
+     - Hold at FF misses at the link inputs, -24.5 ps in the shift mode
+       (run route-5). The shift mode's mean arrival, from which the port
+       budgets count, leaves out the registers behind clock gates and lies
+       earlier than the functional mode's. The ECO's leaf balancing and the
+       hold repair act on the same input paths from opposite sides.
      - medium
-     - Open.
-     - Shift-mode hold of the final stage. The sign-off command's timing
-       of this run is not yet recorded.
+     - Open. Three ECO rounds left -3.0 ps in the functional mode at two
+       link inputs and -5.7 ps in the shift mode (run route-6c).
+     - Hold of the final stage in both modes. The sign-off command's timing
+       is not yet recorded.
    * - G19
      - In the first full sign-off run, the kit's DRC deck found 2,000
        markers of its V6 spacing rule in the grid's via stacks from M6 to
@@ -821,5 +826,5 @@ reports. G10 and G18 are open.
      - medium
      - The via stacks from M6 to M9 are spread to a 114 nm pitch, as those
        from M8 to M9 already were.
-     - The sign-off command's DRC. No record of that sign-off run is kept
-       yet.
+     - Runs route-6 to route-6c. The sign-off command's DRC of the final
+       run is not yet recorded.

@@ -150,7 +150,7 @@ balance the block against its partners.
 and the fast corner from the routed database and its parasitics, with the
 arrival of the port registers of each interface. Every port register is
 held within 30 ps of the mean, and the report fails otherwise. The figures
-of the routed run are given in section 9.
+of the final run are given in section 9.
 
 5. Power
 ========
@@ -235,21 +235,29 @@ reports, and the clock tree stage writes the final order, leaf by leaf, to
 hand-off views, and the top level's test tools must take the final order
 from the same run as the netlist.
 
-9. Figures to come
-==================
+9. Figures of the final run
+===========================
 
-The figures below come from the routed run whose views are handed off, and
-are to be filled from that run.
+The figures below come from the final layout run, route-6c at 5566003, in
+the flow's own timing with its one set of extraction rules, and from the
+clock report of its routed database. Every timing figure rests on the
+typical-only SRAM views and is an estimate. The hand-off views are to be
+built from this run, and the figures that the table marks are to be filled
+from the sign-off run.
 
-==================================================  ====================================
+==================================================  ==========================================
 Figure                                              Value
-==================================================  ====================================
-Run and commit of the hand-off views                To be filled from the routed run
-Insertion delay (mean arrival), SS and FF           To be filled from the routed run
-Port register spread about the mean, per interface  To be filled from the routed run
-Setup slack at SS and hold slack at FF, ``func``    To be filled from the routed run
-Setup and hold slack, ``shift``                     To be filled from the routed run
-Router DRC markers                                  To be filled from the routed run
-Block current and static IR drop per rail           To be filled from the routed run
-Scan chain lengths                                  To be filled from the routed run
-==================================================  ====================================
+==================================================  ==========================================
+Insertion delay, mean arrival of 21,471 registers   394.1 ps at SS, 247.6 ps at FF
+Port registers from the mean, worst, SS and FF      Link 11.3 and 15.8 ps, ring stop 17.7 and
+                                                    21.4 ps, stations 9.6 and 20.1 ps, scan
+                                                    14.2 and 11.9 ps, all within 30 ps
+Setup slack, SS, ``func``                           +1.0 ps
+Hold slack, FF, ``func``                            -3.0 ps at two link inputs, open
+Hold slack, FF, ``shift``                           -5.7 ps at the link inputs, open
+Router DRC markers                                  0
+Cells, of them hold buffers                         107,708, 7,749
+Scan chains                                         32 chains of 670 to 671 flip-flops
+Block current and static IR drop per rail           To be filled from the sign-off run
+Sign-off verdict                                    To be filled from the sign-off run
+==================================================  ==========================================

@@ -59,7 +59,7 @@ placement added 28% to the synthesized count.
 =======  =================  ==========================  ======================
 Entries  Synthesized cells  Synthesis                   Layout cells
 =======  =================  ==========================  ======================
-8        73,393             Run route-5 at c24faaa      108,117 routed (route-5)
+8        73,393             Run route-5 at c24faaa      107,708 routed (route-6c)
 8        75,703             At 967a7d6
 8        72,276             At 18d2683 and in route-3   105,146 routed (route-3)
 8        71,068             At 664189f
@@ -74,8 +74,8 @@ At 32 entries the placed design had 145,960 cells, and at 16 entries it
 still had 109,197, both far above the planned 85,000, so the default is 8.
 The RTL as frozen synthesizes to 73,393 cells, 21,471 of them registers
 (synthesis of run route-5 at c24faaa).
-The routed design as frozen has 108,117 cells, 4,862 of them hold buffers
-(run route-5), within the ceiling of 170,000 but above the plan.
+The routed design as frozen has 107,708 cells, 7,749 of them hold buffers
+(run route-6c), within the ceiling of 170,000 but above the plan.
 
 2. Clocking, reset and modes
 ============================
@@ -865,7 +865,7 @@ cells and taps at 56%. That could not hold the 32-entry design, whose
 34,000 scan flip-flops alone take 12,400 um2 (design review, V15). After
 placement and repair the 16-entry design covered 94,323 um2, 57% of its
 core (run place-8b), and after routing the design as frozen covers
-93,382 um2, 58% of its core (run route-5).
+92,895 um2, 58% of its core (run route-6c).
 
 8.2 Macro field
 ---------------
@@ -1057,7 +1057,9 @@ way-tile field). On the routed half-line field the station registers stood
 the routed database of run route-5, because the tree was balanced on
 estimated wires. The timing ECO therefore brings each early port register
 leaf back to the mean on the extracted wires with a delay buffer, which put
-the station registers 21.9 ps from the mean on route-5's database.
+the station registers 21.9 ps from the mean on route-5's database. In the
+final run every port register is within 21.4 ps of the mean, which is
+394.1 ps at SS and 247.6 ps at FF (clock report of run route-6c).
 
 9.2 Power grid
 --------------
@@ -1129,8 +1131,9 @@ back to the mean arrival with a delay buffer (section 9.1). The margins of
 10 ps for setup and 1 ps for hold leave room for the sign-off extraction's
 corners, and slew is repaired with the scan enable's case analysis lifted,
 because sign-off checks slew on nets held constant too. Only the nets whose
-cells changed are routed again. In run route-5 the stage took the routed
-setup slack from -54.0 to -5.6 ps.
+cells changed are routed again. The stage runs in three rounds, each on
+the extraction of the one before. In the final run, route-6c, it took the
+routed setup slack from -188.7 to +1.0 ps.
 
 10. Verification
 ================
@@ -1283,33 +1286,35 @@ Miss bandwidth ratio        0.94 or more  0.941   0.945, 900 lines in 15,234 cyc
                                                   (``workload``)
 Modified-victim miss rate   reported      0.167   0.052, 350 lines in 6,773 cycles (``wbvictim``)
 Synthesized cells           110,000               73,393 as frozen (run route-5)
-Cells in layout             170,000       85,000  108,117 routed at 8 entries (run route-5),
+Cells in layout             170,000       85,000  107,708 routed at 8 entries (run route-6c),
                                                   109,197 placed at 16 entries (run place-8b)
 SLVT share                  35%                   26.0% at 16 entries (stitched placement,
                                                   110,027 cells)
-Setup slack, SS, ``func``   0 ps                  -5.6 ps routed at 8 entries after the timing
-                                                  ECO, -54.0 ps before it (run route-5)
-Hold slack, FF, ``func``    0 ps                  +4.3 ps routed at 8 entries (run route-5)
-Hold slack, ``shift``       0 ps                  -24.5 ps at the link inputs in the flow's
-                                                  own timing (run route-5)
-Port register spread        30 ps                 21.9 ps at the station registers after the
-                                                  ECO's leaf balancing on route-5's database,
-                                                  37.4 ps before it
+Setup slack, SS, ``func``   0 ps                  +1.0 ps routed at 8 entries after three ECO
+                                                  rounds, -188.7 ps before them (run route-6c)
+Hold slack, FF, ``func``    0 ps                  -3.0 ps at two link inputs (run route-6c)
+Hold slack, ``shift``       0 ps                  -5.7 ps at the link inputs (run route-6c)
+Port register spread        30 ps                 21.4 ps at SS and FF, at the ring stop's
+                                                  registers at FF (run route-6c)
+Insertion delay             reported              394.1 ps at SS, 247.6 ps at FF (run
+                                                  route-6c)
 Global route overflow       0                     None against the real capacity, about 4,500
                                                   to 4,900 crossings over the adjusted
                                                   capacity, all with free tracks (runs route-1
                                                   to route-3)
-Router DRC markers          0                     0 at 8 entries (runs route-1 to route-5)
+Router DRC markers          0                     0 at 8 entries (runs route-1 to route-6c)
 Static IR drop per rail     2% in block           1.10% VDD, 1.12% VSS at 8 entries, clock-tree
                                                   database, activity 0.1 (run ir-2)
-Scan chain length                                 803 to 804 flip-flops in 32 chains at 16
-                                                  entries
+Scan chain length                                 670 to 671 flip-flops in 32 chains (run
+                                                  route-6c)
 ==========================  ============  ======  ==================================================
 
 The run cts-1b was made on the way-tile field, before the half-line field
-of section 8.2. The sign-off command's timing of the
-routed design is not yet recorded, and the flow's own extraction gives the
-routed figures above.
+of section 8.2. The sign-off command's timing of the routed design is not
+yet recorded, and the flow's own extraction gives the routed figures above.
+Placement repeats exactly for the same inputs, but any change of an input
+draws another placement, which moved the routed slack before the ECO from
+-54.0 ps (run route-5) to -188.7 ps (run route-6) on the same netlist.
 
 11. Decisions
 =============
