@@ -999,7 +999,8 @@ outline of section 8.1, and the wire estimate is for the longest
 register-to-register stage at 70 ps per 100 um. The last column gives the
 worst placed slack at the slow corner of run place-8b, where its report
 names the bus. The routed stage slack of every bus is given in the
-Adamite-CA bus plan.
+Adamite-CA bus plan, by which every stage of the final run route-6c meets
+setup.
 
 ============================  =========  ======  ========  ===================  ==========  =========  =============
 Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Placed slack
