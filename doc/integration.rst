@@ -242,8 +242,8 @@ The figures below come from the final layout run, route-6c at 5566003, in
 the flow's own timing with its one set of extraction rules, and from the
 clock report of its routed database. Every timing figure rests on the
 typical-only SRAM views and is an estimate. The hand-off views are to be
-built from this run, and the figures that the table marks are to be filled
-from the sign-off run.
+built from this run. The sign-off run signoff-1c on it is recorded in the
+run record of the project's sign-off runs.
 
 ==================================================  ==========================================
 Figure                                              Value
@@ -258,6 +258,11 @@ Hold slack, FF, ``shift``                           -5.7 ps at the link inputs, 
 Router DRC markers                                  0
 Cells, of them hold buffers                         107,708, 7,749
 Scan chains                                         32 chains of 670 to 671 flip-flops
-Block current and static IR drop per rail           To be filled from the sign-off run
-Sign-off verdict                                    To be filled from the sign-off run
+Sign-off timing, ``func``                           Setup +8.2 ps at SS, hold -8.5 ps at FF on
+                                                    five link inputs (signoff-1c)
+Block current and static IR drop per rail           Not reached by signoff-1c; 124 mW and
+                                                    1.10% VDD, 1.12% VSS in the flow's check
+                                                    (run ir-2)
+Sign-off verdict                                    Not signed off: hold, one placement region
+                                                    and four deck rules open (signoff-1c)
 ==================================================  ==========================================
