@@ -94,6 +94,15 @@ extraction and its own mean arrival at each corner, and gave +8.2 ps and
 -8.5 ps.
 
 
+The mutant check passed with two survivors of 30 and three of 20 in the
+control logic, which have no test yet. Survivors 2 and 32 and control
+survivor 104 sit in the entry kept for snoop writebacks, which never copies
+a line and only ever receives a plain Cmp, so only traffic outside the
+protocol could show them. Control survivor 106 delays a fill by one cycle
+with no change seen at the ports. Control survivor 90 (entry 4's
+``late_nid`` after a late snoop) needs a late snoop followed by a forward
+that names the same requester, which no run yet makes.
+
 4. Not checked
 ==============
 
