@@ -1084,6 +1084,7 @@ package ca_system_pkg;
     int        rx_stall_percent;
     bit        link_open;
     int        rx_returned [4];
+    bit        snoop_held [logic [39:0]];
 
     // From the block
     int        tx_avail   [4];
@@ -1121,6 +1122,7 @@ package ca_system_pkg;
       rx_message = null;
       rx_beat    = 0;
       rx_arrived.delete();
+      snoop_held.delete();
       rx_valid   = 0;
       rx_class   = 0;
       rx_flit    = '0;
@@ -1140,6 +1142,17 @@ package ca_system_pkg;
       record.not_before = not_before;
       cls               = item.cls;
       rx_queue[cls].push_back(record);
+    endfunction
+
+    // Peer snoops to a line wait in the link until released. SNP is not
+    // ordered with the other classes, so a snoop may reach the slice long
+    // after its request has reached the home.
+    function void hold_snoops(logic [39:0] line);
+      snoop_held[line] = 1;
+    endfunction
+
+    function void release_snoops(logic [39:0] line);
+      snoop_held.delete(line);
     endfunction
 
     // Edge at which a plain Cmp to the slice for the line is due, or 0
@@ -1310,6 +1323,9 @@ package ca_system_pkg;
         for (int position = 0; position < rx_queue[cls].size(); position++) begin
           record = rx_queue[cls][position];
           if (record.not_before > ca_now + 1) begin
+            continue;
+          end
+          if (cls == CLS_SNP && snoop_held.exists(record.message.line())) begin
             continue;
           end
           rx_queue[cls].delete(position);

@@ -726,7 +726,12 @@ module tb_adamite_ca;
   task automatic run_conflict();
     int          victims [4][3];
     bit          triggered [64];
+    bit          released [64];
+    longint      late_keys [64];
     int          acks_before;
+    int          forwards_before;
+    int          round_trip;
+    ca_entry     entry;
     longint      t_cmp;
     int          id;
     int          actual;
@@ -739,6 +744,7 @@ module tb_adamite_ca;
     longint      t_fill;
     logic [39:0] line;
     logic [39:0] victim;
+    logic [39:0] snooped;
     int          tid;
     start(0);
     peer  = first_peer();
@@ -959,6 +965,110 @@ module tb_adamite_ca;
     drain(4000);
     if (system.slice.writebacks == writebacks_before) begin
       ca_error("thirteen ownership misses to one set wrote nothing back");
+    end
+
+    // A snoop to another set than a fill in flight meets none of the hazard
+    // rules, so it starts at once, even in the cycle after the fill starts,
+    // and is answered in the uncontended 6 cycles. The fill of a WB miss
+    // reads no data, so the data-reader rule does not hold the snoop either.
+    // The peer's snoop is swept across the fill, which follows the Cmp.
+    round_trip = system.slice_round_trip;
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 30;
+    for (int offset = -2; offset <= 10; offset++) begin
+      line = line_of(4 + offset, 60);
+      ring_op(RING_WB, line, id);
+      while (!system.slice.request_out(line)) begin
+        cycles(1);
+      end
+      t_fill = cycle + 30;
+      cycles(12);
+      system.snoop_at = t_fill + offset;
+      snooped = line_of(22 + offset, 60);
+      void'(system.peers[peer].issue(snooped, HOM_RD_DATA));
+      tid = peer_tid(peer, snooped);
+      key = message_key(peer, tid, snooped);
+      drain(3000);
+      if (!system.slice.response_latency.exists(key)) begin
+        ca_error($sformatf("snoop %0d cycles after a WB miss's Cmp was not answered", offset));
+      end else if (system.slice.response_latency[key] != 6) begin
+        ca_error($sformatf("snoop to another set %0d cycles after a WB miss's Cmp answered in %0d cycles, 6 expected",
+                           offset, system.slice.response_latency[key]));
+      end
+    end
+    system.fixed_round_trip = 0;
+    system.slice_round_trip = round_trip;
+
+    // A snoop that meets an entry after its AckCnflt gets RspCnflt, and when
+    // the home's answer is a Cmp_Fwd message that names the very request of
+    // that snoop, the entry ends without another AckCnflt. For every entry:
+    // the peer's request reaches the home behind the slice's, so the
+    // completion carries force_ack, and the peer's snoop is held in the link
+    // until the slice has sent its AckCnflt, which reaches the home late.
+    acks_before = system.slice.acks;
+    forwards_before = system.slice.forward_answers;
+    system.peer_request_lag = 100;
+    for (int index = 0; index < system.slice.entries; index++) begin
+      line = line_of(40 + index, 50);
+      system.link.hold_snoops(line);
+      void'(system.peers[index % 2 == 0 ? peer : other].issue(line,
+            index % 2 == 0 ? HOM_RD_DATA : HOM_RD_INV_OWN));
+      late_keys[index] = message_key(index % 2 == 0 ? peer : other,
+                                     peer_tid(index % 2 == 0 ? peer : other, line), line);
+      released[index] = 0;
+    end
+    system.peer_request_lag = 0;
+    for (int index = 0; index < system.slice.entries; index++) begin
+      ring_op(RING_RD_OWN, line_of(40 + index, 50), id);
+    end
+    for (int waited = 0; waited < 400; waited++) begin
+      outcome = 0;
+      for (int index = 0; index < system.slice.entries; index++) begin
+        outcome += system.slice.request_out(line_of(40 + index, 50));
+      end
+      if (outcome == system.slice.entries) begin
+        break;
+      end
+      cycles(1);
+    end
+    system.slice_home_lag = 40;
+    for (int waited = 0; waited < 2000; waited++) begin
+      outcome = 0;
+      for (int index = 0; index < system.slice.entries; index++) begin
+        line  = line_of(40 + index, 50);
+        entry = system.slice.open_miss(line);
+        if (!released[index] && entry != null && entry.ack_sent) begin
+          released[index] = 1;
+          system.link.release_snoops(line);
+        end
+        outcome += released[index];
+      end
+      if (outcome == system.slice.entries) begin
+        break;
+      end
+      cycles(1);
+    end
+    for (int index = 0; index < system.slice.entries; index++) begin
+      system.link.release_snoops(line_of(40 + index, 50));
+    end
+    drain(4000);
+    system.slice_home_lag = 0;
+    for (int index = 0; index < system.slice.entries; index++) begin
+      outcome = system.slice.last_response.exists(late_keys[index]) ?
+                system.slice.last_response[late_keys[index]] : -1;
+      if (outcome != HOM_RSP_CNFLT) begin
+        ca_error($sformatf("snoop held until the AckCnflt of line %h answered %s, RspCnflt expected",
+                           line_of(40 + index, 50), hom_name(outcome)));
+      end
+    end
+    ca_note($sformatf("late snoop of the forwarded request: %0d AckCnflt and %0d Cmp_Fwd answers over %0d entries",
+                      system.slice.acks - acks_before,
+                      system.slice.forward_answers - forwards_before, system.slice.entries));
+    if (system.slice.acks - acks_before != system.slice.entries ||
+        system.slice.forward_answers - forwards_before != system.slice.entries) begin
+      ca_error($sformatf("late snoop of the forwarded request: %0d AckCnflt and %0d Cmp_Fwd answers, one of each expected per entry",
+                         system.slice.acks - acks_before,
+                         system.slice.forward_answers - forwards_before));
     end
   endtask
 
