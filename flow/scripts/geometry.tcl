@@ -155,10 +155,45 @@ proc guide_region {name box insts} {
               $name [llength $insts] {*}$box]
 }
 
+# The end of a stretch along an edge, pulled back to the first box of a
+# region of another edge that the stretch's strip reaches.
+proc earlier_region_start {name edge low high depth} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    switch $edge {
+        north { set strip [list [expr {[um [$core yMax]] - $depth}] [um [$core yMax]]] }
+        south { set strip [list [um [$core yMin]] [expr {[um [$core yMin]] + $depth}]] }
+        west  { set strip [list [um [$core xMin]] [expr {[um [$core xMin]] + $depth}]] }
+        east  { set strip [list [expr {[um [$core xMax]] - $depth}] [um [$core xMax]]] }
+    }
+    lassign $strip across0 across1
+    foreach region [$block getRegions] {
+        if {[string match ${name}_* [$region getName]]} continue
+        foreach box [$region getBoundaries] {
+            if {$edge in {north south}} {
+                lassign [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]] along0 along1 other0 other1
+            } else {
+                lassign [list [um [$box yMin]] [um [$box yMax]] [um [$box xMin]] [um [$box xMax]]] along0 along1 other0 other1
+            }
+            if {$other0 >= $across1 || $other1 <= $across0} continue
+            if {$along0 <= $low && $along1 > $low} {
+                error "floorplan: a $edge stretch from $low um starts inside region [$region getName]"
+            }
+            if {$along0 > $low && $along0 < $high} {
+                set high $along0
+            }
+        }
+    }
+    return $high
+}
+
 # Port registers drawn into boxes along their edge: the pins are taken in
 # stretches of the given length, and the registers of each stretch go into a
 # box that deep and as wide as the stretch, so each stays near its own pin.
 # The boxes abut and never overlap, which detailed placement would refuse.
+# A box also stops where the boxes of an earlier edge begin: where the link
+# and ring-stop boxes shared a corner, a ring-stop register placed there
+# failed the placement check of a database read back from DEF.
 proc guide_port_registers {name pins edge depth stretch} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
@@ -181,6 +216,7 @@ proc guide_port_registers {name pins edge depth stretch} {
         set low  [expr {max($start, $edge in {north south} ? $x0 : $y0)}]
         set high [expr {[llength $placed] ? [lindex $placed 0 0] : [lindex $chunk end 0] + 1.0}]
         set high [expr {min($high, $edge in {north south} ? $x1 : $y1)}]
+        set high [earlier_region_start $name $edge $low $high $depth]
         switch $edge {
             north { set box [list $low [expr {$y1 - $depth}] $high $y1] }
             south { set box [list $low $y0 $high [expr {$y0 + $depth}]] }
