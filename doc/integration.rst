@@ -159,8 +159,9 @@ The block's supply pins, ``VDD`` and ``VSS``, are the straps of its M9 mesh.
 As the grid is built today they are 1.6 um wide, in pairs 1.0 um apart at a
 pitch of 21.6 um, across the whole height of the core. The LEF view of the
 routed run at 9a2b214 has 23 straps of each. The mesh continues on M8, and
-the block's grid goes down through straps on M6 and M5 to rails on M2 and
-M1. M8 and M9 carry no signal of the block. The top level's grid must
+the block's grid goes down through straps on M7, M6 and M5 to rails on M2
+and M1. M8 and M9 carry no signal of the block, and the M7 straps lie under
+the M9 straps. The top level's grid must
 connect to every M9 strap.
 
 The static IR drop allowed per rail at SS is 3%, and the drops of the block

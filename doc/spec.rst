@@ -1066,11 +1066,17 @@ final run every port register is within 21.4 ps of the mean, which is
 --------------
 
 The grid has rails on M1 and M2, straps on M5 and M6 over the macros' M4
-supply pins, and a mesh on M8 and M9, which carry no signal. The block's
-supply pins are the M9 straps. The core straps stand 5.4 um apart on M5 and
-M6 and the mesh 21.6 um apart on M8 and M9. The via stacks from M6 to M9
-have their cuts at a 114 nm pitch, because at 78 nm the 44 nm V6 cuts broke
-the kit's spacing rule.
+supply pins, straps on M7 under those of M9, and a mesh on M8 and M9, which
+carry no signal. The block's supply pins are the M9 straps. The core straps
+stand 5.4 um apart on M5 and M6, and the M7 straps and the mesh 21.6 um
+apart. Each M7 strap is 0.544 um wide and centred under its 1.6 um M9 strap,
+and a pair takes about 20 of the 337 M7 tracks in 21.6 um (6%). Without
+them, the via stack from M6 to M9 left a 1.6 um wide M7 pad at every
+crossing, over the kit's 640 nm limit on M7's horizontal width. The V6 cuts from M6 to M7 stand at a pitch of 78 nm
+along the strap and 80 nm across it, 46 and 48 nm apart against the 45 nm
+that the kit requires. Under the 288 nm M6 straps the default vias were bars
+288 nm long, which stood only 34 nm apart. The cuts from M7 up to M9 are at
+a 114 nm pitch.
 
 Rows stop a halo short of each macro wherever the core straps fall, so an
 18 nm rail could run up to 4 um past its last strap. Every row end beside a

@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 # Rails on M1 and M2, straps on M5 and M6 that also cross the macros' M4
-# supply pins, and a mesh on M8 and M9 that carries no signal. The block's
-# supply pins are the M9 straps.
+# supply pins, straps on M7 under those of M9, and a mesh on M8 and M9 that
+# carries no signal. The block's supply pins are the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -26,6 +26,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 \
     -pitch $::env(PDN_STRAP_PITCH_M5) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
     -pitch $::env(PDN_STRAP_PITCH_M6) -offset 0.513
+# Each M7 strap is centred under its M9 strap (1.6 um wide, 2.6 um from
+# centre to centre), so that the stack from M6 to M9 has an M7 shape of its
+# own: a stack through bare M7 pads left each pad 1.6 um wide, over the
+# deck's 640 nm limit on M7's horizontal width.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 \
+    -pitch $::env(PDN_MESH_PITCH) -offset 2.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 \
     -pitch $::env(PDN_MESH_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 \
@@ -36,9 +42,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays above M6 break the spacing rules of V6 and V8, so
-# the cuts are spread. At a pitch of 78 nm the 44 nm V6 cuts stood 34 nm
-# apart, against the deck's 45 nm.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# the cuts are spread. Under a 288 nm M6 strap the default V6 cuts are bars
+# 288 nm long that stood 34 nm apart, against the deck's 45 nm. With a cut
+# pitch given they are 32 nm squares, 46 nm apart along the strap and 48 nm
+# across it.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================
