@@ -12,8 +12,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Hold repair may take the delay cells, which the small-drive pattern of the
 # barred cells would otherwise exclude. One delay cell replaces two or three
-# buffers on the short scan paths.
-unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
+# buffers on the short scan paths. Setup repair may not: it had put 1,021 of
+# them on setup paths as buffers, at about 65 ps each at SS (run route-7h).
+set hold_cells [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
 set_thread_count $::env(THREADS)
 
 set reports $::env(REPORT_DIR)
@@ -144,7 +145,9 @@ read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin  $::env(CTS_HOLD_MARGIN)
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement

@@ -12,9 +12,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Hold repair may take the delay cells, which the small-drive pattern of the
-# barred cells would otherwise exclude. One delay cell replaces two or three
-# buffers on the short scan paths.
-unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
+# barred cells would otherwise exclude. Setup and slew repair may not.
+set hold_cells [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
 set_thread_count $::env(THREADS)
 
 set reports $::env(REPORT_DIR)
@@ -85,7 +84,9 @@ report_worst_slack -min -digits 1 >> $reports/5_1_grt_before_repair.txt
 global_route -start_incremental
 repair_with_scan_enable_free
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin  $::env(GRT_HOLD_MARGIN)
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_after_repair.rpt
 
