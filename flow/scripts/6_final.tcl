@@ -5,8 +5,6 @@
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
 read_db $::env(STAGE_IN)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 
@@ -39,18 +37,22 @@ foreach master_pattern $::env(PHYSICAL_ONLY_CELLS) {
     }
 }
 write_verilog -remove_cells $physical_only $stem.v
-write_sdc $stem.sdc
 
 # ============================================================================
 # Parasitics and final timing
 # ============================================================================
 # The kit has one set of extraction rules, so the one SPEF serves the slow
-# and the fast corner alike.
+# and the fast corner alike. The constraints are read after it, as sign-off
+# reads them, so that the port budgets start from the register nearest the
+# mean arrival on the routed wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stem.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $stem.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+write_sdc $stem.sdc
 
 report_worst_slack -max -digits 1  > $reports/6_final_wns.txt
 report_tns -max -digits 1         >> $reports/6_final_wns.txt
