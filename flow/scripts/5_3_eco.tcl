@@ -6,11 +6,9 @@ source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
 source $::env(LAYOUT_HOOKS)
 read_db $::env(STAGE_IN)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
+set hold_cells [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
 set_thread_count $::env(THREADS)
 
 set reports $::env(REPORT_DIR)
@@ -25,13 +23,18 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # ============================================================================
 # Timing on the routed wires
 # ============================================================================
-# Timing takes extracted wires only through a SPEF file.
+# Timing takes extracted wires only through a SPEF file. The port budgets
+# start from the register nearest the mean clock arrival, which the SDC
+# chooses when it is read, so it is read again after each extraction, as
+# sign-off reads it after its own.
 proc load_extraction {file_name} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $file_name
     foreach corner {ss ff} {
         read_spef -corner $corner $file_name
     }
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
 }
 
 set stem [file rootname $::env(STAGE_DB)]
@@ -65,6 +68,59 @@ proc driver_iterm {iterm} {
 
 proc pin_of {inst name} {
     return [get_pins "[$inst getName]/$name"]
+}
+
+# Hold slack of the paths from input ports, by endpoint, where it is under
+# the port margin plus the given room. These paths keep the port margin.
+proc port_hold_slacks {room} {
+    set slacks [dict create]
+    foreach path_end [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+                          -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max [expr {$::env(ECO_PORT_MARGIN) + $room}]] {
+        dict set slacks [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+    }
+    return $slacks
+}
+
+# Logic cells by function and threshold voltage, each with its drives in
+# ascending order, leaving out the cells that the flow may not use
+set gate_sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {[$master isSequential] || ![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(p(\d+))?f?_(ASAP7_75t_\w+)$} \
+                 $name -> function whole -> tenths suffix]} {
+            continue
+        }
+        set usable 1
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            dict lappend gate_sizes ${function}_$suffix [list [expr {$whole + ($tenths eq "" ? 0 : 0.1 * $tenths)}] $name]
+        }
+    }
+}
+dict for {key sizes} $gate_sizes {
+    dict set gate_sizes $key [lsort -real -index 0 $sizes]
+}
+
+# The next larger drive of a logic cell's own function and threshold voltage
+proc larger_gate {master_name} {
+    global gate_sizes
+    if {![regexp {^([A-Z][A-Za-z0-9]*?)x(\d+)(p(\d+))?f?_(ASAP7_75t_\w+)$} $master_name -> function whole -> tenths suffix]
+        || ![dict exists $gate_sizes ${function}_$suffix]} {
+        return ""
+    }
+    set drive [expr {$whole + ($tenths eq "" ? 0 : 0.1 * $tenths)}]
+    foreach size [dict get $gate_sizes ${function}_$suffix] {
+        if {[lindex $size 0] > $drive} {
+            return [lindex $size 1]
+        }
+    }
+    return ""
 }
 
 proc larger_repeater {master_name} {
@@ -145,12 +201,16 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
 
     set surplus {}
     set seen [dict create]
+    set port_slacks [port_hold_slacks 100]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
                           -endpoint_path_count 1 -slack_max 0] {
         set end_name [get_full_name [get_property $path_end endpoint]]
         set end_inst [$block findInst [file dirname $end_name]]
         if {$end_inst eq "NULL"} continue
         set spare [expr {[get_property [get_pins $end_name] slack_min] - $::env(ECO_HOLD_MARGIN)}]
+        if {[dict exists $port_slacks $end_name]} {
+            set spare [expr {min($spare, [dict get $port_slacks $end_name] - $::env(ECO_PORT_MARGIN))}]
+        }
         set driver [driver_iterm [$end_inst findITerm [file tail $end_name]]]
         while {$driver ne "NULL" && $spare > 0} {
             set inst [$driver getInst]
@@ -172,17 +232,26 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
     }
     puts "eco: [llength $surplus] surplus hold buffers removed"
 
-    # Slow repeaters
+    # Slow repeaters and gates
     # On the long buses the repair before routing left chains of small buffers
     # and inverters whose output slew on the routed wires is far above the
     # tree's. On each failing path such a repeater takes the next larger size of
-    # its own function and threshold voltage, in up to two rounds.
+    # its own function and threshold voltage, in up to two rounds. A logic
+    # cell with such a slew takes the next drive of its own function, such as
+    # a NAND2x1 that drove 24 fF at a 276 ps slew in run route-7c. Paths from
+    # input ports within the setup margin count as failing, since sign-off
+    # read two ring inputs 3.3 ps worse than the flow did (run signoff-2a).
+    # Taking every path within the margin upsized 4,697 cells in the first
+    # round and left -16.0 ps (run route-7e).
 
     set resized 0
     for {set step 0} {$step < 2} {incr step} {
         set chosen [dict create]
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
-                              -endpoint_path_count 1 -slack_max 0] {
+        set slow_paths [concat \
+            [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] \
+            [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 10000 \
+                 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]]
+        foreach path_end $slow_paths {
             foreach point [get_property $path_end points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $::env(ECO_SLEW_LIMIT)} {
@@ -190,7 +259,11 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
                 }
                 set inst [$block findInst [file dirname [get_full_name $pin]]]
                 if {$inst eq "NULL" || [string match hold* [$inst getName]]} continue
-                set larger [larger_repeater [[$inst getMaster] getName]]
+                set master_name [[$inst getMaster] getName]
+                set larger [larger_repeater $master_name]
+                if {$larger eq "" && ![regexp {^(BUF|INV|HB)} $master_name]} {
+                    set larger [larger_gate $master_name]
+                }
                 if {$larger ne ""} {
                     dict set chosen [$inst getName] [list $inst $larger]
                 }
@@ -202,14 +275,55 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
             incr resized
         }
     }
-    puts "eco: $resized slow repeaters made larger"
+    puts "eco: $resized slow repeaters and gates made larger"
 
     # Repair
     # The margins leave room for the sign-off extraction's corners, which put
     # maximum RC on setup and minimum RC on hold.
     repair_setup_in_place $::env(ECO_SETUP_MARGIN)
     repair_with_scan_enable_free
+    # Hold repair, with the input ports' margin
+    # Sign-off timing read 5.5 ps less hold slack at FF on the link inputs
+    # than the flow did (run signoff-1c). For the repair, the minimum input
+    # delays move down by the port margin from the SDC's 0 ps, against the
+    # register nearest the mean arrival as the SDC chooses it, and go back to
+    # 0 ps after it.
+    set inputs [all_inputs -no_clocks]
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -min [expr {-$::env(ECO_PORT_MARGIN)}] $inputs
+    unset_dont_use $hold_cells
     repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN)
+    set_dont_use $hold_cells
+    set_input_delay {*}$outside -min 0 $inputs
+
+    # The repair leaves some input registers under the port margin. Each gets
+    # the smallest delay cell that covers its shortfall at FF, where its setup
+    # slack pays for the cell's delay at SS and half the setup margin.
+    set port_cells 0
+    set port_short 0
+    foreach path_end [find_timing_paths -path_delay min -from $inputs \
+                          -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $::env(ECO_PORT_MARGIN)] {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin is_port]} continue
+        set need [expr {$::env(ECO_PORT_MARGIN) - [get_property $path_end slack]}]
+        set setup [get_property $pin slack_max]
+        set chosen ""
+        foreach {cell fast slow} $::env(ECO_PORT_CELLS) {
+            if {$setup - $slow >= $::env(ECO_SETUP_MARGIN) / 2.0} {
+                set chosen $cell
+                if {$fast >= $need} break
+            }
+        }
+        if {$chosen eq ""} {
+            incr port_short
+            continue
+        }
+        insert_buffer -buffer_cell $chosen -load_pins $pin \
+            -buffer_name hold_port_${pass}_$port_cells -net_name net_hold_port_${pass}_$port_cells
+        incr port_cells
+    }
+    puts "eco: $port_cells input registers given a delay cell, $port_short without the setup slack for one"
     detailed_placement
     check_placement
 
