@@ -31,3 +31,15 @@ route-5,final,-5.6,-104.6,4.3,0,0,93382,108117,73393,c24faaa,RTL as frozen (plac
 route-6,final,-30.8,-2336.2,-3.6,0,0,,,73393,57b789a,M6-to-M9 via stacks at a 114 nm pitch for the deck's V6 spacing; placement drew worse (-103.1 ps placed; -188.7 ps routed before the ECO); ECO balances early port register leaves (108 delayed)
 route-6b,final,2.8,0.0,-6.6,0,0,,,73393,8ba0b3f,route-6 with two ECO rounds; hold -6.6 ps at FF on link inputs after the second round's leaf delays; shift hold -9.4 ps
 route-6c,final,1.0,0.0,-3.0,0,0,92895,107708,73393,5566003,route-6 with three ECO rounds (final run); 7749 hold buffers; shift hold -5.7 ps at the link inputs in the flow's timing; 0 router markers
+route-7,final,-36.5,-2049.7,6.4,0,0,,,73393,ed7483c,trial on the working tree: M7 straps under the M9 straps and V6 cuts at 78 by 80 nm; placed -31.8 ps; first port hold cells of the ECO at a 15 ps margin took setup to -20.8 ps on a test of the same ECO
+route-7b,final,-2.0,-3.0,-8.9,0,0,,,73393,ed7483c,trial: port register regions stop at the regions of another edge; ECO hold repair with the input ports 9 ps tighter; hold -8.9 ps at link inputs with the constraints read before the extraction
+route-7c,final,-36.7,-49.8,-7.2,0,0,,,73393,ed7483c,trial: four ECO rounds and delay cells on input registers under the port margin; NAND2x1 at 276 ps slew on a column head path
+route-7d,final,-3.1,-17.0,5.6,0,0,92775,105055,73393,ed7483c,"trial: constraints read after the extraction in the ECO and final stage; logic cells upsized at high slew; sign-off run signoff-2a: setup -3.3 ps at SS on three inputs, hold +2.0 ps at FF, drc and placement pass"
+route-7e,final,-16.0,-480.1,3.3,0,0,,,73393,ed7483c,trial: slow cells upsized on every path within the setup margin (4697 in round one); dropped
+route-7f,final,-1.3,-1.9,-3.2,0,0,,,73393,ed7483c,trial: slow cells upsized on input paths within the setup margin only; hold -3.2 ps at lnk_tx_credit[3]
+route-7g,final,-15.2,-19.5,6.5,0,0,,,73393,ed7483c,trial: five ECO rounds; the fifth rerouted a column head to syndrome path at -15.2 ps
+route-7h,final,-19.0,-48.7,5.7,0,0,,,73393,ed7483c,trial: every repeater above 150 ps slew upsized (6709 in round one); dropped
+route-7i,final,-15.2,-19.5,6.5,0,0,,,73393,ed7483c,trial: early leaves delayed for failing captures; no leaf qualified
+route-7j,final,-4.6,-162.0,3.9,0,0,92935,103936,73393,ed7483c,"trial: delay cells kept out of setup repair at the clock tree, global route and ECO stages (1021 of them had served as setup buffers); global route -98.6 ps (was -302.0); link inputs -4.6 ps setup with about 20 ps of hold"
+route-7k,final,-3.7,-17.9,4.0,0,0,92921,,73393,ed7483c,trial: input port margin 6 ps (was 10); 136 surplus hold buffers removed in round one; the final stage chose another reference pin than the ECO and read -3.7 ps where the ECO read +1.5 ps
+route-7l,final,1.3,0.0,3.1,0,0,92919,103731,73393,e6f544b,"constraints read again after each ECO extraction (final run); shift hold +3.1 ps; 7235 hold buffers; global route 8991 tracks over the adjusted capacity on 8258 edges and none over the physical tracks, routed with 0 router markers"
