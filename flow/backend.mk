@@ -215,6 +215,9 @@ handoff: $(HANDOFF_VIEWS)
 # is compared in this tree, since the clone has no locked files beside it.
 CHECKOUT     = build/checkout
 SIGNOFF_JOBS = 4
+# Extra arguments of the sign-off run, such as --record after a change that
+# moves its figures (the table is then copied back from the checkout)
+SIGNOFF_ARGS ?=
 
 signoff:
 	signoff lock
@@ -222,7 +225,7 @@ signoff:
 	git clone --quiet --no-local . $(CHECKOUT)
 	$(MAKE) -C $(CHECKOUT) gds
 	mkdir -p $(CHECKOUT)/build/signoff
-	cd $(CHECKOUT) && { signoff run $(CONFIG) -j $(SIGNOFF_JOBS) | tee build/signoff/verdict.txt; \
+	cd $(CHECKOUT) && { signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) | tee build/signoff/verdict.txt; \
 	  status=$${PIPESTATUS[0]}; \
 	  $(MAKE) -k scan-flush scan-flush-cases reset-x check-slvt clock-report check-floorplan check-route bus-report eqcheck-final || status=1; \
 	  exit $$status; }
