@@ -19,10 +19,14 @@ its layers, repeaters, stations and worst routed stage slack. Their
 placement is specified in the Adamite-CA specification, sections 8.2 to 8.5.
 
 Every figure comes from the bus report on one routed database, the run that
-the table names. It is the final layout run, with three timing ECO rounds,
-and the bus report of the commit that the table gives was run on it. Two
-runs of the flow at commit 9a2b214, one of them from a clean checkout, gave
-the same report in every figure.
+the table names, route-6c, with three timing ECO rounds. The bus report of
+the commit that the table gives was run on it. Two runs of the flow at
+commit 9a2b214, one of them from a clean checkout, gave the same report in
+every figure. The final run route-7l, with the grid's M7 straps and five
+ECO rounds, was reported by the bus report of the sign-off checkout
+(6bb33f4), where every stage of every bus meets setup at SS, the least by
++1.3 ps on the link transmit data's output stage. Its tables are not
+repeated here.
 
 ==========================  ====================================================
 Item                        Value

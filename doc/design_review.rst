@@ -809,22 +809,57 @@ reports. G18 is open, and G10 waits for the sign-off command's timing.
        run is kept yet.
    * - G18
      - Hold at FF misses at the link inputs, -24.5 ps in the shift mode
-       (run route-5). The shift mode's mean arrival, from which the port
-       budgets count, leaves out the registers behind clock gates and lies
-       earlier than the functional mode's. The ECO's leaf balancing and the
-       hold repair act on the same input paths from opposite sides.
+       (run route-5) and -8.5 ps in sign-off run signoff-1c, where the
+       flow read -3.0 ps. The flow read its constraints before the
+       extraction, so the register that the port budgets start from, the one
+       nearest the mean clock arrival, was chosen on unrouted wires, while
+       sign-off chooses it on the extracted ones. Input registers at the
+       north edge are also clocked about 15 ps after the mean at FF and
+       12 ps before it at SS, so the data delay that hold needs at FF costs
+       more than twice as much at SS.
      - medium
-     - Open. Three ECO rounds left -3.0 ps in the functional mode at two
-       link inputs and -5.7 ps in the shift mode (run route-6c).
-     - Hold of the final stage in both modes. The sign-off command's timing
-       is not yet recorded.
+     - The ECO and the final stage read the constraints after each
+       extraction. The ECO's hold repair holds input ports to a margin of
+       6 ps, the setup repair counts input paths within its 10 ps margin,
+       and an input register left under the port margin gets the smallest
+       delay cell that its setup slack can pay for. Sign-off run signoff-2a
+       on route-7d read +2.0 ps of hold at FF, where the flow read +5.6 ps.
+       On the final run route-7l the flow reads +3.1 ps and sign-off run
+       signoff-2b +1.7 ps in both modes, and setup at SS misses by 4.0 ps
+       at one ring input (open).
+     - Hold of the final stage in both modes and the sign-off command's
+       slack group (``runs/route-7.rst``).
    * - G19
      - In the first full sign-off run, the kit's DRC deck found 2,000
-       markers of its V6 spacing rule in the grid's via stacks from M6 to
-       M9, whose 44 nm cuts stood 34 nm apart at a 78 nm pitch against the
-       45 nm required.
+       markers of its V6 spacing rule and 158 of M7.W.2 in the grid's via
+       stacks from M6 to M9. Under the 288 nm M6 straps the default V6 cuts
+       are bars 288 nm long, which stood 34 nm apart against the 45 nm
+       required, and a stack through bare M7 pads left each pad 1.6 um
+       wide against M7's limit of 640 nm. A wider cut pitch given to the
+       whole stack (route-6 to route-6c) did not reach the V6 bars.
      - medium
-     - The via stacks from M6 to M9 are spread to a 114 nm pitch, as those
-       from M8 to M9 already were.
-     - Runs route-6 to route-6c. The sign-off command's DRC of the final
-       run is not yet recorded.
+     - M7 straps 0.544 um wide lie under the M9 straps, and each layer pair
+       above M6 has its own connection. The V6 cuts are 32 nm squares, 46 nm
+       apart along the strap and 48 nm across it.
+     - The sign-off command's drc group on route-7d (signoff-2a) and on the
+       final run route-7l (signoff-2b).
+   * - G20
+     - A ring-stop register failed the placement check of the database that
+       sign-off reads back from DEF (signoff-1c). The boxes of the link
+       registers along the north edge and of the ring-stop registers along
+       the west edge shared a corner, and a register in the shared part
+       belonged to one region while lying in both.
+     - low
+     - A port register region stops where a region of another edge begins.
+     - The sign-off command's placement group on route-7d (signoff-2a) and
+       on the final run route-7l (signoff-2b).
+   * - G21
+     - The clock tree and global route stages let setup repair use the
+       delay cells that hold repair needs. 1,021 of them stood on setup
+       paths as buffers at about 65 ps each at SS, among them on the paths
+       from the column heads to the syndrome registers, which then missed
+       by up to 19 ps after the last ECO round.
+     - medium
+     - The delay cells serve hold repair only, in every stage. The global
+       route stage then read -98.6 ps where it had read -302.0 ps.
+     - Runs route-7d and route-7j (``runs/route-7.rst``).
