@@ -239,31 +239,30 @@ from the same run as the netlist.
 9. Figures of the final run
 ===========================
 
-The figures below come from the final layout run, route-6c at 5566003, in
-the flow's own timing with its one set of extraction rules, and from the
-clock report of its routed database. Every timing figure rests on the
-typical-only SRAM views and is an estimate. The hand-off views are to be
-built from this run. The sign-off run signoff-1c on it is recorded in the
-run record of the project's sign-off runs.
+The figures below come from the final layout run, route-7l (flow of
+e6f544b), in the flow's own timing with its one set of extraction rules,
+from the clock report of its routed database, and from the sign-off run
+signoff-2b, which built the same layout from a clean checkout of 6bb33f4.
+Every timing figure rests on the typical-only SRAM views and is an
+estimate. The hand-off views are to be built from this run. The sign-off
+run is recorded in the run record of the project's sign-off runs.
 
 ==================================================  ==========================================
 Figure                                              Value
 ==================================================  ==========================================
-Insertion delay, mean arrival of 21,471 registers   394.1 ps at SS, 247.6 ps at FF
-Port registers from the mean, worst, SS and FF      Link 11.3 and 15.8 ps, ring stop 17.7 and
-                                                    21.4 ps, stations 9.6 and 20.1 ps, scan
-                                                    14.2 and 11.9 ps, all within 30 ps
-Setup slack, SS, ``func``                           +1.0 ps
-Hold slack, FF, ``func``                            -3.0 ps at two link inputs, open
-Hold slack, FF, ``shift``                           -5.7 ps at the link inputs, open
+Insertion delay, mean arrival of 21,471 registers   367.9 ps at SS, 235.2 ps at FF
+Port registers from the mean, worst, SS and FF      Link 8.7 and 5.9 ps, ring stop 18.2 and
+                                                    22.7 ps, stations 6.5 and 17.6 ps, scan
+                                                    15.9 and 10.1 ps, all within 30 ps
+Setup slack, SS, ``func``                           +1.3 ps in the flow; -4.0 ps in sign-off
+                                                    at one ring input (``ring_e_in[257]``)
+Hold slack, FF, ``func``                            +3.1 ps in the flow; +1.7 ps in sign-off
+Hold slack, FF, ``shift``                           +3.1 ps in the flow; +1.7 ps in sign-off
 Router DRC markers                                  0
-Cells, of them hold buffers                         107,708, 7,749
+Cells, of them hold buffers                         103,731, 7,235
 Scan chains                                         32 chains of 670 to 671 flip-flops
-Sign-off timing, ``func``                           Setup +8.2 ps at SS, hold -8.5 ps at FF on
-                                                    five link inputs (signoff-1c)
-Block current and static IR drop per rail           Not reached by signoff-1c; 124 mW and
-                                                    1.10% VDD, 1.12% VSS in the flow's check
-                                                    (run ir-2)
-Sign-off verdict                                    Not signed off: hold, one placement region
-                                                    and four deck rules open (signoff-1c)
+Static IR drop per rail                             1.10% VDD, 1.12% VSS in the flow's check
+                                                    (run ir-2); sign-off's not yet reported
+Sign-off verdict                                    Not signed off: setup at SS misses by
+                                                    4.0 ps at one ring input (signoff-2b)
 ==================================================  ==========================================
