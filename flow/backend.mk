@@ -50,8 +50,9 @@ export PIN_GUARD_REACH       = 0.06 0.10
 # ============================================================================
 # Detailed route, timing ECO and final stage
 # ============================================================================
-# The ECO's margins cover the sign-off extraction's corners (maximum RC for
-# setup, minimum for hold), which the flow's one set of rules does not give.
+# Routed wires are extracted by OpenRCX. The ECO's margins cover what then
+# still differs from sign-off's timing (2.6 ps at a ring input on route-7l).
+export EXTRACTION_COMMAND  = openroad -no_init -no_splash -exit
 export DRT_END_ITERATION   = 64
 export ECO_ROUNDS          = 5
 export ECO_SETUP_MARGIN    = 10
@@ -89,8 +90,8 @@ CTS_VARS     = SCAN_CHAINS CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_
 GRT_VARS     = GRT_LAYER_ADJUSTMENTS GRT_ITERATIONS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_MARGIN HOLD_DELAY_CELLS \
                PIN_GUARD_MACROS PIN_GUARD_LAYER PIN_GUARD_REACH
 ROUTE_VARS   = DRT_END_ITERATION
-ECO_VARS     = ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_MARGIN ECO_PORT_CELLS ECO_SLEW_LIMIT ECO_BUFFER_SIZES ECO_INVERTER_SIZES GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION HOLD_DELAY_CELLS
-FINAL_VARS   = FILL_CELLS PHYSICAL_ONLY_CELLS
+ECO_VARS     = EXTRACTION_COMMAND ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_MARGIN ECO_PORT_CELLS ECO_SLEW_LIMIT ECO_BUFFER_SIZES ECO_INVERTER_SIZES GRT_LAYER_ADJUSTMENTS DRT_END_ITERATION HOLD_DELAY_CELLS
+FINAL_VARS   = EXTRACTION_COMMAND FILL_CELLS PHYSICAL_ONLY_CELLS
 
 $(eval $(call stamp_rule,cts,$(CTS_INPUT) $(FUNC_SDC) $(CTS_SCRIPTS),$(LIBRARY_VARS) $(PLACE_VARS) $(CTS_VARS)))
 $(eval $(call layout_stage,cts,flow/scripts/4_cts.tcl,$(CTS_INPUT),$(B)/4_cts.odb))
@@ -103,10 +104,10 @@ $(eval $(call layout_stage,grt,flow/scripts/5_1_grt.tcl,$(B)/4_cts.odb,$(B)/5_1_
 $(eval $(call stamp_rule,route,$(B)/5_1_grt.odb flow/scripts/5_2_route.tcl,$(ROUTE_VARS)))
 $(eval $(call layout_stage,route,flow/scripts/5_2_route.tcl,$(B)/5_1_grt.odb,$(B)/5_2_route.odb))
 
-$(eval $(call stamp_rule,eco,$(B)/5_2_route.odb $(FUNC_SDC) flow/scripts/5_3_eco.tcl flow/scripts/clock_tree.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl $(LAYOUT_HOOKS),$(LIBRARY_VARS) ROUTING_LAYERS CLOCK_LAYERS CTS_PORT_PATTERNS CTS_BALANCE_TOLERANCE CTS_BALANCE_BUFFER $(ECO_VARS)))
+$(eval $(call stamp_rule,eco,$(B)/5_2_route.odb $(FUNC_SDC) flow/scripts/5_3_eco.tcl flow/scripts/extraction.tcl flow/scripts/rcx.tcl flow/scripts/clock_tree.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl $(LAYOUT_HOOKS),$(LIBRARY_VARS) ROUTING_LAYERS CLOCK_LAYERS CTS_PORT_PATTERNS CTS_BALANCE_TOLERANCE CTS_BALANCE_BUFFER $(ECO_VARS)))
 $(eval $(call layout_stage,eco,flow/scripts/5_3_eco.tcl,$(B)/5_2_route.odb,$(B)/5_3_eco.odb))
 
-$(eval $(call stamp_rule,final,$(B)/5_3_eco.odb $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/6_final.tcl,$(FINAL_VARS)))
+$(eval $(call stamp_rule,final,$(B)/5_3_eco.odb $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/6_final.tcl flow/scripts/extraction.tcl flow/scripts/rcx.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl,$(FINAL_VARS)))
 $(eval $(call layout_stage,final,flow/scripts/6_final.tcl,$(B)/5_3_eco.odb,$(B)/6_final.odb))
 
 FINAL_VIEWS = $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc $(B)/6_final.spef

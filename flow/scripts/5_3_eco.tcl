@@ -4,6 +4,7 @@
 
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/extraction.tcl
 source $::env(LAYOUT_HOOKS)
 read_db $::env(STAGE_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -28,8 +29,7 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # chooses when it is read, so it is read again after each extraction, as
 # sign-off reads it after its own.
 proc load_extraction {file_name} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $file_name
+    extract_routed $file_name
     foreach corner {ss ff} {
         read_spef -corner $corner $file_name
     }

@@ -4,6 +4,7 @@
 
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
+source flow/scripts/extraction.tcl
 read_db $::env(STAGE_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
@@ -45,8 +46,7 @@ write_verilog -remove_cells $physical_only $stem.v
 # and the fast corner alike. The constraints are read after it, as sign-off
 # reads them, so that the port budgets start from the register nearest the
 # mean arrival on the routed wires.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stem.spef
+extract_routed $stem.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $stem.spef
 }
