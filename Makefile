@@ -215,9 +215,9 @@ include model/model.mk
 # final netlist with the chain order of the clock tree stage.
 CI_STEPS = bench: mutants: coverage: reset-x: \
            place: early:place check-floorplan:place \
-           stitch:place check-slvt:stitch eqcheck:stitch \
+           stitch:place eqcheck:stitch \
            cts:stitch grt:cts route:grt eco:route final:eco \
-           scan-flush:final scan-flush-cases:final check-route:final clock-report:final eqcheck-final:final
+           scan-flush:final scan-flush-cases:final check-slvt:final check-route:final clock-report:final eqcheck-final:final
 
 # The early sign-off of the placed layout takes about ten minutes, so it
 # runs beside the later stages and is counted at the end. Its make call

@@ -43,9 +43,8 @@ $(STITCH_NETLIST) $(B)/3_2_stitch.def $(SCAN_CHAIN_FILE): $(B)/3_2_stitch.odb ;
 
 stitch: $(B)/3_2_stitch.odb
 
-# The last netlist and layout of the flow, which the checks below read
+# The stitched netlist, which the first proof below reads
 LAST_NETLIST = $(STITCH_NETLIST)
-LAST_DEF     = $(B)/3_2_stitch.def
 
 # The clock tree stage orders each chain again, leaf by leaf, and writes its
 # own chain file. The flush reads the final netlist with that file.
@@ -153,8 +152,10 @@ reset-x-cases: $(RTL_FILES) $(RESET_X_FILES) $(RESET_X_CASES)
 # ============================================================================
 # SLVT share
 # ============================================================================
-check-slvt: $(LAST_DEF) scripts/check_slvt.py
-	python3 scripts/check_slvt.py --limit $(SLVT_LIMIT) $(LAST_DEF) | tee $(REPORTS)/check_slvt.txt
+# The share is that of the routed layout, after every repair and the ECO.
+SLVT_DEF = $(B)/6_final.def
+check-slvt: $(SLVT_DEF) scripts/check_slvt.py
+	python3 scripts/check_slvt.py --limit $(SLVT_LIMIT) $(SLVT_DEF) | tee $(REPORTS)/check_slvt.txt
 	python3 scripts/check_slvt.py --limit $(SLVT_LIMIT) tests/cases/slvt/over_limit.def \
 	  > $(REPORTS)/check_slvt_over_limit.txt; test $$? -eq 1
 	grep -q '^FAIL  SLVT share' $(REPORTS)/check_slvt_over_limit.txt
