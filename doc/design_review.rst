@@ -824,11 +824,11 @@ reports. G18 is open, and G10 waits for the sign-off command's timing.
        and an input register left under the port margin gets the smallest
        delay cell that its setup slack can pay for. Sign-off run signoff-2a
        on route-7d read +2.0 ps of hold at FF, where the flow read +5.6 ps.
-       On the final run route-7l the flow reads +3.1 ps and sign-off run
-       signoff-2b +1.7 ps in both modes, and setup at SS misses by 4.0 ps
-       at one ring input (open).
+       On run route-7l the flow read +3.1 ps and sign-off run signoff-2b
+       +1.7 ps in both modes. On the final run route-8, whose wires are
+       extracted as sign-off extracts them (G22), both read +4.0 ps.
      - Hold of the final stage in both modes and the sign-off command's
-       slack group (``runs/route-7.rst``).
+       slack group (``runs/route-7.rst``, ``runs/route-8.rst``).
    * - G19
      - In the first full sign-off run, the kit's DRC deck found 2,000
        markers of its V6 spacing rule and 158 of M7.W.2 in the grid's via
@@ -863,3 +863,19 @@ reports. G18 is open, and G10 waits for the sign-off command's timing.
      - The delay cells serve hold repair only, in every stage. The global
        route stage then read -98.6 ps where it had read -302.0 ps.
      - Runs route-7d and route-7j (``runs/route-7.rst``).
+   * - G22
+     - Sign-off run signoff-2b read setup at SS -4.0 ps from
+       ``ring_e_in[257]`` to the through-bus station, where the flow read
+       +13.7 ps for that path on the same layout. The layout tool's own
+       extraction gave the path's nets the same total resistance and
+       capacitance as sign-off's OpenRCX but a different network, and
+       each stage came out 3 to 5 ps faster. Its output did not change with
+       a resistance limit or with resistances on the cut layers.
+     - medium
+     - The ECO rounds and the final stage extract the routed block with
+       OpenRCX, the kit's rules and the platform's via resistances, as
+       sign-off does. On route-7l the SPEF so written equals sign-off's.
+       On the final run route-8 the flow reads +3.6 ps of setup and
+       sign-off +6.8 ps (signoff-3a).
+     - Run route-8 and the sign-off command's slack group
+       (``runs/route-8.rst``).

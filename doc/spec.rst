@@ -59,7 +59,7 @@ placement added 28% to the synthesized count.
 =======  =================  ==========================  ======================
 Entries  Synthesized cells  Synthesis                   Layout cells
 =======  =================  ==========================  ======================
-8        73,393             Run route-5 at c24faaa      103,731 routed (route-7l)
+8        73,393             Run route-5 at c24faaa      105,545 routed (route-8)
 8        75,703             At 967a7d6
 8        72,276             At 18d2683 and in route-3   105,146 routed (route-3)
 8        71,068             At 664189f
@@ -74,8 +74,8 @@ At 32 entries the placed design had 145,960 cells, and at 16 entries it
 still had 109,197, both far above the planned 85,000, so the default is 8.
 The RTL as frozen synthesizes to 73,393 cells, 21,471 of them registers
 (synthesis of run route-5 at c24faaa).
-The routed design as frozen has 103,731 cells, 7,235 of them hold buffers
-(run route-7l), within the ceiling of 170,000 but above the plan.
+The routed design as frozen has 105,545 cells, 7,395 of them hold buffers
+(run route-8), within the ceiling of 170,000 but above the plan.
 
 2. Clocking, reset and modes
 ============================
@@ -865,7 +865,7 @@ cells and taps at 56%. That could not hold the 32-entry design, whose
 34,000 scan flip-flops alone take 12,400 um2 (design review, V15). After
 placement and repair the 16-entry design covered 94,323 um2, 57% of its
 core (run place-8b), and after routing the design as frozen covers
-92,919 um2, 58% of its core (run route-7l).
+93,099 um2, 58% of its core (run route-8).
 
 8.2 Macro field
 ---------------
@@ -1000,7 +1000,7 @@ register-to-register stage at 70 ps per 100 um. The last column gives the
 worst placed slack at the slow corner of run place-8b, where its report
 names the bus. The routed stage slack of every bus is given in the
 Adamite-CA bus plan, by which every stage of run route-6c meets setup in
-the flow's timing, as every stage of the final run route-7l does (+1.3 ps
+the flow's timing, as every stage of the final run route-8 does (+5.4 ps
 at least).
 
 ============================  =========  ======  ========  ===================  ==========  =========  =============
@@ -1060,8 +1060,8 @@ the routed database of run route-5, because the tree was balanced on
 estimated wires. The timing ECO therefore brings each early port register
 leaf back to the mean on the extracted wires with a delay buffer, which put
 the station registers 21.9 ps from the mean on route-5's database. In the
-final run every port register is within 22.7 ps of the mean, which is
-367.9 ps at SS and 235.2 ps at FF (clock report of run route-7l).
+final run every port register is within 25.6 ps of the mean, which is
+368.8 ps at SS and 237.0 ps at FF (clock report of run route-8).
 
 9.2 Power grid
 --------------
@@ -1130,21 +1130,23 @@ is fed through a buffer beside it, so that the long stretch is a trunk net
 on the clock layers.
 
 After detailed routing a timing ECO stage works on the routed database with
-extracted wires. It takes out hold buffers on setup-failing paths where the
+wires extracted by OpenRCX, with the kit's rules and the platform's via
+resistances, as sign-off extracts them. The layout tool's own extraction
+had read a ring input 14 ps faster than sign-off. The stage takes out hold buffers on setup-failing paths where the
 hold slack at the path's end covers their delay at the fast corner, gives
 each repeater on a failing path whose routed output slew passes 60 ps the
 next size of its own function and threshold voltage, and repairs setup, hold
 and slew. It also brings each early port register leaf of the clock tree
 back to the mean arrival with a delay buffer (section 9.1). The margins of
-10 ps for setup and 1 ps for hold leave room for the sign-off extraction's
-corners, and input ports are held to 6 ps of hold, because sign-off reads
+10 ps for setup and 1 ps for hold leave room for what still differs from
+sign-off's timing, and input ports are held to 6 ps of hold, because sign-off reads
 them a few picoseconds worse. Slew is repaired with the scan enable's case
 analysis lifted, because sign-off checks slew on nets held constant too.
 Only the nets whose cells changed are routed again. The stage runs in five
 rounds, each on the extraction of the one before, and reads the
 constraints again after each extraction so that the port budgets start
-from the same register as sign-off's. In the final run, route-7l, it took
-the routed setup slack from -87.0 to +1.3 ps.
+from the same register as sign-off's. In the final run, route-8, it took
+the routed setup slack from -82.2 to +3.6 ps.
 
 10. Verification
 ================
@@ -1297,32 +1299,35 @@ Miss bandwidth ratio        0.94 or more  0.941   0.945, 900 lines in 15,234 cyc
                                                   (``workload``)
 Modified-victim miss rate   reported      0.167   0.052, 350 lines in 6,773 cycles (``wbvictim``)
 Synthesized cells           110,000               73,393 as frozen (run route-5)
-Cells in layout             170,000       85,000  103,731 routed at 8 entries (run route-7l),
+Cells in layout             170,000       85,000  105,545 routed at 8 entries (run route-8),
                                                   109,197 placed at 16 entries (run place-8b)
-SLVT share                  35%                   15.8% at 8 entries (run route-7l)
-Setup slack, SS, ``func``   0 ps                  +1.3 ps in the flow after five ECO rounds
-                                                  (run route-7l); -4.0 ps at one ring input in
-                                                  sign-off (run signoff-2b)
-Hold slack, FF, ``func``    0 ps                  +3.1 ps in the flow, +1.7 ps in sign-off
-Hold slack, ``shift``       0 ps                  +3.1 ps in the flow, +1.7 ps in sign-off
-Port register spread        30 ps                 22.7 ps at FF and 18.2 ps at SS, at the ring
-                                                  stop's registers (run route-7l)
-Insertion delay             reported              367.9 ps at SS, 235.2 ps at FF (run
-                                                  route-7l)
+SLVT share                  35%                   24.4% of the routed layout at 8 entries (run
+                                                  route-8)
+Setup slack, SS, ``func``   0 ps                  +3.6 ps in the flow after five ECO rounds
+                                                  (run route-8); +6.8 ps in sign-off (run
+                                                  signoff-3a)
+Hold slack, FF, ``func``    0 ps                  +4.0 ps in the flow, +4.0 ps in sign-off
+Hold slack, ``shift``       0 ps                  +4.0 ps in the flow, +4.0 ps in sign-off
+Port register spread        30 ps                 25.6 ps at FF and 21.3 ps at SS, at the ring
+                                                  stop's registers (run route-8)
+Insertion delay             reported              368.8 ps at SS, 237.0 ps at FF (run
+                                                  route-8)
 Global route overflow       0                     None against the real capacity, 8,991
                                                   tracks over the adjusted capacity on 8,258
-                                                  edges, all with free tracks (run route-7l)
-Router DRC markers          0                     0 at 8 entries (runs route-1 to route-7l)
+                                                  edges, all with free tracks (runs route-7l
+                                                  and route-8, which share every stage up to
+                                                  detailed routing)
+Router DRC markers          0                     0 at 8 entries (runs route-1 to route-8)
 Static IR drop per rail     2% in block           1.10% VDD, 1.12% VSS at 8 entries, clock-tree
                                                   database, activity 0.1 (run ir-2)
 Scan chain length                                 670 to 671 flip-flops in 32 chains (run
-                                                  route-7l)
+                                                  route-8)
 ==========================  ============  ======  ==================================================
 
 The run cts-1b was made on the way-tile field, before the half-line field
 of section 8.2. The sign-off command's timing of the final layout is that of
-run signoff-2b, which reads input paths a few picoseconds worse than the
-flow's own extraction.
+run signoff-3a, on wires extracted as the flow's ECO and final stage now
+extract them.
 Placement repeats exactly for the same inputs, but any change of an input
 draws another placement, which moved the routed slack before the ECO from
 -54.0 ps (run route-5) to -188.7 ps (run route-6) on the same netlist.
