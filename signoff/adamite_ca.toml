@@ -5,6 +5,10 @@
 include = "signoff/adamite_ca.limits.toml"
 design  = "design.json"
 
+# The constraint audit of each mode was still running when a tool's default
+# hour ran out, at 105,000 cells.
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
