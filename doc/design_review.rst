@@ -876,6 +876,18 @@ reports. G18 is open, and G10 waits for the sign-off command's timing.
        OpenRCX, the kit's rules and the platform's via resistances, as
        sign-off does. On route-7l the SPEF so written equals sign-off's.
        On the final run route-8 the flow reads +3.6 ps of setup and
-       sign-off +6.8 ps (signoff-3a).
+       sign-off +6.8 ps (signoff-3a, signoff-3c).
      - Run route-8 and the sign-off command's slack group
        (``runs/route-8.rst``).
+   * - G23
+     - The sign-off command's static IR drop of the routed layout, with
+       the workload's activity and every M9 pin shape of a rail as an ideal
+       source, is 2.15% on VDD and 2.47% on VSS (signoff-3c). That is within
+       the 3% limit, but over the 2% that the Adamite-CA specification,
+       section 9.3, keeps for the block. The flow's own check of the clock-tree database
+       at an activity of 0.1 had read 1.10% and 1.12% (ir-2).
+     - medium
+     - None yet. The grid needs more source straps on M9 or wider straps on
+       M8 and M9, and the flow's check needs the workload's activity.
+     - The sign-off command's goal on ``ir_drop_pct`` (open in
+       ``signoff/pending``).

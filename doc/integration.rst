@@ -239,30 +239,33 @@ from the same run as the netlist.
 9. Figures of the final run
 ===========================
 
-The figures below come from the final layout run, route-7l (flow of
-e6f544b), in the flow's own timing with its one set of extraction rules,
-from the clock report of its routed database, and from the sign-off run
-signoff-2b, which built the same layout from a clean checkout of 6bb33f4.
-Every timing figure rests on the typical-only SRAM views and is an
-estimate. The hand-off views are to be built from this run. The sign-off
-run is recorded in the run record of the project's sign-off runs.
+The figures below come from the final layout run, route-8 (flow of
+229b8ad), whose ECO and final stage extract the routed wires as sign-off
+does, from the clock report of its routed database, and from the sign-off
+runs on it, of which signoff-3c ran every check on a clean checkout of
+2f05d84 and rebuilt the same layout. Every timing figure rests on the typical-only SRAM views and
+is an estimate. The hand-off views are to be built from this run. The
+sign-off runs are recorded in the run record of the project's sign-off runs.
 
 ==================================================  ==========================================
 Figure                                              Value
 ==================================================  ==========================================
-Insertion delay, mean arrival of 21,471 registers   367.9 ps at SS, 235.2 ps at FF
-Port registers from the mean, worst, SS and FF      Link 8.7 and 5.9 ps, ring stop 18.2 and
-                                                    22.7 ps, stations 6.5 and 17.6 ps, scan
-                                                    15.9 and 10.1 ps, all within 30 ps
-Setup slack, SS, ``func``                           +1.3 ps in the flow; -4.0 ps in sign-off
-                                                    at one ring input (``ring_e_in[257]``)
-Hold slack, FF, ``func``                            +3.1 ps in the flow; +1.7 ps in sign-off
-Hold slack, FF, ``shift``                           +3.1 ps in the flow; +1.7 ps in sign-off
+Insertion delay, mean arrival of 21,471 registers   368.8 ps at SS, 237.0 ps at FF
+Port registers from the mean, worst, SS and FF      Link 6.4 and 4.3 ps, ring stop 21.3 and
+                                                    25.6 ps, stations 6.9 and 17.1 ps, scan
+                                                    11.3 and 10.9 ps, all within 30 ps
+Setup slack, SS, ``func``                           +3.6 ps in the flow, +6.8 ps in sign-off,
+                                                    at the link input ``lnk_rx_flit[155]``
+Hold slack, FF, ``func``                            +4.0 ps in the flow and in sign-off
+Hold slack, FF, ``shift``                           +4.0 ps in the flow and in sign-off
 Router DRC markers                                  0
-Cells, of them hold buffers                         103,731, 7,235
+Cells, of them hold buffers                         105,545, 7,395
 Scan chains                                         32 chains of 670 to 671 flip-flops
-Static IR drop per rail                             1.10% VDD, 1.12% VSS in the flow's check
-                                                    (run ir-2); sign-off's not yet reported
-Sign-off verdict                                    Not signed off: setup at SS misses by
-                                                    4.0 ps at one ring input (signoff-2b)
+Static IR drop per rail                             2.15% VDD, 2.47% VSS in sign-off, with every
+                                                    M9 pin shape an ideal source; the top level
+                                                    has 0.85% and 0.53% of the 3% left
+Sign-off verdict                                    Not signed off: 22 groups pass; the block's
+                                                    2% IR share is exceeded, and the clocks,
+                                                    sdc, constrained and exceptions groups
+                                                    timed out (signoff-3c)
 ==================================================  ==========================================

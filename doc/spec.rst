@@ -1115,8 +1115,11 @@ current of all its registers at one point, which no built layout does. On
 the 8-entry design with the row-end strap pairs the worst drop was 1.10% on
 VDD and 1.12% on VSS, at clock buffers in the west band, within the block's
 2% (run ir-2). Without the pairs the 16-entry placed grid had given 2.86%
-and 3.03% (run ir-1). The drop with the workload's activity, which the
-sign-off command takes on the routed layout, is not yet recorded.
+and 3.03% (run ir-1). On the routed layout of run route-8, with the
+workload's activity and every M9 pin shape of a rail taken as an ideal
+source, the sign-off command reads 2.15% on VDD and 2.47% on VSS (runs
+signoff-3b and signoff-3c). That is within the 3% limit but over the block's 2% share, so
+the top level has 0.85% on VDD and 0.53% on VSS for its own grid.
 
 9.4 Routing and timing ECO
 --------------------------
@@ -1305,7 +1308,7 @@ SLVT share                  35%                   24.4% of the routed layout at 
                                                   route-8)
 Setup slack, SS, ``func``   0 ps                  +3.6 ps in the flow after five ECO rounds
                                                   (run route-8); +6.8 ps in sign-off (run
-                                                  signoff-3a)
+                                                  signoff-3c)
 Hold slack, FF, ``func``    0 ps                  +4.0 ps in the flow, +4.0 ps in sign-off
 Hold slack, ``shift``       0 ps                  +4.0 ps in the flow, +4.0 ps in sign-off
 Port register spread        30 ps                 25.6 ps at FF and 21.3 ps at SS, at the ring
@@ -1318,8 +1321,11 @@ Global route overflow       0                     None against the real capacity
                                                   and route-8, which share every stage up to
                                                   detailed routing)
 Router DRC markers          0                     0 at 8 entries (runs route-1 to route-8)
-Static IR drop per rail     2% in block           1.10% VDD, 1.12% VSS at 8 entries, clock-tree
-                                                  database, activity 0.1 (run ir-2)
+Static IR drop per rail     2% in block           2.15% VDD, 2.47% VSS in sign-off on the routed
+                                                  layout with the workload's activity (run
+                                                  signoff-3c), over the block's share; 1.10%
+                                                  and 1.12% in the flow's check of the
+                                                  clock-tree database at activity 0.1 (run ir-2)
 Scan chain length                                 670 to 671 flip-flops in 32 chains (run
                                                   route-8)
 ==========================  ============  ======  ==================================================
