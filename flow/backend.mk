@@ -215,7 +215,9 @@ handoff: $(HANDOFF_VIEWS)
 # its own, so that nothing left uncommitted can pass for a source. The lock
 # is compared in this tree, since the clone has no locked files beside it.
 CHECKOUT     = build/checkout
-SIGNOFF_JOBS = 4
+# Six tools at a time, so that the constraint audits of both modes (about
+# 95 minutes each) can run beside the IR and macro checks.
+SIGNOFF_JOBS = 6
 # Extra arguments of the sign-off run, such as --record after a change that
 # moves its figures (the table is then copied back from the checkout)
 SIGNOFF_ARGS ?=

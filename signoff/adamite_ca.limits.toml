@@ -82,3 +82,9 @@ max = 9
 figure = "miss_bandwidth_ratio"
 value = "bench_miss_lines * 128 / (bench_miss_cycles * bench_tracker_entries)"
 min = 0.94
+
+# Outline frozen with the RTL: synthesized cells and macros at 56% starting
+# utilization, core 1.4:1 (473.85 x 338.58 um) inside a die of 478.17 x 342.90 um
+[[goal]]
+figure = "die_area_um2"
+max = 163965

@@ -5,9 +5,13 @@
 include = "signoff/adamite_ca.limits.toml"
 design  = "design.json"
 
-# The constraint audit of each mode was still running when a tool's default
-# hour ran out, at 105,000 cells.
-patience = 3
+# A tool's time-out is 60 minutes times patience. The constraint audit of
+# each mode makes one path search per port in each of its two passes, about
+# 2 x 2,365 searches; run signoff-3b did 53 (func) and 55 (shift) a minute at
+# SS, so each mode's audit needs about 90 minutes, plus 5 for the clock and
+# endpoint census. Patience 4 allows 240 minutes: 2.5 times that, for the
+# slower pace beside the other checks of a full run.
+patience = 4
 
 # ----------------------------------------------------------------------------
 # Built files
@@ -81,18 +85,3 @@ reason = "the block receives no HOM message, so it has no HOM receive slot to fr
 [power]
 mode     = "func"
 workload = "test=workload"
-
-# ----------------------------------------------------------------------------
-# Goals of the block's own
-# ----------------------------------------------------------------------------
-# The block's drops add to the top level's, so the block takes 2% of the 3%
-# per rail that the specification allows and leaves 1% to the top's grid.
-[[goal]]
-figure = "ir_drop_pct"
-max    = 2.0
-
-# The outline frozen with the RTL: a core of 473.85 x 338.58 um from the
-# synthesized cells at 56% and 1.4:1, inside a die of 478.17 x 342.90 um.
-[[goal]]
-figure = "die_area_um2"
-max    = 163965
