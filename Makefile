@@ -90,7 +90,7 @@ $(eval $(call layout_stage,scan_swap,flow/scripts/scan_swap.tcl,$(B)/2_2_pdn.odb
 $(eval $(call stamp_rule,place,$(B)/2_3_scan.odb $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl,$(LIBRARY_VARS) $(PLACE_VARS)))
 $(eval $(call layout_stage,place,flow/scripts/place.tcl,$(B)/2_3_scan.odb,$(B)/3_place.odb))
 
-# Static IR drop once the clock tree is built, against the block's own share.
+# Static IR drop once the clock tree is built, against the specification's 3%.
 # Before the tree a clock gate drives all its registers and draws their whole
 # clock current at one point of its rail, which no built layout does.
 IR_VARS = IR_ACTIVITY IR_MACRO_MW IR_SUPPLY_V IR_LIMIT_PCT
