@@ -177,7 +177,8 @@ bus-report: $(BUS_REPORT_DB) $(BUS_REPORT_SPEF) scripts/bus_report.tcl
 HANDOFF = build/handoff
 HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
                 $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib \
-                $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).sdc
+                $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).sdc \
+                $(HANDOFF)/$(DESIGN).shift.sdc
 
 $(HANDOFF)/$(DESIGN).view.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
@@ -204,6 +205,13 @@ $(HANDOFF)/$(DESIGN).spef: $(B)/6_final.spef
 $(HANDOFF)/$(DESIGN).sdc: $(B)/6_final.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The shift mode's constraints, resolved on the routed block like the
+# functional mode's in the final stage.
+$(HANDOFF)/$(DESIGN).shift.sdc: $(B)/6_final.odb $(B)/6_final.spef $(SHIFT_SDC) flow/scripts/mode_sdc.tcl flow/scripts/libraries.tcl
+	@mkdir -p $(@D)
+	VIEW_SDC=$(SHIFT_SDC) VIEW_DB=$(B)/6_final.odb VIEW_SPEF=$(B)/6_final.spef VIEW_OUT=$@ \
+	  $(call run_layout,$(LOGS)/handoff_shift_sdc.log,flow/scripts/mode_sdc.tcl)
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
