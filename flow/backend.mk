@@ -149,25 +149,34 @@ clock-report: $(B)/6_final.odb $(B)/6_final.spef scripts/clock_report.tcl flow/s
 # Bus report
 # ============================================================================
 # Layers, repeaters, stations and stage slack of every bus longer than a
-# quarter of the long edge. It must pass on the routed layout, and its case
-# under tests/cases/bus_report must fail on the bus nets alone. Give
+# quarter of the long edge. Hold is timed at FF in a session of its own,
+# whose figures the SS session merges into the report. It must pass on the
+# routed layout. Its case no_such_bus must fail on the bus nets alone, and
+# its case hold_uncertainty, timed at FF, on the hold slack alone. Give
 # BUS_REPORT_SPEF= to time a placed database on estimated parasitics.
 .PHONY: bus-report
 BUS_REPORT_DB        ?= $(B)/6_final.odb
 BUS_REPORT_SPEF      ?= $(B)/6_final.spef
 BUS_REPORT_CASE_FILE  = tests/cases/bus_report/no_such_bus.tcl
-bus_report = BUS_REPORT_DB=$(BUS_REPORT_DB) BUS_REPORT_SPEF=$(BUS_REPORT_SPEF) \
-  BUS_REPORT_COMMIT="$$(git describe --always --dirty)" \
-  BUS_REPORT_OUT=$(REPORTS)/bus_report$(if $(1),_case).txt BUS_REPORT_CASE=$(1) \
-  $(call run_layout,$(LOGS)/bus_report$(if $(1),_case).log,scripts/bus_report.tcl)
+BUS_REPORT_HOLD_CASE  = tests/cases/bus_report/hold_uncertainty.tcl
+# $(call bus_report,CORNER,CASE)
+bus_report = BUS_REPORT_CORNER=$(1) BUS_REPORT_DB=$(BUS_REPORT_DB) BUS_REPORT_SPEF=$(BUS_REPORT_SPEF) \
+  BUS_REPORT_COMMIT="$$(git describe --always --dirty)" BUS_REPORT_HOLD=$(REPORTS)/bus_report_ff.dict \
+  BUS_REPORT_OUT=$(REPORTS)/bus_report$(if $(filter ff,$(1)),_ff)$(if $(2),_case).txt BUS_REPORT_CASE=$(2) \
+  $(call run_layout,$(LOGS)/bus_report$(if $(filter ff,$(1)),_ff)$(if $(2),_case).log,scripts/bus_report.tcl)
 
 bus-report: $(BUS_REPORT_DB) $(BUS_REPORT_SPEF) scripts/bus_report.tcl
 	@mkdir -p $(REPORTS) $(LOGS)
-	$(call bus_report,)
-	$(call bus_report,$(BUS_REPORT_CASE_FILE)); test $$? -eq 1
+	rm -f $(REPORTS)/bus_report_ff.dict
+	$(call bus_report,ff,) || test -s $(REPORTS)/bus_report_ff.dict
+	$(call bus_report,ss,)
+	$(call bus_report,ss,$(BUS_REPORT_CASE_FILE)); test $$? -eq 1
 	test "$$(grep -c '^FAIL' $(REPORTS)/bus_report_case.txt)" -ge 1
 	! grep '^FAIL' $(REPORTS)/bus_report_case.txt | grep -v '^FAIL  bus nets'
-	@echo "bus-report: the case no_such_bus fails on the bus nets alone, as it must"
+	$(call bus_report,ff,$(BUS_REPORT_HOLD_CASE)); test $$? -eq 1
+	test "$$(grep -c '^FAIL' $(REPORTS)/bus_report_ff_case.txt)" -ge 1
+	! grep '^FAIL' $(REPORTS)/bus_report_ff_case.txt | grep -v '^FAIL  hold slack'
+	@echo "bus-report: no_such_bus fails on the bus nets alone and hold_uncertainty on the hold slack alone, as they must"
 
 # ============================================================================
 # Hand-off views
