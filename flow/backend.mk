@@ -225,6 +225,70 @@ $(HANDOFF)/$(DESIGN).shift.sdc: $(B)/6_final.odb $(B)/6_final.spef $(SHIFT_SDC) 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
+# ----------------------------------------------------------------------------
+# View report
+# ----------------------------------------------------------------------------
+# Every view is read back once and held to the RTL's ports, the floorplan's
+# pin plan and the allowed unread and constant ports. A few ports of each
+# interface are timed on the routed block at the Liberty tables' own points,
+# one layout session a corner. The views are read as they stand and never
+# rebuilt here, so nothing they are made from is a prerequisite.
+.PHONY: view-report view-report-cases
+VIEW_REPORT_DIR   = build/view_report
+# rs_req[24] and ring_e_in[23] have the longest input nets of route-8, where
+# the setup tables' step delay on the port's own net is furthest off.
+VIEW_SAMPLE_PORTS = lnk_rx_flit[155] lnk_rx_valid lnk_tx_flit[0] lnk_rx_credit[0] \
+                    rs_req[0] rs_req[24] rs_rdata_ready rs_rdata[255] rs_req_ready \
+                    ring_e_in[23] ring_e_in[171] ring_e_out[171] ring_w_in[0] ring_w_out[287] \
+                    scan_in[0] scan_out[31] scan_en rst_n
+VIEW_REPORT_INPUTS = $(HANDOFF_VIEWS) $(HANDOFF)/$(DESIGN).view.sdc $(B)/6_final.odb $(B)/6_final.spef \
+                     $(B)/6_final.def
+quoted_samples = $(foreach port,$(VIEW_SAMPLE_PORTS),'$(port)')
+# The report imports the floorplan check's settings reader. Python runs with
+# -B so that the import leaves no byte-code cache in scripts/.
+view_python = python3 -B scripts/view_report.py
+
+view_timing = $(view_python) points --liberty $(HANDOFF)/$(DESIGN)_$(1).lib \
+    --ports $(quoted_samples) --out $(VIEW_REPORT_DIR)/points_$(1).txt && \
+  VIEW_CORNER=$(1) VIEW_SDC=$(HANDOFF)/$(DESIGN).view.sdc VIEW_DB=$(B)/6_final.odb \
+  VIEW_SPEF=$(B)/6_final.spef VIEW_POINTS=$(VIEW_REPORT_DIR)/points_$(1).txt \
+  VIEW_OUT=$(VIEW_REPORT_DIR)/timing_$(1).txt \
+  $(call run_layout,$(VIEW_REPORT_DIR)/timing_$(1).log,flow/scripts/view_timing.tcl)
+
+# $(call view_report,LEF,SS_LIBERTY)
+view_report = $(view_python) report --design $(DESIGN) --views $(HANDOFF) \
+  --commit "$$(git describe --always --dirty)" --rtl rtl/$(DESIGN).sv --settings flow/settings.mk --routed-def $(B)/6_final.def \
+  --lef $(1) --liberty ss=$(2) ff=$(HANDOFF)/$(DESIGN)_ff.lib \
+  --measured ss=$(VIEW_REPORT_DIR)/timing_ss.txt ff=$(VIEW_REPORT_DIR)/timing_ff.txt \
+  --samples $(quoted_samples) --allow $(CONFIG) --view-sdc $(HANDOFF)/$(DESIGN).view.sdc \
+  --verilog $(HANDOFF)/$(DESIGN).v --gds $(HANDOFF)/$(DESIGN).gds --spef $(HANDOFF)/$(DESIGN).spef \
+  --sdc $(HANDOFF)/$(DESIGN).sdc --shift-sdc $(HANDOFF)/$(DESIGN).shift.sdc
+
+view-report: scripts/view_report.py flow/scripts/view_timing.tcl
+	@for file in $(VIEW_REPORT_INPUTS); do \
+	  test -f $$file || { echo "view-report: no $$file, which make handoff builds"; exit 1; }; \
+	done
+	@mkdir -p $(VIEW_REPORT_DIR)
+	$(call view_timing,ss)
+	$(call view_timing,ff)
+	$(call view_report,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF)/$(DESIGN)_ss.lib) | tee $(HANDOFF)/view_report.txt
+
+# The case drops a LEF pin and moves another to the wrong edge, strips the
+# arcs of one SS input and corrupts a sample's setup table. It must fail on
+# exactly the four rules in its expect file.
+VIEW_CASE     = tests/cases/view_report
+VIEW_CASE_DIR = $(VIEW_REPORT_DIR)/case
+view-report-cases: view-report $(VIEW_CASE)/lef.sed $(VIEW_CASE)/liberty_ss.sed $(VIEW_CASE)/expect
+	@rm -rf $(VIEW_CASE_DIR) && mkdir -p $(VIEW_CASE_DIR)
+	sed -f $(VIEW_CASE)/lef.sed $(HANDOFF)/$(DESIGN).lef > $(VIEW_CASE_DIR)/$(DESIGN).lef
+	sed -f $(VIEW_CASE)/liberty_ss.sed $(HANDOFF)/$(DESIGN)_ss.lib > $(VIEW_CASE_DIR)/$(DESIGN)_ss.lib
+	$(call view_report,$(VIEW_CASE_DIR)/$(DESIGN).lef,$(VIEW_CASE_DIR)/$(DESIGN)_ss.lib) \
+	  > $(VIEW_CASE_DIR)/view_report.txt; test $$? -eq 1
+	grep '^FAIL' $(VIEW_CASE_DIR)/view_report.txt | cut -c7-32 | sed 's/ *$$//' | sort > $(VIEW_CASE_DIR)/failed
+	sort $(VIEW_CASE)/expect | diff - $(VIEW_CASE_DIR)/failed
+	@grep '^FAIL' $(VIEW_CASE_DIR)/view_report.txt | cut -c1-150
+	@echo "view-report-cases: the case fails on exactly the rules of its expect file, as it must"
+
 # ============================================================================
 # Sign-off
 # ============================================================================
