@@ -296,8 +296,9 @@ view-report-cases: view-report $(VIEW_CASE)/lef.sed $(VIEW_CASE)/liberty_ss.sed 
 # its own, so that nothing left uncommitted can pass for a source. The lock
 # is compared in this tree, since the clone has no locked files beside it.
 CHECKOUT     = build/checkout
-# Six tools at a time, so that the constraint audits of both modes (about
-# 95 minutes each) can run beside the IR and macro checks.
+# Six tools at a time. Sessions on the routed database still run one after
+# another, because the sign-off command's memory estimate for its own process
+# and one such session fills this 47 GB machine.
 SIGNOFF_JOBS = 6
 # Extra arguments of the sign-off run, such as --record after a change that
 # moves its figures (the table is then copied back from the checkout)
