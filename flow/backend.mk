@@ -318,14 +318,24 @@ signoff:
 # ============================================================================
 # Layout picture of the routed design
 # ============================================================================
-# doc/layout.png is this picture, committed beside its generator.
-FINAL_PICTURE_RESOLUTION = 0.8
-$(B)/6_final.png: $(B)/6_final.def flow/scripts/picture.tcl
-	STAGE_DEF=$(B)/6_final.def PICTURE=$@ PICTURE_RESOLUTION=$(FINAL_PICTURE_RESOLUTION) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
-	  > $(LOGS)/picture_final.log 2>&1
+# doc/layout.png is the floorplan of the routed layout, committed beside its
+# generator. The DEF is read as it stands and is no prerequisite, so that
+# drawing the picture never reruns a layout stage.
+.PHONY: final-picture
+FINAL_PICTURE_DEF   = $(B)/6_final.def
+FINAL_PICTURE_RUN   = route-8
+FINAL_PICTURE_WIDTH = 1000
+PICTURE_DIR         = build/picture
 
-doc/layout.png: $(B)/6_final.png
-	cp $< $@
-
-final-picture: doc/layout.png
+final-picture: flow/scripts/floorplan_picture.tcl
+	@test -f $(FINAL_PICTURE_DEF) || { echo "final-picture: no $(FINAL_PICTURE_DEF)"; exit 1; }
+	@mkdir -p $(PICTURE_DIR)
+	rm -f $(PICTURE_DIR)/layout.png
+	PICTURE_DEF=$(FINAL_PICTURE_DEF) PICTURE=$(PICTURE_DIR)/layout.png \
+	  PICTURE_RUN=$(FINAL_PICTURE_RUN) PICTURE_WIDTH=$(FINAL_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -threads 2 -exit flow/scripts/floorplan_picture.tcl \
+	  > $(PICTURE_DIR)/final_picture.log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(PICTURE_DIR)/final_picture.log | head -5; exit 1; }
+	test -s $(PICTURE_DIR)/layout.png
+	cp $(PICTURE_DIR)/layout.png doc/layout.png
+	@grep '^picture:' $(PICTURE_DIR)/final_picture.log
