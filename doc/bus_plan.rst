@@ -21,9 +21,9 @@ buses is specified in the Adamite-CA specification, sections 8.2 to 8.5.
 
 Every figure comes from the bus report on the routed database of run route-8
 (flow of commit 229b8ad), which is also the release layout. The report ran
-with ``make bus-report`` in a checkout at commit df5702f whose working tree
-held uncommitted changes, the report script among them, so the checkout reads
-df5702f-dirty. The database and SPEF that it read are the files of route-8,
+with ``make bus-report`` in a clean checkout of commit f5d6f7e. The database
+and SPEF that it read are the files of route-8, which the release sign-off
+run's clean checkout rebuilt with the same final DEF (signoff-4),
 whose final stage read +3.6 ps of setup at SS, +4.0 ps of hold at FF and
 93,099 um2 of design area.
 
@@ -36,7 +36,7 @@ Run                         route-8, flow of commit 229b8ad
 Database                    ``6_final.odb`` of the flow (routed, five timing ECO
                             rounds, filled), with ``6_final.spef`` extracted
                             from its wires by OpenRCX
-Bus report                  ``make bus-report`` in checkout df5702f-dirty
+Bus report                  ``make bus-report`` in checkout f5d6f7e
 Setup                       SS, 0.63 V, 100 C, slow cell libraries alone
 Hold                        FF, fast cell libraries alone, in a session of its
                             own on the same database and SPEF
