@@ -217,7 +217,8 @@ CI_STEPS = bench: mutants: coverage: reset-x: \
            place: early:place check-floorplan:place \
            stitch:place eqcheck:stitch \
            cts:stitch grt:cts route:grt eco:route final:eco \
-           scan-flush:final scan-flush-cases:final check-slvt:final check-route:final clock-report:final eqcheck-final:final
+           scan-flush:final scan-flush-cases:final check-slvt:final check-route:final clock-report:final eqcheck-final:final \
+           bus-report:final handoff:final view-report-cases:handoff
 
 # The early sign-off of the placed layout takes about ten minutes, so it
 # runs beside the later stages and is counted at the end. Its make call
