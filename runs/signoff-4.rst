@@ -123,7 +123,8 @@ from or to each of the 2,365 ports that are no clock, 4,730 in all. The
 search per port, not the number of constraint commands, sets its time, and
 write_sdc gives one command per port and bound whatever form the
 constraints take, so a shorter form of the constraints would not shorten
-it. The sessions on the routed database run one at a time, because the
+it. The record of signoff-3 put the time down to the number of constraint
+commands, which was wrong. The sessions on the routed database run one at a time, because the
 sign-off command's memory estimate for its own process and one session
 on the 621 MB database fills the machine's 47 GB.
 
