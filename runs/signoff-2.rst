@@ -47,7 +47,8 @@ report. The run was then still in the shift mode's constraint audit, with
 the macros, grid, routing, IR drop, LVS, clock, constraint, exception,
 level, goal, fault and record checks to come, so ``runs/signoff.csv`` was
 not yet written. The lock was compared in the project's tree before the
-clone (``LOCK PASS``), since the clone has no locked files beside it. The
+clone (``LOCK PASS``), since the clone has no locked files beside it, and
+the clone's inapplicable lock line is left out of the excerpt. The
 project's own checks ran on the same checkout beside
 it and all passed: the scan flush of 32 chains with its two failing cases,
 the four-state reset check, the SLVT share (15.8%), the clock report (every
@@ -58,7 +59,6 @@ the routed netlist against the RTL (equivalent).
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed

@@ -58,11 +58,10 @@ sign-off.
 signoff-3c ended in ``SIGNOFF FAIL``: 22 groups passed, the goals group
 failed on the block's own IR drop share, and the four groups that read the
 constraint audit ended in an error. The verdicts in the order printed, with
-the notes left out:
+the notes and the clone's inapplicable lock line left out:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 66 s
    PASS  structure    7 of 7 items passed, 80 s
    PASS  bench        15 of 15 items passed, 139 s

@@ -41,7 +41,6 @@ printed, with the notes left out:
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 64 s
    PASS  structure    7 of 7 items passed, 79 s
    PASS  bench        15 of 15 items passed, 101 s
@@ -75,8 +74,9 @@ printed, with the notes left out:
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS adamite_ca: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock is compared before the clone, in the project's tree, because the
-clone has no locked files beside it. ``runs/signoff.csv`` holds the run's 22
+The lock group is not applicable in the clone, which has no locked files
+beside it, and its line is left out above. The lock is compared before the
+clone, in the project's tree, where it passed. ``runs/signoff.csv`` holds the run's 22
 figures, the 19 of signoff-3c with equal values and three new ones from the
 constraint audit (102,910 timed endpoints, 2 exceptions, no excepted
 endpoint).
