@@ -46,3 +46,4 @@ route-7l,final,1.3,0.0,3.1,0,0,92919,103731,73393,e6f544b,"constraints read agai
 route-8,final,3.6,0.0,4.0,0,0,93099,105545,73393,229b8ad,"routed wires extracted by OpenRCX as sign-off extracts them (the layout tool's extraction read a ring input 14 ps fast); before the ECO -82.2 ps; 7395 hold buffers; SLVT 24.4% of the routed layout; stages to detailed route as route-7l"
 signoff-4,signoff,6.8,0.0,4.0,,0,93099,105545,73356,df5702f,"release sign-off of route-8 from a clean clone (make signoff --record): SIGNOFF PASS, 27 groups passed; same 6_final.def as route-8 (MD5 111387b4); constraint audits 97 and 100 minutes at patience 4; IR 2.15% VDD, 2.47% VSS; 265.2 mW"
 release-1,signoff,,,,,,93099,,,0399232,"make signoff --release on a clean clone: rebuilt route-8 exactly (final DEF MD5 111387b4); 15 groups passed up to power (7219 s), then stopped with its session before the routed-database groups; no verdict"
+release-2,signoff,6.8,0.0,4.0,,0,93099,105545,73356,ef72a5f,"make signoff --release on a clean clone: SIGNOFF PASS with the release bars, 28 groups passed; record group: 22 of 22 figures equal to runs/signoff.csv; same 6_final.def as route-8 (MD5 111387b4); 15195 s"

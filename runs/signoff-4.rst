@@ -207,6 +207,7 @@ that of the later bus report in the Adamite-CA bus plan.
 * The release bars (``signoff run --release``) were not run. They compare
   every figure with ``runs/signoff.csv``, which gained its constraint
   audit figures only from this run, and a whole run takes five hours.
+  Run release-2 later ran them on the same layout and passed.
 * The lock is compared in the project's tree, not in the clone.
 * The kit's DRC deck ran on 336 of the die's 1,680 windows, and 171,927
   markers of 14 rules that stock blocks break too were not judged.
