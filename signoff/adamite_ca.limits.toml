@@ -83,6 +83,17 @@ figure = "miss_bandwidth_ratio"
 value = "bench_miss_lines * 128 / (bench_miss_cycles * bench_tracker_entries)"
 min = 0.94
 
+# Throughput: a stream of ring hits to different sets moves one line every
+# two cycles on the read data, and a stream of peer snoops to different sets
+# that miss gets one lookup every cycle
+[[goal]]
+figure = "bench_hit_interval_cycles"
+max = 2.0
+
+[[goal]]
+figure = "bench_lookup_interval_cycles"
+max = 1.0
+
 # Outline frozen with the RTL: synthesized cells and macros at 56% starting
 # utilization, core 1.4:1 (473.85 x 338.58 um) inside a die of 478.17 x 342.90 um
 [[goal]]
