@@ -53,7 +53,9 @@
       "tb/ca_system_model.sv",
       "tb/tb_adamite_ca.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 20,

@@ -476,6 +476,8 @@ module tb_adamite_ca;
     $finish;
   endtask
 
+  `include "tb_review_cases.svh"
+
   // ==========================================================================
   // Run: latency
   // ==========================================================================
@@ -1907,6 +1909,7 @@ module tb_adamite_ca;
       "random":      run_random(5000, 0);
       default:       ca_error($sformatf("no run named %s", test_name));
     endcase
+    run_review_cases();
     drain(8000);
 
     // No error was injected outside the errors run, and none is left after it
