@@ -68,7 +68,9 @@ in ``tests/cases``, which is not itself a testbench run.
        entry.
      - Pipeline model (snoop behind a miss). ``conflict`` run with a snoop
        at each offset from -4 to 10 cycles of a ring miss. Placed timing
-       of the stage in every layout run. Routed timing is not yet recorded.
+       of the stage in every layout run. Routed timing of the final run
+       route-8 and the sign-off command's slack group (run signoff-4, worst
+       setup +6.8 ps at SS, at a link input).
    * - R5
      - With the snoop reaching A0 only at S2, the corrected first half
        exists at S8 and is seen at S9, on the bound of 9 with no margin.
@@ -145,8 +147,9 @@ in ``tests/cases``, which is not itself a testbench run.
        cancels. The tree holds every port register and both stations within
        30 ps of the mean.
      - Clock tree run cts-1b (15 ps at SS and FF, way-tile field). The
-       clock report on the routed layout and the sign-off clock checks have
-       not been run.
+       sign-off command's clocks group on route-8 (run signoff-4), with
+       every port register within 21.5, 24.2 and 25.6 ps of the mean at SS,
+       TT and FF. ``make clock-report`` on every routed layout.
    * - R13
      - An upgrade of a line held in S gets SnpInvOwn from a peer, answers
        RspCnflt and keeps its S copy, while the home orders the peer first.
@@ -630,7 +633,7 @@ set of faults of the testbench's partner models.
 
 The faults below were found in synthesis, placement, the clock tree,
 routing and the power analysis. The run records in ``runs/`` give their
-reports. G18 is open, and G10 waits for the sign-off command's timing.
+reports. G24 and G25 are open.
 
 .. list-table::
    :header-rows: 1
@@ -701,8 +704,8 @@ reports. G18 is open, and G10 waits for the sign-off command's timing.
        is judged on the clock-tree database. The drop fell to 1.10% on VDD
        and 1.12% on VSS. Denser straps over the logic met 2% too, but cost
        up to 2,459 tracks of global route overflow.
-     - Runs ir-1 and ir-2, activity 0.1. The sign-off command's check with
-       the workload's activity is not yet recorded.
+     - Runs ir-1 and ir-2, activity 0.1. The sign-off command's IR group
+       with the workload's activity (run signoff-4, 2.15% and 2.47%, G23).
    * - G7
      - Detailed routing left 292 markers, with via enclosures to the
        register file's pins landing on its supply stripes, and M4 spacing
@@ -738,8 +741,10 @@ reports. G18 is open, and G10 waits for the sign-off command's timing.
        after the timing ECO (run route-5), through G11, G13, G14 and the
        RTL changes from 967a7d6 to 0492adc, and to +1.0 ps with three ECO
        rounds in the final run (run route-6c). Setup is met in the flow's
-       own timing. The sign-off command's timing is not yet recorded.
-     - Timing of every layout run, routed from run route-1 on.
+       own timing. On the final run route-8 the flow reads +3.6 ps and
+       the sign-off command +6.8 ps (run signoff-4).
+     - Timing of every layout run, routed from run route-1 on. The sign-off
+       command's slack group on route-8 (run signoff-4, +6.8 ps at SS).
    * - G11
      - Chains were cut into strips across the die, so the eastern ones
        started and ended over 300 um from their scan pins on the south-west
@@ -782,8 +787,8 @@ reports. G18 is open, and G10 waits for the sign-off command's timing.
        register standing over the edge of its placement region.
      - low
      - The placement regions are drawn on the site and row grid.
-     - The sign-off command's placement checks. No record of that sign-off
-       run is kept yet.
+     - The sign-off command's placement group on route-8 (run
+       signoff-4).
    * - G16
      - The clock report of run route-2 put the station registers 30.9 ps
        from the mean arrival, over the 30 ps window, and on the routed
@@ -807,8 +812,8 @@ reports. G18 is open, and G10 waits for the sign-off command's timing.
        enable's case analysis lifted. On the routed database of run D, at
        de1c5d1 with the scan order and region fixes, the tree's 73 slew
        misses, up to 439 ps, fell to none with 3 nets buffered.
-     - The sign-off command's electrical checks. No record of that sign-off
-       run is kept yet.
+     - The sign-off command's electrical group on route-8 (run signoff-4,
+       13 of 13 items).
    * - G18
      - Hold at FF misses at the link inputs, -24.5 ps in the shift mode
        (run route-5) and -8.5 ps in sign-off run signoff-1c, where the
