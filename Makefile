@@ -19,7 +19,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan_swap place ir picture early check-floorplan \
-        check-route check-route-cases bench mutants coverage model ci clean-flow FORCE
+        check-route check-route-cases bench mutants coverage miss-sizes miss-sizes-cases model ci \
+        clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -202,6 +203,51 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
+# ----------------------------------------------------------------------------
+# Miss bandwidth across the tracker sizes
+# ----------------------------------------------------------------------------
+# The workload run at each size, built as sign-off builds the testbench. The
+# testbench instantiates the top without parameters, and the simulator sets
+# parameters of the testbench's own top alone, so each size is built from a
+# copy of the top whose TRACKER_ENTRIES default is replaced. A size that
+# misses the target fails unless signoff/pending lists miss_bandwidth_SIZE.
+SIZES           = build/sizes
+MISS_SIZES      = 8 16 32 40
+SIZES_JOBS      = 4
+SIZES_TIMEOUT   = 60
+SIZES_MODELS    = $(wildcard macros/*.sv) $(wildcard tb/cells/*.sv)
+BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"].get("timescale") or "1ns/1ps")')
+
+miss-sizes:
+	rm -rf $(MISS_SIZES:%=$(SIZES)/entries_%)
+	$(MAKE) --no-print-directory -j $(SIZES_JOBS) $(MISS_SIZES:%=$(SIZES)/entries_%/workload.status)
+	python3 scripts/miss_sizes.py judge --pending signoff/pending \
+	  $(foreach size,$(MISS_SIZES),--size $(size)=$(SIZES)/entries_$(size)) | tee $(SIZES)/miss_sizes.txt
+
+# The run's own exit status is kept for the table, which judges it.
+$(SIZES)/entries_%/workload.status:
+	python3 scripts/miss_sizes.py prepare --size $* --dir $(@D) $(addprefix --model ,$(SIZES_MODELS))
+	$(call run_bench_build,$(@D),$(BENCH_TOP),$(BENCH_TIMESCALE)) \
+	  || { tail -20 $(@D)/build.log $(@D)/compile.log; exit 1; }
+	timeout --kill-after=10 $(SIZES_TIMEOUT) $(call run_bench,$(@D),$$(cat $(@D)/plusargs)) \
+	  > $(@D)/workload.log 2>&1; echo $$? > $@
+
+# The case's runs must pass with its own pending list, and fail on size 40
+# alone when that list lacks the row.
+MISS_CASE      = tests/cases/miss_sizes
+MISS_CASE_RUNS = $(foreach folder,$(wildcard $(MISS_CASE)/entries_*),--size $(subst entries_,,$(notdir $(folder)))=$(folder))
+miss-sizes-cases: scripts/miss_sizes.py
+	@mkdir -p $(SIZES)/cases
+	python3 scripts/miss_sizes.py judge --pending $(MISS_CASE)/pending $(MISS_CASE_RUNS) \
+	  > $(SIZES)/cases/listed.txt
+	grep -q '^40 .* missed, listed as miss_bandwidth_40' $(SIZES)/cases/listed.txt
+	python3 scripts/miss_sizes.py judge --pending $(MISS_CASE)/pending_missing_row $(MISS_CASE_RUNS) \
+	  > $(SIZES)/cases/missing_row.txt; test $$? -eq 1
+	grep -c 'FAIL' $(SIZES)/cases/missing_row.txt | grep -qx 1
+	grep -q '^40 .* FAIL missed, miss_bandwidth_40 not listed' $(SIZES)/cases/missing_row.txt
+	@echo "miss-sizes-cases: the case missing_row fails on size 40 alone, as it must"
+
 # Protocol models, outside CI.
 include model/model.mk
 
@@ -213,7 +259,7 @@ include model/model.mk
 # so a stage that failed is not rebuilt by each check behind it.
 # The scan flush comes after the final stage, so that it can read the
 # final netlist with the chain order of the clock tree stage.
-CI_STEPS = bench: mutants: coverage: reset-x: \
+CI_STEPS = bench: mutants: coverage: miss-sizes: miss-sizes-cases: reset-x: \
            place: early:place check-floorplan:place \
            stitch:place eqcheck:stitch \
            cts:stitch grt:cts route:grt eco:route final:eco \
