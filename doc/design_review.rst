@@ -335,11 +335,14 @@ were already handled by the design, and three are open.
        ring request could start. The target of 0.94 x ``TRACKER_ENTRIES``
        / 128 exceeds 0.25 lines per cycle above 34 entries.
      - medium
-     - Open. Moving the miss's tag write would raise the bound to 1/3 and
-       is not built. ``TRACKER_ENTRIES`` above 34 is not supported, and the
-       default of 8 is far below the bound.
-     - Derivation in the specification, section 6.5. Not measured, because
-       the ``workload`` run is bound by its entries.
+     - Open, and worse than derived. In a stream of misses the fill of an
+       earlier miss also takes the cycle after the write slot, ahead of the
+       ring head, so misses start one every five cycles (0.200 lines per
+       cycle), and the target cannot be met above 27 entries. Sizes above
+       27 are not supported, and the default of 8 is far below the bound.
+     - ``make miss-sizes`` (run sizes-1): ratio 0.945 at 8, 0.946 at 16,
+       0.800 at 32 and 0.640 at 40 entries. The two misses are listed in
+       ``signoff/pending``. Specification, section 6.5.
    * - V8
      - A ring read to a line with a miss in flight waits at the head of the
        ring queue for the whole miss, and every hit behind it waits too.

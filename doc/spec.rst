@@ -42,7 +42,7 @@ Tag                 ``PA[45:14]``, 46 - 14 = 32 bits
 ----------------
 
 The parameter ``TRACKER_ENTRIES`` (default 8, legal 8 to 40) sets the number
-of misses in flight and so the sustained miss bandwidth. Above 34 entries
+of misses in flight and so the sustained miss bandwidth. Above 27 entries
 the pipeline cannot carry the target rate (section 6.5). A miss whose victim
 is modified takes a second entry for the writeback. One further entry is
 built, which only the writeback of a snoop can take (section 6.4). Each
@@ -704,20 +704,33 @@ rate separately.
 The pipeline also bounds the rate. Ring requests start at most one every
 three cycles (section 5.4). A clean-victim miss writes its victim's
 invalidation in the cycle after its A3, which is the cycle in which the
-next ring request could start, and nothing starts in a write slot. The next
-ring request therefore starts one cycle later, and misses from the ring
-cannot exceed one every four cycles, 0.25 lines per cycle. The fill takes
-other cycles, because it writes its tag in its own start cycle (rule 2).
+next ring request could start, and nothing starts in a write slot. In a
+stream of misses the fill of an earlier miss is then waiting, and fills
+come before ring requests, so it takes the next cycle too. Misses from the
+ring therefore start one every five cycles, 0.200 lines per cycle, and the
+target reaches that bound at 0.200 x 128 / 0.94 = 27.2 entries.
 
-The target reaches 0.25 at 0.25 x 128 / 0.94 = 34.0 entries. Sizes of 35 to
-40, which the requirement accepts, cannot meet it (0.257 at 35 and 0.294 at
-40). At 32 entries the target of 0.235 lies 6% below the bound, and at the
-default of 8 it is less than a quarter of it. Moving the miss's tag write one
-cycle later, between two ring starts, would raise the bound to 1/3 at the
-cost of one more cycle of the same-set interlock. That is not built, so
-``TRACKER_ENTRIES`` above 34 is not supported. The bound is derived and has
-not been measured, because the workload run at 8 entries is bound by its
-entries.
+``make miss-sizes`` measures the bound. It builds the testbench's
+``workload`` run at 8, 16, 32 and 40 entries, each from a copy of the top
+whose ``TRACKER_ENTRIES`` default is replaced, and fails on a size that
+misses the target unless ``signoff/pending`` lists it. The table gives its
+figures (run sizes-1), 900 lines in each window.
+
+=======  ===============  ===============  ======  ===========
+Entries  Target (lines    Measured         Ratio   Result
+         per cycle)       (lines / cycle)
+=======  ===============  ===============  ======  ===========
+8        0.0588           0.0591           0.945   met
+16       0.1175           0.1183           0.946   met
+32       0.2350           0.2000           0.800   missed
+40       0.2938           0.2000           0.640   missed
+=======  ===============  ===============  ======  ===========
+
+A trace of the arbiter in the 32-entry run, taken outside the testbench,
+shows the five-cycle pattern
+in every miss of the window: ring start, two cycles with the lookup in A1
+and A2, the victim's write slot, and a fill. ``TRACKER_ENTRIES`` above 27
+is not supported, and the default of 8 is far below the bound.
 
 6.6 The home and the peers
 --------------------------
