@@ -680,6 +680,10 @@ package ca_ref_pkg;
     bit           wb_data_sent;
     int           ring_id;
     bit           bound;
+    int           answer_state;
+    longint       named_key;
+    longint       late_keys [$];
+    ca_entry      resumes;
 
     function new();
       rtid         = 0;
@@ -709,6 +713,9 @@ package ca_ref_pkg;
       wb_data_sent = 0;
       ring_id      = -1;
       bound        = 0;
+      answer_state = -1;
+      named_key    = 0;
+      resumes      = null;
     endfunction
   endclass
 
@@ -1213,7 +1220,9 @@ package ca_ref_pkg;
         ca_error($sformatf("slice message with rtid %0d beyond %0d entries: %s", message.rtid,
                            entries, message.text()));
       end
-      if (tracker.exists(message.rtid) && !tracker[message.rtid].ended) begin
+      if (tracker.exists(message.rtid) && !tracker[message.rtid].ended &&
+          !(message.opcode == HOM_WB_MTOI && tracker[message.rtid].forwarded &&
+            !tracker[message.rtid].writeback)) begin
         ca_error($sformatf("rtid %0d reused while its entry is open: %s", message.rtid,
                            message.text()));
       end
@@ -1342,6 +1351,11 @@ package ca_ref_pkg;
       entry.line      = message.line();
       entry.writeback = 1;
       entry.t_alloc   = ca_now;
+      if (converted) begin
+        if (!tracker[entry.rtid].ended) begin
+          entry.resumes = tracker[entry.rtid];
+        end
+      end
       tracker[entry.rtid] = entry;
       history.push_back(entry);
       last_writeback_line = entry.line;
@@ -1426,6 +1440,11 @@ package ca_ref_pkg;
         end
         entry.ended = 1;
         entry.t_end = ca_now;
+
+        // A miss entry that became this writeback sends its AckCnflt now
+        if (entry.resumes != null) begin
+          tracker[entry.rtid] = entry.resumes;
+        end
         return;
       end
 
@@ -1437,9 +1456,26 @@ package ca_ref_pkg;
         entry.ack_open = 0;
         if (message.opcode != NDR_CMP) begin
           entry.forwarded = 1;
+          entry.named_key = message_key(message.fwd_nid, message.fwd_tid, entry.line);
           forward_in(entry, message);
+
+          // A snoop of another request than the named one met the entry
+          // after its AckCnflt, so it sends AckCnflt again
+          foreach (entry.late_keys[index]) begin
+            if (entry.late_keys[index] != message_key(message.fwd_nid, message.fwd_tid,
+                                                      entry.line)) begin
+              entry.reack = 1;
+            end
+          end
+          entry.late_keys.delete();
+          entry.conflict_after_ack = 0;
+          if (entry.reack) begin
+            entry.t_end = ca_now;
+            return;
+          end
         end else if (entry.conflict_after_ack) begin
           entry.conflict_after_ack = 0;
+          entry.late_keys.delete();
           entry.reack              = 1;
           entry.t_end              = ca_now;
           return;
@@ -1482,6 +1518,10 @@ package ca_ref_pkg;
           entry.t_end = ca_now;
         end
       end
+    endfunction
+
+    function int forward_state(ca_entry entry);
+      return entry.answer_state >= 0 ? entry.answer_state : entry.fill_state;
     endfunction
 
     // Cmp_Fwd: the entry answers from the state that its fill installed
@@ -1572,6 +1612,7 @@ package ca_ref_pkg;
       int               response;
       int               data_opcode;
       int               state_after;
+      int               held;
       bit               legal;
       logic [39:0]      line;
       ca_entry          matched;
@@ -1588,7 +1629,7 @@ package ca_ref_pkg;
       chosen  = -1;
       foreach (waiting[index]) begin
         if (chosen < 0 && waiting[index].from_forward) begin
-          snoop_table(waiting[index].snoop.opcode, waiting[index].entry.fill_state,
+          snoop_table(waiting[index].snoop.opcode, forward_state(waiting[index].entry),
                       response, data_opcode, state_after);
           if (response == message.opcode) begin
             chosen = index;
@@ -1617,16 +1658,21 @@ package ca_ref_pkg;
       after  = 0;
       legal  = 0;
 
-      // Answer to a Cmp_Fwd: exact, from the fill
+      // Answer to a Cmp_Fwd: exact, from the fill, and a later one from the
+      // state that the first left
       if (record.from_forward) begin
-        snoop_table(kind, record.entry.fill_state, response, data_opcode, state_after);
-        if (kind == SNP_INV_ITOE && record.entry.fill_state == ST_M &&
+        held = forward_state(record.entry);
+        snoop_table(kind, held, response, data_opcode, state_after);
+        if (record.entry.answer_state < 0) begin
+          record.entry.answer_state = state_after;
+        end
+        if (kind == SNP_INV_ITOE && held == ST_M &&
             message.opcode == HOM_RSP_IWB && writeback_possible(line, record.t_in)) begin
           response = HOM_RSP_IWB;
         end
         if (message.opcode != response) begin
-          ca_error($sformatf("Cmp_Fwd answered %s, fill %s gives %s", hom_name(message.opcode),
-                             state_name(record.entry.fill_state), hom_name(response)));
+          ca_error($sformatf("Cmp_Fwd answered %s, state %s gives %s", hom_name(message.opcode),
+                             state_name(held), hom_name(response)));
         end
         forward_answers++;
         if (data_opcode >= 0) begin
@@ -1639,7 +1685,7 @@ package ca_ref_pkg;
             states |= 1 << state_after;
           end
         end
-        if (kind != SNP_DATA || record.entry.fill_state == ST_M) begin
+        if (kind != SNP_DATA || held == ST_M) begin
           ownership_lost(line);
         end
         set_may(line, states | fills_since(line, record.t_in + 1));
@@ -1655,6 +1701,17 @@ package ca_ref_pkg;
         matched = open_miss(line);
         if (matched == null) begin
           matched = recently_released(line, record.t_in);
+
+          // The snoop met the entry before it acted on its Cmp_Fwd answer.
+          // Unless the answer named the snoop's own request, the entry
+          // sends AckCnflt again.
+          if (matched != null) begin
+            if (matched.forwarded && matched.ended && key != matched.named_key) begin
+              matched.ended = 0;
+              matched.reack = 1;
+              tracker[matched.rtid] = matched;
+            end
+          end
         end
         if (matched != null) begin
           if (!matched.forwarded) begin
@@ -1662,6 +1719,7 @@ package ca_ref_pkg;
           end
           if (matched.ack_open) begin
             matched.conflict_after_ack = 1;
+            matched.late_keys.push_back(key);
           end
         end else begin
           pending_conflict[line] = 1;

@@ -462,6 +462,7 @@ package ca_system_pkg;
     bit cnflt    [4];
     bit fwd      [4];
     bit iwb      [4];
+    bit settled  [4];
     bit any_s;
     bit any_cnflt;
   endclass
@@ -521,6 +522,7 @@ package ca_system_pkg;
           record.cnflt[socket]    = 0;
           record.fwd[socket]      = 0;
           record.iwb[socket]      = 0;
+          record.settled[socket]  = 0;
         end
         record.any_s     = 0;
         record.any_cnflt = 0;
@@ -752,7 +754,8 @@ package ca_system_pkg;
       votes_of(message_key(target.socket, target.rtid, target.line)).fwd_sent[socket]++;
       forwards++;
       ca_trace($sformatf("home sends %s", item.text()));
-      send_to(socket, item, ca_now + system.rng.range(1, system.home_delay));
+      send_to(socket, item, ca_now + system.rng.range(1, system.home_delay) +
+                            (socket == system.node ? system.forward_answer_lag : 0));
     endfunction
 
     function void plain_cmp(int socket, int rtid, logic [39:0] line);
@@ -819,11 +822,13 @@ package ca_system_pkg;
         void'(record.queue.pop_front());
         votes.delete(message_key(head.socket, head.rtid, head.line));
         if (record.queue.size() != 0) begin
+          settle_conflicts(item.src, record.queue[0]);
           forward(item.src, item.rtid, record.queue[0]);
         end else begin
           waiting = -1;
           for (int socket = 0; socket < 4; socket++) begin
-            if (own.cnflt[socket] && own.fwd_sent[socket] == 0 && socket != item.src) begin
+            if (own.cnflt[socket] && own.fwd_sent[socket] == 0 && !own.settled[socket] &&
+                socket != item.src) begin
               waiting = socket;
             end
           end
@@ -857,6 +862,7 @@ package ca_system_pkg;
           return;
         end
         if (own.cnflt[item.src] && own.fwd_sent[item.src] == 0) begin
+          settle_conflicts(item.src, head);
           forward(item.src, item.rtid, head);
           evaluate(item.line());
           return;
@@ -886,6 +892,22 @@ package ca_system_pkg;
         return;
       end
       plain_cmp(item.src, item.rtid, item.line());
+    endfunction
+
+    // An AckCnflt that the home answers with a Cmp_FwdInvOwn or
+    // Cmp_FwdInvItoE message settles every RspCnflt that its sender sent
+    // before it. The sender's line goes to the named request, so the others
+    // complete without it. After Cmp_FwdCode the sender may keep S, so those
+    // requests still wait for it.
+    function void settle_conflicts(int socket, ca_home_request target);
+      if (target.opcode == HOM_RD_DATA) begin
+        return;
+      end
+      foreach (votes[key]) begin
+        if (key_line(key) == target.line && votes[key].cnflt[socket]) begin
+          votes[key].settled[socket] = 1;
+        end
+      end
     endfunction
 
     function bit forwarded_to(longint key);
@@ -947,7 +969,7 @@ package ca_system_pkg;
             return;
           end
           if (record_votes.cnflt[socket] && record_votes.fwd_sent[socket] == 0 &&
-              !has_request(record, socket)) begin
+              !record_votes.settled[socket] && !has_request(record, socket)) begin
             return;
           end
           any_fwd |= record_votes.fwd[socket];
@@ -1664,6 +1686,7 @@ package ca_system_pkg;
     int          peer_request_lag;
     int          slice_home_lag;
     int          ack_answer_lag;
+    int          forward_answer_lag;
     longint      snoop_at;
     int          home_delay;
     int          slice_round_trip;
@@ -1695,6 +1718,7 @@ package ca_system_pkg;
       peer_request_lag   = 0;
       slice_home_lag     = 0;
       ack_answer_lag     = 0;
+      forward_answer_lag = 0;
       snoop_at           = 0;
       home_delay         = 6;
       slice_round_trip   = 24;

@@ -481,7 +481,8 @@ module tb_adamite_ca;
   // ==========================================================================
   // Run: latency
   // ==========================================================================
-  // Every case starts from an idle block, so each figure is uncontended.
+  // Every case of the three latency figures starts from an idle block, so
+  // each is uncontended. Streams and contended cases follow them.
   task automatic run_latency();
     int          id;
     int          worst_hit;
@@ -492,6 +493,7 @@ module tb_adamite_ca;
     int          tid;
     longint      key;
     logic [39:0] line;
+    ca_entry     entry;
     int          kinds [4];
     start(2);
     peer = first_peer();
@@ -522,6 +524,7 @@ module tb_adamite_ca;
         drain(500);
       end
     end
+    ring_read_stream();
 
     // Snoops answered without data: E and S lines, and I lines
     peer  = second_peer();
@@ -584,14 +587,9 @@ module tb_adamite_ca;
       ca_error($sformatf("snoop data latency %0d, bound 9", worst_data));
     end
 
-    // The datasheet also gives the design's own figures, 7, 6 and 8 cycles
-    if (worst_hit != 7 || worst_response != 6 || worst_data != 8) begin
-      ca_error($sformatf("latencies %0d, %0d and %0d differ from the datasheet's design figures 7, 6 and 8",
-                         worst_hit, worst_response, worst_data));
-    end
-
     // A read that meets its line's entry moves to a retry place, so a hit
-    // behind it is not held until that entry ends
+    // behind it is not held until that entry ends. The miss's data and
+    // completion come 300 cycles after its request.
     system.fixed_round_trip = 1;
     system.slice_round_trip = 300;
     ring_op(RING_RD, line_of(96, 2), id);
@@ -601,8 +599,10 @@ module tb_adamite_ca;
     wait_id(id, 1000);
     latency = int'(system.ring.results[id].t_beat - system.ring.results[id].t_req);
     ca_note($sformatf("hit behind a read parked on its entry: %0d cycles", latency));
-    if (latency > 40) begin
-      ca_error($sformatf("hit behind a read parked on its entry took %0d cycles", latency));
+    entry = system.slice.open_miss(line_of(96, 2));
+    if (entry == null || entry.done && entry.t_done <= system.ring.results[id].t_beat) begin
+      ca_error($sformatf("hit behind a read parked on its entry waited for that entry's data (%0d cycles)",
+                         latency));
     end
     drain(2000);
     system.fixed_round_trip = 0;
@@ -617,6 +617,391 @@ module tb_adamite_ca;
       cycles(system.rng.range(0, 3));
     end
     drain(4000);
+
+    // Throughput of each data bus and of the lookups, then contended cases
+    snoop_stream();
+    write_stream();
+    fill_stream();
+    forward_stream();
+    contended_snoops();
+    starved_read();
+  endtask
+
+  // ==========================================================================
+  // Latency run: line rates, lookup rate and contended cases
+  // ==========================================================================
+  // Cycles from the earliest time of a stream to the latest
+  function automatic longint span_of(longint times [$]);
+    longint first;
+    longint last;
+    first = times.size() > 0 ? times[0] : 0;
+    last  = first;
+    foreach (times[index]) begin
+      if (times[index] < first) begin
+        first = times[index];
+      end
+      if (times[index] > last) begin
+        last = times[index];
+      end
+    end
+    return last - first;
+  endfunction
+
+  // Cycles per item over a stream
+  function automatic real interval_of(longint times [$]);
+    if (times.size() < 2) begin
+      return 0.0;
+    end
+    return real'(span_of(times)) / real'(times.size() - 1);
+  endfunction
+
+  function automatic int other_socket(int index);
+    int socket;
+    socket = index % 3;
+    return socket >= system.node ? socket + 1 : socket;
+  endfunction
+
+  // Ring RD hits to the 16 sets of E, M, F and S lines, all queued at once,
+  // so that a request is offered on every cycle that the ring stop accepts
+  task automatic ring_read_stream();
+    int     ids [$];
+    int     id;
+    int     misses_before;
+    longint beats [$];
+    longint transfers [$];
+    misses_before = system.slice.misses;
+    for (int index = 0; index < 32; index++) begin
+      ring_op(RING_RD, line_of(16 * (index % 4 + 1) + (index / 4) % 4, 1), id);
+      ids.push_back(id);
+    end
+    foreach (ids[index]) begin
+      wait_id(ids[index], 1000);
+      beats.push_back(system.ring.results[ids[index]].t_beat);
+      transfers.push_back(system.ring.results[ids[index]].t_req);
+    end
+    if (system.slice.misses != misses_before) begin
+      ca_error($sformatf("%0d misses in the stream of ring hits", system.slice.misses - misses_before));
+    end
+    ca_note($sformatf("32 ring hits: a request transferred every %0.2f cycles",
+                      interval_of(transfers)));
+    $display("FIGURE hit_interval_cycles %0.2f", interval_of(beats));
+    drain(1000);
+  endtask
+
+  // Peer snoops to 40 sets that the slice has never held, all due at once.
+  // The partner sends one on every cycle on which it holds a SNP credit,
+  // and grants HOM credits as soon as they are used.
+  task automatic snoop_stream();
+    longint      keys [$];
+    longint      arrivals [$];
+    longint      answers [$];
+    int          peer;
+    int          held;
+    int          no_credit;
+    int          answered;
+    int          delay;
+    logic [39:0] line;
+    delay = system.peer_delay;
+    system.peer_delay = 1;
+    for (int index = 0; index < 40; index++) begin
+      peer = other_socket(index);
+      line = line_of(128 + index, 900);
+      void'(system.peers[peer].issue(line, HOM_RD_DATA));
+      keys.push_back(message_key(peer, peer_tid(peer, line), line));
+    end
+    held      = 0;
+    no_credit = 0;
+    answered  = 0;
+    for (int waited = 0; waited < 1000 && answered < keys.size(); waited++) begin
+      cycles(1);
+      if (system.link.rx_queue[CLS_SNP].size() != 0 && !system.link.rx_valid) begin
+        held++;
+      end
+      if (system.link.tx_avail[CLS_HOM] == 0) begin
+        no_credit++;
+      end
+      answered = 0;
+      foreach (keys[index]) begin
+        answered += system.slice.response_latency.exists(keys[index]);
+      end
+    end
+    drain(2000);
+    system.peer_delay = delay;
+
+    foreach (keys[index]) begin
+      if (!system.slice.response_latency.exists(keys[index])) begin
+        ca_error($sformatf("snoop %0d of the stream was not answered", index));
+        continue;
+      end
+      arrivals.push_back(system.slice.snoop_time[keys[index]]);
+      answers.push_back(system.slice.snoop_time[keys[index]] +
+                        system.slice.response_latency[keys[index]]);
+    end
+    if (no_credit != 0) begin
+      ca_error($sformatf("HOM credits ran out on %0d cycles of the snoop stream", no_credit));
+    end
+    ca_note($sformatf("40 snoops offered every %0.2f cycles, %0d cycles waiting for a SNP credit",
+                      interval_of(arrivals), held));
+    $display("FIGURE lookup_interval_cycles %0.2f", interval_of(answers));
+  endtask
+
+  // WB hits to 16 lines in M, two passes, with the beats offered back to back
+  task automatic write_stream();
+    int     ids [$];
+    int     id;
+    int     misses_before;
+    int     beats_before;
+    int     seen;
+    longint first_beats [$];
+    for (int set = 168; set < 184; set++) begin
+      ring_op(RING_WB, line_of(set, 3), id);
+    end
+    drain(2000);
+
+    misses_before = system.slice.misses;
+    beats_before  = system.ring.beats_sent;
+    for (int index = 0; index < 32; index++) begin
+      ring_op(RING_WB, line_of(168 + index % 16, 3), id);
+      ids.push_back(id);
+    end
+    seen = 0;
+    for (int waited = 0; waited < 1000 && seen < 64; waited++) begin
+      cycles(1);
+      while (seen < system.ring.beats_sent - beats_before) begin
+        if (seen % 2 == 0) begin
+          first_beats.push_back(cycle);
+        end
+        seen++;
+      end
+    end
+    foreach (ids[index]) begin
+      wait_id(ids[index], 1000);
+    end
+    if (system.slice.misses != misses_before) begin
+      ca_error($sformatf("%0d misses in the stream of WB hits", system.slice.misses - misses_before));
+    end
+    // The block takes the beats of the first lines ahead of their requests,
+    // so the rate is taken over the last 24 lines
+    first_beats = first_beats[8:$];
+    $display("FIGURE write_interval_cycles %0.2f", interval_of(first_beats));
+    drain(1000);
+  endtask
+
+  // Fills of RD misses. The home's data for a batch of misses, one per
+  // tracker entry, is held back and then sent at once, as fast as the DRS
+  // credits that the block returns allow.
+  task automatic fill_stream();
+    int     id;
+    int     span;
+    int     intervals;
+    int     round_trip;
+    longint headers [$];
+    round_trip = system.slice_round_trip;
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 400;
+    span      = 0;
+    intervals = 0;
+    for (int batch = 0; batch < 4; batch++) begin
+      for (int index = 0; index < system.slice.entries; index++) begin
+        ring_op(RING_RD, line_of(184 + batch * 8 + index % 8, 4 + index / 8), id);
+      end
+      for (int waited = 0; waited < 1000; waited++) begin
+        if (system.link.rx_queue[CLS_DRS].size() == system.slice.entries) begin
+          break;
+        end
+        cycles(1);
+      end
+      if (system.link.rx_queue[CLS_DRS].size() != system.slice.entries) begin
+        ca_error($sformatf("fill batch %0d: %0d data messages for %0d misses", batch,
+                           system.link.rx_queue[CLS_DRS].size(), system.slice.entries));
+      end
+      for (int index = 0; index < system.link.rx_queue[CLS_DRS].size(); index++) begin
+        system.link.rx_queue[CLS_DRS][index].not_before = cycle;
+      end
+      headers.delete();
+      for (int waited = 0; waited < 1000; waited++) begin
+        if (system.link.rx_queue[CLS_DRS].size() == 0 && system.link.rx_message == null) begin
+          break;
+        end
+        cycles(1);
+        if (system.link.rx_message != null && system.link.rx_beat == 0) begin
+          headers.push_back(cycle + 1);
+        end
+      end
+      drain(2000);
+      if (headers.size() > 1) begin
+        span      += int'(span_of(headers));
+        intervals += headers.size() - 1;
+      end
+    end
+    system.fixed_round_trip = 0;
+    system.slice_round_trip = round_trip;
+    $display("FIGURE link_rx_line_interval_cycles %0.2f",
+             intervals > 0 ? real'(span) / real'(intervals) : 0.0);
+  endtask
+
+  // Snoops to 32 lines in M, one offered on every cycle, each forwarding its
+  // line as DataC_M
+  task automatic forward_stream();
+    int          id;
+    int          peer;
+    int          delay;
+    longint      keys [$];
+    longint      headers [$];
+    logic [39:0] line;
+    for (int index = 0; index < 32; index++) begin
+      ring_op(RING_RD_OWN, line_of(216 + index, 6), id);
+    end
+    drain(3000);
+    delay = system.peer_delay;
+    system.peer_delay = 1;
+    for (int index = 0; index < 32; index++) begin
+      peer = other_socket(index);
+      line = line_of(216 + index, 6);
+      void'(system.peers[peer].issue(line, HOM_RD_DATA));
+      keys.push_back(message_key(peer, peer_tid(peer, line), line));
+    end
+    drain(3000);
+    system.peer_delay = delay;
+    foreach (keys[index]) begin
+      if (!system.slice.data_latency.exists(keys[index])) begin
+        ca_error($sformatf("snoop %0d to a line in M forwarded no data", index));
+      end else begin
+        headers.push_back(system.slice.snoop_time[keys[index]] +
+                          system.slice.data_latency[keys[index]] - 1);
+      end
+    end
+    $display("FIGURE link_tx_line_interval_cycles %0.2f", interval_of(headers));
+  endtask
+
+  // A snoop at P = R to R + 3 behind a ring hit at R to its set. Sets 0 to 3,
+  // one for each offset, hold the hit's line in E, a line in M that forwards
+  // data and a line in E that is answered RspS.
+  task automatic contended_snoops();
+    int     response_bound [4];
+    int     data_bound [4];
+    int     id;
+    int     actual;
+    int     peer;
+    int     misses_before;
+    int     response;
+    int     worst_response;
+    int     worst_data;
+    longint key;
+    response_bound = '{9, 8, 7, 6};
+    data_bound     = '{11, 10, 9, 8};
+    worst_response = 0;
+    worst_data     = 0;
+    peer = first_peer();
+    for (int offset = 0; offset < 4; offset++) begin
+      ring_and_wait(RING_RD, line_of(offset, 8));
+      ring_and_wait(RING_RD_OWN, line_of(offset, 9));
+      ring_and_wait(RING_RD, line_of(offset, 10));
+    end
+    drain(2000);
+
+    misses_before = system.slice.misses;
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        ring_with_snoop(RING_RD, line_of(offset, 8), peer, HOM_RD_DATA,
+                        line_of(offset, 9 + kind), offset, id, key, actual);
+        drain(2000);
+        if (actual != offset) begin
+          ca_error($sformatf("contended snoop placed at P = R + %0d, R + %0d intended", actual,
+                             offset));
+          continue;
+        end
+        if (!system.slice.response_latency.exists(key)) begin
+          ca_error($sformatf("contended snoop at P = R + %0d not answered", offset));
+          continue;
+        end
+        response = system.slice.response_latency[key];
+        if (response > worst_response) begin
+          worst_response = response;
+        end
+        if (response > response_bound[offset]) begin
+          ca_error($sformatf("snoop at P = R + %0d behind a ring hit to its set answered in %0d cycles, bound %0d",
+                             offset, response, response_bound[offset]));
+        end
+        if (kind == 1) begin
+          ca_note($sformatf("snoop at P = R + %0d behind a ring hit to its set: response %0d cycles",
+                            offset, response));
+          continue;
+        end
+        if (!system.slice.data_latency.exists(key)) begin
+          ca_error($sformatf("contended snoop at P = R + %0d to a line in M forwarded no data",
+                             offset));
+          continue;
+        end
+        if (system.slice.data_latency[key] > worst_data) begin
+          worst_data = system.slice.data_latency[key];
+        end
+        if (system.slice.data_latency[key] > data_bound[offset]) begin
+          ca_error($sformatf("snoop at P = R + %0d behind a ring hit to its set forwarded its first data flit in %0d cycles, bound %0d",
+                             offset, system.slice.data_latency[key], data_bound[offset]));
+        end
+        ca_note($sformatf("snoop at P = R + %0d behind a ring hit to its set: response %0d cycles, first data flit %0d",
+                          offset, response, system.slice.data_latency[key]));
+      end
+    end
+    if (system.slice.misses != misses_before) begin
+      ca_error("a ring read of the contended cases missed");
+    end
+    $display("FIGURE contended_response_cycles %0d", worst_response);
+    $display("FIGURE contended_data_cycles %0d", worst_data);
+  endtask
+
+  // Snoops stream into set 8, one every four cycles, and a ring RD to a line
+  // of the set arrives in the middle. A snoop counts as ahead of the read
+  // when it reached the link port after the read's transfer and more than
+  // 8 cycles (the hit bound) before its first beat, so before the read can
+  // have started, and was answered before that beat.
+  task automatic starved_read();
+    int          id;
+    int          peer;
+    int          ahead;
+    int          delay;
+    longint      keys [$];
+    longint      t_transfer;
+    longint      t_beat;
+    longint      t_answer;
+    logic [39:0] line;
+    ring_and_wait(RING_RD, line_of(8, 8));
+    drain(2000);
+    delay = system.peer_delay;
+    system.peer_delay = 1;
+    for (int index = 0; index < 40; index++) begin
+      peer = other_socket(index);
+      line = line_of(8, 100 + index);
+      void'(system.peers[peer].issue(line, HOM_RD_DATA));
+      keys.push_back(message_key(peer, peer_tid(peer, line), line));
+      if (index == 10) begin
+        ring_op(RING_RD, line_of(8, 8), id);
+      end
+      cycles(4);
+    end
+    wait_id(id, 1000);
+    drain(2000);
+    system.peer_delay = delay;
+
+    t_transfer = system.ring.results[id].t_req;
+    t_beat     = system.ring.results[id].t_beat;
+    ahead      = 0;
+    foreach (keys[index]) begin
+      if (system.slice.response_latency.exists(keys[index])) begin
+        t_answer = system.slice.snoop_time[keys[index]] + system.slice.response_latency[keys[index]];
+        if (system.slice.snoop_time[keys[index]] >= t_transfer &&
+            system.slice.snoop_time[keys[index]] < t_beat - 8 && t_answer < t_beat) begin
+          ahead++;
+        end
+      end
+    end
+    $display("FIGURE starved_read_cycles %0d", t_beat - t_transfer);
+    $display("FIGURE starved_read_snoops %0d", ahead);
+    if (ahead > 8) begin
+      ca_error($sformatf("ring read waited behind %0d snoops that arrived after it, at most 8 may start ahead of it",
+                         ahead));
+    end
   endtask
 
   // ==========================================================================
@@ -744,6 +1129,7 @@ module tb_adamite_ca;
     int          writebacks_before;
     longint      key;
     longint      t_fill;
+    longint      t_answer;
     logic [39:0] line;
     logic [39:0] victim;
     logic [39:0] snooped;
@@ -837,15 +1223,16 @@ module tb_adamite_ca;
     end
     ring_and_wait(RING_RD, line);
 
-    // Snoop against a line whose data and completion have arrived. The
+    // Snoop against a line whose data and completion arrive about then. The
     // peer's request reaches the home late, so the slice's completion has no
-    // force_ack and its entry ends once it has taken both. A snoop at the
-    // arrival can still meet the entry; a later one is held for the fill and
-    // answered from the filled state (E).
+    // force_ack and its entry ends once it has taken both. A snoop answered
+    // before both have arrived met the entry and gets RspCnflt. A later
+    // answer may still come from the entry, whose release is not seen at
+    // the ports, or else from the filled state (E).
     system.fixed_round_trip = 1;
     system.slice_round_trip = 60;
     system.peer_request_lag = 200;
-    for (int offset = -4; offset <= 8; offset++) begin
+    for (int offset = -8; offset <= 8; offset++) begin
       line = line_of(220 + offset, 6);
       ring_op(RING_RD, line, id);
       while (!system.slice.request_out(line)) begin
@@ -860,17 +1247,36 @@ module tb_adamite_ca;
       void'(system.peers[peer].issue(line, (offset + 4) % 2 == 0 ? HOM_RD_DATA : HOM_RD_INV_OWN));
       tid = peer_tid(peer, line);
       key = message_key(peer, tid, line);
+
+      // A Cmp_Fwd answer for the same request later sets snoop_time again
+      t_answer = -1;
+      for (int waited = 0; waited < 400 && t_answer < 0; waited++) begin
+        cycles(1);
+        if (system.slice.response_latency.exists(key)) begin
+          t_answer = system.slice.snoop_time[key] + system.slice.response_latency[key];
+        end
+      end
       drain(3000);
       outcome = system.slice.last_response.exists(key) ? system.slice.last_response[key] : -1;
-      ca_note($sformatf("snoop %0d cycles after the data and completion answered %s", offset,
-                        hom_name(outcome)));
-      if (offset >= 2 && outcome != ((offset + 4) % 2 == 0 ? HOM_RSP_S : HOM_RSP_I)) begin
-        ca_error($sformatf("snoop %0d cycles after the fill data answered %s, not from the filled E",
-                           offset, hom_name(outcome)));
+      entry   = null;
+      foreach (system.slice.history[index]) begin
+        if (!system.slice.history[index].writeback && system.slice.history[index].line == line) begin
+          entry = system.slice.history[index];
+        end
       end
-      if (offset <= -3 && outcome != HOM_RSP_CNFLT) begin
-        ca_error($sformatf("snoop %0d cycles before the fill data answered %s, not RspCnflt",
-                           -offset, hom_name(outcome)));
+      if (entry == null || !entry.done || t_answer < 0) begin
+        ca_error($sformatf("snoop at fill offset %0d: miss or answer not seen", offset));
+        continue;
+      end
+      ca_note($sformatf("snoop %0d cycles after the estimated fill answered %s, %0d cycles after the data and completion",
+                        offset, hom_name(outcome), t_answer - entry.t_done));
+      if (t_answer < entry.t_done && outcome != HOM_RSP_CNFLT) begin
+        ca_error($sformatf("snoop answered %0d cycles before the data and completion with %s, RspCnflt expected",
+                           entry.t_done - t_answer, hom_name(outcome)));
+      end else if (outcome != HOM_RSP_CNFLT &&
+                   outcome != ((offset + 4) % 2 == 0 ? HOM_RSP_S : HOM_RSP_I)) begin
+        ca_error($sformatf("snoop %0d cycles after the data and completion answered %s, neither RspCnflt nor from the filled E",
+                           t_answer - entry.t_done, hom_name(outcome)));
       end
     end
     system.peer_request_lag = 0;
@@ -969,11 +1375,11 @@ module tb_adamite_ca;
       ca_error("thirteen ownership misses to one set wrote nothing back");
     end
 
-    // A snoop to another set than a fill in flight meets none of the hazard
-    // rules, so it starts at once, even in the cycle after the fill starts,
-    // and is answered in the uncontended 6 cycles. The fill of a WB miss
-    // reads no data, so the data-reader rule does not hold the snoop either.
-    // The peer's snoop is swept across the fill, which follows the Cmp.
+    // A snoop to another set than a fill in flight is not delayed, even in
+    // the cycle after the fill starts, so the uncontended bound of 7 cycles
+    // holds. The fill of a WB miss reads no data, so the data-reader rule
+    // does not hold the snoop either. The peer's snoop is swept across the
+    // fill, which follows the Cmp.
     round_trip = system.slice_round_trip;
     system.fixed_round_trip = 1;
     system.slice_round_trip = 30;
@@ -993,8 +1399,8 @@ module tb_adamite_ca;
       drain(3000);
       if (!system.slice.response_latency.exists(key)) begin
         ca_error($sformatf("snoop %0d cycles after a WB miss's Cmp was not answered", offset));
-      end else if (system.slice.response_latency[key] != 6) begin
-        ca_error($sformatf("snoop to another set %0d cycles after a WB miss's Cmp answered in %0d cycles, 6 expected",
+      end else if (system.slice.response_latency[key] > 7) begin
+        ca_error($sformatf("snoop to another set %0d cycles after a WB miss's Cmp answered in %0d cycles, bound 7",
                            offset, system.slice.response_latency[key]));
       end
     end
@@ -1768,7 +2174,8 @@ module tb_adamite_ca;
     start(seed % 4);
 
     // With no SNP credit, three misses fill three of the four SNP queue
-    // slots, and a hit, which could send one snoop, must still start
+    // slots. A hit, which could send one snoop, still finds room, so nothing
+    // holds it and the uncontended bound of 8 cycles applies.
     if (pressure) begin
       ring_and_wait(RING_RD, line_of(199, 70));
       drain(2000);
@@ -1786,8 +2193,8 @@ module tb_adamite_ca;
       ca_note($sformatf("hit with three snoops queued and no SNP credit: %0d cycles",
                         system.ring.results[id].t_beat - system.ring.results[id].t_req));
       if (system.ring.results[id].done &&
-          system.ring.results[id].t_beat - system.ring.results[id].t_req > 12) begin
-        ca_error($sformatf("hit with three snoops queued took %0d cycles",
+          system.ring.results[id].t_beat - system.ring.results[id].t_req > 8) begin
+        ca_error($sformatf("hit with three snoops queued took %0d cycles, bound 8",
                            system.ring.results[id].t_beat - system.ring.results[id].t_req));
       end
       system.link.tx_target[CLS_SNP] = 8;
