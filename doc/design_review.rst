@@ -77,7 +77,8 @@ in ``tests/cases``, which is not itself a testbench run.
      - medium
      - A snoop arriving at an empty snoop queue is written straight into the
        pipeline's input register (S1 is A0). Response at 6, data at 8.
-     - ``latency`` run (snoop data figure, checked to be exactly 8).
+     - ``latency`` run (snoop data figure 8, held to the bound of 9, run
+       bench-1).
    * - R6
      - After reset the tag and replacement macros hold random words. About a
        third of the tag words look correctable, and a random state, possibly
@@ -277,8 +278,10 @@ were already handled by the design, and three are open.
        of another request matched it after its last AckCnflt, and answers
        every later Cmp_Fwd message from the state that the first answer
        left, with no data.
-     - Case file ``review/V1.txt``, not yet a testbench run. The message
-       model has two requesters and cannot reach it.
+     - ``conflict`` run: a third requester's snoop after the first
+       AckCnflt, answered by Cmp_FwdInvOwn and by Cmp_FwdInvItoE, with one
+       more AckCnflt between the answers and none after (run bench-1). Case
+       file ``review/V1.txt``.
    * - V2
      - Every entry holds a miss when a SnpInvItoE finds a line in M. The
        snoop finds no entry for the writeback and waits at the head of the
@@ -287,17 +290,20 @@ were already handled by the design, and three are open.
      - high
      - Fixed. Entry ``TRACKER_ENTRIES`` is kept for the writeback of such a
        snoop.
-     - Case file ``review/V2.txt``, not yet a testbench run. The ``reset``
-       run of the mutant check's unchanged design and the ``stress`` run
-       with changed tracker timing have reached the extra entry (B8).
+     - ``stress`` run: a SnpInvItoE finds M while all eight entries hold
+       misses, and is answered WbMtoI, RspIWb and WbIData through the extra
+       entry before any miss ends (run bench-1). Case file
+       ``review/V2.txt``.
    * - V3
      - A ring hit and a forwarding snoop read the data array one cycle
        apart, and the single decoder is needed by both.
      - low
      - Already handled. Data readers start at least two cycles apart
        (specification, section 5.3, rule 9).
-     - Case file ``review/V3.txt``, not yet a testbench run. ``latency``
-       and ``random`` runs check every line read.
+     - ``latency`` run: a ring hit and a forwarding snoop to one set from
+       3 cycles before to 3 after, each line whole and unpoisoned, and the
+       forwarded data flits back to back (run bench-1). Case file
+       ``review/V3.txt``.
    * - V4
      - A fill for a ring read and a ring hit start close together when the
        read-data queue has room for one line, and one line could be
@@ -305,8 +311,9 @@ were already handled by the design, and three are open.
      - medium
      - Already handled. A starting fill counts a ring read in A1 or A2 as
        holding two beats and one response.
-     - Case file ``review/V4.txt``, not yet a testbench run. ``stress``
-       run with read-data back-pressure.
+     - ``stress`` run: a fill's data from 8 cycles before to 8 after a ring
+       hit while read data is held back, every line whole and in order (run
+       bench-1). Case file ``review/V4.txt``.
    * - V5
      - A snoop meets a line in the fill queue while its entry waits for the
        answer to AckCnflt, and must get RspCnflt, never the filled line.
@@ -315,8 +322,10 @@ were already handled by the design, and three are open.
        while the entry lives. The second AckCnflt that may follow is the fix
        of V1. The home settles each RspCnflt with the next AckCnflt from the
        same socket (specification, section 6.6, rule 7).
-     - Case file ``review/V5.txt``, not yet a testbench run. Pipeline model
-       (fill-queue hold).
+     - ``conflict`` run: a snoop from 2 cycles before to 8 after the data
+       header of an entry waiting on AckCnflt gets RspCnflt and no data,
+       and a second AckCnflt follows (run bench-1). Case file
+       ``review/V5.txt``. Pipeline model (fill-queue hold).
    * - V6
      - An entry answered with Cmp_FwdCode meets a snoop within 6 cycles of
        that answer, answers RspCnflt and ends without another AckCnflt.
@@ -325,10 +334,10 @@ were already handled by the design, and three are open.
        AckCnflt again after any answer (V1), a match in the cycle in which
        the entry would end keeps it (Q2), and a snoop between a Cmp_Fwd
        answer and the state update is held (Q3).
-     - ``conflict`` run for the Cmp answer, with a second peer's snoop from
-       4 cycles before to 5 after it at every entry. Case file
-       ``review/V6.txt`` for the Cmp_FwdCode answer, not yet a testbench
-       run. Pipeline model (Q2).
+     - ``conflict`` run for the Cmp answer and for the Cmp_FwdCode answer,
+       with a peer's snoop from 4 cycles before to 14 after it, and every
+       RspCnflt after the first AckCnflt is followed by another AckCnflt
+       (run bench-1). Case file ``review/V6.txt``. Pipeline model (Q2).
    * - V7
      - Misses from the ring start at most one every four cycles, because
        the victim's invalidation takes the write slot in which the next
@@ -350,7 +359,9 @@ were already handled by the design, and three are open.
      - Fixed. Such a read, or one whose set has all ways locked, moves into
        one of two retry places, and requests to one line keep their order.
      - ``latency`` run, in which a hit behind a read parked on its line's
-       miss must answer within 40 cycles (11 measured). Case file
+       miss must answer before that miss's data and completion arrive (11
+       cycles measured). ``errors`` run, with hits behind a read and an
+       ``RD_OWN`` parked on one miss (run bench-1). Case file
        ``review/V8.txt``.
    * - V9
      - A stream of ring hits to different sets gets one hit every 3 cycles
@@ -360,9 +371,11 @@ were already handled by the design, and three are open.
      - Open. A source has at most one lookup in A1 and A2. A trial that
        started the next ring read at A2 reached 2 cycles per hit only with
        read-data and response queues of six, and two testbench runs then
-       failed, so it was not kept.
-     - Case file ``review/V9.txt``, a listed miss. It is not a testbench
-       run.
+       failed, so it was not kept. The specification's goals of 2.0 cycles
+       per line and 1.0 per lookup are listed in ``signoff/pending``.
+     - ``latency`` run: 32 ring hits to 16 sets give 3.00 cycles per
+       line, and 40 missing snoops 3.00 cycles per lookup (run bench-1).
+       Case file ``review/V9.txt``.
    * - V10
      - A ring read to a set that peer snoops stream into, one every 4
        cycles, is answered only after the last of 100 snoops, 369 cycles
@@ -370,17 +383,21 @@ were already handled by the design, and three are open.
      - medium
      - Fixed. After eight snoops have started ahead of a waiting ring head,
        snoops are held until it starts once (41 cycles in the case).
-     - Case file ``review/V10.txt``, not yet a testbench run.
+     - ``latency`` run: snoops stream into a set one every 4 cycles and a
+       ring read to the set waits behind 8 of them, 40 cycles (run
+       bench-1). Case file ``review/V10.txt``.
    * - V11
      - A snoop that reaches the pipeline behind a ring lookup to its set
        waits up to three cycles, so its response takes 9 cycles and its
        data 11, beyond the bounds of 7 and 9.
      - medium
      - Open. The case is counted as contended and its latencies are given
-       in the interface datasheet, section 6.8. The bounds are met only on
-       that reading.
-     - The ``latency`` run measures uncontended cases only. The contended
-       latencies are not checked by any run.
+       in the interface datasheet, section 6.8, which the testbench holds
+       as bounds. The bounds of 7 and 9 are met only on that reading.
+     - ``latency`` run: a snoop at 0 to 3 cycles behind a ring hit and
+       behind a ring miss to its set, response 9, 8, 7 and 6 cycles and
+       first data flit 11, 10, 9 and 8, the datasheet's table (run
+       bench-1).
    * - V12
      - After a reset of the slice, other sockets' requests wait for
        messages that the slice owed before the reset and will never send.
@@ -394,19 +411,26 @@ were already handled by the design, and three are open.
        while both are in flight. The second overwrites the words saved by
        the first, whose replay then compares another set's words.
      - high
-     - Fixed. One replay is pending at a time. A lookup that finds an error
-       while a replay is pending neither writes, saves nor counts, and
-       starts again later.
-     - Case file ``review/V13.txt``, which needs errors in two sets at once.
-       The injection registers cover one set, so no testbench run reaches
-       it.
+     - Fixed. One replay is pending at a time. A lookup that finds an
+       error while a replay is pending neither writes, saves nor counts,
+       and starts again later.
+     - Case file ``review/V13.txt``. Not reachable by a testbench run. The
+       injection registers select one set, and moving them takes a
+       configuration write, after which nothing starts for a cycle, while
+       the first lookup's pending replay holds every other source from its
+       A2 on. The ``errors`` run places a snoop from 16 cycles before to 9
+       after that write and two state updates about it as closely as the
+       ports allow, and checks their answers and ``TAG_CE_COUNT`` (run
+       bench-1).
    * - V14
      - A snoop finds a tag error in a set while its line waits in the fill
        queue, and the replay and the fill hold could wait on each other.
      - medium
      - Already handled. A replay is not held by the fill hold, and the fill
        starts once the replay has gone.
-     - Case file ``review/V14.txt``, not yet a testbench run.
+     - ``errors`` run: a snoop with a tag error in its set from 3 cycles
+       before to 8 after its line's fill gets exactly one answer, and the
+       tracker empties (run bench-1). Case file ``review/V14.txt``.
    * - V15
      - The plan's core of 475 x 340 um leaves 14,700 um2 for cells and taps
        at 56%, while the 34,000 scan flip-flops of the 32-entry design alone
@@ -522,7 +546,8 @@ Q1 to Q3.
      - high
      - Such a snoop is held until the state update has written the tag, and
        a held snoop sets no conflict.
-     - Pipeline model. Case file ``snoop_after_cmp_fwd_answer.txt``.
+     - Pipeline model. ``conflict`` run, the V6 sweep about a Cmp_FwdCode
+       answer (run bench-1). Case file ``snoop_after_cmp_fwd_answer.txt``.
 
 5. Faults found in simulation
 =============================

@@ -243,7 +243,24 @@ Request     State before           Link traffic             State after
 
 A miss fills the line into the way chosen by the replacement policy. A
 victim in M is written back (section 6.6) and a clean victim is dropped
-without a message. The data message of an ``RD`` miss gives the state.
+without a message.
+
+The policy is SRRIP with a 2-bit re-reference value per way, kept for each
+set. The table gives its rules. "First" means the lowest way number. A way
+chosen as a victim is locked, and never chosen again, until its fill is
+written and the miss's entry has ended.
+
+=============================  ====================================================
+Event                          Effect
+=============================  ====================================================
+Hit by a ring request          The way's value becomes 0
+Fill installs a line           The way's value becomes 2
+Victim choice                  The first invalid unlocked way, else the first
+                               unlocked way with the largest value
+Victim with value v < 3        Every way of the set ages by 3 - v, saturating at 3
+=============================  ====================================================
+
+Snoops leave the values unchanged. The data message of an ``RD`` miss gives the state.
 ``DataC_E`` installs E, ``DataC_F`` F, ``DataC_M`` M and ``DataC_S`` S.
 
 4.5 Order and waiting
@@ -436,6 +453,12 @@ matched the entry (section 6.7), or the completion carries ``force_ack``,
 the entry then sends AckCnflt and keeps the line until the home answers
 with one of the messages below.
 
+An entry that sends no AckCnflt is released within 12 cycles after both its
+data and completion have arrived, and a writeback entry within 12 cycles
+after its Cmp. A peer snoop to the line that is sampled later than that is
+answered from the slice's state (section 6.7), never with RspCnflt or
+RspIWb.
+
 ====================  ===================================================================
 Answer to AckCnflt    Action
 ====================  ===================================================================
@@ -549,9 +572,13 @@ The outcomes are these.
 
 A snoop that reaches the pipeline while a ring lookup to its set is in
 flight waits up to three cycles, until that lookup has taken its decision.
-This case is contended, and the bounds of section 8 do not apply to it. The table gives its latencies,
-counted as in section 8, for a ring miss or hit at R and a snoop to a line
-of the same set at P. A snoop to another set is not delayed.
+This case is contended, and the bounds of section 8.1 do not apply to it.
+The table gives its latencies, counted as in section 8.1, for a ring miss or
+hit at R and a snoop to a line of the same set at P. A snoop to another set
+is not held by the ring lookup, but one that forwards data and is sampled at
+P = R behind a ring hit takes one cycle more (response 7, first data flit 9,
+run bench-1), because data readers start at least two cycles apart. That is
+within the bounds of section 8.1.
 
 =========  ======================  ==================================
 P          Response flit (cycles)  First forwarded data flit (cycles)
@@ -561,6 +588,10 @@ R + 1      8                       10
 R + 2      7                       9
 R + 3      6                       8
 =========  ======================  ==================================
+
+The testbench's ``latency`` run measured exactly these figures, a snoop to
+a line in M for both columns and one to a line in E for the response (run
+bench-1).
 
 6.9 Order of sent flits
 -----------------------
@@ -627,10 +658,13 @@ error while another is pending neither writes nor counts, and is started
 again later as an ordinary lookup. An uncorrectable tag error invalidates that way,
 is counted in ``TAG_UE_COUNT``, and a modified line held there is lost.
 
-The latency bounds of section 8 apply to lookups without errors.
+The latency bounds of section 8.1 apply to lookups without errors.
 
 8. Performance
 ==============
+
+8.1 Latency
+-----------
 
 Latency is counted from the edge at which the request's transfer is
 sampled to the edge at which the first valid beat, response or flit is
@@ -646,12 +680,44 @@ Peer snoop to its HOM response flit              7      6
 Peer snoop hitting F or M, to first data flit    9      8
 ===============================================  =====  ======
 
-A snoop behind a ring lookup to its set is contended (section 6.8). Ring
-requests start at most one every three cycles, so a stream of ring hits
-returns one line every three cycles.
+A snoop behind a ring lookup to its set is contended, and section 6.8 gives
+its latencies, which the testbench holds as bounds.
+
+8.2 Throughput
+--------------
+
+The requirements ask for one lookup per cycle and one line every two cycles
+on each data bus. A bus's format can set a tighter bound, because a link
+data message takes three flits. The table gives each bound beside the
+design's figure, in cycles per line (per lookup in the second row), measured
+on a stream in the testbench's ``latency`` run (run bench-1).
+
+===========================================  =====  =========================  ======
+Stream                                       Bound  Bound set by               Design
+===========================================  =====  =========================  ======
+Ring ``RD`` hits, read data (``rs_rdata``)   2      requirements, two beats    3.00
+Peer snoops that miss, lookups               1      requirements               3.00
+Ring ``WB`` hits, write data (``rs_wdata``)  2      requirements, two beats    4.00
+Link receive, DRS data messages              3      header and two data flits  3.00
+Link transmit, forwarded DRS data            3      header and two data flits  4.00
+===========================================  =====  =========================  ======
+
+The design meets neither rate of the requirements. Ring requests, and
+likewise snoops, start at most one every three cycles (Adamite-CA
+specification, section 5.4), so a stream of ring hits returns one line
+every three cycles, and a stream of snoops is answered one every three
+cycles. A ``WB`` hit also writes its tag word in a slot in which no lookup
+starts, so ``WB`` hits start one every four cycles. A snoop that forwards a
+line also sends its RspFwdI or RspFwdS flit on the same link, so forwarded
+lines leave one every four cycles.
+
+8.3 Miss bandwidth
+------------------
 
 The sustained miss bandwidth is at least 0.94 x ``TRACKER_ENTRIES`` / 128
 lines per cycle. It is measured on ``RD`` misses with clean victims, with no
 peer traffic, filled by the home with the completion combined, and with 128
 cycles from the request flit leaving the link port to the last data flit
-arriving.
+arriving. Misses from the ring start at most one every five cycles, so the
+target is met up to 27 entries only (Adamite-CA specification, section
+6.5).

@@ -351,21 +351,9 @@ ports of the macro run on ``clk``. The word is read with the tag words and
 written from the A3 register of the lookup that changes it, without a slot of
 the arbiter.
 
-The values change as the table gives. "First" means the lowest way number,
-and a locked way (section 5.3, rule 6) is never chosen.
-
-=============================  ====================================================
-Event                          Effect
-=============================  ====================================================
-Hit by a ring request          The way's value becomes 0
-Fill installs a line           The way's value becomes 2
-Victim choice                  The first invalid unlocked way, else the first
-                               unlocked way with the largest value
-Victim with value v < 3        Every way of the set ages by 3 - v, saturating at 3
-=============================  ====================================================
-
-The ageing saturates because a locked way can hold a larger value than the
-victim. Snoops leave the replacement state unchanged.
+The values change as the interface datasheet, section 4.4, gives. The
+ageing saturates because a locked way can hold a larger value than the
+victim.
 
 5. Lookup pipeline
 ==================
@@ -560,7 +548,10 @@ therefore start at most one every three cycles, and lookups from different
 sources still start one per cycle. This is a limitation against the
 requirement of one lookup per cycle, which holds across sources only. A
 stream of 32 ring hits to 16 sets took 3.00 cycles per hit, against the two
-cycles per line that the read-data channel can carry. A trial that started
+cycles per line that the read-data channel can carry, and a stream of 40
+peer snoops that miss took 3.00 cycles per lookup (``latency`` run, run
+bench-1). The specification's limits hold both rates as goals, of 2.0 and
+1.0 cycles, which release 1.1 must meet. A trial that started
 the next ring read while the one ahead was in A2 reached 2.00 cycles per hit,
 but only with read-data and response queues of six in the ring port, and two
 testbench runs then failed on a snoop answered after its entry's release.
@@ -1309,7 +1300,8 @@ that cannot run counts as failed.
 The figures are filled from the runs as the design closes, and each
 measured figure names the run that gave it. The testbench's runs were made
 at 979a848, on the RTL as frozen at c24faaa, with the default of 8 tracker
-entries, and all 12 runs passed.
+entries, and all 12 runs passed. The throughput and contended figures come
+from run bench-1 at feae100 and the ratios by size from run sizes-1.
 Layout runs are described in ``runs/``. Each layout figure below names the
 entry count of its design. The
 modified-victim rate is bound by the entries, because each such miss holds
@@ -1326,6 +1318,12 @@ Snoop data latency          9 cycles      8       8 (``latency``)
 Miss bandwidth ratio        0.94 or more  0.941   0.945, 900 lines in 15,234 cycles at 8 entries
                                                   (``workload``)
 Modified-victim miss rate   reported      0.167   0.052, 350 lines in 6,773 cycles (``wbvictim``)
+Miss ratio at 16, 32, 40    0.94 or more          0.946, 0.800 and 0.640 (``make miss-sizes``, run
+entries                                           sizes-1)
+Ring read-data interval     2 cycles      3       3.00 cycles per line (``latency``, run bench-1)
+Lookup interval             1 cycle       3       3.00 cycles per snoop lookup (``latency``, run
+                                                  bench-1)
+Contended snoop, P = R      9 and 11      9, 11   9 and 11 cycles (``latency``, run bench-1)
 Synthesized cells           110,000               73,393 as frozen (run route-5)
 Cells in layout             170,000       85,000  105,545 routed at 8 entries (run route-8),
                                                   109,197 placed at 16 entries (run place-8b)
