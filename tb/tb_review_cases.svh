@@ -689,11 +689,83 @@
     end
   endtask
 
+  // A ring hit and a snoop to another set answered without data. The snoop
+  // wins a tie and the hit starts one cycle later, so both keep the bounds
+  // of 8 and 7. Beside a forwarding snoop the hit can take 12 cycles, so
+  // the V3 sweep leaves the hit unchecked.
+  task automatic review_hit_beside_quiet_snoop(logic [39:0] ring_line, logic [39:0] snoop_line,
+                                               int answer, int offset, output int latency);
+    int     id;
+    int     actual;
+    int     response;
+    longint key;
+    ring_with_snoop(RING_RD, ring_line, second_peer(), HOM_RD_DATA, snoop_line, offset, id, key,
+                    actual);
+    drain(2000);
+    latency = 0;
+    if (!system.ring.results[id].done || system.ring.results[id].code != RSP_RD_DATA) begin
+      ca_error($sformatf("hit beside a snoop without data: ring read at P-R = %0d not answered",
+                         actual));
+      return;
+    end
+    latency  = int'(system.ring.results[id].t_beat - system.ring.results[id].t_req);
+    response = system.slice.response_latency.exists(key) ? system.slice.response_latency[key] : 0;
+    if (review_response(key) != answer || system.slice.data_latency.exists(key)) begin
+      ca_error($sformatf("hit beside a snoop without data: snoop at P-R = %0d answered %s, %s without data expected",
+                         actual, hom_name(review_response(key)), hom_name(answer)));
+    end
+    ca_note($sformatf("hit beside a snoop answered %s: P-R = %0d, hit %0d cycles, response %0d cycles",
+                      hom_name(answer), actual, latency, response));
+    if (latency > 8 || response > 7 || response == 0) begin
+      ca_error($sformatf("hit beside a snoop answered %s: P-R = %0d, hit %0d and response %0d cycles, bounds 8 and 7",
+                         hom_name(answer), actual, latency, response));
+    end
+  endtask
+
+  // A SnpInvItoE that finds M answers RspIWb after its WbMtoI. Alone it
+  // keeps the bound of 7. Sampled at P = R behind a ring hit to another set
+  // it waits for the data-out area like a forwarding snoop, one cycle more.
+  task automatic review_writeback_snoop(logic [39:0] ring_line, logic [39:0] snoop_line,
+                                        int offset, bit alone);
+    int     id;
+    int     actual;
+    int     tid;
+    int     bound;
+    int     response;
+    longint key;
+    if (alone) begin
+      void'(system.peers[second_peer()].issue(snoop_line, HOM_INV_ITOE));
+      tid    = peer_tid(second_peer(), snoop_line);
+      key    = message_key(second_peer(), tid, snoop_line);
+      actual = 0;
+    end else begin
+      ring_with_snoop(RING_RD, ring_line, second_peer(), HOM_INV_ITOE, snoop_line, offset, id,
+                      key, actual);
+    end
+    drain(2000);
+    if (review_response(key) != HOM_RSP_IWB || !system.slice.response_latency.exists(key)) begin
+      ca_error($sformatf("SnpInvItoE to a line in M answered %s, RspIWb expected",
+                         hom_name(review_response(key))));
+      return;
+    end
+    response = system.slice.response_latency[key];
+    bound    = !alone && actual == 0 ? 8 : 7;
+    ca_note($sformatf("SnpInvItoE to a line in M%s: response RspIWb %0d cycles, bound %0d",
+                      alone ? ", alone" : $sformatf(" of another set at P-R = %0d", actual),
+                      response, bound));
+    if (response > bound) begin
+      ca_error($sformatf("SnpInvItoE to a line in M: RspIWb in %0d cycles, bound %0d", response,
+                         bound));
+    end
+  endtask
+
   task automatic review_readers();
     int          response_bound [4];
     int          data_bound [4];
     int          bounds [2];
     int          offset;
+    int          latency;
+    int          worst;
     logic [39:0] hit;
     response_bound = '{9, 8, 7, 6};
     data_bound     = '{11, 10, 9, 8};
@@ -731,6 +803,33 @@
     for (int index = 0; index < 6; index++) begin
       review_hit_beside_snoop(RING_RD, hit, line_of(182, 740 + index), index - 2, bounds,
                               "V11 hit, other set");
+    end
+
+    // Snoops without data to lines in I and in E of other sets, from 3
+    // cycles before the hit to 3 after
+    for (int index = 0; index < 7; index++) begin
+      ring_and_wait(RING_RD, line_of(200 + index, 761));
+    end
+    drain(2000);
+    worst = 0;
+    for (int index = 0; index < 7; index++) begin
+      review_hit_beside_quiet_snoop(hit, line_of(190 + index, 760), HOM_RSP_I, index - 3, latency);
+      worst = latency > worst ? latency : worst;
+      review_hit_beside_quiet_snoop(hit, line_of(200 + index, 761), HOM_RSP_S, index - 3, latency);
+      worst = latency > worst ? latency : worst;
+    end
+    ca_note($sformatf("ring hit beside a snoop without data to another set: worst %0d cycles, bound 8",
+                      worst));
+
+    // SnpInvItoE to lines in M, alone and from 3 cycles before a ring hit to
+    // another set to 3 after
+    for (int index = 0; index < 8; index++) begin
+      ring_and_wait(RING_RD_OWN, line_of(210 + index, 770));
+    end
+    drain(2000);
+    review_writeback_snoop(hit, line_of(217, 770), 0, 1);
+    for (int index = 0; index < 7; index++) begin
+      review_writeback_snoop(hit, line_of(210 + index, 770), index - 3, 0);
     end
   endtask
 
