@@ -553,9 +553,9 @@ Q1 to Q3.
 =============================
 
 The faults below showed in simulation, in the testbench's runs, in the
-mutant check and in the four-state reset check. B4 and B8 were faults of
-the testbench itself, B9 a fault of the mutant check's tools, and B10 a
-set of faults of the testbench's partner models.
+mutant check and in the four-state reset check. B4, B8, B11 and B13 were
+faults of the testbench itself, B9 a fault of the mutant check's tools, and
+B10 a set of faults of the testbench's partner models. B12 is open.
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +655,39 @@ set of faults of the testbench's partner models.
        is in reset or initializing. The design is unchanged.
      - ``reset`` run. Seeds 1 to 60 passed in a sweep at 168bc2a, outside
        the testbench's runs.
+   * - B11
+     - The reference model rejected the second AckCnflt that an entry sends
+       after a Cmp_Fwd answer when a snoop of another request met it after
+       its first AckCnflt (V1), and the home model never settled that
+       snoop's RspCnflt after a Cmp_FwdInvOwn or Cmp_FwdInvItoE answer, so
+       the V5 case hung.
+     - medium
+     - Testbench corrected as the interface datasheet, section 6.5, gives.
+       The design is unchanged.
+     - ``conflict`` run, V1, V5 and V6 cases (run bench-2).
+   * - B12
+     - A SnpInvItoE that finds M in another set, sampled in the cycle of a
+       ring hit's transfer (P = R), waits a cycle for the data-out area
+       and answers RspIWb after its WbMtoI in 8 cycles, one over the
+       bound of 7. Alone it takes 7. The interface datasheet had said that a
+       snoop to another set is not delayed.
+     - low
+     - Open. The case is counted as contended, and the interface
+       datasheet, section 6.8, gives its figure.
+     - ``latency`` run, a SnpInvItoE to a line in M alone and from 3 cycles
+       before to 3 after a ring hit to another set (run bench-2).
+   * - B13
+     - Once the testbench's checks followed the datasheet's bounds instead
+       of the design's cycle counts, a control mutant that holds every
+       lookup back in the cycle after another starts survived (run
+       mutants-1), because each latency it lengthens stays within its
+       bound.
+     - medium
+     - Testbench corrected. A ring hit beside one snoop to another set that
+       sends no data must keep the bound of 8 at every offset, which the
+       interface datasheet, section 6.8, now states. With the mutant the
+       hit takes 9 cycles at P = R - 1.
+     - ``latency`` run (run bench-2). Mutant check (run mutants-2).
 
 6. Faults found in synthesis and layout
 =======================================

@@ -574,11 +574,7 @@ A snoop that reaches the pipeline while a ring lookup to its set is in
 flight waits up to three cycles, until that lookup has taken its decision.
 This case is contended, and the bounds of section 8.1 do not apply to it.
 The table gives its latencies, counted as in section 8.1, for a ring miss or
-hit at R and a snoop to a line of the same set at P. A snoop to another set
-is not held by the ring lookup, but one that forwards data and is sampled at
-P = R behind a ring hit takes one cycle more (response 7, first data flit 9,
-run bench-1), because data readers start at least two cycles apart. That is
-within the bounds of section 8.1.
+hit at R and a snoop to a line of the same set at P.
 
 =========  ======================  ==================================
 P          Response flit (cycles)  First forwarded data flit (cycles)
@@ -590,8 +586,22 @@ R + 3      6                       8
 =========  ======================  ==================================
 
 The testbench's ``latency`` run measured exactly these figures, a snoop to
-a line in M for both columns and one to a line in E for the response (run
-bench-1).
+a line in M for both columns and one to a line in E for the response (runs
+bench-1 and bench-2).
+
+A snoop to another set is not held by the ring lookup. One that sends data
+and is sampled at P = R behind a ring hit waits one cycle for the data-out
+area, because data readers start at least two cycles apart. A forwarding
+snoop then takes 7 cycles to its response and 9 to its first data flit,
+within the bounds of section 8.1. A SnpInvItoE that finds M sends WbMtoI before its RspIWb,
+which takes 7 cycles alone and 8 in this case, so that case is contended
+too (run bench-2).
+
+A ring ``RD`` hit beside one peer snoop to another set that sends no data
+keeps the bound of section 8.1 at every P. The snoop wins a tie
+(P = R - 1), and the hit starts one cycle after it. Behind a snoop that
+sends data and is sampled at P = R - 2 or P = R - 1, the hit waits for the
+data-out area, and section 8.1 does not apply to it.
 
 6.9 Order of sent flits
 -----------------------

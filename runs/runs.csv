@@ -47,3 +47,8 @@ route-8,final,3.6,0.0,4.0,0,0,93099,105545,73393,229b8ad,"routed wires extracted
 signoff-4,signoff,6.8,0.0,4.0,,0,93099,105545,73356,df5702f,"release sign-off of route-8 from a clean clone (make signoff --record): SIGNOFF PASS, 27 groups passed; same 6_final.def as route-8 (MD5 111387b4); constraint audits 97 and 100 minutes at patience 4; IR 2.15% VDD, 2.47% VSS; 265.2 mW"
 release-1,signoff,,,,,,93099,,,0399232,"make signoff --release on a clean clone: rebuilt route-8 exactly (final DEF MD5 111387b4); 15 groups passed up to power (7219 s), then stopped with its session before the routed-database groups; no verdict"
 release-2,signoff,6.8,0.0,4.0,,0,93099,105545,73356,ef72a5f,"make signoff --release on a clean clone: SIGNOFF PASS with the release bars, 28 groups passed; record group: 22 of 22 figures equal to runs/signoff.csv; same 6_final.def as route-8 (MD5 111387b4); 15195 s"
+sizes-1,bench,,,,,,,,,e9ee6cf,"make miss-sizes: workload run at 8, 16, 32 and 40 tracker entries; ratio 0.945, 0.946, 0.800, 0.640; misses start one every 5 cycles at 32 and 40; 32 and 40 listed in signoff/pending"
+bench-1,bench,,,,,,,,,feae100,"signoff --only lock,design,bench on the new testbench: 12 of 12 runs pass in 4.1 s; hit interval 3.00 and lookup interval 3.00 cycles (goals 2.0 and 1.0, pending); write 4.00, link receive 3.00, link transmit 4.00; contended snoop 9 and 11 cycles"
+coverage-1,bench,,,,,,,,,feae100,"signoff --only coverage: lines 99.6% (1413 of 1418), branches 99.4% (516 of 519)"
+mutants-1,bench,,,,,,,,,feae100,"signoff --only mutants: 28 of 30 all, 18 of 20 control, pass; survivors 2, 32, 104 as before and control 106 new (no lookup in the cycle after another starts)"
+gatesim-1,bench,,,,,,,,,feae100,"signoff --only gatesim on the netlists of make final at 018c822 (final DEF MD5 111387b4, route-8's): 24 of 24"
