@@ -490,20 +490,29 @@ Sign-off verdict                                    ``SIGNOFF PASS``, 27 groups 
 10. Known limitations
 =====================
 
-The three limitations below stand in this release. Each is a finding of
-the Adamite-CA design review, under the number given.
+The limitations below stand in this release. Each is a finding of the
+Adamite-CA design review, under the number given, and the figures come from
+the testbench runs named.
 
 =====  =====================================================================
 No.    Limitation
 =====  =====================================================================
-V7     Misses from the ring start at most one every four cycles, so the
-       miss bandwidth target can be met only up to 34 tracker entries.
-       ``TRACKER_ENTRIES`` above 34 is not supported. The default of 8 is
+V7     Misses from the ring start at most one every five cycles, so the
+       miss bandwidth target can be met only up to 27 tracker entries
+       (ratio 0.800 at 32 and 0.640 at 40, run sizes-1).
+       ``TRACKER_ENTRIES`` above 27 is not supported. The default of 8 is
        far below the bound.
-V9     A stream of ring hits to different sets gets one hit every three
-       cycles, where the read-data channel could carry one line every two.
+V9     Ring requests, and likewise snoops, start at most one every three
+       cycles. A stream of ring hits returns one line every 3.00 cycles,
+       against the specification's goal of 2.0, and a stream of snoops is
+       looked up every 3.00 cycles, against 1.0 (run bench-2). Ring write
+       data takes 4.00 cycles a line and forwarded data on the link 4.00
+       (interface datasheet, section 8.2).
 V11    A snoop that reaches the pipeline behind a ring lookup to its set
        waits up to three cycles, so its response takes 9 cycles and its
        data 11. The interface datasheet, section 6.8, counts this case as
        contended, and the latency bounds hold only on that reading.
+B12    A SnpInvItoE that finds M in another set, sampled as a ring hit's
+       request is transferred, answers RspIWb in 8 cycles, one over the
+       bound of 7. It is counted as contended too.
 =====  =====================================================================

@@ -730,4 +730,4 @@ peer traffic, filled by the home with the completion combined, and with 128
 cycles from the request flit leaving the link port to the last data flit
 arriving. Misses from the ring start at most one every five cycles, so the
 target is met up to 27 entries only (Adamite-CA specification, section
-6.5).
+6.5, run sizes-1).
