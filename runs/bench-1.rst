@@ -71,6 +71,11 @@ Stream in the ``latency`` run        Bound  bench-1  Set up as
 32 forwarding snoops, link transmit  3      4.00     one offered on every cycle
 ===================================  =====  =======  ======================================================
 
+The link partner offers a snoop on every cycle on which it holds a SNP
+credit. The block returns its four SNP receive slots at the lookup rate, so
+the 40 snoops were offered every 2.85 cycles, with 72 cycles in which one
+waited for a credit, and the figure is the lookup rate all the same.
+
 Ring requests and snoops each start at most one every three cycles, a
 ``WB`` hit's tag write adds a slot in which nothing starts, and a
 forwarded line shares the link with its snoop response, which gives the
