@@ -52,3 +52,7 @@ bench-1,bench,,,,,,,,,feae100,"signoff --only lock,design,bench on the new testb
 coverage-1,bench,,,,,,,,,feae100,"signoff --only coverage: lines 99.6% (1413 of 1418), branches 99.4% (516 of 519)"
 mutants-1,bench,,,,,,,,,feae100,"signoff --only mutants: 28 of 30 all, 18 of 20 control, pass; survivors 2, 32, 104 as before and control 106 new (no lookup in the cycle after another starts)"
 gatesim-1,bench,,,,,,,,,feae100,"signoff --only gatesim on the netlists of make final at 018c822 (final DEF MD5 111387b4, route-8's): 24 of 24"
+bench-2,bench,,,,,,,,,b63473e,"signoff --only lock,design,bench after the snoop-beside-hit and RspIWb checks: 12 of 12 runs pass in 6.6 s; figures as bench-1; RspIWb 7 cycles alone and 8 at P = R behind a ring hit to another set"
+coverage-2,bench,,,,,,,,,b63473e,"signoff --only coverage: lines 99.6% (1413 of 1418), branches 99.4% (516 of 519)"
+mutants-2,bench,,,,,,,,,b63473e,"signoff --only mutants: 28 of 30 all, 19 of 20 control, pass; control 106 caught by the latency run; survivors 2, 32, 104"
+gatesim-2,bench,,,,,,,,,b63473e,"signoff --only gatesim on the netlists of make final at 018c822: 24 of 24"
