@@ -94,6 +94,17 @@ max = 2.0
 figure = "bench_lookup_interval_cycles"
 max = 1.0
 
+# A stream of ring writebacks that hit moves one line every two cycles on the
+# write data, and the link's received data one line every three cycles, a
+# header flit and two data flits at one flit per cycle
+[[goal]]
+figure = "bench_write_interval_cycles"
+max = 2.0
+
+[[goal]]
+figure = "bench_link_rx_line_interval_cycles"
+max = 3.0
+
 # Outline frozen with the RTL: synthesized cells and macros at 56% starting
 # utilization, core 1.4:1 (473.85 x 338.58 um) inside a die of 478.17 x 342.90 um
 [[goal]]
