@@ -416,13 +416,21 @@ transmit register when the queue is empty and a credit is held.
 5.3 Hazard rules
 ----------------
 
-The rules below are the only stalls of the pipeline. They replace the tag
-bypass of the first plan.
+The rules below are the only stalls and cancellations of the pipeline. They
+replace the tag bypass of the first plan. Rules 10 to 12 were added in
+release 1.1, which starts a lookup in any cycle from any source, and every
+lookup in flight is counted by the rules whatever its source.
 
 1. **Same-set interlock.** The arbiter does not start a lookup whose set
    equals the set of a lookup in A1, A2 or A3, or of a pending tag write. A
    younger lookup therefore always reads the tag and replacement words after
-   every older lookup to that set has written them.
+   every older lookup to that set has written them, and the lookups in A1,
+   A2 and A3 always have three different sets. Sets 2k and 2k + 1 share one
+   word of the replacement macro, which is written through its bit mask in
+   the cycle after A3. The macro's view gives no result for a read of the
+   word that is being written, so a lookup of either set does not start in
+   a cycle in which the lookup in A3 writes that word. The write leaves the
+   other set's 24 bits as they are, so no other stall is needed for a pair.
 2. **Tag write slot.** The tag macros have one port. A lookup that changes a
    tag word (a snoop that downgrades or invalidates, an ``RD_OWN`` hit in E,
    a ``WB`` hit, the victim's invalidation at a miss, an error rewrite)
@@ -436,22 +444,25 @@ bypass of the first plan.
    behind a miss to its line, or to the miss's victim, therefore waits at A0
    until the miss has passed A3, where its entries exist, and then matches
    them like any other entry.
-4. **Retry places.** A lookup leaves its source queue only when it proceeds
-   at A2, with one exception. An ``RD`` or ``RD_OWN`` from the ring head
-   that fails because its line matches an entry, a fill or an older parked
-   request, or because all 12 ways of its set are locked, moves into one of
-   two retry places if one is free. The places form a source of their own
-   just above the ring head and share its one lookup in A1 and A2. A place
-   is offered 15 cycles after each attempt, and at once for its replay. The
-   head compares its line with every place and a place with the older one,
-   and a match fails, so requests to one line keep their order. A miss
-   without a free entry (two for a modified victim), a hit without room for
-   its answer (rule 8), a ``WB`` and a configuration request stay at the
-   head and are started again. A ``WB`` stops behind a parked request to its
-   line, so that its beats stay in order, and a configuration request waits
-   until both places are empty.
+4. **Retry places.** A ring request leaves its queue only when it proceeds
+   at A2 or parks. An ``RD`` or ``RD_OWN`` that fails because its line
+   matches an entry, a fill or an older parked request, or because all 12
+   ways of its set are locked, parks in one of two retry places if one is
+   free. A place is offered 15 cycles after each attempt, and at once for
+   its replay. It starts only when no ring lookup is in A1 or A2, and no
+   ring request starts while a place's lookup is in A1 or A2. The head
+   compares its line with every place and a place with the older one, and a
+   match fails, so requests to one line keep their order. A miss without a
+   free entry (two for a modified victim), a hit without room for its
+   answer (rule 8), a ``WB`` and a configuration request stay at the head
+   and are started again. A miss that failed for want of an entry starts
+   again only when the tracker has more free entries than the ring lookups
+   in A1 and A2 could claim, so that a full tracker does not spend a slot
+   on every attempt. A ``WB`` stops behind a parked request to its line, so
+   that its beats stay in order, and a configuration request waits until
+   both places are empty.
 5. **Held snoops.** A snoop that matches the fill queue is not answered. It
-   stays at the head of the snoop queue, and the fill queue takes priority
+   moves into a snoop hold slot (rule 11), and the fill queue takes priority
    over snoops until that fill has written its tag. The snoop is then looked
    up again. It gets RspCnflt if the miss's entry still exists, because the
    entry waits for the answer to its AckCnflt, and is otherwise answered from
@@ -484,7 +495,10 @@ bypass of the first plan.
    macros, because every other lookup of the set either left A3 before the
    first pass started (rule 1) or starts after the replay. A state update
    of another entry writes only its own line's way, which the replaying
-   update does not act on.
+   update does not act on. A lookup that started before the error was
+   found, from any source, still proceeds, because its set differs from the
+   replay's. The ring request behind a ring request that found the error is
+   cancelled by rule 10, and a snoop's replay starts from its hold slot.
 8. **Reservations.** A snoop starts only when the HOM transmit queue has
    two slots beyond those that lookups in flight will fill, and three for a
    SnpInvItoE, which can push WbMtoI and RspIWb in one cycle. A snoop that
@@ -505,6 +519,40 @@ bypass of the first plan.
    must start at least two cycles apart. A snoop or a fill does not start
    while a data reader is in A1, and a ring lookup does not proceed at A2
    while the lookup in A3 reads data.
+10. **Ring source.** The ring source offers the head of the ring request
+    queue. In the cycle in which the head's lookup is in A2 it offers the
+    queue's second request instead, so at most one ring lookup is in A1 and
+    ring requests start at most every second cycle. The second request's
+    lookup is cancelled at the end of its A1 cycle when the head did not
+    leave the queue at A2, or when the head is a ``WB`` that allocated an
+    entry and the second is a ``WB``, because the head's line then stays in
+    the write-data queue for the entry. A cancelled lookup has no effect but
+    its macro reads, and the request is offered again as the head. A ``WB``
+    starts only when its line is complete in the write-data queue, as the
+    queue's first line, or as its second line when the head in A2 is a
+    ``WB``. Its check bits are computed in its start cycle and its line is
+    registered for the data array in its A1 cycle, both from that line,
+    which is the first line again by A1, because the head's line leaves the
+    queue at A2.
+11. **Snoop source.** A snoop leaves the receive queue in its start cycle,
+    and its receive credit is returned then. A snoop that does not proceed
+    at A2 (held by rule 5, without a free writeback entry, replaying, or
+    finding an error while another replay is pending) moves into one of
+    three hold slots. At most three snoops are outside the queue at once,
+    one starting, one in A1 and one in A2, so three slots always suffice.
+    While a hold slot is full, snoops start only from the hold slots, a
+    replay first and otherwise the lowest slot. The snoops in flight and in
+    the hold slots always have different sets, because of rule 1 and
+    because no snoop leaves the queue while a slot is full, so their order
+    is free and a snoop to the line of a held snoop stays behind it.
+12. **Configuration and reset.** A configuration request starts only as the
+    head, with no ring lookup in A1 or A2 and both retry places empty, and
+    nothing starts while it is in A1, so every lookup after it sees its
+    write. A reset clears every stage, hold slot, retry place, queue and
+    cancellation in the same edge, and no port accepts a transfer until the
+    initialization of section 2.4 has ended. A lookup in flight at the
+    reset has no effect, because its partners drop their half of the
+    transaction (section 2.3).
 
 The same-set interlock was chosen over bypassing tag and replacement words
 to younger lookups. It removes every bypass path, and together with the hold
@@ -519,22 +567,23 @@ uncontended requests, which never wait on it.
 The arbiter starts at most one lookup per cycle from the sources below, in
 order of priority, and skips a source that a rule holds back.
 
-========  =======================  ============================================================
-Priority  Source                   Held back while
-========  =======================  ============================================================
-1         Snoop queue head         A fill or state update that it waits for has not written its
-                                   tag (rule 5), or the ring head is starved (below)
-2         Fill queue               Read-data beats or a response are short (rule 8)
-3         Tracker state update
-4         Retry place              Not yet due (rule 4)
-5         Ring request queue head  A retry place is due, its write line is incomplete, or a
-                                   miss's messages lack room
-========  =======================  ============================================================
+========  =========================  ==========================================================
+Priority  Source                     Held back while
+========  =========================  ==========================================================
+1         Snoop hold slots, then     A fill or state update that it waits for has not written
+          the snoop queue head       its tag (rule 5), or the ring head is starved (below)
+2         Fill queue                 Read-data beats or a response are short (rule 8)
+3         Tracker state update       Another update is in A1 or A2
+4         Retry place                Not yet due, or a ring lookup is in A1 or A2 (rule 4)
+5         Ring head, or the second   A retry place is due or in flight, its write line is
+          request while the head is  incomplete, a miss's messages lack room, or a miss waits
+          in A2 (rule 10)            for an entry
+========  =========================  ==========================================================
 
 A configuration request comes through the ring request queue and leaves the
-pipeline at A1, and nothing starts while it is in A1. No lookup starts
-during initialization or in a tag write slot, none whose set is busy (rule
-1), and none from another source while a replay is pending (rule 7).
+pipeline at A1 (rule 12). No lookup starts during initialization or in a
+tag write slot, none whose set is busy (rule 1), and none from another
+source while a replay is pending (rule 7).
 
 Snoops win every tie, so a stream of snoops to the ring head's set, or one
 that takes every freed HOM slot, could hold the ring head back for as long
@@ -542,20 +591,98 @@ as it lasted. After eight snoops have started while the ring head waits,
 snoops are held until the ring head has started once. A snoop's replay is
 never held, to avoid a deadlock with rule 7.
 
-Each source has at most one lookup in A1 and A2, because its head is
-removed only when that lookup proceeds. Ring requests, and likewise snoops,
-therefore start at most one every three cycles, and lookups from different
-sources still start one per cycle. This is a limitation against the
-requirement of one lookup per cycle, which holds across sources only. A
-stream of 32 ring hits to 16 sets took 3.00 cycles per hit, against the two
-cycles per line that the read-data channel can carry, and a stream of 40
-peer snoops that miss took 3.00 cycles per lookup (``latency`` run, run
-bench-1). The specification's limits hold both rates as goals, of 2.0 and
-1.0 cycles, which release 1.1 must meet. A trial that started
-the next ring read while the one ahead was in A2 reached 2.00 cycles per hit,
-but only with read-data and response queues of six in the ring port, and two
-testbench runs then failed on a snoop answered after its entry's release.
-The cause was not found, so the trial was not kept.
+Release 1.0 removed a source's head only when its lookup proceeded at A2,
+so each source had at most one lookup in A1 and A2 and started at most one
+every three cycles (design review V9). Rules 10 and 11 remove that limit.
+
+5.5 Throughput
+--------------
+
+A line's lookup slots and its data bus set each stream's rate. The table
+gives the slots that each kind of lookup takes and the bound that follows.
+A slot is a cycle in which the arbiter can start a lookup, and a tag write
+slot is one in which it cannot.
+
+=============================  ========================================  ==================  ==================
+Stream                         Slots per line                            Other bound         Cycles per line
+=============================  ========================================  ==================  ==================
+Ring ``RD`` hits               1 lookup                                  One decoder, 2      2
+                                                                         cycles per line
+Ring ``WB`` hits               1 lookup, 1 tag write                     Write data, 2       2
+                                                                         beats per line
+Peer snoops that miss          1 lookup                                  None                1
+Peer snoops that forward       1 lookup                                  Link, 4 flits per   4
+                                                                         line
+Fills of ``RD`` misses         1 lookup                                  Link, 3 flits per   3
+                                                                         line received
+``RD`` misses, clean victims   1 lookup, 1 victim tag write, 1 fill      Entries             3
+=============================  ========================================  ==================  ==================
+
+A ring read hit needs one slot, but the data-out decoder holds each line
+for two cycles (rule 9), so hits start every second cycle. That is exactly
+the rate at which rule 10 lets the ring source start, with the head in A2
+and the second request in A0. A ``WB`` hit starts, writes its tag word in
+the cycle after its A3 and lets the next ``WB`` start in the cycle between,
+so ``WB`` hits take two slots and move a line every two cycles, the rate of
+the write-data channel. Snoops that miss take one slot each and start in
+every cycle, which needs the credit loop of section 5.6. Every ring lookup
+that proceeds takes a second slot of its own or the decoder for two
+cycles, so starting ring requests faster than rule 10 allows would not
+raise any stream's rate.
+
+A clean-victim miss takes three slots: its own lookup, the victim's
+invalidation in its tag write slot and its fill. Misses can therefore start
+at up to 1 / 3 = 0.333 per cycle. The target at 40 entries is 40 / 128 =
+0.3125 lines per cycle, and 0.94 x 0.3125 = 0.294 with the ratio's margin,
+so the slots leave 0.333 / 0.294 - 1 = 13% in hand for cycles that no
+source can use. The fills of released entries come before ring requests
+(section 5.4), so the victim write slots and the fills fill the cycles in
+which the ring source must wait for its lookup in A1 to reach A2.
+
+5.6 Queue depths
+----------------
+
+A queue that is reserved at one edge and released at a later one must hold
+its rate times that time. The table gives the depth of each queue on the
+path of a stream, derived below, against release 1.0.
+
+=========================  ============  =====  =====  ==============================
+Queue                      Rate          Time   Depth  Release 1.0
+=========================  ============  =====  =====  ==============================
+Ring read-data beats       1 per cycle   6      6      4
+Ring responses             1 per 2       6      3      4 (kept)
+Ring write-data beats      1 per cycle   5      6      4
+Snoop receive (credits)    1 per cycle   4      4      4 (kept)
+Snoop hold slots           Section 5.3   3      3      None
+=========================  ============  =====  =====  ==============================
+
+A ring hit reserves two read-data beats and one response at its decision in
+A2, counting the queue's occupancy and the beats and responses of the older
+lookups in A3 to A6. Its lower beat enters the queue at A6 and leaves at A7
+when ``rs_rdata_ready`` is high, and its upper beat one cycle later. With
+hits deciding every second cycle, hit k finds hit k - 1 in A4 with two
+beats, and hit k - 2 with its lower beat in the queue and its upper beat in
+A6, so 2 + 2 + 2 = 6 beats must be free at its decision. The response of
+hit k - 1 is in A4 and that of hit k - 2 in the queue, so 3 responses are
+enough and the depth of 4 is kept.
+
+A ``WB`` starts in the cycle after the edge at which its second beat is
+transferred, pops its line at its decision in A2, and the freed slots show
+in ``rs_wdata_ready`` one edge after that. A beat therefore holds its slot
+for 5 cycles from its transfer to the next transfer into that slot, and at
+one beat per cycle the queue must hold 5 beats. It is built as 3 lines of 2
+beats.
+
+A snoop that starts in cycle c frees its receive slot, and its credit is
+registered at the end of c. The partner sees it in c + 1 and sends a snoop
+in c + 2, which is in the link receive register at the end of c + 2 and at
+the queue head at the end of c + 3, ready to start in c + 4. The loop is
+4 cycles, so the 4 credits carry one snoop per cycle. In release 1.0 the
+slot was freed only at A2, which made the loop 6 cycles.
+
+The transmit queues keep their depths. Each snoop that misses pushes one
+HOM flit at A3, which leaves at once while a credit is held, and a
+forwarding snoop pushes 3 DRS flits at the link's rate of one per cycle.
 
 6. Tracker
 ==========
@@ -692,14 +819,15 @@ is bound by the link at 1 / 6 = 0.167 lines per cycle. That is above the
 target at 8 and 16 entries but below it at 32. The testbench reports that
 rate separately.
 
-The pipeline also bounds the rate. Ring requests start at most one every
-three cycles (section 5.4). A clean-victim miss writes its victim's
-invalidation in the cycle after its A3, which is the cycle in which the
-next ring request could start, and nothing starts in a write slot. In a
-stream of misses the fill of an earlier miss is then waiting, and fills
-come before ring requests, so it takes the next cycle too. Misses from the
-ring therefore start one every five cycles, 0.200 lines per cycle, and the
-target reaches that bound at 0.200 x 128 / 0.94 = 27.2 entries.
+The pipeline also bounds the rate. In release 1.0 ring requests started at
+most one every three cycles. A clean-victim miss wrote its victim's
+invalidation in the cycle after its A3, in which the next ring request
+could have started, and the fill of an earlier miss, which comes before
+ring requests, took the next cycle too. Misses from the ring therefore
+started one every five cycles, 0.200 lines per cycle, and the target
+reached that bound at 0.200 x 128 / 0.94 = 27.2 entries. Release 1.1 starts
+misses at up to 0.333 per cycle (section 5.5), which covers the target at
+40 entries.
 
 ``make miss-sizes`` measures the bound. It builds the testbench's
 ``workload`` run at 8, 16, 32 and 40 entries, each from a copy of the top
