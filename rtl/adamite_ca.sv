@@ -82,6 +82,7 @@ module adamite_ca
   logic         snoop_valid;
   logic [77:0]  snoop_header;
   logic         snoop_pop;
+  logic         snoop_waiting;
   logic         completion_valid;
   logic [77:0]  completion_header;
   logic         completion_pop;
@@ -302,6 +303,7 @@ module adamite_ca
     .snoop_valid           (snoop_valid),
     .snoop_header          (snoop_header),
     .snoop_pop             (snoop_pop),
+    .snoop_waiting         (snoop_waiting),
     .fill_valid            (fill_valid),
     .fill_slot             (fill_slot),
     .fill_line             (fill_line),
@@ -437,7 +439,7 @@ module adamite_ca
     .drs_free           (drs_free),
     .drs_pending        (drs_pending),
     .drs_busy           (drs_busy),
-    .snoop_valid        (snoop_valid),
+    .snoop_valid        (snoop_waiting),
     .drs_want           (drs_want),
     .drs_remaining      (drs_remaining),
     .fill_valid         (fill_valid),

@@ -25,6 +25,7 @@ module ca_lookup
   input  logic         snoop_valid,
   input  logic [77:0]  snoop_header,
   output logic         snoop_pop,
+  output logic         snoop_waiting,
 
   // Fill queue
   input  logic         fill_valid,
@@ -131,7 +132,6 @@ module ca_lookup
   logic    hit_response_ok;
   lookup_t issue;
   logic    ring_replay;
-  logic    snoop_replay;
   logic    update_replay;
   logic [5:0] update_replay_entry;
   logic    fill_priority;
@@ -161,6 +161,70 @@ module ca_lookup
   logic              stage2_place;
   logic [7:0]        ring_set;
 
+  // ==========================================================================
+  // Snoop hold slots
+  // ==========================================================================
+  // A snoop leaves the receive queue in its start cycle, so its credit goes
+  // back at once. One that does not proceed at A2 waits in a hold slot, and
+  // no snoop leaves the queue while a slot is full, so the snoops held and
+  // in flight never share a set and their order is free. One starting, one
+  // in A1 and one in A2 are the most that can be outside the queue.
+  localparam int HOLDS = 3;
+
+  logic [HOLDS-1:0] hold_valid;
+  logic [HOLDS-1:0] hold_replay;
+  logic [77:0]      hold_header [HOLDS];
+  logic [HOLDS-1:0] hold_pick;
+  logic [HOLDS-1:0] hold_free_pick;
+  logic             hold_any;
+  logic             hold_push;
+  logic             hold_issue;
+  logic             snoop_replay_pending;
+  logic             candidate_valid;
+  logic [77:0]      candidate_header;
+  logic             candidate_replay;
+
+  assign hold_any = hold_valid != '0;
+
+  // Replay first, then the lowest slot
+  always_comb begin
+    hold_pick      = '0;
+    hold_free_pick = '0;
+    for (int slot = HOLDS - 1; slot >= 0; slot--) begin
+      if (hold_valid[slot]) begin
+        hold_pick = HOLDS'(1) << slot;
+      end
+      if (!hold_valid[slot]) begin
+        hold_free_pick = HOLDS'(1) << slot;
+      end
+    end
+    for (int slot = HOLDS - 1; slot >= 0; slot--) begin
+      if (hold_valid[slot] && hold_replay[slot]) begin
+        hold_pick = HOLDS'(1) << slot;
+      end
+    end
+  end
+
+  always_comb begin
+    candidate_header = '0;
+    candidate_replay = 1'b0;
+    for (int slot = 0; slot < HOLDS; slot++) begin
+      candidate_header |= hold_pick[slot] ? hold_header[slot] : '0;
+      candidate_replay |= hold_pick[slot] && hold_replay[slot];
+    end
+    if (!hold_any) begin
+      candidate_header = snoop_header;
+    end
+  end
+
+  assign candidate_valid = hold_any || snoop_valid;
+  assign snoop_waiting   = candidate_valid;
+
+  // A snoop's replay holds the other sources until it has passed A2
+  assign snoop_replay_pending = (hold_valid & hold_replay) != '0
+                             || stage1.valid && stage1.source == SOURCE_SNOOP && stage1.replay
+                             || stage2.valid && stage2.source == SOURCE_SNOOP && stage2.replay;
+
   // The retry choice is registered from the next state of its inputs,
   // which keeps it off the path from the issue to the tag macros
   logic retry_select_held;
@@ -186,9 +250,11 @@ module ca_lookup
     .retry_opcode          (place_opcode[retry_place]),
     .retry_id              (place_id[retry_place]),
     .retry_replay          (retry_replay),
-    .snoop_valid           (snoop_valid),
-    .snoop_header          (snoop_header),
-    .snoop_replay          (snoop_replay),
+    .snoop_valid           (candidate_valid),
+    .snoop_header          (candidate_header),
+    .snoop_replay          (candidate_replay),
+    .snoop_replay_pending  (snoop_replay_pending),
+    .stage2_forwards       (stage2.valid && stage2.source == SOURCE_SNOOP && stage2.opcode != SNP_INV_ITOE && hit_forwards),
     .fill_priority         (fill_priority),
     .ring_starved          (ring_starved),
     .fill_valid            (fill_valid),
@@ -463,7 +529,7 @@ module ca_lookup
 
   always_comb begin
     source_inject_set[SOURCE_RING]   = ring_set == inject_set;
-    source_inject_set[SOURCE_SNOOP]  = snoop_header[HDR_LINE_LSB +: 8] == inject_set;
+    source_inject_set[SOURCE_SNOOP]  = candidate_header[HDR_LINE_LSB +: 8] == inject_set;
     source_inject_set[SOURCE_FILL]   = fill_line[7:0] == inject_set;
     source_inject_set[SOURCE_UPDATE] = update_line[7:0] == inject_set;
   end
@@ -788,11 +854,27 @@ module ca_lookup
   assign data_clash = stage3.valid && stage3.data_read;
   assign tag_error     = stage2.valid && source_checks && !stage2.replay && erroneous != '0;
 
+  // A snoop that would read a line gives way when the lookup in A3 reads
+  // one. One that would forward also gives way while an older forward still
+  // has its header to push, so that DRS messages stay whole, or when the
+  // DRS queue lacks room for every flit still to come.
+  logic       snoop_yield;
+  logic [4:0] drs_owed;
+
+  always_comb begin
+    drs_owed = 5'(tracker_drs_remaining) + 5'd3;
+    drs_owed += 5'(stage5.valid && stage5.drs_forward) << 1;
+    drs_owed += 5'(stage6.valid && stage6.drs_forward);
+  end
+
+  assign snoop_yield = data_clash
+                    || stage2.opcode != SNP_INV_ITOE && (stage4.valid && stage4.drs_forward || 5'(drs_free) < drs_owed);
+
   // One replay at a time, because the saved words belong to one set. A
   // lookup that finds an error while another source's replay is pending
   // neither rewrites nor saves its words. It is not counted and starts again
   // from its source as an ordinary lookup once that replay has gone.
-  assign error_rewrite = tag_error && !(ring_replay || snoop_replay || update_replay);
+  assign error_rewrite = tag_error && !(ring_replay || snoop_replay_pending || update_replay);
 
   always_comb begin
     decision           = '0;
@@ -890,6 +972,10 @@ module ca_lookup
         SOURCE_SNOOP: begin
           if (matched_fill) begin
             hold_snoop = 1'b1;
+          end else if (snoop_yield && !matched_miss && !matched_writeback
+                       && (snoop_forward || stage2.opcode == SNP_INV_ITOE && hit_state == STATE_M)) begin
+            // The data-out stage or the DRS queue is taken: give way
+            proceed = 1'b0;
           end else if (stage2.opcode == SNP_INV_ITOE && hit_state == STATE_M && !matched_miss && !matched_writeback) begin
             // A modified line is written back rather than dropped: WbMtoI,
             // then RspIWb, and WbIData from a writeback entry
@@ -959,6 +1045,9 @@ module ca_lookup
       end
     end
 
+    // Only a lookup that writes or allocates keeps its set busy in A3
+    decision.acts = decision.valid && (proceed || decision.tag_write != '0);
+
   end
 
   // Data array controls come from the A2 register alone, so that the
@@ -993,7 +1082,7 @@ module ca_lookup
           array_way    = 12'(1) << stage2.fill_way;
         end
         SOURCE_SNOOP: begin
-          array_access = hit_forwards;
+          array_access = hit_forwards && !snoop_yield;
         end
         default: begin
           array_write  = ring_write_hit;
@@ -1077,7 +1166,9 @@ module ca_lookup
 
   // Source handshakes
   assign request_pop  = stage2.valid && stage2.source == SOURCE_RING && !stage2_retry && (proceed || park);
-  assign snoop_pop    = stage2.valid && stage2.source == SOURCE_SNOOP && proceed;
+  assign hold_issue   = issue.valid && issue.source == SOURCE_SNOOP && hold_any;
+  assign snoop_pop    = issue.valid && issue.source == SOURCE_SNOOP && !hold_any;
+  assign hold_push    = stage2.valid && stage2.source == SOURCE_SNOOP && !proceed;
   assign update_done  = stage2.valid && stage2.source == SOURCE_UPDATE && proceed;
   assign update_done_entry = stage2.entry;
   assign count_tag_ce = error_rewrite && correctable != '0;
@@ -1087,7 +1178,6 @@ module ca_lookup
     if (!rst_n) begin
       ring_replay   <= 1'b0;
       replay_from_retry <= 1'b0;
-      snoop_replay  <= 1'b0;
       update_replay <= 1'b0;
       fill_priority <= 1'b0;
     end else begin
@@ -1096,9 +1186,6 @@ module ca_lookup
         ring_replay       <= error_rewrite;
         replay_from_retry <= stage2_retry;
         replay_place      <= stage2_place;
-      end
-      if (stage2.valid && stage2.source == SOURCE_SNOOP) begin
-        snoop_replay <= error_rewrite;
       end
       if (stage2.valid && stage2.source == SOURCE_UPDATE) begin
         update_replay <= error_rewrite;
@@ -1115,6 +1202,41 @@ module ca_lookup
   always_ff @(posedge clk) begin
     if (error_rewrite && stage2.source == SOURCE_UPDATE) begin
       update_replay_entry <= stage2.entry;
+    end
+  end
+
+  // Hold slot loads: a replay is a single pass, whatever its outcome
+  logic [77:0] held_header;
+
+  always_comb begin
+    held_header = '0;
+    held_header[HDR_OPCODE_LSB +: 4] = stage2.opcode;
+    held_header[HDR_RNID_LSB +: 2]   = stage2.rnid;
+    held_header[HDR_RTID_LSB +: 8]   = stage2.rtid;
+    held_header[HDR_LINE_LSB +: 40]  = stage2.line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < HOLDS; slot++) begin
+        if (hold_issue && hold_pick[slot]) begin
+          hold_valid[slot] <= 1'b0;
+        end
+        if (hold_push && hold_free_pick[slot]) begin
+          hold_valid[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < HOLDS; slot++) begin
+      if (hold_push && hold_free_pick[slot]) begin
+        hold_header[slot] <= held_header;
+        hold_replay[slot] <= error_rewrite;
+      end
     end
   end
 
@@ -1299,6 +1421,8 @@ module ca_lookup
   retry_choice_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     retry_select == (retry_replay || !head_replay && retry_due)
     && (!retry_select || retry_place == (retry_replay ? replay_place : retry_due_place)));
+  hold_slot_free:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    hold_push |-> hold_valid != '1);
   victim_flag_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stage2.valid && !tag_error |-> victim_modified == (victim_word[STATE_LSB +: 3] == STATE_M));
 

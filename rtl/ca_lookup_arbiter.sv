@@ -30,6 +30,8 @@ module ca_lookup_arbiter
   input  logic         snoop_valid,
   input  logic [77:0]  snoop_header,
   input  logic         snoop_replay,
+  input  logic         snoop_replay_pending,
+  input  logic         stage2_forwards,
   input  logic         fill_priority,
   input  logic         ring_starved,
 
@@ -185,6 +187,18 @@ module ca_lookup_arbiter
   assign drs_ok      = !tracker_drs_want && 5'(drs_free) >= drs_pending + 5'd3 + 5'(tracker_drs_remaining);
   assign data_ok     = !stage1.data_user;
 
+  // A snoop may start behind a snoop and gives way at A2 if both read data.
+  // Behind a ring lookup or a fill it waits here, which keeps the snoop
+  // latencies of a hit or fill beside it as they were.
+  logic snoop_data_ok;
+  logic forward_ahead;
+
+  // A snoop that can forward would give way at A2 behind one in A2 or A3
+  // that does, so it does not start
+  assign forward_ahead = stage2_forwards || stage3.valid && stage3.drs_forward;
+
+  assign snoop_data_ok = !(stage1.data_user && stage1.source != SOURCE_SNOOP);
+
   // ==========================================================================
   // Same-set interlock and the tag write slot
   // ==========================================================================
@@ -197,7 +211,8 @@ module ca_lookup_arbiter
   );
     return (first.valid && first.line[7:0] == set)
          | (second.valid && second.line[7:0] == set)
-         | (third.valid && third.line[7:0] == set);
+         | (third.valid && third.acts && third.line[7:0] == set)
+         | (third.valid && third.repl_write && third.line[7:1] == set[7:1]);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -222,7 +237,6 @@ module ca_lookup_arbiter
   logic       ring_configuration;
   logic       ring_ready;
   logic       retry_ready;
-  logic       snoop_in_flight;
   logic       update_in_flight;
   logic       ring_in_flight;
 
@@ -230,23 +244,22 @@ module ca_lookup_arbiter
   assign snoop_opcode   = snoop_header[HDR_OPCODE_LSB +: 4];
   assign snoop_forwards = snoop_opcode != SNP_INV_ITOE;
 
-  assign snoop_in_flight  = (stage1.valid && stage1.source == SOURCE_SNOOP) | (stage2.valid && stage2.source == SOURCE_SNOOP);
   assign update_in_flight = (stage1.valid && stage1.source == SOURCE_UPDATE) | (stage2.valid && stage2.source == SOURCE_UPDATE);
   assign ring_in_flight   = (stage1.valid && stage1.source == SOURCE_RING) | (stage2.valid && stage2.source == SOURCE_RING);
 
   logic replay_pending;
 
-  assign replay_pending = ring_replay | retry_replay | snoop_replay | update_replay;
+  assign replay_pending = ring_replay | retry_replay | snoop_replay_pending | update_replay;
 
   // While a replay waits, only its own source issues. A held snoop lets
   // waiting fills and state updates go first; once none waits it tries
   // again, because the one that held it may have left before the hold was
   // registered. A
   // starved ring head holds snoops back, but never a snoop's replay.
-  assign snoop_ready = snoop_valid && !snoop_in_flight
+  assign snoop_ready = snoop_valid
                     && (snoop_replay || !(fill_priority && (fill_valid || update_valid)) && !replay_pending && !ring_starved)
-                    && hom_ok && data_ok
-                    && (snoop_forwards ? drs_ok : 5'(hom_free) >= hom_pending + 5'd3)
+                    && hom_ok && snoop_data_ok
+                    && (snoop_forwards ? !tracker_drs_want && !forward_ahead : 5'(hom_free) >= hom_pending + 5'd3)
                     && !set_busy(snoop_line[7:0], stage1, stage2, stage3);
 
   assign fill_reads = fill_opcode != RING_WB;

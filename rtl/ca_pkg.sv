@@ -129,6 +129,7 @@ package ca_pkg;
   // Lookup in stages A3 to A7, after the decision
   typedef struct packed {
     logic         valid;
+    logic         acts;
     source_t      source;
     line_t        line;
     logic [7:0]   ring_id;
