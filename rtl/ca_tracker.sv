@@ -109,7 +109,8 @@ module ca_tracker
   // SnpInvItoE that finds a modified line. With every other entry held by
   // misses that wait on peer requests, that snoop would otherwise wait for
   // an entry at the head of the snoop queue, and the peers' snoops behind it
-  // would never be answered.
+  // would never be answered. It never holds a miss, so it is built without
+  // the miss logic.
   localparam int N     = TRACKER_ENTRIES + 1;
   localparam int EB    = $clog2(N);
   localparam int SPARE = TRACKER_ENTRIES;
@@ -760,14 +761,16 @@ module ca_tracker
   // Entries
   // ==========================================================================
   for (genvar entry = 0; entry < N; entry++) begin : g_entry
-    ca_tracker_entry u_entry (
+    ca_tracker_entry #(
+      .WRITEBACK_ONLY (entry == SPARE)
+    ) u_entry (
       .clk                (clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
       .allocate           (allocate_entry[entry]),
       .allocate_writeback (allocate_writeback_entry_select[entry]),
       .allocate_opcode    (allocate_opcode),
-      .allocate_line      (allocate_writeback_entry_select[entry] ? allocate_victim : allocate_line),
+      .allocate_line      (allocate_writeback_entry_select[entry] || entry == SPARE ? allocate_victim : allocate_line),
       .allocate_ring_id   (allocate_ring_id),
       .allocate_way       (allocate_way),
       .match_lookup       (match_lookup),
@@ -843,6 +846,9 @@ module ca_tracker
   // ==========================================================================
   // Checks
   // ==========================================================================
+  spare_never_missed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    allocate |-> allocate_miss_entry != 6'(SPARE));
+
   writer_fields_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     reader_active && !reader_message |-> writer_line == entry_line[reader_entry]
                                          && writer_state == installed_state[reader_entry]
