@@ -670,6 +670,16 @@ installed in M turns itself into a writeback entry. Dropping the line would
 leave memory stale for any request that the home orders before the
 ``InvItoE``.
 
+A writeback entry holds the line's address, the two halves of its line
+buffer and three flags (lower half in, upper half in, WbIData sent). It sends
+WbIData once both halves are in and ends at the home's Cmp. It takes no
+conflict, because a matching snoop is answered RspIWb, and its line never
+goes to the fill queue, so it needs no check bits and no fill state. Entry
+``TRACKER_ENTRIES`` is built with this state alone, and it ends on any
+completion, because the home answers a writeback with Cmp only. Every other
+entry can hold a miss or a victim's writeback, and a miss can become a
+writeback on Cmp_FwdInvItoE, so those entries keep the whole miss state.
+
 6.5 Miss bandwidth
 ------------------
 
