@@ -106,15 +106,19 @@ module adamite_ca
   // Ring port
   logic         request_valid;
   logic [79:0]  request;
+  logic         request_second_valid;
+  logic [79:0]  request_second;
   logic         request_pop;
   logic         line_valid;
   logic [511:0] line;
+  logic         second_line_valid;
+  logic [511:0] second_line;
   logic         lookup_line_pop;
   logic         tracker_line_pop;
   logic [19:0]  line_check;
   logic         beat_push;
   logic [255:0] beat;
-  logic [2:0]   beat_free;
+  logic [3:0]   beat_free;
   logic         response_push;
   logic [31:0]  response;
   logic [2:0]   response_free;
@@ -143,6 +147,7 @@ module adamite_ca
   logic [11:0]  locked_ways;
   logic         free_one;
   logic         free_two;
+  logic         miss_entry_free;
   logic [5:0]   free_first;
   logic [5:0]   free_second;
   logic         allocate;
@@ -259,9 +264,13 @@ module adamite_ca
     .rs_rsp         (rs_rsp),
     .request_valid  (request_valid),
     .request        (request),
+    .request_second_valid (request_second_valid),
+    .request_second (request_second),
     .request_pop    (request_pop),
     .line_valid     (line_valid),
     .line           (line),
+    .second_line_valid (second_line_valid),
+    .second_line    (second_line),
     .line_pop       (lookup_line_pop | tracker_line_pop),
     .beat_push      (beat_push),
     .beat           (beat),
@@ -294,9 +303,13 @@ module adamite_ca
     .init_done             (init_done),
     .request_valid         (request_valid),
     .request               (request),
+    .request_second_valid  (request_second_valid),
+    .request_second        (request_second),
     .request_pop           (request_pop),
     .line_valid            (line_valid),
     .line                  (line),
+    .second_line_valid     (second_line_valid),
+    .second_line           (second_line),
     .line_pop              (lookup_line_pop),
     .line_check            (line_check),
     .ring_line_pending     (ring_line_pending),
@@ -328,6 +341,7 @@ module adamite_ca
     .locked_ways           (locked_ways),
     .free_one              (free_one),
     .free_two              (free_two),
+    .miss_entry_free       (miss_entry_free),
     .free_first            (free_first),
     .free_second           (free_second),
     .allocate              (allocate),
@@ -400,6 +414,7 @@ module adamite_ca
     .locked_ways        (locked_ways),
     .free_one           (free_one),
     .free_two           (free_two),
+    .miss_entry_free    (miss_entry_free),
     .free_first         (free_first),
     .free_second        (free_second),
     .allocate           (allocate),

@@ -17,6 +17,8 @@ module ca_head_queue #(
   input  logic                       pop,
   output logic                       head_valid,
   output logic [WIDTH-1:0]           head,
+  output logic                       second_valid,
+  output logic [WIDTH-1:0]           second,
   output logic                       full,
   output logic [$clog2(DEPTH+1)-1:0] count
 );
@@ -84,6 +86,10 @@ module ca_head_queue #(
     .full       (),
     .count      (store_count)
   );
+
+  // Entry behind the head
+  assign second_valid = head_valid && !store_empty;
+  assign second       = store_head;
 
   // Occupancy
   assign next_count = count + COUNT_WIDTH'(push[0]) + COUNT_WIDTH'(push[1]) - COUNT_WIDTH'(pop);

@@ -147,6 +147,8 @@ module ca_link_port (
     .pop        (snoop_pop),
     .head_valid (snoop_valid),
     .head       (snoop_header),
+    .second_valid (),
+    .second       (),
     .full       (),
     .count      ()
   );
@@ -164,6 +166,8 @@ module ca_link_port (
     .pop        (completion_pop),
     .head_valid (completion_valid),
     .head       (completion_header),
+    .second_valid (),
+    .second       (),
     .full       (),
     .count      ()
   );
@@ -189,6 +193,8 @@ module ca_link_port (
     .pop        (data_pop),
     .head_valid (data_valid),
     .head       ({data_is_header, data_flit}),
+    .second_valid (),
+    .second       (),
     .full       (),
     .count      ()
   );
@@ -341,6 +347,8 @@ module ca_link_port (
     .pop        (snoop_store_pop),
     .head_valid (snoop_head_valid),
     .head       ({snoop_head_mark, snoop_head_header}),
+    .second_valid (),
+    .second       (),
     .full       (),
     .count      (snoop_count)
   );
@@ -379,6 +387,8 @@ module ca_link_port (
     .pop        (hom_store_pop),
     .head_valid (hom_head_valid),
     .head       ({hom_head_mark, hom_head_header}),
+    .second_valid (),
+    .second       (),
     .full       (),
     .count      (hom_count)
   );
@@ -420,6 +430,8 @@ module ca_link_port (
     .pop        (drs_store_pop),
     .head_valid (drs_head_valid),
     .head       (drs_head_flit),
+    .second_valid (),
+    .second       (),
     .full       (),
     .count      (drs_count)
   );

@@ -14,9 +14,13 @@ module ca_lookup
   // Ring request head and write line
   input  logic         request_valid,
   input  logic [79:0]  request,
+  input  logic         request_second_valid,
+  input  logic [79:0]  request_second,
   output logic         request_pop,
   input  logic         line_valid,
   input  logic [511:0] line,
+  input  logic         second_line_valid,
+  input  logic [511:0] second_line,
   output logic         line_pop,
   output logic [19:0]  line_check,
   input  logic         ring_line_pending,
@@ -58,6 +62,7 @@ module ca_lookup
   // Allocation at A3
   input  logic         free_one,
   input  logic         free_two,
+  input  logic         miss_entry_free,
   input  logic [5:0]   free_first,
   input  logic [5:0]   free_second,
   output logic         allocate,
@@ -88,7 +93,7 @@ module ca_lookup
   // Queue space
   input  logic [3:0]   hom_free,
   input  logic [2:0]   drs_free,
-  input  logic [2:0]   beat_free,
+  input  logic [3:0]   beat_free,
   input  logic [2:0]   snoop_free,
   input  logic [2:0]   response_free,
   input  logic         tracker_drs_want,
@@ -234,16 +239,61 @@ module ca_lookup
   assign retry_replay = ring_replay && replay_from_retry;
   assign retry_select = retry_select_held;
   assign retry_place  = retry_place_held;
-  assign ring_set     = retry_select ? place_line[retry_place][7:0] : request[13:6];
+
+  // ==========================================================================
+  // Ring source: the head, or the second request while the head is in A2
+  // ==========================================================================
+  // At most one ring lookup is in A1. The second request's lookup is
+  // cancelled at the end of its A1 cycle if the head stays in the queue,
+  // or if the head is a WB that allocated, whose line then stays in the
+  // write queue for its entry.
+  logic        head_in_a2;
+  logic        head_wb_in_a2;
+  logic        ring_blocked;
+  logic        ring_candidate_valid;
+  logic [79:0] ring_candidate;
+  logic        ring_candidate_line;
+  logic        ring_candidate_replay;
+  logic        second_is_configuration;
+  logic        issue_second;
+  logic        stage1_second;
+  logic        second_cancel;
+  logic        head_waits_entry;
+
+  assign head_in_a2    = stage2.valid && stage2.source == SOURCE_RING && !stage2_retry && !stage2.configuration;
+  assign head_wb_in_a2 = head_in_a2 && stage2.opcode == RING_WB;
+  assign ring_blocked  = stage1.valid && stage1.source == SOURCE_RING
+                      || stage2.valid && stage2.source == SOURCE_RING && (stage2_retry || stage2.configuration);
+
+  assign second_is_configuration = request_second[79:76] != RING_RD && request_second[79:76] != RING_RD_OWN
+                                && request_second[79:76] != RING_WB;
+
+  always_comb begin
+    if (head_in_a2) begin
+      ring_candidate_valid  = request_second_valid && !second_is_configuration && !ring_blocked;
+      ring_candidate        = request_second;
+      ring_candidate_line   = second_line_valid;
+      ring_candidate_replay = 1'b0;
+    end else begin
+      ring_candidate_valid  = request_valid && !ring_blocked && !(head_waits_entry && !miss_entry_free);
+      ring_candidate        = request;
+      ring_candidate_line   = line_valid;
+      ring_candidate_replay = head_replay;
+    end
+  end
+
+
+  assign ring_set = retry_select ? place_line[retry_place][7:0] : ring_candidate[13:6];
 
   ca_lookup_arbiter u_arbiter (
     .clk                   (clk),
     .init_done             (init_done),
-    .request_valid         (request_valid),
-    .request               (request),
-    .line_valid            (line_valid),
+    .request_valid         (ring_candidate_valid),
+    .request               (ring_candidate),
+    .line_valid            (ring_candidate_line),
     .ring_line_pending     (line_reserved),
-    .ring_replay           (head_replay),
+    .ring_replay           (ring_candidate_replay),
+    .ring_replay_pending   (head_replay),
     .ring_retry_waits      (place_valid != '0),
     .retry_valid           (retry_select),
     .retry_line            (place_line[retry_place]),
@@ -537,6 +587,7 @@ module ca_lookup
   always_ff @(posedge clk) begin
     stage1         <= issue;
     stage1_retry   <= retry_issue;
+    stage1_second  <= issue_second;
     stage1_place   <= retry_place;
     inject_tag_set <= source_inject_set[issue.source];
     if (!rst_n) begin
@@ -641,10 +692,10 @@ module ca_lookup
 
   // Check bits of the ring line at the head, which stays there until its WB
   // leaves A2. The code is linear, so each half is encoded in four quarters
-  // at A1 and the quarters are summed at A2.
+  // in the A1 cycle and the quarters are summed in the A2 cycle. A WB that
+  // starts as the second request finds its line at the head only from A1 on.
   logic [9:0]  quarter_check [8];
   logic [9:0]  quarter_sum [8];
-  logic [19:0] line_check_next;
 
   for (genvar quarter = 0; quarter < 8; quarter++) begin : g_quarter
     ca_secded_data_encode u_encode (
@@ -657,8 +708,8 @@ module ca_lookup
     quarter_sum <= quarter_check;
   end
 
-  assign line_check_next[9:0]   = quarter_sum[0] ^ quarter_sum[1] ^ quarter_sum[2] ^ quarter_sum[3];
-  assign line_check_next[19:10] = quarter_sum[4] ^ quarter_sum[5] ^ quarter_sum[6] ^ quarter_sum[7];
+  assign line_check[9:0]   = quarter_sum[0] ^ quarter_sum[1] ^ quarter_sum[2] ^ quarter_sum[3];
+  assign line_check[19:10] = quarter_sum[4] ^ quarter_sum[5] ^ quarter_sum[6] ^ quarter_sum[7];
 
   // State flags of each word as checked, for the data array controls
   logic [11:0] way_owned;
@@ -725,7 +776,6 @@ module ca_lookup
     owned_way         <= way_owned;
     forward_way       <= way_forwards;
     modified_way      <= way_modified;
-    line_check        <= line_check_next;
     victim_way        <= way_victim;
     victim_found      <= way_victim_found;
     aged_rrpv         <= way_aged_rrpv;
@@ -735,7 +785,7 @@ module ca_lookup
     matched_parked    <= parked_ahead;
     stage2_retry      <= stage1_retry;
     stage2_place      <= stage1_place;
-    if (!rst_n) begin
+    if (!rst_n || stage1_second && second_cancel) begin
       stage2.valid <= 1'b0;
     end
   end
@@ -831,6 +881,7 @@ module ca_lookup
   logic [3:0]  claim_opcode;
   logic [3:0]  claim_way;
   logic        claim_writeback;
+  logic        entry_short;
   logic        source_checks;
   logic        data_clash;
   logic        tag_error;
@@ -851,7 +902,10 @@ module ca_lookup
 
   // A ring request issues without waiting for the data-out stage; it gives
   // way at A2 when the lookup just ahead of it reads a line.
-  assign data_clash = stage3.valid && stage3.data_read;
+  // A fill that reads cannot give way, so a lookup one cycle ahead of it
+  // gives way instead
+  assign data_clash = stage3.valid && stage3.data_read
+                   || stage1.valid && stage1.source == SOURCE_FILL && stage1.data_user;
   assign tag_error     = stage2.valid && source_checks && !stage2.replay && erroneous != '0;
 
   // A snoop that would read a line gives way when the lookup in A3 reads
@@ -897,6 +951,7 @@ module ca_lookup
     claim_opcode    = stage2.opcode;
     claim_way       = hit_index;
     claim_writeback = 1'b0;
+    entry_short     = 1'b0;
     line_pop           = 1'b0;
 
     if (!stage2.valid) begin
@@ -943,8 +998,11 @@ module ca_lookup
             end
           end else if (hit) begin
             // Upgrade of a shared or forwardable copy, filled in place
-            proceed  = free_one;
-            claim = free_one;
+            proceed     = free_one;
+            claim       = free_one;
+            entry_short = !free_one;
+          end else if (victim_found && !(free_one && (victim_word[STATE_LSB +: 3] != STATE_M || free_two))) begin
+            entry_short = 1'b1;
           end else if (victim_found && free_one && (victim_word[STATE_LSB +: 3] != STATE_M || free_two && !data_clash)) begin
             proceed      = 1'b1;
             claim     = 1'b1;
@@ -1163,6 +1221,25 @@ module ca_lookup
 
   // A WB that has just allocated holds the ring line for its entry
   assign line_reserved = ring_line_pending || (allocate && allocate_opcode == RING_WB);
+
+  // Second request started beside the head in A2, and its cancellation
+  assign issue_second = issue.valid && issue.source == SOURCE_RING && !retry_issue && head_in_a2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_cancel <= 1'b0;
+    end else begin
+      second_cancel <= head_in_a2 && (!(proceed || park) || stage2.opcode == RING_WB && claim);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || request_pop) begin
+      head_waits_entry <= 1'b0;
+    end else if (head_in_a2 && entry_short && !tag_error) begin
+      head_waits_entry <= 1'b1;
+    end
+  end
 
   // Source handshakes
   assign request_pop  = stage2.valid && stage2.source == SOURCE_RING && !stage2_retry && (proceed || park);

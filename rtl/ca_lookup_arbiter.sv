@@ -17,6 +17,7 @@ module ca_lookup_arbiter
   input  logic         line_valid,
   input  logic         ring_line_pending,
   input  logic         ring_replay,
+  input  logic         ring_replay_pending,
   input  logic         ring_retry_waits,
 
   // Ring request waiting in a retry place
@@ -63,7 +64,7 @@ module ca_lookup_arbiter
   // Free space in the queues behind the pipeline
   input  logic [3:0]   hom_free,
   input  logic [2:0]   drs_free,
-  input  logic [2:0]   beat_free,
+  input  logic [3:0]   beat_free,
   input  logic [2:0]   snoop_free,
   input  logic         allocating,
   input  logic [2:0]   response_free,
@@ -185,7 +186,7 @@ module ca_lookup_arbiter
   assign response_ok = 4'(response_free) >= response_pending + 4'd1;
   assign hom_ok      = 5'(hom_free) >= hom_pending + 5'd2;
   assign drs_ok      = !tracker_drs_want && 5'(drs_free) >= drs_pending + 5'd3 + 5'(tracker_drs_remaining);
-  assign data_ok     = !stage1.data_user;
+  assign data_ok     = !(stage1.source == SOURCE_FILL && stage1.data_user);
 
   // A snoop may start behind a snoop and gives way at A2 if both read data.
   // Behind a ring lookup or a fill it waits here, which keeps the snoop
@@ -249,7 +250,7 @@ module ca_lookup_arbiter
 
   logic replay_pending;
 
-  assign replay_pending = ring_replay | retry_replay | snoop_replay_pending | update_replay;
+  assign replay_pending = ring_replay_pending | retry_replay | snoop_replay_pending | update_replay;
 
   // While a replay waits, only its own source issues. A held snoop lets
   // waiting fills and state updates go first; once none waits it tries
@@ -282,7 +283,7 @@ module ca_lookup_arbiter
       ring_ready = hom_ok && snoop_ok && (ring_read || line_valid && !ring_line_pending)
                 && !set_busy(ring_line[7:0], stage1, stage2, stage3);
     end
-    ring_ready = ring_ready && request_valid && !ring_in_flight && !retry_valid && (ring_replay || !replay_pending);
+    ring_ready = ring_ready && request_valid && !retry_valid && (ring_replay || !replay_pending);
   end
 
   // A retry place is offered in place of the ring head, so both share one

@@ -30,17 +30,21 @@ module ca_ring_port #(
   // Request head (A0)
   output logic         request_valid,
   output logic [79:0]  request,
+  output logic         request_second_valid,
+  output logic [79:0]  request_second,
   input  logic         request_pop,
 
   // Write data
   output logic         line_valid,
   output logic [511:0] line,
+  output logic         second_line_valid,
+  output logic [511:0] second_line,
   input  logic         line_pop,
 
   // Read data and responses
   input  logic         beat_push,
   input  logic [255:0] beat,
-  output logic [2:0]   beat_free,
+  output logic [3:0]   beat_free,
   input  logic         response_push,
   input  logic [31:0]  response,
   output logic [2:0]   response_free,
@@ -64,8 +68,9 @@ module ca_ring_port #(
 );
 
   localparam int REQUEST_DEPTH    = 4;
-  localparam int WRITE_BEAT_DEPTH = 4;
-  localparam int READ_BEAT_DEPTH  = 4;
+  localparam int WRITE_LINES      = 3;
+  localparam int WRITE_BEAT_DEPTH = 2 * WRITE_LINES;
+  localparam int READ_BEAT_DEPTH  = 8;
   localparam int RESPONSE_DEPTH   = 4;
 
   localparam logic [3:0] CODE_RD_DATA = 4'd0;
@@ -106,9 +111,11 @@ module ca_ring_port #(
     .push_data0 (rs_req),
     .push_data1 ('0),
     .pop        (request_pop),
-    .head_valid (request_valid),
-    .head       (request),
-    .full       (request_full),
+    .head_valid   (request_valid),
+    .head         (request),
+    .second_valid (request_second_valid),
+    .second       (request_second),
+    .full         (request_full),
     .count      ()
   );
 
@@ -116,12 +123,13 @@ module ca_ring_port #(
   // Write-data queue
   // ==========================================================================
 
-  // Two line slots of two beats. Beats of a line always arrive as a pair,
+  // Three line slots of two beats. Beats of a line always arrive as a pair,
   // lower half first, so the oldest line is complete once two beats are in.
   logic         write_transfer;
   logic [255:0] write_beats [WRITE_BEAT_DEPTH];
-  logic [1:0]   write_slot;
-  logic         read_line;
+  logic [2:0]   write_slot;
+  logic [1:0]   read_line;
+  logic [1:0]   next_line;
   logic [2:0]   write_count;
   logic [2:0]   write_count_next;
   logic         write_full;
@@ -139,17 +147,19 @@ module ca_ring_port #(
     if (!rst_n) begin
       write_slot <= 2'd0;
     end else if (write_transfer) begin
-      write_slot <= write_slot + 2'd1;
+      write_slot <= (write_slot == 3'(WRITE_BEAT_DEPTH - 1)) ? 3'd0 : write_slot + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_line <= 1'b0;
+      read_line <= 2'd0;
     end else if (line_pop) begin
-      read_line <= !read_line;
+      read_line <= next_line;
     end
   end
+
+  assign next_line = (read_line == 2'(WRITE_LINES - 1)) ? 2'd0 : read_line + 2'd1;
 
   assign write_count_next = write_count + 3'(write_transfer) - (line_pop ? 3'd2 : 3'd0);
 
@@ -158,14 +168,17 @@ module ca_ring_port #(
       write_count <= 3'd0;
       write_full  <= 1'b0;
       line_valid  <= 1'b0;
+      second_line_valid <= 1'b0;
     end else begin
       write_count <= write_count_next;
       write_full  <= write_count_next == 3'(WRITE_BEAT_DEPTH);
       line_valid  <= write_count_next >= 3'd2;
+      second_line_valid <= write_count_next >= 3'd4;
     end
   end
 
-  assign line = {write_beats[{read_line, 1'b1}], write_beats[{read_line, 1'b0}]};
+  assign line        = {write_beats[{read_line, 1'b1}], write_beats[{read_line, 1'b0}]};
+  assign second_line = {write_beats[{next_line, 1'b1}], write_beats[{next_line, 1'b0}]};
 
   // ==========================================================================
   // Read-data queue
@@ -175,7 +188,7 @@ module ca_ring_port #(
   logic       beat_first;
   logic       rdata_first;
   logic       rdata_transfer;
-  logic [2:0] read_beat_count;
+  logic [3:0] read_beat_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,11 +212,13 @@ module ca_ring_port #(
     .pop        (rdata_transfer),
     .head_valid (rs_rdata_valid),
     .head       ({rdata_first, rs_rdata}),
+    .second_valid (),
+    .second       (),
     .full       (),
     .count      (read_beat_count)
   );
 
-  assign beat_free = 3'(READ_BEAT_DEPTH) - read_beat_count;
+  assign beat_free = 4'(READ_BEAT_DEPTH) - 4'(read_beat_count);
 
   // ==========================================================================
   // Response queue
@@ -228,6 +243,8 @@ module ca_ring_port #(
     .pop        (rsp_transfer),
     .head_valid (rsp_head_valid),
     .head       (rs_rsp),
+    .second_valid (),
+    .second       (),
     .full       (),
     .count      (response_count)
   );

@@ -23,6 +23,7 @@ module ca_tracker
   // Allocation at A3
   output logic         free_one,
   output logic         free_two,
+  output logic         miss_entry_free,
   output logic [5:0]   free_first,
   output logic [5:0]   free_second,
   input  logic         allocate,
@@ -123,6 +124,7 @@ module ca_tracker
   // ==========================================================================
   logic [N-1:0] valid;
   logic [N-1:0] releasing;
+  logic [N-1:0] ending;
   logic [N-1:0] writeback;
   logic [N-1:0] forwarding;
   logic [N-1:0] match;
@@ -214,6 +216,18 @@ module ca_tracker
 
   assign available        = (~valid | releasing) & ~claimed;
   assign free             = snoop_choice ? available : available & ~(N'(1) << SPARE);
+
+  // A ring miss that found no entry starts again once one is free, or once
+  // a miss has its completion and lower half in, so that its A2 meets that
+  // entry's end. The free term is a cycle late, which at worst costs one
+  // more attempt.
+  logic entry_was_free;
+
+  always_ff @(posedge clk) begin
+    entry_was_free <= (available & ~(N'(1) << SPARE)) != '0;
+  end
+
+  assign miss_entry_free = entry_was_free || ending != '0;
   assign free_first_index = first_of(free);
   assign free_first       = 6'(free_first_index);
   assign free_after_first = free & ~(N'(1) << free_first_index);
@@ -797,6 +811,7 @@ module ca_tracker
       .fill_pending       (fill_pending[entry]),
       .valid              (valid[entry]),
       .releasing          (releasing[entry]),
+      .ending             (ending[entry]),
       .writeback          (writeback[entry]),
       .forwarding         (forwarding[entry]),
       .want_request       (want_request[entry]),

@@ -54,6 +54,7 @@ module ca_tracker_entry
 
   output logic         valid,
   output logic         releasing,
+  output logic         ending,
   output logic         writeback,
   output logic         forwarding,
   output logic         want_request,
@@ -151,6 +152,7 @@ module ca_tracker_entry
     end
 
     assign releasing     = valid && completion;
+    assign ending        = 1'b0;
     assign writeback     = 1'b1;
     assign want_message  = valid && lower_in && upper_in && !message_done;
     assign locked_way    = '0;
@@ -275,6 +277,11 @@ module ca_tracker_entry
       end
       releasing = releasing && valid;
     end
+
+    // A miss with its completion and lower half in ends within a few
+    // cycles unless a conflict keeps it, from registers alone
+    assign ending = valid && !writeback && !converted && !conflict && !force_ack && !ack_done
+                 && completion_in && lower_in;
 
     // A snoop that matched in A1 gets its RspCnflt on HOM port 0 at A3. The
     // AckCnflt waits out A2, so it leaves after that response (or beside it on
