@@ -424,8 +424,10 @@ lookup in flight is counted by the rules whatever its source.
 1. **Same-set interlock.** The arbiter does not start a lookup whose set
    equals the set of a lookup in A1, A2 or A3, or of a pending tag write. A
    younger lookup therefore always reads the tag and replacement words after
-   every older lookup to that set has written them, and the lookups in A1,
-   A2 and A3 always have three different sets. Sets 2k and 2k + 1 share one
+   every older lookup to that set has written them, and the lookups in A1
+   and A2 and a lookup in A3 that acts always have different sets. A lookup
+   in A3 that did not proceed writes and allocates nothing, so it holds no
+   set. Sets 2k and 2k + 1 share one
    word of the replacement macro, which is written through its bit mask in
    the cycle after A3. The macro's view gives no result for a read of the
    word that is being written, so a lookup of either set does not start in
@@ -456,9 +458,9 @@ lookup in flight is counted by the rules whatever its source.
    free entry (two for a modified victim), a hit without room for its
    answer (rule 8), a ``WB`` and a configuration request stay at the head
    and are started again. A miss that failed for want of an entry starts
-   again only when the tracker has more free entries than the ring lookups
-   in A1 and A2 could claim, so that a full tracker does not spend a slot
-   on every attempt. A ``WB`` stops behind a parked request to its line, so
+   again only when an entry is free or a miss entry has its completion and
+   lower half in and no conflict, so that its next decision meets that
+   entry's end and a full tracker does not spend a slot on every attempt. A ``WB`` stops behind a parked request to its line, so
    that its beats stay in order, and a configuration request waits until
    both places are empty.
 5. **Held snoops.** A snoop that matches the fill queue is not answered. It
@@ -502,10 +504,12 @@ lookup in flight is counted by the rules whatever its source.
 8. **Reservations.** A snoop starts only when the HOM transmit queue has
    two slots beyond those that lookups in flight will fill, and three for a
    SnpInvItoE, which can push WbMtoI and RspIWb in one cycle. A snoop that
-   can forward also needs room for a DRS message. A fill for a ring read
+   can forward takes its DRS room at A2 (rule 9). A fill for a ring read
    starts only with two read-data beats and one response free, counting
    those in flight, and it counts a ring read in A1 or A2 as holding two
-   beats and one response. A ring request starts when the HOM and SNP
+   beats and one response. Every sum counts every lookup in A1 to A6,
+   several of one source among them, so a ring request behind the head
+   counts the head's WbMtoI. A ring request starts when the HOM and SNP
    transmit queues have room for a miss's messages. If it hits, it takes its
    read-data beats, its response and the data-out stage at A2, counting the
    older lookups, and without them it does not proceed (rule 4). Reserving
@@ -516,9 +520,17 @@ lookup in flight is counted by the rules whatever its source.
    started beside it can forward into its flits.
 9. **Data readers.** The data-out area has one decoder, which corrects the
    lower half at A6 and the upper half at A7, so two lookups that read data
-   must start at least two cycles apart. A snoop or a fill does not start
-   while a data reader is in A1, and a ring lookup does not proceed at A2
-   while the lookup in A3 reads data.
+   must read the array at least two cycles apart. A ring lookup or a snoop
+   knows whether it reads only at A2, and a fill that reads always does.
+   A fill therefore does not start while a fill that reads is in A1, and a
+   ring lookup or a snoop that would read does not proceed at A2 while the
+   lookup in A3 reads data or a fill that reads is in A1. A snoop also does
+   not start while a ring lookup or a fill that may read is in A1, which
+   keeps the snoop latencies beside a ring hit of release 1.0. A snoop that
+   can forward does not start while a forwarding snoop is in A2 or A3, and
+   it gives way at A2 while a forward in A4 has flits to push or the DRS
+   queue lacks room for its three flits after those still to come, so that
+   DRS messages stay whole.
 10. **Ring source.** The ring source offers the head of the ring request
     queue. In the cycle in which the head's lookup is in A2 it offers the
     queue's second request instead, so at most one ring lookup is in A1 and
@@ -530,10 +542,10 @@ lookup in flight is counted by the rules whatever its source.
     its macro reads, and the request is offered again as the head. A ``WB``
     starts only when its line is complete in the write-data queue, as the
     queue's first line, or as its second line when the head in A2 is a
-    ``WB``. Its check bits are computed in its start cycle and its line is
-    registered for the data array in its A1 cycle, both from that line,
-    which is the first line again by A1, because the head's line leaves the
-    queue at A2.
+    ``WB``. Its check bits are encoded in its A1 cycle and summed in its A2
+    cycle, and its line is registered for the data array in its A1 cycle,
+    both from the queue's first line, which is its own by A1 because the
+    head's line leaves the queue at A2.
 11. **Snoop source.** A snoop leaves the receive queue in its start cycle,
     and its receive credit is returned then. A snoop that does not proceed
     at A2 (held by rule 5, without a free writeback entry, replaying, or
@@ -541,14 +553,17 @@ lookup in flight is counted by the rules whatever its source.
     three hold slots. At most three snoops are outside the queue at once,
     one starting, one in A1 and one in A2, so three slots always suffice.
     While a hold slot is full, snoops start only from the hold slots, a
-    replay first and otherwise the lowest slot. The snoops in flight and in
+    replay first and otherwise the lowest full slot, which is freed at the
+    start. A snoop held for want of the writeback entry starts again as
+    often as the rules allow until the entry is free. The snoops in flight and in
     the hold slots always have different sets, because of rule 1 and
     because no snoop leaves the queue while a slot is full, so their order
     is free and a snoop to the line of a held snoop stays behind it.
 12. **Configuration and reset.** A configuration request starts only as the
-    head, with no ring lookup in A1 or A2 and both retry places empty, and
-    nothing starts while it is in A1, so every lookup after it sees its
-    write. A reset clears every stage, hold slot, retry place, queue and
+    head, with no ring lookup in A1 or A2, both retry places empty and a
+    response slot free after those that the lookups in flight will fill.
+    It acts at A1 and leaves the request queue at A2. Nothing starts while
+    it is in A1, so every lookup after it sees its write. A reset clears every stage, hold slot, retry place, queue and
     cancellation in the same edge, and no port accepts a transfer until the
     initialization of section 2.4 has ended. A lookup in flight at the
     reset has no effect, because its partners drop their half of the
@@ -580,8 +595,10 @@ Priority  Source                     Held back while
           in A2 (rule 10)            for an entry
 ========  =========================  ==========================================================
 
-A configuration request comes through the ring request queue and leaves the
-pipeline at A1 (rule 12). No lookup starts during initialization or in a
+A configuration request comes through the ring request queue and acts at
+A1 (rule 12). A retry place is not offered while the ring head's replay is
+pending, so the replay never waits for a place that the replay itself
+holds back (rule 7). No lookup starts during initialization or in a
 tag write slot, none whose set is busy (rule 1), and none from another
 source while a replay is pending (rule 7).
 
@@ -646,15 +663,15 @@ A queue that is reserved at one edge and released at a later one must hold
 its rate times that time. The table gives the depth of each queue on the
 path of a stream, derived below, against release 1.0.
 
-=========================  ============  =====  =====  ==============================
-Queue                      Rate          Time   Depth  Release 1.0
-=========================  ============  =====  =====  ==============================
-Ring read-data beats       1 per cycle   6      6      4
+=========================  ============  ======  =====  ====================
+Queue                      Rate          Cycles  Depth  Release 1.0
+=========================  ============  ======  =====  ====================
+Ring read-data beats       1 per cycle   6 to 8  8      4
 Ring responses             1 per 2       6      3      4 (kept)
 Ring write-data beats      1 per cycle   5      6      4
 Snoop receive (credits)    1 per cycle   4      4      4 (kept)
-Snoop hold slots           Section 5.3   3      3      None
-=========================  ============  =====  =====  ==============================
+Snoop hold slots           Section 5.3           3      None
+=========================  ============  ======  =====  ====================
 
 A ring hit reserves two read-data beats and one response at its decision in
 A2, counting the queue's occupancy and the beats and responses of the older
@@ -665,6 +682,14 @@ beats, and hit k - 2 with its lower beat in the queue and its upper beat in
 A6, so 2 + 2 + 2 = 6 beats must be free at its decision. The response of
 hit k - 1 is in A4 and that of hit k - 2 in the queue, so 3 responses are
 enough and the depth of 4 is kept.
+
+A fill cannot give way once started, so it reserves its two beats at its
+start, two cycles before a hit would, and holds them for 8 cycles. Fills
+come in groups after a victim write slot or a wait for beats, and three
+fills can start within six cycles, so a group holds 6 beats in flight and
+the next fill needs 2 more. With 6 beats the ring misses at 40 entries were
+held to 0.230 lines per cycle, with 7 to 0.286, and with 8 they reach the
+target (section 6.5), so the depth is 8.
 
 A ``WB`` starts in the cycle after the edge at which its second beat is
 transferred, pops its line at its decision in A2, and the freed slots show
@@ -677,8 +702,11 @@ A snoop that starts in cycle c frees its receive slot, and its credit is
 registered at the end of c. The partner sees it in c + 1 and sends a snoop
 in c + 2, which is in the link receive register at the end of c + 2 and at
 the queue head at the end of c + 3, ready to start in c + 4. The loop is
-4 cycles, so the 4 credits carry one snoop per cycle. In release 1.0 the
-slot was freed only at A2, which made the loop 6 cycles.
+4 cycles, so the 4 credits carry one snoop per cycle. This needs a partner
+that sends a flit in the cycle after the one in which it samples a credit
+(interface datasheet, section 6.4). A partner that registers the credit
+first makes the loop 5 cycles and carries 0.8 snoops per cycle. In release
+1.0 the slot was freed only at A2, which made the loop 6 cycles.
 
 The transmit queues keep their depths. Each snoop that misses pushes one
 HOM flit at A3, which leaves at once while a credit is held, and a
