@@ -667,10 +667,10 @@ path of a stream, derived below, against release 1.0.
 Queue                      Rate          Cycles  Depth  Release 1.0
 =========================  ============  ======  =====  ====================
 Ring read-data beats       1 per cycle   6 to 8  8      4
-Ring responses             1 per 2       6      3      4 (kept)
-Ring write-data beats      1 per cycle   5      6      4
-Snoop receive (credits)    1 per cycle   4      4      4 (kept)
-Snoop hold slots           Section 5.3           3      None
+Ring responses             1 per 2       6       3      4 (kept)
+Ring write-data beats      1 per cycle   5       6      4
+Snoop receive (credits)    1 per cycle   4       4      4 (kept)
+Snoop hold slots           Rule 11               3      None
 =========================  ============  ======  =====  ====================
 
 A ring hit reserves two read-data beats and one response at its decision in
