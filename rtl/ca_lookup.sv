@@ -1500,7 +1500,9 @@ module ca_lookup
     && (!retry_select || retry_place == (retry_replay ? replay_place : retry_due_place)));
   hold_slot_free:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hold_push |-> hold_valid != '1);
+  // Only a ring lookup chooses a victim. A fill reads no replacement word,
+  // so its victim flags are unknown in a four-state simulation.
   victim_flag_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    stage2.valid && !tag_error |-> victim_modified == (victim_word[STATE_LSB +: 3] == STATE_M));
+    stage2.valid && ring_access && !tag_error |-> victim_modified == (victim_word[STATE_LSB +: 3] == STATE_M));
 
 endmodule

@@ -44,6 +44,8 @@ module ca_head_queue_test;
     logic                   queue_pop;
     logic                   queue_head_valid;
     logic [WIDTH-1:0]       queue_head;
+    logic                   queue_second_valid;
+    logic [WIDTH-1:0]       queue_second;
     logic                   queue_full;
     logic [COUNT_WIDTH-1:0] queue_count;
     logic [WIDTH-1:0]       fifo_model [$];
@@ -82,6 +84,8 @@ module ca_head_queue_test;
       .pop        (queue_pop),
       .head_valid (queue_head_valid),
       .head       (queue_head),
+      .second_valid (queue_second_valid),
+      .second     (queue_second),
       .full       (queue_full),
       .count      (queue_count)
     );
@@ -116,6 +120,14 @@ module ca_head_queue_test;
           errors++;
           if (errors <= 5) begin
             $display("MISMATCH queue depth %0d cycle %0d: count %0d model %0d", DEPTH, cycle, queue_count, queue_model.size());
+          end
+        end
+
+        checks++;
+        if (queue_second_valid != (queue_model.size() > 1) || queue_model.size() > 1 && queue_second != queue_model[1]) begin
+          errors++;
+          if (errors <= 5) begin
+            $display("MISMATCH queue depth %0d cycle %0d: second entry", DEPTH, cycle);
           end
         end
       end

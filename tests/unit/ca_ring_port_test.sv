@@ -64,11 +64,15 @@ module ca_ring_port_test;
   logic [79:0]  request;
   logic         request_pop;
   logic         line_valid;
+  logic         request_second_valid;
+  logic [79:0]  request_second;
+  logic         second_line_valid;
+  logic [511:0] second_line;
   logic [511:0] line;
   logic         line_pop;
   logic         beat_push;
   logic [255:0] beat;
-  logic [2:0]   beat_free;
+  logic [3:0]   beat_free;
   logic         response_push;
   logic [31:0]  response;
   logic [2:0]   response_free;
@@ -104,8 +108,12 @@ module ca_ring_port_test;
     .rs_rsp         (rs_rsp),
     .request_valid  (request_valid),
     .request        (request),
+    .request_second_valid (request_second_valid),
+    .request_second (request_second),
     .request_pop    (request_pop),
     .line_valid     (line_valid),
+    .second_line_valid (second_line_valid),
+    .second_line    (second_line),
     .line           (line),
     .line_pop       (line_pop),
     .beat_push      (beat_push),
@@ -276,7 +284,7 @@ module ca_ring_port_test;
     if (rs_req_ready != (initialized_model && request_queue.size() < 4)) begin
       fail($sformatf("rs_req_ready %b with %0d requests queued", rs_req_ready, request_queue.size()));
     end
-    if (rs_wdata_ready != (initialized_model && write_queue.size() < 4)) begin
+    if (rs_wdata_ready != (initialized_model && write_queue.size() < 6)) begin
       fail($sformatf("rs_wdata_ready %b with %0d beats queued", rs_wdata_ready, write_queue.size()));
     end
     if (!rs_req_ready || !rs_wdata_ready) begin
@@ -296,9 +304,19 @@ module ca_ring_port_test;
     end else if (line_valid && line != {write_queue[1], write_queue[0]}) begin
       fail("line");
     end
+    if (second_line_valid != (write_queue.size() >= 4)) begin
+      fail("second_line_valid");
+    end else if (second_line_valid && second_line != {write_queue[3], write_queue[2]}) begin
+      fail("second_line");
+    end
+    if (request_second_valid != (request_queue.size() > 1)) begin
+      fail("request_second_valid");
+    end else if (request_second_valid && request_second != request_queue[1]) begin
+      fail("request second");
+    end
 
     checks++;
-    if (beat_free != 3'(4 - read_queue.size()) || response_free != 3'(4 - response_queue.size())) begin
+    if (beat_free != 4'(8 - read_queue.size()) || response_free != 3'(4 - response_queue.size())) begin
       fail("free counts");
     end
 
@@ -351,7 +369,7 @@ module ca_ring_port_test;
     busy = (cycle % 3000) < 1800;
     tracker_idle = $urandom_range(99) < 50;
     req_ready_now = initialized_model && request_queue.size() < 4;
-    wdata_ready_now = initialized_model && write_queue.size() < 4;
+    wdata_ready_now = initialized_model && write_queue.size() < 6;
     rsp_valid_now = expected_rsp_valid();
 
     // Core: heads, as they stand after this edge
