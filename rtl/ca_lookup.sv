@@ -307,6 +307,7 @@ module ca_lookup
     .stage2_forwards       (stage2.valid && stage2.source == SOURCE_SNOOP && stage2.opcode != SNP_INV_ITOE && hit_forwards),
     .fill_priority         (fill_priority),
     .ring_starved          (ring_starved),
+    .fill_starved          (fill_starved),
     .fill_valid            (fill_valid),
     .fill_slot             (fill_slot),
     .fill_line             (fill_line),
@@ -340,6 +341,7 @@ module ca_lookup
     .hom_pending           (hom_pending),
     .drs_pending           (drs_pending),
     .drs_busy              (drs_busy),
+    .fill_room_short       (fill_room_short),
     .hit_beats_ok          (hit_beats_ok),
     .hit_response_ok       (hit_response_ok)
   );
@@ -1422,7 +1424,9 @@ module ca_lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_losses <= '0;
-    end else if (!request_valid || stage1.valid && stage1.source == SOURCE_RING) begin
+    end else if (!request_valid || stage1.valid && stage1.source == SOURCE_RING || head_waits_entry && !miss_entry_free) begin
+      // A head that waits for an entry is not held by snoops, and the
+      // entries may wait for the very snoops that would be held
       ring_losses <= '0;
     end else if (ring_head_waits && stage1.valid && stage1.source == SOURCE_SNOOP && !ring_losses[3]) begin
       ring_losses <= ring_losses + 4'd1;
@@ -1430,6 +1434,24 @@ module ca_lookup
   end
 
   assign ring_starved = ring_losses[3];
+
+  // Ring hits take read-data room at A2 and fills at their start, so a
+  // stream of hits could keep a fill waiting, and with it the entries whose
+  // lines wait in the fill queue. After eight cycles of a fill waiting for
+  // room, ring requests are held until a fill has started.
+  logic       fill_room_short;
+  logic       fill_starved;
+  logic [3:0] fill_waits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fill_issue || !fill_room_short) begin
+      fill_waits <= '0;
+    end else if (!fill_waits[3]) begin
+      fill_waits <= fill_waits + 4'd1;
+    end
+  end
+
+  assign fill_starved = fill_waits[3];
 
   // ==========================================================================
   // A3 to A7

@@ -35,6 +35,7 @@ module ca_lookup_arbiter
   input  logic         stage2_forwards,
   input  logic         fill_priority,
   input  logic         ring_starved,
+  input  logic         fill_starved,
 
   // Fill queue slot next to issue
   input  logic         fill_valid,
@@ -78,6 +79,7 @@ module ca_lookup_arbiter
   output logic [4:0]   hom_pending,
   output logic [4:0]   drs_pending,
   output logic         drs_busy,
+  output logic         fill_room_short,
   output logic         hit_beats_ok,
   output logic         hit_response_ok
 );
@@ -264,6 +266,8 @@ module ca_lookup_arbiter
                     && !set_busy(snoop_line[7:0], stage1, stage2, stage3);
 
   assign fill_reads = fill_opcode != RING_WB;
+
+  assign fill_room_short = fill_valid && !(response_ok && (!fill_reads || beats_ok));
   assign fill_ready = fill_valid && !replay_pending && response_ok && (!fill_reads || (beats_ok && data_ok))
                    && !set_busy(fill_line[7:0], stage1, stage2, stage3);
 
@@ -283,13 +287,13 @@ module ca_lookup_arbiter
       ring_ready = hom_ok && snoop_ok && (ring_read || line_valid && !ring_line_pending)
                 && !set_busy(ring_line[7:0], stage1, stage2, stage3);
     end
-    ring_ready = ring_ready && request_valid && !retry_valid && (ring_replay || !replay_pending);
+    ring_ready = ring_ready && request_valid && !retry_valid && !fill_starved && (ring_replay || !replay_pending);
   end
 
   // A retry place is offered in place of the ring head, so both share one
   // lookup in A1 and A2. A configuration request waits until no ring
   // request is parked, to take effect for every lookup after it.
-  assign retry_ready = retry_valid && !ring_in_flight && hom_ok && snoop_ok && (retry_replay || !replay_pending)
+  assign retry_ready = retry_valid && !ring_in_flight && !fill_starved && hom_ok && snoop_ok && (retry_replay || !replay_pending)
                     && !set_busy(retry_line[7:0], stage1, stage2, stage3);
 
   // ==========================================================================

@@ -225,8 +225,12 @@ module ca_tracker_entry
     // RspCnflt on this pass, so it sets no conflict
     assign snoop_match = match && match_lookup.source == SOURCE_SNOOP && !writeback && !forward_in && !snoop_held;
     // The way stays locked until the entry ends, not only until its fill, so
-    // that the line is not evicted while the entry may still forward it.
-    assign locked_way  = valid && !writeback && lock_set == line[7:0] ? 12'(1) << way : '0;
+    // that the line is not evicted while the entry may still forward it. An
+    // entry that became a writeback on Cmp_FwdInvItoE keeps the lock until
+    // its state update has set the slice's copy to I, or a miss to the set
+    // could choose the line as a modified victim and write it back twice.
+    assign locked_way  = valid && (!writeback || converted && !update_seen) && lock_set == line[7:0]
+                       ? 12'(1) << way : '0;
 
     assign data_flit_opcode  = data_flit[HDR_OPCODE_LSB +: 4];
     assign completion_opcode = completion_header[HDR_OPCODE_LSB +: 4];
