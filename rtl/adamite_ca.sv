@@ -248,6 +248,7 @@ module adamite_ca
   ) u_ring (
     .clk            (clk),
     .rst_n          (ring_rst_n),
+    .scan_en        (scan_en),
     .init_done      (init_done),
     .tracker_idle   (tracker_idle),
     .rs_req_valid   (rs_req_valid),

@@ -10,6 +10,7 @@ module ca_ring_port #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         init_done,
   input  logic         tracker_idle,
 
@@ -137,9 +138,21 @@ module ca_ring_port #(
   assign rs_wdata_ready = initialized && !write_full;
   assign write_transfer = rs_wdata_valid && rs_wdata_ready;
 
-  always_ff @(posedge clk) begin
-    if (write_transfer) begin
-      write_beats[write_slot] <= rs_wdata;
+  // One clock gate per beat slot, so that rs_wdata_valid, which arrives
+  // late from the west edge, drives six gate enables rather than the enables
+  // of 1,536 flip-flops
+  for (genvar slot = 0; slot < WRITE_BEAT_DEPTH; slot++) begin : g_write_slot
+    logic slot_clock;
+
+    ca_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_transfer && write_slot == 3'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      write_beats[slot] <= rs_wdata;
     end
   end
 

@@ -92,6 +92,7 @@ module ca_ring_port_test;
   ) u_ring (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .init_done      (init_done),
     .tracker_idle   (tracker_idle),
     .rs_req_valid   (rs_req_valid),
