@@ -18,7 +18,7 @@ SIGNOFF_OUT := build/signoff
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn scan_swap place ir picture early check-floorplan \
+.PHONY: bench-sweep bench-sweep-cases all synth floorplan pdn scan_swap place ir picture early check-floorplan \
         check-route check-route-cases bench mutants coverage miss-sizes miss-sizes-cases model ci \
         clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -247,6 +247,43 @@ miss-sizes-cases: scripts/miss_sizes.py
 	grep -c 'FAIL' $(SIZES)/cases/missing_row.txt | grep -qx 1
 	grep -q '^40 .* FAIL missed, miss_bandwidth_40 not listed' $(SIZES)/cases/missing_row.txt
 	@echo "miss-sizes-cases: the case missing_row fails on size 40 alone, as it must"
+
+# ----------------------------------------------------------------------------
+# Seed sweep of the random and stress runs, outside CI
+# ----------------------------------------------------------------------------
+# Sign-off runs three random seeds and one stress seed. The sweep builds the
+# testbench once at the shipped size and runs both over many seeds. A run
+# that fails must be listed in signoff/pending as sweep_TEST_SEED.
+SWEEP       = build/sweep
+SWEEP_SEEDS = 200
+SWEEP_JOBS  = 6
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+bench-sweep:
+	rm -rf $(SWEEP)
+	python3 scripts/miss_sizes.py prepare --size 8 --dir $(SWEEP) $(addprefix --model ,$(SIZES_MODELS))
+	$(call run_bench_build,$(SWEEP),$(BENCH_TOP),$(BENCH_TIMESCALE)) \
+	  || { tail -20 $(SWEEP)/build.log $(SWEEP)/compile.log; exit 1; }
+	for test in random stress; do seq 1 $(SWEEP_SEEDS) | sed "s/^/$$test /"; done \
+	  | xargs -P $(SWEEP_JOBS) -L 1 sh -c 'timeout --kill-after=10 $(SIZES_TIMEOUT) \
+	      $(call run_bench,$(SWEEP),+test=$$0 +seed=$$1 +period_ns=$(BENCH_PERIOD)) \
+	      > $(SWEEP)/$$0_$$1.log 2>&1; echo $$? > $(SWEEP)/$$0_$$1.status'
+	python3 scripts/bench_sweep.py --dir $(SWEEP) --pending signoff/pending --seeds $(SWEEP_SEEDS) \
+	  > $(SWEEP)/sweep.txt; status=$$?; cat $(SWEEP)/sweep.txt; exit $$status
+
+# The case's runs must pass with its own pending list and fail on the one
+# failing run when that list lacks its row.
+SWEEP_CASE = tests/cases/bench_sweep
+
+bench-sweep-cases: scripts/bench_sweep.py
+	@mkdir -p $(SWEEP)-cases
+	python3 scripts/bench_sweep.py --dir $(SWEEP_CASE) --pending $(SWEEP_CASE)/pending --seeds 2 \
+	  > $(SWEEP)-cases/listed.txt
+	grep -q '^stress_2 .*missed, listed as sweep_stress_2' $(SWEEP)-cases/listed.txt
+	python3 scripts/bench_sweep.py --dir $(SWEEP_CASE) --pending $(SWEEP_CASE)/pending_missing_row --seeds 2 \
+	  > $(SWEEP)-cases/missing_row.txt; test $$? -eq 1
+	grep -c 'FAIL' $(SWEEP)-cases/missing_row.txt | grep -qx 1
+	@echo "bench-sweep-cases: the case missing_row fails on stress_2 alone, as it must"
 
 # Protocol models, outside CI.
 include model/model.mk
