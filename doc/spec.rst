@@ -481,7 +481,10 @@ lookup in flight is counted by the rules whatever its source.
    for the home's answer to AckCnflt may still forward the line from its
    buffer. If the way were free, the line could be evicted and written back
    meanwhile, and that older writeback could reach memory after the new
-   owner's.
+   owner's. An entry that turns itself into a writeback on Cmp_FwdInvItoE
+   keeps the lock until its state update has written the tag, or a miss to
+   the set could choose the line as a modified victim and write it back a
+   second time.
 7. **Correctable tag error.** The lookup does not act. The corrected words
    of all 12 ways are saved in one register and written in the write slot,
    and the lookup is started again from its source as a replay. One replay
@@ -606,7 +609,15 @@ Snoops win every tie, so a stream of snoops to the ring head's set, or one
 that takes every freed HOM slot, could hold the ring head back for as long
 as it lasted. After eight snoops have started while the ring head waits,
 snoops are held until the ring head has started once. A snoop's replay is
-never held, to avoid a deadlock with rule 7.
+never held, to avoid a deadlock with rule 7. A ring head that waits for an
+entry (rule 4) clears the count, because the entries may wait for the very
+snoops that it would hold.
+
+Fills come before ring requests, but a ring hit takes its read-data room at
+A2 and a fill at its start, so a stream of hits could keep a fill waiting
+for room, and with it the entries whose lines wait in the fill queue. After
+a fill has waited eight cycles for read-data or response room, ring
+requests and retry places are held until a fill has started.
 
 Release 1.0 removed a source's head only when its lookup proceeded at A2,
 so each source had at most one lookup in A1 and A2 and started at most one
