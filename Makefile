@@ -19,7 +19,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export RTL_FILES
 
 .PHONY: all synth floorplan pdn scan_swap place ir picture early check-floorplan \
-        check-route check-route-cases bench mutants coverage miss-sizes miss-sizes-cases model ci \
+        check-route check-route-cases bench extra-bench extra-bench-cases mutants coverage miss-sizes \
+        miss-sizes-cases model ci \
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -204,6 +205,70 @@ coverage:
 	signoff run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # ----------------------------------------------------------------------------
+# Directed cases
+# ----------------------------------------------------------------------------
+# The bench of the configuration's [[extra_bench]] table, built as sign-off
+# builds the testbench and run once for each of its plusargs entries. A run
+# passes on exit 0 with BENCH PASS and no error line.
+EXTRA          = build/extra_bench
+EXTRA_TIMEOUT  = 60
+EXTRA_MODELS   = $(wildcard macros/*.sv) $(wildcard tb/cells/*.sv)
+EXTRA_PERIOD   = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+extra_table    = $(shell python3 -c 'import tomllib; table = tomllib.load(open("$(CONFIG)", "rb"))["extra_bench"][0]; print($(1))')
+EXTRA_TOP       = $(call extra_table,table["top"])
+EXTRA_SOURCES   = $(call extra_table," ".join(table["files"]))
+EXTRA_INC       = $(call extra_table," ".join(table.get("inc") or []))
+EXTRA_TIMESCALE = $(call extra_table,table.get("timescale") or "1ns/1ps")
+EXTRA_RUNS      = $(call extra_table,";".join(table["plusargs"]))
+
+$(EXTRA)/obj/bench: $(RTL_FILES) $(EXTRA_MODELS) $(EXTRA_SOURCES) $(wildcard tests/bench/*.svh) $(CONFIG)
+	rm -rf $(EXTRA) && mkdir -p $(EXTRA)
+	printf '%s\n' $(addprefix +incdir+,$(EXTRA_INC)) $(RTL_FILES) $(EXTRA_MODELS) $(EXTRA_SOURCES) \
+	  > $(EXTRA)/files.f
+	$(call run_bench_build,$(EXTRA),$(EXTRA_TOP),$(EXTRA_TIMESCALE)) \
+	  || { tail -20 $(EXTRA)/build.log $(EXTRA)/compile.log; exit 1; }
+
+# $(call extra_run,PLUSARGS,LOG): the run's exit status
+extra_run = timeout --kill-after=10 $(EXTRA_TIMEOUT) \
+  $(call run_bench,$(EXTRA),$(1) +period_ns=$(EXTRA_PERIOD)) > $(2) 2>&1
+
+extra-bench: $(EXTRA)/obj/bench
+	@test -n "$(EXTRA_RUNS)" || { echo "extra-bench: no runs in $(CONFIG)"; exit 1; }
+	@IFS=';' read -ra runs <<< '$(EXTRA_RUNS)'; failed=0; \
+	for run in "$${runs[@]}"; do \
+	  log=$(EXTRA)/$$(echo "$$run" | tr -d '+' | tr ' =' ',-').log; \
+	  $(call extra_run,$$run,$$log); status=$$?; \
+	  grep '^FIGURE ' $$log; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE '^ERROR|BENCH FAIL' $$log; then \
+	    echo "extra-bench: $$run passed"; \
+	  else \
+	    grep -E '^ERROR|BENCH FAIL|%Error|%Fatal' $$log | head -20; \
+	    echo "extra-bench: $$run FAILED (exit $$status, log $$log)"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Each case gives plusargs on its first line that make one check of the
+# bench wrong, and on its second the text that every error line of the run
+# must hold. The run must fail, on that check alone.
+EXTRA_CASES = $(wildcard tests/cases/extra_bench/*.txt)
+
+extra-bench-cases: $(EXTRA)/obj/bench
+	@test -n "$(EXTRA_CASES)" || { echo "extra-bench-cases: no cases"; exit 1; }
+	@for case in $(EXTRA_CASES); do \
+	  name=$$(basename $$case .txt); log=$(EXTRA)/case_$$name.log; \
+	  plusargs=$$(sed -n 1p $$case); expected=$$(sed -n 2p $$case); \
+	  $(call extra_run,$$plusargs,$$log); status=$$?; \
+	  errors=$$(grep -c '^ERROR' $$log); matching=$$(grep '^ERROR' $$log | grep -cF -- "$$expected"); \
+	  if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && [ $$errors -gt 0 ] && [ $$errors -eq $$matching ]; then \
+	    echo "extra-bench-cases: $$name fails as it must, $$errors errors: $$(grep -m1 '^ERROR' $$log)"; \
+	  else \
+	    echo "extra-bench-cases: $$name did not fail on '$$expected' alone (exit $$status, $$matching of $$errors errors)"; \
+	    grep -E '^ERROR|BENCH' $$log | head -10; exit 1; \
+	  fi; \
+	done
+
+# ----------------------------------------------------------------------------
 # Miss bandwidth across the tracker sizes
 # ----------------------------------------------------------------------------
 # The workload run at each size, built as sign-off builds the testbench. The
@@ -259,7 +324,7 @@ include model/model.mk
 # so a stage that failed is not rebuilt by each check behind it.
 # The scan flush comes after the final stage, so that it can read the
 # final netlist with the chain order of the clock tree stage.
-CI_STEPS = bench: mutants: coverage: miss-sizes: miss-sizes-cases: reset-x: \
+CI_STEPS = bench: extra-bench: extra-bench-cases:extra-bench mutants: coverage: miss-sizes: miss-sizes-cases: reset-x: \
            place: early:place check-floorplan:place \
            stitch:place eqcheck:stitch \
            cts:stitch grt:cts route:grt eco:route final:eco \

@@ -80,6 +80,16 @@ names  = ["lnk_rx_credit[1]"]
 reason = "the block receives no HOM message, so it has no HOM receive slot to free and never returns a HOM credit (interface datasheet, section 6)"
 
 # ----------------------------------------------------------------------------
+# Directed cases beside the testbench, one run each
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top       = "tb_directed"
+files     = ["tb/ca_ref_model.sv", "tb/ca_system_model.sv", "tests/bench/tb_directed.sv"]
+inc       = ["tests/bench"]
+plusargs  = ["+case=v13_two_sets", "+case=b12_rspiwb_behind_hit"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
