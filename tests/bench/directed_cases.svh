@@ -9,6 +9,15 @@
   // Each case starts from its own reset.
   string CASES [] = '{"v13_two_sets", "b12_rspiwb_behind_hit"};
 
+  function automatic bit case_listed(string name);
+    foreach (CASES[index]) begin
+      if (CASES[index] == name) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic run_case(string name);
     longint first_cycle;
     first_cycle = cycle;

@@ -456,7 +456,7 @@ module tb_directed;
       foreach (CASES[index]) begin
         run_case(CASES[index]);
       end
-    end else if (case_name inside {CASES}) begin
+    end else if (case_listed(case_name)) begin
       run_case(case_name);
     end else begin
       ca_error($sformatf("no case named %s", case_name));
