@@ -44,15 +44,26 @@
   // A tag bit, a state bit and a check bit
   int V13_ERROR_BITS [3] = '{5, 33, 38};
 
-  function automatic int way_holding(int set, logic [31:0] tag);
-    logic [63:0] word;
-    for (int way = 0; way < 12; way++) begin
-      word = tag_word(way, set);
-      if (word[31:0] == tag && word[34:32] != 3'd0) begin
+  function automatic int way_holding(logic [63:0] words [12], logic [31:0] tag);
+    foreach (words[way]) begin
+      if (words[way][31:0] == tag && words[way][34:32] != 3'd0) begin
         return way;
       end
     end
     return -1;
+  endfunction
+
+  function automatic int writes_on(int way, int set);
+    int count;
+    count = 0;
+    foreach (directed_probe_pkg::accesses[index]) begin
+      if (int'(directed_probe_pkg::accesses[index].way) == way &&
+          int'(directed_probe_pkg::accesses[index].set) == set &&
+          directed_probe_pkg::accesses[index].write) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   task automatic v13_pair(int offset, int expected_count, int answer_limit,
@@ -64,12 +75,10 @@
     int          error_bits [2];
     logic [39:0] lines [2];
     logic [63:0] saved [2][12];
-    logic [63:0] current;
+    logic [63:0] current [12];
     int          id;
     int          actual;
     int          misses_before;
-    int          deferred_before;
-    int          rewrites_before;
     longint      key;
     string       what;
     index      = offset - V13_FIRST_OFFSET;
@@ -89,27 +98,23 @@
 
     // One flipped bit in each set
     foreach (sets[side]) begin
-      for (int way = 0; way < 12; way++) begin
-        saved[side][way] = tag_word(way, sets[side]);
-      end
-      ways[side] = way_holding(sets[side], lines[side][39:8]);
+      read_tags(sets[side], saved[side]);
+      ways[side] = way_holding(saved[side], lines[side][39:8]);
       if (ways[side] < 0) begin
         ca_error($sformatf("%s: no way of set %0d holds line %h", what, sets[side], lines[side]));
         return;
       end
-      set_tag_word(ways[side], sets[side], saved[side][ways[side]] ^ (64'(1) << error_bits[side]));
+      write_tag(ways[side], sets[side], saved[side][ways[side]] ^ (64'(1) << error_bits[side]));
     end
 
     // Snoop and ring read in flight together
-    deferred_before = deferred_errors;
-    rewrites_before = error_rewrites;
-    misses_before   = system.slice.misses;
-    probe_errors    = 1;
+    misses_before = system.slice.misses;
+    watch_tags(1);
     ring_with_snoop(RING_RD, lines[1], second_peer(), HOM_RD_DATA, lines[0], offset, id, key,
                     actual);
     drain(2000);
-    probe_errors = 0;
-    deferred     = deferred_errors > deferred_before;
+    watch_tags(0);
+    deferred = deferred_on(ways[0], sets[0]) || deferred_on(ways[1], sets[1]);
 
     if (actual != offset) begin
       ca_error($sformatf("%s: snoop placed at P-R = %0d", what, actual));
@@ -144,11 +149,11 @@
 
     // Both words rewritten, and no other word of the two sets changed
     foreach (sets[side]) begin
-      for (int way = 0; way < 12; way++) begin
-        current = tag_word(way, sets[side]);
-        if (current !== saved[side][way]) begin
+      read_tags(sets[side], current);
+      foreach (current[way]) begin
+        if (current[way] !== saved[side][way]) begin
           ca_error($sformatf("%s: set %0d way %0d holds %h, %h before the error%s", what,
-                             sets[side], way, current, saved[side][way],
+                             sets[side], way, current[way], saved[side][way],
                              way == ways[side] ? " (the flipped word)" : ""));
         end
       end
@@ -156,7 +161,8 @@
 
     ca_note($sformatf("%s: bits %0d and %0d of ways %0d and %0d, read %0d cycles, response %0d, TAG_CE_COUNT %0d, %0d rewrites, %0s",
                       what, error_bits[0], error_bits[1], ways[0], ways[1], read_cycles,
-                      response_cycles, count, error_rewrites - rewrites_before,
+                      response_cycles, count,
+                      writes_on(ways[0], sets[0]) + writes_on(ways[1], sets[1]),
                       deferred ? "one error deferred behind the other's replay"
                                : "no error deferred"));
     cfg_write(REG_TAG_CE_COUNT, 0);
@@ -177,6 +183,9 @@
     expected_count = bound_of("tag_ce_per_pair", TAG_CE_PER_PAIR);
     answer_limit   = bound_of("error_answer_limit", ERROR_ANSWER_LIMIT_CYCLES);
     start(2);
+    if (!probes_ready()) begin
+      return;
+    end
 
     // An S line and an E line for each offset, in sets of their own. Lines
     // filled ahead of them move them to way index % 4.

@@ -1,66 +1,71 @@
 // ============================================================================
-// directed_probes.svh  Hierarchical probes into the lookup pipeline
+// directed_probes.svh  Access to the tag macros through their probes
 // ============================================================================
 
-  // Every path into the block is kept here, so that a new lookup pipeline
-  // changes this file and no case.
+  // The probes sit in the macro model, which is the same in the design as
+  // written and in the flattened copy that the mutant check simulates, so
+  // no case names a path inside the block.
+  bind fakeram_256x64 directed_tag_port u_directed_port (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in)
+  );
 
-  // --------------------------------------------------------------------------
-  // Tag macro contents, written and read between edges
-  // --------------------------------------------------------------------------
-  function automatic logic [63:0] tag_word(int way, int set);
-    case (way)
-      0:       return dut.u_lookup.u_tag_0.u_macro.memory[set];
-      1:       return dut.u_lookup.u_tag_1.u_macro.memory[set];
-      2:       return dut.u_lookup.u_tag_2.u_macro.memory[set];
-      3:       return dut.u_lookup.u_tag_3.u_macro.memory[set];
-      4:       return dut.u_lookup.u_tag_4.u_macro.memory[set];
-      5:       return dut.u_lookup.u_tag_5.u_macro.memory[set];
-      6:       return dut.u_lookup.u_tag_6.u_macro.memory[set];
-      7:       return dut.u_lookup.u_tag_7.u_macro.memory[set];
-      8:       return dut.u_lookup.u_tag_8.u_macro.memory[set];
-      9:       return dut.u_lookup.u_tag_9.u_macro.memory[set];
-      10:      return dut.u_lookup.u_tag_10.u_macro.memory[set];
-      11:      return dut.u_lookup.u_tag_11.u_macro.memory[set];
-      default: return 'x;
-    endcase
+  // Each request ends at the next falling edge. Many requests in one time
+  // step exceeded the simulator's limit of passes over the active region in
+  // the flattened design.
+  task automatic tag_request(int way, int set, bit write, logic [63:0] value);
+    directed_probe_pkg::request_way   = way;
+    directed_probe_pkg::request_set   = set;
+    directed_probe_pkg::request_write = write;
+    directed_probe_pkg::request_value = value;
+    directed_probe_pkg::answered      = 0;
+    -> directed_probe_pkg::request;
+    wait (directed_probe_pkg::answered == directed_probe_pkg::ports);
+    cycles(1);
+  endtask
+
+  task automatic read_tags(int set, output logic [63:0] words [12]);
+    tag_request(-1, set, 0, '0);
+    words = directed_probe_pkg::words;
+  endtask
+
+  task automatic write_tag(int way, int set, logic [63:0] value);
+    tag_request(way, set, 1, value);
+  endtask
+
+  // A probe for each of the 12 ways, or the cases cannot run
+  function automatic bit probes_ready();
+    if (directed_probe_pkg::ports != 12 || directed_probe_pkg::ways_found != 12'hfff) begin
+      ca_error($sformatf("%0d tag macro probes found, ways %b, 12 expected",
+                         directed_probe_pkg::ports, directed_probe_pkg::ways_found));
+      return 0;
+    end
+    return 1;
   endfunction
 
-  function automatic void set_tag_word(int way, int set, logic [63:0] value);
-    case (way)
-      0:       dut.u_lookup.u_tag_0.u_macro.memory[set]  = value;
-      1:       dut.u_lookup.u_tag_1.u_macro.memory[set]  = value;
-      2:       dut.u_lookup.u_tag_2.u_macro.memory[set]  = value;
-      3:       dut.u_lookup.u_tag_3.u_macro.memory[set]  = value;
-      4:       dut.u_lookup.u_tag_4.u_macro.memory[set]  = value;
-      5:       dut.u_lookup.u_tag_5.u_macro.memory[set]  = value;
-      6:       dut.u_lookup.u_tag_6.u_macro.memory[set]  = value;
-      7:       dut.u_lookup.u_tag_7.u_macro.memory[set]  = value;
-      8:       dut.u_lookup.u_tag_8.u_macro.memory[set]  = value;
-      9:       dut.u_lookup.u_tag_9.u_macro.memory[set]  = value;
-      10:      dut.u_lookup.u_tag_10.u_macro.memory[set] = value;
-      11:      dut.u_lookup.u_tag_11.u_macro.memory[set] = value;
-      default: ;
-    endcase
+  function automatic void watch_tags(bit on);
+    directed_probe_pkg::watching = on;
+    if (on) begin
+      directed_probe_pkg::accesses.delete();
+    end
   endfunction
 
-  // --------------------------------------------------------------------------
-  // Tag errors at A2
-  // --------------------------------------------------------------------------
-  // A deferred error is one found while another source's replay is pending,
-  // which neither rewrites nor counts. Read at the falling edge, where the
-  // A2 register is settled.
-  bit probe_errors = 0;
-  int deferred_errors = 0;
-  int error_rewrites = 0;
-
-  always @(negedge clk) begin
-    if (probe_errors && rst_n === 1'b1) begin
-      if (dut.u_lookup.tag_error === 1'b1 && dut.u_lookup.error_rewrite !== 1'b1) begin
-        deferred_errors++;
-      end
-      if (dut.u_lookup.error_rewrite === 1'b1) begin
-        error_rewrites++;
+  // A lookup that finds an error rewrites the word in its write slot. One
+  // deferred behind another replay reads the set again before that write,
+  // so two reads ahead of the first write mark the deferral.
+  function automatic bit deferred_on(int way, int set);
+    int reads;
+    reads = 0;
+    foreach (directed_probe_pkg::accesses[index]) begin
+      if (int'(directed_probe_pkg::accesses[index].way) == way &&
+          int'(directed_probe_pkg::accesses[index].set) == set) begin
+        if (directed_probe_pkg::accesses[index].write) begin
+          return reads >= 2;
+        end
+        reads++;
       end
     end
-  end
+    return 0;
+  endfunction
