@@ -56,3 +56,7 @@ bench-2,bench,,,,,,,,,b63473e,"signoff --only lock,design,bench after the snoop-
 coverage-2,bench,,,,,,,,,b63473e,"signoff --only coverage: lines 99.6% (1413 of 1418), branches 99.4% (516 of 519)"
 mutants-2,bench,,,,,,,,,b63473e,"signoff --only mutants: 28 of 30 all, 19 of 20 control, pass; control 106 caught by the latency run; survivors 2, 32, 104"
 gatesim-2,bench,,,,,,,,,b63473e,"signoff --only gatesim on the netlists of make final at 018c822: 24 of 24"
+xbench-1,bench,,,,,,,,,3d4dc15,"signoff --only lock,design,bench,coverage with the directed bench: coverage failed to build it ('inside' on the dynamic array of case names); lock, design and bench passed"
+xbench-2,bench,,,,,,,,,d5f2989,"the same groups: pass; the directed bench still reached the tag macros by paths inside the block, which the flattened design of the mutant check lacks"
+xbench-3,bench,,,,,,,,,800b879,"the same groups: pass; directed V13 TAG_CE_COUNT 2 per pair, 5 of 7 offsets deferred, read 18 and response 16 cycles at worst; B12 RspIWb 7 alone and 8 at P = R; branches 517 of 519"
+xbench-mutants-1,bench,,,,,,,,,800b879,"signoff --only mutants with the directed bench: 28 of 30 all, 19 of 20 control, pass; survivors 2, 32, 104"
