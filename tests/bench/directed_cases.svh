@@ -7,11 +7,11 @@
   // ==========================================================================
   // +case=NAME runs one case, and a run without it runs them all in order.
   // Each case starts from its own reset.
-  string CASES [] = '{"v13_two_sets", "b12_rspiwb_behind_hit"};
+  string case_list [] = '{"v13_two_sets", "b12_rspiwb_behind_hit"};
 
   function automatic bit case_listed(string name);
-    foreach (CASES[index]) begin
-      if (CASES[index] == name) begin
+    foreach (case_list[index]) begin
+      if (case_list[index] == name) begin
         return 1;
       end
     end
@@ -42,7 +42,7 @@
   localparam int V13_LAST_OFFSET  = 3;
 
   // A tag bit, a state bit and a check bit
-  int V13_ERROR_BITS [3] = '{5, 33, 38};
+  localparam int V13_ERROR_BITS [3] = '{5, 33, 38};
 
   function automatic int way_holding(logic [63:0] words [12], logic [31:0] tag);
     foreach (words[way]) begin

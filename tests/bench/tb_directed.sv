@@ -453,8 +453,8 @@ module tb_directed;
     $display("NOTE case %s, seed %0d, period %0d ps", case_name, seed, period_ps);
 
     if (case_name == "all") begin
-      foreach (CASES[index]) begin
-        run_case(CASES[index]);
+      foreach (case_list[index]) begin
+        run_case(case_list[index]);
       end
     end else if (case_listed(case_name)) begin
       run_case(case_name);
