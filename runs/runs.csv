@@ -60,3 +60,4 @@ xbench-1,bench,,,,,,,,,3d4dc15,"signoff --only lock,design,bench,coverage with t
 xbench-2,bench,,,,,,,,,d5f2989,"the same groups: pass; the directed bench still reached the tag macros by paths inside the block, which the flattened design of the mutant check lacks"
 xbench-3,bench,,,,,,,,,800b879,"the same groups: pass; directed V13 TAG_CE_COUNT 2 per pair, 5 of 7 offsets deferred, read 18 and response 16 cycles at worst; B12 RspIWb 7 alone and 8 at P = R; branches 517 of 519"
 xbench-mutants-1,bench,,,,,,,,,800b879,"signoff --only mutants with the directed bench: 28 of 30 all, 19 of 20 control, pass; survivors 2, 32, 104"
+xbench-4,bench,,,,,,,,,997338f,"signoff --only lock,design,bench,coverage after a rename in the directed bench: pass, figures as xbench-3; lines 1413 and branches 517 of 519"

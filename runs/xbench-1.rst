@@ -28,6 +28,8 @@ xbench-1           3d4dc15   ``signoff run --only lock,design,bench,coverage``:
 xbench-2           d5f2989   the same groups: all passed
 xbench-3           800b879   the same groups: all passed
 xbench-mutants-1   800b879   ``signoff run --only mutants``: passed
+xbench-4           997338f   lock, design, bench and coverage again after a
+                             rename in the bench: all passed, same figures
 =================  ========  =====================================================
 
 2. Cases
@@ -56,8 +58,8 @@ within 7 cycles alone and at every offset but P = R, and within 8 at P = R
 at P = R - 2 and R - 1, where the datasheet lifts it behind a snoop that
 reads data. Every snooped line must then miss.
 
-The figures below are those of xbench-3, where both cases passed, and of
-each later run of the bench.
+The table gives the figures of xbench-3, where both cases first passed.
+xbench-4 and xbench-mutants-1 gave the same.
 
 =============================================  =====  =======  ========
 Figure                                         Bound  Design   Run
@@ -88,7 +90,7 @@ P = R - 2 and R - 1, and 7 elsewhere.
 3. Coverage and mutants
 =======================
 
-xbench-3 reached 99.6% of lines (1,413 of 1,418) and 99.6% of branches
+xbench-3 and xbench-4 reached 99.6% of lines (1,413 of 1,418) and 99.6% of branches
 (517 of 519), against 516 of 519 for the testbench alone. The branch added
 is the one in which a lookup finds a tag error while a replay is pending
 (``ca_lookup.sv``, line 824), which no earlier run had reached.
