@@ -67,7 +67,7 @@ Figure                                         Bound  Design   Run
 ``directed_v13_read_cycles``                   100    18       xbench-3
 ``directed_v13_response_cycles``               100    16       xbench-3
 ``directed_v13_lowest_tag_ce_count``           2      2        xbench-3
-``directed_v13_deferred_offsets``              1 min  5 of 7   xbench-3
+``directed_v13_deferred_offsets``              >= 1   5 of 7   xbench-3
 ``directed_b12_rspiwb_alone_cycles``           7      7        xbench-3
 ``directed_b12_rspiwb_behind_hit_cycles``      8      8        xbench-3
 ``directed_b12_rspiwb_other_offsets_cycles``   7      7        xbench-3
@@ -78,8 +78,8 @@ The second error was found while the first replay was pending at P = R - 3
 to R + 1, with the snoop first up to P = R - 1 and the ring read first from
 P = R. At P = R + 2 and R + 3 the two lookups were too far apart. A
 deferred ring read took 16 to 18 cycles to its first beat, and a deferred
-snoop 15 and 16 to its response. The hit beside the SnpInvItoE took 11 and 12 cycles at
-P = R - 2 and R - 1, and 7 elsewhere.
+snoop 15 and 16 to its response. The hit beside the SnpInvItoE took 11 and
+12 cycles at P = R - 2 and R - 1, and 7 elsewhere.
 
 .. code-block:: text
 
@@ -90,8 +90,8 @@ P = R - 2 and R - 1, and 7 elsewhere.
 3. Coverage and mutants
 =======================
 
-xbench-3 and xbench-4 reached 99.6% of lines (1,413 of 1,418) and 99.6% of branches
-(517 of 519), against 516 of 519 for the testbench alone. The branch added
+xbench-3 and xbench-4 reached 99.6% of lines (1,413 of 1,418) and 99.6%
+of branches (517 of 519), against 516 of 519 for the testbench alone. The branch added
 is the one in which a lookup finds a tag error while a replay is pending
 (``ca_lookup.sv``, line 824), which no earlier run had reached.
 xbench-mutants-1 built and passed both cases on the flattened design of the
