@@ -148,8 +148,8 @@ slowdown of section 3 at 16 entries (7,634 against 7,689 cycles):
    ERROR 12283: sustained miss bandwidth ratio 0.936 below 0.94
 
 No snoop failure showed in those runs. The sweep failed four seeds with the
-trial and five without it, all in the reference model's conflict and
-forwarding checks:
+trial and five without it, all but one in the reference model's conflict
+and forwarding checks:
 
 .. code-block:: text
 
@@ -255,10 +255,12 @@ at 2665), which never sends the AckCnflt that the model then waits for:
 
    ERROR 2890: rtid 1 reused while its entry is open: WbMtoI rnid 3 rtid 1 line 000000eb09
 
-Seeds 17 and 122 with the trial are the same sequence on other lines. The
-present bench accepts it, since review row B11 taught the reference model
-this rule. The old bench also reports class A as ``RspCnflt with no miss``,
-with the same 12-cycle slack.
+Seed 17 with the trial is the same sequence on line ``d209`` after a
+Cmp_FwdInvOwn, and its RspCnflt leaves 135 cycles after the entry's release
+at 3646. Seed 122 was not traced. The present bench accepts the
+sequence, since review row B11 taught the reference model this rule. The
+old bench also reports class A as ``RspCnflt with no miss``, with the same
+12-cycle slack.
 
 The earlier trial's RTL and logs were not kept, so its two failing runs
 cannot be matched to one of these. Both fit the recorded symptom of a
