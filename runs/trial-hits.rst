@@ -237,30 +237,35 @@ that snoop RspCnflt.
 -----------------
 
 The old bench rejects a RspCnflt that leaves the block after its entry has
-ended on a Cmp_Fwd message naming the snoop's own request. Stress seed 39
-of trial-hits-3, on the old RTL without the trial, shows it. A SnpData of
-socket 0 (``rtid`` 16) to ``c809`` is sampled at 1690 and waits in the
-snoop queue, since HOM credits are short in that run. It matches entry 2
-in A1 at 1930, and the entry's AckCnflt is sampled at 1932. The home
-answers with Cmp_FwdCode naming that same request, which the block takes
-at 1935. Entry 2 answers, its state update passes A2 at 1947, and it is
-released at 1948 without a second AckCnflt, because its only late snoop
-came from the named request (interface datasheet, section 6.5). The
-RspCnflt leaves at 2233, ahead of the entry's own RspFwdI. The old
-reference model finds no open entry for it, keeps it as a conflict pending
-on the line, and gives it to the next miss to ``c809`` (entry 1, allocated
-at 2665), which never sends the AckCnflt that the model then waits for:
+been released and its transaction identifier given to a new miss (class
+E). Stress seed 39 of trial-hits-3, on the old RTL without the trial, shows
+it. A SnpData of socket 0 (``rtid`` 16) to ``c809`` is sampled at 1690 and
+waits in the snoop queue, since HOM credits are short in that run. It
+matches entry 2 in A1 at 1930, and the entry's AckCnflt is sampled at
+1932. The home answers with Cmp_FwdCode naming that same request, which
+the block takes at 1935. Entry 2 answers, its state update passes A2 at
+1947, and it is released at 1948 without a second AckCnflt, because its
+only late snoop came from the named request (interface datasheet, section
+6.5). The RspCnflt leaves at 2233, ahead of the entry's own RspFwdI. By
+then ``rtid`` 2 belongs to a new open entry, so the reference model's
+search for the released entry gives up. The model keeps the RspCnflt as a
+conflict pending on the line and gives it to the next miss to ``c809``
+(entry 1, allocated at 2665), which never sends the AckCnflt that the
+model then waits for:
 
 .. code-block:: text
 
    ERROR 2890: rtid 1 reused while its entry is open: WbMtoI rnid 3 rtid 1 line 000000eb09
 
 Seed 17 with the trial is the same sequence on line ``d209`` after a
-Cmp_FwdInvOwn, and its RspCnflt leaves 135 cycles after the entry's release
-at 3646. Seed 122 was not traced. The present bench accepts the
-sequence, since review row B11 taught the reference model this rule. The
-old bench also reports class A as ``RspCnflt with no miss``, with the same
-12-cycle slack.
+Cmp_FwdInvOwn. Its RspCnflt leaves at 3781, 135 cycles after the entry's
+release at 3646, when ``rtid`` 0 has been given to a new miss. A print
+added to a copy of the old reference model showed the search giving up in
+both seeds. Seed 122 was not traced. The design answers correctly in both,
+so class E is a fault of the bench. The present reference model keeps the
+same search, so it can fail in the same way, although none of the 1,280
+runs of trial-hits-2 showed it. The old bench also reports class A as
+``RspCnflt with no miss``, with the same 12-cycle slack.
 
 The earlier trial's RTL and logs were not kept, so its two failing runs
 cannot be matched to one of these. Both fit the recorded symptom of a
@@ -338,8 +343,9 @@ The earlier trial was not reproduced as it ran, because its RTL is lost,
 and this rebuild may differ from it. The sequence of trial-hits-4 and the
 monitor ran in a copy of the bench outside the repository, and the locked
 bench has no case of a fill behind a long hit stream. The sweeps use seeds
-beyond those of the sign-off runs, so classes A to D are not in
-``signoff/pending`` or the design review, and none is mended here. The
+beyond those of the sign-off runs, so classes A to E are not in
+``signoff/pending`` or the design review, and none is mended here.
+Classes B, D and E lie in the locked bench. The
 change was not synthesized. It puts the request queue's second entry and
 a select into the path from the arbiter's choice to the tag macros and the
 lock, and the A2 decision into the A1 valid bit.
