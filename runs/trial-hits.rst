@@ -58,9 +58,12 @@ trial-hits-4  a4c29b2, and with   one directed sequence after the ``latency`` ru
               the patch           in a copy of the bench outside the repository
 trial-hits-5  a4c29b2 and patch   the 12 runs with both queues at four, and with
                                   the response queue alone at four
+trial-hits-6  a4c29b2 and patch   the 12 runs, trial-hits-4 and the ``random``,
+                                  ``stress`` and ``conflict`` sweep, with ring
+                                  requests held while a fill waits
 ============  ==================  ====================================================
 
-trial-hits-2 to trial-hits-5 ran the bench binary built with the sign-off
+trial-hits-2 to trial-hits-6 ran the bench binary built with the sign-off
 command's options (``tools/tools.mk``), one simulation thread each and two
 at most at once. The sweep of trial-hits-2 is ``random`` at seeds 1 to 200,
 ``stress`` 1 to 200, ``conflict`` 1 to 100, and ``workload``, ``wbvictim``,
@@ -274,7 +277,22 @@ starting the next ring read at A2. Over the 12 locked runs and the 640 of
 the sweep the trial showed no failure of its own, and its cost is the
 cancelled starts of section 3.
 
-5.3 Other faults found
+5.3 A check of the cause
+------------------------
+
+In trial-hits-6 the trial was changed once more, outside the patch, so that
+no ring request starts while the fill queue holds a fill. The sequence of
+trial-hits-4 then passed. The missed read was answered 39 cycles after its
+request instead of 146, and the snoop was answered RspS from the slice's
+state in 6 cycles.
+Over the 12 runs the longest wait from data and completion to release fell
+to 11 cycles, against 15 for the trial and 180 for the unchanged design,
+and the runs passed with 2.00 cycles per hit and 15,300 cycles for the 900
+misses. The sweep of 500 runs failed only stress seeds 79, 104 and 165,
+each with the message of class B and not traced. The hold was tried only to confirm the cause, and it costs hit
+bandwidth whenever fills wait.
+
+5.4 Other faults found
 ----------------------
 
 Class C is a fault of the RTL against the specification, section 5.3,
@@ -314,7 +332,8 @@ of this record:
    that both count the same lookups, or ring requests are held once a fill
    has waited a bounded number of cycles, as the ring head is protected
    against snoops. With a lookup in every cycle no cycle is otherwise left
-   without a data reader in A1.
+   without a data reader in A1. The crude hold of trial-hits-6 already
+   kept every release within 11 cycles.
 2. The release bound must not depend on fill queue room. Either the fill
    queue has a slot for every entry that can hold data and completion, or
    an entry with data and completion and no conflict counts as a fill for
