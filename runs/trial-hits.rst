@@ -52,8 +52,9 @@ trial-hits-0  a4c29b2             ``signoff run --only lock,design,bench``
 trial-hits-1  a4c29b2 and patch   ``signoff run --only lock,design,bench``
 trial-hits-2  a4c29b2, and with   the bench's runs at more seeds (below)
               the patch
-trial-hits-3  b2f58af, and with   testbench, RTL and run list of b2f58af, which
-              the trial ported    come before review rows B8, B10 and B11
+trial-hits-3  b2f58af, and with   testbench, RTL and run list of b2f58af, from
+              the trial ported    before the corrections of review rows B8, B10
+                                  and B11
 trial-hits-4  a4c29b2, and with   one directed sequence after the ``latency`` run,
               the patch           in a copy of the bench outside the repository
 trial-hits-5  a4c29b2 and patch   the 12 runs with both queues at four, and with
