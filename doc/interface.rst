@@ -422,7 +422,9 @@ class beyond those used.
 
 The block returns one credit on ``lnk_rx_credit[c]`` for each receive slot
 of class c that it frees. After initialization it returns the full depth of
-each buffer, given in the table.
+each buffer, given in the table. A snoop's slot is freed in the cycle in
+which the snoop enters the lookup pipeline, and its credit pulse follows at
+the next edge.
 
 =====  =====  =================================
 Class  Depth  Note
@@ -432,6 +434,12 @@ HOM    0      The block never receives HOM
 NDR    4      One completion a slot
 DRS    6      Two data messages
 =====  =====  =================================
+
+The four SNP credits carry one snoop per cycle only if the partner sends a
+flit in the cycle after the edge at which it samples a credit pulse, which
+makes the credit loop four cycles. A partner that registers the pulse
+before it decides adds a cycle, and then carries four snoops in five
+cycles.
 
 6.5 Requests and completions
 ----------------------------
@@ -591,11 +599,18 @@ bench-1 and bench-2).
 
 A snoop to another set is not held by the ring lookup. One that sends data
 and is sampled at P = R behind a ring hit waits one cycle for the data-out
-area, because data readers start at least two cycles apart. A forwarding
-snoop then takes 7 cycles to its response and 9 to its first data flit,
-within the bounds of section 8.1. A SnpInvItoE that finds M sends WbMtoI before its RspIWb,
-which takes 7 cycles alone and 8 in this case, so that case is contended
-too (run bench-2).
+area, because data readers read the array at least two cycles apart. A
+forwarding snoop then takes 7 cycles to its response and 9 to its first
+data flit, within the bounds of section 8.1. A SnpInvItoE that finds M sends
+WbMtoI before its RspIWb, which takes 7 cycles alone and 8 in this case, so
+that case is contended too.
+
+Snoops to different sets enter the pipeline in consecutive cycles. A snoop
+that forwards, one cycle behind another that forwards, gives way to it and
+is looked up again three cycles later, which adds three cycles to both of
+its latencies. A snoop that can forward and reaches the pipeline while an
+older one forwards waits until that one's data flits have begun. Both cases
+are contended.
 
 A ring ``RD`` hit beside one peer snoop to another set that sends no data
 keeps the bound of section 8.1 at every P. The snoop wins a tie
