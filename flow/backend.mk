@@ -63,7 +63,10 @@ export ECO_PORT_CELLS      = BUFx2_ASAP7_75t_SL 9 19 HB1xp67_ASAP7_75t_L 14 32
 export ECO_SLEW_LIMIT      = 60
 export ECO_BUFFER_SIZES    = BUFx4 BUFx6f BUFx8 BUFx12f
 export ECO_INVERTER_SIZES  = INVx3 INVx4 INVx6 INVx8
-export FILL_CELLS          = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# Fill takes the widest spacer cells first: the kit's decap cells of 22 to 4
+# sites, then its fillers of 2 and 1. Fillers alone made 2.13 million cells.
+FILL_WIDTHS                = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS          = $(foreach cell,$(FILL_WIDTHS),$(foreach vt,$(VT_TAGS),$(cell)_ASAP7_75t_$(vt)))
 export PHYSICAL_ONLY_CELLS = FILLER* TAPCELL* DECAP*
 
 # ============================================================================
