@@ -56,3 +56,4 @@ bench-2,bench,,,,,,,,,b63473e,"signoff --only lock,design,bench after the snoop-
 coverage-2,bench,,,,,,,,,b63473e,"signoff --only coverage: lines 99.6% (1413 of 1418), branches 99.4% (516 of 519)"
 mutants-2,bench,,,,,,,,,b63473e,"signoff --only mutants: 28 of 30 all, 19 of 20 control, pass; control 106 caught by the latency run; survivors 2, 32, 104"
 gatesim-2,bench,,,,,,,,,b63473e,"signoff --only gatesim on the netlists of make final at 018c822: 24 of 24"
+sweep-1,bench,,,,,,,,,4ae6638,"make bench-sweep: 400 runs, 396 passed; stress 30 a design fault (a converted writeback answers a snoop RspIWb before its WbMtoI), stress 35, 64 and 89 faults of the locked reference model; a one-line hold of such snoops tried outside rtl/ gives 396 of 400 with stress 30 left on the model fault"
