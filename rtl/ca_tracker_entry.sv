@@ -520,7 +520,9 @@ module ca_tracker_entry
     // Between a Cmp_Fwd answer and the state update that ends it, a snoop to
     // the line is held like one that meets a fill, so that it is answered
     // from the updated copy and needs no further AckCnflt
-    assign forwarding  = valid && forward_in && !writeback;
+    // An entry turned writeback holds matching snoops until its state
+    // update, which follows its WbMtoI, so that no RspIWb overtakes it
+    assign forwarding  = valid && forward_in && (!writeback || converted && !update_seen);
 
     assign want_update = valid && forward_in && response_done && (message_done || !forward_data) && !fill_pending && !update_seen;
 
