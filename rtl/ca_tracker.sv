@@ -133,6 +133,7 @@ module ca_tracker
   logic [N-1:0] want_response;
   logic [N-1:0] want_message;
   logic [N-1:0] want_copy;
+  logic [N-1:0] copy_near;
   logic [N-1:0] want_update;
   logic [N-1:0] needs_line;
   logic [N-1:0] fill_pending;
@@ -511,6 +512,14 @@ module ca_tracker
   assign start_message = message_waits && !message_held && !drs_busy && 5'(drs_free) >= drs_pending + 5'd3;
   assign start_copy    = !reader_active && !start_message && !message_held && want_copy != '0 && !fill_full;
 
+  // The lower half loads into the fill queue whenever a copy may start,
+  // from registers alone, because the slot's clock gate sits early in the
+  // clock tree. Only a started copy writes the upper half and makes the
+  // slot valid, so a load without a copy leaves a free slot's data.
+  logic copy_may_start;
+
+  assign copy_may_start = !reader_active && !fill_full && copy_near != '0;
+
   // Reader state of the next cycle
   logic         next_active;
   logic         next_message;
@@ -687,7 +696,7 @@ module ca_tracker
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .write_lower   (start_copy),
+    .write_lower   (copy_may_start),
     .write_upper   (reader_active && !reader_message),
     .write_data    (read_bus),
     .write_check   (read_check),
@@ -819,6 +828,7 @@ module ca_tracker
       .want_response      (want_response[entry]),
       .want_message       (want_message[entry]),
       .want_copy          (want_copy[entry]),
+      .copy_near          (copy_near[entry]),
       .want_update        (want_update[entry]),
       .needs_line         (needs_line[entry]),
       .opcode             (opcode[entry]),

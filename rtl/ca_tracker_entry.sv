@@ -62,6 +62,7 @@ module ca_tracker_entry
   output logic         want_response,
   output logic         want_message,
   output logic         want_copy,
+  output logic         copy_near,
   output logic         want_update,
   output logic         needs_line,
   output logic [3:0]   opcode,
@@ -161,6 +162,7 @@ module ca_tracker_entry
     assign want_ack      = 1'b0;
     assign want_response = 1'b0;
     assign want_copy     = 1'b0;
+    assign copy_near     = 1'b0;
     assign want_update   = 1'b0;
     assign needs_line    = 1'b0;
 
@@ -506,6 +508,7 @@ module ca_tracker_entry
     // The copy reads the upper half a cycle after the lower one, so it may
     // start while the upper half is being written
     assign want_copy     = valid && !writeback && !filled && lower_in && (upper_in || write_upper) && completion_in;
+    assign copy_near     = valid && !writeback && !filled && lower_in && completion_in;
     assign needs_line    = valid && opcode == RING_WB && !writeback && !lower_in;
 
     always_comb begin
