@@ -62,5 +62,6 @@ xbench-3,bench,,,,,,,,,800b879,"the same groups: pass; directed V13 TAG_CE_COUNT
 xbench-mutants-1,bench,,,,,,,,,800b879,"signoff --only mutants with the directed bench: 28 of 30 all, 19 of 20 control, pass; survivors 2, 32, 104"
 xbench-4,bench,,,,,,,,,997338f,"signoff --only lock,design,bench,coverage after a rename in the directed bench: pass, figures as xbench-3; lines 1413 and branches 517 of 519"
 sweep-1,bench,,,,,,,,,4ae6638,"make bench-sweep: 400 runs, 396 passed; stress 30 a design fault (a converted writeback answers a snoop RspIWb before its WbMtoI), stress 35, 64 and 89 faults of the locked reference model; a one-line hold of such snoops tried outside rtl/ gives 396 of 400 with stress 30 left on the model fault"
-route-9,final,8.9,0.0,1.4,0,0,94593,,78106,c165b2f,"first layout of the 1.1 pipeline (ring second request, snoop hold slots, eight read beats), 1.0 flow: placed -49.1 ps on the tag address path from the arbiter, -137.6 ps after global route and -152.5 ps routed before the ECO, mostly hold buffers on tracker-to-fill-queue paths; global route 17,525 tracks over on 16,116 gcell edges against route-8's 8,991; 0 router markers; figures from the flow's own reports"
+route-10,final,8.9,0.0,1.4,0,0,94593,,78106,c165b2f,"first layout of the 1.1 pipeline (ring second request, snoop hold slots, eight read beats), 1.0 flow: placed -49.1 ps on the tag address path from the arbiter, -137.6 ps after global route and -152.5 ps routed before the ECO, mostly hold buffers on tracker-to-fill-queue paths; global route 17,525 tracks over on 16,116 gcell edges against route-8's 8,991; 0 router markers; figures from the flow's own reports"
 sweep-2,bench,,,,,,,,,fed6768,"make bench-sweep after the fix of stress 30: 400 runs, 396 passed, 4 listed as testbench faults (stress 30 and 35 class B, 64 class G, 89 class H of sweep-1)"
+route-11,final,-23.9,-335.6,4.7,0,0,,,76897,fed6768,"second 1.1 layout, with the widest-first fill and the row-end strap pairs of G24: placed -116.8 ps, -381.4 ps after global route (data-out correction to the link and ring-stop outputs), -298.7 ps routed before the ECO and -23.9 ps after its five rounds; worst paths the tracker's copy into the fill queue's clock gates (-24 ps), the data-out syndrome, the tag address from the arbiter and input ports; 0 router markers; flow's own reports"
