@@ -622,6 +622,13 @@ requests and retry places are held until a fill has started.
 Release 1.0 removed a source's head only when its lookup proceeded at A2,
 so each source had at most one lookup in A1 and A2 and started at most one
 every three cycles (design review V9). Rules 10 and 11 remove that limit.
+An earlier trial of the second request had failed two testbench runs on a
+snoop answered after its entry's release. Run trial-hits rebuilt it and
+found two causes that give that failure on release 1.0 as well: a stream
+of ring hits could keep a fill waiting, and with it the entries whose lines
+waited in the full fill queue (design review B21), and the reference model
+of that time lost a RspCnflt sent after its entry's release. The hold of
+ring requests behind a waiting fill, above, removes the first.
 
 5.5 Throughput
 --------------
