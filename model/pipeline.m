@@ -11,11 +11,11 @@ const
   HoldCount     : 3;
   PlaceCount    : 2;
   RingBudget    : 3;
-  SnoopBudget   : 3;
+  SnoopBudget   : 4;
   MessageBudget : 3;
   ErrorBudget   : 2;
   RetryDelay    : 3;
-  DrainLimit    : 32;
+  DrainLimit    : 20;
 
   -- Entry EntryCount is the spare, kept for snoop writebacks
   Spare         : EntryCount;
@@ -154,6 +154,7 @@ var
   errorsLeft    : 0..ErrorBudget;
 
   drain         : 0..DrainLimit;
+  progress      : boolean;
   idle          : boolean;
 
 -- ============================================================================
@@ -271,6 +272,7 @@ begin
   endif;
   undefine entries[e];
   entries[e].valid := false;
+  progress := true;
 end;
 
 procedure ClearLookup(var lookup : Lookup);
@@ -602,6 +604,7 @@ begin
     endif;
   endfor;
   answered[id] := true;
+  progress := true;
   undefine snoopRequests[id];
 end;
 
@@ -697,6 +700,7 @@ begin
     endif;
   endfor;
   ringDone[id] := true;
+  progress := true;
   undefine ringRequests[id];
 end;
 
@@ -850,10 +854,12 @@ end;
 -- Run state
 -- ============================================================================
 
+-- A run without ring requests takes one more snoop, so that three snoops
+-- can be held at once.
 function Delivered() : boolean;
 begin
-  return ringArrived + snoopArrived = MessageBudget
-         | (ringArrived = RingBudget & snoopArrived = SnoopBudget);
+  return (ringArrived > 0 & ringArrived + snoopArrived = MessageBudget)
+         | snoopArrived = SnoopBudget | ringArrived = RingBudget;
 end;
 
 function Quiet() : boolean;
@@ -973,6 +979,7 @@ begin
 
   -- A2 to A3
   headLeft := false;
+  cover forall k : HoldId do holds[k].full endforall "three hold slots full";
   if stage2.valid then
     next3 := stage2;
     next3.writes := false;
@@ -1091,6 +1098,7 @@ begin
              "fill overwrites a valid line of another address";
       tags[s][fills[next1.fill].way].address := next1.address;
       tags[s][fills[next1.fill].way].state := fills[next1.fill].state;
+      progress := true;
       next1.tagError := false;
     elsif next1.replay then
       -- The replay compares the words saved by its first pass
@@ -1207,9 +1215,10 @@ begin
   stage2 := next2;
   stage1 := next1;
 
-  -- Once the link has delivered every message, the pipeline must empty
-  -- within a bounded time, which rules out retry and hold loops.
-  if Delivered() & !Quiet()
+  -- Once the link has delivered every message, a snoop must be answered, a
+  -- ring request served, an entry ended or a fill written within a bounded
+  -- time, which rules out retry and hold loops.
+  if Delivered() & !Quiet() & !progress
      & forall e : EntryId do
          !entries[e].valid | (entries[e].kind = Miss & entries[e].update != Empty)
        endforall then
@@ -1218,6 +1227,8 @@ begin
   else
     drain := 0;
   endif;
+
+  progress := false;
 
   -- Checks on a snoop that registers its match at this edge
   if stage2.valid & stage2.source = Snoop & !stage2.tagError then
@@ -1274,7 +1285,8 @@ ruleset tagError : boolean do
 
   ruleset address : Address; kind : RingKind do
     rule "ring request arrives"
-      !Delivered() & ringArrived < RingBudget & (tagError -> ErrorAllowed())
+      !Delivered() & ringArrived + snoopArrived < MessageBudget
+      & (tagError -> ErrorAllowed())
     ==>
       Clock(RingArrives, 0, address, kind, InvOwn, I, tagError);
     endrule;
@@ -1358,6 +1370,7 @@ begin
   undefine saved;
   errorsLeft := ErrorBudget;
   drain := 0;
+  progress := false;
   idle := false;
 end;
 
