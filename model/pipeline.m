@@ -1121,11 +1121,9 @@ begin
       endif;
     endif;
   endif;
-  if !choice.valid | next1.source = Fill then
-    cover stage1.valid & stage1.source = Snoop & stage2.valid & stage2.source = Snoop
-          & stage3.valid & stage3.source = Snoop
-      "snoops in A1, A2 and A3";
-  endif;
+  cover stage1.valid & stage1.source = Snoop & stage2.valid & stage2.source = Snoop
+        & stage3.valid & stage3.source = Snoop
+    "snoops in A1, A2 and A3";
 
   -- External events
   switch event
