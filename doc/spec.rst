@@ -933,9 +933,10 @@ its first pass and ignores the error flags, so a stuck bit cannot make it
 loop. The pipeline model found that saved words go stale if a fill to the
 same set starts between the rewrite and the replay (section 11, Q1). Fills,
 snoops and ring lookups are therefore held back while a replay is pending.
-The model's replay also reads the set again, which the RTL does not do, so
-the RTL relies on that hold alone. Each erroring lookup counts once in
-``TAG_CE_COUNT``, when it rewrites the words.
+The pipeline model of release 1.1 replays from the saved words, as the RTL
+does, and checks that they still equal the tags when the replay starts.
+Each erroring lookup counts once in ``TAG_CE_COUNT``, when it rewrites the
+words.
 
 An uncorrectable tag error invalidates that way and counts in
 ``TAG_UE_COUNT``. A modified line held in the way is lost.
@@ -1349,34 +1350,78 @@ Two Murphi models are checked before the RTL of their units. The message
 model has two requesting slices, one home and one address, with the cores'
 ``RD``, ``RD_OWN`` and ``WB`` requests and clean and modified evictions at
 each slice, and every message that a state does not expect counts as an
-error. The pipeline model steps the lookup pipeline cycle by cycle with its
-tag, tracker and fill queue tables and only the stalls of section 5.3. Both
-check ownership, data, order and freedom from deadlock. ``make model`` runs
-them outside CI, with 4 threads and a limit of 300 seconds each. Each
+error. The pipeline model steps the lookup pipeline of release 1.1 cycle by
+cycle, in which a lookup may start in every cycle from any source. It holds
+the tag and replacement tables, the tracker, the fill queue, the ring
+request queue with its retry places and the snoop queue with its hold
+slots, and has only the stalls and cancellations of section 5.3. Both check
+ownership, data, order and freedom from deadlock. ``make model`` runs them
+outside CI, with 4 threads and a limit of 300 seconds each. Each
 counterexample is written up as a test case for the testbench, and the
-findings are listed in section 11. The results of ``make model`` at
-059b8bf, with 4 threads, are given below.
+findings of release 1.0 are listed in section 11. The results of ``make
+model`` at a289c5b, with 4 threads, are given below. The whole target took
+3 minutes 16 seconds with the compiles.
 
-========  =========================================  ==========  ===========  ====  ==========================
-Model     Size                                       States      Rules fired  Time  Result
-========  =========================================  ==========  ===========  ====  ==========================
-Message   2 slices, 1 home, 1 line, 3 data values    200,979     573,713      5 s   Passes, findings F1 to F8
-Pipeline  2 sets of 1 way, 3 lines, 2 entries,       1,028,142   3,993,380    51 s  Passes, findings Q1 to Q3
-          1 fill slot, 2 ring requests and 2 snoops
-========  =========================================  ==========  ===========  ====  ==========================
+========  =========================================  ==========  ===========  =====  ==========================
+Model     Size                                       States      Rules fired  Time   Result
+========  =========================================  ==========  ===========  =====  ==========================
+Message   2 slices, 1 home, 1 line, 3 data values    200,979     573,713      3 s    Passes, findings F1 to F8
+Pipeline  3 sets of 1 way, 4 lines, 2 entries and    17,362,109  32,563,057   161 s  Passes with the fix of Q4,
+          the spare, 1 fill slot, 3 hold slots, 2                                    findings Q1 to Q4
+          retry places, 3 requests a run (4 snoops
+          without ring requests), 2 tag errors
+========  =========================================  ==========  ===========  =====  ==========================
 
 The message model checks that the line has a single owner, that every copy
 holds the latest written value, that modified data is never lost and that
 every request completes. The pipeline model checks that no tag write is
-lost, that a snoop behind a miss or a modified victim finds its entry, that
-a snoop on a line waiting for its fill is held, that every RspCnflt is
-acknowledged, that no way is allocated twice and that a replay cannot loop.
-It checks progress by its deadlock search and by a bound of 64 cycles in
-which the pipeline must empty once the link has delivered every message,
-because Rumur's liveness pass did not finish on its state space. With 2
-ways per set and 4 lines it explored 6.0 million states without an error
-before a limit of 600 seconds stopped it, so that size is not run by
-``make model``.
+lost, that no replacement read meets a write of its word, that a snoop
+behind a miss or a modified victim finds its entry, that a snoop on a line
+waiting for its fill is held, that every RspCnflt is acknowledged, that no
+way is allocated twice and that a replay cannot loop. For release 1.1 it
+also checks that the snoops in flight and held always have different sets,
+that a snoop that does not proceed finds a free hold slot, that a cancelled
+lookup has no effect, that no snoop or ring request is lost or answered
+twice, and that snoops and ring requests to one line keep their order. It
+checks progress by its deadlock search and by a bound of 20 cycles, within
+which a request must be answered, an entry ended or a fill written once the
+link has delivered every message. It fails if one of the cases that release
+1.1 makes possible is never reached: snoops in A1, A2 and A3 at once, a
+snoop that fails at A2 with younger snoops in flight, the ring's second
+request behind a head that stays, parks, replays or allocates, two snoops
+that need the spare entry in consecutive cycles, and all three hold slots
+full. With two hold slots it fails, so three are needed as well as enough.
+
+The pipeline model found that the rules of release 1.1 can stop the
+pipeline (finding Q4). A ring head that finds a correctable tag error waits
+for its replay, section 5.4 holds the ring head back while a retry place is
+due, and rule 7 holds the place back while the replay is pending. A place
+that falls due between the head's start and its replay therefore waits for
+the replay, and the replay for the place. With the 15-cycle retry delay
+this happens when the head starts 11 to 14 cycles after the place's
+attempt, and snoops stop with the rest. The Adamite-CA protocol models,
+section 5.1, give the trace. The smallest fix lets the head's replay start
+while a retry place is due, and the place then follows the replay, as rule
+7 requires. The model runs with this fix, which rule 7 and section 5.4 do
+not state yet.
+
+Writing the pipeline model required the readings below.
+
+* A lookup's outcome at A2 takes effect at the A3 edge, so the arbiter does
+  not see it in that A2 cycle. The ring source therefore starts the second
+  request before it knows whether the head stays, and a lookup that starts
+  in the A2 cycle of a lookup with a tag error is not held back by its
+  replay.
+* The tracker and retry-place match is registered at A2 from the tables of
+  the A1 cycle, and the decision at A3 uses the free entries and locks of
+  the A2 cycle.
+* A snoop from a hold slot frees the slot when it starts. A held snoop
+  waits only for the fill or state update of its own line.
+* A snoop writeback takes the spare entry only.
+* Ring lookups that proceed and fills write the replacement word from their
+  A3 register, and snoops, state updates and error rewrites leave it.
+* The entry condition of rule 4 applies to the head alone and counts each
+  ring lookup in A1 or A2 as one claim.
 
 The models leave out the following. The testbench's runs cover the reset,
 credits, flit timing and configuration requests, and its ``conflict`` and
@@ -1388,14 +1433,15 @@ credits, flit timing and configuration requests, and its ``conflict`` and
   line's traffic causes for another through shared queues, credits or
   entries are left out, and so are cases that need three requesters, such
   as design review case V1.
-* The pipeline model leaves out ``WB`` requests, snoop kinds other than
-  SnpInvOwn, ``force_ack`` without a conflict, the reservations of rule 8
-  and the data readers of rule 9, uncorrectable errors, the retry places
-  and the bound on snoops ahead of the ring head. It frees a fill queue
-  slot two cycles before the design does, so its snoops are held for less
-  time, and it allows two pending replays where the design keeps one. Its
-  replay reads the set again, where the design compares the words saved by
-  the first pass (section 7.1).
+* The pipeline model leaves out ``WB`` requests, with the write-data queue
+  and the ``WB`` cases of rule 10, snoop kinds other than SnpInvOwn and
+  SnpInvItoE, ``force_ack`` without a conflict, the reservations of rule 8,
+  the data readers of rule 9, the replacement values, uncorrectable errors
+  and the bound on snoops ahead of the ring head. It has one way per set, at
+  most 3 requests in a run (4 snoops in a run without ring requests) and at
+  most 2 tag errors. It offers a retry place 3 cycles after its attempt,
+  where the design waits 15. State updates of other entries beside the
+  replay of a state update need 4 requests and are not reached.
 
 10.3 Latency counting
 ---------------------
