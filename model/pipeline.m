@@ -325,8 +325,8 @@ begin
   return (stage1.valid & stage1.source = Update) | (stage2.valid & stage2.source = Update);
 end;
 
--- Rule 5: a held snoop waits until the fill or state update of its line has
--- written the tag.
+-- A held snoop waits until the fill or state update of its line has written
+-- the tag.
 function SnoopWaits(address : Address) : boolean;
 begin
   return (exists f : FillId do
@@ -346,8 +346,8 @@ begin
   endexists;
 end;
 
--- Rules 1 and 2: the set is free in A1, A2 and A3, and the replacement word
--- of the set is not being written by the lookup in A3.
+-- The set is free in A1, A2 and A3, and the lookup in A3 does not write the
+-- set's replacement word.
 function CanStart(address : Address) : boolean;
 var s : SetIndex;
 begin
@@ -384,8 +384,8 @@ begin
   return waiting;
 end;
 
--- Rule 4: a miss that failed for want of an entry waits until the tracker has
--- more free entries than the ring lookups in A1 and A2 could claim.
+-- A miss that failed for want of an entry waits until the tracker has more
+-- free entries than the ring lookups in A1 and A2 could claim.
 function EntriesForRetry() : boolean;
 var claims : 0..2;
 begin
@@ -947,7 +947,7 @@ begin
   ClearLookup(next2);
   if stage1.valid then
     if stage1.source = Ring & stage1.second then
-      -- Rule 10: the head stayed in the queue, so its second is cancelled
+      -- The head stayed in the queue, so its second is cancelled
       assert stage1.ring = ringHead + 1 & !ringDone[stage1.ring]
         "cancelled request is not queued behind the head";
       cover headReplay "second request behind a head that replays";
@@ -1372,8 +1372,8 @@ begin
   idle := false;
 end;
 
--- Way 0 of each set starts with a line in any state, so that short runs
--- reach victims, hits and snoop writebacks.
+-- Set 0 starts with line 1 in any state, sets 1 and 2 with their line in I
+-- or M, so that short runs reach victims, hits and snoop writebacks.
 ruleset first : TagState; second : TagState; third : TagState do
   startstate "preloaded tags"
     assume (second = I | second = M) & (third = I | third = M);
