@@ -1391,6 +1391,9 @@ snoop that fails at A2 with younger snoops in flight, the ring's second
 request behind a head that stays, parks, replays or allocates, two snoops
 that need the spare entry in consecutive cycles, and all three hold slots
 full. With two hold slots it fails, so three are needed as well as enough.
+With 4 requests in every run it explored 64.1 million states without an
+error before a limit of 600 seconds stopped it, which is not a pass, so
+that size is not run by ``make model``.
 
 The pipeline model found that the rules of release 1.1 can stop the
 pipeline (finding Q4). A ring head that finds a correctable tag error waits
