@@ -85,7 +85,8 @@ reason = "the block receives no HOM message, so it has no HOM receive slot to fr
 [[extra_bench]]
 top       = "tb_directed"
 files     = ["tb/ca_ref_model.sv", "tb/ca_system_model.sv", "tests/bench/directed_probe_pkg.sv",
-             "tests/bench/directed_tag_port.sv", "tests/bench/tb_directed.sv"]
+             "tests/bench/directed_tag_port.sv", "tests/bench/directed_word_port.sv",
+             "tests/bench/tb_directed.sv"]
 inc       = ["tests/bench"]
 plusargs  = ["+case=v13_two_sets", "+case=b12_rspiwb_behind_hit"]
 timescale = "1ns/1ps"

@@ -28,3 +28,35 @@
   // The datasheet gives no latency for a lookup with a tag error. An answer
   // later than this is taken as a replay loop.
   localparam int ERROR_ANSWER_LIMIT_CYCLES   = 100;
+
+  // --------------------------------------------------------------------------
+  // Release of an entry without AckCnflt, interface datasheet section 6.5
+  // --------------------------------------------------------------------------
+  localparam int RELEASE_BOUND_CYCLES        = 12;
+
+  // --------------------------------------------------------------------------
+  // Forwarding snoops, four link flits a line (specification, section 5.5)
+  // --------------------------------------------------------------------------
+  localparam int FORWARD_LINE_CYCLES         = 4;
+  localparam int FORWARD_STREAM_LINES        = 32;
+
+  // --------------------------------------------------------------------------
+  // Pipeline cases of release 1.1, specification section 5.3
+  // --------------------------------------------------------------------------
+  // Reads of a replacement word keep this distance from its writes (rule 1)
+  localparam int PAIR_WORD_GAP_CYCLES        = 1;
+
+  // A ring read or snoop that gives way to a fill reads its set twice
+  localparam int GIVE_WAY_READS              = 2;
+
+  // Placements of each kind of case 1 in which the fill started in the cycle
+  // after the older lookup, or the case is void
+  localparam int FILL_BEHIND_PLACEMENTS      = 1;
+
+  // Trials of the retry place case in which a place fell due during the
+  // head's replay
+  localparam int REPLAY_PLACE_TRIALS         = 1;
+
+  // The bench's own limit for every request and snoop of a case to be
+  // answered once traffic stops, which tells a deadlock from a slow answer
+  localparam int DEADLOCK_LIMIT_CYCLES       = 600;

@@ -7,7 +7,8 @@
   // ==========================================================================
   // +case=NAME runs one case, and a run without it runs them all in order.
   // Each case starts from its own reset.
-  string case_list [] = '{"v13_two_sets", "b12_rspiwb_behind_hit"};
+  string case_list [] = '{"v13_two_sets", "b12_rspiwb_behind_hit", "fill_behind_unresolved",
+                          "paired_set_stall", "forwarding_snoop_stream", "fill_starvation"};
 
   function automatic bit case_listed(string name);
     foreach (case_list[index]) begin
@@ -25,6 +26,10 @@
     case (name)
       "v13_two_sets":          case_v13_two_sets();
       "b12_rspiwb_behind_hit": case_b12_rspiwb_behind_hit();
+      "fill_behind_unresolved": case_fill_behind_unresolved();
+      "paired_set_stall":      case_paired_set_stall();
+      "forwarding_snoop_stream": case_forwarding_snoop_stream();
+      "fill_starvation":       case_fill_starvation();
       default:                 ca_error($sformatf("no case named %s", name));
     endcase
     $display("NOTE case %s took %0d cycles", name, cycle - first_cycle);
@@ -365,3 +370,5 @@
     $display("FIGURE directed_b12_rspiwb_other_offsets_cycles %0d", worst_other);
     $display("FIGURE directed_b12_hit_cycles %0d", worst_hit);
   endtask
+
+  `include "directed_pipeline_cases.svh"

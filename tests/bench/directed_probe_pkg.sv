@@ -20,12 +20,29 @@ package directed_probe_pkg;
 
   // Accesses at the macro pins while watched, in order
   typedef struct packed {
-    logic [3:0] way;
-    logic [7:0] set;
-    logic       write;
+    logic [3:0]  way;
+    logic [7:0]  set;
+    logic        write;
+    int unsigned cycle;
   } access_t;
 
   bit          watching   = 0;
   access_t     accesses [$];
+
+  // Bench cycle, set at every rising edge
+  int unsigned now        = 0;
+
+  // Replacement macro pins while watched, one record a cycle with either
+  // port enabled
+  typedef struct packed {
+    logic        read;
+    logic [6:0]  read_word;
+    logic        write;
+    logic [6:0]  write_word;
+    int unsigned cycle;
+  } word_access_t;
+
+  int          word_ports = 0;
+  word_access_t word_accesses [$];
 
 endpackage

@@ -12,6 +12,14 @@
     .addr_in (addr_in)
   );
 
+  bind fakeregfile_128x64 directed_word_port u_directed_word_port (
+    .rclk     (rclk),
+    .ren_in   (ren_in),
+    .raddr_in (raddr_in),
+    .wen_in   (wen_in),
+    .waddr_in (waddr_in)
+  );
+
   // Each request ends at the next falling edge. Many requests in one time
   // step exceeded the simulator's limit of passes over the active region in
   // the flattened design.
@@ -42,6 +50,11 @@
                          directed_probe_pkg::ports, directed_probe_pkg::ways_found));
       return 0;
     end
+    if (directed_probe_pkg::word_ports != 1) begin
+      ca_error($sformatf("%0d replacement macro probes found, 1 expected",
+                         directed_probe_pkg::word_ports));
+      return 0;
+    end
     return 1;
   endfunction
 
@@ -49,6 +62,7 @@
     directed_probe_pkg::watching = on;
     if (on) begin
       directed_probe_pkg::accesses.delete();
+      directed_probe_pkg::word_accesses.delete();
     end
   endfunction
 
@@ -68,4 +82,20 @@
       end
     end
     return 0;
+  endfunction
+
+  // Cycles at which the set's tag words were read (way 0 stands for the
+  // whole read) or written, from the cycle 'from' on
+  function automatic void tag_cycles(int set, bit write, int from, ref int found [$]);
+    found.delete();
+    foreach (directed_probe_pkg::accesses[index]) begin
+      if (int'(directed_probe_pkg::accesses[index].set) == set &&
+          directed_probe_pkg::accesses[index].write == write &&
+          int'(directed_probe_pkg::accesses[index].cycle) >= from &&
+          (write || directed_probe_pkg::accesses[index].way == 0)) begin
+        if (found.size() == 0 || found[found.size() - 1] != int'(directed_probe_pkg::accesses[index].cycle)) begin
+          found.push_back(int'(directed_probe_pkg::accesses[index].cycle));
+        end
+      end
+    end
   endfunction

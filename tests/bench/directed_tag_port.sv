@@ -43,7 +43,7 @@ module directed_tag_port (
   // Pins read at the falling edge, where they are settled for the next edge
   always @(negedge clk) begin
     if (watching && ce_in === 1'b1 && way >= 0) begin
-      accesses.push_back('{way: 4'(way), set: addr_in, write: we_in === 1'b1});
+      accesses.push_back('{way: 4'(way), set: addr_in, write: we_in === 1'b1, cycle: now});
     end
   end
 

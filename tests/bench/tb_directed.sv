@@ -148,6 +148,7 @@ module tb_directed;
     ca_msg item;
     cycle++;
     ca_now = cycle;
+    directed_probe_pkg::now = int'(cycle);
 
     // Reset, then initialization until the ring stop is ready
     if (rst_n === 1'b0) begin
