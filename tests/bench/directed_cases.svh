@@ -8,7 +8,10 @@
   // +case=NAME runs one case, and a run without it runs them all in order.
   // Each case starts from its own reset.
   string case_list [] = '{"v13_two_sets", "b12_rspiwb_behind_hit", "fill_behind_unresolved",
-                          "paired_set_stall", "forwarding_snoop_stream", "fill_starvation"};
+                          "paired_set_stall", "forwarding_snoop_stream", "fill_starvation", "ring_second_request",
+                          "victims_without_hom_credit", "replay_beside_retry",
+                          "config_response_full", "snoop_hold_slots", "cmp_fwd_late_snoops",
+                          "snoop_after_held_snoops"};
 
   function automatic bit case_listed(string name);
     foreach (case_list[index]) begin
@@ -30,6 +33,13 @@
       "paired_set_stall":      case_paired_set_stall();
       "forwarding_snoop_stream": case_forwarding_snoop_stream();
       "fill_starvation":       case_fill_starvation();
+      "ring_second_request":   case_ring_second_request();
+      "victims_without_hom_credit": case_victims_without_hom_credit();
+      "replay_beside_retry":   case_replay_beside_retry();
+      "config_response_full":  case_config_response_full();
+      "snoop_hold_slots":      case_snoop_hold_slots();
+      "cmp_fwd_late_snoops":   case_cmp_fwd_late_snoops();
+      "snoop_after_held_snoops": case_snoop_after_held_snoops();
       default:                 ca_error($sformatf("no case named %s", name));
     endcase
     $display("NOTE case %s took %0d cycles", name, cycle - first_cycle);

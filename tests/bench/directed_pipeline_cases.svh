@@ -565,3 +565,905 @@
     worst = placed > worst ? placed : worst;
     $display("FIGURE directed_starve_snoop_after_data_cycles %0d", worst);
   endtask
+
+  // ==========================================================================
+  // Ring second request behind the head (rule 10)
+  // ==========================================================================
+  // The queue's second request starts while the head is in A2 and is
+  // cancelled when the head stays. Each part checks that every request is
+  // answered once with the line as the older writes left it, and that
+  // requests behind a head that stays do not overtake it.
+  localparam int SECOND_TRIP = 150;
+
+  // Head RD miss without a free entry, a WB behind it
+  task automatic second_behind_full_tracker(bit same_line);
+    int          ids [$];
+    int          id;
+    int          head;
+    int          write;
+    int          reread;
+    int          snoop_index;
+    int          from;
+    int          reads [$];
+    logic [39:0] waiting;
+    logic [39:0] written;
+    longint      t_request;
+    string       what;
+    what    = $sformatf("second behind a full tracker, %s", same_line ? "same line" : "other line");
+    waiting = line_of(12, same_line ? 111 : 110);
+    written = same_line ? waiting : line_of(13, 110);
+    if (!same_line) begin
+      install(written, ST_E);
+    end
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = SECOND_TRIP;
+    for (int index = 0; index < system.slice.entries; index++) begin
+      ring_op(RING_RD, line_of(14 + index, 110 + same_line), id);
+      ids.push_back(id);
+    end
+    wait_request_sent(line_of(14 + system.slice.entries - 1, 110 + same_line), 400, t_request);
+    sent.delete();
+    watch_tags(1);
+    from = int'(cycle);
+    ring_op(RING_RD, waiting, head);
+    ring_op(RING_WB, written, write);
+    ring_op(RING_RD, written, reread);
+    ids.push_back(head);
+    ids.push_back(write);
+    ids.push_back(reread);
+    wait_all(ids, 2000);
+    drain(3000);
+    watch_tags(0);
+    system.fixed_round_trip = 0;
+
+    // The WB behind was started and cancelled while the head waited
+    snoop_index = sent_find(0, CLS_SNP, SNP_DATA, waiting);
+    tag_cycles(int'(written[7:0]), 0, from, reads);
+    if (!same_line && (reads.size() == 0 || snoop_index < 0 ||
+                       reads[0] >= int'(sent[snoop_index].t_first))) begin
+      ca_error($sformatf("%s: the WB was not started while the head waited for an entry, void", what));
+    end
+
+    // The head's snoop leaves before the WB behind it is answered
+    snoop_index = sent_find(0, CLS_SNP, SNP_DATA, waiting);
+    if (snoop_index < 0 || system.ring.results[write].t_rsp <= sent[snoop_index].t_first) begin
+      ca_error($sformatf("%s: WB answered at %0d, the waiting head's snoop sent at %0d",
+                         what, system.ring.results[write].t_rsp,
+                         snoop_index < 0 ? -1 : sent[snoop_index].t_first));
+    end
+    if (same_line && system.ring.results[head].data === system.ring.results[reread].data) begin
+      ca_error($sformatf("%s: the head read the line as the WB behind it left it", what));
+    end
+    void'(read_whole(reread, written, what));
+  endtask
+
+  // Head WB miss that allocates, a WB behind it, then both lines read back
+  task automatic second_behind_wb_miss(bit second_hits);
+    int          ids [$];
+    int          first;
+    int          second;
+    int          checks [2];
+    int          from;
+    int          reads [$];
+    logic [39:0] lines [2];
+    string       what;
+    what     = $sformatf("WB behind a WB miss, second %s", second_hits ? "hits" : "misses");
+    lines[0] = line_of(24, 120 + second_hits);
+    lines[1] = line_of(25, 120 + second_hits);
+    if (second_hits) begin
+      install(lines[1], ST_E);
+    end
+    drain(2000);
+    watch_tags(1);
+    from = int'(cycle);
+    ring_op(RING_WB, lines[0], first);
+    ring_op(RING_WB, lines[1], second);
+    ids.push_back(first);
+    ids.push_back(second);
+    wait_all(ids, 2000);
+    drain(3000);
+    watch_tags(0);
+    tag_cycles(int'(lines[1][7:0]), 0, from, reads);
+    if (reads.size() < 2) begin
+      ca_error($sformatf("%s: the second WB read its set %0d times, so it was never cancelled, void",
+                         what, reads.size()));
+    end
+    foreach (lines[side]) begin
+      ring_op(RING_RD, lines[side], checks[side]);
+      wait_id(checks[side], 2000);
+      if (read_whole(checks[side], lines[side], what) &&
+          state_of_ring_code(system.ring.results[checks[side]].state) != ST_M) begin
+        ca_error($sformatf("%s: line %h read back in %s, M expected", what, lines[side],
+                           state_name(state_of_ring_code(system.ring.results[checks[side]].state))));
+      end
+    end
+    counter_expect(REG_DATA_CE_COUNT, 0, what);
+    counter_expect(REG_DATA_UE_COUNT, 0, what);
+  endtask
+
+  // Head with a correctable tag error, an RD behind it
+  task automatic second_behind_tag_error(int behind_opcode);
+    int          ids [2];
+    int          from;
+    int          reads [$];
+    logic [39:0] lines [2];
+    string       what;
+    what     = $sformatf("%s behind a head with a tag error", behind_opcode == RING_WB ? "WB" : "RD");
+    lines[0] = line_of(26, 130 + behind_opcode);
+    lines[1] = line_of(27, 130 + behind_opcode);
+    install(lines[0], ST_E);
+    install(lines[1], ST_E);
+    drain(2000);
+    counters_clear(REG_TAG_CE_COUNT, REG_TAG_CE_COUNT);
+    system.slice.registers[REG_TAG_CE_COUNT].known = 0;
+    flip_tag_bit(lines[0], 7, what);
+    watch_tags(1);
+    from = int'(cycle);
+    ring_op(RING_RD, lines[0], ids[0]);
+    ring_op(behind_opcode, lines[1], ids[1]);
+    wait_id(ids[0], 2000);
+    wait_id(ids[1], 2000);
+    drain(2000);
+    watch_tags(0);
+    tag_cycles(int'(lines[1][7:0]), 0, from, reads);
+    if (reads.size() < 2) begin
+      ca_error($sformatf("%s: the second request read its set %0d times, so it was never cancelled, void",
+                         what, reads.size()));
+    end
+    if (read_whole(ids[0], lines[0], what) &&
+        state_of_ring_code(system.ring.results[ids[0]].state) != ST_E) begin
+      ca_error($sformatf("%s: head read in %s, E expected", what,
+                         state_name(state_of_ring_code(system.ring.results[ids[0]].state))));
+    end
+    if (behind_opcode == RING_RD) begin
+      void'(read_whole(ids[1], lines[1], what));
+    end
+    counter_expect(REG_TAG_CE_COUNT, 1, what);
+    cfg_write(REG_TAG_CE_COUNT, 0);
+    system.slice.registers[REG_TAG_CE_COUNT].known = 1;
+    system.slice.registers[REG_TAG_CE_COUNT].value = 0;
+  endtask
+
+  // Head parks in a retry place, the hit behind it proceeds
+  task automatic second_behind_parked_head();
+    int          ids [$];
+    int          miss;
+    int          parked;
+    int          behind;
+    logic [39:0] line;
+    logic [39:0] hit;
+    longint      t_request;
+    string       what;
+    what = "hit behind a parked head";
+    line = line_of(28, 140);
+    hit  = line_of(29, 140);
+    install(hit, ST_E);
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 60;
+    ring_op(RING_RD, line, miss);
+    wait_request_sent(line, 400, t_request);
+    ring_op(RING_RD, line, parked);
+    ring_op(RING_RD, hit, behind);
+    ids.push_back(miss);
+    ids.push_back(parked);
+    ids.push_back(behind);
+    wait_all(ids, 2000);
+    drain(2000);
+    system.fixed_round_trip = 0;
+    if (system.ring.results[behind].t_rsp >= system.ring.results[miss].t_rsp) begin
+      ca_error($sformatf("%s: the hit behind was answered at %0d, after the miss at %0d", what,
+                         system.ring.results[behind].t_rsp, system.ring.results[miss].t_rsp));
+    end
+    if (system.ring.results[parked].t_rsp <= system.ring.results[miss].t_rsp) begin
+      ca_error($sformatf("%s: the parked read was answered at %0d, before the miss to its line at %0d",
+                         what, system.ring.results[parked].t_rsp, system.ring.results[miss].t_rsp));
+    end
+    void'(read_whole(miss, line, what));
+    void'(read_whole(parked, line, what));
+    void'(read_whole(behind, hit, what));
+  endtask
+
+  task automatic case_ring_second_request();
+    start(2);
+    settle_defaults();
+    if (!probes_ready()) begin
+      return;
+    end
+    second_behind_full_tracker(0);
+    second_behind_full_tracker(1);
+    second_behind_wb_miss(0);
+    second_behind_wb_miss(1);
+    second_behind_tag_error(RING_RD);
+    second_behind_tag_error(RING_WB);
+    second_behind_parked_head();
+    settle_defaults();
+  endtask
+
+  // ==========================================================================
+  // Two misses with modified victims, HOM credits withheld (rule 8)
+  // ==========================================================================
+  // The partner grants no HOM credit while the HOM queue holds a number of
+  // snoop responses. A ring head and the second request then both miss on
+  // sets full of M lines, so each needs RdData and WbMtoI on HOM. The
+  // second must count the head's flits in flight, or a flit is lost. Peer
+  // snoops to both victims must be answered RspIWb after their WbMtoI.
+  localparam int VICTIM_HOLD_CYCLES = 60;
+  localparam int VICTIM_MAX_QUEUED  = 6;
+
+  task automatic victims_trial(int queued, output bit started_held);
+    int          ids [2];
+    bit          released;
+    longint      t_start;
+    int          held;
+    int          peer;
+    int          snooper;
+    int          tids [2];
+    int          wbmtoi;
+    int          rspiwb;
+    int          wbidata;
+    int          answered;
+    int          tid;
+    int          sets [2];
+    logic [39:0] victims [2];
+    logic [39:0] misses [2];
+    logic [39:0] absent [$];
+    int          absent_tids [$];
+    int          absent_peers [$];
+    string       what;
+    what = $sformatf("victims without HOM credit, %0d responses queued", queued);
+    sets = '{70 + 2 * queued, 71 + 2 * queued};
+    foreach (sets[side]) begin
+      for (int tag = 0; tag < 12; tag++) begin
+        install(line_of(sets[side], 150 + tag), ST_M);
+      end
+      victims[side] = line_of(sets[side], 150);
+      misses[side]  = line_of(sets[side], 170);
+    end
+    drain(3000);
+
+    // Spend the credits that the block holds, then queue responses
+    system.link.tx_target[CLS_HOM] = 0;
+    cycles(2);
+    held = system.link.tx_avail[CLS_HOM] + system.link.tx_grant_pending[CLS_HOM];
+    peer = first_peer();
+    for (int index = 0; index < held + queued; index++) begin
+      absent.push_back(line_of(90 + index % 8, 200 + 16 * queued + index));
+      absent_peers.push_back(index % 2 == 0 ? first_peer() : second_peer());
+      void'(system.peers[absent_peers[index]].issue(absent[index], HOM_RD_DATA));
+      absent_tids.push_back(peer_tid(absent_peers[index], absent[index]));
+    end
+    cycles(30);
+
+    // Head and second request, then a snoop of each victim once the misses
+    // have sent their snoops. With the HOM queue too full for the head, the
+    // misses start only after the credits return.
+    sent.delete();
+    ring_op(RING_RD, misses[0], ids[0]);
+    ring_op(RING_RD, misses[1], ids[1]);
+    t_start  = cycle;
+    released = 0;
+    for (int waited = 0; waited < DEADLOCK_LIMIT_CYCLES; waited++) begin
+      if (sent_find(0, CLS_SNP, SNP_DATA, misses[0]) >= 0 &&
+          sent_find(0, CLS_SNP, SNP_DATA, misses[1]) >= 0) begin
+        break;
+      end
+      if (!released && cycle - t_start >= VICTIM_HOLD_CYCLES) begin
+        system.link.tx_target[CLS_HOM] = 8;
+        released = 1;
+      end
+      cycles(1);
+    end
+    started_held = !released;
+    snooper = second_peer();
+    foreach (victims[side]) begin
+      void'(system.peers[side == 0 ? snooper : 0].issue(victims[side], HOM_RD_DATA));
+      tids[side] = peer_tid(side == 0 ? snooper : 0, victims[side]);
+    end
+    if (!released) begin
+      cycles(VICTIM_HOLD_CYCLES);
+      system.link.tx_target[CLS_HOM] = 8;
+    end
+    wait_id(ids[0], DEADLOCK_LIMIT_CYCLES);
+    wait_id(ids[1], DEADLOCK_LIMIT_CYCLES);
+    drain(4000);
+
+    // Every queued response sent
+    answered = 0;
+    foreach (absent[index]) begin
+      answered += response_position(absent_peers[index], absent_tids[index], absent[index]) >= 0 ||
+                  response_of(message_key(absent_peers[index], absent_tids[index], absent[index])) >= 0;
+    end
+    if (answered != absent.size()) begin
+      ca_error($sformatf("%s: %0d of %0d snoops of absent lines answered", what, answered,
+                         absent.size()));
+    end
+
+    // WbMtoI, RspIWb, WbIData for each victim
+    foreach (victims[side]) begin
+      wbmtoi  = sent_find(0, CLS_HOM, HOM_WB_MTOI, victims[side]);
+      rspiwb  = response_position(side == 0 ? snooper : 0, tids[side], victims[side]);
+      wbidata = sent_find(0, CLS_DRS, DRS_WB_I_DATA, victims[side]);
+      if (wbmtoi < 0 || rspiwb < 0 || wbidata < 0 || rspiwb < wbmtoi ||
+          sent[rspiwb].opcode != HOM_RSP_IWB) begin
+        ca_error($sformatf("%s: victim %h: WbMtoI at %0d, response %s at %0d, WbIData at %0d; WbMtoI, then RspIWb expected",
+                           what, victims[side], wbmtoi,
+                           rspiwb < 0 ? "none" : hom_name(sent[rspiwb].opcode), rspiwb, wbidata));
+      end
+    end
+    void'(read_whole(ids[0], misses[0], what));
+    void'(read_whole(ids[1], misses[1], what));
+    ca_note($sformatf("%s: %0d credits spent first, misses started %s, answered after %0d and %0d cycles",
+                      what, held, started_held ? "without credits" : "after the credits returned",
+                      system.ring.results[ids[0]].t_rsp - system.ring.results[ids[0]].t_req,
+                      system.ring.results[ids[1]].t_rsp - system.ring.results[ids[1]].t_req));
+  endtask
+
+  task automatic case_victims_without_hom_credit();
+    int held_trials;
+    bit started_held;
+    start(2);
+    settle_defaults();
+    held_trials = 0;
+    for (int queued = 0; queued <= VICTIM_MAX_QUEUED; queued++) begin
+      victims_trial(queued, started_held);
+      held_trials += started_held;
+    end
+
+    // The case is void unless both misses started while credits were held
+    if (held_trials == 0) begin
+      ca_error("victims without HOM credit: in no trial did both misses start while credits were held");
+    end
+    settle_defaults();
+    $display("FIGURE directed_victims_started_without_credit %0d", held_trials);
+  endtask
+
+  // ==========================================================================
+  // Ring head's replay while a retry place falls due (rule 7, section 5.4)
+  // ==========================================================================
+  // A read parks behind a miss to its line and retries at a fixed period. A
+  // ring hit with a flipped tag bit reaches the head at 20 phases, more than
+  // one period. No place may start between the error's decision and the
+  // head's replay, and both must be answered.
+  localparam int RETRY_PHASES = 20;
+
+  task automatic case_replay_beside_retry();
+    int          limit;
+    int          trials_bound;
+    int          ids [3];
+    int          place_reads [$];
+    int          head_reads [$];
+    int          from;
+    int          due_trials;
+    int          error_cycle;
+    int          replay_cycle;
+    int          period;
+    bit          due;
+    logic [39:0] parked;
+    logic [39:0] hit;
+    longint      t_request;
+    string       what;
+    limit        = bound_of("deadlock_limit", DEADLOCK_LIMIT_CYCLES);
+    trials_bound = bound_of("replay_place_trials", REPLAY_PLACE_TRIALS);
+    start(2);
+    settle_defaults();
+    if (!probes_ready()) begin
+      return;
+    end
+    hit = line_of(51, 160);
+    install(hit, ST_E);
+    drain(2000);
+    system.slice.registers[REG_TAG_CE_COUNT].known = 0;
+    due_trials = 0;
+    for (int phase = 0; phase < RETRY_PHASES; phase++) begin
+      what   = $sformatf("replay beside a retry place, phase %0d", phase);
+      parked = line_of(80 + phase, 160);
+      cfg_write(REG_TAG_CE_COUNT, 0);
+      system.slice.registers[REG_TAG_CE_COUNT].known = 0;
+      system.fixed_round_trip = 1;
+      system.slice_round_trip = 120;
+      watch_tags(1);
+      from = int'(cycle);
+      ring_op(RING_RD, parked, ids[0]);
+      wait_request_sent(parked, 400, t_request);
+      ring_op(RING_RD, parked, ids[1]);
+      cycles(20 + phase);
+      flip_tag_bit(hit, 9, what);
+      ring_op(RING_RD, hit, ids[2]);
+      wait_id(ids[2], limit);
+      wait_id(ids[1], limit + 200);
+      drain(2000);
+      watch_tags(0);
+      system.fixed_round_trip = 0;
+
+      // Reads of each set: the place's attempts, the head's error and replay
+      tag_cycles(int'(parked[7:0]), 0, from, place_reads);
+      tag_cycles(int'(hit[7:0]), 0, from, head_reads);
+      if (head_reads.size() < 2) begin
+        ca_error($sformatf("%s: the head read its set %0d times, no replay", what,
+                           head_reads.size()));
+        continue;
+      end
+      error_cycle  = head_reads[0];
+      replay_cycle = head_reads[1];
+      due          = 0;
+      period       = place_reads.size() >= 3 ? place_reads[2] - place_reads[1] : 0;
+      foreach (place_reads[index]) begin
+        if (place_reads[index] > error_cycle + 2 && place_reads[index] < replay_cycle) begin
+          ca_error($sformatf("%s: the retry place started at %0d, between the head's error at %0d and its replay at %0d",
+                             what, place_reads[index], error_cycle, replay_cycle));
+        end
+        if (place_reads[index] + period >= error_cycle &&
+            place_reads[index] + period <= replay_cycle) begin
+          due = 1;
+        end
+      end
+      due_trials += due;
+      void'(read_whole(ids[0], parked, what));
+      void'(read_whole(ids[1], parked, what));
+      if (read_whole(ids[2], hit, what) && state_of_ring_code(system.ring.results[ids[2]].state) != ST_E) begin
+        ca_error($sformatf("%s: the hit answered in another state than E", what));
+      end
+      counter_expect(REG_TAG_CE_COUNT, 1, what);
+      ca_note($sformatf("%s: head error at %0d and replay at %0d, place attempts %0d cycles apart%s",
+                        what, error_cycle - from, replay_cycle - from, period,
+                        due ? ", one due during the replay" : ""));
+    end
+    cfg_write(REG_TAG_CE_COUNT, 0);
+    system.slice.registers[REG_TAG_CE_COUNT].known = 1;
+    system.slice.registers[REG_TAG_CE_COUNT].value = 0;
+    if (due_trials < trials_bound) begin
+      ca_error($sformatf("replay beside a retry place: a place fell due during the replay in %0d trials, %0d needed",
+                         due_trials, trials_bound));
+    end
+    settle_defaults();
+    $display("FIGURE directed_replay_place_due_trials %0d", due_trials);
+  endtask
+
+  // ==========================================================================
+  // Configuration request with the response queue full (rule 12)
+  // ==========================================================================
+  // rs_rsp_ready is held low while ring hits fill the response queue, then a
+  // configuration request and one more hit follow. Every request must be
+  // answered once after ready returns, the configuration value included.
+  task automatic case_config_response_full();
+    int          ids [$];
+    int          id;
+    int          configuration;
+    int          value;
+    logic [39:0] line;
+    string       what;
+    start(2);
+    settle_defaults();
+    for (int tag = 0; tag < 6; tag++) begin
+      install(line_of(52, 170 + tag), ST_E);
+    end
+    drain(2000);
+    for (int hits = 0; hits <= 4; hits++) begin
+      for (int write = 0; write < 2; write++) begin
+        what = $sformatf("configuration %s behind %0d hits", write ? "write" : "read", hits);
+        ids.delete();
+        system.ring.rsp_ready_percent = 0;
+        for (int index = 0; index < hits; index++) begin
+          ring_op(RING_RD, line_of(52, 170 + index), id);
+          ids.push_back(id);
+        end
+        value = 16 * hits + write + 1;
+        configuration = write ? system.ring.request(RING_CFG_WR, 46'(REG_INJECT_SET), 16'(value), '0)
+                              : system.ring.request(RING_CFG_RD, 46'(REG_INJECT_SET), 16'h0, '0);
+        ring_op(RING_RD, line_of(52, 175), id);
+        ids.push_back(id);
+        cycles(60);
+        system.ring.rsp_ready_percent = 100;
+        wait_all(ids, DEADLOCK_LIMIT_CYCLES);
+        wait_id(configuration, DEADLOCK_LIMIT_CYCLES);
+        drain(2000);
+        foreach (ids[index]) begin
+          line = index < hits ? line_of(52, 170 + index) : line_of(52, 175);
+          void'(read_whole(ids[index], line, what));
+        end
+        if (write) begin
+          cfg_read(REG_INJECT_SET, id);
+          if (id != value) begin
+            ca_error($sformatf("%s: INJECT_SET reads %0d after the write of %0d", what, id, value));
+          end
+        end else if (!system.ring.done(configuration) ||
+                     system.ring.results[configuration].cfg_value != 16 * (hits - 1) + 2 &&
+                     hits > 0) begin
+          ca_error($sformatf("%s: CFG_RD of INJECT_SET answered %0d", what,
+                             system.ring.results[configuration].cfg_value));
+        end
+      end
+    end
+    cfg_write(REG_INJECT_SET, 0);
+    settle_defaults();
+  endtask
+
+  // ==========================================================================
+  // Snoop hold slots (rules 5 and 11)
+  // ==========================================================================
+  // rs_rdata_ready is held low and four hits take the read-data beats, so
+  // the fills of the misses behind them wait in the fill queue. Snoops of
+  // those lines are held until their fills are written, and snoops of other
+  // sets in the next cycles go on.
+  localparam int HOLD_WAIT_CYCLES = 40;
+
+  task automatic hold_fills(int count, int tag, output logic [39:0] lines [$], output int ids [$]);
+    int      id;
+    ca_entry entry;
+    bit      all_done;
+    lines.delete();
+    ids.delete();
+    system.ring.rdata_ready_percent = 0;
+    for (int index = 0; index < 4; index++) begin
+      ring_op(RING_RD, line_of(53, hold_tag + index), id);
+      ids.push_back(id);
+    end
+    for (int index = 0; index < count; index++) begin
+      lines.push_back(line_of(54 + index, tag));
+      ring_op(RING_RD, lines[index], id);
+      ids.push_back(id);
+    end
+    for (int waited = 0; waited < 600; waited++) begin
+      all_done = 1;
+      foreach (lines[index]) begin
+        entry = miss_entry(lines[index]);
+        all_done &= entry != null && entry.done;
+      end
+      if (all_done) begin
+        break;
+      end
+      cycles(1);
+    end
+    cycles(16);
+  endtask
+
+  task automatic hold_release(int ids [$]);
+    system.ring.rdata_ready_percent = 100;
+    wait_all(ids, DEADLOCK_LIMIT_CYCLES);
+    drain(3000);
+  endtask
+
+  // Each part starts from its own reset, with lines of its own for its hits,
+  // because the peers keep the copies that earlier parts gave them
+  int hold_tag = 180;
+
+  task automatic hold_start();
+    start(2);
+    settle_defaults();
+    hold_tag += 8;
+    for (int index = 0; index < 6; index++) begin
+      install(line_of(53, hold_tag + index), ST_E);
+    end
+    drain(2000);
+  endtask
+
+  function automatic int third_peer();
+    for (int socket = 0; socket < 4; socket++) begin
+      if (socket != system.node && socket != first_peer() && socket != second_peer()) begin
+        return socket;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic case_snoop_hold_slots();
+    int          ids [$];
+    int          peers [3];
+    int          tids [3];
+    int          first;
+    int          second;
+    int          positions [2];
+    int          spare;
+    int          from;
+    int          entries;
+    int          misses [$];
+    int          id;
+    longint      keys [3];
+    longint      base;
+    longint      t_release;
+    longint      t_request;
+    logic [39:0] lines [$];
+    logic [39:0] others [3];
+    logic [39:0] modified [2];
+    string       what;
+    if (!probes_ready()) begin
+      return;
+    end
+
+    // A held snoop, younger snoops of other sets in the next two cycles
+    what = "held snoop with two younger snoops";
+    hold_start();
+    peers = '{first_peer(), second_peer(), third_peer()};
+    hold_fills(1, 190, lines, ids);
+    base = cycle + 4;
+    for (int index = 0; index < 3; index++) begin
+      others[index]   = index == 0 ? lines[0] : line_of(60 + index, 190);
+      system.snoop_at = base + index;
+      keys[index]     = issue_snoop(peers[index], HOM_RD_DATA, others[index]);
+    end
+    cycles(HOLD_WAIT_CYCLES);
+    if (response_of(keys[0]) >= 0) begin
+      ca_error($sformatf("%s: the snoop of the waiting fill was answered %s before its fill",
+                         what, hom_name(response_of(keys[0]))));
+    end
+    for (int index = 1; index < 3; index++) begin
+      if (response_of(keys[index]) != HOM_RSP_I) begin
+        ca_error($sformatf("%s: younger snoop %0d answered %s while the first was held, RspI expected",
+                           what, index, hom_name(response_of(keys[index]))));
+      end
+    end
+    t_release = cycle;
+    hold_release(ids);
+    if (response_of(keys[0]) < 0 ||
+        system.slice.snoop_time[keys[0]] + system.slice.response_latency[keys[0]] <= t_release) begin
+      ca_error($sformatf("%s: the held snoop was not answered after its fill", what));
+    end
+
+    // Three snoops held at once
+    what = "three held snoops";
+    hold_start();
+    hold_fills(3, 191, lines, ids);
+    base = cycle + 4;
+    for (int index = 0; index < 3; index++) begin
+      system.snoop_at = base + index;
+      keys[index]     = issue_snoop(peers[index], HOM_RD_DATA, lines[index]);
+    end
+    cycles(HOLD_WAIT_CYCLES);
+    for (int index = 0; index < 3; index++) begin
+      if (response_of(keys[index]) >= 0) begin
+        ca_error($sformatf("%s: snoop %0d answered %s before its fill", what, index,
+                           hom_name(response_of(keys[index]))));
+      end
+    end
+    hold_release(ids);
+    for (int index = 0; index < 3; index++) begin
+      if (response_of(keys[index]) < 0) begin
+        ca_error($sformatf("%s: snoop %0d never answered", what, index));
+      end
+    end
+
+    // A replay behind two held snoops: the third snoop finds a flipped bit
+    what = "replay behind held snoops";
+    hold_start();
+    cfg_write(REG_TAG_CE_COUNT, 0);
+    system.slice.registers[REG_TAG_CE_COUNT].known = 0;
+    hold_fills(2, 192, lines, ids);
+    others[2] = line_of(53, hold_tag + 4);
+    flip_tag_bit(others[2], 3, what);
+    watch_tags(1);
+    from = int'(cycle);
+    base = cycle + 4;
+    for (int index = 0; index < 3; index++) begin
+      system.snoop_at = base + index;
+      keys[index]     = issue_snoop(peers[index], HOM_RD_DATA, index < 2 ? lines[index] : others[2]);
+    end
+    cycles(HOLD_WAIT_CYCLES);
+    begin
+      int dbg [$];
+      tag_cycles(53, 0, from, dbg);
+      $display("DEBUG base %0d reads 53 %p", base, dbg);
+      tag_cycles(54, 0, from, dbg);
+      $display("DEBUG reads 54 %p", dbg);
+      tag_cycles(55, 0, from, dbg);
+      $display("DEBUG reads 55 %p", dbg);
+      $display("DEBUG ring outstanding %0d queue %0d; snoops in %0d %0d %0d; accesses %0d", system.ring.outstanding,
+               system.ring.request_queue.size(), system.slice.snoop_time.exists(keys[0]),
+               system.slice.snoop_time.exists(keys[1]), system.slice.snoop_time.exists(keys[2]),
+               directed_probe_pkg::accesses.size());
+    end
+    if (response_of(keys[2]) != HOM_RSP_S) begin
+      ca_error($sformatf("%s: the snoop with the tag error answered %s while two were held, RspS expected",
+                         what, hom_name(response_of(keys[2]))));
+    end
+    hold_release(ids);
+    counter_expect(REG_TAG_CE_COUNT, 1, what);
+    cfg_write(REG_TAG_CE_COUNT, 0);
+    system.slice.registers[REG_TAG_CE_COUNT].known = 1;
+    system.slice.registers[REG_TAG_CE_COUNT].value = 0;
+
+    // Two snoops of one line keep their order
+    what = "two snoops of one held line";
+    hold_start();
+    hold_fills(1, 193, lines, ids);
+    sent.delete();
+    base = cycle + 4;
+    for (int index = 0; index < 2; index++) begin
+      system.snoop_at = base + index;
+      keys[index]     = issue_snoop(peers[index], index == 0 ? HOM_RD_DATA : HOM_RD_INV_OWN, lines[0]);
+      tids[index]     = peer_tid(peers[index], lines[0]);
+    end
+    cycles(HOLD_WAIT_CYCLES);
+    hold_release(ids);
+    for (int index = 0; index < 2; index++) begin
+      positions[index] = response_position(peers[index], tids[index], lines[0]);
+    end
+    if (positions[0] < 0 || positions[1] < 0 || positions[1] < positions[0]) begin
+      ca_error($sformatf("%s: responses at positions %0d and %0d, in the snoops' order expected",
+                         what, positions[0], positions[1]));
+    end
+
+    // Two SnpInvItoE finding M in consecutive cycles, every miss entry held
+    what = "two SnpInvItoE of M lines";
+    hold_start();
+    modified = '{line_of(58, 194), line_of(59, 194)};
+    install(modified[0], ST_M);
+    install(modified[1], ST_M);
+    drain(2000);
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 300;
+    misses.delete();
+    for (int index = 0; index < system.slice.entries; index++) begin
+      ring_op(RING_RD, line_of(150 + index, 194), id);
+      misses.push_back(id);
+    end
+    wait_request_sent(line_of(150 + system.slice.entries - 1, 194), 400, t_request);
+    sent.delete();
+    base = cycle + 4;
+    for (int index = 0; index < 2; index++) begin
+      system.snoop_at = base + index;
+      keys[index]     = issue_snoop(peers[index], HOM_INV_ITOE, modified[index]);
+      tids[index]     = peer_tid(peers[index], modified[index]);
+    end
+    wait_all(misses, 1000);
+    drain(4000);
+    system.fixed_round_trip = 0;
+    entries = system.slice.entries;
+    for (int index = 0; index < 2; index++) begin
+      positions[index] = sent_find(0, CLS_HOM, HOM_WB_MTOI, modified[index]);
+      first  = response_position(peers[index], tids[index], modified[index]);
+      second = sent_find(0, CLS_DRS, DRS_WB_I_DATA, modified[index]);
+      if (positions[index] < 0 || first < positions[index] || second < first ||
+          sent[first].opcode != HOM_RSP_IWB) begin
+        ca_error($sformatf("%s: snoop %0d: WbMtoI at %0d, response at %0d, WbIData at %0d, in that order with RspIWb expected",
+                           what, index, positions[index], first, second));
+      end else if (sent[positions[index]].rtid != entries) begin
+        ca_error($sformatf("%s: snoop %0d wrote back with rtid %0d while misses held entries 0 to %0d",
+                           what, index, sent[positions[index]].rtid, entries - 1));
+      end
+    end
+    spare = sent_find(0, CLS_DRS, DRS_WB_I_DATA, modified[0]);
+    if (positions[1] >= 0 && spare >= 0 && positions[1] < spare) begin
+      ca_error($sformatf("%s: the second WbMtoI at %0d came before the first writeback's WbIData at %0d, with one spare entry",
+                         what, positions[1], spare));
+    end
+    settle_defaults();
+  endtask
+
+  // ==========================================================================
+  // Cmp_Fwd after AckCnflt with late snoops (specification, section 6.2)
+  // ==========================================================================
+  // Every entry holds an RD_OWN miss that installs M. A peer's InvItoE is
+  // ordered behind it, so the entry sends AckCnflt, and the home answers it
+  // 40 cycles late with Cmp_FwdInvItoE, which turns the entry into a
+  // writeback. Snoops that meet the entry in that window are late: from the
+  // named request alone (no further AckCnflt), from a second peer's RdData,
+  // or from two peers' RdInvOwn (AckCnflt again after the writeback's Cmp).
+  // Two late RdData were left out, because the testbench's home then waits
+  // after Cmp_FwdCode for a further answer that no rule asks of the slice.
+  task automatic case_cmp_fwd_late_snoops();
+    int          entries;
+    int          id;
+    int          acks;
+    int          writebacks;
+    int          named;
+    int          late [2];
+    bit          triggered [64];
+    ca_entry     entry;
+    logic [39:0] line;
+    string       what;
+    start(2);
+    settle_defaults();
+    entries = system.slice.entries;
+    named   = first_peer();
+    late    = '{second_peer(), third_peer()};
+    for (int variant = 0; variant < 3; variant++) begin
+      what = $sformatf("Cmp_FwdInvItoE with late snoops from %0d other peers", variant);
+      sent.delete();
+      system.peer_request_lag   = 40;
+      system.ack_answer_lag     = 40;
+      system.forward_answer_lag = 40;
+      for (int index = 0; index < entries; index++) begin
+        line = line_of(160 + index, 200 + variant);
+        ring_op(RING_RD_OWN, line, id);
+        triggered[index] = 0;
+        if (variant == 0) begin
+          system.link.hold_snoops(line);
+        end
+      end
+      cycles(8);
+      for (int index = 0; index < entries; index++) begin
+        void'(system.peers[named].issue(line_of(160 + index, 200 + variant), HOM_INV_ITOE));
+      end
+
+      // Late snoops once each entry has sent AckCnflt
+      for (int waited = 0; waited < 3000; waited++) begin
+        for (int index = 0; index < entries; index++) begin
+          line  = line_of(160 + index, 200 + variant);
+          entry = miss_entry(line);
+          if (!triggered[index] && entry != null && entry.ack_sent) begin
+            triggered[index] = 1;
+            if (variant == 0) begin
+              system.link.release_snoops(line);
+            end
+            for (int other = 0; other < variant; other++) begin
+              void'(system.peers[late[other]].issue(line, variant == 1 ? HOM_RD_DATA : HOM_RD_INV_OWN));
+            end
+          end
+        end
+        if (system.idle() && slice_quiet()) begin
+          break;
+        end
+        cycles(1);
+      end
+      drain(6000);
+      if (!system.idle()) begin
+        system.home.report_open();
+        for (int socket = 0; socket < 4; socket++) begin
+          if (socket != system.node) begin
+            system.peers[socket].report_open();
+          end
+        end
+      end
+      system.peer_request_lag   = 0;
+      system.ack_answer_lag     = 0;
+      system.forward_answer_lag = 0;
+
+      // Each entry wrote its line back, and sent AckCnflt again only after
+      // a snoop of another request than the named one
+      for (int index = 0; index < entries; index++) begin
+        line       = line_of(160 + index, 200 + variant);
+        acks       = 0;
+        writebacks = 0;
+        foreach (sent[position]) begin
+          if (sent[position].cls == CLS_HOM && sent[position].line() == line) begin
+            acks       += sent[position].opcode == HOM_ACK_CNFLT;
+            writebacks += sent[position].opcode == HOM_WB_MTOI;
+          end
+        end
+        if (!triggered[index] || writebacks != 1 || acks != (variant == 0 ? 1 : 2)) begin
+          ca_error($sformatf("%s: entry of line %h sent %0d WbMtoI and %0d AckCnflt, 1 and %0d expected",
+                             what, line, writebacks, acks, variant == 0 ? 1 : 2));
+        end
+      end
+    end
+    settle_defaults();
+  endtask
+
+  // ==========================================================================
+  // Snoop of another set after held snoops have gone (rule 5, section 5.4)
+  // ==========================================================================
+  // Three snoops are held on waiting fills and answered once the fills are
+  // written. The fills of two later misses then wait for read-data room,
+  // and a snoop of a line in another set must be answered meanwhile,
+  // because it waits for no fill.
+  task automatic case_snoop_after_held_snoops();
+    int          ids [$];
+    int          peers [3];
+    longint      keys [3];
+    longint      key;
+    longint      base;
+    logic [39:0] lines [$];
+    string       what;
+    what = "snoop after held snoops";
+    hold_start();
+    peers = '{first_peer(), second_peer(), third_peer()};
+    hold_fills(3, 195, lines, ids);
+    base = cycle + 4;
+    for (int index = 0; index < 3; index++) begin
+      system.snoop_at = base + index;
+      keys[index]     = issue_snoop(peers[index], HOM_RD_DATA, lines[index]);
+    end
+    cycles(HOLD_WAIT_CYCLES);
+    hold_release(ids);
+
+    // Fills held again, and a snoop that waits for none of them
+    hold_fills(2, 196, lines, ids);
+    key = issue_snoop(peers[0], HOM_RD_DATA, line_of(62, 196));
+    cycles(HOLD_WAIT_CYCLES);
+    if (response_of(key) != HOM_RSP_I) begin
+      ca_error($sformatf("%s: snoop of an absent line in another set answered %s while two fills waited for read-data room, RspI expected",
+                         what, hom_name(response_of(key))));
+    end
+    hold_release(ids);
+    settle_defaults();
+  endtask
