@@ -57,6 +57,10 @@
   // head's replay
   localparam int REPLAY_PLACE_TRIALS         = 1;
 
+  // The bench's own limit for the answers behind a full response queue, from
+  // the edge at which rs_rsp_ready returns; the datasheet gives none
+  localparam int RESPONSE_ANSWER_CYCLES      = 40;
+
   // The bench's own limit for every request and snoop of a case to be
   // answered once traffic stops, which tells a deadlock from a slow answer
   localparam int DEADLOCK_LIMIT_CYCLES       = 600;

@@ -458,10 +458,12 @@
   // ==========================================================================
   // Four ring RD misses to sets of their own, then 64 ring RD hits. Each
   // entry must end within the release bound of its data and completion, so
-  // a peer snoop sampled one cycle after the bound must not meet it.
+  // a peer SnpData sampled one cycle after the bound must not meet it and is
+  // answered RspS from the filled E.
   localparam int STARVE_HITS = 64;
 
-  task automatic starve_round(int round, int rdata_percent, int bound, output int worst_answer);
+  task automatic starve_round(int round, int rdata_percent, int bound, int answer,
+                              output int worst_answer);
     int          ids [$];
     int          last_hit;
     int          contended;
@@ -531,10 +533,10 @@
       response = snooped[index] ? response_of(keys[index]) : -1;
       if (!snooped[index] || entry == null) begin
         ca_error($sformatf("%s: miss of line %h not seen or not snooped", what, misses[index]));
-      end else if (response == HOM_RSP_CNFLT || response == HOM_RSP_IWB || response < 0) begin
-        ca_error($sformatf("%s: snoop of line %h sampled %0d cycles after its data and completion answered %s, the entry must have ended within %0d",
+      end else if (response != answer) begin
+        ca_error($sformatf("%s: snoop of line %h sampled %0d cycles after its data and completion answered %s, %s from the filled E expected, the entry must have ended within %0d",
                            what, misses[index], system.slice.snoop_time[keys[index]] - entry.t_done,
-                           hom_name(response), bound));
+                           hom_name(response), hom_name(answer), bound));
       end else begin
         worst_answer = int'(system.slice.snoop_time[keys[index]] - entry.t_done) >
                        worst_answer ? int'(system.slice.snoop_time[keys[index]] - entry.t_done)
@@ -545,9 +547,11 @@
 
   task automatic case_fill_starvation();
     int bound;
+    int answer;
     int placed;
     int worst;
-    bound = bound_of("release", RELEASE_BOUND_CYCLES);
+    bound  = bound_of("release", RELEASE_BOUND_CYCLES);
+    answer = bound_of("starve_answer", HOM_RSP_S);
     start(2);
     settle_defaults();
     for (int set = 200; set < 208; set++) begin
@@ -559,9 +563,9 @@
 
     // Read data taken in every cycle, then on half of them
     worst = 0;
-    starve_round(0, 100, bound, placed);
+    starve_round(0, 100, bound, answer, placed);
     worst = placed > worst ? placed : worst;
-    starve_round(1, 50, bound, placed);
+    starve_round(1, 50, bound, answer, placed);
     worst = placed > worst ? placed : worst;
     $display("FIGURE directed_starve_snoop_after_data_cycles %0d", worst);
   endtask
@@ -718,7 +722,7 @@
     if (behind_opcode == RING_RD) begin
       void'(read_whole(ids[1], lines[1], what));
     end
-    counter_expect(REG_TAG_CE_COUNT, 1, what);
+    counter_expect(REG_TAG_CE_COUNT, bound_of("tag_ce_per_error", 1), what);
     cfg_write(REG_TAG_CE_COUNT, 0);
     system.slice.registers[REG_TAG_CE_COUNT].known = 1;
     system.slice.registers[REG_TAG_CE_COUNT].value = 0;
@@ -910,8 +914,9 @@
     end
 
     // The case is void unless both misses started while credits were held
-    if (held_trials == 0) begin
-      ca_error("victims without HOM credit: in no trial did both misses start while credits were held");
+    if (held_trials < bound_of("victims_held_trials", 1)) begin
+      ca_error($sformatf("victims without HOM credit: both misses started while credits were held in %0d of %0d trials, %0d needed",
+                         held_trials, VICTIM_MAX_QUEUED + 1, bound_of("victims_held_trials", 1)));
     end
     settle_defaults();
     $display("FIGURE directed_victims_started_without_credit %0d", held_trials);
@@ -1030,8 +1035,11 @@
     int          id;
     int          configuration;
     int          value;
+    int          limit;
+    longint      t_ready;
     logic [39:0] line;
     string       what;
+    limit = bound_of("response_answer", RESPONSE_ANSWER_CYCLES);
     start(2);
     settle_defaults();
     for (int tag = 0; tag < 6; tag++) begin
@@ -1054,9 +1062,18 @@
         ids.push_back(id);
         cycles(60);
         system.ring.rsp_ready_percent = 100;
+        t_ready = cycle;
         wait_all(ids, DEADLOCK_LIMIT_CYCLES);
         wait_id(configuration, DEADLOCK_LIMIT_CYCLES);
         drain(2000);
+        ids.push_back(configuration);
+        foreach (ids[index]) begin
+          if (system.ring.done(ids[index]) && system.ring.results[ids[index]].t_rsp - t_ready > limit) begin
+            ca_error($sformatf("%s: request id %0d answered %0d cycles after rs_rsp_ready returned, limit %0d",
+                               what, ids[index], system.ring.results[ids[index]].t_rsp - t_ready, limit));
+          end
+        end
+        void'(ids.pop_back());
         foreach (ids[index]) begin
           line = index < hits ? line_of(52, 170 + index) : line_of(52, 175);
           void'(read_whole(ids[index], line, what));
@@ -1256,7 +1273,7 @@
                          what, hom_name(response_of(keys[2]))));
     end
     hold_release(ids);
-    counter_expect(REG_TAG_CE_COUNT, 1, what);
+    counter_expect(REG_TAG_CE_COUNT, bound_of("tag_ce_per_error", 1), what);
     cfg_write(REG_TAG_CE_COUNT, 0);
     system.slice.registers[REG_TAG_CE_COUNT].known = 1;
     system.slice.registers[REG_TAG_CE_COUNT].value = 0;
@@ -1347,10 +1364,12 @@
     int          writebacks;
     int          named;
     int          late [2];
+    int          late_acks;
     bit          triggered [64];
     ca_entry     entry;
     logic [39:0] line;
     string       what;
+    late_acks = bound_of("late_snoop_acks", 2);
     start(2);
     settle_defaults();
     entries = system.slice.entries;
@@ -1397,6 +1416,11 @@
       end
       drain(6000);
       if (!system.idle()) begin
+        foreach (sent[position]) begin
+          if (miss_entry(sent[position].line()) != null && !miss_entry(sent[position].line()).ended) begin
+            $display("DEBUG sent %0d %s", sent[position].t_first, sent[position].text());
+          end
+        end
         system.home.report_open();
         for (int socket = 0; socket < 4; socket++) begin
           if (socket != system.node) begin
@@ -1420,9 +1444,9 @@
             writebacks += sent[position].opcode == HOM_WB_MTOI;
           end
         end
-        if (!triggered[index] || writebacks != 1 || acks != (variant == 0 ? 1 : 2)) begin
+        if (!triggered[index] || writebacks != 1 || acks != (variant == 0 ? 1 : late_acks)) begin
           ca_error($sformatf("%s: entry of line %h sent %0d WbMtoI and %0d AckCnflt, 1 and %0d expected",
-                             what, line, writebacks, acks, variant == 0 ? 1 : 2));
+                             what, line, writebacks, acks, variant == 0 ? 1 : late_acks));
         end
       end
     end
