@@ -797,6 +797,7 @@
   task automatic victims_trial(int queued, output bit started_held);
     int          ids [2];
     bit          released;
+    bit          held_start;
     longint      t_start;
     int          held;
     int          peer;
@@ -857,7 +858,8 @@
       end
       cycles(1);
     end
-    started_held = !released;
+    held_start   = !released;
+    started_held = held_start;
     snooper = second_peer();
     foreach (victims[side]) begin
       void'(system.peers[side == 0 ? snooper : 0].issue(victims[side], HOM_RD_DATA));
@@ -890,7 +892,7 @@
       // Once the credits have returned first, the writeback can close before
       // the snoop comes, which is then answered from I
       if (wbmtoi < 0 || rspiwb < 0 || wbidata < 0 || rspiwb < wbmtoi ||
-          sent[rspiwb].opcode != HOM_RSP_IWB && (started_held || sent[rspiwb].opcode != HOM_RSP_I)) begin
+          sent[rspiwb].opcode != HOM_RSP_IWB && (held_start || sent[rspiwb].opcode != HOM_RSP_I)) begin
         ca_error($sformatf("%s: victim %h: WbMtoI at %0d, response %s at %0d, WbIData at %0d; WbMtoI, then RspIWb expected",
                            what, victims[side], wbmtoi,
                            rspiwb < 0 ? "none" : hom_name(sent[rspiwb].opcode), rspiwb, wbidata));
@@ -899,7 +901,7 @@
     void'(read_whole(ids[0], misses[0], what));
     void'(read_whole(ids[1], misses[1], what));
     ca_note($sformatf("%s: %0d credits spent first, misses started %s, answered after %0d and %0d cycles",
-                      what, held, started_held ? "without credits" : "after the credits returned",
+                      what, held, held_start ? "without credits" : "after the credits returned",
                       system.ring.results[ids[0]].t_rsp - system.ring.results[ids[0]].t_req,
                       system.ring.results[ids[1]].t_rsp - system.ring.results[ids[1]].t_req));
   endtask
