@@ -23,6 +23,11 @@
     end
   endtask
 
+  // String literals of different lengths in a conditional come out padded
+  function automatic string either(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
   function automatic int peer_tid(int peer, logic [39:0] line);
     return system.peers[peer].busy.exists(line) ? system.peers[peer].busy[line] : -1;
   endfunction
@@ -71,7 +76,7 @@
       ca_error($sformatf("%s: read of line %h returned %h.., latest %h..%s", what, line,
                          system.ring.results[id].data[511:448],
                          system.golden.current(line)[511:448],
-                         system.ring.results[id].poison ? " with poison" : ""));
+                         either(system.ring.results[id].poison, " with poison", "")));
       return 0;
     end
     return 1;
@@ -161,7 +166,7 @@
     longint      t_request;
     longint      key;
     string       what;
-    what = $sformatf("fill behind %s, placement %0d", kind == 0 ? "a ring hit" : "a snoop",
+    what = $sformatf("fill behind %s, placement %0d", either(kind == 0, "a ring hit", "a snoop"),
                      place);
     peer = second_peer();
     watch_tags(1);
@@ -260,12 +265,12 @@
           placements[kind]++;
           if (older_reads < reads_bound) begin
             ca_error($sformatf("fill behind %s at placement %0d: the older lookup read its set %0d times, %0d expected as it gives way",
-                               kind == 0 ? "a ring hit" : "a snoop", offset, older_reads,
+                               either(kind == 0, "a ring hit", "a snoop"), offset, older_reads,
                                reads_bound));
           end
         end
         ca_note($sformatf("fill behind %s at placement %0d: fill starts at %0d, older lookup at %0d, %0d reads of its set",
-                          kind == 0 ? "a ring hit" : "a snoop", offset, fill_start, older_start,
+                          either(kind == 0, "a ring hit", "a snoop"), offset, fill_start, older_start,
                           older_reads));
         trial++;
       end
@@ -273,7 +278,7 @@
     foreach (placements[kind]) begin
       if (placements[kind] < placements_bound) begin
         ca_error($sformatf("fill behind %s: %0d placements started the fill in the next cycle, %0d needed",
-                           kind == 0 ? "a ring hit" : "a snoop", placements[kind],
+                           either(kind == 0, "a ring hit", "a snoop"), placements[kind],
                            placements_bound));
       end
     end
@@ -593,7 +598,7 @@
     logic [39:0] written;
     longint      t_request;
     string       what;
-    what    = $sformatf("second behind a full tracker, %s", same_line ? "same line" : "other line");
+    what    = $sformatf("second behind a full tracker, %s", either(same_line, "same line", "other line"));
     waiting = line_of(12, same_line ? 111 : 110);
     written = same_line ? waiting : line_of(13, 110);
     if (!same_line) begin
@@ -651,7 +656,7 @@
     int          reads [$];
     logic [39:0] lines [2];
     string       what;
-    what     = $sformatf("WB behind a WB miss, second %s", second_hits ? "hits" : "misses");
+    what     = $sformatf("WB behind a WB miss, second %s", either(second_hits, "hits", "misses"));
     lines[0] = line_of(24, 120 + second_hits);
     lines[1] = line_of(25, 120 + second_hits);
     if (second_hits) begin
@@ -692,7 +697,7 @@
     int          reads [$];
     logic [39:0] lines [2];
     string       what;
-    what     = $sformatf("%s behind a head with a tag error", behind_opcode == RING_WB ? "WB" : "RD");
+    what     = $sformatf("%s behind a head with a tag error", either(behind_opcode == RING_WB, "WB", "RD"));
     lines[0] = line_of(26, 130 + behind_opcode);
     lines[1] = line_of(27, 130 + behind_opcode);
     install(lines[0], ST_E);
@@ -901,7 +906,7 @@
     void'(read_whole(ids[0], misses[0], what));
     void'(read_whole(ids[1], misses[1], what));
     ca_note($sformatf("%s: %0d credits spent first, misses started %s, answered after %0d and %0d cycles",
-                      what, held, held_start ? "without credits" : "after the credits returned",
+                      what, held, either(held_start, "without credits", "after the credits returned"),
                       system.ring.results[ids[0]].t_rsp - system.ring.results[ids[0]].t_req,
                       system.ring.results[ids[1]].t_rsp - system.ring.results[ids[1]].t_req));
   endtask
@@ -1015,7 +1020,7 @@
       counter_expect(REG_TAG_CE_COUNT, 1, what);
       ca_note($sformatf("%s: head error at %0d and replay at %0d, place attempts %0d cycles apart%s",
                         what, error_cycle - from, replay_cycle - from, period,
-                        due ? ", one due during the replay" : ""));
+                        either(due, ", one due during the replay", "")));
     end
     cfg_write(REG_TAG_CE_COUNT, 0);
     system.slice.registers[REG_TAG_CE_COUNT].known = 1;
@@ -1052,7 +1057,7 @@
     drain(2000);
     for (int hits = 0; hits <= 4; hits++) begin
       for (int write = 0; write < 2; write++) begin
-        what = $sformatf("configuration %s behind %0d hits", write ? "write" : "read", hits);
+        what = $sformatf("configuration %s behind %0d hits", either(write, "write", "read"), hits);
         ids.delete();
         system.ring.rsp_ready_percent = 0;
         for (int index = 0; index < hits; index++) begin
