@@ -1191,13 +1191,12 @@
     logic [39:0] others [3];
     logic [39:0] modified [2];
     string       what;
-    if (!probes_ready()) begin
-      return;
-    end
-
     // A held snoop, younger snoops of other sets in the next two cycles
     what = "held snoop with two younger snoops";
     hold_start();
+    if (!probes_ready()) begin
+      return;
+    end
     peers = '{first_peer(), second_peer(), third_peer()};
     hold_fills(1, 190, lines, ids);
     base = cycle + 4;
