@@ -61,3 +61,6 @@ xbench-2,bench,,,,,,,,,d5f2989,"the same groups: pass; the directed bench still 
 xbench-3,bench,,,,,,,,,800b879,"the same groups: pass; directed V13 TAG_CE_COUNT 2 per pair, 5 of 7 offsets deferred, read 18 and response 16 cycles at worst; B12 RspIWb 7 alone and 8 at P = R; branches 517 of 519"
 xbench-mutants-1,bench,,,,,,,,,800b879,"signoff --only mutants with the directed bench: 28 of 30 all, 19 of 20 control, pass; survivors 2, 32, 104"
 xbench-4,bench,,,,,,,,,997338f,"signoff --only lock,design,bench,coverage after a rename in the directed bench: pass, figures as xbench-3; lines 1413 and branches 517 of 519"
+xbench2-mutants-0,bench,,,,,,,,,118fc10,"signoff --only lock,design,bench,mutants before the release 1.1 directed cases: pass; 26 of 30 all and 16 of 20 control; survivors 0, 4, 17, 23 and control 92, 104, 107, 109"
+xbench2-1,bench,,,,,,,,,2c30876,"signoff --only lock,design,bench,coverage,mutants with 10 new directed cases: coverage failed (snoop_hold_slots looked for the macro probes at time 0 and found none); lock, design, bench and mutants passed"
+xbench2-2,bench,,,,,,,,,a35a8bc,"the same groups: pass; lines 1512 and branches 556 of 1519 and 559; 26 of 30 all, 17 of 20 control, mutant 92 caught by the forwarding snoop stream (5.00 against 4 cycles a line); snoop_after_held_snoops fails on the design and is not in the run table"
