@@ -162,7 +162,7 @@ simulators:
 .. code-block:: text
 
    ERROR 790: snoop after held snoops: snoop of an absent line in another set answered
-   HOM-1 while two fills waited for read-data room, RspI expected
+   nothing while two fills waited for read-data room, RspI expected
 
 The specification, section 5.3, rule 5, gives the fill queue priority over
 snoops until the fill that a held snoop waits for has written its tag, and

@@ -1478,7 +1478,7 @@
     cycles(HOLD_WAIT_CYCLES);
     if (response_of(key) != HOM_RSP_I) begin
       ca_error($sformatf("%s: snoop of an absent line in another set answered %s while two fills waited for read-data room, RspI expected",
-                         what, hom_name(response_of(key))));
+                         what, either(response_of(key) < 0, "nothing", hom_name(response_of(key)))));
     end
     hold_release(ids);
     settle_defaults();
