@@ -15,7 +15,7 @@ release 1.1 added to the lookup pipeline (specification, sections 5.3 to
 in the configuration's ``[[extra_bench]]`` table beside the two cases of
 run xbench-1. The eleventh, ``snoop_after_held_snoops``, fails on the
 design (section 4) and is left out of the table, so ``+case=`` must name
-it. The table gives the sign-off runs of this record, each with an output
+it. A run without ``+case`` runs every case, this one included, and fails. The table gives the sign-off runs of this record, each with an output
 folder of its own and at two jobs.
 
 ==================  ========  ==========================================================
