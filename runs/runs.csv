@@ -65,3 +65,6 @@ sweep-1,bench,,,,,,,,,4ae6638,"make bench-sweep: 400 runs, 396 passed; stress 30
 route-10,final,8.9,0.0,1.4,0,0,94593,,78106,c165b2f,"first layout of the 1.1 pipeline (ring second request, snoop hold slots, eight read beats), 1.0 flow: placed -49.1 ps on the tag address path from the arbiter, -137.6 ps after global route and -152.5 ps routed before the ECO, mostly hold buffers on tracker-to-fill-queue paths; global route 17,525 tracks over on 16,116 gcell edges against route-8's 8,991; 0 router markers; figures from the flow's own reports"
 sweep-2,bench,,,,,,,,,fed6768,"make bench-sweep after the fix of stress 30: 400 runs, 396 passed, 4 listed as testbench faults (stress 30 and 35 class B, 64 class G, 89 class H of sweep-1)"
 route-11,final,-23.9,-335.6,4.7,0,0,,,76897,fed6768,"second 1.1 layout, with the widest-first fill and the row-end strap pairs of G24: placed -116.8 ps, -381.4 ps after global route (data-out correction to the link and ring-stop outputs), -298.7 ps routed before the ECO and -23.9 ps after its five rounds; worst paths the tracker's copy into the fill queue's clock gates (-24 ps), the data-out syndrome, the tag address from the arbiter and input ports; 0 router markers; flow's own reports"
+xbench2-mutants-0,bench,,,,,,,,,118fc10,"signoff --only lock,design,bench,mutants before the release 1.1 directed cases: pass; 26 of 30 all and 16 of 20 control; survivors 0, 4, 17, 23 and control 92, 104, 107, 109"
+xbench2-1,bench,,,,,,,,,2c30876,"signoff --only lock,design,bench,coverage,mutants with 10 new directed cases: coverage failed (snoop_hold_slots looked for the macro probes at time 0 and found none); lock, design, bench and mutants passed"
+xbench2-2,bench,,,,,,,,,a35a8bc,"the same groups: pass; lines 1512 and branches 556 of 1519 and 559; 26 of 30 all, 17 of 20 control, mutant 92 caught by the forwarding snoop stream (5.00 against 4 cycles a line); snoop_after_held_snoops fails on the design and is not in the run table"
