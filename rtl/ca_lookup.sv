@@ -1270,9 +1270,10 @@ module ca_lookup
         update_replay <= error_rewrite;
       end
 
+      // Fills go first only while a snoop that waits for one is held
       if (hold_snoop) begin
         fill_priority <= 1'b1;
-      end else if (fill_retire) begin
+      end else if (fill_retire || !hold_any) begin
         fill_priority <= 1'b0;
       end
     end
