@@ -68,3 +68,4 @@ route-11,final,-23.9,-335.6,4.7,0,0,,,76897,fed6768,"second 1.1 layout, with the
 xbench2-mutants-0,bench,,,,,,,,,118fc10,"signoff --only lock,design,bench,mutants before the release 1.1 directed cases: pass; 26 of 30 all and 16 of 20 control; survivors 0, 4, 17, 23 and control 92, 104, 107, 109"
 xbench2-1,bench,,,,,,,,,2c30876,"signoff --only lock,design,bench,coverage,mutants with 10 new directed cases: coverage failed (snoop_hold_slots looked for the macro probes at time 0 and found none); lock, design, bench and mutants passed"
 xbench2-2,bench,,,,,,,,,a35a8bc,"the same groups: pass; lines 1512 and branches 556 of 1519 and 559; 26 of 30 all, 17 of 20 control, mutant 92 caught by the forwarding snoop stream (5.00 against 4 cycles a line); snoop_after_held_snoops fails on the design and is not in the run table"
+sweep-3,bench,,,,,,,,,5ab372f,"make bench-sweep after the fill priority fix: 400 runs, 398 passed, 2 listed as testbench faults (stress 30 class B, stress 64 class G of sweep-1); stress 35 and 89 now pass and their rows are gone"
