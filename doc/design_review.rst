@@ -344,14 +344,15 @@ were already handled by the design, and three are open.
        ring request could start. The target of 0.94 x ``TRACKER_ENTRIES``
        / 128 exceeds 0.25 lines per cycle above 34 entries.
      - medium
-     - Open, and worse than derived. In a stream of misses the fill of an
-       earlier miss also takes the cycle after the write slot, ahead of the
-       ring head, so misses start one every five cycles (0.200 lines per
-       cycle), and the target cannot be met above 27 entries. Sizes above
-       27 are not supported, and the default of 8 is far below the bound.
-     - ``make miss-sizes`` (run sizes-1): ratio 0.945 at 8, 0.946 at 16,
-       0.800 at 32 and 0.640 at 40 entries. The two misses are listed in
-       ``signoff/pending``. Specification, section 6.5.
+     - Fixed in release 1.1. In release 1.0 the fill of an earlier miss
+       also took the cycle after the write slot, so misses started one
+       every five cycles (0.200 lines per cycle) and the target held up to
+       27 entries only. With the ring's second request, three slots per
+       miss and eight read-data beats, misses start at up to 0.333 per
+       cycle (specification, sections 5.5 and 5.6).
+     - ``make miss-sizes``: 0.945, 0.940, 0.949 and 0.941 at 8, 16, 32 and
+       40 entries (run sizes-2), against 0.945, 0.946, 0.800 and 0.640 in
+       release 1.0 (run sizes-1).
    * - V8
      - A ring read to a line with a miss in flight waits at the head of the
        ring queue for the whole miss, and every hit behind it waits too.
@@ -368,14 +369,15 @@ were already handled by the design, and three are open.
        (93 cycles for 32 hits), where the read-data channel carries one
        line every 2 cycles (66 cycles).
      - medium
-     - Open. A source has at most one lookup in A1 and A2. A trial that
-       started the next ring read at A2 reached 2 cycles per hit only with
-       read-data and response queues of six, and two testbench runs then
-       failed, so it was not kept. The specification's goals of 2.0 cycles
-       per line and 1.0 per lookup are listed in ``signoff/pending``.
-     - ``latency`` run: 32 ring hits to 16 sets give 3.00 cycles per
-       line, and 40 missing snoops 3.00 cycles per lookup (run bench-1).
-       Case file ``review/V9.txt``.
+     - Fixed in release 1.1. A source had at most one lookup in A1 and A2.
+       The ring source now offers its second request while the head is in
+       A2, and snoops leave their queue at their start (specification,
+       section 5.3, rules 10 and 11). The trial that had failed was rebuilt
+       and its cause found (run trial-hits, B21).
+     - ``latency`` run: 2.00 cycles per ring read line, 1.00 per snoop
+       lookup and 2.00 per ring write line (run bench-4), against 3.00,
+       3.00 and 4.00 in release 1.0 (run bench-1). Case file
+       ``review/V9.txt``.
    * - V10
      - A ring read to a set that peer snoops stream into, one every 4
        cycles, is answered only after the last of 100 snoops, 369 cycles
@@ -414,14 +416,11 @@ were already handled by the design, and three are open.
      - Fixed. One replay is pending at a time. A lookup that finds an
        error while a replay is pending neither writes, saves nor counts,
        and starts again later.
-     - Case file ``review/V13.txt``. Not reachable by a testbench run. The
-       injection registers select one set, and moving them takes a
-       configuration write, after which nothing starts for a cycle, while
-       the first lookup's pending replay holds every other source from its
-       A2 on. The ``errors`` run places a snoop from 16 cycles before to 9
-       after that write and two state updates about it as closely as the
-       ports allow, and checks their answers and ``TAG_CE_COUNT`` (run
-       bench-1).
+     - Directed case ``v13_two_sets``, which places errors in two sets at
+       once through the tag macro model and finds the second error during
+       the first replay at 5 of 7 offsets (runs xbench-3 and bench-4). The
+       injection registers select one set only. Case file
+       ``review/V13.txt``.
    * - V14
      - A snoop finds a tag error in a set while its line waits in the fill
        queue, and the replay and the fill hold could wait on each other.
@@ -459,7 +458,8 @@ Every counterexample of the two models was a fault of the rules then
 written, and each rule was corrected in the model and in the specification.
 Both models pass as corrected (``make model``, specification, section
 10.2). The message model's findings are F1 to F8 and the pipeline model's
-Q1 to Q3.
+Q1 to Q4. Q4 came from the release 1.1 model, where the plan's text and
+not the RTL was at fault.
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +548,18 @@ Q1 to Q3.
        a held snoop sets no conflict.
      - Pipeline model. ``conflict`` run, the V6 sweep about a Cmp_FwdCode
        answer (run bench-1). Case file ``snoop_after_cmp_fwd_answer.txt``.
+   * - Q4
+     - A ring head finds a correctable tag error while a retry place is
+       about to fall due. The replay waits for the due place, and the place
+       waits for the replay, so nothing starts again.
+     - high
+     - The plan's arbiter table held the head back while a place was due.
+       The RTL already offered no place during the head's replay, and the
+       plan now says so (specification, section 5.4). Review finding P3 is
+       the same case.
+     - Pipeline model, which fails with the old rule (``make model``).
+       Directed case ``replay_beside_retry`` (run bench-4). Case file
+       ``ring_replay_behind_due_retry_place.txt``.
 
 5. Faults found in simulation
 =============================
@@ -555,7 +567,9 @@ Q1 to Q3.
 The faults below showed in simulation, in the testbench's runs, in the
 mutant check and in the four-state reset check. B4, B8, B11 and B13 were
 faults of the testbench itself, B9 a fault of the mutant check's tools, and
-B10 a set of faults of the testbench's partner models. B12 is open.
+B10 and B22 sets of faults of the testbench's partner and reference models.
+B12 is open. B14 to B23 were found in building release 1.1, B19 to B21 of
+them in release 1.0's logic as well.
 
 .. list-table::
    :header-rows: 1
@@ -673,9 +687,12 @@ B10 a set of faults of the testbench's partner models. B12 is open.
        snoop to another set is not delayed.
      - low
      - Open. The case is counted as contended, and the interface
-       datasheet, section 6.8, gives its figure.
+       datasheet, section 6.8, gives its figure. Release 1.1 keeps it,
+       because a snoop still waits behind a ring lookup that may read.
      - ``latency`` run, a SnpInvItoE to a line in M alone and from 3 cycles
-       before to 3 after a ring hit to another set (run bench-2).
+       before to 3 after a ring hit to another set (run bench-2). Directed
+       case ``b12_rspiwb_behind_hit``: 7 cycles alone and 8 at P = R (runs
+       xbench-3 and bench-4).
    * - B13
      - Once the testbench's checks followed the datasheet's bounds instead
        of the design's cycle counts, a control mutant that holds every
@@ -688,6 +705,109 @@ B10 a set of faults of the testbench's partner models. B12 is open.
        interface datasheet, section 6.8, now states. With the mutant the
        hit takes 9 cycles at P = R - 1.
      - ``latency`` run (run bench-2). Mutant check (run mutants-2).
+   * - B14
+     - In the first build of release 1.1, two snoops that forward and
+       started two cycles apart pushed their DRS messages into each other,
+       and the peer took a mixed line.
+     - high
+     - Fixed in the RTL. A snoop that can forward does not start behind a
+       forwarding snoop in A2 or A3, and gives way at A2 while a forward in
+       A4 has flits to push or the DRS room is short (specification,
+       section 5.3, rule 9).
+     - ``stress`` and ``random`` runs, which failed on the forwarded data
+       before the fix (run bench-3). Forward stream at 4.00 cycles per line
+       (``latency`` run, run bench-3).
+   * - B15
+     - A ``WB`` started as the second request took its check bits from the
+       queue's second line in its start cycle, and the tracker's copy of a
+       ``WB`` miss's line then took check bits of the wrong line, so lines
+       came back poisoned.
+     - high
+     - Fixed in the RTL. The check bits are encoded in the A1 cycle and
+       summed in A2, from the queue's first line, which holds the lookup's
+       own line from A1 on.
+     - ``replacement``, ``config``, ``stress`` and ``random`` runs, which
+       failed with poisoned and stale lines before the fix (run bench-3).
+   * - B16
+     - With the second request, a miss that found no entry started again
+       behind a cancelled second, and the ratio at 8 entries fell to 0.938.
+       Waiting for a free entry instead added three cycles to each reuse
+       and gave 0.924.
+     - medium
+     - Fixed in the RTL. A waiting miss starts again when an entry is free
+       or a miss entry has its completion and lower half in, so that its
+       decision meets that entry's end (rule 4).
+     - ``workload`` run, 0.945 (run bench-3), and ``make miss-sizes``
+       (run sizes-2).
+   * - B17
+     - At 40 entries the misses were held to 0.230 lines per cycle, ratio
+       0.737, because fills reserve their read-data beats at their start
+       and six beats held the fills back.
+     - high
+     - Fixed in the RTL. The read-data queue holds 8 beats. Seven gave
+       0.286 lines per cycle (specification, section 5.6).
+     - ``make miss-sizes``: 0.941 at 40 entries (run sizes-2).
+   * - B18
+     - A ring head that waited for an entry never started, so the count of
+       snoops ahead of it never cleared, and snoops were held while the
+       entries waited for their answers. Stress seeds 57 and 111 stopped.
+     - high
+     - Fixed in the RTL. A head that waits for an entry clears the count
+       (specification, section 5.4).
+     - ``make bench-sweep`` (runs sweep-1 and sweep-2).
+   * - B19
+     - Release 1.0 fault. An entry that turned itself into a writeback on
+       Cmp_FwdInvItoE dropped its way lock before its state update, and a
+       miss to the set chose the line as a modified victim and wrote it back
+       a second time (random seed 166).
+     - high
+     - Fixed in the RTL. The lock holds until the state update has written
+       the tag (rule 6).
+     - ``make bench-sweep``, random seed 166 (run sweep-2).
+   * - B20
+     - Release 1.0 fault. Such an entry answered a queued SnpInvItoE with
+       RspIWb at once, and the RspIWb left in the same cycle as its WbMtoI
+       on the other HOM port, ahead of it (stress seed 30).
+     - high
+     - Fixed in the RTL. The entry holds matching snoops until its state
+       update, which follows its WbMtoI (rule 5).
+     - ``make bench-sweep``, stress seed 30, which then fails only on a
+       testbench fault (B22, run sweep-2).
+   * - B21
+     - Release 1.0 fault. A stream of ring hits could keep a fill waiting
+       for read-data room, and the entries whose lines waited in the full
+       fill queue were not released. A later snoop to such a line got
+       RspCnflt, beyond the release bound of the interface datasheet,
+       section 6.5. Run trial-hits reproduced the failures of the earlier
+       ring-hit trial (specification, section 5.4) with this fault, and
+       with a fault of the old reference model, which lost such a late
+       RspCnflt.
+     - high
+     - Fixed in the RTL. After a fill has waited eight cycles for room,
+       ring requests and retry places are held until a fill starts.
+     - Run record trial-hits. Directed case ``fill_starvation``, 64 ring hits ahead of four misses (runs xbench2-2 and bench-4).
+   * - B22
+     - Faults of the testbench's reference and system models, shown by the
+       seed sweep: the RspIWb of an entry turned writeback is paired with a
+       later snoop of the same request (stress seeds 30 and 35), data
+       forwarded from an entry's kept line is checked against the slice's
+       copy (seed 64), and a hit whose response waits for its beats is
+       taken for a later miss to its line (seed 89).
+     - low
+     - None, because the models are held fixed. The four seeds are listed
+       in ``signoff/pending``. No seed of the sign-off runs meets them.
+     - ``make bench-sweep``, 396 of 400 passed and 4 listed (run sweep-2).
+       Run record sweep-1.
+   * - B23
+     - Fills kept their priority over snoops after every held snoop had
+       been answered, because the flag cleared only when a fill retired.
+       With ``rs_rdata_ready`` low a fill waited for read-data room, and
+       snoops to other sets were not answered until it started.
+     - high
+     - Fixed in the RTL. Fills go first only while a snoop that waits for
+       one is in a hold slot (rule 5).
+     - Directed case ``snoop_after_held_snoops``, which failed before the
+       fix (run xbench2-2) and passes after it (run bench-4).
 
 6. Faults found in synthesis and layout
 =======================================
@@ -987,3 +1107,82 @@ reports. G24 and G25 are open.
        the model's delay arcs by 5% and to keep up to 4 ps of setup in hand
        at inputs driven with slow edges.
      - ``make view-report`` (view report of commit f5d6f7e on route-8).
+
+7. Review of release 1.1
+========================
+
+The release 1.1 plan (specification, sections 5.3 to 5.6, as first written)
+was reviewed against the requirements alone, case by case, before its RTL
+was written. Seven faults were shown. The plan was corrected for each, and
+the RTL follows the corrected plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - No.
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - P1
+     - Rule 9 tested for a data reader in A1 before any lookup there knows
+       whether it reads. A fill started one cycle behind a ring ``RD`` that
+       then hits overwrites the hit's upper half in the data-out register.
+       Counting every ring lookup and snoop as a reader instead holds
+       snoops to one every two cycles and misses to 2 / 7 = 0.286 per
+       cycle, below the 0.294 needed at 40 entries.
+     - high
+     - Fixed. A ring lookup or snoop that would read gives way at A2 when
+       the lookup in A3 reads or a fill that reads is in A1. A fill waits
+       only for a fill that reads in A1, because it cannot give way.
+     - Directed case ``fill_behind_unresolved``: a fill behind a ring hit and behind a forwarding snoop, both lines correct (runs xbench2-2 and bench-4).
+   * - P2
+     - The ring start check did not count the ring lookup in flight. Two
+       misses with modified victims, head and second, with one HOM slot
+       free: both push WbMtoI and the queue overflows.
+     - high
+     - Already covered by rule 8, which counts every lookup in A1 and A2,
+       several of one source among them. The text now says so.
+     - Directed case ``victims_without_hom_credit`` (runs xbench2-2 and bench-4).
+   * - P3
+     - A ring head's tag-error replay waits while a retry place is due, and
+       the place waits for the replay: nothing starts again.
+     - high
+     - Already covered: a place is not offered while the head's replay is
+       pending. The arbiter section now says so.
+     - Directed case ``replay_beside_retry``, swept over the offsets of model finding Q4 (runs xbench2-2 and bench-4). Pipeline model (``make model``).
+   * - P4
+     - The four-cycle credit loop of section 5.6 assumes a partner that
+       sends in the cycle after it samples a credit. A partner that
+       registers the credit first makes the loop five cycles and carries
+       0.8 snoops per cycle.
+     - medium
+     - The turnaround is stated as a partner requirement in the interface
+       datasheet, section 6.4, with the rate of a registered partner. The
+       four credits are kept.
+     - ``latency`` run with the testbench's partner, which sends in the
+       next cycle: 1.00 cycles per lookup (run bench-3). A registered
+       partner was not run.
+   * - P5
+     - A configuration request reserved no response slot. With
+       ``rs_rsp_ready`` low and four responses queued, its answer is lost.
+     - medium
+     - Already covered: a configuration request starts only with a
+       response slot free after those of the lookups in flight. Rule 12
+       now says so.
+     - Directed case ``config_response_full`` (runs xbench2-2 and bench-4).
+   * - P6
+     - The plan gave 27 entries as the largest size in section 1.2 and 40
+       in section 6.5.
+     - low
+     - Fixed in sections 1.2, 5.5 and 6.5 from the measured sizes.
+     - ``make miss-sizes`` (run sizes-2).
+   * - P7
+     - A fill's replacement write read as taking effect at edge A3, where
+       the pair check of rule 1 does not see it.
+     - low
+     - A fill writes its replacement value from its A3 register, in the
+       cycle after A3, like every other lookup, so the pair check covers
+       it. Section 5.3, rule 2, says so.
+     - Directed case ``paired_set_stall``, which checks every start against the replacement write in A3 (runs xbench2-2 and bench-4). Pipeline model.
