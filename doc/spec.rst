@@ -42,8 +42,8 @@ Tag                 ``PA[45:14]``, 46 - 14 = 32 bits
 ----------------
 
 The parameter ``TRACKER_ENTRIES`` (default 8, legal 8 to 40) sets the number
-of misses in flight and so the sustained miss bandwidth. Above 27 entries
-the pipeline cannot carry the target rate (section 6.5). A miss whose victim
+of misses in flight and so the sustained miss bandwidth. The pipeline
+carries the target rate over the whole range (section 6.5). A miss whose victim
 is modified takes a second entry for the writeback. One further entry is
 built, which only the writeback of a snoop can take (section 6.4). Each
 entry has a 512-bit line buffer, so the parameter also sets the largest
@@ -889,23 +889,22 @@ misses at up to 0.333 per cycle (section 5.5), which covers the target at
 ``workload`` run at 8, 16, 32 and 40 entries, each from a copy of the top
 whose ``TRACKER_ENTRIES`` default is replaced, and fails on a size that
 misses the target unless ``signoff/pending`` lists it. The table gives its
-figures (run sizes-1), 900 lines in each window.
+figures for release 1.1 (run sizes-2) beside those of release 1.0 (run
+sizes-1), 900 lines in each window.
 
-=======  ===============  ===============  ======  ===========
-Entries  Target (lines    Measured         Ratio   Result
-         per cycle)       (lines / cycle)
-=======  ===============  ===============  ======  ===========
-8        0.0588           0.0591           0.945   met
-16       0.1175           0.1183           0.946   met
-32       0.2350           0.2000           0.800   missed
-40       0.2938           0.2000           0.640   missed
-=======  ===============  ===============  ======  ===========
+=======  ===============  ===============  ======  ===========  ================
+Entries  Target (lines    Measured         Ratio   Result       Release 1.0
+         per cycle)       (lines / cycle)                       ratio
+=======  ===============  ===============  ======  ===========  ================
+8        0.0588           0.0591           0.945   met          0.945
+16       0.1175           0.1175           0.940   met          0.946
+32       0.2350           0.2372           0.949   met          0.800
+40       0.2938           0.2940           0.941   met          0.640
+=======  ===============  ===============  ======  ===========  ================
 
-A trace of the arbiter in the 32-entry run, taken outside the testbench,
-shows the five-cycle pattern
-in every miss of the window: ring start, two cycles with the lookup in A1
-and A2, the victim's write slot, and a fill. ``TRACKER_ENTRIES`` above 27
-is not supported, and the default of 8 is far below the bound.
+The margins at 16 and 40 entries are small, 0.0002 and 0.001 of the
+ratio. At 40 entries the fills' read-data room (section 5.6) sets the
+rate.
 
 6.6 The home and the peers
 --------------------------
