@@ -715,26 +715,22 @@ The requirements ask for one lookup per cycle and one line every two cycles
 on each data bus. A bus's format can set a tighter bound, because a link
 data message takes three flits. The table gives each bound beside the
 design's figure, in cycles per line (per lookup in the second row), measured
-on a stream in the testbench's ``latency`` run (run bench-1).
+on a stream in the testbench's ``latency`` run (run bench-4), and the
+figure of release 1.0 (run bench-1).
 
-===========================================  =====  =========================  ======
-Stream                                       Bound  Bound set by               Design
-===========================================  =====  =========================  ======
-Ring ``RD`` hits, read data (``rs_rdata``)   2      requirements, two beats    3.00
-Peer snoops that miss, lookups               1      requirements               3.00
-Ring ``WB`` hits, write data (``rs_wdata``)  2      requirements, two beats    4.00
-Link receive, DRS data messages              3      header and two data flits  3.00
-Link transmit, forwarded DRS data            3      header and two data flits  4.00
-===========================================  =====  =========================  ======
+===========================================  =====  =========================  ======  ===========
+Stream                                       Bound  Bound set by               Design  Release 1.0
+===========================================  =====  =========================  ======  ===========
+Ring ``RD`` hits, read data (``rs_rdata``)   2      requirements, two beats    2.00    3.00
+Peer snoops that miss, lookups               1      requirements               1.00    3.00
+Ring ``WB`` hits, write data (``rs_wdata``)  2      requirements, two beats    2.00    4.00
+Link receive, DRS data messages              3      header and two data flits  3.00    3.00
+Link transmit, forwarded DRS data            3      header and two data flits  4.00    4.00
+===========================================  =====  =========================  ======  ===========
 
-The design meets neither rate of the requirements. Ring requests, and
-likewise snoops, start at most one every three cycles (Adamite-CA
-specification, section 5.4), so a stream of ring hits returns one line
-every three cycles, and a stream of snoops is answered one every three
-cycles. A ``WB`` hit also writes its tag word in a slot in which no lookup
-starts, so ``WB`` hits start one every four cycles. A snoop that forwards a
-line also sends its RspFwdI or RspFwdS flit on the same link, so forwarded
-lines leave one every four cycles.
+A snoop that forwards a line also sends its RspFwdI or RspFwdS flit on the
+same link, so forwarded lines leave one every four cycles, the link's rate
+for four flits per line.
 
 8.3 Miss bandwidth
 ------------------
@@ -743,6 +739,5 @@ The sustained miss bandwidth is at least 0.94 x ``TRACKER_ENTRIES`` / 128
 lines per cycle. It is measured on ``RD`` misses with clean victims, with no
 peer traffic, filled by the home with the completion combined, and with 128
 cycles from the request flit leaving the link port to the last data flit
-arriving. Misses from the ring start at most one every five cycles, so the
-target is met up to 27 entries only (Adamite-CA specification, section
-6.5, run sizes-1).
+arriving. The target is met at 8, 16, 32 and 40 entries (Adamite-CA
+specification, section 6.5, run sizes-2).
