@@ -497,17 +497,6 @@ the testbench runs named.
 =====  =====================================================================
 No.    Limitation
 =====  =====================================================================
-V7     Misses from the ring start at most one every five cycles, so the
-       miss bandwidth target can be met only up to 27 tracker entries
-       (ratio 0.800 at 32 and 0.640 at 40, run sizes-1).
-       ``TRACKER_ENTRIES`` above 27 is not supported. The default of 8 is
-       far below the bound.
-V9     Ring requests, and likewise snoops, start at most one every three
-       cycles. A stream of ring hits returns one line every 3.00 cycles,
-       against the specification's goal of 2.0, and a stream of snoops is
-       looked up every 3.00 cycles, against 1.0 (run bench-2). Ring write
-       data takes 4.00 cycles a line and forwarded data on the link 4.00
-       (interface datasheet, section 8.2).
 V11    A snoop that reaches the pipeline behind a ring lookup to its set
        waits up to three cycles, so its response takes 9 cycles and its
        data 11. The interface datasheet, section 6.8, counts this case as
@@ -515,4 +504,14 @@ V11    A snoop that reaches the pipeline behind a ring lookup to its set
 B12    A SnpInvItoE that finds M in another set, sampled as a ring hit's
        request is transferred, answers RspIWb in 8 cycles, one over the
        bound of 7. It is counted as contended too.
+P4     The four SNP credits carry one snoop per cycle only with a link
+       partner that sends in the cycle after it samples a credit (interface
+       datasheet, section 6.4). A partner that registers the credit first
+       gets four snoops in five cycles.
 =====  =====================================================================
+
+Release 1.0 also had V7 (misses limited to 0.200 lines per cycle, so at
+most 27 tracker entries) and V9 (ring requests and snoops one every three
+cycles). Release 1.1 removes both: the miss bandwidth target is met from
+8 to 40 entries (run sizes-2), and ring read and write data move a line
+every 2.00 cycles and snoops are looked up every 1.00 cycles (run bench-4).
