@@ -69,3 +69,4 @@ xbench2-mutants-0,bench,,,,,,,,,118fc10,"signoff --only lock,design,bench,mutant
 xbench2-1,bench,,,,,,,,,2c30876,"signoff --only lock,design,bench,coverage,mutants with 10 new directed cases: coverage failed (snoop_hold_slots looked for the macro probes at time 0 and found none); lock, design, bench and mutants passed"
 xbench2-2,bench,,,,,,,,,a35a8bc,"the same groups: pass; lines 1512 and branches 556 of 1519 and 559; 26 of 30 all, 17 of 20 control, mutant 92 caught by the forwarding snoop stream (5.00 against 4 cycles a line); snoop_after_held_snoops fails on the design and is not in the run table"
 sweep-3,bench,,,,,,,,,5ab372f,"make bench-sweep after the fill priority fix: 400 runs, 398 passed, 2 listed as testbench faults (stress 30 class B, stress 64 class G of sweep-1); stress 35 and 89 now pass and their rows are gone"
+bench-4,bench,,,,,,,,,a7cfcb9,"signoff --only lock,design,bench,coverage,mutants -j 2 on the release 1.1 RTL (5ab372f) with the directed bench of 13 cases: pass; hit, lookup and write intervals 2.00, 1.00 and 2.00, link receive 3.00 and transmit 4.00; latencies 7, 6, 8; ratio 0.945; coverage 99.5% lines and 99.3% branches by the locked bench alone; mutants 86.7% and 80.0% by the locked bench alone, survivors 0, 4, 17, 23, 104, 107, 109"
