@@ -985,5 +985,8 @@ reports. G24 and G25 are open.
      - medium
      - The integration notes, section 2.3, require the top level to derate
        the model's delay arcs by 5% and to keep up to 4 ps of setup in hand
-       at inputs driven with slow edges.
+       at inputs driven with slow edges. The layout tool folds the derate
+       into the views' checks alone and has no option that puts it on their
+       delay arcs (run view-1), so the rule stays.
      - ``make view-report`` (view report of commit f5d6f7e on route-8).
+       Run view-1.

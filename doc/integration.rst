@@ -220,7 +220,9 @@ The clock-to-output arcs are written without the block's 5% derate, and
 with every derate at 1.0 the block agrees with them within 0.02 ps (early)
 and 0.74 ps (late). Setup and hold are timing checks, which a derate at the
 top level does not reach, so the block's derate is folded into them. The
-top level must therefore derate the model's delays by the same 5%.
+top level must therefore derate the model's delays by the same 5%. The
+layout tool writes the views this way whatever derate the constraints set,
+and none of its options puts the derate on the delay arcs (run view-1).
 
 The setup tables keep the delay of an input's own net, from the pin to its
 first cell, at its value for a step at the pin. The block's timing

@@ -56,3 +56,4 @@ bench-2,bench,,,,,,,,,b63473e,"signoff --only lock,design,bench after the snoop-
 coverage-2,bench,,,,,,,,,b63473e,"signoff --only coverage: lines 99.6% (1413 of 1418), branches 99.4% (516 of 519)"
 mutants-2,bench,,,,,,,,,b63473e,"signoff --only mutants: 28 of 30 all, 19 of 20 control, pass; control 106 caught by the latency run; survivors 2, 32, 104"
 gatesim-2,bench,,,,,,,,,b63473e,"signoff --only gatesim on the netlists of make final at 018c822: 24 of 24"
+view-1,view,,,,,,,,,a4c29b2,"SS Liberty view of route-8's routed database written at cell and net derates of 1.0, 1.05/0.95 and 1.2/0.8: all 4816 check tables change (at most 43.2 and 217.1 ps), none of the 4652 delay-arc tables; the writer has no option for derated arcs, so the integration rule of section 2.3 stays (G25)"
