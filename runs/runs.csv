@@ -57,3 +57,8 @@ coverage-2,bench,,,,,,,,,b63473e,"signoff --only coverage: lines 99.6% (1413 of 
 mutants-2,bench,,,,,,,,,b63473e,"signoff --only mutants: 28 of 30 all, 19 of 20 control, pass; control 106 caught by the latency run; survivors 2, 32, 104"
 gatesim-2,bench,,,,,,,,,b63473e,"signoff --only gatesim on the netlists of make final at 018c822: 24 of 24"
 view-1,view,,,,,,,,,a4c29b2,"SS Liberty view of route-8's routed database written at cell and net derates of 1.0, 1.05/0.95 and 1.2/0.8: all 4816 check tables change (at most 43.2 and 217.1 ps), none of the 4652 delay-arc tables; the writer has no option for derated arcs, so the integration rule of section 2.3 stays (G25)"
+place-9a,grt,-273.3,-145364.9,1.2,0.0928,,,99166,73393,173032c,"route-8's floorplan on the grid with the row-end pairs of G24 (the layout of route-9 up to global route); placed -124.7 ps and -27562 ps TNS; 7738 tracks over the adjusted capacity on 7072 edges; 359 through-bus repeaters in the north band"
+place-9b,grt,,,,0.0955,,,102377,73393,173032c,"trial: tracker line buffers in a region of the west band below the ring-stop pins and the link's queues in the north-west corner; placed -230.2 ps and -147678 ps TNS; global route failed with 633867 tracks over on 318135 edges around the north-west corner; dropped"
+place-9c,grt,-133.7,-71266.4,0.7,0.0926,,,100226,73393,173032c,"trial: through-bus repeaters held in a corridor at the middle row's height (west and east bands and way channels); placed -71.2 ps; 17534 tracks over on 14261 edges with 35 edges short, in column 1's channel and above it; dropped"
+place-9d,grt,-198.5,-41451.1,-1.5,0.0861,,,94644,73393,173032c,"trial: the corridor in the west and east bands alone; placed -169.2 ps on a chain across the corridor's edge; 13532 tracks over on 12564 edges; dropped"
+place-9e,grt,-124.7,-32319.3,1.9,0.0897,,,97497,73393,173032c,"trial: placement density 0.50 in place of 0.60; placed -47.4 ps and -3407 ps TNS; 11715 tracks over on 10849 edges; dropped"
