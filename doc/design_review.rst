@@ -781,7 +781,9 @@ reports. G24 and G25 are open.
      - Rows were filled with the filler cells of one threshold flavour,
        while the placer needs one for each implant.
      - low
-     - Every row is filled with the fillers of each flavour.
+     - Every row is filled with the spacer cells of each flavour, widest
+       first: the decap cells of 22 to 4 sites, then the fillers of 2 and 1
+       (run route-9c).
      - Final stage of every layout run that reaches it.
    * - G9
      - Synthesis stopped on a net of ``ca_lookup`` with two drivers
@@ -971,10 +973,15 @@ reports. G24 and G25 are open.
        and VSS reads 11.1 mV there against 8.3 mV 5 um east (signoff-3c).
      - low
      - Open. The worst point of the block, 15.5 mV at the replacement
-       macro, is elsewhere, so the drop limit is met. A fix would test the
-       clearance only against straps that reach the row's rails.
-     - The layout log's ``no strap pair`` lines (seven on route-8) and the
-       sign-off command's ``ir/VSS.voltage.csv``.
+       macro, is elsewhere, so the drop limit is met. Testing the clearance
+       only against straps on the row's rails brought four pairs back with
+       no router marker, and the other three row ends lie within 0.51 um of
+       a core set on the rails. The four pairs moved the placement so far
+       that one layout left a port register beyond the floorplan check's
+       reach and the other did not close in the timing ECO, so the fix is
+       not in the flow (runs route-9a and route-9b).
+     - The layout log's ``no strap pair`` lines (seven on route-8 and
+       route-9c) and the sign-off command's ``ir/VSS.voltage.csv``.
    * - G25
      - The Liberty views are written without the block's 5% derate on
        their delay arcs. Their clock-to-output figures are 13.8 to 38.3 ps

@@ -43,7 +43,7 @@ File                        Content                                      Made fr
 ``adamite_ca.lef``          Abstract: outline, pins and obstructions     Routed database
 ``adamite_ca_ss.lib``       Timing model at SS, 0.63 V, 100 C            Routed database and its parasitics
 ``adamite_ca_ff.lib``       Timing model at FF, 0.77 V, 0 C              Routed database and its parasitics
-``adamite_ca.v``            Final netlist, scan chains stitched          Final stage, without fill and tap cells
+``adamite_ca.v``            Final netlist, scan chains stitched          Final stage, without fill, decap and tap cells
 ``adamite_ca.spef``         Parasitics of every net                      Extraction of the final stage
 ``adamite_ca.sdc``          Constraints of ``func``                      Final stage
 ``adamite_ca.shift.sdc``    Constraints of ``shift``                     Routed database and its parasitics
@@ -246,7 +246,7 @@ LEF          Wiring, antenna figures and any pin shape away from the edges. No t
 Liberty      Clock uncertainty, the derate on delay arcs, power, noise and the shift
              mode. Its area of 91,358 um2 is not the outline's 163,964 um2.
              The SRAM timing beneath is typical only, so every figure is an estimate.
-Netlist      Parasitics and the fill and tap cells. The SRAM masters have no model in it.
+Netlist      Parasitics and the fill, decap and tap cells. The SRAM masters have no model in it.
 SPEF         Nothing by corner. One extraction serves both Liberty views.
 SDC          The budgets count from the clock pin of one of the block's registers
              (``u_lookup.stage5[16]$_DFF_P_``), and the driving cells name the SS

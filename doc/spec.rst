@@ -951,6 +951,14 @@ field's heads and data registers. On the 16-entry netlist of run place-7,
 where the strip was 47 um deep, global route left 18,311 tracks of
 overflow, about 14,000 of them in that strip and the rest along the pin
 edges of column 0's channel (run field-1, H).
+On the 8-entry netlist the first global route of route-8 left 8,991 tracks
+over the adjusted capacity, 5,569 of them in the north band east of
+x = 160 um and most of the rest in the way channel of column 0. The west
+band below y = 140 um stays empty, because every unit that could move there
+has at most 42 ps of setup slack into it or out of it, and 100 um of wire
+costs about 70 ps. Regions for the tracker's line buffers and the link's
+queues, a corridor for the through buses' repeaters and a lower placement
+density each routed with more overflow than this floorplan (run place-9).
 
 8.3 Pins
 --------
@@ -1091,6 +1099,20 @@ and 20 in run route-5, each stopped half a row short of the ends of its run
 of rows so that the pairs of two runs never touch. A way channel then
 carries four or five pairs, which take about 15 of its 315 M5 tracks (run
 ir-2).
+
+A pair is left out where a core strap set lies within its spacing, even
+where that set stands over the macro's halo and joins no rail, which
+leaves seven row ends of the frozen netlist without one (design review,
+G24). A test against the rails alone brought four of them back, but the
+four pairs moved the placement so far that neither layout made with them
+passed both the floorplan check and the timing ECO (runs route-9a and
+route-9b), so it is not in the flow.
+
+After routing, every row is filled with the kit's spacer cells of its
+flavours, widest first: the decap cells of 22 to 4 sites, then the fillers
+of 2 and 1. The fillers alone had made 2,134,231 cells and a final database
+of 779 MB (route-8), and the wider cells bring that down to 304,189 cells
+(run route-9c).
 
 9.3 IR drop
 -----------

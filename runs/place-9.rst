@@ -60,8 +60,8 @@ Configuration registers            102.0      1.7
 2. Trials
 =========
 
-Every trial placed the netlist of route-8 on the grid of route-9 and ran
-through global route. The first is route-9's own floorplan.
+Every trial placed the netlist of route-8 on the grid of route-9a and ran
+through global route. The first is route-9a up to global route.
 
 * place-9a: the floorplan of route-8.
 * place-9b: the tracker's line buffers in a region filling the west band
@@ -119,7 +119,7 @@ route-8 is kept and none of the trials' changes is in the flow.
 Four strap pairs more than route-8 (design review, G24) moved place-9a far
 from route-8: 359 of the through buses' repeaters went into the north band,
 and one bit from the station to the west edge ran 521 ps through eight
-cells. The timing ECO of run route-9 still closed that layout.
+cells. The timing ECO of run route-9a still closed that layout.
 
 4. Not checked
 ==============

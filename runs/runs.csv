@@ -62,3 +62,6 @@ place-9b,grt,,,,0.0955,,,102377,73393,173032c,"trial: tracker line buffers in a 
 place-9c,grt,-133.7,-71266.4,0.7,0.0926,,,100226,73393,173032c,"trial: through-bus repeaters held in a corridor at the middle row's height (west and east bands and way channels); placed -71.2 ps; 17534 tracks over on 14261 edges with 35 edges short, in column 1's channel and above it; dropped"
 place-9d,grt,-198.5,-41451.1,-1.5,0.0861,,,94644,73393,173032c,"trial: the corridor in the west and east bands alone; placed -169.2 ps on a chain across the corridor's edge; 13532 tracks over on 12564 edges; dropped"
 place-9e,grt,-124.7,-32319.3,1.9,0.0897,,,97497,73393,173032c,"trial: placement density 0.50 in place of 0.60; placed -47.4 ps and -3407 ps TNS; 11715 tracks over on 10849 edges; dropped"
+route-9a,final,0.0,0.0,1.9,0,0,92959,,73393,173032c,"decap cells first in the fill (305220 fill cells, final database 357 MB) and row-end strap pairs held back only by sets on the rails (24 pairs, 0 'no strap pair' lines); placed -124.7 ps; 7738 tracks over on 7072 edges; routed -213.0 ps before the ECO; setup +0.04 ps; shift hold +1.9 ps; check-floorplan failed: lnk_rx_class[0]'s register 24.6 um from its pin"
+route-9b,eco,-55.9,,,0,0,,,73393,173032c,"trial on the working tree: route-9a with port boxes under 8 um stretches of pins; every port register within reach; global route 16158 tracks over and -463.1 ps; routed -253.0 ps; ECO rounds at -86.1, -54.3 and -55.9 ps, stopped in round four; row-end pair fix dropped"
+route-9c,final,3.6,0.0,4.0,0,0,93099,105545,73393,4f271c1,"route-8's flow with the kit's decap cells first in the fill: 304189 fill cells in place of 2134231, final database 353 MB (was 779), DEF 193 MB (349), GDS 211 MB (340); stages to the ECO as route-8; layout checks of make ci pass; final DEF MD5 b8bf88ea"
