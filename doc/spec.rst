@@ -1108,11 +1108,11 @@ four pairs moved the placement so far that neither layout made with them
 passed both the floorplan check and the timing ECO (runs route-9a and
 route-9b), so it is not in the flow.
 
-After routing, every row is filled with the kit's spacer cells of its
-flavours, widest first: the decap cells of 22 to 4 sites, then the fillers
-of 2 and 1. The fillers alone had made 2,134,231 cells and a final database
-of 779 MB (route-8), and the wider cells bring that down to 304,189 cells
-(run route-9c).
+After routing, every row is filled with the kit's spacer cells of all three
+threshold flavours, widest first: the decap cells of 22 to 4 sites, then the
+fillers of 2 and 1. The fillers alone had made 2,134,231 cells and a final
+database of 779 MB (route-8), and the wider cells bring that down to 304,189
+cells (run route-9c).
 
 9.3 IR drop
 -----------

@@ -108,7 +108,7 @@ Row-end strap pairs                20           24           24           20
 Placed setup WNS (ps)              -22.8        -124.7       -116.5       -22.8
 Port registers beyond 24.2 um      0            1            0            0
 Global route overflow (tracks)     8,991        7,738        16,158       8,991
-Routed setup WNS before the ECO    -82.2        -213.0       -253.0       -82.2
+Routed WNS before the ECO (ps)     -82.2        -213.0       -253.0       -82.2
 Setup WNS at SS (func, ps)         +3.6         +0.04        stopped      +3.6
 Hold WNS at FF (func, ps)          +4.0         +1.9         stopped      +4.0
 Hold WNS at FF (shift, ps)         +4.0         +1.9         stopped      +4.0
@@ -122,8 +122,8 @@ Final GDS (MB)                     339.6        not made     not reached  210.5
 Route-9c differs from route-8 in its fill alone, so its cells (105,545
 without fill and taps), area (93,099 um2), SLVT share (24.4%) and timing
 are route-8's. Its final DEF's MD5 begins b8bf88ea. The SPEF shrinks from
-302.5 to 255.4 MB with the same 113,739 nets, because its name map held
-every filler instance.
+302.5 to 255.4 MB with the same 113,739 nets, because route-8's name map
+held every filler instance.
 
 4. Checks
 =========
