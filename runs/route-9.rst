@@ -132,7 +132,11 @@ The layout checks of ``make ci`` passed on route-9c, each as a make call of
 its own: the floorplan check, the equivalence proofs of the stitched and
 the final netlist, the scan flush and its cases, the SLVT share, the route
 check, the clock report, the bus report, the hand-off views and the view
-report with its case. The view report read 26 items and failed none.
+report with its case. The view report read 26 items and failed none. The
+LEF, both Liberty views, the netlist and the functional constraints are
+byte for byte those of route-8, so the figures of the integration notes,
+section 2.3, stand. The GDS defines 294 cells against 279, the 15 more
+being the decap cells.
 
 .. code-block:: text
 
