@@ -145,11 +145,27 @@ being the decap cells.
    PASS  slack shift  setup 5552.1 ps, hold 4.0 ps
    PASS  SLVT share 24.4% against 35%
 
+The sign-off command's groups placement, grid, lvs and routing passed on
+route-9c, so the decap cells keep the router's rules and join the supply
+nets through their own pins.
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 260 s
+   PASS  lvs          7 of 7 items passed, 300 s
+   PASS  routing      5 of 5 items passed, 1133 s
+
+Its drc group was stopped after 52 of its 336 windows, so it gave no
+verdict. In those windows the deck's markers equal those of run release-2
+on route-8 in every rule but GCUT.AUX.1, which has 30 more, and the drc
+report of release-2 lists no marker of that rule.
+
 5. Not checked
 ==============
 
 The checks of ``make ci`` that do not read the layout (bench, mutants,
 coverage, the miss bandwidth by size and the four-state reset check) and
 the early sign-off of the placed layout were not run, since neither the
-RTL nor the placement changed. The drop check was not run on route-9a, so
+RTL nor the placement changed. The sign-off's drc verdict on the decap
+fill is still to come from a full sign-off run. The drop check was not run on route-9a, so
 the drop at the four row ends that got their pairs back was not measured.
