@@ -42,6 +42,64 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # ============================================================================
 detailed_placement
 optimize_mirroring
+
+# ============================================================================
+# Port register reach
+# ============================================================================
+# A port box is as wide as its stretch of pins, so a register in its far
+# corner can stand 25.2 um from a pin at the stretch's other end, beyond the
+# reach that the floorplan check allows: the box's depth, the core margin
+# and 2 um for the cell. Each register beyond it, directly on its port or
+# behind one or two buffers or inverters, is drawn along the line to its pin
+# to 1 um inside the reach and legalized again.
+proc pull_port_registers {reach} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set pulled 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(lnk|rs)_} [$bterm getName]]} continue
+        set pin   [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+        set nets  [list [$bterm getNet]]
+        for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst   [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[regexp {^(BUF|INV)} [$master getName]]} {
+                        foreach other [$inst getITerms] {
+                            if {[$other getSigType] eq "SIGNAL" && [$other getNet] ni [list $net NULL]} {
+                                lappend next [$other getNet]
+                            }
+                        }
+                        continue
+                    }
+                    if {![$master isSequential] || [$master isBlock]} continue
+                    set box [$inst getBBox]
+                    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $pin_x}]
+                    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $pin_y}]
+                    set distance [expr {hypot($dx, $dy) / $dbu}]
+                    if {$distance <= $reach} continue
+                    set scale [expr {($reach - 1.0) / $distance}]
+                    $inst setLocation [expr {round($pin_x + $dx * $scale - [$box dx] / 2.0)}] \
+                        [expr {round($pin_y + $dy * $scale - [$box dy] / 2.0)}]
+                    puts [format "place: %s drawn from %.1f um to its pin %s" \
+                              [$inst getName] $distance [$bterm getName]]
+                    incr pulled
+                }
+            }
+            set nets $next
+        }
+    }
+    return $pulled
+}
+
+set reach [expr {$::env(PORT_REGISTER_REACH) + $::env(CORE_MARGIN) + 2.0}]
+if {[pull_port_registers $reach]} {
+    detailed_placement
+}
 check_placement
 
 # Buffers of the repair join the supply nets.
