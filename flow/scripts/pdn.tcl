@@ -87,22 +87,34 @@ foreach swire [[$block findNet VSS] getSWires] {
     }
 }
 
-proc clear_of_straps {x y0 y1} {
+# Strap sets within the spacing of wide M5 of a pair at x.
+proc blocking_sets {x y0 y1} {
     global straps clearance pair_width
+    set found {}
     foreach strap $straps {
         lassign $strap strap_x strap_y0 strap_y1
         if {abs($strap_x - $x) < $clearance + $pair_width && $y0 < $strap_y1 && $y1 > $strap_y0} {
-            return 0
+            lappend found $strap_x
         }
     }
-    return 1
+    return $found
+}
+
+# A set joins the rails only where both its straps lie between the row's
+# ends. One over the macro's halo meets no rail, so it cannot stand in for
+# the pair, but the pair must still keep its distance from it.
+proc on_rails {strap_x edge inward} {
+    global pair_width
+    expr {$inward > 0 ? $strap_x >= $edge : $strap_x + $pair_width <= $edge}
 }
 
 # Abutting rows are joined into one run, and each run gets one pair. A pair
 # stops half a row short of each end of its run, so that the pairs of two
-# runs that meet never touch.
-proc add_strap_pair {x spans} {
-    global block dbu m5 straps strap_width pair_width end_gap
+# runs that meet never touch. A set on the rails within the pair's spacing
+# already serves the row end. A pair blocked only by sets over the halo
+# moves into the row past them.
+proc add_strap_pair {x edge inward spans} {
+    global block dbu m5 straps strap_width pair_width clearance end_gap
     set runs {}
     foreach span [lsort -integer -index 0 $spans] {
         lassign $span y0 y1
@@ -116,20 +128,47 @@ proc add_strap_pair {x spans} {
         lassign $run y0 y1
         set y0 [expr {$y0 + $end_gap}]
         set y1 [expr {$y1 - $end_gap}]
-        if {![clear_of_straps $x $y0 $y1]} {
-            puts [format "pdn: no strap pair at x %.3f um, y %.2f to %.2f um" \
-                      [expr {double($x) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+        set location [format "x %.3f um, y %.2f to %.2f um" \
+                          [expr {double($x) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+        set position $x
+        set served ""
+        while {[llength [set blocking [blocking_sets $position $y0 $y1]]]} {
+            foreach strap_x $blocking {
+                if {[on_rails $strap_x $edge $inward]} {
+                    set served $strap_x
+                }
+            }
+            if {$served ne ""} break
+            if {$inward > 0} {
+                set position [expr {[tcl::mathfunc::max {*}$blocking] + $pair_width + $clearance}]
+            } else {
+                set position [expr {[tcl::mathfunc::min {*}$blocking] - $clearance - $pair_width}]
+            }
+        }
+        if {$served ne ""} {
+            puts [format "pdn: row end at %s served by the strap set at x %.3f um" \
+                      $location [expr {double($served) / $dbu}]]
             continue
         }
+        # One set over the halo moves a pair by less than two set widths.
+        if {abs($position - $x) > 2 * ($pair_width + $clearance)} {
+            puts "pdn: no strap pair at $location"
+            continue
+        }
+        if {$position != $x} {
+            puts [format "pdn: strap pair at %s moved to x %.3f um, clear of a set over the halo" \
+                      $location [expr {double($position) / $dbu}]]
+        }
         set ground [odb::dbSWire_create [$block findNet VSS] ROUTED]
-        odb::dbSBox_create $ground $m5 $x $y0 [expr {$x + $strap_width}] $y1 STRIPE
+        odb::dbSBox_create $ground $m5 $position $y0 [expr {$position + $strap_width}] $y1 STRIPE
         set power [odb::dbSWire_create [$block findNet VDD] ROUTED]
-        odb::dbSBox_create $power $m5 [expr {$x + $pair_width - $strap_width}] $y0 \
-            [expr {$x + $pair_width}] $y1 STRIPE
-        lappend straps [list $x $y0 $y1]
+        odb::dbSBox_create $power $m5 [expr {$position + $pair_width - $strap_width}] $y0 \
+            [expr {$position + $pair_width}] $y1 STRIPE
+        lappend straps [list $position $y0 $y1]
     }
 }
 
+# Row ends as {pair x, row edge, direction into the row}
 set core_straps $straps
 set row_ends [dict create]
 foreach row [$block getRows] {
@@ -138,15 +177,15 @@ foreach row [$block getRows] {
     set x1 [$box xMax]
     set span [list [$box yMin] [$box yMax]]
     if {$x0 != [$core xMin]} {
-        dict lappend row_ends [expr {$x0 + $row_inset}] $span
+        dict lappend row_ends [list [expr {$x0 + $row_inset}] $x0 1] $span
     }
     if {$x1 != [$core xMax]} {
-        dict lappend row_ends [expr {$x1 - $row_inset - $pair_width}] $span
+        dict lappend row_ends [list [expr {$x1 - $row_inset - $pair_width}] $x1 -1] $span
     }
 }
 
-dict for {x spans} $row_ends {
-    add_strap_pair $x $spans
+dict for {row_end spans} $row_ends {
+    add_strap_pair {*}$row_end $spans
 }
 puts "pdn: [expr {[llength $straps] - [llength $core_straps]}] strap pairs added on M5"
 
