@@ -694,7 +694,7 @@ B10 a set of faults of the testbench's partner models. B12 is open.
 
 The faults below were found in synthesis, placement, the clock tree,
 routing and the power analysis. The run records in ``runs/`` give their
-reports. G24 and G25 are open.
+reports. G25 is open.
 
 .. list-table::
    :header-rows: 1
@@ -783,7 +783,7 @@ reports. G24 and G25 are open.
      - low
      - Every row is filled with the spacer cells of each flavour, widest
        first: the decap cells of 22 to 4 sites, then the fillers of 2 and 1
-       (run route-9c).
+       (runs route-9c and route-9d).
      - Final stage of every layout run that reaches it.
    * - G9
      - Synthesis stopped on a net of ``ca_lookup`` with two drivers
@@ -972,16 +972,17 @@ reports. G24 and G25 are open.
        row, at x = 181 um, the rails then run 5.1 um to their first strap,
        and VSS reads 11.1 mV there against 8.3 mV 5 um east (signoff-3c).
      - low
-     - Open. The worst point of the block, 15.5 mV at the replacement
-       macro, is elsewhere, so the drop limit is met. Testing the clearance
-       only against straps on the row's rails brought four pairs back with
-       no router marker, and the other three row ends lie within 0.51 um of
-       a core set on the rails. The four pairs moved the placement so far
-       that one layout left a port register beyond the floorplan check's
-       reach and the other did not close in the timing ECO, so the fix is
-       not in the flow (runs route-9a and route-9b).
-     - The layout log's ``no strap pair`` lines (seven on route-8 and
-       route-9c) and the sign-off command's ``ir/VSS.voltage.csv``.
+     - The clearance is tested only against strap sets that lie on the
+       row's rails, which then serve the row end. A pair blocked by a set
+       over the halo moves into the row past it. Four of the seven pairs
+       are back and three row ends are served by core sets, so every rail
+       end beside a macro lies within 0.51 um of a strap of its net. The
+       place stage holds every port register to the floorplan check's
+       reach, which the placement of the new grid had broken by 0.4 um
+       (run route-9a).
+     - The layout log's ``pdn:`` lines: no ``no strap pair`` line on run
+       route-9d, against seven on route-8, with 0 router markers. The
+       sign-off command's ``ir/VSS.voltage.csv`` was not read on route-9d.
    * - G25
      - The Liberty views are written without the block's 5% derate on
        their delay arcs. Their clock-to-output figures are 13.8 to 38.3 ps

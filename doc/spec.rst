@@ -984,7 +984,12 @@ of the tag row, because no register can stand under it, and the ring-stop
 pins end 20 um below the top of the west edge, which leaves the north-west
 corner to the link. Each interface's registers are placed in boxes 20 um
 deep under 12 um stretches of its pins, and the floorplan check holds every
-port register within 24.2 um of its pin (run place-8b).
+port register within 20 + 2.16 + 2 = 24.2 um of its pin, which allows for
+the core margin and the cell (run place-8b). A register in a box's far
+corner can stand (12^2 + 22.16^2)^0.5 = 25.2 um from a pin at the other end
+of its stretch, so the place stage draws any register beyond the reach
+along the line to its pin and legalizes it again (one link register in run
+route-9d).
 
 8.4 Through buses
 -----------------
@@ -1014,7 +1019,8 @@ names the bus. The routed stage slack of every bus is given in the
 Adamite-CA bus plan, by which every stage of run route-6c meets setup in
 the flow's timing. Every stage of the final run route-8 meets setup at SS
 (+3.8 ps at least) and hold at FF (+7.2 ps at least) in the bus report of
-its routed database.
+its routed database, and every stage of run route-9d, the layout of the
+present flow, meets them by +4.9 ps and +6.0 ps.
 
 ============================  =========  ======  ========  ===================  ==========  =========  =============
 Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Placed slack
@@ -1074,7 +1080,9 @@ estimated wires. The timing ECO therefore brings each early port register
 leaf back to the mean on the extracted wires with a delay buffer, which put
 the station registers 21.9 ps from the mean on route-5's database. In the
 final run every port register is within 25.6 ps of the mean, which is
-368.8 ps at SS and 237.0 ps at FF (clock report of run route-8).
+368.8 ps at SS and 237.0 ps at FF (clock report of run route-8). In run
+route-9d every port register is within 26.5 ps of the mean, 386.2 ps at SS
+and 246.5 ps at FF, the stations at FF being the furthest.
 
 9.2 Power grid
 --------------
@@ -1100,19 +1108,20 @@ of rows so that the pairs of two runs never touch. A way channel then
 carries four or five pairs, which take about 15 of its 315 M5 tracks (run
 ir-2).
 
-A pair is left out where a core strap set lies within its spacing, even
-where that set stands over the macro's halo and joins no rail, which
-leaves seven row ends of the frozen netlist without one (design review,
-G24). A test against the rails alone brought four of them back, but the
-four pairs moved the placement so far that neither layout made with them
-passed both the floorplan check and the timing ECO (runs route-9a and
-route-9b), so it is not in the flow.
+A core strap set that lies on the row's rails within the pair's spacing
+serves the row end in its place. A set over the macro's halo joins no rail,
+so the pair moves into the row past it and keeps the 72 nm spacing of wide
+M5 from it. On the frozen netlist the grid adds 24 pairs, four of them
+moved, and three row ends are served by core sets, so every rail end beside
+a macro lies within 0.51 um of a strap of its net (run route-9d). The grid
+of route-8 dropped the pair at all seven of those ends, and at four of them
+a rail ran 5.1 to 5.4 um to its first strap (design review, G24).
 
 After routing, every row is filled with the kit's spacer cells of all three
 threshold flavours, widest first: the decap cells of 22 to 4 sites, then the
 fillers of 2 and 1. The fillers alone had made 2,134,231 cells and a final
-database of 779 MB (route-8), and the wider cells bring that down to 304,189
-cells (run route-9c).
+database of 779 MB (route-8). The wider cells make 299,208 and 353 MB (run
+route-9d).
 
 9.3 IR drop
 -----------

@@ -65,3 +65,4 @@ place-9e,grt,-124.7,-32319.3,1.9,0.0897,,,97497,73393,173032c,"trial: placement 
 route-9a,final,0.0,0.0,1.9,0,0,92959,,73393,173032c,"decap cells first in the fill (305220 fill cells, final database 357 MB) and row-end strap pairs held back only by sets on the rails (24 pairs, 0 'no strap pair' lines); placed -124.7 ps; 7738 tracks over on 7072 edges; routed -213.0 ps before the ECO; setup +0.04 ps; shift hold +1.9 ps; check-floorplan failed: lnk_rx_class[0]'s register 24.6 um from its pin"
 route-9b,eco,-55.9,,,0,0,,,73393,173032c,"trial on the working tree: route-9a with port boxes under 8 um stretches of pins; every port register within reach; global route 16158 tracks over and -463.1 ps; routed -253.0 ps; ECO rounds at -86.1, -54.3 and -55.9 ps, stopped in round four; row-end pair fix dropped"
 route-9c,final,3.6,0.0,4.0,0,0,93099,105545,73393,4f271c1,"route-8's flow with the kit's decap cells first in the fill: 304189 fill cells in place of 2134231, final database 353 MB (was 779), DEF 193 MB (349), GDS 211 MB (340); stages to the ECO as route-8; layout checks of make ci pass; final DEF MD5 b8bf88ea"
+route-9d,final,4.8,0.0,1.8,0,0,93069,105835,73393,a3e42f3,"final run: decap-first fill (299208 fill cells, final database 353 MB), row-end strap pairs held back only by sets on the rails (24 pairs, no 'no strap pair' line) and port registers beyond reach drawn to their pins (one, 24.6 um); placed -124.7 ps; 8377 tracks over on 7597 edges; global route -58.2 ps; routed -22.7 ps before the ECO; shift hold +1.8 ps; SLVT 22.9%; layout checks of make ci and early sign-off pass; flow drop 1.23% VDD, 1.29% VSS; final DEF MD5 32f41cca"

@@ -227,7 +227,7 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match FILLER* [$master getName]]} {
+    } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
