@@ -224,6 +224,13 @@ top level must therefore derate the model's delays by the same 5%. The
 layout tool writes the views this way whatever derate the constraints set,
 and none of its options puts the derate on the delay arcs (run view-1).
 
+The figures above are those of route-8's views. The views of run
+route-9d, the layout of the present flow, pass the same report with 26
+items. Their clock-to-output arcs lie 23.8 to 37.5 ps from the block's
+derated timing at SS and 14.5 to 23.9 ps at FF, and the growth of an
+input's own net reaches 3.97 ps at ``rs_req[24]``, with 130 inputs above
+1 ps at SS, so the rules above hold for them unchanged.
+
 The setup tables keep the delay of an input's own net, from the pin to its
 first cell, at its value for a step at the pin. The block's timing
 lengthens that delay once the input ramps, and each setup difference
