@@ -814,7 +814,7 @@ them in release 1.0's logic as well.
 
 The faults below were found in synthesis, placement, the clock tree,
 routing and the power analysis. The run records in ``runs/`` give their
-reports. G24 and G25 are open.
+reports. G25 is open.
 
 .. list-table::
    :header-rows: 1
@@ -901,7 +901,9 @@ reports. G24 and G25 are open.
      - Rows were filled with the filler cells of one threshold flavour,
        while the placer needs one for each implant.
      - low
-     - Every row is filled with the fillers of each flavour.
+     - Every row is filled with the spacer cells of each flavour, widest
+       first: the decap cells of 22 to 4 sites, then the fillers of 2 and 1
+       (runs route-9c and route-9d).
      - Final stage of every layout run that reaches it.
    * - G9
      - Synthesis stopped on a net of ``ca_lookup`` with two drivers
@@ -1090,11 +1092,17 @@ reports. G24 and G25 are open.
        row, at x = 181 um, the rails then run 5.1 um to their first strap,
        and VSS reads 11.1 mV there against 8.3 mV 5 um east (signoff-3c).
      - low
-     - Open. The worst point of the block, 15.5 mV at the replacement
-       macro, is elsewhere, so the drop limit is met. A fix would test the
-       clearance only against straps that reach the row's rails.
-     - The layout log's ``no strap pair`` lines (seven on route-8) and the
-       sign-off command's ``ir/VSS.voltage.csv``.
+     - The clearance is tested only against strap sets that lie on the
+       row's rails, which then serve the row end. A pair blocked by a set
+       over the halo moves into the row past it. Four of the seven pairs
+       are back and three row ends are served by core sets, so every rail
+       end beside a macro lies within 0.51 um of a strap of its net. The
+       place stage holds every port register to the floorplan check's
+       reach, which the placement of the new grid had broken by 0.4 um
+       (run route-9a).
+     - The layout log's ``pdn:`` lines: no ``no strap pair`` line on run
+       route-9d, against seven on route-8, with 0 router markers. The
+       sign-off command's ``ir/VSS.voltage.csv`` was not read on route-9d.
    * - G25
      - The Liberty views are written without the block's 5% derate on
        their delay arcs. Their clock-to-output figures are 13.8 to 38.3 ps
@@ -1105,8 +1113,11 @@ reports. G24 and G25 are open.
      - medium
      - The integration notes, section 2.3, require the top level to derate
        the model's delay arcs by 5% and to keep up to 4 ps of setup in hand
-       at inputs driven with slow edges.
+       at inputs driven with slow edges. The layout tool folds the derate
+       into the views' checks alone and has no option that puts it on their
+       delay arcs (run view-1), so the rule stays.
      - ``make view-report`` (view report of commit f5d6f7e on route-8).
+       Run view-1.
 
 7. Review of release 1.1
 ========================

@@ -43,7 +43,7 @@ File                        Content                                      Made fr
 ``adamite_ca.lef``          Abstract: outline, pins and obstructions     Routed database
 ``adamite_ca_ss.lib``       Timing model at SS, 0.63 V, 100 C            Routed database and its parasitics
 ``adamite_ca_ff.lib``       Timing model at FF, 0.77 V, 0 C              Routed database and its parasitics
-``adamite_ca.v``            Final netlist, scan chains stitched          Final stage, without fill and tap cells
+``adamite_ca.v``            Final netlist, scan chains stitched          Final stage, without fill, decap and tap cells
 ``adamite_ca.spef``         Parasitics of every net                      Extraction of the final stage
 ``adamite_ca.sdc``          Constraints of ``func``                      Final stage
 ``adamite_ca.shift.sdc``    Constraints of ``shift``                     Routed database and its parasitics
@@ -220,7 +220,16 @@ The clock-to-output arcs are written without the block's 5% derate, and
 with every derate at 1.0 the block agrees with them within 0.02 ps (early)
 and 0.74 ps (late). Setup and hold are timing checks, which a derate at the
 top level does not reach, so the block's derate is folded into them. The
-top level must therefore derate the model's delays by the same 5%.
+top level must therefore derate the model's delays by the same 5%. The
+layout tool writes the views this way whatever derate the constraints set,
+and none of its options puts the derate on the delay arcs (run view-1).
+
+The figures above are those of route-8's views. The views of run
+route-9d, the layout of the present flow, pass the same report with 26
+items. Their clock-to-output arcs lie 23.8 to 37.5 ps from the block's
+derated timing at SS and 14.5 to 23.9 ps at FF, and the growth of an
+input's own net reaches 3.97 ps at ``rs_req[24]``, with 130 inputs above
+1 ps at SS, so the rules above hold for them unchanged.
 
 The setup tables keep the delay of an input's own net, from the pin to its
 first cell, at its value for a step at the pin. The block's timing
@@ -244,7 +253,7 @@ LEF          Wiring, antenna figures and any pin shape away from the edges. No t
 Liberty      Clock uncertainty, the derate on delay arcs, power, noise and the shift
              mode. Its area of 91,358 um2 is not the outline's 163,964 um2.
              The SRAM timing beneath is typical only, so every figure is an estimate.
-Netlist      Parasitics and the fill and tap cells. The SRAM masters have no model in it.
+Netlist      Parasitics and the fill, decap and tap cells. The SRAM masters have no model in it.
 SPEF         Nothing by corner. One extraction serves both Liberty views.
 SDC          The budgets count from the clock pin of one of the block's registers
              (``u_lookup.stage5[16]$_DFF_P_``), and the driving cells name the SS

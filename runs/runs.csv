@@ -70,3 +70,13 @@ xbench2-1,bench,,,,,,,,,2c30876,"signoff --only lock,design,bench,coverage,mutan
 xbench2-2,bench,,,,,,,,,a35a8bc,"the same groups: pass; lines 1512 and branches 556 of 1519 and 559; 26 of 30 all, 17 of 20 control, mutant 92 caught by the forwarding snoop stream (5.00 against 4 cycles a line); snoop_after_held_snoops fails on the design and is not in the run table"
 sweep-3,bench,,,,,,,,,5ab372f,"make bench-sweep after the fill priority fix: 400 runs, 398 passed, 2 listed as testbench faults (stress 30 class B, stress 64 class G of sweep-1); stress 35 and 89 now pass and their rows are gone"
 bench-4,bench,,,,,,,,,a7cfcb9,"signoff --only lock,design,bench,coverage,mutants -j 2 on the release 1.1 RTL (5ab372f) with the directed bench of 13 cases: pass; hit, lookup and write intervals 2.00, 1.00 and 2.00, link receive 3.00 and transmit 4.00; latencies 7, 6, 8; ratio 0.945; coverage 99.5% lines and 99.3% branches by the locked bench alone; mutants 86.7% and 80.0% by the locked bench alone, survivors 0, 4, 17, 23, 104, 107, 109"
+view-1,view,,,,,,,,,a4c29b2,"SS Liberty view of route-8's routed database written at cell and net derates of 1.0, 1.05/0.95 and 1.2/0.8: all 4816 check tables change (at most 43.2 and 217.1 ps), none of the 4652 delay-arc tables; the writer has no option for derated arcs, so the integration rule of section 2.3 stays (G25)"
+place-9a,grt,-273.3,-145364.9,1.2,0.0928,,,99166,73393,173032c,"route-8's floorplan on the grid with the row-end pairs of G24 (the layout of route-9 up to global route); placed -124.7 ps and -27562 ps TNS; 7738 tracks over the adjusted capacity on 7072 edges; 359 through-bus repeaters in the north band"
+place-9b,grt,,,,0.0955,,,102377,73393,173032c,"trial: tracker line buffers in a region of the west band below the ring-stop pins and the link's queues in the north-west corner; placed -230.2 ps and -147678 ps TNS; global route failed with 633867 tracks over on 318135 edges around the north-west corner; dropped"
+place-9c,grt,-133.7,-71266.4,0.7,0.0926,,,100226,73393,173032c,"trial: through-bus repeaters held in a corridor at the middle row's height (west and east bands and way channels); placed -71.2 ps; 17534 tracks over on 14261 edges with 35 edges short, in column 1's channel and above it; dropped"
+place-9d,grt,-198.5,-41451.1,-1.5,0.0861,,,94644,73393,173032c,"trial: the corridor in the west and east bands alone; placed -169.2 ps on a chain across the corridor's edge; 13532 tracks over on 12564 edges; dropped"
+place-9e,grt,-124.7,-32319.3,1.9,0.0897,,,97497,73393,173032c,"trial: placement density 0.50 in place of 0.60; placed -47.4 ps and -3407 ps TNS; 11715 tracks over on 10849 edges; dropped"
+route-9a,final,0.0,0.0,1.9,0,0,92959,,73393,173032c,"decap cells first in the fill (305220 fill cells, final database 357 MB) and row-end strap pairs held back only by sets on the rails (24 pairs, 0 'no strap pair' lines); placed -124.7 ps; 7738 tracks over on 7072 edges; routed -213.0 ps before the ECO; setup +0.04 ps; shift hold +1.9 ps; check-floorplan failed: lnk_rx_class[0]'s register 24.6 um from its pin"
+route-9b,eco,-55.9,,,0,0,,,73393,173032c,"trial on the working tree: route-9a with port boxes under 8 um stretches of pins; every port register within reach; global route 16158 tracks over and -463.1 ps; routed -253.0 ps; ECO rounds at -86.1, -54.3 and -55.9 ps, stopped in round four; row-end pair fix dropped"
+route-9c,final,3.6,0.0,4.0,0,0,93099,105545,73393,4f271c1,"route-8's flow with the kit's decap cells first in the fill: 304189 fill cells in place of 2134231, final database 353 MB (was 779), DEF 193 MB (349), GDS 211 MB (340); stages to the ECO as route-8; layout checks of make ci pass; final DEF MD5 b8bf88ea"
+route-9d,final,4.8,0.0,1.8,0,0,93069,105835,73393,a3e42f3,"final run: decap-first fill (299208 fill cells, final database 353 MB), row-end strap pairs held back only by sets on the rails (24 pairs, no 'no strap pair' line) and port registers beyond reach drawn to their pins (one, 24.6 um); placed -124.7 ps; 8377 tracks over on 7597 edges; global route -58.2 ps; routed -22.7 ps before the ECO; shift hold +1.8 ps; SLVT 22.9%; layout checks of make ci and early sign-off pass; flow drop 1.23% VDD, 1.29% VSS; final DEF MD5 32f41cca"
