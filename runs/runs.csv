@@ -80,3 +80,6 @@ route-9a,final,0.0,0.0,1.9,0,0,92959,,73393,173032c,"decap cells first in the fi
 route-9b,eco,-55.9,,,0,0,,,73393,173032c,"trial on the working tree: route-9a with port boxes under 8 um stretches of pins; every port register within reach; global route 16158 tracks over and -463.1 ps; routed -253.0 ps; ECO rounds at -86.1, -54.3 and -55.9 ps, stopped in round four; row-end pair fix dropped"
 route-9c,final,3.6,0.0,4.0,0,0,93099,105545,73393,4f271c1,"route-8's flow with the kit's decap cells first in the fill: 304189 fill cells in place of 2134231, final database 353 MB (was 779), DEF 193 MB (349), GDS 211 MB (340); stages to the ECO as route-8; layout checks of make ci pass; final DEF MD5 b8bf88ea"
 route-9d,final,4.8,0.0,1.8,0,0,93069,105835,73393,a3e42f3,"final run: decap-first fill (299208 fill cells, final database 353 MB), row-end strap pairs held back only by sets on the rails (24 pairs, no 'no strap pair' line) and port registers beyond reach drawn to their pins (one, 24.6 um); placed -124.7 ps; 8377 tracks over on 7597 edges; global route -58.2 ps; routed -22.7 ps before the ECO; shift hold +1.8 ps; SLVT 22.9%; layout checks of make ci and early sign-off pass; flow drop 1.23% VDD, 1.29% VSS; final DEF MD5 32f41cca"
+route-12,final,-23.9,-853.4,1.4,0,418,,,76741,5219332,"1.1 netlist with the fill queue's gate enables from registers: placed -84.8 ps, -250.2 ps after global route, -155.1 ps routed before the ECO, -23.9 ps after it (config injection bits through the data-out correction to the link and ring-stop outputs); 418 router markers left by the ECO"
+route-13,final,-59.7,,1.4,0,57,,,76741,abb8d2a,"1.1 netlist with the fill priority fix, G24 flow: placed -100.6 ps, -339.9 ps after global route (20,981 tracks over), -151.4 ps routed before the ECO, -59.7 ps after it (westbound station outputs, tag address from the arbiter); 57 router markers"
+route-14,final,-79.6,,,0,167,,,76741,abb8d2a,"trial: route-13 with the row-end strap pairs of G24 reverted: placed -69.5 ps, -347.6 ps after global route with 43,980 tracks over, -197.4 ps routed before the ECO, -79.6 ps after it, 167 router markers; G24 is not the cause, so it stays"
