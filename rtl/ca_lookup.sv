@@ -250,10 +250,7 @@ module ca_lookup
   logic        head_in_a2;
   logic        head_wb_in_a2;
   logic        ring_blocked;
-  logic        ring_candidate_valid;
   logic [79:0] ring_candidate;
-  logic        ring_candidate_line;
-  logic        ring_candidate_replay;
   logic        second_is_configuration;
   logic        issue_second;
   logic        stage1_second;
@@ -268,19 +265,12 @@ module ca_lookup
   assign second_is_configuration = request_second[79:76] != RING_RD && request_second[79:76] != RING_RD_OWN
                                 && request_second[79:76] != RING_WB;
 
-  always_comb begin
-    if (head_in_a2) begin
-      ring_candidate_valid  = request_second_valid && !second_is_configuration && !ring_blocked;
-      ring_candidate        = request_second;
-      ring_candidate_line   = second_line_valid;
-      ring_candidate_replay = 1'b0;
-    end else begin
-      ring_candidate_valid  = request_valid && !ring_blocked && !(head_waits_entry && !miss_entry_free);
-      ring_candidate        = request;
-      ring_candidate_line   = line_valid;
-      ring_candidate_replay = head_replay;
-    end
-  end
+  logic head_candidate_valid;
+  logic second_candidate_valid;
+
+  assign head_candidate_valid   = request_valid && !ring_blocked && !(head_waits_entry && !miss_entry_free);
+  assign second_candidate_valid = request_second_valid && !second_is_configuration && !ring_blocked;
+  assign ring_candidate         = head_in_a2 ? request_second : request;
 
 
   assign ring_set = retry_select ? place_line[retry_place][7:0] : ring_candidate[13:6];
@@ -288,11 +278,15 @@ module ca_lookup
   ca_lookup_arbiter u_arbiter (
     .clk                   (clk),
     .init_done             (init_done),
-    .request_valid         (ring_candidate_valid),
-    .request               (ring_candidate),
-    .line_valid            (ring_candidate_line),
+    .head_valid            (head_candidate_valid),
+    .head_request          (request),
+    .head_line_valid       (line_valid),
+    .head_replay           (head_replay),
+    .second_turn           (head_in_a2),
+    .second_valid          (second_candidate_valid),
+    .second_request        (request_second),
+    .second_line_valid     (second_line_valid),
     .ring_line_pending     (line_reserved),
-    .ring_replay           (ring_candidate_replay),
     .ring_replay_pending   (head_replay),
     .ring_retry_waits      (place_valid != '0),
     .retry_valid           (retry_select),
@@ -328,13 +322,11 @@ module ca_lookup
     .stage5                (stage5),
     .stage6                (stage6),
     .hom_free              (hom_free),
-    .drs_free              (drs_free),
     .beat_free             (beat_free),
     .snoop_free            (snoop_free),
     .allocating            (allocate),
     .response_free         (response_free),
     .tracker_drs_want      (tracker_drs_want),
-    .tracker_drs_remaining (tracker_drs_remaining),
     .issue                 (issue),
     .fill_issue            (fill_issue),
     .retry_issue           (retry_issue),

@@ -11,12 +11,16 @@ module ca_lookup_arbiter
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         init_done,
 
-  // Ring request head
-  input  logic         request_valid,
-  input  logic [79:0]  request,
-  input  logic         line_valid,
+  // Ring request head, and the second request while the head is in A2
+  input  logic         head_valid,
+  input  logic [79:0]  head_request,
+  input  logic         head_line_valid,
+  input  logic         head_replay,
+  input  logic         second_turn,
+  input  logic         second_valid,
+  input  logic [79:0]  second_request,
+  input  logic         second_line_valid,
   input  logic         ring_line_pending,
-  input  logic         ring_replay,
   input  logic         ring_replay_pending,
   input  logic         ring_retry_waits,
 
@@ -64,13 +68,11 @@ module ca_lookup_arbiter
 
   // Free space in the queues behind the pipeline
   input  logic [3:0]   hom_free,
-  input  logic [2:0]   drs_free,
   input  logic [3:0]   beat_free,
   input  logic [2:0]   snoop_free,
   input  logic         allocating,
   input  logic [2:0]   response_free,
   input  logic         tracker_drs_want,
-  input  logic [1:0]   tracker_drs_remaining,
 
   /* verilator lint_on UNUSEDSIGNAL */
   output lookup_t      issue,
@@ -91,8 +93,6 @@ module ca_lookup_arbiter
   // so that the sums are registers when the issue needs them. A lookup in
   // A3 is counted by what it reserved at issue, which is never less than
   // what its decision uses, so it may hold a slot one cycle longer.
-  logic [4:0] beat_pending;
-  logic [3:0] response_pending;
   logic [4:0] later_beats;
   logic [3:0] later_responses;
   logic [4:0] later_hom;
@@ -134,8 +134,6 @@ module ca_lookup_arbiter
     later_drs       <= later_drs_next;
   end
 
-  assign beat_pending     = 5'(2 * stage1.beat_user) + later_beats;
-  assign response_pending = 4'(stage1_responses) + later_responses;
   assign hom_pending      = 5'(stage1_hom) + later_hom;
   assign drs_pending      = 5'(3 * stage1.drs_user) + later_drs;
 
@@ -165,30 +163,65 @@ module ca_lookup_arbiter
   assign hit_beats_ok    = 5'(beat_free) >= older_beats + 5'd2;
   assign hit_response_ok = 4'(response_free) >= older_responses + 4'd1;
 
-  // A ring miss sends its snoop at A3, so each ring lookup in flight holds a
-  // slot of the snoop transmit queue
-  logic [2:0] snoop_pending;
-  logic       snoop_ok;
+  // ==========================================================================
+  // Room checks
+  // ==========================================================================
+  // Each check is made for every count that the lookups in A1 and A2 can
+  // add, from registers alone. The fields of those lookups then only select
+  // among the results, which keeps the adders off the path to the tag
+  // macros.
+  logic [1:0] beats_room;
+  logic [2:0] response_room;
+  logic [1:0] response_after_user;
+  logic [3:0] hom_room;
+  logic [2:0] hom_after_user;
+  logic [1:0] hom_after_snoop;
+  logic [3:0] snoop_room;
+  logic [2:0] snoop_after_stage1;
+  logic [1:0] snoop_after_stage2;
+  logic       stage1_snoop_hom;
+  logic       stage1_ring;
+  logic       stage2_ring;
 
   always_comb begin
-    snoop_pending = 3'(stage1.valid && stage1.source == SOURCE_RING && !stage1.configuration);
-    snoop_pending += 3'(stage2.valid && stage2.source == SOURCE_RING && !stage2.configuration);
-    snoop_pending += 3'(allocating);
+    for (int count = 0; count < 2; count++) begin
+      beats_room[count] = 5'(beat_free) >= later_beats + 5'(2 * count + 2);
+    end
+    for (int count = 0; count < 3; count++) begin
+      response_room[count] = 4'(response_free) >= later_responses + 4'(count + 1);
+    end
+    for (int count = 0; count < 4; count++) begin
+      hom_room[count]   = 5'(hom_free) >= later_hom + 5'(count + 2);
+      snoop_room[count] = snoop_free > 3'(count);
+    end
   end
 
-  assign snoop_ok = 4'(snoop_free) >= 4'(snoop_pending) + 4'd1;
+  assign stage1_snoop_hom = stage1.valid && stage1.source == SOURCE_SNOOP && stage1.opcode == SNP_INV_ITOE;
+  assign stage1_ring      = stage1.valid && stage1.source == SOURCE_RING && !stage1.configuration;
+  assign stage2_ring      = stage2.valid && stage2.source == SOURCE_RING && !stage2.configuration;
+
+  assign response_after_user = stage1.response_user ? response_room[2:1] : response_room[1:0];
+  assign hom_after_user      = stage1.hom_user ? hom_room[3:1] : hom_room[2:0];
+  assign hom_after_snoop     = stage1_snoop_hom ? hom_after_user[2:1] : hom_after_user[1:0];
+
+  // A ring miss sends its snoop at A3, so each ring lookup in flight holds a
+  // slot of the snoop transmit queue
+  assign snoop_after_stage1 = stage1_ring ? snoop_room[3:1] : snoop_room[2:0];
+  assign snoop_after_stage2 = stage2_ring ? snoop_after_stage1[2:1] : snoop_after_stage1[1:0];
 
   logic beats_ok;
   logic response_ok;
   logic hom_ok;
-  logic drs_ok;
+  logic hom_ok_writeback;
+  logic snoop_ok;
   logic data_ok;
 
-  assign beats_ok    = 5'(beat_free) >= beat_pending + 5'd2;
-  assign response_ok = 4'(response_free) >= response_pending + 4'd1;
-  assign hom_ok      = 5'(hom_free) >= hom_pending + 5'd2;
-  assign drs_ok      = !tracker_drs_want && 5'(drs_free) >= drs_pending + 5'd3 + 5'(tracker_drs_remaining);
-  assign data_ok     = !(stage1.source == SOURCE_FILL && stage1.data_user);
+  assign beats_ok         = stage1.beat_user ? beats_room[1] : beats_room[0];
+  assign response_ok      = stage1.valid && stage1.configuration ? response_after_user[1] : response_after_user[0];
+  assign hom_ok           = hom_after_snoop[0];
+  assign hom_ok_writeback = hom_after_snoop[1];
+  assign snoop_ok         = allocating ? snoop_after_stage2[1] : snoop_after_stage2[0];
+  assign data_ok          = !(stage1.source == SOURCE_FILL && stage1.data_user);
 
   // A snoop may start behind a snoop and gives way at A2 if both read data.
   // Behind a ring lookup or a fill it waits here, which keeps the snoop
@@ -233,12 +266,6 @@ module ca_lookup_arbiter
   logic       fill_reads;
   logic       fill_ready;
   logic       update_ready;
-  line_t      ring_line;
-  logic [3:0] ring_opcode;
-  logic       ring_read;
-  logic       ring_write;
-  logic       ring_configuration;
-  logic       ring_ready;
   logic       retry_ready;
   logic       update_in_flight;
   logic       ring_in_flight;
@@ -262,7 +289,7 @@ module ca_lookup_arbiter
   assign snoop_ready = snoop_valid
                     && (snoop_replay || !(fill_priority && (fill_valid || update_valid)) && !replay_pending && !ring_starved)
                     && hom_ok && snoop_data_ok
-                    && (snoop_forwards ? !tracker_drs_want && !forward_ahead : 5'(hom_free) >= hom_pending + 5'd3)
+                    && (snoop_forwards ? !tracker_drs_want && !forward_ahead : hom_ok_writeback)
                     && !set_busy(snoop_line[7:0], stage1, stage2, stage3);
 
   assign fill_reads = fill_opcode != RING_WB;
@@ -274,21 +301,56 @@ module ca_lookup_arbiter
   assign update_ready = update_valid && !update_in_flight && (update_replay || !replay_pending)
                      && !set_busy(update_line[7:0], stage1, stage2, stage3);
 
+  // The head and the second request are judged side by side, and the
+  // second's turn only selects between them
+  logic [1:0]  ring_each_valid;
+  logic [79:0] ring_each_request [2];
+  logic [1:0]  ring_each_line;
+  logic [1:0]  ring_each_replay;
+  logic [1:0]  ring_each_ready;
+  logic [79:0] request;
+  line_t       ring_line;
+  logic [3:0]  ring_opcode;
+  logic        ring_read;
+  logic        ring_write;
+  logic        ring_configuration;
+  logic        ring_replay;
+  logic        ring_ready;
+
+  assign ring_each_valid      = {second_valid, head_valid};
+  assign ring_each_request[0] = head_request;
+  assign ring_each_request[1] = second_request;
+  assign ring_each_line       = {second_line_valid, head_line_valid};
+  assign ring_each_replay     = {1'b0, head_replay};
+
+  always_comb begin
+    for (int which = 0; which < 2; which++) begin
+      logic [3:0] opcode;
+      logic       reads;
+      logic       writes;
+
+      opcode = ring_each_request[which][79:76];
+      reads  = opcode == RING_RD || opcode == RING_RD_OWN;
+      writes = opcode == RING_WB;
+      if (!reads && !writes) begin
+        ring_each_ready[which] = response_ok && !ring_retry_waits;
+      end else begin
+        ring_each_ready[which] = hom_ok && snoop_ok && (reads || ring_each_line[which] && !ring_line_pending)
+                              && !set_busy(ring_each_request[which][13:6], stage1, stage2, stage3);
+      end
+      ring_each_ready[which] = ring_each_ready[which] && ring_each_valid[which] && !retry_valid && !fill_starved
+                            && (ring_each_replay[which] || !replay_pending);
+    end
+  end
+
+  assign request            = second_turn ? second_request : head_request;
+  assign ring_replay        = second_turn ? 1'b0 : head_replay;
+  assign ring_ready         = second_turn ? ring_each_ready[1] : ring_each_ready[0];
   assign ring_line          = request[45:6];
   assign ring_opcode        = request[79:76];
   assign ring_read          = ring_opcode == RING_RD || ring_opcode == RING_RD_OWN;
   assign ring_write         = ring_opcode == RING_WB;
   assign ring_configuration = !ring_read && !ring_write;
-
-  always_comb begin
-    if (ring_configuration) begin
-      ring_ready = response_ok && !ring_retry_waits;
-    end else begin
-      ring_ready = hom_ok && snoop_ok && (ring_read || line_valid && !ring_line_pending)
-                && !set_busy(ring_line[7:0], stage1, stage2, stage3);
-    end
-    ring_ready = ring_ready && request_valid && !retry_valid && !fill_starved && (ring_replay || !replay_pending);
-  end
 
   // A retry place is offered in place of the ring head, so both share one
   // lookup in A1 and A2. A configuration request waits until no ring
