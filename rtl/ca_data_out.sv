@@ -66,8 +66,14 @@ module ca_data_out
     .check (inject_expected)
   );
 
+  // The flipped bits are registered like their check bits, which keeps the
+  // decoder of the configuration register off the path to the outputs. The
+  // bit number has six bits, so only the low 65 bits can flip.
+  logic [64:0] inject_mask;
+
   always_ff @(posedge clk) begin
     inject_check <= inject_expected;
+    inject_mask  <= inject_bits[64:0];
   end
 
   ca_secded_data_encode u_lower_check (
@@ -146,7 +152,7 @@ module ca_data_out
       half          = read_data[511:256];
       half_syndrome = upper_syndrome;
     end else begin
-      half          = read_data[255:0] ^ (owner_inject ? inject_bits : '0);
+      half          = read_data[255:0] ^ (owner_inject ? 256'(inject_mask) : '0);
       half_syndrome = lower_syndrome;
     end
   end
