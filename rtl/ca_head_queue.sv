@@ -25,7 +25,6 @@ module ca_head_queue #(
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
-  localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(DEPTH);
 
   logic                             head_free;
   logic [1:0]                       store_push;
@@ -92,7 +91,16 @@ module ca_head_queue #(
   assign second       = store_head;
 
   // Occupancy
-  assign next_count = count + COUNT_WIDTH'(push[0]) + COUNT_WIDTH'(push[1]) - COUNT_WIDTH'(pop);
+  // The pop comes late from the lookup arbiter, so the full flag is found
+  // for both of its values and the pop only selects.
+  logic [COUNT_WIDTH:0] pushed_count;
+  logic                 full_if_kept;
+  logic                 full_if_popped;
+
+  assign pushed_count   = (COUNT_WIDTH + 1)'(count) + (COUNT_WIDTH + 1)'(push[0]) + (COUNT_WIDTH + 1)'(push[1]);
+  assign next_count     = COUNT_WIDTH'(pushed_count - (COUNT_WIDTH + 1)'(pop));
+  assign full_if_kept   = pushed_count == (COUNT_WIDTH + 1)'(DEPTH);
+  assign full_if_popped = pushed_count == (COUNT_WIDTH + 1)'(DEPTH + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,7 +108,7 @@ module ca_head_queue #(
       full  <= 1'b0;
     end else begin
       count <= next_count;
-      full  <= next_count == FULL_COUNT;
+      full  <= pop ? full_if_popped : full_if_kept;
     end
   end
 
