@@ -103,6 +103,6 @@ module ca_fifo_dual_push #(
 
   // Caller errors
   no_overflow:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) 32'(count) + 32'(push[0]) + 32'(push[1]) - 32'(pop) <= DEPTH);
-  pop_nonempty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
+  pop_nonempty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty || push != '0);
 
 endmodule

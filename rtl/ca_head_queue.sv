@@ -36,29 +36,36 @@ module ca_head_queue #(
 
   // Head selection
   // The head takes the oldest entry: the store, then push port 0, then port 1.
-  // Whatever the head does not take goes into the store.
-  assign head_free = !head_valid || pop;
-
-  always_comb begin
-    store_push = push;
-    store_pop  = 1'b0;
-    if (head_free && !store_empty) begin
-      store_pop = 1'b1;
-    end else if (head_free && push[0]) begin
-      store_push = {push[1], 1'b0};
-    end else if (head_free) begin
-      store_push = 2'b00;
-    end
+  // Every push is written into the store, and an entry that the head takes
+  // in the same cycle is popped from it at once. The store's write enables
+  // then do not wait for the pop, which comes late from the port.
+  // Two pushes taken beside a pop need two store slots
+  if (DEPTH < 3) begin : g_depth_check
+    $error("ca_head_queue: DEPTH must be at least 3");
   end
 
+  assign head_free  = !head_valid || pop;
+  assign store_push = push;
+  assign store_pop  = head_free && (!store_empty || push != '0);
+
+  // The pop and the pushes arrive late, from ports and from the lookup
+  // arbiter, so each source of the head has a select of its own, and the
+  // data only passes one AND-OR level behind them.
+  logic take_store;
+  logic take_push0;
+  logic take_push1;
+  logic keep_head;
+
+  assign take_store = head_free && !store_empty;
+  assign take_push0 = head_free && store_empty && push[0];
+  assign take_push1 = head_free && store_empty && !push[0] && push[1];
+  assign keep_head  = !(take_store || take_push0 || take_push1);
+
   always_ff @(posedge clk) begin
-    if (head_free && !store_empty) begin
-      head <= store_head;
-    end else if (head_free && push[0]) begin
-      head <= push_data0;
-    end else if (head_free && push[1]) begin
-      head <= push_data1;
-    end
+    head <= {WIDTH{take_store}} & store_head
+          | {WIDTH{take_push0}} & push_data0
+          | {WIDTH{take_push1}} & push_data1
+          | {WIDTH{keep_head}}  & head;
   end
 
   always_ff @(posedge clk) begin
