@@ -45,4 +45,10 @@ package directed_probe_pkg;
   int          word_ports = 0;
   word_access_t word_accesses [$];
 
+  // Clock gates: a cycle of scan shift without a gated pulse is a miss
+  int          gate_ports  = 0;
+  bit          shifting    = 0;
+  int          gate_misses = 0;
+  string       missed_gates [$];
+
 endpackage

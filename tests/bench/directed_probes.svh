@@ -20,6 +20,11 @@
     .waddr_in (waddr_in)
   );
 
+  bind ICGx2_ASAP7_75t_R directed_gate_port u_directed_gate_port (
+    .CLK  (CLK),
+    .GCLK (GCLK)
+  );
+
   // Each request ends at the next falling edge. Many requests in one time
   // step exceeded the simulator's limit of passes over the active region in
   // the flattened design.
