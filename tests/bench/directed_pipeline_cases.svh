@@ -576,6 +576,105 @@
   endtask
 
   // ==========================================================================
+  // WB fill behind snoops to its set, read-data room short (section 5.4)
+  // ==========================================================================
+  // Four ring hits fill the read-data queue while rs_rdata_ready is low, and
+  // their responses leave one response slot free. The fill of a WB miss
+  // then has room, because it reads no data, but waits for its set, which a
+  // stream of snoops to other lines of the set keeps busy. Ring requests
+  // are held only behind a fill that waits for room, so an RD miss to
+  // another set must start, and send its snoop, before that fill starts.
+  localparam int WRITE_FILL_SNOOPS   = 40;
+  localparam int WRITE_FILL_RD_AFTER = 25;
+
+  task automatic case_fill_room_write();
+    int          reads [$];
+    int          fill_writes [$];
+    int          id;
+    int          miss;
+    int          probe;
+    int          from;
+    int          snoop_index;
+    int          peers [3];
+    longint      t_request;
+    longint      t_probe;
+    longint      t_snoop;
+    ca_entry     entry;
+    logic [39:0] written;
+    logic [39:0] missed;
+    string       what;
+    what = "RD miss beside a WB fill that waits for its set";
+    start(2);
+    settle_defaults();
+    if (!probes_ready()) begin
+      return;
+    end
+    peers = '{first_peer(), second_peer(), third_peer()};
+    for (int index = 0; index < 4; index++) begin
+      install(line_of(53, 230 + index), ST_E);
+    end
+    drain(2000);
+
+    // Read-data queue full
+    system.ring.rdata_ready_percent = 0;
+    for (int index = 0; index < 4; index++) begin
+      ring_op(RING_RD, line_of(53, 230 + index), id);
+      reads.push_back(id);
+    end
+    cycles(30);
+
+    // WB miss, snoops to its set from before its completion on, and an RD
+    // miss once its fill has waited
+    written = line_of(40, 230);
+    missed  = line_of(44, 230);
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = 40;
+    sent.delete();
+    watch_tags(1);
+    from = int'(cycle);
+    ring_op(RING_WB, written, miss);
+    wait_request_sent(written, 400, t_request);
+    while (cycle < t_request + 20) begin
+      cycles(1);
+    end
+    for (int index = 0; index < WRITE_FILL_SNOOPS; index++) begin
+      void'(system.peers[peers[index % 3]].issue(line_of(40, 300 + index), HOM_RD_DATA));
+      if (index == WRITE_FILL_RD_AFTER) begin
+        ring_op(RING_RD, missed, probe);
+      end
+      cycles(2);
+    end
+    system.ring.rdata_ready_percent = 100;
+    wait_id(miss, 2000);
+    wait_id(probe, 2000);
+    wait_all(reads, 2000);
+    drain(3000);
+    watch_tags(0);
+    system.fixed_round_trip = 0;
+
+    // The fill waited with room from before the RD until after it
+    tag_cycles(int'(written[7:0]), 1, from, fill_writes);
+    entry       = miss_entry(written);
+    snoop_index = sent_find(0, CLS_SNP, SNP_DATA, missed);
+    t_probe     = system.ring.results[probe].t_req;
+    t_snoop     = snoop_index < 0 ? -1 : sent[snoop_index].t_first;
+    if (entry == null || !entry.done || fill_writes.size() == 0 ||
+        entry.t_done + 8 > t_probe || fill_writes[0] < t_probe + 8) begin
+      ca_error($sformatf("%s: WB miss done at %0d and its fill at %0d do not frame the RD at %0d, void",
+                         what, entry == null ? -1 : entry.t_done,
+                         fill_writes.size() == 0 ? -1 : fill_writes[0], t_probe));
+    end else if (snoop_index < 0 || t_snoop > fill_writes[0]) begin
+      ca_error($sformatf("%s: RD transferred at %0d sent its snoop at %0d, after the fill started at %0d",
+                         what, t_probe, t_snoop, fill_writes[0]));
+    end
+    void'(read_whole(probe, missed, what));
+    ca_note($sformatf("%s: WB miss done at %0d, RD at %0d, its snoop at %0d, fill at %0d", what,
+                      entry == null ? -1 : entry.t_done, t_probe, t_snoop,
+                      fill_writes.size() == 0 ? -1 : fill_writes[0]));
+    settle_defaults();
+  endtask
+
+  // ==========================================================================
   // Ring second request behind the head (rule 10)
   // ==========================================================================
   // The queue's second request starts while the head is in A2 and is
