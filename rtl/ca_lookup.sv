@@ -222,6 +222,21 @@ module ca_lookup
     end
   end
 
+  // The set interlock of each snoop candidate is found beside the pick,
+  // which keeps the header multiplexer off the path to the tag macros
+  logic [HOLDS-1:0] hold_set_busy;
+  logic             arriving_set_busy;
+  logic             candidate_set_busy;
+
+  always_comb begin
+    for (int slot = 0; slot < HOLDS; slot++) begin
+      hold_set_busy[slot] = set_busy(hold_header[slot][HDR_LINE_LSB +: 8], stage1, stage2, stage3);
+    end
+  end
+
+  assign arriving_set_busy  = set_busy(snoop_header[HDR_LINE_LSB +: 8], stage1, stage2, stage3);
+  assign candidate_set_busy = hold_any ? (hold_pick & hold_set_busy) != '0 : arriving_set_busy;
+
   assign candidate_valid = hold_any || snoop_valid;
   assign snoop_waiting   = candidate_valid;
 
@@ -297,6 +312,7 @@ module ca_lookup
     .snoop_valid           (candidate_valid),
     .snoop_header          (candidate_header),
     .snoop_replay          (candidate_replay),
+    .snoop_set_busy        (candidate_set_busy),
     .snoop_replay_pending  (snoop_replay_pending),
     .stage2_forwards       (stage2.valid && stage2.source == SOURCE_SNOOP && stage2.opcode != SNP_INV_ITOE && hit_forwards),
     .fill_priority         (fill_priority),

@@ -35,6 +35,7 @@ module ca_lookup_arbiter
   input  logic         snoop_valid,
   input  logic [77:0]  snoop_header,
   input  logic         snoop_replay,
+  input  logic         snoop_set_busy,
   input  logic         snoop_replay_pending,
   input  logic         stage2_forwards,
   input  logic         fill_priority,
@@ -236,22 +237,8 @@ module ca_lookup_arbiter
   assign snoop_data_ok = !(stage1.data_user && stage1.source != SOURCE_SNOOP);
 
   // ==========================================================================
-  // Same-set interlock and the tag write slot
+  // Tag write slot
   // ==========================================================================
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic set_busy(
-    input logic [7:0] set,
-    input lookup_t    first,
-    input lookup_t    second,
-    input action_t    third
-  );
-    return (first.valid && first.line[7:0] == set)
-         | (second.valid && second.line[7:0] == set)
-         | (third.valid && third.acts && third.line[7:0] == set)
-         | (third.valid && third.repl_write && third.line[7:1] == set[7:1]);
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
   logic write_slot;
 
   assign write_slot = stage3.valid && stage3.tag_write != '0;
@@ -290,7 +277,7 @@ module ca_lookup_arbiter
                     && (snoop_replay || !(fill_priority && (fill_valid || update_valid)) && !replay_pending && !ring_starved)
                     && hom_ok && snoop_data_ok
                     && (snoop_forwards ? !tracker_drs_want && !forward_ahead : hom_ok_writeback)
-                    && !set_busy(snoop_line[7:0], stage1, stage2, stage3);
+                    && !snoop_set_busy;
 
   assign fill_reads = fill_opcode != RING_WB;
 

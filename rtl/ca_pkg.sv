@@ -188,4 +188,20 @@ package ca_pkg;
     return field;
   endfunction
 
+  // A lookup of a set may not start while an older lookup of it is in A1
+  // or A2, or in A3 with a write, or its replacement word is rewritten
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic set_busy(
+    input logic [7:0] set,
+    input lookup_t    first,
+    input lookup_t    second,
+    input action_t    third
+  );
+    return (first.valid && first.line[7:0] == set)
+         | (second.valid && second.line[7:0] == set)
+         | (third.valid && third.acts && third.line[7:0] == set)
+         | (third.valid && third.repl_write && third.line[7:1] == set[7:1]);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
 endpackage
