@@ -107,7 +107,7 @@ module ca_data_out
   logic         owner_inject;
   logic [511:0] fill_line;
   logic [255:0] fill_half;
-  logic [255:0] half;
+  logic [255:0] lower_half;
   logic [9:0]   half_syndrome;
 
   assign lower_active = stage5.valid && stage5.data_read;
@@ -149,10 +149,8 @@ module ca_data_out
 
   always_comb begin
     if (upper_phase) begin
-      half          = read_data[511:256];
       half_syndrome = upper_syndrome;
     end else begin
-      half          = read_data[255:0] ^ (owner_inject ? 256'(inject_mask) : '0);
       half_syndrome = lower_syndrome;
     end
   end
@@ -160,20 +158,30 @@ module ca_data_out
   // ==========================================================================
   // Correction
   // ==========================================================================
-  // Odd syndrome weight is a single error, even and nonzero a double
+  // Odd syndrome weight is a single error, even and nonzero a double. Each
+  // half is corrected from its own registered syndrome, and the phase only
+  // selects the corrected half, which keeps the phase register's fan-out
+  // off the path through the decoder.
   localparam logic [MAX_DATA_WIDTH*MAX_CHECK_WIDTH-1:0] MATRIX = hsiao_matrix(256, 10);
 
+  logic [255:0] lower_corrected;
+  logic [255:0] upper_corrected;
   logic [255:0] corrected;
   logic         single_error;
   logic         double_error;
   logic         lower_double;
   logic         upper_double;
 
+  assign lower_half = read_data[255:0] ^ (owner_inject ? 256'(inject_mask) : '0);
+
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      corrected[i] = half[i] ^ (half_syndrome == MATRIX[MAX_CHECK_WIDTH*i +: 10]);
+      lower_corrected[i] = lower_half[i] ^ (lower_syndrome == MATRIX[MAX_CHECK_WIDTH*i +: 10]);
+      upper_corrected[i] = read_data[256 + i] ^ (upper_syndrome == MATRIX[MAX_CHECK_WIDTH*i +: 10]);
     end
   end
+
+  assign corrected = upper_phase ? upper_corrected : lower_corrected;
 
   assign single_error = ^half_syndrome;
   assign double_error = ~^half_syndrome & (half_syndrome != '0);
