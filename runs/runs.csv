@@ -84,3 +84,7 @@ route-12,final,-23.9,-853.4,1.4,0,418,,,76741,5219332,"1.1 netlist with the fill
 route-13,final,-59.7,,1.4,0,57,,,76741,abb8d2a,"1.1 netlist with the fill priority fix, G24 flow: placed -100.6 ps, -339.9 ps after global route (20,981 tracks over), -151.4 ps routed before the ECO, -59.7 ps after it (westbound station outputs, tag address from the arbiter); 57 router markers"
 route-14,final,-79.6,,,0,167,,,76741,abb8d2a,"trial: route-13 with the row-end strap pairs of G24 reverted: placed -69.5 ps, -347.6 ps after global route with 43,980 tracks over, -197.4 ps routed before the ECO, -79.6 ps after it, 167 router markers; G24 is not the cause, so it stays"
 mutants-3,bench,,,,,,,,,4ea1e2b,"signoff --only mutants with the scan_shift and fill_room_write directed cases: 27 of 30 all (90.0%), 17 of 20 control (85.0%), pass; was 25 of 30 (83.3%, fail) at 87a8d47; 0 and 23 caught, survivors 4 and 17 equivalent, 29 not reached by the testbench home; control 104, 107, 109 as before"
+route-15,final,-24.8,-104.1,3.3,0,0,94009,,76554,7a252f4,"first run of the arbiter whose room checks are made for every count of the lookups in A1 and A2 and whose ring head and second request are judged side by side: placed -132.7 ps, -280.6 ps after global route (configuration injection bits through the data-out correction), -239.0 ps routed before the ECO, -24.8 ps after it (injection bit to the read-data and DRS heads); tag address and westbound station paths no longer among the misses"
+route-16,final,-17.0,-1595.1,5.6,0,0,94361,,76554,87a8d47,"injected bits registered, request-queue full flag selected by the pop: placed -44.1 ps, global route -341.4 ps with 7,609 tracks over on 6,817 edges (column heads to the syndromes), -134.8 ps routed before the ECO, -17.0 ps after it (rs_rdata_ready and rs_req_valid to the ring-stop queue heads and stores, the data-out phase register to the read-data head)"
+route-17,final,-57.7,-1217.8,1.5,0,0,94062,,76041,7a93f1d,"head queues write every push into the store, so the store enables no longer wait for the pop: placed -24.1 ps, global route -243.5 ps with 13,315 tracks over on 12,349 edges, -82.6 ps routed before the ECO, -57.7 ps after it; the tree came out 50 ps deeper (mean register arrival 445 ps against 395 ps), and the replacement and tag macros, clocked about 40 ps after their capture registers, miss on their read paths"
+route-18,final,7.1,0.0,1.8,0,0,94148,113455,76877,e1cd682,"closed: snoop candidates judged for set interlock beside the pick, and each half corrected from its own syndrome: placed -77.4 ps, global route -84.5 ps with 5,076 tracks over on 4,701 gcell edges, -48.5 ps routed before the ECO, +7.1 ps setup at SS after it and +1.8 ps hold at FF in both modes; 0 router markers; worst paths the link inputs"

@@ -226,7 +226,7 @@ set buses {
     }
     line_check {
         title    "Ring line check bits"
-        from     {cells {^u_lookup\.line_check\[}}
+        from     {cells {^u_lookup\.quarter_sum\[}}
         stations {}
         to       {cells {^u_(lookup|tracker)\.}}
     }
