@@ -141,8 +141,11 @@ module ca_ring_port #(
   // One clock gate per beat slot, so that rs_wdata_valid, which arrives
   // late from the west edge, drives six gate enables rather than the enables
   // of 1,536 flip-flops
+  // Each slot is a register of its own, so that no memory is inferred
+  // across the six gated clocks.
   for (genvar slot = 0; slot < WRITE_BEAT_DEPTH; slot++) begin : g_write_slot
-    logic slot_clock;
+    logic         slot_clock;
+    logic [255:0] beat;
 
     ca_clock_gate u_gate (
       .clk         (clk),
@@ -152,8 +155,10 @@ module ca_ring_port #(
     );
 
     always_ff @(posedge slot_clock) begin
-      write_beats[slot] <= rs_wdata;
+      beat <= rs_wdata;
     end
+
+    assign write_beats[slot] = beat;
   end
 
   always_ff @(posedge clk) begin
