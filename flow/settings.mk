@@ -52,10 +52,15 @@ export SYNTH_EFFORT    = medium
 # Floorplan
 # ----------------------------------------------------------------------------
 # Core from cells, taps and macros at this utilization, in this aspect ratio
-# (width over height), with the die this far outside the core.
+# (width over height), with the die this far outside the core. The outline
+# was frozen with the release 1.0 RTL (73,393 cells at 56%), and later
+# netlists keep it, so the core is given here and the derived one is only
+# reported.
 export CORE_UTILIZATION = 56
 export CORE_ASPECT      = 1.4
 export CORE_MARGIN      = 2.16
+export CORE_WIDTH       = 473.85
+export CORE_HEIGHT      = 338.58
 export SITE             = asap7sc7p5t
 export TAP_CELL         = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE     = 25

@@ -40,10 +40,17 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set tap_share   $::env(TAP_AREA_SHARE)
 set core_area   [expr {($cell_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
 set aspect      $::env(CORE_ASPECT)
-set core_width  [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
+set derived_width  [snap [expr {sqrt($core_area * $aspect)}] $site_width]
+set derived_height [snap [expr {$core_area / $derived_width}] $row_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, derived core %.2f x %.2f um" \
+          $cell_area $macro_area $derived_width $derived_height]
+
+# Frozen outline
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set start_utilization [expr {100.0 * ($cell_area + $macro_area * (1 - $tap_share)) / ($core_width * $core_height) + 100.0 * $tap_share}]
+puts [format "floorplan: core %.2f x %.2f um, starting utilization %.2f%%" \
+          $core_width $core_height $start_utilization]
 
 set margin $::env(CORE_MARGIN)
 set core_x0 $margin
