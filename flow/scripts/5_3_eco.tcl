@@ -138,6 +138,26 @@ proc larger_repeater {master_name} {
 }
 
 source flow/scripts/clock_tree.tcl
+
+# Worst setup slack at a macro's inputs and outputs, and worst hold slack
+# at its inputs, leaving out the clock pin
+proc macro_slacks {macro clock_iterm} {
+    set input_setup 1e9
+    set output_setup 1e9
+    set input_hold 1e9
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] eq "NULL" || $iterm eq $clock_iterm || [$iterm getSigType] in {POWER GROUND}} continue
+        set pin [get_pins [get_full_name_of_iterm $iterm]]
+        if {[$iterm isOutputSignal]} {
+            set output_setup [expr {min($output_setup, [get_property $pin slack_max])}]
+        } else {
+            set input_setup [expr {min($input_setup, [get_property $pin slack_max])}]
+            set input_hold  [expr {min($input_hold, [get_property $pin slack_min])}]
+        }
+    }
+    return [list $input_setup $output_setup $input_hold]
+}
+
 set port_names {}
 foreach pattern $::env(CTS_PORT_PATTERNS) {
     lappend port_names {*}[port_registers $pattern]
@@ -231,6 +251,43 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
         remove_buffers {*}[lmap inst $surplus {$inst getName}]
     }
     puts "eco: [llength $surplus] surplus hold buffers removed"
+
+    # Macro clocks to their paths
+    # Each macro takes its clock from a buffer beside its pin, hung on the
+    # register tree. Where a macro's inputs miss the setup margin and its
+    # outputs have slack to give, a delay buffer goes ahead of that pin, one
+    # at a time, and stays only while the inputs gain, the outputs keep at
+    # least what the inputs have, and the inputs keep the hold margin. The
+    # lookup's tag address from the arbiter read -27.8 ps in run route-19,
+    # where the tag macros' read paths had slack.
+    set macro_delays 0
+    foreach feed [$block getInsts] {
+        if {![string match clkbuf_macro_* [$feed getName]]} continue
+        set clock_iterm [lindex [[[$feed findITerm Y] getNet] getITerms] end]
+        foreach iterm [[[$feed findITerm Y] getNet] getITerms] {
+            if {[[$iterm getInst] getName] ne [$feed getName]} {
+                set clock_iterm $iterm
+            }
+        }
+        set macro [$clock_iterm getInst]
+        for {set step 0} {$step < $::env(ECO_MACRO_DELAYS)} {incr step} {
+            lassign [macro_slacks $macro $clock_iterm] input_setup output_setup input_hold
+            if {$input_setup >= $::env(ECO_SETUP_MARGIN) || $output_setup <= $input_setup} break
+            set name clkbuf_eco_macro_${pass}_$macro_delays
+            insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) \
+                -load_pins [get_pins [get_full_name_of_iterm $clock_iterm]] \
+                -location [beside_pin $clock_iterm 2.0] \
+                -buffer_name $name -net_name clknet_eco_macro_${pass}_$macro_delays
+            lassign [macro_slacks $macro $clock_iterm] new_input new_output new_hold
+            if {$new_input <= $input_setup || $new_output < min($new_input, $::env(ECO_SETUP_MARGIN))
+                || $new_hold < $::env(ECO_HOLD_MARGIN)} {
+                remove_buffers $name
+                break
+            }
+            incr macro_delays
+        }
+    }
+    puts "eco: $macro_delays macro clock delay buffers"
 
     # Slow repeaters and gates
     # On the long buses the repair before routing left chains of small buffers
