@@ -86,14 +86,15 @@ reason = "the block receives no HOM message, so it has no HOM receive slot to fr
 top       = "tb_directed"
 files     = ["tb/ca_ref_model.sv", "tb/ca_system_model.sv", "tests/bench/directed_probe_pkg.sv",
              "tests/bench/directed_tag_port.sv", "tests/bench/directed_word_port.sv",
-             "tests/bench/directed_gate_port.sv", "tests/bench/tb_directed.sv"]
+             "tests/bench/directed_gate_port.sv", "tests/bench/directed_data_port.sv",
+             "tests/bench/tb_directed.sv"]
 inc       = ["tests/bench"]
 plusargs  = ["+case=v13_two_sets", "+case=b12_rspiwb_behind_hit", "+case=fill_behind_unresolved",
              "+case=paired_set_stall", "+case=forwarding_snoop_stream", "+case=fill_starvation",
              "+case=ring_second_request", "+case=victims_without_hom_credit",
              "+case=replay_beside_retry", "+case=config_response_full", "+case=snoop_hold_slots",
              "+case=cmp_fwd_late_snoops", "+case=snoop_after_held_snoops", "+case=scan_shift",
-             "+case=fill_room_write"]
+             "+case=fill_room_write", "+case=upper_half_error"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

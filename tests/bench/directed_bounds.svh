@@ -30,6 +30,13 @@
   localparam int ERROR_ANSWER_LIMIT_CYCLES   = 100;
 
   // --------------------------------------------------------------------------
+  // Data errors, interface datasheet section 7.1
+  // --------------------------------------------------------------------------
+  // A line with one flipped bit is read once from the ring and forwarded
+  // once, and each read counts.
+  localparam int DATA_CE_PER_BIT             = 2;
+
+  // --------------------------------------------------------------------------
   // Release of an entry without AckCnflt, interface datasheet section 6.5
   // --------------------------------------------------------------------------
   localparam int RELEASE_BOUND_CYCLES        = 12;

@@ -11,7 +11,8 @@
                           "paired_set_stall", "forwarding_snoop_stream", "fill_starvation", "ring_second_request",
                           "victims_without_hom_credit", "replay_beside_retry",
                           "config_response_full", "snoop_hold_slots", "cmp_fwd_late_snoops",
-                          "snoop_after_held_snoops", "scan_shift", "fill_room_write"};
+                          "snoop_after_held_snoops", "scan_shift", "fill_room_write",
+                          "upper_half_error"};
 
   function automatic bit case_listed(string name);
     foreach (case_list[index]) begin
@@ -42,6 +43,7 @@
       "snoop_after_held_snoops": case_snoop_after_held_snoops();
       "scan_shift":            case_scan_shift();
       "fill_room_write":       case_fill_room_write();
+      "upper_half_error":      case_upper_half_error();
       default:                 ca_error($sformatf("no case named %s", name));
     endcase
     $display("NOTE case %s took %0d cycles", name, cycle - first_cycle);
@@ -385,3 +387,4 @@
 
   `include "directed_pipeline_cases.svh"
   `include "directed_scan_cases.svh"
+  `include "directed_data_cases.svh"

@@ -45,6 +45,16 @@ package directed_probe_pkg;
   int          word_ports = 0;
   word_access_t word_accesses [$];
 
+  // Data macros: one bit of a word flipped, answered by every probe
+  event        data_request;
+  int          data_request_way;
+  int          data_request_set;
+  bit          data_request_upper;
+  int          data_request_bit;
+  int          data_answered;
+  int          data_ports = 0;
+  logic [23:0] data_found = '0;
+
   // Clock gates: a cycle of scan shift without a gated pulse is a miss
   int          gate_ports  = 0;
   bit          shifting    = 0;

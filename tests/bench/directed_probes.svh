@@ -20,6 +20,8 @@
     .waddr_in (waddr_in)
   );
 
+  bind fakeram7_256x256 directed_data_port u_directed_data_port ();
+
   bind ICGx2_ASAP7_75t_R directed_gate_port u_directed_gate_port (
     .CLK  (CLK),
     .GCLK (GCLK)
@@ -47,6 +49,28 @@
   task automatic write_tag(int way, int set, logic [63:0] value);
     tag_request(way, set, 1, value);
   endtask
+
+  // Flips one bit of a data macro word. The reference model does not see
+  // it, so the data error counts are left to the case.
+  task automatic flip_data_bit(int way, int set, bit upper, int bit_index);
+    directed_probe_pkg::data_request_way   = way;
+    directed_probe_pkg::data_request_set   = set;
+    directed_probe_pkg::data_request_upper = upper;
+    directed_probe_pkg::data_request_bit   = bit_index;
+    directed_probe_pkg::data_answered      = 0;
+    -> directed_probe_pkg::data_request;
+    wait (directed_probe_pkg::data_answered == directed_probe_pkg::data_ports);
+    cycles(1);
+  endtask
+
+  function automatic bit data_probes_ready();
+    if (directed_probe_pkg::data_ports != 24 || directed_probe_pkg::data_found != 24'hffffff) begin
+      ca_error($sformatf("%0d data macro probes found, halves %b, 24 expected",
+                         directed_probe_pkg::data_ports, directed_probe_pkg::data_found));
+      return 0;
+    end
+    return 1;
+  endfunction
 
   // A probe for each of the 12 ways, or the cases cannot run
   function automatic bit probes_ready();
