@@ -64,6 +64,10 @@
   // head's replay
   localparam int REPLAY_PLACE_TRIALS         = 1;
 
+  // Trials of the retry place case in which a place fell due while a snoop
+  // of its set was in A3
+  localparam int RETRY_HELD_TRIALS           = 1;
+
   // The bench's own limit for the answers behind a full response queue, from
   // the edge at which rs_rsp_ready returns; the datasheet gives none
   localparam int RESPONSE_ANSWER_CYCLES      = 40;

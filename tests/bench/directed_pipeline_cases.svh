@@ -1582,3 +1582,169 @@
     hold_release(ids);
     settle_defaults();
   endtask
+
+  // ==========================================================================
+  // Retry place beside a snoop of its set (rules 1 and 4)
+  // ==========================================================================
+  // A read parks behind a miss to its line and is offered again at a fixed
+  // period. SnpData to absent lines of its set arrive at a spacing that
+  // walks across that period, so that some are in A3 when the place falls
+  // due. Each answers RspI, which proceeds at A3 without a write, so no
+  // lookup of the set may start before it has left A3. Snoops that write a
+  // tag are of no use here, because their write slot stops every source. A
+  // snoop's read is found from its response, which leaves a fixed number of
+  // cycles after the read while the HOM queue is empty.
+  localparam int RETRY_SNOOPS      = 14;
+  localparam int RETRY_SNOOP_GAP   = 13;
+  localparam int RETRY_ROUND_TRIP  = 280;
+  localparam int SET_HOLD_CYCLES   = 4;
+  localparam int PLACE_FIRST_READ  = 2;
+
+  // Cycle of the response to the snoop, -1 if none
+  function automatic int response_cycle(longint key);
+    int position;
+    position = response_position(key_nid(key), key_tid(key), key_line(key));
+    return position < 0 ? -1 : int'(sent[position].t_first);
+  endfunction
+
+  task automatic case_retry_beside_snoop();
+    int          limit;
+    int          trials_bound;
+    int          set;
+    int          ids [2];
+    int          reads [$];
+    int          snoop_reads [$];
+    int          place_reads [$];
+    int          from;
+    int          offset;
+    int          held_trials;
+    int          period;
+    int          read;
+    bit          found;
+    logic [39:0] parked;
+    logic [39:0] line;
+    longint      keys [$];
+    longint      key;
+    longint      t_request;
+    string       what;
+    limit        = bound_of("deadlock_limit", DEADLOCK_LIMIT_CYCLES);
+    trials_bound = bound_of("retry_held_trials", RETRY_HELD_TRIALS);
+    start(2);
+    settle_defaults();
+    if (!probes_ready()) begin
+      return;
+    end
+    set    = 90;
+    parked = line_of(set, 170);
+    what   = "retry place beside a snoop";
+
+    // Response offset of a snoop alone
+    sent.delete();
+    watch_tags(1);
+    from = int'(cycle);
+    key  = issue_snoop(second_peer(), HOM_RD_DATA, line_of(set, 300));
+    drain(2000);
+    watch_tags(0);
+    tag_cycles(set, 0, from, reads);
+    if (reads.size() != 1 || response_cycle(key) < 0 || response_of(key) != HOM_RSP_I) begin
+      ca_error($sformatf("%s: a snoop alone read set %0d %0d times and answered %s", what, set,
+                         reads.size(), hom_name(response_of(key))));
+      return;
+    end
+    offset = response_cycle(key) - reads[0];
+
+    // Parked read, and snoops walking across its period
+    sent.delete();
+    system.fixed_round_trip = 1;
+    system.slice_round_trip = RETRY_ROUND_TRIP;
+    watch_tags(1);
+    from = int'(cycle);
+    ring_op(RING_RD, parked, ids[0]);
+    wait_request_sent(parked, 400, t_request);
+    ring_op(RING_RD, parked, ids[1]);
+    cycles(20);
+    for (int index = 0; index < RETRY_SNOOPS; index++) begin
+      line = line_of(set, 301 + index);
+      system.snoop_at = cycle + 2;
+      keys.push_back(issue_snoop(index % 2 == 0 ? first_peer() : second_peer(), HOM_RD_DATA, line));
+      cycles(RETRY_SNOOP_GAP);
+    end
+    wait_id(ids[0], limit + RETRY_ROUND_TRIP);
+    wait_id(ids[1], limit + RETRY_ROUND_TRIP);
+    drain(2000);
+    watch_tags(0);
+    system.fixed_round_trip = 0;
+    tag_cycles(set, 0, from, reads);
+
+    // Snoop reads from their responses; the rest are ring reads
+    foreach (keys[index]) begin
+      if (response_of(keys[index]) != HOM_RSP_I || response_cycle(keys[index]) < 0) begin
+        ca_error($sformatf("%s: SnpData %0d answered %s, RspI expected", what, index,
+                           hom_name(response_of(keys[index]))));
+        continue;
+      end
+      read  = response_cycle(keys[index]) - offset;
+      found = 0;
+      foreach (reads[position]) begin
+        found |= reads[position] == read;
+      end
+      if (!found) begin
+        ca_error($sformatf("%s: SnpData %0d answered at %0d, but set %0d was not read at %0d", what,
+                           index, response_cycle(keys[index]) - from, set, read - from));
+        continue;
+      end
+      snoop_reads.push_back(read);
+    end
+    foreach (reads[position]) begin
+      found = 0;
+      foreach (snoop_reads[index]) begin
+        found |= snoop_reads[index] == reads[position];
+      end
+      if (!found) begin
+        place_reads.push_back(reads[position]);
+      end
+    end
+
+    // The place's own period, between two attempts that nothing held. The
+    // first two ring reads are the miss and the read that parks.
+    period = 1 << 16;
+    for (int index = PLACE_FIRST_READ + 1; index < place_reads.size(); index++) begin
+      if (place_reads[index] - place_reads[index - 1] < period) begin
+        period = place_reads[index] - place_reads[index - 1];
+      end
+    end
+
+    // No read of the set while a snoop is in A1 to A3, and count the
+    // attempts that fell due with the snoop in A3
+    held_trials = 0;
+    foreach (snoop_reads[index]) begin
+      foreach (place_reads[position]) begin
+        if (place_reads[position] > snoop_reads[index] &&
+            place_reads[position] < snoop_reads[index] + SET_HOLD_CYCLES) begin
+          ca_error($sformatf("%s: set %0d read at %0d, %0d cycles after the RspI snoop's read at %0d",
+                             what, set, place_reads[position] - from,
+                             place_reads[position] - snoop_reads[index], snoop_reads[index] - from));
+        end
+        if (position > PLACE_FIRST_READ && place_reads[position] == snoop_reads[index] + SET_HOLD_CYCLES &&
+            place_reads[position] - place_reads[position - 1] == period + 1) begin
+          held_trials++;
+        end
+      end
+    end
+
+    // Both reads answered with the line
+    void'(read_whole(ids[0], parked, what));
+    void'(read_whole(ids[1], parked, what));
+    if (system.ring.done(ids[1]) && state_of_ring_code(system.ring.results[ids[1]].state) != ST_E) begin
+      ca_error($sformatf("%s: the parked read answered %s, E expected", what,
+                         state_name(state_of_ring_code(system.ring.results[ids[1]].state))));
+    end
+    if (held_trials < trials_bound) begin
+      ca_error($sformatf("%s: the place fell due with a snoop in A3 %0d times, %0d needed", what,
+                         held_trials, trials_bound));
+    end
+    ca_note($sformatf("%s: %0d snoop reads, %0d place reads %0d cycles apart, response %0d cycles after the read, %0d attempts held",
+                      what, snoop_reads.size(), place_reads.size(), period, offset, held_trials));
+    settle_defaults();
+    $display("FIGURE directed_retry_held_trials %0d", held_trials);
+  endtask
