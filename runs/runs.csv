@@ -84,3 +84,4 @@ route-12,final,-23.9,-853.4,1.4,0,418,,,76741,5219332,"1.1 netlist with the fill
 route-13,final,-59.7,,1.4,0,57,,,76741,abb8d2a,"1.1 netlist with the fill priority fix, G24 flow: placed -100.6 ps, -339.9 ps after global route (20,981 tracks over), -151.4 ps routed before the ECO, -59.7 ps after it (westbound station outputs, tag address from the arbiter); 57 router markers"
 route-14,final,-79.6,,,0,167,,,76741,abb8d2a,"trial: route-13 with the row-end strap pairs of G24 reverted: placed -69.5 ps, -347.6 ps after global route with 43,980 tracks over, -197.4 ps routed before the ECO, -79.6 ps after it, 167 router markers; G24 is not the cause, so it stays"
 mutants-3,bench,,,,,,,,,4ea1e2b,"signoff --only mutants with the scan_shift and fill_room_write directed cases: 27 of 30 all (90.0%), 17 of 20 control (85.0%), pass; was 25 of 30 (83.3%, fail) at 87a8d47; 0 and 23 caught, survivors 4 and 17 equivalent, 29 not reached by the testbench home; control 104, 107, 109 as before"
+mutants-4,bench,,,,,,,,,2916ad1,"signoff --only mutants with the upper_half_error and retry_beside_snoop directed cases: 27 of 30 all (90.0%), 18 of 20 control (90.0%), pass; was 25 of 30 (83.3%, fail) at e1cd682; 7 and 16 caught, survivors 4 and 18 equivalent, 29 not reached by the testbench home; control 104 and 107 as before; a first run at 2916ad1 stopped on Text file busy"
