@@ -88,3 +88,4 @@ route-15,final,-24.8,-104.1,3.3,0,0,94009,,76554,7a252f4,"first run of the arbit
 route-16,final,-17.0,-1595.1,5.6,0,0,94361,,76554,87a8d47,"injected bits registered, request-queue full flag selected by the pop: placed -44.1 ps, global route -341.4 ps with 7,609 tracks over on 6,817 edges (column heads to the syndromes), -134.8 ps routed before the ECO, -17.0 ps after it (rs_rdata_ready and rs_req_valid to the ring-stop queue heads and stores, the data-out phase register to the read-data head)"
 route-17,final,-57.7,-1217.8,1.5,0,0,94062,,76041,7a93f1d,"head queues write every push into the store, so the store enables no longer wait for the pop: placed -24.1 ps, global route -243.5 ps with 13,315 tracks over on 12,349 edges, -82.6 ps routed before the ECO, -57.7 ps after it; the tree came out 50 ps deeper (mean register arrival 445 ps against 395 ps), and the replacement and tag macros, clocked about 40 ps after their capture registers, miss on their read paths"
 route-18,final,7.1,0.0,1.8,0,0,94148,113455,76877,e1cd682,"closed: snoop candidates judged for set interlock beside the pick, and each half corrected from its own syndrome: placed -77.4 ps, global route -84.5 ps with 5,076 tracks over on 4,701 gcell edges, -48.5 ps routed before the ECO, +7.1 ps setup at SS after it and +1.8 ps hold at FF in both modes; 0 router markers; worst paths the link inputs"
+mutants-4,bench,,,,,,,,,2916ad1,"signoff --only mutants with the upper_half_error and retry_beside_snoop directed cases: 27 of 30 all (90.0%), 18 of 20 control (90.0%), pass; was 25 of 30 (83.3%, fail) at e1cd682; 7 and 16 caught, survivors 4 and 18 equivalent, 29 not reached by the testbench home; control 104 and 107 as before; a first run at 2916ad1 stopped on Text file busy"

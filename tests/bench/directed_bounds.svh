@@ -30,6 +30,13 @@
   localparam int ERROR_ANSWER_LIMIT_CYCLES   = 100;
 
   // --------------------------------------------------------------------------
+  // Data errors, interface datasheet section 7.1
+  // --------------------------------------------------------------------------
+  // A line with one flipped bit is read once from the ring and forwarded
+  // once, and each read counts.
+  localparam int DATA_CE_PER_BIT             = 2;
+
+  // --------------------------------------------------------------------------
   // Release of an entry without AckCnflt, interface datasheet section 6.5
   // --------------------------------------------------------------------------
   localparam int RELEASE_BOUND_CYCLES        = 12;
@@ -56,6 +63,10 @@
   // Trials of the retry place case in which a place fell due during the
   // head's replay
   localparam int REPLAY_PLACE_TRIALS         = 1;
+
+  // Trials of the retry place case in which a place fell due while a snoop
+  // of its set was in A3
+  localparam int RETRY_HELD_TRIALS           = 1;
 
   // The bench's own limit for the answers behind a full response queue, from
   // the edge at which rs_rsp_ready returns; the datasheet gives none
