@@ -245,7 +245,7 @@ set buses {
     ring_write {
         title    "Ring-stop write data"
         from     {ports {^rs_wdata\[}}
-        stations {^u_ring\.write_beats\[}
+        stations {^u_ring\.g_write_slot\[\d+\]\.beat\[}
         to       {cells {^u_lookup\.array_write_data\[}}
     }
     link_line {
@@ -256,7 +256,7 @@ set buses {
     }
     ring_line {
         title    "Ring write line into the line buffers"
-        from     {cells {^u_ring\.write_beats\[}}
+        from     {cells {^u_ring\.g_write_slot\[\d+\]\.beat\[}}
         stations {}
         to       {cells {^u_tracker\.g_entry\[\d+\]\.u_entry\.(lower|upper)\[}}
     }
