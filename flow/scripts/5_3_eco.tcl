@@ -139,6 +139,20 @@ proc larger_repeater {master_name} {
 
 source flow/scripts/clock_tree.tcl
 
+# Takes out a buffer of a clock net and joins its loads to its input net
+proc remove_clock_buffer {buffer} {
+    set input_net  [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+
 # Worst setup slack at a macro's inputs and outputs, and worst hold slack
 # at its inputs, leaving out the clock pin
 proc macro_slacks {macro clock_iterm} {
@@ -263,25 +277,28 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
     set macro_delays 0
     foreach feed [$block getInsts] {
         if {![string match clkbuf_macro_* [$feed getName]]} continue
-        set clock_iterm [lindex [[[$feed findITerm Y] getNet] getITerms] end]
+        set clock_iterm ""
         foreach iterm [[[$feed findITerm Y] getNet] getITerms] {
             if {[[$iterm getInst] getName] ne [$feed getName]} {
                 set clock_iterm $iterm
             }
         }
         set macro [$clock_iterm getInst]
+        if {![[$macro getMaster] isBlock]} continue
         for {set step 0} {$step < $::env(ECO_MACRO_DELAYS)} {incr step} {
             lassign [macro_slacks $macro $clock_iterm] input_setup output_setup input_hold
             if {$input_setup >= $::env(ECO_SETUP_MARGIN) || $output_setup <= $input_setup} break
-            set name clkbuf_eco_macro_${pass}_$macro_delays
             insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) \
                 -load_pins [get_pins [get_full_name_of_iterm $clock_iterm]] \
                 -location [beside_pin $clock_iterm 2.0] \
-                -buffer_name $name -net_name clknet_eco_macro_${pass}_$macro_delays
+                -buffer_name clkbuf_eco_macro_${pass}_$macro_delays -net_name clknet_eco_macro_${pass}_$macro_delays
+            # The new buffer gets a number appended to its name, so it is
+            # found as the clock pin's driver.
+            set added [[[$clock_iterm getNet] getFirstOutput] getInst]
             lassign [macro_slacks $macro $clock_iterm] new_input new_output new_hold
             if {$new_input <= $input_setup || $new_output < min($new_input, $::env(ECO_SETUP_MARGIN))
                 || $new_hold < $::env(ECO_HOLD_MARGIN)} {
-                remove_buffers $name
+                remove_clock_buffer $added
                 break
             }
             incr macro_delays
