@@ -139,20 +139,6 @@ proc larger_repeater {master_name} {
 
 source flow/scripts/clock_tree.tcl
 
-# Takes out a buffer of a clock net and joins its loads to its input net
-proc remove_clock_buffer {buffer} {
-    set input_net  [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
-}
-
 # Worst setup slack at a macro's inputs and outputs, and worst hold slack
 # at its inputs, leaving out the clock pin
 proc macro_slacks {macro clock_iterm} {
@@ -269,12 +255,16 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
     # Macro clocks to their paths
     # Each macro takes its clock from a buffer beside its pin, hung on the
     # register tree. Where a macro's inputs miss the setup margin and its
-    # outputs have slack to give, a delay buffer goes ahead of that pin, one
-    # at a time, and stays only while the inputs gain, the outputs keep at
-    # least what the inputs have, and the inputs keep the hold margin. The
-    # lookup's tag address from the arbiter read -27.8 ps in run route-19,
-    # where the tag macros' read paths had slack.
+    # outputs have more slack than its inputs, a delay buffer goes ahead of
+    # that pin, and another one only while the last one raised the inputs,
+    # left the outputs at least the inputs' slack and kept the inputs' hold
+    # margin. A buffer that fails that test stays, and the repair below
+    # mends what it cost: taking such buffers out left -0.6 ps in run
+    # route-21, and keeping them +3.8 ps in route-20. The lookup's tag
+    # address from the arbiter read -27.8 ps in route-19, where the tag
+    # macros' read paths had slack.
     set macro_delays 0
+    set macro_buffers 0
     foreach feed [$block getInsts] {
         if {![string match clkbuf_macro_* [$feed getName]]} continue
         set clock_iterm ""
@@ -284,7 +274,6 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
             }
         }
         set macro [$clock_iterm getInst]
-        if {![[$macro getMaster] isBlock]} continue
         for {set step 0} {$step < $::env(ECO_MACRO_DELAYS)} {incr step} {
             lassign [macro_slacks $macro $clock_iterm] input_setup output_setup input_hold
             if {$input_setup >= $::env(ECO_SETUP_MARGIN) || $output_setup <= $input_setup} break
@@ -292,19 +281,16 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
                 -load_pins [get_pins [get_full_name_of_iterm $clock_iterm]] \
                 -location [beside_pin $clock_iterm 2.0] \
                 -buffer_name clkbuf_eco_macro_${pass}_$macro_delays -net_name clknet_eco_macro_${pass}_$macro_delays
-            # The new buffer gets a number appended to its name, so it is
-            # found as the clock pin's driver.
-            set added [[[$clock_iterm getNet] getFirstOutput] getInst]
+            incr macro_buffers
             lassign [macro_slacks $macro $clock_iterm] new_input new_output new_hold
             if {$new_input <= $input_setup || $new_output < min($new_input, $::env(ECO_SETUP_MARGIN))
                 || $new_hold < $::env(ECO_HOLD_MARGIN)} {
-                remove_clock_buffer $added
                 break
             }
             incr macro_delays
         }
     }
-    puts "eco: $macro_delays macro clock delay buffers"
+    puts "eco: $macro_buffers macro clock delay buffers, $macro_delays of them paid"
 
     # Slow repeaters and gates
     # On the long buses the repair before routing left chains of small buffers
