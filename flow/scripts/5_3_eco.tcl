@@ -255,15 +255,19 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
     # Macro clocks to their paths
     # Each macro takes its clock from a buffer beside its pin, hung on the
     # register tree. Where a macro's inputs miss the setup margin and its
-    # outputs have slack to give, a delay buffer goes ahead of that pin, one
-    # at a time, and stays only while the inputs gain, the outputs keep at
-    # least what the inputs have, and the inputs keep the hold margin. The
-    # lookup's tag address from the arbiter read -27.8 ps in run route-19,
-    # where the tag macros' read paths had slack.
+    # outputs have more slack than its inputs, a delay buffer goes ahead of
+    # that pin, and another one only while the last one raised the inputs,
+    # left the outputs at least the inputs' slack and kept the inputs' hold
+    # margin. A buffer that fails that test stays, and the repair below
+    # mends what it cost: taking such buffers out left -0.6 ps in run
+    # route-21, and keeping them +3.8 ps in route-20. The lookup's tag
+    # address from the arbiter read -27.8 ps in route-19, where the tag
+    # macros' read paths had slack.
     set macro_delays 0
+    set macro_buffers 0
     foreach feed [$block getInsts] {
         if {![string match clkbuf_macro_* [$feed getName]]} continue
-        set clock_iterm [lindex [[[$feed findITerm Y] getNet] getITerms] end]
+        set clock_iterm ""
         foreach iterm [[[$feed findITerm Y] getNet] getITerms] {
             if {[[$iterm getInst] getName] ne [$feed getName]} {
                 set clock_iterm $iterm
@@ -273,21 +277,20 @@ for {set pass 1} {$pass <= $::env(ECO_ROUNDS)} {incr pass} {
         for {set step 0} {$step < $::env(ECO_MACRO_DELAYS)} {incr step} {
             lassign [macro_slacks $macro $clock_iterm] input_setup output_setup input_hold
             if {$input_setup >= $::env(ECO_SETUP_MARGIN) || $output_setup <= $input_setup} break
-            set name clkbuf_eco_macro_${pass}_$macro_delays
             insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) \
                 -load_pins [get_pins [get_full_name_of_iterm $clock_iterm]] \
                 -location [beside_pin $clock_iterm 2.0] \
-                -buffer_name $name -net_name clknet_eco_macro_${pass}_$macro_delays
+                -buffer_name clkbuf_eco_macro_${pass}_$macro_delays -net_name clknet_eco_macro_${pass}_$macro_delays
+            incr macro_buffers
             lassign [macro_slacks $macro $clock_iterm] new_input new_output new_hold
             if {$new_input <= $input_setup || $new_output < min($new_input, $::env(ECO_SETUP_MARGIN))
                 || $new_hold < $::env(ECO_HOLD_MARGIN)} {
-                remove_buffers $name
                 break
             }
             incr macro_delays
         }
     }
-    puts "eco: $macro_delays macro clock delay buffers"
+    puts "eco: $macro_buffers macro clock delay buffers, $macro_delays of them paid"
 
     # Slow repeaters and gates
     # On the long buses the repair before routing left chains of small buffers
