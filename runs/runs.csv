@@ -87,5 +87,9 @@ mutants-3,bench,,,,,,,,,4ea1e2b,"signoff --only mutants with the scan_shift and 
 route-15,final,-24.8,-104.1,3.3,0,0,94009,,76554,7a252f4,"first run of the arbiter whose room checks are made for every count of the lookups in A1 and A2 and whose ring head and second request are judged side by side: placed -132.7 ps, -280.6 ps after global route (configuration injection bits through the data-out correction), -239.0 ps routed before the ECO, -24.8 ps after it (injection bit to the read-data and DRS heads); tag address and westbound station paths no longer among the misses"
 route-16,final,-17.0,-1595.1,5.6,0,0,94361,,76554,87a8d47,"injected bits registered, request-queue full flag selected by the pop: placed -44.1 ps, global route -341.4 ps with 7,609 tracks over on 6,817 edges (column heads to the syndromes), -134.8 ps routed before the ECO, -17.0 ps after it (rs_rdata_ready and rs_req_valid to the ring-stop queue heads and stores, the data-out phase register to the read-data head)"
 route-17,final,-57.7,-1217.8,1.5,0,0,94062,,76041,7a93f1d,"head queues write every push into the store, so the store enables no longer wait for the pop: placed -24.1 ps, global route -243.5 ps with 13,315 tracks over on 12,349 edges, -82.6 ps routed before the ECO, -57.7 ps after it; the tree came out 50 ps deeper (mean register arrival 445 ps against 395 ps), and the replacement and tag macros, clocked about 40 ps after their capture registers, miss on their read paths"
-route-18,final,7.1,0.0,1.8,0,0,94148,113455,76877,e1cd682,"closed: snoop candidates judged for set interlock beside the pick, and each half corrected from its own syndrome: placed -77.4 ps, global route -84.5 ps with 5,076 tracks over on 4,701 gcell edges, -48.5 ps routed before the ECO, +7.1 ps setup at SS after it and +1.8 ps hold at FF in both modes; 0 router markers; worst paths the link inputs"
+route-18,final,7.1,0.0,1.8,0,0,94148,113455,76877,e1cd682,"met timing in a die grown to 480.28 x 344.52 um (over the die-area goal), and the sign-off rtl group failed on its RTL, so not used: snoop candidates judged for set interlock beside the pick, and each half corrected from its own syndrome: placed -77.4 ps, global route -84.5 ps with 5,076 tracks over on 4,701 gcell edges, -48.5 ps routed before the ECO, +7.1 ps setup at SS after it and +1.8 ps hold at FF in both modes; 0 router markers; worst paths the link inputs"
 mutants-4,bench,,,,,,,,,2916ad1,"signoff --only mutants with the upper_half_error and retry_beside_snoop directed cases: 27 of 30 all (90.0%), 18 of 20 control (90.0%), pass; was 25 of 30 (83.3%, fail) at e1cd682; 7 and 16 caught, survivors 4 and 18 equivalent, 29 not reached by the testbench home; control 104 and 107 as before; a first run at 2916ad1 stopped on Text file busy"
+route-19,final,-27.8,-784.4,1.0,0,0,94137,,76877,13ad9e2,"release 1.1 RTL with each ring write-beat slot a register of its own (d0a34e9) in the outline frozen with release 1.0 (core 473.85 x 338.58 um, die 478.17 x 342.90 um, starting utilization 56.47%): placed -40.6 ps, global route -113.0 ps with 5,934 tracks over on 4,955 gcell edges, -69.8 ps routed before the ECO, -27.8 ps after it (tag macro address from the arbiter's later_hom register)"
+route-20,final,3.8,0.0,3.0,0,0,94435,115839,76877,370db9c,"route-19 with the ECO's macro clock step: 12 delay buffers ahead of macro clock pins; +3.8 ps setup at SS, +3.0 ps hold at FF in both modes, 0 router markers, SLVT 24.4%; final DEF MD5 316b5951"
+route-21,final,-0.6,-1.0,2.0,0,0,94323,,76877,ad6d621,"trial: route-20 with macro clock buffers that fail their test taken out (4 kept): -0.6 ps after the ECO; dropped"
+route-22,final,3.8,0.0,3.0,0,0,94435,115839,76877,c950c90,"route-20 rebuilt from the ECO script as committed, which keeps a buffer that fails its test: ECO and final DEFs equal to route-20's (MD5 b81855fe and 316b5951); the release 1.1 layout"
