@@ -59,6 +59,7 @@ placement added 28% to the synthesized count.
 =======  =================  ==========================  ======================
 Entries  Synthesized cells  Synthesis                   Layout cells
 =======  =================  ==========================  ======================
+8        76,877             Run route-20 at d0a34e9     115,839 routed (route-20)
 8        73,393             Run route-5 at c24faaa      105,545 routed (route-8)
 8        75,703             At 967a7d6
 8        72,276             At 18d2683 and in route-3   105,146 routed (route-3)
@@ -72,10 +73,12 @@ Entries  Synthesized cells  Synthesis                   Layout cells
 
 At 32 entries the placed design had 145,960 cells, and at 16 entries it
 still had 109,197, both far above the planned 85,000, so the default is 8.
-The RTL as frozen synthesizes to 73,393 cells, 21,471 of them registers
-(synthesis of run route-5 at c24faaa).
-The routed design as frozen has 105,545 cells, 7,395 of them hold buffers
-(run route-8), within the ceiling of 170,000 but above the plan.
+The release 1.1 RTL synthesizes to 76,877 cells, 23,156 of them registers
+(run route-20 at d0a34e9), and its routed layout has 115,839 standard cells
+without the taps and fill (run route-20). That is within the ceiling of
+170,000 but above the plan. The reports of route-20 do not count hold
+buffers. The release 1.0 layout had 7,395 among its 105,545 cells (run
+route-8).
 
 2. Clocking, reset and modes
 ============================
