@@ -1026,12 +1026,12 @@ specified in the Adamite-CA interface datasheet, section 5.
 -----------
 
 The outline is a rectangle of about 1.4 to 1, with its long sides north and
-south, at a starting utilization of 56% (cells, taps and macros over the
-core). The floorplan derives the core from the synthesized netlist at every
-run, with the scan flip-flops counted at their own size, so the outline
-follows the design. The table gives the derivation for the RTL as frozen,
-73,393 cells and 21,471 registers (synthesis of run route-5 at c24faaa).
-Taps are counted as 0.53% of the row area beside the macros.
+south. Its core is 473.85 x 338.58 um in a die of 478.17 x 342.90 um, and
+it is frozen. It was derived for a starting utilization of 56% (cells, taps
+and macros over the core) from the release 1.0 netlist, 73,393 cells and
+21,471 registers (synthesis of run route-5 at c24faaa), with the scan
+flip-flops counted at their own size and the taps as 0.53% of the row area
+beside the macros. The table gives that derivation.
 
 ========================================================  ================
 Item                                                      Value
@@ -1048,15 +1048,18 @@ Macro share of the core, 75,740 / 160,436                 47.2%
 Area per synthesized cell, 13,618 / 73,393                0.19 um2
 ========================================================  ================
 
-The die area of 163,965 um2 is frozen with the RTL and held as a sign-off
-goal.
+The die area of 163,965 um2 is held as a sign-off goal. The release 1.1
+netlist is larger, and the same derivation would give it a die above that
+goal, so the floorplan keeps the frozen outline. It still derives the core
+from the netlist, but only reports it beside the starting utilization at the
+frozen outline. The release 1.1 netlist of 76,877 cells and 23,156
+registers starts at 56.47% by the derivation, and the floorplan check reads
+56.55% on the floorplan's own cells, taps and macros (run route-20). After
+routing it covers 94,435 um2, 59% of the core (run route-20).
 
 The first estimate of the plan, a core of 475 x 340 um, left 14,700 um2 for
 cells and taps at 56%. That could not hold the 32-entry design, whose
-34,000 scan flip-flops alone take 12,400 um2 (design review, V15). After
-placement and repair the 16-entry design covered 94,323 um2, 57% of its
-core (run place-8b), and after routing the design as frozen covers
-93,099 um2, 58% of its core (run route-8).
+34,000 scan flip-flops alone take 12,400 um2 (design review, V15).
 
 8.2 Macro field
 ---------------
