@@ -1141,14 +1141,16 @@ field's heads and data registers. On the 16-entry netlist of run place-7,
 where the strip was 47 um deep, global route left 18,311 tracks of
 overflow, about 14,000 of them in that strip and the rest along the pin
 edges of column 0's channel (run field-1, H).
-On the 8-entry netlist the first global route of route-8 left 8,991 tracks
-over the adjusted capacity, 5,569 of them in the north band east of
+On the release 1.0 netlist the first global route of route-8 left 8,991
+tracks over the adjusted capacity, 5,569 of them in the north band east of
 x = 160 um and most of the rest in the way channel of column 0. The west
 band below y = 140 um stays empty, because every unit that could move there
 has at most 42 ps of setup slack into it or out of it, and 100 um of wire
 costs about 70 ps. Regions for the tracker's line buffers and the link's
 queues, a corridor for the through buses' repeaters and a lower placement
 density each routed with more overflow than this floorplan (run place-9).
+The release 1.1 netlist leaves 5,934 tracks over the adjusted capacity on
+4,955 gcell edges, every one of them with free tracks (run route-20).
 
 8.3 Pins
 --------
@@ -1175,11 +1177,11 @@ pins end 20 um below the top of the west edge, which leaves the north-west
 corner to the link. Each interface's registers are placed in boxes 20 um
 deep under 12 um stretches of its pins, and the floorplan check holds every
 port register within 20 + 2.16 + 2 = 24.2 um of its pin, which allows for
-the core margin and the cell (run place-8b). A register in a box's far
-corner can stand (12^2 + 22.16^2)^0.5 = 25.2 um from a pin at the other end
-of its stretch, so the place stage draws any register beyond the reach
-along the line to its pin and legalizes it again (one link register in run
-route-9d).
+the core margin and the cell. All 2,345 link and ring-stop port registers
+are within that reach in run route-20. A register in a box's far corner can
+stand (12^2 + 22.16^2)^0.5 = 25.2 um from a pin at the other end of its
+stretch, so the place stage draws any register beyond the reach along the
+line to its pin and legalizes it again (one link register in run route-9d).
 
 8.4 Through buses
 -----------------
@@ -1204,25 +1206,24 @@ Every bus longer than a quarter of the die's long edge, 478.17 / 4 =
 119.5 um, is listed below. Lengths are estimates from the
 outline of section 8.1, and the wire estimate is for the longest
 register-to-register stage at 70 ps per 100 um. The last column gives the
-worst placed slack at the slow corner of run place-8b, where its report
-names the bus. The routed stage slack of every bus is given in the
-Adamite-CA bus plan, by which every stage of run route-6c meets setup in
-the flow's timing. Every stage of the final run route-8 meets setup at SS
-(+3.8 ps at least) and hold at FF (+7.2 ps at least) in the bus report of
-its routed database, and every stage of run route-9d, the layout of the
-present flow, meets them by +4.9 ps and +6.0 ps.
+worst routed stage slack at SS in the bus report of run route-20, which
+times the final database with its extracted parasitics. The Adamite-CA bus
+plan gives the stages and repeaters of every bus. In route-20 every stage
+that the bus report keeps meets setup at SS by +4.6 ps at least (the link
+receive flit) and hold at FF by +3.0 ps at least (the column heads to the
+data-out register).
 
 ============================  =========  ======  ========  ===================  ==========  =========  =============
-Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Placed slack
+Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Routed slack
 ============================  =========  ======  ========  ===================  ==========  =========  =============
-Ring eastbound                288        480 um  M6        West band, channels  1, channel  200        -32 ps
-Ring westbound                288        480 um  M6        West band, channels  1, channel  200        -32 ps
-Column read, each column      256        252 um  M5, M7    Tile channels        None        175        not named
-Write data, each half         256 + 22   300 um  M5, M7    Channels             None        210        not named
-Tag read data                 768        306 um  M4, M5    North band           None        110        -62 ps
-Ring write data               256        250 um  M4, M5    West band            None        175        not named
-Ring read data                256        150 um  M4, M5    West band            None        105        not named
-Link receive and transmit     256        200 um  M5, M6    North band           None        140        not named
+Ring eastbound                288        480 um  M6        West band, channels  1, channel  200        +35.2 ps
+Ring westbound                288        480 um  M6        West band, channels  1, channel  200        +11.7 ps
+Column read, each column      256        252 um  M5, M7    Tile channels        None        175        +53.5 ps
+Write data, each half         256 + 22   300 um  M5, M7    Channels             None        210        +71.2 ps
+Tag read data                 768        306 um  M4, M5    North band           None        110        +14.4 ps
+Ring write data               256        250 um  M4, M5    West band            None        175        +29.3 ps
+Ring read data                256        150 um  M4, M5    West band            None        105        +11.5 ps
+Link receive and transmit     256        200 um  M5, M6    North band           None        140        +4.6 ps
 ============================  =========  ======  ========  ===================  ==========  =========  =============
 
 Three stages need care.
@@ -1234,8 +1235,6 @@ Three stages need care.
 * The tag read stage also starts at a macro. With the compare logic at the
   middle of the 306 um row, its 110 ps of wire and the syndrome and compare
   trees must fit the same 380 ps, which is why the decision waits for A3.
-  Its placed slack is that of the path from a tag macro through the check
-  to the corrected word.
 * The write data and address stage runs from the write-data register above
   a column pair down to the southmost tile and must fit the 620 ps left
   after a register.
@@ -1244,9 +1243,9 @@ The column heads no longer form a long bus. Each half of the data-out
 register ORs the heads of its own two columns and sits between them, so the
 512-bit bus along the north band of the way-tile field is gone. A half's
 write bus carries its 256 data bits, the 8-bit set index, 12 way selects,
-the write enable and the access strobe. At placement the through buses'
-ports missed by 32 ps after the port registers were boxed under their pins,
-against -88 ps and -243 ps in the first placements.
+the write enable and the access strobe. The port registers are boxed under
+their pins because the through buses' ports missed by 88 ps and 243 ps in
+the first placements, and by only 32 ps once they were boxed (run place-8b).
 
 9. Clock and power
 ==================
