@@ -1267,11 +1267,28 @@ way-tile field). On the routed half-line field the station registers stood
 the routed database of run route-5, because the tree was balanced on
 estimated wires. The timing ECO therefore brings each early port register
 leaf back to the mean on the extracted wires with a delay buffer, which put
-the station registers 21.9 ps from the mean on route-5's database. In the
-final run every port register is within 25.6 ps of the mean, which is
-368.8 ps at SS and 237.0 ps at FF (clock report of run route-8). In run
-route-9d every port register is within 26.5 ps of the mean, 386.2 ps at SS
-and 246.5 ps at FF, the stations at FF being the furthest.
+the station registers 21.9 ps from the mean on route-5's database.
+
+The clock report of run route-20 gives the arrivals below, in ps, on the
+final database with its parasitics. The mean is that of all 23,156
+registers, and each interface's figure is its port register furthest from
+that mean.
+
+=====================  =========  =========
+Figure                 SS         FF
+=====================  =========  =========
+Mean arrival           391.0      249.4
+Spread, all registers  72.6       64.1
+Link                   14.9       15.8
+Ring stop              17.8       12.0
+Stations               14.4       23.1
+Scan                   15.0       15.2
+=====================  =========  =========
+
+A macro whose inputs miss setup while its outputs have slack gets its clock
+pin delayed by the timing ECO (section 9.4), so the macros' clock pins no
+longer all sit at the registers' arrival. The ECO of run route-20 added 12
+of these buffers.
 
 9.2 Power grid
 --------------
@@ -1309,8 +1326,8 @@ a rail ran 5.1 to 5.4 um to its first strap (design review, G24).
 After routing, every row is filled with the kit's spacer cells of all three
 threshold flavours, widest first: the decap cells of 22 to 4 sites, then the
 fillers of 2 and 1. The fillers alone had made 2,134,231 cells and a final
-database of 779 MB (route-8). The wider cells make 299,208 and 353 MB (run
-route-9d).
+database of 779 MB (run route-8). In run route-20 the taps, decap cells and
+fillers number 321,037 together (SLVT check of the final layout).
 
 9.3 IR drop
 -----------
@@ -1342,8 +1359,9 @@ VDD and 1.12% on VSS, at clock buffers in the west band (run ir-2). Without
 the pairs the 16-entry placed grid had given 2.86% and 3.03% (run ir-1).
 That analysis understates the routed block's drop.
 
-On the routed layout of run route-8, with the workload's activity and every
-M9 pin shape of a rail taken as an ideal source, the sign-off command reads
+The sign-off figures below are those of the release 1.0 layout. On the
+routed layout of run route-8, with the workload's activity and every M9 pin
+shape of a rail taken as an ideal source, the sign-off command reads
 2.15% (13.6 mV) on VDD and 2.47% (15.5 mV) on VSS (run signoff-4). The total
 power is 265.2 mW, of which the macros draw 219.9 mW, each data macro
 6.6 mW. Both worst points lie at the centre of the replacement macro
@@ -1356,6 +1374,11 @@ VDD, whose M9 strap lies over the macro's centre. The VSS current from the
 east M5 strap therefore runs 3.2 um along M6, against 0.8 um for VDD, which
 is why VSS reads 0.3% more. No strap, via or pin is missing there, so the
 grid is not changed.
+
+On the release 1.1 layout, route-20, the grid, power and IR drop groups of
+run signoff-5a passed. That run is a partial sign-off of the layout groups,
+and it had not written its figures when this section was revised, so no
+release 1.1 figure of drop or power is given.
 
 9.4 Routing and timing ECO
 --------------------------
@@ -1376,7 +1399,11 @@ hold slack at the path's end covers their delay at the fast corner, gives
 each repeater on a failing path whose routed output slew passes 60 ps the
 next size of its own function and threshold voltage, and repairs setup, hold
 and slew. It also brings each early port register leaf of the clock tree
-back to the mean arrival with a delay buffer (section 9.1). The margins of
+back to the mean arrival with a delay buffer (section 9.1). A macro whose
+inputs miss the setup margin while its outputs have slack gets delay
+buffers ahead of its clock pin, one at a time. Each buffer is kept only
+while the inputs gain, the outputs keep at least the inputs' slack and the
+inputs keep the hold margin. The margins of
 10 ps for setup and 1 ps for hold leave room for what still differs from
 sign-off's timing, and input ports are held to 6 ps of hold, because sign-off reads
 them a few picoseconds worse. Slew is repaired with the scan enable's case
@@ -1384,8 +1411,9 @@ analysis lifted, because sign-off checks slew on nets held constant too.
 Only the nets whose cells changed are routed again. The stage runs in five
 rounds, each on the extraction of the one before, and reads the
 constraints again after each extraction so that the port budgets start
-from the same register as sign-off's. In the final run, route-8, it took
-the routed setup slack from -82.2 to +3.6 ps.
+from the same register as sign-off's. In run route-20 it took the routed
+setup slack at SS from -69.8 to +3.8 ps, with +3.0 ps of hold at FF in both
+modes, and added 12 macro clock buffers.
 
 10. Verification
 ================
