@@ -1598,8 +1598,8 @@ measured figure names the run that gave it. The testbench's runs were made
 at 979a848, on the RTL as frozen at c24faaa, with the default of 8 tracker
 entries, and all 12 runs passed. The throughput and contended figures come
 from run bench-1 at feae100 and the ratios by size from run sizes-1.
-Layout runs are described in ``runs/``. Each layout figure below names the
-entry count of its design. The
+Layout runs are described in ``runs/``. The layout figures are those of
+run route-20, the release 1.1 layout at d0a34e9 with 8 entries. The
 modified-victim rate is bound by the entries, because each such miss holds
 two, and not by the link. Every timing figure rests on the typical-only
 macro views and is an estimate, and those before detailed routing also
@@ -1620,38 +1620,37 @@ Ring read-data interval     2 cycles      3       3.00 cycles per line (``latenc
 Lookup interval             1 cycle       3       3.00 cycles per snoop lookup (``latency``, run
                                                   bench-1)
 Contended snoop, P = R      9 and 11      9, 11   9 and 11 cycles (``latency``, run bench-1)
-Synthesized cells           110,000               73,393 as frozen (run route-5)
-Cells in layout             170,000       85,000  105,545 routed at 8 entries (run route-8),
-                                                  109,197 placed at 16 entries (run place-8b)
-SLVT share                  35%                   24.4% of the routed layout at 8 entries (run
-                                                  route-8)
-Setup slack, SS, ``func``   0 ps                  +3.6 ps in the flow after five ECO rounds
-                                                  (run route-8); +6.8 ps in sign-off (run
-                                                  signoff-4)
-Hold slack, FF, ``func``    0 ps                  +4.0 ps in the flow, +4.0 ps in sign-off
-Hold slack, ``shift``       0 ps                  +4.0 ps in the flow, +4.0 ps in sign-off
-Port register spread        30 ps                 25.6 ps at FF and 21.3 ps at SS, at the ring
-                                                  stop's registers (run route-8)
-Insertion delay             reported              368.8 ps at SS, 237.0 ps at FF (run
-                                                  route-8)
-Global route overflow       0                     None against the real capacity, 8,991
-                                                  tracks over the adjusted capacity on 8,258
-                                                  edges, all with free tracks (runs route-7l
-                                                  and route-8, which share every stage up to
-                                                  detailed routing)
-Router DRC markers          0                     0 at 8 entries (runs route-1 to route-8)
-Static IR drop per rail     3%                    2.15% VDD, 2.47% VSS in sign-off on the routed
-                                                  layout with the workload's activity (run
-                                                  signoff-4); 1.10% and 1.12% in the flow's
-                                                  check of the clock-tree database at activity
-                                                  0.1 (run ir-2)
-Scan chain length                                 670 to 671 flip-flops in 32 chains (run
-                                                  route-8)
+Synthesized cells           110,000               76,877 at d0a34e9 (run route-20)
+Cells in layout             170,000       85,000  115,839 routed (run route-20)
+SLVT share                  35%                   24.4% of the routed layout, 28,231 of 115,839
+                                                  cells (run route-20)
+Setup slack, SS, ``func``   0 ps                  +3.8 ps in the flow after the timing ECO (run
+                                                  route-20)
+Hold slack, FF, ``func``    0 ps                  +3.0 ps in the flow (run route-20)
+Hold slack, ``shift``       0 ps                  +3.0 ps in the flow (run route-20)
+Port register spread        30 ps                 23.1 ps at FF at the stations and 17.8 ps at
+                                                  SS at the ring stop's registers (run route-20)
+Insertion delay             reported              391.0 ps at SS, 249.4 ps at FF (run route-20)
+Global route overflow       0                     None against the real capacity, 5,934 tracks
+                                                  over the adjusted capacity on 4,955 gcell
+                                                  edges, all with free tracks (run route-20)
+Router DRC markers          0                     0 (run route-20)
+Static IR drop per rail     3%                    Release 1.0 only: 2.15% VDD, 2.47% VSS in
+                                                  sign-off on the routed layout of route-8 with
+                                                  the workload's activity (run signoff-4). The
+                                                  IR drop group passed on route-20 (run
+                                                  signoff-5a), whose figures are not reported
+Scan chain length                                 723 to 724 flip-flops in 32 chains, 23,156 in
+                                                  all (run route-20)
 ==========================  ============  ======  ==================================================
 
 The run cts-1b was made on the way-tile field, before the half-line field
-of section 8.2. The sign-off command's timing of the final layout is that of
-the release sign-off run signoff-4, which passed every check.
+of section 8.2. Run signoff-5a is a partial sign-off of the layout groups on
+route-20, without the constraint audit groups (sdc, constrained and
+exceptions). Its slack, corners, ir and power groups passed, but it had not
+written its figures, so the sign-off command's own slack and IR drop of
+route-20 are not given. The release 1.0 layout route-8 passed every check
+in the release sign-off run signoff-4.
 Placement repeats exactly for the same inputs, but any change of an input
 draws another placement, which moved the routed slack before the ECO from
 -54.0 ps (run route-5) to -188.7 ps (run route-6) on the same netlist.
