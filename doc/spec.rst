@@ -1317,7 +1317,7 @@ ir-2).
 A core strap set that lies on the row's rails within the pair's spacing
 serves the row end in its place. A set over the macro's halo joins no rail,
 so the pair moves into the row past it and keeps the 72 nm spacing of wide
-M5 from it. On the frozen netlist the grid adds 24 pairs, four of them
+M5 from it. On the release 1.0 netlist the grid adds 24 pairs, four of them
 moved, and three row ends are served by core sets, so every rail end beside
 a macro lies within 0.51 um of a strap of its net (run route-9d). The grid
 of route-8 dropped the pair at all seven of those ends, and at four of them
