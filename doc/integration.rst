@@ -13,12 +13,12 @@ Adamite-CA integration notes
 ``adamite_ca`` is a flat hard block in ASAP7 with one clock, ``clk``, at
 769 ps. A socket places 24 of them, and each one joins the socket's ring
 through its ring stop and its two through buses, and the coherent link
-through its link port. With the RTL as frozen, at the default of 8 tracker
-entries, its core is 473.85 x 338.58 um and its die 478.17 x 342.90 um,
-163,965 um2 (synthesis of run route-5 at c24faaa). The outline follows the
-synthesized netlist, so it would change with ``TRACKER_ENTRIES`` or the
-RTL. The die area is held to that figure by a goal of the specification's
-limits.
+through its link port. Its outline is frozen at a core of
+473.85 x 338.58 um in a die of 478.17 x 342.90 um, 163,965 um2, which a goal
+of the specification's limits holds. A change of ``TRACKER_ENTRIES`` or of
+the RTL moves the utilization and leaves the outline as it is. The release
+1.1 netlist at the default of 8 tracker entries starts at 56.47% and covers
+59% of the core once routed (run route-20).
 
 What is seen at the ports is specified in the Adamite-CA interface
 datasheet, and the plan of the block in the Adamite-CA specification. The
@@ -67,7 +67,7 @@ follows.
   the final stage's own outputs.
 * The LEF view is written by the layout tool from the routed database.
   Every layer that the block occupies is blocked over the whole outline.
-  In the view of run route-8 that is M1 to M9 and the threshold implant
+  In the view of run route-20 that is M1 to M9 and the threshold implant
   layers, so no top-level wire can cross the block on any layer, and its
   pins are reached from its edges and, for the supplies, on M9.
 * Each Liberty view is written in a session of its own, with only that
@@ -96,9 +96,11 @@ block's own timing at SS and FF. Any fault fails the report.
 ``make view-report-cases`` runs it on edited copies of the views, with one
 LEF pin lost, one moved to the wrong edge, one SS input stripped of its
 arcs and one setup table shifted by 1000 ps, and passes only when exactly
-those four rules fail. The figures below come from the views of the
-route-8 layout and from its routed database, read by the view report of a
-clean checkout of commit f5d6f7e.
+those four rules fail. The figures below come from the views of run
+route-20 and from its routed database, read by the view report in the
+same working tree (99a9a1d with uncommitted changes, not a clean
+checkout). The report passed all 26 of its items, and its run on edited
+copies failed exactly the four rules above.
 
 The LEF view has one pin for each of the 2,377 port bits of the RTL, with
 the directions of the RTL. Every pin lies on the edge and the layers that
