@@ -160,16 +160,16 @@ given in the table below in ps. Setup and hold count from the edge at the
 =================  ======  =======  =======  =======  =======
 Interface          Corner  Setup    Hold     Early    Late
 =================  ======  =======  =======  =======  =======
-Link               SS      -159.6   291.9    435.2    530.8
-Link               FF      -131.7   207.0    273.2    324.5
-Ring stop          SS      31.1     300.0    457.8    653.3
-Ring stop          FF      6.8      192.3    281.1    399.1
-Ring through       SS      -24.7    261.5    528.7    677.9
-Ring through       FF      -35.1    184.6    346.7    476.7
-Scan               SS      -150.9   311.7    475.7    593.8
-Scan               FF      -100.3   192.8    300.6    365.8
-``rst_n``          SS      -96.4    199.5
-``rst_n``          FF      -104.5   162.6
+Link               SS      -181.2   310.8    469.9    533.7
+Link               FF      -140.4   218.3    287.8    327.2
+Ring stop          SS      -3.4     311.3    482.3    658.5
+Ring stop          FF      0.1      216.7    293.6    408.4
+Ring through       SS      -62.6    295.7    566.9    699.7
+Ring through       FF      -65.5    201.4    360.2    479.9
+Scan               SS      -149.2   311.1    503.9    588.4
+Scan               FF      -122.1   199.7    315.3    346.5
+``rst_n``          SS      -96.3    203.6
+``rst_n``          FF      -110.3   174.7
 =================  ======  =======  =======  =======  =======
 
 Eighteen sample ports were timed on the routed block in one layout session
@@ -194,51 +194,44 @@ beside the block's timing with and without its derates, in ps.
 ======================  ======  ======  =======  =======  =======
 Port                    Figure  Corner  Liberty  Block    Plain
 ======================  ======  ======  =======  =======  =======
-``lnk_rx_flit[155]``    Setup   SS      -160.4   -160.4   -185.4
-``lnk_rx_flit[155]``    Setup   FF      -134.8   -134.8   -149.5
-``lnk_rx_flit[155]``    Hold    SS      261.9    261.9    237.3
-``lnk_rx_flit[155]``    Hold    FF      195.5    195.5    180.2
-``ring_e_out[171]``     Early   SS      595.4    565.6    595.4
-``ring_e_out[171]``     Early   FF      378.0    359.1    378.0
-``ring_e_out[171]``     Late    SS      616.9    647.0    616.2
-``ring_e_out[171]``     Late    FF      390.1    409.3    389.8
+``lnk_rx_flit[155]``    Setup   SS      -189.1   -189.1   -213.8
+``lnk_rx_flit[155]``    Setup   FF      -147.0   -147.0   -161.5
+``lnk_rx_flit[155]``    Hold    SS      284.3    284.3    260.1
+``lnk_rx_flit[155]``    Hold    FF      204.0    204.0    189.0
+``ring_e_out[171]``     Early   SS      621.1    590.1    621.1
+``ring_e_out[171]``     Early   FF      387.4    368.1    387.4
+``ring_e_out[171]``     Late    SS      641.1    672.5    640.5
+``ring_e_out[171]``     Late    FF      401.2    420.9    400.8
 ======================  ======  ======  =======  =======  =======
 
 The Liberty figures differ from the block's timing only as the table below
-gives, over all 147 compared figures at SS and 140 at FF.
+gives, over all 142 compared figures at SS and 140 at FF.
 
 =========================  ======  ==================  ================================
 Figures                    SS, FF  Liberty less block  Cause
 =========================  ======  ==================  ================================
 Hold                       40, 40  within 0.01 ps
 Setup, no data slew        20, 20  within 0.01 ps
-Setup, 40 ps data slew     20, 20  -0.02 to -3.97 ps   Own net of the input at its step
+Setup, 40 ps data slew     20, 20  -0.02 to -2.16 ps   Own net of the input at its step
                                                        delay
-Early clock-to-output      34, 30  +13.8 to +36.8 ps   No derate on the arc
-Late clock-to-output       33, 30  -14.1 to -38.3 ps   No derate on the arc
+Early clock-to-output      31, 31  +14.8 to +38.6 ps   No derate on the arc
+Late clock-to-output       31, 29  -14.9 to -39.8 ps   No derate on the arc
 =========================  ======  ==================  ================================
 
 The clock-to-output arcs are written without the block's 5% derate, and
-with every derate at 1.0 the block agrees with them within 0.02 ps (early)
-and 0.74 ps (late). Setup and hold are timing checks, which a derate at the
+with every derate at 1.0 the block agrees with them within 0.01 ps (early)
+and 0.62 ps (late). Setup and hold are timing checks, which a derate at the
 top level does not reach, so the block's derate is folded into them. The
 top level must therefore derate the model's delays by the same 5%. The
 layout tool writes the views this way whatever derate the constraints set,
 and none of its options puts the derate on the delay arcs (run view-1).
 
-The figures above are those of route-8's views. The views of run
-route-9d, the layout of the present flow, pass the same report with 26
-items. Their clock-to-output arcs lie 23.8 to 37.5 ps from the block's
-derated timing at SS and 14.5 to 23.9 ps at FF, and the growth of an
-input's own net reaches 3.97 ps at ``rs_req[24]``, with 130 inputs above
-1 ps at SS, so the rules above hold for them unchanged.
-
 The setup tables keep the delay of an input's own net, from the pin to its
 first cell, at its value for a step at the pin. The block's timing
 lengthens that delay once the input ramps, and each setup difference
 equals that growth within 0.01 ps. At a 40 ps input slew the growth is
-above 1 ps at 134 of the 1,213 inputs at SS (135 at FF) and reaches 3.96 ps at
-``rs_req[24]``, ``rs_req[16]`` and ``ring_e_in[23]``. A top level that
+above 1 ps at 141 of the 1,213 inputs at SS (143 at FF) and reaches 3.96 ps at
+``scan_in[25]`` and ``scan_in[23]`` at both corners. A top level that
 drives these inputs with a slow edge must keep up to 4 ps of setup in hand
 at them.
 
@@ -253,13 +246,13 @@ GDS          The 37 SRAM macros. The top cell places them, but the file does not
 LEF          Wiring, antenna figures and any pin shape away from the edges. No top-level
              wire can cross the block on any layer.
 Liberty      Clock uncertainty, the derate on delay arcs, power, noise and the shift
-             mode. Its area of 91,358 um2 is not the outline's 163,964 um2.
+             mode. Its area of 92,694 um2 is not the outline's 163,964 um2.
              The SRAM timing beneath is typical only, so every figure is an estimate.
 Netlist      Parasitics and the fill, decap and tap cells. The SRAM masters have no model in it.
 SPEF         Nothing by corner. One extraction serves both Liberty views.
 SDC          The budgets count from the clock pin of one of the block's registers
-             (``u_lookup.stage5[16]$_DFF_P_``), and the driving cells name the SS
-             library.
+             (``u_tracker.g_entry[1].u_entry.lower[159]$_DFF_P_``), and the driving
+             cells name the SS library.
 ===========  ===========================================================================
 
 3. Pins
