@@ -302,15 +302,15 @@ adds exactly one register stage to the ring.
 A hop from one slice's station to the next slice's station is timed by the
 two Liberty views alone when the slices abut. The table gives the worst
 figures of the through-bus ports at the tables' first point (views of run
-route-8, section 2.3), with the model's delay arcs derated by 5% as
+route-20, section 2.3), with the model's delay arcs derated by 5% as
 section 2.3 requires and both ``clk`` pins reached at the same time.
 
 ======  ==================  =================  ==========  ===========  ==========
 Corner  Clock-to-output,    Setup (S) or hold  Clock       Uncertainty  Margin
         late or early       (H) at the input   period
 ======  ==================  =================  ==========  ===========  ==========
-SS      677.9 x 1.05        S -24.7            769         23           58.9
-FF      346.7 x 0.95        H 184.6                        8            136.8
+SS      699.7 x 1.05        S -62.6            769         23           73.9
+FF      360.2 x 0.95        H 201.4                        8            132.8
 ======  ==================  =================  ==========  ===========  ==========
 
 The setup margin at SS is what the top level's wire between two slices and
@@ -338,8 +338,8 @@ crossing inside the block.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, as the Adamite-CA specification, section 2.2, gives. The mean
-arrival is the block's insertion delay, 368.8 ps at SS and 237.0 ps at FF
-in run route-8. A partner register whose clock arrives at the same time as
+arrival is the block's insertion delay, 391.0 ps at SS and 249.4 ps at FF
+over its 23,156 registers in run route-20. A partner register whose clock arrives at the same time as
 that mean sees exactly the budget, so the top level's tree must reach the
 ``clk`` pin earlier than the partners' registers by the insertion delay. The
 Liberty views carry the insertion delay in their arcs, so top-level timing
@@ -351,16 +351,16 @@ against its partners.
 and the fast corner from the routed database and its parasitics, with the
 arrival of the port registers of each interface. Every port register is
 held within 30 ps of the mean, and the report fails otherwise. In run
-route-8 the widest window is that of the ring stop's registers, 21.3 ps at
-SS and 25.6 ps at FF. The other figures of the final run are given in
-section 9.
+route-20 the port register furthest from the mean is a ring-stop register
+at SS, 17.8 ps, and a station register at FF, 23.1 ps. The other figures of
+that run are given in section 9.
 
 5. Power
 ========
 
 The block's supply pins, ``VDD`` and ``VSS``, are the straps of its M9
 mesh, 1.6 um wide, in pairs 1.0 um apart at a pitch of 21.6 um, across the
-whole height of the core. The LEF view of run route-8 has 22 straps of
+whole height of the core. The LEF view of run route-20 has 22 straps of
 each. The mesh continues on M8, and the block's grid goes down through
 straps on M7, M6 and M5 to rails on M2 and M1. M8 and M9 carry no signal of
 the block, and the M7 straps lie under the M9 straps. The top level's grid
@@ -371,7 +371,12 @@ SS, 18.9 mV at 0.63 V, at every cell. The block is the project's only
 level, so that limit is the block's whole limit. The sign-off command
 measures the drop from the block's own M9 pins, each pin shape an ideal
 source, so the drop of the top level's grid down to those pins adds to the
-block's figure. The table gives the figures of the release sign-off run.
+block's figure. The table gives the figures of the release 1.0 sign-off
+run, signoff-4, on the layout of run route-8. On the release 1.1 layout,
+route-20, the ir and power groups of run signoff-5a passed, but that
+partial sign-off had not written its figures, so no release 1.1 drop or
+power is given. The margin left for the top level's grid is therefore
+known for release 1.0 only.
 
 ===========================  ==========================================
 Figure                       Value (run signoff-4)
@@ -459,36 +464,42 @@ from the same run as the netlist.
 9. Figures of the final run
 ===========================
 
-The figures below come from the final layout run, route-8 (flow of
-229b8ad), whose ECO and final stage extract the routed wires as sign-off
-does, from the clock report of its routed database, and from the release
-sign-off run signoff-4, which built a clean checkout of df5702f to the same
-final DEF and ran every check on it. Every timing figure rests on the
-typical-only SRAM views and is an estimate. The hand-off views are built
-from this run. The sign-off runs are recorded in the run records of the
-project.
+The figures below come from the final layout run of release 1.1, route-20
+(RTL d0a34e9), whose ECO and final stage extract the routed wires as
+sign-off does, and from the clock report of its routed database. The
+hand-off views are built from this run. Every timing figure rests on the
+typical-only SRAM views and is an estimate. The sign-off run on this layout,
+signoff-5a, is a partial run of the layout groups, without the constraint
+audit groups (sdc, constrained and exceptions), and it had not written its
+figures, so the table gives its verdicts only. Where route-20's reports
+give no figure, the figure of the release 1.0 layout is given with its run.
 
 ==================================================  ==========================================
 Figure                                              Value
 ==================================================  ==========================================
-Insertion delay, mean arrival of 21,471 registers   368.8 ps at SS, 237.0 ps at FF (route-8);
-                                                    368.7 ps and 236.9 ps in signoff-4
-Port registers from the mean, worst, SS and FF      Link 6.4 and 4.3 ps, ring stop 21.3 and
-                                                    25.6 ps, stations 6.9 and 17.1 ps, scan
-                                                    11.3 and 10.9 ps, all within 30 ps
-                                                    (route-8)
-Setup slack, SS, ``func``                           +3.6 ps in the flow, +6.8 ps in sign-off,
-                                                    at the link input ``lnk_rx_flit[155]``
-Hold slack, FF, ``func``                            +4.0 ps in the flow and in sign-off
-Hold slack, FF, ``shift``                           +4.0 ps in the flow and in sign-off
-Router DRC markers                                  0
-Cells, of them hold buffers                         105,545, 7,395
-Scan chains                                         32 chains of 670 to 671 flip-flops
-Static IR drop per rail                             2.15% ``VDD``, 2.47% ``VSS`` (signoff-4)
-Total power                                         265.2 mW at the workload's activity
-                                                    (signoff-4)
-Sign-off verdict                                    ``SIGNOFF PASS``, 27 groups passed
-                                                    (signoff-4 on df5702f)
+Insertion delay, mean arrival of 23,156 registers   391.0 ps at SS, 249.4 ps at FF (route-20)
+Port registers from the mean, worst, SS and FF      Link 14.9 and 15.8 ps, ring stop 17.8 and
+                                                    12.0 ps, stations 14.4 and 23.1 ps, scan
+                                                    15.0 and 15.2 ps, all within 30 ps
+                                                    (route-20)
+Setup slack, SS, ``func``                           +3.8 ps in the flow (route-20)
+Hold slack, FF, ``func``                            +3.0 ps in the flow (route-20)
+Hold slack, FF, ``shift``                           +3.0 ps in the flow (route-20)
+Router DRC markers                                  0 (route-20)
+Cells                                               115,839 without taps and fill (route-20)
+Hold buffers                                        Not counted on route-20; 7,395 in the
+                                                    release 1.0 layout (route-8)
+Scan chains                                         32 chains of 723 to 724 flip-flops
+                                                    (route-20)
+Static IR drop per rail                             Release 1.0 only: 2.15% ``VDD``, 2.47%
+                                                    ``VSS`` (signoff-4 on route-8)
+Total power                                         Release 1.0 only: 265.2 mW at the
+                                                    workload's activity (signoff-4 on route-8)
+Sign-off verdict                                    No full sign-off of release 1.1. In
+                                                    signoff-5a the slack, corners, electrical,
+                                                    parasitics, grid, power, ir, macros, lvs
+                                                    and placement groups passed; routing, drc
+                                                    and clocks had not finished
 ==================================================  ==========================================
 
 10. Known limitations
