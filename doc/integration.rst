@@ -22,8 +22,8 @@ the RTL moves the utilization and leaves the outline as it is. The release
 
 What is seen at the ports is specified in the Adamite-CA interface
 datasheet, and the plan of the block in the Adamite-CA specification. The
-long buses and their routed stage slack are given in the Adamite-CA bus
-plan. These notes give what the top level must do with the views, the pins,
+long buses are given in the Adamite-CA bus plan, and the worst routed stage
+slack of each on route-20 in the specification, section 8.5. These notes give what the top level must do with the views, the pins,
 the clock, the supply and the reset.
 
 2. Hand-off views
@@ -339,9 +339,10 @@ crossing inside the block.
 Every port budget counts from the mean clock arrival at the block's
 registers, as the Adamite-CA specification, section 2.2, gives. The mean
 arrival is the block's insertion delay, 391.0 ps at SS and 249.4 ps at FF
-over its 23,156 registers in run route-20. A partner register whose clock arrives at the same time as
-that mean sees exactly the budget, so the top level's tree must reach the
-``clk`` pin earlier than the partners' registers by the insertion delay. The
+over its 23,156 registers in run route-20. A partner register whose clock
+arrives at the same time as that mean sees exactly the budget, so the top
+level's tree must reach the ``clk`` pin earlier than the partners'
+registers by the insertion delay. The
 Liberty views carry the insertion delay in their arcs, so top-level timing
 with them needs no further correction, but the top level's clock tree
 builder must be given the pin's insertion delay to balance the block
