@@ -375,7 +375,7 @@ source, so the drop of the top level's grid down to those pins adds to the
 block's figure. The table gives the figures of the release 1.0 sign-off
 run, signoff-4, on the layout of run route-8. On the release 1.1 layout,
 route-20, the ir and power groups of run signoff-5a passed, but that
-partial sign-off had not written its figures, so no release 1.1 drop or
+partial sign-off had not yet written its figures, so no release 1.1 drop or
 power is given. The margin left for the top level's grid is therefore
 known for release 1.0 only.
 
@@ -497,10 +497,12 @@ Static IR drop per rail                             Release 1.0 only: 2.15% ``VD
 Total power                                         Release 1.0 only: 265.2 mW at the
                                                     workload's activity (signoff-4 on route-8)
 Sign-off verdict                                    No full sign-off of release 1.1. In
-                                                    signoff-5a the slack, corners, electrical,
-                                                    parasitics, grid, power, ir, macros, lvs
-                                                    and placement groups passed; routing, drc
-                                                    and clocks had not finished
+                                                    signoff-5a the placement, grid, macros,
+                                                    routing, drc, lvs, electrical,
+                                                    parasitics, slack, corners, power and ir
+                                                    groups passed. The clocks, levels and
+                                                    goals groups had not finished, and the
+                                                    run had written no figures
 ==================================================  ==========================================
 
 10. Known limitations

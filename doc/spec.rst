@@ -1376,9 +1376,9 @@ is why VSS reads 0.3% more. No strap, via or pin is missing there, so the
 grid is not changed.
 
 On the release 1.1 layout, route-20, the grid, power and IR drop groups of
-run signoff-5a passed. That run is a partial sign-off of the layout groups,
-and it had not written its figures when this section was revised, so no
-release 1.1 figure of drop or power is given.
+run signoff-5a passed. That run is a partial sign-off of the layout groups
+and had not yet written its figures, so no release 1.1 figure of drop or
+power is given.
 
 9.4 Routing and timing ECO
 --------------------------
@@ -1647,9 +1647,11 @@ Scan chain length                                 723 to 724 flip-flops in 32 ch
 The run cts-1b was made on the way-tile field, before the half-line field
 of section 8.2. Run signoff-5a is a partial sign-off of the layout groups on
 route-20, without the constraint audit groups (sdc, constrained and
-exceptions). Its slack, corners, ir and power groups passed, but it had not
-written its figures, so the sign-off command's own slack and IR drop of
-route-20 are not given. The release 1.0 layout route-8 passed every check
+exceptions). Its placement, grid, macros, routing, drc, lvs, electrical,
+parasitics, slack, corners, power and ir groups passed, while its clocks,
+levels and goals groups had not finished. It had not yet written its
+figures, so the sign-off command's own slack and IR drop of route-20 are
+not given. The release 1.0 layout route-8 passed every check
 in the release sign-off run signoff-4.
 Placement repeats exactly for the same inputs, but any change of an input
 draws another placement, which moved the routed slack before the ECO from
