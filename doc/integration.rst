@@ -488,7 +488,7 @@ Hold slack, FF, ``func``                            +3.0 ps in the flow (route-2
 Hold slack, FF, ``shift``                           +3.0 ps in the flow (route-20)
 Router DRC markers                                  0 (route-20)
 Cells                                               115,839 without taps and fill (route-20)
-Hold buffers                                        Not counted on route-20; 7,395 in the
+Hold buffers                                        Not counted on route-20, 7,395 in the
                                                     release 1.0 layout (route-8)
 Scan chains                                         32 chains of 723 to 724 flip-flops
                                                     (route-20)
