@@ -13,17 +13,17 @@ Adamite-CA integration notes
 ``adamite_ca`` is a flat hard block in ASAP7 with one clock, ``clk``, at
 769 ps. A socket places 24 of them, and each one joins the socket's ring
 through its ring stop and its two through buses, and the coherent link
-through its link port. With the RTL as frozen, at the default of 8 tracker
-entries, its core is 473.85 x 338.58 um and its die 478.17 x 342.90 um,
-163,965 um2 (synthesis of run route-5 at c24faaa). The outline follows the
-synthesized netlist, so it would change with ``TRACKER_ENTRIES`` or the
-RTL. The die area is held to that figure by a goal of the specification's
-limits.
+through its link port. Its outline is frozen at a core of
+473.85 x 338.58 um in a die of 478.17 x 342.90 um, 163,965 um2, which a goal
+of the specification's limits holds. A change of ``TRACKER_ENTRIES`` or of
+the RTL moves the utilization and leaves the outline as it is. The release
+1.1 netlist at the default of 8 tracker entries starts at 56.47% and covers
+59% of the core once routed (run route-20).
 
 What is seen at the ports is specified in the Adamite-CA interface
 datasheet, and the plan of the block in the Adamite-CA specification. The
-long buses and their routed stage slack are given in the Adamite-CA bus
-plan. These notes give what the top level must do with the views, the pins,
+long buses are given in the Adamite-CA bus plan, and the worst routed stage
+slack of each on route-20 in the specification, section 8.5. These notes give what the top level must do with the views, the pins,
 the clock, the supply and the reset.
 
 2. Hand-off views
@@ -67,7 +67,7 @@ follows.
   the final stage's own outputs.
 * The LEF view is written by the layout tool from the routed database.
   Every layer that the block occupies is blocked over the whole outline.
-  In the view of run route-8 that is M1 to M9 and the threshold implant
+  In the view of run route-20 that is M1 to M9 and the threshold implant
   layers, so no top-level wire can cross the block on any layer, and its
   pins are reached from its edges and, for the supplies, on M9.
 * Each Liberty view is written in a session of its own, with only that
@@ -96,9 +96,11 @@ block's own timing at SS and FF. Any fault fails the report.
 ``make view-report-cases`` runs it on edited copies of the views, with one
 LEF pin lost, one moved to the wrong edge, one SS input stripped of its
 arcs and one setup table shifted by 1000 ps, and passes only when exactly
-those four rules fail. The figures below come from the views of the
-route-8 layout and from its routed database, read by the view report of a
-clean checkout of commit f5d6f7e.
+those four rules fail. The figures below come from the views of run
+route-20 and from its routed database, read by the view report in the
+same working tree (99a9a1d with uncommitted changes, not a clean
+checkout). The report passed all 26 of its items, and its run on edited
+copies failed exactly the four rules above.
 
 The LEF view has one pin for each of the 2,377 port bits of the RTL, with
 the directions of the RTL. Every pin lies on the edge and the layers that
@@ -158,16 +160,16 @@ given in the table below in ps. Setup and hold count from the edge at the
 =================  ======  =======  =======  =======  =======
 Interface          Corner  Setup    Hold     Early    Late
 =================  ======  =======  =======  =======  =======
-Link               SS      -159.6   291.9    435.2    530.8
-Link               FF      -131.7   207.0    273.2    324.5
-Ring stop          SS      31.1     300.0    457.8    653.3
-Ring stop          FF      6.8      192.3    281.1    399.1
-Ring through       SS      -24.7    261.5    528.7    677.9
-Ring through       FF      -35.1    184.6    346.7    476.7
-Scan               SS      -150.9   311.7    475.7    593.8
-Scan               FF      -100.3   192.8    300.6    365.8
-``rst_n``          SS      -96.4    199.5
-``rst_n``          FF      -104.5   162.6
+Link               SS      -181.2   310.8    469.9    533.7
+Link               FF      -140.4   218.3    287.8    327.2
+Ring stop          SS      -3.4     311.3    482.3    658.5
+Ring stop          FF      0.1      216.7    293.6    408.4
+Ring through       SS      -62.6    295.7    566.9    699.7
+Ring through       FF      -65.5    201.4    360.2    479.9
+Scan               SS      -149.2   311.1    503.9    588.4
+Scan               FF      -122.1   199.7    315.3    346.5
+``rst_n``          SS      -96.3    203.6
+``rst_n``          FF      -110.3   174.7
 =================  ======  =======  =======  =======  =======
 
 Eighteen sample ports were timed on the routed block in one layout session
@@ -192,51 +194,44 @@ beside the block's timing with and without its derates, in ps.
 ======================  ======  ======  =======  =======  =======
 Port                    Figure  Corner  Liberty  Block    Plain
 ======================  ======  ======  =======  =======  =======
-``lnk_rx_flit[155]``    Setup   SS      -160.4   -160.4   -185.4
-``lnk_rx_flit[155]``    Setup   FF      -134.8   -134.8   -149.5
-``lnk_rx_flit[155]``    Hold    SS      261.9    261.9    237.3
-``lnk_rx_flit[155]``    Hold    FF      195.5    195.5    180.2
-``ring_e_out[171]``     Early   SS      595.4    565.6    595.4
-``ring_e_out[171]``     Early   FF      378.0    359.1    378.0
-``ring_e_out[171]``     Late    SS      616.9    647.0    616.2
-``ring_e_out[171]``     Late    FF      390.1    409.3    389.8
+``lnk_rx_flit[155]``    Setup   SS      -189.1   -189.1   -213.8
+``lnk_rx_flit[155]``    Setup   FF      -147.0   -147.0   -161.5
+``lnk_rx_flit[155]``    Hold    SS      284.3    284.3    260.1
+``lnk_rx_flit[155]``    Hold    FF      204.0    204.0    189.0
+``ring_e_out[171]``     Early   SS      621.1    590.1    621.1
+``ring_e_out[171]``     Early   FF      387.4    368.1    387.4
+``ring_e_out[171]``     Late    SS      641.1    672.5    640.5
+``ring_e_out[171]``     Late    FF      401.2    420.9    400.8
 ======================  ======  ======  =======  =======  =======
 
 The Liberty figures differ from the block's timing only as the table below
-gives, over all 147 compared figures at SS and 140 at FF.
+gives, over all 142 compared figures at SS and 140 at FF.
 
 =========================  ======  ==================  ================================
 Figures                    SS, FF  Liberty less block  Cause
 =========================  ======  ==================  ================================
 Hold                       40, 40  within 0.01 ps
 Setup, no data slew        20, 20  within 0.01 ps
-Setup, 40 ps data slew     20, 20  -0.02 to -3.97 ps   Own net of the input at its step
+Setup, 40 ps data slew     20, 20  -0.02 to -2.16 ps   Own net of the input at its step
                                                        delay
-Early clock-to-output      34, 30  +13.8 to +36.8 ps   No derate on the arc
-Late clock-to-output       33, 30  -14.1 to -38.3 ps   No derate on the arc
+Early clock-to-output      31, 31  +14.8 to +38.6 ps   No derate on the arc
+Late clock-to-output       31, 29  -14.9 to -39.8 ps   No derate on the arc
 =========================  ======  ==================  ================================
 
 The clock-to-output arcs are written without the block's 5% derate, and
-with every derate at 1.0 the block agrees with them within 0.02 ps (early)
-and 0.74 ps (late). Setup and hold are timing checks, which a derate at the
+with every derate at 1.0 the block agrees with them within 0.01 ps (early)
+and 0.62 ps (late). Setup and hold are timing checks, which a derate at the
 top level does not reach, so the block's derate is folded into them. The
 top level must therefore derate the model's delays by the same 5%. The
 layout tool writes the views this way whatever derate the constraints set,
 and none of its options puts the derate on the delay arcs (run view-1).
 
-The figures above are those of route-8's views. The views of run
-route-9d, the layout of the present flow, pass the same report with 26
-items. Their clock-to-output arcs lie 23.8 to 37.5 ps from the block's
-derated timing at SS and 14.5 to 23.9 ps at FF, and the growth of an
-input's own net reaches 3.97 ps at ``rs_req[24]``, with 130 inputs above
-1 ps at SS, so the rules above hold for them unchanged.
-
 The setup tables keep the delay of an input's own net, from the pin to its
 first cell, at its value for a step at the pin. The block's timing
 lengthens that delay once the input ramps, and each setup difference
 equals that growth within 0.01 ps. At a 40 ps input slew the growth is
-above 1 ps at 134 of the 1,213 inputs at SS (135 at FF) and reaches 3.96 ps at
-``rs_req[24]``, ``rs_req[16]`` and ``ring_e_in[23]``. A top level that
+above 1 ps at 141 of the 1,213 inputs at SS (143 at FF) and reaches 3.96 ps at
+``scan_in[25]`` and ``scan_in[23]`` at both corners. A top level that
 drives these inputs with a slow edge must keep up to 4 ps of setup in hand
 at them.
 
@@ -251,13 +246,13 @@ GDS          The 37 SRAM macros. The top cell places them, but the file does not
 LEF          Wiring, antenna figures and any pin shape away from the edges. No top-level
              wire can cross the block on any layer.
 Liberty      Clock uncertainty, the derate on delay arcs, power, noise and the shift
-             mode. Its area of 91,358 um2 is not the outline's 163,964 um2.
+             mode. Its area of 92,694 um2 is not the outline's 163,964 um2.
              The SRAM timing beneath is typical only, so every figure is an estimate.
 Netlist      Parasitics and the fill, decap and tap cells. The SRAM masters have no model in it.
 SPEF         Nothing by corner. One extraction serves both Liberty views.
 SDC          The budgets count from the clock pin of one of the block's registers
-             (``u_lookup.stage5[16]$_DFF_P_``), and the driving cells name the SS
-             library.
+             (``u_tracker.g_entry[1].u_entry.lower[159]$_DFF_P_``), and the driving
+             cells name the SS library.
 ===========  ===========================================================================
 
 3. Pins
@@ -307,15 +302,15 @@ adds exactly one register stage to the ring.
 A hop from one slice's station to the next slice's station is timed by the
 two Liberty views alone when the slices abut. The table gives the worst
 figures of the through-bus ports at the tables' first point (views of run
-route-8, section 2.3), with the model's delay arcs derated by 5% as
+route-20, section 2.3), with the model's delay arcs derated by 5% as
 section 2.3 requires and both ``clk`` pins reached at the same time.
 
 ======  ==================  =================  ==========  ===========  ==========
 Corner  Clock-to-output,    Setup (S) or hold  Clock       Uncertainty  Margin
         late or early       (H) at the input   period
 ======  ==================  =================  ==========  ===========  ==========
-SS      677.9 x 1.05        S -24.7            769         23           58.9
-FF      346.7 x 0.95        H 184.6                        8            136.8
+SS      699.7 x 1.05        S -62.6            769         23           73.9
+FF      360.2 x 0.95        H 201.4                        8            132.8
 ======  ==================  =================  ==========  ===========  ==========
 
 The setup margin at SS is what the top level's wire between two slices and
@@ -343,10 +338,11 @@ crossing inside the block.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, as the Adamite-CA specification, section 2.2, gives. The mean
-arrival is the block's insertion delay, 368.8 ps at SS and 237.0 ps at FF
-in run route-8. A partner register whose clock arrives at the same time as
-that mean sees exactly the budget, so the top level's tree must reach the
-``clk`` pin earlier than the partners' registers by the insertion delay. The
+arrival is the block's insertion delay, 391.0 ps at SS and 249.4 ps at FF
+over its 23,156 registers in run route-20. A partner register whose clock
+arrives at the same time as that mean sees exactly the budget, so the top
+level's tree must reach the ``clk`` pin earlier than the partners'
+registers by the insertion delay. The
 Liberty views carry the insertion delay in their arcs, so top-level timing
 with them needs no further correction, but the top level's clock tree
 builder must be given the pin's insertion delay to balance the block
@@ -356,16 +352,16 @@ against its partners.
 and the fast corner from the routed database and its parasitics, with the
 arrival of the port registers of each interface. Every port register is
 held within 30 ps of the mean, and the report fails otherwise. In run
-route-8 the widest window is that of the ring stop's registers, 21.3 ps at
-SS and 25.6 ps at FF. The other figures of the final run are given in
-section 9.
+route-20 the port register furthest from the mean is a ring-stop register
+at SS, 17.8 ps, and a station register at FF, 23.1 ps. The other figures of
+that run are given in section 9.
 
 5. Power
 ========
 
 The block's supply pins, ``VDD`` and ``VSS``, are the straps of its M9
 mesh, 1.6 um wide, in pairs 1.0 um apart at a pitch of 21.6 um, across the
-whole height of the core. The LEF view of run route-8 has 22 straps of
+whole height of the core. The LEF view of run route-20 has 22 straps of
 each. The mesh continues on M8, and the block's grid goes down through
 straps on M7, M6 and M5 to rails on M2 and M1. M8 and M9 carry no signal of
 the block, and the M7 straps lie under the M9 straps. The top level's grid
@@ -376,7 +372,12 @@ SS, 18.9 mV at 0.63 V, at every cell. The block is the project's only
 level, so that limit is the block's whole limit. The sign-off command
 measures the drop from the block's own M9 pins, each pin shape an ideal
 source, so the drop of the top level's grid down to those pins adds to the
-block's figure. The table gives the figures of the release sign-off run.
+block's figure. The table gives the figures of the release 1.0 sign-off
+run, signoff-4, on the layout of run route-8. On the release 1.1 layout,
+route-20, the ir and power groups of run signoff-5a passed, but that
+partial sign-off had not yet written its figures, so no release 1.1 drop or
+power is given. The margin left for the top level's grid is therefore
+known for release 1.0 only.
 
 ===========================  ==========================================
 Figure                       Value (run signoff-4)
@@ -464,36 +465,44 @@ from the same run as the netlist.
 9. Figures of the final run
 ===========================
 
-The figures below come from the final layout run, route-8 (flow of
-229b8ad), whose ECO and final stage extract the routed wires as sign-off
-does, from the clock report of its routed database, and from the release
-sign-off run signoff-4, which built a clean checkout of df5702f to the same
-final DEF and ran every check on it. Every timing figure rests on the
-typical-only SRAM views and is an estimate. The hand-off views are built
-from this run. The sign-off runs are recorded in the run records of the
-project.
+The figures below come from the final layout run of release 1.1, route-20
+(RTL d0a34e9), whose ECO and final stage extract the routed wires as
+sign-off does, and from the clock report of its routed database. The
+hand-off views are built from this run. Every timing figure rests on the
+typical-only SRAM views and is an estimate. The sign-off run on this layout,
+signoff-5a, is a partial run of the layout groups, without the constraint
+audit groups (sdc, constrained and exceptions), and it had not written its
+figures, so the table gives its verdicts only. Where route-20's reports
+give no figure, the figure of the release 1.0 layout is given with its run.
 
 ==================================================  ==========================================
 Figure                                              Value
 ==================================================  ==========================================
-Insertion delay, mean arrival of 21,471 registers   368.8 ps at SS, 237.0 ps at FF (route-8);
-                                                    368.7 ps and 236.9 ps in signoff-4
-Port registers from the mean, worst, SS and FF      Link 6.4 and 4.3 ps, ring stop 21.3 and
-                                                    25.6 ps, stations 6.9 and 17.1 ps, scan
-                                                    11.3 and 10.9 ps, all within 30 ps
-                                                    (route-8)
-Setup slack, SS, ``func``                           +3.6 ps in the flow, +6.8 ps in sign-off,
-                                                    at the link input ``lnk_rx_flit[155]``
-Hold slack, FF, ``func``                            +4.0 ps in the flow and in sign-off
-Hold slack, FF, ``shift``                           +4.0 ps in the flow and in sign-off
-Router DRC markers                                  0
-Cells, of them hold buffers                         105,545, 7,395
-Scan chains                                         32 chains of 670 to 671 flip-flops
-Static IR drop per rail                             2.15% ``VDD``, 2.47% ``VSS`` (signoff-4)
-Total power                                         265.2 mW at the workload's activity
-                                                    (signoff-4)
-Sign-off verdict                                    ``SIGNOFF PASS``, 27 groups passed
-                                                    (signoff-4 on df5702f)
+Insertion delay, mean arrival of 23,156 registers   391.0 ps at SS, 249.4 ps at FF (route-20)
+Port registers from the mean, worst, SS and FF      Link 14.9 and 15.8 ps, ring stop 17.8 and
+                                                    12.0 ps, stations 14.4 and 23.1 ps, scan
+                                                    15.0 and 15.2 ps, all within 30 ps
+                                                    (route-20)
+Setup slack, SS, ``func``                           +3.8 ps in the flow (route-20)
+Hold slack, FF, ``func``                            +3.0 ps in the flow (route-20)
+Hold slack, FF, ``shift``                           +3.0 ps in the flow (route-20)
+Router DRC markers                                  0 (route-20)
+Cells                                               115,839 without taps and fill (route-20)
+Hold buffers                                        Not counted on route-20, 7,395 in the
+                                                    release 1.0 layout (route-8)
+Scan chains                                         32 chains of 723 to 724 flip-flops
+                                                    (route-20)
+Static IR drop per rail                             Release 1.0 only: 2.15% ``VDD``, 2.47%
+                                                    ``VSS`` (signoff-4 on route-8)
+Total power                                         Release 1.0 only: 265.2 mW at the
+                                                    workload's activity (signoff-4 on route-8)
+Sign-off verdict                                    No full sign-off of release 1.1. In
+                                                    signoff-5a the placement, grid, macros,
+                                                    routing, drc, lvs, electrical,
+                                                    parasitics, slack, corners, power and ir
+                                                    groups passed. The clocks, levels and
+                                                    goals groups had not finished, and the
+                                                    run had written no figures
 ==================================================  ==========================================
 
 10. Known limitations

@@ -59,6 +59,7 @@ placement added 28% to the synthesized count.
 =======  =================  ==========================  ======================
 Entries  Synthesized cells  Synthesis                   Layout cells
 =======  =================  ==========================  ======================
+8        76,877             Run route-20 at d0a34e9     115,839 routed (route-20)
 8        73,393             Run route-5 at c24faaa      105,545 routed (route-8)
 8        75,703             At 967a7d6
 8        72,276             At 18d2683 and in route-3   105,146 routed (route-3)
@@ -72,10 +73,12 @@ Entries  Synthesized cells  Synthesis                   Layout cells
 
 At 32 entries the placed design had 145,960 cells, and at 16 entries it
 still had 109,197, both far above the planned 85,000, so the default is 8.
-The RTL as frozen synthesizes to 73,393 cells, 21,471 of them registers
-(synthesis of run route-5 at c24faaa).
-The routed design as frozen has 105,545 cells, 7,395 of them hold buffers
-(run route-8), within the ceiling of 170,000 but above the plan.
+The release 1.1 RTL synthesizes to 76,877 cells, 23,156 of them registers
+(run route-20 at d0a34e9), and its routed layout has 115,839 standard cells
+without the taps and fill (run route-20). That is within the ceiling of
+170,000 but above the plan. The reports of route-20 do not count hold
+buffers. The release 1.0 layout had 7,395 among its 105,545 cells (run
+route-8).
 
 2. Clocking, reset and modes
 ============================
@@ -1023,12 +1026,12 @@ specified in the Adamite-CA interface datasheet, section 5.
 -----------
 
 The outline is a rectangle of about 1.4 to 1, with its long sides north and
-south, at a starting utilization of 56% (cells, taps and macros over the
-core). The floorplan derives the core from the synthesized netlist at every
-run, with the scan flip-flops counted at their own size, so the outline
-follows the design. The table gives the derivation for the RTL as frozen,
-73,393 cells and 21,471 registers (synthesis of run route-5 at c24faaa).
-Taps are counted as 0.53% of the row area beside the macros.
+south. Its core is 473.85 x 338.58 um in a die of 478.17 x 342.90 um, and
+it is frozen. It was derived for a starting utilization of 56% (cells, taps
+and macros over the core) from the release 1.0 netlist, 73,393 cells and
+21,471 registers (synthesis of run route-5 at c24faaa), with the scan
+flip-flops counted at their own size and the taps as 0.53% of the row area
+beside the macros. The table gives that derivation.
 
 ========================================================  ================
 Item                                                      Value
@@ -1045,15 +1048,18 @@ Macro share of the core, 75,740 / 160,436                 47.2%
 Area per synthesized cell, 13,618 / 73,393                0.19 um2
 ========================================================  ================
 
-The die area of 163,965 um2 is frozen with the RTL and held as a sign-off
-goal.
+The die area of 163,965 um2 is held as a sign-off goal. The release 1.1
+netlist is larger, and the same derivation would give it a die above that
+goal, so the floorplan keeps the frozen outline. It still derives the core
+from the netlist, but only reports it beside the starting utilization at the
+frozen outline. The release 1.1 netlist of 76,877 cells and 23,156
+registers starts at 56.47% by the derivation, and the floorplan check reads
+56.55% on the floorplan's own cells, taps and macros (run route-20). After
+routing it covers 94,435 um2, 59% of the core (run route-20).
 
 The first estimate of the plan, a core of 475 x 340 um, left 14,700 um2 for
 cells and taps at 56%. That could not hold the 32-entry design, whose
-34,000 scan flip-flops alone take 12,400 um2 (design review, V15). After
-placement and repair the 16-entry design covered 94,323 um2, 57% of its
-core (run place-8b), and after routing the design as frozen covers
-93,099 um2, 58% of its core (run route-8).
+34,000 scan flip-flops alone take 12,400 um2 (design review, V15).
 
 8.2 Macro field
 ---------------
@@ -1135,14 +1141,16 @@ field's heads and data registers. On the 16-entry netlist of run place-7,
 where the strip was 47 um deep, global route left 18,311 tracks of
 overflow, about 14,000 of them in that strip and the rest along the pin
 edges of column 0's channel (run field-1, H).
-On the 8-entry netlist the first global route of route-8 left 8,991 tracks
-over the adjusted capacity, 5,569 of them in the north band east of
+On the release 1.0 netlist the first global route of route-8 left 8,991
+tracks over the adjusted capacity, 5,569 of them in the north band east of
 x = 160 um and most of the rest in the way channel of column 0. The west
 band below y = 140 um stays empty, because every unit that could move there
 has at most 42 ps of setup slack into it or out of it, and 100 um of wire
 costs about 70 ps. Regions for the tracker's line buffers and the link's
 queues, a corridor for the through buses' repeaters and a lower placement
 density each routed with more overflow than this floorplan (run place-9).
+The release 1.1 netlist leaves 5,934 tracks over the adjusted capacity on
+4,955 gcell edges, every one of them with free tracks (run route-20).
 
 8.3 Pins
 --------
@@ -1169,11 +1177,11 @@ pins end 20 um below the top of the west edge, which leaves the north-west
 corner to the link. Each interface's registers are placed in boxes 20 um
 deep under 12 um stretches of its pins, and the floorplan check holds every
 port register within 20 + 2.16 + 2 = 24.2 um of its pin, which allows for
-the core margin and the cell (run place-8b). A register in a box's far
-corner can stand (12^2 + 22.16^2)^0.5 = 25.2 um from a pin at the other end
-of its stretch, so the place stage draws any register beyond the reach
-along the line to its pin and legalizes it again (one link register in run
-route-9d).
+the core margin and the cell. All 2,345 link and ring-stop port registers
+are within that reach in run route-20. A register in a box's far corner can
+stand (12^2 + 22.16^2)^0.5 = 25.2 um from a pin at the other end of its
+stretch, so the place stage draws any register beyond the reach along the
+line to its pin and legalizes it again (one link register in run route-9d).
 
 8.4 Through buses
 -----------------
@@ -1198,25 +1206,24 @@ Every bus longer than a quarter of the die's long edge, 478.17 / 4 =
 119.5 um, is listed below. Lengths are estimates from the
 outline of section 8.1, and the wire estimate is for the longest
 register-to-register stage at 70 ps per 100 um. The last column gives the
-worst placed slack at the slow corner of run place-8b, where its report
-names the bus. The routed stage slack of every bus is given in the
-Adamite-CA bus plan, by which every stage of run route-6c meets setup in
-the flow's timing. Every stage of the final run route-8 meets setup at SS
-(+3.8 ps at least) and hold at FF (+7.2 ps at least) in the bus report of
-its routed database, and every stage of run route-9d, the layout of the
-present flow, meets them by +4.9 ps and +6.0 ps.
+worst routed stage slack at SS in the bus report of run route-20, which
+times the final database with its extracted parasitics. The Adamite-CA bus
+plan gives the stages and repeaters of every bus. In route-20 every stage
+that the bus report keeps meets setup at SS by +4.6 ps at least (the link
+receive flit) and hold at FF by +3.0 ps at least (the column heads to the
+data-out register).
 
 ============================  =========  ======  ========  ===================  ==========  =========  =============
-Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Placed slack
+Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Routed slack
 ============================  =========  ======  ========  ===================  ==========  =========  =============
-Ring eastbound                288        480 um  M6        West band, channels  1, channel  200        -32 ps
-Ring westbound                288        480 um  M6        West band, channels  1, channel  200        -32 ps
-Column read, each column      256        252 um  M5, M7    Tile channels        None        175        not named
-Write data, each half         256 + 22   300 um  M5, M7    Channels             None        210        not named
-Tag read data                 768        306 um  M4, M5    North band           None        110        -62 ps
-Ring write data               256        250 um  M4, M5    West band            None        175        not named
-Ring read data                256        150 um  M4, M5    West band            None        105        not named
-Link receive and transmit     256        200 um  M5, M6    North band           None        140        not named
+Ring eastbound                288        480 um  M6        West band, channels  1, channel  200        +35.2 ps
+Ring westbound                288        480 um  M6        West band, channels  1, channel  200        +11.7 ps
+Column read, each column      256        252 um  M5, M7    Tile channels        None        175        +53.5 ps
+Write data, each half         256 + 22   300 um  M5, M7    Channels             None        210        +71.2 ps
+Tag read data                 768        306 um  M4, M5    North band           None        110        +14.4 ps
+Ring write data               256        250 um  M4, M5    West band            None        175        +29.3 ps
+Ring read data                256        150 um  M4, M5    West band            None        105        +11.5 ps
+Link receive and transmit     256        200 um  M5, M6    North band           None        140        +4.6 ps
 ============================  =========  ======  ========  ===================  ==========  =========  =============
 
 Three stages need care.
@@ -1228,8 +1235,6 @@ Three stages need care.
 * The tag read stage also starts at a macro. With the compare logic at the
   middle of the 306 um row, its 110 ps of wire and the syndrome and compare
   trees must fit the same 380 ps, which is why the decision waits for A3.
-  Its placed slack is that of the path from a tag macro through the check
-  to the corrected word.
 * The write data and address stage runs from the write-data register above
   a column pair down to the southmost tile and must fit the 620 ps left
   after a register.
@@ -1238,9 +1243,9 @@ The column heads no longer form a long bus. Each half of the data-out
 register ORs the heads of its own two columns and sits between them, so the
 512-bit bus along the north band of the way-tile field is gone. A half's
 write bus carries its 256 data bits, the 8-bit set index, 12 way selects,
-the write enable and the access strobe. At placement the through buses'
-ports missed by 32 ps after the port registers were boxed under their pins,
-against -88 ps and -243 ps in the first placements.
+the write enable and the access strobe. The port registers are boxed under
+their pins because the through buses' ports missed by 88 ps and 243 ps in
+the first placements, and by only 32 ps once they were boxed (run place-8b).
 
 9. Clock and power
 ==================
@@ -1262,11 +1267,28 @@ way-tile field). On the routed half-line field the station registers stood
 the routed database of run route-5, because the tree was balanced on
 estimated wires. The timing ECO therefore brings each early port register
 leaf back to the mean on the extracted wires with a delay buffer, which put
-the station registers 21.9 ps from the mean on route-5's database. In the
-final run every port register is within 25.6 ps of the mean, which is
-368.8 ps at SS and 237.0 ps at FF (clock report of run route-8). In run
-route-9d every port register is within 26.5 ps of the mean, 386.2 ps at SS
-and 246.5 ps at FF, the stations at FF being the furthest.
+the station registers 21.9 ps from the mean on route-5's database.
+
+The clock report of run route-20 gives the arrivals below, in ps, on the
+final database with its parasitics. The mean is that of all 23,156
+registers, and each interface's figure is its port register furthest from
+that mean.
+
+=====================  =========  =========
+Figure                 SS         FF
+=====================  =========  =========
+Mean arrival           391.0      249.4
+Spread, all registers  72.6       64.1
+Link                   14.9       15.8
+Ring stop              17.8       12.0
+Stations               14.4       23.1
+Scan                   15.0       15.2
+=====================  =========  =========
+
+A macro whose inputs miss setup while its outputs have slack gets its clock
+pin delayed by the timing ECO (section 9.4), so the macros' clock pins no
+longer all sit at the registers' arrival. The ECO of run route-20 added 12
+of these buffers.
 
 9.2 Power grid
 --------------
@@ -1295,7 +1317,7 @@ ir-2).
 A core strap set that lies on the row's rails within the pair's spacing
 serves the row end in its place. A set over the macro's halo joins no rail,
 so the pair moves into the row past it and keeps the 72 nm spacing of wide
-M5 from it. On the frozen netlist the grid adds 24 pairs, four of them
+M5 from it. On the release 1.0 netlist the grid adds 24 pairs, four of them
 moved, and three row ends are served by core sets, so every rail end beside
 a macro lies within 0.51 um of a strap of its net (run route-9d). The grid
 of route-8 dropped the pair at all seven of those ends, and at four of them
@@ -1304,8 +1326,8 @@ a rail ran 5.1 to 5.4 um to its first strap (design review, G24).
 After routing, every row is filled with the kit's spacer cells of all three
 threshold flavours, widest first: the decap cells of 22 to 4 sites, then the
 fillers of 2 and 1. The fillers alone had made 2,134,231 cells and a final
-database of 779 MB (route-8). The wider cells make 299,208 and 353 MB (run
-route-9d).
+database of 779 MB (run route-8). In run route-20 the taps, decap cells and
+fillers number 321,037 together (SLVT check of the final layout).
 
 9.3 IR drop
 -----------
@@ -1337,8 +1359,9 @@ VDD and 1.12% on VSS, at clock buffers in the west band (run ir-2). Without
 the pairs the 16-entry placed grid had given 2.86% and 3.03% (run ir-1).
 That analysis understates the routed block's drop.
 
-On the routed layout of run route-8, with the workload's activity and every
-M9 pin shape of a rail taken as an ideal source, the sign-off command reads
+The sign-off figures below are those of the release 1.0 layout. On the
+routed layout of run route-8, with the workload's activity and every M9 pin
+shape of a rail taken as an ideal source, the sign-off command reads
 2.15% (13.6 mV) on VDD and 2.47% (15.5 mV) on VSS (run signoff-4). The total
 power is 265.2 mW, of which the macros draw 219.9 mW, each data macro
 6.6 mW. Both worst points lie at the centre of the replacement macro
@@ -1351,6 +1374,11 @@ VDD, whose M9 strap lies over the macro's centre. The VSS current from the
 east M5 strap therefore runs 3.2 um along M6, against 0.8 um for VDD, which
 is why VSS reads 0.3% more. No strap, via or pin is missing there, so the
 grid is not changed.
+
+On the release 1.1 layout, route-20, the grid, power and IR drop groups of
+run signoff-5a passed. That run is a partial sign-off of the layout groups
+and had not yet written its figures, so no release 1.1 figure of drop or
+power is given.
 
 9.4 Routing and timing ECO
 --------------------------
@@ -1371,7 +1399,11 @@ hold slack at the path's end covers their delay at the fast corner, gives
 each repeater on a failing path whose routed output slew passes 60 ps the
 next size of its own function and threshold voltage, and repairs setup, hold
 and slew. It also brings each early port register leaf of the clock tree
-back to the mean arrival with a delay buffer (section 9.1). The margins of
+back to the mean arrival with a delay buffer (section 9.1). A macro whose
+inputs miss the setup margin while its outputs have slack gets delay
+buffers ahead of its clock pin, one at a time. Each buffer is kept only
+while the inputs gain, the outputs keep at least the inputs' slack and the
+inputs keep the hold margin. The margins of
 10 ps for setup and 1 ps for hold leave room for what still differs from
 sign-off's timing, and input ports are held to 6 ps of hold, because sign-off reads
 them a few picoseconds worse. Slew is repaired with the scan enable's case
@@ -1379,8 +1411,9 @@ analysis lifted, because sign-off checks slew on nets held constant too.
 Only the nets whose cells changed are routed again. The stage runs in five
 rounds, each on the extraction of the one before, and reads the
 constraints again after each extraction so that the port budgets start
-from the same register as sign-off's. In the final run, route-8, it took
-the routed setup slack from -82.2 to +3.6 ps.
+from the same register as sign-off's. In run route-20 it took the routed
+setup slack at SS from -69.8 to +3.8 ps, with +3.0 ps of hold at FF in both
+modes, and added 12 macro clock buffers.
 
 10. Verification
 ================
@@ -1565,8 +1598,8 @@ measured figure names the run that gave it. The testbench's runs were made
 at 979a848, on the RTL as frozen at c24faaa, with the default of 8 tracker
 entries, and all 12 runs passed. The throughput and contended figures come
 from run bench-1 at feae100 and the ratios by size from run sizes-1.
-Layout runs are described in ``runs/``. Each layout figure below names the
-entry count of its design. The
+Layout runs are described in ``runs/``. The layout figures are those of
+run route-20, the release 1.1 layout at d0a34e9 with 8 entries. The
 modified-victim rate is bound by the entries, because each such miss holds
 two, and not by the link. Every timing figure rests on the typical-only
 macro views and is an estimate, and those before detailed routing also
@@ -1587,38 +1620,39 @@ Ring read-data interval     2 cycles      3       3.00 cycles per line (``latenc
 Lookup interval             1 cycle       3       3.00 cycles per snoop lookup (``latency``, run
                                                   bench-1)
 Contended snoop, P = R      9 and 11      9, 11   9 and 11 cycles (``latency``, run bench-1)
-Synthesized cells           110,000               73,393 as frozen (run route-5)
-Cells in layout             170,000       85,000  105,545 routed at 8 entries (run route-8),
-                                                  109,197 placed at 16 entries (run place-8b)
-SLVT share                  35%                   24.4% of the routed layout at 8 entries (run
-                                                  route-8)
-Setup slack, SS, ``func``   0 ps                  +3.6 ps in the flow after five ECO rounds
-                                                  (run route-8); +6.8 ps in sign-off (run
-                                                  signoff-4)
-Hold slack, FF, ``func``    0 ps                  +4.0 ps in the flow, +4.0 ps in sign-off
-Hold slack, ``shift``       0 ps                  +4.0 ps in the flow, +4.0 ps in sign-off
-Port register spread        30 ps                 25.6 ps at FF and 21.3 ps at SS, at the ring
-                                                  stop's registers (run route-8)
-Insertion delay             reported              368.8 ps at SS, 237.0 ps at FF (run
-                                                  route-8)
-Global route overflow       0                     None against the real capacity, 8,991
-                                                  tracks over the adjusted capacity on 8,258
-                                                  edges, all with free tracks (runs route-7l
-                                                  and route-8, which share every stage up to
-                                                  detailed routing)
-Router DRC markers          0                     0 at 8 entries (runs route-1 to route-8)
-Static IR drop per rail     3%                    2.15% VDD, 2.47% VSS in sign-off on the routed
-                                                  layout with the workload's activity (run
-                                                  signoff-4); 1.10% and 1.12% in the flow's
-                                                  check of the clock-tree database at activity
-                                                  0.1 (run ir-2)
-Scan chain length                                 670 to 671 flip-flops in 32 chains (run
-                                                  route-8)
+Synthesized cells           110,000               76,877 at d0a34e9 (run route-20)
+Cells in layout             170,000       85,000  115,839 routed (run route-20)
+SLVT share                  35%                   24.4% of the routed layout, 28,231 of 115,839
+                                                  cells (run route-20)
+Setup slack, SS, ``func``   0 ps                  +3.8 ps in the flow after the timing ECO (run
+                                                  route-20)
+Hold slack, FF, ``func``    0 ps                  +3.0 ps in the flow (run route-20)
+Hold slack, ``shift``       0 ps                  +3.0 ps in the flow (run route-20)
+Port register spread        30 ps                 23.1 ps at FF at the stations and 17.8 ps at
+                                                  SS at the ring stop's registers (run route-20)
+Insertion delay             reported              391.0 ps at SS, 249.4 ps at FF (run route-20)
+Global route overflow       0                     None against the real capacity, 5,934 tracks
+                                                  over the adjusted capacity on 4,955 gcell
+                                                  edges, all with free tracks (run route-20)
+Router DRC markers          0                     0 (run route-20)
+Static IR drop per rail     3%                    Release 1.0 only: 2.15% VDD, 2.47% VSS in
+                                                  sign-off on the routed layout of route-8 with
+                                                  the workload's activity (run signoff-4). The
+                                                  IR drop group passed on route-20 (run
+                                                  signoff-5a), whose figures are not reported
+Scan chain length                                 723 to 724 flip-flops in 32 chains, 23,156 in
+                                                  all (run route-20)
 ==========================  ============  ======  ==================================================
 
 The run cts-1b was made on the way-tile field, before the half-line field
-of section 8.2. The sign-off command's timing of the final layout is that of
-the release sign-off run signoff-4, which passed every check.
+of section 8.2. Run signoff-5a is a partial sign-off of the layout groups on
+route-20, without the constraint audit groups (sdc, constrained and
+exceptions). Its placement, grid, macros, routing, drc, lvs, electrical,
+parasitics, slack, corners, power and ir groups passed, while its clocks,
+levels and goals groups had not finished. It had not yet written its
+figures, so the sign-off command's own slack and IR drop of route-20 are
+not given. The release 1.0 layout route-8 passed every check
+in the release sign-off run signoff-4.
 Placement repeats exactly for the same inputs, but any change of an input
 draws another placement, which moved the routed slack before the ECO from
 -54.0 ps (run route-5) to -188.7 ps (run route-6) on the same netlist.
