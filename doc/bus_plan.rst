@@ -13,30 +13,41 @@ Adamite-CA bus plan
 The data macros fill the south-east of ``adamite_ca`` in three rows of way
 tiles, the tag row lies along the north edge, the ring stop and both ends of
 the through buses sit on the west and east edges, and the link sits on the
-north edge. The bus report names 39 buses, and 36 of them run farther than a
+north edge. The bus report names 39 buses, and 37 of them run farther than a
 quarter of the long edge, 478.17 / 4 = 119.54 um. This document gives for each
 bus its layers, its repeaters and their spacing, its stations, and its worst
 routed stage slack for setup at SS and for hold at FF. The placement of the
 buses is specified in the Adamite-CA specification, sections 8.2 to 8.5.
 
-Every figure comes from the bus report on the routed database of run route-8
-(flow of commit 229b8ad), which is also the release layout. The report ran
-with ``make bus-report`` in a clean checkout of commit f5d6f7e. The database
-and SPEF that it read are the files of route-8, which the release sign-off
-run's clean checkout rebuilt with the same final DEF (signoff-4),
-whose final stage read +3.6 ps of setup at SS, +4.0 ps of hold at FF and
-93,099 um2 of design area.
+Every figure comes from the bus report on the routed database of run
+route-20, the release 1.1 layout (flow of commit 370db9c, RTL of commit
+d0a34e9). The report ran with ``make bus-report`` on the build of route-20
+in a checkout of commit 99a9a1d with changes that were not yet committed, and
+its header reads ``99a9a1d-dirty``. Commit 99a9a1d differs from 370db9c only
+in the testbench, the run records and the sign-off configuration. The
+report's ring write and ring line buses start at the write slot registers
+(``u_ring.g_write_slot[N].beat``), as the bus report of commit 61174a3
+defines them. The final stage of route-20 read +3.8 ps of setup at SS, +3.0
+ps of hold at FF in the functional and shift modes, no router DRC marker and
+94,435 um2 of design area. The partial sign-off run signoff-5a ran the layout
+groups on the same build, not on a clean clone. When this document was
+written its slack (36 of 36 items), corners (11 of 11) and routing (5 of 5)
+groups had passed, and its drc and mutants groups had not finished. Release
+1.0's bus plan on run route-8 is in the tree at commit df5702f, the release
+commit, and in its last form, with hold at FF, at commit 46f10c0.
 
 The table gives the run and the conditions of the report.
 
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
-Run                         route-8, flow of commit 229b8ad
-Database                    ``6_final.odb`` of the flow (routed, five timing ECO
-                            rounds, filled), with ``6_final.spef`` extracted
-                            from its wires by OpenRCX
-Bus report                  ``make bus-report`` in checkout f5d6f7e
+Run                         route-20, flow of commit 370db9c, RTL of commit
+                            d0a34e9 (release 1.1)
+Database                    ``6_final.odb`` of the flow (routed, after the
+                            timing ECO), with ``6_final.spef`` extracted from
+                            its wires
+Bus report                  ``make bus-report`` in checkout 99a9a1d with
+                            uncommitted changes (``99a9a1d-dirty``)
 Setup                       SS, 0.63 V, 100 C, slow cell libraries alone
 Hold                        FF, fast cell libraries alone, in a session of its
                             own on the same database and SPEF
@@ -44,20 +55,21 @@ Clock                       Propagated, 769 ps, uncertainty 23 ps for setup and
                             8 ps for hold
 Derates                     Cells and wires 0.95 early and 1.05 late, SRAM cells
                             0.90 and 1.10
-Port budgets                From ``u_link.rx_flit[32]`` at SS and
-                            ``u_link.u_tx_drs.u_store.storage[0][246]`` at FF
+Port budgets                From ``u_link.u_tx_hom.u_store.storage[4][59]`` at
+                            SS and ``u_link.u_rx_data.head[231]`` at FF
 ==========================  ====================================================
 
 The SRAM timing views are typical only. Every slack of a path that starts or
 ends at a macro pin is therefore an estimate, marked (e) in the tables. In run
-route-8 these are the setup slacks of the column reads and of the farthest
-way's read, the setup and hold slacks of the array's write data, set index and
-enables and of the tag's write word and set index, and the setup slacks of the
-tag read data and the victim choice. The compare tag and the tag error
-injection share the tag read data's worst setup path, which starts at a tag
-macro. The lookup stage of the ring-stop request ends at tag and replacement
-macro pins for setup and for hold. The bus path hold slacks of the column
-reads, the tag read data and the victim choice start at macros too.
+route-20 these are the setup slacks of the column reads and of the farthest
+way's read, the setup and hold slacks of the array's write data, set index
+and enables and of the tag's write word and set index, and the setup slacks
+of the tag read data and the victim choice. The stage setup slacks of the
+compare tag and the tag error injection come from paths that start at tag
+macros. The hold slack of the ring-stop request's lookup stage ends at the
+set index of a tag macro. The bus path hold slacks of the farthest way's
+read, the column reads, the tag read data and the victim choice start at
+macros too.
 
 1.1 Measurement
 ---------------
@@ -93,6 +105,7 @@ registers or ports.
   longest segment in um, and how many segments are longer than 81.62 um,
   the width of one way tile, which the specification plans as the largest
   repeater spacing of the through buses.
+* The longest net is the largest pin-to-pin span of one of the bus's nets.
 * The stage slack is the worst slack of any path that ends at the stage's end
   pins, for setup at SS and for hold at FF. The bus path slack counts only the
   paths that start at the bus's own start points. A side input, such as a
@@ -106,8 +119,9 @@ slow-corner session checks that they come from the same database and SPEF
 before it merges them. Because the constraints follow the SPEF, the port
 budgets count from the register nearest the mean clock arrival on the routed
 wires, which each session chooses for its own corner. The slack of a port
-stage moves with that register, and sign-off, which makes its own choice, can
-read other figures on those stages.
+stage moves with that register, and sign-off and the flow's own timing
+reports, which make their own choice, can read other figures on those
+stages.
 
 The report fails (a ``FAIL`` line and a non-zero exit) when a named bus
 matches no nets, when a section of the report cannot be computed, or when a
@@ -118,75 +132,84 @@ fail on one rule each. The case no_such_bus names a ring bus by ports that the
 block does not have and fails on the bus nets rule alone. The case
 hold_uncertainty sets the hold uncertainty to one whole period (769 ps), and
 its fast-corner session fails both ring buses on the hold rule alone, at
--725.9 ps (eastbound) and -729.5 ps (westbound). On a placed database the
-report states that the wires are not routed, gives wire estimates from the
-pins' boxes and times on estimated parasitics, and all of its figures are
-then estimates. Section 10 gives the report's check for long paths that no
-named bus holds.
+-728.3 ps (eastbound) and -739.6 ps (westbound) in run route-20. On a placed
+database the report states that the wires are not routed, gives wire
+estimates from the pins' boxes and times on estimated parasitics, and all of
+its figures are then estimates. Section 10 gives the report's check for long
+paths that no named bus holds.
 
 2. Summary
 ==========
 
-The table lists the 39 buses of run route-8 with the worst stage slack of
-each. Three of them are shorter than the quarter edge and stay in the table
-because they are stages of the line read or feed the line buffers: the
-ring-stop read queue (66.1 um), the link data queue (9.4 um) and the ring line
-to the line buffers (113.9 um). Spacing gives the mean and the longest
-segment.
+The table lists the 39 buses of run route-20 with the worst stage slack of
+each. Two of them are shorter than the quarter edge and stay in the table
+because they are stages of the line read: the ring-stop read queue (101.8 um)
+and the link data queue (21.4 um). The ring line to the line buffers, short
+in release 1.0, runs 162.1 um in route-20 and is kept. Spacing gives the mean
+and the longest segment.
 
 ==========================  ======  ======  ==============  =========  ====  ============  ========  ==========  ==========
 Bus                         Bits    Length  Main layers     Repeaters  Per   Spacing       Stations  Setup SS    Hold FF
                                     (um)                               bit   (um)                    (ps)        (ps)
 ==========================  ======  ======  ==============  =========  ====  ============  ========  ==========  ==========
-Way 7 to column heads       512     275.8   M5 47%, M3 32%  1,134      2.2   40.4 / 95.3   None      33.7 (e)    99.7
-Column 0 read               256     271.6   M5 42%, M3 26%  671        2.6   24.8 / 94.8   None      37.2 (e)    133.8
-Column 1 read               256     274.2   M5 41%, M3 29%  566        2.2   25.7 / 91.2   None      33.7 (e)    99.7
-Column 2 read               256     275.2   M5 48%, M3 22%  570        2.2   25.7 / 92.0   None      93.3 (e)    132.0
-Column 3 read               256     275.8   M5 41%, M3 28%  568        2.2   25.7 / 95.3   None      66.3 (e)    108.3
-Column heads to data-out    512     222.7   M6 28%, M4 17%  1,106      1.7   16.2 / 106.1  None      12.6        17.6
-Ring-stop read data         256     454.6   M6 40%, M7 20%  1,876      6.5   32.3 / 147.2  1,024     14.7        27.4
-Ring-stop read queue        257     66.1    M3 50%, M5 21%  267        1.0   4.5 / 62.1    None      14.7        31.4
-Read data to link register  256     409.5   M6 36%, M4 18%  1,466      5.5   26.1 / 147.2  256       15.1        25.1
-Read data to link queue     256     364.9   M6 38%, M4 19%  768        2.7   23.3 / 147.2  None      18.7        22.9
-Link data queue             256     9.4     M3 53%, M2 42%  39         0.1   1.1 / 8.2     None      18.7        22.9
-Link transmit flit          256     261.4   M3 27%, M6 21%  1,013      11.9  12.4 / 108.3  256       15.1        25.1
-Ring eastbound              288     642.4   M6 73%, M4 12%  2,036      7.1   58.1 / 199.2  288       25.5        35.1
-Ring westbound              288     627.7   M6 78%, M4 8%   2,541      8.8   49.1 / 161.0  288       12.9        31.5
-Write data, lower half      256     301.8   M6 35%, M5 23%  1,731      3.4   57.8 / 295.3  None      95.5 (e)    19.5 (e)
-Write data, upper half      256     303.0   M6 30%, M5 26%  1,825      3.2   59.3 / 294.1  None      90.5 (e)    25.0 (e)
-Array set index             8       478.0   M6 51%, M7 20%  157        5.8   48.0 / 249.9  None      49.2 (e)    24.2 (e)
-Write enables, strobes      48      492.1   M6 48%, M7 20%  217        11.8  23.6 / 182.3  None      36.0 (e)    41.9 (e)
-Tag read data               768     279.2   M6 25%, M3 22%  192        0.2   13.7 / 124.9  None      20.8 (e)    23.0
-Compare tag                 32      378.9   M6 26%, M3 24%  546        7.7   10.9 / 110.6  None      20.8 (e)    23.0
-Tag error injection         64      361.4   M6 36%, M4 20%  301        2.6   14.3 / 149.0  None      20.8 (e)    23.0
-Tag write word              64      394.3   M6 29%, M5 22%  2,338      5.5   17.0 / 123.7  None      30.4 (e)    21.2 (e)
-Tag set index               8       496.9   M6 24%, M3 22%  513        13.4  8.1 / 106.8   None      13.7 (e)    28.2 (e)
-Hit words to stage 3        64      265.3   M4 27%, M6 27%  450        10.0  18.4 / 102.0  None      38.7        24.2
-Victim choice               36      286.4   M6 38%, M7 17%  174        6.9   14.9 / 116.5  None      14.5 (e)    57.7
-Link receive flit           256     219.8   M5 38%, M3 27%  1,982      6.6   13.0 / 104.0  256       3.8         7.2
-Home and snoop messages     81, 82  251.3   M3 33%, M2 26%  1,649      11.3  8.3 / 118.5   None      19.6        24.0
-Ring-stop write data        256     521.7   M6 33%, M4 27%  4,219      9.3   22.6 / 126.5  1,024     11.3        21.5
-Ring-stop request           80      623.6   M6 36%, M4 21%  635        12.3  19.4 / 115.4  288       11.6        19.2 (e)
-Ring-stop responses         32      307.2   M3 22%, M4 19%  396        5.5   13.2 / 112.2  None      17.6        34.5
-Link data to line buffers   256     150.2   M5 38%, M3 30%  296        1.2   20.3 / 99.9   None      122.1       34.9
-Ring line to line buffers   512     113.9   M3 34%, M4 28%  1,117      1.2   11.3 / 89.4   None      122.1       34.9
-Line buffers to fill queue  512     225.9   M3 48%, M2 18%  312        1.1   3.3 / 100.5   None      14.9        25.9
-Line buffers to data flit   256     235.0   M3 43%, M2 18%  126        0.5   2.4 / 119.8   None      14.9        22.4
-Fill queue to write data    512     440.4   M6 36%, M4 23%  1,580      3.1   26.8 / 126.5  None      15.9        34.5
-Data flit to link queue     256     256.3   M5 31%, M3 21%  462        1.6   18.1 / 122.8  None      18.7        22.9
-Read data to victim         256     433.0   M6 41%, M7 19%  1,139      4.3   42.9 / 147.2  None      70.9        107.8
-Allocated line address      40      180.3   M3 39%, M2 22%  745        5.6   16.8 / 102.3  None      103.3       45.8
-Line check bits             20      253.9   M4 31%, M2 21%  96         1.7   17.4 / 114.6  None      63.9        55.1
+Way 7 to column heads       512     271.5   M3 38%, M5 37%  1,247      2.4   39.3 / 96.0   None      53.5 (e)    70.1
+Column 0 read               256     272.5   M5 43%, M3 26%  701        2.7   24.6 / 91.5   None      55.7 (e)    105.1
+Column 1 read               256     272.7   M5 36%, M3 35%  562        2.2   25.7 / 89.6   None      53.9 (e)    70.1
+Column 2 read               256     275.1   M5 40%, M3 29%  693        2.7   24.6 / 92.2   None      73.9 (e)    98.5
+Column 3 read               256     275.0   M3 32%, M5 29%  685        2.7   24.9 / 96.0   None      53.5 (e)    128.4
+Column heads to data-out    512     175.7   M6 23%, M4 22%  1,385      2.4   13.4 / 103.0  None      12.6        3.0
+Ring-stop read data         256     455.1   M6 38%, M7 21%  2,023      7.4   25.4 / 134.6  2,048     11.5        31.4
+Ring-stop read queue        257     101.8   M3 28%, M2 19%  129        0.4   3.9 / 81.5    None      11.5        31.4
+Read data to link register  256     395.1   M6 36%, M7 20%  1,658      6.3   26.6 / 138.5  256       24.2        24.9
+Read data to link queue     256     352.9   M6 38%, M7 21%  1,267      4.0   25.8 / 133.4  None      31.5        29.8
+Link data queue             256     21.4    M3 56%, M2 40%  251        1.0   1.0 / 12.3    None      31.5        29.8
+Link transmit flit          256     229.0   M3 22%, M5 21%  834        7.5   12.4 / 138.5  256       24.2        24.9
+Ring eastbound              288     605.4   M6 71%, M4 11%  2,208      7.7   53.5 / 136.8  288       35.2        32.7
+Ring westbound              288     598.6   M6 71%, M4 13%  3,191      11.1  40.9 / 136.0  288       11.7        21.4
+Write data, lower half      256     300.1   M6 35%, M7 24%  1,918      3.7   56.7 / 254.5  None      95.9 (e)    24.1 (e)
+Write data, upper half      256     303.8   M6 30%, M5 23%  2,016      3.5   58.8 / 284.1  None      72.7 (e)    16.7 (e)
+Array set index             8       462.7   M6 54%, M7 18%  148        5.6   54.8 / 280.7  None      96.8 (e)    17.0 (e)
+Write enables, strobes      48      466.2   M6 40%, M4 17%  183        10.3  17.2 / 189.1  None      71.2 (e)    34.8 (e)
+Tag read data               768     177.6   M6 28%, M5 21%  134        0.2   17.1 / 151.8  None      14.4 (e)    27.6
+Compare tag                 32      393.2   M6 23%, M3 22%  568        6.0   10.9 / 113.0  None      14.4 (e)    27.6
+Tag error injection         64      326.1   M6 29%, M4 25%  260        2.5   12.5 / 149.3  None      17.6 (e)    27.6
+Tag write word              64      454.5   M6 27%, M5 23%  4,451      8.6   13.6 / 129.2  None      44.0 (e)    26.3 (e)
+Tag set index               8       464.6   M3 25%, M6 21%  731        12.5  9.3 / 98.4    None      13.8 (e)    24.2 (e)
+Hit words to stage 3        64      274.3   M4 29%, M2 23%  425        6.3   16.0 / 124.9  None      36.2        27.6
+Victim choice               36      201.3   M6 45%, M4 22%  172        8.3   18.7 / 151.8  None      19.6 (e)    52.4
+Link receive flit           256     267.1   M5 42%, M3 23%  1,688      6.4   20.7 / 133.4  256       4.6         8.1
+Home and snoop messages     81, 82  270.9   M3 29%, M2 20%  1,542      9.5   9.8 / 142.5   None      38.3        23.0
+Ring-stop write data        256     484.0   M4 28%, M6 28%  3,547      9.0   26.8 / 133.9  1,536     29.3        8.2
+Ring-stop request           80      610.6   M6 27%, M4 26%  646        12.3  15.1 / 107.2  288       12.0        24.2 (e)
+Ring-stop responses         32      296.3   M4 22%, M3 21%  420        7.0   12.6 / 110.1  None      23.1        38.8
+Link data to line buffers   256     166.8   M5 40%, M3 31%  309        1.2   24.1 / 95.3   None      100.1       43.3
+Ring line to line buffers   512     162.1   M4 31%, M3 21%  559        1.1   22.9 / 119.1  None      100.1       43.3
+Line buffers to fill queue  512     215.3   M3 51%, M2 19%  551        0.9   3.0 / 89.9    None      18.8        21.4
+Line buffers to data flit   256     215.6   M3 48%, M2 20%  173        0.7   2.1 / 103.0   None      54.7        25.1
+Fill queue to write data    512     402.6   M6 31%, M4 22%  2,164      4.2   23.2 / 170.3  None      29.3        45.5
+Data flit to link queue     256     276.2   M5 31%, M3 21%  620        1.6   22.0 / 113.0  None      31.5        29.8
+Read data to victim         256     411.1   M6 42%, M7 20%  1,330      5.1   36.8 / 133.4  None      147.8       79.6
+Allocated line address      40      234.7   M3 32%, M5 30%  848        6.7   18.7 / 107.9  None      109.0       43.7
+Line check bits             20      363.6   M6 25%, M5 22%  105        2.4   19.5 / 115.5  None      52.1        70.8
 ==========================  ======  ======  ==============  =========  ====  ============  ========  ==========  ==========
 
 Every stage of every bus has a positive setup slack at SS and a positive hold
-slack at FF. The least setup slack is 3.8 ps and the least hold slack 7.2 ps,
-both on the port stage of the link receive flit (``lnk_rx_flit`` to
-``u_link.rx_flit``). Next in setup come the port stages of the ring-stop write
-data (11.3 ps) and request (11.6 ps), the column heads to the data-out
-register (12.6 ps) and the west stage of the ring westbound (12.9 ps). Next in
-hold come the column heads to the data-out register (17.6 ps) and the lookup
-stage of the ring-stop request (19.2 ps (e)).
+slack at FF. The least setup slack is 4.6 ps, on the port stage of the link
+receive flit (``lnk_rx_flit`` to ``u_link.rx_flit``). The least hold slack is
+3.0 ps, on the column heads to the data-out register
+(``u_data_array.column_head_3[25]`` to ``u_data_array.read_data[281]``).
+Next in setup come the read queue stage of the ring-stop read data (11.5 ps,
+from the read handshake ``rs_rdata_ready``), the west stage of the ring
+westbound (11.7 ps), the port stage of the ring-stop request (12.0 ps) and
+the column heads to the data-out register (12.6 ps). Next in hold come the
+port stages of the link receive flit (8.1 ps) and the ring-stop write data
+(8.2 ps) and the upper half of the write data (16.7 ps (e)).
+
+The flow's final timing report names the same two paths as the worst of the
+layout, at +3.8 ps of setup and +3.0 ps of hold. On the link port path it
+reads 0.8 ps less than the bus report. The port budgets of each timing
+session count from a register of its own choice (section 1.1), and the
+difference was not traced further.
 
 3. Line read to both ports
 ==========================
@@ -202,31 +225,31 @@ of the ring stop (``u_ring.u_read_data``), whose head register drives
 link's data queue (``u_link.u_tx_drs``) occupied is written into it and
 reaches the transmit register later.
 
-Way 7 is the farthest way. Its lower and upper macros are the eastern macros
-of the south row in columns 1 and 3, whose west sides stand 247.1 and 426.6 um
-from the west edge. Its halves therefore have the longest climb to the column
-heads, 275.8 um, and the longest way on to the ring-stop pins on the west edge
-and to the link pins in the north-west. The table gives every stage of the
-read from way 7 to both ports in run route-8, with its stage slacks.
+Way 7 is the farthest way from both ports. Its lower and upper macros are the
+eastern macros of the south row in columns 1 and 3, whose west sides stand
+247.1 and 426.6 um from the west edge. In run route-20 its climb to the column
+heads measures 271.5 um, slightly less than the longest bit of each whole
+column (272.5 to 275.1 um, section 3.2). The table gives every stage of the
+read from way 7 to both ports in run route-20, with its stage slacks.
 
 ==============================================  ========  ==========  ==========
 Stage                                           Run       Setup SS    Hold FF
                                                 (um)      (ps)        (ps)
 ==============================================  ========  ==========  ==========
-Way 7 macros to column heads 1 and 3            275.8     33.7 (e)    99.7
-Column heads to data-out register               222.7     12.6        17.6
-Data-out register to ring-stop read queue       444.8     14.7        27.4
-Read queue store to head (short)                66.1      14.7        31.4
-Read queue head to ``rs_rdata``                 30.8      130.6       32.7
-Data-out register to link transmit register     389.5     15.1        25.4
-Data-out register to link data queue            364.9     18.7        22.9
-Link data queue store to head (short)           9.4       18.7        22.9
-Link data queue to transmit register            237.8     15.1        25.4
-Transmit register to ``lnk_tx_flit``            31.9      30.6        25.1
+Way 7 macros to column heads 1 and 3            271.5     53.5 (e)    70.1
+Column heads to data-out register               175.7     12.6        3.0
+Data-out register to ring-stop read queue       467.0     11.5        31.4
+Read queue store to head (short)                101.8     11.5        31.4
+Read queue head to ``rs_rdata``                 31.6      141.1       44.3
+Data-out register to link transmit register     373.2     24.2        24.9
+Data-out register to link data queue            352.9     31.5        29.8
+Link data queue store to head (short)           21.4      31.5        29.8
+Link data queue to transmit register            207.0     24.2        24.9
+Transmit register to ``lnk_tx_flit``            31.8      29.0        34.8
 ==============================================  ========  ==========  ==========
 
-A bit from way 7 runs up to 275.8 + 222.7 + 454.6 = 953 um to the ring-stop
-pins and up to 275.8 + 222.7 + 409.5 = 908 um to the link pins, over four
+A bit from way 7 runs up to 271.5 + 175.7 + 455.1 = 902 um to the ring-stop
+pins and up to 271.5 + 175.7 + 395.1 = 842 um to the link pins, over four
 register stages each way. Several stage slacks are those of side inputs, such
 as the read handshake ``rs_rdata_ready`` at the head of the read queue. The
 bus path slacks of the sections below count the line's own paths.
@@ -236,7 +259,7 @@ bus path slacks of the sections below count the line's own paths.
 
 The two halves of way 7 climb the way channels of columns 1 and 3 through all
 three rows, ORed in each tile with the tile's other way, into column heads 1
-and 3. The table gives the bus in run route-8.
+and 3. The table gives the bus in run route-20.
 
 ==========================  ====================================================
 Item                        Value
@@ -244,31 +267,30 @@ Item                        Value
 Bits                        512, 256 per column
 Macros                      ``u_data_array.u_way_7.u_lower.u_macro`` (column 1)
                             and ``u_upper.u_macro`` (column 3), south row
-Length                      275.8 um
-Layers                      M5 47%, M3 32%, M7 13%, M4 5%, M2 1%, M6 1% of
-                            132,504 um
+Length                      271.5 um
+Layers                      M3 38%, M5 37%, M7 17%, M4 6%, M2 2%, M6 1% of
+                            134,819 um
 Route                       In the way channels of column 1 (x 232.0 to 247.1
-                            um) and column 3 (x 411.4 to 426.6 um), M5 57,580
-                            um, M3 41,719 um and M7 16,508 um. Over the macros
-                            3,166 um of M5, mostly in the north row
-Repeaters                   1,134, BUFx2 L 731, BUFx2 SL 345, BUFx3 L 46, 12
+                            um) and column 3 (x 411.4 to 426.6 um), M3 49,473
+                            um, M5 44,086 um and M7 21,081 um. Over the macros
+                            5,576 um, mostly M5 over the north row
+Repeaters                   1,247, BUFx2 SL 758, BUFx2 L 205, BUFx3 SL 125, 159
                             others
-Per bit                     2.2 (2 to 3)
+Per bit                     2.4 (1 to 3)
 Other cells                 1,536, the tiles' ORs and the way gating
-Spacing (um)                40.4 / 95.3, 1,014 of 3,182 over
-Longest net                 95.3 um
-Setup SS (ps)               33.7 (e), bus path 34.1 (e)
-Hold FF (ps)                99.7, bus path 313.9 (e)
+Spacing (um)                39.3 / 96.0, 886 of 3,296 over
+Longest net                 96.0 um
+Setup SS (ps)               53.5 (e), bus path 53.5 (e)
+Hold FF (ps)                70.1, bus path 303.1 (e)
 ==========================  ====================================================
 
-The stage slack is set by way 6, whose macros share the tiles with way 7 and
-end at the same column heads. Its worst setup path runs from
-``u_data_array.u_way_6.u_lower.u_macro/rd_out[70]`` to
-``u_data_array.column_head_1[70]``, and way 7's own worst path ends at the
-same bit with 0.4 ps more slack. The worst hold path starts at the read select
-of way 10 (``u_data_array.u_way_10.lower_select``). Each tile's OR re-drives
-the bit in its channel, so up a column the drive points stand about one tile
-height, 84.5 um, apart. A third of the column's segments are therefore longer
+The stage slack is way 7's own. Its worst setup path runs from
+``u_data_array.u_way_7.u_upper.u_macro/rd_out[73]`` to
+``u_data_array.column_head_3[73]``, and column 3 shares it. The worst hold
+path starts at the read select of way 11
+(``u_data_array.u_way_11.lower_select``). Each tile's OR re-drives the bit in
+its channel, so up a column the drive points stand about one tile height,
+84.5 um, apart. 886 of the bus's 3,296 segments (27%) are therefore longer
 than the 81.62 um planned for the through buses.
 
 3.2 Column reads
@@ -276,7 +298,7 @@ than the 81.62 um planned for the through buses.
 
 Each column carries one 256-bit half of six ways from its macros up to its
 column head registers, with one OR per bit in every tile's channel. The table
-gives the four columns in run route-8. No column has a station.
+gives the four columns in run route-20. No column has a station.
 
 ==========================  ===========  ===========  ===========  ===========
 Item                        Column 0     Column 1     Column 2     Column 3
@@ -285,29 +307,30 @@ Macros                      Ways 0-5,    Ways 6-11,   Ways 0-5,    Ways 6-11,
                             lower        lower        upper        upper
 Channel x (um)              149.3 to     232.0 to     328.7 to     411.4 to
                             164.4        247.1        343.9        426.6
-Length (um)                 271.6        274.2        275.2        275.8
-M5 share                    42%          41%          48%          41%
-M3 share                    26%          29%          22%          28%
+Length (um)                 272.5        272.7        275.1        275.0
+M5 share                    43%          36%          40%          29%
+M3 share                    26%          35%          29%          32%
 M4 share                    15%          14%          13%          14%
-M7 share                    11%          11%          13%          12%
-Wire (um)                   78,765       75,861       74,099       75,445
-Repeaters                   671          566          570          568
-BUFx2 share                 84%          99%          99%          91%
-Per bit                     2.6 (1 to    2.2 (2 to    2.2 (2 to    2.2 (2 to
-                            3)           3)           3)           3)
+M7 share                    8%           10%          13%          20%
+Wire (um)                   82,682       77,772       74,867       75,769
+Repeaters                   701          562          693          685
+BUFx2 share                 77%          97%          98%          61%
+Per bit                     2.7 (1 to    2.2 (2 to    2.7 (1 to    2.7 (1 to
+                            4)           3)           3)           3)
 Other cells                 768          768          768          768
-Spacing (um)                24.8 / 94.8  25.7 / 91.2  25.7 / 92.0  25.7 / 95.3
-Over 81.62 um               494 of       513 of       537 of       501 of
-                            2,975        2,870        2,874        2,872
-Setup SS (ps)               37.2 (e)     33.7 (e)     93.3 (e)     66.3 (e)
-Hold FF (ps)                133.8        99.7         132.0        108.3
-Hold, bus path              186.0 (e)    179.1 (e)    171.5 (e)    210.1 (e)
+Spacing (um)                24.6 / 91.5  25.7 / 89.6  24.6 / 92.2  24.9 / 96.0
+Over 81.62 um               369 of       371 of       467 of       515 of
+                            3,005        2,866        2,997        2,991
+Setup SS (ps)               55.7 (e)     53.9 (e)     73.9 (e)     53.5 (e)
+Hold FF (ps)                105.1        70.1         98.5         128.4
+Hold, bus path              208.7 (e)    202.5 (e)    208.0 (e)    211.5 (e)
 ==========================  ===========  ===========  ===========  ===========
 
-The columns run in their way channels, mostly on M5 and M3, where section 8.5
-of the specification plans M5 and M7. The worst hold paths of the columns
-start at the ways' read select registers, and their own paths from the macros
-hold 171.5 ps or more.
+The columns run mostly on M5 and M3, where section 8.5 of the specification
+plans M5 and M7. Columns 2 and 3 keep more than 95% of their wire in their
+way channels and column 1 keeps 89%. Column 0 keeps 75% there and has 17,704
+um (21%) over the macros of the middle and north rows. The worst hold paths of the columns start at the ways' read
+select registers, and their own paths from the macros hold 202.5 ps or more.
 
 3.3 Column heads to the data-out register
 -----------------------------------------
@@ -315,32 +338,33 @@ hold 171.5 ps or more.
 Each half of the data-out register ORs the heads of its own two columns and
 sits between them, and the half-line syndromes (``u_data_out.lower_syndrome``
 and ``upper_syndrome``) are computed from the same sums. The table gives the
-bus in run route-8.
+bus in run route-20.
 
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
 Bits                        512
-Length                      222.7 um
-Layers                      M6 28%, M4 17%, M3 16%, M2 16%, M5 14%, M7 9% of
-                            93,915 um
-Route                       69% outside the macro rows, mostly in the north
-                            band. 16,102 um over the macros of the rows (16,020
-                            um over the north row) and 12,941 um in their
-                            channels
-Repeaters                   1,106, INVx1 R 405, BUFx3 SL 122, BUFx2 SL 85, 494
+Length                      175.7 um
+Layers                      M6 23%, M4 22%, M3 16%, M2 16%, M5 14%, M7 9% of
+                            86,315 um
+Route                       81% outside the macro rows. 9,036 um over the
+                            macros (8,480 um over the north row of the field
+                            and 512 um over the tag row) and 6,989 um in the
+                            rows' channels
+Repeaters                   1,385, BUFx2 R 366, INVx1 R 345, BUFx4 R 149, 525
                             others
-Per bit                     1.7 (0 to 6)
-Other cells                 1,532
-Spacing (um)                16.2 / 106.1, 178 of 5,632 over
-Longest net                 106.1 um
+Per bit                     2.4 (0 to 6)
+Other cells                 1,550
+Spacing (um)                13.4 / 103.0, 38 of 5,825 over
+Longest net                 182.4 um
 Setup SS (ps)               12.6
-Hold FF (ps)                17.6
+Hold FF (ps)                3.0
 ==========================  ====================================================
 
-The worst setup path runs from ``u_data_array.column_head_0[70]`` to the
-syndrome register ``u_data_out.lower_syndrome[4]``, and the worst hold path
-from ``u_data_array.column_head_1[195]`` to ``u_data_array.read_data[195]``.
+The worst setup path runs from ``u_data_array.column_head_0[42]`` to the
+syndrome register ``u_data_out.lower_syndrome[4]``. The worst hold path, from
+``u_data_array.column_head_3[25]`` to ``u_data_array.read_data[281]``, is
+also the worst hold path of the whole layout in the flow's final report.
 
 3.4 To the ring-stop port
 -------------------------
@@ -349,45 +373,48 @@ The corrected half goes from the data-out register in the north band to the
 read queue under the ring-stop pins on the west edge (``u_ring.u_read_data``,
 257 bits with the first-beat flag), whose head register drives ``rs_rdata``. A
 beat that finds the head occupied waits in the queue's store. The table gives
-the read data bus and the queue's own stage in run route-8.
+the read data bus and the queue's own stage in run route-20.
 
 ==========================  ==========================  ==========================
 Item                        Ring-stop read data         Read queue store to head
 ==========================  ==========================  ==========================
 Bits                        256                         257
 Station                     ``u_ring.u_read_data``,     None
-                            1,024 registers in (2.7,
-                            214.5) to (33.5, 313.6) um
-Length (um)                 454.6, queue stage 444.8,   66.1, short
-                            port stage 30.8
-Layers                      M6 40%, M7 20%, M4 19%, M5  M3 50%, M5 21%, M2 19%, M4
-                            9%, M3 6%, M2 6%            9%, M7 1%
-Wire (um)                   155,710                     8,030
-Route                       North band and west band,   West band
-                            95% outside the macro rows
-Repeaters                   1,876 (1,364 queue, 512     267
+                            2,048 registers in (17.9,
+                            168.4) to (48.4, 314.2) um
+Length (um)                 455.1, queue stage 467.0,   101.8, short
+                            port stage 31.6
+Layers                      M6 38%, M7 21%, M4 19%, M5  M3 28%, M2 19%, M4 18%, M7
+                            9%, M2 7%, M3 6%            17%, M5 15%, M6 3%
+Wire (um)                   169,193                     18,412
+Route                       83% outside the macro       All outside the macro rows
+                            rows, 19,749 um over the
+                            north row's macros
+Repeaters                   2,023 (1,511 queue, 512     129
                             port)
-Queue stage cells           BUFx3 SL 284, BUFx6f SL     INVx1 SL 91, INVx1 L 84,
-                            165, 915 others             92 others
-Port stage cells            BUFx2 R 255, INVx1 R 254,
-                            3 others
-Per bit                     4.5 (2 to 11) queue, 2.0    1.0 (0 to 1)
+Queue stage cells           BUFx3 SL 340, INVx4 SL      INVx1 L 43, INVx1 R 25, 61
+                            214, 957 others             others
+Port stage cells            BUFx2 R 256, INVx1 R 251,
+                            5 others
+Per bit                     5.4 (2 to 11) queue, 2.0    0.4 (0 to 3)
                             port
-Other cells                 1,922                       520
-Spacing (um)                Queue 36.0 / 147.2, 567 of  4.5 / 62.1, 0 of 2,324
-                            4,708 over. Port 10.1 /     over
-                            28.7
-Longest net (um)            147.2                       62.1
-Setup SS (ps)               Queue 14.7, bus path 39.1.  14.7, bus path 377.0
-                            Port 130.6
-Hold FF (ps)                Queue 27.4, bus path        31.4
-                            141.5. Port 32.7
+Other cells                 3,406                       1,279
+Spacing (um)                Queue 27.2 / 134.6, 387 of  3.9 / 81.5, 0 of 4,208
+                            7,340 over. Port 8.9 /      over
+                            26.3
+Longest net (um)            134.6                       191.9
+Setup SS (ps)               Queue 11.5, bus path 20.1.  11.5, bus path 354.1
+                            Port 141.1
+Hold FF (ps)                Queue 31.4, bus path        31.4
+                            153.0. Port 44.3
 ==========================  ==========================  ==========================
 
-The worst setup path of the queue stage and of the store-to-head stage is the
-same, from the port ``rs_rdata_ready`` to ``u_ring.u_read_data.head[3]``. The
-worst hold path of the queue stage is a store register's own hold loop
-(``u_ring.u_read_data.u_store.storage[2][20]``).
+The report gives the queue stage a longer run (467.0 um) than the whole bus
+(455.1 um), and the cause was not traced. The worst setup path of the queue stage and of the
+store-to-head stage is the same, from the port ``rs_rdata_ready`` to
+``u_ring.u_read_data.head[202]``. Their worst hold path is also shared, from
+the store register ``u_ring.u_read_data.u_store.storage[2][14]`` to
+``u_ring.u_read_data.head[14]``.
 
 3.5 To the link port
 --------------------
@@ -397,7 +424,7 @@ register ``u_link.lnk_tx_flit`` under the link pins, straight when the link's
 data queue is empty and the flit is sent at once, and otherwise into the
 queue's head or store. The transmit register also takes the heads of the home
 and snoop queues, and the link transmit flit bus covers all three. The table
-gives the four buses in run route-8.
+gives the four buses in run route-20.
 
 ==================  ==============  ==============  ==============  ==============
 Item                Straight to     To the data     Queue store     Queues to
@@ -405,36 +432,35 @@ Item                Straight to     To the data     Queue store     Queues to
 ==================  ==============  ==============  ==============  ==============
 Bus                 read_bypass     read_flit       link_queue      link_tx
 Bits                256             256             256             256
-Length (um)         409.5           364.9           9.4, short      261.4
-Runs (um)           389.5 and 31.9  364.9           9.4             237.8 and 31.9
+Length (um)         395.1           352.9           21.4, short     229.0
+Runs (um)           373.2 and 31.8  352.9           21.4            207.0 and 31.8
                     port                                            port
-Layers              M6 36%, M4      M6 38%, M4      M3 53%, M2 42%  M3 27%, M6
-                    18%, M7 17%     19%, M7 18%                     21%, M4 19%
-Wire (um)           130,229         111,856         5,059           37,162
-Repeaters           954 and 512     768             39              501 and 512
+Layers              M6 36%, M7      M6 38%, M7      M3 56%, M2 40%  M3 22%, M5
+                    20%, M4 17%     21%, M4 18%                     21%, M6 20%
+Wire (um)           144,138         127,060         4,646           33,998
+Repeaters           1,094 and 564   1,267           251             270 and 564
                     port                                            port
-Main cells          INVx1 L 165,    BUFx3 SL 128,   BUFx2 R 31,     INVx1 R 220,
-                    BUFx3 SL 129,   INVx4 SL 90,    BUFx4 R 8       BUFx3 SL 49,
-                    660 others      550 others                      232 others
-Per bit             3.5 and 2.0     2.7 (0 to 8)    0.1 (0 to 3)    9.9 and 2.0
-Other cells         1,457           2,939           1,024           703
-Spacing (um)        30.1 / 147.2    23.3 / 147.2    1.1 / 8.2       13.1 / 108.3
-Over 81.62 um       367 of 3,299    340 of 5,744    0               56 of 3,399
-Setup SS (ps)       15.1            18.7            18.7            15.1
-Bus path            30.2            48.1            392.5           64.9
-Hold FF (ps)        25.4            22.9            22.9            25.4
-Bus path            120.4           79.7            22.9            28.9
-Port stage (ps)     Setup 30.6,                                     Setup 30.6,
-                    hold 25.1                                       hold 25.1
+Main cells          BUFx3 SL 192,   BUFx3 SL 194,   INVx1 L 122,    INVx1 R 31,
+                    BUFx6f SL 145,  INVx1 L 153,    INVx1 SL 69,    INVx1 SL 30,
+                    757 others      920 others      60 others       209 others
+Per bit             4.1 and 2.2     4.0 (1 to 11)   1.0 (0 to 3)    5.3 and 2.2
+Other cells         1,718           2,762           785             719
+Spacing (um)        30.8 / 138.5    25.8 / 133.4    1.0 / 12.3      13.6 / 138.5
+Over 81.62 um       252 of 3,585    243 of 6,143    0               23 of 3,094
+Setup SS (ps)       24.2            31.5            31.5            24.2
+Bus path            40.8            33.1            371.6           78.7
+Hold FF (ps)        24.9            29.8            29.8            24.9
+Bus path            131.5           112.0           29.8            24.9
+Port stage (ps)     Setup 29.0,                                     Setup 29.0,
+                    hold 34.8                                       hold 34.8
 ==================  ==============  ==============  ==============  ==============
 
 The transmit register ``u_link.lnk_tx_flit`` is the station of both
-``read_bypass`` and ``link_tx``, 256 registers in (81.9, 320.9) to (150.9,
-327.7) um, and both share its port stage. The worst setup path into the
-register starts at the bit position of the data error injection in the
-configuration (``u_ring.u_config.inject_bit[1]``), which reaches the data
-through the correction. The worst hold path into it is the register's own hold
-loop.
+``read_bypass`` and ``link_tx``, 256 registers in (80.2, 320.9) to (150.9,
+326.0) um, and both share its port stage. The worst setup path into the
+register starts at a side input, the tracker register
+``u_tracker.hom_choice[2]``. The worst hold path into it comes from the head
+of the link's data queue (``u_link.u_tx_drs.head[83]``).
 
 4. Ring through buses
 =====================
@@ -448,8 +474,8 @@ has 769 - 350 - 23 = 396 ps inside it.
 
 The 576 station registers fill the channel beside the middle row, 83.7 um
 tall, and a bit's register need not be level with its pins, so a bit climbs on
-the way in and again on the way out. In run route-8 the buses therefore
-measure 642.4 um (eastbound) and 627.7 um (westbound) against the 478.17 um
+the way in and again on the way out. In run route-20 the buses therefore
+measure 605.4 um (eastbound) and 598.6 um (westbound) against the 478.17 um
 long edge.
 
 4.1 Route over the macro field
@@ -457,39 +483,39 @@ long edge.
 
 Both buses cross the field on M6 over the middle row of macros (y 86.7 to
 170.7 um), as planned. The table splits the routed wire of each bus by the
-parts of the field that it crosses in run route-8.
+parts of the field that it crosses in run route-20.
 
 ================================  ======================  ======================
 Part of the field                 Eastbound (um)          Westbound (um)
 ================================  ======================  ======================
-Middle row, over the macros       M6 70,001, M7 4,344,    M6 70,454, M7 2,461,
-                                  M5 276                  M5 946
-Middle row, way channels          M6 12,112, M7 4,747,    M6 12,303, M4 4,377,
-                                  M4 4,573, M5 3,566      M5 2,087, M7 1,482
-Middle row, station channel       M7 2,794, M6 2,771, M5  M6 2,657, M5 1,462, M4
-                                  1,524, M4 1,143         1,343, M7 934
-North row (y 171.3 to 255.3)      M6 5,943, M7 1,414      M6 5,615, M7 857
-South row (y 2.2 to 86.2)         M6 531, M7 13           M6 1,139, M7 154
-Outside the macro rows            M6 26,554, M4 12,962,   M6 31,778, M4 7,188,
-                                  M7 2,552                M7 5,750
-All wire                          162,387                 159,021
+Middle row, over the macros       M6 69,460, M7 6,865,    M6 64,203, M7 4,156,
+                                  M5 654                  M5 1,326
+Middle row, way channels          M6 11,773, M4 4,481,    M6 10,182, M4 4,781,
+                                  M7 3,961, M5 2,805      M5 1,922, M7 1,877
+Middle row, station channel       M6 2,506, M5 1,483, M4  M6 1,998, M4 1,718, M5
+                                  1,356, M7 1,216         1,679, M3 1,148
+North row (y 171.3 to 255.3)      M6 4,981, M7 1,428      M6 5,790, M7 786
+South row (y 2.2 to 86.2)         M6 2,538, M7 512        M6 6,131, M4 504
+Outside the macro rows            M6 24,660, M4 11,755,   M6 26,310, M4 13,817,
+                                  M2 3,723                M7 3,591
+All wire                          162,916                 161,998
 ================================  ======================  ======================
 
-About 70,000 um of each bus's M6, 57% to 59% of it, lies over the middle row's
-macros, and about 12,000 um more crosses the six way channels and column gaps
-of that row on M6. The short jogs to the repeaters in those channels take M4,
-M5 and M7. Each bus climbs to its station in the station channel on M7 and M5
-(eastbound 2,794 and 1,524 um, westbound 934 and 1,462 um) and reaches the
-station registers there on M6 and M4. Less than 5% of each bus's wire strays
-over the north row and less than 1% over the south row. The rest lies outside
-the rows, in the west band between the west pins and the field and in the east
-margin, where the buses also use M4.
+Over the middle row's macros lie 69,460 um of the eastbound bus's M6 (60% of
+it) and 64,203 um of the westbound bus's (56%), and 11,773 and 10,182 um more
+cross the six way channels and column gaps of that row on M6. The short jogs
+to the repeaters in those channels take M4, M5 and M7. In the station channel
+each bus has about 7,700 um of wire on all six layers, M6 the most, where it
+reaches its station registers. About 4% of each bus's wire strays over the
+north row, and 2% (eastbound) and 5% (westbound) over the south row. The rest,
+27% of the eastbound and 30% of the westbound wire, lies outside the rows,
+where the buses also use M4.
 
 4.2 Ring eastbound
 ------------------
 
 The table gives the eastbound bus, ``ring_e_in`` to ``ring_e_out``, in run
-route-8.
+route-20.
 
 ==========================  ====================================================
 Item                        Value
@@ -497,33 +523,33 @@ Item                        Value
 Bits                        288
 Station                     ``u_station.ring_e_out``, 288 registers in (282.0,
                             86.8) to (293.3, 170.5) um
-Length                      642.4 um, west stage 373.7 um, east stage 269.2 um
-Layers                      M6 73%, M4 12%, M7 10%, M5 4%, M3 1%, M2 1% of
-                            162,387 um
-Repeaters                   2,036 (1,116 west, 920 east), 8 other cells
-West stage cells            INVx2 SL 426, BUFx2 SL 332, BUFx3 SL 123, INVx3 SL
-                            123, 112 others
-East stage cells            BUFx2 SL 456, INVx2 SL 282, INVx3 SL 64, BUFx3 SL
-                            53, 65 others
-Per bit                     7.1, west 3.9 (2 to 7), east 3.2 (2 to 5)
-Spacing (um)                West 64.3 / 122.4, 479 of 1,410 over. East 50.9 /
-                            199.2, 270 of 1,210 over
-Longest net                 199.2 um
-Setup SS (ps)               West 25.5, east 27.0
-Hold FF (ps)                West 35.1, east 87.7
+Length                      605.4 um, west stage 357.3 um, east stage 256.2 um
+Layers                      M6 71%, M4 11%, M7 9%, M5 4%, M2 3%, M3 1% of
+                            162,916 um
+Repeaters                   2,208 (1,239 west, 969 east), 17 other cells
+West stage cells            INVx2 SL 479, BUFx2 SL 266, INVx3 SL 139, BUFx3 SL
+                            113, 242 others
+East stage cells            BUFx2 SL 422, INVx2 SL 228, INVx3 SL 64, BUFx2 L
+                            56, 199 others
+Per bit                     7.7, west 4.3 (2 to 7), east 3.4 (2 to 7)
+Spacing (um)                West 57.7 / 136.8, 357 of 1,538 over. East 48.4 /
+                            134.7, 215 of 1,263 over
+Longest net                 136.8 um
+Setup SS (ps)               West 41.4, east 35.2
+Hold FF (ps)                West 32.7, east 88.0
 ==========================  ====================================================
 
-The worst setup path of the west stage runs from ``ring_e_in[77]`` to its
+The worst setup path of the west stage runs from ``ring_e_in[162]`` to its
 station register, and that of the east stage from station register
-``u_station.ring_e_out[273]`` to ``ring_e_out[273]``. The longest segment of
-the bus, 199.2 um, runs in the east stage from ``load_slew34425`` to the
-output buffer ``output33106``.
+``u_station.ring_e_out[133]`` to ``ring_e_out[133]``. The longest segment of
+the bus, 136.8 um, runs in the west stage from ``rebuffer21089`` to
+``rebuffer36157``.
 
 4.3 Ring westbound
 ------------------
 
 The table gives the westbound bus, ``ring_w_in`` to ``ring_w_out``, in run
-route-8. Its long stage is the west one, from the station to the west edge.
+route-20. Its long stage is the west one, from the station to the west edge.
 
 ==========================  ====================================================
 Item                        Value
@@ -531,29 +557,30 @@ Item                        Value
 Bits                        288
 Station                     ``u_station.ring_w_out``, 288 registers in (282.6,
                             86.8) to (293.9, 170.5) um
-Length                      627.7 um, east stage 270.5 um, west stage 359.1 um
-Layers                      M6 78%, M4 8%, M7 7%, M5 4%, M3 1%, M2 1% of 159,021
-                            um
-Repeaters                   2,541 (1,170 east, 1,371 west), 3 other cells
-East stage cells            INVx2 SL 308, BUFx2 L 213, BUFx2 R 185, BUFx4 R 116,
-                            348 others
-West stage cells            BUFx2 SL 299, INVx3 SL 288, INVx2 SL 239, BUFx6f SL
-                            209, 336 others
-Per bit                     8.8, east 4.1 (2 to 7), west 4.8 (3 to 9)
-Spacing (um)                East 43.6 / 116.3, 256 of 1,458 over. West 54.0 /
-                            161.0, 513 of 1,662 over
-Longest net                 161.0 um
-Setup SS (ps)               East 26.2, west 12.9
-Hold FF (ps)                East 31.5, west 102.7
+Length                      598.6 um, east stage 256.2 um, west stage 345.7 um
+Layers                      M6 71%, M4 13%, M7 7%, M5 5%, M3 2%, M2 2% of
+                            161,998 um
+Repeaters                   3,191 (1,462 east, 1,729 west), 9 other cells
+East stage cells            BUFx2 R 696, INVx2 L 213, INVx2 SL 149, BUFx2 L
+                            121, 283 others
+West stage cells            BUFx6f SL 420, INVx3 SL 286, INVx1 SL 286, INVx2 SL
+                            234, 503 others
+Per bit                     11.1, east 5.1 (2 to 7), west 6.0 (4 to 12)
+Spacing (um)                East 36.5 / 136.0, 258 of 1,759 over. West 44.7 /
+                            133.9, 296 of 2,017 over
+Longest net                 136.0 um
+Setup SS (ps)               East 41.4, west 11.7
+Hold FF (ps)                East 21.4, west 105.9
 ==========================  ====================================================
 
 The west stage holds the least setup slack of both ring buses. Its worst path
-runs from the station register of bit 250 (``u_station.ring_w_out[250]``) to
-the pin ``ring_w_out[250]``.
+runs from the station register of bit 215 (``u_station.ring_w_out[215]``) to
+the pin ``ring_w_out[215]``. The east stage holds their least hold slack, from
+``ring_w_in[41]`` to its station register.
 
-The specification plans repeaters at most 81.62 um apart. In run route-8, 749
-of the eastbound bus's 2,620 segments and 769 of the westbound bus's 3,120 are
-longer, and the mean segment is 58.1 um (eastbound) and 49.1 um (westbound).
+The specification plans repeaters at most 81.62 um apart. In run route-20, 572
+of the eastbound bus's 2,801 segments and 554 of the westbound bus's 3,776 are
+longer, and the mean segment is 53.5 um (eastbound) and 40.9 um (westbound).
 Every stage still meets setup and hold.
 
 5. Data array buses
