@@ -31,10 +31,11 @@ defines them. The final stage of route-20 read +3.8 ps of setup at SS, +3.0
 ps of hold at FF in the functional and shift modes, no router DRC marker and
 94,435 um2 of design area. The partial sign-off run signoff-5a ran the layout
 groups on the same build, not on a clean clone. When this document was
-written its slack (36 of 36 items), corners (11 of 11) and routing (5 of 5)
-groups had passed, and its drc and mutants groups had not finished. Release
-1.0's bus plan on run route-8 is in the tree at commit df5702f, the release
-commit, and in its last form, with hold at FF, at commit 46f10c0.
+written its slack (36 of 36 items), corners (11 of 11), routing (5 of 5) and
+drc (3 of 3) groups had passed, and the run had not yet written its report
+or an overall verdict. Release 1.0's bus plan on run route-8 is in the tree
+at commit df5702f, the release commit, and in its last form, with hold at FF,
+at commit 46f10c0.
 
 The table gives the run and the conditions of the report.
 
@@ -592,57 +593,57 @@ Every stage still meets setup and hold.
 Each half of the write-data register (``u_lookup.array_write_data``, bits 0 to
 255 and 256 to 511) sits above its two columns and drives the write data pins
 of twelve macros, 3,072 pins a half. The table gives both halves in run
-route-8.
+route-20.
 
 ==========================  ==========================  ==========================
 Item                        Lower half                  Upper half
 ==========================  ==========================  ==========================
 Bits                        256                         256
-Length (um)                 301.8                       303.0
-Layers                      M6 35%, M5 23%, M7 21%, M4  M6 30%, M5 26%, M7 20%, M4
-                            10%, M3 8%, M2 3%           11%, M3 10%, M2 3%
-Wire (um)                   165,759                     152,097
-Repeaters                   1,731, BUFx2 R 287, INVx2   1,825, BUFx2 R 303, BUFx4
-                            SL 170, 1,274 others        R 285, 1,237 others
-Per bit                     3.4 (1 to 8)                3.2 (1 to 8)
-Other cells                 1                           2
-Spacing (um)                57.8 / 295.3, 1,607 of      59.3 / 294.1, 1,533 of
-                            4,804 over                  4,899 over
-Longest net (um)            295.3                       294.1
-Setup SS (ps)               95.5 (e)                    90.5 (e)
-Hold FF (ps)                19.5 (e)                    25.0 (e)
+Length (um)                 300.1                       303.8
+Layers                      M6 35%, M7 24%, M5 22%, M4  M6 30%, M5 23%, M7 23%, M4
+                            9%, M3 7%, M2 3%            10%, M3 10%, M2 4%
+Wire (um)                   170,648                     150,782
+Repeaters                   1,918, BUFx2 R 347, INVx1   2,016, BUFx2 R 546, BUFx4
+                            R 160, 1,411 others         R 216, 1,254 others
+Per bit                     3.7 (1 to 8)                3.5 (1 to 10)
+Other cells                 20                          3
+Spacing (um)                56.7 / 254.5, 1,561 of      58.8 / 284.1, 1,581 of
+                            5,010 over                  5,091 over
+Longest net (um)            254.5                       284.1
+Setup SS (ps)               95.9 (e)                    72.7 (e)
+Hold FF (ps)                24.1 (e)                    16.7 (e)
 ==========================  ==========================  ==========================
 
-The longest net of each half reaches a sink 295.3 um (lower) and 294.1 um
+The longest net of each half reaches a sink 254.5 um (lower) and 284.1 um
 (upper) from its driver, against the 253 um height of the field, and so do the
-longest segments. The stage meets setup by 90 ps or more, and its hold slacks
-at the macros' write data pins are 19.5 ps (e) and 25.0 ps (e).
+longest segments. The stage meets setup by 72 ps or more, and its hold slacks
+at the macros' write data pins are 24.1 ps (e) and 16.7 ps (e).
 
 5.2 Set index, write enables and access strobes
 -----------------------------------------------
 
 The set index comes from the lookup's stage 2 register (``u_lookup.stage2``).
-The write enable and access strobe of each macro are decoded from 15 groups of
+The write enable and access strobe of each macro are decoded from 21 groups of
 registers. The scan enable also reaches the strobes, but it is held low in the
-functional mode and is left out. The table gives both buses in run route-8.
+functional mode and is left out. The table gives both buses in run route-20.
 
 ==========================  ==========================  ==========================
 Item                        Set index                   Enables and strobes
 ==========================  ==========================  ==========================
 Bits                        8, to 24 macros             48 macro pins
-Length (um)                 478.0                       492.1
-Layers                      M6 51%, M7 20%, M4 11%, M5  M6 48%, M7 20%, M5 10%, M3
-                            10%, M3 4%, M2 3%           10%, M4 8%, M2 4%
-Wire (um)                   10,594                      14,961
-Repeaters                   157, BUFx2 R 37, BUFx3 SL   217, BUFx3 SL 32, INVx2 SL
-                            20, 100 others              28, 157 others
-Per bit                     5.8 (2 to 14)               11.8 (9 to 15)
-Other cells                 1                           102
-Spacing (um)                48.0 / 249.9, 86 of 350     23.6 / 182.3, 37 of 660
+Length (um)                 462.7                       466.2
+Layers                      M6 54%, M7 18%, M5 10%, M4  M6 40%, M4 17%, M7 13%, M3
+                            10%, M3 5%, M2 3%           11%, M5 11%, M2 7%
+Wire (um)                   10,749                      11,001
+Repeaters                   148, BUFx2 R 24, INVx2 SL   183, BUFx3 SL 34, BUFx6f
+                            15, 109 others              SL 29, 120 others
+Per bit                     5.6 (2 to 9)                10.3 (7 to 14)
+Other cells                 1                           121
+Spacing (um)                54.8 / 280.7, 100 of 341    17.2 / 189.1, 34 of 668
                             over                        over
-Longest net (um)            249.9                       182.3
-Setup SS (ps)               49.2 (e)                    36.0 (e)
-Hold FF (ps)                24.2 (e)                    41.9 (e)
+Longest net (um)            280.7                       189.1
+Setup SS (ps)               96.8 (e)                    71.2 (e)
+Hold FF (ps)                17.0 (e)                    34.8 (e)
 ==========================  ==========================  ==========================
 
 6. Tag row buses
@@ -654,28 +655,28 @@ Hold FF (ps)                24.2 (e)                    41.9 (e)
 The twelve tag macros of the north row send their 64-bit words to the lookup's
 A2 word registers (``u_lookup.word``, 768 bits) and, through the check and
 compare logic, to the syndrome, hit and error flag registers beside them. The
-table gives the bus in run route-8.
+table gives the bus in run route-20.
 
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
 Bits                        768
-Length                      279.2 um
-Layers                      M6 25%, M3 22%, M4 22%, M5 19%, M2 9%, M7 3% of
-                            43,639 um
-Repeaters                   192, INVx1 R 77, INVx1 L 56, INVx1 SL 19, 40 others
+Length                      177.6 um
+Layers                      M6 28%, M5 21%, M4 20%, M3 17%, M2 9%, M7 5% of
+                            49,490 um
+Repeaters                   134, INVx1 R 56, INVx1 L 41, INVx1 SL 10, 27 others
 Per bit                     0.2 (0 to 4)
-Other cells                 3,005
-Spacing (um)                13.7 / 124.9, 238 of 5,994 over
-Longest net                 124.9 um
-Setup SS (ps)               20.8 (e)
-Hold FF (ps)                23.0, bus path 196.4 (e)
+Other cells                 3,026
+Spacing (um)                17.1 / 151.8, 338 of 6,069 over
+Longest net                 151.8 um
+Setup SS (ps)               14.4 (e)
+Hold FF (ps)                27.6, bus path 201.3 (e)
 ==========================  ====================================================
 
-The worst setup path runs from the read data of tag macro 6
-(``u_lookup.u_tag_6.u_macro``) to a hit flag (``u_lookup.hit_way[6]``). The
-worst hold path ends at a word register from the lookup's rewrite word
-(``u_lookup.rewrite_word[7][60]`` to ``u_lookup.word[7][60]``).
+The worst setup path runs from the read data of tag macro 10
+(``u_lookup.u_tag_10.u_macro``) to an error flag (``u_lookup.erroneous[10]``).
+The worst hold path ends at a word register from the lookup's rewrite word
+(``u_lookup.rewrite_word[3][47]`` to ``u_lookup.word[3][47]``).
 
 6.2 Compare tag and error injection
 -----------------------------------
@@ -684,55 +685,59 @@ The request's tag in the lookup's stage 1 register (``u_lookup.stage1``) and
 the tag error injection word (``u_lookup.inject_word``) are both spread along
 the tag row to the check and compare logic of all twelve ways. They end at the
 same registers as the tag read data. The table gives both buses in run
-route-8.
+route-20.
 
 ==========================  ==========================  ==========================
 Item                        Compare tag                 Error injection
 ==========================  ==========================  ==========================
 Bits                        32                          64
-Length (um)                 378.9                       361.4
-Layers                      M6 26%, M3 24%, M4 18%, M2  M6 36%, M4 20%, M3 15%, M5
-                            14%, M5 10%, M7 8%          13%, M2 12%, M7 5%
-Wire (um)                   33,808                      23,764
-Repeaters                   546, INVx1 L 66, INVx1 SL   301, INVx2 SL 41, INVx1 R
-                            59, 421 others              40, 220 others
-Per bit                     7.7 (4 to 13)               2.6 (0 to 12)
-Other cells                 3,197                       2,012
-Spacing (um)                10.9 / 110.6, 84 of 7,374   14.3 / 149.0, 89 of 3,596
+Length (um)                 393.2                       326.1
+Layers                      M6 23%, M3 22%, M4 20%, M2  M6 29%, M4 25%, M2 18%, M3
+                            14%, M7 12%, M5 9%          17%, M5 9%, M7 3%
+Wire (um)                   34,743                      19,995
+Repeaters                   568, INVx1 R 66, INVx1 L    260, BUFx2 L 32, INVx1 R
+                            64, 438 others              29, 199 others
+Per bit                     6.0 (3 to 11)               2.5 (0 to 8)
+Other cells                 3,222                       2,024
+Spacing (um)                10.9 / 113.0, 111 of 7,384  12.5 / 149.3, 81 of 3,539
                             over                        over
-Longest net (um)            110.6                       149.0
-Setup SS (ps)               20.8 (e), bus path 37.7     20.8 (e), bus path 62.6
-Hold FF (ps)                23.0, bus path 50.6         23.0, bus path 41.6
+Longest net (um)            113.0                       207.1
+Setup SS (ps)               14.4 (e), bus path 35.5     17.6 (e), bus path 80.5
+Hold FF (ps)                27.6, bus path 36.4         27.6, bus path 59.9
 ==========================  ==========================  ==========================
 
-Both stage slacks are those of the tag read data's worst paths. The buses' own
-paths start at registers and are not estimates.
+The compare tag's stage slacks are those of the tag read data's worst paths.
+The worst setup path of the error injection starts at tag macro 3
+(``u_lookup.u_tag_3.u_macro``) and ends at ``u_lookup.hit_way[3]``, and its
+worst hold path is that of the tag read data. The buses' own paths start at
+registers and are not estimates.
 
 6.3 Tag write word and set index
 --------------------------------
 
 The tag macros take their write word and their set index from the lookup and
 the tracker through multiplexers, so both buses start wherever their pins are
-driven from (4 groups of source registers for the write word, 44 for the set
-index). The table gives both buses in run route-8.
+driven from (4 groups of source registers for the write word, 56 for the set
+index). The table gives both buses in run route-20.
 
 ==========================  ==========================  ==========================
 Item                        Write word                  Set index
 ==========================  ==========================  ==========================
 Bits                        64, to 12 macros            8, to 12 macros
-Length (um)                 394.3                       496.9
-Layers                      M6 29%, M5 22%, M3 19%, M4  M6 24%, M3 22%, M7 16%, M2
-                            18%, M2 9%, M7 4%           16%, M5 13%, M4 10%
-Wire (um)                   68,375                      14,785
-Repeaters                   2,338, BUFx2 R 770, INVx1   513, INVx1 SL 97, INVx2 SL
-                            R 740, 828 others           93, 323 others
-Per bit                     5.5 (3 to 12)               13.4 (10 to 15)
-Other cells                 859                         421
-Spacing (um)                17.0 / 123.7, 135 of 5,718  8.1 / 106.8, 9 of 2,228
+Length (um)                 454.5                       464.6
+Layers                      M6 27%, M5 23%, M4 16%, M3  M3 25%, M6 21%, M2 16%, M5
+                            16%, M2 12%, M7 5%          14%, M7 12%, M4 11%
+Wire (um)                   78,919                      21,316
+Repeaters                   4,451, BUFx2 R 2,208,       731, INVx1 SL 188, INVx2
+                            BUFx4 R 1,116, 1,127        SL 123, 420 others
+                            others
+Per bit                     8.6 (6 to 15)               12.5 (10 to 15)
+Other cells                 868                         714
+Spacing (um)                13.6 / 129.2, 203 of 7,836  9.3 / 98.4, 2 of 3,352
                             over                        over
-Longest net (um)            123.7                       106.8
-Setup SS (ps)               30.4 (e)                    13.7 (e)
-Hold FF (ps)                21.2 (e)                    28.2 (e)
+Longest net (um)            148.7                       192.2
+Setup SS (ps)               44.0 (e)                    13.8 (e)
+Hold FF (ps)                26.3 (e)                    24.2 (e)
 ==========================  ==========================  ==========================
 
 6.4 Hit words and victim choice
@@ -742,25 +747,25 @@ The tag words go on to the lookup's stage 3 register, through the hit way's
 selection, and to the victim's line (``u_lookup.allocate_victim``). The victim
 way (``u_lookup.victim_way``) and the aged replacement state
 (``u_lookup.aged_rrpv``) are chosen from the state read out of the tag macros
-and the replacement macro. The table gives both buses in run route-8.
+and the replacement macro. The table gives both buses in run route-20.
 
 ==========================  ==========================  ==========================
 Item                        Hit words                   Victim choice
 ==========================  ==========================  ==========================
 Bits                        64                          36
-Length (um)                 265.3                       286.4
-Layers                      M4 27%, M6 27%, M3 16%, M2  M6 38%, M7 17%, M5 17%, M3
-                            14%, M5 10%, M7 5%          13%, M4 8%, M2 6%
-Wire (um)                   50,238                      8,724
-Repeaters                   450, INVx1 L 73, BUFx2 R    174, INVx1 R 37, INVx1 SL
-                            68, 309 others              34, 103 others
-Per bit                     10.0 (2 to 14)              6.9 (6 to 7)
-Other cells                 931                         243
-Spacing (um)                18.4 / 102.0, 97 of 4,064   14.9 / 116.5, 35 of 970
+Length (um)                 274.3                       201.3
+Layers                      M4 29%, M2 23%, M6 20%, M3  M6 45%, M4 22%, M5 11%, M3
+                            15%, M5 8%, M7 4%           9%, M7 7%, M2 6%
+Wire (um)                   47,357                      8,280
+Repeaters                   425, BUFx2 R 67, INVx1 R    172, INVx1 R 42, INVx1 SL
+                            48, 310 others              41, 89 others
+Per bit                     6.3 (2 to 12)               8.3 (8 to 9)
+Other cells                 919                         237
+Spacing (um)                16.0 / 124.9, 86 of 4,122   18.7 / 151.8, 65 of 962
                             over                        over
-Longest net (um)            105.5                       116.5
-Setup SS (ps)               38.7, bus path 47.0         14.5 (e)
-Hold FF (ps)                24.2, bus path 62.6         57.7, bus path 205.7 (e)
+Longest net (um)            124.9                       151.8
+Setup SS (ps)               36.2, bus path 75.7         19.6 (e)
+Hold FF (ps)                27.6, bus path 35.3         52.4, bus path 232.3 (e)
 ==========================  ==========================  ==========================
 
 7. Link buses
@@ -773,33 +778,35 @@ The link's transmit flit is part of the line read and is given in section 3.5.
 
 The receive flit enters on the north edge, is registered in the port register
 ``u_link.rx_flit`` under its pins, and goes on to the receive queues of data,
-snoops and completions. The table gives the bus in run route-8.
+snoops and completions. The table gives the bus in run route-20.
 
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
 Bits                        256
-Station                     ``u_link.rx_flit``, 256 registers in (10.6, 320.9)
-                            to (76.6, 339.2) um
-Length                      219.8 um, port stage 29.2 um, queue stage 201.8 um
-Layers                      M5 38%, M3 27%, M4 12%, M7 9%, M6 8%, M2 6% of
-                            42,458 um
-Repeaters                   1,982 (1,042 port, 940 queue), 2,470 other cells
-Port stage cells            BUFx2 R 517, BUFx4 R 461, 64 others
-Queue stage cells           INVx1 R 348, BUFx2 R 217, 375 others
-Per bit                     6.6, port 4.1 (3 to 5), queue 2.5 (0 to 8)
-Spacing (um)                Port 8.6 / 44.9. Queue 14.0 / 104.0, 67 of 5,524
+Station                     ``u_link.rx_flit``, 256 registers in (9.9, 320.9)
+                            to (76.5, 340.6) um
+Length                      267.1 um, port stage 29.9 um, queue stage 251.9 um
+Layers                      M5 42%, M3 23%, M4 13%, M7 11%, M2 6%, M6 5% of
+                            45,692 um
+Repeaters                   1,688 (1,051 port, 637 queue), 1,836 other cells
+Port stage cells            BUFx2 R 496, BUFx4 R 468, 87 others
+Queue stage cells           INVx1 R 193, INVx2 R 140, 304 others
+Per bit                     6.4, port 4.1 (3 to 6), queue 2.3 (0 to 8)
+Spacing (um)                Port 7.8 / 43.5. Queue 24.6 / 119.5, 190 of 4,352
                             over
-Longest net                 106.5 um
-Setup SS (ps)               Port 3.8, queue 35.1, bus path 92.1
-Hold FF (ps)                Port 7.2, queue 26.4, bus path 49.9
+Longest net                 133.4 um
+Setup SS (ps)               Port 4.6, queue 30.7, bus path 165.3
+Hold FF (ps)                Port 8.1, queue 31.1, bus path 39.9
 ==========================  ====================================================
 
-The port stage holds the least setup and hold slack of all buses. Its worst
-setup path runs from ``lnk_rx_flit[155]`` to ``u_link.rx_flit[155]`` and its
-worst hold path from ``lnk_rx_flit[64]`` to ``u_link.rx_flit[64]``. The stage
-runs only 29.2 um, yet each bit passes 3 to 5 repeaters, because the registers
-behind the link inputs also carry the input ports' hold margin.
+The port stage holds the least setup slack of all buses and the second least
+hold slack. Its worst setup path runs from ``lnk_rx_flit[246]`` to
+``u_link.rx_flit[246]``, which the flow's final report also names as the
+layout's worst at +3.8 ps, and its worst hold path from ``lnk_rx_flit[33]`` to
+``u_link.rx_flit[33]``. The stage runs only 29.9 um, yet each bit passes 3 to
+6 repeaters, because the registers behind the link inputs also carry the
+input ports' hold margin.
 
 7.2 Home and snoop messages
 ---------------------------
@@ -807,23 +814,23 @@ behind the link inputs also carry the input ports' hold margin.
 Home and snoop messages, formed from 55 groups of sources, are written into
 the link's transmit queues (``u_link.u_tx_hom`` with 81-bit entries and
 ``u_link.u_tx_snoop`` with 82-bit entries). The table gives the bus in run
-route-8.
+route-20.
 
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
 Bits                        81 (home), 82 (snoop)
-Length                      251.3 um
-Layers                      M3 33%, M2 26%, M4 16%, M6 11%, M5 7%, M7 7% of
-                            52,576 um
-Repeaters                   1,649, INVx1 R 682, INVx1 L 141, INVx1 SL 135, 691
+Length                      270.9 um
+Layers                      M3 29%, M2 20%, M4 15%, M7 13%, M5 12%, M6 11% of
+                            62,353 um
+Repeaters                   1,542, INVx1 R 474, INVx1 L 265, INVx2 SL 136, 667
                             others
-Per bit                     11.3 (7 to 15)
-Other cells                 2,691
-Spacing (um)                8.3 / 118.5, 37 of 15,075 over
-Longest net                 118.5 um
-Setup SS (ps)               19.6
-Hold FF (ps)                24.0
+Per bit                     9.5 (7 to 13)
+Other cells                 2,581
+Spacing (um)                9.8 / 142.5, 38 of 14,312 over
+Longest net                 192.2 um
+Setup SS (ps)               38.3
+Hold FF (ps)                23.0
 ==========================  ====================================================
 
 8. Ring-stop buses
@@ -834,86 +841,94 @@ The ring-stop read data is part of the line read and is given in section 3.4.
 8.1 Ring-stop write data
 ------------------------
 
-Write data enters on the west edge into the four write beat registers
-(``u_ring.write_beats``) and goes from there to the write-data register of the
-array, whose upper half stands above the east columns. The table gives the bus
-in run route-8.
+Write data enters on the west edge into the six write-beat slots and goes from
+there to the write-data register of the array, whose upper half stands above
+the east columns. In the release 1.1 RTL each slot is a register of its own
+behind its own clock gate (``u_ring.g_write_slot[N].beat``). The table gives
+the bus in run route-20.
 
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
 Bits                        256
-Station                     ``u_ring.write_beats``, 1,024 registers in (12.2,
-                            171.1) to (96.4, 242.9) um
-Length                      521.7 um, port stage 114.7 um, array stage 460.1 um
-Layers                      M6 33%, M4 27%, M5 13%, M7 12%, M3 8%, M2 6% of
-                            203,601 um
-Repeaters                   4,219 (1,134 port, 3,085 array), 2,639 other cells
-Port stage cells            BUFx2 R 782, BUFx4 R 259, 93 others
-Array stage cells           INVx1 R 1,069, INVx1 L 366, 1,650 others
-Per bit                     9.3, port 4.2 (1 to 8), array 5.0 (2 to 15)
-Spacing (um)                Port 18.8 / 107.2, 325 of 3,184 over. Array 24.5 /
-                            126.5, 562 of 6,214 over
-Longest net                 126.5 um
-Setup SS (ps)               Port 11.3, bus path 13.2. Array 15.9, bus path 65.8
-Hold FF (ps)                Port 21.5. Array 34.5, bus path 101.4
+Station                     ``u_ring.g_write_slot[N].beat``, 1,536 registers in
+                            (2.7, 183.7) to (21.2, 255.8) um
+Length                      484.0 um, port stage 30.0 um, array stage 457.9 um
+Layers                      M4 28%, M6 28%, M5 13%, M7 12%, M3 10%, M2 8% of
+                            232,256 um
+Repeaters                   3,547 (1,324 port, 2,223 array), 1,088 other cells
+Port stage cells            BUFx2 R 890, BUFx4 R 434
+Array stage cells           INVx2 SL 295, INVx1 L 250, 1,678 others
+Per bit                     9.0, port 4.7 (3 to 8), array 4.3 (1 to 11)
+Spacing (um)                Port 9.9 / 38.6, 0 of 2,860 over. Array 36.5 /
+                            133.9, 487 of 4,936 over
+Longest net                 133.9 um
+Setup SS (ps)               Port 80.3. Array 29.3, bus path 46.4
+Hold FF (ps)                Port 8.2. Array 45.5, bus path 77.9
 ==========================  ====================================================
+
+The port stage's worst hold path runs from ``rs_wdata[99]`` to
+``u_ring.g_write_slot[5].beat[99]``. The array stage's worst setup path starts
+at a side input (``u_lookup.stage1[104]``), and its worst hold path comes from
+the fill queue (``u_tracker.u_fill_queue.g_slot[2].lower_half[238]``).
 
 8.2 Ring-stop request
 ---------------------
 
 The 80-bit request enters on the west edge into the request queue
 (``u_ring.u_request``), whose head the lookup issues from. The table gives the
-bus in run route-8.
+bus in run route-20.
 
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
 Bits                        80
-Station                     ``u_ring.u_request``, 288 registers in (103.6,
-                            150.2) to (169.8, 281.5) um
-Length                      623.6 um, port stage 276.3 um, lookup stage 498.1 um
-Layers                      M6 36%, M4 21%, M5 14%, M7 11%, M3 10%, M2 7% of
-                            25,145 um
-Repeaters                   635 (322 port, 313 lookup), 751 other cells
-Port stage cells            BUFx2 R 103, BUFx4 R 58, 161 others
-Lookup stage cells          INVx1 SL 46, INVx1 R 43, 224 others
-Per bit                     12.3, port 3.4 (1 to 8), lookup 8.9 (3 to 12)
-Spacing (um)                Port 23.9 / 115.4, 81 of 1,028 over. Lookup 16.1 /
-                            109.2, 10 of 1,402 over
-Longest net                 115.4 um
-Setup SS (ps)               Port 11.6, bus path 15.0. Lookup 13.7 (e), bus path
-                            29.7 (e)
-Hold FF (ps)                Port 24.4. Lookup 19.2 (e), bus path 22.1
+Station                     ``u_ring.u_request``, 288 registers in (100.9,
+                            133.8) to (154.1, 255.5) um
+Length                      610.6 um, port stage 228.2 um, lookup stage 452.7 um
+Layers                      M6 27%, M4 26%, M5 15%, M3 14%, M2 10%, M7 8% of
+                            23,924 um
+Repeaters                   646 (230 port, 416 lookup), 836 other cells
+Port stage cells            BUFx2 L 43, BUFx2 R 33, 154 others
+Lookup stage cells          INVx1 SL 90, INVx1 R 77, 249 others
+Per bit                     12.3, port 3.1 (2 to 4), lookup 9.2 (3 to 12)
+Spacing (um)                Port 25.7 / 107.2, 51 of 845 over. Lookup 10.5 /
+                            90.1, 24 of 1,932 over
+Longest net                 107.2 um
+Setup SS (ps)               Port 12.0, bus path 80.9. Lookup 12.9, bus path
+                            51.8
+Hold FF (ps)                Port 27.7. Lookup 24.2 (e), bus path 28.1
 ==========================  ====================================================
 
-The worst setup path of the lookup stage and its bus path both end at the set
-index pins of tag macro 11 (``u_lookup.u_tag_11.u_macro``), and its worst hold
-path ends at the read address of the replacement macro
-(``u_lookup.u_repl.u_macro``), so these slacks are estimates.
+The worst setup path of the port stage starts at a side input
+(``u_tracker.reader_active`` to ``u_ring.u_request.head[14]``), and that of the
+lookup stage at the arbiter (``u_lookup.u_arbiter.later_hom[3]`` to
+``u_lookup.stage1[80]``). The worst hold path of the lookup stage ends at the
+set index of tag macro 2 (``u_lookup.u_tag_2.u_macro``), so that slack is an
+estimate.
 
 8.3 Ring-stop responses
 -----------------------
 
 The 32-bit responses are chosen from 26 groups of sources and written into the
 response queue (``u_ring.u_response``) under the ring-stop pins. The table
-gives the bus in run route-8.
+gives the bus in run route-20.
 
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
 Bits                        32
-Length                      307.2 um
-Layers                      M3 22%, M4 19%, M5 17%, M2 16%, M6 13%, M7 12% of
-                            14,783 um
-Repeaters                   396, INVx1 R 149, INVx1 L 51, INVx1 SL 45, 151
+Length                      296.3 um
+Layers                      M4 22%, M3 21%, M5 21%, M6 13%, M2 12%, M7 12% of
+                            14,544 um
+Repeaters                   420, INVx1 R 178, INVx2 SL 47, INVx1 SL 45, 150
                             others
-Per bit                     5.5 (4 to 7)
-Other cells                 348
-Spacing (um)                13.2 / 112.2, 80 of 2,177 over
-Longest net                 112.2 um
-Setup SS (ps)               17.6
-Hold FF (ps)                34.5
+Per bit                     7.0 (6 to 8)
+Other cells                 352
+Spacing (um)                12.6 / 110.1, 78 of 2,193 over
+Longest net                 212.6 um
+Setup SS (ps)               23.1
+Hold FF (ps)                38.8
 ==========================  ====================================================
 
 9. Tracker data buses
@@ -929,26 +944,27 @@ station.
 -------------------------
 
 The line buffers take a line from the link's receive data queue
-(``u_link.u_rx_data``) or from the ring stop's write beats
-(``u_ring.write_beats``). The table gives both buses in run route-8.
+(``u_link.u_rx_data``) or from the ring stop's write slots
+(``u_ring.g_write_slot[N].beat``). The table gives both buses in run route-20.
+The ring line runs 162.1 um in this run, longer than the quarter edge.
 
 ==========================  ==========================  ==========================
 Item                        Link data                   Ring line
 ==========================  ==========================  ==========================
 Bits                        256                         512
-Length (um)                 150.2                       113.9
-Layers                      M5 38%, M3 30%, M4 15%, M2  M3 34%, M4 28%, M5 17%, M2
-                            9%, M7 6%, M6 2%            14%, M6 5%, M7 2%
-Wire (um)                   29,029                      31,240
-Repeaters                   296, INVx2 R 57, INVx2 L    1,117, INVx1 R 1,028,
-                            49, 190 others              INVx1 SL 32, 57 others
-Per bit                     1.2 (1 to 3)                1.2 (0 to 4)
-Other cells                 512                         1,024
-Spacing (um)                20.3 / 99.9, 116 of 5,571   11.3 / 89.4, 1 of 7,878
+Length (um)                 166.8                       162.1
+Layers                      M5 40%, M3 31%, M4 15%, M2  M4 31%, M3 21%, M5 20%, M6
+                            9%, M7 4%, M6 1%            14%, M2 9%, M7 5%
+Wire (um)                   29,871                      84,229
+Repeaters                   309, INVx1 L 75, INVx1 SL   559, INVx1 L 178, INVx2
+                            64, 170 others              SL 81, 300 others
+Per bit                     1.2 (0 to 4)                1.1 (0 to 5)
+Other cells                 513                         1,029
+Spacing (um)                24.1 / 95.3, 19 of 5,645    22.9 / 119.1, 61 of 7,435
                             over                        over
-Longest net (um)            99.9                        93.2
-Setup SS (ps)               122.1, bus path 181.8       122.1, bus path 259.0
-Hold FF (ps)                34.9, bus path 53.8         34.9, bus path 48.5
+Longest net (um)            95.3                        128.5
+Setup SS (ps)               100.1, bus path 285.5       100.1, bus path 188.3
+Hold FF (ps)                43.3, bus path 45.8         43.3, bus path 70.7
 ==========================  ==========================  ==========================
 
 9.2 Out of the line buffers
@@ -956,26 +972,26 @@ Hold FF (ps)                34.9, bus path 53.8         34.9, bus path 48.5
 
 A line leaves the buffers with its check bits for a fill queue slot, or half a
 line at a time for the tracker's data flit register (``u_tracker.drs_flit``).
-Both pass the nine entries' multiplexer. The table gives both buses in run
-route-8.
+Both pass the entries' multiplexer. The table gives both buses in run
+route-20.
 
 ==========================  ==========================  ==========================
 Item                        To the fill queue           To the data flit
 ==========================  ==========================  ==========================
 Bits                        512                         256
-Length (um)                 225.9                       235.0
-Layers                      M3 48%, M2 18%, M5 13%, M4  M3 43%, M2 18%, M4 13%, M5
-                            12%, M6 5%, M7 4%           11%, M7 8%, M6 8%
-Wire (um)                   46,270                      45,101
-Repeaters                   312, INVx1 SL 132, INVx2    126, INVx2 SL 18, BUFx2 L
-                            SL 100, 80 others           15, 93 others
-Per bit                     1.1 (0 to 7)                0.5 (0 to 5)
-Other cells                 3,206                       2,350
-Spacing (um)                3.3 / 100.5, 23 of 16,282   2.4 / 119.8, 56 of 10,146
+Length (um)                 215.3                       215.6
+Layers                      M3 51%, M2 19%, M5 11%, M4  M3 48%, M2 20%, M4 12%, M5
+                            10%, M6 6%, M7 3%           11%, M6 7%, M7 3%
+Wire (um)                   44,514                      41,002
+Repeaters                   551, BUFx2 R 351, BUFx4 R   173, BUFx2 R 81, BUFx2 L
+                            70, 130 others              15, 77 others
+Per bit                     0.9 (0 to 6)                0.7 (0 to 3)
+Other cells                 3,368                       2,345
+Spacing (um)                3.0 / 89.9, 8 of 16,171     2.1 / 103.0, 25 of 10,195
                             over                        over
-Longest net (um)            118.0                       119.8
-Setup SS (ps)               14.9, bus path 228.4        14.9, bus path 159.7
-Hold FF (ps)                25.9                        22.4, bus path 36.2
+Longest net (um)            124.8                       124.8
+Setup SS (ps)               18.8, bus path 193.8        54.7, bus path 205.7
+Hold FF (ps)                21.4, bus path 22.8         25.1, bus path 25.8
 ==========================  ==========================  ==========================
 
 9.3 Fill data and the tracker's data flit
@@ -984,25 +1000,25 @@ Hold FF (ps)                25.9                        22.4, bus path 36.2
 The fill queue sends its line to the write-data register of the array, beside
 the ring-stop write data. The tracker's data flit goes to the link's data
 queue, which also takes the read data of section 3.5. The table gives both
-buses in run route-8.
+buses in run route-20.
 
 ==========================  ==========================  ==========================
 Item                        Fill data                   Tracker data flit
 ==========================  ==========================  ==========================
 Bits                        512                         256
-Length (um)                 440.4                       256.3
-Layers                      M6 36%, M4 23%, M5 14%, M7  M5 31%, M3 21%, M4 18%, M7
-                            13%, M3 8%, M2 5%           16%, M2 9%, M6 5%
-Wire (um)                   170,174                     36,144
-Repeaters                   1,580, BUFx6f SL 141,       462, INVx1 R 187, INVx2 R
-                            INVx3 SL 139, 1,300 others  73, 202 others
-Per bit                     3.1 (1 to 13)               1.6 (0 to 7)
-Other cells                 1,103                       2,307
-Spacing (um)                26.8 / 126.5, 560 of 5,206  18.1 / 122.8, 15 of 4,414
+Length (um)                 402.6                       276.2
+Layers                      M6 31%, M4 22%, M7 15%, M5  M5 31%, M3 21%, M7 20%, M4
+                            13%, M3 11%, M2 8%          15%, M2 7%, M6 7%
+Wire (um)                   165,948                     37,642
+Repeaters                   2,164, INVx1 L 258, INVx2   620, INVx1 R 187, INVx1 L
+                            SL 257, 1,649 others        153, 280 others
+Per bit                     4.2 (0 to 10)               1.6 (0 to 6)
+Other cells                 1,061                       1,902
+Spacing (um)                23.2 / 170.3, 431 of 5,785  22.0 / 113.0, 50 of 4,267
                             over                        over
-Longest net (um)            126.5                       122.8
-Setup SS (ps)               15.9, bus path 163.4        18.7, bus path 113.5
-Hold FF (ps)                34.5                        22.9, bus path 41.8
+Longest net (um)            170.3                       132.1
+Setup SS (ps)               29.3, bus path 144.9        31.5, bus path 113.5
+Hold FF (ps)                45.5                        29.8, bus path 43.5
 ==========================  ==========================  ==========================
 
 9.4 Victim data
@@ -1010,51 +1026,53 @@ Hold FF (ps)                34.5                        22.9, bus path 41.8
 
 A modified victim's line is read through the data-out path into the tracker's
 victim register (``u_tracker.victim_data``). The table gives the bus in run
-route-8.
+route-20.
 
 ==========================  ====================================================
 Item                        Value
 ==========================  ====================================================
 Bits                        256
-Length                      433.0 um
-Layers                      M6 41%, M7 19%, M4 19%, M5 9%, M2 6%, M3 6% of
-                            122,054 um
-Repeaters                   1,139, BUFx3 SL 196, BUFx6f SL 120, INVx4 SL 113,
-                            710 others
-Per bit                     4.3 (1 to 10)
-Other cells                 632
-Spacing (um)                42.9 / 147.2, 499 of 2,421 over
-Longest net                 147.2 um
-Setup SS (ps)               70.9, bus path 88.5
-Hold FF (ps)                107.8
+Length                      411.1 um
+Layers                      M6 42%, M7 20%, M4 18%, M5 8%, M2 7%, M3 5% of
+                            125,933 um
+Repeaters                   1,330, INVx1 R 194, BUFx3 SL 187, BUFx6f SL 168,
+                            781 others
+Per bit                     5.1 (1 to 11)
+Other cells                 853
+Spacing (um)                36.8 / 133.4, 327 of 2,811 over
+Longest net                 134.6 um
+Setup SS (ps)               147.8, bus path 150.7
+Hold FF (ps)                79.6, bus path 90.5
 ==========================  ====================================================
 
 9.5 Allocated line address and line check bits
 ----------------------------------------------
 
 The lookup writes the allocated line address into a tracker entry
-(``u_tracker.g_entry[*].u_entry.line``), and the 20 check bits of the ring
-line at the head (``u_lookup.line_check``) go to the lookup's stage 3 register
-and to the check bits of the line buffers. The table gives both buses in run
-route-8.
+(``u_tracker.g_entry[*].u_entry.line``). The release 1.1 lookup forms the 20
+check bits of the ring line at the head from its eight quarter-sum registers
+(``u_lookup.quarter_sum``), so the check bit bus starts at those registers. It
+ends at the lookup's stage 3 register and at the check bits of the line
+buffers (such as ``u_tracker.g_entry[0].u_entry.lower_check``), among other
+registers of the lookup. The table gives both buses in run route-20.
 
 ==========================  ==========================  ==========================
 Item                        Line address                Line check bits
 ==========================  ==========================  ==========================
 Bits                        40                          20
-Length (um)                 180.3                       253.9
-Layers                      M3 39%, M2 22%, M5 17%, M4  M4 31%, M2 21%, M5 20%, M3
-                            14%, M6 6%, M7 2%           16%, M6 11%, M7 1%
-Wire (um)                   27,288                      6,693
-Repeaters                   745, INVx1 L 229, INVx1 R   96, INVx1 R 21, INVx1 SL
-                            203, 313 others             9, 66 others
-Per bit                     5.6 (3 to 8)                1.7 (0 to 7)
-Other cells                 747                         43
-Spacing (um)                16.8 / 102.3, 13 of 4,570   17.4 / 114.6, 14 of 339
+Length (um)                 234.7                       363.6
+Layers                      M3 32%, M5 30%, M2 15%, M6  M6 25%, M5 22%, M4 18%, M7
+                            10%, M4 8%, M7 5%           18%, M3 9%, M2 7%
+Wire (um)                   31,582                      8,940
+Repeaters                   848, INVx1 R 316, INVx1 L   105, INVx1 L 14, INVx1 R
+                            154, 378 others             12, 79 others
+Per bit                     6.7 (4 to 9)                2.4 (0 to 8)
+Other cells                 711                         93
+Spacing (um)                18.7 / 107.9, 43 of 4,393   19.5 / 115.5, 17 of 445
                             over                        over
-Longest net (um)            102.3                       114.6
-Setup SS (ps)               103.3                       63.9, bus path 121.3
-Hold FF (ps)                45.8                        55.1
+Longest net (um)            107.9                       115.5
+Setup SS (ps)               109.0                       52.1, bus path 65.4
+Hold FF (ps)                43.7                        70.8, bus path 82.9
 ==========================  ==========================  ==========================
 
 10. Other long paths
@@ -1064,76 +1082,90 @@ The report also checks that the named buses leave no long path out. It follows
 every other wire from a cell output through its repeaters to the next cells,
 and walks every other register and macro data pin back to the registers that
 start its stage. The table gives the wires longer than the quarter edge that
-remain in run route-8, grouped by their source. Apart from the outputs of
-logic cells, no group has more than 17 wires.
+remain in run route-20, grouped by their source. Apart from the outputs of
+logic cells, no group has more than 37 wires.
 
 ====================================  =====  ============
 Source                                Wires  Longest (um)
 ====================================  =====  ============
-Logic cells                           65     256.3
-Tracker reader picks                  17     159.2
-Data way read selects, 17 of 24       17     211.5
-``u_lookup.stage2``                   15     196.5
-``u_lookup.issue_locked``             9      184.0
-``u_ring.u_request.head``             8      156.6
-``u_lookup.inject_syndrome``          7      176.1
-Request queue storage                 5      155.9
-Unit resets (``u_reset.unit_rst_n``)  2      222.1
-Scan enable (``scan_en``)             1      573.3
-Other single registers                6      246.2
+Logic cells                           116    261.0
+``u_lookup.stage2``                   37     248.9
+``u_lookup.stage3``                   19     140.6
+Tracker picks (upper and lower)       18     184.8
+Data way read selects, 9 of 24        9      132.9
+``u_tracker.victim_data``             7      201.8
+``u_lookup.inject_syndrome``          7      157.7
+``u_lookup.issue_locked``             6      130.7
+Unit resets (``u_reset.unit_rst_n``)  2      275.4
+Scan enable (``scan_en``)             1      538.6
+Other registers                       19     216.3
 ====================================  =====  ============
 
 The stages longer than the quarter edge that remain end at control and state
-registers or at fields of 64 bits or fewer. The table gives the largest groups
-with the farthest start of each. Every pin was measured, because no logic cone
-exceeds the report's limit of 3,000 nets.
+registers and at fields of the lookup and the tracker. The table gives the
+groups of 32 pins or more with the farthest start of each. The report lists
+no pin under its heading of logic cones over 3,000 nets, so every pin was
+measured.
 
-============================================  ====  ============  ======================================
-End                                           Pins  Longest (um)  Farthest start
-============================================  ====  ============  ======================================
-``u_lookup.place_line``                       80    384.8         ``u_lookup.hit_way``
-``u_tracker.g_entry.u_entry.late_tid``        72    153.0         ``u_lookup.stage1``
-``u_tracker.g_entry.u_entry.ring_id``         72    198.8         ``u_lookup.allocate``
-``u_tracker.u_fill_queue.head_tag_word``      52    267.0         ``u_lookup.u_arbiter.later_responses``
-``u_lookup.stage1``                           44    267.2         ``u_lookup.u_arbiter.later_responses``
-``u_ring.u_config.error_count``               37    345.5         ``u_lookup.correctable``
-``u_tracker.u_fill_queue.head_line``          37    211.8         ``u_lookup.u_arbiter.later_responses``
-``u_tracker.writer_line``                     36    207.5         ``u_lookup.u_arbiter.later_drs``
-``u_tracker.g_entry.u_entry.answered_state``  27    298.9         ``u_lookup.erroneous``
-``u_lookup.rewrite_word``                     21    243.8         ``u_lookup.word``
-``u_tracker.g_entry.u_entry.late_nid``        18    147.9         ``u_lookup.stage1``
-``u_lookup.place_id``                         16    443.0         ``u_lookup.hit_way``
-``u_lookup.inject_data_way``                  12    157.7         ``u_ring.u_config.inject_data_enable``
-``u_lookup.inject_way``                       12    178.8         ``u_ring.u_config.inject_tag_enable``
-163 other groups, under 12 pins each          449   775.9
-============================================  ====  ============  ======================================
+==================================================  ====  ============  ==================================================
+End                                                 Pins  Longest (um)  Farthest start
+==================================================  ====  ============  ==================================================
+``u_lookup.hold_header``                            162   409.9         ``u_lookup.erroneous``
+``u_lookup.place_line``                             80    413.4         ``u_lookup.erroneous``
+``u_data_out.inject_mask``                          65    175.1         ``u_ring.u_config.inject_bit``
+``u_ring.u_config.error_count``                     64    340.7         ``u_lookup.correctable``
+``u_tracker.g_entry.u_entry.g_miss.late_tid``       64    217.5         ``u_lookup.stage1``
+``u_tracker.g_entry.u_entry.ring_id``               64    213.2         ``u_lookup.allocate_miss_entry``
+``u_tracker.u_fill_queue.head_tag_word``            52    333.1         ``u_lookup.hit_way``
+``u_lookup.stage1``                                 48    298.3         ``u_lookup.hit_way``
+``u_lookup.inject_word``                            42    210.2         ``u_ring.u_config.inject_bit``
+``u_tracker.u_fill_queue.head_line``                40    376.7         ``u_lookup.hit_way``
+``u_tracker.writer_line``                           40    285.1         ``u_lookup.u_arbiter.later_drs``
+``u_lookup.u_repl.u_macro``                         36    485.1         ``scan_en``
+``u_tracker.g_entry.u_entry.way``                   32    136.9         ``u_lookup.allocate_writeback_entry``
+``u_tracker.update_line``                           32    163.6         ``u_tracker.g_entry.u_entry.g_miss.update_seen``
+187 other groups, under 32 pins each                677   775.9
+==================================================  ====  ============  ==================================================
+
+The longest of the other groups, 775.9 um, ends at tag macro 11
+(``u_lookup.u_tag_11.u_macro``) and starts at the scan enable, which is held
+low in the functional mode.
 
 11. Open items
 ==============
 
-In run route-8 every stage of every bus meets setup at SS and hold at FF. The
+In run route-20 every stage of every bus meets setup at SS and hold at FF. The
 table lists what the report does not check and what stays open on the buses.
 
 ==================================  ============================================
 Item                                State
 ==================================  ============================================
 Other corners and the shift mode    Setup is reported at SS and hold at FF, in
-                                    the functional mode only
+                                    the functional mode only. The shift mode's
+                                    hold is measured only for the whole layout
+                                    by the flow (+3.0 ps)
 Port stages                         Their slacks count from the register that
                                     each session chooses for the port budgets,
-                                    and sign-off can choose another
+                                    and sign-off and the flow can choose another
+                                    (the link receive port reads 4.6 ps here
+                                    and 3.8 ps in the flow's final report)
 Slacks at the macros                Estimates, because the SRAM timing views are
                                     typical only
-Repeater spacing                    1,518 segments of the ring buses are longer
-                                    than the planned 81.62 um, the longest 199.2
+Repeater spacing                    1,126 segments of the ring buses are longer
+                                    than the planned 81.62 um, the longest 136.8
                                     um
 Spacing along the route             Measured pin to pin, so a detour of the
                                     routed wire between two repeaters is not
                                     counted
+Checkout of the report              Run in a checkout with uncommitted changes
+                                    (``99a9a1d-dirty``), not in a clean one
+Sign-off of the layout              signoff-5a ran on the build of route-20, not
+                                    a clean clone, and had written no report or
+                                    overall verdict when this was written
 ==================================  ============================================
 
-``make bus-report`` passes on this run: every bus is matched, every section
-is computed, and every stage of a bus longer than the quarter edge has
-0.0 ps or more for setup at SS and for hold at FF. Its bad inputs fail as
-they must, no_such_bus on the bus nets rule alone and hold_uncertainty, timed
-at FF, on the hold rule alone.
+``make bus-report`` passes on this run. Its last line reads ``PASS  bus plan:
+every bus matched, every section computed, every kept stage at 0.0 ps or more
+in setup at ss and 0.0 ps or more in hold at ff``. Its bad inputs fail as they
+must, no_such_bus on the bus nets rule alone and hold_uncertainty, timed at
+FF, on the hold rule alone.
