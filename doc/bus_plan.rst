@@ -178,7 +178,7 @@ Tag write word              64      454.5   M6 27%, M5 23%  4,451      8.6   13.
 Tag set index               8       464.6   M3 25%, M6 21%  731        12.5  9.3 / 98.4    None      13.8 (e)    24.2 (e)
 Hit words to stage 3        64      274.3   M4 29%, M2 23%  425        6.3   16.0 / 124.9  None      36.2        27.6
 Victim choice               36      201.3   M6 45%, M4 22%  172        8.3   18.7 / 151.8  None      19.6 (e)    52.4
-Link receive flit           256     267.1   M5 42%, M3 23%  1,688      6.4   20.7 / 133.4  256       4.6         8.1
+Link receive flit           256     267.1   M5 42%, M3 23%  1,688      6.4   20.7 / 119.5  256       4.6         8.1
 Home and snoop messages     81, 82  270.9   M3 29%, M2 20%  1,542      9.5   9.8 / 142.5   None      38.3        23.0
 Ring-stop write data        256     484.0   M4 28%, M6 28%  3,547      9.0   26.8 / 133.9  1,536     29.3        8.2
 Ring-stop request           80      610.6   M6 27%, M4 26%  646        12.3  15.1 / 107.2  288       12.0        24.2 (e)
