@@ -372,23 +372,20 @@ SS, 18.9 mV at 0.63 V, at every cell. The block is the project's only
 level, so that limit is the block's whole limit. The sign-off command
 measures the drop from the block's own M9 pins, each pin shape an ideal
 source, so the drop of the top level's grid down to those pins adds to the
-block's figure. The table gives the figures of the release 1.0 sign-off
-run, signoff-4, on the layout of run route-8. On the release 1.1 layout,
-route-20, the ir and power groups of run signoff-5a passed, but that
-partial sign-off had not yet written its figures, so no release 1.1 drop or
-power is given. The margin left for the top level's grid is therefore
-known for release 1.0 only.
+block's figure. The table gives the figures of the partial sign-off run
+signoff-5a on the release 1.1 layout, route-20. Release 1.0's route-8 read
+2.15% and 2.47% at 265.2 mW (run signoff-4).
 
 ===========================  ==========================================
-Figure                       Value (run signoff-4)
+Figure                       Value (run signoff-5a)
 ===========================  ==========================================
-Worst static drop, ``VDD``   13.6 mV, 2.15%
-Worst static drop, ``VSS``   15.5 mV, 2.47%
-Left of the 3% for the top   5.3 mV (0.85%) on ``VDD``, 3.4 mV (0.53%)
+Worst static drop, ``VDD``   13.5 mV, 2.15%
+Worst static drop, ``VSS``   15.5 mV, 2.46%
+Left of the 3% for the top   5.4 mV (0.85%) on ``VDD``, 3.4 mV (0.54%)
 level's grid                 on ``VSS``
-Total power                  265.2 mW, of which the macros 219.9 mW
+Total power                  265 mW
 Activity                     The testbench's sustained workload run on
-                             the final netlist, 18,466 ns at 769 ps
+                             the final netlist, 24,021 cycles at 769 ps
 ===========================  ==========================================
 
 The macro power includes the specification's allowance for an active
@@ -492,10 +489,10 @@ Hold buffers                                        Not counted on route-20, 7,3
                                                     release 1.0 layout (route-8)
 Scan chains                                         32 chains of 723 to 724 flip-flops
                                                     (route-20)
-Static IR drop per rail                             Release 1.0 only: 2.15% ``VDD``, 2.47%
-                                                    ``VSS`` (signoff-4 on route-8)
-Total power                                         Release 1.0 only: 265.2 mW at the
-                                                    workload's activity (signoff-4 on route-8)
+Static IR drop per rail                             2.15% ``VDD``, 2.46% ``VSS`` (signoff-5a
+                                                    on route-20)
+Total power                                         265 mW at the workload's activity
+                                                    (signoff-5a on route-20)
 Sign-off verdict                                    No full sign-off of release 1.1. In
                                                     signoff-5a the placement, grid, macros,
                                                     routing, drc, lvs, electrical,

@@ -1359,8 +1359,11 @@ VDD and 1.12% on VSS, at clock buffers in the west band (run ir-2). Without
 the pairs the 16-entry placed grid had given 2.86% and 3.03% (run ir-1).
 That analysis understates the routed block's drop.
 
-The sign-off figures below are those of the release 1.0 layout. On the
-routed layout of run route-8, with the workload's activity and every M9 pin
+On the release 1.1 layout of run route-20 the sign-off command reads
+2.15% (13.5 mV) on VDD and 2.46% (15.5 mV) on VSS at a total power of
+265 mW (run signoff-5a), where the replacement macro stands in its
+release 1.0 place again. The analysis below was made on the release 1.0
+layout. On the routed layout of run route-8, with the workload's activity and every M9 pin
 shape of a rail taken as an ideal source, the sign-off command reads
 2.15% (13.6 mV) on VDD and 2.47% (15.5 mV) on VSS (run signoff-4). The total
 power is 265.2 mW, of which the macros draw 219.9 mW, each data macro
@@ -1635,11 +1638,10 @@ Global route overflow       0                     None against the real capacity
                                                   over the adjusted capacity on 4,955 gcell
                                                   edges, all with free tracks (run route-20)
 Router DRC markers          0                     0 (run route-20)
-Static IR drop per rail     3%                    Release 1.0 only: 2.15% VDD, 2.47% VSS in
-                                                  sign-off on the routed layout of route-8 with
-                                                  the workload's activity (run signoff-4). The
-                                                  IR drop group passed on route-20 (run
-                                                  signoff-5a), whose figures are not reported
+Static IR drop per rail     3%                    2.15% VDD, 2.46% VSS in sign-off on the
+                                                  routed layout of route-20 with the workload's
+                                                  activity (run signoff-5a); 2.15% and 2.47% on
+                                                  release 1.0's route-8 (run signoff-4)
 Scan chain length                                 723 to 724 flip-flops in 32 chains, 23,156 in
                                                   all (run route-20)
 ==========================  ============  ======  ==================================================
