@@ -93,3 +93,4 @@ route-19,final,-27.8,-784.4,1.0,0,0,94137,,76877,13ad9e2,"release 1.1 RTL with e
 route-20,final,3.8,0.0,3.0,0,0,94435,115839,76877,370db9c,"route-19 with the ECO's macro clock step: 12 delay buffers ahead of macro clock pins; +3.8 ps setup at SS, +3.0 ps hold at FF in both modes, 0 router markers, SLVT 24.4%; final DEF MD5 316b5951"
 route-21,final,-0.6,-1.0,2.0,0,0,94323,,76877,ad6d621,"trial: route-20 with macro clock buffers that fail their test taken out (4 kept): -0.6 ps after the ECO; dropped"
 route-22,final,3.8,0.0,3.0,0,0,94435,115839,76877,c950c90,"route-20 rebuilt from the ECO script as committed, which keeps a buffer that fails its test: ECO and final DEFs equal to route-20's (MD5 b81855fe and 316b5951); the release 1.1 layout"
+signoff-5a,signoff,,,,,,,,,99a9a1d,"partial sign-off of route-20 in the working tree (--only, no --record, no constraint audit): 23 groups passed and antenna N/A, among them slack, corners, electrical, rtl, ir (2.15% VDD, 2.46% VSS at 265 mW), drc (336 of 1,680 windows), lvs, mutants and coverage; clocks, levels and goals had not ended when it was stopped"
