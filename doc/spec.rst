@@ -1243,7 +1243,7 @@ Each half of the data-out register ORs the heads of its own two columns and
 sits between them, so no 512-bit bus runs along the north band of the
 way-tile field. The heads still reach the data-out register and the
 syndrome registers over 175.7 um, with +12.6 ps of setup at SS and +3.0 ps
-of hold at FF (run route-20, bus plan section 3.3). A half's
+of hold at FF (run route-20; Adamite-CA bus plan, section 3.3). A half's
 write bus carries its 256 data bits, the 8-bit set index, 12 way selects,
 the write enable and the access strobe. The port registers are boxed under
 their pins because the through buses' ports missed by 88 ps and 243 ps in
