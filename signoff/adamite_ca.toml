@@ -94,7 +94,8 @@ plusargs  = ["+case=v13_two_sets", "+case=b12_rspiwb_behind_hit", "+case=fill_be
              "+case=ring_second_request", "+case=victims_without_hom_credit",
              "+case=replay_beside_retry", "+case=config_response_full", "+case=snoop_hold_slots",
              "+case=cmp_fwd_late_snoops", "+case=snoop_after_held_snoops", "+case=scan_shift",
-             "+case=fill_room_write", "+case=upper_half_error", "+case=retry_beside_snoop"]
+             "+case=fill_room_write", "+case=upper_half_error", "+case=retry_beside_snoop",
+             "+case=second_cmp_fwd_code"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

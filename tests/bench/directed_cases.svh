@@ -12,7 +12,7 @@
                           "victims_without_hom_credit", "replay_beside_retry",
                           "config_response_full", "snoop_hold_slots", "cmp_fwd_late_snoops",
                           "snoop_after_held_snoops", "scan_shift", "fill_room_write",
-                          "upper_half_error", "retry_beside_snoop"};
+                          "upper_half_error", "retry_beside_snoop", "second_cmp_fwd_code"};
 
   function automatic bit case_listed(string name);
     foreach (case_list[index]) begin
@@ -45,6 +45,7 @@
       "fill_room_write":       case_fill_room_write();
       "upper_half_error":      case_upper_half_error();
       "retry_beside_snoop":    case_retry_beside_snoop();
+      "second_cmp_fwd_code":   case_second_cmp_fwd_code();
       default:                 ca_error($sformatf("no case named %s", name));
     endcase
     $display("NOTE case %s took %0d cycles", name, cycle - first_cycle);
@@ -389,3 +390,4 @@
   `include "directed_pipeline_cases.svh"
   `include "directed_scan_cases.svh"
   `include "directed_data_cases.svh"
+  `include "directed_link_cases.svh"

@@ -124,6 +124,7 @@ module tb_directed;
   int           high_run;
   bit           quiet;
   bit           finished;
+  bit           link_direct;
 
   // Values for the next edge, applied at the falling edge
   logic         next_rx_valid;
@@ -182,12 +183,21 @@ module tb_directed;
     end
 
     if (rst_n === 1'b1) begin
-      system.link.sample(lnk_tx_valid === 1'b1, int'(lnk_tx_class), lnk_tx_flit,
-                         lnk_rx_credit & {4{~quiet}});
+      if (link_direct) begin
+        direct_sample(lnk_tx_valid === 1'b1, int'(lnk_tx_class), lnk_tx_flit,
+                      lnk_rx_credit & {4{~quiet}});
+      end else begin
+        system.link.sample(lnk_tx_valid === 1'b1, int'(lnk_tx_class), lnk_tx_flit,
+                           lnk_rx_credit & {4{~quiet}});
+      end
       system.ring.sample(rs_req_ready === 1'b1, rs_wdata_ready === 1'b1,
                          rs_rdata_valid === 1'b1, rs_rdata, rs_rsp_valid === 1'b1, rs_rsp);
       system.step();
-      system.link.drive(next_rx_valid, next_rx_class, next_rx_flit, next_tx_credit);
+      if (link_direct) begin
+        direct_drive(next_rx_valid, next_rx_class, next_rx_flit, next_tx_credit);
+      end else begin
+        system.link.drive(next_rx_valid, next_rx_class, next_rx_flit, next_tx_credit);
+      end
       system.ring.drive(next_req_valid, next_req, next_wdata_valid, next_wdata, next_rdata_ready,
                         next_rsp_ready);
     end else begin
@@ -282,6 +292,7 @@ module tb_directed;
     int value;
     int waited;
     @(negedge clk);
+    link_direct = 0;
     rst_n = 1'b0;
     system.slice_reset();
     system.set_node(0);
@@ -422,6 +433,7 @@ module tb_directed;
     high_run         = 0;
     quiet            = 1;
     finished         = 0;
+    link_direct      = 0;
     sent_beats       = 0;
     rst_n            = 1'b0;
     scan_en          = 1'b0;
