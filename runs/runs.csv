@@ -94,3 +94,4 @@ route-20,final,3.8,0.0,3.0,0,0,94435,115839,76877,370db9c,"route-19 with the ECO
 route-21,final,-0.6,-1.0,2.0,0,0,94323,,76877,ad6d621,"trial: route-20 with macro clock buffers that fail their test taken out (4 kept): -0.6 ps after the ECO; dropped"
 route-22,final,3.8,0.0,3.0,0,0,94435,115839,76877,c950c90,"route-20 rebuilt from the ECO script as committed, which keeps a buffer that fails its test: ECO and final DEFs equal to route-20's (MD5 b81855fe and 316b5951); the release 1.1 layout"
 signoff-5a,signoff,,,,,,,,,99a9a1d,"partial sign-off of route-20 in the working tree (--only, no --record, no constraint audit): 23 groups passed and antenna N/A, among them slack, corners, electrical, rtl, ir (2.15% VDD, 2.46% VSS at 265 mW), drc (336 of 1,680 windows), lvs, mutants and coverage; clocks, levels and goals had not ended when it was stopped"
+mutants-5,bench,,,,,,,,,38028c9,"signoff --only mutants -j 2 with the second_cmp_fwd_code directed case, which drives the link port itself: 30 of 30 all (100%), 18 of 20 control (90.0%), pass; was 29 of 30 with survivor 29 in signoff-5a; 29 caught in entry 3 (second Cmp_FwdCode answered RspS in place of RspI), and the case passes with no mutant on; 3 equivalent, 1 set aside; control 104 and 107 as before"
