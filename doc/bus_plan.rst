@@ -29,11 +29,10 @@ report's ring write and ring line buses start at the write slot registers
 (``u_ring.g_write_slot[N].beat``), as the bus report of commit 61174a3
 defines them. The final stage of route-20 read +3.8 ps of setup at SS, +3.0
 ps of hold at FF in the functional and shift modes, no router DRC marker and
-94,435 um2 of design area. The partial sign-off run signoff-5a ran the layout
-groups on the same build, not on a clean clone. When this document was
-written its slack (36 of 36 items), corners (11 of 11), routing (5 of 5) and
-drc (3 of 3) groups had passed, and the run had not yet written its report
-or an overall verdict. Release 1.0's bus plan on run route-8 is in the tree
+94,435 um2 of design area. The sign-off run signoff-5, a clean clone of
+e5ce830 that rebuilt the same final DEF, passed every group (``SIGNOFF
+PASS``), and the bus report that followed it in the clone passed on the
+same layout. Release 1.0's bus plan on run route-8 is in the tree
 at commit df5702f, the release commit, and in its last form, with hold at FF,
 at commit 46f10c0.
 
@@ -1158,10 +1157,11 @@ Spacing along the route             Measured pin to pin, so a detour of the
                                     routed wire between two repeaters is not
                                     counted
 Checkout of the report              Run in a checkout with uncommitted changes
-                                    (``99a9a1d-dirty``), not in a clean one
-Sign-off of the layout              signoff-5a ran on the build of route-20, not
-                                    a clean clone, and had written no report or
-                                    overall verdict when this was written
+                                    (``99a9a1d-dirty``). The report also passed
+                                    in the clean clone of signoff-5, whose only
+                                    change is the sign-off table that the run
+                                    records (``e5ce830-dirty``)
+Sign-off of the layout              signoff-5 passed on a clean clone
 ==================================  ============================================
 
 ``make bus-report`` passes on this run. Its last line reads ``PASS  bus plan:

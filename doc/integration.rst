@@ -372,18 +372,18 @@ SS, 18.9 mV at 0.63 V, at every cell. The block is the project's only
 level, so that limit is the block's whole limit. The sign-off command
 measures the drop from the block's own M9 pins, each pin shape an ideal
 source, so the drop of the top level's grid down to those pins adds to the
-block's figure. The table gives the figures of the partial sign-off run
-signoff-5a on the release 1.1 layout, route-20. Release 1.0's route-8 read
+block's figure. The table gives the figures of the sign-off run
+signoff-5 on the release 1.1 layout, route-20. Release 1.0's route-8 read
 2.15% and 2.47% at 265.2 mW (run signoff-4).
 
 ===========================  ==========================================
-Figure                       Value (run signoff-5a)
+Figure                       Value (run signoff-5)
 ===========================  ==========================================
 Worst static drop, ``VDD``   13.5 mV, 2.15%
 Worst static drop, ``VSS``   15.5 mV, 2.46%
 Left of the 3% for the top   5.4 mV (0.85%) on ``VDD``, 3.4 mV (0.54%)
 level's grid                 on ``VSS``
-Total power                  265 mW
+Total power                  264.9 mW
 Activity                     The testbench's sustained workload run on
                              the final netlist, 24,021 cycles at 769 ps
 ===========================  ==========================================
@@ -466,11 +466,10 @@ The figures below come from the final layout run of release 1.1, route-20
 (RTL d0a34e9), whose ECO and final stage extract the routed wires as
 sign-off does, and from the clock report of its routed database. The
 hand-off views are built from this run. Every timing figure rests on the
-typical-only SRAM views and is an estimate. The sign-off run on this layout,
-signoff-5a, is a partial run of the layout groups, without the constraint
-audit groups (sdc, constrained and exceptions), and it had not written its
-figures, so the table gives its verdicts only. Where route-20's reports
-give no figure, the figure of the release 1.0 layout is given with its run.
+typical-only SRAM views and is an estimate. The sign-off run signoff-5
+rebuilt this layout from a clean clone and passed every group, and its
+figures stand beside the flow's. Where neither gives a figure, the figure
+of the release 1.0 layout is given with its run.
 
 ==================================================  ==========================================
 Figure                                              Value
@@ -480,26 +479,24 @@ Port registers from the mean, worst, SS and FF      Link 14.9 and 15.8 ps, ring 
                                                     12.0 ps, stations 14.4 and 23.1 ps, scan
                                                     15.0 and 15.2 ps, all within 30 ps
                                                     (route-20)
-Setup slack, SS, ``func``                           +3.8 ps in the flow (route-20)
-Hold slack, FF, ``func``                            +3.0 ps in the flow (route-20)
-Hold slack, FF, ``shift``                           +3.0 ps in the flow (route-20)
+Setup slack, SS, ``func``                           +4.7 ps in sign-off (signoff-5), +3.8 ps
+                                                    in the flow (route-20)
+Hold slack, FF, ``func``                            +3.0 ps in sign-off (signoff-5) and in
+                                                    the flow (route-20)
+Hold slack, FF, ``shift``                           +3.0 ps in sign-off (signoff-5) and in
+                                                    the flow (route-20)
 Router DRC markers                                  0 (route-20)
 Cells                                               115,839 without taps and fill (route-20)
 Hold buffers                                        Not counted on route-20, 7,395 in the
                                                     release 1.0 layout (route-8)
 Scan chains                                         32 chains of 723 to 724 flip-flops
                                                     (route-20)
-Static IR drop per rail                             2.15% ``VDD``, 2.46% ``VSS`` (signoff-5a
-                                                    on route-20)
-Total power                                         265 mW at the workload's activity
-                                                    (signoff-5a on route-20)
-Sign-off verdict                                    No full sign-off of release 1.1. In
-                                                    signoff-5a the placement, grid, macros,
-                                                    routing, drc, lvs, electrical,
-                                                    parasitics, slack, corners, power and ir
-                                                    groups passed. The clocks, levels and
-                                                    goals groups had not finished, and the
-                                                    run had written no figures
+Static IR drop per rail                             2.15% ``VDD``, 2.46% ``VSS`` (signoff-5)
+Total power                                         264.9 mW at the workload's activity
+                                                    (signoff-5)
+Sign-off verdict                                    ``SIGNOFF PASS``, 27 groups, on a clean
+                                                    clone of e5ce830 (signoff-5). The
+                                                    release bars have not passed
 ==================================================  ==========================================
 
 10. Known limitations

@@ -1363,7 +1363,7 @@ That analysis understates the routed block's drop.
 
 On the release 1.1 layout of run route-20 the sign-off command reads
 2.15% (13.5 mV) on VDD and 2.46% (15.5 mV) on VSS at a total power of
-265 mW (run signoff-5a), where the replacement macro stands in its
+264.9 mW, of which the macros draw 219.8 mW (run signoff-5), where the replacement macro stands in its
 release 1.0 place again. The analysis below was made on the release 1.0
 layout. On the routed layout of run route-8, with the workload's activity and every M9 pin
 shape of a rail taken as an ideal source, the sign-off command reads
@@ -1381,9 +1381,7 @@ is why VSS reads 0.3% more. No strap, via or pin is missing there, so the
 grid is not changed.
 
 On the release 1.1 layout, route-20, the grid, power and IR drop groups of
-run signoff-5a passed. That run is a partial sign-off of the layout groups
-and had not yet written its figures, so no release 1.1 figure of drop or
-power is given.
+run signoff-5 passed, with the figures given above.
 
 9.4 Routing and timing ECO
 --------------------------
@@ -1642,21 +1640,17 @@ Global route overflow       0                     None against the real capacity
 Router DRC markers          0                     0 (run route-20)
 Static IR drop per rail     3%                    2.15% VDD, 2.46% VSS in sign-off on the
                                                   routed layout of route-20 with the workload's
-                                                  activity (run signoff-5a); 2.15% and 2.47% on
+                                                  activity (run signoff-5); 2.15% and 2.47% on
                                                   release 1.0's route-8 (run signoff-4)
 Scan chain length                                 723 to 724 flip-flops in 32 chains, 23,156 in
                                                   all (run route-20)
 ==========================  ============  ======  ==================================================
 
 The run cts-1b was made on the way-tile field, before the half-line field
-of section 8.2. Run signoff-5a is a partial sign-off of the layout groups on
-route-20, without the constraint audit groups (sdc, constrained and
-exceptions). Its placement, grid, macros, routing, drc, lvs, electrical,
-parasitics, slack, corners, power and ir groups passed, while its clocks,
-levels and goals groups had not finished. It had not yet written its
-figures, so the sign-off command's own slack and IR drop of route-20 are
-not given. The release 1.0 layout route-8 passed every check
-in the release sign-off run signoff-4.
+of section 8.2. The sign-off run signoff-5 built route-20's layout again
+from a clean clone and passed every group, with +4.7 ps of setup at SS and
++3.0 ps of hold at FF in both modes. The release 1.0 layout route-8 passed
+every check in the release sign-off run signoff-4.
 Placement repeats exactly for the same inputs, but any change of an input
 draws another placement, which moved the routed slack before the ECO from
 -54.0 ps (run route-5) to -188.7 ps (run route-6) on the same netlist.
