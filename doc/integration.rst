@@ -495,8 +495,9 @@ Static IR drop per rail                             2.15% ``VDD``, 2.46% ``VSS``
 Total power                                         264.9 mW at the workload's activity
                                                     (signoff-5)
 Sign-off verdict                                    ``SIGNOFF PASS``, 27 groups, on a clean
-                                                    clone of e5ce830 (signoff-5). The
-                                                    release bars have not passed
+                                                    clone of e5ce830 (signoff-5), and with
+                                                    the release bars on a clean clone of
+                                                    4cde6de (release-3)
 ==================================================  ==========================================
 
 10. Known limitations

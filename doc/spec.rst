@@ -1649,7 +1649,8 @@ Scan chain length                                 723 to 724 flip-flops in 32 ch
 The run cts-1b was made on the way-tile field, before the half-line field
 of section 8.2. The sign-off run signoff-5 built route-20's layout again
 from a clean clone and passed every group, with +4.7 ps of setup at SS and
-+3.0 ps of hold at FF in both modes. The release 1.0 layout route-8 passed
++3.0 ps of hold at FF in both modes, and run release-3 passed the release
+bars on another clean clone. The release 1.0 layout route-8 passed
 every check in the release sign-off run signoff-4.
 Placement repeats exactly for the same inputs, but any change of an input
 draws another placement, which moved the routed slack before the ECO from

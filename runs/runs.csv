@@ -96,3 +96,4 @@ route-22,final,3.8,0.0,3.0,0,0,94435,115839,76877,c950c90,"route-20 rebuilt from
 signoff-5a,signoff,,,,,,,,,99a9a1d,"partial sign-off of route-20 in the working tree (--only, no --record, no constraint audit): 23 groups passed and antenna N/A, among them slack, corners, electrical, rtl, ir (2.15% VDD, 2.46% VSS at 265 mW), drc (336 of 1,680 windows), lvs, mutants and coverage; clocks, levels and goals had not ended when it was stopped"
 mutants-5,bench,,,,,,,,,38028c9,"signoff --only mutants -j 2 with the second_cmp_fwd_code directed case, which drives the link port itself: 30 of 30 all (100%), 18 of 20 control (90.0%), pass; was 29 of 30 with survivor 29 in signoff-5a; 29 caught in entry 3 (second Cmp_FwdCode answered RspS in place of RspI), and the case passes with no mutant on; 3 equivalent, 1 set aside; control 104 and 107 as before"
 signoff-5,signoff,4.7,0.0,3.0,,0,94435,115839,76840,e5ce830,"make signoff --record on a clean clone: SIGNOFF PASS, 27 groups passed; same 6_final.def as route-20 and route-22 (MD5 316b5951); 7290 s; IR 2.15% VDD, 2.46% VSS; 264.9 mW; mutants 29 of 30 all (83.3% by the locked bench), 18 of 20 control; the project's checks after it passed"
+release-3,signoff,4.7,0.0,3.0,,0,94435,115839,76840,4cde6de,"make signoff --release on a clean clone: SIGNOFF PASS with the release bars, 28 groups passed; record group: 31 of 31 figures as in runs/signoff.csv (signoff-5); same 6_final.def as route-20 (MD5 316b5951); mutants by the locked bench alone 26 of 30 all (86.7%, 18 and 24 set aside and redrawn), 17 of 20 control; 7760 s"
