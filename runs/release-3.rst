@@ -93,9 +93,11 @@ idle pins, unused reads or order of words, or scan mode) and drew others in
 their place, so its "all" draw differs from signoff-5's, in which the locked
 testbench alone caught 83.3%. The survivors of the locked testbench are
 mutants 0, 7, 16 and 29 of the "all" draw and 92, 104 and 107 of the control
-draw. The directed cases of runs mutants-3 to mutants-5 catch 0, 7, 16 and
-29. Control mutant 92 (``decision.tag_write != '0`` stuck at 1 in
-``ca_lookup.sv``) was not drawn before and has no directed case yet.
+draw. The directed cases catch all but 104 and 107 in the draw of signoff-5: 0
+by ``fill_room_write``, 7 by ``upper_half_error``, 16 by
+``retry_beside_snoop`` and 92 by ``forwarding_snoop_stream``, and 29 by
+``second_cmp_fwd_code`` in run mutants-5. Control mutants 104 and 107 are
+unreachable by legal traffic (run xbench-2).
 
 4. Not run and weak
 ===================
