@@ -25,13 +25,13 @@ sign-off run took 7,760 s, and the project's own checks ended at 01:48.
 ==========
 
 release-3 ended in ``SIGNOFF PASS`` with the release bars: 28 groups passed
-and none failed. The verdicts in the order printed, with the notes left out:
+and none failed. The verdicts in the order printed, with the notes and the
+clone's lock line (not applicable there) left out:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 36 s
    N/A   antenna      the kit has no antenna rules
    PASS  structure    7 of 7 items passed, 65 s

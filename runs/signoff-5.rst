@@ -31,7 +31,6 @@ judge passed. The verdicts in the order printed, with the notes left out:
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  size         2 of 2 items passed, 48 s
    N/A   antenna      the kit has no antenna rules
@@ -66,8 +65,9 @@ judge passed. The verdicts in the order printed, with the notes left out:
    N/A   record       31 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS adamite_ca: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock is compared before the clone, in the project's tree, where it
-passed. The project's checks after the run all passed: ``scan-flush`` (32
+The lock group is not applicable in the clone, which has no locked files
+beside it, and its line is left out above. The lock is compared before the
+clone, in the project's tree, where it passed. The project's checks after the run all passed: ``scan-flush`` (32
 chains, 0 mismatches) and its cases, ``reset-x`` (0 cycles with unknown
 control outputs after 260 cycles of initialization), ``check-slvt`` (24.4%
 of 115,839 cells), ``clock-report``, ``check-floorplan`` (20 of 20),
