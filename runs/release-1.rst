@@ -34,7 +34,6 @@ nothing to judge, in the order printed, with the notes left out:
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 120 s
    PASS  design       14 of 14 items passed, 124 s
    PASS  structure    7 of 7 items passed, 144 s
@@ -52,8 +51,8 @@ nothing to judge, in the order printed, with the notes left out:
    PASS  placement    4 of 4 items passed, 6529 s
    PASS  power        3 of 3 items passed, 7219 s
 
-The lock line is that of the clone, which has no locked files beside it;
-the lock passed in the project's tree before the clone. The mutants group
+The clone's lock line is left out, since the clone has no locked files
+beside it. The lock passed in the project's tree before the clone. The mutants group
 named the same three survivors as signoff-4 (2, 32 and control 104).
 
 3. Not run

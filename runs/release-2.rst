@@ -27,12 +27,12 @@ release-1, MD5 111387b4248603a3ad54e00e6b15c453. The sign-off run took
 
 release-2 ended in ``SIGNOFF PASS`` with the release bars: 28 groups
 passed, none failed, and nothing was pending. The verdicts in the order
-printed, with the notes left out:
+printed, with the notes and the clone's lock line (not applicable there)
+left out:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 58 s
    PASS  structure    7 of 7 items passed, 70 s
