@@ -118,11 +118,11 @@ export PDN_MESH_PITCH     = 21.6
 
 # Static drop under the clock tree at the slow corner, fed at the M9 pins: cell
 # activity, the power of each macro as the specification counts it, and the
-# specification's 3% per rail.
+# block's 2% share of the specification's 3% per rail.
 export IR_ACTIVITY      = 0.1
 export IR_MACRO_MW      = fakeram7_256x256 3.0 fakeram_256x64 0.8 fakeregfile_128x64 0.4
 export IR_SUPPLY_V      = 0.63
-export IR_LIMIT_PCT     = 3.0
+export IR_LIMIT_PCT     = 2.0
 
 # ----------------------------------------------------------------------------
 # Placement

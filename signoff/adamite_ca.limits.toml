@@ -4,7 +4,10 @@ kit = "asap7"
 cells = 170000                      # ceiling: twice the planned 85,000 placed cells
 
 [limits]
-ir_drop_pct = 3                     # static drop per rail
+# Static drop per rail, measured from the block's own M9 pins. The requirements
+# give 3% per rail at the cells and share it between the levels, since their
+# drops add: the block takes 2% and leaves 1% to the top level's grid.
+ir_drop_pct = 2
 
 [routing]
 top_layer = "M7"                    # M8 and M9 carry power only
