@@ -844,7 +844,9 @@ unchanged. A snoop writeback ends only at the home's Cmp, so the extra entry
 is always freed. An entry that answers Cmp_FwdInvItoE from a line it
 installed in M turns itself into a writeback entry. Dropping the line would
 leave memory stale for any request that the home orders before the
-``InvItoE``.
+``InvItoE``. Such an entry sends WbMtoI and then RspIWb, and it starts
+WbIData only after both are on the HOM queue, so that the link port sends
+them first.
 
 A writeback entry holds the line's address, the two halves of its line
 buffer and three flags (lower half in, upper half in, WbIData sent). It sends
