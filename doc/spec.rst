@@ -784,10 +784,15 @@ invalidates the slice's copy of the line, whatever the snoop's kind. A
 downgrade alone is not enough. An upgrade of a line in F that keeps S after
 a conflicting SnpData would hold S while the home grants E to the snooper.
 
-An entry is not released in a cycle in which a snoop match against it is
-registered. The match sets the entry's conflict flag, so the entry sends
-AckCnflt. Otherwise the snoop would be answered RspCnflt by an entry that
-ends without acknowledging it, and the home would wait for ever.
+An entry is not released while a snoop that matched it in A1 is in A1 or
+A2. The match sets the entry's conflict flag as the snoop leaves A2, so the
+entry sends AckCnflt. Otherwise the snoop would be answered RspCnflt by an
+entry that ends without acknowledging it, and the home would wait for ever.
+A snoop whose lookup finds a tag error does not act (section 5.3, rule 7),
+so its match sets no conflict and records no requester, and the entry goes
+on as if the snoop had not come. The replay is matched again like any other
+snoop. The flag is taken at A2 because the tag check of A1 runs from the tag
+macros' outputs, too late for the match logic of every entry.
 
 A snoop can match the entry after it has sent AckCnflt. The snoop is
 answered RspCnflt, and whatever the home then answers, Cmp or a Cmp_Fwd

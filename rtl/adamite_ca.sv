@@ -140,6 +140,7 @@ module adamite_ca
 
   // Lookup and tracker
   lookup_t      match_lookup;
+  lookup_t      acting_lookup;
   logic [7:0]   lock_set;
   logic         match_miss;
   logic         match_writeback;
@@ -335,6 +336,7 @@ module adamite_ca
     .update_done           (update_done),
     .update_done_entry     (update_done_entry),
     .match_lookup          (match_lookup),
+    .acting_lookup         (acting_lookup),
     .lock_set              (lock_set),
     .match_miss            (match_miss),
     .match_writeback       (match_writeback),
@@ -408,6 +410,7 @@ module adamite_ca
     .scan_en            (scan_en),
     .node_id            (message_node_id),
     .match_lookup       (match_lookup),
+    .acting_lookup      (acting_lookup),
     .lock_set           (lock_set),
     .match_miss         (match_miss),
     .match_writeback    (match_writeback),

@@ -51,8 +51,9 @@ module ca_lookup
   output logic         update_done,
   output logic [5:0]   update_done_entry,
 
-  // Tracker address match at A1
+  // Tracker address match at A1, and the same lookup at A2
   output lookup_t      match_lookup,
+  output lookup_t      acting_lookup,
   output logic [7:0]   lock_set,
   input  logic         match_miss,
   input  logic         match_writeback,
@@ -917,6 +918,15 @@ module ca_lookup
   assign data_clash = stage3.valid && stage3.data_read
                    || stage1.valid && stage1.source == SOURCE_FILL && stage1.data_user;
   assign tag_error     = stage2.valid && source_checks && !stage2.replay && erroneous != '0;
+
+  // A lookup with a tag error does not act, so its A1 match must not change
+  // a tracker entry. The flag is taken from the A2 registers, because the
+  // check in A1 runs from the tag macros' outputs and is too late for the
+  // entries' match logic.
+  always_comb begin
+    acting_lookup       = stage2;
+    acting_lookup.valid = stage2.valid && !tag_error;
+  end
 
   // A snoop that would read a line gives way when the lookup in A3 reads
   // one. One that would forward also gives way while an older forward still

@@ -12,8 +12,9 @@ module ca_tracker
   input  logic         scan_en,
   input  logic [1:0]   node_id,
 
-  // Address match of the lookup in A1
+  // Address match of the lookup in A1, and that lookup in A2 if it acts
   input  lookup_t      match_lookup,
+  input  lookup_t      acting_lookup,
   input  logic [7:0]   lock_set,
   output logic         match_miss,
   output logic         match_writeback,
@@ -797,6 +798,7 @@ module ca_tracker
       .allocate_ring_id   (allocate_ring_id),
       .allocate_way       (allocate_way),
       .match_lookup       (match_lookup),
+      .acting_lookup      (acting_lookup),
       .lock_set           (lock_set),
       .snoop_held         (match_fill),
       .match              (match[entry]),

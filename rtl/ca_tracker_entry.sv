@@ -19,10 +19,10 @@ module ca_tracker_entry
   input  logic [7:0]   allocate_ring_id,
   input  logic [3:0]   allocate_way,
 
-  // Address match of the lookup in A1
-  // Only the valid bit, source and line of the lookup are compared
+  // Address match of the lookup in A1, and that lookup in A2 if it acts
   /* verilator lint_off UNUSEDSIGNAL */
   input  lookup_t      match_lookup,
+  input  lookup_t      acting_lookup,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]   lock_set,
   input  logic         snoop_held,
@@ -203,6 +203,7 @@ module ca_tracker_entry
     logic       message_done;
     logic       forward_data;
     logic       snoop_match;
+    logic       snoop_acts;
     logic       answer;
     logic       converted;
     logic       update_seen;
@@ -265,7 +266,7 @@ module ca_tracker_entry
         release_entry = answer_done && !(conflict && !covered) && !snoop_match;
       end else if (writeback) begin
         release_entry = answer;
-      end else if (!snoop_waiting && !conflict) begin
+      end else if (!snoop_waiting && !snoop_answering && !conflict) begin
         release_entry = ((filled || copy_done) && !force_ack && !ack_done) || closed;
       end
     end
@@ -278,7 +279,7 @@ module ca_tracker_entry
         releasing = update_seen && (answer || writeback_done) && !(conflict && !covered);
       end else if (writeback) begin
         releasing = answer;
-      end else if (!snoop_waiting && !conflict) begin
+      end else if (!snoop_waiting && !snoop_answering && !conflict) begin
         releasing = ((filled || copy_done) && !force_ack && !ack_done) || closed;
       end
       releasing = releasing && valid;
@@ -286,7 +287,7 @@ module ca_tracker_entry
 
     // A miss with its completion and lower half in ends within a few
     // cycles unless a conflict keeps it, from registers alone
-    assign ending = valid && !writeback && !converted && !conflict && !force_ack && !ack_done
+    assign ending = valid && !writeback && !converted && !conflict && !snoop_answering && !force_ack && !ack_done
                  && completion_in && lower_in;
 
     // A snoop that matched in A1 gets its RspCnflt on HOM port 0 at A3. The
@@ -295,6 +296,11 @@ module ca_tracker_entry
     always_ff @(posedge clk) begin
       snoop_answering <= snoop_match;
     end
+
+    // A snoop whose lookup finds a tag error is replayed and must leave the
+    // entry as it was. Its match therefore takes effect only in A2, where the
+    // error is known, and the entry is only held in A1 and A2.
+    assign snoop_acts = snoop_answering && acting_lookup.valid;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -349,19 +355,19 @@ module ca_tracker_entry
           conflict  <= 1'b0;
           force_ack <= 1'b0;
         end
-        if (snoop_match) begin
+        if (snoop_acts) begin
           conflict <= 1'b1;
         end
 
         // Requester of the snoops that matched since the last AckCnflt
-        if (snoop_match) begin
-          late_nid  <= match_lookup.rnid;
-          late_tid  <= match_lookup.rtid;
-          late_many <= conflict && !ack_sent && (late_many || late_nid != match_lookup.rnid || late_tid != match_lookup.rtid);
+        if (snoop_acts) begin
+          late_nid  <= acting_lookup.rnid;
+          late_tid  <= acting_lookup.rtid;
+          late_many <= conflict && !ack_sent && (late_many || late_nid != acting_lookup.rnid || late_tid != acting_lookup.rtid);
         end else if (ack_sent) begin
           late_many <= 1'b0;
         end
-        if (closed && conflict) begin
+        if (closed && (conflict || snoop_acts)) begin
           closed   <= 1'b0;
           ack_done <= 1'b0;
         end
@@ -415,7 +421,7 @@ module ca_tracker_entry
               forward_opcode <= completion_opcode;
               forward_nid    <= completion_header[HDR_FWD_NID_LSB +: 2];
               forward_tid    <= completion_header[HDR_FWD_TID_LSB +: 8];
-            end else if (conflict || snoop_match) begin
+            end else if (conflict || snoop_acts) begin
               ack_done <= 1'b0;
             end else begin
               closed <= 1'b1;
