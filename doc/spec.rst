@@ -263,10 +263,13 @@ Instance          Module                  Function
 Inside ``ca_lookup`` are the arbiter (``ca_lookup_arbiter``), one
 ``ca_tag_check`` per way, ``ca_victim_select`` and the initialization counter
 (``ca_tag_init``). The tracker holds one ``ca_tracker_entry`` per entry and
-``ca_fill_queue``. The ports build their queues from ``ca_fifo``,
-``ca_fifo_dual_push`` and ``ca_head_queue``. The remaining leaf modules are
-``ca_clock_gate``, ``ca_sram_data``, ``ca_sram_tag``, ``ca_sram_repl``,
-``ca_data_way`` and the tag and data SEC-DED encoders and decoders.
+``ca_fill_queue``. The ports build their queues from ``ca_head_queue``,
+which keeps its entries behind the head in a ``ca_fifo_dual_push``. The
+remaining leaf modules are ``ca_clock_gate``, ``ca_sram_data``,
+``ca_sram_tag``, ``ca_sram_repl``, ``ca_data_way`` and the tag and data
+SEC-DED encoders. The decoders are not modules of their own. Each
+``ca_tag_check`` forms its word's syndrome from a tag encoder, and
+``ca_data_out`` corrects each half from the syndrome of a data encoder.
 
 3.2 Data flow
 -------------

@@ -9,7 +9,6 @@ rtl/ca_config.sv
 rtl/ca_data_array.sv
 rtl/ca_data_out.sv
 rtl/ca_data_way.sv
-rtl/ca_fifo.sv
 rtl/ca_fifo_dual_push.sv
 rtl/ca_fill_queue.sv
 rtl/ca_head_queue.sv
@@ -19,9 +18,7 @@ rtl/ca_lookup_arbiter.sv
 rtl/ca_reset_pipe.sv
 rtl/ca_ring_port.sv
 rtl/ca_ring_station.sv
-rtl/ca_secded_data_decode.sv
 rtl/ca_secded_data_encode.sv
-rtl/ca_secded_tag_decode.sv
 rtl/ca_secded_tag_encode.sv
 rtl/ca_snoop_responder.sv
 rtl/ca_sram_data.sv

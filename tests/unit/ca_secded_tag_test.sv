@@ -1,5 +1,5 @@
 // ============================================================================
-// ca_secded_tag_test.sv  Unit test of the tag word SEC-DED code
+// ca_secded_tag_test.sv  Unit test of the tag word SEC-DED encoder
 // ============================================================================
 
 module ca_secded_tag_test;
@@ -14,45 +14,46 @@ module ca_secded_tag_test;
   logic [CHECK_WIDTH-1:0] check;
   logic [DATA_WIDTH-1:0]  received_data;
   logic [CHECK_WIDTH-1:0] received_check;
-  logic [DATA_WIDTH-1:0]  corrected;
-  logic                   single_error;
-  logic                   double_error;
+  logic [CHECK_WIDTH-1:0] recomputed;
+  logic [CHECK_WIDTH-1:0] syndrome;
+  logic [CHECK_WIDTH-1:0] column [CODE_WIDTH];
 
   int errors;
   int checks;
   bit corrupt_reference;
 
+  // Check bits of the stored word, and again of the word as read
   ca_secded_tag_encode u_encode (
     .data  (data),
     .check (check)
   );
 
-  ca_secded_tag_decode u_decode (
-    .data         (received_data),
-    .check        (received_check),
-    .corrected    (corrected),
-    .single_error (single_error),
-    .double_error (double_error)
+  ca_secded_tag_encode u_recheck (
+    .data  (received_data),
+    .check (recomputed)
   );
 
-  // Compare against the expected outcome
-  task automatic expect_outcome(
-    input logic [DATA_WIDTH-1:0] expected_data,
-    input logic                  expected_single,
-    input logic                  expected_double,
-    input string                 label
-  );
-    logic [DATA_WIDTH-1:0] reference;
+  assign syndrome = received_check ^ recomputed;
 
-    reference = expected_data;
+  // Compare the syndrome with what the code must give
+  task automatic expect_syndrome(
+    input logic  expected_zero,
+    input logic  expected_odd,
+    input string label
+  );
+    logic zero;
+    logic odd;
+
+    zero = syndrome == '0;
+    odd  = ^syndrome;
     if (corrupt_reference && checks == 100) begin
-      reference[5] = ~reference[5];
+      zero = !zero;
     end
     checks++;
-    if (corrected !== reference || single_error !== expected_single || double_error !== expected_double) begin
+    if (zero !== expected_zero || odd !== expected_odd) begin
       errors++;
       if (errors <= 5) begin
-        $display("MISMATCH %s: single %b double %b", label, single_error, double_error);
+        $display("MISMATCH %s: syndrome %b", label, syndrome);
       end
     end
   endtask
@@ -95,15 +96,27 @@ module ca_secded_tag_test;
 
       // Clean word
       inject(-1, -1);
-      expect_outcome(data, 1'b0, 1'b0, "clean");
+      expect_syndrome(1'b1, 1'b0, "clean");
 
-      // Every single flip, data and check
+      // Every single flip gives an odd syndrome of its own, the same for
+      // every word, and a check bit flip gives its own bit alone
       for (int position = 0; position < CODE_WIDTH; position++) begin
         inject(position, -1);
-        expect_outcome(data, 1'b1, 1'b0, $sformatf("single %0d", position));
+        expect_syndrome(1'b0, 1'b1, $sformatf("single %0d", position));
+        if (word_index == 0) begin
+          column[position] = syndrome;
+        end else if (syndrome !== column[position]) begin
+          errors++;
+          $display("MISMATCH single %0d: syndrome %b, %b in the first word", position, syndrome,
+                   column[position]);
+        end
+        if (position >= DATA_WIDTH && syndrome !== CHECK_WIDTH'(1) << (position - DATA_WIDTH)) begin
+          errors++;
+          $display("MISMATCH check bit %0d: syndrome %b", position - DATA_WIDTH, syndrome);
+        end
       end
 
-      // Random double flips
+      // Random double flips give an even, nonzero syndrome
       for (int trial = 0; trial < DOUBLE_FLIPS / WORDS; trial++) begin
         first = $urandom_range(CODE_WIDTH - 1);
         second = $urandom_range(CODE_WIDTH - 2);
@@ -111,7 +124,18 @@ module ca_secded_tag_test;
           second++;
         end
         inject(first, second);
-        expect_outcome(received_data, 1'b0, 1'b1, $sformatf("double %0d %0d", first, second));
+        expect_syndrome(1'b0, 1'b0, $sformatf("double %0d %0d", first, second));
+      end
+    end
+
+    // Distinct columns, so that a single error is corrected in place
+    for (int position = 0; position < CODE_WIDTH; position++) begin
+      for (int other = position + 1; other < CODE_WIDTH; other++) begin
+        checks++;
+        if (column[position] === column[other]) begin
+          errors++;
+          $display("MISMATCH positions %0d and %0d share syndrome %b", position, other, column[position]);
+        end
       end
     end
 
