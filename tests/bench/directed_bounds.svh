@@ -75,3 +75,13 @@
   // The bench's own limit for every request and snoop of a case to be
   // answered once traffic stops, which tells a deadlock from a slow answer
   localparam int DEADLOCK_LIMIT_CYCLES       = 600;
+
+  // --------------------------------------------------------------------------
+  // Order of sent flits, interface datasheet sections 6.5 and 6.9
+  // --------------------------------------------------------------------------
+  // Place of the WbIData header among the flits of a writeback that a
+  // Cmp_FwdInvItoE starts, after WbMtoI and RspIWb
+  localparam int WRITEBACK_DATA_RANK         = 3;
+
+  // Place of a snoop's RspCnflt before the AckCnflt that the snoop causes
+  localparam int CONFLICT_ANSWER_RANK        = 1;

@@ -12,7 +12,9 @@
                           "victims_without_hom_credit", "replay_beside_retry",
                           "config_response_full", "snoop_hold_slots", "cmp_fwd_late_snoops",
                           "snoop_after_held_snoops", "scan_shift", "fill_room_write",
-                          "upper_half_error", "retry_beside_snoop", "second_cmp_fwd_code"};
+                          "upper_half_error", "retry_beside_snoop", "second_cmp_fwd_code",
+                          "fwd_itoe_writeback_order", "fwd_itoe_writeback_held",
+                          "replayed_snoop_conflict"};
 
   function automatic bit case_listed(string name);
     foreach (case_list[index]) begin
@@ -46,6 +48,9 @@
       "upper_half_error":      case_upper_half_error();
       "retry_beside_snoop":    case_retry_beside_snoop();
       "second_cmp_fwd_code":   case_second_cmp_fwd_code();
+      "fwd_itoe_writeback_order": case_fwd_itoe_writeback_order();
+      "fwd_itoe_writeback_held": case_fwd_itoe_writeback_held();
+      "replayed_snoop_conflict": case_replayed_snoop_conflict();
       default:                 ca_error($sformatf("no case named %s", name));
     endcase
     $display("NOTE case %s took %0d cycles", name, cycle - first_cycle);

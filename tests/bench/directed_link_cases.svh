@@ -17,6 +17,8 @@
   ca_msg     direct_arrived [$];
   int        direct_tx_avail [4];
   int        direct_tx_pending [4];
+  bit        direct_tx_held [4];
+  int        direct_tx_burst [4];
   ca_msg     direct_tx_message;
   int        direct_tx_beat;
 
@@ -30,6 +32,8 @@
       direct_rx_credits[cls] = system.link.rx_credits[cls];
       direct_tx_avail[cls]   = system.link.tx_avail[cls];
       direct_tx_pending[cls] = system.link.tx_grant_pending[cls];
+      direct_tx_held[cls]    = 0;
+      direct_tx_burst[cls]   = 0;
     end
     direct_rx_message = null;
     direct_rx_beat    = 0;
@@ -176,9 +180,13 @@
     // Credits toward the block
     credit = '0;
     for (int cls = 0; cls < 4; cls++) begin
-      if (direct_tx_avail[cls] + direct_tx_pending[cls] < DIRECT_TX_CREDITS) begin
+      if (!direct_tx_held[cls] && direct_tx_avail[cls] + direct_tx_pending[cls] < DIRECT_TX_CREDITS) begin
         credit[cls]            = 1'b1;
         direct_tx_pending[cls] = 1;
+      end else if (direct_tx_held[cls] && direct_tx_burst[cls] > 0) begin
+        credit[cls]            = 1'b1;
+        direct_tx_pending[cls] = 1;
+        direct_tx_burst[cls]--;
       end
     end
 
@@ -541,5 +549,498 @@
     ca_note($sformatf("second Cmp_FwdCode: %0d of %0d entries answered it RspI, gaps %0d to %0d cycles",
                       answered_entries, entries, gaps[0], gaps[entries - 1]));
     $display("FIGURE directed_second_forward_entries %0d", answered_entries);
+    settle_defaults();
+  endtask
+
+  // ==========================================================================
+  // Cmp_FwdInvItoE to an entry that installed M (interface datasheet, 6.5)
+  // ==========================================================================
+  // A ring WB misses, and P2's SnpInvItoE meets its InvItoE, so the home's
+  // Cmp carries force_ack and the entry sends AckCnflt with the line in M.
+  // The home answers with Cmp_FwdInvItoE for P3's request. The entry writes
+  // the line back as a SnpInvItoE to M would, and its flits must leave as
+  // WbMtoI, RspIWb to P3, then the WbIData header.
+  //
+  // The held form holds HOM credits. The slice spends its last ones on the
+  // WB's own messages, and the answers to snoops of absent lines and the
+  // requests of misses to other sets fill the HOM queue before the
+  // Cmp_FwdInvItoE arrives. A burst of credits then lets exactly those
+  // flits out, so WbMtoI and RspIWb wait for a credit while the DRS queue
+  // is free. Section 6.9 still sends them ahead of the WbIData header.
+  localparam int ITOE_CMP_CYCLES     = 14;
+  localparam int ITOE_FORWARD_CYCLES = 31;
+  localparam int ITOE_HOME_CYCLES    = 20;
+  localparam int ITOE_HOLD_CYCLES    = 40;
+  localparam int ITOE_QUIET_CYCLES   = 40;
+  localparam int ITOE_SNOOP_TID      = 1;
+  localparam int ITOE_FORWARD_TID    = 2;
+  localparam int ITOE_DRAIN_TID      = 16;
+  localparam int ITOE_FILL_GAP       = 20;
+
+  // Four snoop answers and four requests fill the eight slots of the HOM
+  // queue. The snoops go first, because a snoop starts only with two slots
+  // free (specification, section 5.3, rule 8).
+  localparam int ITOE_FILL_SNOOPS    = 4;
+  localparam int ITOE_FILL_MISSES    = 4;
+
+  // Own HOM messages that the slice sends for the WB after the hold starts:
+  // InvItoE, RspCnflt and AckCnflt
+  localparam int ITOE_HELD_MESSAGES  = 3;
+
+  function automatic string itoe_order(int data_rank);
+    string names [$];
+    string text;
+    names = '{"WbMtoI", "RspIWb"};
+    names.insert(data_rank - 1, "WbIData");
+    text = names[0];
+    for (int index = 1; index < names.size(); index++) begin
+      text = {text, ", ", names[index]};
+    end
+    return text;
+  endfunction
+
+  function automatic string itoe_sent(int from, logic [39:0] line, output int count);
+    string text;
+    text  = "";
+    count = 0;
+    for (int index = from; index < sent.size(); index++) begin
+      if (sent[index].line() != line) begin
+        continue;
+      end
+      if (sent[index].cls == CLS_HOM && sent[index].opcode == HOM_WB_MTOI) begin
+        text = {text, either(count > 0, ", ", ""), "WbMtoI"};
+        count++;
+      end else if (sent[index].cls == CLS_HOM && sent[index].opcode == HOM_RSP_IWB) begin
+        text = {text, either(count > 0, ", ", ""), "RspIWb"};
+        count++;
+      end else if (sent[index].cls == CLS_DRS && sent[index].opcode == DRS_WB_I_DATA) begin
+        text = {text, either(count > 0, ", ", ""), "WbIData"};
+        count++;
+      end
+    end
+    return either(count > 0, text, "none");
+  endfunction
+
+  task automatic itoe_pass(logic [39:0] line, bit held, int set_base, int data_rank,
+                           int limit, output bit ordered);
+    int          wb_id;
+    int          miss_id;
+    int          miss_ids [$];
+    logic [39:0] miss_lines [$];
+    int          first_sent;
+    int          seen;
+    int          rtid;
+    int          acks;
+    int          drain_snoops;
+    int          drain_answers;
+    int          miss_snoops;
+    int          count;
+    bit          forward_sent;
+    bit          wb_header;
+    bit          wb_data;
+    bit          wb_closed;
+    bit          released;
+    bit          burst_given;
+    bit          wb_started;
+    longint      hold_end;
+    longint      filled_at;
+    longint      quiet_from;
+    ca_msg       item;
+    ca_msg       reply;
+    string       what;
+    string       actual;
+    string       expected;
+    what          = either(held, "Cmp_FwdInvItoE writeback behind held HOM credits",
+                           "Cmp_FwdInvItoE writeback");
+    ordered       = 0;
+    rtid          = -1;
+    acks          = 0;
+    forward_sent  = 0;
+    wb_header     = 0;
+    wb_data       = 0;
+    wb_closed     = 0;
+    released      = !held;
+    burst_given   = 0;
+    filled_at     = 0;
+    wb_started    = 0;
+    hold_end      = 0;
+    drain_answers = 0;
+    miss_snoops   = 0;
+    drain(2000);
+    direct_take_over();
+    first_sent = sent.size();
+    seen       = 0;
+
+    // Spend the HOM credits beyond those of the WB on snoops of absent lines
+    drain_snoops = 0;
+    if (held) begin
+      direct_tx_held[CLS_HOM] = 1;
+      cycles(2);
+      drain_snoops = direct_tx_avail[CLS_HOM] - ITOE_HELD_MESSAGES;
+      for (int index = 0; index < drain_snoops; index++) begin
+        direct_send(direct_message(CLS_SNP, SNP_DATA, first_peer(), first_peer(),
+                                   ITOE_DRAIN_TID + index, line_of(set_base + 8 + index, 412)),
+                    0);
+      end
+    end
+
+    // The home and the peers, cycle by cycle
+    quiet_from = 0;
+    for (int waited = 0; waited < limit * 4; waited++) begin
+      while (seen < direct_sent.size()) begin
+        item = direct_sent[seen];
+        seen++;
+
+        // Snoops of absent lines, then the WB
+        if (item.cls == CLS_HOM && item.rnid == first_peer() && item.rtid >= ITOE_DRAIN_TID &&
+            item.line() != line) begin
+          drain_answers++;
+          continue;
+        end
+
+        // Requests of the misses behind, answered from memory
+        if (item.cls == CLS_SNP && item.line() != line) begin
+          miss_snoops++;
+          continue;
+        end
+        if (item.cls == CLS_HOM && item.opcode == HOM_RD_DATA && item.line() != line) begin
+          reply          = direct_message(CLS_DRS, DRS_DATA_E, HOME, system.node, item.rtid,
+                                          item.line());
+          reply.with_cmp = 1;
+          reply.data     = system.golden.current(item.line());
+          direct_send(reply, cycle + ITOE_HOME_CYCLES);
+          continue;
+        end
+        if (item.line() != line) begin
+          ca_error($sformatf("%s: block sent %s for no line of the case", what, item.text()));
+          continue;
+        end
+
+        // InvItoE of the WB, met by P2's SnpInvItoE
+        if (item.cls == CLS_HOM && item.opcode == HOM_INV_ITOE) begin
+          rtid = item.rtid;
+          direct_send(direct_message(CLS_SNP, SNP_INV_ITOE, first_peer(), first_peer(),
+                                     ITOE_SNOOP_TID, line), 0);
+        end
+
+        // P2's RspCnflt: the completion carries force_ack
+        if (item.cls == CLS_HOM && item.opcode == HOM_RSP_CNFLT && item.rnid == first_peer()) begin
+          reply           = direct_message(CLS_NDR, NDR_CMP, HOME, system.node, rtid, line);
+          reply.force_ack = 1;
+          direct_send(reply, cycle + ITOE_CMP_CYCLES);
+        end
+
+        // AckCnflt: the first gets Cmp_FwdInvItoE for P3
+        if (item.cls == CLS_HOM && item.opcode == HOM_ACK_CNFLT) begin
+          acks++;
+          if (acks == 1 && held) begin
+            for (int index = 0; index < ITOE_FILL_SNOOPS; index++) begin
+              direct_send(direct_message(CLS_SNP, SNP_DATA, first_peer(), first_peer(),
+                                         ITOE_DRAIN_TID + drain_snoops + index,
+                                         line_of(set_base + 16 + index, 412)), 0);
+            end
+            filled_at = cycle + ITOE_FILL_GAP;
+          end else if (acks == 1) begin
+            reply         = direct_message(CLS_NDR, NDR_CMP_FWD_INV_ITOE, HOME, system.node,
+                                           rtid, line);
+            reply.fwd_nid = second_peer();
+            reply.fwd_tid = ITOE_FORWARD_TID;
+            direct_send(reply, cycle + ITOE_FORWARD_CYCLES);
+            forward_sent = 1;
+          end else begin
+            direct_send(direct_message(CLS_NDR, NDR_CMP, HOME, system.node, rtid, line),
+                        cycle + ITOE_HOME_CYCLES);
+          end
+        end
+
+        // The writeback, closed by Cmp once WbMtoI and WbIData are in
+        if (item.cls == CLS_HOM && item.opcode == HOM_WB_MTOI) begin
+          wb_header = 1;
+        end
+        if (item.cls == CLS_DRS && item.opcode == DRS_WB_I_DATA) begin
+          wb_data = 1;
+        end
+        if (wb_header && wb_data && !wb_closed) begin
+          direct_send(direct_message(CLS_NDR, NDR_CMP, HOME, system.node, rtid, line),
+                      cycle + ITOE_HOME_CYCLES);
+          wb_closed = 1;
+        end
+      end
+
+      // Held form: misses behind the snoops, Cmp_FwdInvItoE once every miss
+      // has its request queued, then a burst of credits
+      if (held && filled_at > 0 && cycle >= filled_at && miss_ids.size() == 0) begin
+        for (int index = 0; index < ITOE_FILL_MISSES; index++) begin
+          miss_lines.push_back(line_of(set_base + index, 413));
+          ring_op(RING_RD, miss_lines[index], miss_id);
+          miss_ids.push_back(miss_id);
+        end
+      end
+      if (held && !forward_sent && miss_ids.size() != 0 && miss_snoops == miss_ids.size()) begin
+        reply         = direct_message(CLS_NDR, NDR_CMP_FWD_INV_ITOE, HOME, system.node, rtid,
+                                       line);
+        reply.fwd_nid = second_peer();
+        reply.fwd_tid = ITOE_FORWARD_TID;
+        direct_send(reply, cycle + 2);
+        forward_sent = 1;
+        hold_end     = cycle + ITOE_HOLD_CYCLES;
+      end
+      if (held && !burst_given && forward_sent && cycle >= hold_end) begin
+        direct_tx_burst[CLS_HOM] = ITOE_FILL_SNOOPS + ITOE_FILL_MISSES;
+        burst_given              = 1;
+        hold_end                 = cycle + ITOE_HOLD_CYCLES;
+      end
+      if (!released && burst_given && cycle >= hold_end) begin
+        direct_tx_held[CLS_HOM] = 0;
+        released                = 1;
+      end
+
+      // The WB, once the snoops ahead are answered
+      if (!wb_started && drain_answers >= drain_snoops) begin
+        ring_op(RING_WB, line, wb_id);
+        wb_started = 1;
+      end
+
+      // Done once everything is answered and the port has been quiet
+      if (released && wb_closed && direct_idle() && system.ring.idle() && slice_quiet()) begin
+        if (quiet_from == 0) begin
+          quiet_from = cycle;
+        end
+        if (cycle - quiet_from >= ITOE_QUIET_CYCLES && seen == direct_sent.size()) begin
+          break;
+        end
+      end else begin
+        quiet_from = 0;
+      end
+      cycles(1);
+    end
+    direct_tx_held[CLS_HOM] = 0;
+    if (quiet_from == 0) begin
+      ca_error($sformatf("%s: not finished in %0d cycles (AckCnflt %0d, WbMtoI %0d, WbIData %0d, Cmp %0d)",
+                         what, limit * 4, acks, wb_header, wb_data, wb_closed));
+    end
+    direct_hand_back();
+
+    // The order of the writeback's flits
+    expected = itoe_order(data_rank);
+    actual   = itoe_sent(first_sent, line, count);
+    if (actual != expected) begin
+      ca_error($sformatf("%s: line %h sent %s, %s expected", what, line, actual, expected));
+    end else begin
+      ordered = 1;
+    end
+
+    // RspIWb names P3's request
+    for (int index = first_sent; index < sent.size(); index++) begin
+      if (sent[index].cls == CLS_HOM && sent[index].opcode == HOM_RSP_IWB &&
+          sent[index].line() == line) begin
+        if (sent[index].rnid != second_peer() || sent[index].rtid != ITOE_FORWARD_TID) begin
+          ca_error($sformatf("%s: RspIWb names socket %0d tid %0d, %0d and %0d expected", what,
+                             sent[index].rnid, sent[index].rtid, second_peer(),
+                             ITOE_FORWARD_TID));
+        end
+      end
+    end
+    if (acks != 1) begin
+      ca_error($sformatf("%s: %0d AckCnflt, 1 expected", what, acks));
+    end
+    foreach (miss_ids[index]) begin
+      void'(read_whole(miss_ids[index], miss_lines[index], what));
+    end
+    ca_note($sformatf("%s: entry %0d sent %s, %0d HOM credits spent ahead", what, rtid, actual,
+                      drain_snoops));
+  endtask
+
+  task automatic case_fwd_itoe_writeback_order();
+    bit ordered;
+    start(1);
+    settle_defaults();
+    itoe_pass(line_of(180, 411), 0, 190, bound_of("writeback_data_rank", WRITEBACK_DATA_RANK),
+              bound_of("deadlock_limit", DEADLOCK_LIMIT_CYCLES), ordered);
+    $display("FIGURE directed_fwd_itoe_ordered %0d", ordered);
+    settle_defaults();
+  endtask
+
+  task automatic case_fwd_itoe_writeback_held();
+    bit ordered;
+    start(1);
+    settle_defaults();
+    itoe_pass(line_of(181, 411), 1, 200, bound_of("writeback_data_rank", WRITEBACK_DATA_RANK),
+              bound_of("deadlock_limit", DEADLOCK_LIMIT_CYCLES), ordered);
+    $display("FIGURE directed_fwd_itoe_held_ordered %0d", ordered);
+    settle_defaults();
+  endtask
+
+  // ==========================================================================
+  // Snoop replayed for a tag error beside a fill (interface datasheet, 7.2)
+  // ==========================================================================
+  // A stuck bit in way 3 of the set makes every lookup of the set find a
+  // correctable tag error, which does not act and is replayed. A ring RD
+  // misses, the home's DataC_E with the completion and without force_ack
+  // is sampled at D, ten edges after the RdData, and a peer's SnpData to the
+  // line is sampled at D + offset. Either the snoop gets RspCnflt ahead of
+  // the entry's AckCnflt, or it is answered from the filled line and the
+  // entry sends no AckCnflt. The link takes one flit a cycle, so the offsets
+  // that fall on the DRS message are replaced by the first edge after it.
+  // The home answers AckCnflt at once or after a delay, which ends the entry
+  // before or after the replayed snoop.
+  localparam int REPLAY_DATA_CYCLES  = 10;
+  localparam int REPLAY_FIRST_OFFSET = -8;
+  localparam int REPLAY_LAST_OFFSET  = 3;
+  localparam int REPLAY_WAY          = 3;
+  localparam int REPLAY_BIT          = 5;
+  localparam int REPLAY_FIRST_SET    = 64;
+  localparam int REPLAY_SNOOP_TID    = 40;
+  localparam int REPLAY_ACK_CYCLES [2] = '{1, 10};
+  localparam int REPLAY_QUIET_CYCLES = 40;
+
+  task automatic replay_offset(int offset, int ack_index, int answer_rank, int limit,
+                               output bit ordered);
+    int          set;
+    int          id;
+    int          tid;
+    int          rtid;
+    int          acks;
+    int          first_sent;
+    int          seen;
+    int          answer_position;
+    int          ack_position;
+    int          answer;
+    int          placed;
+    bit          legal;
+    longint      quiet_from;
+    logic [39:0] line;
+    ca_msg       item;
+    ca_msg       data;
+    ca_msg       snoop;
+    string       what;
+    string       expectation;
+    set     = REPLAY_FIRST_SET + offset - REPLAY_FIRST_OFFSET +
+              ack_index * (REPLAY_LAST_OFFSET - REPLAY_FIRST_OFFSET + 1);
+    line    = line_of(set, 420);
+    tid     = REPLAY_SNOOP_TID + offset - REPLAY_FIRST_OFFSET;
+    what    = $sformatf("replayed snoop at D%s%0d, Cmp %0d cycles after AckCnflt",
+                        either(offset < 0, "", "+"), offset, REPLAY_ACK_CYCLES[ack_index]);
+    ordered = 0;
+    rtid    = -1;
+    acks    = 0;
+    data    = null;
+    snoop   = null;
+
+    // Stuck tag bit in the line's set
+    cfg_write(REG_INJECT_SET, set);
+    cfg_write(REG_INJECT_CTRL, 1 | (REPLAY_WAY << 3) | (REPLAY_BIT << 8));
+    drain(2000);
+    direct_take_over();
+    first_sent = sent.size();
+    seen       = 0;
+    ring_op(RING_RD, line, id);
+
+    // The home and the peer, cycle by cycle
+    quiet_from = 0;
+    for (int waited = 0; waited < limit * 4; waited++) begin
+      while (seen < direct_sent.size()) begin
+        item = direct_sent[seen];
+        seen++;
+        if (item.line() != line) begin
+          ca_error($sformatf("%s: block sent %s for no line of the case", what, item.text()));
+          continue;
+        end
+
+        // RdData: the fill at D and the snoop at D + offset
+        if (item.cls == CLS_HOM && item.opcode == HOM_RD_DATA) begin
+          rtid          = item.rtid;
+          data          = direct_message(CLS_DRS, DRS_DATA_E, HOME, system.node, rtid, line);
+          data.with_cmp = 1;
+          data.data     = system.golden.current(line);
+          direct_send(data, item.t_first + REPLAY_DATA_CYCLES);
+          snoop = direct_message(CLS_SNP, SNP_DATA, first_peer(), first_peer(), tid, line);
+          direct_send(snoop, item.t_first + REPLAY_DATA_CYCLES + offset);
+        end
+
+        // AckCnflt, answered with Cmp
+        if (item.cls == CLS_HOM && item.opcode == HOM_ACK_CNFLT) begin
+          acks++;
+          direct_send(direct_message(CLS_NDR, NDR_CMP, HOME, system.node, rtid, line),
+                      cycle + REPLAY_ACK_CYCLES[ack_index]);
+        end
+      end
+
+      if (snoop != null && system.ring.done(id) && direct_idle() && slice_quiet() &&
+          response_position(first_peer(), tid, line, first_sent) >= 0) begin
+        if (quiet_from == 0) begin
+          quiet_from = cycle;
+        end
+        if (cycle - quiet_from >= REPLAY_QUIET_CYCLES && seen == direct_sent.size()) begin
+          break;
+        end
+      end else begin
+        quiet_from = 0;
+      end
+      cycles(1);
+    end
+    if (quiet_from == 0) begin
+      ca_error($sformatf("%s: not finished in %0d cycles", what, limit * 4));
+    end
+    direct_hand_back();
+
+    // Injection off, and its counts cleared
+    cfg_write(REG_INJECT_CTRL, 0);
+    cfg_write(REG_TAG_CE_COUNT, 0);
+    if (data == null || snoop == null) begin
+      ca_error($sformatf("%s: the miss sent no RdData", what));
+      return;
+    end
+    placed = int'(snoop.t_first - data.t_first);
+    if (placed != offset) begin
+      ca_error($sformatf("%s: snoop placed at D%s%0d", what, either(placed < 0, "", "+"), placed));
+    end
+    void'(read_whole(id, line, what));
+
+    // RspCnflt ahead of the AckCnflt, or no AckCnflt
+    answer_position = response_position(first_peer(), tid, line, first_sent);
+    ack_position    = sent_find(first_sent, CLS_HOM, HOM_ACK_CNFLT, line);
+    answer          = answer_position >= 0 ? sent[answer_position].opcode : -1;
+    if (answer_rank == 1) begin
+      legal       = ack_position < 0 ? answer >= 0 && answer != HOM_RSP_CNFLT
+                                     : answer == HOM_RSP_CNFLT && answer_position < ack_position;
+      expectation = "RspCnflt ahead of the AckCnflt, or no AckCnflt";
+    end else begin
+      legal       = ack_position >= 0 && answer_position > ack_position;
+      expectation = "the AckCnflt ahead of the snoop's answer";
+    end
+    if (!legal) begin
+      ca_error($sformatf("%s: snoop answered %s at %0d, AckCnflt at %0d (edges from D), %s expected",
+                         what, hom_name(answer),
+                         answer_position >= 0 ? int'(sent[answer_position].t_first - data.t_first) : -1,
+                         ack_position >= 0 ? int'(sent[ack_position].t_first - data.t_first) : -1,
+                         expectation));
+    end else begin
+      ordered = 1;
+    end
+    ca_note($sformatf("%s: entry %0d, snoop answered %s, %0d AckCnflt", what, rtid,
+                      hom_name(answer), acks));
+  endtask
+
+  task automatic case_replayed_snoop_conflict();
+    int limit;
+    int answer_rank;
+    int ordered_offsets;
+    bit ordered;
+    limit       = bound_of("deadlock_limit", DEADLOCK_LIMIT_CYCLES);
+    answer_rank = bound_of("conflict_answer_rank", CONFLICT_ANSWER_RANK);
+    start(2);
+    settle_defaults();
+    ordered_offsets = 0;
+    foreach (REPLAY_ACK_CYCLES[ack_index]) begin
+      for (int offset = REPLAY_FIRST_OFFSET; offset <= REPLAY_LAST_OFFSET; offset++) begin
+        if (offset >= 0 && offset < REPLAY_LAST_OFFSET) begin
+          continue;
+        end
+        replay_offset(offset, ack_index, answer_rank, limit, ordered);
+        ordered_offsets += ordered;
+      end
+    end
+    $display("FIGURE directed_replayed_snoop_ordered_offsets %0d", ordered_offsets);
     settle_defaults();
   endtask
