@@ -913,15 +913,16 @@ rate.
 --------------------------
 
 The slice relies on the home agent and the peer sockets to follow the rules
-below. The message model checks them together with the slice's rules, and
-the testbench's home and peer models implement them. The home works per
+below. The message model checks them together with the slice's rules for two
+requesting sockets, and leaves out races among three (section 10.2). The
+testbench's home and peer models implement them. The home works per
 address.
 
 1. The home takes ``RdData``, ``RdInvOwn`` and ``InvItoE`` one at a time,
-   in order of arrival. A request from a socket that has already forwarded
-   the line to another requester waits until that requester's request has
-   been served, because otherwise the forwarder would receive the line from
-   memory and later forward it a second time.
+   in order of arrival. A request for which the home holds a RspFwdS or
+   RspFwdI is served before any other request to the address, and no other
+   request completes while it waits, because its requester already holds
+   the line and memory may be stale.
 2. WbMtoI opens a writeback at once, without waiting in that order.
    WbIData may arrive before its WbMtoI, because DRS is not ordered with
    HOM. The home accepts it, and closes the writeback with Cmp when both
@@ -945,22 +946,26 @@ address.
    sees which AckCnflt comes next, and the slice sends a RspCnflt before
    the AckCnflt that its snoop causes (section 6.2). R then needs no further
    message from A and completes from the answers it holds once it is
-   active. While R holds an unsettled RspCnflt from A and A has no request
-   queued, R is not completed, and the home waits for A's next HOM message.
-   On A's request, R completes with ``force_ack``. On A's AckCnflt, the
-   RspCnflt is settled and the home sends A the Cmp_Fwd message for R if R
-   is active. The home never waits on a socket to which it has already sent
-   a Cmp_Fwd message for R, because that socket's answer stands for its
-   RspCnflt.
+   active, because an answer that names another request leaves A with no
+   copy (rule 8). While R holds an unsettled RspCnflt from A and A has no
+   request queued, R is not completed, and the home waits for A's next HOM
+   message. On A's request, R completes with ``force_ack``. On A's
+   AckCnflt, the RspCnflt is settled and the home sends A the Cmp_Fwd
+   message for R if R is active. The home never waits on a socket to which
+   it has already sent a Cmp_Fwd message for R, because that socket's
+   answer stands for its RspCnflt.
 8. On R's AckCnflt, if a request Q to the address is queued, the home sends
    R the Cmp_Fwd message of Q's kind (Cmp_FwdCode for ``RdData``,
    Cmp_FwdInvOwn for ``RdInvOwn``, Cmp_FwdInvItoE for ``InvItoE``) naming
-   Q, and R's answer counts toward Q. If a socket that answered RspCnflt to
-   R still has a request that has not reached the home, the home waits for
-   it and then does the same. Otherwise it sends Cmp. An AckCnflt
-   that arrives after R's request has completed without ``force_ack`` is
-   accepted in the same way. The next request becomes active only after
-   that answer.
+   Q, and R's answer counts toward Q. If no request is queued but the
+   acknowledging socket answered RspCnflt to a request that has not yet
+   reached the home, the home waits for the next request to the address
+   and then does the same. Otherwise it sends Cmp. Where the AckCnflt also
+   settles a RspCnflt for a request other than Q that has not completed
+   (rule 7), the home sends Cmp_FwdInvItoE in place of Cmp_FwdCode, so that
+   R keeps no copy. An AckCnflt that arrives after R's request has
+   completed without ``force_ack`` is accepted in the same way. The next
+   request becomes active only after that answer.
 9. After a reset of the slice, the home and the link partner drop every
    message of the slice's old transactions, and credits are granted only
    after that (section 2.3). The home closes every transaction of the slice
@@ -1554,10 +1559,11 @@ credits, flit timing and configuration requests, and its ``conflict`` and
 
 * Both models leave out a reset of one slice, credits, flit timing and
   configuration requests.
-* The message model has one line and two requesting sockets. Waits that one
-  line's traffic causes for another through shared queues, credits or
-  entries are left out, and so are cases that need three requesters, such
-  as design review case V1.
+* The message model has one line and two requesting sockets, so it leaves
+  out races among three sockets, such as design review case V1 and those
+  that rule 1 and the Cmp_FwdInvItoE answer of rule 8 (section 6.6) guard
+  against. Waits that one line's traffic causes for another through
+  shared queues, credits or entries are left out too.
 * The pipeline model leaves out ``WB`` requests, with the write-data queue
   and the ``WB`` cases of rule 10, snoop kinds other than SnpInvOwn and
   SnpInvItoE, ``force_ack`` without a conflict, the reservations of rule 8,
@@ -1693,7 +1699,7 @@ Home accepts WbIData before WbMtoI             F1               Section 6.6, rul
 SnpInvItoE on M writes the line back           F2               Section 6.4
 Home waits for the conflicting socket          F3               Section 6.6, rules 7 and 8
 Cmp_Fwd answers add to snoop responses         F4               Section 6.6, rule 3
-Forwarder's own request waits                  F6               Section 6.6, rule 1
+Forwarded-to request served first              F6               Section 6.6, rule 1
 Victim lock until the entry ends               F7               Section 5.3, rule 6
 AckCnflt again after a late snoop              F8, V1           Section 6.2
 Cmp_Fwd acted on after the own fill            D1               Section 6.2
