@@ -462,10 +462,11 @@ the entry then sends AckCnflt and keeps the line until the home answers
 with one of the messages below.
 
 An entry that sends no AckCnflt is released within 12 cycles after both its
-data and completion have arrived, and a writeback entry within 12 cycles
-after its Cmp. A peer snoop to the line that is sampled later than that is
-answered from the slice's state (section 6.7), never with RspCnflt or
-RspIWb.
+data and completion have arrived, while a fill-queue slot is free (fills
+wait for read-data and response room on the ring stop). A writeback entry is
+released within 12 cycles after its Cmp. A peer snoop to the line that is
+sampled later than these bounds is answered from the slice's state (section
+6.7), never with RspCnflt or RspIWb.
 
 ====================  ===================================================================
 Answer to AckCnflt    Action
