@@ -102,8 +102,11 @@ rules below.
   message that it still owes the slice. It takes each message that the slice
   still owed as given: an AckCnflt as acknowledged with nothing to forward,
   an answer to a Cmp_Fwd message and a RspCnflt as RspI, and an open
-  writeback as closed with memory's data, the modified line being lost.
-  Requests of other sockets that waited for the slice then go on.
+  writeback as closed with memory's data, the modified line being lost. A
+  line that the slice has answered RspFwdS or RspFwdI for, but whose data
+  flits the reset cut or kept from starting, is taken as lost, and the home
+  sends the requester memory's data in its place. Requests of other sockets
+  that waited for the slice then go on.
 
 3.2 Initialization
 ------------------
@@ -204,8 +207,9 @@ Bits     Field           Meaning
                          3 ``CFG_WR_DONE``, 4 ``BAD_REQ``
 27:20    ``id``          The request's identifier
 19:18    ``state``       ``RD_DATA`` only: the slice's state after the read
-                         (0 S, 1 E, 2 M, 3 F)
-17       ``poison``      ``RD_DATA`` only: the line has an uncorrectable error
+                         (0 S, 1 E, 2 M, 3 F), else 0
+17       ``poison``      ``RD_DATA`` only: the line has an uncorrectable
+                         error, else 0
 16       reserved        0
 15:0     ``cfg_data``    ``CFG_RD_DATA`` only: the register's value, else 0
 =======  ==============  =========================================================
@@ -257,7 +261,8 @@ Hit by a ring request          The way's value becomes 0
 Fill installs a line           The way's value becomes 2
 Victim choice                  The first invalid unlocked way, else the first
                                unlocked way with the largest value
-Victim with value v < 3        Every way of the set ages by 3 - v, saturating at 3
+Victim chosen by value, v < 3  Every way of the set ages by 3 - v, saturating at 3.
+                               An invalid victim leaves the values as they are
 =============================  ====================================================
 
 Snoops leave the values unchanged. The data message of an ``RD`` miss gives the state.
@@ -283,9 +288,10 @@ different lines may overtake one another in the cases below.
   waits with it.
 * A configuration request waits at the head until both places are empty.
 
-The request queue holds four requests, so ``rs_req_ready`` is low while
-four wait. A request at the head waits behind at most eight snoops that
-start before it, after which snoops are held until it has started once.
+The request queue holds four requests. After initialization ``rs_req_ready``
+is high while fewer than four requests wait, and low while four wait. A
+request at the head waits behind at most eight snoops that start before it,
+after which snoops are held until it has started once.
 
 5. Configuration registers
 ==========================
@@ -308,8 +314,9 @@ Index  Name                Access  Reset      Fields
 0x08   ``INJECT_SET``      RW      0x0000     7:0 set
 =====  ==================  ======  =========  ==================================================
 
-Other indices read 0 and ignore writes. A write to a counter clears it, and
-an error in the same cycle is counted after the clear.
+Other indices, and bits that a register does not define, read 0 and ignore
+writes. A write to a counter clears it, and an error in the same cycle is
+counted after the clear.
 
 Error injection inverts bits on the read path, so it acts like a stuck bit
 for as long as it is enabled. With the tag enable set, every read of the tag
@@ -317,7 +324,9 @@ word of way ``INJECT_CTRL.way`` in set ``INJECT_SET`` has bit
 ``INJECT_CTRL.bit`` (0 to 41 of the stored word, section 7.2) inverted, and
 bit ``bit + 1`` as well when ``double`` is set. With the data enable set,
 every read of that way and set has the same bits of the line's lower half
-inverted. Ways 12 to 15 select nothing.
+inverted. Ways 12 to 15 select nothing. Injection and the data counters
+act on reads of the data macros, and a fill's line returned to the ring is
+not affected.
 
 A configuration request takes effect for every lookup that enters the
 pipeline after it, and its response is returned after it has taken effect.
@@ -375,8 +384,10 @@ SnpInvItoE that finds a modified line may also use entry
 ``TRACKER_ENTRIES``, which is kept for it alone. A snoop that the block sends has
 ``targets`` set for the three sockets other than ``NODE``. A snoop response
 that the block sends names the snooping request: it copies ``rnid``,
-``rtid`` and ``address`` from the snoop. Forwarded data carries the
-requester's ``rnid`` and ``rtid`` and ``dnid`` equal to that ``rnid``.
+``rtid`` and ``address`` from the snoop. The answer to a Cmp_Fwd message
+names the forwarded-to request, with ``rnid`` equal to ``fwd_nid`` and
+``rtid`` equal to ``fwd_tid``. Forwarded data carries the requester's
+``rnid`` and ``rtid`` and ``dnid`` equal to that ``rnid``.
 
 6.3 Opcodes
 -----------
@@ -666,7 +677,8 @@ Each 256-bit half of a line has its own SEC-DED code of 10 check bits. A
 single-bit error is corrected on every read and counted in
 ``DATA_CE_COUNT``. A double-bit error is counted in ``DATA_UE_COUNT`` and
 the line is sent with ``poison`` set on the ring stop. Forwarded data and
-writebacks carry the corrected line.
+writebacks carry the corrected line, but a half with an uncorrectable error
+leaves as read and unmarked, because the link has no poison field.
 
 7.2 Tags
 --------
@@ -675,14 +687,17 @@ Each tag word holds the 32-bit tag (address bits 45:14), the 3-bit state
 (0 I, 1 S, 2 E, 3 F, 4 M) and 7 SEC-DED check bits over those 35 bits, as
 bits 41:0, then the two halves' 10-bit data check fields. A lookup that
 finds a correctable error in any of the set's 12 tag words does not act. It
-writes the corrected words back and is replayed. The replay compares the
-corrected words of its first pass without checking them again, so a stuck
-bit cannot make it loop. Those words stay current, because no fill, snoop
-or ring lookup starts while the replay is pending. Every such lookup counts once in
-``TAG_CE_COUNT``. One replay is pending at a time. A lookup that finds an
-error while another is pending neither writes nor counts, and is started
-again later as an ordinary lookup. An uncorrectable tag error invalidates that way,
-is counted in ``TAG_UE_COUNT``, and a modified line held there is lost.
+writes the corrected words back and is replayed. A lookup that finds an
+uncorrectable word also does not act. The way is written as I and the
+lookup is replayed, so the replay may choose it as its victim. A modified
+line held in that way is lost. The replay compares the corrected words of
+its first pass without checking them again, so a stuck bit cannot make it
+loop. Those words stay current, because no fill, snoop or ring lookup
+starts while the replay is pending. A lookup with an error counts once in
+``TAG_CE_COUNT`` if any word was correctable and once in ``TAG_UE_COUNT``
+if any was uncorrectable. One replay is pending at a time. A lookup that
+finds an error while another is pending neither writes nor counts, and is
+started again later as an ordinary lookup.
 
 The latency bounds of section 8.1 apply to lookups without errors.
 

@@ -983,23 +983,23 @@ messages, but the three flits of one DRS message travel together.
 7.1 Tag
 -------
 
-Each tag word carries a Hsiao SEC-DED code (42,35) over its tag and state.
-The syndromes of all 12 words of a set are formed between A1 and A2, and
-A2 holds the words as read, which every lookup without an error uses. The
-words are corrected from the syndromes between A2 and A3, where only the
-rewrite uses them. A lookup that finds a correctable error in any of them
-does not act. The corrected words are
-written back in its write slot, and the lookup is replayed from its source.
-One replay is pending at a time, and it holds back every other source
-(section 5.3, rule 7). The replay compares the corrected words saved by
-its first pass and ignores the error flags, so a stuck bit cannot make it
-loop. The pipeline model found that saved words go stale if a fill to the
-same set starts between the rewrite and the replay (section 11, Q1). Fills,
-snoops and ring lookups are therefore held back while a replay is pending.
-The pipeline model of release 1.1 replays from the saved words, as the RTL
-does, and checks that they still equal the tags when the replay starts.
-Each erroring lookup counts once in ``TAG_CE_COUNT``, when it rewrites the
-words.
+Each tag word carries a Hsiao SEC-DED code (42,35) over its tag and state
+(odd-weight columns, lightest first and in ascending value within a weight).
+The syndromes of all 12 words of a set are formed between A1 and A2, and A2
+holds the words as read, which every lookup without an error uses. The words
+are corrected from the syndromes between A2 and A3, where only the rewrite
+uses them. A lookup that finds a correctable error in any of them does not
+act. The corrected words are written back in its write slot, and the lookup
+is replayed from its source. One replay is pending at a time, and it holds
+back every other source (section 5.3, rule 7). The replay compares the
+corrected words saved by its first pass and ignores the error flags, so a
+stuck bit cannot make it loop. The pipeline model found that saved words go
+stale if a fill to the same set starts between the rewrite and the replay
+(section 11, Q1). Fills, snoops and ring lookups are therefore held back
+while a replay is pending. The pipeline model of release 1.1 replays from
+the saved words, as the RTL does, and checks that they still equal the tags
+when the replay starts. Each erroring lookup counts once in
+``TAG_CE_COUNT``, when it rewrites the words.
 
 An uncorrectable tag error invalidates that way and counts in
 ``TAG_UE_COUNT``. A modified line held in the way is lost.
@@ -1007,13 +1007,17 @@ An uncorrectable tag error invalidates that way and counts in
 7.2 Data
 --------
 
-Each 256-bit half has its own Hsiao SEC-DED code (266,256), whose 10 check
-bits are stored in the tag word. The data-out area has one decoder, which
-corrects the lower half at A6 and the upper half at A7, so data readers
-start at least two cycles apart (section 5.3, rule 9). A single-bit error
-is corrected on every read and counted in ``DATA_CE_COUNT``. A double-bit
-error is counted in ``DATA_UE_COUNT``, and the line is returned to the ring
-with ``poison`` set. Forwarded data and writebacks carry the corrected line.
+Each 256-bit half has its own Hsiao SEC-DED code (266,256), with its columns
+chosen as for the tag code (odd-weight columns, lightest first and in
+ascending value within a weight). Its rows are not balanced and hold 46 to
+114 ones. The 10 check bits are stored in the tag word. The data-out area
+has one decoder, which corrects the lower half at A6 and the upper half at
+A7, so data readers start at least two cycles apart (section 5.3, rule 9). A
+single-bit error is corrected on every read and counted in
+``DATA_CE_COUNT``. A double-bit error is counted in ``DATA_UE_COUNT``, and
+the line is returned to the ring with ``poison`` set. Forwarded data and
+writebacks carry the corrected line, or a half as read where its error is
+uncorrectable, because the link has no poison field.
 
 7.3 Counters and injection
 --------------------------
