@@ -75,7 +75,8 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT
                  TAG_EAST_SPACE PIN_LAYERS_NS PIN_LAYERS_EW RING_PIN_LAYER \
                  HEAD_PATTERN HEAD_DEPTH HALF_DATA_PATTERN \
                  STATION_PATTERN PORT_REGISTER_REACH PORT_REGION_STEP
-PDN_VARS       = PDN_STRAP_PITCH_M5 PDN_STRAP_PITCH_M6 PDN_MESH_PITCH
+PDN_VARS       = PDN_STRAP_PITCH_M5 PDN_STRAP_PITCH_M6 PDN_MESH_PITCH \
+                 PDN_MACRO_PITCH_M5 PDN_MACRO_PITCH_M7 PDN_MACRO_PIN_CLEARANCE
 PLACE_VARS     = ROUTING_LAYERS ROUTING_ADJUSTMENT CLOCK_LAYERS PLACE_DENSITY HOLD_MARGIN \
                  PORT_REGISTER_REACH CORE_MARGIN
 
@@ -93,7 +94,7 @@ $(eval $(call layout_stage,scan_swap,flow/scripts/scan_swap.tcl,$(B)/2_2_pdn.odb
 $(eval $(call stamp_rule,place,$(B)/2_3_scan.odb $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl,$(LIBRARY_VARS) $(PLACE_VARS)))
 $(eval $(call layout_stage,place,flow/scripts/place.tcl,$(B)/2_3_scan.odb,$(B)/3_place.odb))
 
-# Static IR drop once the clock tree is built, against the specification's 3%.
+# Static IR drop once the clock tree is built, against the block's 2% share.
 # Before the tree a clock gate drives all its registers and draws their whole
 # clock current at one point of its rail, which no built layout does.
 IR_VARS = IR_ACTIVITY IR_MACRO_MW IR_SUPPLY_V IR_LIMIT_PCT

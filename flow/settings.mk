@@ -116,11 +116,19 @@ export PDN_STRAP_PITCH_M5 = 5.4
 export PDN_STRAP_PITCH_M6 = 5.4
 export PDN_MESH_PITCH     = 21.6
 
-# Static drop under the clock tree at the slow corner, fed at the M9 pins: cell
-# activity, the power of each macro as the specification counts it, and the
-# block's 2% share of the specification's 3% per rail.
+# Extra straps over the north macros: the M5 lattice of each master, M7 pairs
+# between the mesh's, and the distance that M5 keeps from a macro's pin edge.
+export PDN_MACRO_PITCH_M5      = fakeregfile_128x64 1.08 fakeram_256x64 1.8
+export PDN_MACRO_PITCH_M7      = 5.4
+export PDN_MACRO_PIN_CLEARANCE = 0.5
+
+# Static drop under the clock tree at the slow corner, fed at the M9 pins, with
+# the block's 2% share of the specification's 3% per rail. Each macro draws
+# what sign-off's power group gave it on the workload of release 1.1 (its own
+# power with the specification's allowance), so that the replacement macro's
+# 7.5 mW shows here as it does there.
 export IR_ACTIVITY      = 0.1
-export IR_MACRO_MW      = fakeram7_256x256 3.0 fakeram_256x64 0.8 fakeregfile_128x64 0.4
+export IR_MACRO_MW      = fakeram7_256x256 6.6 fakeram_256x64 4.5 fakeregfile_128x64 7.5
 export IR_SUPPLY_V      = 0.63
 export IR_LIMIT_PCT     = 2.0
 

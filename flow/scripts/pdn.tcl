@@ -189,13 +189,86 @@ dict for {row_end spans} $row_ends {
 }
 puts "pdn: [expr {[llength $straps] - [llength $core_straps]}] strap pairs added on M5"
 
-# The added straps join the rails and the M6 straps through a second pass
-# over the wires that are now in place.
+# ============================================================================
+# Straps over the north macros
+# ============================================================================
+# The replacement and tag macros draw their current through M4 stripes that
+# meet the core straps only in single V4 cuts, and through M6 runs of up to
+# 10.8 um to the nearest M7 strap. Extra M5 pairs on a finer lattice, in
+# phase with the core straps, multiply the cuts, and extra M7 pairs over the
+# same macros shorten the M6 runs. M5 pairs keep clear of the pin edge, so
+# that every pin is still reached on M4.
+set core_x0    [expr {[$core xMin] + round(0.3 * $dbu)}]
+set m5_pitch   [expr {round($::env(PDN_STRAP_PITCH_M5) * $dbu)}]
+set pin_clear  [expr {round($::env(PDN_MACRO_PIN_CLEARANCE) * $dbu)}]
+
+set m7         [[ord::get_db_tech] findLayer M7]
+set m7_width   [expr {round(0.544 * $dbu)}]
+set m7_step    [expr {round(2.6 * $dbu)}]
+set m7_x0      [expr {[$core xMin] + round(2.528 * $dbu)}]
+set mesh_pitch [expr {round($::env(PDN_MESH_PITCH) * $dbu)}]
+set m7_pitch   [expr {round($::env(PDN_MACRO_PITCH_M7) * $dbu)}]
+
+proc add_pair {layer x0 width step y0 y1} {
+    global block
+    set ground [odb::dbSWire_create [$block findNet VSS] ROUTED]
+    odb::dbSBox_create $ground $layer $x0 $y0 [expr {$x0 + $width}] $y1 STRIPE
+    set power [odb::dbSWire_create [$block findNet VDD] ROUTED]
+    odb::dbSBox_create $power $layer [expr {$x0 + $step}] $y0 [expr {$x0 + $step + $width}] $y1 STRIPE
+}
+
+set m5_pairs 0
+set m7_pairs 0
+foreach {master pitch_um} $::env(PDN_MACRO_PITCH_M5) {
+    set pitch [expr {round($pitch_um * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set body [$inst getBBox]
+
+        # Pin edge
+        set west 0
+        set east 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMin] - [$body xMin] < [$body xMax] - [$pin xMax]} {
+                incr west
+            } else {
+                incr east
+            }
+        }
+        set x_min [expr {[$body xMin] + ($west >= $east ? $pin_clear : 0)}]
+        set x_max [expr {[$body xMax] - ($west >= $east ? 0 : $pin_clear)}]
+
+        set k [expr {int(ceil(double($x_min - $core_x0) / $pitch))}]
+        for {set x [expr {$core_x0 + $k * $pitch}]} {$x + $pair_width <= $x_max} {incr x $pitch} {
+            if {($x - $core_x0) % $m5_pitch == 0} continue
+            add_pair $m5 $x $strap_width [expr {$pair_width - $strap_width}] [$body yMin] [$body yMax]
+            incr m5_pairs
+        }
+
+        set k [expr {int(ceil(double([$body xMin] - $m7_x0) / $m7_pitch))}]
+        for {set x [expr {$m7_x0 + $k * $m7_pitch}]} {$x + $m7_step + $m7_width <= [$body xMax]} {incr x $m7_pitch} {
+            if {($x - $m7_x0) % $mesh_pitch == 0} continue
+            add_pair $m7 $x $m7_width $m7_step [$body yMin] [$body yMax]
+            incr m7_pairs
+        }
+    }
+}
+puts "pdn: $m5_pairs strap pairs added on M5 and $m7_pairs on M7 over the north macros"
+
+# The added straps join the rails, the macros' M4 stripes, the M6 straps and
+# the M8 mesh through a second pass over the wires that are now in place.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name added -existing
 add_pdn_connect -grid added -layers {M2 M5}
 add_pdn_connect -grid added -layers {M5 M6}
+add_pdn_connect -grid added -layers {M6 M7} -cut_pitch {0.078 0.08}
+add_pdn_connect -grid added -layers {M7 M8} -cut_pitch {0.114 0.114}
+define_pdn_grid -name added_macro -voltage_domains CORE -macro \
+    -cells [dict keys $::env(PDN_MACRO_PITCH_M5)] -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid added_macro -layers {M4 M5}
 pdngen
 
 # ============================================================================
