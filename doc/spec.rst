@@ -925,7 +925,10 @@ rate.
 The slice relies on the home agent and the peer sockets to follow the rules
 below. The message model checks them together with the slice's rules for two
 requesting sockets, and leaves out races among three (section 10.2). The
-testbench's home and peer models implement them. The home works per
+testbench's home and peer models implement them, except the Cmp_FwdInvItoE
+of rule 8. Where an AckCnflt also settles a RspCnflt for another request,
+the testbench's home sends Cmp_FwdCode and leaves that RspCnflt unsettled,
+so the other request waits for the sender's next answer. The home works per
 address.
 
 1. The home takes ``RdData``, ``RdInvOwn`` and ``InvItoE`` one at a time,
