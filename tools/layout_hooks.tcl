@@ -12,3 +12,9 @@ proc repair_case_port_nets {} {
 proc repair_setup_in_place {margin} {
     repair_timing -setup -setup_margin $margin -skip_cell_moves
 }
+
+# Price of speed in area, and the effort of every repair that follows
+proc set_repair_effort {area_per_period effort} {
+    set_opt_config -area_per_period $area_per_period
+    set_effort $effort
+}
