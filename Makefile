@@ -78,7 +78,7 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT
 PDN_VARS       = PDN_STRAP_PITCH_M5 PDN_STRAP_PITCH_M6 PDN_MESH_PITCH \
                  PDN_MACRO_PITCH_M5 PDN_MACRO_PITCH_M7 PDN_MACRO_PIN_CLEARANCE
 PLACE_VARS     = ROUTING_LAYERS ROUTING_ADJUSTMENT CLOCK_LAYERS PLACE_DENSITY HOLD_MARGIN \
-                 PORT_REGISTER_REACH CORE_MARGIN
+                 PORT_REGISTER_REACH CORE_MARGIN REPAIR_AREA_PER_PERIOD REPAIR_EFFORT
 
 FLOORPLAN_SCRIPTS = flow/scripts/floorplan.tcl flow/scripts/geometry.tcl flow/scripts/libraries.tcl
 
@@ -91,7 +91,7 @@ $(eval $(call layout_stage,pdn,flow/scripts/pdn.tcl,$(B)/2_1_floorplan.odb,$(B)/
 $(eval $(call stamp_rule,scan_swap,$(B)/2_2_pdn.odb flow/scripts/scan_swap.tcl flow/scripts/checks.tcl,))
 $(eval $(call layout_stage,scan_swap,flow/scripts/scan_swap.tcl,$(B)/2_2_pdn.odb,$(B)/2_3_scan.odb))
 
-$(eval $(call stamp_rule,place,$(B)/2_3_scan.odb $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl,$(LIBRARY_VARS) $(PLACE_VARS)))
+$(eval $(call stamp_rule,place,$(B)/2_3_scan.odb $(FUNC_SDC) flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/checks.tcl $(LAYOUT_HOOKS),$(LIBRARY_VARS) $(PLACE_VARS)))
 $(eval $(call layout_stage,place,flow/scripts/place.tcl,$(B)/2_3_scan.odb,$(B)/3_place.odb))
 
 # Static IR drop once the clock tree is built, against the block's 2% share.

@@ -140,3 +140,10 @@ export ROUTING_ADJUSTMENT = 0.3
 export CLOCK_LAYERS     = M4-M7
 export PLACE_DENSITY    = 0.60
 export HOLD_MARGIN      = 0
+
+# Every repair from placement on may spend this much area, in percent, for
+# each 1% of the period that it gains. The core keeps about 40% free, so
+# area is cheap here, and the default price stopped the routed repair with
+# paths still failing.
+export REPAIR_AREA_PER_PERIOD = 20
+export REPAIR_EFFORT          = normal

@@ -4,6 +4,7 @@
 
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/scripts/clock_tree.tcl
 read_db $::env(STAGE_IN)
 read_sdc $::env(FUNC_SDC)
@@ -16,6 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # them on setup paths as buffers, at about 65 ps each at SS (run route-7h).
 set hold_cells [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
 set_thread_count $::env(THREADS)
+set_repair_effort $::env(REPAIR_AREA_PER_PERIOD) $::env(REPAIR_EFFORT)
 
 set reports $::env(REPORT_DIR)
 set block   [ord::get_db_block]

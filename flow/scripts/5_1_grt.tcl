@@ -15,6 +15,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # barred cells would otherwise exclude. Setup and slew repair may not.
 set hold_cells [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
 set_thread_count $::env(THREADS)
+set_repair_effort $::env(REPAIR_AREA_PER_PERIOD) $::env(REPAIR_EFFORT)
 
 set reports $::env(REPORT_DIR)
 

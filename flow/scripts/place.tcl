@@ -4,11 +4,13 @@
 
 source flow/scripts/libraries.tcl
 source flow/scripts/checks.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(STAGE_IN)
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(THREADS)
+set_repair_effort $::env(REPAIR_AREA_PER_PERIOD) $::env(REPAIR_EFFORT)
 
 set reports $::env(REPORT_DIR)
 
