@@ -85,3 +85,7 @@
 
   // Place of a snoop's RspCnflt before the AckCnflt that the snoop causes
   localparam int CONFLICT_ANSWER_RANK        = 1;
+
+  // AckCnflt of an entry whose late snoop is not of the request that its
+  // first Cmp_FwdCode names, that first AckCnflt included
+  localparam int SECOND_FORWARD_ACKS         = 2;

@@ -262,17 +262,23 @@
   // Second Cmp_FwdCode after an answer from M (specification, section 6.2)
   // ==========================================================================
   // Every miss entry holds an RD_OWN miss of its own line, which installs M.
-  // The case plays the home and two peers, P1 and P2, at the link port. P1's
-  // RdData snoops the slice before the slice's miss and is ordered behind it
-  // at the home, so the home's DataC_E carries force_ack. P2's SnpData meets
-  // the entry after its AckCnflt and gets RspCnflt. The home answers the
-  // AckCnflt with Cmp_FwdCode for P1, which takes the line in M, and the
-  // entry sends AckCnflt again for P2's snoop. Once P1's request has
-  // completed, P2's is active, and the home answers that AckCnflt with
-  // Cmp_FwdCode for P2 (specification, section 6.6, rule 7). The entry must
-  // answer it RspI with no data, from the I that its first answer left.
-  // The testbench's home sends P2's request to P1 instead, so it never
-  // gives the slice this second Cmp_FwdCode.
+  // The case plays the home and the peers at the link port. P1's RdData
+  // snoops the slice before the slice's miss and is ordered behind it at the
+  // home, so the home's DataC_E carries force_ack. A late request's SnpData
+  // meets the entry after its AckCnflt and gets RspCnflt. The home answers
+  // the AckCnflt with Cmp_FwdCode for P1, which takes the line in M, and the
+  // entry must send AckCnflt again, after that RspCnflt, because the late
+  // snoop is not of the named request (interface datasheet, section 6.5).
+  // Once P1's request has completed, the late request is active, and the
+  // home answers that AckCnflt with Cmp_FwdCode for it (specification,
+  // section 6.6, rules 7 and 8). The entry must answer it RspI with no data,
+  // from the I that its first answer left.
+  //
+  // In second_cmp_fwd_code the late request is P2's. The testbench's home
+  // sends P2's request to P1 instead, so it never gives the slice this
+  // second Cmp_FwdCode. In same_socket_late_snoop it is a second request of
+  // P1 with another rtid, so only the rtid tells the late snoop from the
+  // request that the first Cmp_FwdCode names.
   localparam int SECOND_HOME_CYCLES    = 20;
   localparam int SECOND_FORWARD_CYCLES = 10;
   localparam int SECOND_GAP_STEP       = 9;
@@ -290,17 +296,17 @@
   localparam int STEP_SECOND_FWD  = 6;
   localparam int STEP_DONE        = 7;
 
-  task automatic case_second_cmp_fwd_code();
+  task automatic second_forward_pass(string name, int late_peer_id, int line_tag,
+                                     output int answered_entries);
     int          entries;
     int          limit;
     int          expected_answer;
+    int          expected_acks;
     int          first_peer_id;
-    int          second_peer_id;
     int          seen;
     int          index;
     int          done_count;
     longint      covered;
-    int          answered_entries;
     logic [39:0] lines [];
     int          ids [];
     int          rtids [];
@@ -319,8 +325,10 @@
     ca_msg       item;
     ca_msg       reply;
     string       what;
-    limit           = bound_of("deadlock_limit", DEADLOCK_LIMIT_CYCLES);
-    expected_answer = bound_of("second_forward_answer", HOM_RSP_I);
+    limit            = bound_of("deadlock_limit", DEADLOCK_LIMIT_CYCLES);
+    expected_answer  = bound_of("second_forward_answer", HOM_RSP_I);
+    expected_acks    = bound_of("second_forward_acks", SECOND_FORWARD_ACKS);
+    answered_entries = 0;
     start(2);
     settle_defaults();
     if (!probes_ready()) begin
@@ -328,7 +336,6 @@
     end
     entries             = system.slice.entries;
     first_peer_id       = first_peer();
-    second_peer_id      = second_peer();
     lines               = new[entries];
     ids                 = new[entries];
     rtids               = new[entries];
@@ -344,7 +351,7 @@
     late_position       = new[entries];
     second_ack_position = new[entries];
     for (int line_index = 0; line_index < entries; line_index++) begin
-      lines[line_index]               = line_of(170 + line_index, 210);
+      lines[line_index]               = line_of(170 + line_index, line_tag);
       rtids[line_index]               = -1;
       steps[line_index]               = STEP_PEER_SNOOP;
       gaps[line_index]                = 1 + SECOND_GAP_STEP * line_index;
@@ -379,8 +386,7 @@
           end
         end
         if (index < 0) begin
-          ca_error($sformatf("second Cmp_FwdCode: block sent %s for no line of the case",
-                             item.text()));
+          ca_error($sformatf("%s: block sent %s for no line of the case", name, item.text()));
           seen++;
           continue;
         end
@@ -397,16 +403,16 @@
           steps[index] = STEP_FIRST_ACK;
         end
 
-        // AckCnflt: the first lets P2's snoop in, the second gets P2's forward
+        // AckCnflt: the first lets the late snoop in, the second gets its forward
         if (item.cls == CLS_HOM && item.opcode == HOM_ACK_CNFLT) begin
           acks[index]++;
           if (acks[index] == 1) begin
-            direct_send(direct_message(CLS_SNP, SNP_DATA, second_peer_id, second_peer_id,
+            direct_send(direct_message(CLS_SNP, SNP_DATA, late_peer_id, late_peer_id,
                                        SECOND_SECOND_TID + index, lines[index]), 0);
             steps[index] = STEP_LATE_SNOOP;
           end else if (acks[index] == 2) begin
             second_ack_position[index] = seen;
-            direct_send(direct_forward(rtids[index], lines[index], second_peer_id,
+            direct_send(direct_forward(rtids[index], lines[index], late_peer_id,
                                        SECOND_SECOND_TID + index), cycle + gaps[index]);
             steps[index] = STEP_SECOND_FWD;
           end
@@ -423,9 +429,9 @@
           end
         end
 
-        // Answers to P2's request: its snoop, then its Cmp_FwdCode
+        // Answers to the late request: its snoop, then its Cmp_FwdCode
         if (item.cls == CLS_HOM && item.opcode >= HOM_RSP_I && item.opcode <= HOM_RSP_IWB &&
-            item.rnid == second_peer_id && item.rtid == SECOND_SECOND_TID + index) begin
+            item.rnid == late_peer_id && item.rtid == SECOND_SECOND_TID + index) begin
           if (late_snoop[index] < 0) begin
             late_snoop[index]    = item.opcode;
             late_position[index] = seen;
@@ -440,7 +446,7 @@
 
         // Forwarded data
         if (item.cls == CLS_DRS && item.opcode != DRS_WB_I_DATA) begin
-          what = $sformatf("second Cmp_FwdCode: entry %0d (line %h)", rtids[index], lines[index]);
+          what = $sformatf("%s: entry %0d (line %h)", name, rtids[index], lines[index]);
           if (item.rnid == first_peer_id && item.rtid == SECOND_FIRST_TID + index) begin
             forwarded[index]++;
             if (item.opcode != DRS_DATA_M || item.dnid != first_peer_id ||
@@ -449,7 +455,7 @@
                                  what, item.opcode, item.dnid, item.data[511:448],
                                  system.golden.current(lines[index])[511:448]));
             end
-          end else if (item.rnid == second_peer_id && item.rtid == SECOND_SECOND_TID + index) begin
+          end else if (item.rnid == late_peer_id && item.rtid == SECOND_SECOND_TID + index) begin
             late_data[index]++;
           end else begin
             ca_error($sformatf("%s: data to no forward of the case: %s", what, item.text()));
@@ -484,18 +490,26 @@
     cycles(SECOND_QUIET_CYCLES);
     if (seen != direct_sent.size()) begin
       for (int position = seen; position < direct_sent.size(); position++) begin
-        ca_error($sformatf("second Cmp_FwdCode: block sent %s after the last answer",
+        ca_error($sformatf("%s: block sent %s after the last answer", name,
                            direct_sent[position].text()));
       end
     end
     direct_hand_back();
 
-    // Each entry's messages and answers
-    covered          = 0;
-    answered_entries = 0;
+    // Each entry's messages and answers. The AckCnflt count comes first,
+    // because an entry that ends without its second AckCnflt also stops
+    // the case short of the second Cmp_FwdCode.
+    covered = 0;
     foreach (lines[line_index]) begin
-      what = $sformatf("second Cmp_FwdCode: entry %0d (line %h)", rtids[line_index],
-                       lines[line_index]);
+      what = $sformatf("%s: entry %0d (line %h)", name, rtids[line_index], lines[line_index]);
+      if (steps[line_index] >= STEP_SECOND_ACK &&
+          (acks[line_index] != expected_acks ||
+           late_position[line_index] > second_ack_position[line_index])) begin
+        ca_error($sformatf("%s: %0d AckCnflt, the second at position %0d and the late snoop's %s at %0d, %0d with the RspCnflt first expected",
+                           what, acks[line_index], second_ack_position[line_index],
+                           hom_name(late_snoop[line_index]), late_position[line_index],
+                           expected_acks));
+      end
       if (steps[line_index] != STEP_DONE) begin
         ca_error($sformatf("%s: stopped at step %0d of %0d", what, steps[line_index], STEP_DONE));
         continue;
@@ -511,17 +525,12 @@
                            state_name(state_of_ring_code(system.ring.results[ids[line_index]].state))));
       end
       if (first_snoop[line_index] != HOM_RSP_I || late_snoop[line_index] != HOM_RSP_CNFLT) begin
-        ca_error($sformatf("%s: P1's snoop answered %s and P2's %s, RspI and RspCnflt expected",
+        ca_error($sformatf("%s: P1's snoop answered %s and the late one %s, RspI and RspCnflt expected",
                            what, hom_name(first_snoop[line_index]), hom_name(late_snoop[line_index])));
       end
       if (first_answer[line_index] != HOM_RSP_FWD_I || forwarded[line_index] != 1) begin
         ca_error($sformatf("%s: first Cmp_FwdCode answered %s with %0d data messages, RspFwdI with DataC_M expected",
                            what, hom_name(first_answer[line_index]), forwarded[line_index]));
-      end
-      if (acks[line_index] != 2 || late_position[line_index] > second_ack_position[line_index]) begin
-        ca_error($sformatf("%s: %0d AckCnflt, the second at position %0d and P2's RspCnflt at %0d, 2 with the RspCnflt first expected",
-                           what, acks[line_index], second_ack_position[line_index],
-                           late_position[line_index]));
       end
       if (second_answer[line_index] != expected_answer || late_data[line_index] != 0) begin
         ca_error($sformatf("%s: answered the second Cmp_FwdCode %s with %0d data messages after the first gave up M, %s expected",
@@ -540,16 +549,28 @@
       end
     end
     if (covered != (longint'(1) << entries) - 1) begin
-      ca_error($sformatf("second Cmp_FwdCode: entries %b held the lines, all %0d expected",
-                         covered, entries));
+      ca_error($sformatf("%s: entries %b held the lines, all %0d expected", name, covered,
+                         entries));
     end
     if (!slice_quiet()) begin
-      ca_error("second Cmp_FwdCode: the reference model still holds an open entry or snoop");
+      ca_error($sformatf("%s: the reference model still holds an open entry or snoop", name));
     end
-    ca_note($sformatf("second Cmp_FwdCode: %0d of %0d entries answered it RspI, gaps %0d to %0d cycles",
+    ca_note($sformatf("%s: %0d of %0d entries answered it RspI, gaps %0d to %0d cycles", name,
                       answered_entries, entries, gaps[0], gaps[entries - 1]));
-    $display("FIGURE directed_second_forward_entries %0d", answered_entries);
     settle_defaults();
+  endtask
+
+  task automatic case_second_cmp_fwd_code();
+    int answered_entries;
+    second_forward_pass("second Cmp_FwdCode", second_peer(), 210, answered_entries);
+    $display("FIGURE directed_second_forward_entries %0d", answered_entries);
+  endtask
+
+  task automatic case_same_socket_late_snoop();
+    int answered_entries;
+    second_forward_pass("late snoop from the named socket", first_peer(), 211,
+                        answered_entries);
+    $display("FIGURE directed_same_socket_entries %0d", answered_entries);
   endtask
 
   // ==========================================================================
