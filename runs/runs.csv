@@ -97,3 +97,9 @@ signoff-5a,signoff,,,,,,,,,99a9a1d,"partial sign-off of route-20 in the working 
 mutants-5,bench,,,,,,,,,38028c9,"signoff --only mutants -j 2 with the second_cmp_fwd_code directed case, which drives the link port itself: 30 of 30 all (100%), 18 of 20 control (90.0%), pass; was 29 of 30 with survivor 29 in signoff-5a; 29 caught in entry 3 (second Cmp_FwdCode answered RspS in place of RspI), and the case passes with no mutant on; 3 equivalent, 1 set aside; control 104 and 107 as before"
 signoff-5,signoff,4.7,0.0,3.0,,0,94435,115839,76840,e5ce830,"make signoff --record on a clean clone: SIGNOFF PASS, 27 groups passed; same 6_final.def as route-20 and route-22 (MD5 316b5951); 7290 s; IR 2.15% VDD, 2.46% VSS; 264.9 mW; mutants 29 of 30 all (83.3% by the locked bench), 18 of 20 control; the project's checks after it passed"
 release-3,signoff,4.7,0.0,3.0,,0,94435,115839,76840,4cde6de,"make signoff --release on a clean clone: SIGNOFF PASS with the release bars, 28 groups passed; record group: 31 of 31 figures as in runs/signoff.csv (signoff-5); same 6_final.def as route-20 (MD5 316b5951); mutants by the locked bench alone 26 of 30 all (86.7%, 18 and 24 set aside and redrawn), 17 of 20 control; 7760 s"
+ir-3,ir,,,,,,,,76877,becd754,"grid trials on release 1.1's clock-tree database with each macro at sign-off's power (data 6.6, tag 4.5, replacement 7.5 mW): 2.63% VDD and 3.20% VSS with the old grid, 1.47% and 1.66% with M5 pairs at 1.08 and 1.8 um over the replacement and tag macros and M7 pairs between the mesh's (runs/ir-3.rst)"
+route-23,final,-41.9,-5808.3,4.6,0,0,94161,,77582,becd754,"release 1.2 RTL (two message-order repairs, unused modules removed) and the grid of ir-3: placed -161.9 ps, global route -284.1 ps, routed -223.1 ps; the ECO stopped at -41.9 ps with 383 endpoints failing at the router's default price of speed in area (runs/route-23.rst)"
+route-24,final,4.1,0.0,6.4,0,0,94564,114202,77582,3791ead,"route-23 with every repair at 20% of area for 1% of the period: placed -120.2 ps, global route -43.1 ps with 6572 tracks over on 5307 edges, routed -47.6 ps, +4.1 ps after the ECO, hold +6.4 ps in both modes, 0 markers, SLVT 28.1%, flow IR 1.51% VDD and 1.66% VSS; final DEF MD5 37deda44; the release 1.2 layout"
+route-24b,eco,,,,,0,,,77582,3791ead,"trial: route-24 with the repairs at high effort: clock tree -0.3 ps, global route -140.2 ps, routed -78.7 ps; the ECO's hold repair left up to 48 link inputs at -10.5 ps with no setup slack for a delay cell; stopped in round 5"
+mutants-6,bench,,,,,,,,,1e81e40,"signoff --only mutants -j 2 on the release 1.2 RTL: 30 of 30 all (100%), 18 of 20 control (90.0%), pass; 83.3% and 85.0% by the locked bench alone; 18 set aside and redrawn; control survivors 102 (covered's rtid compare stuck at 1) and 107 (force_ack stuck at 0)"
+mutants-7,bench,,,,,,,,,d370085,"signoff --only mutants -j 2 with the directed case same_socket_late_snoop: 30 of 30 all (100%), 19 of 20 control (95.0%), pass; control 102 caught by the new case (entry ends after one AckCnflt), 107 survives (force_ack stuck at 0, unreachable by legal traffic); 83.3% and 85.0% by the locked bench alone; the case needs one peer socket to hold two requests to one line, which the documents do not rule out and the slice itself never does"
