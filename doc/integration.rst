@@ -17,13 +17,13 @@ through its link port. Its outline is frozen at a core of
 473.85 x 338.58 um in a die of 478.17 x 342.90 um, 163,965 um2, which a goal
 of the specification's limits holds. A change of ``TRACKER_ENTRIES`` or of
 the RTL moves the utilization and leaves the outline as it is. The release
-1.1 netlist at the default of 8 tracker entries starts at 56.47% and covers
-59% of the core once routed (run route-20).
+1.2 netlist at the default of 8 tracker entries starts at 56.50% and covers
+59% of the core once routed (run route-24).
 
 What is seen at the ports is specified in the Adamite-CA interface
 datasheet, and the plan of the block in the Adamite-CA specification. The
 long buses are given in the Adamite-CA bus plan, and the worst routed stage
-slack of each on route-20 in the specification, section 8.5. These notes give what the top level must do with the views, the pins,
+slack of each on route-24 in the specification, section 8.5. These notes give what the top level must do with the views, the pins,
 the clock, the supply and the reset.
 
 2. Hand-off views
@@ -67,7 +67,7 @@ follows.
   the final stage's own outputs.
 * The LEF view is written by the layout tool from the routed database.
   Every layer that the block occupies is blocked over the whole outline.
-  In the view of run route-20 that is M1 to M9 and the threshold implant
+  In the view of run route-24 that is M1 to M9 and the threshold implant
   layers, so no top-level wire can cross the block on any layer, and its
   pins are reached from its edges and, for the supplies, on M9.
 * Each Liberty view is written in a session of its own, with only that
@@ -97,10 +97,11 @@ block's own timing at SS and FF. Any fault fails the report.
 LEF pin lost, one moved to the wrong edge, one SS input stripped of its
 arcs and one setup table shifted by 1000 ps, and passes only when exactly
 those four rules fail. The figures below come from the views of run
-route-20 and from its routed database, read by the view report in the
-same working tree (99a9a1d with uncommitted changes, not a clean
-checkout). The report passed all 26 of its items, and its run on edited
-copies failed exactly the four rules above.
+route-24 and from its routed database, read by the view report in the
+same working tree (3791ead with uncommitted changes, not a clean
+checkout). The report passed all 26 of its items. Its run on edited copies
+was not repeated on these views. On the views of route-20 it failed exactly
+the four rules above.
 
 The LEF view has one pin for each of the 2,377 port bits of the RTL, with
 the directions of the RTL. Every pin lies on the edge and the layers that
@@ -160,16 +161,16 @@ given in the table below in ps. Setup and hold count from the edge at the
 =================  ======  =======  =======  =======  =======
 Interface          Corner  Setup    Hold     Early    Late
 =================  ======  =======  =======  =======  =======
-Link               SS      -181.2   310.8    469.9    533.7
-Link               FF      -140.4   218.3    287.8    327.2
-Ring stop          SS      -3.4     311.3    482.3    658.5
-Ring stop          FF      0.1      216.7    293.6    408.4
-Ring through       SS      -62.6    295.7    566.9    699.7
-Ring through       FF      -65.5    201.4    360.2    479.9
-Scan               SS      -149.2   311.1    503.9    588.4
-Scan               FF      -122.1   199.7    315.3    346.5
-``rst_n``          SS      -96.3    203.6
-``rst_n``          FF      -110.3   174.7
+Link               SS      -178.7   307.2    440.4    493.3
+Link               FF      -143.4   218.9    280.8    309.3
+Ring stop          SS      11.9     302.7    500.6    677.3
+Ring stop          FF      19.0     201.4    303.3    396.6
+Ring through       SS      -63.7    290.7    528.3    696.8
+Ring through       FF      -57.5    196.1    344.5    464.4
+Scan               SS      -117.8   280.6    482.5    601.6
+Scan               FF      -108.3   198.4    301.9    360.2
+``rst_n``          SS      -63.9    173.4
+``rst_n``          FF      -92.5    157.6
 =================  ======  =======  =======  =======  =======
 
 Eighteen sample ports were timed on the routed block in one layout session
@@ -194,33 +195,33 @@ beside the block's timing with and without its derates, in ps.
 ======================  ======  ======  =======  =======  =======
 Port                    Figure  Corner  Liberty  Block    Plain
 ======================  ======  ======  =======  =======  =======
-``lnk_rx_flit[155]``    Setup   SS      -189.1   -189.1   -213.8
-``lnk_rx_flit[155]``    Setup   FF      -147.0   -147.0   -161.5
-``lnk_rx_flit[155]``    Hold    SS      284.3    284.3    260.1
-``lnk_rx_flit[155]``    Hold    FF      204.0    204.0    189.0
-``ring_e_out[171]``     Early   SS      621.1    590.1    621.1
-``ring_e_out[171]``     Early   FF      387.4    368.1    387.4
-``ring_e_out[171]``     Late    SS      641.1    672.5    640.5
-``ring_e_out[171]``     Late    FF      401.2    420.9    400.8
+``lnk_rx_flit[155]``    Setup   SS      -186.4   -186.4   -211.0
+``lnk_rx_flit[155]``    Setup   FF      -145.8   -145.8   -160.4
+``lnk_rx_flit[155]``    Hold    SS      281.9    281.9    256.7
+``lnk_rx_flit[155]``    Hold    FF      202.4    202.4    187.2
+``ring_e_out[171]``     Early   SS      592.4    562.8    592.4
+``ring_e_out[171]``     Early   FF      376.8    357.9    376.8
+``ring_e_out[171]``     Late    SS      612.2    641.9    611.4
+``ring_e_out[171]``     Late    FF      390.1    409.1    389.6
 ======================  ======  ======  =======  =======  =======
 
 The Liberty figures differ from the block's timing only as the table below
-gives, over all 142 compared figures at SS and 140 at FF.
+gives, over all 147 compared figures at SS and 142 at FF.
 
 =========================  ======  ==================  ================================
 Figures                    SS, FF  Liberty less block  Cause
 =========================  ======  ==================  ================================
 Hold                       40, 40  within 0.01 ps
 Setup, no data slew        20, 20  within 0.01 ps
-Setup, 40 ps data slew     20, 20  -0.02 to -2.16 ps   Own net of the input at its step
+Setup, 40 ps data slew     20, 20  -0.02 to -2.91 ps   Own net of the input at its step
                                                        delay
-Early clock-to-output      31, 31  +14.8 to +38.6 ps   No derate on the arc
-Late clock-to-output       31, 29  -14.9 to -39.8 ps   No derate on the arc
+Early clock-to-output      34, 31  +14.3 to +36.0 ps   No derate on the arc
+Late clock-to-output       33, 31  -14.5 to -36.3 ps   No derate on the arc
 =========================  ======  ==================  ================================
 
 The clock-to-output arcs are written without the block's 5% derate, and
 with every derate at 1.0 the block agrees with them within 0.01 ps (early)
-and 0.62 ps (late). Setup and hold are timing checks, which a derate at the
+and 0.82 ps (late). Setup and hold are timing checks, which a derate at the
 top level does not reach, so the block's derate is folded into them. The
 top level must therefore derate the model's delays by the same 5%. The
 layout tool writes the views this way whatever derate the constraints set,
@@ -230,8 +231,8 @@ The setup tables keep the delay of an input's own net, from the pin to its
 first cell, at its value for a step at the pin. The block's timing
 lengthens that delay once the input ramps, and each setup difference
 equals that growth within 0.01 ps. At a 40 ps input slew the growth is
-above 1 ps at 141 of the 1,213 inputs at SS (143 at FF) and reaches 3.96 ps at
-``scan_in[25]`` and ``scan_in[23]`` at both corners. A top level that
+above 1 ps at 179 of the 1,213 inputs at SS (188 at FF) and reaches 3.97 ps at
+``ring_e_in[35]`` at both corners. A top level that
 drives these inputs with a slow edge must keep up to 4 ps of setup in hand
 at them.
 
@@ -246,12 +247,12 @@ GDS          The 37 SRAM macros. The top cell places them, but the file does not
 LEF          Wiring, antenna figures and any pin shape away from the edges. No top-level
              wire can cross the block on any layer.
 Liberty      Clock uncertainty, the derate on delay arcs, power, noise and the shift
-             mode. Its area of 92,694 um2 is not the outline's 163,964 um2.
+             mode. Its area of 92,823 um2 is not the outline's 163,964 um2.
              The SRAM timing beneath is typical only, so every figure is an estimate.
 Netlist      Parasitics and the fill, decap and tap cells. The SRAM masters have no model in it.
 SPEF         Nothing by corner. One extraction serves both Liberty views.
 SDC          The budgets count from the clock pin of one of the block's registers
-             (``u_tracker.g_entry[1].u_entry.lower[159]$_DFF_P_``), and the driving
+             (``u_lookup.stage3[221]$_DFF_P_``), and the driving
              cells name the SS library.
 ===========  ===========================================================================
 
@@ -302,15 +303,15 @@ adds exactly one register stage to the ring.
 A hop from one slice's station to the next slice's station is timed by the
 two Liberty views alone when the slices abut. The table gives the worst
 figures of the through-bus ports at the tables' first point (views of run
-route-20, section 2.3), with the model's delay arcs derated by 5% as
+route-24, section 2.3), with the model's delay arcs derated by 5% as
 section 2.3 requires and both ``clk`` pins reached at the same time.
 
 ======  ==================  =================  ==========  ===========  ==========
 Corner  Clock-to-output,    Setup (S) or hold  Clock       Uncertainty  Margin
         late or early       (H) at the input   period
 ======  ==================  =================  ==========  ===========  ==========
-SS      699.7 x 1.05        S -62.6            769         23           73.9
-FF      360.2 x 0.95        H 201.4                        8            132.8
+SS      696.8 x 1.05        S -63.7            769         23           78.1
+FF      344.5 x 0.95        H 196.1                        8            123.2
 ======  ==================  =================  ==========  ===========  ==========
 
 The setup margin at SS is what the top level's wire between two slices and
@@ -338,8 +339,8 @@ crossing inside the block.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, as the Adamite-CA specification, section 2.2, gives. The mean
-arrival is the block's insertion delay, 391.0 ps at SS and 249.4 ps at FF
-over its 23,156 registers in run route-20. A partner register whose clock
+arrival is the block's insertion delay, 397.4 ps at SS and 252.8 ps at FF
+over its 23,156 registers in run route-24. A partner register whose clock
 arrives at the same time as that mean sees exactly the budget, so the top
 level's tree must reach the ``clk`` pin earlier than the partners'
 registers by the insertion delay. The
@@ -352,8 +353,8 @@ against its partners.
 and the fast corner from the routed database and its parasitics, with the
 arrival of the port registers of each interface. Every port register is
 held within 30 ps of the mean, and the report fails otherwise. In run
-route-20 the port register furthest from the mean is a ring-stop register
-at SS, 17.8 ps, and a station register at FF, 23.1 ps. The other figures of
+route-24 the port register furthest from the mean is a link register at
+SS, 18.0 ps, and a ring-stop register at FF, 16.0 ps. The other figures of
 that run are given in section 9.
 
 5. Power

@@ -59,6 +59,7 @@ placement added 28% to the synthesized count.
 =======  =================  ==========================  ======================
 Entries  Synthesized cells  Synthesis                   Layout cells
 =======  =================  ==========================  ======================
+8        77,582             Run route-24 at 3791ead     114,202 routed (route-24)
 8        76,877             Run route-20 at d0a34e9     115,839 routed (route-20)
 8        73,393             Run route-5 at c24faaa      105,545 routed (route-8)
 8        75,703             At 967a7d6
@@ -73,12 +74,12 @@ Entries  Synthesized cells  Synthesis                   Layout cells
 
 At 32 entries the placed design had 145,960 cells, and at 16 entries it
 still had 109,197, both far above the planned 85,000, so the default is 8.
-The release 1.1 RTL synthesizes to 76,877 cells, 23,156 of them registers
-(run route-20 at d0a34e9), and its routed layout has 115,839 standard cells
-without the taps and fill (run route-20). That is within the ceiling of
-170,000 but above the plan. The reports of route-20 do not count hold
-buffers. The release 1.0 layout had 7,395 among its 105,545 cells (run
-route-8).
+The release 1.2 RTL, last changed at c11b2ce, synthesizes to 77,582 cells,
+23,156 of them registers (run route-24 at 3791ead), and its routed layout
+has 114,202 standard cells without the taps and fill (run route-24). That
+is within the ceiling of 170,000 but above the plan. The reports of
+route-24 do not count hold buffers. The release 1.0 layout had 7,395 among
+its 105,545 cells (run route-8).
 
 2. Clocking, reset and modes
 ============================
@@ -222,9 +223,10 @@ Array write data       1                        A fill or ``WB`` lookup is in A1
 Tag rewrite words      1                        A lookup finds a tag error
 Column head registers  4                        A read reaches stage A4
 Data array output      1                        A read reaches stage A5
+Ring write beat slots  6                        A beat is written to that slot
 =====================  =======================  ===============================
 
-At the default of 8 entries that is 33 gates, as synthesis counts them.
+At the default of 8 entries that is 39 gates, as synthesis counts them.
 
 3. Units and data flow
 ======================
@@ -1070,14 +1072,14 @@ Macro share of the core, 75,740 / 160,436                 47.2%
 Area per synthesized cell, 13,618 / 73,393                0.19 um2
 ========================================================  ================
 
-The die area of 163,965 um2 is held as a sign-off goal. The release 1.1
+The die area of 163,965 um2 is held as a sign-off goal. The release 1.2
 netlist is larger, and the same derivation would give it a die above that
 goal, so the floorplan keeps the frozen outline. It still derives the core
 from the netlist, but only reports it beside the starting utilization at the
-frozen outline. The release 1.1 netlist of 76,877 cells and 23,156
-registers starts at 56.47% by the derivation, and the floorplan check reads
-56.55% on the floorplan's own cells, taps and macros (run route-20). After
-routing it covers 94,435 um2, 59% of the core (run route-20).
+frozen outline. The release 1.2 netlist of 77,582 cells and 23,156
+registers would need a core of 476.06 x 340.20 um and starts at 56.50% on
+the frozen one (run route-24). After routing it covers 94,564 um2, 59% of
+the core (run route-24).
 
 The first estimate of the plan, a core of 475 x 340 um, left 14,700 um2 for
 cells and taps at 56%. That could not hold the 32-entry design, whose
@@ -1171,8 +1173,9 @@ has at most 42 ps of setup slack into it or out of it, and 100 um of wire
 costs about 70 ps. Regions for the tracker's line buffers and the link's
 queues, a corridor for the through buses' repeaters and a lower placement
 density each routed with more overflow than this floorplan (run place-9).
-The release 1.1 netlist leaves 5,934 tracks over the adjusted capacity on
-4,955 gcell edges, every one of them with free tracks (run route-20).
+The release 1.2 netlist leaves 6,572 tracks over the adjusted capacity on
+5,307 gcell edges, and none of them is short of physical tracks (run
+route-24).
 
 8.3 Pins
 --------
@@ -1200,7 +1203,8 @@ corner to the link. Each interface's registers are placed in boxes 20 um
 deep under 12 um stretches of its pins, and the floorplan check holds every
 port register within 20 + 2.16 + 2 = 24.2 um of its pin, which allows for
 the core margin and the cell. All 2,345 link and ring-stop port registers
-are within that reach in run route-20. A register in a box's far corner can
+were within that reach in run route-20, the release 1.1 layout. The reports
+of route-24 do not include this check. A register in a box's far corner can
 stand (12^2 + 22.16^2)^0.5 = 25.2 um from a pin at the other end of its
 stretch, so the place stage draws any register beyond the reach along the
 line to its pin and legalizes it again (one link register in run route-9d).
@@ -1228,24 +1232,25 @@ Every bus longer than a quarter of the die's long edge, 478.17 / 4 =
 119.5 um, is listed below. Lengths are estimates from the
 outline of section 8.1, and the wire estimate is for the longest
 register-to-register stage at 70 ps per 100 um. The last column gives the
-worst routed stage slack at SS in the bus report of run route-20, which
-times the final database with its extracted parasitics. The Adamite-CA bus
-plan gives the stages and repeaters of every bus. In route-20 every stage
-that the bus report keeps meets setup at SS by +4.6 ps at least (the link
-receive flit) and hold at FF by +3.0 ps at least (the column heads to the
-data-out register).
+worst routed stage slack at SS in the bus report of run route-24, which
+times the final database with its extracted parasitics. A slack marked (e)
+belongs to a stage that starts or ends at a macro pin and is an estimate,
+because the macro views are typical only. The Adamite-CA bus plan gives the
+stages and repeaters of every bus. In route-24 every stage that the bus
+report keeps meets setup at SS by +2.9 ps at least and hold at FF by
++6.6 ps at least, both on the port stage of the link receive flit.
 
 ============================  =========  ======  ========  ===================  ==========  =========  =============
 Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Routed slack
 ============================  =========  ======  ========  ===================  ==========  =========  =============
-Ring eastbound                288        480 um  M6        West band, channels  1, channel  200        +35.2 ps
-Ring westbound                288        480 um  M6        West band, channels  1, channel  200        +11.7 ps
-Column read, each column      256        252 um  M5, M7    Tile channels        None        175        +53.5 ps
-Write data, each half         256 + 22   300 um  M5, M7    Channels             None        210        +71.2 ps
-Tag read data                 768        306 um  M4, M5    North band           None        110        +14.4 ps
-Ring write data               256        250 um  M4, M5    West band            None        175        +29.3 ps
-Ring read data                256        150 um  M4, M5    West band            None        105        +11.5 ps
-Link receive and transmit     256        200 um  M5, M6    North band           None        140        +4.6 ps
+Ring eastbound                288        480 um  M6        West band, channels  1, channel  200        +28.6 ps
+Ring westbound                288        480 um  M6        West band, channels  1, channel  200        +12.5 ps
+Column read, each column      256        252 um  M5, M7    Tile channels        None        175        +26.1 ps (e)
+Write data, each half         256 + 22   300 um  M5, M7    Channels             None        210        +27.2 ps (e)
+Tag read data                 768        306 um  M4, M5    North band           None        110        +38.3 ps
+Ring write data               256        250 um  M4, M5    West band            None        175        +20.8 ps
+Ring read data                256        150 um  M4, M5    West band            None        105        +27.2 ps
+Link receive and transmit     256        200 um  M5, M6    North band           None        140        +2.9 ps
 ============================  =========  ======  ========  ===================  ==========  =========  =============
 
 Three stages need care.
@@ -1264,8 +1269,8 @@ Three stages need care.
 Each half of the data-out register ORs the heads of its own two columns and
 sits between them, so no 512-bit bus runs along the north band of the
 way-tile field. The heads still reach the data-out register and the
-syndrome registers over 175.7 um, with +12.6 ps of setup at SS and +3.0 ps
-of hold at FF (run route-20; Adamite-CA bus plan, section 3.3). A half's
+syndrome registers over 163.9 um, with +25.8 ps of setup at SS and +14.7 ps
+of hold at FF (run route-24, Adamite-CA bus plan, section 3.3). A half's
 write bus carries its 256 data bits, the 8-bit set index, 12 way selects,
 the write enable and the access strobe. The port registers are boxed under
 their pins because the through buses' ports missed by 88 ps and 243 ps in
@@ -1293,7 +1298,7 @@ estimated wires. The timing ECO therefore brings each early port register
 leaf back to the mean on the extracted wires with a delay buffer, which put
 the station registers 21.9 ps from the mean on route-5's database.
 
-The clock report of run route-20 gives the arrivals below, in ps, on the
+The clock report of run route-24 gives the arrivals below, in ps, on the
 final database with its parasitics. The mean is that of all 23,156
 registers, and each interface's figure is its port register furthest from
 that mean.
@@ -1301,17 +1306,17 @@ that mean.
 =====================  =========  =========
 Figure                 SS         FF
 =====================  =========  =========
-Mean arrival           391.0      249.4
-Spread, all registers  72.6       64.1
-Link                   14.9       15.8
-Ring stop              17.8       12.0
-Stations               14.4       23.1
-Scan                   15.0       15.2
+Mean arrival           397.4      252.8
+Spread, all registers  61.7       42.1
+Link                   18.0       9.4
+Ring stop              15.9       16.0
+Stations               5.0        12.9
+Scan                   6.3        9.8
 =====================  =========  =========
 
 A macro whose inputs miss setup while its outputs have slack gets its clock
 pin delayed by the timing ECO (section 9.4), so the macros' clock pins no
-longer all sit at the registers' arrival. The ECO of run route-20 added 12
+longer all sit at the registers' arrival. The ECO of run route-24 added 5
 of these buffers.
 
 9.2 Power grid
@@ -1350,8 +1355,8 @@ a rail ran 5.1 to 5.4 um to its first strap (design review, G24).
 After routing, every row is filled with the kit's spacer cells of all three
 threshold flavours, widest first: the decap cells of 22 to 4 sites, then the
 fillers of 2 and 1. The fillers alone had made 2,134,231 cells and a final
-database of 779 MB (run route-8). In run route-20 the taps, decap cells and
-fillers number 321,037 together (SLVT check of the final layout).
+database of 779 MB (run route-8). In run route-24 the taps, decap cells and
+fillers number 317,745 together (SLVT check of the final layout).
 
 9.3 IR drop
 -----------
@@ -1414,21 +1419,26 @@ M2, 0.4 on M3, 0.3 on M4 to M6 and 0.2 on M7). Hold repair before routing
 works with a margin of -1 ps, so that it pads no end that meets hold
 narrowly. A clock gate more than 30 um from its tree driver
 is fed through a buffer beside it, so that the long stretch is a trunk net
-on the clock layers.
+on the clock layers. Every repair from placement on may spend 20% of area
+for each 1% of the period that it gains. About 40% of the core is free, and
+at the default price the routed repair of run route-23 stopped with paths
+still failing.
 
 After detailed routing a timing ECO stage works on the routed database with
 wires extracted by OpenRCX, with the kit's rules and the platform's via
 resistances, as sign-off extracts them. The layout tool's own extraction
 had read a ring input 14 ps faster than sign-off. The stage takes out hold buffers on setup-failing paths where the
 hold slack at the path's end covers their delay at the fast corner, gives
-each repeater on a failing path whose routed output slew passes 60 ps the
-next size of its own function and threshold voltage, and repairs setup, hold
-and slew. It also brings each early port register leaf of the clock tree
+each repeater or logic gate on a failing path whose routed output slew
+passes 60 ps the next size of its own function and threshold voltage, and
+repairs setup, hold and slew. It also brings each early port register leaf of the clock tree
 back to the mean arrival with a delay buffer (section 9.1). A macro whose
-inputs miss the setup margin while its outputs have slack gets delay
-buffers ahead of its clock pin, one at a time. Each buffer is kept only
-while the inputs gain, the outputs keep at least the inputs' slack and the
-inputs keep the hold margin. The margins of
+inputs miss the setup margin while its outputs have more slack gets a delay
+buffer ahead of its clock pin. A further one follows only while the last
+one raised the inputs, left the outputs at least the inputs' slack and kept
+the inputs' hold margin. A buffer that fails this test stays, and the
+repair that follows makes up what it cost, because taking such buffers out
+left -0.6 ps of setup slack in run route-21. The margins of
 10 ps for setup and 1 ps for hold leave room for what still differs from
 sign-off's timing, and input ports are held to 6 ps of hold, because sign-off reads
 them a few picoseconds worse. Slew is repaired with the scan enable's case
@@ -1436,9 +1446,9 @@ analysis lifted, because sign-off checks slew on nets held constant too.
 Only the nets whose cells changed are routed again. The stage runs in five
 rounds, each on the extraction of the one before, and reads the
 constraints again after each extraction so that the port budgets start
-from the same register as sign-off's. In run route-20 it took the routed
-setup slack at SS from -69.8 to +3.8 ps, with +3.0 ps of hold at FF in both
-modes, and added 12 macro clock buffers.
+from the same register as sign-off's. In run route-24 the stage took the routed
+setup slack at SS from -47.6 to +4.1 ps, with +6.4 ps of hold at FF in both
+modes, and added 5 macro clock buffers, of which one passed its test.
 
 10. Verification
 ================
