@@ -104,3 +104,4 @@ route-24b,eco,,,,,0,,,77582,3791ead,"trial: route-24 with the repairs at high ef
 mutants-6,bench,,,,,,,,,1e81e40,"signoff --only mutants -j 2 on the release 1.2 RTL: 30 of 30 all (100%), 18 of 20 control (90.0%), pass; 83.3% and 85.0% by the locked bench alone; 18 set aside and redrawn; control survivors 102 (covered's rtid compare stuck at 1) and 107 (force_ack stuck at 0)"
 mutants-7,bench,,,,,,,,,d370085,"signoff --only mutants -j 2 with the directed case same_socket_late_snoop: 30 of 30 all (100%), 19 of 20 control (95.0%), pass; control 102 caught by the new case (entry ends after one AckCnflt), 107 survives (force_ack stuck at 0, unreachable by legal traffic); 83.3% and 85.0% by the locked bench alone; the case needs one peer socket to hold two requests to one line, which the documents do not rule out and the slice itself never does"
 sweep-4,bench,,,,,,,,,4017b8e,"make bench-sweep on the release 1.2 RTL (3 jobs): 400 of 400 runs passed; stress seeds 30 and 64, listed as faults of the locked testbench's models since sweep-1, now pass, so their pending rows are removed"
+signoff-6,signoff,3.9,0.0,6.4,,0,94564,114202,77545,1e81e40,"make signoff --record on a clean clone: SIGNOFF PASS, 27 groups passed, 7244 s; same 6_final.def as route-24 (MD5 37deda44); IR 1.37% VDD and 1.43% VSS against the block's 2%; 266.2 mW; coverage 99.7% and 99.8%; mutants 30 of 30 all (83.3% by the locked bench), 18 of 20 control; port registers within 18.1 ps of the mean; the project's checks after it passed"
