@@ -444,12 +444,11 @@ were already handled by the design, and three are open.
      - The drops of the block and of the top level add, so a block that
        uses the whole 3% per rail leaves nothing for the chip's grid.
      - medium
-     - Withdrawn as a limit. The block is the project's only level, so the
-       specification's 3% per rail is its whole limit, measured from its M9
-       pins. The integration notes give the block's measured drop, and the
-       top level keeps its own grid's drop within what the block leaves.
-     - Sign-off IR group against 3% (run signoff-4), ``make ir`` (runs ir-1
-       and ir-2).
+     - The block takes 2% per rail, measured from its M9 pins, and leaves
+       1% to the top level's grid (specification, section 9.3). The limits
+       file and the flow's own drop check hold the 2%.
+     - Sign-off IR group against 2% (run signoff-6), ``make ir`` (runs ir-1
+       to ir-3).
 
 4. Model findings
 =================
@@ -794,10 +793,10 @@ them in release 1.0's logic as well.
        copy (seed 64), and a hit whose response waits for its beats is
        taken for a later miss to its line (seed 89).
      - low
-     - None, because the models are held fixed. The four seeds are listed
-       in ``signoff/pending``. No seed of the sign-off runs meets them.
-     - ``make bench-sweep``, 396 of 400 passed and 4 listed (run sweep-2).
-       Run record sweep-1.
+     - None, because the models are held fixed. On the release 1.2 RTL
+       no seed of the sweep meets them, and ``signoff/pending`` is empty.
+     - ``make bench-sweep``, 400 of 400 passed (run sweep-4). Run record
+       sweep-1.
    * - B23
      - Fills kept their priority over snoops after every held snoop had
        been answered, because the flag cleared only when a fill retired.
@@ -1072,18 +1071,20 @@ reports. G25 is open.
    * - G23
      - The sign-off command's static IR drop of the routed layout, with
        the workload's activity and every M9 pin shape of a rail as an ideal
-       source, is 2.15% on VDD and 2.47% on VSS (signoff-3c). That is within
-       the 3% limit, but was over the block's 2% share of V16. The flow's
-       own check of the clock-tree database at an activity of 0.1 had read
-       1.10% and 1.12% (ir-2).
-     - medium
-     - No change to the grid. The 2% share was withdrawn (V16), and the
-       drop is within the 3% limit. Both worst points lie at the
-       replacement macro, whose current climbs single V4 cuts and V5
-       crossings on thin M5 straps. The VSS straps on M7 and M9 lie 2.6 um
-       west of those of VDD, so its current runs 3.2 um along M6, which
-       gives VSS 0.3% more. No strap, via or pin is missing there.
-     - The sign-off command's IR group (run signoff-4, 2.15% and 2.47%).
+       source, was 2.15% on VDD and 2.46% on VSS (signoff-5), over the
+       block's 2% share of V16. Both worst points lay at the replacement
+       macro, whose 7.5 mW entered M5 through single V4 cuts into one pair
+       of straps and ran along M6 to one M7 strap per rail. The flow's own
+       check had read about 1.1%, because it gave each macro only the
+       specification's allowance.
+     - high
+     - M5 pairs every 1.08 um over the replacement macro and every 1.8 um
+       over the tag macros, in phase with the core straps and clear of the
+       pin edges, and M7 pairs every 5.4 um over the same macros. The
+       flow's check gives each macro sign-off's power on the workload and
+       holds 2%.
+     - Run ir-3 (flow, 3.20% to 1.66% on VSS) and the sign-off command's
+       IR group (run signoff-6, 1.37% and 1.43%).
    * - G24
      - The flow gives every row end beside a macro a pair of M5 straps,
        but drops the pair where a core strap lies within 0.38 um of it,

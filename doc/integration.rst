@@ -362,41 +362,43 @@ that run are given in section 9.
 
 The block's supply pins, ``VDD`` and ``VSS``, are the straps of its M9
 mesh, 1.6 um wide, in pairs 1.0 um apart at a pitch of 21.6 um, across the
-whole height of the core. The LEF view of run route-20 has 22 straps of
+whole height of the core. The LEF view of run route-24 has 22 straps of
 each. The mesh continues on M8, and the block's grid goes down through
 straps on M7, M6 and M5 to rails on M2 and M1. M8 and M9 carry no signal of
-the block, and the M7 straps lie under the M9 straps. The top level's grid
-must connect to every M9 strap.
+the block, and the M7 straps lie under the M9 straps, with extra M7 pairs
+over the tag and replacement macros. The top level's grid must connect to
+every M9 strap.
 
-The specification allows a static IR drop of 3% of the supply per rail at
-SS, 18.9 mV at 0.63 V, at every cell. The block is the project's only
-level, so that limit is the block's whole limit. The sign-off command
-measures the drop from the block's own M9 pins, each pin shape an ideal
-source, so the drop of the top level's grid down to those pins adds to the
-block's figure. The table gives the figures of the sign-off run
-signoff-5 on the release 1.1 layout, route-20. Release 1.0's route-8 read
-2.15% and 2.47% at 265.2 mW (run signoff-4).
+The requirements allow a static IR drop of 3% of the supply per rail at
+SS, 18.9 mV at 0.63 V, at every cell, shared between the levels because
+their drops add. The block takes 2% (12.6 mV), measured by the sign-off
+command from the block's own M9 pins with each pin shape an ideal source.
+The top level's grid down to those pins must keep within the remaining 1%
+(6.3 mV) at every M9 strap of the block, at the block's current. The table
+gives the figures of the sign-off run signoff-6 on the release 1.2 layout,
+route-24.
 
 ===========================  ==========================================
-Figure                       Value (run signoff-5)
+Figure                       Value (run signoff-6)
 ===========================  ==========================================
-Worst static drop, ``VDD``   13.5 mV, 2.15%
-Worst static drop, ``VSS``   15.5 mV, 2.46%
-Left of the 3% for the top   5.4 mV (0.85%) on ``VDD``, 3.4 mV (0.54%)
-level's grid                 on ``VSS``
-Total power                  264.9 mW
+Worst static drop, ``VDD``   8.7 mV, 1.37%
+Worst static drop, ``VSS``   9.0 mV, 1.43%
+Block's share                12.6 mV (2%) per rail
+Left for the top level's     6.3 mV (1%) per rail
+grid
+Total power                  266.2 mW
 Activity                     The testbench's sustained workload run on
-                             the final netlist, 24,021 cycles at 769 ps
+                             the final netlist, 24,021 cycles at
+                             769 ps
 ===========================  ==========================================
 
 The macro power includes the specification's allowance for an active
 macro on top of its view's own power at the workload's activity: 3.0 mW for
 every data macro, which bounds any way's pair being the active one, 0.8 mW
-for every tag macro and 0.4 mW for the replacement macro. Each data macro
-thus counts 6.6 mW. The worst point of both rails is the replacement macro
-``u_lookup.u_repl.u_macro``, which draws 7.5 mW in 8.36 x 33.6 um. Its
-current enters the grid through its M4 supply pins and the two M5 strap
-pairs that cross it.
+for every tag macro and 0.4 mW for the replacement macro. The densest load
+is the replacement macro ``u_lookup.u_repl.u_macro``, about 7.5 mW in 8.36 x
+33.6 um, whose current enters the grid through M5 pairs every 1.08 um and
+M7 pairs every 5.4 um over it.
 
 6. Reset and initialization
 ===========================
@@ -463,42 +465,38 @@ from the same run as the netlist.
 9. Figures of the final run
 ===========================
 
-The figures below come from the final layout run of release 1.1, route-20
-(RTL d0a34e9), whose ECO and final stage extract the routed wires as
-sign-off does, and from the clock report of its routed database. The
-hand-off views are built from this run. Every timing figure rests on the
-typical-only SRAM views and is an estimate. The sign-off run signoff-5
-rebuilt this layout from a clean clone and passed every group, and its
-figures stand beside the flow's. Where neither gives a figure, the figure
-of the release 1.0 layout is given with its run.
+The figures below come from the final layout run of release 1.2, route-24
+(commit 3791ead, RTL last changed at c11b2ce), whose ECO and final stage
+extract the routed wires as sign-off does, and from the clock report of its
+routed database. The hand-off views are built from this run. Every timing
+figure rests on the typical-only SRAM views and is an estimate. The sign-off
+run signoff-6 rebuilt this layout from a clean clone, and its figures stand
+beside the flow's.
 
 ==================================================  ==========================================
 Figure                                              Value
 ==================================================  ==========================================
-Insertion delay, mean arrival of 23,156 registers   391.0 ps at SS, 249.4 ps at FF (route-20)
-Port registers from the mean, worst, SS and FF      Link 14.9 and 15.8 ps, ring stop 17.8 and
-                                                    12.0 ps, stations 14.4 and 23.1 ps, scan
-                                                    15.0 and 15.2 ps, all within 30 ps
-                                                    (route-20)
-Setup slack, SS, ``func``                           +4.7 ps in sign-off (signoff-5), +3.8 ps
-                                                    in the flow (route-20)
-Hold slack, FF, ``func``                            +3.0 ps in sign-off (signoff-5) and in
-                                                    the flow (route-20)
-Hold slack, FF, ``shift``                           +3.0 ps in sign-off (signoff-5) and in
-                                                    the flow (route-20)
-Router DRC markers                                  0 (route-20)
-Cells                                               115,839 without taps and fill (route-20)
-Hold buffers                                        Not counted on route-20, 7,395 in the
-                                                    release 1.0 layout (route-8)
+Insertion delay, mean arrival of 23,156 registers   397.4 ps at SS, 252.8 ps at FF (route-24)
+Port registers from the mean, worst, SS and FF      Link 18.0 and 9.4 ps, ring stop 15.9 and
+                                                    16.0 ps, stations 5.0 and 12.9 ps, scan
+                                                    6.3 and 9.8 ps, all within 30 ps
+                                                    (route-24)
+Setup slack, SS, ``func``                           +3.9 ps in sign-off (signoff-6), +4.1 ps
+                                                    in the flow (route-24)
+Hold slack, FF, ``func``                            +6.4 ps in sign-off (signoff-6), +6.4 ps
+                                                    in the flow (route-24)
+Hold slack, FF, ``shift``                           +6.4 ps in sign-off (signoff-6),
+                                                    +6.4 ps in the flow (route-24)
+Router DRC markers                                  0 (route-24)
+Cells                                               114,202 without taps and fill (route-24)
 Scan chains                                         32 chains of 723 to 724 flip-flops
-                                                    (route-20)
-Static IR drop per rail                             2.15% ``VDD``, 2.46% ``VSS`` (signoff-5)
-Total power                                         264.9 mW at the workload's activity
-                                                    (signoff-5)
+                                                    (route-24)
+Static IR drop per rail                             1.37% ``VDD``, 1.43% ``VSS`` against
+                                                    the block's 2% (signoff-6)
+Total power                                         266.2 mW at the workload's activity
+                                                    (signoff-6)
 Sign-off verdict                                    ``SIGNOFF PASS``, 27 groups, on a clean
-                                                    clone of e5ce830 (signoff-5), and with
-                                                    the release bars on a clean clone of
-                                                    4cde6de (release-3)
+                                                    clone of 1e81e40 (signoff-6)
 ==================================================  ==========================================
 
 10. Known limitations

@@ -1352,6 +1352,16 @@ a macro lies within 0.51 um of a strap of its net (run route-9d). The grid
 of route-8 dropped the pair at all seven of those ends, and at four of them
 a rail ran 5.1 to 5.4 um to its first strap (design review, G24).
 
+The replacement and tag macros along the north edge get straps of their own
+on top of the core's. M5 pairs stand every 1.08 um over the replacement
+macro and every 1.8 um over each tag macro, on lattices in phase with the
+core straps, so that they skip the core's own places and keep its spacing.
+They stay 0.5 um clear of each macro's pin edge, where the pins are reached
+on M4. M7 pairs stand every 5.4 um over the same macros, between the pairs
+under the M9 mesh. A second pass of the grid generator joins them to the
+macros' M4 stripes, the rails, M6 and M8. The grid has 76 such pairs on M5
+and 22 on M7 (run ir-3).
+
 After routing, every row is filled with the kit's spacer cells of all three
 threshold flavours, widest first: the decap cells of 22 to 4 sites, then the
 fillers of 2 and 1. The fillers alone had made 2,134,231 cells and a final
@@ -1361,13 +1371,14 @@ fillers number 317,745 together (SLVT check of the final layout).
 9.3 IR drop
 -----------
 
-Static IR drop is limited to 3% of the supply per rail at the slow corner,
-which is 0.03 x 0.63 V = 18.9 mV at the cells. ``adamite_ca`` is the
-project's only level, so the 3% is the block's whole limit, measured from
-its own M9 supply pins. The top level's grid adds its own drop down to
-those pins. Each macro is counted with its own power at the workload's
-activity and, on top of it, the allowance below, with every data macro
-active, which bounds any placement of the active way's pair.
+The requirements limit static IR drop to 3% of the supply per rail at the
+cells, and share that limit between the levels of a hierarchy, because
+their drops add. ``adamite_ca`` takes 2% per rail at the slow corner (12.6
+mV at 0.63 V), measured from its own M9 supply pins, and leaves 1% (6.3 mV)
+to the top level's grid down to those pins. Each macro is counted with its
+own power at the workload's activity and, on top of it, the allowance
+below, with every data macro active, which bounds any placement of the
+active way's pair.
 
 ===================  =====  ===========  ==========
 Macro                Count  Each (mW)    Total (mW)
@@ -1380,35 +1391,29 @@ All                  37                  82.0
 
 The allowance alone draws 82.0 / 0.63 = 130 mA. For sign-off the cells'
 power comes from the activity of the testbench's sustained workload run.
-The flow's own analysis gives every cell an activity of 0.1 and reads the
-clock-tree database, because before the tree a clock gate draws the clock
-current of all its registers at one point, which no built layout does. On
-the 8-entry design with the row-end strap pairs the worst drop was 1.10% on
-VDD and 1.12% on VSS, at clock buffers in the west band (run ir-2). Without
-the pairs the 16-entry placed grid had given 2.86% and 3.03% (run ir-1).
-That analysis understates the routed block's drop.
+The flow's own analysis (``make ir``) reads the clock-tree database, gives
+every cell an activity of 0.1, and gives each macro the power that
+sign-off's power group found for it on the workload, allowance included
+(6.6 mW for each data macro, 4.5 mW for a tag macro and 7.5 mW for the
+replacement macro). It holds the same 2%. Before the tree a clock gate
+draws the clock current of all its registers at one point, which no built
+layout does, so the placed database is not judged.
 
-On the release 1.1 layout of run route-20 the sign-off command reads
-2.15% (13.5 mV) on VDD and 2.46% (15.5 mV) on VSS at a total power of
-264.9 mW, of which the macros draw 219.8 mW (run signoff-5), where the replacement macro stands in its
-release 1.0 place again. The analysis below was made on the release 1.0
-layout. On the routed layout of run route-8, with the workload's activity and every M9 pin
-shape of a rail taken as an ideal source, the sign-off command reads
-2.15% (13.6 mV) on VDD and 2.47% (15.5 mV) on VSS (run signoff-4). The total
-power is 265.2 mW, of which the macros draw 219.9 mW, each data macro
-6.6 mW. Both worst points lie at the centre of the replacement macro
-``u_lookup.u_repl.u_macro``, which draws 7.5 mW in 8.36 x 33.6 um. Its
-12 mA per rail enters the grid through its 44 M4 supply stripes, single V4
-cuts into the two M5 straps that cross it, and six V5 crossings into the M6
-straps, which carry it to the one M7 strap of the rail over the macro and
-on up to M8 and M9. The VSS straps on M7 and M9 lie 2.6 um west of those of
-VDD, whose M9 strap lies over the macro's centre. The VSS current from the
-east M5 strap therefore runs 3.2 um along M6, against 0.8 um for VDD, which
-is why VSS reads 0.3% more. No strap, via or pin is missing there, so the
-grid is not changed.
+The replacement macro draws 7.5 mW in 8.36 x 33.6 um, the densest load of
+the block. With the core straps alone its current entered M5 through single
+V4 cuts into one pair of straps and ran along M6 to the one M7 strap of
+each rail over it, and sign-off read 2.15% on VDD and 2.46% on VSS there
+(run signoff-5). The straps over the north macros of section 9.2 multiply
+the cuts and shorten the M6 runs. In the flow's analysis of the release 1.1
+clock-tree database they took the worst drop from 2.63% and 3.20% to 1.47%
+and 1.66% (run ir-3).
 
-On the release 1.1 layout, route-20, the grid, power and IR drop groups of
-run signoff-5 passed, with the figures given above.
+On the release 1.2 layout, route-24, the sign-off command reads 1.37%
+(8.7 mV) on VDD and 1.43% (9.0 mV) on VSS at a total power of 266.2 mW, of
+which the macros draw 219.8 mW (run signoff-6). That is 0.63% and 0.57%
+under the block's 2%. The worst VSS point is still the replacement macro,
+and the worst VDD point a clock buffer in the field. The flow's own check
+of that layout read 1.51% and 1.66%.
 
 9.4 Routing and timing ECO
 --------------------------
@@ -1635,7 +1640,7 @@ at 979a848, on the RTL as frozen at c24faaa, with the default of 8 tracker
 entries, and all 12 runs passed. The throughput and contended figures come
 from run bench-1 at feae100 and the ratios by size from run sizes-1.
 Layout runs are described in ``runs/``. The layout figures are those of
-run route-20, the release 1.1 layout at d0a34e9 with 8 entries. The
+run route-24, the release 1.2 layout at 3791ead with 8 entries. The
 modified-victim rate is bound by the entries, because each such miss holds
 two, and not by the link. Every timing figure rests on the typical-only
 macro views and is an estimate, and those before detailed routing also
@@ -1656,35 +1661,36 @@ Ring read-data interval     2 cycles      3       3.00 cycles per line (``latenc
 Lookup interval             1 cycle       3       3.00 cycles per snoop lookup (``latency``, run
                                                   bench-1)
 Contended snoop, P = R      9 and 11      9, 11   9 and 11 cycles (``latency``, run bench-1)
-Synthesized cells           110,000               76,877 at d0a34e9 (run route-20)
-Cells in layout             170,000       85,000  115,839 routed (run route-20)
-SLVT share                  35%                   24.4% of the routed layout, 28,231 of 115,839
-                                                  cells (run route-20)
-Setup slack, SS, ``func``   0 ps                  +3.8 ps in the flow after the timing ECO (run
-                                                  route-20)
-Hold slack, FF, ``func``    0 ps                  +3.0 ps in the flow (run route-20)
-Hold slack, ``shift``       0 ps                  +3.0 ps in the flow (run route-20)
-Port register spread        30 ps                 23.1 ps at FF at the stations and 17.8 ps at
-                                                  SS at the ring stop's registers (run route-20)
-Insertion delay             reported              391.0 ps at SS, 249.4 ps at FF (run route-20)
-Global route overflow       0                     None against the real capacity, 5,934 tracks
-                                                  over the adjusted capacity on 4,955 gcell
-                                                  edges, all with free tracks (run route-20)
-Router DRC markers          0                     0 (run route-20)
-Static IR drop per rail     3%                    2.15% VDD, 2.46% VSS in sign-off on the
-                                                  routed layout of route-20 with the workload's
-                                                  activity (run signoff-5); 2.15% and 2.47% on
-                                                  release 1.0's route-8 (run signoff-4)
+Synthesized cells           110,000               77,582 at c11b2ce (run route-24)
+Cells in layout             170,000       85,000  114,202 routed (run route-24)
+SLVT share                  35%                   28.1% of the routed layout, 32,046 of 114,202
+                                                  cells (run route-24)
+Setup slack, SS, ``func``   0 ps                  +4.1 ps in the flow after the timing ECO (run
+                                                  route-24)
+Hold slack, FF, ``func``    0 ps                  +6.4 ps in the flow (run route-24)
+Hold slack, ``shift``       0 ps                  +6.4 ps in the flow (run route-24)
+Port register spread        30 ps                 18.0 ps at SS at the link's registers and
+                                                  16.0 ps at FF at the ring stop's (run
+                                                  route-24)
+Insertion delay             reported              397.4 ps at SS, 252.8 ps at FF (run route-24)
+Global route overflow       0                     None against the real capacity, 6,572 tracks
+                                                  over the adjusted capacity on 5,307 gcell
+                                                  edges, all with free tracks (run route-24)
+Router DRC markers          0                     0 (run route-24)
+Static IR drop per rail     2%                    1.37% VDD, 1.43% VSS in sign-off on the
+                                                  routed layout of route-24 with the workload's
+                                                  activity (run signoff-6); 1.51% and 1.66% in
+                                                  the flow's check (run route-24)
 Scan chain length                                 723 to 724 flip-flops in 32 chains, 23,156 in
-                                                  all (run route-20)
+                                                  all (run route-24)
 ==========================  ============  ======  ==================================================
 
 The run cts-1b was made on the way-tile field, before the half-line field
-of section 8.2. The sign-off run signoff-5 built route-20's layout again
-from a clean clone and passed every group, with +4.7 ps of setup at SS and
-+3.0 ps of hold at FF in both modes, and run release-3 passed the release
-bars on another clean clone. The release 1.0 layout route-8 passed
-every check in the release sign-off run signoff-4.
+of section 8.2. The sign-off run signoff-6 built route-24's layout again from a clean
+clone and passed every group, with +3.9 ps of setup at SS and +6.4 ps of
+hold at FF in both modes. The release 1.1 layout route-20 passed every
+check in run signoff-5 and the release bars in run release-3, and the
+release 1.0 layout route-8 passed every check in run signoff-4.
 Placement repeats exactly for the same inputs, but any change of an input
 draws another placement, which moved the routed slack before the ECO from
 -54.0 ps (run route-5) to -188.7 ps (run route-6) on the same netlist.
@@ -1749,6 +1755,6 @@ Home closes a reset slice's transactions       V12              Section 6.6, rul
 One replay pending at a time                   V13              Section 5.3, rule 7
 A replay is not held by a fill                 V14              Section 5.3, rule 7
 Core sized from the synthesized netlist        V15              Section 8.1
-IR drop of 3% taken as the block's own         V16              Section 9.3
+Block's IR drop share 2%, top level's 1%       V16              Section 9.3
 Data field organized by half lines             G1               Section 8.2
 =============================================  ===============  ==========================
