@@ -517,16 +517,18 @@ module ca_tracker_entry
     assign copy_near     = valid && !writeback && !filled && lower_in && completion_in;
     assign needs_line    = valid && opcode == RING_WB && !writeback && !lower_in;
 
-    // WbIData waits until WbMtoI, and the RspIWb of a converted entry, are on
-    // the HOM queue, because the link port orders a DRS message only behind
-    // HOM flits formed no later than its header.
+    // A data message waits until the HOM flits that announce it are on the
+    // HOM queue (WbMtoI, and the RspIWb of a converted entry, or the RspFwd of
+    // a Cmp_Fwd answer), because the link port orders a DRS message only
+    // behind HOM flits formed no later than its header.
     always_comb begin
       want_message = 1'b0;
       if (writeback) begin
         want_message = valid && lower_in && upper_in && !message_done
                     && request_done && (!converted || response_done);
       end else begin
-        want_message = valid && forward_in && forward_data && !message_done && !fill_pending;
+        want_message = valid && forward_in && forward_data && response_done && !message_done
+                    && !fill_pending;
       end
     end
 

@@ -97,7 +97,7 @@ plusargs  = ["+case=v13_two_sets", "+case=b12_rspiwb_behind_hit", "+case=fill_be
              "+case=fill_room_write", "+case=upper_half_error", "+case=retry_beside_snoop",
              "+case=second_cmp_fwd_code", "+case=fwd_itoe_writeback_order",
              "+case=fwd_itoe_writeback_held", "+case=replayed_snoop_conflict",
-             "+case=same_socket_late_snoop"]
+             "+case=same_socket_late_snoop", "+case=fwd_answer_held"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

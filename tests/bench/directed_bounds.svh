@@ -83,6 +83,9 @@
   // Cmp_FwdInvItoE starts, after WbMtoI and RspIWb
   localparam int WRITEBACK_DATA_RANK         = 3;
 
+  // Place of the data header after the RspFwdI of a Cmp_Fwd answer from M
+  localparam int FORWARD_DATA_RANK           = 2;
+
   // Place of a snoop's RspCnflt before the AckCnflt that the snoop causes
   localparam int CONFLICT_ANSWER_RANK        = 1;
 

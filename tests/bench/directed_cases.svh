@@ -14,7 +14,8 @@
                           "snoop_after_held_snoops", "scan_shift", "fill_room_write",
                           "upper_half_error", "retry_beside_snoop", "second_cmp_fwd_code",
                           "fwd_itoe_writeback_order", "fwd_itoe_writeback_held",
-                          "replayed_snoop_conflict", "same_socket_late_snoop"};
+                          "replayed_snoop_conflict", "same_socket_late_snoop",
+                          "fwd_answer_held"};
 
   function automatic bit case_listed(string name);
     foreach (case_list[index]) begin
@@ -52,6 +53,7 @@
       "fwd_itoe_writeback_held": case_fwd_itoe_writeback_held();
       "replayed_snoop_conflict": case_replayed_snoop_conflict();
       "same_socket_late_snoop": case_same_socket_late_snoop();
+      "fwd_answer_held":       case_fwd_answer_held();
       default:                 ca_error($sformatf("no case named %s", name));
     endcase
     $display("NOTE case %s took %0d cycles", name, cycle - first_cycle);

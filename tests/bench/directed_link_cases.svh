@@ -893,6 +893,269 @@
   endtask
 
   // ==========================================================================
+  // Cmp_Fwd answer from M behind held HOM credits (interface datasheet, 6.9)
+  // ==========================================================================
+  // A ring RD_OWN misses, and the home's DataC_E with the completion and
+  // force_ack installs the line in M, so the entry sends AckCnflt. HOM
+  // credits are held, and the answers to snoops of absent lines and the
+  // requests of misses to other sets fill the HOM queue. The home then
+  // answers the AckCnflt with Cmp_FwdCode or Cmp_FwdInvOwn for P1's request,
+  // and a burst of credits lets exactly the queued flits out. The RspFwdI
+  // must still leave ahead of the DataC_M header to P1.
+  localparam int FWD_HOME_CYCLES     = 18;
+  localparam int FWD_HOLD_CYCLES     = 40;
+  localparam int FWD_QUIET_CYCLES    = 40;
+  localparam int FWD_FORWARD_TID     = 3;
+  localparam int FWD_DRAIN_TID       = 24;
+
+  // Own HOM messages of the RD_OWN after the hold starts: RdInvOwn and
+  // AckCnflt
+  localparam int FWD_HELD_MESSAGES   = 2;
+
+  function automatic string forward_order(int data_rank);
+    string names [$];
+    string text;
+    names = '{"RspFwdI"};
+    names.insert(data_rank - 1, "DataC_M");
+    text = names[0];
+    for (int index = 1; index < names.size(); index++) begin
+      text = {text, ", ", names[index]};
+    end
+    return text;
+  endfunction
+
+  function automatic string forward_sent_order(int from, logic [39:0] line);
+    string text;
+    int    count;
+    text  = "";
+    count = 0;
+    for (int index = from; index < sent.size(); index++) begin
+      if (sent[index].line() != line) begin
+        continue;
+      end
+      if (sent[index].cls == CLS_HOM && sent[index].opcode == HOM_RSP_FWD_I) begin
+        text = {text, either(count > 0, ", ", ""), "RspFwdI"};
+        count++;
+      end else if (sent[index].cls == CLS_DRS && sent[index].opcode == DRS_DATA_M) begin
+        text = {text, either(count > 0, ", ", ""), "DataC_M"};
+        count++;
+      end
+    end
+    return either(count > 0, text, "none");
+  endfunction
+
+  task automatic forward_pass(int forward_opcode, logic [39:0] line, int set_base,
+                              int data_rank, int limit, output bit ordered);
+    int          id;
+    int          miss_id;
+    int          miss_ids [$];
+    logic [39:0] miss_lines [$];
+    int          first_sent;
+    int          seen;
+    int          rtid;
+    int          acks;
+    int          drain_snoops;
+    int          drain_answers;
+    int          miss_snoops;
+    bit          started;
+    bit          filling;
+    bit          forward_sent;
+    bit          burst_given;
+    bit          released;
+    longint      hold_end;
+    longint      quiet_from;
+    ca_msg       item;
+    ca_msg       reply;
+    string       what;
+    string       actual;
+    string       expected;
+    what          = $sformatf("%s answer from M behind held HOM credits",
+                              forward_opcode == NDR_CMP_FWD_CODE ? "Cmp_FwdCode" : "Cmp_FwdInvOwn");
+    ordered       = 0;
+    rtid          = -1;
+    acks          = 0;
+    started       = 0;
+    filling       = 0;
+    forward_sent  = 0;
+    burst_given   = 0;
+    released      = 0;
+    hold_end      = 0;
+    drain_answers = 0;
+    miss_snoops   = 0;
+    drain(2000);
+    direct_take_over();
+    first_sent = sent.size();
+    seen       = 0;
+
+    // Spend the HOM credits beyond those of the RD_OWN on snoops of absent lines
+    direct_tx_held[CLS_HOM] = 1;
+    cycles(2);
+    drain_snoops = direct_tx_avail[CLS_HOM] - FWD_HELD_MESSAGES;
+    for (int index = 0; index < drain_snoops; index++) begin
+      direct_send(direct_message(CLS_SNP, SNP_DATA, second_peer(), second_peer(),
+                                 FWD_DRAIN_TID + index, line_of(set_base + 8 + index, 432)),
+                  0);
+    end
+
+    // The home and the peers, cycle by cycle
+    quiet_from = 0;
+    for (int waited = 0; waited < limit * 4; waited++) begin
+      while (seen < direct_sent.size()) begin
+        item = direct_sent[seen];
+        seen++;
+
+        // Answers to snoops of absent lines
+        if (item.cls == CLS_HOM && item.rnid == second_peer() && item.line() != line) begin
+          drain_answers++;
+          continue;
+        end
+
+        // Requests of the misses behind, answered from memory
+        if (item.cls == CLS_SNP && item.line() != line) begin
+          miss_snoops++;
+          continue;
+        end
+        if (item.cls == CLS_HOM && item.opcode == HOM_RD_DATA && item.line() != line) begin
+          reply          = direct_message(CLS_DRS, DRS_DATA_E, HOME, system.node, item.rtid,
+                                          item.line());
+          reply.with_cmp = 1;
+          reply.data     = system.golden.current(item.line());
+          direct_send(reply, cycle + FWD_HOME_CYCLES);
+          continue;
+        end
+        if (item.line() != line) begin
+          ca_error($sformatf("%s: block sent %s for no line of the case", what, item.text()));
+          continue;
+        end
+
+        // RdInvOwn: DataC_E with the completion and force_ack
+        if (item.cls == CLS_HOM && item.opcode == HOM_RD_INV_OWN) begin
+          rtid            = item.rtid;
+          reply           = direct_message(CLS_DRS, DRS_DATA_E, HOME, system.node, rtid, line);
+          reply.with_cmp  = 1;
+          reply.force_ack = 1;
+          reply.data      = system.golden.current(line);
+          direct_send(reply, cycle + FWD_HOME_CYCLES);
+        end
+
+        // AckCnflt: the queue is filled before the Cmp_Fwd message
+        if (item.cls == CLS_HOM && item.opcode == HOM_ACK_CNFLT) begin
+          acks++;
+          if (acks == 1) begin
+            for (int index = 0; index < ITOE_FILL_SNOOPS; index++) begin
+              direct_send(direct_message(CLS_SNP, SNP_DATA, second_peer(), second_peer(),
+                                         FWD_DRAIN_TID + drain_snoops + index,
+                                         line_of(set_base + 16 + index, 432)), 0);
+            end
+            filling  = 1;
+            hold_end = cycle + ITOE_FILL_GAP;
+          end else begin
+            direct_send(direct_message(CLS_NDR, NDR_CMP, HOME, system.node, rtid, line),
+                        cycle + FWD_HOME_CYCLES);
+          end
+        end
+      end
+
+      // Misses behind the snoops, the Cmp_Fwd message once every miss has its
+      // request queued, then a burst of credits
+      if (filling && cycle >= hold_end && miss_ids.size() == 0) begin
+        for (int index = 0; index < ITOE_FILL_MISSES; index++) begin
+          miss_lines.push_back(line_of(set_base + index, 433));
+          ring_op(RING_RD, miss_lines[index], miss_id);
+          miss_ids.push_back(miss_id);
+        end
+      end
+      if (!forward_sent && miss_ids.size() != 0 && miss_snoops == miss_ids.size()) begin
+        reply         = direct_message(CLS_NDR, forward_opcode, HOME, system.node, rtid, line);
+        reply.fwd_nid = first_peer();
+        reply.fwd_tid = FWD_FORWARD_TID;
+        direct_send(reply, cycle + 2);
+        forward_sent = 1;
+        hold_end     = cycle + FWD_HOLD_CYCLES;
+      end
+      if (!burst_given && forward_sent && cycle >= hold_end) begin
+        direct_tx_burst[CLS_HOM] = ITOE_FILL_SNOOPS + ITOE_FILL_MISSES;
+        burst_given              = 1;
+        hold_end                 = cycle + FWD_HOLD_CYCLES;
+      end
+      if (!released && burst_given && cycle >= hold_end) begin
+        direct_tx_held[CLS_HOM] = 0;
+        released                = 1;
+      end
+
+      // The RD_OWN, once the snoops ahead are answered
+      if (!started && drain_answers >= drain_snoops) begin
+        ring_op(RING_RD_OWN, line, id);
+        started = 1;
+      end
+
+      // Done once everything is answered and the port has been quiet
+      if (released && direct_idle() && system.ring.idle() && slice_quiet()) begin
+        if (quiet_from == 0) begin
+          quiet_from = cycle;
+        end
+        if (cycle - quiet_from >= FWD_QUIET_CYCLES && seen == direct_sent.size()) begin
+          break;
+        end
+      end else begin
+        quiet_from = 0;
+      end
+      cycles(1);
+    end
+    direct_tx_held[CLS_HOM] = 0;
+    if (quiet_from == 0) begin
+      ca_error($sformatf("%s: not finished in %0d cycles (AckCnflt %0d, Cmp_Fwd %0d)",
+                         what, limit * 4, acks, forward_sent));
+    end
+    direct_hand_back();
+
+    // The answer's flits, and the request that they name
+    expected = forward_order(data_rank);
+    actual   = forward_sent_order(first_sent, line);
+    if (actual != expected) begin
+      ca_error($sformatf("%s: line %h sent %s, %s expected", what, line, actual, expected));
+    end else begin
+      ordered = 1;
+    end
+    for (int index = first_sent; index < sent.size(); index++) begin
+      if (sent[index].line() == line &&
+          (sent[index].cls == CLS_HOM && sent[index].opcode == HOM_RSP_FWD_I ||
+           sent[index].cls == CLS_DRS && sent[index].opcode == DRS_DATA_M) &&
+          (sent[index].rnid != first_peer() || sent[index].rtid != FWD_FORWARD_TID)) begin
+        ca_error($sformatf("%s: %s names socket %0d tid %0d, %0d and %0d expected", what,
+                           sent[index].text(), sent[index].rnid, sent[index].rtid, first_peer(),
+                           FWD_FORWARD_TID));
+      end
+    end
+    if (acks != 1) begin
+      ca_error($sformatf("%s: %0d AckCnflt, 1 expected", what, acks));
+    end
+    void'(read_whole(id, line, what));
+    foreach (miss_ids[index]) begin
+      void'(read_whole(miss_ids[index], miss_lines[index], what));
+    end
+    ca_note($sformatf("%s: entry %0d sent %s, %0d HOM credits spent ahead", what, rtid, actual,
+                      drain_snoops));
+  endtask
+
+  task automatic case_fwd_answer_held();
+    int limit;
+    int data_rank;
+    int ordered_kinds;
+    bit ordered;
+    limit     = bound_of("deadlock_limit", DEADLOCK_LIMIT_CYCLES);
+    data_rank = bound_of("forward_data_rank", FORWARD_DATA_RANK);
+    start(1);
+    settle_defaults();
+    forward_pass(NDR_CMP_FWD_CODE, line_of(182, 431), 220, data_rank, limit, ordered);
+    ordered_kinds = ordered;
+    forward_pass(NDR_CMP_FWD_INV_OWN, line_of(183, 431), 230, data_rank, limit, ordered);
+    ordered_kinds += ordered;
+    $display("FIGURE directed_fwd_answer_ordered_kinds %0d", ordered_kinds);
+    settle_defaults();
+  endtask
+
+  // ==========================================================================
   // Snoop replayed for a tag error beside a fill (interface datasheet, 7.2)
   // ==========================================================================
   // A stuck bit in way 3 of the set makes every lookup of the set find a
