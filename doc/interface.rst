@@ -664,8 +664,8 @@ Two rules between classes come first. A HOM flit never leaves before a SNP
 flit formed in the same or an earlier cycle, so a miss's snoop always leaves
 before its request. A DRS message never starts before a HOM flit formed in
 the same or an earlier cycle than its header, so WbMtoI and RspIWb leave
-before their WbIData, and the response to a peer snoop leaves before the
-data that it forwards.
+before their WbIData, and the response to a peer snoop or to a Cmp_Fwd
+message leaves before the data that it forwards.
 
 7. Data integrity
 =================

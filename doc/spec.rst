@@ -779,9 +779,10 @@ With a conflict or ``force_ack``, the line is also copied to the fill queue,
 but the entry stays, sends AckCnflt and keeps its buffer until the home
 answers with Cmp or a Cmp_Fwd message. It acts on a Cmp_Fwd message only
 after its own fill has been written, so that the state change reaches the
-slice's copy. It then sends the forwarded data from its buffer and the
-response, starts a state-update lookup that changes the slice's copy, and
-ends. A snoop that matches the entry between that answer and the state
+slice's copy. It then sends the response and, once the response is on the
+HOM queue, the forwarded data from its buffer, so that the link port sends
+the response first. It starts a state-update lookup that changes the
+slice's copy, and ends. A snoop that matches the entry between that answer and the state
 update is held (section 5.3, rule 5) and answered from the updated copy.
 
 A peer snoop that matches the entry of a miss is answered RspCnflt and
