@@ -255,7 +255,7 @@ Each resolution below was checked against the RTL.
 
 The changes that followed the second review (retry places, held snoops, the
 extra entry, the second AckCnflt and the half-line field among them) were
-reviewed against the RTL as built. Sixteen cases were found. Four of them
+reviewed against the RTL as built. Seventeen cases were found. Four of them
 were already handled by the design, and three are open.
 
 .. list-table::
@@ -404,10 +404,11 @@ were already handled by the design, and three are open.
      - After a reset of the slice, other sockets' requests wait for
        messages that the slice owed before the reset and will never send.
      - high
-     - Fixed by an interface rule. The home closes the slice's transactions
+     - Fixed by interface rules. The link partner answers the snoops that
+       the slice left unanswered, and the home closes the slice's requests
        and takes what it owed as given (interface datasheet, section 3.1).
-     - ``reset`` run, whose home model does so. Both models leave out a
-       reset.
+     - ``reset`` run, whose link and home models apply the simpler rule of
+       specification section 2.3. Both models leave out a reset.
    * - V13
      - Two lookups of different sources find tag errors in different sets
        while both are in flight. The second overwrites the words saved by
@@ -449,6 +450,21 @@ were already handled by the design, and three are open.
        file and the flow's own drop check hold the 2%.
      - Sign-off IR group against 2% (run signoff-6), ``make ir`` (runs ir-1
        to ir-3).
+   * - V17
+     - The reset rules of V12 lose other sockets' data. A peer that
+       answered RspCnflt to the slice's request, which the reset closed,
+       ends on Cmp and drops its only modified copy. The home acts on the
+       reset before the slice's RspFwdI arrives and serves another request
+       from memory while the line goes to a third socket. A writeback that
+       answers a Cmp_FwdInvItoE for a closed request is not awaited.
+     - high
+     - Fixed by interface rules. The home acts at the link partner's reset
+       notice, a closed request keeps its place and waits for its answers,
+       a conflict given for it is settled by Cmp_FwdInvItoE, and the link
+       partner grants credits only after the home's closing count
+       (interface datasheet, section 3.1).
+     - No test. The models leave out a reset, and the testbench's link and
+       home models apply the simpler rule of specification section 2.3.
 
 4. Model findings
 =================

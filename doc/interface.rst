@@ -89,24 +89,60 @@ rules below.
 * A partly transferred line on ``rs_wdata`` or ``rs_rdata`` is dropped by
   both sides, and so is a partly sent link message.
 * Both link partners start every class at zero credits.
-* The link partner discards every message addressed to the slice that
-  belongs to a transaction started before the reset (a response, a forwarded
-  line or a completion), and grants its first credit on ``lnk_tx_credit``
-  only after that traffic has drained and after the block has returned its
-  first credit on ``lnk_rx_credit``. A response to an old transaction could
-  otherwise reach a new tracker entry with the same transaction identifier.
+* The link partner answers RspI, for the slice, every peer snoop that it
+  delivered before the reset and that the slice had not answered. It then
+  sends the home a reset notice on HOM, behind the slice's last HOM flit,
+  once every DRS message that the slice sent whole has been delivered. The
+  notice names each source snoop whose request the reset kept from leaving,
+  and each RspFwdS or RspFwdI whose data message the reset cut or kept from
+  starting. The response always leaves first (section 6.9), so the partner
+  can tell.
+* The link partner discards every message addressed to a transaction of
+  the slice started before the reset (an old transaction). It grants its
+  first credit on ``lnk_tx_credit`` after the block has returned its first
+  credit on ``lnk_rx_credit``, and once every message that the home and the
+  peers sent to old transactions has arrived, as the home's closing message
+  counts them. The slice starts no transaction before that, so a message
+  that names one of its transaction identifiers afterwards belongs to a new
+  transaction.
 * The ring stop discards every request it had not yet transferred and
   expects no response to a transferred request whose response had not been
   transferred.
-* The home agent closes every transaction of the slice and drops every
-  message that it still owes the slice. It takes each message that the slice
-  still owed as given: an AckCnflt as acknowledged with nothing to forward,
-  an answer to a Cmp_Fwd message and a RspCnflt as RspI, and an open
-  writeback as closed with memory's data, the modified line being lost. A
-  line that the slice has answered RspFwdS or RspFwdI for, but whose data
-  flits the reset cut or kept from starting, is taken as lost, and the home
-  sends the requester memory's data in its place. Requests of other sockets
-  that waited for the slice then go on.
+
+The home agent treats the slice's messages as usual until the reset notice,
+and from the notice follows the rules below. It sends nothing more to an old
+transaction.
+
+* The slice's requests that have not completed are closed, and so are
+  those whose snoop the notice names, which arrive with the notice. A
+  closed request keeps its place in the order of arrival and completes as
+  usual when active, from the responses to its snoop and the answers to
+  every Cmp_Fwd message sent for it, waiting for the WbIData of any
+  writeback they announce. It waits for no unsettled RspCnflt.
+* What the slice still owed is taken as given: an AckCnflt as acknowledged
+  with nothing to forward, an answer to a Cmp_Fwd message and a RspCnflt as
+  RspI, and an open writeback whose WbIData has not arrived as closed with
+  memory's data. A request whose RspFwdS or RspFwdI the notice names gets
+  memory's data with its completion.
+* A closed request is never named in a Cmp_Fwd message. Where the home
+  would name one, or where another socket's AckCnflt settles a RspCnflt
+  given for a closed request and no other request to the address is
+  queued, the home sends Cmp_FwdInvItoE naming the acknowledging request
+  itself. A modified line is then written back, and the answer names no
+  identifier that the slice may reuse. The home completes no request to the
+  address until that answer, and the WbIData of a writeback that it
+  announces, have arrived.
+* When every response to an old snoop of the slice and every answer to a
+  Cmp_Fwd message that names an old transaction has arrived, the home sends
+  the link partner its closing message. It gives the number of messages
+  that the home and the peers sent to the slice's transactions since the
+  previous closing message or power-up, a peer's forwarded line counted at
+  its RspFwdS or RspFwdI. The link partner counts those it receives over the
+  same span.
+
+A reset therefore loses the slice's own lines and the lines on their way to
+it, among them a line that another socket forwards to an old request of the
+slice, and no other modified line.
 
 3.2 Initialization
 ------------------

@@ -153,15 +153,14 @@ keep passing data, because the through buses belong to the ring.
 Because ``rst_n`` resets the whole clock domain, it also resets the
 slice-facing sides of the ring stop and of the link layer. A partly
 transferred line or message is dropped on both sides, and both link partners
-start every class at zero credits. The link partner discards every message
-of a transaction started before the reset and grants its first credit only
-after that traffic has drained. The rule is needed because a transaction
-identifier is the number of a tracker entry, and a response to an old
-transaction would otherwise reach the new entry with the same number. The
-home closes every transaction of the slice and drops what it owes the slice,
-as the Adamite-CA interface datasheet, section 3.1, gives, because other
-sockets' requests would otherwise wait for messages that the reset slice
-will never send. The testbench's link and home models do the same.
+start every class at zero credits. The partners' and the home's rules for
+a reset of the slice are given in the Adamite-CA interface datasheet,
+section 3.1. Of the slice they need only its reset and that a response
+leaves ahead of the data that it forwards. A transaction identifier is the number of a tracker entry, so the link
+partner grants its first credit only when no message of an old transaction
+can still reach the slice. The testbench's link and home models apply a
+simpler rule. They close the slice's transactions and drop what they owe it
+at the reset itself.
 
 2.4 Initialization
 ------------------
@@ -929,7 +928,7 @@ The slice relies on the home agent and the peer sockets to follow the rules
 below. The message model checks them together with the slice's rules for two
 requesting sockets, and leaves out races among three (section 10.2). The
 testbench's home and peer models implement them, except the Cmp_FwdInvItoE
-of rule 8. Where an AckCnflt also settles a RspCnflt for another request,
+of rule 8 and the notice of rule 9 (section 2.3). Where an AckCnflt also settles a RspCnflt for another request,
 the testbench's home sends Cmp_FwdCode and leaves that RspCnflt unsettled,
 so the other request waits for the sender's next answer. The home works per
 address.
@@ -982,12 +981,15 @@ address.
    R keeps no copy. An AckCnflt that arrives after R's request has
    completed without ``force_ack`` is accepted in the same way. The next
    request becomes active only after that answer.
-9. After a reset of the slice, the home and the link partner drop every
-   message of the slice's old transactions, and credits are granted only
-   after that (section 2.3). The home closes every transaction of the slice
-   and takes what the slice owed as given, as the Adamite-CA interface
-   datasheet, section 3.1, lists. A modified line in an open writeback of
-   the slice is lost.
+9. The home acts on a reset of the slice at the link partner's reset
+   notice, which follows every message that the slice sent before the
+   reset (Adamite-CA interface datasheet, section 3.1). The slice's open
+   requests are closed. A closed request keeps its place and completes from
+   its responses and answers as usual, but sends the slice nothing and does
+   not wait under rule 7. Rule 8 never names a closed request. Where it
+   would, or where an AckCnflt settles a RspCnflt given for a closed request
+   and no other request is queued, the home sends Cmp_FwdInvItoE naming the
+   acknowledging request itself.
 
 The peers behave like the slice at message level. Channel HOM is ordered
 from each sender to the home. SNP, NDR and DRS are not ordered between
@@ -1753,6 +1755,7 @@ Ring hits one every three cycles (open)        V9               Section 5.4
 Snoops held after eight ahead of the ring      V10              Section 5.4
 Same-set snoop latency counted as contended    V11              Interface datasheet, 6.8
 Home closes a reset slice's transactions       V12              Section 6.6, rule 9
+Reset acted on at the partner's notice         V17              Section 6.6, rule 9
 One replay pending at a time                   V13              Section 5.3, rule 7
 A replay is not held by a fill                 V14              Section 5.3, rule 7
 Core sized from the synthesized netlist        V15              Section 8.1
