@@ -431,16 +431,26 @@ is not reset and is not affected by any of these steps.
 =================================
 
 A transaction on the link is named by the number of a tracker entry, and a
-reset empties the tracker. A response, a forwarded line or a completion to a
-transaction started before the reset would otherwise reach the new entry
-with the same number. The link partner must therefore discard every message
-to the slice that belongs to an old transaction, and must grant its first
-credit only after that traffic has drained and after the block has returned
-its first credit. The home agent closes every transaction of the reset
-slice and takes what the slice still owed as given. A modified line in an
-open writeback of the slice is lost. The full rule is in the Adamite-CA
-interface datasheet, section 3.1. The block cannot detect a partner that
-breaks it, and the testbench's link and home models follow it.
+reset empties the tracker. The link layer and the home agent must follow
+the rules of the Adamite-CA interface datasheet, section 3.1, in which the
+block takes no part.
+
+* The link partner answers RspI for the peer snoops that the slice took in
+  and left unanswered, and sends the home a reset notice behind the slice's
+  last HOM flit, once the slice's whole DRS messages have been delivered.
+  The notice names the source snoops whose request never left and the
+  RspFwdS or RspFwdI whose data the reset cut.
+* The home acts on the reset at the notice. It closes the slice's open
+  requests without sending the slice anything, and settles every conflict
+  that another socket gave them with Cmp_FwdInvItoE, so that no modified
+  line of another socket is lost.
+* The link partner discards every message to an old transaction, and grants
+  its first credit only after the home's closing message has counted them
+  all in, and after the block has returned its first credit.
+
+The block cannot detect a partner or home that breaks these rules. The
+testbench's link and home models apply a simpler rule, closing the slice's
+transactions at the reset itself.
 
 8. Scan
 =======
