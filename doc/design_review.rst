@@ -806,13 +806,16 @@ them in release 1.0's logic as well.
        seed sweep: the RspIWb of an entry turned writeback is paired with a
        later snoop of the same request (stress seeds 30 and 35), data
        forwarded from an entry's kept line is checked against the slice's
-       copy (seed 64), and a hit whose response waits for its beats is
-       taken for a later miss to its line (seed 89).
+       copy (seed 64), a hit whose response waits for its beats is
+       taken for a later miss to its line (seed 89), and a RspCnflt that
+       leaves after its entry's number has been reused leaves a conflict
+       pending on the line for the next miss to it (seed 13).
      - low
-     - None, because the models are held fixed. On the release 1.2 RTL
-       no seed of the sweep meets them, and ``signoff/pending`` is empty.
-     - ``make bench-sweep``, 400 of 400 passed (run sweep-4). Run record
-       sweep-1.
+     - None, because the models are held fixed. On the release 1.3 RTL
+       stress seed 13 meets the last of them, and ``signoff/pending``
+       lists it.
+     - ``make bench-sweep``, 399 of 400 passed and the one miss listed
+       (run sweep-5). Run record sweep-1.
    * - B23
      - Fills kept their priority over snoops after every held snoop had
        been answered, because the flag cleared only when a fill retired.
