@@ -328,7 +328,7 @@ signoff:
 # drawing the picture never reruns a layout stage.
 .PHONY: final-picture
 FINAL_PICTURE_DEF   = $(B)/6_final.def
-FINAL_PICTURE_RUN   = route-24
+FINAL_PICTURE_RUN   = route-25
 FINAL_PICTURE_WIDTH = 1000
 PICTURE_DIR         = build/picture
 
