@@ -105,3 +105,7 @@ mutants-6,bench,,,,,,,,,1e81e40,"signoff --only mutants -j 2 on the release 1.2 
 mutants-7,bench,,,,,,,,,d370085,"signoff --only mutants -j 2 with the directed case same_socket_late_snoop: 30 of 30 all (100%), 19 of 20 control (95.0%), pass; control 102 caught by the new case (entry ends after one AckCnflt), 107 survives (force_ack stuck at 0, unreachable by legal traffic); 83.3% and 85.0% by the locked bench alone; the case needs one peer socket to hold two requests to one line, which the documents do not rule out and the slice itself never does"
 sweep-4,bench,,,,,,,,,4017b8e,"make bench-sweep on the release 1.2 RTL (3 jobs): 400 of 400 runs passed; stress seeds 30 and 64, listed as faults of the locked testbench's models since sweep-1, now pass, so their pending rows are removed"
 signoff-6,signoff,3.9,0.0,6.4,,0,94564,114202,77545,1e81e40,"make signoff --record on a clean clone: SIGNOFF PASS, 27 groups passed, 7244 s; same 6_final.def as route-24 (MD5 37deda44); IR 1.37% VDD and 1.43% VSS against the block's 2%; 266.2 mW; coverage 99.7% and 99.8%; mutants 30 of 30 all (83.3% by the locked bench), 18 of 20 control; port registers within 18.1 ps of the mean; the project's checks after it passed"
+xbench3-1,bench,,,,,,,,,5d9d94b,"extra bench with the new directed case fwd_answer_held (Cmp_FwdCode and Cmp_FwdInvOwn answered from M behind held HOM credits, then a burst of eight): on the release 1.2 tracker both kinds sent DataC_M ahead of RspFwdI; on 5d9d94b both send RspFwdI first, all 23 cases pass and the 23 bad inputs of extra-bench-cases fail on their checks alone, fwd_answer_data_rank included"
+bench-13,bench,,,,,,,,,5d9d94b,"signoff --only lock,design,bench on the release 1.3 RTL: pass, 15 of 15 bench items; every bench figure as in signoff-6 (workload 900 lines in 15241 cycles, ratio 0.945)"
+sweep-5,bench,,,,,,,,,5d9d94b,"make bench-sweep on the release 1.3 RTL (4 jobs): 399 of 400 passed; stress seed 13 fails on a fault of the locked reference model (a RspCnflt that leaves after its entry's number is reused leaves a conflict pending on the line), listed as sweep_stress_13"
+route-25,final,2.3,0.0,5.8,0,0,93924,111809,77029,5d9d94b,"release 1.3 layout, built in the clean clone of signoff-7 with the settings of route-24: placed -140.9 ps, clock tree -153.6 ps, global route -199.7 ps with 2189 tracks over on 1860 edges, routed -143.2 ps, +2.3 ps after five ECO rounds (4667 hold buffers in the first), hold +5.8 ps in both modes, 0 markers, SLVT 16.0%, flow IR 1.43% VDD and 1.66% VSS; final DEF MD5 2dabc86f (runs/route-25.rst)"
