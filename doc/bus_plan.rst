@@ -50,6 +50,8 @@ Hold                        FF, fast cell libraries alone, in a session of its
                             own on the same database and SPEF
 Clock                       Propagated, 769 ps, uncertainty 23 ps for setup and
                             8 ps for hold
+Clock arrival               Mean over the registers 348.1 ps at SS and 221.7 ps
+                            at FF (clock report of route-25)
 Derates                     Cells and wires 0.95 early and 1.05 late, SRAM cells
                             0.90 and 1.10
 Port budgets                From
