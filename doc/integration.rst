@@ -17,13 +17,14 @@ through its link port. Its outline is frozen at a core of
 473.85 x 338.58 um in a die of 478.17 x 342.90 um, 163,965 um2, which a goal
 of the specification's limits holds. A change of ``TRACKER_ENTRIES`` or of
 the RTL moves the utilization and leaves the outline as it is. The release
-1.2 netlist at the default of 8 tracker entries starts at 56.50% and covers
-59% of the core once routed (run route-24).
+1.3 netlist at the default of 8 tracker entries starts at 56.47% and covers
+59% of the core once routed (run route-25).
 
 What is seen at the ports is specified in the Adamite-CA interface
 datasheet, and the plan of the block in the Adamite-CA specification. The
 long buses are given in the Adamite-CA bus plan, and the worst routed stage
-slack of each on route-24 in the specification, section 8.5. These notes give what the top level must do with the views, the pins,
+slack of each on route-25 in the specification, section 8.5. These notes
+give what the top level must do with the views, the pins,
 the clock, the supply and the reset.
 
 2. Hand-off views
@@ -339,8 +340,8 @@ crossing inside the block.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, as the Adamite-CA specification, section 2.2, gives. The mean
-arrival is the block's insertion delay, 397.4 ps at SS and 252.8 ps at FF
-over its 23,156 registers in run route-24. A partner register whose clock
+arrival is the block's insertion delay, 348.1 ps at SS and 221.7 ps at FF
+over its 23,156 registers in run route-25. A partner register whose clock
 arrives at the same time as that mean sees exactly the budget, so the top
 level's tree must reach the ``clk`` pin earlier than the partners'
 registers by the insertion delay. The
@@ -353,8 +354,8 @@ against its partners.
 and the fast corner from the routed database and its parasitics, with the
 arrival of the port registers of each interface. Every port register is
 held within 30 ps of the mean, and the report fails otherwise. In run
-route-24 the port register furthest from the mean is a link register at
-SS, 18.0 ps, and a ring-stop register at FF, 16.0 ps. The other figures of
+route-25 the port register furthest from the mean is a link register at
+SS, 14.2 ps, and a station register at FF, 10.7 ps. The other figures of
 that run are given in section 9.
 
 5. Power

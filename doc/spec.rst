@@ -59,6 +59,7 @@ placement added 28% to the synthesized count.
 =======  =================  ==========================  ======================
 Entries  Synthesized cells  Synthesis                   Layout cells
 =======  =================  ==========================  ======================
+8        77,029             Run route-25 at 5d9d94b     111,809 routed (route-25)
 8        77,582             Run route-24 at 3791ead     114,202 routed (route-24)
 8        76,877             Run route-20 at d0a34e9     115,839 routed (route-20)
 8        73,393             Run route-5 at c24faaa      105,545 routed (route-8)
@@ -74,11 +75,11 @@ Entries  Synthesized cells  Synthesis                   Layout cells
 
 At 32 entries the placed design had 145,960 cells, and at 16 entries it
 still had 109,197, both far above the planned 85,000, so the default is 8.
-The release 1.2 RTL, last changed at c11b2ce, synthesizes to 77,582 cells,
-23,156 of them registers (run route-24 at 3791ead), and its routed layout
-has 114,202 standard cells without the taps and fill (run route-24). That
-is within the ceiling of 170,000 but above the plan. The reports of
-route-24 do not count hold buffers. The release 1.0 layout had 7,395 among
+The release 1.3 RTL, last changed at 5d9d94b, synthesizes to 77,029 cells,
+23,156 of them registers (run route-25), and its routed layout has 111,809
+standard cells without the taps and fill (run route-25). That is within the
+ceiling of 170,000 but above the plan. The reports of route-25 do not count
+hold buffers. The release 1.0 layout had 7,395 among
 its 105,545 cells (run route-8).
 
 2. Clocking, reset and modes
@@ -1075,14 +1076,14 @@ Macro share of the core, 75,740 / 160,436                 47.2%
 Area per synthesized cell, 13,618 / 73,393                0.19 um2
 ========================================================  ================
 
-The die area of 163,965 um2 is held as a sign-off goal. The release 1.2
+The die area of 163,965 um2 is held as a sign-off goal. The release 1.3
 netlist is larger, and the same derivation would give it a die above that
 goal, so the floorplan keeps the frozen outline. It still derives the core
 from the netlist, but only reports it beside the starting utilization at the
-frozen outline. The release 1.2 netlist of 77,582 cells and 23,156
-registers would need a core of 476.06 x 340.20 um and starts at 56.50% on
-the frozen one (run route-24). After routing it covers 94,564 um2, 59% of
-the core (run route-24).
+frozen outline. The release 1.3 netlist of 77,029 cells and 23,156
+registers would need a core of 475.96 x 339.93 um and starts at 56.47% on
+the frozen one (run route-25). After routing it covers 93,924 um2, 59% of
+the core (run route-25).
 
 The first estimate of the plan, a core of 475 x 340 um, left 14,700 um2 for
 cells and taps at 56%. That could not hold the 32-entry design, whose
@@ -1176,9 +1177,9 @@ has at most 42 ps of setup slack into it or out of it, and 100 um of wire
 costs about 70 ps. Regions for the tracker's line buffers and the link's
 queues, a corridor for the through buses' repeaters and a lower placement
 density each routed with more overflow than this floorplan (run place-9).
-The release 1.2 netlist leaves 6,572 tracks over the adjusted capacity on
-5,307 gcell edges, and none of them is short of physical tracks (run
-route-24).
+The release 1.3 netlist leaves 2,189 tracks over the adjusted capacity on
+1,860 gcell edges, and none of them is short of physical tracks (run
+route-25).
 
 8.3 Pins
 --------
@@ -1206,8 +1207,7 @@ corner to the link. Each interface's registers are placed in boxes 20 um
 deep under 12 um stretches of its pins, and the floorplan check holds every
 port register within 20 + 2.16 + 2 = 24.2 um of its pin, which allows for
 the core margin and the cell. All 2,345 link and ring-stop port registers
-were within that reach in run route-20, the release 1.1 layout. The reports
-of route-24 do not include this check. A register in a box's far corner can
+were within that reach in run route-25, the release 1.3 layout. A register in a box's far corner can
 stand (12^2 + 22.16^2)^0.5 = 25.2 um from a pin at the other end of its
 stretch, so the place stage draws any register beyond the reach along the
 line to its pin and legalizes it again (one link register in run route-9d).
@@ -1235,25 +1235,25 @@ Every bus longer than a quarter of the die's long edge, 478.17 / 4 =
 119.5 um, is listed below. Lengths are estimates from the
 outline of section 8.1, and the wire estimate is for the longest
 register-to-register stage at 70 ps per 100 um. The last column gives the
-worst routed stage slack at SS in the bus report of run route-24, which
+worst routed stage slack at SS in the bus report of run route-25, which
 times the final database with its extracted parasitics. A slack marked (e)
 belongs to a stage that starts or ends at a macro pin and is an estimate,
 because the macro views are typical only. The Adamite-CA bus plan gives the
-stages and repeaters of every bus. In route-24 every stage that the bus
-report keeps meets setup at SS by +2.9 ps at least and hold at FF by
-+6.6 ps at least, both on the port stage of the link receive flit.
+stages and repeaters of every bus. In route-25 every stage that the bus
+report keeps meets setup at SS by +1.5 ps at least and hold at FF by
++9.8 ps at least, both on the port stage of the link receive flit.
 
 ============================  =========  ======  ========  ===================  ==========  =========  =============
 Bus                           Bits       Length  Layers    Repeaters            Stations    Wire (ps)  Routed slack
 ============================  =========  ======  ========  ===================  ==========  =========  =============
-Ring eastbound                288        480 um  M6        West band, channels  1, channel  200        +28.6 ps
-Ring westbound                288        480 um  M6        West band, channels  1, channel  200        +12.5 ps
-Column read, each column      256        252 um  M5, M7    Tile channels        None        175        +26.1 ps (e)
-Write data, each half         256 + 22   300 um  M5, M7    Channels             None        210        +27.2 ps (e)
-Tag read data                 768        306 um  M4, M5    North band           None        110        +38.3 ps
-Ring write data               256        250 um  M4, M5    West band            None        175        +20.8 ps
-Ring read data                256        150 um  M4, M5    West band            None        105        +27.2 ps
-Link receive and transmit     256        200 um  M5, M6    North band           None        140        +2.9 ps
+Ring eastbound                288        480 um  M6        West band, channels  1, channel  200        +6.5 ps
+Ring westbound                288        480 um  M6        West band, channels  1, channel  200        +10.2 ps
+Column read, each column      256        252 um  M5, M7    Tile channels        None        175        +8.0 ps (e)
+Write data, each half         256 + 22   300 um  M5, M7    Channels             None        210        +27.7 ps (e)
+Tag read data                 768        306 um  M4, M5    North band           None        110        +10.5 ps
+Ring write data               256        250 um  M4, M5    West band            None        175        +10.6 ps
+Ring read data                256        150 um  M4, M5    West band            None        105        +10.6 ps
+Link receive and transmit     256        200 um  M5, M6    North band           None        140        +1.5 ps
 ============================  =========  ======  ========  ===================  ==========  =========  =============
 
 Three stages need care.
@@ -1272,8 +1272,8 @@ Three stages need care.
 Each half of the data-out register ORs the heads of its own two columns and
 sits between them, so no 512-bit bus runs along the north band of the
 way-tile field. The heads still reach the data-out register and the
-syndrome registers over 163.9 um, with +25.8 ps of setup at SS and +14.7 ps
-of hold at FF (run route-24, Adamite-CA bus plan, section 3.3). A half's
+syndrome registers over 178.9 um, with +7.5 ps of setup at SS and +25.5 ps
+of hold at FF (run route-25, Adamite-CA bus plan, section 3.3). A half's
 write bus carries its 256 data bits, the 8-bit set index, 12 way selects,
 the write enable and the access strobe. The port registers are boxed under
 their pins because the through buses' ports missed by 88 ps and 243 ps in
@@ -1301,7 +1301,7 @@ estimated wires. The timing ECO therefore brings each early port register
 leaf back to the mean on the extracted wires with a delay buffer, which put
 the station registers 21.9 ps from the mean on route-5's database.
 
-The clock report of run route-24 gives the arrivals below, in ps, on the
+The clock report of run route-25 gives the arrivals below, in ps, on the
 final database with its parasitics. The mean is that of all 23,156
 registers, and each interface's figure is its port register furthest from
 that mean.
@@ -1309,17 +1309,17 @@ that mean.
 =====================  =========  =========
 Figure                 SS         FF
 =====================  =========  =========
-Mean arrival           397.4      252.8
-Spread, all registers  61.7       42.1
-Link                   18.0       9.4
-Ring stop              15.9       16.0
-Stations               5.0        12.9
-Scan                   6.3        9.8
+Mean arrival           348.1      221.7
+Spread, all registers  61.9       39.0
+Link                   14.2       8.0
+Ring stop              11.4       9.0
+Stations               6.5        10.7
+Scan                   9.9        7.9
 =====================  =========  =========
 
 A macro whose inputs miss setup while its outputs have slack gets its clock
 pin delayed by the timing ECO (section 9.4), so the macros' clock pins no
-longer all sit at the registers' arrival. The ECO of run route-24 added 5
+longer all sit at the registers' arrival. The ECO of run route-25 added 68
 of these buffers.
 
 9.2 Power grid
@@ -1368,8 +1368,8 @@ and 22 on M7 (run ir-3).
 After routing, every row is filled with the kit's spacer cells of all three
 threshold flavours, widest first: the decap cells of 22 to 4 sites, then the
 fillers of 2 and 1. The fillers alone had made 2,134,231 cells and a final
-database of 779 MB (run route-8). In run route-24 the taps, decap cells and
-fillers number 317,745 together (SLVT check of the final layout).
+database of 779 MB (run route-8). In run route-25 the taps, decap cells and
+fillers number 320,883 together (SLVT check of the final layout).
 
 9.3 IR drop
 -----------
@@ -1454,9 +1454,9 @@ analysis lifted, because sign-off checks slew on nets held constant too.
 Only the nets whose cells changed are routed again. The stage runs in five
 rounds, each on the extraction of the one before, and reads the
 constraints again after each extraction so that the port budgets start
-from the same register as sign-off's. In run route-24 the stage took the routed
-setup slack at SS from -47.6 to +4.1 ps, with +6.4 ps of hold at FF in both
-modes, and added 5 macro clock buffers, of which one passed its test.
+from the same register as sign-off's. In run route-25 the stage took the routed
+setup slack at SS from -143.2 to +2.3 ps, with +5.8 ps of hold at FF in both
+modes, and added 68 macro clock buffers, of which 43 passed their test.
 
 10. Verification
 ================
@@ -1643,7 +1643,7 @@ at 979a848, on the RTL as frozen at c24faaa, with the default of 8 tracker
 entries, and all 12 runs passed. The throughput and contended figures come
 from run bench-1 at feae100 and the ratios by size from run sizes-1.
 Layout runs are described in ``runs/``. The layout figures are those of
-run route-24, the release 1.2 layout at 3791ead with 8 entries. The
+run route-25, the release 1.3 layout at 5d9d94b with 8 entries. The
 modified-victim rate is bound by the entries, because each such miss holds
 two, and not by the link. Every timing figure rests on the typical-only
 macro views and is an estimate, and those before detailed routing also
@@ -1664,28 +1664,28 @@ Ring read-data interval     2 cycles      3       3.00 cycles per line (``latenc
 Lookup interval             1 cycle       3       3.00 cycles per snoop lookup (``latency``, run
                                                   bench-1)
 Contended snoop, P = R      9 and 11      9, 11   9 and 11 cycles (``latency``, run bench-1)
-Synthesized cells           110,000               77,582 at c11b2ce (run route-24)
-Cells in layout             170,000       85,000  114,202 routed (run route-24)
-SLVT share                  35%                   28.1% of the routed layout, 32,046 of 114,202
-                                                  cells (run route-24)
-Setup slack, SS, ``func``   0 ps                  +4.1 ps in the flow after the timing ECO (run
-                                                  route-24)
-Hold slack, FF, ``func``    0 ps                  +6.4 ps in the flow (run route-24)
-Hold slack, ``shift``       0 ps                  +6.4 ps in the flow (run route-24)
-Port register spread        30 ps                 18.0 ps at SS at the link's registers and
-                                                  16.0 ps at FF at the ring stop's (run
-                                                  route-24)
-Insertion delay             reported              397.4 ps at SS, 252.8 ps at FF (run route-24)
-Global route overflow       0                     None against the real capacity, 6,572 tracks
-                                                  over the adjusted capacity on 5,307 gcell
-                                                  edges, all with free tracks (run route-24)
-Router DRC markers          0                     0 (run route-24)
+Synthesized cells           110,000               77,029 at 5d9d94b (run route-25)
+Cells in layout             170,000       85,000  111,809 routed (run route-25)
+SLVT share                  35%                   16.0% of the routed layout, 17,845 of 111,809
+                                                  cells (run route-25)
+Setup slack, SS, ``func``   0 ps                  +2.3 ps in the flow after the timing ECO (run
+                                                  route-25)
+Hold slack, FF, ``func``    0 ps                  +5.8 ps in the flow (run route-25)
+Hold slack, ``shift``       0 ps                  +5.8 ps in the flow (run route-25)
+Port register spread        30 ps                 14.2 ps at SS at the link's registers and
+                                                  10.7 ps at FF at the stations' (run
+                                                  route-25)
+Insertion delay             reported              348.1 ps at SS, 221.7 ps at FF (run route-25)
+Global route overflow       0                     None against the real capacity, 2,189 tracks
+                                                  over the adjusted capacity on 1,860 gcell
+                                                  edges, all with free tracks (run route-25)
+Router DRC markers          0                     0 (run route-25)
 Static IR drop per rail     2%                    1.37% VDD, 1.43% VSS in sign-off on the
                                                   routed layout of route-24 with the workload's
                                                   activity (run signoff-6); 1.51% and 1.66% in
                                                   the flow's check (run route-24)
 Scan chain length                                 723 to 724 flip-flops in 32 chains, 23,156 in
-                                                  all (run route-24)
+                                                  all (run route-25)
 ==========================  ============  ======  ==================================================
 
 The run cts-1b was made on the way-tile field, before the half-line field
