@@ -67,7 +67,7 @@ follows.
   the final stage's own outputs.
 * The LEF view is written by the layout tool from the routed database.
   Every layer that the block occupies is blocked over the whole outline.
-  In the view of run route-24 that is M1 to M9 and the threshold implant
+  In the view of run route-25 that is M1 to M9 and the threshold implant
   layers, so no top-level wire can cross the block on any layer, and its
   pins are reached from its edges and, for the supplies, on M9.
 * Each Liberty view is written in a session of its own, with only that
@@ -97,11 +97,10 @@ block's own timing at SS and FF. Any fault fails the report.
 LEF pin lost, one moved to the wrong edge, one SS input stripped of its
 arcs and one setup table shifted by 1000 ps, and passes only when exactly
 those four rules fail. The figures below come from the views of run
-route-24 and from its routed database, read by the view report in the
-same working tree (3791ead with uncommitted changes, not a clean
-checkout). The report passed all 26 of its items. Its run on edited copies
-was not repeated on these views. On the views of route-20 it failed exactly
-the four rules above.
+route-25, the release 1.3 layout, and from its routed database, read by the
+view report in the clean clone of 5d9d94b in which the layout was built.
+The report passed all 26 of its items, and its run on edited copies of
+these views failed exactly the four rules above.
 
 The LEF view has one pin for each of the 2,377 port bits of the RTL, with
 the directions of the RTL. Every pin lies on the edge and the layers that
@@ -161,16 +160,16 @@ given in the table below in ps. Setup and hold count from the edge at the
 =================  ======  =======  =======  =======  =======
 Interface          Corner  Setup    Hold     Early    Late
 =================  ======  =======  =======  =======  =======
-Link               SS      -178.7   307.2    440.4    493.3
-Link               FF      -143.4   218.9    280.8    309.3
-Ring stop          SS      11.9     302.7    500.6    677.3
-Ring stop          FF      19.0     201.4    303.3    396.6
-Ring through       SS      -63.7    290.7    528.3    696.8
-Ring through       FF      -57.5    196.1    344.5    464.4
-Scan               SS      -117.8   280.6    482.5    601.6
-Scan               FF      -108.3   198.4    301.9    360.2
-``rst_n``          SS      -63.9    173.4
-``rst_n``          FF      -92.5    157.6
+Link               SS      -135.4   260.6    431.4    492.2
+Link               FF      -117.0   189.3    264.6    293.7
+Ring stop          SS      47.5     272.0    440.0    632.3
+Ring stop          FF      9.1      181.3    267.7    376.2
+Ring through       SS      16.2     243.2    506.5    663.8
+Ring through       FF      4.2      170.2    334.0    459.0
+Scan               SS      -96.8    255.9    447.8    529.0
+Scan               FF      -90.7    172.7    279.9    322.5
+``rst_n``          SS      -109.9   222.9
+``rst_n``          FF      -84.2    150.5
 =================  ======  =======  =======  =======  =======
 
 Eighteen sample ports were timed on the routed block in one layout session
@@ -195,33 +194,33 @@ beside the block's timing with and without its derates, in ps.
 ======================  ======  ======  =======  =======  =======
 Port                    Figure  Corner  Liberty  Block    Plain
 ======================  ======  ======  =======  =======  =======
-``lnk_rx_flit[155]``    Setup   SS      -186.4   -186.4   -211.0
-``lnk_rx_flit[155]``    Setup   FF      -145.8   -145.8   -160.4
-``lnk_rx_flit[155]``    Hold    SS      281.9    281.9    256.7
-``lnk_rx_flit[155]``    Hold    FF      202.4    202.4    187.2
-``ring_e_out[171]``     Early   SS      592.4    562.8    592.4
-``ring_e_out[171]``     Early   FF      376.8    357.9    376.8
-``ring_e_out[171]``     Late    SS      612.2    641.9    611.4
-``ring_e_out[171]``     Late    FF      390.1    409.1    389.6
+``lnk_rx_flit[155]``    Setup   SS      -143.7   -143.7   -167.0
+``lnk_rx_flit[155]``    Setup   FF      -120.6   -120.6   -134.3
+``lnk_rx_flit[155]``    Hold    SS      235.4    235.4    212.6
+``lnk_rx_flit[155]``    Hold    FF      177.7    177.7    163.5
+``ring_e_out[171]``     Early   SS      576.0    547.2    576.0
+``ring_e_out[171]``     Early   FF      361.4    343.4    361.4
+``ring_e_out[171]``     Late    SS      598.7    627.9    598.0
+``ring_e_out[171]``     Late    FF      373.9    392.2    373.5
 ======================  ======  ======  =======  =======  =======
 
 The Liberty figures differ from the block's timing only as the table below
-gives, over all 147 compared figures at SS and 142 at FF.
+gives, over all 144 compared figures at SS and 141 at FF.
 
-=========================  ======  ==================  ================================
-Figures                    SS, FF  Liberty less block  Cause
-=========================  ======  ==================  ================================
+=========================  ======  ===================  ================================
+Figures                    SS, FF  Liberty less block   Cause
+=========================  ======  ===================  ================================
 Hold                       40, 40  within 0.01 ps
 Setup, no data slew        20, 20  within 0.01 ps
-Setup, 40 ps data slew     20, 20  -0.02 to -2.91 ps   Own net of the input at its step
-                                                       delay
-Early clock-to-output      34, 31  +14.3 to +36.0 ps   No derate on the arc
-Late clock-to-output       33, 31  -14.5 to -36.3 ps   No derate on the arc
-=========================  ======  ==================  ================================
+Setup, 40 ps data slew     20, 20  -0.03 to -1.96 ps    Own net of the input at its step
+                                                        delay
+Early clock-to-output      32, 31  +13.33 to +37.55 ps  No derate on the arc
+Late clock-to-output       32, 30  -13.55 to -37.81 ps  No derate on the arc
+=========================  ======  ===================  ================================
 
 The clock-to-output arcs are written without the block's 5% derate, and
-with every derate at 1.0 the block agrees with them within 0.01 ps (early)
-and 0.82 ps (late). Setup and hold are timing checks, which a derate at the
+with every derate at 1.0 the block agrees with them within 0.02 ps (early)
+and 0.65 ps (late). Setup and hold are timing checks, which a derate at the
 top level does not reach, so the block's derate is folded into them. The
 top level must therefore derate the model's delays by the same 5%. The
 layout tool writes the views this way whatever derate the constraints set,
@@ -231,8 +230,8 @@ The setup tables keep the delay of an input's own net, from the pin to its
 first cell, at its value for a step at the pin. The block's timing
 lengthens that delay once the input ramps, and each setup difference
 equals that growth within 0.01 ps. At a 40 ps input slew the growth is
-above 1 ps at 179 of the 1,213 inputs at SS (188 at FF) and reaches 3.97 ps at
-``ring_e_in[35]`` at both corners. A top level that
+above 1 ps at 100 of the 1,213 inputs at SS (103 at FF), and it is largest
+at ``ring_e_in[239]``, 3.89 ps at SS and 3.91 ps at FF. A top level that
 drives these inputs with a slow edge must keep up to 4 ps of setup in hand
 at them.
 
@@ -247,12 +246,12 @@ GDS          The 37 SRAM macros. The top cell places them, but the file does not
 LEF          Wiring, antenna figures and any pin shape away from the edges. No top-level
              wire can cross the block on any layer.
 Liberty      Clock uncertainty, the derate on delay arcs, power, noise and the shift
-             mode. Its area of 92,823 um2 is not the outline's 163,964 um2.
+             mode. Its area of 92,183 um2 is not the outline's 163,964 um2.
              The SRAM timing beneath is typical only, so every figure is an estimate.
 Netlist      Parasitics and the fill, decap and tap cells. The SRAM masters have no model in it.
 SPEF         Nothing by corner. One extraction serves both Liberty views.
 SDC          The budgets count from the clock pin of one of the block's registers
-             (``u_lookup.stage3[221]$_DFF_P_``), and the driving
+             (``u_lookup.allocate_victim[8]$_DFF_P_``), and the driving
              cells name the SS library.
 ===========  ===========================================================================
 
@@ -303,15 +302,15 @@ adds exactly one register stage to the ring.
 A hop from one slice's station to the next slice's station is timed by the
 two Liberty views alone when the slices abut. The table gives the worst
 figures of the through-bus ports at the tables' first point (views of run
-route-24, section 2.3), with the model's delay arcs derated by 5% as
+route-25, section 2.3), with the model's delay arcs derated by 5% as
 section 2.3 requires and both ``clk`` pins reached at the same time.
 
 ======  ==================  =================  ==========  ===========  ==========
 Corner  Clock-to-output,    Setup (S) or hold  Clock       Uncertainty  Margin
         late or early       (H) at the input   period
 ======  ==================  =================  ==========  ===========  ==========
-SS      696.8 x 1.05        S -63.7            769         23           78.1
-FF      344.5 x 0.95        H 196.1                        8            123.2
+SS      663.8 x 1.05        S 16.2             769         23           32.8
+FF      334.0 x 0.95        H 170.2                        8            139.1
 ======  ==================  =================  ==========  ===========  ==========
 
 The setup margin at SS is what the top level's wire between two slices and
@@ -362,7 +361,7 @@ that run are given in section 9.
 
 The block's supply pins, ``VDD`` and ``VSS``, are the straps of its M9
 mesh, 1.6 um wide, in pairs 1.0 um apart at a pitch of 21.6 um, across the
-whole height of the core. The LEF view of run route-24 has 22 straps of
+whole height of the core. The LEF view of run route-25 has 22 straps of
 each. The mesh continues on M8, and the block's grid goes down through
 straps on M7, M6 and M5 to rails on M2 and M1. M8 and M9 carry no signal of
 the block, and the M7 straps lie under the M9 straps, with extra M7 pairs
