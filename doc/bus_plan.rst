@@ -1196,8 +1196,9 @@ Repeater spacing                    1,303 segments of the ring buses are longer
 Spacing along the route             Measured pin to pin, so a detour of the
                                     routed wire between two repeaters is not
                                     counted
-Sign-off of the layout              No sign-off result yet for the route-25
-                                    layout
+Sign-off of the layout              Passed in run signoff-7 (``SIGNOFF PASS``),
+                                    with +2.2 ps of setup at SS and +5.8 ps of
+                                    hold at FF for the whole layout
 ==================================  ============================================
 
 ``make bus-report`` passes on this run. Its last line reads ``PASS  bus plan:

@@ -448,8 +448,8 @@ were already handled by the design, and three are open.
      - The block takes 2% per rail, measured from its M9 pins, and leaves
        1% to the top level's grid (specification, section 9.3). The limits
        file and the flow's own drop check hold the 2%.
-     - Sign-off IR group against 2% (run signoff-6), ``make ir`` (runs ir-1
-       to ir-3).
+     - Sign-off IR group against 2% (runs signoff-6 and signoff-7),
+       ``make ir`` (runs ir-1 to ir-3).
    * - V17
      - The reset rules of V12 lose other sockets' data. A peer that
        answered RspCnflt to the slice's request, which the reset closed,
@@ -1103,7 +1103,8 @@ reports. G25 is open.
        flow's check gives each macro sign-off's power on the workload and
        holds 2%.
      - Run ir-3 (flow, 3.20% to 1.66% on VSS) and the sign-off command's
-       IR group (run signoff-6, 1.37% and 1.43%).
+       IR group (runs signoff-6 and signoff-7, 1.37% and 1.43%, then
+       1.39% and 1.41%).
    * - G24
      - The flow gives every row end beside a macro a pair of M5 straps,
        but drops the pair where a core strap lies within 0.38 um of it,

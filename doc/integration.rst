@@ -375,18 +375,18 @@ their drops add. The block takes 2% (12.6 mV), measured by the sign-off
 command from the block's own M9 pins with each pin shape an ideal source.
 The top level's grid down to those pins must keep within the remaining 1%
 (6.3 mV) at every M9 strap of the block, at the block's current. The table
-gives the figures of the sign-off run signoff-6 on the release 1.2 layout,
-route-24.
+gives the figures of the sign-off run signoff-7 on the release 1.3 layout,
+route-25.
 
 ===========================  ==========================================
-Figure                       Value (run signoff-6)
+Figure                       Value (run signoff-7)
 ===========================  ==========================================
-Worst static drop, ``VDD``   8.7 mV, 1.37%
-Worst static drop, ``VSS``   9.0 mV, 1.43%
+Worst static drop, ``VDD``   8.77 mV, 1.39%
+Worst static drop, ``VSS``   8.90 mV, 1.41%
 Block's share                12.6 mV (2%) per rail
 Left for the top level's     6.3 mV (1%) per rail
 grid
-Total power                  266.2 mW
+Total power                  263.5 mW
 Activity                     The testbench's sustained workload run on
                              the final netlist, 24,021 cycles at
                              769 ps
@@ -475,38 +475,38 @@ from the same run as the netlist.
 9. Figures of the final run
 ===========================
 
-The figures below come from the final layout run of release 1.2, route-24
-(commit 3791ead, RTL last changed at c11b2ce), whose ECO and final stage
-extract the routed wires as sign-off does, and from the clock report of its
-routed database. The hand-off views are built from this run. Every timing
-figure rests on the typical-only SRAM views and is an estimate. The sign-off
-run signoff-6 rebuilt this layout from a clean clone, and its figures stand
-beside the flow's.
+The figures below come from the final layout run of release 1.3, route-25
+(RTL last changed at 5d9d94b, flow settings of 3791ead), whose ECO and final
+stage extract the routed wires as sign-off does, and from the clock report
+of its routed database. The layout was built in the clean clone of the
+sign-off run signoff-7, and the hand-off views are built from it. Every
+timing figure rests on the typical-only SRAM views and is an estimate. The
+sign-off figures stand beside the flow's.
 
 ==================================================  ==========================================
 Figure                                              Value
 ==================================================  ==========================================
-Insertion delay, mean arrival of 23,156 registers   397.4 ps at SS, 252.8 ps at FF (route-24)
-Port registers from the mean, worst, SS and FF      Link 18.0 and 9.4 ps, ring stop 15.9 and
-                                                    16.0 ps, stations 5.0 and 12.9 ps, scan
-                                                    6.3 and 9.8 ps, all within 30 ps
-                                                    (route-24)
-Setup slack, SS, ``func``                           +3.9 ps in sign-off (signoff-6), +4.1 ps
-                                                    in the flow (route-24)
-Hold slack, FF, ``func``                            +6.4 ps in sign-off (signoff-6), +6.4 ps
-                                                    in the flow (route-24)
-Hold slack, FF, ``shift``                           +6.4 ps in sign-off (signoff-6),
-                                                    +6.4 ps in the flow (route-24)
-Router DRC markers                                  0 (route-24)
-Cells                                               114,202 without taps and fill (route-24)
+Insertion delay, mean arrival of 23,156 registers   348.1 ps at SS, 221.7 ps at FF (route-25)
+Port registers from the mean, worst, SS and FF      Link 14.2 and 8.0 ps, ring stop 11.4 and
+                                                    9.0 ps, stations 6.5 and 10.7 ps, scan
+                                                    9.9 and 7.9 ps, all within 30 ps
+                                                    (route-25)
+Setup slack, SS, ``func``                           +2.2 ps in sign-off (signoff-7), +2.3 ps
+                                                    in the flow (route-25)
+Hold slack, FF, ``func``                            +5.8 ps in sign-off (signoff-7), +5.8 ps
+                                                    in the flow (route-25)
+Hold slack, FF, ``shift``                           +5.8 ps in sign-off (signoff-7),
+                                                    +5.8 ps in the flow (route-25)
+Router DRC markers                                  0 (route-25)
+Cells                                               111,809 without taps and fill (route-25)
 Scan chains                                         32 chains of 723 to 724 flip-flops
-                                                    (route-24)
-Static IR drop per rail                             1.37% ``VDD``, 1.43% ``VSS`` against
-                                                    the block's 2% (signoff-6)
-Total power                                         266.2 mW at the workload's activity
-                                                    (signoff-6)
+                                                    (route-25)
+Static IR drop per rail                             1.39% ``VDD``, 1.41% ``VSS`` against
+                                                    the block's 2% (signoff-7)
+Total power                                         263.5 mW at the workload's activity
+                                                    (signoff-7)
 Sign-off verdict                                    ``SIGNOFF PASS``, 27 groups, on a clean
-                                                    clone of 1e81e40 (signoff-6)
+                                                    clone of 5d9d94b (signoff-7)
 ==================================================  ==========================================
 
 10. Known limitations

@@ -1411,12 +1411,11 @@ the cuts and shorten the M6 runs. In the flow's analysis of the release 1.1
 clock-tree database they took the worst drop from 2.63% and 3.20% to 1.47%
 and 1.66% (run ir-3).
 
-On the release 1.2 layout, route-24, the sign-off command reads 1.37%
-(8.7 mV) on VDD and 1.43% (9.0 mV) on VSS at a total power of 266.2 mW, of
-which the macros draw 219.8 mW (run signoff-6). That is 0.63% and 0.57%
-under the block's 2%. The worst VSS point is still the replacement macro,
-and the worst VDD point a clock buffer in the field. The flow's own check
-of that layout read 1.51% and 1.66%.
+On the release 1.3 layout, route-25, the sign-off command reads 1.39%
+(8.77 mV) on VDD and 1.41% (8.90 mV) on VSS at a total power of 263.5 mW,
+of which the macros draw 219.8 mW (run signoff-7). That is 0.61% and 0.59%
+under the block's 2%. The flow's own check of that layout reads 1.43% and
+1.66%, both at the replacement macro.
 
 9.4 Routing and timing ECO
 --------------------------
@@ -1680,18 +1679,19 @@ Global route overflow       0                     None against the real capacity
                                                   over the adjusted capacity on 1,860 gcell
                                                   edges, all with free tracks (run route-25)
 Router DRC markers          0                     0 (run route-25)
-Static IR drop per rail     2%                    1.37% VDD, 1.43% VSS in sign-off on the
-                                                  routed layout of route-24 with the workload's
-                                                  activity (run signoff-6); 1.51% and 1.66% in
-                                                  the flow's check (run route-24)
+Static IR drop per rail     2%                    1.39% VDD, 1.41% VSS in sign-off on the
+                                                  routed layout of route-25 with the workload's
+                                                  activity (run signoff-7); 1.43% and 1.66% in
+                                                  the flow's check (run route-25)
 Scan chain length                                 723 to 724 flip-flops in 32 chains, 23,156 in
                                                   all (run route-25)
 ==========================  ============  ======  ==================================================
 
 The run cts-1b was made on the way-tile field, before the half-line field
-of section 8.2. The sign-off run signoff-6 built route-24's layout again from a clean
-clone and passed every group, with +3.9 ps of setup at SS and +6.4 ps of
-hold at FF in both modes. The release 1.1 layout route-20 passed every
+of section 8.2. The sign-off run signoff-7 built route-25's layout in a clean clone
+and passed every group, with +2.2 ps of setup at SS and +5.8 ps of hold at
+FF in both modes. The release 1.2 layout route-24 passed every check in run
+signoff-6. The release 1.1 layout route-20 passed every
 check in run signoff-5 and the release bars in run release-3, and the
 release 1.0 layout route-8 passed every check in run signoff-4.
 Placement repeats exactly for the same inputs, but any change of an input
