@@ -110,3 +110,4 @@ bench-13,bench,,,,,,,,,5d9d94b,"signoff --only lock,design,bench on the release 
 sweep-5,bench,,,,,,,,,5d9d94b,"make bench-sweep on the release 1.3 RTL (4 jobs): 399 of 400 passed; stress seed 13 fails on a fault of the locked reference model (a RspCnflt that leaves after its entry's number is reused leaves a conflict pending on the line), listed as sweep_stress_13"
 route-25,final,2.3,0.0,5.8,0,0,93924,111809,77029,5d9d94b,"release 1.3 layout, built in the clean clone of signoff-7 with the settings of route-24: placed -140.9 ps, clock tree -153.6 ps, global route -199.7 ps with 2189 tracks over on 1860 edges, routed -143.2 ps, +2.3 ps after five ECO rounds (4667 hold buffers in the first), hold +5.8 ps in both modes, 0 markers, SLVT 16.0%, flow IR 1.43% VDD and 1.66% VSS; final DEF MD5 2dabc86f (runs/route-25.rst)"
 signoff-7,signoff,2.2,0.0,5.8,,0,93924,111809,76992,5d9d94b,"make signoff --record on a clean clone of the release 1.3 RTL: SIGNOFF PASS, 27 groups passed, 8034 s; its build is route-25 (final DEF MD5 2dabc86f); IR 1.39% VDD and 1.41% VSS against the block's 2%; 263.5 mW; coverage 99.7% and 99.8%; mutants 30 of 30 all (83.3% by the locked bench), 19 of 20 control (85.0%), survivor 107; port registers within 14.1 ps of the mean; the project's checks after it passed"
+sizes-2,bench,,,,,,,,,473c22e,"make miss-sizes from an empty build/sizes on the release 1.3 RTL: ratios 0.945, 0.940, 0.949 and 0.941 at 8, 16, 32 and 40 entries, all met, unchanged from release 1.2"
