@@ -404,9 +404,10 @@ were already handled by the design, and three are open.
      - After a reset of the slice, other sockets' requests wait for
        messages that the slice owed before the reset and will never send.
      - high
-     - Fixed by interface rules. The link partner answers the snoops that
-       the slice left unanswered, and the home closes the slice's requests
-       and takes what it owed as given (interface datasheet, section 3.1).
+     - Fixed by interface rules. The link partner answers the snoops and
+       Cmp_Fwd messages that the slice left unanswered, and the home closes
+       the slice's requests and takes the rest of what it owed as given
+       (interface datasheet, section 3.1).
      - ``reset`` run, whose link and home models apply the simpler rule of
        specification section 2.3. Both models leave out a reset.
    * - V13
@@ -459,9 +460,10 @@ were already handled by the design, and three are open.
        answers a Cmp_FwdInvItoE for a closed request is not awaited.
      - high
      - Fixed by interface rules. The home acts at the link partner's reset
-       notice, a closed request keeps its place and waits for its answers,
-       a conflict given for it is settled by Cmp_FwdInvItoE, and the link
-       partner grants credits only after the home's closing count
+       notice. A closed request keeps its place, waits for its answers and
+       is never named in a Cmp_Fwd message, and a conflict given for it is
+       settled so that a modified line is forwarded or written back. The
+       link partner grants credits only after the home's closing count
        (interface datasheet, section 3.1).
      - No test. The models leave out a reset, and the testbench's link and
        home models apply the simpler rule of specification section 2.3.

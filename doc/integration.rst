@@ -435,16 +435,18 @@ reset empties the tracker. The link layer and the home agent must follow
 the rules of the Adamite-CA interface datasheet, section 3.1, in which the
 block takes no part.
 
-* The link partner answers RspI for the peer snoops that the slice took in
-  and left unanswered, and sends the home a reset notice behind the slice's
-  last HOM flit, once the slice's whole DRS messages have been delivered.
-  The notice names the source snoops whose request never left and the
-  RspFwdS or RspFwdI whose data the reset cut.
+* The link partner answers RspI, for the slice, to each snoop and Cmp_Fwd
+  message that it delivered before the reset and the slice left unanswered,
+  counting them per request. It then sends the home a reset notice behind
+  the slice's last HOM flit, once the slice's whole DRS messages have been
+  delivered. The notice names the source snoops whose request never left
+  and the RspFwdS or RspFwdI whose data the reset cut.
 * The home acts on the reset at the notice. It closes the slice's open
-  requests without sending the slice anything, and settles every conflict
-  that another socket gave them with Cmp_FwdInvItoE, so that no modified
-  line of another socket is lost.
-* The link partner discards every message to an old transaction, and grants
+  requests and sends them nothing more, and a request whose forwarded data
+  the reset cut gets memory's data. Where a Cmp_Fwd message would name a
+  closed request, the home answers as section 3.1 of the datasheet gives.
+* The link partner discards every message to an old transaction and
+  answers RspI, for the slice, to each Cmp_Fwd message among them. It grants
   its first credit only after the home's closing message has counted them
   all in, and after the block has returned its first credit.
 

@@ -89,16 +89,21 @@ rules below.
 * A partly transferred line on ``rs_wdata`` or ``rs_rdata`` is dropped by
   both sides, and so is a partly sent link message.
 * Both link partners start every class at zero credits.
-* The link partner answers RspI, for the slice, every peer snoop that it
-  delivered before the reset and that the slice had not answered. It then
-  sends the home a reset notice on HOM, behind the slice's last HOM flit,
-  once every DRS message that the slice sent whole has been delivered. The
-  notice names each source snoop whose request the reset kept from leaving,
-  and each RspFwdS or RspFwdI whose data message the reset cut or kept from
-  starting. The response always leaves first (section 6.9), so the partner
-  can tell.
+* The link partner sends RspI, for the slice, for what the slice left
+  unanswered. For each request of another socket it counts, since power-up
+  or the previous reset, the snoops and Cmp_Fwd messages naming that request
+  that it delivered to the slice, and the slice's HOM messages naming it. It
+  sends one RspI for each delivered message in excess. A snoop still on its
+  way at the reset is delivered after initialization and answered by the
+  slice. The link partner then sends the home a reset notice on HOM, behind
+  the slice's last HOM flit, once every DRS message that the slice sent
+  whole has been delivered. The notice names each source snoop whose request
+  the reset kept from leaving, and each RspFwdS or RspFwdI whose data
+  message the reset cut or kept from starting. The response always leaves
+  first (section 6.9), so the partner can tell.
 * The link partner discards every message addressed to a transaction of
-  the slice started before the reset (an old transaction). It grants its
+  the slice started before the reset (an old transaction), and answers
+  RspI, for the slice, each Cmp_Fwd message among them. It grants its
   first credit on ``lnk_tx_credit`` after the block has returned its first
   credit on ``lnk_rx_credit``, and once every message that the home and the
   peers sent to old transactions has arrived, as the home's closing message
@@ -120,10 +125,12 @@ transaction.
   every Cmp_Fwd message sent for it, waiting for the WbIData of any
   writeback they announce. It waits for no unsettled RspCnflt.
 * What the slice still owed is taken as given: an AckCnflt as acknowledged
-  with nothing to forward, an answer to a Cmp_Fwd message and a RspCnflt as
-  RspI, and an open writeback whose WbIData has not arrived as closed with
-  memory's data. A request whose RspFwdS or RspFwdI the notice names gets
-  memory's data with its completion.
+  with nothing to forward, an unsettled RspCnflt as RspI, and an open
+  writeback whose WbIData has not arrived as closed with memory's data. No
+  response to a snoop and no answer to a Cmp_Fwd message is taken as given,
+  because each comes from the slice or from the link partner. A request
+  whose RspFwdS or RspFwdI the notice names gets memory's data, with its
+  completion or, if the completion has been sent, alone.
 * A closed request is never named in a Cmp_Fwd message. Where the home
   would name one, or where another socket's AckCnflt settles a RspCnflt
   given for a closed request and no other request to the address is

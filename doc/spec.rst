@@ -982,15 +982,20 @@ address.
    R keeps no copy. An AckCnflt that arrives after R's request has
    completed without ``force_ack`` is accepted in the same way. The next
    request becomes active only after that answer.
-9. The home acts on a reset of the slice at the link partner's reset
-   notice, which follows every message that the slice sent before the
-   reset (Adamite-CA interface datasheet, section 3.1). The slice's open
-   requests are closed. A closed request keeps its place and completes from
-   its responses and answers as usual, but sends the slice nothing and does
-   not wait under rule 7. Rule 8 never names a closed request. Where it
-   would, or where an AckCnflt settles a RspCnflt given for a closed request
-   and no other request is queued, the home sends Cmp_FwdInvItoE naming the
-   acknowledging request itself.
+9. The home acts on a reset of the slice at the link partner's reset notice,
+   which follows every message that the slice sent before the reset
+   (Adamite-CA interface datasheet, section 3.1). The slice's open requests
+   are closed. A closed request keeps its place and completes from its
+   responses and answers as usual, but sends the slice nothing and does not
+   wait under rule 7. Rule 8 never names a closed request. Where it would,
+   or where an AckCnflt settles a RspCnflt given for a closed request and no
+   other request is queued, the home sends Cmp_FwdInvItoE naming the
+   acknowledging request itself. The link partner answers RspI for the slice
+   to each snoop and Cmp_Fwd message that it delivered before the reset and
+   the slice left unanswered, and to each Cmp_Fwd message that it discards,
+   so the home waits for every response and answer as usual. A request whose
+   forwarded data the reset cut gets memory's data, with its completion or,
+   if the completion has been sent, alone.
 
 The peers behave like the slice at message level. Channel HOM is ordered
 from each sender to the home. SNP, NDR and DRS are not ordered between
